@@ -1,0 +1,487 @@
+Specification
+=============
+
+hernani-hsb is the HARQ soft-buffer manager of a 5G modem. It sits between four LLR demappers and four LDPC
+decoders, one of each for every lane. For a first transmission a lane passes the LLRs to its decoder unchanged. For
+a retransmission it adds the LLRs stored from the earlier transmissions, with saturation, and passes the sums on.
+In both cases it compresses the LLRs that it delivered and writes them to external memory over one AXI4 port, as a
+chain of 2 KiB pages. A page manager owns the descriptors that name those chains, the links between their pages,
+and the free list. The MAC reports the decoder's outcome with ACK and NACK messages and announces retransmissions
+with PREPARE, so that a lane can read a stored chain ahead of the new LLRs.
+
+The ports and registers are defined in the Interface document. The design is built in ASAP7 and closes at 678 ps
+(1.475 GHz) at the slow corner.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - SRAMs
+   * - lane
+     - ``hsb_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 60,000
+     - 7
+   * - page manager
+     - ``hsb_page_manager``
+     - ``u_page_manager``
+     - 35,000
+     - 12
+   * - top
+     - ``hsb_top``
+     - top
+     - 25,000
+     - none of its own
+
+The lanes and the page manager are hardened partitions. The top holds the AXI hub, the AHB bridge, the registers,
+the feedback station and the reset synchronizers, and wires the partitions together.
+
+``COMBINE_SLICES`` in ``hsb_pkg`` sets the number of combine slices in a lane. A slice adds 4 LLRs a cycle, so
+with the planned value of 4 a lane combines a whole 16-LLR beat every cycle. With fewer slices a beat takes
+``ceil(4 / COMBINE_SLICES)`` cycles and the lane's throughput falls in proportion.
+
+Data format
+-----------
+
+LLRs and beats
+~~~~~~~~~~~~~~
+
+An LLR is 8 bits, two's complement. A beat carries 16 LLRs, LLR i at bits ``8i+7:8i``. Beat k of a block holds
+LLRs ``16k`` to ``16k+15``. A group is 32 LLRs, beats ``2g`` and ``2g+1``. A block of 25,344 LLRs is 1,584 beats and
+792 groups.
+
+Combine
+~~~~~~~
+
+Each delivered LLR is ``sat(new + stored)``, where ``sat`` clamps to -128 and 127. For a first transmission, for an
+LLR past the end of the stored block, and for a beat outside a block, ``stored`` is 0.
+
+Scale search
+~~~~~~~~~~~~
+
+For each group of 32 delivered LLRs the scale search chooses a field width ``w`` and an exponent ``e``:
+
+1. ``b(x)`` is the smallest width of a two's-complement number that holds x (1 for 0 and -1, 8 for -128 and for
+   values of 64 or more in magnitude).
+2. ``B`` is the largest ``b(x)`` in the group.
+3. ``w = min(max(B, 3), W)``, where W is ``CONTROL.width_max`` clamped to 3 to 6.
+4. ``e = B - w`` when ``B > w``, else 0. ``e`` is 0 to 5.
+5. The field of x is ``x >>> e`` (arithmetic shift), which fits in ``w`` bits, and is stored as its low ``w`` bits.
+
+Decompression gives ``sign_extend(field) << e``. With ``e = 0`` the LLR is exact. Otherwise the ``e`` low bits are
+lost, rounding towards minus infinity.
+
+Lines and headers
+~~~~~~~~~~~~~~~~~
+
+The fields of a block form one bit stream, group after group and LLR after LLR, with field i of a group at bit
+offset ``i * w`` from the group's start. The stream is cut into 512-bit data lines, bit 0 of the stream at bit 0 of
+the first line. A group may run across two lines. The last line is padded with zeros.
+
+Each data line has a 34-bit header entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0
+     - number of groups that start in the line, 0 to 6
+   * - 32:3
+     - six slots of 5 bits, slot k at ``[3+5k +: 5]``, one for each group that starts in the line, in order:
+       ``w - 3`` in the two low bits and ``e`` in the three high bits; unused slots are 0
+   * - 33
+     - 1 in the last data line of the block
+
+A header line holds the entries of 15 data lines, entry j at bits ``34j+33:34j``, with bits 511:510 zero.
+
+Chains and pages
+~~~~~~~~~~~~~~~~
+
+A page is 32 lines (2 KiB). A stored block is a chain of pages, linked through the link table. The lines of a chain
+come in units of 16: line ``16u`` is the header line of unit u, and lines ``16u+1`` to ``16u+15`` are data lines
+``15u`` to ``15u+14``. The last unit may be short. A page holds exactly two units. A block of 1,584 beats at 6 bits
+needs 297 data lines and 20 header lines, 317 lines in 10 pages, so 10 pages are enough for any block.
+
+A descriptor is 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:0
+     - head page
+   * - 23:12
+     - tail page
+   * - 28:24
+     - lines used in the tail page, minus one (0 to 31)
+   * - 31:29
+     - state: 0 EMPTY (no chain), 1 STORED, 2 NACKED; other codes are not used
+
+A link is 16 bits: bits 11:0 are the next page. In the tail page of a stored chain, the link holds the number of
+pages in the chain in bits 15:12 and 0 in bits 11:0; the page manager uses it to count pages when it frees the
+chain. In the free list, bits 15:12 are 0.
+
+Descriptors are stored two to a 64-bit word, descriptor D in word ``D[11:1]``, bits ``32*D[0] +: 32``. Links are
+stored four to a word, the link of page P in word ``P[11:2]``, bits ``16*P[1:0] +: 16``.
+
+Lane
+----
+
+Slots
+~~~~~
+
+A lane has four LLR slots in on its west edge and four out on its east edge. A slot is 143 bits
+(``{tag[12:0], last, first, llr[127:0]}``) with a valid and a ready. Every slot passes through one slot station, a
+register with a two-entry skid buffer, so that valid, data and ready are all registered. Slot 0 in is the lane's
+own demapper input and slot 3 out its own decoder output. West slot s (1 to 3) leaves as east slot ``s - 1``. At
+the west edge of the die the slots carry demapper lanes 0 to 3, and at the east edge decoder lanes 0 to 3.
+
+A beat for lane L passes L slot stations on its way in, the lane's own input station, two combine stages (the sum
+register and the lane's east slot 3 station), and ``3 - L`` stations on its way out: 6 cycles on every lane.
+
+Block sequence
+~~~~~~~~~~~~~~
+
+The lane works on blocks in the order in which their first beats arrive on slot 0:
+
+1. At the first beat, the lane makes the descriptor busy and reserves 10 pages in one request to the page manager.
+   For a retransmission that was prepared, the descriptor is already busy, and only the reservation is asked for.
+2. For a retransmission, the stored LLRs come from the prefetch buffer. A lane that was not prepared for the
+   block cancels the prepared blocks ahead of it, reads the descriptor and walks the chain, holding ready low until
+   the first stored beat is there.
+3. Each beat is combined and sent to slot 3 out. If the reservation was granted, the delivered LLRs are also
+   compressed, packed into lines and written to new pages; a new page is allocated from the page manager when the
+   first line of a page is written, and the link of the previous page is written then.
+4. When the block's last line has its write response, the lane releases the descriptor: the page manager writes the
+   new head, tail and line count with state STORED, frees the old chain, and returns the unused part of the
+   reservation.
+
+A block whose reservation is refused is delivered but not stored (Interface, Where requests meet). A lane may
+combine block n+1 while block n is still being written back; the write-back buffer holds 64 lines.
+
+Prefetch
+~~~~~~~~
+
+The lane keeps a queue of 4 prepared descriptors, filled by PREPARE through the page manager. The prefetcher takes
+them in order: it reads the descriptor (making it busy), then reads the chain in bursts of one unit (16 lines, fewer
+for the last) and follows the links page by page. Header lines go through one of two staging registers into the
+header buffer, one 34-bit entry for each data line. Data lines go into the prefetch buffer (256 lines), through an
+8-line FIFO that is bypassed when empty. The unpacker's reads have priority at both buffers.
+
+A burst is issued only when (a) it has a reserved header staging register and room for its data lines in the
+prefetch buffer, (b) the line FIFO is empty, and (c) no more than 40 beats would then be outstanding. With (b) and
+(c) the line FIFO cannot overflow even when every R beat of the port goes to one lane, because at most 40 beats
+arrive while the FIFO holds a line and the unpacker takes at most one buffer cycle in 5.3 at 6 bits. An assertion
+in the lane checks that the FIFO never overflows.
+
+The unpacker reads data lines and header entries in order, keeps a two-line window, and extracts 16 fields a cycle
+with a funnel shifter. It expands them with the group's exponent and queues the stored beats for the combiner.
+
+Compression and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scale search works on the delivered beats two at a time. The packer appends each group's fields to the current
+line, emits a data line with its header entry when the line is full or the block ends, and the write-back collects
+15 header entries into a header line. Every line is written as a one-beat AXI burst, sent to the top as two 256-bit
+halves, low half first.
+
+Page manager
+------------
+
+The page manager holds 4,096 descriptors (8 SRAMs of 256 x 64) and 4,096 links (4 SRAMs of 256 x 64). After reset
+it writes every descriptor as EMPTY and links every page to the next, so that the free list holds pages 0 to 4,095
+in order, with head 0 and tail 4,095. It serves the lanes' requests and the MAC's messages through one serialized
+pipeline, one request at a time, with forwarding between successive read-modify-writes of a word. A lane has at most
+one request outstanding.
+
+.. list-table:: Lane requests
+   :header-rows: 1
+
+   * - op
+     - name
+     - request fields
+     - response
+   * - 1
+     - ACQUIRE
+     - D, reserve flag
+     - granted, reservation granted, descriptor
+   * - 2
+     - RESERVE
+     -
+     - reservation granted
+   * - 3
+     - ALLOC
+     -
+     - page
+   * - 4
+     - LINK_READ
+     - page
+     - link
+   * - 5
+     - LINK_WRITE
+     - page, next page
+     - done
+   * - 6
+     - RELEASE
+     - D, action, head, tail, tail lines, pages used
+     - done
+
+ACQUIRE is refused while D is busy or has messages held for it. The lane then tries again. A refused ACQUIRE
+reserves nothing. RESERVE is granted when the free pages not yet reserved are 10 or more, and then reserves 10.
+ALLOC pops the free-list head and uses up one reserved page. RELEASE returns ``10 - pages used`` reserved pages and,
+by its action, stores the new chain and frees the old one (STORE), leaves the descriptor as it was (KEEP), or frees
+the old chain and writes EMPTY (CLEAR). It then serves the messages held for D.
+
+Freeing a chain appends it at the free-list tail: the link of the old tail is set to the chain's head, the tail
+becomes the chain's tail, and the free count rises by the chain's page count. An allocation and a free that meet at
+the head of a list of one page are serialised by the pipeline, so the list never loses or doubles a page.
+
+Messages
+~~~~~~~~
+
+ACK frees the descriptor's chain and writes EMPTY. NACK changes STORED to NACKED. PREPARE forwards D to the named
+lane's queue. A message for a busy descriptor is held, as the Interface document states.
+
+Top
+---
+
+The AXI hub has a side station for lanes 0 and 1 (west) and one for lanes 2 and 3 (east). Each merges its lanes'
+AR requests and their writes, and assembles each written line from its two halves in a 512-bit register. The port
+issues AW and W together for a complete line and alternates between the sides when both hold one. R is registered
+at the port and broadcast to the side stations and lanes with a valid for each lane, selected by RID; B is routed
+by BID. AXI R data at the north pins reaches the farthest lane's prefetch buffer in 4 cycles (port register, side
+station, lane entry register, SRAM write), against a bound of 6.
+
+Every top-level bus hop is a registered station with a skid buffer (``hsb_bus_station``). The AHB bridge runs on
+``hclk`` and passes each access to the core domain by a request and acknowledge handshake through two-stage
+synchronizers.
+
+Clocks and reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - shift mode
+     - domain
+   * - ``clk``
+     - 678 ps
+     - 10 ns
+     - core, every partition
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - AHB bridge
+
+Resets are synchronous inside the design, because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` and
+``hresetn`` pass through a two-stage synchronizer of their own domain and are then distributed as a registered
+reset. A partition's ``rst_n`` is that registered reset, registered again inside the partition.
+
+The AHB bridge keeps its address-phase registers out of the synchronized reset and holds ready low in the data
+phase until that reset has ended, so a transfer in the first cycle after ``hresetn`` rises is kept. While the
+``hresetn`` pin itself is low, the bridge drops any waiting transfer and drives ready high.
+
+Idle power
+~~~~~~~~~~
+
+Each partition has root clock gates: the datapath (enabled while a block is active or its pipeline holds data),
+the slot stations (enabled by a valid coming in or held), and the AXI and page-manager port registers (enabled by
+their valids). No clock gate has a constant enable. Synthesis adds finer gates. With the clock running and no
+traffic, only the clock up to the root gates and leakage draw power; the limit is 15% of the standard-cell power
+at full load.
+
+Scan
+~~~~
+
+Every register is a scan register. There are 25 chains, each on one clock: chains 0 to 15 in the lanes (4 each,
+lane L has chains 4L to 4L+3), 16 to 19 in the page manager, 20 to 23 in the top on ``clk`` and 24 in the top on
+``hclk``. In shift mode ``scan_en`` is 1, every clock gate is open, and both clocks run at 100 MHz. A chain never
+ends on a synchronizer's first stage.
+
+Partition ports
+---------------
+
+The partitions' ports are timed on ``clk``. Every partition output is driven by a register, and every partition
+input goes to a register before any logic that reaches another port, so each boundary hop is flop to flop.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - south
+     - clock, registered synchronous reset (active low), scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - south
+     - scan chains
+   * - ``slot_in_valid``, ``slot_in_ready``
+     - in, out
+     - 4
+     - west
+     - slot handshake, slot s at bit s
+   * - ``slot_in_data``
+     - in
+     - 572
+     - west
+     - slot s at ``[143*s +: 143]``: ``{tag[12:0], last, first, llr[127:0]}``
+   * - ``slot_out_valid``, ``slot_out_ready``, ``slot_out_data``
+     - out, in, out
+     - 4, 4, 572
+     - east
+     - the same for the slots out
+   * - ``axi_ar_valid``, ``axi_ar_ready``
+     - out, in
+     - 1
+     - north
+     - read request
+   * - ``axi_ar_addr``, ``axi_ar_len``
+     - out
+     - 40, 4
+     - north
+     - burst address and length minus one
+   * - ``axi_r_valid``
+     - in
+     - 1
+     - north
+     - an R beat for this lane; never stalled
+   * - ``axi_r_data``, ``axi_r_last``, ``axi_r_error``
+     - in
+     - 512, 1, 1
+     - north
+     - R beat, shared by all lanes; ``axi_r_error`` is RRESP not OKAY
+   * - ``axi_w_valid``, ``axi_w_ready``
+     - out, in
+     - 1
+     - north
+     - write half-line
+   * - ``axi_w_addr``, ``axi_w_data``, ``axi_w_last``
+     - out
+     - 40, 256, 1
+     - north
+     - line address (held for both halves), low half first, ``last`` on the high half
+   * - ``axi_b_valid``, ``axi_b_error``
+     - in
+     - 1
+     - north
+     - write response for this lane's oldest write; never stalled
+   * - ``pm_req_valid``, ``pm_req_ready``
+     - out, in
+     - 1
+     - south
+     - request to the page manager
+   * - ``pm_req_op``, ``pm_req_data``
+     - out
+     - 3, 48
+     - south
+     - request (below)
+   * - ``pm_rsp_valid``, ``pm_rsp_data``
+     - in
+     - 1, 34
+     - south
+     - response (below); never stalled
+   * - ``pm_prep_valid``, ``pm_prep_ready``, ``pm_prep_desc``
+     - in, out, in
+     - 1, 1, 12
+     - south
+     - prepared descriptor from PREPARE
+   * - ``cfg_enable``, ``cfg_width_max``, ``cfg_base``
+     - in
+     - 1, 3, 17
+     - south
+     - from ``CONTROL`` and ``BASE``
+   * - ``stat_block_done``, ``stat_unstored``, ``stat_axi_error``
+     - out
+     - 1
+     - south
+     - one-cycle pulses for the registers
+   * - ``stat_idle``
+     - out
+     - 1
+     - south
+     - no block in progress and nothing outstanding
+
+Request fields in ``pm_req_data``: ``[11:0]`` D or page, ``[23:12]`` next page (LINK_WRITE) or new head
+(RELEASE), ``[35:24]`` new tail, ``[40:36]`` tail lines minus one, ``[44:41]`` pages used, ``[46:45]`` action
+(0 STORE, 1 KEEP, 2 CLEAR), ``[47]`` reserve (ACQUIRE). Unused fields are 0.
+
+Response fields in ``pm_rsp_data``: ACQUIRE gives the descriptor in ``[31:0]``, granted in ``[32]`` and
+reservation granted in ``[33]``. RESERVE gives reservation granted in ``[33]``. ALLOC gives the page in ``[11:0]``.
+LINK_READ gives the link in ``[15:0]``. The rest are 0.
+
+Page manager
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, in, out
+     - 1, 1, 1, 4, 4
+     - south
+     - as for the lane
+   * - ``lane_req_valid``, ``lane_req_ready``
+     - in, out
+     - 4
+     - north
+     - lane L at bit L
+   * - ``lane_req_op``, ``lane_req_data``
+     - in
+     - 12, 192
+     - north
+     - lane L at ``[3*L +: 3]`` and ``[48*L +: 48]``
+   * - ``lane_rsp_valid``, ``lane_rsp_data``
+     - out
+     - 4, 136
+     - north
+     - lane L at ``[34*L +: 34]``
+   * - ``lane_prep_valid``, ``lane_prep_ready``, ``lane_prep_desc``
+     - out, in, out
+     - 4, 4, 48
+     - north
+     - lane L at ``[12*L +: 12]``
+   * - ``msg_valid``, ``msg_ready``, ``msg_data``
+     - in, out, in
+     - 1, 1, 32
+     - south
+     - MAC messages from the feedback station
+   * - ``stat_ready``
+     - out
+     - 1
+     - south
+     - tables initialised
+   * - ``stat_free_pages``, ``stat_reserved_pages``
+     - out
+     - 13
+     - south
+     - free and reserved page counts
+   * - ``stat_unknown_msg``, ``stat_dup_ack``
+     - out
+     - 1
+     - south
+     - one-cycle pulses for ``MSG_ERRORS``

@@ -1,0 +1,17 @@
+// simulation model of the kit's integrated clock gate: latch open while CLK is low
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latched;
+
+  always @(*)
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
