@@ -40,7 +40,8 @@ core registers keep their values through ``hresetn``.
 The core domain leaves reset a few ``clk`` cycles after ``rst_n`` rises (two synchronizer stages and the
 registered reset stages) and then initialises its tables, which takes at most 300 cycles in all. Until ``STATUS.ready`` is 1, every core
 port holds its ready (``demap_ready``, ``feedback_ready``) low and no AXI request is issued, and the decoder and
-AXI outputs hold valid low. ``axi_rready`` and ``axi_bready`` are 0 while the core is in reset and 1 otherwise.
+AXI outputs hold valid low. ``demap_ready`` also stays low while ``CONTROL.enable`` is 0; clearing ``enable`` stops
+new beats at every slot station, and beats already inside are held until it is set again. ``axi_rready`` and ``axi_bready`` are 0 while the core is in reset and 1 otherwise.
 
 Demapper ports (west)
 ---------------------

@@ -74,7 +74,8 @@ For each group of 32 delivered LLRs the scale search chooses a field width ``w``
 4. ``e = B - w`` when ``B > w``, else 0. ``e`` is 0 to 5.
 5. The field of x is ``x >>> e`` (arithmetic shift), which fits in ``w`` bits, and is stored as its low ``w`` bits.
 
-Decompression gives ``sign_extend(field) << e``. With ``e = 0`` the LLR is exact. Otherwise the ``e`` low bits are
+This is per-group block floating point, in the manner of the per-row exponents in "An FFT for Wireless
+Protocols" (section 3, Background). Decompression gives ``sign_extend(field) << e``. With ``e = 0`` the LLR is exact. Otherwise the ``e`` low bits are
 lost, rounding towards minus infinity.
 
 Lines and headers

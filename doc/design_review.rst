@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases
+through it. A second review of the plan added the cases R1 to R5. Each row gives the failing case, its severity,
+the fix now in the specification (or the reason for none), and the test or run that covers it. A cover that has not
+run yet is marked "planned".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Multi-line write bursts over 256-bit paths move one 512-bit beat every second cycle at the port, against
+       about 400 bits a cycle needed by four lanes at 6 bits; the write-back buffers fill and throughput falls to
+       about 10 LLRs a cycle.
+     - serious
+     - One-line write bursts, each line assembled in a 512-bit register at its side station, AW and W issued for a
+       complete line, alternating between the sides (1 line a cycle against 0.8 needed).
+     - bench run ``workload`` (four lanes at 6 bits, throughput goal)
+   * - DR2
+     - An ACK during a chain walk, or after combining but before the descriptor update, frees pages that are still
+       in use; another lane reuses them, or the old chain is freed twice and the new one lost.
+     - serious
+     - A descriptor is busy from its first read (or a first transmission's first beat) until the lane's release
+       after the last write response; ACK and PREPARE for a busy descriptor are held.
+     - message model (ownership); bench run ``ack_race`` with the page-ownership check
+   * - DR3
+     - A 32-beat R run to one lane blocks the single-port prefetch buffer for 32 cycles, longer than the
+       unpacker's two-line window lasts.
+     - serious
+     - 8-line FIFO in front of the prefetch buffer, header staging, unpacker reads first, at most 40 read beats
+       outstanding, and the issue rule of R3.
+     - bench run ``one_lane_retx``; FIFO overflow assertion in the lane
+   * - DR4
+     - After ``rst_n`` alone the memory network still owes R beats, B responses and the rest of a write burst;
+       stale beats land in the next block.
+     - serious
+     - ``rst_n`` is the AXI interface reset, so the memory side resets with it; R and B beats with nothing
+       outstanding are dropped.
+     - bench run ``core_reset``
+   * - DR5
+     - An AHB transfer in the first cycle after ``hresetn`` rises is sampled while the bridge is still in reset and
+       completes with OKAY but no effect.
+     - serious
+     - Address-phase registers outside the synchronized reset; ready low in the data phase until that reset ends.
+     - bench run ``ahb_reset``
+   * - DR6
+     - Port and station registers behind a clock gate with a constant enable are left untimed, and hold on the
+       boundary hops is never repaired.
+     - serious
+     - No clock gate has a constant enable; station and port gates are enabled by their valids.
+     - the flow in CI (fails on an unconstrained endpoint); early sign-off at each level
+   * - DR7
+     - A top clock tree that balances partition pins clocks every partition register late by its own insertion
+       delay (55 to 200 ps), so hold on the R hops needs thousands of delay cells and the decoder port loses setup.
+     - serious
+     - Partition timing views carry their insertion delay, and the top tree balances register arrival within the
+       30 ps port-skew window.
+     - flat timing across both levels (planned)
+   * - DR8
+     - Head, tail, line count and state take 35 bits in a 32-bit descriptor, and two descriptors share a word with
+       no write mask.
+     - moderate
+     - Lines used in the tail page (5 bits) and 3 state bits; one serialized read-modify-write path.
+     - pipeline model; page-manager bench case with both descriptors of a word updated back to back
+   * - DR9
+     - A slot is 143 payload bits plus valid and ready, so a lane boundary carries 580 wires, not 572.
+     - moderate
+     - Pin budget updated.
+     - floorplan check in CI (pins per edge)
+   * - DR10
+     - AR and AW arbitrated over all four lanes put two lanes' address channels on the busiest section of the hub
+       band, 1,090 wires, 75% of M4 and M6.
+     - moderate
+     - AR and AW merged per side like W, back to about 950 wires.
+     - hub band congestion at global route (planned)
+   * - R1
+     - With every page held by blocks that wait for a retransmission, no retransmission can reserve 10 pages and all
+       lanes hold ready low for good.
+     - serious
+     - A block whose reservation is refused is still combined and delivered, but not stored; a retransmission keeps
+       its old chain, and ``UNSTORED`` counts the block.
+     - bench run ``pages_short``
+   * - R2
+     - A new-data block on a descriptor that holds a chain overwrote the head and leaked the chain; an ACK held for
+       the descriptor was then served after the new block and freed the new data.
+     - serious
+     - The release of a new block frees the old chain (action STORE); ACQUIRE is refused while messages are held for
+       the descriptor, so they are served first.
+     - bench run ``new_data_reuse``; message model
+   * - R3
+     - With one lane receiving an R beat every cycle, the prefetch and header buffers need 18 cycles for 16 beats;
+       the header staging register and the line FIFO overflow.
+     - serious
+     - No burst is issued while the line FIFO holds a line; two header staging registers, one reserved for each
+       burst before it is issued; at most 40 beats outstanding.
+     - bench run ``one_lane_retx``; FIFO overflow assertion
+   * - R4
+     - A prepared block that never arrives keeps its descriptor busy, blocks its ACK, and fills the prefetch
+       buffer, so the lane's next block waits for ever.
+     - serious
+     - A retransmission that does not match the next prepared block cancels the prepared blocks ahead of it:
+       their reads are drained, their lines discarded and their descriptors released unchanged. Cancelling on an
+       ACK alone is not built; the held ACK is served at that cancel.
+     - bench run ``prepare_cancel``
+   * - R5
+     - A write waiting for the core handshake when ``hresetn`` falls survives the reset and is executed afterwards
+       with whatever is on the write-data bus; AHB also wants ready high during reset.
+     - moderate
+     - While the ``hresetn`` pin is low the bridge drops the waiting transfer and drives ready high; the first
+       transfer after reset is still captured.
+     - bench run ``ahb_reset``
