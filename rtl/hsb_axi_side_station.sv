@@ -1,0 +1,259 @@
+module hsb_axi_side_station
+  import hsb_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+
+  // lanes
+  input  logic [1:0]                     lane_ar_valid,
+  output logic [1:0]                     lane_ar_ready,
+  input  logic [1:0][ADDR_BITS-1:0]      lane_ar_addr,
+  input  logic [1:0][3:0]                lane_ar_len,
+  input  logic [1:0]                     lane_w_valid,
+  output logic [1:0]                     lane_w_ready,
+  input  logic [1:0][ADDR_BITS-1:0]      lane_w_addr,
+  input  logic [1:0][HALF_LINE_BITS-1:0] lane_w_data,
+  input  logic [1:0]                     lane_w_last,
+  output logic [1:0]                     lane_r_valid,
+  output logic [LINE_BITS-1:0]           lane_r_data,
+  output logic                           lane_r_last,
+  output logic                           lane_r_error,
+  output logic [1:0]                     lane_b_valid,
+  output logic                           lane_b_error,
+
+  // port
+  output logic                           ar_valid,
+  input  logic                           ar_ready,
+  output logic                           ar_lane,
+  output logic [ADDR_BITS-1:0]           ar_addr,
+  output logic [3:0]                     ar_len,
+  output logic                           line_valid,
+  input  logic                           line_ready,
+  output logic                           line_lane,
+  output logic [ADDR_BITS-1:0]           line_addr,
+  output logic [LINE_BITS-1:0]           line_data,
+  input  logic [1:0]                     r_valid,
+  input  logic [LINE_BITS-1:0]           r_data,
+  input  logic                           r_last,
+  input  logic                           r_error,
+  input  logic [1:0]                     b_valid,
+  input  logic                           b_error
+);
+
+  localparam int LANE_AR_BITS = ADDR_BITS + 4;
+  localparam int LANE_W_BITS = 1 + ADDR_BITS + HALF_LINE_BITS;
+
+  logic                           rst_n_q;
+  logic                           gated_clk;
+  logic                           clock_enable;
+
+  logic [1:0]                     ar_entry_valid;
+  logic [1:0]                     ar_entry_ready;
+  logic [1:0][LANE_AR_BITS-1:0]   ar_entry;
+  logic [1:0]                     ar_station_holding;
+  logic [1:0]                     w_entry_valid;
+  logic [1:0]                     w_entry_ready;
+  logic [1:0][LANE_W_BITS-1:0]    w_entry;
+  logic [1:0]                     w_station_holding;
+
+  logic                           ar_valid_q;
+  logic                           ar_lane_q;
+  logic [ADDR_BITS-1:0]           ar_addr_q;
+  logic [3:0]                     ar_len_q;
+  logic                           ar_turn_q;
+  logic                           ar_free;
+  logic                           ar_pick;
+  logic                           ar_load;
+
+  logic                           low_valid_q;
+  logic                           line_valid_q;
+  logic                           line_lane_q;
+  logic [ADDR_BITS-1:0]           line_addr_q;
+  logic [LINE_BITS-1:0]           line_data_q;
+  logic                           w_turn_q;
+  logic                           line_free;
+  logic                           w_pick;
+  logic                           low_write;
+  logic                           high_write;
+
+  logic [1:0]                     r_valid_q;
+  logic [LINE_BITS-1:0]           r_data_q;
+  logic                           r_last_q;
+  logic                           r_error_q;
+  logic [1:0]                     b_valid_q;
+  logic                           b_error_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // root clock gate
+  assign clock_enable = !rst_n_q
+                      | (|lane_ar_valid)
+                      | (|lane_w_valid)
+                      | (|ar_station_holding)
+                      | (|w_station_holding)
+                      | ar_valid_q
+                      | low_valid_q
+                      | line_valid_q
+                      | (|r_valid)
+                      | (|r_valid_q)
+                      | (|b_valid)
+                      | (|b_valid_q);
+
+  hsb_clock_gate u_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // lane entry stations
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
+    hsb_bus_station #(
+      .WIDTH(LANE_AR_BITS)
+    ) u_ar_station (
+      .clk(gated_clk),
+      .rst_n(rst_n_q),
+      .in_valid(lane_ar_valid[lane]),
+      .in_ready(lane_ar_ready[lane]),
+      .in_data({lane_ar_addr[lane], lane_ar_len[lane]}),
+      .out_valid(ar_entry_valid[lane]),
+      .out_ready(ar_entry_ready[lane]),
+      .out_data(ar_entry[lane]),
+      .holding(ar_station_holding[lane])
+    );
+
+    hsb_bus_station #(
+      .WIDTH(LANE_W_BITS)
+    ) u_w_station (
+      .clk(gated_clk),
+      .rst_n(rst_n_q),
+      .in_valid(lane_w_valid[lane]),
+      .in_ready(lane_w_ready[lane]),
+      .in_data({lane_w_last[lane], lane_w_addr[lane], lane_w_data[lane]}),
+      .out_valid(w_entry_valid[lane]),
+      .out_ready(w_entry_ready[lane]),
+      .out_data(w_entry[lane]),
+      .holding(w_station_holding[lane])
+    );
+  end
+
+  // read request merge
+  assign ar_free = !ar_valid_q | ar_ready;
+  assign ar_pick = (&ar_entry_valid) ? ar_turn_q : ar_entry_valid[1];
+  assign ar_load = ar_free & (|ar_entry_valid);
+  assign ar_entry_ready[0] = ar_free & !ar_pick;
+  assign ar_entry_ready[1] = ar_free & ar_pick;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n_q) begin
+      ar_valid_q <= 1'b0;
+      ar_turn_q <= 1'b0;
+    end else begin
+      if (ar_free) begin
+        ar_valid_q <= |ar_entry_valid;
+      end
+      if (ar_load) begin
+        ar_turn_q <= !ar_pick;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (ar_load) begin
+      ar_lane_q <= ar_pick;
+      ar_addr_q <= ar_entry[ar_pick][LANE_AR_BITS-1:4];
+      ar_len_q <= ar_entry[ar_pick][3:0];
+    end
+  end
+
+  // line assembly, held by one lane from its low half to its high half
+  assign line_free = !low_valid_q & (!line_valid_q | line_ready);
+  assign w_pick = low_valid_q ? line_lane_q : ((&w_entry_valid) ? w_turn_q : w_entry_valid[1]);
+  assign low_write = line_free & (|w_entry_valid);
+  assign high_write = low_valid_q & w_entry_valid[line_lane_q];
+  assign w_entry_ready[0] = (low_valid_q | line_free) & !w_pick;
+  assign w_entry_ready[1] = (low_valid_q | line_free) & w_pick;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n_q) begin
+      low_valid_q <= 1'b0;
+      line_valid_q <= 1'b0;
+      w_turn_q <= 1'b0;
+    end else begin
+      if (high_write) begin
+        low_valid_q <= 1'b0;
+        line_valid_q <= 1'b1;
+      end else if (low_write) begin
+        low_valid_q <= 1'b1;
+        line_valid_q <= 1'b0;
+      end else if (line_ready) begin
+        line_valid_q <= 1'b0;
+      end
+      if (low_write) begin
+        w_turn_q <= !w_pick;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (low_write) begin
+      line_lane_q <= w_pick;
+      line_addr_q <= w_entry[w_pick][HALF_LINE_BITS +: ADDR_BITS];
+      line_data_q[HALF_LINE_BITS-1:0] <= w_entry[w_pick][HALF_LINE_BITS-1:0];
+    end
+    if (high_write) begin
+      line_data_q[LINE_BITS-1:HALF_LINE_BITS] <= w_entry[line_lane_q][HALF_LINE_BITS-1:0];
+    end
+  end
+
+  // a lane sends its low half first and marks the high half last
+  always_ff @(posedge gated_clk) begin
+    if (rst_n_q && low_write) begin
+      assert (!w_entry[w_pick][LANE_W_BITS-1]);
+    end
+    if (rst_n_q && high_write) begin
+      assert (w_entry[line_lane_q][LANE_W_BITS-1]);
+    end
+  end
+
+  // read data and write responses
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n_q) begin
+      r_valid_q <= 2'b00;
+      b_valid_q <= 2'b00;
+    end else begin
+      r_valid_q <= r_valid;
+      b_valid_q <= b_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (|r_valid) begin
+      r_data_q <= r_data;
+      r_last_q <= r_last;
+      r_error_q <= r_error;
+    end
+    if (|b_valid) begin
+      b_error_q <= b_error;
+    end
+  end
+
+  assign ar_valid = ar_valid_q;
+  assign ar_lane = ar_lane_q;
+  assign ar_addr = ar_addr_q;
+  assign ar_len = ar_len_q;
+  assign line_valid = line_valid_q;
+  assign line_lane = line_lane_q;
+  assign line_addr = line_addr_q;
+  assign line_data = line_data_q;
+  assign lane_r_valid = r_valid_q;
+  assign lane_r_data = r_data_q;
+  assign lane_r_last = r_last_q;
+  assign lane_r_error = r_error_q;
+  assign lane_b_valid = b_valid_q;
+  assign lane_b_error = b_error_q;
+
+endmodule
