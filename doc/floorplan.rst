@@ -1,0 +1,389 @@
+Floorplan
+=========
+
+hernani-hsb is laid out as a 2:1 die with the long side west to east. The four lanes stand as columns from west
+to east under the AXI hub band on the north edge. The page manager lies across the south centre, and the AHB
+bridge, the registers and the feedback station take the two south corners. The lanes and the page manager are
+hardened partitions, placed at the top as blocks.
+
+The layout scripts are in ``flow/``, one script a stage, with the parts that differ between levels in
+``flow/LEVEL/``. Every size below comes from the outline derivation, which runs on the synthesized netlists,
+so the figures change with them. The figures here are those of run P5 (lane netlist of 33,868 cells, page
+manager netlist of 5,958 cells, top netlist of 25,035 cells).
+
+Outline
+-------
+
+Each partition's core is sized for 62% utilization: the cell area of its netlist and the area of its SRAMs,
+divided by 0.62. Every flip-flop is counted at the area of its scan twin (SDFHx1 for DFFHQNx1, 0.365 um2 for
+0.292 um2), since the flip-flops are swapped for scan flops right after the floorplan. Each core has a margin of
+1.08 um (four rows) to its die edge, which keeps the supply straps clear of the pins.
+
+.. list-table:: Partition areas (run P5)
+   :header-rows: 1
+
+   * - partition
+     - cells
+     - cell area (um2)
+     - SRAMs
+     - SRAM area (um2)
+     - core at 62% (um2)
+   * - lane
+     - 33,868
+     - 7,385.1
+     - 4 x 256x128, 2 x 64x256, 1 x 256x34
+     - 9,105.2
+     - 26,597
+   * - page manager
+     - 5,958
+     - 1,025.2
+     - 12 x 256x64
+     - 8,426.9
+     - 15,245
+
+The page manager's SRAMs stand in one row along its south edge, 42 um tall and 46 um with their 2 um halos,
+under a band of logic at 70% local density. Its width is therefore the core area less the logic band's area,
+divided by the row height, (15,245 - 1,025.2 / 0.70) / 46 = 299.6 um.
+
+The hub band carries about 950 horizontal wires at its busiest section (R 521, one side's merged W 295, AR and
+AW 130) on M4 and M6 at 65% of their tracks, which gives 950 / (0.65 x (1 / 0.048 + 1 / 0.064)) = 40.1 um.
+
+The die width W then follows from two conditions. Across the die, four lanes and five channels of 8 um fill W,
+so a lane is (W - 40) / 4 wide. Up the die, the south channel, the page manager, a channel, the lanes and the hub
+band fill W / 2, with each lane as tall as its core area over its width. The script solves for W by bisection and
+then rounds every size up: widths to 0.432 um (eight sites, nine M5 tracks) and heights to 2.16 um (eight rows,
+45 M4 tracks). A partition placed on these grids keeps its pins on the top's tracks. The rounding goes into the
+channels and the hub band.
+
+.. list-table:: Outline (run P5)
+   :header-rows: 1
+
+   * - region
+     - origin (um)
+     - size (um)
+     - utilization at the start
+   * - die
+     - 0, 0
+     - 613.440 x 306.720
+     - 
+   * - lanes 0 to 3
+     - x 9.504, 160.704, 311.472, 462.672; y 71.280
+     - 141.264 x 194.400
+     - 61.7%
+   * - page manager
+     - 155.952, 8.640
+     - 301.968 x 54.000
+     - 60.8%
+   * - hub band
+     - 0, 265.680
+     - 613.440 x 41.040
+     -
+   * - south corners
+     - 0, 0 and 457.920, 0
+     - 155.952 x 62.640
+     -
+
+Channels
+--------
+
+.. list-table:: Channels (run P5)
+   :header-rows: 1
+
+   * - channel
+     - width (um)
+     - content
+   * - west edge to lane 0, lane 3 to east edge
+     - 9.504
+     - demapper and decoder slot buses, straight on M4
+   * - between lanes
+     - 9.936, 9.504, 9.936
+     - 580 slot wires each, straight on M4 from pin to pin
+   * - lanes to page manager
+     - 8.640
+     - the lanes' page-manager, configuration and status ports
+   * - under the page manager
+     - 8.640
+     - the page manager's message and status ports, clock and reset to the corners
+
+No channel is wider than 12 um, which the floorplan check enforces.
+
+Lane
+----
+
+The seven SRAMs fill one row along the north edge, next to the AXI pins. The prefetch buffer stands as two
+mirrored pairs: in each pair the west macro is mirrored (MY) so that its pin edge faces east, and the east macro
+is unturned (R0), so both pin edges face one shared channel. The header buffer (MY) and the write-back buffer,
+whose two macros are stacked on the east side (R0), form the third pair. The backs of neighbouring pairs stand
+2.16 um apart, and the three pin channels share what is left of the core width, 8.57 um each. No macro is
+flipped about the x axis, because the SRAM pins then leave the M4 tracks. Each macro stands on the 48 nm grid,
+which puts every SRAM pin on an M4 track.
+
+The pin channels carry soft placement blockages: global placement leaves them empty, but timing repair can still
+put the hold buffers of the SRAM inputs there. Rows are cut 2 um around every macro, so no cell lands in a halo
+and no sliver of rows is left without a tap.
+
+The unpacker, combiner, slot stations and write-back logic lie below the SRAM row, with the datapath running west
+to east between the slot pins.
+
+Page manager
+------------
+
+The twelve SRAMs stand in one row along the south edge, as six mirrored pairs (MY, then R0) with their pins
+facing a shared channel that opens north into the logic band. The channels are 14.73 um wide and carry soft
+blockages like the lane's. The logic band lies under the lanes, next to the lane request pins.
+
+Pins
+----
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - level
+     - edge
+     - ports
+     - layer
+     - placement
+   * - lane
+     - west
+     - ``slot_in_*``
+     - M4
+     - bit b of slot s at row 4b + s, then valid and ready, over the logic part of the edge
+   * - lane
+     - east
+     - ``slot_out_*``
+     - M4
+     - the same rows as the west edge
+   * - lane
+     - north
+     - ``axi_*``
+     - M5
+     - AR, R, W and B in order, over the width of the edge
+   * - lane
+     - south
+     - ``pm_*``, ``cfg_*``, ``stat_*``, ``clk``, ``rst_n``, ``scan_*``
+     - M5
+     - page-manager port in the middle at a 0.192 um pitch, register fields west of it, clock, reset and scan
+       east of it
+   * - page manager
+     - north
+     - ``lane_*``
+     - M5
+     - one group a lane, at the same pitch and order as the lane's page-manager port
+   * - page manager
+     - south
+     - ``stat_*``, ``clk``, ``rst_n``, ``scan_*``, ``msg_*``
+     - M5
+     - status in the west third, clock, reset and scan in the middle, messages in the east third
+   * - top
+     - west
+     - ``demap_*``
+     - M4
+     - at the height of the lane 0 slot pin that each port joins
+   * - top
+     - east
+     - ``decoder_*``
+     - M4
+     - at the height of the lane 3 slot pin that each port joins
+   * - top
+     - north
+     - ``axi_*``
+     - M5
+     - the middle 60% of the edge
+   * - top
+     - south
+     - ``ahb_*``, ``hclk``, ``hresetn``
+     - M5
+     - the west corner
+   * - top
+     - south
+     - ``clk``, ``rst_n``, ``scan_*``
+     - M5
+     - under the page manager
+   * - top
+     - south
+     - ``feedback_*``
+     - M5
+     - the east corner
+
+The slot rows are interleaved because a lane passes west slot s out as east slot s - 1. With bit b of every slot
+in four neighbouring rows, that shift moves a wire by one row inside the lane, and the hop between lanes runs
+straight across the channel on the same track. The page manager's pin group for a lane lies straight below the
+lane's own page-manager pins where the page manager reaches under that lane (lanes 1 and 2). The groups of lanes
+0 and 3 sit at the page manager's ends, and their wires run along the channel between.
+
+Power grid
+----------
+
+.. list-table:: Supply grid
+   :header-rows: 1
+
+   * - layer
+     - level
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - all
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M4
+     - partitions
+     - (SRAM pins)
+     -
+     - the SRAMs' own supply bars
+   * - M5
+     - all
+     - 0.12
+     - 4.32 (2.16 over SRAMs)
+     - straps, and the SRAM grid
+   * - M6
+     - all
+     - 0.288
+     - 4.32
+     - straps, and the partitions' supply pins
+   * - M7
+     - top
+     - 0.544
+     - 8.64
+     - straps over the whole die, joined to the partitions' M6 pins
+   * - M8
+     - top
+     - 1.6
+     - 21.6
+     - straps
+   * - M9
+     - top
+     - 1.6
+     - 43.2
+     - straps under the bump array, and the top's supply pins
+
+The top's M5 and M6 straps stop at the partitions, whose own grid covers M1 to M6. The vias from M6 to M7 are
+made with a cut pitch of 0.078 um and those from M8 to M9 with 0.114 um, since the kit's rule deck wants more
+room between these cuts than the technology file tells the grid generator. The bump array has one bump of each
+supply on every M9 strap at a pitch of 43.2 um, 196 bumps in all. The power stage writes their positions to
+``build/hsb_top/bumps.txt`` as feed points for the drop analysis.
+
+Routing layers
+--------------
+
+The partitions route signals from M2 to M6 and the clock from M4 to M6. The top routes signals from M2 to M7. M8
+and M9 carry power only.
+
+Scan
+----
+
+After the floorplan, every flip-flop is replaced by the scan flop of the same drive and threshold, with its scan
+enable on ``scan_en``. After a first global placement the flops of each clock are ordered along the rows of the
+die, snaking from one row band to the next, and cut into chains of equal length. Chains follow the Specification,
+section Scan: four on ``clk`` in each partition, and at the top four on ``clk`` (20 to 23) and one on ``hclk``
+(24). When a chain would end on a synchronizer's first stage, that flop trades places with the nearest flop before
+it that is not one. The cells that held the scan outputs low are removed. Synthesis leaves the test pins of the
+clock gates it inferred on a tie, so the scan stage joins them to ``scan_en`` as well (2,239 gates in the lane,
+248 in the page manager and 1,020 at the top), or they would stay closed in shift mode.
+
+.. list-table:: Scan chains (run P5)
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops per chain
+   * - lane
+     - 0 to 3 on ``clk``
+     - 3,418 to 3,419
+   * - page manager
+     - 0 to 3 on ``clk``
+     - 381
+   * - top
+     - 20 to 23 on ``clk``, 24 on ``hclk``
+     - 2,256 to 2,257, and 86
+
+Flow
+----
+
+``flow/layout.mk`` runs the stages of each level. ``make place-hsb_lane``, ``make place-hsb_page_manager`` and
+``make place-hsb_top`` start from ``build/LEVEL/synth.v`` and leave a database (``.odb`` and ``.def``) after every
+stage under ``build/LEVEL/``, with the stage's figures in ``STAGE.figures`` and a picture of the placement in
+``place.png``. A stage reruns when the content of one of its inputs has changed: its stamp file holds a hash of the
+inputs and settings and is rewritten only when that hash changes. The top reads the partitions' abstracts, which
+their placement writes. ``make check-floorplan-LEVEL`` holds the placed design to this document with
+``scripts/check_floorplan.py``.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - (outline)
+     - sizes and origins of every level, from the lane and page manager netlists
+   * - floorplan
+     - die and core, tracks, macros or partitions, pins, channel blockages, taps and end caps
+   * - scan_swap
+     - flip-flops to scan flops
+   * - power
+     - supply grid
+   * - global_place
+     - first global placement, without timing
+   * - scan_stitch
+     - chains by location
+   * - place
+     - timing-driven global placement, electrical and setup repair, detailed placement, the partitions'
+       abstracts, and a global route for the congestion estimate, which is not kept
+
+The place stage keeps SLVT cells out of repair, because at most 32% of the cells may be SLVT. The placement
+density is 0.65 in the partitions and 0.60 at the top. A top placed at 0.45 spread the hub logic over the band
+but missed timing on twice as many ends (1,181 against 610), and its global route did not overflow less.
+
+Results
+-------
+
+Slack is taken at the slow corner with ideal clocks and wires estimated from the placement. The overflow and the
+share of the die above full routing demand come from the global route that the place stage runs for the estimate,
+as its log (``place_route.log``) gives them.
+
+.. list-table:: Placement (run P5)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - utilization
+     - WNS (ps)
+     - TNS (ps)
+     - failing ends
+     - SLVT
+     - global route overflow (tracks)
+     - die above full routing demand
+   * - lane
+     - 36,826
+     - 62.7%
+     - -181.6
+     - -13,490
+     - 317
+     - 4.5%
+     - 4
+     - 6.6%
+   * - page manager
+     - 6,930
+     - 61.5%
+     - -14.7
+     - -89
+     - 13
+     - 2.0%
+     - 1
+     - 4.4%
+   * - top
+     - 27,686
+     - 70.6%
+     - -182.7
+     - -14,415
+     - 610
+     - 0.5%
+     - 118
+     - 5.3%
+
+The top's utilization counts the partitions as macros. Its slack leaves out the paths into and out of the
+partitions, which have no timing views yet. The worst paths start at input ports with ten or more gates behind
+them: ``axi_w_ready`` and ``axi_ar_ready`` to the write-back SRAMs' enables and the prefetcher's counters in the
+lane, and ``axi_bvalid`` and ``axi_bid`` to the hub's write counters at the top. In the page manager, the prepared
+descriptor path of the feedback unit misses by 15 ps.
+The top's tightest places lie in the hub band where the channels between lanes meet it.
