@@ -1,0 +1,73 @@
+GATESYN ?= gatesyn
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 4
+SEED ?= 1
+PNR ?= laypnr -no_init -threads $(THREADS)
+# router settings of its own, sourced by the layout scripts once a stage has loaded its database
+ROUTER_HOOKS ?= tools/router_hooks.tcl
+
+LEVELS := hsb_lane hsb_page_manager hsb_top
+design_json = $(if $(filter hsb_top,$1),design.json,designs/$1.json)
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$2))' $1)
+json_value = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))$2)' $1)
+
+# synthesis
+# the partitions stand as black boxes in the top, timed by their slow views once the layout has written them
+synth_boxes_hsb_top := hsb_lane hsb_page_manager
+synth_views_hsb_top = $(wildcard build/hsb_lane/hsb_lane_slow.lib build/hsb_page_manager/hsb_page_manager_slow.lib)
+
+.SECONDEXPANSION:
+build/%/synth.v: tools/synth.tcl constraints/%_func.sdc $$(call design_json,$$*) $$(synth_views_$$*) $$(call json_list,$$(call design_json,$$*),["files"])
+	mkdir -p build/$*/synth
+	printf '%s\n' $(call json_list,$(call design_json,$*),["files"]) > build/$*/synth/files.f
+	$(GATESYN) tools/synth.tcl top=$* out=build/$* sdc=constraints/$*_func.sdc files=build/$*/synth/files.f \
+		"boxes=$(synth_boxes_$*)" "box_libs=$(synth_views_$*)" threads=$(THREADS) \
+		> build/$*/synth/synth.log 2>&1 || { tail -n 30 build/$*/synth/synth.log; exit 1; }
+	! grep -E '\[SDC-[0-9]+\]' build/$*/synth/synth.log || { rm build/$*/synth.v; echo "constraints not applied"; exit 1; }
+	grep -E 'FLOW-04[012]' build/$*/synth/synth.log
+	cat build/$*/synth/cells.rpt
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth.v
+
+# equivalence of a level's netlist with its rtl, by default the synthesized one
+.PHONY: $(addprefix equiv-,$(LEVELS))
+$(addprefix equiv-,$(LEVELS)): equiv-%: build/%/synth.v
+	python3 tools/eqcheck.py --top $* --files build/$*/synth/files.f \
+		--netlist $(or $(NETLIST),build/$*/synth.v) --hints build/$*/synth/hints \
+		--out build/$*/equiv --boxes "$(synth_boxes_$*)" --threads $(THREADS) --eqcheck $(EQCHECK) --gatesyn $(GATESYN)
+
+# simulation
+# every run of the testbench in design.json, then every unit bench tests/*/NAME_tb.sv with its top NAME_tb,
+# once with its defaults and once for each parameter setting listed for it below
+sim_rtl = $(call json_list,design.json,["files"]) $(wildcard tb/models/*.v)
+sim_include = $(addprefix +incdir+,$(call json_list,design.json,["bench"]["inc"]))
+unit_parameters_hsb_combiner_tb := SLICES=1 SLICES=2 SLICES=3
+unit_runs = $(foreach bench,$(wildcard tests/*/*_tb.sv),$(bench) \
+	$(addprefix $(bench):,$(unit_parameters_$(basename $(notdir $(bench))))))
+
+.PHONY: sim
+sim:
+	mkdir -p build/sim
+	printf '%s\n' $(sim_include) $(sim_rtl) > build/sim/rtl.f
+	printf '%s\n' $(sim_include) $(sim_rtl) $(call json_list,design.json,["bench"]["files"]) > build/sim/bench.f
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > build/sim/runs.txt
+	@status=0; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+		POPPY=$(POPPY) THREADS=$(THREADS) SEED=$(SEED) tools/poppy_run.sh build/sim/$$name.log \
+			$(call json_value,design.json,["bench"]["top"]) build/sim/bench.f $$plusargs +period_ns=0.678 || status=1; \
+	done < build/sim/runs.txt; \
+	for run in $(unit_runs); do \
+		bench=$${run%%:*}; \
+		top=$$(basename $$bench .sv); \
+		case $$run in \
+			*:*) name=$$top.$${run#*:}; parameter="-G $${run#*:}";; \
+			*) name=$$top; parameter="";; \
+		esac; \
+		POPPY=$(POPPY) THREADS=$(THREADS) SEED=$(SEED) tools/poppy_run.sh build/sim/$$name.log $$top build/sim/rtl.f \
+			$$bench $$parameter || status=1; \
+	done; \
+	exit $$status
