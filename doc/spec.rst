@@ -486,3 +486,60 @@ Page manager
      - 1
      - south
      - one-cycle pulses for ``MSG_ERRORS``
+
+Port budgets
+------------
+
+The partitions are timed alone, each port with an input or output delay counted from the mean clock arrival at
+the partition's registers. Because every partition port is registered, each boundary hop runs from a register in
+one partition to a register in another partition or in the top. The period less the setup uncertainty leaves
+658 ps for such a hop.
+
+A partition keeps 40% of the period (271 ps) for its side of a hop, from the clock to the port or from the port to
+the register's setup, and its own 20 ps of uncertainty comes on top of that. The port delay is the rest of the
+period, 678 - 20 - 271 = 387 ps. Between two partitions this leaves 387 + 387 + 20 - 678 = 116 ps for the top-level
+wire and its repeaters. Where the other end is a register of the top, the top has 387 ps for its clock-to-output
+time, the wire and its setup.
+
+The slots also carry the die's own ports at both ends of the row of lanes, so their budgets follow from the locked
+budgets of those ports. Lane 0 takes its west slots from the demapper pins (271 ps), and 40 ps are kept for the
+wire from the die edge, which gives 311 ps on every west slot port. Lane 3 drives the decoder pins (339 ps) from
+its east slots, which gives 339 + 40 = 379 ps on every east slot port. Between two lanes the channel then has
+311 + 379 + 20 - 678 = 32 ps, against a few ps for 8 um of wire. The ready signals run the other way and take the
+budget of their edge.
+
+Hold on the slot hops is fixed inside the partitions. A slot output must hold its value for 40 ps after the clock
+(a minimum output delay of -40 ps), which covers the 30 ps port-skew window between the port registers on both
+sides and the 8 ps hold uncertainty. The other hops cross tens of um of top-level wire, and their hold is
+repaired at the top where needed.
+
+In shift mode the same 40% share of the 10 ns period gives 5,980 ps at every partition port, with the same
+-40 ps minimum on the slot outputs. The top's ports take 2,000 ps for the tester in shift mode.
+
+.. list-table:: Partition port budgets, functional mode
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - input delay (ps)
+     - output delay (ps)
+     - minimum output delay (ps)
+   * - ``slot_in_*``
+     - west
+     - 311
+     - 311
+     - -40
+   * - ``slot_out_*``
+     - east
+     - 379
+     - 379
+     - -40
+   * - every other lane and page-manager port
+     - north, south
+     - 387
+     - 387
+     - 0
+
+The top's functional budgets are those of the Interface document. Its scan ports, which carry no data in that
+mode, take the south edge's 271 ps on ``clk`` (chains 0 to 23) and the AHB budget of 1.0 ns on ``hclk`` (chain
+24). ``rst_n`` and ``hresetn`` are asynchronous and are bounded to one period of their own clock instead.

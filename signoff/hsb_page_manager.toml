@@ -1,0 +1,57 @@
+include = "signoff/hsb_page_manager.limits.toml"
+design = "designs/hsb_page_manager.json"
+
+[files]
+synth = "build/hsb_page_manager/synth.v"
+def = "build/hsb_page_manager/final.def"
+gds = "build/hsb_page_manager/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsb_page_manager_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsb_page_manager_shift.sdc"]
+
+# port budgets, derived in the specification, section Port budgets
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.387]
+output_ns = [0.0, 0.387]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.98]
+output_ns = [0.0, 5.98]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.v"]
+
+# srams of the other levels, needed only by the testbench, which simulates the whole design
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; the rtl has the scan ports with scan_out tied low"
