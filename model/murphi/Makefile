@@ -1,0 +1,13 @@
+# model checks of the message protocol and the free-list pipeline, each bounded to five minutes
+BUILD := ../../build/model
+MODELS := harq_messages free_list_pipeline
+
+.PHONY: all
+all: $(MODELS)
+
+.PHONY: $(MODELS)
+$(MODELS): %: %.m
+	mkdir -p $(BUILD)
+	rumur --threads 2 --pack-state off --output $(BUILD)/$*.c $<
+	cc -O2 -mcx16 -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
+	timeout 300 $(BUILD)/$*
