@@ -305,8 +305,10 @@ Flow
 ``make place-hsb_top`` start from ``build/LEVEL/synth.v`` and leave a database (``.odb`` and ``.def``) after every
 stage under ``build/LEVEL/``, with the stage's figures in ``STAGE.figures`` and a picture of the placement in
 ``place.png``. A stage reruns when the content of one of its inputs has changed: its stamp file holds a hash of the
-inputs and settings and is rewritten only when that hash changes. The top reads the partitions' abstracts, which
-their placement writes. ``make check-floorplan-LEVEL`` holds the placed design to this document with
+inputs and settings and is rewritten only when that hash changes. ``make cts-LEVEL``, ``global-route-LEVEL``,
+``route-LEVEL`` and ``gds-LEVEL`` run the later stages, ``make views-LEVEL`` writes a partition's views, and
+``make layout`` runs both partitions to GDS and then the top. The top's stages read the partitions' abstracts
+and timing views. ``make check-floorplan-LEVEL`` holds the placed design to this document with
 ``scripts/check_floorplan.py``.
 
 .. list-table:: Stages
@@ -327,12 +329,38 @@ their placement writes. ``make check-floorplan-LEVEL`` holds the placed design t
    * - scan_stitch
      - chains by location
    * - place
-     - timing-driven global placement, electrical and setup repair, detailed placement, the partitions'
-       abstracts, and a global route for the congestion estimate, which is not kept
+     - timing-driven global placement, electrical and setup repair, detailed placement, and a global route for
+       the congestion estimate, which is not kept
+   * - cts
+     - a clock buffer beside each SRAM clock pin, the clock trees, the constraints read again with the tree,
+       setup and hold repair at the slow and fast corners, detailed placement
+   * - global_route
+     - global route, electrical, setup and hold repair on the routed wires, incremental route
+   * - route
+     - detailed route, fill, the final database, netlist and SPEF (``final.*``)
+   * - views
+     - a partition's abstract (``LEVEL.lef``) and its timing views (``LEVEL_slow.lib``, ``_typical``, ``_fast``)
+   * - gds
+     - ``final.gds``, the routed DEF merged with the kit's cell layouts and the partitions' own
 
 The place stage keeps SLVT cells out of repair, because at most 32% of the cells may be SLVT. The placement
 density is 0.65 in the partitions and 0.60 at the top. A top placed at 0.45 spread the hub logic over the band
 but missed timing on twice as many ends (1,181 against 610), and its global route did not overflow less.
+
+The trees are built from LVT buffers with a skew limit of 30 ps, and their wires are estimated as M5 wires. The
+SRAMs would otherwise be clocked about 150 ps before the registers on a branch of their own, so each one gets a
+clock buffer 3 um off its pin edge before the tree is built, which the tree balances like a register. Hold is
+repaired with a margin of 10 ps, and the kit's hold buffers (``HB*``) may be used. The global route cuts the
+capacity of every layer by 0.10. The route stage refuses a global route that overflows or misses setup by more
+than 68 ps, a tenth of the period.
+
+Each timing view is written in a session with that corner's libraries alone, because with several corners
+loaded every view gets the slow clock-to-output. The constraints are read without their ``set_driving_cell``
+lines, which the model would add to every arc. The views come from the routed database and its SPEF. Until a
+partition meets the route stage's bar, ``VIEW_SOURCE_LEVEL=global_route`` writes them from the global route, so
+that the top can be tried, and the top's timing is then only an estimate. The GDS merge leaves the fakeram
+macros as empty cells, since the kit has no layout for them (``GDS_ALLOW_EMPTY``), and fails on any other cell
+without a layout.
 
 Results
 -------

@@ -146,6 +146,10 @@ Feedback messages (south)
 
 Bits 27:26 and 23:12 are ignored.
 
+The MAC sends PREPARE for D only after the previous block of D has left on the decoder port, with at most one
+PREPARE outstanding for each descriptor, and the block of a prepared D is a retransmission on the lane named in the
+PREPARE. Without these rules a descriptor can stay busy until that lane's next block.
+
 AHB-Lite slave (south)
 ----------------------
 

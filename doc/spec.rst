@@ -155,9 +155,11 @@ The lane works on blocks in the order in which their first beats arrive on slot 
 
 1. At the first beat, the lane makes the descriptor busy and reserves 10 pages in one request to the page manager.
    For a retransmission that was prepared, the descriptor is already busy, and only the reservation is asked for.
-2. For a retransmission, the stored LLRs come from the prefetch buffer. A lane that was not prepared for the
-   block cancels the prepared blocks ahead of it, reads the descriptor and walks the chain, holding ready low until
-   the first stored beat is there.
+2. For a retransmission, the stored LLRs come from the prefetch buffer. The lane looks up its prepared queue at
+   the first beat and again before every ACQUIRE attempt. When the block's descriptor heads the queue, the lane
+   takes the prefetcher's acquisition and asks only for the reservation. Otherwise it cancels the prepared blocks
+   ahead of it, reads the descriptor and walks the chain, holding ready low until the first stored beat is there.
+   A new-data block whose descriptor heads the queue takes that acquisition and combines with zeros.
 3. Each beat is combined and sent to slot 3 out. If the reservation was granted, the delivered LLRs are also
    compressed, packed into lines and written to new pages; a new page is allocated from the page manager when the
    first line of a page is written, and the link of the previous page is written then.
@@ -241,15 +243,25 @@ ALLOC pops the free-list head and uses up one reserved page. RELEASE returns ``1
 by its action, stores the new chain and frees the old one (STORE), leaves the descriptor as it was (KEEP), or frees
 the old chain and writes EMPTY (CLEAR). It then serves the messages held for D.
 
+A RELEASE for a block that holds no reservation (its reservation was refused, or it is a prepared block that was
+cancelled) carries 10 pages used, so it returns nothing. With STORE the page manager writes the chain's page count
+into the link of the new tail.
+
 Freeing a chain appends it at the free-list tail: the link of the old tail is set to the chain's head, the tail
-becomes the chain's tail, and the free count rises by the chain's page count. An allocation and a free that meet at
-the head of a list of one page are serialised by the pipeline, so the list never loses or doubles a page.
+becomes the chain's tail, and the free count rises by the chain's page count. When the free list is empty, the freed
+chain's head becomes the list head and no link is written. An allocation and a free that meet at the head of a
+list of one page are serialised by the pipeline, so the list never loses or doubles a page. Each table SRAM has one
+port, so no word is read and written in the same cycle, and an allocation waits until the link read of the
+allocation before it has given the new head.
 
 Messages
 ~~~~~~~~
 
 ACK frees the descriptor's chain and writes EMPTY. NACK changes STORED to NACKED. PREPARE forwards D to the named
-lane's queue. A message for a busy descriptor is held, as the Interface document states.
+lane's queue. A message for a busy descriptor is held, as the Interface document states. A message for a descriptor that
+already has held messages is held too, even when the descriptor is no longer busy, so the messages for one
+descriptor keep their order. A PREPARE whose lane queue is full waits, and later messages for its descriptor wait
+behind it.
 
 Top
 ---
