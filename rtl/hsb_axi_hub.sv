@@ -56,6 +56,7 @@ module hsb_axi_hub
 
   localparam int SIDES = 2;
   localparam int AR_ENTRY_BITS = 1 + ADDR_BITS + 4;
+  localparam int AR_PORT_BITS = 2 + ADDR_BITS + 4;
   localparam int LINE_ENTRY_BITS = 1 + ADDR_BITS + LINE_BITS;
   // A lane has at most 40 read beats outstanding. Its writes are limited only by the memory
   // latency, so their count is given room for 1,023 lines.
@@ -67,6 +68,10 @@ module hsb_axi_hub
   logic                                port_rst_n_q;
   logic                                port_clk;
   logic                                port_clock_enable;
+  logic                                r_clk;
+  logic                                b_clk;
+  logic                                line_out_clk;
+  logic                                line_skid_clk;
 
   logic [SIDES-1:0]                    side_ar_valid;
   logic [SIDES-1:0]                    side_ar_ready;
@@ -92,36 +97,54 @@ module hsb_axi_hub
   logic [SIDES-1:0][LINE_ENTRY_BITS-1:0] line_entry;
   logic [SIDES-1:0]                    line_station_holding;
 
-  logic                                ar_valid_q;
-  logic [1:0]                          ar_id_q;
-  logic [ADDR_BITS-1:0]                ar_addr_q;
-  logic [3:0]                          ar_len_q;
   logic                                ar_turn_q;
-  logic                                ar_free;
   logic                                ar_pick;
-  logic                                ar_load;
+  logic                                ar_port_ready;
+  logic                                ar_port_holding;
+  logic [1:0]                          ar_id;
+  logic [ADDR_BITS-1:0]                ar_addr;
+  logic [3:0]                          ar_len;
+  logic                                ar_issued_q;
+  logic [1:0]                          ar_issued_lane_q;
 
+  logic                                w_turn_q;
+  logic                                w_pick;
+  logic                                line_in_valid;
+  logic                                line_in_ready_q;
+  logic                                line_accept;
+  logic                                line_taken;
+  logic                                line_skid_valid_q;
+  logic                                line_skid_next;
+  logic [1:0]                          line_skid_id_q;
+  logic [ADDR_BITS-1:0]                line_skid_addr_q;
+  logic [LINE_BITS-1:0]                line_skid_data_q;
   logic                                aw_pending_q;
   logic                                w_pending_q;
   logic [1:0]                          w_id_q;
   logic [ADDR_BITS-1:0]                w_addr_q;
   logic [LINE_BITS-1:0]                w_data_q;
-  logic                                w_turn_q;
-  logic                                w_free;
-  logic                                w_pick;
-  logic                                w_load;
+  logic                                aw_issued_q;
+  logic [1:0]                          aw_issued_lane_q;
 
-  logic                                response_ready_q;
-  logic [LANES-1:0]                    r_hit;
-  logic [LANES-1:0]                    r_valid_q;
+  logic                                response_open_q;
+  logic                                rready_q;
+  logic                                bready_q;
+  logic                                r_valid_q;
+  logic [3:0]                          r_id_q;
   logic [LINE_BITS-1:0]                r_data_q;
+  logic [1:0]                          r_resp_q;
   logic                                r_last_q;
-  logic                                r_error_q;
+  logic                                b_valid_q;
+  logic [3:0]                          b_id_q;
+  logic [1:0]                          b_resp_q;
+  logic [LANES-1:0]                    r_hit;
   logic [LANES-1:0]                    b_hit;
-  logic [LANES-1:0]                    b_valid_q;
-  logic                                b_error_q;
-  logic [LANES-1:0][READ_COUNT_BITS-1:0]  read_count_q;
-  logic [LANES-1:0][WRITE_COUNT_BITS-1:0] write_count_q;
+  logic [LANES-1:0][READ_COUNT_BITS-1:0]  reads_issued_q;
+  logic [LANES-1:0][READ_COUNT_BITS-1:0]  reads_done_q;
+  logic [LANES-1:0][WRITE_COUNT_BITS-1:0] writes_issued_q;
+  logic [LANES-1:0][WRITE_COUNT_BITS-1:0] writes_done_q;
+  logic [LANES-1:0]                    reads_open_q;
+  logic [LANES-1:0]                    writes_open_q;
 
   // side stations
   hsb_axi_side_station u_west_station (
@@ -153,12 +176,12 @@ module hsb_axi_hub
     .line_lane(side_line_lane[0]),
     .line_addr(side_line_addr[0]),
     .line_data(side_line_data[0]),
-    .r_valid(r_valid_q[1:0]),
+    .r_valid(r_hit[1:0]),
     .r_data(r_data_q),
     .r_last(r_last_q),
-    .r_error(r_error_q),
-    .b_valid(b_valid_q[1:0]),
-    .b_error(b_error_q)
+    .r_error(|r_resp_q),
+    .b_valid(b_hit[1:0]),
+    .b_error(|b_resp_q)
   );
 
   hsb_axi_side_station u_east_station (
@@ -190,12 +213,12 @@ module hsb_axi_hub
     .line_lane(side_line_lane[1]),
     .line_addr(side_line_addr[1]),
     .line_data(side_line_data[1]),
-    .r_valid(r_valid_q[3:2]),
+    .r_valid(r_hit[3:2]),
     .r_data(r_data_q),
     .r_last(r_last_q),
-    .r_error(r_error_q),
-    .b_valid(b_valid_q[3:2]),
-    .b_error(b_error_q)
+    .r_error(|r_resp_q),
+    .b_valid(b_hit[3:2]),
+    .b_error(|b_resp_q)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_return
@@ -211,18 +234,19 @@ module hsb_axi_hub
   end
 
   assign port_clock_enable = !port_rst_n_q
-                           | !response_ready_q
+                           | !response_open_q
                            | (|ar_station_holding)
                            | (|line_station_holding)
                            | (|side_ar_valid)
                            | (|side_line_valid)
-                           | ar_valid_q
+                           | ar_port_holding
+                           | ar_issued_q
                            | aw_pending_q
                            | w_pending_q
-                           | axi_rvalid
-                           | axi_bvalid
-                           | (|r_valid_q)
-                           | (|b_valid_q);
+                           | line_skid_valid_q
+                           | aw_issued_q
+                           | r_valid_q
+                           | b_valid_q;
 
   hsb_clock_gate u_port_gate (
     .clk(clk),
@@ -263,141 +287,253 @@ module hsb_axi_hub
   end
 
   // read requests, alternating between the sides
-  assign ar_free = !ar_valid_q | axi_arready;
   assign ar_pick = (&ar_entry_valid) ? ar_turn_q : ar_entry_valid[1];
-  assign ar_load = ar_free & (|ar_entry_valid);
-  assign ar_entry_ready[0] = ar_free & !ar_pick;
-  assign ar_entry_ready[1] = ar_free & ar_pick;
+  assign ar_entry_ready[0] = ar_port_ready & !ar_pick;
+  assign ar_entry_ready[1] = ar_port_ready & ar_pick;
 
   always_ff @(posedge port_clk) begin
     if (!port_rst_n_q) begin
-      ar_valid_q <= 1'b0;
       ar_turn_q <= 1'b0;
-    end else begin
-      if (ar_free) begin
-        ar_valid_q <= |ar_entry_valid;
-      end
-      if (ar_load) begin
-        ar_turn_q <= !ar_pick;
-      end
+    end else if (ar_port_ready && (|ar_entry_valid)) begin
+      ar_turn_q <= !ar_pick;
     end
   end
+
+  // arready loads only the output station and the issue record
+  hsb_bus_station #(
+    .WIDTH(AR_PORT_BITS)
+  ) u_ar_port (
+    .clk(port_clk),
+    .rst_n(port_rst_n_q),
+    .in_valid(|ar_entry_valid),
+    .in_ready(ar_port_ready),
+    .in_data({ar_pick, ar_entry[ar_pick]}),
+    .out_valid(axi_arvalid),
+    .out_ready(axi_arready),
+    .out_data({ar_id, ar_addr, ar_len}),
+    .holding(ar_port_holding)
+  );
 
   always_ff @(posedge port_clk) begin
-    if (ar_load) begin
-      ar_id_q <= {ar_pick, ar_entry[ar_pick][AR_ENTRY_BITS-1]};
-      ar_addr_q <= ar_entry[ar_pick][4 +: ADDR_BITS];
-      ar_len_q <= ar_entry[ar_pick][3:0];
+    if (!port_rst_n_q) begin
+      ar_issued_q <= 1'b0;
+    end else begin
+      ar_issued_q <= axi_arvalid & axi_arready;
+    end
+    ar_issued_lane_q <= ar_id;
+  end
+
+  // lines, alternating between the sides
+  assign line_in_valid = |line_entry_valid;
+  assign w_pick = (&line_entry_valid) ? w_turn_q : line_entry_valid[1];
+  assign line_entry_ready[0] = line_in_ready_q & !w_pick;
+  assign line_entry_ready[1] = line_in_ready_q & w_pick;
+  assign line_accept = line_in_valid & line_in_ready_q;
+
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n_q) begin
+      w_turn_q <= 1'b0;
+    end else if (line_accept) begin
+      w_turn_q <= !w_pick;
     end
   end
 
-  // lines, aw and w offered together and accepted in either order
-  assign w_free = (!aw_pending_q | axi_awready) & (!w_pending_q | axi_wready);
-  assign w_pick = (&line_entry_valid) ? w_turn_q : line_entry_valid[1];
-  assign w_load = w_free & (|line_entry_valid);
-  assign line_entry_ready[0] = w_free & !w_pick;
-  assign line_entry_ready[1] = w_free & w_pick;
+  // line port, aw and w offered together and accepted in either order
+  // the pins hang on the output register and a skid entry takes the next line, so awready and
+  // wready load only the pending flags and the clock gate of the output register
+  assign line_taken = (!aw_pending_q | axi_awready) & (!w_pending_q | axi_wready);
+  assign line_skid_next = !line_taken & (line_skid_valid_q | line_accept);
 
   always_ff @(posedge port_clk) begin
     if (!port_rst_n_q) begin
       aw_pending_q <= 1'b0;
       w_pending_q <= 1'b0;
-      w_turn_q <= 1'b0;
+      line_skid_valid_q <= 1'b0;
+      line_in_ready_q <= 1'b0;
+      aw_issued_q <= 1'b0;
     end else begin
-      if (w_free) begin
-        aw_pending_q <= |line_entry_valid;
-        w_pending_q <= |line_entry_valid;
+      if (line_taken) begin
+        aw_pending_q <= line_skid_valid_q | line_accept;
+        w_pending_q <= line_skid_valid_q | line_accept;
       end else begin
         aw_pending_q <= aw_pending_q & !axi_awready;
         w_pending_q <= w_pending_q & !axi_wready;
       end
-      if (w_load) begin
-        w_turn_q <= !w_pick;
-      end
+      line_skid_valid_q <= line_skid_next;
+      line_in_ready_q <= !line_skid_next;
+      aw_issued_q <= aw_pending_q & axi_awready;
     end
+    aw_issued_lane_q <= w_id_q;
   end
 
-  always_ff @(posedge port_clk) begin
-    if (w_load) begin
+  hsb_clock_gate u_line_out_gate (
+    .clk(port_clk),
+    .enable(line_taken & (line_skid_valid_q | line_in_valid)),
+    .scan_en(scan_en),
+    .gated_clk(line_out_clk)
+  );
+
+  hsb_clock_gate u_line_skid_gate (
+    .clk(port_clk),
+    .enable(line_accept),
+    .scan_en(scan_en),
+    .gated_clk(line_skid_clk)
+  );
+
+  always_ff @(posedge line_skid_clk) begin
+    line_skid_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
+    line_skid_addr_q <= line_entry[w_pick][LINE_BITS +: ADDR_BITS];
+    line_skid_data_q <= line_entry[w_pick][LINE_BITS-1:0];
+  end
+
+  always_ff @(posedge line_out_clk) begin
+    if (line_skid_valid_q) begin
+      w_id_q <= line_skid_id_q;
+      w_addr_q <= line_skid_addr_q;
+      w_data_q <= line_skid_data_q;
+    end else begin
       w_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
       w_addr_q <= line_entry[w_pick][LINE_BITS +: ADDR_BITS];
       w_data_q <= line_entry[w_pick][LINE_BITS-1:0];
     end
   end
 
-  // read data and write responses, dropped when nothing is outstanding
-  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_port
-    logic read_issue;
-    logic read_done;
-    logic write_issue;
-    logic write_done;
+  // response ports
+  // each R and B beat is registered as it comes and matched against the outstanding transactions
+  // in the next cycle, on the way to the side stations. rready and bready have registers of their
+  // own that drive nothing but the pins
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n_q) begin
+      response_open_q <= 1'b0;
+      rready_q <= 1'b0;
+      bready_q <= 1'b0;
+    end else begin
+      response_open_q <= 1'b1;
+      rready_q <= 1'b1;
+      bready_q <= 1'b1;
+    end
+  end
 
-    assign r_hit[lane] = axi_rvalid & response_ready_q & (axi_rid == 4'(lane)) & (|read_count_q[lane]);
-    assign b_hit[lane] = axi_bvalid & response_ready_q & (axi_bid == 4'(lane)) & (|write_count_q[lane]);
-    assign read_issue = ar_valid_q & axi_arready & (ar_id_q == 2'(lane));
-    assign read_done = r_hit[lane] & axi_rlast;
-    assign write_issue = aw_pending_q & axi_awready & (w_id_q == 2'(lane));
+  hsb_clock_gate u_r_gate (
+    .clk(clk),
+    .enable(!port_rst_n_q | axi_rvalid | r_valid_q),
+    .scan_en(scan_en),
+    .gated_clk(r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    if (!port_rst_n_q) begin
+      r_valid_q <= 1'b0;
+    end else begin
+      r_valid_q <= axi_rvalid & response_open_q;
+    end
+    r_id_q <= axi_rid;
+    r_data_q <= axi_rdata;
+    r_resp_q <= axi_rresp;
+    r_last_q <= axi_rlast;
+  end
+
+  hsb_clock_gate u_b_gate (
+    .clk(clk),
+    .enable(!port_rst_n_q | axi_bvalid | b_valid_q),
+    .scan_en(scan_en),
+    .gated_clk(b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    if (!port_rst_n_q) begin
+      b_valid_q <= 1'b0;
+    end else begin
+      b_valid_q <= axi_bvalid & response_open_q;
+    end
+    b_id_q <= axi_bid;
+    b_resp_q <= axi_bresp;
+  end
+
+  // outstanding transactions, where a beat for a lane with none is dropped
+  // an issue is counted a cycle after its handshake, which is still before its first response
+  // can leave the response register. issues and completions are counted apart and whether they
+  // differ is kept in a register of its own, so a hit leaves for the side stations two gates after
+  // the response register and only selects among values formed ahead
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_port
+    logic                        read_issue;
+    logic                        read_done;
+    logic                        write_issue;
+    logic                        write_done;
+    logic                        read_last;
+    logic                        write_last;
+    logic                        reads_open_next;
+    logic                        writes_open_next;
+
+    assign r_hit[lane] = r_valid_q & (r_id_q == 4'(lane)) & reads_open_q[lane];
+    assign b_hit[lane] = b_valid_q & (b_id_q == 4'(lane)) & writes_open_q[lane];
+    assign read_issue = ar_issued_q & (ar_issued_lane_q == 2'(lane));
+    assign read_done = r_hit[lane] & r_last_q;
+    assign write_issue = aw_issued_q & (aw_issued_lane_q == 2'(lane));
     assign write_done = b_hit[lane];
+
+    // one transaction outstanding, so that a completion alone closes the lane
+    assign read_last = reads_issued_q[lane] == READ_COUNT_BITS'(reads_done_q[lane] + 1'b1);
+    assign write_last = writes_issued_q[lane] == WRITE_COUNT_BITS'(writes_done_q[lane] + 1'b1);
+
+    always_comb begin
+      reads_open_next = reads_open_q[lane];
+      if (read_issue && !read_done) begin
+        reads_open_next = 1'b1;
+      end else if (read_done && !read_issue) begin
+        reads_open_next = !read_last;
+      end
+      writes_open_next = writes_open_q[lane];
+      if (write_issue && !write_done) begin
+        writes_open_next = 1'b1;
+      end else if (write_done && !write_issue) begin
+        writes_open_next = !write_last;
+      end
+    end
 
     always_ff @(posedge port_clk) begin
       if (!port_rst_n_q) begin
-        read_count_q[lane] <= '0;
-        write_count_q[lane] <= '0;
+        reads_issued_q[lane] <= '0;
+        reads_done_q[lane] <= '0;
+        reads_open_q[lane] <= 1'b0;
+        writes_issued_q[lane] <= '0;
+        writes_done_q[lane] <= '0;
+        writes_open_q[lane] <= 1'b0;
       end else begin
-        if (read_issue && !read_done) begin
-          read_count_q[lane] <= read_count_q[lane] + 1'b1;
-        end else if (!read_issue && read_done) begin
-          read_count_q[lane] <= read_count_q[lane] - 1'b1;
+        if (read_issue) begin
+          reads_issued_q[lane] <= reads_issued_q[lane] + 1'b1;
         end
-        if (write_issue && !write_done) begin
-          write_count_q[lane] <= write_count_q[lane] + 1'b1;
-        end else if (!write_issue && write_done) begin
-          write_count_q[lane] <= write_count_q[lane] - 1'b1;
+        if (read_done) begin
+          reads_done_q[lane] <= reads_done_q[lane] + 1'b1;
         end
+        reads_open_q[lane] <= reads_open_next;
+        if (write_issue) begin
+          writes_issued_q[lane] <= writes_issued_q[lane] + 1'b1;
+        end
+        if (write_done) begin
+          writes_done_q[lane] <= writes_done_q[lane] + 1'b1;
+        end
+        writes_open_q[lane] <= writes_open_next;
       end
     end
 
     always_ff @(posedge port_clk) begin
       if (port_rst_n_q && read_issue) begin
-        assert (!(&read_count_q[lane]));
+        assert (READ_COUNT_BITS'(reads_issued_q[lane] - reads_done_q[lane]) != '1);
       end
       if (port_rst_n_q && write_issue) begin
-        assert (!(&write_count_q[lane]));
+        assert (WRITE_COUNT_BITS'(writes_issued_q[lane] - writes_done_q[lane]) != '1);
       end
-    end
-  end
-
-  always_ff @(posedge port_clk) begin
-    if (!port_rst_n_q) begin
-      response_ready_q <= 1'b0;
-      r_valid_q <= '0;
-      b_valid_q <= '0;
-    end else begin
-      response_ready_q <= 1'b1;
-      r_valid_q <= r_hit;
-      b_valid_q <= b_hit;
-    end
-  end
-
-  always_ff @(posedge port_clk) begin
-    if (axi_rvalid && response_ready_q) begin
-      r_data_q <= axi_rdata;
-      r_last_q <= axi_rlast;
-      r_error_q <= |axi_rresp;
-    end
-    if (axi_bvalid && response_ready_q) begin
-      b_error_q <= |axi_bresp;
     end
   end
 
   // pins
-  assign axi_arvalid = ar_valid_q;
-  assign axi_arid = {2'b00, ar_id_q};
-  assign axi_araddr = ar_addr_q;
-  assign axi_arlen = {4'b0000, ar_len_q};
+  assign axi_arid = {2'b00, ar_id};
+  assign axi_araddr = ar_addr;
+  assign axi_arlen = {4'b0000, ar_len};
   assign axi_arsize = LINE_SIZE;
   assign axi_arburst = BURST_INCR;
-  assign axi_rready = response_ready_q;
+  assign axi_rready = rready_q;
   assign axi_awvalid = aw_pending_q;
   assign axi_awid = {2'b00, w_id_q};
   assign axi_awaddr = w_addr_q;
@@ -408,6 +544,6 @@ module hsb_axi_hub
   assign axi_wdata = w_data_q;
   assign axi_wstrb = '1;
   assign axi_wlast = 1'b1;
-  assign axi_bready = response_ready_q;
+  assign axi_bready = bready_q;
 
 endmodule

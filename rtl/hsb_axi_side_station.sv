@@ -78,10 +78,12 @@ module hsb_axi_side_station
   logic                           high_write;
 
   logic [1:0]                     r_valid_q;
+  logic                           r_any_q;
   logic [LINE_BITS-1:0]           r_data_q;
   logic                           r_last_q;
   logic                           r_error_q;
   logic [1:0]                     b_valid_q;
+  logic                           b_any_q;
   logic                           b_error_q;
 
   always_ff @(posedge clk) begin
@@ -98,9 +100,9 @@ module hsb_axi_side_station
                       | low_valid_q
                       | line_valid_q
                       | (|r_valid)
-                      | (|r_valid_q)
+                      | r_any_q
                       | (|b_valid)
-                      | (|b_valid_q);
+                      | b_any_q;
 
   hsb_clock_gate u_gate (
     .clk(clk),
@@ -220,13 +222,18 @@ module hsb_axi_side_station
   end
 
   // read data and write responses
+  // the valids to the lanes drive nothing else, and the clock gate keeps its own copies
   always_ff @(posedge gated_clk) begin
     if (!rst_n_q) begin
       r_valid_q <= 2'b00;
       b_valid_q <= 2'b00;
+      r_any_q <= 1'b0;
+      b_any_q <= 1'b0;
     end else begin
       r_valid_q <= r_valid;
       b_valid_q <= b_valid;
+      r_any_q <= |r_valid;
+      b_any_q <= |b_valid;
     end
   end
 

@@ -17,11 +17,12 @@ module hsb_bus_station #(
   logic             skid_valid_q;
   logic [WIDTH-1:0] skid_data_q;
   logic             in_ready_q;
+  logic             ready_q;
   logic             accept;
   logic             out_free;
   logic             skid_valid_next;
 
-  assign accept = in_valid & in_ready_q;
+  assign accept = in_valid & ready_q;
   assign out_free = !out_valid_q | out_ready;
 
   always_comb begin
@@ -33,28 +34,31 @@ module hsb_bus_station #(
     end
   end
 
-  // ready is a register of its own so that it stays low through reset
+  // ready is a register of its own so that it stays low through reset, and in_ready has a copy
+  // that drives nothing but the port, so that it can be placed next to the producer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
+      ready_q <= 1'b0;
       in_ready_q <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid_q <= skid_valid_q | accept;
       end
       skid_valid_q <= skid_valid_next;
+      ready_q <= !skid_valid_next;
       in_ready_q <= !skid_valid_next;
     end
   end
 
+  // the data registers load on register states alone, the skid entry whenever it is empty and the
+  // output register whenever it is free, so in_valid reaches only the three state registers
   always_ff @(posedge clk) begin
-    if (out_free && skid_valid_q) begin
-      out_data_q <= skid_data_q;
-    end else if (out_free && accept) begin
-      out_data_q <= in_data;
+    if (out_free) begin
+      out_data_q <= skid_valid_q ? skid_data_q : in_data;
     end
-    if (!out_free && accept) begin
+    if (ready_q) begin
       skid_data_q <= in_data;
     end
   end
@@ -62,6 +66,6 @@ module hsb_bus_station #(
   assign in_ready = in_ready_q;
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
-  assign holding = out_valid_q | !in_ready_q;
+  assign holding = out_valid_q | !ready_q;
 
 endmodule

@@ -19,7 +19,6 @@ module hsb_feedback_port (
   logic gated_clk;
   logic clock_enable;
   logic ready_q;
-  logic station_ready;
   logic station_holding;
 
   always_ff @(posedge clk) begin
@@ -44,20 +43,20 @@ module hsb_feedback_port (
     end
   end
 
+  // the station is held in reset until the tables are ready, so that feedback_ready comes straight
+  // from the station's ready register
   hsb_bus_station #(
     .WIDTH(32)
   ) u_station (
     .clk(gated_clk),
-    .rst_n(rst_n_q),
-    .in_valid(feedback_valid & ready_q),
-    .in_ready(station_ready),
+    .rst_n(rst_n_q & ready_q),
+    .in_valid(feedback_valid),
+    .in_ready(feedback_ready),
     .in_data(feedback_msg),
     .out_valid(msg_valid),
     .out_ready(msg_ready),
     .out_data(msg_data),
     .holding(station_holding)
   );
-
-  assign feedback_ready = station_ready & ready_q;
 
 endmodule

@@ -286,6 +286,8 @@ module hsb_axi_hub_tb;
   int        latency_expect[LANES][$];
   int        latency_min = 1000;
   int        latency_max_seen = 0;
+  int        quick_reads = 0;
+  int        quick_writes = 0;
 
   function automatic int pick_ready_id(input bit reads);
     int ids[$];
@@ -374,6 +376,9 @@ module hsb_axi_hub_tb;
           logic [ADDR_BITS-1:0] addr;
           burst = read_pending[id][0];
           addr = burst.addr + ADDR_BITS'(64 * int'(burst.beat));
+          if (burst.beat == 0 && burst.due == cycle) begin
+            quick_reads++;
+          end
           axi_rvalid <= 1'b1;
           axi_rid <= 4'(id);
           axi_rdata <= line_of(addr);
@@ -448,6 +453,9 @@ module hsb_axi_hub_tb;
         end else if (id >= 0 && $urandom_range(99) < b_rate) begin
           response_t response;
           response = write_pending[id].pop_front();
+          if (response.due == cycle) begin
+            quick_writes++;
+          end
           axi_bvalid <= 1'b1;
           axi_bid <= 4'(id);
           axi_bresp <= error_at(response.addr) ? 2'b10 : 2'b00;
@@ -573,6 +581,23 @@ module hsb_axi_hub_tb;
       errors++;
     end
     drain();
+
+    // sparse traffic answered in the cycle after each request, so that a response meets a lane
+    // that had nothing outstanding until that request
+    read_rate = 3;
+    write_rate = 3;
+    latency_max = 0;
+    stray_rate = 3;
+    quick_reads = 0;
+    quick_writes = 0;
+    lanes_run = 1'b1;
+    repeat (5000) @(posedge clk);
+    drain();
+    $display("sparse traffic: %0d reads and %0d writes answered at once", quick_reads, quick_writes);
+    if (quick_reads < 200 || quick_writes < 200) begin
+      $display("ERROR: too few responses in the cycle after their request");
+      errors++;
+    end
 
     // reset alone in mid-traffic, then stale beats, then traffic from the first cycle
     read_rate = 40;
