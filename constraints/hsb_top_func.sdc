@@ -78,19 +78,22 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[24]}]
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer resolves the release of rst_n, so there is no hold check
 set_false_path -hold -from [get_ports rst_n]
-# hresetn asserts at any time and feeds its synchronizer and the bridge's ready, so it is bounded to one hclk period
+# hresetn asserts at any time and feeds its synchronizer, the bridge's ready and the synchronous clear of its
+# pending transfer, so it is bounded to one hclk period
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 # the synchronizer resolves the release of hresetn, so there is no hold check
 set_false_path -hold -from [get_ports hresetn]
 
 # clock crossings
-# hclk to clk carries the ahb request toggle into its synchronizer and the address and write data that it
-# qualifies, which are held until the acknowledge returns, so one core period bounds them
+# hclk to clk carries the request level of the four-phase handshake into its synchronizer, and the write flag,
+# address, write data and commit level, which are held from the rising request until the acknowledge has fallen
+# and are used only once the synchronized request has changed, so one core period bounds them
 set_max_delay 678 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # the two clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# clk to hclk carries the acknowledge toggle, the held read data, the interrupt and the core's ready, each
-# into a synchronizer or qualified by one, so one core period bounds them as well
+# clk to hclk carries the acknowledge level into its synchronizer, the read data held from the rising acknowledge
+# until the next request, the interrupt and the core's ready, each into a synchronizer or qualified by one, so one
+# core period bounds them as well
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # the two clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
