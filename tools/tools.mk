@@ -71,3 +71,6 @@ sim:
 			$$bench $$parameter || status=1; \
 	done; \
 	exit $$status
+
+# the simulator in the project checks of checks/checks.mk
+include tools/xcheck.mk
