@@ -7,6 +7,7 @@ read_libraries
 read_verilog $::env(NETLIST)
 link_design $level
 read_constraints
+router_hooks
 
 # outline
 switch $level {

@@ -2,19 +2,22 @@ LAYOUT_DIR ?= build
 LAYOUT_FLOW := flow
 LAYOUT_LEVELS := hsb_lane hsb_page_manager hsb_top
 LAYOUT_PARTITIONS := hsb_lane hsb_page_manager
-LAYOUT_STAGES := floorplan scan_swap power global_place scan_stitch place
+LAYOUT_STAGES := floorplan scan_swap power global_place scan_stitch place cts global_route route
 
 # the router is named by the tools' make include, which overrides this default
 PNR ?= openroad -no_init
 PICTURE ?= openroad -no_init
 
-layout_common := $(LAYOUT_FLOW)/setup.tcl
+layout_common := $(LAYOUT_FLOW)/setup.tcl $(ROUTER_HOOKS)
 layout_stage_scripts.floorplan := $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/placing.tcl
 layout_stage_scripts.scan_swap := $(LAYOUT_FLOW)/scan_swap.tcl
 layout_stage_scripts.power := $(LAYOUT_FLOW)/power.tcl
 layout_stage_scripts.global_place := $(LAYOUT_FLOW)/global_place.tcl
 layout_stage_scripts.scan_stitch := $(LAYOUT_FLOW)/scan_stitch.tcl
 layout_stage_scripts.place := $(LAYOUT_FLOW)/place.tcl
+layout_stage_scripts.cts := $(LAYOUT_FLOW)/cts.tcl
+layout_stage_scripts.global_route := $(LAYOUT_FLOW)/global_route.tcl
+layout_stage_scripts.route := $(LAYOUT_FLOW)/route.tcl
 
 NETLIST_hsb_lane ?= $(LAYOUT_DIR)/hsb_lane/synth.v
 NETLIST_hsb_page_manager ?= $(LAYOUT_DIR)/hsb_page_manager/synth.v
@@ -23,9 +26,18 @@ SDC_hsb_lane ?= constraints/hsb_lane_func.sdc
 SDC_hsb_page_manager ?= constraints/hsb_page_manager_func.sdc
 SDC_hsb_top ?= constraints/hsb_top_func.sdc
 PARTITION_LEFS ?= $(foreach part,$(LAYOUT_PARTITIONS),$(LAYOUT_DIR)/$(part)/$(part).lef)
+LAYOUT_CORNERS := slow typical fast
+partition_libs = $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib)
+PARTITION_VIEWS := $(PARTITION_LEFS) $(foreach part,$(LAYOUT_PARTITIONS),$(call partition_libs,$(part)))
+PARTITION_GDS := $(foreach part,$(LAYOUT_PARTITIONS),$(LAYOUT_DIR)/$(part)/final.gds)
 
-.PHONY: layout-force $(addprefix place-,$(LAYOUT_LEVELS)) $(addprefix floorplan-,$(LAYOUT_LEVELS)) \
-  $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
+# stage that a partition's views are written from: route, or global_route or cts to let the top
+# start before the partition is routed
+VIEW_SOURCE_hsb_lane ?= route
+VIEW_SOURCE_hsb_page_manager ?= route
+
+.PHONY: layout layout-force $(foreach target,floorplan place cts global-route route gds check-floorplan,\
+  $(addprefix $(target)-,$(LAYOUT_LEVELS))) $(addprefix views-,$(LAYOUT_PARTITIONS))
 layout-force:
 
 # A stamp holds the hash of a stage's inputs and settings and is rewritten only when that hash
@@ -44,13 +56,17 @@ $(LAYOUT_DIR)/outline/outline.tcl: $(LAYOUT_DIR)/outline/outline.stamp
 
 # settings that a stage of a level reads
 layout_env = LEVEL=$(1) RESULTS=$(LAYOUT_DIR)/$(1) OUTLINE=$(LAYOUT_DIR)/outline/outline.tcl \
-  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(if $(filter hsb_top,$(1)),PARTITION_LEFS="$(PARTITION_LEFS)")
+  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(if $(filter hsb_top,$(1)),PARTITION_LEFS="$(PARTITION_LEFS)") \
+  $(if $(ROUTER_HOOKS),ROUTER_HOOKS=$(ROUTER_HOOKS))
 
 layout_previous.scan_swap := floorplan
 layout_previous.power := scan_swap
 layout_previous.global_place := power
 layout_previous.scan_stitch := global_place
 layout_previous.place := scan_stitch
+layout_previous.cts := place
+layout_previous.global_route := cts
+layout_previous.route := global_route
 
 # $(1) level, $(2) stage
 define layout_stage_rules
@@ -58,6 +74,7 @@ $(LAYOUT_DIR)/$(1)/$(2).stamp: $(layout_common) $(layout_stage_scripts.$(2)) $(L
     $(LAYOUT_DIR)/outline/outline.tcl \
     $(if $(layout_previous.$(2)),$(LAYOUT_DIR)/$(1)/$(layout_previous.$(2)).odb,$(NETLIST_$(1)) $(LAYOUT_FLOW)/$(1)/floorplan.tcl \
     $(if $(filter hsb_top,$(1)),$(PARTITION_LEFS))) \
+    $(if $(filter hsb_top,$(1)),$(PARTITION_VIEWS)) \
     $(wildcard $(SDC_$(1))) layout-force
 	$$(call layout_stamp,$$(filter-out layout-force,$$^),$(call layout_env,$(1)))
 $(LAYOUT_DIR)/$(1)/$(2).odb: $(LAYOUT_DIR)/$(1)/$(2).stamp
@@ -68,8 +85,49 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage_rules,$(level),$(stage)))))
 
-# the top reads the partitions' abstracts, which their placement writes
-$(foreach part,$(LAYOUT_PARTITIONS),$(eval $(LAYOUT_DIR)/$(part)/$(part).lef: $(LAYOUT_DIR)/$(part)/place.odb))
+# partition views: the abstract, then each corner's timing in a session of its own
+define layout_view_rules
+$(LAYOUT_DIR)/$(1)/views.stamp: $(layout_common) $(LAYOUT_FLOW)/views.tcl $(LAYOUT_FLOW)/$(1)/settings.tcl \
+    $(LAYOUT_DIR)/$(1)/$(VIEW_SOURCE_$(1)).odb $(if $(filter route,$(VIEW_SOURCE_$(1))),$(LAYOUT_DIR)/$(1)/final.spef) \
+    $(wildcard $(SDC_$(1))) layout-force
+	$$(call layout_stamp,$$(filter-out layout-force,$$^),$(call layout_env,$(1)) VIEW_SOURCE=$(VIEW_SOURCE_$(1)))
+$(LAYOUT_DIR)/$(1)/$(1).lef $(call partition_libs,$(1)) &: $(LAYOUT_DIR)/$(1)/views.stamp
+	for view in lef $(LAYOUT_CORNERS); do \
+	  env $(call layout_env,$(1)) VIEW_SOURCE=$(VIEW_SOURCE_$(1)) VIEW=$$$$view $(PNR) -exit $(LAYOUT_FLOW)/views.tcl \
+	    > $(LAYOUT_DIR)/$(1)/views_$$$$view.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/views_$$$$view.log; exit 1; }; \
+	done
+views-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(call partition_libs,$(1))
+endef
+$(foreach part,$(LAYOUT_PARTITIONS),$(eval $(call layout_view_rules,$(part))))
+
+# the routed design's netlist and parasitics come with its database
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(LAYOUT_DIR)/$(level)/final.spef $(LAYOUT_DIR)/$(level)/final.def: \
+  $(LAYOUT_DIR)/$(level)/route.odb))
+
+# gds: the routed DEF with the kit's cell layouts and, at the top, the partitions' own gds; the
+# fakeram macros have no layout in the kit and stay empty cells
+PYTHON_EXE ?= python3
+layout_platform = $(FLOW_HOME)/platforms/asap7
+layout_lefs = $(layout_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(layout_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeram_256x64,$(layout_platform)/lef/$(macro).lef)
+layout_gds = $(foreach vt,R L SL,$(layout_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeram.*
+
+define layout_gds_rules
+$(LAYOUT_DIR)/$(1)/gds.stamp: $(LAYOUT_FLOW)/merge_gds.py $(LAYOUT_DIR)/$(1)/final.def \
+    $(if $(filter hsb_top,$(1)),$(PARTITION_LEFS) $(PARTITION_GDS)) layout-force
+	$$(call layout_stamp,$$(filter-out layout-force,$$^),$(GDS_ALLOW_EMPTY))
+$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/gds.stamp
+	$(PYTHON_EXE) $(LAYOUT_FLOW)/merge_gds.py --def $(LAYOUT_DIR)/$(1)/final.def --top $(1) \
+	  --tech $(layout_platform)/KLayout/asap7.lyt $$(addprefix --lef ,$(layout_lefs)) \
+	  $(if $(filter hsb_top,$(1)),$$(addprefix --lef ,$(PARTITION_LEFS))) \
+	  $$(addprefix --gds ,$(layout_gds)) $(if $(filter hsb_top,$(1)),$$(addprefix --gds ,$(PARTITION_GDS))) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ > $(LAYOUT_DIR)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1)/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/$(1)/gds.log
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_gds_rules,$(level))))
 
 # pictures
 define layout_picture_rules
@@ -88,3 +146,10 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval check-floorplan-$(level): $(LAYOUT_DIR)/
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): $(LAYOUT_DIR)/$(level)/floorplan.png))
 $(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): $(LAYOUT_DIR)/$(level)/place.png))
+$(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): $(LAYOUT_DIR)/$(level)/cts.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval global-route-$(level): $(LAYOUT_DIR)/$(level)/global_route.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): $(LAYOUT_DIR)/$(level)/route.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval gds-$(level): $(LAYOUT_DIR)/$(level)/final.gds))
+
+# partitions first: the top's stages need their views and gds
+layout: $(addprefix gds-,$(LAYOUT_PARTITIONS)) gds-hsb_top

@@ -3,8 +3,7 @@ begin_stage place
 load_stage scan_stitch
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# slvt cells stay out of repair, since at most 32% of the cells may be slvt
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* ICG* *_ASAP7_75t_SL}
+set_dont_use $repair_dont_use
 
 # placement on the stitched netlist, timing-driven where constraints exist
 set options [list -density $placement_density -routability_driven -skip_io -incremental]
@@ -54,9 +53,6 @@ if {[timing_ready]} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/place_timing.rpt
 }
 
-if {$level ne "hsb_top"} {
-  write_abstract_lef -bloat_occupied_layers $results/$level.lef
-}
 save_stage place
 
 # congestion estimate from a global route that is not kept

@@ -9,20 +9,52 @@ set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeram_256x6
 set partition_masters {hsb_lane hsb_page_manager}
 set tap_master TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
+# slvt cells stay out of repair, since at most 32% of the cells may be slvt
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* ICG* *_ASAP7_75t_SL}
 
 source $::env(OUTLINE)
 
-proc read_libraries {} {
-  global platform macro_masters
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]] 0]
+# liberty for the given corners: the kit's cells, the srams, which have one typical view only, and at
+# the top the partitions' own views
+array set corner_code {slow SS typical TT fast FF}
+proc read_libraries {{corners slow}} {
+  global platform macro_masters corner_code
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    set code $corner_code($corner)
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty {*}$options [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_2*.lib.gz]] 0]
+      }
+      read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    }
+    foreach macro $macro_masters {
+      read_liberty {*}$options $platform/lib/NLDM/$macro.lib
+    }
+    foreach lib [partition_libraries $corner] {
+      read_liberty {*}$options $lib
+    }
   }
-  foreach macro $macro_masters {
-    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+proc partition_libraries {corner} {
+  set libs {}
+  if {[info exists ::env(PARTITION_LEFS)]} {
+    foreach lef $::env(PARTITION_LEFS) {
+      set lib [file rootname $lef]_$corner.lib
+      if {![file exists $lib]} {
+        error "no $corner timing view of [file rootname [file tail $lef]] ($lib)"
+      }
+      lappend libs $lib
+    }
   }
+  return $libs
 }
 
 proc read_physical {} {
@@ -49,17 +81,27 @@ proc read_constraints {} {
     puts "note: no constraints read, so timing is not reported"
   }
   source $platform/setRC.tcl
+  # the platform prices clock wires as more resistive than m2, but trees are routed on m4 and above
+  set_wire_rc -clock -layer M5
 }
 
 proc timing_ready {} {
   return [expr {[info exists ::env(SDC)] && [file exists $::env(SDC)] && [llength [all_clocks]] > 0}]
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
   global results
-  read_libraries
+  read_libraries $corners
   read_db $results/$name.odb
   read_constraints
+  router_hooks
+}
+
+# settings of the router that are not OpenROAD's, kept with the tools
+proc router_hooks {} {
+  if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+    uplevel #0 [list source $::env(ROUTER_HOOKS)]
+  }
 }
 
 proc save_stage {name} {
@@ -130,6 +172,126 @@ proc report_figure {name value} {
   set handle [open $results/$stage.figures a]
   puts $handle "$name $value"
   close $handle
+}
+
+# cells without taps, end caps and fill
+proc report_cell_figures {} {
+  lassign [core_box] x_low y_low x_high y_high
+  set cell_area 0.0
+  set macro_area 0.0
+  set cell_count 0
+  set slvt_count 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![$master isEndCap]
+        && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cell_count
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_count
+      }
+    }
+  }
+  report_figure cells $cell_count
+  report_figure slvt_pct [format %.1f [expr {100.0 * $slvt_count / max($cell_count, 1)}]]
+  report_figure cell_area_um2 [format %.1f $cell_area]
+  report_figure utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / (($x_high - $x_low) * ($y_high - $y_low))}]]
+}
+
+# setup at the slow corner and hold at the fast one, where both are loaded
+proc report_timing_figures {} {
+  report_figure wns_ps [format %.1f [sta::worst_slack -max]]
+  report_figure tns_ps [format %.1f [sta::total_negative_slack -max]]
+  report_figure failing_endpoints [sta::endpoint_violation_count max]
+  report_figure hold_wns_ps [format %.1f [sta::worst_slack -min]]
+  report_figure hold_tns_ps [format %.1f [sta::total_negative_slack -min]]
+  report_figure hold_failing_endpoints [sta::endpoint_violation_count min]
+}
+
+# clock arrival at the registers, at the clock gates of the rtl and at the partitions' clock pins,
+# late (slow corner) and early (fast corner)
+proc report_clock_figures {} {
+  global results stage partition_masters
+  set handle [open $results/${stage}_latency.rpt w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set early {}
+    set late {}
+    set arrivals {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+      lappend early [get_property $pin arrival_min_rise]
+      lappend late [get_property $pin arrival_max_rise]
+      lappend arrivals [list [get_full_name $pin] [lindex $late end]]
+    }
+    if {[llength $late] == 0} {
+      continue
+    }
+    set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    report_figure latency_${name}_ps [format "%.1f %.1f %.1f" [tcl::mathfunc::min {*}$late] $late_mean [tcl::mathfunc::max {*}$late]]
+    report_figure early_latency_${name}_ps [format "%.1f %.1f" [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+    puts $handle [format "%-60s %8s %8s %8s" "registers of $name" min mean max]
+    puts $handle [format "%-60s %8.1f %8.1f %8.1f" "  late" [tcl::mathfunc::min {*}$late] $late_mean [tcl::mathfunc::max {*}$late]]
+    puts $handle [format "%-60s %8.1f %8s %8.1f" "  early" [tcl::mathfunc::min {*}$early] "" [tcl::mathfunc::max {*}$early]]
+    set arrivals [lsort -real -index 1 $arrivals]
+    foreach entry [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
+      puts $handle [format "%-60s %8s %8s %8.1f" "  [lindex $entry 0]" "" "" [lindex $entry 1]]
+    }
+  }
+  puts $handle [format "\n%-60s %8s %8s" "clock pin" early late]
+  set gate_late {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [string match *u_icg [$inst getName]]} {
+      set pin_name [$inst getName]/CLK
+    } elseif {[lsearch -exact $partition_masters $master] >= 0} {
+      set pin_name [$inst getName]/clk
+    } else {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {[string match ICG* $master]} {
+      lappend gate_late $late
+    }
+    puts $handle [format "%-60s %8.1f %8.1f" $pin_name [get_property $pin arrival_min_rise] $late]
+  }
+  close $handle
+  if {[llength $gate_late] > 0} {
+    report_figure gate_latency_ps [format "%.1f %.1f" [tcl::mathfunc::min {*}$gate_late] [tcl::mathfunc::max {*}$gate_late]]
+  }
+  tee -quiet -file $results/${stage}_skew.rpt report_clock_skew
+  tee -quiet -append -file $results/${stage}_skew.rpt {report_clock_skew -hold}
+  tee -quiet -append -file $results/${stage}_skew.rpt {report_clock_latency -include_internal_latency}
+}
+
+# figures that an earlier stage wrote, by name
+proc read_figures {name} {
+  global results
+  set figures {}
+  set handle [open $results/$name.figures]
+  foreach line [split [string trim [read $handle]] \n] {
+    dict set figures [lindex $line 0] [lrange $line 1 end]
+  }
+  close $handle
+  return $figures
+}
+
+# usage and overflow of the last congestion table in a global route's log
+proc route_overflow {log} {
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set tables [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text]
+  if {[llength $tables] == 0} {
+    error "no congestion table in $log"
+  }
+  return [lrange $tables end-1 end]
 }
 
 # tie cells, and the buffers and inverters behind them, that drive only the given nets once

@@ -7,3 +7,15 @@ set async_inputs {}
 
 # placement
 set placement_density 0.65
+
+# clock tree
+# lvt buffers take about a quarter off the insertion delay of rvt ones
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 30
+# flat timing reads hold inside a partition a few ps worse than the partition alone
+set hold_margin 10
+
+# routing
+set route_adjustment 0.10
+# a global route that misses setup by more than this is not routed in detail
+set route_wns_floor_ps -68

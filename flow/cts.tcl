@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] setup.tcl]
+begin_stage cts
+load_stage place {slow fast}
+
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use $repair_dont_use
+# the kit's hold buffers fall under the *xp* pattern, and hold repair needs them
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+# the tree builder puts bare sram clock pins on a macro tree of their own, clocked some 150 ps ahead
+# of the registers; behind a buffer of its own each sram is balanced like a register
+foreach sram [block_instances $macro_masters] {
+  set pin_box [[$sram findITerm clk] getBBox]
+  set sram_box [$sram getBBox]
+  set y [to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  if {[$pin_box xMin] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xMax]} {
+    set x [expr {[to_microns [$sram_box xMin]] - 3.0}]
+  } else {
+    set x [expr {[to_microns [$sram_box xMax]] + 3.0}]
+  }
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins [$sram getName]/clk] \
+    -location [list $x $y] -buffer_name sram_clock_buffer -net_name sram_clock
+}
+detailed_placement
+
+# tree
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
+detailed_placement
+
+# timing with the tree: the constraints again, now with port delays at the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_figure setup_wns_before_repair_ps [format %.1f [sta::worst_slack -max]]
+report_figure hold_wns_before_repair_ps [format %.1f [sta::worst_slack -min]]
+
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# figures
+estimate_parasitics -placement
+report_cell_figures
+report_timing_figures
+report_clock_figures
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $results/cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $results/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/cts_timing.rpt
+report_cts -out_file $results/cts_tree.rpt
+
+save_stage cts

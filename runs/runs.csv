@@ -1,0 +1,18 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
+c1,2026-12-21,940213e+,hsb_page_manager,cts,,,,,,,"SRAM clocks at 281-291 ps on buffers of their own against registers at 268-297 ps; 150 ps on the netlist's net; 380-450 ps on the nearest leaf"
+c2,2026-12-21,940213e+,hsb_page_manager,place,-11.1,-47.7,,0,,1200.1,ideal clocks
+c2,2026-12-21,940213e+,hsb_page_manager,cts,-115.7,-1404.3,10.1,,,1279.5,root gate enables from input ports
+c2,2026-12-21,940213e+,hsb_page_manager,global_route,-147.3,-1620.0,10.1,3,,1328.4,adjustment 0.15
+c2,2026-12-21,bfdfec5+,hsb_page_manager,global_route,-142.0,-2341.8,10.1,0,,1329.4,adjustment 0.10; not routed (WNS beyond -68 ps)
+c3,2026-12-21,940213e+,hsb_lane,place,-187.6,-11177.9,,0,,7664.2,ideal clocks
+c3,2026-12-21,940213e+,hsb_lane,cts,-280.4,-48365.6,0.8,,,8195.6,root and inferred clock gate enables
+c3,2026-12-21,940213e+,hsb_lane,global_route,-283.6,-43090.6,0.8,265,,8408.6,adjustment 0.15 with crosstalk buffers
+c3,2026-12-21,bfdfec5+,hsb_lane,global_route,-281.4,-58860.9,0.8,11,,8367.3,adjustment 0.10; not routed (WNS and overflow)
+c4,2026-12-21,940213e+,hsb_top,global_route,-1512.6,-1339919.8,-175.6,152519,,8979.5,partition views from global route; 23014 crosstalk buffers; adjustment 0.25
+c4,2026-12-21,bfdfec5+,hsb_top,global_route,-514.9,-342570.4,-0.9,10433,,6795.3,crosstalk buffers off; adjustment 0.25
+c4,2026-12-21,bfdfec5+,hsb_top,cts,-193.5,-36545.8,7.0,,,6162.2,register latency 242-629 ps
+c4,2026-12-21,bfdfec5+,hsb_top,global_route,-593.4,-358284.7,1.0,7,,6669.8,adjustment 0.10; not routed (WNS and overflow)
+c5,2026-12-21,bfdfec5+,hsb_top,place,-1369.7,-364095.1,,769975,,6140.9,side stations fenced over half the band each; dropped
+c5,2026-12-21,bfdfec5+,hsb_top,place,-214.3,-5082.2,,76880,,5799.3,side stations fenced at half density over the lane channels; dropped
+c7,2026-12-21,bfdfec5+,hsb_page_manager,route,127.3,0.0,6.1,0,0,1318.2,trial at 1000 ps in a scratch folder to exercise route and GDS; not a result at 678 ps
+c3,2026-12-21,bfdfec5+,hsb_lane,global_route,-307.2,-61027.2,0.8,12,,8350.5,placement density 0.55 in a scratch folder; congestion unchanged at the SRAM channel mouths
