@@ -70,11 +70,21 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=one_lane_retx",
+      "+test=ack_race",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=pages_short",
+      "+test=prepare_cancel",
+      "+test=new_data_reuse",
+      "+test=rules"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/hsb_model/__init__.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",
