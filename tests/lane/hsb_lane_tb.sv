@@ -1,0 +1,1055 @@
+`timescale 1ns / 1ps
+
+module hsb_lane_tb;
+  import hsb_pkg::*;
+
+  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam int STALL_LIMIT = 20000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  longint cycle = 0;
+  int errors = 0;
+
+  always #0.5 clk = !clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ports
+  logic [3:0]                slot_in_valid = '0;
+  logic [3:0]                slot_in_ready;
+  logic [4*SLOT_BITS-1:0]    slot_in_data = '0;
+  logic [3:0]                slot_out_valid;
+  logic [3:0]                slot_out_ready = '0;
+  logic [4*SLOT_BITS-1:0]    slot_out_data;
+  logic                      axi_ar_valid;
+  logic                      axi_ar_ready = 1'b0;
+  logic [ADDR_BITS-1:0]      axi_ar_addr;
+  logic [3:0]                axi_ar_len;
+  logic                      axi_r_valid = 1'b0;
+  logic [LINE_BITS-1:0]      axi_r_data = '0;
+  logic                      axi_r_last = 1'b0;
+  logic                      axi_r_error = 1'b0;
+  logic                      axi_w_valid;
+  logic                      axi_w_ready = 1'b0;
+  logic [ADDR_BITS-1:0]      axi_w_addr;
+  logic [HALF_LINE_BITS-1:0] axi_w_data;
+  logic                      axi_w_last;
+  logic                      axi_b_valid = 1'b0;
+  logic                      axi_b_error = 1'b0;
+  logic                      pm_req_valid;
+  logic                      pm_req_ready = 1'b0;
+  logic [PM_OP_BITS-1:0]     pm_req_op;
+  logic [PM_REQ_BITS-1:0]    pm_req_data;
+  logic                      pm_rsp_valid = 1'b0;
+  logic [PM_RSP_BITS-1:0]    pm_rsp_data = '0;
+  logic                      pm_prep_valid = 1'b0;
+  logic                      pm_prep_ready;
+  logic [DESC_BITS-1:0]      pm_prep_desc = '0;
+  logic                      cfg_enable = 1'b0;
+  logic [2:0]                cfg_width_max = 3'd6;
+  logic [BASE_BITS-1:0]      cfg_base = 17'h0_1a2b;
+  logic                      stat_block_done;
+  logic                      stat_unstored;
+  logic                      stat_axi_error;
+  logic                      stat_idle;
+  logic [3:0]                scan_out;
+
+  hsb_lane u_dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .scan_in         (4'd0),
+    .scan_out        (scan_out),
+    .slot_in_valid   (slot_in_valid),
+    .slot_in_ready   (slot_in_ready),
+    .slot_in_data    (slot_in_data),
+    .slot_out_valid  (slot_out_valid),
+    .slot_out_ready  (slot_out_ready),
+    .slot_out_data   (slot_out_data),
+    .axi_ar_valid    (axi_ar_valid),
+    .axi_ar_ready    (axi_ar_ready),
+    .axi_ar_addr     (axi_ar_addr),
+    .axi_ar_len      (axi_ar_len),
+    .axi_r_valid     (axi_r_valid),
+    .axi_r_data      (axi_r_data),
+    .axi_r_last      (axi_r_last),
+    .axi_r_error     (axi_r_error),
+    .axi_w_valid     (axi_w_valid),
+    .axi_w_ready     (axi_w_ready),
+    .axi_w_addr      (axi_w_addr),
+    .axi_w_data      (axi_w_data),
+    .axi_w_last      (axi_w_last),
+    .axi_b_valid     (axi_b_valid),
+    .axi_b_error     (axi_b_error),
+    .pm_req_valid    (pm_req_valid),
+    .pm_req_ready    (pm_req_ready),
+    .pm_req_op       (pm_req_op),
+    .pm_req_data     (pm_req_data),
+    .pm_rsp_valid    (pm_rsp_valid),
+    .pm_rsp_data     (pm_rsp_data),
+    .pm_prep_valid   (pm_prep_valid),
+    .pm_prep_ready   (pm_prep_ready),
+    .pm_prep_desc    (pm_prep_desc),
+    .cfg_enable      (cfg_enable),
+    .cfg_width_max   (cfg_width_max),
+    .cfg_base        (cfg_base),
+    .stat_block_done (stat_block_done),
+    .stat_unstored   (stat_unstored),
+    .stat_axi_error  (stat_axi_error),
+    .stat_idle       (stat_idle)
+  );
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR at cycle %0d: %s", cycle, what);
+    end
+  endfunction
+
+  // stall settings, in percent of cycles that are ready or valid
+  int in_rate = 100;
+  int out_rate = 100;
+  int pass_rate = 0;
+  bit pass_enable = 1'b1;
+  int ar_rate = 100;
+  int r_rate = 100;
+  int w_rate = 100;
+  int pm_rate = 100;
+  int pm_latency_min = 4;
+  int pm_latency_max = 10;
+  int r_latency_min = 20;
+  int r_latency_max = 60;
+  int b_latency_min = 10;
+  int b_latency_max = 40;
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // compression reference
+  function automatic int llr_width(int x);
+    int b;
+    b = 1;
+    if (x >= 0) begin
+      while ((1 << (b - 1)) <= x) b++;
+    end else begin
+      while (-(1 << (b - 1)) > x) b++;
+    end
+    return b;
+  endfunction
+
+  logic [LINE_BITS-1:0]   ref_lines [$];
+  logic [HEADER_BITS-1:0] ref_headers [$];
+  byte                    ref_stored [];
+
+  function automatic void compress(input byte llr [], input int width_max);
+    int groups;
+    int limit;
+    int position;
+    int total_bits;
+    int line_count;
+    int w [];
+    int e [];
+    int start [];
+    int slot_count [];
+    groups = llr.size() / 32;
+    limit = width_max < 3 ? 3 : (width_max > 6 ? 6 : width_max);
+    w = new[groups];
+    e = new[groups];
+    start = new[groups];
+    ref_stored = new[llr.size()];
+    position = 0;
+    for (int g = 0; g < groups; g++) begin
+      int big;
+      big = 1;
+      for (int i = 0; i < 32; i++) begin
+        int b;
+        b = llr_width(int'(llr[32 * g + i]));
+        if (b > big) big = b;
+      end
+      w[g] = big < 3 ? 3 : (big > limit ? limit : big);
+      e[g] = big > w[g] ? big - w[g] : 0;
+      start[g] = position;
+      position += 32 * w[g];
+    end
+    total_bits = position;
+    line_count = (total_bits + LINE_BITS - 1) / LINE_BITS;
+    ref_lines.delete();
+    ref_headers.delete();
+    for (int l = 0; l < line_count; l++) begin
+      ref_lines.push_back('0);
+      ref_headers.push_back('0);
+    end
+    slot_count = new[line_count];
+    for (int g = 0; g < groups; g++) begin
+      int l;
+      logic [HEADER_BITS-1:0] entry;
+      l = start[g] / LINE_BITS;
+      entry = ref_headers[l];
+      entry[3 + 5 * slot_count[l] +: 5] = 5'((w[g] - 3) | (e[g] << 2));
+      slot_count[l]++;
+      entry[2:0] = 3'(slot_count[l]);
+      ref_headers[l] = entry;
+      for (int i = 0; i < 32; i++) begin
+        int x;
+        int field;
+        x = int'(llr[32 * g + i]);
+        field = x >>> e[g];
+        ref_stored[32 * g + i] = byte'(field << e[g]);
+        for (int j = 0; j < w[g]; j++) begin
+          int bit_index;
+          logic [LINE_BITS-1:0] line;
+          bit_index = start[g] + i * w[g] + j;
+          line = ref_lines[bit_index / LINE_BITS];
+          line[bit_index % LINE_BITS] = field[j];
+          ref_lines[bit_index / LINE_BITS] = line;
+        end
+      end
+    end
+    begin
+      logic [HEADER_BITS-1:0] entry;
+      entry = ref_headers[line_count - 1];
+      entry[33] = 1'b1;
+      ref_headers[line_count - 1] = entry;
+    end
+  endfunction
+
+  // page manager model
+  logic [31:0] descriptor [4096];
+  logic [15:0] link [4096];
+  bit          busy [4096];
+  bit          held [4096];
+  int          page_state [4096];
+  int          free_pages [$];
+  int          reserved = 0;
+  int          reserve_limit = 4096;
+  bit          pm_pending = 1'b0;
+  int          pm_countdown;
+  logic [2:0]  pm_op_q;
+  logic [47:0] pm_data_q;
+  int          requests [8];
+  int          refused = 0;
+  int          prep_queue [$];
+
+  initial begin
+    for (int p = 0; p < 4096; p++) begin
+      descriptor[p] = '0;
+      link[p] = 16'(p + 1);
+      busy[p] = 1'b0;
+      held[p] = 1'b0;
+      page_state[p] = 0;
+      free_pages.push_back(p);
+    end
+  end
+
+  function automatic void free_chain(int d);
+    int page;
+    int count;
+    int pages;
+    page = int'(descriptor[d][11:0]);
+    pages = int'(link[descriptor[d][23:12]][15:12]);
+    count = 0;
+    while (1) begin
+      if (page_state[page] != 2) fail($sformatf("freeing page %0d that is not stored", page));
+      page_state[page] = 0;
+      free_pages.push_back(page);
+      count++;
+      if (page == int'(descriptor[d][23:12]) || count > 12) break;
+      page = int'(link[page][11:0]);
+    end
+    if (count != pages) fail($sformatf("chain of %0d has %0d pages, tail link says %0d", d, count, pages));
+  endfunction
+
+  function automatic logic [33:0] serve(logic [2:0] op, logic [47:0] data);
+    int d;
+    logic [33:0] rsp;
+    d = int'(data[11:0]);
+    rsp = '0;
+    requests[op]++;
+    case (op)
+      PM_ACQUIRE: begin
+        if (busy[d] || held[d]) begin
+          refused++;
+        end else begin
+          busy[d] = 1'b1;
+          rsp[31:0] = descriptor[d];
+          rsp[32] = 1'b1;
+          if (data[47] && free_pages.size() - reserved >= 10 && reserved + 10 <= reserve_limit) begin
+            reserved += 10;
+            rsp[33] = 1'b1;
+          end
+        end
+      end
+      PM_RESERVE: begin
+        if (free_pages.size() - reserved >= 10 && reserved + 10 <= reserve_limit) begin
+          reserved += 10;
+          rsp[33] = 1'b1;
+        end
+      end
+      PM_ALLOC: begin
+        int page;
+        if (reserved <= 0) fail("ALLOC without a reservation");
+        reserved--;
+        page = free_pages.pop_front();
+        if (page_state[page] != 0) fail($sformatf("allocating page %0d that is not free", page));
+        page_state[page] = 1;
+        rsp[11:0] = 12'(page);
+      end
+      PM_LINK_READ: begin
+        if (page_state[d] != 2) fail($sformatf("LINK_READ of page %0d that holds no stored chain", d));
+        rsp[15:0] = link[d];
+      end
+      PM_LINK_WRITE: begin
+        if (page_state[d] != 1) fail($sformatf("LINK_WRITE on page %0d not being written", d));
+        link[d] = {4'd0, data[23:12]};
+      end
+      PM_RELEASE: begin
+        int pages;
+        int head;
+        int tail;
+        pages = int'(data[44:41]);
+        head = int'(data[23:12]);
+        tail = int'(data[35:24]);
+        if (!busy[d]) fail($sformatf("RELEASE of descriptor %0d that is not busy", d));
+        if (pages > 10) fail("RELEASE with more than 10 pages");
+        reserved -= 10 - pages;
+        if (reserved < 0) fail("reservation count below zero");
+        case (data[46:45])
+          RELEASE_STORE: begin
+            int page;
+            int count;
+            if (descriptor[d][31:29] != DESC_EMPTY) free_chain(d);
+            page = head;
+            count = 0;
+            while (1) begin
+              if (page_state[page] != 1) fail($sformatf("stored page %0d was not allocated", page));
+              page_state[page] = 2;
+              count++;
+              if (page == tail || count > 12) break;
+              page = int'(link[page][11:0]);
+            end
+            if (count != pages) fail($sformatf("RELEASE pages %0d, chain has %0d", pages, count));
+            descriptor[d] = {DESC_STORED, data[40:36], data[35:24], data[23:12]};
+            link[tail] = {4'(pages), 12'd0};
+          end
+          RELEASE_KEEP: begin
+          end
+          RELEASE_CLEAR: begin
+            if (descriptor[d][31:29] != DESC_EMPTY) free_chain(d);
+            descriptor[d] = '0;
+          end
+          default: fail("RELEASE with an unknown action");
+        endcase
+        busy[d] = 1'b0;
+      end
+      default: fail($sformatf("unknown page-manager op %0d", op));
+    endcase
+    return rsp;
+  endfunction
+
+  always @(posedge clk) begin
+    pm_rsp_valid <= 1'b0;
+    if (rst_n) begin
+      if (pm_req_valid && pm_req_ready) begin
+        if (pm_pending) fail("second page-manager request while one is outstanding");
+        pm_pending = 1'b1;
+        pm_op_q = pm_req_op;
+        pm_data_q = pm_req_data;
+        pm_countdown = $urandom_range(pm_latency_max, pm_latency_min);
+      end else if (pm_pending) begin
+        if (pm_countdown == 0) begin
+          pm_rsp_valid <= 1'b1;
+          pm_rsp_data <= serve(pm_op_q, pm_data_q);
+          pm_pending = 1'b0;
+        end else begin
+          pm_countdown--;
+        end
+      end
+      pm_req_ready <= chance(pm_rate);
+      if (pm_prep_valid && pm_prep_ready) begin
+        void'(prep_queue.pop_front());
+      end
+      if (!(pm_prep_valid && !pm_prep_ready)) begin
+        if (prep_queue.size() > 0 && chance(50)) begin
+          pm_prep_valid <= 1'b1;
+          pm_prep_desc <= 12'(prep_queue[0]);
+        end else begin
+          pm_prep_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // memory model
+  logic [LINE_BITS-1:0] memory [longint];
+  typedef struct {
+    longint addr;
+    int     beats;
+    longint due;
+  } burst_t;
+  burst_t read_queue [$];
+  int     read_beat = 0;
+  int     read_outstanding = 0;
+  int     read_outstanding_max = 0;
+  longint write_due [$];
+  bit     have_low = 1'b0;
+  logic [HALF_LINE_BITS-1:0] low_half;
+  logic [ADDR_BITS-1:0]      low_addr;
+  int     lines_written = 0;
+  int     beats_read = 0;
+  int     r_full_rate = 0;
+  int     inject_errors = 0;
+
+  function automatic int page_of(logic [ADDR_BITS-1:0] addr);
+    return int'(addr[22:11]);
+  endfunction
+
+  always @(posedge clk) begin
+    axi_r_valid <= 1'b0;
+    axi_b_valid <= 1'b0;
+    if (rst_n) begin
+      if (axi_ar_valid && axi_ar_ready) begin
+        burst_t burst;
+        burst.addr = longint'(axi_ar_addr);
+        burst.beats = int'(axi_ar_len) + 1;
+        burst.due = cycle + longint'($urandom_range(r_latency_max, r_latency_min));
+        if (axi_ar_addr[5:0] != 6'd0) fail("read address not line aligned");
+        if (axi_ar_addr[39:23] != cfg_base) fail("read outside the page region");
+        if ((axi_ar_addr[9:6] + axi_ar_len) > 5'd15) fail("read burst crosses 1 KiB");
+        if (page_state[page_of(axi_ar_addr)] != 2) begin
+          fail($sformatf("read of page %0d that holds no stored chain", page_of(axi_ar_addr)));
+        end
+        read_outstanding += burst.beats;
+        if (read_outstanding > 40) fail($sformatf("%0d read beats outstanding", read_outstanding));
+        if (read_outstanding > read_outstanding_max) read_outstanding_max = read_outstanding;
+        read_queue.push_back(burst);
+      end
+      axi_ar_ready <= chance(ar_rate);
+
+      if (read_queue.size() > 0 && read_queue[0].due <= cycle && (chance(r_rate) || r_full_rate != 0)) begin
+        longint line;
+        line = (read_queue[0].addr >> 6) + longint'(read_beat);
+        if (!memory.exists(line)) begin
+          fail($sformatf("read of unwritten line %0h", line << 6));
+          axi_r_data <= '0;
+        end else begin
+          axi_r_data <= memory[line];
+        end
+        axi_r_valid <= 1'b1;
+        axi_r_last <= read_beat == read_queue[0].beats - 1;
+        axi_r_error <= 1'b0;
+        if (inject_errors > 0) begin
+          axi_r_error <= 1'b1;
+          inject_errors--;
+        end
+        read_outstanding--;
+        beats_read++;
+        if (read_beat == read_queue[0].beats - 1) begin
+          read_beat = 0;
+          void'(read_queue.pop_front());
+        end else begin
+          read_beat++;
+        end
+      end
+
+      if (axi_w_valid && axi_w_ready) begin
+        if (!have_low) begin
+          if (axi_w_last) fail("high half first");
+          low_half = axi_w_data;
+          low_addr = axi_w_addr;
+          have_low = 1'b1;
+        end else begin
+          if (!axi_w_last) fail("low half twice");
+          if (axi_w_addr != low_addr) fail("write address changed between halves");
+          if (axi_w_addr[39:23] != cfg_base) fail("write outside the page region");
+          if (page_state[page_of(axi_w_addr)] != 1) begin
+            fail($sformatf("write to page %0d that is not allocated", page_of(axi_w_addr)));
+          end
+          memory[longint'(axi_w_addr >> 6)] = {axi_w_data, low_half};
+          have_low = 1'b0;
+          lines_written++;
+          write_due.push_back(cycle + longint'($urandom_range(b_latency_max, b_latency_min)));
+        end
+      end
+      axi_w_ready <= chance(w_rate);
+      if (write_due.size() > 0 && write_due[0] <= cycle) begin
+        axi_b_valid <= 1'b1;
+        void'(write_due.pop_front());
+      end
+    end
+  end
+
+  // slot traffic
+  typedef struct {
+    logic [BEAT_BITS-1:0] llr;
+    logic                 first;
+    logic                 last;
+    logic [TAG_BITS-1:0]  tag;
+  } beat_t;
+
+  function automatic logic [SLOT_BITS-1:0] pack(beat_t b);
+    return {b.tag, b.last, b.first, b.llr};
+  endfunction
+
+  beat_t  own_queue [$];
+  beat_t  expect_queue [4][$];
+  longint send_time [$];
+  int     own_sent = 0;
+  int     own_received = 0;
+  int     pass_sent [4];
+  longint first_accept = -1;
+  longint last_delivery = 0;
+  int     latency_max = 0;
+  int     latency_min = 1000;
+  bit     measure_latency = 1'b0;
+  longint last_progress = 0;
+
+  // the stations stop two cycles after enable falls in the lane, the count lags by one
+  int disabled_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && disabled_cycles >= 1) begin
+      if ((slot_in_valid & slot_in_ready) != 4'd0) fail("slot beat taken in while the lane is disabled");
+      if ((slot_out_valid & slot_out_ready) != 4'd0) fail("slot beat sent out while the lane is disabled");
+    end
+    disabled_cycles = u_dut.enable_q ? 0 : disabled_cycles + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (slot_in_valid[0] && slot_in_ready[0]) begin
+        void'(own_queue.pop_front());
+        send_time.push_back(cycle);
+        own_sent++;
+        if (first_accept < 0) first_accept = cycle;
+      end
+      if (!(slot_in_valid[0] && !slot_in_ready[0])) begin
+        if (own_queue.size() > 0 && chance(in_rate)) begin
+          slot_in_valid[0] <= 1'b1;
+          slot_in_data[SLOT_BITS-1:0] <= pack(own_queue[0]);
+        end else begin
+          slot_in_valid[0] <= 1'b0;
+        end
+      end
+
+      for (int s = 1; s < 4; s++) begin
+        if (slot_in_valid[s] && slot_in_ready[s]) begin
+          beat_t b;
+          b.llr = slot_in_data[SLOT_BITS*s +: BEAT_BITS];
+          b.first = slot_in_data[SLOT_BITS*s + BEAT_BITS];
+          b.last = slot_in_data[SLOT_BITS*s + BEAT_BITS + 1];
+          b.tag = slot_in_data[SLOT_BITS*s + BEAT_BITS + 2 +: TAG_BITS];
+          expect_queue[s-1].push_back(b);
+          pass_sent[s]++;
+        end
+        if (!(slot_in_valid[s] && !slot_in_ready[s])) begin
+          if (pass_enable && chance(pass_rate)) begin
+            slot_in_valid[s] <= 1'b1;
+            slot_in_data[SLOT_BITS*s +: SLOT_BITS] <= {$urandom, $urandom, $urandom, $urandom, $urandom};
+          end else begin
+            slot_in_valid[s] <= 1'b0;
+          end
+        end
+      end
+
+      for (int s = 0; s < 4; s++) begin
+        if (slot_out_valid[s] && slot_out_ready[s]) begin
+          beat_t want;
+          logic [SLOT_BITS-1:0] got;
+          got = slot_out_data[SLOT_BITS*s +: SLOT_BITS];
+          if (expect_queue[s].size() == 0) begin
+            fail($sformatf("unexpected beat on east slot %0d", s));
+          end else begin
+            want = expect_queue[s].pop_front();
+            if (got != pack(want)) begin
+              fail($sformatf("east slot %0d beat %0d: got %h want %h", s, own_received, got, pack(want)));
+            end
+          end
+          if (s == 3) begin
+            longint sent;
+            int latency;
+            sent = send_time.pop_front();
+            latency = int'(cycle - sent);
+            if (measure_latency) begin
+              if (latency != 3) begin
+                $display("beat %0d (first %0d last %0d tag %h) took %0d cycles", own_received,
+                         got[BEAT_BITS], got[BEAT_BITS+1], got[SLOT_BITS-1 -: TAG_BITS], latency);
+              end
+              if (latency > latency_max) latency_max = latency;
+              if (latency < latency_min) latency_min = latency;
+            end
+            own_received++;
+            last_delivery = cycle;
+            last_progress = cycle;
+          end
+        end
+        slot_out_ready[s] <= chance(out_rate);
+      end
+    end
+  end
+
+  // blocks
+  byte model [4096][];
+  int  blocks_done = 0;
+  int  unstored_count = 0;
+  int  axi_errors = 0;
+  int  check_desc [$];
+  logic [LINE_BITS-1:0]   expect_lines [4096][$];
+  logic [HEADER_BITS-1:0] expect_headers [4096][$];
+
+  int lookups = 0;
+  bit deferred_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (u_dut.u_control.lookup_take) lookups++;
+      if (u_dut.u_control.deferred_q != 3'd0) deferred_seen = 1'b1;
+      if (stat_block_done) blocks_done++;
+      if (stat_unstored) unstored_count++;
+      if (stat_axi_error) axi_errors++;
+    end
+  end
+
+  function automatic int saturate(int x);
+    return x > 127 ? 127 : (x < -128 ? -128 : x);
+  endfunction
+
+  function automatic byte random_llr(int range);
+    return byte'($urandom_range(2 * range, 0) - range);
+  endfunction
+
+  bit wide_only = 1'b0;
+
+  // outcome: 0 stored, 1 not stored (reservation refused)
+  task automatic add_block(int d, bit fresh, int beats, int outcome);
+    byte delivered [];
+    beat_t b;
+    int range;
+    delivered = new[16 * beats];
+    for (int k = 0; k < beats; k++) begin
+      if (k % 2 == 0 && wide_only) begin
+        range = 128;
+      end else if (k % 2 == 0) begin
+        case ($urandom_range(7))
+          0: range = 0;
+          1: range = 2;
+          2: range = 5;
+          3: range = 12;
+          4: range = 30;
+          5: range = 60;
+          6: range = 100;
+          default: range = 128;
+        endcase
+      end
+      b.llr = '0;
+      for (int i = 0; i < 16; i++) begin
+        int stored;
+        int fresh_llr;
+        fresh_llr = int'(random_llr(range));
+        stored = 0;
+        if (!fresh && 16 * k + i < model[d].size()) stored = int'(model[d][16 * k + i]);
+        b.llr[8*i +: 8] = 8'(fresh_llr);
+        delivered[16 * k + i] = byte'(saturate(fresh_llr + stored));
+      end
+      b.first = k == 0;
+      b.last = k == beats - 1;
+      b.tag = {fresh, 12'(d)};
+      own_queue.push_back(b);
+      for (int i = 0; i < 16; i++) b.llr[8*i +: 8] = delivered[16 * k + i];
+      expect_queue[3].push_back(b);
+    end
+    if (outcome == 0) begin
+      compress(delivered, int'(cfg_width_max));
+      model[d] = ref_stored;
+      expect_lines[d] = ref_lines;
+      expect_headers[d] = ref_headers;
+      check_desc.push_back(d);
+    end else if (fresh) begin
+      model[d] = new[0];
+      expect_lines[d].delete();
+    end
+  endtask
+
+  task automatic add_stray(int beats);
+    beat_t b;
+    for (int k = 0; k < beats; k++) begin
+      for (int i = 0; i < 16; i++) b.llr[8*i +: 8] = 8'($urandom);
+      b.first = 1'b0;
+      b.last = k == beats - 1;
+      b.tag = 13'($urandom);
+      own_queue.push_back(b);
+      expect_queue[3].push_back(b);
+    end
+  endtask
+
+  // chain check against the reference lines
+  task automatic check_chain(int d);
+    int lines_total;
+    int units;
+    int data_lines;
+    int pages;
+    int tail_lines;
+    int page;
+    int chain [$];
+    data_lines = expect_lines[d].size();
+    if (data_lines == 0) begin
+      if (descriptor[d][31:29] != DESC_EMPTY) fail($sformatf("descriptor %0d should be empty", d));
+      return;
+    end
+    units = (data_lines + 14) / 15;
+    lines_total = data_lines + units;
+    pages = (lines_total + 31) / 32;
+    tail_lines = lines_total - 32 * (pages - 1);
+    if (descriptor[d][31:29] != DESC_STORED) begin
+      fail($sformatf("descriptor %0d not stored", d));
+      return;
+    end
+    if (int'(descriptor[d][28:24]) != tail_lines - 1) begin
+      fail($sformatf("descriptor %0d tail lines %0d, want %0d", d, descriptor[d][28:24], tail_lines - 1));
+    end
+    page = int'(descriptor[d][11:0]);
+    for (int p = 0; p < pages; p++) begin
+      chain.push_back(page);
+      if (p < pages - 1) begin
+        if (page == int'(descriptor[d][23:12])) begin
+          fail($sformatf("descriptor %0d chain ends early", d));
+          return;
+        end
+        page = int'(link[page][11:0]);
+      end
+    end
+    if (page != int'(descriptor[d][23:12])) fail($sformatf("descriptor %0d tail mismatch", d));
+    if (int'(link[page][15:12]) != pages) fail($sformatf("descriptor %0d tail link page count", d));
+    for (int n = 0; n < lines_total; n++) begin
+      longint line;
+      logic [LINE_BITS-1:0] want;
+      int u;
+      int j;
+      line = (longint'(cfg_base) << 17) | (longint'(chain[n / 32]) << 5) | longint'(n % 32);
+      u = n / 16;
+      j = n % 16;
+      if (j == 0) begin
+        want = '0;
+        for (int k = 0; k < 15 && 15 * u + k < data_lines; k++) begin
+          want[34*k +: 34] = expect_headers[d][15 * u + k];
+        end
+      end else begin
+        if (15 * u + j - 1 >= data_lines) fail("line count mismatch in check");
+        want = expect_lines[d][15 * u + j - 1];
+      end
+      if (!memory.exists(line)) begin
+        fail($sformatf("descriptor %0d line %0d never written", d, n));
+      end else if (memory[line] != want) begin
+        fail($sformatf("descriptor %0d line %0d differs", d, n));
+      end
+    end
+  endtask
+
+  task automatic check_pages();
+    int stored;
+    int free_count;
+    int owner [4096];
+    stored = 0;
+    for (int p = 0; p < 4096; p++) owner[p] = 0;
+    foreach (free_pages[i]) begin
+      owner[free_pages[i]]++;
+    end
+    for (int d = 0; d < 4096; d++) begin
+      if (descriptor[d][31:29] != DESC_EMPTY) begin
+        int page;
+        int count;
+        page = int'(descriptor[d][11:0]);
+        count = 0;
+        while (1) begin
+          owner[page]++;
+          count++;
+          if (page == int'(descriptor[d][23:12]) || count > 12) break;
+          page = int'(link[page][11:0]);
+        end
+        stored += count;
+      end
+    end
+    for (int p = 0; p < 4096; p++) begin
+      if (owner[p] != 1) fail($sformatf("page %0d owned %0d times", p, owner[p]));
+    end
+    if (reserved != 0) fail($sformatf("%0d pages still reserved", reserved));
+    free_count = free_pages.size();
+    $display("pages: %0d free, %0d in chains", free_count, stored);
+  endtask
+
+  task automatic wait_quiet(string phase);
+    longint start;
+    start = cycle;
+    last_progress = cycle;
+    while (own_queue.size() > 0 || expect_queue[3].size() > 0 || !stat_idle || pm_pending
+           || read_queue.size() > 0 || write_due.size() > 0 || prep_queue.size() > 0) begin
+      @(posedge clk);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("%s: no progress for %0d cycles (%0d beats left)", phase, STALL_LIMIT,
+                       expect_queue[3].size()));
+        break;
+      end
+    end
+    pass_enable = 1'b0;
+    repeat (40) @(posedge clk);
+    for (int s = 0; s < 3; s++) begin
+      if (expect_queue[s].size() != 0) fail($sformatf("%s: east slot %0d lost beats", phase, s));
+    end
+    pass_enable = 1'b1;
+    while (check_desc.size() > 0) check_chain(check_desc.pop_front());
+    check_pages();
+    if (u_dut.enable_datapath || u_dut.enable_slots || u_dut.enable_axi || u_dut.enable_pm) begin
+      fail($sformatf("%s: a root clock gate is open while the lane is idle", phase));
+    end
+    $display("%s: done at cycle %0d (%0d cycles), blocks released %0d, errors %0d", phase, cycle,
+             cycle - start, blocks_done, errors);
+  endtask
+
+  task automatic set_stalls(int rate);
+    in_rate = rate;
+    out_rate = rate;
+    pass_rate = 100 - rate / 2;
+    ar_rate = rate;
+    r_rate = rate;
+    w_rate = rate;
+    pm_rate = rate;
+  endtask
+
+  // coverage of the prefetch limits
+  int ring_peak = 0;
+  int fifo_peak = 0;
+  int buffer_peak = 0;
+
+  always @(posedge clk) begin
+    if (int'(u_dut.u_prefetcher.ring_used) > ring_peak) ring_peak = int'(u_dut.u_prefetcher.ring_used);
+    if (int'(u_dut.u_prefetcher.fifo_count) > fifo_peak) fifo_peak = int'(u_dut.u_prefetcher.fifo_count);
+    if (int'(u_dut.u_writeback.buffer_count) > buffer_peak) buffer_peak = int'(u_dut.u_writeback.buffer_count);
+    if (rst_n && 9'(u_dut.u_prefetcher.data_count_q - u_dut.up_lines_done) > 9'd256) begin
+      fail("prefetch line written over a line the unpacker has not finished");
+    end
+  end
+
+  // watchdog
+  initial begin
+    while (cycle < WATCHDOG_CYCLES) @(posedge clk);
+    $display("watchdog expired at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $fatal(1, "lane bench watchdog");
+  end
+
+  task automatic sustained(string phase, bit fresh, bit measure);
+    real rate;
+    first_accept = -1;
+    latency_max = 0;
+    latency_min = 1000;
+    measure_latency = measure;
+    add_block(51, fresh, 1584, 0);
+    add_block(53, fresh, 1584, 0);
+    add_block(55, fresh, 1584, 0);
+    add_block(57, 1'b1, 1584, 0);
+    wait_quiet(phase);
+    measure_latency = 1'b0;
+    if (!measure) return;
+    rate = real'(4 * 1584) / real'(last_delivery - first_accept + 1);
+    $display("FIGURE %s beats_per_cycle %0.4f", phase, rate);
+    $display("FIGURE %s llrs_per_slice_cycle %0.3f", phase, rate * 16.0 / real'(COMBINE_SLICES));
+    $display("FIGURE %s latency_cycles %0d to %0d", phase, latency_min, latency_max);
+    if (rate * 16.0 / real'(COMBINE_SLICES) < 3.96) fail("throughput below 3.96 LLRs per slice per cycle");
+    if (COMBINE_SLICES == 4 && (latency_max != 3 || latency_min != 3)) begin
+      fail("own-slot latency is not 3 cycles with the line resident");
+    end
+  endtask
+
+  int unstored_before;
+  int held_beats;
+  int taken_beats;
+
+  initial begin
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (5) @(posedge clk);
+    if (!stat_idle) fail("lane not idle after reset");
+    cfg_enable <= 1'b1;
+    repeat (3) @(posedge clk);
+
+    // first transmissions with random stalls
+    set_stalls(70);
+    cfg_width_max <= 3'd6;
+    repeat (3) @(posedge clk);
+    add_block(5, 1'b1, 1584, 0);
+    add_stray(3);
+    add_block(7, 1'b1, 100, 0);
+    add_block(9, 1'b1, 2, 0);
+    add_block(11, 1'b1, 300, 0);
+    add_block(13, 1'b1, 60, 0);
+    wait_quiet("first transmission");
+
+    // prepared retransmissions, narrower fields
+    cfg_width_max <= 3'd4;
+    repeat (3) @(posedge clk);
+    prep_queue.push_back(5);
+    prep_queue.push_back(7);
+    prep_queue.push_back(13);
+    repeat (200) @(posedge clk);
+    add_block(5, 1'b0, 1584, 0);
+    add_block(7, 1'b0, 100, 0);
+    add_block(13, 1'b0, 80, 0);
+    wait_quiet("prepared retransmission");
+
+    // unprepared retransmissions, shorter and longer than stored, and a new block reused at once
+    cfg_width_max <= 3'd5;
+    inject_errors = 3;
+    repeat (3) @(posedge clk);
+    add_block(9, 1'b0, 2, 0);
+    add_block(11, 1'b0, 200, 0);
+    add_block(7, 1'b0, 160, 0);
+    add_block(21, 1'b1, 40, 0);
+    add_block(21, 1'b0, 40, 0);
+    wait_quiet("unprepared retransmission");
+
+    if (axi_errors != 3) fail($sformatf("%0d axi error pulses, want 3", axi_errors));
+
+    // while the lane is disabled every station holds its beats and takes no new ones
+    out_rate = 100;
+    in_rate = 100;
+    pass_rate = 100;
+    add_stray(4);
+    add_block(41, 1'b1, 200, 0);
+    repeat (60) @(posedge clk);
+    cfg_enable <= 1'b0;
+    repeat (5) @(posedge clk);
+    held_beats = expect_queue[3].size();
+    taken_beats = own_sent + pass_sent[1] + pass_sent[2] + pass_sent[3];
+    repeat (300) @(posedge clk);
+    if (expect_queue[3].size() != held_beats) fail("beats delivered while the lane is disabled");
+    if (own_sent + pass_sent[1] + pass_sent[2] + pass_sent[3] != taken_beats) begin
+      fail("beats taken in while the lane is disabled");
+    end
+    if (slot_in_ready != 4'd0) fail("a slot station takes beats while the lane is disabled");
+    if (slot_out_valid != 4'd0) fail("a slot station offers beats while the lane is disabled");
+    if (u_dut.station_holding == 5'd0) fail("no beat held inside while the lane is disabled");
+    cfg_enable <= 1'b1;
+    out_rate = 70;
+    wait_quiet("enable");
+
+    // prepared blocks that do not match are cancelled
+    cfg_width_max <= 3'd6;
+    repeat (3) @(posedge clk);
+    prep_queue.push_back(7);
+    prep_queue.push_back(11);
+    prep_queue.push_back(13);
+    prep_queue.push_back(21);
+    prep_queue.push_back(9);
+    repeat (400) @(posedge clk);
+    add_block(5, 1'b0, 400, 0);
+    add_block(11, 1'b0, 200, 0);
+    wait_quiet("cancelled prepare");
+
+    // a new-data block whose descriptor heads the prepared queue takes it and combines with zeros
+    prep_queue.push_back(13);
+    repeat (300) @(posedge clk);
+    add_block(13, 1'b1, 64, 0);
+    wait_quiet("new data on a prepared descriptor");
+
+    // the same found by the lookup before an acquire attempt
+    lookups = 0;
+    held[21] = 1'b1;
+    add_block(21, 1'b1, 100, 0);
+    repeat (100) @(posedge clk);
+    prep_queue.push_back(21);
+    repeat (200) @(posedge clk);
+    held[21] = 1'b0;
+    wait_quiet("new data found in the queue");
+    if (lookups != 1) fail($sformatf("%0d lookup takes, want 1", lookups));
+
+    // busy descriptor: the block goes on until the write-back buffer is full, the store waits for the release
+    held[9] = 1'b1;
+    wide_only = 1'b1;
+    add_block(9, 1'b1, 800, 0);
+    wide_only = 1'b0;
+    repeat (3000) @(posedge clk);
+    if (busy[9]) fail("descriptor 9 acquired while held");
+    if (expect_queue[3].size() == 0) fail("block on a held descriptor not held back by the full write-back buffer");
+    if (expect_queue[3].size() == 800) fail("block on a held descriptor not started");
+    held[9] = 1'b0;
+    wait_quiet("busy descriptor");
+
+    // reservation refused: delivered, not stored
+    unstored_before = unstored_count;
+    reserve_limit = 0;
+    add_block(13, 1'b0, 64, 1);
+    add_block(15, 1'b1, 64, 1);
+    wait_quiet("pages short");
+    reserve_limit = 4096;
+    if (unstored_count - unstored_before != 2) fail($sformatf("unstored pulses %0d, want 2",
+                                                        unstored_count - unstored_before));
+    check_chain(13);
+
+    // sustained blocks at 6 bits, no stalls, every R beat of the port for this lane
+    set_stalls(100);
+    pass_rate = 100;
+    r_full_rate = 1;
+    pm_latency_min = 8;
+    pm_latency_max = 14;
+    wide_only = 1'b1;
+    cfg_width_max <= 3'd6;
+    repeat (3) @(posedge clk);
+    sustained("sustained first transmission", 1'b1, 1'b1);
+    prep_queue.push_back(51);
+    prep_queue.push_back(53);
+    prep_queue.push_back(55);
+    repeat (600) @(posedge clk);
+    sustained("sustained retransmission", 1'b0, 1'b1);
+
+    // a short retransmission of a long chain is released only after the walk has ended
+    set_stalls(100);
+    add_block(55, 1'b0, 40, 0);
+    wait_quiet("short retransmission of a long chain");
+
+    // a new-data block found in the queue while the next block is in the middle of its stored stream
+    lookups = 0;
+    held[21] = 1'b1;
+    prep_queue.push_back(51);
+    repeat (400) @(posedge clk);
+    add_block(21, 1'b1, 20, 0);
+    add_block(51, 1'b0, 1584, 0);
+    prep_queue.push_back(21);
+    repeat (500) @(posedge clk);
+    held[21] = 1'b0;
+    repeat (100) @(posedge clk);
+    if (!deferred_seen) fail("no drain deferred behind a stream");
+    wait_quiet("new data found behind a stream");
+    if (lookups != 1) fail($sformatf("%0d lookup takes, want 1", lookups));
+
+    // fast memory and a stalling decoder, so that the prefetch buffer limit is what holds reads back
+    r_latency_min = 4;
+    r_latency_max = 8;
+    out_rate = 30;
+    prep_queue.push_back(51);
+    prep_queue.push_back(53);
+    prep_queue.push_back(55);
+    repeat (600) @(posedge clk);
+    sustained("fast memory, stalling decoder", 1'b0, 1'b0);
+    out_rate = 100;
+    $display("read beats outstanding at most %0d, prefetch ring at most %0d lines, line fifo at most %0d",
+             read_outstanding_max, ring_peak, fifo_peak);
+    $display("write-back buffer at most %0d lines", buffer_peak);
+    if (buffer_peak < 62) fail("write-back buffer never filled");
+    $display("requests: acquire %0d reserve %0d alloc %0d link_read %0d link_write %0d release %0d, refused %0d",
+             requests[1], requests[2], requests[3], requests[4], requests[5], requests[6], refused);
+    if (ring_peak < 250) fail("prefetch ring never filled");
+    if (axi_errors != 3) fail("axi error pulses");
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "lane bench failed");
+    end
+  end
+
+endmodule

@@ -1,0 +1,1447 @@
+`timescale 1ps/1ps
+
+module hsb_page_manager_tb;
+
+  import hsb_pkg::*;
+
+  localparam int PERIOD = 678;
+  localparam longint WATCHDOG_CYCLES = 2000000;
+  localparam int REQUEST_TIMEOUT = 20000;
+  localparam int POOL = 24;
+
+  localparam int OWNER_FREE = -1;
+
+  logic         clk;
+  logic         rst_n;
+  logic [3:0]   lane_req_valid;
+  logic [3:0]   lane_req_ready;
+  logic [11:0]  lane_req_op;
+  logic [191:0] lane_req_data;
+  logic [3:0]   lane_rsp_valid;
+  logic [135:0] lane_rsp_data;
+  logic [3:0]   lane_prep_valid;
+  logic [3:0]   lane_prep_ready;
+  logic [47:0]  lane_prep_desc;
+  logic         msg_valid;
+  logic         msg_ready;
+  logic [31:0]  msg_data;
+  logic         stat_ready;
+  logic [12:0]  stat_free_pages;
+  logic [12:0]  stat_reserved_pages;
+  logic         stat_unknown_msg;
+  logic         stat_dup_ack;
+  logic [3:0]   scan_out;
+
+  hsb_page_manager dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_in(4'd0),
+    .scan_out(scan_out),
+    .lane_req_valid(lane_req_valid),
+    .lane_req_ready(lane_req_ready),
+    .lane_req_op(lane_req_op),
+    .lane_req_data(lane_req_data),
+    .lane_rsp_valid(lane_rsp_valid),
+    .lane_rsp_data(lane_rsp_data),
+    .lane_prep_valid(lane_prep_valid),
+    .lane_prep_ready(lane_prep_ready),
+    .lane_prep_desc(lane_prep_desc),
+    .msg_valid(msg_valid),
+    .msg_ready(msg_ready),
+    .msg_data(msg_data),
+    .stat_ready(stat_ready),
+    .stat_free_pages(stat_free_pages),
+    .stat_reserved_pages(stat_reserved_pages),
+    .stat_unknown_msg(stat_unknown_msg),
+    .stat_dup_ack(stat_dup_ack)
+  );
+
+  // stimulus, changed only after a falling edge
+  logic        drive_req_valid [4];
+  logic [2:0]  drive_req_op [4];
+  logic [47:0] drive_req_data [4];
+  logic        drive_prep_ready [4];
+
+  for (genvar l = 0; l < 4; l++) begin : g_drive
+    assign lane_req_valid[l] = drive_req_valid[l];
+    assign lane_req_op[3*l +: 3] = drive_req_op[l];
+    assign lane_req_data[48*l +: 48] = drive_req_data[l];
+    assign lane_prep_ready[l] = drive_prep_ready[l];
+  end
+
+  initial begin
+    clk = 1'b0;
+    forever #(PERIOD / 2) clk = ~clk;
+  end
+
+  // samples at the rising edge, read after the next falling edge
+  longint      cycle;
+  logic [3:0]  s_req_xfer;
+  logic [3:0]  s_req_ready;
+  logic [3:0]  s_rsp_valid;
+  logic [135:0] s_rsp_data;
+  logic [3:0]  s_prep_xfer;
+  logic [47:0] s_prep_desc;
+  logic        s_msg_xfer;
+  logic        s_msg_ready;
+  logic [31:0] s_msg_data;
+  logic        s_take_lane;
+  logic [3:0]  s_grant;
+  logic [11:0] s_lane_op;
+  logic [191:0] s_lane_data;
+  logic        s_take_msg;
+  logic [1:0]  s_offer_type;
+  logic [11:0] s_offer_desc;
+  logic [1:0]  s_offer_lane;
+  logic        s_dup;
+  logic        s_unknown;
+  logic        s_stat_ready;
+  logic        s_desc_forward;
+  logic        s_link_forward;
+  logic        s_append_empty;
+  logic        s_pop_last;
+  logic        s_held_enqueue;
+  logic        s_prep_stalled;
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    s_req_xfer <= lane_req_valid & lane_req_ready;
+    s_req_ready <= lane_req_ready;
+    s_rsp_valid <= lane_rsp_valid;
+    s_rsp_data <= lane_rsp_data;
+    s_prep_xfer <= lane_prep_valid & lane_prep_ready;
+    s_prep_desc <= lane_prep_desc;
+    s_msg_xfer <= msg_valid & msg_ready;
+    s_msg_ready <= msg_ready;
+    s_msg_data <= msg_data;
+    s_take_lane <= dut.u_arbiter.take_lane;
+    s_grant <= dut.u_arbiter.grant;
+    s_lane_op <= dut.request_op;
+    s_lane_data <= dut.request_data;
+    s_take_msg <= dut.u_arbiter.take_message;
+    s_offer_type <= dut.u_feedback.offer_type;
+    s_offer_desc <= dut.u_feedback.offer_desc;
+    s_offer_lane <= dut.u_feedback.offer_lane;
+    s_dup <= stat_dup_ack;
+    s_unknown <= stat_unknown_msg;
+    s_stat_ready <= stat_ready;
+    s_desc_forward <= dut.u_descriptor_table.merge_valid & dut.u_descriptor_table.forward;
+    s_link_forward <= dut.u_link_table.merge_valid & dut.u_link_table.forward;
+    s_append_empty <= dut.u_arbiter.append & dut.u_free_list.empty;
+    s_pop_last <= dut.u_arbiter.pop & (dut.u_free_list.free_pages == 13'd1);
+    s_held_enqueue <= dut.u_feedback.enqueue & dut.u_feedback.incoming_busy;
+    s_prep_stalled <= |(dut.prep_pending & ~lane_prep_ready);
+  end
+
+  // errors and random numbers
+  int errors;
+  int checks;
+  logic [31:0] random_state;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void expect_equal(longint got, longint want, string text);
+    checks++;
+    if (got != want) begin
+      fail($sformatf("%s: got 0x%0h, expected 0x%0h", text, got, want));
+    end
+  endfunction
+
+  function automatic int random_below(int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % 32'(limit));
+  endfunction
+
+  // reference model
+  logic [31:0] m_desc [4096];
+  logic [15:0] m_link [4096];
+  int          m_free [$];
+  int          m_reserved;
+  bit          m_busy [4096];
+  int          m_busy_count;
+  int          m_alloc_lane [4096];
+
+  typedef struct {
+    logic [3:0] kind;
+    int         desc;
+    int         lane;
+    longint     accepted;
+    int         overtaken;
+  } message_t;
+
+  message_t    m_messages [$];
+
+  bit          inflight;
+  int          inflight_lane;
+  logic [2:0]  inflight_op;
+  logic [47:0] inflight_data;
+  longint      inflight_dispatch;
+
+  int          expected_prep [4][$];
+  int          prepared [4][$];
+  int          expected_dup;
+  int          expected_unknown;
+  int          seen_dup;
+  int          seen_unknown;
+
+  int          latency_min [8];
+  int          latency_max [8];
+  int          latency_last;
+
+  int          cover_desc_forward;
+  int          cover_link_forward;
+  int          cover_append_empty;
+  int          cover_pop_last;
+  int          cover_held;
+  int          cover_refused;
+  int          cover_prep_stalled;
+  int          cover_msg_full;
+  int          cover_store_frees;
+
+  function automatic int model_available();
+    return m_free.size() - m_reserved;
+  endfunction
+
+  function automatic bit message_waiting(int desc, longint accepted_by);
+    foreach (m_messages[i]) begin
+      if (m_messages[i].desc == desc && m_messages[i].accepted <= accepted_by) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void model_free_chain(logic [31:0] old);
+    int head;
+    int tail;
+    int pages;
+    int page;
+    int chain [$];
+    head = int'(old[11:0]);
+    tail = int'(old[23:12]);
+    pages = int'(m_link[tail][15:12]);
+    if (pages == 0 || pages > 10) begin
+      fail($sformatf("chain %0d..%0d has a page count of %0d", head, tail, pages));
+      return;
+    end
+    page = head;
+    for (int i = 0; i < pages; i++) begin
+      chain.push_back(page);
+      if (i < pages - 1) begin
+        page = int'(m_link[page][11:0]);
+      end
+    end
+    if (chain[chain.size() - 1] != tail) begin
+      fail($sformatf("chain from %0d does not end at its tail %0d", head, tail));
+    end
+    m_link[tail] = '0;
+    if (m_free.size() != 0) begin
+      m_link[m_free[m_free.size() - 1]] = {4'd0, 12'(head)};
+    end
+    foreach (chain[i]) begin
+      m_free.push_back(chain[i]);
+    end
+  endfunction
+
+  // one lane command, applied when its response is seen
+  function automatic void model_lane_command(int lane, logic [2:0] op, logic [47:0] data, longint dispatched,
+                                             logic [33:0] rsp);
+    int desc;
+    int page;
+    bit must_refuse;
+    bit may_refuse;
+    bit reserve;
+    logic [31:0] old;
+    desc = int'(data[11:0]);
+    case (op)
+      PM_ACQUIRE: begin
+        must_refuse = m_busy[desc] || m_busy_count >= 16 || message_waiting(desc, dispatched);
+        may_refuse = must_refuse || message_waiting(desc, cycle);
+        if (rsp[32]) begin
+          if (must_refuse) begin
+            fail($sformatf("ACQUIRE %0d granted while busy or with messages held", desc));
+          end
+          reserve = data[47] && model_available() >= 10;
+          expect_equal(rsp, {reserve, 1'b1, m_desc[desc]}, $sformatf("ACQUIRE %0d response", desc));
+          m_busy[desc] = 1'b1;
+          m_busy_count++;
+          if (reserve) begin
+            m_reserved += 10;
+          end
+        end else begin
+          cover_refused++;
+          if (!may_refuse) begin
+            fail($sformatf("ACQUIRE %0d refused without cause", desc));
+          end
+          expect_equal(rsp, 34'd0, "refused ACQUIRE response");
+        end
+      end
+      PM_RESERVE: begin
+        reserve = model_available() >= 10;
+        expect_equal(rsp, {reserve, 33'd0}, "RESERVE response");
+        if (reserve) begin
+          m_reserved += 10;
+        end
+      end
+      PM_ALLOC: begin
+        if (m_free.size() == 0 || m_reserved == 0) begin
+          fail("ALLOC without a reserved free page");
+        end else begin
+          page = m_free.pop_front();
+          m_reserved--;
+          m_alloc_lane[page] = lane;
+          expect_equal(rsp, 34'(page), "ALLOC page");
+        end
+      end
+      PM_LINK_READ: begin
+        expect_equal(rsp, {18'd0, m_link[desc]}, $sformatf("LINK_READ %0d", desc));
+      end
+      PM_LINK_WRITE: begin
+        expect_equal(rsp, 34'd0, "LINK_WRITE response");
+        m_link[desc] = {4'd0, data[23:12]};
+      end
+      PM_RELEASE: begin
+        expect_equal(rsp, 34'd0, "RELEASE response");
+        if (!m_busy[desc]) begin
+          fail($sformatf("bench released %0d without holding it", desc));
+        end
+        old = m_desc[desc];
+        if (data[46:45] == RELEASE_STORE) begin
+          m_reserved -= 10 - int'(data[44:41]);
+          if (old[31:29] != DESC_EMPTY) begin
+            model_free_chain(old);
+            cover_store_frees++;
+          end
+          m_link[data[35:24]] = {data[44:41], 12'd0};
+          m_desc[desc] = {DESC_STORED, data[40:36], data[35:24], data[23:12]};
+          for (int p = 0; p < 4096; p++) begin
+            if (m_alloc_lane[p] == lane) begin
+              m_alloc_lane[p] = OWNER_FREE;
+            end
+          end
+        end else if (data[46:45] == RELEASE_CLEAR) begin
+          if (old[31:29] != DESC_EMPTY) begin
+            model_free_chain(old);
+          end
+          m_desc[desc] = '0;
+        end
+        m_busy[desc] = 1'b0;
+        m_busy_count--;
+      end
+      default: begin
+        expect_equal(rsp, 34'd0, "response to an undefined op");
+      end
+    endcase
+  endfunction
+
+  function automatic bit oldest_for(int index);
+    for (int i = 0; i < index; i++) begin
+      if (m_messages[i].desc == m_messages[index].desc) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // a message taken by the page manager
+  function automatic void model_message(logic [1:0] kind, int desc, int lane);
+    int index;
+    logic [31:0] old;
+    index = -1;
+    foreach (m_messages[i]) begin
+      if (index < 0 && m_messages[i].desc == desc) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("message for %0d served but none is waiting", desc));
+      return;
+    end
+    if (m_messages[index].kind[1:0] != kind || (kind == MSG_PREPARE[1:0] && m_messages[index].lane != lane)) begin
+      fail($sformatf("messages for %0d served out of order", desc));
+    end
+    if (m_busy[desc]) begin
+      fail($sformatf("message for busy descriptor %0d served", desc));
+    end
+
+    // an older message that could have been served is overtaken; its wait must stay bounded
+    for (int i = 0; i < index; i++) begin
+      if (!m_busy[m_messages[i].desc] && m_messages[i].kind != MSG_PREPARE && oldest_for(i)) begin
+        m_messages[i].overtaken++;
+        if (m_messages[i].overtaken == 16) begin
+          fail($sformatf("message for %0d overtaken 16 times", m_messages[i].desc));
+        end
+      end
+    end
+    m_messages.delete(index);
+    old = m_desc[desc];
+    case (kind)
+      MSG_ACK[1:0]: begin
+        if (old[31:29] == DESC_EMPTY) begin
+          expected_dup++;
+        end else begin
+          model_free_chain(old);
+        end
+        m_desc[desc] = '0;
+      end
+      MSG_NACK[1:0]: begin
+        if (old[31:29] == DESC_STORED) begin
+          m_desc[desc] = {DESC_NACKED, old[28:0]};
+        end
+      end
+      default: begin
+        expected_prep[lane].push_back(desc);
+      end
+    endcase
+  endfunction
+
+  // every page in exactly one chain, the free list or a lane's open block
+  function automatic void check_ownership(bit from_dut);
+    int seen [4096];
+    int page;
+    int pages;
+    int head;
+    int count;
+    logic [31:0] desc;
+    foreach (seen[p]) begin
+      seen[p] = 0;
+    end
+    if (from_dut) begin
+      head = int'(dut.u_free_list.head);
+      count = int'(dut.u_free_list.free_pages);
+      page = head;
+      for (int i = 0; i < count; i++) begin
+        seen[page]++;
+        checks++;
+        if (dut_link(page) >> 12 != 0) begin
+          fail($sformatf("free page %0d has a page count in its link", page));
+        end
+        page = int'(dut_link(page) & 16'h0fff);
+      end
+    end else begin
+      foreach (m_free[i]) begin
+        seen[m_free[i]]++;
+      end
+    end
+    for (int d = 0; d < 4096; d++) begin
+      desc = from_dut ? dut_desc(d) : m_desc[d];
+      if (desc[31:29] != DESC_EMPTY) begin
+        pages = int'((from_dut ? dut_link(int'(desc[23:12])) : m_link[desc[23:12]]) >> 12);
+        page = int'(desc[11:0]);
+        for (int i = 0; i < pages; i++) begin
+          seen[page]++;
+          if (i < pages - 1) begin
+            page = int'((from_dut ? dut_link(page) : m_link[page]) & 16'h0fff);
+          end
+        end
+        if (page != int'(desc[23:12])) begin
+          fail($sformatf("descriptor %0d chain does not end at its tail", d));
+        end
+      end
+    end
+    for (int p = 0; p < 4096; p++) begin
+      if (m_alloc_lane[p] != OWNER_FREE) begin
+        seen[p]++;
+      end
+    end
+    for (int p = 0; p < 4096; p++) begin
+      checks++;
+      if (seen[p] != 1) begin
+        fail($sformatf("page %0d is owned %0d times (%s)", p, seen[p], from_dut ? "tables" : "model"));
+      end
+    end
+  endfunction
+
+  // table contents
+  function automatic logic [63:0] dut_desc_word(int macro, int row);
+    case (macro)
+      0: return dut.u_descriptor_table.g_macro[0].u_sram.u_macro.mem[row];
+      1: return dut.u_descriptor_table.g_macro[1].u_sram.u_macro.mem[row];
+      2: return dut.u_descriptor_table.g_macro[2].u_sram.u_macro.mem[row];
+      3: return dut.u_descriptor_table.g_macro[3].u_sram.u_macro.mem[row];
+      4: return dut.u_descriptor_table.g_macro[4].u_sram.u_macro.mem[row];
+      5: return dut.u_descriptor_table.g_macro[5].u_sram.u_macro.mem[row];
+      6: return dut.u_descriptor_table.g_macro[6].u_sram.u_macro.mem[row];
+      default: return dut.u_descriptor_table.g_macro[7].u_sram.u_macro.mem[row];
+    endcase
+  endfunction
+
+  function automatic logic [63:0] dut_link_word(int macro, int row);
+    case (macro)
+      0: return dut.u_link_table.g_macro[0].u_sram.u_macro.mem[row];
+      1: return dut.u_link_table.g_macro[1].u_sram.u_macro.mem[row];
+      2: return dut.u_link_table.g_macro[2].u_sram.u_macro.mem[row];
+      default: return dut.u_link_table.g_macro[3].u_sram.u_macro.mem[row];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] dut_desc(int desc);
+    logic [63:0] word;
+    word = dut_desc_word(desc >> 9, (desc >> 1) & 255);
+    return (desc & 1) ? word[63:32] : word[31:0];
+  endfunction
+
+  function automatic logic [15:0] dut_link(int page);
+    logic [63:0] word;
+    word = dut_link_word(page >> 10, (page >> 2) & 255);
+    return word[16*(page & 3) +: 16];
+  endfunction
+
+  function automatic void check_tables();
+    int mismatches;
+    mismatches = 0;
+    for (int d = 0; d < 4096; d++) begin
+      checks++;
+      if (dut_desc(d) != m_desc[d]) begin
+        mismatches++;
+        if (mismatches < 5) begin
+          fail($sformatf("descriptor %0d is 0x%08h, model 0x%08h", d, dut_desc(d), m_desc[d]));
+        end
+      end
+    end
+    for (int p = 0; p < 4096; p++) begin
+      checks++;
+      if (dut_link(p) != m_link[p]) begin
+        mismatches++;
+        if (mismatches < 10) begin
+          fail($sformatf("link %0d is 0x%04h, model 0x%04h", p, dut_link(p), m_link[p]));
+        end
+      end
+    end
+    expect_equal(stat_free_pages, m_free.size(), "free pages");
+    expect_equal(stat_reserved_pages, m_reserved, "reserved pages");
+    if (m_free.size() != 0) begin
+      expect_equal(dut.u_free_list.head, m_free[0], "free list head");
+      expect_equal(dut.u_free_list.tail, m_free[m_free.size() - 1], "free list tail");
+    end
+    check_ownership(1'b0);
+    check_ownership(1'b1);
+  endfunction
+
+  // response, message and dispatch checks after every rising edge
+  bit checking;
+
+  always @(negedge clk) begin
+    if (checking) begin
+      for (int l = 0; l < 4; l++) begin
+        if (s_rsp_valid[l]) begin
+          if (!inflight || inflight_lane != l) begin
+            fail($sformatf("response on lane %0d without a request being served", l));
+          end else begin
+            model_lane_command(l, inflight_op, inflight_data, inflight_dispatch, s_rsp_data[34*l +: 34]);
+            inflight = 1'b0;
+          end
+        end
+      end
+
+      if (s_msg_xfer) begin
+        if (s_msg_data[31:28] == MSG_ACK || s_msg_data[31:28] == MSG_NACK || s_msg_data[31:28] == MSG_PREPARE) begin
+          m_messages.push_back('{s_msg_data[31:28], int'(s_msg_data[11:0]), int'(s_msg_data[25:24]), cycle, 0});
+        end else begin
+          expected_unknown++;
+        end
+      end
+
+      if (s_take_lane) begin
+        if (inflight) begin
+          fail("request taken while another is served");
+        end
+        for (int l = 0; l < 4; l++) begin
+          if (s_grant[l]) begin
+            inflight = 1'b1;
+            inflight_lane = l;
+            inflight_op = s_lane_op[3*l +: 3];
+            inflight_data = s_lane_data[48*l +: 48];
+            inflight_dispatch = cycle;
+          end
+        end
+      end
+
+      if (s_take_msg) begin
+        if (inflight) begin
+          fail("message taken while a request is served");
+        end
+        model_message(s_offer_type, int'(s_offer_desc), int'(s_offer_lane));
+      end
+
+      for (int l = 0; l < 4; l++) begin
+        if (s_prep_xfer[l]) begin
+          if (expected_prep[l].size() == 0) begin
+            fail($sformatf("unexpected PREPARE on lane %0d", l));
+          end else begin
+            expect_equal(s_prep_desc[12*l +: 12], expected_prep[l].pop_front(), "PREPARE descriptor");
+            prepared[l].push_back(int'(s_prep_desc[12*l +: 12]));
+          end
+        end
+      end
+
+      if (s_dup) begin
+        seen_dup++;
+      end
+      if (s_unknown) begin
+        seen_unknown++;
+      end
+      if (s_desc_forward) begin
+        cover_desc_forward++;
+      end
+      if (s_link_forward) begin
+        cover_link_forward++;
+      end
+      if (s_append_empty) begin
+        cover_append_empty++;
+      end
+      if (s_pop_last) begin
+        cover_pop_last++;
+      end
+      if (s_held_enqueue) begin
+        cover_held++;
+      end
+      if (s_prep_stalled) begin
+        cover_prep_stalled++;
+      end
+      if (!s_msg_ready && s_stat_ready) begin
+        cover_msg_full++;
+      end
+    end
+  end
+
+  // prepare ports: 0 random, 1 held low, 2 held high
+  int prep_mode [4];
+
+  always @(negedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      case (prep_mode[l])
+        1: drive_prep_ready[l] = 1'b0;
+        2: drive_prep_ready[l] = 1'b1;
+        default: drive_prep_ready[l] = (random_below(10) < 6);
+      endcase
+    end
+  end
+
+  // lane requests
+  task automatic request(input int lane, input logic [2:0] op, input logic [47:0] data, output logic [33:0] rsp);
+    longint start;
+    longint taken;
+    drive_req_valid[lane] = 1'b1;
+    drive_req_op[lane] = op;
+    drive_req_data[lane] = data;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > REQUEST_TIMEOUT) begin
+        fail($sformatf("lane %0d request not taken", lane));
+        finish_bench();
+      end
+    end while (!s_req_xfer[lane]);
+    drive_req_valid[lane] = 1'b0;
+    drive_req_op[lane] = 3'd0;
+    drive_req_data[lane] = '0;
+    taken = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - taken > REQUEST_TIMEOUT) begin
+        fail($sformatf("lane %0d has no response", lane));
+        finish_bench();
+      end
+    end while (!s_rsp_valid[lane]);
+    rsp = s_rsp_data[34*lane +: 34];
+    latency_last = int'(cycle - taken);
+    if (int'(cycle - taken) < latency_min[op]) begin
+      latency_min[op] = int'(cycle - taken);
+    end
+    if (int'(cycle - taken) > latency_max[op]) begin
+      latency_max[op] = int'(cycle - taken);
+    end
+  endtask
+
+  function automatic logic [47:0] fields(int desc, int next, int tail, int lines, int used, logic [1:0] action,
+                                         bit reserve);
+    return {reserve, action, 4'(used), 5'(lines), 12'(tail), 12'(next), 12'(desc)};
+  endfunction
+
+  task automatic acquire(input int lane, input int desc, input bit reserve, output bit granted, output bit reserved,
+                         output logic [31:0] value);
+    logic [33:0] rsp;
+    request(lane, PM_ACQUIRE, fields(desc, 0, 0, 0, 0, 2'd0, reserve), rsp);
+    granted = rsp[32];
+    reserved = rsp[33];
+    value = rsp[31:0];
+  endtask
+
+  task automatic acquire_wait(input int lane, input int desc, input bit reserve, output bit reserved,
+                              output logic [31:0] value);
+    bit granted;
+    do begin
+      acquire(lane, desc, reserve, granted, reserved, value);
+      if (!granted) begin
+        repeat (1 + random_below(16)) @(negedge clk);
+      end
+    end while (!granted);
+  endtask
+
+  task automatic reserve_pages(input int lane, output bit granted);
+    logic [33:0] rsp;
+    request(lane, PM_RESERVE, '0, rsp);
+    granted = rsp[33];
+  endtask
+
+  task automatic alloc(input int lane, output int page);
+    logic [33:0] rsp;
+    request(lane, PM_ALLOC, '0, rsp);
+    page = int'(rsp[11:0]);
+  endtask
+
+  task automatic link_read(input int lane, input int page, output logic [15:0] link);
+    logic [33:0] rsp;
+    request(lane, PM_LINK_READ, fields(page, 0, 0, 0, 0, 2'd0, 1'b0), rsp);
+    link = rsp[15:0];
+  endtask
+
+  task automatic link_write(input int lane, input int page, input int next);
+    logic [33:0] rsp;
+    request(lane, PM_LINK_WRITE, fields(page, next, 0, 0, 0, 2'd0, 1'b0), rsp);
+  endtask
+
+  task automatic release_desc(input int lane, input int desc, input logic [1:0] action, input int head, input int tail,
+                              input int lines, input int used);
+    logic [33:0] rsp;
+    request(lane, PM_RELEASE, fields(desc, head, tail, lines, used, action, 1'b0), rsp);
+  endtask
+
+  task automatic stall(input int limit);
+    repeat (random_below(limit + 1)) @(negedge clk);
+  endtask
+
+  // read a stored chain as the prefetcher does
+  task automatic walk_chain(input int lane, input logic [31:0] desc);
+    int page;
+    int pages;
+    logic [15:0] link;
+    page = int'(desc[11:0]);
+    pages = 1;
+    while (page != int'(desc[23:12]) && pages <= 10) begin
+      link_read(lane, page, link);
+      page = int'(link[11:0]);
+      pages++;
+      stall(2);
+    end
+    link_read(lane, page, link);
+    expect_equal(link[15:12], pages, "page count in the tail link");
+  endtask
+
+  // allocate and link pages, then store the block
+  task automatic store_block(input int lane, input int desc, input int pages, input int max_stall);
+    int page;
+    int head;
+    int previous;
+    head = 0;
+    previous = 0;
+    for (int i = 0; i < pages; i++) begin
+      alloc(lane, page);
+      if (i == 0) begin
+        head = page;
+      end else begin
+        link_write(lane, previous, page);
+      end
+      previous = page;
+      stall(max_stall);
+    end
+    release_desc(lane, desc, RELEASE_STORE, head, previous, random_below(32), pages);
+  endtask
+
+  // one block as a lane runs it
+  task automatic lane_block(input int lane, input int desc);
+    bit reserve_first;
+    bit reserved;
+    logic [31:0] value;
+    bit new_data;
+    reserve_first = random_below(2) == 1;
+    acquire_wait(lane, desc, reserve_first, reserved, value);
+    if (!reserve_first && random_below(4) != 0) begin
+      stall(4);
+      reserve_pages(lane, reserved);
+    end
+    new_data = random_below(3) == 0;
+    if (!new_data && value[31:29] != DESC_EMPTY) begin
+      walk_chain(lane, value);
+    end
+    stall(30);
+    if (reserved) begin
+      store_block(lane, desc, 1 + random_below(10), 6);
+    end else begin
+      release_desc(lane, desc, new_data ? RELEASE_CLEAR : RELEASE_KEEP, 0, 0, 0, 0);
+    end
+  endtask
+
+  task automatic lane_random(input int lane, input int blocks);
+    int desc;
+    for (int b = 0; b < blocks; b++) begin
+      if (prepared[lane].size() != 0 && random_below(2) == 0) begin
+        desc = prepared[lane].pop_front();
+      end else begin
+        desc = random_below(POOL);
+      end
+      lane_block(lane, desc);
+      stall(20);
+    end
+  endtask
+
+  // message source
+  logic        drive_msg_valid;
+  logic [31:0] drive_msg_data;
+
+  assign msg_valid = drive_msg_valid;
+  assign msg_data = drive_msg_data;
+
+  task automatic send_message(input logic [3:0] kind, input int lane, input int desc);
+    longint start;
+    drive_msg_valid = 1'b1;
+    drive_msg_data = {kind, 2'(random_below(4)), 2'(lane), 12'(random_below(4096)), 12'(desc)};
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > REQUEST_TIMEOUT) begin
+        fail("message not taken");
+        finish_bench();
+      end
+    end while (!s_msg_xfer);
+    drive_msg_valid = 1'b0;
+  endtask
+
+  task automatic message_random(input int count);
+    int pick;
+    for (int i = 0; i < count; i++) begin
+      pick = random_below(20);
+      if (pick < 8) begin
+        send_message(MSG_ACK, 0, random_below(POOL));
+      end else if (pick < 13) begin
+        send_message(MSG_NACK, 0, random_below(POOL));
+      end else if (pick < 19) begin
+        send_message(MSG_PREPARE, random_below(4), random_below(POOL));
+      end else begin
+        send_message(4'(4 + random_below(12)), 0, random_below(POOL));
+      end
+      if (random_below(4) == 0) begin
+        stall(60);
+      end
+    end
+  endtask
+
+  // wait until nothing is in flight
+  task automatic wait_quiet();
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < 8) begin
+      @(negedge clk);
+      if (!inflight && m_messages.size() == 0 && !dut.u_arbiter.active && !dut.u_feedback.active &&
+          !dut.u_descriptor_table.active && !dut.u_link_table.active && dut.request_pending == 4'd0 &&
+          !dut.message_valid && dut.prep_pending == 4'd0) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (cycle - start > 200000) begin
+        fail("page manager never went quiet");
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic finish_bench();
+    $display("checks %0d, errors %0d", checks, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    fail("watchdog expired");
+    finish_bench();
+  end
+
+  // directed cases and random traffic
+  longint reset_release;
+  longint ready_seen;
+  int fill_next;
+  int fill_chains [$];
+
+  task automatic lane_fill(input int lane);
+    int desc;
+    bit reserved;
+    logic [31:0] value;
+    while (model_available() >= 70) begin
+      desc = fill_next;
+      fill_next++;
+      acquire_wait(lane, desc, 1'b1, reserved, value);
+      if (reserved) begin
+        store_block(lane, desc, 10, 0);
+        fill_chains.push_back(desc);
+      end else begin
+        release_desc(lane, desc, RELEASE_KEEP, 0, 0, 0, 0);
+      end
+    end
+  endtask
+
+  task automatic case_init();
+    int waited;
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    reset_release = cycle;
+    waited = 0;
+    while (!s_stat_ready) begin
+      @(negedge clk);
+      waited++;
+      if (s_req_ready != 4'd0 || s_msg_ready) begin
+        fail("ready raised before the tables are initialised");
+      end
+      if (waited > 1000) begin
+        fail("stat_ready never rose");
+        finish_bench();
+      end
+    end
+    ready_seen = cycle;
+    $display("tables initialised %0d cycles after reset", ready_seen - reset_release);
+    if (ready_seen - reset_release > 300) begin
+      fail("initialisation longer than 300 cycles");
+    end
+    checking = 1'b1;
+    repeat (4) @(negedge clk);
+    check_tables();
+  endtask
+
+  // one request at a time on an idle page manager
+  task automatic show_latency(input string name);
+    $display("  %2d  %s", latency_last, name);
+  endtask
+
+  task automatic case_latency();
+    bit granted;
+    bit reserved;
+    logic [31:0] value;
+    logic [33:0] rsp;
+    int page;
+    int second;
+    int third;
+    logic [15:0] link;
+    $display("latency from the request transfer to the response, idle page manager (cycles):");
+    acquire(0, 100, 1'b0, granted, reserved, value);
+    expect_equal({granted, reserved}, 2'b10, "first ACQUIRE");
+    show_latency("ACQUIRE");
+    wait_quiet();
+    reserve_pages(0, reserved);
+    expect_equal(reserved, 1, "first RESERVE");
+    show_latency("RESERVE");
+    wait_quiet();
+    alloc(0, page);
+    show_latency("ALLOC");
+    wait_quiet();
+    alloc(0, second);
+    wait_quiet();
+    link_write(0, page, second);
+    show_latency("LINK_WRITE");
+    wait_quiet();
+    link_read(0, page, link);
+    show_latency("LINK_READ");
+    wait_quiet();
+    release_desc(0, 100, RELEASE_STORE, page, second, 3, 2);
+    show_latency("RELEASE STORE, no old chain");
+    wait_quiet();
+    acquire(0, 100, 1'b1, granted, reserved, value);
+    expect_equal({granted, reserved}, 2'b11, "ACQUIRE with a reservation");
+    show_latency("ACQUIRE with a reservation");
+    wait_quiet();
+    acquire(1, 100, 1'b1, granted, reserved, value);
+    expect_equal(granted, 0, "ACQUIRE of a busy descriptor");
+    show_latency("ACQUIRE refused");
+    wait_quiet();
+    alloc(0, third);
+    wait_quiet();
+    release_desc(0, 100, RELEASE_STORE, third, third, 0, 1);
+    show_latency("RELEASE STORE, old chain freed");
+    wait_quiet();
+    acquire(0, 100, 1'b0, granted, reserved, value);
+    wait_quiet();
+    release_desc(0, 100, RELEASE_KEEP, 0, 0, 0, 0);
+    show_latency("RELEASE KEEP");
+    wait_quiet();
+    request(1, 3'd7, 48'hffff_ffff_ffff, rsp);
+    expect_equal(rsp, 0, "undefined op");
+    request(2, 3'd0, 48'h1234, rsp);
+    expect_equal(rsp, 0, "op 0");
+    send_message(MSG_ACK, 0, 100);
+    wait_quiet();
+    check_tables();
+  endtask
+
+  // links sharing a word and descriptors sharing a word, updated back to back
+  task automatic case_shared_words();
+    bit reserved [4];
+    logic [31:0] value [4];
+    int first [4];
+    int second [4];
+    fork
+      acquire_wait(0, 40, 1'b1, reserved[0], value[0]);
+      acquire_wait(1, 41, 1'b1, reserved[1], value[1]);
+      acquire_wait(2, 42, 1'b1, reserved[2], value[2]);
+      acquire_wait(3, 43, 1'b1, reserved[3], value[3]);
+    join
+    fork
+      alloc(0, first[0]);
+      alloc(1, first[1]);
+      alloc(2, first[2]);
+      alloc(3, first[3]);
+    join
+    fork
+      alloc(0, second[0]);
+      alloc(1, second[1]);
+      alloc(2, second[2]);
+      alloc(3, second[3]);
+    join
+    fork
+      link_write(0, first[0], second[0]);
+      link_write(1, first[1], second[1]);
+      link_write(2, first[2], second[2]);
+      link_write(3, first[3], second[3]);
+    join
+    fork
+      release_desc(0, 40, RELEASE_STORE, first[0], second[0], 1, 2);
+      release_desc(1, 41, RELEASE_STORE, first[1], second[1], 2, 2);
+      release_desc(2, 42, RELEASE_STORE, first[2], second[2], 3, 2);
+      release_desc(3, 43, RELEASE_STORE, first[3], second[3], 4, 2);
+    join
+    send_message(MSG_NACK, 0, 40);
+    send_message(MSG_NACK, 0, 41);
+    send_message(MSG_ACK, 0, 42);
+    send_message(MSG_ACK, 0, 43);
+    wait_quiet();
+    check_tables();
+  endtask
+
+  // sixteen busy descriptors fill the busy set
+  task automatic case_busy_full();
+    bit granted;
+    bit reserved;
+    logic [31:0] value;
+    fork
+      for (int i = 0; i < 4; i++) acquire_wait(0, 200 + i, 1'b0, reserved, value);
+      for (int i = 0; i < 4; i++) acquire_wait(1, 204 + i, 1'b0, reserved, value);
+      for (int i = 0; i < 4; i++) acquire_wait(2, 208 + i, 1'b0, reserved, value);
+      for (int i = 0; i < 4; i++) acquire_wait(3, 212 + i, 1'b0, reserved, value);
+    join
+    acquire(0, 216, 1'b0, granted, reserved, value);
+    expect_equal(granted, 0, "ACQUIRE with sixteen descriptors busy");
+    fork
+      for (int i = 0; i < 4; i++) release_desc(0, 200 + i, RELEASE_KEEP, 0, 0, 0, 0);
+      for (int i = 0; i < 4; i++) release_desc(1, 204 + i, RELEASE_KEEP, 0, 0, 0, 0);
+      for (int i = 0; i < 4; i++) release_desc(2, 208 + i, RELEASE_KEEP, 0, 0, 0, 0);
+      for (int i = 0; i < 4; i++) release_desc(3, 212 + i, RELEASE_KEEP, 0, 0, 0, 0);
+    join
+    acquire(0, 216, 1'b0, granted, reserved, value);
+    expect_equal(granted, 1, "ACQUIRE after the busy set drained");
+    release_desc(0, 216, RELEASE_KEEP, 0, 0, 0, 0);
+    wait_quiet();
+  endtask
+
+  // case (b): a new-data block on a descriptor with a chain frees the old chain when stored
+  task automatic case_new_data_on_chain();
+    bit reserved;
+    logic [31:0] value;
+    int free_before;
+    acquire_wait(0, 60, 1'b1, reserved, value);
+    store_block(0, 60, 3, 0);
+    wait_quiet();
+    free_before = int'(stat_free_pages);
+    acquire_wait(0, 60, 1'b1, reserved, value);
+    expect_equal(value[31:29], DESC_STORED, "descriptor 60 holds a chain");
+    store_block(0, 60, 2, 0);
+    wait_quiet();
+    expect_equal(stat_free_pages, free_before + 1, "old chain freed by the store");
+    check_tables();
+  endtask
+
+  // case (c): ACK held until the release, then the next block on the same descriptor
+  task automatic case_held_ack();
+    bit reserved;
+    bit granted;
+    logic [31:0] value;
+    int page;
+    int tries;
+    acquire_wait(0, 50, 1'b1, reserved, value);
+    alloc(0, page);
+    send_message(MSG_ACK, 0, 50);
+    send_message(MSG_NACK, 0, 50);
+    send_message(MSG_PREPARE, 1, 50);
+    send_message(MSG_ACK, 0, 51);
+    repeat (40) @(negedge clk);
+    expect_equal(m_messages.size(), 3, "messages held for the busy descriptor only");
+    expect_equal(expected_prep[1].size() + prepared[1].size(), 0, "PREPARE held while busy");
+    tries = 0;
+    fork
+      release_desc(0, 50, RELEASE_STORE, page, page, 7, 1);
+      begin
+        @(negedge clk);
+        do begin
+          acquire(1, 50, 1'b0, granted, reserved, value);
+          tries++;
+        end while (!granted);
+      end
+    join
+    expect_equal(value, 32'd0, "descriptor after the held ACK");
+    expect_equal(m_messages.size(), 0, "held messages served before the grant");
+    $display("case c: ACQUIRE granted after %0d tries", tries);
+    release_desc(1, 50, RELEASE_KEEP, 0, 0, 0, 0);
+    wait_quiet();
+    expect_equal(prepared[1].size(), 1, "PREPARE forwarded after the release");
+    void'(prepared[1].pop_front());
+    check_tables();
+  endtask
+
+  // a message for the descriptor that an ACQUIRE is making busy, at every offset around the decision
+  task automatic case_races();
+    bit granted;
+    bit reserved;
+    logic [31:0] value;
+    int desc;
+    for (int offset = -4; offset <= 6; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        desc = 80 + kind;
+        fork
+          begin
+            repeat ((offset < 0) ? -offset : 0) @(negedge clk);
+            acquire(0, desc, 1'b0, granted, reserved, value);
+            if (granted) begin
+              repeat (20) @(negedge clk);
+              release_desc(0, desc, RELEASE_KEEP, 0, 0, 0, 0);
+            end
+          end
+          begin
+            repeat ((offset > 0) ? offset : 0) @(negedge clk);
+            send_message((kind == 0) ? MSG_ACK : (kind == 1) ? MSG_NACK : MSG_PREPARE, 1, desc);
+          end
+        join
+        wait_quiet();
+      end
+    end
+
+    // and around the release that makes it free again
+    for (int offset = -4; offset <= 6; offset++) begin
+      desc = 83 + (offset & 1);
+      acquire_wait(0, desc, 1'b0, reserved, value);
+      fork
+        begin
+          repeat ((offset < 0) ? -offset : 0) @(negedge clk);
+          release_desc(0, desc, RELEASE_KEEP, 0, 0, 0, 0);
+        end
+        begin
+          repeat ((offset > 0) ? offset : 0) @(negedge clk);
+          send_message((offset & 2) ? MSG_NACK : MSG_PREPARE, 1, desc);
+        end
+      join
+      wait_quiet();
+    end
+    prepared[1].delete();
+  endtask
+
+  // a stream of messages with the queue kept full; none may be passed over for long
+  task automatic case_flood();
+    for (int i = 0; i < 160; i++) begin
+      send_message(MSG_NACK, 0, 90 + (i % 37));
+    end
+    wait_quiet();
+  endtask
+
+  // a full queue holds msg_ready low; a stalled PREPARE port does not stop the lanes
+  task automatic case_queue_full();
+    bit granted;
+    bit reserved;
+    logic [31:0] value;
+    int page;
+    int full_before;
+    acquire_wait(0, 52, 1'b0, reserved, value);
+    prep_mode[2] = 1;
+    send_message(MSG_PREPARE, 2, 53);
+    send_message(MSG_PREPARE, 2, 55);
+    for (int i = 0; i < 7; i++) begin
+      send_message((i % 2) ? MSG_NACK : MSG_PREPARE, 2, 52);
+    end
+    full_before = cover_msg_full;
+    drive_msg_valid = 1'b1;
+    drive_msg_data = {MSG_ACK, 4'd0, 12'd0, 12'd54};
+    repeat (20) @(negedge clk);
+    expect_equal(s_msg_xfer, 0, "message taken with the queue full");
+    if (cover_msg_full - full_before < 15) begin
+      fail("msg_ready not low with eight messages waiting");
+    end
+    acquire_wait(1, 61, 1'b1, reserved, value);
+    alloc(1, page);
+    release_desc(1, 61, RELEASE_STORE, page, page, 0, 1);
+    release_desc(0, 52, RELEASE_KEEP, 0, 0, 0, 0);
+    repeat (10) @(negedge clk);
+    acquire(0, 52, 1'b0, granted, reserved, value);
+    expect_equal(granted, 0, "ACQUIRE with messages held behind a stalled PREPARE");
+    prep_mode[2] = 0;
+    while (!s_msg_xfer) begin
+      @(negedge clk);
+    end
+    drive_msg_valid = 1'b0;
+    wait_quiet();
+    while (prepared[2].size() != 0) begin
+      void'(prepared[2].pop_front());
+    end
+    check_tables();
+  endtask
+
+  // case (d) and case (a): short of pages, then an ACK meeting an allocation at the list head
+  task automatic case_short_pages();
+    bit reserved [4];
+    bit granted;
+    logic [31:0] value;
+    int page;
+    int last_first;
+    int last_pages [$];
+    int pages0 [$];
+    int pages1 [$];
+    int victim;
+    int refill;
+    int offset;
+    int variant;
+    int single;
+
+    fill_next = 1000;
+    fork
+      lane_fill(0);
+      lane_fill(1);
+      lane_fill(2);
+      lane_fill(3);
+    join
+    wait_quiet();
+    while (m_free.size() - 20 >= 10) begin
+      acquire_wait(0, fill_next, 1'b1, reserved[0], value);
+      store_block(0, fill_next, 10, 0);
+      fill_chains.push_back(fill_next);
+      fill_next++;
+    end
+    if (m_free.size() > 20) begin
+      acquire_wait(0, fill_next, 1'b1, reserved[0], value);
+      store_block(0, fill_next, m_free.size() - 20, 0);
+      fill_next++;
+    end
+    wait_quiet();
+    expect_equal(stat_free_pages, 20, "free pages before the short cases");
+    check_tables();
+
+    // nine unreserved pages are not enough for a reservation
+    acquire_wait(3, 2998, 1'b1, reserved[3], value);
+    alloc(3, page);
+    release_desc(3, 2998, RELEASE_STORE, page, page, 0, 1);
+    acquire_wait(0, 2997, 1'b1, reserved[0], value);
+    expect_equal(reserved[0], 1, "reservation with 19 pages unreserved");
+    reserve_pages(1, reserved[1]);
+    expect_equal(reserved[1], 0, "RESERVE with 9 pages unreserved");
+    acquire_wait(2, 2996, 1'b1, reserved[2], value);
+    expect_equal(reserved[2], 0, "ACQUIRE reservation with 9 pages unreserved");
+    release_desc(2, 2996, RELEASE_CLEAR, 0, 0, 0, 0);
+    alloc(0, page);
+    release_desc(0, 2997, RELEASE_STORE, page, page, 0, 1);
+    send_message(MSG_ACK, 0, 2998);
+    send_message(MSG_ACK, 0, 2997);
+    wait_quiet();
+    expect_equal(stat_free_pages, 20, "free pages after the boundary case");
+
+    for (variant = 0; variant < 9; variant++) begin
+      offset = variant - 4;
+      fork
+        acquire_wait(0, 3000 + 2 * variant, 1'b1, reserved[0], value);
+        acquire_wait(1, 3001 + 2 * variant, 1'b1, reserved[1], value);
+      join
+      expect_equal({reserved[0], reserved[1]}, 2'b11, "two reservations from 20 free pages");
+
+      if (variant == 0) begin
+        acquire_wait(2, 2999, 1'b1, reserved[2], value);
+        expect_equal(reserved[2], 0, "ACQUIRE reservation with no pages to spare");
+        reserve_pages(2, reserved[2]);
+        expect_equal(reserved[2], 0, "RESERVE with no pages to spare");
+        reserve_pages(3, reserved[3]);
+        expect_equal(reserved[3], 0, "RESERVE on another lane");
+        release_desc(2, 2999, RELEASE_CLEAR, 0, 0, 0, 0);
+        wait_quiet();
+        expect_equal(stat_reserved_pages, 20, "reservations unchanged by refusals");
+      end
+
+      pages0.delete();
+      pages1.delete();
+      for (int i = 0; i < 10; i++) begin
+        alloc(0, page);
+        if (i != 0) begin
+          link_write(0, pages0[i - 1], page);
+        end
+        pages0.push_back(page);
+      end
+      for (int i = 0; i < 9; i++) begin
+        alloc(1, page);
+        if (i != 0) begin
+          link_write(1, pages1[i - 1], page);
+        end
+        pages1.push_back(page);
+      end
+      wait_quiet();
+      expect_equal(stat_free_pages, 1, "one free page left");
+      single = m_free[0];
+
+      victim = fill_chains.pop_front();
+      fork
+        begin
+          repeat ((offset > 0) ? offset : 0) @(negedge clk);
+          alloc(1, page);
+        end
+        begin
+          repeat ((offset < 0) ? -offset : 0) @(negedge clk);
+          send_message(MSG_ACK, 0, victim);
+        end
+      join
+      expect_equal(page, single, "allocation at the head of a one-page list");
+      link_write(1, pages1[8], page);
+      pages1.push_back(page);
+      wait_quiet();
+      check_tables();
+
+      fork
+        release_desc(0, 3000 + 2 * variant, RELEASE_STORE, pages0[0], pages0[9], 31, 10);
+        release_desc(1, 3001 + 2 * variant, RELEASE_STORE, pages1[0], pages1[9], 31, 10);
+      join
+      refill = fill_chains.pop_front();
+      send_message(MSG_ACK, 0, refill);
+      wait_quiet();
+      expect_equal(stat_free_pages, 20, "free pages restored");
+    end
+    check_tables();
+  endtask
+
+  task automatic case_random(input int blocks, input int messages);
+    fork
+      lane_random(0, blocks);
+      lane_random(1, blocks);
+      lane_random(2, blocks);
+      lane_random(3, blocks);
+      message_random(messages);
+    join
+    for (int l = 0; l < 4; l++) begin
+      prep_mode[l] = 2;
+    end
+    wait_quiet();
+    for (int l = 0; l < 4; l++) begin
+      prep_mode[l] = 0;
+      prepared[l].delete();
+    end
+    check_tables();
+  endtask
+
+  // ACK every stored chain, so every page returns to the free list
+  task automatic case_drain();
+    for (int d = 0; d < 4096; d++) begin
+      if (m_desc[d][31:29] != DESC_EMPTY) begin
+        send_message(MSG_ACK, 0, d);
+      end
+    end
+    send_message(MSG_ACK, 0, 4095);
+    wait_quiet();
+    expect_equal(stat_free_pages, 4096, "every page free after the drain");
+    check_tables();
+  endtask
+
+  initial begin
+    int seed;
+    string names [8];
+    names = '{"none", "ACQUIRE", "RESERVE", "ALLOC", "LINK_READ", "LINK_WRITE", "RELEASE", "undefined"};
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'(seed) * 32'h9e3779b9 + 32'd1;
+    errors = 0;
+    checks = 0;
+    checking = 1'b0;
+    inflight = 1'b0;
+    m_reserved = 0;
+    m_busy_count = 0;
+    expected_dup = 0;
+    expected_unknown = 0;
+    seen_dup = 0;
+    seen_unknown = 0;
+    for (int i = 0; i < 8; i++) begin
+      latency_min[i] = 1 << 30;
+      latency_max[i] = 0;
+    end
+    for (int p = 0; p < 4096; p++) begin
+      m_desc[p] = '0;
+      m_link[p] = 16'((p + 1) % 4096);
+      m_free.push_back(p);
+      m_busy[p] = 1'b0;
+      m_alloc_lane[p] = OWNER_FREE;
+    end
+    for (int l = 0; l < 4; l++) begin
+      drive_req_valid[l] = 1'b0;
+      drive_req_op[l] = '0;
+      drive_req_data[l] = '0;
+      prep_mode[l] = 0;
+    end
+    drive_msg_valid = 1'b0;
+    drive_msg_data = '0;
+    rst_n = 1'b0;
+    $display("seed %0d", seed);
+    @(negedge clk);
+
+    case_init();
+    case_latency();
+    case_shared_words();
+    case_busy_full();
+    case_new_data_on_chain();
+    case_held_ack();
+    case_queue_full();
+    case_races();
+    case_flood();
+    case_random(60, 500);
+    case_short_pages();
+    case_random(20, 150);
+    case_drain();
+
+    expect_equal(seen_dup, expected_dup, "duplicate ACK pulses");
+    expect_equal(seen_unknown, expected_unknown, "unknown message pulses");
+    expect_equal(m_messages.size(), 0, "messages left waiting");
+    expect_equal(m_reserved, 0, "reservations left");
+    for (int l = 0; l < 4; l++) begin
+      expect_equal(expected_prep[l].size(), 0, "PREPAREs not delivered");
+    end
+    $display("coverage: descriptor forwards %0d, link forwards %0d, appends to an empty list %0d",
+             cover_desc_forward, cover_link_forward, cover_append_empty);
+    $display("coverage: allocations of the last page %0d, held messages %0d, refused ACQUIREs %0d",
+             cover_pop_last, cover_held, cover_refused);
+    $display("coverage: stalled PREPARE cycles %0d, msg_ready low cycles %0d, stores that freed a chain %0d",
+             cover_prep_stalled, cover_msg_full, cover_store_frees);
+    $display("latency range (cycles, with contention):");
+    for (int op = 1; op <= 6; op++) begin
+      $display("  %3d to %3d  %s", latency_min[op], latency_max[op], names[op]);
+    end
+    if (cover_desc_forward == 0 || cover_link_forward == 0 || cover_append_empty == 0 || cover_pop_last == 0 ||
+        cover_held == 0 || cover_refused == 0 || cover_prep_stalled == 0 || cover_store_frees == 0) begin
+      fail("a required case was not reached");
+    end
+    finish_bench();
+  end
+
+endmodule
