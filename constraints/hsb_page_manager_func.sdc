@@ -42,8 +42,9 @@ set_output_delay {*}$outside -max 387 $south_out
 set_output_delay {*}$outside -min 0 $south_out
 
 # south: scan chains
-# idle in this mode but timed all the same, so that no port is left unconstrained
-set_input_delay {*}$outside -max 387 [get_ports scan_in]
+# the chains carry no data in this mode and are timed at 10 ns in shift mode, so here they are only kept
+# constrained, with no outside delay: the whole period is the design's
+set_input_delay {*}$outside -max 0 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max 387 [get_ports scan_out]
+set_output_delay {*}$outside -max 0 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -552,6 +552,5 @@ In shift mode the same 40% share of the 10 ns period gives 5,980 ps at every par
      - 387
      - 0
 
-The top's functional budgets are those of the Interface document. Its scan ports, which carry no data in that
-mode, take the south edge's 271 ps on ``clk`` (chains 0 to 23) and the AHB budget of 1.0 ns on ``hclk`` (chain
-24). ``rst_n`` and ``hresetn`` are asynchronous and are bounded to one period of their own clock instead.
+The top's functional budgets are those of the Interface document. Its scan ports and the partitions' scan ports carry no
+data in that mode and get no outside delay there; they are timed in shift mode. ``rst_n`` and ``hresetn`` are asynchronous and are bounded to one period of their own clock instead.
