@@ -6,6 +6,7 @@
     "rtl/hsb_sram_256x128.sv",
     "rtl/hsb_sram_64x256.sv",
     "rtl/hsb_sram_256x34.sv",
+    "rtl/hsb_bus_station.sv",
     "rtl/hsb_slot_station.sv",
     "rtl/hsb_prefetcher.sv",
     "rtl/hsb_unpacker.sv",

@@ -171,12 +171,14 @@ module hsb_lane
   logic [ADDR_BITS-1:0]      ar_addr;
   logic [3:0]                ar_len;
   logic                      ar_load;
+  logic                      ar_holding;
   logic                      w_valid;
   logic                      w_ready;
   logic [ADDR_BITS-1:0]      w_addr;
   logic [HALF_LINE_BITS-1:0] w_data;
   logic                      w_last;
   logic                      w_load;
+  logic                      w_holding;
   logic                      r_valid_q;
   logic [LINE_BITS-1:0]      r_data_q;
   logic                      r_last_q;
@@ -184,43 +186,49 @@ module hsb_lane
   logic                      b_valid_q;
   logic                      b_error_q;
 
-  assign ar_ready = !axi_ar_valid | axi_ar_ready;
   assign ar_load = ar_valid & ar_ready;
-  assign w_ready = !axi_w_valid | axi_w_ready;
   assign w_load = w_valid & w_ready;
+
+  // the ready inputs load only the stations' state, never the prefetcher's or the write-back's counters
+  hsb_bus_station #(
+    .WIDTH(ADDR_BITS + 4)
+  ) u_ar_station (
+    .clk      (clk_axi),
+    .rst_n    (reset_n),
+    .in_valid (ar_valid),
+    .in_ready (ar_ready),
+    .in_data  ({ar_len, ar_addr}),
+    .out_valid(axi_ar_valid),
+    .out_ready(axi_ar_ready),
+    .out_data ({axi_ar_len, axi_ar_addr}),
+    .holding  (ar_holding)
+  );
+
+  hsb_bus_station #(
+    .WIDTH(ADDR_BITS + HALF_LINE_BITS + 1)
+  ) u_w_station (
+    .clk      (clk_axi),
+    .rst_n    (reset_n),
+    .in_valid (w_valid),
+    .in_ready (w_ready),
+    .in_data  ({w_last, w_data, w_addr}),
+    .out_valid(axi_w_valid),
+    .out_ready(axi_w_ready),
+    .out_data ({axi_w_last, axi_w_data, axi_w_addr}),
+    .holding  (w_holding)
+  );
 
   always_ff @(posedge clk_axi) begin
     if (!reset_n) begin
-      axi_ar_valid <= 1'b0;
-      axi_w_valid <= 1'b0;
       r_valid_q <= 1'b0;
       b_valid_q <= 1'b0;
     end else begin
-      if (ar_load) begin
-        axi_ar_valid <= 1'b1;
-      end else if (axi_ar_ready) begin
-        axi_ar_valid <= 1'b0;
-      end
-      if (w_load) begin
-        axi_w_valid <= 1'b1;
-      end else if (axi_w_ready) begin
-        axi_w_valid <= 1'b0;
-      end
       r_valid_q <= axi_r_valid;
       b_valid_q <= axi_b_valid;
     end
   end
 
   always_ff @(posedge clk_axi) begin
-    if (ar_load) begin
-      axi_ar_addr <= ar_addr;
-      axi_ar_len <= ar_len;
-    end
-    if (w_load) begin
-      axi_w_addr <= w_addr;
-      axi_w_data <= w_data;
-      axi_w_last <= w_last;
-    end
     if (axi_r_valid) begin
       r_data_q <= axi_r_data;
       r_last_q <= axi_r_last;
@@ -588,7 +596,7 @@ module hsb_lane
   assign wake_datapath = own_in_valid | prep_valid_q | rsp_valid_q | r_valid_q | b_valid_q
                          | (pf_lines_written != up_lines_done);
   assign wake_slots = (slot_in_valid != 4'd0) | (station_holding != 5'd0);
-  assign wake_axi = axi_r_valid | axi_b_valid | r_valid_q | b_valid_q | axi_ar_valid | axi_w_valid
+  assign wake_axi = axi_r_valid | axi_b_valid | r_valid_q | b_valid_q | ar_holding | w_holding
                     | ar_load | w_load;
   assign wake_pm = pm_rsp_valid | pm_prep_valid | rsp_valid_q | prep_valid_q | pm_req_valid | request_load;
 
