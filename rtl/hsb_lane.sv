@@ -218,7 +218,9 @@ module hsb_lane
     .holding  (w_holding)
   );
 
-  always_ff @(posedge clk_axi) begin
+  // r and b are never stalled, so their capture registers run on the free clock: an enable from these inputs
+  // would reach the root gate after its latch has closed
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       r_valid_q <= 1'b0;
       b_valid_q <= 1'b0;
@@ -228,7 +230,7 @@ module hsb_lane
     end
   end
 
-  always_ff @(posedge clk_axi) begin
+  always_ff @(posedge clk) begin
     if (axi_r_valid) begin
       r_data_q <= axi_r_data;
       r_last_q <= axi_r_last;
@@ -245,6 +247,7 @@ module hsb_lane
   logic [PM_OP_BITS-1:0]  request_op;
   logic [PM_REQ_BITS-1:0] request_data;
   logic                   request_load;
+  logic                   request_holding;
   logic                   rsp_valid_q;
   logic [PM_RSP_BITS-1:0] rsp_data_q;
   logic                   prep_valid_q;
@@ -254,35 +257,40 @@ module hsb_lane
   logic                   prep_accept;
   logic                   prep_valid_next;
 
-  assign request_ready = !pm_req_valid | pm_req_ready;
   assign request_load = request_valid & request_ready;
+
+  // pm_req_ready loads only the station's state
+  hsb_bus_station #(
+    .WIDTH(PM_OP_BITS + PM_REQ_BITS)
+  ) u_request_station (
+    .clk      (clk_pm),
+    .rst_n    (reset_n),
+    .in_valid (request_valid),
+    .in_ready (request_ready),
+    .in_data  ({request_op, request_data}),
+    .out_valid(pm_req_valid),
+    .out_ready(pm_req_ready),
+    .out_data ({pm_req_op, pm_req_data}),
+    .holding  (request_holding)
+  );
   assign prep_accept = pm_prep_valid & pm_prep_ready;
   assign prep_pop = prep_valid_q & prep_take;
   assign prep_valid_next = prep_accept | (prep_valid_q & !prep_pop);
 
-  always_ff @(posedge clk_pm) begin
+  // responses and prepared descriptors are captured on the free clock, like r and b
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pm_req_valid <= 1'b0;
       rsp_valid_q <= 1'b0;
       prep_valid_q <= 1'b0;
       pm_prep_ready <= 1'b0;
     end else begin
-      if (request_load) begin
-        pm_req_valid <= 1'b1;
-      end else if (pm_req_ready) begin
-        pm_req_valid <= 1'b0;
-      end
       rsp_valid_q <= pm_rsp_valid;
       prep_valid_q <= prep_valid_next;
       pm_prep_ready <= !prep_valid_next;
     end
   end
 
-  always_ff @(posedge clk_pm) begin
-    if (request_load) begin
-      pm_req_op <= request_op;
-      pm_req_data <= request_data;
-    end
+  always_ff @(posedge clk) begin
     if (pm_rsp_valid) begin
       rsp_data_q <= pm_rsp_data;
     end
@@ -596,9 +604,8 @@ module hsb_lane
   assign wake_datapath = own_in_valid | prep_valid_q | rsp_valid_q | r_valid_q | b_valid_q
                          | (pf_lines_written != up_lines_done);
   assign wake_slots = (slot_in_valid != 4'd0) | (station_holding != 5'd0);
-  assign wake_axi = axi_r_valid | axi_b_valid | r_valid_q | b_valid_q | ar_holding | w_holding
-                    | ar_load | w_load;
-  assign wake_pm = pm_rsp_valid | pm_prep_valid | rsp_valid_q | prep_valid_q | pm_req_valid | request_load;
+  assign wake_axi = ar_holding | w_holding | ar_load | w_load;
+  assign wake_pm = request_holding | request_load;
 
   hsb_lane_control u_control (
     .clk                (clk_datapath),

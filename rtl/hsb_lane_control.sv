@@ -120,6 +120,7 @@ module hsb_lane_control
 
   // block start
   logic in_block_q;
+  logic fresh_block_q;
   logic source_unpacker_q;
   logic stream_done_q;
   logic direct_sent_q;
@@ -140,6 +141,8 @@ module hsb_lane_control
   logic drain_done;
   logic input_take;
   logic lookup_take;
+  logic [1:0] current_index;
+  logic held_ok;
 
   // the head status lags the queue by a cycle, so it is not looked at in the cycle after a take
   assign head_match = pf_head_valid && pf_head_desc == beat_desc;
@@ -148,7 +151,12 @@ module hsb_lane_control
   assign use_unpacker = beat_first ? (!beat_fresh & pf_head_has_lines)
                                    : (in_block_q & source_unpacker_q & !stream_done_q);
   assign stored_ok = !use_unpacker | (drain_q == 3'd0 & st_valid);
-  assign gate = !beat_first | start_ok;
+  // the last beat of a new-data block waits until its descriptor is busy, so that no ACK for the block can
+  // reach the page manager before the descriptor does
+  assign current_index = 2'(record_put_q - 3'd1);
+  assign held_ok = !(beat_last & in_block_q & fresh_block_q)
+                   | record_decided[current_index] | record_taken[current_index];
+  assign gate = beat_first ? start_ok : held_ok;
 
   assign comb_in_valid = in_valid & gate & stored_ok;
   assign in_ready = comb_in_ready & gate & stored_ok;
@@ -175,6 +183,7 @@ module hsb_lane_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_block_q <= 1'b0;
+      fresh_block_q <= 1'b0;
       source_unpacker_q <= 1'b0;
       stream_done_q <= 1'b0;
       direct_sent_q <= 1'b0;
@@ -185,6 +194,7 @@ module hsb_lane_control
       if (fire) begin
         if (beat_first) begin
           in_block_q <= !beat_last;
+          fresh_block_q <= beat_fresh;
           source_unpacker_q <= use_unpacker;
           stream_done_q <= use_unpacker & st_last;
         end else begin
@@ -350,15 +360,16 @@ module hsb_lane_control
   logic [3:0]             request_ready;
   logic [3:0]             response;
 
-  assign request_valid = {acquire_valid, pf_pm_valid, release_valid, wb_pm_valid};
-  assign request_op[0] = wb_pm_op;
-  assign request_op[1] = PM_RELEASE;
-  assign request_op[2] = pf_pm_op;
-  assign request_op[3] = acquire_op;
-  assign request_data[0] = wb_pm_data;
-  assign request_data[1] = release_data;
-  assign request_data[2] = pf_pm_data;
-  assign request_data[3] = acquire_data;
+  // lowest index first: the acquire that a held last beat waits for goes ahead of the rest
+  assign request_valid = {pf_pm_valid, release_valid, wb_pm_valid, acquire_valid};
+  assign request_op[0] = acquire_op;
+  assign request_op[1] = wb_pm_op;
+  assign request_op[2] = PM_RELEASE;
+  assign request_op[3] = pf_pm_op;
+  assign request_data[0] = acquire_data;
+  assign request_data[1] = wb_pm_data;
+  assign request_data[2] = release_data;
+  assign request_data[3] = pf_pm_data;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -378,19 +389,19 @@ module hsb_lane_control
 
   always_comb begin
     request_ready = '0;
-    request_ready[grant] = pm_ready & !in_flight_q;
+    request_ready[grant] = pm_ready & !in_flight_q & eligible[grant];
     response = '0;
     response[owner_q] = pm_rsp_valid;
   end
 
-  assign wb_pm_ready = request_ready[0];
-  assign release_ready = request_ready[1];
-  assign pf_pm_ready = request_ready[2];
-  assign acquire_ready = request_ready[3];
-  assign wb_pm_rsp_valid = response[0];
-  assign release_rsp_valid = response[1];
-  assign pf_pm_rsp_valid = response[2];
-  assign acquire_rsp_valid = response[3];
+  assign acquire_ready = request_ready[0];
+  assign wb_pm_ready = request_ready[1];
+  assign release_ready = request_ready[2];
+  assign pf_pm_ready = request_ready[3];
+  assign acquire_rsp_valid = response[0];
+  assign wb_pm_rsp_valid = response[1];
+  assign release_rsp_valid = response[2];
+  assign pf_pm_rsp_valid = response[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

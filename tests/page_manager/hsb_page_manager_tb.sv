@@ -1059,7 +1059,7 @@ module hsb_page_manager_tb;
     wait_quiet();
   endtask
 
-  // case (b): a new-data block on a descriptor with a chain frees the old chain when stored
+  // a new-data block on a descriptor with a chain frees the old chain when it is stored
   task automatic case_new_data_on_chain();
     bit reserved;
     logic [31:0] value;
@@ -1076,7 +1076,7 @@ module hsb_page_manager_tb;
     check_tables();
   endtask
 
-  // case (c): ACK held until the release, then the next block on the same descriptor
+  // an ACK held until the release, then the next block on the same descriptor
   task automatic case_held_ack();
     bit reserved;
     bit granted;
@@ -1105,7 +1105,7 @@ module hsb_page_manager_tb;
     join
     expect_equal(value, 32'd0, "descriptor after the held ACK");
     expect_equal(m_messages.size(), 0, "held messages served before the grant");
-    $display("case c: ACQUIRE granted after %0d tries", tries);
+    $display("ACQUIRE after the held ACK granted at try %0d", tries);
     release_desc(1, 50, RELEASE_KEEP, 0, 0, 0, 0);
     wait_quiet();
     expect_equal(prepared[1].size(), 1, "PREPARE forwarded after the release");
@@ -1208,7 +1208,7 @@ module hsb_page_manager_tb;
     check_tables();
   endtask
 
-  // case (d) and case (a): short of pages, then an ACK meeting an allocation at the list head
+  // short of pages, then an ACK meeting an allocation at the head of a one-page list
   task automatic case_short_pages();
     bit reserved [4];
     bit granted;
