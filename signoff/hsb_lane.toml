@@ -33,6 +33,17 @@ modes = ["shift"]
 input_ns = [0.0, 5.98]
 output_ns = [-0.04, 5.98]
 
+# the scan chains carry no data in the functional mode and are timed in shift mode
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -15,6 +15,17 @@ name = "shift"
 sdc = ["constraints/hsb_page_manager_shift.sdc"]
 
 # port budgets, derived in the specification, section Port budgets
+# the scan chains carry no data in the functional mode and are timed in shift mode
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

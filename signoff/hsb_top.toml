@@ -14,16 +14,17 @@ sdc = ["constraints/hsb_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/hsb_top_shift.sdc"]
 
-# budgets of the ports that the specification leaves to the project
+# budgets of the ports that the specification leaves to the project; the scan chains carry no data in the
+# functional mode and are timed in shift mode
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.271]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.0, 0.271]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"
