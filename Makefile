@@ -1,14 +1,22 @@
 include tools/tools.mk
 -include flow/layout.mk
+include checks/checks.mk
 
 # sign-off of the sources and testbench at every level, as in continuous integration
-.PHONY: bench
-bench:
-	status=0; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench -j $(THREADS) || status=1; \
-	done; \
-	exit $$status
+.PHONY: bench $(addprefix bench-,$(LEVELS))
+bench: $(addprefix bench-,$(LEVELS))
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench -j $(THREADS)
+
+# early sign-off of constraints and taps on the placed design
+.PHONY: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: build/%/place.odb
+	signoff run signoff/$*.toml --early build/$*/place.def --out build/signoff/$*.early -j $(THREADS)
+
+# every step of continuous integration, judged against signoff/pending
+.PHONY: ci
+ci:
+	python3 scripts/ci.py --threads $(THREADS)
 
 # model checks of the message protocol and the free-list pipeline, outside continuous integration
 .PHONY: model
