@@ -92,7 +92,11 @@ module hsb_writeback
     if (header_pending_q) begin
       header_q <= '0;
     end else if (line_accept) begin
-      header_q[entry_count_q * HEADER_BITS +: HEADER_BITS] <= line_header;
+      for (int entry = 0; entry < 15; entry++) begin
+        if (entry_count_q == 4'(entry)) begin
+          header_q[entry * HEADER_BITS +: HEADER_BITS] <= line_header;
+        end
+      end
     end
     if (fill_write) begin
       slot_header_q[write_ptr_q[5:0]] <= header_pending_q;
