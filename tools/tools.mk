@@ -45,7 +45,9 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: build/%/synth.v
 sim_rtl = $(call json_list,design.json,["files"]) $(wildcard tb/models/*.v)
 sim_include = $(addprefix +incdir+,$(call json_list,design.json,["bench"]["inc"]))
 unit_parameters_hsb_combiner_tb := SLICES=1 SLICES=2 SLICES=3
-unit_runs = $(foreach bench,$(wildcard tests/*/*_tb.sv),$(bench) \
+# benches that continuous integration runs as steps of their own
+sim_separate := tests/top/hsb_read_latency_tb.sv
+unit_runs = $(foreach bench,$(filter-out $(sim_separate),$(wildcard tests/*/*_tb.sv)),$(bench) \
 	$(addprefix $(bench):,$(unit_parameters_$(basename $(notdir $(bench))))))
 
 .PHONY: sim
@@ -71,6 +73,14 @@ sim:
 			$$bench $$parameter || status=1; \
 	done; \
 	exit $$status
+
+# the read-latency bound: AXI R at the pins to the farthest lane's prefetch buffer
+.PHONY: sim-read-latency
+sim-read-latency:
+	mkdir -p build/sim
+	printf '%s\n' $(sim_include) $(sim_rtl) > build/sim/rtl.f
+	POPPY=$(POPPY) THREADS=$(THREADS) SEED=$(SEED) tools/poppy_run.sh build/sim/hsb_read_latency_tb.log \
+		hsb_read_latency_tb build/sim/rtl.f tests/top/hsb_read_latency_tb.sv
 
 # the simulator in the project checks of checks/checks.mk
 include tools/xcheck.mk
