@@ -126,8 +126,6 @@ module hsb_lane_control
   logic direct_sent_q;
   logic head_settle_q;
   logic [2:0] drain_q;
-  logic [2:0] deferred_q;
-  logic mid_stream;
   logic head_match;
   logic head_ready;
   logic start_ok;
@@ -164,8 +162,7 @@ module hsb_lane_control
   assign comb_in_stored = use_unpacker ? st_llr : '0;
 
   // a stored stream that outlives its block, or one already started for a block that will not use it, is
-  // drained; a drain asked for in the middle of a stream waits for the end of that stream
-  assign mid_stream = in_block_q & source_unpacker_q & !stream_done_q;
+  // drained
   assign st_ready = (fire & use_unpacker) | (drain_q != 3'd0);
   assign drain_done = drain_q != 3'd0 & st_valid & st_last;
   assign block_source = beat_first ? use_unpacker : source_unpacker_q;
@@ -189,7 +186,6 @@ module hsb_lane_control
       direct_sent_q <= 1'b0;
       head_settle_q <= 1'b0;
       drain_q <= '0;
-      deferred_q <= '0;
     end else begin
       if (fire) begin
         if (beat_first) begin
@@ -213,13 +209,7 @@ module hsb_lane_control
         direct_sent_q <= 1'b0;
       end
       head_settle_q <= pf_take | (pf_direct_valid & pf_direct_ready);
-      if (mid_stream) begin
-        drain_q <= drain_q + 3'(end_drain) - 3'(drain_done);
-        deferred_q <= deferred_q + 3'(pf_cancel_drain);
-      end else begin
-        drain_q <= drain_q + deferred_q + 3'(end_drain) + 3'(pf_cancel_drain) - 3'(drain_done);
-        deferred_q <= '0;
-      end
+      drain_q <= drain_q + 3'(end_drain) + 3'(pf_cancel_drain) - 3'(drain_done);
     end
   end
 
@@ -238,7 +228,8 @@ module hsb_lane_control
   logic                   lookup_match;
 
   // before every acquire attempt a new-data block looks for its descriptor at the head of the queue, and
-  // takes it with its prefetched lines dropped
+  // takes it with its prefetched lines dropped; its last beat is still inside, so no stored stream is
+  // running and the drain can start at once
   assign lookup_match = pf_head_valid && pf_head_desc == record_desc[decide_index] && pf_head_acquired
                         && !record_taken[decide_index];
   assign lookup_take = decide_pending & !record_decided[decide_index] & !acquire_sent_q & lookup_match
@@ -347,11 +338,13 @@ module hsb_lane_control
     end
   end
 
-  // request port: one request in flight, refused acquires wait before they go again
+  // request port: one request in flight, a refused acquire waits before it goes again, and only its own
+  // requester waits, so that the other one can take the descriptor in the meantime
   logic                   in_flight_q;
   logic [1:0]             owner_q;
   logic                   owner_acquire_q;
   logic [4:0]             retry_q;
+  logic [1:0]             retry_owner_q;
   logic [3:0]             request_valid;
   logic [3:0]             eligible;
   logic [1:0]             grant;
@@ -373,7 +366,7 @@ module hsb_lane_control
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      eligible[i] = request_valid[i] & !(request_op[i] == PM_ACQUIRE && retry_q != 5'd0);
+      eligible[i] = request_valid[i] & !(request_op[i] == PM_ACQUIRE && retry_q != 5'd0 && retry_owner_q == 2'(i));
     end
     grant = 2'd0;
     for (int i = 3; i >= 0; i--) begin
@@ -409,6 +402,7 @@ module hsb_lane_control
       owner_q <= '0;
       owner_acquire_q <= 1'b0;
       retry_q <= '0;
+      retry_owner_q <= '0;
     end else begin
       if (pm_valid && pm_ready) begin
         in_flight_q <= 1'b1;
@@ -420,6 +414,7 @@ module hsb_lane_control
       end
       if (pm_rsp_valid && owner_acquire_q && !pm_rsp_data[32]) begin
         retry_q <= 5'(RETRY_WAIT);
+        retry_owner_q <= owner_q;
       end else if (retry_q != 5'd0) begin
         retry_q <= retry_q - 5'd1;
       end

@@ -130,20 +130,13 @@ module hsb_link_table (
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
+    localparam logic [1:0] MACRO = 2'(m);
+    localparam logic [1:0] NEXT_MACRO = 2'(m + 1);
     logic [63:0] macro_bits;
     logic [63:0] wdata;
 
-    // page 4095 links to page 0, so the last link of a macro carries into the next one
-    for (genvar q = 0; q < 4; q++) begin : g_quarter
-      localparam logic [1:0] MACRO = 2'(m);
-      localparam logic [1:0] NEXT_MACRO = 2'(m + 1);
-      if (q == 3) begin : g_last
-        assign macro_bits[16*q +: 16] = {4'd0, mem_wrap ? NEXT_MACRO : MACRO, 10'd0};
-      end else begin : g_inner
-        assign macro_bits[16*q +: 16] = {4'd0, MACRO, 10'd0};
-      end
-    end
-
+    // the last page of a macro links to the first page of the next one
+    assign macro_bits = {4'd0, mem_wrap ? NEXT_MACRO : MACRO, 10'd0, {3{4'd0, MACRO, 10'd0}}};
     assign wdata = mem_init ? (mem_wdata | macro_bits) : mem_wdata;
 
     hsb_sram_256x64 u_sram (

@@ -222,6 +222,7 @@ module hsb_lane_tb;
   logic [15:0] link [4096];
   bit          busy [4096];
   bit          held [4096];
+  bit          refuse_fresh [4096];
   int          page_state [4096];
   int          free_pages [$];
   int          reserved = 0;
@@ -240,6 +241,7 @@ module hsb_lane_tb;
       link[p] = 16'(p + 1);
       busy[p] = 1'b0;
       held[p] = 1'b0;
+      refuse_fresh[p] = 1'b0;
       page_state[p] = 0;
       free_pages.push_back(p);
     end
@@ -271,7 +273,7 @@ module hsb_lane_tb;
     requests[op]++;
     case (op)
       PM_ACQUIRE: begin
-        if (busy[d] || held[d]) begin
+        if (busy[d] || held[d] || (data[47] && refuse_fresh[d])) begin
           refused++;
         end else begin
           busy[d] = 1'b1;
@@ -505,6 +507,7 @@ module hsb_lane_tb;
   int     latency_max = 0;
   int     latency_min = 1000;
   bit     measure_latency = 1'b0;
+  bit     out_block = 1'b0;
   longint last_progress = 0;
 
   // the stations stop two cycles after enable falls in the lane, the count lags by one
@@ -571,6 +574,12 @@ module hsb_lane_tb;
           if (s == 3) begin
             longint sent;
             int latency;
+            // an ACK sent after the last beat must find the descriptor busy
+            if (got[BEAT_BITS]) out_block = 1'b1;
+            if (got[BEAT_BITS+1] && out_block && got[SLOT_BITS-1] && !busy[int'(got[BEAT_BITS+2 +: DESC_BITS])]) begin
+              fail($sformatf("descriptor %0d not busy when its new-data block left", got[BEAT_BITS+2 +: DESC_BITS]));
+            end
+            if (got[BEAT_BITS+1]) out_block = 1'b0;
             sent = send_time.pop_front();
             latency = int'(cycle - sent);
             if (measure_latency) begin
@@ -601,12 +610,10 @@ module hsb_lane_tb;
   logic [HEADER_BITS-1:0] expect_headers [4096][$];
 
   int lookups = 0;
-  bit deferred_seen = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
       if (u_dut.u_control.lookup_take) lookups++;
-      if (u_dut.u_control.deferred_q != 3'd0) deferred_seen = 1'b1;
       if (stat_block_done) blocks_done++;
       if (stat_unstored) unstored_count++;
       if (stat_axi_error) axi_errors++;
@@ -954,15 +961,16 @@ module hsb_lane_tb;
     add_block(13, 1'b1, 64, 0);
     wait_quiet("new data on a prepared descriptor");
 
-    // the same found by the lookup before an acquire attempt
+    // the same found by the lookup before an acquire attempt; the model refuses only the lane's own acquire,
+    // so that the prefetcher gets the descriptor first
     lookups = 0;
-    held[21] = 1'b1;
+    refuse_fresh[21] = 1'b1;
     add_block(21, 1'b1, 100, 0);
-    repeat (100) @(posedge clk);
+    repeat (1000) @(posedge clk);
+    if (expect_queue[3].size() != 1) fail("last beat of a new-data block not held for its descriptor");
     prep_queue.push_back(21);
-    repeat (200) @(posedge clk);
-    held[21] = 1'b0;
     wait_quiet("new data found in the queue");
+    refuse_fresh[21] = 1'b0;
     if (lookups != 1) fail($sformatf("%0d lookup takes, want 1", lookups));
 
     // busy descriptor: the block goes on until the write-back buffer is full, the store waits for the release
@@ -1008,21 +1016,6 @@ module hsb_lane_tb;
     set_stalls(100);
     add_block(55, 1'b0, 40, 0);
     wait_quiet("short retransmission of a long chain");
-
-    // a new-data block found in the queue while the next block is in the middle of its stored stream
-    lookups = 0;
-    held[21] = 1'b1;
-    prep_queue.push_back(51);
-    repeat (400) @(posedge clk);
-    add_block(21, 1'b1, 20, 0);
-    add_block(51, 1'b0, 1584, 0);
-    prep_queue.push_back(21);
-    repeat (500) @(posedge clk);
-    held[21] = 1'b0;
-    repeat (100) @(posedge clk);
-    if (!deferred_seen) fail("no drain deferred behind a stream");
-    wait_quiet("new data found behind a stream");
-    if (lookups != 1) fail($sformatf("%0d lookup takes, want 1", lookups));
 
     // fast memory and a stalling decoder, so that the prefetch buffer limit is what holds reads back
     r_latency_min = 4;

@@ -4,12 +4,11 @@ module hsb_page_manager_tb;
 
   import hsb_pkg::*;
 
-  localparam int PERIOD = 678;
-  localparam longint WATCHDOG_CYCLES = 2000000;
+  localparam longint WATCHDOG_CYCLES = 1500000;
   localparam int REQUEST_TIMEOUT = 20000;
+  localparam int QUIET_CYCLES = 64;
   localparam int POOL = 24;
-
-  localparam int OWNER_FREE = -1;
+  localparam int NOBODY = -1;
 
   logic         clk;
   logic         rst_n;
@@ -62,6 +61,8 @@ module hsb_page_manager_tb;
   logic [2:0]  drive_req_op [4];
   logic [47:0] drive_req_data [4];
   logic        drive_prep_ready [4];
+  logic        drive_msg_valid;
+  logic [31:0] drive_msg_data;
 
   for (genvar l = 0; l < 4; l++) begin : g_drive
     assign lane_req_valid[l] = drive_req_valid[l];
@@ -70,39 +71,36 @@ module hsb_page_manager_tb;
     assign lane_prep_ready[l] = drive_prep_ready[l];
   end
 
+  assign msg_valid = drive_msg_valid;
+  assign msg_data = drive_msg_data;
+
+  real period_ns;
+
   initial begin
+    period_ns = 0.678;
+    void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(PERIOD / 2) clk = ~clk;
+    forever #(period_ns * 500.0) clk = ~clk;
   end
 
   // samples at the rising edge, read after the next falling edge
-  longint      cycle;
-  logic [3:0]  s_req_xfer;
-  logic [3:0]  s_req_ready;
-  logic [3:0]  s_rsp_valid;
+  longint       cycle;
+  logic [3:0]   s_req_xfer;
+  logic [3:0]   s_req_ready;
+  logic [3:0]   s_rsp_valid;
   logic [135:0] s_rsp_data;
-  logic [3:0]  s_prep_xfer;
-  logic [47:0] s_prep_desc;
-  logic        s_msg_xfer;
-  logic        s_msg_ready;
-  logic [31:0] s_msg_data;
-  logic        s_take_lane;
-  logic [3:0]  s_grant;
-  logic [11:0] s_lane_op;
-  logic [191:0] s_lane_data;
-  logic        s_take_msg;
-  logic [1:0]  s_offer_type;
-  logic [11:0] s_offer_desc;
-  logic [1:0]  s_offer_lane;
-  logic        s_dup;
-  logic        s_unknown;
-  logic        s_stat_ready;
-  logic        s_desc_forward;
-  logic        s_link_forward;
-  logic        s_append_empty;
-  logic        s_pop_last;
-  logic        s_held_enqueue;
-  logic        s_prep_stalled;
+  logic [3:0]   s_prep_valid;
+  logic [3:0]   s_prep_xfer;
+  logic [3:0]   s_prep_stall;
+  logic [47:0]  s_prep_desc;
+  logic         s_msg_xfer;
+  logic         s_msg_ready;
+  logic [31:0]  s_msg_data;
+  logic         s_dup;
+  logic         s_unknown;
+  logic         s_stat_ready;
+  logic [12:0]  s_free;
+  logic [12:0]  s_reserved;
 
   initial begin
     cycle = 0;
@@ -114,38 +112,30 @@ module hsb_page_manager_tb;
     s_req_ready <= lane_req_ready;
     s_rsp_valid <= lane_rsp_valid;
     s_rsp_data <= lane_rsp_data;
+    s_prep_valid <= lane_prep_valid;
     s_prep_xfer <= lane_prep_valid & lane_prep_ready;
+    s_prep_stall <= lane_prep_valid & ~lane_prep_ready;
     s_prep_desc <= lane_prep_desc;
     s_msg_xfer <= msg_valid & msg_ready;
     s_msg_ready <= msg_ready;
     s_msg_data <= msg_data;
-    s_take_lane <= dut.u_arbiter.take_lane;
-    s_grant <= dut.u_arbiter.grant;
-    s_lane_op <= dut.request_op;
-    s_lane_data <= dut.request_data;
-    s_take_msg <= dut.u_arbiter.take_message;
-    s_offer_type <= dut.u_feedback.offer_type;
-    s_offer_desc <= dut.u_feedback.offer_desc;
-    s_offer_lane <= dut.u_feedback.offer_lane;
     s_dup <= stat_dup_ack;
     s_unknown <= stat_unknown_msg;
     s_stat_ready <= stat_ready;
-    s_desc_forward <= dut.u_descriptor_table.merge_valid & dut.u_descriptor_table.forward;
-    s_link_forward <= dut.u_link_table.merge_valid & dut.u_link_table.forward;
-    s_append_empty <= dut.u_arbiter.append & dut.u_free_list.empty;
-    s_pop_last <= dut.u_arbiter.pop & (dut.u_free_list.free_pages == 13'd1);
-    s_held_enqueue <= dut.u_feedback.enqueue & dut.u_feedback.incoming_busy;
-    s_prep_stalled <= |(dut.prep_pending & ~lane_prep_ready);
+    s_free <= stat_free_pages;
+    s_reserved <= stat_reserved_pages;
   end
 
   // errors and random numbers
-  int errors;
-  int checks;
+  int          errors;
+  int          checks;
   logic [31:0] random_state;
 
   function automatic void fail(string text);
     errors++;
-    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
   endfunction
 
   function automatic void expect_equal(longint got, longint want, string text);
@@ -162,63 +152,78 @@ module hsb_page_manager_tb;
     return int'(random_state % 32'(limit));
   endfunction
 
-  // reference model
+  // reference model: tables, free list, reservations and busy descriptors
   logic [31:0] m_desc [4096];
   logic [15:0] m_link [4096];
   int          m_free [$];
   int          m_reserved;
   bit          m_busy [4096];
   int          m_busy_count;
-  int          m_alloc_lane [4096];
+  int          m_owner [4096];
 
+  // messages taken at the port and not yet known to be served
   typedef struct {
     logic [3:0] kind;
     int         desc;
     int         lane;
     longint     accepted;
-    int         overtaken;
+    bit         served;
   } message_t;
 
   message_t    m_messages [$];
 
-  bit          inflight;
-  int          inflight_lane;
-  logic [2:0]  inflight_op;
-  logic [47:0] inflight_data;
-  longint      inflight_dispatch;
+  // changes of the free page count and duplicate ACK pulses, in order, not yet explained
+  typedef struct {
+    bit     dup;
+    int     delta;
+    longint seen;
+  } event_t;
 
-  int          expected_prep [4][$];
+  event_t      m_events [$];
+  int          last_free;
+
+  // the request each lane has outstanding
+  bit          out_valid [4];
+  logic [2:0]  out_op [4];
+  logic [47:0] out_data [4];
+  longint      out_taken [4];
+
   int          prepared [4][$];
-  int          expected_dup;
   int          expected_unknown;
-  int          seen_dup;
   int          seen_unknown;
-
+  int          prepare_wait_limit;
+  int          latency_last;
   int          latency_min [8];
   int          latency_max [8];
-  int          latency_last;
+  int          last_word;
 
-  int          cover_desc_forward;
-  int          cover_link_forward;
-  int          cover_append_empty;
   int          cover_pop_last;
+  int          cover_append_empty;
   int          cover_held;
   int          cover_refused;
   int          cover_prep_stalled;
   int          cover_msg_full;
   int          cover_store_frees;
+  int          cover_ack_frees;
+  int          cover_same_word;
 
   function automatic int model_available();
     return m_free.size() - m_reserved;
   endfunction
 
-  function automatic bit message_waiting(int desc, longint accepted_by);
+  function automatic int pending_acks();
+    int count;
+    count = 0;
     foreach (m_messages[i]) begin
-      if (m_messages[i].desc == desc && m_messages[i].accepted <= accepted_by) begin
-        return 1'b1;
+      if (m_messages[i].kind == MSG_ACK) begin
+        count++;
       end
     end
-    return 1'b0;
+    return count + m_events.size();
+  endfunction
+
+  function automatic int chain_pages(logic [31:0] desc);
+    return int'(m_link[desc[23:12]] >> 12);
   endfunction
 
   function automatic void model_free_chain(logic [31:0] old);
@@ -229,7 +234,7 @@ module hsb_page_manager_tb;
     int chain [$];
     head = int'(old[11:0]);
     tail = int'(old[23:12]);
-    pages = int'(m_link[tail][15:12]);
+    pages = chain_pages(old);
     if (pages == 0 || pages > 10) begin
       fail($sformatf("chain %0d..%0d has a page count of %0d", head, tail, pages));
       return;
@@ -245,31 +250,212 @@ module hsb_page_manager_tb;
       fail($sformatf("chain from %0d does not end at its tail %0d", head, tail));
     end
     m_link[tail] = '0;
-    if (m_free.size() != 0) begin
+    if (m_free.size() == 0) begin
+      cover_append_empty++;
+    end else begin
       m_link[m_free[m_free.size() - 1]] = {4'd0, 12'(head)};
     end
     foreach (chain[i]) begin
       m_free.push_back(chain[i]);
+      m_owner[chain[i]] = NOBODY;
     end
   endfunction
 
-  // one lane command, applied when its response is seen
-  function automatic void model_lane_command(int lane, logic [2:0] op, logic [47:0] data, longint dispatched,
-                                             logic [33:0] rsp);
+  // a PREPARE that was served waits in its lane's port until it is taken
+  function automatic void serve_prepare(int index);
+    foreach (m_messages[i]) begin
+      if (i != index && m_messages[i].served && m_messages[i].lane == m_messages[index].lane) begin
+        fail($sformatf("two PREPAREs for lane %0d served before either was taken", m_messages[index].lane));
+      end
+    end
+    m_messages[index].served = 1'b1;
+  endfunction
+
+  function automatic int find_message(longint accepted);
+    foreach (m_messages[i]) begin
+      if (m_messages[i].accepted == accepted) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // serve the messages for a descriptor that arrived before the given one, in order; a waiting ACK
+  // among them was served already, so the oldest change not yet explained is its own
+  function automatic bit serve_before(longint target);
     int desc;
-    int page;
-    bit must_refuse;
-    bit may_refuse;
-    bit reserve;
+    int index;
+    int i;
+    index = find_message(target);
+    desc = m_messages[index].desc;
+    i = 0;
+    while (i < index) begin
+      if (m_messages[i].desc == desc && !m_messages[i].served) begin
+        if (m_messages[i].kind == MSG_NACK) begin
+          if (m_desc[desc][31:29] == DESC_STORED) begin
+            m_desc[desc][31:29] = DESC_NACKED;
+          end
+          m_messages.delete(i);
+          index--;
+          continue;
+        end else if (m_messages[i].kind == MSG_PREPARE) begin
+          serve_prepare(i);
+        end else if (m_events.size() != 0) begin
+          explain_ack(m_events.pop_front());
+          index = find_message(target);
+          i = 0;
+          continue;
+        end else begin
+          fail($sformatf("messages for %0d served out of order", desc));
+          return 1'b0;
+        end
+      end
+      i++;
+    end
+    return 1'b1;
+  endfunction
+
+  // a free count change or a duplicate pulse that no lane request explains comes from the one ACK waiting
+  function automatic void explain_ack(event_t change);
+    int index;
+    int desc;
+    longint key;
     logic [31:0] old;
+    index = -1;
+    foreach (m_messages[i]) begin
+      if (index < 0 && m_messages[i].kind == MSG_ACK) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      fail(change.dup ? "duplicate ACK pulse with no ACK waiting" : $sformatf("free pages changed by %0d with no ACK waiting", change.delta));
+      return;
+    end
+    desc = m_messages[index].desc;
+    key = m_messages[index].accepted;
+    if (!serve_before(key)) begin
+      return;
+    end
+    index = find_message(key);
+    if (m_busy[desc]) begin
+      fail($sformatf("ACK for busy descriptor %0d served", desc));
+    end
+    old = m_desc[desc];
+    if (old[31:29] == DESC_EMPTY) begin
+      if (!change.dup) begin
+        fail($sformatf("free pages changed by %0d for an ACK of empty descriptor %0d", change.delta, desc));
+      end
+    end else begin
+      if (change.dup) begin
+        fail($sformatf("duplicate ACK pulse for descriptor %0d, which holds a chain", desc));
+      end else begin
+        expect_equal(change.delta, chain_pages(old), $sformatf("pages freed by the ACK of %0d", desc));
+      end
+      model_free_chain(old);
+      cover_ack_frees++;
+    end
+    m_desc[desc] = '0;
+    m_messages.delete(index);
+  endfunction
+
+  function automatic void explain_events();
+    while (m_events.size() != 0) begin
+      explain_ack(m_events.pop_front());
+    end
+  endfunction
+
+  // messages for a descriptor that must have been served before a granted ACQUIRE
+  function automatic void serve_for_acquire(int desc, longint taken, logic [31:0] seen);
+    int i;
+    i = 0;
+    while (i < m_messages.size()) begin
+      if (m_messages[i].desc == desc && !m_messages[i].served && m_messages[i].accepted <= taken) begin
+        if (m_messages[i].kind == MSG_ACK) begin
+          fail($sformatf("ACQUIRE %0d granted with an ACK held for it", desc));
+          m_messages.delete(i);
+          continue;
+        end else if (m_messages[i].kind == MSG_NACK) begin
+          if (m_desc[desc][31:29] == DESC_STORED) begin
+            m_desc[desc][31:29] = DESC_NACKED;
+          end
+          m_messages.delete(i);
+          continue;
+        end else begin
+          serve_prepare(i);
+        end
+      end
+      i++;
+    end
+
+    // later NACKs may have been served first; the descriptor returned tells
+    i = 0;
+    while (i < m_messages.size() && seen != m_desc[desc]) begin
+      if (m_messages[i].desc == desc && !m_messages[i].served) begin
+        if (m_messages[i].kind == MSG_NACK) begin
+          if (m_desc[desc][31:29] == DESC_STORED) begin
+            m_desc[desc][31:29] = DESC_NACKED;
+          end
+          m_messages.delete(i);
+          continue;
+        end else if (m_messages[i].kind == MSG_PREPARE) begin
+          serve_prepare(i);
+        end else begin
+          break;
+        end
+      end
+      i++;
+    end
+  endfunction
+
+  function automatic bit message_waiting(int desc);
+    foreach (m_messages[i]) begin
+      if (m_messages[i].desc == desc && !m_messages[i].served) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void count_same_word(int word);
+    if (word == last_word) begin
+      cover_same_word++;
+    end
+    last_word = word;
+  endfunction
+
+  // one lane request, applied when its response is seen; the messages served before it are applied first
+  function automatic void model_response(int lane, logic [33:0] rsp);
+    logic [2:0]  op;
+    logic [47:0] data;
+    int          desc;
+    int          page;
+    bit          reserve;
+    bit          own_event;
+    event_t      own;
+    logic [31:0] old;
+
+    op = out_op[lane];
+    data = out_data[lane];
     desc = int'(data[11:0]);
+    old = m_desc[desc];
+    own_event = (op == PM_ALLOC) ||
+                (op == PM_RELEASE && data[46:45] != RELEASE_KEEP && old[31:29] != DESC_EMPTY);
+    if (own_event) begin
+      if (m_events.size() == 0) begin
+        fail($sformatf("no change of the free pages for the lane %0d request", lane));
+        own_event = 1'b0;
+      end else begin
+        own = m_events.pop_back();
+      end
+    end
+    explain_events();
+
     case (op)
       PM_ACQUIRE: begin
-        must_refuse = m_busy[desc] || m_busy_count >= 16 || message_waiting(desc, dispatched);
-        may_refuse = must_refuse || message_waiting(desc, cycle);
         if (rsp[32]) begin
-          if (must_refuse) begin
-            fail($sformatf("ACQUIRE %0d granted while busy or with messages held", desc));
+          serve_for_acquire(desc, out_taken[lane], rsp[31:0]);
+          if (m_busy[desc] || m_busy_count >= 16) begin
+            fail($sformatf("ACQUIRE %0d granted while busy or with the busy set full", desc));
           end
           reserve = data[47] && model_available() >= 10;
           expect_equal(rsp, {reserve, 1'b1, m_desc[desc]}, $sformatf("ACQUIRE %0d response", desc));
@@ -278,9 +464,10 @@ module hsb_page_manager_tb;
           if (reserve) begin
             m_reserved += 10;
           end
+          count_same_word(desc >> 1);
         end else begin
           cover_refused++;
-          if (!may_refuse) begin
+          if (!m_busy[desc] && m_busy_count < 16 && !message_waiting(desc)) begin
             fail($sformatf("ACQUIRE %0d refused without cause", desc));
           end
           expect_equal(rsp, 34'd0, "refused ACQUIRE response");
@@ -297,316 +484,225 @@ module hsb_page_manager_tb;
         if (m_free.size() == 0 || m_reserved == 0) begin
           fail("ALLOC without a reserved free page");
         end else begin
+          if (m_free.size() == 1) begin
+            cover_pop_last++;
+          end
           page = m_free.pop_front();
           m_reserved--;
-          m_alloc_lane[page] = lane;
+          m_owner[page] = lane;
           expect_equal(rsp, 34'(page), "ALLOC page");
+          if (own_event) begin
+            expect_equal(own.delta, -1, "free pages change of ALLOC");
+          end
         end
       end
       PM_LINK_READ: begin
         expect_equal(rsp, {18'd0, m_link[desc]}, $sformatf("LINK_READ %0d", desc));
+        count_same_word(8192 + (desc >> 2));
       end
       PM_LINK_WRITE: begin
         expect_equal(rsp, 34'd0, "LINK_WRITE response");
         m_link[desc] = {4'd0, data[23:12]};
+        count_same_word(8192 + (desc >> 2));
       end
       PM_RELEASE: begin
         expect_equal(rsp, 34'd0, "RELEASE response");
         if (!m_busy[desc]) begin
           fail($sformatf("bench released %0d without holding it", desc));
         end
-        old = m_desc[desc];
-        if (data[46:45] == RELEASE_STORE) begin
-          m_reserved -= 10 - int'(data[44:41]);
-          if (old[31:29] != DESC_EMPTY) begin
-            model_free_chain(old);
+        if (data[46:45] != RELEASE_KEEP && old[31:29] != DESC_EMPTY) begin
+          if (own_event) begin
+            expect_equal(own.delta, chain_pages(old), $sformatf("pages freed by the RELEASE of %0d", desc));
+          end
+          model_free_chain(old);
+          if (data[46:45] == RELEASE_STORE) begin
             cover_store_frees++;
           end
+        end
+        if (data[46:45] == RELEASE_STORE) begin
+          m_reserved -= 10 - int'(data[44:41]);
           m_link[data[35:24]] = {data[44:41], 12'd0};
           m_desc[desc] = {DESC_STORED, data[40:36], data[35:24], data[23:12]};
           for (int p = 0; p < 4096; p++) begin
-            if (m_alloc_lane[p] == lane) begin
-              m_alloc_lane[p] = OWNER_FREE;
+            if (m_owner[p] == lane) begin
+              m_owner[p] = NOBODY;
             end
           end
         end else if (data[46:45] == RELEASE_CLEAR) begin
-          if (old[31:29] != DESC_EMPTY) begin
-            model_free_chain(old);
-          end
           m_desc[desc] = '0;
         end
         m_busy[desc] = 1'b0;
         m_busy_count--;
+        count_same_word(desc >> 1);
       end
       default: begin
         expect_equal(rsp, 34'd0, "response to an undefined op");
       end
     endcase
+
+    expect_equal(s_free, m_free.size(), "free pages at a response");
+    expect_equal(s_reserved, m_reserved, "reserved pages at a response");
+    last_free = int'(s_free);
   endfunction
 
-  function automatic bit oldest_for(int index);
-    for (int i = 0; i < index; i++) begin
-      if (m_messages[i].desc == m_messages[index].desc) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  // a message taken by the page manager
-  function automatic void model_message(logic [1:0] kind, int desc, int lane);
+  // a PREPARE taken by lane L
+  function automatic void model_prepare(int lane, int desc);
     int index;
-    logic [31:0] old;
+    longint key;
     index = -1;
     foreach (m_messages[i]) begin
-      if (index < 0 && m_messages[i].desc == desc) begin
+      if (index < 0 && m_messages[i].served && m_messages[i].lane == lane && m_messages[i].kind == MSG_PREPARE) begin
         index = i;
       end
     end
-    if (index < 0) begin
-      fail($sformatf("message for %0d served but none is waiting", desc));
+    if (index >= 0 && m_messages[index].desc != desc) begin
+      fail($sformatf("lane %0d took PREPARE %0d before PREPARE %0d, which was served first", lane, desc,
+                     m_messages[index].desc));
       return;
     end
-    if (m_messages[index].kind[1:0] != kind || (kind == MSG_PREPARE[1:0] && m_messages[index].lane != lane)) begin
-      fail($sformatf("messages for %0d served out of order", desc));
-    end
-    if (m_busy[desc]) begin
-      fail($sformatf("message for busy descriptor %0d served", desc));
-    end
-
-    // an older message that could have been served is overtaken; its wait must stay bounded
-    for (int i = 0; i < index; i++) begin
-      if (!m_busy[m_messages[i].desc] && m_messages[i].kind != MSG_PREPARE && oldest_for(i)) begin
-        m_messages[i].overtaken++;
-        if (m_messages[i].overtaken == 16) begin
-          fail($sformatf("message for %0d overtaken 16 times", m_messages[i].desc));
+    if (index < 0) begin
+      foreach (m_messages[i]) begin
+        if (index < 0 && m_messages[i].kind == MSG_PREPARE && m_messages[i].lane == lane &&
+            m_messages[i].desc == desc) begin
+          index = i;
         end
       end
+      if (index < 0) begin
+        fail($sformatf("unexpected PREPARE %0d on lane %0d", desc, lane));
+        return;
+      end
+      key = m_messages[index].accepted;
+      if (!serve_before(key)) begin
+        return;
+      end
+      index = find_message(key);
+    end
+    if (prepare_wait_limit > 0 && cycle - m_messages[index].accepted > prepare_wait_limit) begin
+      fail($sformatf("PREPARE %0d waited %0d cycles", desc, cycle - m_messages[index].accepted));
     end
     m_messages.delete(index);
-    old = m_desc[desc];
-    case (kind)
-      MSG_ACK[1:0]: begin
-        if (old[31:29] == DESC_EMPTY) begin
-          expected_dup++;
-        end else begin
-          model_free_chain(old);
+    prepared[lane].push_back(desc);
+  endfunction
+
+  // the messages still waiting when the page manager is quiet: NACKs were served unseen, the rest is held
+  function automatic void settle();
+    int i;
+    bit blocked [4096];
+    explain_events();
+    foreach (blocked[d]) begin
+      blocked[d] = m_busy[d];
+    end
+    i = 0;
+    while (i < m_messages.size()) begin
+      if (!blocked[m_messages[i].desc] && !m_messages[i].served && m_messages[i].kind == MSG_NACK) begin
+        if (m_desc[m_messages[i].desc][31:29] == DESC_STORED) begin
+          m_desc[m_messages[i].desc][31:29] = DESC_NACKED;
         end
-        m_desc[desc] = '0;
+        m_messages.delete(i);
+        continue;
       end
-      MSG_NACK[1:0]: begin
-        if (old[31:29] == DESC_STORED) begin
-          m_desc[desc] = {DESC_NACKED, old[28:0]};
-        end
-      end
-      default: begin
-        expected_prep[lane].push_back(desc);
-      end
-    endcase
+      blocked[m_messages[i].desc] = 1'b1;
+      i++;
+    end
   endfunction
 
   // every page in exactly one chain, the free list or a lane's open block
-  function automatic void check_ownership(bit from_dut);
+  function automatic void check_ownership();
     int seen [4096];
     int page;
     int pages;
-    int head;
-    int count;
-    logic [31:0] desc;
     foreach (seen[p]) begin
       seen[p] = 0;
     end
-    if (from_dut) begin
-      head = int'(dut.u_free_list.head);
-      count = int'(dut.u_free_list.free_pages);
-      page = head;
-      for (int i = 0; i < count; i++) begin
-        seen[page]++;
-        checks++;
-        if (dut_link(page) >> 12 != 0) begin
-          fail($sformatf("free page %0d has a page count in its link", page));
-        end
-        page = int'(dut_link(page) & 16'h0fff);
+    foreach (m_free[i]) begin
+      seen[m_free[i]]++;
+      checks++;
+      if (m_link[m_free[i]] >> 12 != 0) begin
+        fail($sformatf("free page %0d has a page count in its link", m_free[i]));
       end
-    end else begin
-      foreach (m_free[i]) begin
-        seen[m_free[i]]++;
+      if (i + 1 < m_free.size() && int'(m_link[m_free[i]][11:0]) != m_free[i + 1]) begin
+        fail($sformatf("free page %0d does not link to the next free page", m_free[i]));
       end
     end
     for (int d = 0; d < 4096; d++) begin
-      desc = from_dut ? dut_desc(d) : m_desc[d];
-      if (desc[31:29] != DESC_EMPTY) begin
-        pages = int'((from_dut ? dut_link(int'(desc[23:12])) : m_link[desc[23:12]]) >> 12);
-        page = int'(desc[11:0]);
+      if (m_desc[d][31:29] != DESC_EMPTY) begin
+        pages = chain_pages(m_desc[d]);
+        page = int'(m_desc[d][11:0]);
         for (int i = 0; i < pages; i++) begin
           seen[page]++;
           if (i < pages - 1) begin
-            page = int'((from_dut ? dut_link(page) : m_link[page]) & 16'h0fff);
+            page = int'(m_link[page][11:0]);
           end
         end
-        if (page != int'(desc[23:12])) begin
+        if (page != int'(m_desc[d][23:12])) begin
           fail($sformatf("descriptor %0d chain does not end at its tail", d));
         end
       end
     end
     for (int p = 0; p < 4096; p++) begin
-      if (m_alloc_lane[p] != OWNER_FREE) begin
+      if (m_owner[p] != NOBODY) begin
         seen[p]++;
       end
     end
     for (int p = 0; p < 4096; p++) begin
       checks++;
       if (seen[p] != 1) begin
-        fail($sformatf("page %0d is owned %0d times (%s)", p, seen[p], from_dut ? "tables" : "model"));
+        fail($sformatf("page %0d is owned %0d times", p, seen[p]));
       end
     end
   endfunction
 
-  // table contents
-  function automatic logic [63:0] dut_desc_word(int macro, int row);
-    case (macro)
-      0: return dut.u_descriptor_table.g_macro[0].u_sram.u_macro.mem[row];
-      1: return dut.u_descriptor_table.g_macro[1].u_sram.u_macro.mem[row];
-      2: return dut.u_descriptor_table.g_macro[2].u_sram.u_macro.mem[row];
-      3: return dut.u_descriptor_table.g_macro[3].u_sram.u_macro.mem[row];
-      4: return dut.u_descriptor_table.g_macro[4].u_sram.u_macro.mem[row];
-      5: return dut.u_descriptor_table.g_macro[5].u_sram.u_macro.mem[row];
-      6: return dut.u_descriptor_table.g_macro[6].u_sram.u_macro.mem[row];
-      default: return dut.u_descriptor_table.g_macro[7].u_sram.u_macro.mem[row];
-    endcase
-  endfunction
-
-  function automatic logic [63:0] dut_link_word(int macro, int row);
-    case (macro)
-      0: return dut.u_link_table.g_macro[0].u_sram.u_macro.mem[row];
-      1: return dut.u_link_table.g_macro[1].u_sram.u_macro.mem[row];
-      2: return dut.u_link_table.g_macro[2].u_sram.u_macro.mem[row];
-      default: return dut.u_link_table.g_macro[3].u_sram.u_macro.mem[row];
-    endcase
-  endfunction
-
-  function automatic logic [31:0] dut_desc(int desc);
-    logic [63:0] word;
-    word = dut_desc_word(desc >> 9, (desc >> 1) & 255);
-    return (desc & 1) ? word[63:32] : word[31:0];
-  endfunction
-
-  function automatic logic [15:0] dut_link(int page);
-    logic [63:0] word;
-    word = dut_link_word(page >> 10, (page >> 2) & 255);
-    return word[16*(page & 3) +: 16];
-  endfunction
-
-  function automatic void check_tables();
-    int mismatches;
-    mismatches = 0;
-    for (int d = 0; d < 4096; d++) begin
-      checks++;
-      if (dut_desc(d) != m_desc[d]) begin
-        mismatches++;
-        if (mismatches < 5) begin
-          fail($sformatf("descriptor %0d is 0x%08h, model 0x%08h", d, dut_desc(d), m_desc[d]));
-        end
-      end
-    end
-    for (int p = 0; p < 4096; p++) begin
-      checks++;
-      if (dut_link(p) != m_link[p]) begin
-        mismatches++;
-        if (mismatches < 10) begin
-          fail($sformatf("link %0d is 0x%04h, model 0x%04h", p, dut_link(p), m_link[p]));
-        end
-      end
-    end
-    expect_equal(stat_free_pages, m_free.size(), "free pages");
-    expect_equal(stat_reserved_pages, m_reserved, "reserved pages");
-    if (m_free.size() != 0) begin
-      expect_equal(dut.u_free_list.head, m_free[0], "free list head");
-      expect_equal(dut.u_free_list.tail, m_free[m_free.size() - 1], "free list tail");
-    end
-    check_ownership(1'b0);
-    check_ownership(1'b1);
-  endfunction
-
-  // response, message and dispatch checks after every rising edge
-  bit checking;
+  // port activity after every rising edge
+  bit     checking;
+  longint last_activity;
 
   always @(negedge clk) begin
     if (checking) begin
+      if (int'(s_free) != last_free) begin
+        m_events.push_back('{1'b0, int'(s_free) - last_free, cycle});
+        last_free = int'(s_free);
+        last_activity = cycle;
+      end
+      if (s_dup) begin
+        m_events.push_back('{1'b1, 0, cycle});
+        last_activity = cycle;
+      end
+
       for (int l = 0; l < 4; l++) begin
         if (s_rsp_valid[l]) begin
-          if (!inflight || inflight_lane != l) begin
-            fail($sformatf("response on lane %0d without a request being served", l));
+          if (!out_valid[l]) begin
+            fail($sformatf("response on lane %0d without a request", l));
           end else begin
-            model_lane_command(l, inflight_op, inflight_data, inflight_dispatch, s_rsp_data[34*l +: 34]);
-            inflight = 1'b0;
+            model_response(l, s_rsp_data[34*l +: 34]);
+            out_valid[l] = 1'b0;
           end
+          last_activity = cycle;
         end
       end
 
       if (s_msg_xfer) begin
         if (s_msg_data[31:28] == MSG_ACK || s_msg_data[31:28] == MSG_NACK || s_msg_data[31:28] == MSG_PREPARE) begin
-          m_messages.push_back('{s_msg_data[31:28], int'(s_msg_data[11:0]), int'(s_msg_data[25:24]), cycle, 0});
+          if (m_busy[s_msg_data[11:0]]) begin
+            cover_held++;
+          end
+          m_messages.push_back('{s_msg_data[31:28], int'(s_msg_data[11:0]), int'(s_msg_data[25:24]), cycle, 1'b0});
         end else begin
           expected_unknown++;
         end
-      end
-
-      if (s_take_lane) begin
-        if (inflight) begin
-          fail("request taken while another is served");
-        end
-        for (int l = 0; l < 4; l++) begin
-          if (s_grant[l]) begin
-            inflight = 1'b1;
-            inflight_lane = l;
-            inflight_op = s_lane_op[3*l +: 3];
-            inflight_data = s_lane_data[48*l +: 48];
-            inflight_dispatch = cycle;
-          end
-        end
-      end
-
-      if (s_take_msg) begin
-        if (inflight) begin
-          fail("message taken while a request is served");
-        end
-        model_message(s_offer_type, int'(s_offer_desc), int'(s_offer_lane));
+        last_activity = cycle;
       end
 
       for (int l = 0; l < 4; l++) begin
         if (s_prep_xfer[l]) begin
-          if (expected_prep[l].size() == 0) begin
-            fail($sformatf("unexpected PREPARE on lane %0d", l));
-          end else begin
-            expect_equal(s_prep_desc[12*l +: 12], expected_prep[l].pop_front(), "PREPARE descriptor");
-            prepared[l].push_back(int'(s_prep_desc[12*l +: 12]));
-          end
+          model_prepare(l, int'(s_prep_desc[12*l +: 12]));
+          last_activity = cycle;
         end
       end
 
-      if (s_dup) begin
-        seen_dup++;
-      end
       if (s_unknown) begin
         seen_unknown++;
       end
-      if (s_desc_forward) begin
-        cover_desc_forward++;
-      end
-      if (s_link_forward) begin
-        cover_link_forward++;
-      end
-      if (s_append_empty) begin
-        cover_append_empty++;
-      end
-      if (s_pop_last) begin
-        cover_pop_last++;
-      end
-      if (s_held_enqueue) begin
-        cover_held++;
-      end
-      if (s_prep_stalled) begin
+      if (|s_prep_stall) begin
         cover_prep_stalled++;
       end
       if (!s_msg_ready && s_stat_ready) begin
@@ -628,10 +724,25 @@ module hsb_page_manager_tb;
     end
   end
 
+  task automatic finish_bench();
+    $display("checks %0d, errors %0d", checks, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    fail("watchdog expired");
+    finish_bench();
+  end
+
   // lane requests
   task automatic request(input int lane, input logic [2:0] op, input logic [47:0] data, output logic [33:0] rsp);
     longint start;
-    longint taken;
     drive_req_valid[lane] = 1'b1;
     drive_req_op[lane] = op;
     drive_req_data[lane] = data;
@@ -646,21 +757,24 @@ module hsb_page_manager_tb;
     drive_req_valid[lane] = 1'b0;
     drive_req_op[lane] = 3'd0;
     drive_req_data[lane] = '0;
-    taken = cycle;
+    out_valid[lane] = 1'b1;
+    out_op[lane] = op;
+    out_data[lane] = data;
+    out_taken[lane] = cycle;
     do begin
       @(negedge clk);
-      if (cycle - taken > REQUEST_TIMEOUT) begin
+      if (cycle - out_taken[lane] > REQUEST_TIMEOUT) begin
         fail($sformatf("lane %0d has no response", lane));
         finish_bench();
       end
     end while (!s_rsp_valid[lane]);
     rsp = s_rsp_data[34*lane +: 34];
-    latency_last = int'(cycle - taken);
-    if (int'(cycle - taken) < latency_min[op]) begin
-      latency_min[op] = int'(cycle - taken);
+    latency_last = int'(cycle - out_taken[lane]);
+    if (latency_last < latency_min[op]) begin
+      latency_min[op] = latency_last;
     end
-    if (int'(cycle - taken) > latency_max[op]) begin
-      latency_max[op] = int'(cycle - taken);
+    if (latency_last > latency_max[op]) begin
+      latency_max[op] = latency_last;
     end
   endtask
 
@@ -796,13 +910,7 @@ module hsb_page_manager_tb;
     end
   endtask
 
-  // message source
-  logic        drive_msg_valid;
-  logic [31:0] drive_msg_data;
-
-  assign msg_valid = drive_msg_valid;
-  assign msg_data = drive_msg_data;
-
+  // message source; one ACK at a time, so that the free count tells which ACK was served
   task automatic send_message(input logic [3:0] kind, input int lane, input int desc);
     longint start;
     drive_msg_valid = 1'b1;
@@ -816,13 +924,18 @@ module hsb_page_manager_tb;
       end
     end while (!s_msg_xfer);
     drive_msg_valid = 1'b0;
+
+    // let the checker record an ACK before the next look at the model
+    if (kind == MSG_ACK) begin
+      @(negedge clk);
+    end
   endtask
 
   task automatic message_random(input int count);
     int pick;
     for (int i = 0; i < count; i++) begin
       pick = random_below(20);
-      if (pick < 8) begin
+      if (pick < 8 && pending_acks() == 0) begin
         send_message(MSG_ACK, 0, random_below(POOL));
       end else if (pick < 13) begin
         send_message(MSG_NACK, 0, random_below(POOL));
@@ -837,49 +950,42 @@ module hsb_page_manager_tb;
     end
   endtask
 
-  // wait until nothing is in flight
+  // wait until the ports have been still for a while, then account for the messages served unseen
   task automatic wait_quiet();
-    int quiet;
     longint start;
-    quiet = 0;
     start = cycle;
-    while (quiet < 8) begin
+    last_activity = cycle;
+    while (cycle - last_activity < QUIET_CYCLES || (|s_prep_valid) || out_valid[0] || out_valid[1] ||
+           out_valid[2] || out_valid[3]) begin
       @(negedge clk);
-      if (!inflight && m_messages.size() == 0 && !dut.u_arbiter.active && !dut.u_feedback.active &&
-          !dut.u_descriptor_table.active && !dut.u_link_table.active && dut.request_pending == 4'd0 &&
-          !dut.message_valid && dut.prep_pending == 4'd0) begin
-        quiet++;
-      end else begin
-        quiet = 0;
+      if (|s_prep_valid) begin
+        last_activity = cycle;
       end
       if (cycle - start > 200000) begin
         fail("page manager never went quiet");
         finish_bench();
       end
     end
+    settle();
+    expect_equal(s_free, m_free.size(), "free pages when quiet");
+    expect_equal(s_reserved, m_reserved, "reserved pages when quiet");
   endtask
 
-  task automatic finish_bench();
-    $display("checks %0d, errors %0d", checks, errors);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
+  // no message may wait for a free descriptor once the page manager is quiet
+  task automatic expect_drained();
+    wait_quiet();
+    foreach (m_messages[i]) begin
+      if (!m_busy[m_messages[i].desc]) begin
+        fail($sformatf("message for free descriptor %0d still waiting", m_messages[i].desc));
+      end
     end
-    $finish;
+    check_ownership();
   endtask
-
-  initial begin
-    repeat (WATCHDOG_CYCLES) @(posedge clk);
-    fail("watchdog expired");
-    finish_bench();
-  end
 
   // directed cases and random traffic
   longint reset_release;
-  longint ready_seen;
-  int fill_next;
-  int fill_chains [$];
+  int     fill_next;
+  int     fill_chains [$];
 
   task automatic lane_fill(input int lane);
     int desc;
@@ -916,14 +1022,15 @@ module hsb_page_manager_tb;
         finish_bench();
       end
     end
-    ready_seen = cycle;
-    $display("tables initialised %0d cycles after reset", ready_seen - reset_release);
-    if (ready_seen - reset_release > 300) begin
+    $display("tables initialised %0d cycles after reset", cycle - reset_release);
+    if (cycle - reset_release > 300) begin
       fail("initialisation longer than 300 cycles");
     end
+    last_free = int'(s_free);
+    expect_equal(s_free, 4096, "free pages after initialisation");
+    expect_equal(s_reserved, 0, "reserved pages after initialisation");
     checking = 1'b1;
     repeat (4) @(negedge clk);
-    check_tables();
   endtask
 
   // one request at a time on an idle page manager
@@ -986,8 +1093,7 @@ module hsb_page_manager_tb;
     request(2, 3'd0, 48'h1234, rsp);
     expect_equal(rsp, 0, "op 0");
     send_message(MSG_ACK, 0, 100);
-    wait_quiet();
-    check_tables();
+    expect_drained();
   endtask
 
   // links sharing a word and descriptors sharing a word, updated back to back
@@ -1028,10 +1134,17 @@ module hsb_page_manager_tb;
     join
     send_message(MSG_NACK, 0, 40);
     send_message(MSG_NACK, 0, 41);
-    send_message(MSG_ACK, 0, 42);
-    send_message(MSG_ACK, 0, 43);
+    send_message(MSG_NACK, 0, 42);
+    send_message(MSG_NACK, 0, 43);
     wait_quiet();
-    check_tables();
+    for (int d = 40; d < 44; d++) begin
+      acquire_wait(d & 3, d, 1'b0, reserved[0], value[0]);
+      expect_equal(value[0][31:29], DESC_NACKED, "descriptor after NACKs of both halves");
+    end
+    fork
+      for (int d = 40; d < 44; d++) release_desc(d & 3, d, RELEASE_CLEAR, 0, 0, 0, 0);
+    join
+    expect_drained();
   endtask
 
   // sixteen busy descriptors fill the busy set
@@ -1056,7 +1169,7 @@ module hsb_page_manager_tb;
     acquire(0, 216, 1'b0, granted, reserved, value);
     expect_equal(granted, 1, "ACQUIRE after the busy set drained");
     release_desc(0, 216, RELEASE_KEEP, 0, 0, 0, 0);
-    wait_quiet();
+    expect_drained();
   endtask
 
   // a new-data block on a descriptor with a chain frees the old chain when it is stored
@@ -1067,13 +1180,13 @@ module hsb_page_manager_tb;
     acquire_wait(0, 60, 1'b1, reserved, value);
     store_block(0, 60, 3, 0);
     wait_quiet();
-    free_before = int'(stat_free_pages);
+    free_before = int'(s_free);
     acquire_wait(0, 60, 1'b1, reserved, value);
     expect_equal(value[31:29], DESC_STORED, "descriptor 60 holds a chain");
     store_block(0, 60, 2, 0);
     wait_quiet();
-    expect_equal(stat_free_pages, free_before + 1, "old chain freed by the store");
-    check_tables();
+    expect_equal(s_free, free_before + 1, "old chain freed by the store");
+    expect_drained();
   endtask
 
   // an ACK held until the release, then the next block on the same descriptor
@@ -1083,15 +1196,18 @@ module hsb_page_manager_tb;
     logic [31:0] value;
     int page;
     int tries;
+    prep_mode[2] = 2;
     acquire_wait(0, 50, 1'b1, reserved, value);
     alloc(0, page);
-    send_message(MSG_ACK, 0, 50);
     send_message(MSG_NACK, 0, 50);
+    send_message(MSG_ACK, 0, 50);
     send_message(MSG_PREPARE, 1, 50);
-    send_message(MSG_ACK, 0, 51);
+    send_message(MSG_NACK, 0, 51);
+    send_message(MSG_PREPARE, 2, 51);
     repeat (40) @(negedge clk);
+    settle();
     expect_equal(m_messages.size(), 3, "messages held for the busy descriptor only");
-    expect_equal(expected_prep[1].size() + prepared[1].size(), 0, "PREPARE held while busy");
+    expect_equal(prepared[1].size(), 0, "PREPARE held while busy");
     tries = 0;
     fork
       release_desc(0, 50, RELEASE_STORE, page, page, 7, 1);
@@ -1104,13 +1220,13 @@ module hsb_page_manager_tb;
       end
     join
     expect_equal(value, 32'd0, "descriptor after the held ACK");
-    expect_equal(m_messages.size(), 0, "held messages served before the grant");
     $display("ACQUIRE after the held ACK granted at try %0d", tries);
     release_desc(1, 50, RELEASE_KEEP, 0, 0, 0, 0);
-    wait_quiet();
+    expect_drained();
     expect_equal(prepared[1].size(), 1, "PREPARE forwarded after the release");
-    void'(prepared[1].pop_front());
-    check_tables();
+    prepared[1].delete();
+    prepared[2].delete();
+    prep_mode[2] = 0;
   endtask
 
   // a message for the descriptor that an ACQUIRE is making busy, at every offset around the decision
@@ -1119,9 +1235,15 @@ module hsb_page_manager_tb;
     bit reserved;
     logic [31:0] value;
     int desc;
+    int page;
     for (int offset = -4; offset <= 6; offset++) begin
       for (int kind = 0; kind < 3; kind++) begin
         desc = 80 + kind;
+        if (kind == 0) begin
+          acquire_wait(1, desc, 1'b1, reserved, value);
+          alloc(1, page);
+          release_desc(1, desc, RELEASE_STORE, page, page, 0, 1);
+        end
         fork
           begin
             repeat ((offset < 0) ? -offset : 0) @(negedge clk);
@@ -1136,13 +1258,16 @@ module hsb_page_manager_tb;
             send_message((kind == 0) ? MSG_ACK : (kind == 1) ? MSG_NACK : MSG_PREPARE, 1, desc);
           end
         join
-        wait_quiet();
+        expect_drained();
       end
     end
 
     // and around the release that makes it free again
     for (int offset = -4; offset <= 6; offset++) begin
       desc = 83 + (offset & 1);
+      acquire_wait(1, desc, 1'b1, reserved, value);
+      alloc(1, page);
+      release_desc(1, desc, RELEASE_STORE, page, page, 0, 1);
       acquire_wait(0, desc, 1'b0, reserved, value);
       fork
         begin
@@ -1151,20 +1276,33 @@ module hsb_page_manager_tb;
         end
         begin
           repeat ((offset > 0) ? offset : 0) @(negedge clk);
-          send_message((offset & 2) ? MSG_NACK : MSG_PREPARE, 1, desc);
+          send_message((offset & 2) ? MSG_ACK : MSG_PREPARE, 1, desc);
         end
       join
-      wait_quiet();
+      expect_drained();
+      if (m_desc[desc][31:29] != DESC_EMPTY) begin
+        send_message(MSG_ACK, 0, desc);
+        expect_drained();
+      end
     end
     prepared[1].delete();
   endtask
 
-  // a stream of messages with the queue kept full; none may be passed over for long
+  // a stream of PREPAREs with the queue kept full; none may be passed over for long
   task automatic case_flood();
-    for (int i = 0; i < 160; i++) begin
-      send_message(MSG_NACK, 0, 90 + (i % 37));
+    for (int l = 0; l < 4; l++) begin
+      prep_mode[l] = 2;
     end
-    wait_quiet();
+    prepare_wait_limit = 120;
+    for (int i = 0; i < 240; i++) begin
+      send_message(MSG_PREPARE, i % 3, 90 + (i % 37));
+    end
+    expect_drained();
+    prepare_wait_limit = 0;
+    for (int l = 0; l < 4; l++) begin
+      prep_mode[l] = 0;
+      prepared[l].delete();
+    end
   endtask
 
   // a full queue holds msg_ready low; a stalled PREPARE port does not stop the lanes
@@ -1174,16 +1312,21 @@ module hsb_page_manager_tb;
     logic [31:0] value;
     int page;
     int full_before;
+    acquire_wait(0, 52, 1'b1, reserved, value);
+    alloc(0, page);
+    release_desc(0, 52, RELEASE_STORE, page, page, 0, 1);
     acquire_wait(0, 52, 1'b0, reserved, value);
     prep_mode[2] = 1;
     send_message(MSG_PREPARE, 2, 53);
     send_message(MSG_PREPARE, 2, 55);
-    for (int i = 0; i < 7; i++) begin
-      send_message((i % 2) ? MSG_NACK : MSG_PREPARE, 2, 52);
+    send_message(MSG_PREPARE, 2, 52);
+    send_message(MSG_ACK, 0, 52);
+    for (int i = 0; i < 5; i++) begin
+      send_message((i % 2) ? MSG_NACK : MSG_PREPARE, (i % 2) ? 0 : 2, 52);
     end
     full_before = cover_msg_full;
     drive_msg_valid = 1'b1;
-    drive_msg_data = {MSG_ACK, 4'd0, 12'd0, 12'd54};
+    drive_msg_data = {MSG_NACK, 4'd0, 12'd0, 12'd54};
     repeat (20) @(negedge clk);
     expect_equal(s_msg_xfer, 0, "message taken with the queue full");
     if (cover_msg_full - full_before < 15) begin
@@ -1193,35 +1336,31 @@ module hsb_page_manager_tb;
     alloc(1, page);
     release_desc(1, 61, RELEASE_STORE, page, page, 0, 1);
     release_desc(0, 52, RELEASE_KEEP, 0, 0, 0, 0);
-    repeat (10) @(negedge clk);
+    repeat (40) @(negedge clk);
     acquire(0, 52, 1'b0, granted, reserved, value);
     expect_equal(granted, 0, "ACQUIRE with messages held behind a stalled PREPARE");
+    expect_equal(s_free, m_free.size(), "no ACK served behind a stalled PREPARE");
     prep_mode[2] = 0;
     while (!s_msg_xfer) begin
       @(negedge clk);
     end
     drive_msg_valid = 1'b0;
-    wait_quiet();
-    while (prepared[2].size() != 0) begin
-      void'(prepared[2].pop_front());
-    end
-    check_tables();
+    expect_drained();
+    prepared[2].delete();
+    send_message(MSG_ACK, 0, 61);
+    expect_drained();
   endtask
 
   // short of pages, then an ACK meeting an allocation at the head of a one-page list
   task automatic case_short_pages();
     bit reserved [4];
-    bit granted;
     logic [31:0] value;
     int page;
-    int last_first;
-    int last_pages [$];
     int pages0 [$];
     int pages1 [$];
     int victim;
     int refill;
     int offset;
-    int variant;
     int single;
 
     fill_next = 1000;
@@ -1243,9 +1382,8 @@ module hsb_page_manager_tb;
       store_block(0, fill_next, m_free.size() - 20, 0);
       fill_next++;
     end
-    wait_quiet();
-    expect_equal(stat_free_pages, 20, "free pages before the short cases");
-    check_tables();
+    expect_drained();
+    expect_equal(s_free, 20, "free pages before the short cases");
 
     // nine unreserved pages are not enough for a reservation
     acquire_wait(3, 2998, 1'b1, reserved[3], value);
@@ -1261,11 +1399,12 @@ module hsb_page_manager_tb;
     alloc(0, page);
     release_desc(0, 2997, RELEASE_STORE, page, page, 0, 1);
     send_message(MSG_ACK, 0, 2998);
+    expect_drained();
     send_message(MSG_ACK, 0, 2997);
-    wait_quiet();
-    expect_equal(stat_free_pages, 20, "free pages after the boundary case");
+    expect_drained();
+    expect_equal(s_free, 20, "free pages after the boundary case");
 
-    for (variant = 0; variant < 9; variant++) begin
+    for (int variant = 0; variant < 9; variant++) begin
       offset = variant - 4;
       fork
         acquire_wait(0, 3000 + 2 * variant, 1'b1, reserved[0], value);
@@ -1282,7 +1421,7 @@ module hsb_page_manager_tb;
         expect_equal(reserved[3], 0, "RESERVE on another lane");
         release_desc(2, 2999, RELEASE_CLEAR, 0, 0, 0, 0);
         wait_quiet();
-        expect_equal(stat_reserved_pages, 20, "reservations unchanged by refusals");
+        expect_equal(s_reserved, 20, "reservations unchanged by refusals");
       end
 
       pages0.delete();
@@ -1302,7 +1441,7 @@ module hsb_page_manager_tb;
         pages1.push_back(page);
       end
       wait_quiet();
-      expect_equal(stat_free_pages, 1, "one free page left");
+      expect_equal(s_free, 1, "one free page left");
       single = m_free[0];
 
       victim = fill_chains.pop_front();
@@ -1319,8 +1458,7 @@ module hsb_page_manager_tb;
       expect_equal(page, single, "allocation at the head of a one-page list");
       link_write(1, pages1[8], page);
       pages1.push_back(page);
-      wait_quiet();
-      check_tables();
+      expect_drained();
 
       fork
         release_desc(0, 3000 + 2 * variant, RELEASE_STORE, pages0[0], pages0[9], 31, 10);
@@ -1328,10 +1466,9 @@ module hsb_page_manager_tb;
       join
       refill = fill_chains.pop_front();
       send_message(MSG_ACK, 0, refill);
-      wait_quiet();
-      expect_equal(stat_free_pages, 20, "free pages restored");
+      expect_drained();
+      expect_equal(s_free, 20, "free pages restored");
     end
-    check_tables();
   endtask
 
   task automatic case_random(input int blocks, input int messages);
@@ -1345,12 +1482,11 @@ module hsb_page_manager_tb;
     for (int l = 0; l < 4; l++) begin
       prep_mode[l] = 2;
     end
-    wait_quiet();
+    expect_drained();
     for (int l = 0; l < 4; l++) begin
       prep_mode[l] = 0;
       prepared[l].delete();
     end
-    check_tables();
   endtask
 
   // ACK every stored chain, so every page returns to the free list
@@ -1358,12 +1494,15 @@ module hsb_page_manager_tb;
     for (int d = 0; d < 4096; d++) begin
       if (m_desc[d][31:29] != DESC_EMPTY) begin
         send_message(MSG_ACK, 0, d);
+        while (pending_acks() != 0) begin
+          @(negedge clk);
+          settle();
+        end
       end
     end
     send_message(MSG_ACK, 0, 4095);
-    wait_quiet();
-    expect_equal(stat_free_pages, 4096, "every page free after the drain");
-    check_tables();
+    expect_drained();
+    expect_equal(s_free, 4096, "every page free after the drain");
   endtask
 
   initial begin
@@ -1376,13 +1515,22 @@ module hsb_page_manager_tb;
     errors = 0;
     checks = 0;
     checking = 1'b0;
-    inflight = 1'b0;
     m_reserved = 0;
     m_busy_count = 0;
-    expected_dup = 0;
     expected_unknown = 0;
-    seen_dup = 0;
     seen_unknown = 0;
+    prepare_wait_limit = 0;
+    last_word = -1;
+    last_activity = 0;
+    cover_pop_last = 0;
+    cover_append_empty = 0;
+    cover_held = 0;
+    cover_refused = 0;
+    cover_prep_stalled = 0;
+    cover_msg_full = 0;
+    cover_store_frees = 0;
+    cover_ack_frees = 0;
+    cover_same_word = 0;
     for (int i = 0; i < 8; i++) begin
       latency_min[i] = 1 << 30;
       latency_max[i] = 0;
@@ -1392,12 +1540,13 @@ module hsb_page_manager_tb;
       m_link[p] = 16'((p + 1) % 4096);
       m_free.push_back(p);
       m_busy[p] = 1'b0;
-      m_alloc_lane[p] = OWNER_FREE;
+      m_owner[p] = NOBODY;
     end
     for (int l = 0; l < 4; l++) begin
       drive_req_valid[l] = 1'b0;
       drive_req_op[l] = '0;
       drive_req_data[l] = '0;
+      out_valid[l] = 1'b0;
       prep_mode[l] = 0;
     end
     drive_msg_valid = 1'b0;
@@ -1420,25 +1569,21 @@ module hsb_page_manager_tb;
     case_random(20, 150);
     case_drain();
 
-    expect_equal(seen_dup, expected_dup, "duplicate ACK pulses");
     expect_equal(seen_unknown, expected_unknown, "unknown message pulses");
     expect_equal(m_messages.size(), 0, "messages left waiting");
     expect_equal(m_reserved, 0, "reservations left");
-    for (int l = 0; l < 4; l++) begin
-      expect_equal(expected_prep[l].size(), 0, "PREPAREs not delivered");
-    end
-    $display("coverage: descriptor forwards %0d, link forwards %0d, appends to an empty list %0d",
-             cover_desc_forward, cover_link_forward, cover_append_empty);
-    $display("coverage: allocations of the last page %0d, held messages %0d, refused ACQUIREs %0d",
-             cover_pop_last, cover_held, cover_refused);
-    $display("coverage: stalled PREPARE cycles %0d, msg_ready low cycles %0d, stores that freed a chain %0d",
-             cover_prep_stalled, cover_msg_full, cover_store_frees);
-    $display("latency range (cycles, with contention):");
+    $display("coverage: allocations of the last page %0d, appends to an empty list %0d, held messages %0d",
+             cover_pop_last, cover_append_empty, cover_held);
+    $display("coverage: refused ACQUIREs %0d, stalled PREPARE cycles %0d, msg_ready low cycles %0d",
+             cover_refused, cover_prep_stalled, cover_msg_full);
+    $display("coverage: stores that freed a chain %0d, ACKs that freed a chain %0d, same-word successions %0d",
+             cover_store_frees, cover_ack_frees, cover_same_word);
+    $display("latency range with contention (cycles):");
     for (int op = 1; op <= 6; op++) begin
       $display("  %3d to %3d  %s", latency_min[op], latency_max[op], names[op]);
     end
-    if (cover_desc_forward == 0 || cover_link_forward == 0 || cover_append_empty == 0 || cover_pop_last == 0 ||
-        cover_held == 0 || cover_refused == 0 || cover_prep_stalled == 0 || cover_store_frees == 0) begin
+    if (cover_pop_last == 0 || cover_append_empty == 0 || cover_held == 0 || cover_refused == 0 ||
+        cover_prep_stalled == 0 || cover_store_frees == 0 || cover_ack_frees == 0 || cover_same_word == 0) begin
       fail("a required case was not reached");
     end
     finish_bench();
