@@ -49,16 +49,16 @@ set_output_delay {*}$core -min 0 [get_ports feedback_ready]
 
 # clk, south: scan chains 0 to 23
 # the chains carry no data in this mode and are timed at 10 ns in shift mode, so here they are only kept
-# constrained, with no outside delay: the whole period is the design's
+# constrained, with a token outside delay of 10 ps
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 24} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -max 10 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 10 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # hclk, south: ahb-lite
@@ -68,9 +68,9 @@ set_output_delay {*}$bus -max 1000 [get_ports -filter "direction == output" ahb_
 set_output_delay {*}$bus -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # hclk, south: scan chain 24
-set_input_delay {*}$bus -max 0 [get_ports {scan_in[24]}]
+set_input_delay {*}$bus -max 10 [get_ports {scan_in[24]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[24]}]
-set_output_delay {*}$bus -max 0 [get_ports {scan_out[24]}]
+set_output_delay {*}$bus -max 10 [get_ports {scan_out[24]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[24]}]
 
 # resets

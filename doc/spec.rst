@@ -553,4 +553,4 @@ In shift mode the same 40% share of the 10 ns period gives 5,980 ps at every par
      - 0
 
 The top's functional budgets are those of the Interface document. Its scan ports and the partitions' scan ports carry no
-data in that mode and get no outside delay there; they are timed in shift mode. ``rst_n`` and ``hresetn`` are asynchronous and are bounded to one period of their own clock instead.
+data in that mode and get a token outside delay of 10 ps there; they are timed in shift mode. ``rst_n`` and ``hresetn`` are asynchronous and are bounded to one period of their own clock instead.

@@ -37,12 +37,12 @@ output_ns = [-0.04, 5.98]
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "*"

@@ -19,12 +19,12 @@ sdc = ["constraints/hsb_page_manager_shift.sdc"]
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "*"
