@@ -122,7 +122,9 @@ module hsb_lane
 
   assign own_in_ready = control_in_ready;
 
-  hsb_slot_station u_station_own_in (
+  hsb_slot_station #(
+    .READY_INSIDE(1'b1)
+  ) u_station_own_in (
     .clk       (clk_slots),
     .rst_n     (reset_n),
     .enable    (enable_q),

@@ -466,7 +466,7 @@ module hsb_prefetcher
   assign stage_free = stage_loaded_q[stage_drain_q]
                       && (stage_count == 4'd0 || (stage_write && entry_index_q == stage_count - 4'd1));
   assign hb_wr_en = stage_write;
-  assign hb_wr_data = stage_data_q[stage_drain_q][entry_index_q * HEADER_BITS +: HEADER_BITS];
+  assign hb_wr_data = stage_data_q[stage_drain_q][HEADER_BITS-1:0];
 
   logic [8:0] header_count_q;
   logic [8:0] data_count_q;
@@ -525,8 +525,13 @@ module hsb_prefetcher
     if (issue) begin
       stage_count_q[stage_alloc_q] <= 4'(burst_lines - 5'd1);
     end
-    if (header_beat) begin
-      stage_data_q[stage_fill_q] <= r_data[STAGE_BITS-1:0];
+    // a staging register shifts its next entry down to bit 0, so the header buffer's input needs no wide mux
+    for (int stage = 0; stage < 2; stage++) begin
+      if (header_beat && stage_fill_q == 1'(stage)) begin
+        stage_data_q[stage] <= r_data[STAGE_BITS-1:0];
+      end else if (stage_write && stage_drain_q == 1'(stage)) begin
+        stage_data_q[stage] <= stage_data_q[stage] >> HEADER_BITS;
+      end
     end
   end
 
