@@ -168,6 +168,7 @@ module hsb_page_manager_tb;
     int         lane;
     longint     accepted;
     bit         served;
+    bit         undecided;
   } message_t;
 
   message_t    m_messages [$];
@@ -290,7 +291,7 @@ module hsb_page_manager_tb;
     desc = m_messages[index].desc;
     i = 0;
     while (i < index) begin
-      if (m_messages[i].desc == desc && !m_messages[i].served) begin
+      if (m_messages[i].desc == desc && !m_messages[i].served && !m_messages[i].undecided) begin
         if (m_messages[i].kind == MSG_NACK) begin
           if (m_desc[desc][31:29] == DESC_STORED) begin
             m_desc[desc][31:29] = DESC_NACKED;
@@ -313,6 +314,18 @@ module hsb_page_manager_tb;
       i++;
     end
     return 1'b1;
+  endfunction
+
+  function automatic void drop_undecided(int desc);
+    int i;
+    i = 0;
+    while (i < m_messages.size()) begin
+      if (m_messages[i].desc == desc && m_messages[i].undecided) begin
+        m_messages.delete(i);
+        continue;
+      end
+      i++;
+    end
   endfunction
 
   // a free count change or a duplicate pulse that no lane request explains comes from the one ACK waiting
@@ -356,6 +369,7 @@ module hsb_page_manager_tb;
     end
     m_desc[desc] = '0;
     m_messages.delete(index);
+    drop_undecided(desc);
   endfunction
 
   function automatic void explain_events();
@@ -367,6 +381,17 @@ module hsb_page_manager_tb;
   // messages for a descriptor that must have been served before a granted ACQUIRE
   function automatic void serve_for_acquire(int desc, longint taken, logic [31:0] seen);
     int i;
+
+    // an undecided NACK was served on a stored chain only if the descriptor shows it
+    if (m_desc[desc][31:29] == DESC_STORED && seen[31:29] == DESC_NACKED) begin
+      foreach (m_messages[j]) begin
+        if (m_messages[j].desc == desc && m_messages[j].undecided) begin
+          m_desc[desc][31:29] = DESC_NACKED;
+        end
+      end
+    end
+    drop_undecided(desc);
+
     i = 0;
     while (i < m_messages.size()) begin
       if (m_messages[i].desc == desc && !m_messages[i].served && m_messages[i].accepted <= taken) begin
@@ -404,6 +429,15 @@ module hsb_page_manager_tb;
         end
       end
       i++;
+    end
+
+    // a later NACK that would change nothing now may have been served now or may be held until the release
+    if (m_desc[desc][31:29] != DESC_STORED) begin
+      foreach (m_messages[j]) begin
+        if (m_messages[j].desc == desc && !m_messages[j].served && m_messages[j].kind == MSG_NACK) begin
+          m_messages[j].undecided = 1'b1;
+        end
+      end
     end
   endfunction
 
@@ -594,14 +628,20 @@ module hsb_page_manager_tb;
     end
     i = 0;
     while (i < m_messages.size()) begin
-      if (!blocked[m_messages[i].desc] && !m_messages[i].served && m_messages[i].kind == MSG_NACK) begin
+      if (m_messages[i].undecided) begin
+        if (!m_busy[m_messages[i].desc] && m_desc[m_messages[i].desc][31:29] != DESC_STORED) begin
+          m_messages.delete(i);
+          continue;
+        end
+      end else if (!blocked[m_messages[i].desc] && !m_messages[i].served && m_messages[i].kind == MSG_NACK) begin
         if (m_desc[m_messages[i].desc][31:29] == DESC_STORED) begin
           m_desc[m_messages[i].desc][31:29] = DESC_NACKED;
         end
         m_messages.delete(i);
         continue;
+      end else begin
+        blocked[m_messages[i].desc] = 1'b1;
       end
-      blocked[m_messages[i].desc] = 1'b1;
       i++;
     end
   endfunction
@@ -685,7 +725,7 @@ module hsb_page_manager_tb;
           if (m_busy[s_msg_data[11:0]]) begin
             cover_held++;
           end
-          m_messages.push_back('{s_msg_data[31:28], int'(s_msg_data[11:0]), int'(s_msg_data[25:24]), cycle, 1'b0});
+          m_messages.push_back('{s_msg_data[31:28], int'(s_msg_data[11:0]), int'(s_msg_data[25:24]), cycle, 1'b0, 1'b0});
         end else begin
           expected_unknown++;
         end
@@ -975,7 +1015,7 @@ module hsb_page_manager_tb;
   task automatic expect_drained();
     wait_quiet();
     foreach (m_messages[i]) begin
-      if (!m_busy[m_messages[i].desc]) begin
+      if (!m_busy[m_messages[i].desc] && !m_messages[i].undecided) begin
         fail($sformatf("message for free descriptor %0d still waiting", m_messages[i].desc));
       end
     end
