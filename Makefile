@@ -8,6 +8,11 @@ bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench -j $(THREADS)
 
+# the same with the mutants drawn over the level's modules
+.PHONY: $(addprefix mutants-,$(LEVELS))
+$(addprefix mutants-,$(LEVELS)): mutants-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.mutants -j $(THREADS)
+
 # early sign-off of constraints and taps on the placed design
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: build/%/place.odb

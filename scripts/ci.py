@@ -15,8 +15,9 @@ def groups(threads):
     make = ["make", f"THREADS={threads}"]
     views = ["VIEW_SOURCE_hsb_lane=global_route", "VIEW_SOURCE_hsb_page_manager=global_route"]
     first = [("model_tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"]),
-             ("unit_benches", make + ["sim"])]
-    first += [(f"bench_{level}", make + [f"bench-{level}"]) for level in LEVELS]
+             ("unit_benches", make + ["sim"]),
+             ("read_latency", make + ["sim-read-latency"])]
+    first += [(f"mutants_{level}", make + [f"mutants-{level}"]) for level in LEVELS]
     second = [("synthesis", make + ["-j", "3", "synth"])]
     third = [(f"equivalence_{level}", make + [f"equiv-{level}"]) for level in LEVELS]
     third.append(("layout_partitions", make + ["-j", "2", "views-hsb_lane", "views-hsb_page_manager"] + views))
