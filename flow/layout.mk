@@ -139,6 +139,17 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_picture_rules,$(level),floorplan)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_picture_rules,$(level),place)))
 
+# the small placed pictures committed in doc/ for the readme, remade by make doc-pictures
+.PHONY: doc-pictures
+doc-pictures: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/place.odb)
+	for level in $(LAYOUT_LEVELS); do \
+	  lefs=""; \
+	  if [ $$level = hsb_top ]; then lefs="$(PARTITION_LEFS)"; fi; \
+	  env QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$$level/place.def IMAGE=doc/layout_$$level.png RESOLUTION=0.25 \
+	    $${lefs:+"PARTITION_LEFS=$$lefs"} \
+	    $(PICTURE) -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_DIR)/$$level/doc_picture.log 2>&1 || exit 1; \
+	done
+
 # the placed design against the floorplan and scan targets
 $(foreach level,$(LAYOUT_LEVELS),$(eval check-floorplan-$(level): $(LAYOUT_DIR)/$(level)/place.odb ; \
   python3 scripts/check_floorplan.py $(level) $(LAYOUT_DIR)/$(level)/place.def --outline $(LAYOUT_DIR)/outline/outline.tcl \

@@ -14,4 +14,8 @@ if {[info exists ::env(PARTITION_LEFS)]} {
 read_def $::env(DEF)
 
 # cells, macros and pins, without the supply grid that would hide the cells
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Misc/Scale bar} true} $::env(IMAGE)
+set resolution 0.15
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Misc/Scale bar} true} $::env(IMAGE)
