@@ -42,9 +42,16 @@ Levels
 The lanes and the page manager are hardened partitions. The top holds the AXI hub, the AHB bridge, the registers,
 the feedback station and the reset synchronizers, and wires the partitions together.
 
+The first synthesis at full size (run s1) gave 33,656 cells for a lane, 6,146 for the page manager and 24,621 for
+the top's own logic. The lane and the page manager come out well under their estimates, because the lane's
+buffers and the page manager's tables are all in SRAMs and the page manager serves one request at a time through
+one pipeline. Those figures, with the growth of scan, clock trees and repair, are the corrected planned sizes;
+nothing was added or removed to reach the estimates.
+
 ``COMBINE_SLICES`` in ``hsb_pkg`` sets the number of combine slices in a lane. A slice adds 4 LLRs a cycle, so
 with the planned value of 4 a lane combines a whole 16-LLR beat every cycle. With fewer slices a beat takes
-``ceil(4 / COMBINE_SLICES)`` cycles and the lane's throughput falls in proportion.
+``ceil(4 / COMBINE_SLICES)`` cycles and the lane's throughput falls in proportion. A slice is about 250 cells, so
+fewer slices would take the lane further from its planned size, not nearer; ``COMBINE_SLICES`` stays at 4.
 
 Data format
 -----------
@@ -271,7 +278,9 @@ AR requests and their writes, and assembles each written line from its two halve
 issues AW and W together for a complete line and alternates between the sides when both hold one. R is registered
 at the port and broadcast to the side stations and lanes with a valid for each lane, selected by RID; B is routed
 by BID. AXI R data at the north pins reaches the farthest lane's prefetch buffer in 4 cycles (port register, side
-station, lane entry register, SRAM write), against a bound of 6.
+station, lane entry register, SRAM write), against a bound of 6, when the buffer is free. A beat that meets an
+unpacker read of the same single-port buffer waits in the line FIFO, and the read-latency bench measured up to
+9 cycles while a block was being unpacked; this is an open item.
 
 Every top-level bus hop is a registered station with a skid buffer (``hsb_bus_station``). The AHB bridge runs on
 ``hclk`` and passes each access to the core domain by a request and acknowledge handshake through two-stage
@@ -325,7 +334,10 @@ Partition ports
 ---------------
 
 The partitions' ports are timed on ``clk``. Every partition output is driven by a register, and every partition
-input goes to a register before any logic that reaches another port, so each boundary hop is flop to flop.
+input goes to a register before any logic that reaches another port, so each boundary hop is flop to flop. The
+one exception is the slot stations whose ``out_ready`` is a port: they keep two entries written and read in turn,
+and their output is a two-way select of those registers under a register, so that ``out_ready`` never reaches the
+143-bit enables.
 
 Lane
 ~~~~

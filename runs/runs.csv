@@ -16,3 +16,15 @@ c5,2026-12-21,bfdfec5+,hsb_top,place,-1369.7,-364095.1,,769975,,6140.9,side stat
 c5,2026-12-21,bfdfec5+,hsb_top,place,-214.3,-5082.2,,76880,,5799.3,side stations fenced at half density over the lane channels; dropped
 c7,2026-12-21,bfdfec5+,hsb_page_manager,route,127.3,0.0,6.1,0,0,1318.2,trial at 1000 ps in a scratch folder to exercise route and GDS; not a result at 678 ps
 c3,2026-12-21,bfdfec5+,hsb_lane,global_route,-307.2,-61027.2,0.8,12,,8350.5,placement density 0.55 in a scratch folder; congestion unchanged at the SRAM channel mouths
+s1,2026-12-21,bfdfec5,hsb_lane,synthesis,,,,,,6374,33656 cells against 60000 planned
+s1,2026-12-21,bfdfec5,hsb_page_manager,synthesis,,,,,,981,6146 cells against 35000 planned
+s1,2026-12-21,bfdfec5,hsb_top,synthesis,,,,,,4288,24621 cells against 25000 planned
+p1,2026-12-21,a92d329,hsb_lane,place,-160.6,-12930.1,,0,,7675.5,axi_ar_ready and axi_w_ready into counters and SRAM enables
+p1,2026-12-21,1bf8c49,hsb_lane,place,-27.5,-481.8,,0,,7870.1,AR and write ports behind bus stations
+p1,2026-12-21,7969ce4,hsb_lane,place,-59.2,-2264.0,,0,,,slot_out_ready into a slot station's data enables
+p1,2026-12-21,7969ce4,hsb_lane,global_route,-99.5,-34070.8,0.8,13,,,port captures on the free clock
+p1,2026-12-21,7969ce4,hsb_page_manager,place,20.6,0.0,,0,,,
+p1,2026-12-21,7969ce4,hsb_page_manager,global_route,-154.8,-630.4,10.8,0,,,
+p1,2026-12-21,7969ce4,hsb_top,place,-38.2,-287.8,,0,,,decoder outputs from u_lane3; lane views from global route
+p1,2026-12-21,7969ce4,hsb_top,global_route,-466.5,-290986.6,1.0,15,,,
+m1,2026-12-21,12ed55b,hsb_top,mutants,,,,,,,28 of 30 caught (bar 26); 16 of 20 in control (bar 14)
