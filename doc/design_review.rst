@@ -100,14 +100,15 @@ run yet is marked "planned".
      - serious
      - No burst is issued while the line FIFO holds a line; two header staging registers, one reserved for each
        burst before it is issued; at most 40 beats outstanding.
-     - bench run ``one_lane_retx``; FIFO overflow assertion
+     - bench run ``one_lane_retx``; FIFO overflow assertion; the read-latency bench shows the FIFO wait (up to 9
+       cycles, open item ``read_latency``)
    * - R4
      - A prepared block that never arrives keeps its descriptor busy, blocks its ACK, and fills the prefetch
        buffer, so the lane's next block waits for ever.
      - serious
      - A retransmission that does not match the next prepared block cancels the prepared blocks ahead of it:
        their reads are drained, their lines discarded and their descriptors released unchanged. Cancelling on an
-       ACK alone is not built; the held ACK is served at that cancel.
+       ACK alone is not built (open item ``cancel_on_ack``); the held ACK is served at that cancel.
      - bench run ``prepare_cancel``
    * - R5
      - A write waiting for the core handshake when ``hresetn`` falls survives the reset and is executed afterwards

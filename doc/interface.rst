@@ -264,8 +264,10 @@ The outcome of every case where two requests meet on one address or resource:
    * - retransmission whose descriptor is not the next one prepared on its lane
      - Prepared blocks ahead of it on that lane are cancelled (their prefetched lines discarded, their descriptors
        released unchanged), and the lane reads and walks the block's own chain while ``demap_ready`` is low.
-   * - first beat of a block whose descriptor is busy (on any lane)
-     - ``demap_ready`` stays low until the descriptor is released and its held messages are served.
+   * - a new-data block whose descriptor is busy (on any lane)
+     - The block's beats are combined and delivered, but its last beat waits (``demap_ready`` low) until the
+       descriptor is released, its held messages are served and the lane has made it busy. A retransmission
+       waits at its first beat. A short new-data block therefore takes longer than 6 cycles.
    * - new-data block on a descriptor that holds a chain
      - The old chain is freed when the new block is stored, after messages held for it are served.
    * - fewer than 10 free pages that are not reserved, at the first beat of a block
