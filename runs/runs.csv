@@ -32,6 +32,6 @@ p2,2026-12-21,1955356,hsb_lane,place,-53.8,-772.9,,0,,7918.5,own input station's
 p2,2026-12-21,1955356,hsb_lane,global_route,-139.5,-68010.9,1.0,33,,8604.0,
 p2,2026-12-21,1955356,hsb_page_manager,place,27.3,0.0,,0,,1166.0,
 p2,2026-12-21,1955356,hsb_page_manager,global_route,-186.3,-1686.6,10.7,1,,1297.3,
-p2,2026-12-21,1955356,hsb_top,place,-68.8,-17425.0,,0,,,decoder outputs from u_lane3 and lane inputs through the views
+p2,2026-12-21,1955356,hsb_top,place,-68.8,-17425.0,,0,,,worst paths not kept from this run
 p2,2026-12-21,1955356,hsb_top,global_route,-488.8,-285506.7,,8,,,
 p2,2026-12-21,71a57b8,hsb_lane,place,-54.4,-1011.4,,0,,,AR station register far from the north pins
