@@ -6,7 +6,7 @@ foreach word $argv {
 foreach key {top out sdc files} {
     if {![info exists option($key)]} { error "synth.tcl: $key= is missing" }
 }
-foreach {key default} {boxes {} box_libs {} threads 4} {
+foreach {key default} {boxes {} box_libs {} threads 4 ungated {}} {
     if {![info exists option($key)]} { set option($key) $default }
 }
 set top $option(top)
@@ -57,7 +57,11 @@ flow_source $platform/setRC.tcl
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+if {[llength $option(ungated)] > 0} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -except $option(ungated)
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+}
 
 # sources
 set sources {}

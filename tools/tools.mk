@@ -15,14 +15,20 @@ json_value = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv
 # synthesis
 # the partitions stand as black boxes in the top, timed by their slow views once the layout has written them
 synth_boxes_hsb_top := hsb_lane hsb_page_manager
+# registers whose enables come from a port's valid or ready keep their multiplexers: a gate's clock pin
+# sits a few tree levels above its registers and the gate needs some 75 ps of setup, which such an
+# enable cannot meet
+synth_ungated_hsb_lane := u_ar_station.out_data_q* u_w_station.out_data_q* \
+	u_station_own_in.*
+synth_ungated_hsb_page_manager := request_op* request_data* message_type* message_lane* message_desc*
 synth_views_hsb_top = $(wildcard build/hsb_lane/hsb_lane_slow.lib build/hsb_page_manager/hsb_page_manager_slow.lib)
 
 .SECONDEXPANSION:
-build/%/synth.v: tools/synth.tcl constraints/%_func.sdc $$(call design_json,$$*) $$(synth_views_$$*) $$(call json_list,$$(call design_json,$$*),["files"])
+build/%/synth.v: tools/synth.tcl tools/tools.mk constraints/%_func.sdc $$(call design_json,$$*) $$(synth_views_$$*) $$(call json_list,$$(call design_json,$$*),["files"])
 	mkdir -p build/$*/synth
 	printf '%s\n' $(call json_list,$(call design_json,$*),["files"]) > build/$*/synth/files.f
 	$(GATESYN) tools/synth.tcl top=$* out=build/$* sdc=constraints/$*_func.sdc files=build/$*/synth/files.f \
-		"boxes=$(synth_boxes_$*)" "box_libs=$(synth_views_$*)" threads=$(THREADS) \
+		"boxes=$(synth_boxes_$*)" "box_libs=$(synth_views_$*)" "ungated=$(synth_ungated_$*)" threads=$(THREADS) \
 		> build/$*/synth/synth.log 2>&1 || { tail -n 30 build/$*/synth/synth.log; exit 1; }
 	! grep -E '\[SDC-[0-9]+\]' build/$*/synth/synth.log || { rm build/$*/synth.v; echo "constraints not applied"; exit 1; }
 	grep -E 'FLOW-04[012]' build/$*/synth/synth.log
