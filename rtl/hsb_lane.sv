@@ -56,6 +56,7 @@ module hsb_lane
   // reset and configuration, on the free-running clock
   logic                 reset_n;
   logic                 enable_q;
+  logic                 enable_seen_q;
   logic [2:0]           width_max_q;
   logic [BASE_BITS-1:0] base_q;
 
@@ -65,6 +66,7 @@ module hsb_lane
 
   always_ff @(posedge clk) begin
     enable_q <= cfg_enable;
+    enable_seen_q <= enable_q;
     width_max_q <= cfg_width_max;
     base_q <= cfg_base;
   end
@@ -232,12 +234,15 @@ module hsb_lane
     end
   end
 
+  // the read data is taken every cycle and used only with r_valid_q, since an enable from the port
+  // would have to fan out to every data bit within the port's budget
   always_ff @(posedge clk) begin
-    if (axi_r_valid) begin
-      r_data_q <= axi_r_data;
-      r_last_q <= axi_r_last;
-      r_error_q <= axi_r_error;
-    end
+    r_data_q <= axi_r_data;
+    r_last_q <= axi_r_last;
+    r_error_q <= axi_r_error;
+  end
+
+  always_ff @(posedge clk) begin
     if (axi_b_valid) begin
       b_error_q <= axi_b_error;
     end
@@ -605,7 +610,8 @@ module hsb_lane
 
   assign wake_datapath = own_in_valid | prep_valid_q | rsp_valid_q | r_valid_q | b_valid_q
                          | (pf_lines_written != up_lines_done);
-  assign wake_slots = (slot_in_valid != 4'd0) | (station_holding != 5'd0);
+  // a change of enable opens the slot gate once, so that an idle station's ready follows it
+  assign wake_slots = (slot_in_valid != 4'd0) | (station_holding != 5'd0) | (enable_q != enable_seen_q);
   assign wake_axi = ar_holding | w_holding | ar_load | w_load;
   assign wake_pm = request_holding | request_load;
 

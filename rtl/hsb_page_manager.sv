@@ -29,13 +29,9 @@ module hsb_page_manager (
   logic         reset_n;
 
   logic         table_clk;
-  logic         request_clk;
   logic         response_clk;
-  logic         message_clk;
   logic         table_enable;
-  logic         request_enable;
   logic         response_enable;
-  logic         message_enable;
 
   logic [3:0]   request_take;
   logic [3:0]   request_pending;
@@ -120,8 +116,8 @@ module hsb_page_manager (
   end
 
   // root clock gates
-  assign request_enable = |lane_req_valid;
-  assign message_enable = ~reset_n | msg_valid | message_valid;
+  // the request and message captures stay on the free clock, since a port's valid arrives too late
+  // for a gate's enable
   assign response_enable = ~reset_n | rsp_fire | (|lane_rsp_valid) | (|prep_load) | (|prep_pending);
   assign table_enable = ~reset_n | ~stat_ready | (|request_pending) | message_valid | feedback_active |
                         engine_active | desc_active | link_active;
@@ -133,25 +129,11 @@ module hsb_page_manager (
     .gated_clk(table_clk)
   );
 
-  hsb_clock_gate u_request_gate (
-    .clk(clk),
-    .enable(request_enable),
-    .scan_en(scan_en),
-    .gated_clk(request_clk)
-  );
-
   hsb_clock_gate u_response_gate (
     .clk(clk),
     .enable(response_enable),
     .scan_en(scan_en),
     .gated_clk(response_clk)
-  );
-
-  hsb_clock_gate u_message_gate (
-    .clk(clk),
-    .enable(message_enable),
-    .scan_en(scan_en),
-    .gated_clk(message_clk)
   );
 
   // lane request ports
@@ -168,7 +150,7 @@ module hsb_page_manager (
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_request
-    always_ff @(posedge request_clk) begin
+    always_ff @(posedge clk) begin
       if (request_take[l]) begin
         request_op[3*l +: 3] <= lane_req_op[3*l +: 3];
         request_data[48*l +: 48] <= lane_req_data[48*l +: 48];
@@ -219,7 +201,7 @@ module hsb_page_manager (
   // message port
   assign message_take = msg_valid & msg_ready;
 
-  always_ff @(posedge message_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       message_valid <= 1'b0;
     end else begin
@@ -227,7 +209,7 @@ module hsb_page_manager (
     end
   end
 
-  always_ff @(posedge message_clk) begin
+  always_ff @(posedge clk) begin
     if (message_take) begin
       message_type <= msg_data[31:28];
       message_lane <= msg_data[25:24];

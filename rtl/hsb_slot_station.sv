@@ -73,15 +73,22 @@ module hsb_slot_station
     assign out_data = out_data_q;
     assign holding = out_full_q | skid_full_q;
   end else begin : g_two_entries
+    // the output select drives every data bit, so it is kept in several copies of the read pointer
+    localparam int SELECT_COPIES = 8;
+
     logic                 ready_q;
     logic                 out_valid_q;
     logic [1:0]           full_q;
     logic [1:0]           full_next;
     logic                 write_q;
     logic                 read_q;
+    logic [SELECT_COPIES-1:0] select_q;
     logic [SLOT_BITS-1:0] entry_q [2];
     logic                 accept;
     logic                 take;
+    logic [1:0]           full_after_accept;
+    logic                 valid_if_taken;
+    logic                 valid_if_held;
 
     // two entries written and read in turn: the data registers load on their own state alone, so
     // neither in_valid nor out_ready reaches the 143-bit enables
@@ -89,14 +96,22 @@ module hsb_slot_station
     assign take = out_valid_q & out_ready;
 
     always_comb begin
-      full_next = full_q;
+      full_after_accept = full_q;
+      if (accept) begin
+        full_after_accept[write_q] = 1'b1;
+      end
+    end
+
+    always_comb begin
+      full_next = full_after_accept;
       if (take) begin
         full_next[read_q] = 1'b0;
       end
-      if (accept) begin
-        full_next[write_q] = 1'b1;
-      end
     end
+
+    // out_ready comes late from the port, so it only picks between two settled results
+    assign valid_if_taken = enable & full_after_accept[!read_q];
+    assign valid_if_held = enable & full_after_accept[read_q];
 
     // while disabled the beats stay inside and are not offered
     always_ff @(posedge clk) begin
@@ -106,6 +121,7 @@ module hsb_slot_station
         full_q <= 2'b00;
         write_q <= 1'b0;
         read_q <= 1'b0;
+        select_q <= '0;
       end else begin
         full_q <= full_next;
         if (accept) begin
@@ -113,9 +129,10 @@ module hsb_slot_station
         end
         if (take) begin
           read_q <= !read_q;
+          select_q <= ~select_q;
         end
-        ready_q <= enable & (full_next != 2'b11);
-        out_valid_q <= enable & full_next[take ? !read_q : read_q];
+        ready_q <= enable & (take | (full_after_accept != 2'b11));
+        out_valid_q <= take ? valid_if_taken : valid_if_held;
       end
     end
 
@@ -129,7 +146,10 @@ module hsb_slot_station
 
     assign in_ready = ready_q;
     assign out_valid = out_valid_q;
-    assign out_data = read_q ? entry_q[1] : entry_q[0];
+    for (genvar bit_index = 0; bit_index < SLOT_BITS; bit_index++) begin : g_out_bit
+      assign out_data[bit_index] = select_q[bit_index * SELECT_COPIES / SLOT_BITS] ? entry_q[1][bit_index]
+                                                                                  : entry_q[0][bit_index];
+    end
     assign holding = full_q != 2'b00;
   end
 
