@@ -532,13 +532,14 @@ its east slots, which gives 339 + 40 = 379 ps on every east slot port. Between t
 311 + 379 + 20 - 678 = 32 ps, against a few ps for 8 um of wire. The ready signals run the other way and take the
 budget of their edge.
 
-Hold on the slot hops is fixed inside the partitions. A slot output must hold its value for 40 ps after the clock
-(a minimum output delay of -40 ps), which covers the 30 ps port-skew window between the port registers on both
-sides and the 8 ps hold uncertainty. The other hops cross tens of um of top-level wire, and their hold is
-repaired at the top where needed.
+Hold on the slot hops is fixed inside the receiving partition. A slot input may change 40 ps before the clock
+(a minimum input delay of -40 ps), which covers the 30 ps port-skew window between the port registers on both
+sides and the 8 ps hold uncertainty. The delay cells then sit between the input pin and the receiving station's
+registers, where setup has room, and not on the driving side's path from its output register to the pin. The
+other hops cross tens of um of top-level wire, and their hold is repaired at the top where needed.
 
 In shift mode the same 40% share of the 10 ns period gives 5,980 ps at every partition port, with the same
--40 ps minimum on the slot outputs. The top's ports take 2,000 ps for the tester in shift mode.
+-40 ps minimum on the slot inputs. The top's ports take 2,000 ps for the tester in shift mode.
 
 .. list-table:: Partition port budgets, functional mode
    :header-rows: 1
@@ -547,7 +548,7 @@ In shift mode the same 40% share of the 10 ns period gives 5,980 ps at every par
      - edge
      - input delay (ps)
      - output delay (ps)
-     - minimum output delay (ps)
+     - minimum input delay (ps)
    * - ``slot_in_*``
      - west
      - 311

@@ -18,20 +18,20 @@ sdc = ["constraints/hsb_lane_shift.sdc"]
 [[timing.port]]
 name = "slot_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.311]
-output_ns = [-0.04, 0.311]
+input_ns = [-0.04, 0.311]
+output_ns = [0.0, 0.311]
 
 [[timing.port]]
 name = "slot_out_*"
 modes = ["func"]
-input_ns = [0.0, 0.379]
-output_ns = [-0.04, 0.379]
+input_ns = [-0.04, 0.379]
+output_ns = [0.0, 0.379]
 
 [[timing.port]]
 name = "slot_*"
 modes = ["shift"]
-input_ns = [0.0, 5.98]
-output_ns = [-0.04, 5.98]
+input_ns = [-0.04, 5.98]
+output_ns = [0.0, 5.98]
 
 # the scan chains carry no data in the functional mode and are timed in shift mode
 [[timing.port]]
