@@ -4,8 +4,6 @@ load_stage place {slow fast}
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $repair_dont_use
-# the kit's hold buffers fall under the *xp* pattern, and hold repair needs them
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # the tree builder puts bare sram clock pins on a macro tree of their own, clocked some 150 ps ahead
 # of the registers; behind a buffer of its own each sram is balanced like a register
@@ -35,7 +33,11 @@ report_figure setup_wns_before_repair_ps [format %.1f [sta::worst_slack -max]]
 report_figure hold_wns_before_repair_ps [format %.1f [sta::worst_slack -min]]
 
 repair_timing -setup -setup_margin 0
+# the kit's hold buffers fall under the *xp* pattern and are freed for hold repair alone, since
+# setup repair would take them as slow, weak repeaters
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 check_placement
 

@@ -6,7 +6,6 @@ load_stage cts {slow fast}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
 set_dont_use $repair_dont_use
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # route, then repair with the routed wires
 tee -quiet -file $results/global_route_first.log {global_route -allow_congestion -verbose}
@@ -16,7 +15,11 @@ report_figure hold_wns_before_repair_ps [format %.1f [sta::worst_slack -min]]
 
 repair_design
 repair_timing -setup -setup_margin 0
+# the kit's hold buffers fall under the *xp* pattern and are freed for hold repair alone, since
+# setup repair would take them as slow, weak repeaters
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 global_route -start_incremental
 detailed_placement
 check_placement
