@@ -66,3 +66,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the rtl has the scan ports with scan_out tied low"
+
+[[extra_bench]]
+top = "hsb_page_manager_tb"
+files = ["tests/page_manager/hsb_page_manager_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

@@ -4,7 +4,7 @@ module hsb_page_manager_tb;
 
   import hsb_pkg::*;
 
-  localparam longint WATCHDOG_CYCLES = 1500000;
+  localparam longint WATCHDOG_CYCLES = 500000;
   localparam int REQUEST_TIMEOUT = 20000;
   localparam int QUIET_CYCLES = 64;
   localparam int POOL = 24;
@@ -160,6 +160,7 @@ module hsb_page_manager_tb;
   bit          m_busy [4096];
   int          m_busy_count;
   int          m_owner [4096];
+  longint      m_busy_since [4096];
 
   // messages taken at the port and not yet known to be served
   typedef struct {
@@ -207,6 +208,26 @@ module hsb_page_manager_tb;
   int          cover_store_frees;
   int          cover_ack_frees;
   int          cover_same_word;
+
+  // the tables and the free list as the initialisation leaves them
+  function automatic void model_init();
+    m_free.delete();
+    m_messages.delete();
+    m_events.delete();
+    m_reserved = 0;
+    m_busy_count = 0;
+    for (int p = 0; p < 4096; p++) begin
+      m_desc[p] = '0;
+      m_link[p] = 16'((p + 1) % 4096);
+      m_free.push_back(p);
+      m_busy[p] = 1'b0;
+      m_busy_since[p] = 0;
+      m_owner[p] = NOBODY;
+    end
+    for (int l = 0; l < 4; l++) begin
+      prepared[l].delete();
+    end
+  endfunction
 
   function automatic int model_available();
     return m_free.size() - m_reserved;
@@ -282,8 +303,13 @@ module hsb_page_manager_tb;
   endfunction
 
   // serve the messages for a descriptor that arrived before the given one, in order; a waiting ACK
-  // among them was served already, so the oldest change not yet explained is its own
-  function automatic bit serve_before(longint target);
+  // among them was served already, so the oldest change not yet explained is its own, and the caller
+  // explains it and calls again (the simulator cannot build the two functions calling each other)
+  localparam int SERVE_FAILED = 0;
+  localparam int SERVE_DONE = 1;
+  localparam int SERVE_ACK_FIRST = 2;
+
+  function automatic int serve_before(longint target);
     int desc;
     int index;
     int i;
@@ -302,18 +328,15 @@ module hsb_page_manager_tb;
         end else if (m_messages[i].kind == MSG_PREPARE) begin
           serve_prepare(i);
         end else if (m_events.size() != 0) begin
-          explain_ack(m_events.pop_front());
-          index = find_message(target);
-          i = 0;
-          continue;
+          return SERVE_ACK_FIRST;
         end else begin
           fail($sformatf("messages for %0d served out of order", desc));
-          return 1'b0;
+          return SERVE_FAILED;
         end
       end
       i++;
     end
-    return 1'b1;
+    return SERVE_DONE;
   endfunction
 
   function automatic void drop_undecided(int desc);
@@ -346,7 +369,8 @@ module hsb_page_manager_tb;
     end
     desc = m_messages[index].desc;
     key = m_messages[index].accepted;
-    if (!serve_before(key)) begin
+    if (serve_before(key) != SERVE_DONE) begin
+      fail($sformatf("messages before the ACK of %0d not served in order", desc));
       return;
     end
     index = find_message(key);
@@ -494,6 +518,7 @@ module hsb_page_manager_tb;
           reserve = data[47] && model_available() >= 10;
           expect_equal(rsp, {reserve, 1'b1, m_desc[desc]}, $sformatf("ACQUIRE %0d response", desc));
           m_busy[desc] = 1'b1;
+          m_busy_since[desc] = cycle;
           m_busy_count++;
           if (reserve) begin
             m_reserved += 10;
@@ -582,6 +607,7 @@ module hsb_page_manager_tb;
   // a PREPARE taken by lane L
   function automatic void model_prepare(int lane, int desc);
     int index;
+    int status;
     longint key;
     index = -1;
     foreach (m_messages[i]) begin
@@ -606,10 +632,18 @@ module hsb_page_manager_tb;
         return;
       end
       key = m_messages[index].accepted;
-      if (!serve_before(key)) begin
+      status = serve_before(key);
+      while (status == SERVE_ACK_FIRST) begin
+        explain_ack(m_events.pop_front());
+        status = serve_before(key);
+      end
+      if (status == SERVE_FAILED) begin
         return;
       end
       index = find_message(key);
+    end
+    if (m_busy[desc] && m_messages[index].accepted > m_busy_since[desc]) begin
+      fail($sformatf("PREPARE %0d forwarded while the descriptor is busy", desc));
     end
     if (prepare_wait_limit > 0 && cycle - m_messages[index].accepted > prepare_wait_limit) begin
       fail($sformatf("PREPARE %0d waited %0d cycles", desc, cycle - m_messages[index].accepted));
@@ -990,6 +1024,153 @@ module hsb_page_manager_tb;
     end
   endtask
 
+  // lane and message workers; the sequencer hands each a job and waits until all of them are done
+  localparam int WORKERS = 5;
+  localparam int MESSAGE_WORKER = 4;
+
+  typedef enum int {
+    JOB_ACQUIRE,
+    JOB_ACQUIRE_RETRY,
+    JOB_ACQUIRE_TRY,
+    JOB_ALLOC,
+    JOB_LINK_WRITE,
+    JOB_RELEASE,
+    JOB_FILL,
+    JOB_RANDOM,
+    JOB_MESSAGE,
+    JOB_MESSAGES
+  } job_kind_t;
+
+  typedef struct {
+    job_kind_t  kind;
+    int         delay;
+    int         desc;
+    int         count;
+    bit         reserve;
+    logic [1:0] action;
+    int         head;
+    int         tail;
+    int         lines;
+    int         used;
+    logic [3:0] message;
+    int         lane;
+  } job_t;
+
+  job_t               jobs [WORKERS];
+  logic [WORKERS-1:0] job_busy;
+  bit                 job_reserved [WORKERS];
+  logic [31:0]        job_value [WORKERS];
+  int                 job_page [WORKERS];
+  int                 job_tries [WORKERS];
+
+  function automatic job_t new_job(job_kind_t kind, int desc);
+    job_t job;
+    job.kind = kind;
+    job.delay = 0;
+    job.desc = desc;
+    job.count = 1;
+    job.reserve = 1'b0;
+    job.action = RELEASE_KEEP;
+    job.head = 0;
+    job.tail = 0;
+    job.lines = 0;
+    job.used = 0;
+    job.message = '0;
+    job.lane = 0;
+    return job;
+  endfunction
+
+  task automatic start_job(input int worker, input job_t job);
+    if (job_busy[worker]) begin
+      fail($sformatf("worker %0d given a job while busy", worker));
+    end
+    jobs[worker] = job;
+    job_busy[worker] = 1'b1;
+  endtask
+
+  task automatic finish_jobs();
+    wait (job_busy == '0);
+  endtask
+
+  task automatic run_job(input int worker);
+    job_t        job;
+    bit          granted;
+    bit          reserved;
+    logic [31:0] value;
+    int          page;
+    int          tries;
+    job = jobs[worker];
+    granted = 1'b0;
+    reserved = 1'b0;
+    value = '0;
+    page = 0;
+    tries = 0;
+    repeat (job.delay) @(negedge clk);
+    case (job.kind)
+      JOB_ACQUIRE: begin
+        for (int i = 0; i < job.count; i++) begin
+          acquire_wait(worker, job.desc + i, job.reserve, reserved, value);
+        end
+        granted = 1'b1;
+      end
+      JOB_ACQUIRE_RETRY: begin
+        do begin
+          acquire(worker, job.desc, job.reserve, granted, reserved, value);
+          tries++;
+        end while (!granted);
+      end
+      JOB_ACQUIRE_TRY: begin
+        acquire(worker, job.desc, job.reserve, granted, reserved, value);
+        if (granted) begin
+          repeat (20) @(negedge clk);
+          release_desc(worker, job.desc, RELEASE_KEEP, 0, 0, 0, 0);
+        end
+      end
+      JOB_ALLOC: begin
+        alloc(worker, page);
+      end
+      JOB_LINK_WRITE: begin
+        link_write(worker, job.desc, job.head);
+      end
+      JOB_RELEASE: begin
+        for (int i = 0; i < job.count; i++) begin
+          release_desc(worker, job.desc + i, job.action, job.head, job.tail, job.lines, job.used);
+        end
+      end
+      JOB_FILL: begin
+        lane_fill(worker);
+      end
+      JOB_RANDOM: begin
+        lane_random(worker, job.count);
+      end
+      JOB_MESSAGE: begin
+        send_message(job.message, job.lane, job.desc);
+      end
+      JOB_MESSAGES: begin
+        message_random(job.count);
+      end
+      default: begin
+        fail("unknown job");
+      end
+    endcase
+    job_reserved[worker] = reserved;
+    job_value[worker] = value;
+    job_page[worker] = page;
+    job_tries[worker] = tries;
+  endtask
+
+  // a worker starts after the first falling edge, by which time the sequencer has cleared job_busy
+  for (genvar w = 0; w < WORKERS; w++) begin : g_worker
+    initial begin
+      @(negedge clk);
+      forever begin
+        wait (job_busy[w]);
+        run_job(w);
+        job_busy[w] = 1'b0;
+      end
+    end
+  end
+
   // wait until the ports have been still for a while, then account for the messages served unseen
   task automatic wait_quiet();
     longint start;
@@ -1013,6 +1194,7 @@ module hsb_page_manager_tb;
 
   // no message may wait for a free descriptor once the page manager is quiet
   task automatic expect_drained();
+    logic [15:0] link;
     wait_quiet();
     foreach (m_messages[i]) begin
       if (!m_busy[m_messages[i].desc] && !m_messages[i].undecided) begin
@@ -1020,6 +1202,12 @@ module hsb_page_manager_tb;
       end
     end
     check_ownership();
+
+    // links of the free-list tail and of one other free page, checked against the model
+    if (m_free.size() != 0) begin
+      link_read(random_below(4), m_free[m_free.size() - 1], link);
+      link_read(random_below(4), m_free[random_below(m_free.size())], link);
+    end
   endtask
 
   // directed cases and random traffic
@@ -1027,12 +1215,17 @@ module hsb_page_manager_tb;
   int     fill_next;
   int     fill_chains [$];
 
+  // fill chains go to every descriptor macro and to both halves of a word
+  function automatic int fill_desc(int index);
+    return 512 * (index % 8) + 300 + index / 8;
+  endfunction
+
   task automatic lane_fill(input int lane);
     int desc;
     bit reserved;
     logic [31:0] value;
     while (model_available() >= 70) begin
-      desc = fill_next;
+      desc = fill_desc(fill_next);
       fill_next++;
       acquire_wait(lane, desc, 1'b1, reserved, value);
       if (reserved) begin
@@ -1142,36 +1335,39 @@ module hsb_page_manager_tb;
     logic [31:0] value [4];
     int first [4];
     int second [4];
-    fork
-      acquire_wait(0, 40, 1'b1, reserved[0], value[0]);
-      acquire_wait(1, 41, 1'b1, reserved[1], value[1]);
-      acquire_wait(2, 42, 1'b1, reserved[2], value[2]);
-      acquire_wait(3, 43, 1'b1, reserved[3], value[3]);
-    join
-    fork
-      alloc(0, first[0]);
-      alloc(1, first[1]);
-      alloc(2, first[2]);
-      alloc(3, first[3]);
-    join
-    fork
-      alloc(0, second[0]);
-      alloc(1, second[1]);
-      alloc(2, second[2]);
-      alloc(3, second[3]);
-    join
-    fork
-      link_write(0, first[0], second[0]);
-      link_write(1, first[1], second[1]);
-      link_write(2, first[2], second[2]);
-      link_write(3, first[3], second[3]);
-    join
-    fork
-      release_desc(0, 40, RELEASE_STORE, first[0], second[0], 1, 2);
-      release_desc(1, 41, RELEASE_STORE, first[1], second[1], 2, 2);
-      release_desc(2, 42, RELEASE_STORE, first[2], second[2], 3, 2);
-      release_desc(3, 43, RELEASE_STORE, first[3], second[3], 4, 2);
-    join
+    job_t job;
+    for (int l = 0; l < 4; l++) begin
+      job = new_job(JOB_ACQUIRE, 40 + l);
+      job.reserve = 1'b1;
+      start_job(l, job);
+    end
+    finish_jobs();
+    for (int l = 0; l < 4; l++) begin
+      start_job(l, new_job(JOB_ALLOC, 0));
+    end
+    finish_jobs();
+    for (int l = 0; l < 4; l++) begin
+      first[l] = job_page[l];
+      start_job(l, new_job(JOB_ALLOC, 0));
+    end
+    finish_jobs();
+    for (int l = 0; l < 4; l++) begin
+      second[l] = job_page[l];
+      job = new_job(JOB_LINK_WRITE, first[l]);
+      job.head = second[l];
+      start_job(l, job);
+    end
+    finish_jobs();
+    for (int l = 0; l < 4; l++) begin
+      job = new_job(JOB_RELEASE, 40 + l);
+      job.action = RELEASE_STORE;
+      job.head = first[l];
+      job.tail = second[l];
+      job.lines = l + 1;
+      job.used = 2;
+      start_job(l, job);
+    end
+    finish_jobs();
     send_message(MSG_NACK, 0, 40);
     send_message(MSG_NACK, 0, 41);
     send_message(MSG_NACK, 0, 42);
@@ -1181,9 +1377,12 @@ module hsb_page_manager_tb;
       acquire_wait(d & 3, d, 1'b0, reserved[0], value[0]);
       expect_equal(value[0][31:29], DESC_NACKED, "descriptor after NACKs of both halves");
     end
-    fork
-      for (int d = 40; d < 44; d++) release_desc(d & 3, d, RELEASE_CLEAR, 0, 0, 0, 0);
-    join
+    for (int l = 0; l < 4; l++) begin
+      job = new_job(JOB_RELEASE, 40 + l);
+      job.action = RELEASE_CLEAR;
+      start_job(l, job);
+    end
+    finish_jobs();
     expect_drained();
   endtask
 
@@ -1192,20 +1391,63 @@ module hsb_page_manager_tb;
     bit granted;
     bit reserved;
     logic [31:0] value;
-    fork
-      for (int i = 0; i < 4; i++) acquire_wait(0, 200 + i, 1'b0, reserved, value);
-      for (int i = 0; i < 4; i++) acquire_wait(1, 204 + i, 1'b0, reserved, value);
-      for (int i = 0; i < 4; i++) acquire_wait(2, 208 + i, 1'b0, reserved, value);
-      for (int i = 0; i < 4; i++) acquire_wait(3, 212 + i, 1'b0, reserved, value);
-    join
+    job_t job;
+    for (int l = 0; l < 4; l++) begin
+      job = new_job(JOB_ACQUIRE, 200 + 4 * l);
+      job.count = 4;
+      start_job(l, job);
+    end
+    finish_jobs();
     acquire(0, 216, 1'b0, granted, reserved, value);
     expect_equal(granted, 0, "ACQUIRE with sixteen descriptors busy");
-    fork
-      for (int i = 0; i < 4; i++) release_desc(0, 200 + i, RELEASE_KEEP, 0, 0, 0, 0);
-      for (int i = 0; i < 4; i++) release_desc(1, 204 + i, RELEASE_KEEP, 0, 0, 0, 0);
-      for (int i = 0; i < 4; i++) release_desc(2, 208 + i, RELEASE_KEEP, 0, 0, 0, 0);
-      for (int i = 0; i < 4; i++) release_desc(3, 212 + i, RELEASE_KEEP, 0, 0, 0, 0);
-    join
+
+    // a message one bit away from any busy descriptor is served at once
+    for (int d = 200; d < 216; d++) begin
+      for (int b = 0; b < 12; b++) begin
+        if (!m_busy[d ^ (1 << b)]) begin
+          send_message(MSG_NACK, 0, d ^ (1 << b));
+        end
+      end
+    end
+    expect_drained();
+
+    // a PREPARE for each busy descriptor waits for that descriptor alone
+    prep_mode[3] = 2;
+    for (int d = 200; d < 207; d++) begin
+      send_message(MSG_PREPARE, 3, d);
+    end
+    expect_drained();
+    expect_equal(prepared[3].size(), 0, "PREPAREs held with sixteen descriptors busy");
+    for (int d = 200; d < 207; d++) begin
+      release_desc(d % 4, d, RELEASE_KEEP, 0, 0, 0, 0);
+      expect_drained();
+      expect_equal(prepared[3].size(), 1, "PREPARE forwarded after its own release");
+      if (prepared[3].size() != 0) begin
+        expect_equal(prepared[3].pop_front(), d, "descriptor of the forwarded PREPARE");
+      end
+    end
+    for (int d = 207; d < 216; d++) begin
+      acquire(d % 4, d, 1'b0, granted, reserved, value);
+      expect_equal(granted, 0, "ACQUIRE of a busy descriptor with the busy set not full");
+    end
+    for (int d = 207; d < 214; d++) begin
+      send_message(MSG_PREPARE, 3, d);
+    end
+    expect_drained();
+    expect_equal(prepared[3].size(), 0, "PREPAREs held with nine descriptors busy");
+
+    // the rest released by three lanes at once
+    start_job(1, new_job(JOB_RELEASE, 207));
+    for (int l = 2; l < 4; l++) begin
+      job = new_job(JOB_RELEASE, 200 + 4 * l);
+      job.count = 4;
+      start_job(l, job);
+    end
+    finish_jobs();
+    expect_drained();
+    expect_equal(prepared[3].size(), 7, "PREPAREs forwarded after the releases");
+    prepared[3].delete();
+    prep_mode[3] = 0;
     acquire(0, 216, 1'b0, granted, reserved, value);
     expect_equal(granted, 1, "ACQUIRE after the busy set drained");
     release_desc(0, 216, RELEASE_KEEP, 0, 0, 0, 0);
@@ -1235,7 +1477,7 @@ module hsb_page_manager_tb;
     bit granted;
     logic [31:0] value;
     int page;
-    int tries;
+    job_t job;
     prep_mode[2] = 2;
     acquire_wait(0, 50, 1'b1, reserved, value);
     alloc(0, page);
@@ -1248,19 +1490,19 @@ module hsb_page_manager_tb;
     settle();
     expect_equal(m_messages.size(), 3, "messages held for the busy descriptor only");
     expect_equal(prepared[1].size(), 0, "PREPARE held while busy");
-    tries = 0;
-    fork
-      release_desc(0, 50, RELEASE_STORE, page, page, 7, 1);
-      begin
-        @(negedge clk);
-        do begin
-          acquire(1, 50, 1'b0, granted, reserved, value);
-          tries++;
-        end while (!granted);
-      end
-    join
-    expect_equal(value, 32'd0, "descriptor after the held ACK");
-    $display("ACQUIRE after the held ACK granted at try %0d", tries);
+    job = new_job(JOB_RELEASE, 50);
+    job.action = RELEASE_STORE;
+    job.head = page;
+    job.tail = page;
+    job.lines = 7;
+    job.used = 1;
+    start_job(0, job);
+    job = new_job(JOB_ACQUIRE_RETRY, 50);
+    job.delay = 1;
+    start_job(1, job);
+    finish_jobs();
+    expect_equal(job_value[1], 32'd0, "descriptor after the held ACK");
+    $display("ACQUIRE after the held ACK granted at try %0d", job_tries[1]);
     release_desc(1, 50, RELEASE_KEEP, 0, 0, 0, 0);
     expect_drained();
     expect_equal(prepared[1].size(), 1, "PREPARE forwarded after the release");
@@ -1276,6 +1518,7 @@ module hsb_page_manager_tb;
     logic [31:0] value;
     int desc;
     int page;
+    job_t job;
     for (int offset = -4; offset <= 6; offset++) begin
       for (int kind = 0; kind < 3; kind++) begin
         desc = 80 + kind;
@@ -1284,20 +1527,15 @@ module hsb_page_manager_tb;
           alloc(1, page);
           release_desc(1, desc, RELEASE_STORE, page, page, 0, 1);
         end
-        fork
-          begin
-            repeat ((offset < 0) ? -offset : 0) @(negedge clk);
-            acquire(0, desc, 1'b0, granted, reserved, value);
-            if (granted) begin
-              repeat (20) @(negedge clk);
-              release_desc(0, desc, RELEASE_KEEP, 0, 0, 0, 0);
-            end
-          end
-          begin
-            repeat ((offset > 0) ? offset : 0) @(negedge clk);
-            send_message((kind == 0) ? MSG_ACK : (kind == 1) ? MSG_NACK : MSG_PREPARE, 1, desc);
-          end
-        join
+        job = new_job(JOB_ACQUIRE_TRY, desc);
+        job.delay = (offset < 0) ? -offset : 0;
+        start_job(0, job);
+        job = new_job(JOB_MESSAGE, desc);
+        job.delay = (offset > 0) ? offset : 0;
+        job.message = (kind == 0) ? MSG_ACK : (kind == 1) ? MSG_NACK : MSG_PREPARE;
+        job.lane = 1;
+        start_job(MESSAGE_WORKER, job);
+        finish_jobs();
         expect_drained();
       end
     end
@@ -1309,16 +1547,15 @@ module hsb_page_manager_tb;
       alloc(1, page);
       release_desc(1, desc, RELEASE_STORE, page, page, 0, 1);
       acquire_wait(0, desc, 1'b0, reserved, value);
-      fork
-        begin
-          repeat ((offset < 0) ? -offset : 0) @(negedge clk);
-          release_desc(0, desc, RELEASE_KEEP, 0, 0, 0, 0);
-        end
-        begin
-          repeat ((offset > 0) ? offset : 0) @(negedge clk);
-          send_message((offset & 2) ? MSG_ACK : MSG_PREPARE, 1, desc);
-        end
-      join
+      job = new_job(JOB_RELEASE, desc);
+      job.delay = (offset < 0) ? -offset : 0;
+      start_job(0, job);
+      job = new_job(JOB_MESSAGE, desc);
+      job.delay = (offset > 0) ? offset : 0;
+      job.message = (offset & 2) ? MSG_ACK : MSG_PREPARE;
+      job.lane = 1;
+      start_job(MESSAGE_WORKER, job);
+      finish_jobs();
       expect_drained();
       if (m_desc[desc][31:29] != DESC_EMPTY) begin
         send_message(MSG_ACK, 0, desc);
@@ -1326,6 +1563,89 @@ module hsb_page_manager_tb;
       end
     end
     prepared[1].delete();
+  endtask
+
+  // messages for two descriptors one bit apart, for every bit, with one or both of them busy
+  task automatic case_descriptor_bits();
+    int high;
+    int low;
+    int first;
+    int second;
+    bit granted;
+    bit reserved;
+    logic [31:0] value;
+    prep_mode[3] = 2;
+    for (int b = 0; b < 12; b++) begin
+      high = 12'ha5a | (1 << b);
+      low = 12'ha5a & ~(1 << b);
+      for (int order = 0; order < 2; order++) begin
+        first = order ? low : high;
+        second = order ? high : low;
+
+        // with only the first busy, the other's ACK is served and its ACQUIRE granted
+        acquire(0, first, 1'b0, granted, reserved, value);
+        expect_equal(granted, 1, "ACQUIRE of the first descriptor");
+        send_message(MSG_ACK, 0, second);
+        expect_drained();
+        acquire(1, second, 1'b0, granted, reserved, value);
+        expect_equal(granted, 1, "ACQUIRE one bit away from a busy descriptor");
+        acquire(2, first, 1'b0, granted, reserved, value);
+        expect_equal(granted, 0, "second ACQUIRE of a busy descriptor");
+
+        // with both busy, each message waits for its own release
+        send_message(MSG_ACK, 0, first);
+        send_message(MSG_PREPARE, 3, second);
+        expect_drained();
+        expect_equal(prepared[3].size(), 0, "PREPARE held while both are busy");
+        release_desc(0, first, RELEASE_KEEP, 0, 0, 0, 0);
+        expect_drained();
+        expect_equal(prepared[3].size(), 0, "PREPARE held after the other descriptor was released");
+        release_desc(1, second, RELEASE_KEEP, 0, 0, 0, 0);
+        expect_drained();
+        expect_equal(prepared[3].size(), 1, "PREPARE forwarded after its release");
+        prepared[3].delete();
+      end
+    end
+    prep_mode[3] = 0;
+  endtask
+
+  // a reset with chains stored loses them all and initialises both tables again
+  task automatic case_reset();
+    int stored [$];
+    int changed [$];
+    int phase;
+    bit granted;
+    bit reserved;
+    logic [31:0] value;
+    logic [15:0] link;
+    expect_drained();
+    for (int d = 0; d < 4096; d++) begin
+      if (m_desc[d] != '0) begin
+        stored.push_back(d);
+      end
+    end
+
+    // a sample of the changed links, every quarter of a word and the last page of every macro
+    phase = random_below(7);
+    for (int p = 0; p < 4096; p++) begin
+      if (m_link[p] != 16'((p + 1) % 4096) && (p % 7 == phase || p % 1024 == 1023)) begin
+        changed.push_back(p);
+      end
+    end
+    $display("reset with %0d descriptors stored, %0d changed links to read back", stored.size(), changed.size());
+    checking = 1'b0;
+    model_init();
+    case_init();
+
+    foreach (stored[i]) begin
+      acquire(i % 4, stored[i], 1'b0, granted, reserved, value);
+      expect_equal(granted, 1, "ACQUIRE after the reset");
+      release_desc(i % 4, stored[i], RELEASE_KEEP, 0, 0, 0, 0);
+    end
+    foreach (changed[i]) begin
+      link_read(i % 4, changed[i], link);
+    end
+    expect_drained();
   endtask
 
   // a stream of PREPAREs with the queue kept full; none may be passed over for long
@@ -1402,28 +1722,34 @@ module hsb_page_manager_tb;
     int refill;
     int offset;
     int single;
+    job_t job;
 
-    fill_next = 1000;
-    fork
-      lane_fill(0);
-      lane_fill(1);
-      lane_fill(2);
-      lane_fill(3);
-    join
+    fill_next = 0;
+    for (int l = 0; l < 4; l++) begin
+      start_job(l, new_job(JOB_FILL, 0));
+    end
+    finish_jobs();
     wait_quiet();
     while (m_free.size() - 20 >= 10) begin
-      acquire_wait(0, fill_next, 1'b1, reserved[0], value);
-      store_block(0, fill_next, 10, 0);
-      fill_chains.push_back(fill_next);
+      acquire_wait(0, fill_desc(fill_next), 1'b1, reserved[0], value);
+      store_block(0, fill_desc(fill_next), 10, 0);
+      fill_chains.push_back(fill_desc(fill_next));
       fill_next++;
     end
     if (m_free.size() > 20) begin
-      acquire_wait(0, fill_next, 1'b1, reserved[0], value);
-      store_block(0, fill_next, m_free.size() - 20, 0);
+      acquire_wait(0, fill_desc(fill_next), 1'b1, reserved[0], value);
+      store_block(0, fill_desc(fill_next), m_free.size() - 20, 0);
       fill_next++;
     end
     expect_drained();
     expect_equal(s_free, 20, "free pages before the short cases");
+
+    // read every stored descriptor back
+    foreach (fill_chains[i]) begin
+      acquire_wait(i % 4, fill_chains[i], 1'b0, reserved[0], value);
+      release_desc(i % 4, fill_chains[i], RELEASE_KEEP, 0, 0, 0, 0);
+    end
+    expect_drained();
 
     // nine unreserved pages are not enough for a reservation
     acquire_wait(3, 2998, 1'b1, reserved[3], value);
@@ -1446,10 +1772,14 @@ module hsb_page_manager_tb;
 
     for (int variant = 0; variant < 9; variant++) begin
       offset = variant - 4;
-      fork
-        acquire_wait(0, 3000 + 2 * variant, 1'b1, reserved[0], value);
-        acquire_wait(1, 3001 + 2 * variant, 1'b1, reserved[1], value);
-      join
+      for (int l = 0; l < 2; l++) begin
+        job = new_job(JOB_ACQUIRE, 3000 + 2 * variant + l);
+        job.reserve = 1'b1;
+        start_job(l, job);
+      end
+      finish_jobs();
+      reserved[0] = job_reserved[0];
+      reserved[1] = job_reserved[1];
       expect_equal({reserved[0], reserved[1]}, 2'b11, "two reservations from 20 free pages");
 
       if (variant == 0) begin
@@ -1485,25 +1815,32 @@ module hsb_page_manager_tb;
       single = m_free[0];
 
       victim = fill_chains.pop_front();
-      fork
-        begin
-          repeat ((offset > 0) ? offset : 0) @(negedge clk);
-          alloc(1, page);
-        end
-        begin
-          repeat ((offset < 0) ? -offset : 0) @(negedge clk);
-          send_message(MSG_ACK, 0, victim);
-        end
-      join
+      job = new_job(JOB_ALLOC, 0);
+      job.delay = (offset > 0) ? offset : 0;
+      start_job(1, job);
+      job = new_job(JOB_MESSAGE, victim);
+      job.delay = (offset < 0) ? -offset : 0;
+      job.message = MSG_ACK;
+      start_job(MESSAGE_WORKER, job);
+      finish_jobs();
+      page = job_page[1];
       expect_equal(page, single, "allocation at the head of a one-page list");
       link_write(1, pages1[8], page);
       pages1.push_back(page);
       expect_drained();
 
-      fork
-        release_desc(0, 3000 + 2 * variant, RELEASE_STORE, pages0[0], pages0[9], 31, 10);
-        release_desc(1, 3001 + 2 * variant, RELEASE_STORE, pages1[0], pages1[9], 31, 10);
-      join
+      job = new_job(JOB_RELEASE, 3000 + 2 * variant);
+      job.action = RELEASE_STORE;
+      job.head = pages0[0];
+      job.tail = pages0[9];
+      job.lines = 31;
+      job.used = 10;
+      start_job(0, job);
+      job.desc = 3001 + 2 * variant;
+      job.head = pages1[0];
+      job.tail = pages1[9];
+      start_job(1, job);
+      finish_jobs();
       refill = fill_chains.pop_front();
       send_message(MSG_ACK, 0, refill);
       expect_drained();
@@ -1512,13 +1849,16 @@ module hsb_page_manager_tb;
   endtask
 
   task automatic case_random(input int blocks, input int messages);
-    fork
-      lane_random(0, blocks);
-      lane_random(1, blocks);
-      lane_random(2, blocks);
-      lane_random(3, blocks);
-      message_random(messages);
-    join
+    job_t job;
+    for (int l = 0; l < 4; l++) begin
+      job = new_job(JOB_RANDOM, 0);
+      job.count = blocks;
+      start_job(l, job);
+    end
+    job = new_job(JOB_MESSAGES, 0);
+    job.count = messages;
+    start_job(MESSAGE_WORKER, job);
+    finish_jobs();
     for (int l = 0; l < 4; l++) begin
       prep_mode[l] = 2;
     end
@@ -1555,8 +1895,6 @@ module hsb_page_manager_tb;
     errors = 0;
     checks = 0;
     checking = 1'b0;
-    m_reserved = 0;
-    m_busy_count = 0;
     expected_unknown = 0;
     seen_unknown = 0;
     prepare_wait_limit = 0;
@@ -1575,13 +1913,7 @@ module hsb_page_manager_tb;
       latency_min[i] = 1 << 30;
       latency_max[i] = 0;
     end
-    for (int p = 0; p < 4096; p++) begin
-      m_desc[p] = '0;
-      m_link[p] = 16'((p + 1) % 4096);
-      m_free.push_back(p);
-      m_busy[p] = 1'b0;
-      m_owner[p] = NOBODY;
-    end
+    model_init();
     for (int l = 0; l < 4; l++) begin
       drive_req_valid[l] = 1'b0;
       drive_req_op[l] = '0;
@@ -1591,12 +1923,14 @@ module hsb_page_manager_tb;
     end
     drive_msg_valid = 1'b0;
     drive_msg_data = '0;
+    job_busy = '0;
     rst_n = 1'b0;
     $display("seed %0d", seed);
     @(negedge clk);
 
     case_init();
     case_latency();
+    case_descriptor_bits();
     case_shared_words();
     case_busy_full();
     case_new_data_on_chain();
@@ -1607,6 +1941,8 @@ module hsb_page_manager_tb;
     case_random(60, 500);
     case_short_pages();
     case_random(20, 150);
+    case_reset();
+    case_random(10, 80);
     case_drain();
 
     expect_equal(seen_unknown, expected_unknown, "unknown message pulses");
