@@ -517,14 +517,25 @@ module hsb_axi_hub
       end
     end
 
+`ifndef SYNTHESIS
+    // registers start at random values in simulation, so the checks wait until a reset has been seen
+    logic reset_seen = 1'b0;
+
+    always @(posedge port_clk) begin
+      if (!port_rst_n_q) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     always_ff @(posedge port_clk) begin
-      if (port_rst_n_q && read_issue) begin
+      if (reset_seen && port_rst_n_q && read_issue) begin
         assert (READ_COUNT_BITS'(reads_issued_q[lane] - reads_done_q[lane]) != '1);
       end
-      if (port_rst_n_q && write_issue) begin
+      if (reset_seen && port_rst_n_q && write_issue) begin
         assert (WRITE_COUNT_BITS'(writes_issued_q[lane] - writes_done_q[lane]) != '1);
       end
     end
+`endif
   end
 
   // pins

@@ -212,14 +212,25 @@ module hsb_axi_side_station
   end
 
   // a lane sends its low half first and marks the high half last
+`ifndef SYNTHESIS
+  // registers start at random values in simulation, so the checks wait until a reset has been seen
+  logic reset_seen = 1'b0;
+
+  always @(posedge gated_clk) begin
+    if (!rst_n_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (rst_n_q && low_write) begin
+    if (reset_seen && rst_n_q && low_write) begin
       assert (!w_entry[w_pick][LANE_W_BITS-1]);
     end
-    if (rst_n_q && high_write) begin
+    if (reset_seen && rst_n_q && high_write) begin
       assert (w_entry[line_lane_q][LANE_W_BITS-1]);
     end
   end
+`endif
 
   // read data and write responses
   // the valids to the lanes drive nothing else, and the clock gate keeps its own copies

@@ -575,11 +575,22 @@ module hsb_prefetcher
     end
   end
 
+`ifndef SYNTHESIS
+  // registers start at random values in simulation, so the check waits until a reset has been seen
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && fifo_push) begin
+    if (reset_seen && rst_n && fifo_push) begin
       fifo_no_overflow: assert (fifo_count != 4'(FIFO_DEPTH));
     end
   end
+`endif
 
   // a line counts as written once its data and its header entry are both in
   logic [8:0] written_q;
