@@ -61,6 +61,12 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.v"]
 
+# fields of the message word that the message format leaves unused (Interface document, Feedback messages)
+[[allow]]
+what = "unread_input"
+names = ["msg_data[12]", "msg_data[13]", "msg_data[14]", "msg_data[15]", "msg_data[16]", "msg_data[17]", "msg_data[18]", "msg_data[19]", "msg_data[20]", "msg_data[21]", "msg_data[22]", "msg_data[23]", "msg_data[26]", "msg_data[27]"]
+reason = "bits 27:26 and 23:12 of a feedback message carry no field and are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
