@@ -2,7 +2,7 @@ LAYOUT_DIR ?= build
 LAYOUT_FLOW := flow
 LAYOUT_LEVELS := hsb_lane hsb_page_manager hsb_top
 LAYOUT_PARTITIONS := hsb_lane hsb_page_manager
-LAYOUT_STAGES := floorplan scan_swap power global_place scan_stitch place cts global_route route
+LAYOUT_STAGES := floorplan scan_swap power global_place scan_stitch place cts global_route route eco
 
 # the router is named by the tools' make include, which overrides this default
 PNR ?= openroad -no_init
@@ -18,6 +18,7 @@ layout_stage_scripts.place := $(LAYOUT_FLOW)/place.tcl
 layout_stage_scripts.cts := $(LAYOUT_FLOW)/cts.tcl
 layout_stage_scripts.global_route := $(LAYOUT_FLOW)/global_route.tcl
 layout_stage_scripts.route := $(LAYOUT_FLOW)/route.tcl
+layout_stage_scripts.eco := $(LAYOUT_FLOW)/eco.tcl
 
 NETLIST_hsb_lane ?= $(LAYOUT_DIR)/hsb_lane/synth.v
 NETLIST_hsb_page_manager ?= $(LAYOUT_DIR)/hsb_page_manager/synth.v
@@ -31,13 +32,14 @@ partition_libs = $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(co
 PARTITION_VIEWS := $(PARTITION_LEFS) $(foreach part,$(LAYOUT_PARTITIONS),$(call partition_libs,$(part)))
 PARTITION_GDS := $(foreach part,$(LAYOUT_PARTITIONS),$(LAYOUT_DIR)/$(part)/final.gds)
 
-# stage that a partition's views are written from: route, or global_route or cts to let the top
-# start before the partition is routed
-VIEW_SOURCE_hsb_lane ?= route
-VIEW_SOURCE_hsb_page_manager ?= route
+# stage that a partition's views are written from: eco, the last, or global_route or cts to let the
+# top start before the partition is routed
+VIEW_SOURCE_hsb_lane ?= eco
+VIEW_SOURCE_hsb_page_manager ?= eco
 
 .PHONY: layout layout-force $(foreach target,floorplan place cts global-route route gds check-floorplan,\
-  $(addprefix $(target)-,$(LAYOUT_LEVELS))) $(addprefix views-,$(LAYOUT_PARTITIONS))
+  $(addprefix $(target)-,$(LAYOUT_LEVELS))) $(addprefix views-,$(LAYOUT_PARTITIONS)) \
+  $(addprefix eco-,$(LAYOUT_LEVELS))
 layout-force:
 
 # A stamp holds the hash of a stage's inputs and settings and is rewritten only when that hash
@@ -67,6 +69,7 @@ layout_previous.place := scan_stitch
 layout_previous.cts := place
 layout_previous.global_route := cts
 layout_previous.route := global_route
+layout_previous.eco := route
 
 # $(1) level, $(2) stage
 define layout_stage_rules
@@ -88,7 +91,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call 
 # partition views: the abstract, then each corner's timing in a session of its own
 define layout_view_rules
 $(LAYOUT_DIR)/$(1)/views.stamp: $(layout_common) $(LAYOUT_FLOW)/views.tcl $(LAYOUT_FLOW)/$(1)/settings.tcl \
-    $(LAYOUT_DIR)/$(1)/$(VIEW_SOURCE_$(1)).odb $(if $(filter route,$(VIEW_SOURCE_$(1))),$(LAYOUT_DIR)/$(1)/final.spef) \
+    $(LAYOUT_DIR)/$(1)/$(VIEW_SOURCE_$(1)).odb $(if $(filter route eco,$(VIEW_SOURCE_$(1))),$(LAYOUT_DIR)/$(1)/$(VIEW_SOURCE_$(1)).spef) \
     $(wildcard $(SDC_$(1))) layout-force
 	$$(call layout_stamp,$$(filter-out layout-force,$$^),$(call layout_env,$(1)) VIEW_SOURCE=$(VIEW_SOURCE_$(1)))
 $(LAYOUT_DIR)/$(1)/$(1).lef $(call partition_libs,$(1)) &: $(LAYOUT_DIR)/$(1)/views.stamp
@@ -100,9 +103,11 @@ views-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(call partition_libs,$(1))
 endef
 $(foreach part,$(LAYOUT_PARTITIONS),$(eval $(call layout_view_rules,$(part))))
 
-# the routed design's netlist and parasitics come with its database
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(LAYOUT_DIR)/$(level)/final.spef $(LAYOUT_DIR)/$(level)/final.def: \
+# the routed design's netlist and parasitics come with its database, and the final ones with the eco's
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(LAYOUT_DIR)/$(level)/route.spef $(LAYOUT_DIR)/$(level)/route.v: \
   $(LAYOUT_DIR)/$(level)/route.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(LAYOUT_DIR)/$(level)/final.spef $(LAYOUT_DIR)/$(level)/final.def \
+  $(LAYOUT_DIR)/$(level)/final.v $(LAYOUT_DIR)/$(level)/eco.spef: $(LAYOUT_DIR)/$(level)/eco.odb))
 
 # gds: the routed DEF with the kit's cell layouts and, at the top, the partitions' own gds; the
 # fakeram macros have no layout in the kit and stay empty cells
@@ -160,6 +165,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): $(LAYOUT_DIR)/$(level)/p
 $(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): $(LAYOUT_DIR)/$(level)/cts.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval global-route-$(level): $(LAYOUT_DIR)/$(level)/global_route.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): $(LAYOUT_DIR)/$(level)/route.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval eco-$(level): $(LAYOUT_DIR)/$(level)/eco.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval gds-$(level): $(LAYOUT_DIR)/$(level)/final.gds))
 
 # partitions first: the top's stages need their views and gds

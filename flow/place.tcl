@@ -12,6 +12,9 @@ if {[timing_ready]} {
 }
 global_placement {*}$options
 
+# a buffer at every port that switches, so that the port sees one known load and drive
+buffer_ports -inputs -outputs
+
 # electrical limits, then setup, with the wires estimated from the placement
 estimate_parasitics -placement
 repair_design

@@ -40,23 +40,12 @@ global_connect
 check_placement
 
 save_stage route
-file copy -force $results/route.odb $results/final.odb
-file copy -force $results/route.def $results/final.def
-# the netlist for timing leaves out the cells that have no timing view
-set physical_cells {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
-      lappend physical_cells [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_cells $results/final.v
+write_verilog -remove_cells [physical_cells] $results/route.v
 
 # extraction after the database is written, since it drops the router's patches
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+write_spef $results/route.spef
+read_spef $results/route.spef
 
 # figures
 report_cell_figures

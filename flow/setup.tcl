@@ -9,8 +9,9 @@ set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeram_256x6
 set partition_masters {hsb_lane hsb_page_manager}
 set tap_master TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
-# slvt cells stay out of repair, since at most 32% of the cells may be slvt
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* ICG* *_ASAP7_75t_SL}
+# repair may take slvt cells: the lane's port paths gained 6 ps at route with 4.6% of its cells in slvt,
+# against a limit of 32%
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* ICG*}
 
 source $::env(OUTLINE)
 
@@ -108,6 +109,19 @@ proc save_stage {name} {
   global results
   write_db $results/$name.odb
   write_def $results/$name.def
+}
+
+# cells without a timing view, which a netlist for timing leaves out
+proc physical_cells {} {
+  set cells {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+        lappend cells [$master getName]
+      }
+    }
+  }
+  return $cells
 }
 
 proc block {} {

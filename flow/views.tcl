@@ -26,7 +26,7 @@ set ::clock_tree_built 1
 read_constraints
 
 switch $source {
-  route { read_spef $results/final.spef }
+  route - eco { read_spef $results/$source.spef }
   global_route { estimate_parasitics -global_routing }
   default { estimate_parasitics -placement }
 }

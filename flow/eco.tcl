@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] setup.tcl]
+begin_stage eco
+set ::clock_tree_built 1
+load_stage route {slow fast}
+
+# timing from the extracted wires of the routed design, at both corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/route.spef
+}
+report_figure wns_before_eco_ps [format %.1f [sta::worst_slack -max]]
+report_figure hold_wns_before_eco_ps [format %.1f [sta::worst_slack -min]]
+
+# repair on the placed cells, then route the changed nets again
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use $repair_dont_use
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+detailed_placement
+check_placement
+global_route -end_incremental
+
+tee -file $results/eco_detail.log [list detailed_route -output_drc $results/eco_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1]
+set handle [open $results/eco_detail.log]
+set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+close $handle
+if {[llength $counts] == 0} {
+  error "no violation count in $results/eco_detail.log"
+}
+set violations [lindex $counts end]
+report_figure router_violations $violations
+if {$violations > 0} {
+  write_db $results/eco_violations.odb
+  error "$violations violations left after the eco route, listed in $results/eco_drc.rpt"
+}
+
+# fill as after routing
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+save_stage eco
+file copy -force $results/eco.odb $results/final.odb
+file copy -force $results/eco.def $results/final.def
+write_verilog -remove_cells [physical_cells] $results/final.v
+
+# extraction after the database is written, since it drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+file copy -force $results/final.spef $results/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/final.spef
+}
+
+# figures
+report_cell_figures
+report_timing_figures
+report_clock_figures
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $results/eco_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $results/eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/eco_timing.rpt
