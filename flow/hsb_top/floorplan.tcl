@@ -15,44 +15,6 @@ set page_manager [lindex $page_managers 0]
 place_macro -macro_name [$page_manager getName] -location $outline(page_manager_origin) -orientation R0 -exact
 $page_manager setPlacementStatus FIRM
 
-# side stations
-# each lane's own AR and W stations stay in the band over that lane, and the read registers that a side
-# station shares between its two lanes in the band over both; the rest of the hub places freely, and
-# other cells may still enter these regions
-set band_low [expr {[lindex $outline(lane_origins) 0 1] + [lindex $outline(lane_size) 1]}]
-proc hub_region {name x_low x_high y_low y_high prefixes} {
-  set region [odb::dbRegion_create [block] $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [microns $x_low] [microns $y_low] [microns $x_high] [microns $y_high]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [[block] getInsts] {
-    foreach prefix $prefixes {
-      if {[string first $prefix [$inst getName]] == 0} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  if {$count == 0} {
-    error "region $name holds no cell"
-  }
-  report_figure region_${name}_cells $count
-}
-foreach side {west east} first {0 2} {
-  set lane_boxes {}
-  foreach index {0 1} {
-    set lane [lindex $lanes [expr {$first + $index}]]
-    lassign [instance_box $lane] x_low y_low x_high y_high
-    lappend lane_boxes [list $x_low $x_high]
-    hub_region ${side}_lane$index $x_low $x_high $band_low $core_y_high \
-      [list "u_axi_hub.u_${side}_station.gen_lane\\\[$index\\\]."]
-  }
-  hub_region ${side}_read [lindex $lane_boxes 0 0] [lindex $lane_boxes 1 1] $band_low $core_y_high \
-    [list "u_axi_hub.u_${side}_station.r_"]
-}
-
 # partition pin that a port joins straight, without a register between them
 proc partition_pin_position {port axis} {
   global partition_masters
