@@ -10,32 +10,41 @@ foreach corner {slow fast} {
 report_figure wns_before_eco_ps [format %.1f [sta::worst_slack -max]]
 report_figure hold_wns_before_eco_ps [format %.1f [sta::worst_slack -min]]
 
-# repair on the placed cells, then route the changed nets again
+# repair on the placed cells, then route the changed nets again; the router may bring a repair of
+# its own for routed designs
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $repair_dont_use
 remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin 0
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-detailed_placement
-check_placement
-global_route -end_incremental
-
-tee -file $results/eco_detail.log [list detailed_route -output_drc $results/eco_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1]
-set handle [open $results/eco_detail.log]
-set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
-close $handle
-if {[llength $counts] == 0} {
-  error "no violation count in $results/eco_detail.log"
+if {[info commands router_routed_repair] ne ""} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  router_routed_repair $platform $hold_margin
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+} else {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  tee -file $results/eco_detail.log [list detailed_route -output_drc $results/eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1]
 }
-set violations [lindex $counts end]
+
+# what the router left
+drt::check_drc -output_file $results/eco_drc.rpt
+set handle [open $results/eco_drc.rpt]
+set text [read $handle]
+close $handle
+set violations [regexp -all -line {^\s*violation type:} $text]
+if {$violations == 0 && [string trim $text] ne ""} {
+  error "unread drc report $results/eco_drc.rpt"
+}
 report_figure router_violations $violations
 if {$violations > 0} {
   write_db $results/eco_violations.odb
-  error "$violations violations left after the eco route, listed in $results/eco_drc.rpt"
+  error "$violations violations left after the eco route"
 }
 
 # fill as after routing
