@@ -88,3 +88,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the rtl has the scan ports with scan_out tied low"
+
+[[extra_bench]]
+top = "hsb_lane_tb"
+files = ["tests/lane/hsb_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

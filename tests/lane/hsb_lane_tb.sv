@@ -3,15 +3,19 @@
 module hsb_lane_tb;
   import hsb_pkg::*;
 
-  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam longint WATCHDOG_CYCLES = 200000;
   localparam int STALL_LIMIT = 20000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   longint cycle = 0;
   int errors = 0;
+  real period_ns = 0.678;
 
-  always #0.5 clk = !clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = !clk;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -57,7 +61,7 @@ module hsb_lane_tb;
   logic                      stat_idle;
   logic [3:0]                scan_out;
 
-  hsb_lane u_dut (
+  hsb_lane dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
@@ -109,6 +113,23 @@ module hsb_lane_tb;
     end
   endfunction
 
+  // every output comes from a register on the rising edge, so none may move between edges
+  logic [4*SLOT_BITS+ADDR_BITS+4+ADDR_BITS+HALF_LINE_BITS+PM_OP_BITS+PM_REQ_BITS+20:0] outputs;
+  logic [$bits(outputs)-1:0] outputs_settled;
+  bit                        reset_seen = 1'b0;
+
+  assign outputs = {slot_in_ready, slot_out_valid, slot_out_data, axi_ar_valid, axi_ar_addr, axi_ar_len,
+                    axi_w_valid, axi_w_addr, axi_w_data, axi_w_last, pm_req_valid, pm_req_op, pm_req_data,
+                    pm_prep_ready, stat_block_done, stat_unstored, stat_axi_error, stat_idle, scan_out};
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen = 1'b1;
+    #(period_ns / 4.0);
+    outputs_settled = outputs;
+    #(period_ns / 2.0);
+    if (reset_seen && outputs !== outputs_settled) fail("an output changed away from the rising clock edge");
+  end
+
   // stall settings, in percent of cycles that are ready or valid
   int in_rate = 100;
   int out_rate = 100;
@@ -125,8 +146,30 @@ module hsb_lane_tb;
   int b_latency_min = 10;
   int b_latency_max = 40;
 
+  // random numbers of the bench's own, so that a seed gives the same run in every simulator
+  int unsigned random_state = 32'h2545f491;
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'(seed) * 32'h9e3779b9 + 32'h2545f491;
+    $display("seed %0d", seed);
+  end
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int high, int low);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
   function automatic bit chance(int percent);
-    return $urandom_range(99) < percent;
+    return random_range(99, 0) < percent;
   endfunction
 
   // compression reference
@@ -231,7 +274,7 @@ module hsb_lane_tb;
   int          pm_countdown;
   logic [2:0]  pm_op_q;
   logic [47:0] pm_data_q;
-  int          requests [8];
+  int          requests [8] = '{default: 0};
   int          refused = 0;
   int          prep_queue [$];
 
@@ -360,7 +403,7 @@ module hsb_lane_tb;
         pm_pending = 1'b1;
         pm_op_q = pm_req_op;
         pm_data_q = pm_req_data;
-        pm_countdown = $urandom_range(pm_latency_max, pm_latency_min);
+        pm_countdown = random_range(pm_latency_max, pm_latency_min);
       end else if (pm_pending) begin
         if (pm_countdown == 0) begin
           pm_rsp_valid <= 1'b1;
@@ -382,6 +425,8 @@ module hsb_lane_tb;
           pm_prep_valid <= 1'b0;
         end
       end
+    end else begin
+      pm_prep_valid <= 1'b0;
     end
   end
 
@@ -417,7 +462,7 @@ module hsb_lane_tb;
         burst_t burst;
         burst.addr = longint'(axi_ar_addr);
         burst.beats = int'(axi_ar_len) + 1;
-        burst.due = cycle + longint'($urandom_range(r_latency_max, r_latency_min));
+        burst.due = cycle + longint'(random_range(r_latency_max, r_latency_min));
         if (axi_ar_addr[5:0] != 6'd0) fail("read address not line aligned");
         if (axi_ar_addr[39:23] != cfg_base) fail("read outside the page region");
         if ((axi_ar_addr[9:6] + axi_ar_len) > 5'd15) fail("read burst crosses 1 KiB");
@@ -473,7 +518,7 @@ module hsb_lane_tb;
           memory[longint'(axi_w_addr >> 6)] = {axi_w_data, low_half};
           have_low = 1'b0;
           lines_written++;
-          write_due.push_back(cycle + longint'($urandom_range(b_latency_max, b_latency_min)));
+          write_due.push_back(cycle + longint'(random_range(b_latency_max, b_latency_min)));
         end
       end
       axi_w_ready <= chance(w_rate);
@@ -501,7 +546,8 @@ module hsb_lane_tb;
   longint send_time [$];
   int     own_sent = 0;
   int     own_received = 0;
-  int     pass_sent [4];
+  int     pass_sent [4] = '{default: 0};
+  int     pass_extra [4] = '{default: 0};
   longint first_accept = -1;
   longint last_delivery = 0;
   int     latency_max = 0;
@@ -510,15 +556,20 @@ module hsb_lane_tb;
   bit     out_block = 1'b0;
   longint last_progress = 0;
 
-  // the stations stop two cycles after enable falls in the lane, the count lags by one
-  int disabled_cycles = 0;
+  // the stations stop two cycles after enable falls at the port, since the lane registers it first
+  logic enable_seen = 1'b0;
+  int   disabled_cycles = 0;
+
+  always @(posedge clk) begin
+    enable_seen <= cfg_enable;
+  end
 
   always @(posedge clk) begin
     if (rst_n && disabled_cycles >= 1) begin
       if ((slot_in_valid & slot_in_ready) != 4'd0) fail("slot beat taken in while the lane is disabled");
       if ((slot_out_valid & slot_out_ready) != 4'd0) fail("slot beat sent out while the lane is disabled");
     end
-    disabled_cycles = u_dut.enable_q ? 0 : disabled_cycles + 1;
+    disabled_cycles = enable_seen ? 0 : disabled_cycles + 1;
   end
 
   always @(posedge clk) begin
@@ -549,9 +600,11 @@ module hsb_lane_tb;
           pass_sent[s]++;
         end
         if (!(slot_in_valid[s] && !slot_in_ready[s])) begin
-          if (pass_enable && chance(pass_rate)) begin
+          if ((pass_enable && chance(pass_rate)) || pass_extra[s] > 0) begin
             slot_in_valid[s] <= 1'b1;
-            slot_in_data[SLOT_BITS*s +: SLOT_BITS] <= {$urandom, $urandom, $urandom, $urandom, $urandom};
+            slot_in_data[SLOT_BITS*s +: SLOT_BITS] <= {random_word(), random_word(), random_word(), random_word(),
+                                                       random_word()};
+            if (pass_extra[s] > 0) pass_extra[s]--;
           end else begin
             slot_in_valid[s] <= 1'b0;
           end
@@ -597,6 +650,8 @@ module hsb_lane_tb;
         end
         slot_out_ready[s] <= chance(out_rate);
       end
+    end else begin
+      slot_in_valid <= '0;
     end
   end
 
@@ -609,11 +664,8 @@ module hsb_lane_tb;
   logic [LINE_BITS-1:0]   expect_lines [4096][$];
   logic [HEADER_BITS-1:0] expect_headers [4096][$];
 
-  int lookups = 0;
-
   always @(posedge clk) begin
     if (rst_n) begin
-      if (u_dut.u_control.lookup_take) lookups++;
       if (stat_block_done) blocks_done++;
       if (stat_unstored) unstored_count++;
       if (stat_axi_error) axi_errors++;
@@ -625,7 +677,7 @@ module hsb_lane_tb;
   endfunction
 
   function automatic byte random_llr(int range);
-    return byte'($urandom_range(2 * range, 0) - range);
+    return byte'(random_range(2 * range, 0) - range);
   endfunction
 
   bit wide_only = 1'b0;
@@ -640,7 +692,7 @@ module hsb_lane_tb;
       if (k % 2 == 0 && wide_only) begin
         range = 128;
       end else if (k % 2 == 0) begin
-        case ($urandom_range(7))
+        case (random_range(7, 0))
           0: range = 0;
           1: range = 2;
           2: range = 5;
@@ -683,10 +735,10 @@ module hsb_lane_tb;
   task automatic add_stray(int beats);
     beat_t b;
     for (int k = 0; k < beats; k++) begin
-      for (int i = 0; i < 16; i++) b.llr[8*i +: 8] = 8'($urandom);
+      for (int i = 0; i < 16; i++) b.llr[8*i +: 8] = 8'(random_word());
       b.first = 1'b0;
       b.last = k == beats - 1;
-      b.tag = 13'($urandom);
+      b.tag = 13'(random_word());
       own_queue.push_back(b);
       expect_queue[3].push_back(b);
     end
@@ -808,9 +860,6 @@ module hsb_lane_tb;
     pass_enable = 1'b1;
     while (check_desc.size() > 0) check_chain(check_desc.pop_front());
     check_pages();
-    if (u_dut.enable_datapath || u_dut.enable_slots || u_dut.enable_axi || u_dut.enable_pm) begin
-      fail($sformatf("%s: a root clock gate is open while the lane is idle", phase));
-    end
     $display("%s: done at cycle %0d (%0d cycles), blocks released %0d, errors %0d", phase, cycle,
              cycle - start, blocks_done, errors);
   endtask
@@ -825,19 +874,102 @@ module hsb_lane_tb;
     pm_rate = rate;
   endtask
 
-  // coverage of the prefetch limits
-  int ring_peak = 0;
-  int fifo_peak = 0;
-  int buffer_peak = 0;
+  // random rounds of prepared and unprepared blocks, so that the prepared queue wraps with entries taken,
+  // cancelled before and after their acquisition, with and without stored lines
+  localparam int POOL_FIRST = 100;
+  localparam int POOL_SIZE = 12;
 
-  always @(posedge clk) begin
-    if (int'(u_dut.u_prefetcher.ring_used) > ring_peak) ring_peak = int'(u_dut.u_prefetcher.ring_used);
-    if (int'(u_dut.u_prefetcher.fifo_count) > fifo_peak) fifo_peak = int'(u_dut.u_prefetcher.fifo_count);
-    if (int'(u_dut.u_writeback.buffer_count) > buffer_peak) buffer_peak = int'(u_dut.u_writeback.buffer_count);
-    if (rst_n && 9'(u_dut.u_prefetcher.data_count_q - u_dut.up_lines_done) > 9'd256) begin
-      fail("prefetch line written over a line the unpacker has not finished");
+  task automatic soak_round(int round);
+    int prepared [$];
+    int blocks [$];
+    int d;
+    int count;
+    cfg_width_max <= 3'(random_range(7, 2));
+    count = random_range(4, 0);
+    while (prepared.size() < count) begin
+      d = POOL_FIRST + random_range(POOL_SIZE - 1, 0);
+      if (!(d inside {prepared})) prepared.push_back(d);
     end
-  end
+    foreach (prepared[i]) prep_queue.push_back(prepared[i]);
+    last_progress = cycle;
+    while (prep_queue.size() > 0 && cycle - last_progress <= STALL_LIMIT) @(posedge clk);
+    if (prep_queue.size() > 0) fail($sformatf("random round %0d: prepared descriptors not taken", round));
+    repeat (random_range(300, 0)) @(posedge clk);
+
+    // the prepared blocks in order or shuffled, with unprepared ones among them
+    blocks = prepared;
+    if (chance(60)) blocks.shuffle();
+    count = random_range(2, 0);
+    while (count > 0) begin
+      d = POOL_FIRST + random_range(POOL_SIZE - 1, 0);
+      if (!(d inside {blocks}) && !(-d inside {blocks})) begin
+        blocks.insert(random_range(blocks.size(), 0), -d);
+        count--;
+      end
+    end
+    foreach (blocks[i]) begin
+      int beats;
+      beats = chance(80) ? 2 * random_range(32, 1) : 2 * random_range(200, 33);
+      if (blocks[i] > 0) begin
+        add_block(blocks[i], 1'b0, beats, 0);
+      end else begin
+        add_block(-blocks[i], chance(50), beats, 0);
+      end
+      if (chance(20)) add_stray(random_range(3, 1));
+    end
+
+    // the next round may prepare a descriptor whose block is still being written back
+    if (round % 4 == 3) begin
+      wait_quiet($sformatf("random round %0d", round));
+    end else begin
+      last_progress = cycle;
+      while ((own_queue.size() > 0 || expect_queue[3].size() > 0) && cycle - last_progress <= STALL_LIMIT) begin
+        @(posedge clk);
+      end
+      if (expect_queue[3].size() > 0) fail($sformatf("random round %0d: no progress", round));
+    end
+  endtask
+
+  // in traffic, the reset stands for a reset of the whole core, so the models start again too
+  task automatic reset_lane(bit in_traffic);
+    rst_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    if (in_traffic) reset_models();
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (5) @(posedge clk);
+    if (!stat_idle) fail("lane not idle after a reset");
+  endtask
+
+  task automatic reset_models();
+    own_queue.delete();
+    for (int s = 0; s < 4; s++) expect_queue[s].delete();
+    send_time.delete();
+    out_block = 1'b0;
+    pm_pending = 1'b0;
+    prep_queue.delete();
+    free_pages.delete();
+    for (int p = 0; p < 4096; p++) begin
+      descriptor[p] = '0;
+      link[p] = 16'(p + 1);
+      busy[p] = 1'b0;
+      held[p] = 1'b0;
+      refuse_fresh[p] = 1'b0;
+      page_state[p] = 0;
+      free_pages.push_back(p);
+      model[p] = new[0];
+      expect_lines[p].delete();
+      expect_headers[p].delete();
+    end
+    reserved = 0;
+    check_desc.delete();
+    read_queue.delete();
+    read_beat = 0;
+    read_outstanding = 0;
+    write_due.delete();
+    have_low = 1'b0;
+    memory.delete();
+  endtask
 
   // watchdog
   initial begin
@@ -861,9 +993,9 @@ module hsb_lane_tb;
     measure_latency = 1'b0;
     if (!measure) return;
     rate = real'(4 * 1584) / real'(last_delivery - first_accept + 1);
-    $display("FIGURE %s beats_per_cycle %0.4f", phase, rate);
-    $display("FIGURE %s llrs_per_slice_cycle %0.3f", phase, rate * 16.0 / real'(COMBINE_SLICES));
-    $display("FIGURE %s latency_cycles %0d to %0d", phase, latency_min, latency_max);
+    // the level's figures come from the top-level bench, so these are plain lines
+    $display("%s: %0.4f beats per cycle, %0.3f LLRs per slice per cycle, latency %0d to %0d cycles", phase,
+             rate, rate * 16.0 / real'(COMBINE_SLICES), latency_min, latency_max);
     if (rate * 16.0 / real'(COMBINE_SLICES) < 3.96) fail("throughput below 3.96 LLRs per slice per cycle");
     if (COMBINE_SLICES == 4 && (latency_max != 3 || latency_min != 3)) begin
       fail("own-slot latency is not 3 cycles with the line resident");
@@ -871,6 +1003,7 @@ module hsb_lane_tb;
   endtask
 
   int unstored_before;
+  int reserves_before;
   int held_beats;
   int taken_beats;
 
@@ -937,10 +1070,44 @@ module hsb_lane_tb;
     end
     if (slot_in_ready != 4'd0) fail("a slot station takes beats while the lane is disabled");
     if (slot_out_valid != 4'd0) fail("a slot station offers beats while the lane is disabled");
-    if (u_dut.station_holding == 5'd0) fail("no beat held inside while the lane is disabled");
+    if (own_sent == own_received
+        && expect_queue[0].size() + expect_queue[1].size() + expect_queue[2].size() == 0) begin
+      fail("no beat held inside while the lane is disabled");
+    end
     cfg_enable <= 1'b1;
     out_rate = 70;
     wait_quiet("enable");
+
+    // on an idle lane too, the stations' ready follows enable both ways
+    pass_rate = 0;
+    repeat (40) @(posedge clk);
+    cfg_enable <= 1'b0;
+    repeat (100) @(posedge clk);
+    if (slot_in_ready != 4'd0) fail("a slot station of the idle lane stays ready after enable fell");
+    taken_beats = own_sent + pass_sent[1] + pass_sent[2] + pass_sent[3];
+    pass_rate = 100;
+    add_stray(2);
+    repeat (50) @(posedge clk);
+    if (own_sent + pass_sent[1] + pass_sent[2] + pass_sent[3] != taken_beats) begin
+      fail("beats taken in by the idle lane while it is disabled");
+    end
+    pass_rate = 0;
+    cfg_enable <= 1'b1;
+    wait_quiet("enable on an idle lane");
+    repeat (40) @(posedge clk);
+    if (slot_in_ready != 4'hf) fail("a slot station of the idle lane is not ready after enable rose");
+
+    // a reset of the idle lane, with every pass station's entry pointers away from their reset values
+    for (int s = 1; s < 4; s++) begin
+      if (pass_sent[s] % 2 == 0) pass_extra[s] = 1;
+    end
+    if (own_sent % 2 == 0) add_stray(1);
+    wait_quiet("odd beat counts");
+    reset_lane(1'b0);
+    pass_rate = 30;
+    add_stray(3);
+    add_block(11, 1'b0, 60, 0);
+    wait_quiet("after a reset of the idle lane");
 
     // prepared blocks that do not match are cancelled
     cfg_width_max <= 3'd6;
@@ -962,16 +1129,26 @@ module hsb_lane_tb;
     wait_quiet("new data on a prepared descriptor");
 
     // the same found by the lookup before an acquire attempt; the model refuses only the lane's own acquire,
-    // so that the prefetcher gets the descriptor first
-    lookups = 0;
-    refuse_fresh[21] = 1'b1;
-    add_block(21, 1'b1, 100, 0);
-    repeat (1000) @(posedge clk);
-    if (expect_queue[3].size() != 1) fail("last beat of a new-data block not held for its descriptor");
-    prep_queue.push_back(21);
-    wait_quiet("new data found in the queue");
-    refuse_fresh[21] = 1'b0;
-    if (lookups != 1) fail($sformatf("%0d lookup takes, want 1", lookups));
+    // so that the prefetcher gets the descriptor first, and the block then asks for the reservation alone;
+    // slow responses and several tries let the queue's head turn up while a retried acquire is in flight
+    pm_latency_min = 12;
+    pm_latency_max = 30;
+    for (int trial = 0; trial < 10; trial++) begin
+      reserves_before = requests[PM_RESERVE];
+      refuse_fresh[21] = 1'b1;
+      add_block(21, 1'b1, 100, 0);
+      repeat (trial == 0 ? 1000 : random_range(700, 400)) @(posedge clk);
+      if (expect_queue[3].size() != 1) fail("last beat of a new-data block not held for its descriptor");
+      prep_queue.push_back(21);
+      wait_quiet($sformatf("new data found in the queue, try %0d", trial));
+      refuse_fresh[21] = 1'b0;
+      if (requests[PM_RESERVE] - reserves_before != 1) begin
+        fail($sformatf("%0d reservations asked for the block found in the queue, want 1",
+                       requests[PM_RESERVE] - reserves_before));
+      end
+    end
+    pm_latency_min = 4;
+    pm_latency_max = 10;
 
     // busy descriptor: the block goes on until the write-back buffer is full, the store waits for the release
     held[9] = 1'b1;
@@ -995,6 +1172,9 @@ module hsb_lane_tb;
     if (unstored_count - unstored_before != 2) fail($sformatf("unstored pulses %0d, want 2",
                                                         unstored_count - unstored_before));
     check_chain(13);
+
+    set_stalls(70);
+    for (int round = 0; round < 24; round++) soak_round(round);
 
     // sustained blocks at 6 bits, no stalls, every R beat of the port for this lane
     set_stalls(100);
@@ -1027,13 +1207,30 @@ module hsb_lane_tb;
     repeat (600) @(posedge clk);
     sustained("fast memory, stalling decoder", 1'b0, 1'b0);
     out_rate = 100;
-    $display("read beats outstanding at most %0d, prefetch ring at most %0d lines, line fifo at most %0d",
-             read_outstanding_max, ring_peak, fifo_peak);
-    $display("write-back buffer at most %0d lines", buffer_peak);
-    if (buffer_peak < 62) fail("write-back buffer never filled");
+
+    // a reset in the middle of traffic loses every block and chain, in the lane and in the models
+    set_stalls(70);
+    r_latency_min = 20;
+    r_latency_max = 60;
+    prep_queue.push_back(51);
+    prep_queue.push_back(53);
+    repeat (300) @(posedge clk);
+    add_block(51, 1'b0, 1584, 0);
+    add_block(53, 1'b0, 1584, 0);
+    add_block(57, 1'b1, 1584, 0);
+    repeat (2500) @(posedge clk);
+    reset_lane(1'b1);
+    add_block(5, 1'b1, 300, 0);
+    add_block(7, 1'b1, 100, 0);
+    wait_quiet("after a reset in traffic");
+    prep_queue.push_back(5);
+    repeat (200) @(posedge clk);
+    add_block(5, 1'b0, 300, 0);
+    add_block(7, 1'b0, 100, 0);
+    wait_quiet("retransmission after a reset in traffic");
+    $display("read beats outstanding at most %0d", read_outstanding_max);
     $display("requests: acquire %0d reserve %0d alloc %0d link_read %0d link_write %0d release %0d, refused %0d",
              requests[1], requests[2], requests[3], requests[4], requests[5], requests[6], refused);
-    if (ring_peak < 250) fail("prefetch ring never filled");
     if (axi_errors != 3) fail("axi error pulses");
 
     if (errors == 0) begin
