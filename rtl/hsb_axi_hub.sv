@@ -518,14 +518,22 @@ module hsb_axi_hub
     end
 
 `ifndef SYNTHESIS
-    // registers start at random values in simulation, so the checks wait until a reset has been seen
-    logic reset_seen = 1'b0;
+    // registers start at random values in simulation, and the reset chain passes a few of them on, so
+    // the checks arm only after eight cycles of reset in a row
+    logic [3:0] reset_cycles = '0;
+    logic       reset_seen;
 
     always @(posedge port_clk) begin
-      if (!port_rst_n_q) begin
-        reset_seen <= 1'b1;
+      if (port_rst_n_q) begin
+        if (!reset_cycles[3]) begin
+          reset_cycles <= '0;
+        end
+      end else if (!reset_cycles[3]) begin
+        reset_cycles <= reset_cycles + 1'b1;
       end
     end
+
+    assign reset_seen = reset_cycles[3];
 
     always_ff @(posedge port_clk) begin
       if (reset_seen && port_rst_n_q && read_issue) begin

@@ -213,14 +213,22 @@ module hsb_axi_side_station
 
   // a lane sends its low half first and marks the high half last
 `ifndef SYNTHESIS
-  // registers start at random values in simulation, so the checks wait until a reset has been seen
-  logic reset_seen = 1'b0;
+  // registers start at random values in simulation, and the reset chain passes a few of them on, so
+  // the checks arm only after eight cycles of reset in a row
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen;
 
   always @(posedge gated_clk) begin
-    if (!rst_n_q) begin
-      reset_seen <= 1'b1;
+    if (rst_n_q) begin
+      if (!reset_cycles[3]) begin
+        reset_cycles <= '0;
+      end
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 1'b1;
     end
   end
+
+  assign reset_seen = reset_cycles[3];
 
   always_ff @(posedge gated_clk) begin
     if (reset_seen && rst_n_q && low_write) begin

@@ -576,14 +576,22 @@ module hsb_prefetcher
   end
 
 `ifndef SYNTHESIS
-  // registers start at random values in simulation, so the check waits until a reset has been seen
-  logic reset_seen = 1'b0;
+  // registers start at random values in simulation, and the reset chain passes a few of them on, so
+  // the checks arm only after eight cycles of reset in a row
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (rst_n) begin
+      if (!reset_cycles[3]) begin
+        reset_cycles <= '0;
+      end
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 1'b1;
     end
   end
+
+  assign reset_seen = reset_cycles[3];
 
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && fifo_push) begin
