@@ -4,7 +4,8 @@ CHECK_THREADS ?= 3
 OPENROAD ?= openroad
 check_partition_lefs := build/hsb_lane/hsb_lane.lef build/hsb_page_manager/hsb_page_manager.lef
 
-.PHONY: $(addprefix check-scan-,$(CHECK_LEVELS)) check-xprop $(addprefix check-slvt-,$(CHECK_LEVELS))
+.PHONY: $(addprefix check-scan-,$(CHECK_LEVELS)) check-xprop $(addprefix check-slvt-,$(CHECK_LEVELS)) \
+  $(addprefix check-slack-,$(CHECK_LEVELS))
 
 # scan shift through every chain of a placed level
 # SCAN_DEF and SCAN_RECORD name another design and chain record (tests/cases/scan_bad)
@@ -57,3 +58,15 @@ check-xprop:
 $(addprefix check-slvt-,$(CHECK_LEVELS)): check-slvt-%:
 	@python3 scripts/check_slvt.py $* $(or $(SLVT_DEF),build/$*/place.def) \
 		$(if $(filter hsb_top,$*),$(addprefix --lef ,$(check_partition_lefs)))
+
+# slack of the last layout stage: setup at the slow corner and hold at the fast one, neither negative
+# SLACK_FIGURES names another figures file (tests/cases/slack_bad)
+$(addprefix check-slack-,$(CHECK_LEVELS)): check-slack-%:
+	@figures=$(or $(SLACK_FIGURES),build/$*/eco.figures); \
+	test -f $$figures || { echo "$*: slack FAIL, $$figures is missing"; exit 1; }; \
+	setup=$$(sed -n 's/^wns_ps //p' $$figures); \
+	hold=$$(sed -n 's/^hold_wns_ps //p' $$figures); \
+	test -n "$$setup" && test -n "$$hold" || { echo "$*: slack FAIL, no wns_ps or hold_wns_ps in $$figures"; exit 1; }; \
+	if awk -v s="$$setup" -v h="$$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'; then verdict=pass; else verdict=FAIL; fi; \
+	echo "$*: slack $$verdict, setup $$setup ps, hold $$hold ps ($$figures)"; \
+	test $$verdict = pass
