@@ -13,23 +13,28 @@ LEVELS = ["hsb_lane", "hsb_page_manager", "hsb_top"]
 def groups(threads):
     """Steps in groups: the steps of a group run side by side, the groups one after another."""
     make = ["make", f"THREADS={threads}"]
-    views = ["VIEW_SOURCE_hsb_lane=global_route", "VIEW_SOURCE_hsb_page_manager=global_route"]
     first = [("model_tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"]),
              ("unit_benches", make + ["sim"]),
              ("read_latency", make + ["sim-read-latency"])]
-    first += [(f"mutants_{level}", make + [f"mutants-{level}"]) for level in LEVELS]
     second = [("synthesis", make + ["-j", "3", "synth"])]
-    third = [(f"equivalence_{level}", make + [f"equiv-{level}"]) for level in LEVELS]
-    third.append(("layout_partitions", make + ["-j", "2", "views-hsb_lane", "views-hsb_page_manager"] + views))
-    fourth = [("layout_top", make + ["global-route-hsb_top"] + views)]
+    third = [("layout_partitions", make + ["-j", "2", "views-hsb_lane", "views-hsb_page_manager"])]
+    fourth = [("layout_top", make + ["eco-hsb_top"])]
+    fourth += [(f"equivalence_{level}", make + [f"equiv-{level}", f"NETLIST=build/{level}/final.v"])
+               for level in LEVELS[:2]]
+    fifth = [("equivalence_hsb_top", make + ["equiv-hsb_top", "NETLIST=build/hsb_top/final.v"])]
     checks = [[("four_state", make + ["check-xprop"])]]
     for level in LEVELS:
-        for check in ["floorplan", "scan", "slvt"]:
-            checks.append([(f"{check}_{level}", make + [f"check-{check}-{level}"] + views)])
+        for check in ["slack", "floorplan", "scan", "slvt"]:
+            checks.append([(f"{check}_{level}", make + [f"check-{check}-{level}"])])
     early = [(f"early_{level}", ["signoff", "run", f"signoff/{level}.toml", "--early", f"build/{level}/place.def",
                                   "--out", f"build/signoff/{level}.early", "-j", threads]) for level in LEVELS]
     # the checks share the layout stamps, so they run one at a time
-    return [first, second, third, fourth] + checks + [early]
+    return [first, second, third, fourth, fifth] + checks + [early]
+
+
+def background(threads):
+    """Steps that need only the sources and run beside all the groups."""
+    return [(f"mutants_{level}", ["make", "THREADS=2", f"mutants-{level}"]) for level in LEVELS]
 
 
 def pending_keys(path):
@@ -57,32 +62,39 @@ def main():
     failed = []
     missed = []
 
+    def start(name, command):
+        log = logs / f"{name}.log"
+        stream = log.open("w")
+        process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT)
+        return (name, command, log, stream, process, time.time())
+
+    def finish(step):
+        name, command, log, stream, process, start_time = step
+        code = process.wait()
+        stream.close()
+        minutes = (time.time() - start_time) / 60
+        if code == 0:
+            passed.append(name)
+            verdict = "pass"
+        elif name in pending:
+            missed.append(name)
+            verdict = "listed miss"
+        else:
+            failed.append(name)
+            verdict = "FAIL"
+        print(f"{name:32s} {verdict:12s} {minutes:6.1f} min  {' '.join(command)}", flush=True)
+        if verdict != "pass":
+            tail = log.read_text(errors="replace").splitlines()[-25:]
+            print("\n".join("    " + line for line in tail), flush=True)
+
+    beside = [start(name, command) for name, command in background(args.threads)
+              if not args.only or name in args.only]
     for group in groups(args.threads):
-        running = []
-        for name, command in group:
-            if args.only and name not in args.only:
-                continue
-            log = logs / f"{name}.log"
-            stream = log.open("w")
-            process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT)
-            running.append((name, command, log, stream, process, time.time()))
-        for name, command, log, stream, process, start in running:
-            code = process.wait()
-            stream.close()
-            minutes = (time.time() - start) / 60
-            if code == 0:
-                passed.append(name)
-                verdict = "pass"
-            elif name in pending:
-                missed.append(name)
-                verdict = "listed miss"
-            else:
-                failed.append(name)
-                verdict = "FAIL"
-            print(f"{name:32s} {verdict:12s} {minutes:6.1f} min  {' '.join(command)}", flush=True)
-            if verdict != "pass":
-                tail = log.read_text(errors="replace").splitlines()[-25:]
-                print("\n".join("    " + line for line in tail), flush=True)
+        running = [start(name, command) for name, command in group if not args.only or name in args.only]
+        for step in running:
+            finish(step)
+    for step in beside:
+        finish(step)
 
     if missed:
         print(f"listed misses (signoff/pending): {', '.join(missed)}")
