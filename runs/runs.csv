@@ -35,3 +35,19 @@ p2,2026-12-21,1955356,hsb_page_manager,global_route,-186.3,-1686.6,10.7,1,,1297.
 p2,2026-12-21,1955356,hsb_top,place,-68.8,-17425.0,,0,,,worst paths not kept from this run
 p2,2026-12-21,1955356,hsb_top,global_route,-488.8,-285506.7,,8,,,
 p2,2026-12-21,71a57b8,hsb_lane,place,-54.4,-1011.4,,0,,,AR station register far from the north pins
+r1,2026-12-21,61971b6,hsb_lane,global_route,-111.9,-40707.2,1.0,12,,,rebuilt at the start of the run; clock-gate enables from ports
+r1,2026-12-21,61971b6,hsb_page_manager,global_route,-170.7,-1013.2,10.6,0,,,root gates enabled by lane_req_valid and msg_valid
+r1,2026-12-21,5419cf5+,hsb_lane,global_route,-63.6,-13787.9,0.9,9,,,slot hold at the receiving registers
+r1,2026-12-21,c0ed0b1,hsb_lane,global_route,-61.7,,0.8,0,,,no reserve for the detailed router
+r1,2026-12-21,c0ed0b1,hsb_lane,route,-45.7,-9462.5,-2.2,0,0,8752.4,
+r1,2026-12-21,c0ed0b1,hsb_page_manager,global_route,3.6,0.0,10.7,0,,,
+r1,2026-12-21,e2f0db8,hsb_lane,route,-49.0,-2292.5,-3.7,0,0,,slvt in repair; port buffers
+r1,2026-12-21,e2f0db8,hsb_lane,eco,-30.9,-2044.1,0.9,0,0,,
+r1,2026-12-21,e2f0db8,hsb_page_manager,route,14.5,0.0,-1.8,0,0,,
+r1,2026-12-21,e2f0db8,hsb_page_manager,eco,8.9,0.0,12.2,0,0,,
+r1,2026-12-21,c713fbd,hsb_lane,place,14.3,0.0,,0,,,repair priced for speed
+r1,2026-12-21,c713fbd,hsb_lane,global_route,-56.9,-412.6,0.8,0,,,
+r1,2026-12-21,c713fbd,hsb_lane,route,-39.2,-233.4,-1.4,0,0,,
+r1,2026-12-21,c713fbd,hsb_lane,eco,-38.5,-75.0,1.6,0,0,9073.6,4 failing ends from slot inputs
+r1,2026-12-21,c713fbd,hsb_page_manager,route,-5.6,-11.2,-3.1,0,0,,
+r1,2026-12-21,c713fbd,hsb_page_manager,eco,4.6,0.0,10.4,0,0,1375.8,
