@@ -316,18 +316,21 @@ phase until that reset has ended, so a transfer in the first cycle after ``hrese
 Idle power
 ~~~~~~~~~~
 
-Each lane has root clock gates: the datapath (enabled while a block is active or its pipeline holds data),
-the slot stations (enabled by a valid coming in or held, and for one cycle after a change of ``CONTROL.enable``),
-and the AXI and page-manager port registers (enabled by their valids). The page manager gates its tables and its
-response registers. No clock gate has a constant enable. Synthesis adds finer gates. With the clock running and
-no traffic, only the clock up to the root gates, the ungated port registers and leakage draw power; the limit is
-15% of the standard-cell power at full load.
+Each lane has root clock gates: the datapath (enabled while a block is active or its pipeline holds data) and
+the AXI and page-manager port registers (enabled by their valids). The slot stations run on the free clock, and
+synthesis gates each entry by the station's own write pointer, so the empty entry that waits for the next beat
+is clocked while the lane is idle. The page manager gates its tables and its response registers. No clock gate
+has a constant enable. Synthesis adds finer gates. With the clock running and no traffic, only the clock up to
+the root gates, the ungated port registers, the slot entries that wait and leakage draw power; the limit is 15%
+of the standard-cell power at full load.
 
 A gate's clock pin sits one or more tree levels above its registers, and the gate needs about 75 ps of setup at
 the slow corner, so an enable must settle some 250 ps before the edge. A valid or ready that comes from a port
 arrives too late for that. The registers that such an enable loads therefore keep a multiplexer on a free or
 coarsely gated clock: a lane's AXI read data (taken every cycle and used only with its valid), the AR and W
-stations' output registers, the own input slot station, and the page manager's request and message captures.
+stations' output registers, the slot stations' control registers and the own input station, and the page
+manager's request and message captures. A slot valid used to open a root gate for the slot stations, and that
+enable was the lane's last setup miss (-40 ps at sign-off).
 
 Scan
 ~~~~

@@ -56,7 +56,6 @@ module hsb_lane
   // reset and configuration, on the free-running clock
   logic                 reset_n;
   logic                 enable_q;
-  logic                 enable_seen_q;
   logic [2:0]           width_max_q;
   logic [BASE_BITS-1:0] base_q;
 
@@ -66,7 +65,6 @@ module hsb_lane
 
   always_ff @(posedge clk) begin
     enable_q <= cfg_enable;
-    enable_seen_q <= enable_q;
     width_max_q <= cfg_width_max;
     base_q <= cfg_base;
   end
@@ -75,11 +73,9 @@ module hsb_lane
   // every valid that crosses between the groups also holds the datapath gate open, so the handshakes
   // between the groups need no enable term
   logic enable_datapath;
-  logic enable_slots;
   logic enable_axi;
   logic enable_pm;
   logic clk_datapath;
-  logic clk_slots;
   logic clk_axi;
   logic clk_pm;
 
@@ -88,13 +84,6 @@ module hsb_lane
     .enable    (enable_datapath),
     .scan_en   (scan_en),
     .gated_clk (clk_datapath)
-  );
-
-  hsb_clock_gate u_gate_slots (
-    .clk       (clk),
-    .enable    (enable_slots),
-    .scan_en   (scan_en),
-    .gated_clk (clk_slots)
   );
 
   hsb_clock_gate u_gate_axi (
@@ -118,7 +107,6 @@ module hsb_lane
   logic                 own_out_valid;
   logic                 own_out_ready;
   logic [SLOT_BITS-1:0] own_out_data;
-  logic [4:0]           station_holding;
   logic                 control_in_ready;
   logic                 east_valid;
 
@@ -127,7 +115,7 @@ module hsb_lane
   hsb_slot_station #(
     .READY_INSIDE(1'b1)
   ) u_station_own_in (
-    .clk       (clk_slots),
+    .clk       (clk),
     .rst_n     (reset_n),
     .enable    (enable_q),
     .in_valid  (slot_in_valid[0]),
@@ -136,12 +124,12 @@ module hsb_lane
     .out_valid (own_in_valid),
     .out_ready (own_in_ready),
     .out_data  (own_in_data),
-    .holding   (station_holding[0])
+    .holding   ()
   );
 
   for (genvar s = 1; s < 4; s++) begin : g_pass
     hsb_slot_station u_station (
-      .clk       (clk_slots),
+      .clk       (clk),
       .rst_n     (reset_n),
       .enable    (enable_q),
       .in_valid  (slot_in_valid[s]),
@@ -150,12 +138,12 @@ module hsb_lane
       .out_valid (slot_out_valid[s-1]),
       .out_ready (slot_out_ready[s-1]),
       .out_data  (slot_out_data[SLOT_BITS*(s-1) +: SLOT_BITS]),
-      .holding   (station_holding[s])
+      .holding   ()
     );
   end
 
   hsb_slot_station u_station_own_out (
-    .clk       (clk_slots),
+    .clk       (clk),
     .rst_n     (reset_n),
     .enable    (enable_q),
     .in_valid  (own_out_valid),
@@ -164,7 +152,7 @@ module hsb_lane
     .out_valid (slot_out_valid[3]),
     .out_ready (slot_out_ready[3]),
     .out_data  (slot_out_data[SLOT_BITS*3 +: SLOT_BITS]),
-    .holding   (station_holding[4])
+    .holding   ()
   );
 
   assign own_out_valid = east_valid;
@@ -604,14 +592,11 @@ module hsb_lane
   logic unstored;
   logic idle;
   logic wake_datapath;
-  logic wake_slots;
   logic wake_axi;
   logic wake_pm;
 
   assign wake_datapath = own_in_valid | prep_valid_q | rsp_valid_q | r_valid_q | b_valid_q
                          | (pf_lines_written != up_lines_done);
-  // a change of enable opens the slot gate once, so that an idle station's ready follows it
-  assign wake_slots = (slot_in_valid != 4'd0) | (station_holding != 5'd0) | (enable_q != enable_seen_q);
   assign wake_axi = ar_holding | w_holding | ar_load | w_load;
   assign wake_pm = request_holding | request_load;
 
@@ -682,14 +667,12 @@ module hsb_lane
     .block_done         (block_done),
     .unstored           (unstored),
     .wake_datapath      (wake_datapath),
-    .wake_slots         (wake_slots),
     .wake_axi           (wake_axi),
     .wake_pm            (wake_pm),
     .pf_busy            (pf_busy),
     .wb_busy            (wb_busy),
     .idle               (idle),
     .enable_datapath    (enable_datapath),
-    .enable_slots       (enable_slots),
     .enable_axi         (enable_axi),
     .enable_pm          (enable_pm)
   );

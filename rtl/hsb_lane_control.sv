@@ -76,14 +76,12 @@ module hsb_lane_control
   output logic                   unstored,
 
   input  logic                   wake_datapath,
-  input  logic                   wake_slots,
   input  logic                   wake_axi,
   input  logic                   wake_pm,
   input  logic                   pf_busy,
   input  logic                   wb_busy,
   output logic                   idle,
   output logic                   enable_datapath,
-  output logic                   enable_slots,
   output logic                   enable_axi,
   output logic                   enable_pm
 );
@@ -461,7 +459,6 @@ module hsb_lane_control
                         || in_flight_q || retry_q != 5'd0;
   assign idle = !control_busy & !pf_busy & !wb_busy;
   assign enable_datapath = !rst_n | wake_datapath | !idle;
-  assign enable_slots = !rst_n | wake_slots | comb_out_valid;
   assign enable_axi = !rst_n | wake_axi;
   assign enable_pm = !rst_n | wake_pm;
 
