@@ -26,19 +26,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # west slots
-# the slot hop to the neighbour lane is a few um long, so its hold is repaired at the receiving
-# registers: an input may change 40 ps before the mean arrival, which covers the 30 ps port-skew window
-# and the 8 ps hold uncertainty, and keeps hold buffers off the driving side's setup path
+# the slot hop to the neighbour lane is a few um long, and its hold takes 40 ps, which covers the 30 ps
+# port-skew window and the 8 ps hold uncertainty. Data is held at the receiving registers, where only a
+# wire stands before them; valid and ready are held at the sending register, since at the receiver
+# they run through the station's control logic
 set_input_delay {*}$outside -max 311 [get_ports {slot_in_valid slot_in_data}]
-set_input_delay {*}$outside -min -40 [get_ports {slot_in_valid slot_in_data}]
+set_input_delay {*}$outside -min -40 [get_ports slot_in_data]
+set_input_delay {*}$outside -min 0 [get_ports slot_in_valid]
 set_output_delay {*}$outside -max 311 [get_ports slot_in_ready]
-set_output_delay {*}$outside -min 0 [get_ports slot_in_ready]
+set_output_delay {*}$outside -min -40 [get_ports slot_in_ready]
 
 # east slots
 set_input_delay {*}$outside -max 379 [get_ports slot_out_ready]
-set_input_delay {*}$outside -min -40 [get_ports slot_out_ready]
+set_input_delay {*}$outside -min 0 [get_ports slot_out_ready]
 set_output_delay {*}$outside -max 379 [get_ports {slot_out_valid slot_out_data}]
-set_output_delay {*}$outside -min 0 [get_ports {slot_out_valid slot_out_data}]
+set_output_delay {*}$outside -min 0 [get_ports slot_out_data]
+set_output_delay {*}$outside -min -40 [get_ports slot_out_valid]
 
 # north: axi read and write
 set axi_in [get_ports {axi_ar_ready axi_r_valid axi_r_data axi_r_last axi_r_error axi_w_ready axi_b_valid axi_b_error}]

@@ -35,13 +35,16 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 # they still launch and capture at the shift clock, with the same share of the period as in func
 set functional_in [get_ports {rst_n axi_ar_ready axi_r_* axi_w_ready axi_b_* pm_req_ready pm_rsp_* pm_prep_valid pm_prep_desc cfg_*}]
 set functional_out [get_ports {axi_ar_valid axi_ar_addr axi_ar_len axi_w_valid axi_w_addr axi_w_data axi_w_last pm_req_valid pm_req_op pm_req_data pm_prep_ready stat_*}]
-set slot_in [get_ports {slot_in_valid slot_in_data slot_out_ready}]
-set slot_out [get_ports {slot_in_ready slot_out_valid slot_out_data}]
-set_input_delay {*}$outside -max 5980 [concat $functional_in $slot_in]
-set_input_delay {*}$outside -min 0 $functional_in
-set_output_delay {*}$outside -max 5980 [concat $functional_out $slot_out]
-set_output_delay {*}$outside -min 0 [concat $functional_out $slot_out]
+set slot_data_in [get_ports slot_in_data]
+set slot_control_in [get_ports {slot_in_valid slot_out_ready}]
+set slot_data_out [get_ports slot_out_data]
+set slot_control_out [get_ports {slot_in_ready slot_out_valid}]
+set_input_delay {*}$outside -max 5980 [concat $functional_in $slot_data_in $slot_control_in]
+set_input_delay {*}$outside -min 0 [concat $functional_in $slot_control_in]
+set_output_delay {*}$outside -max 5980 [concat $functional_out $slot_data_out $slot_control_out]
+set_output_delay {*}$outside -min 0 [concat $functional_out $slot_data_out]
 
-# slot hops are repaired for hold at the receiving registers as in func, since hold does not follow
-# the period
-set_input_delay {*}$outside -min -40 $slot_in
+# slot hops keep their hold split as in func, since hold does not follow the period: data at the
+# receiving registers, valid and ready at the sending ones
+set_input_delay {*}$outside -min -40 $slot_data_in
+set_output_delay {*}$outside -min -40 $slot_control_out

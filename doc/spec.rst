@@ -542,14 +542,17 @@ its east slots, which gives 339 + 40 = 379 ps on every east slot port. Between t
 311 + 379 + 20 - 678 = 32 ps, against a few ps for 8 um of wire. The ready signals run the other way and take the
 budget of their edge.
 
-Hold on the slot hops is fixed inside the receiving partition. A slot input may change 40 ps before the clock
-(a minimum input delay of -40 ps), which covers the 30 ps port-skew window between the port registers on both
-sides and the 8 ps hold uncertainty. The delay cells then sit between the input pin and the receiving station's
-registers, where setup has room, and not on the driving side's path from its output register to the pin. The
-other hops cross tens of um of top-level wire, and their hold is repaired at the top where needed.
+Hold on the slot hops is fixed inside the partitions and takes 40 ps, which covers the 30 ps port-skew window
+between the port registers on both sides and the 8 ps hold uncertainty. Slot data is held at the receiving
+station: ``slot_in_data`` may change 40 ps before the clock (a minimum input delay of -40 ps), so the delay cells
+sit between the pin and the station's entry registers, where only a wire stands and setup has room. Valid and
+ready are held at the sending register (a minimum output delay of -40 ps on ``slot_out_valid`` and
+``slot_in_ready``), since at the receiver they run through the station's control logic, whose setup has no room
+for delay cells. The other hops cross tens of um of top-level wire, and their hold is repaired at the top where
+needed.
 
 In shift mode the same 40% share of the 10 ns period gives 5,980 ps at every partition port, with the same
--40 ps minimum on the slot inputs. The top's ports take 2,000 ps for the tester in shift mode.
+split of the 40 ps hold on the slot ports. The top's ports take 2,000 ps for the tester in shift mode.
 
 .. list-table:: Partition port budgets, functional mode
    :header-rows: 1
@@ -558,17 +561,17 @@ In shift mode the same 40% share of the 10 ns period gives 5,980 ps at every par
      - edge
      - input delay (ps)
      - output delay (ps)
-     - minimum input delay (ps)
+     - hold kept (ps)
    * - ``slot_in_*``
      - west
      - 311
      - 311
-     - -40
+     - 40 at ``slot_in_data`` (input) and ``slot_in_ready`` (output)
    * - ``slot_out_*``
      - east
      - 379
      - 379
-     - -40
+     - 40 at ``slot_out_valid`` (output)
    * - every other lane and page-manager port
      - north, south
      - 387

@@ -16,21 +16,54 @@ sdc = ["constraints/hsb_lane_shift.sdc"]
 
 # port budgets, derived in the specification, section Port budgets
 [[timing.port]]
-name = "slot_in_*"
+name = "slot_in_data"
 modes = ["func"]
 input_ns = [-0.04, 0.311]
-output_ns = [0.0, 0.311]
 
 [[timing.port]]
-name = "slot_out_*"
+name = "slot_in_valid"
 modes = ["func"]
-input_ns = [-0.04, 0.379]
+input_ns = [0.0, 0.311]
+
+[[timing.port]]
+name = "slot_in_ready"
+modes = ["func"]
+output_ns = [-0.04, 0.311]
+
+[[timing.port]]
+name = "slot_out_data"
+modes = ["func"]
 output_ns = [0.0, 0.379]
+
+[[timing.port]]
+name = "slot_out_valid"
+modes = ["func"]
+output_ns = [-0.04, 0.379]
+
+[[timing.port]]
+name = "slot_out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.379]
+
+[[timing.port]]
+name = "slot_in_data"
+modes = ["shift"]
+input_ns = [-0.04, 5.98]
+
+[[timing.port]]
+name = "slot_in_ready"
+modes = ["shift"]
+output_ns = [-0.04, 5.98]
+
+[[timing.port]]
+name = "slot_out_valid"
+modes = ["shift"]
+output_ns = [-0.04, 5.98]
 
 [[timing.port]]
 name = "slot_*"
 modes = ["shift"]
-input_ns = [-0.04, 5.98]
+input_ns = [0.0, 5.98]
 output_ns = [0.0, 5.98]
 
 # the scan chains carry no data in the functional mode and are timed in shift mode
