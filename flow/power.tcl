@@ -32,10 +32,12 @@ if {$level eq "hsb_top"} {
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 } else {
   # partition: rails, m5 and m6 straps, supply pins on m6
+  # m5 at twice the top's density: the port buffers in the narrow channels between the srams dropped
+  # 1.13% at a pitch of 4.32 um, against 1% allowed
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
