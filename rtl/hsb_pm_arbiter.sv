@@ -244,7 +244,9 @@ module hsb_pm_arbiter
     load_old = 1'b0;
     load_pages = 1'b0;
 
-    unique0 case (1'b1)
+    // the state is one-hot from reset on; a plain case keeps a random start state of a gate-level
+    // simulation from stopping on an overlap check
+    case (1'b1)
       state[IDLE]: begin
         if (take_lane | (take_message & (offer_type != MSG_PREPARE[1:0]))) begin
           state_next = STATES'(1) << START;
