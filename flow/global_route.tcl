@@ -38,3 +38,5 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >>
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/global_route_timing.rpt
 
 save_stage global_route
+# the netlist of this stage, for the equivalence check where a level goes no further
+write_verilog -remove_cells [physical_cells] $results/global_route.v
