@@ -144,13 +144,22 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_picture_rules,$(level),floorplan)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_picture_rules,$(level),place)))
 
-# the small placed pictures committed in doc/ for the readme, remade by make doc-pictures
+# the small pictures committed in doc/ for the readme, remade by make doc-pictures: the partitions as
+# routed, the top as far as it goes
+DOC_PICTURE_DEF_hsb_lane ?= $(LAYOUT_DIR)/hsb_lane/final.def
+DOC_PICTURE_DEF_hsb_page_manager ?= $(LAYOUT_DIR)/hsb_page_manager/final.def
+DOC_PICTURE_DEF_hsb_top ?= $(LAYOUT_DIR)/hsb_top/global_route.def
 .PHONY: doc-pictures
-doc-pictures: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/place.odb)
+doc-pictures: $(foreach level,$(LAYOUT_LEVELS),$(DOC_PICTURE_DEF_$(level)))
 	for level in $(LAYOUT_LEVELS); do \
 	  lefs=""; \
 	  if [ $$level = hsb_top ]; then lefs="$(PARTITION_LEFS)"; fi; \
-	  env QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$$level/place.def IMAGE=doc/layout_$$level.png RESOLUTION=0.25 \
+	  case $$level in \
+	    hsb_lane) def=$(DOC_PICTURE_DEF_hsb_lane);; \
+	    hsb_page_manager) def=$(DOC_PICTURE_DEF_hsb_page_manager);; \
+	    *) def=$(DOC_PICTURE_DEF_hsb_top);; \
+	  esac; \
+	  env QT_QPA_PLATFORM=offscreen DEF=$$def IMAGE=doc/layout_$$level.png RESOLUTION=0.25 \
 	    $${lefs:+"PARTITION_LEFS=$$lefs"} \
 	    $(PICTURE) -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_DIR)/$$level/doc_picture.log 2>&1 || exit 1; \
 	done
