@@ -51,3 +51,8 @@ r1,2026-12-21,c713fbd,hsb_lane,route,-39.2,-233.4,-1.4,0,0,,
 r1,2026-12-21,c713fbd,hsb_lane,eco,-38.5,-75.0,1.6,0,0,9073.6,4 failing ends from slot inputs
 r1,2026-12-21,c713fbd,hsb_page_manager,route,-5.6,-11.2,-3.1,0,0,,
 r1,2026-12-21,c713fbd,hsb_page_manager,eco,4.6,0.0,10.4,0,0,1375.8,
+r2,2026-12-21,c713fbd,hsb_top,global_route,-385.4,-212800.2,1.0,31,,,partition views from the eco stage; 10% reserve
+r2,2026-12-21,d551e93,hsb_top,place,-1245.6,-126963.1,,,,,regions for the side stations; dropped
+r2,2026-12-21,3f57dd0,hsb_top,place,51.3,0.0,,0,,,placement density 0.45
+r2,2026-12-21,3f57dd0,hsb_top,cts,-55.6,-1852.0,6.8,,,,
+r2,2026-12-21,3f57dd0,hsb_top,global_route,-226.3,-55618.8,3.2,0,,,no reserve; tightest area 142% of detailed capacity
