@@ -79,6 +79,13 @@ nothing opened the slot gate when enable changed. The slot gate now opens for on
      - -75.0
      - 1.6
      - 0
+   * - lane
+     - 3f57dd0
+     - eco
+     - 0.6
+     - 0
+     - 6.6
+     - 0
    * - page manager
      - 61971b6
      - global route
@@ -100,6 +107,13 @@ nothing opened the slot gate when enable changed. The slot gate now opens for on
      - 0
      - 10.4
      - 0
+   * - page manager
+     - 3f57dd0
+     - eco
+     - 5.1
+     - 0
+     - 11.2
+     - 0
 
 Both partitions route with no DRC violation from the router. At commit c713fbd the lane has 4 failing ends, all
 from a slot input to the slot stations and their root gate, which ``slot_in_valid`` enables. The page manager's
@@ -107,5 +121,11 @@ whole sign-off (commit e2f0db8 with the unread message bits listed) passed 26 ch
 where the side station's assertion fired on the random start state before the reset had reached it; that was
 mended in commits c764161 and 08c690e.
 
-Not settled: the lane's slot gate enable from ``slot_in_valid`` (about -40 ps at sign-off), and the top, which
-is the subject of run r2.
+The lane's last misses were the slot gate's enable from ``slot_in_valid`` (-40 ps at sign-off) and the hold
+buffers that the receiving stations' control registers got once all slot hold sat at the receiver. The slot
+stations now run on the free clock (commit 715bf73), slot data keeps its hold at the receiver while valid and
+ready keep theirs at the sender (commit 9db2016), and the partitions' m5 straps are twice as dense, which the
+lane's IR drop asked for (commit e1194af). The lane then met setup after its eco stage, +0.6 ps, with hold at
++6.6 ps (commit 3f57dd0).
+
+Not settled: the top, which is the subject of run r2.

@@ -56,3 +56,13 @@ r2,2026-12-21,d551e93,hsb_top,place,-1245.6,-126963.1,,,,,regions for the side s
 r2,2026-12-21,3f57dd0,hsb_top,place,51.3,0.0,,0,,,placement density 0.45
 r2,2026-12-21,3f57dd0,hsb_top,cts,-55.6,-1852.0,6.8,,,,
 r2,2026-12-21,3f57dd0,hsb_top,global_route,-226.3,-55618.8,3.2,0,,,no reserve; tightest area 142% of detailed capacity
+r1,2026-12-21,3f57dd0,hsb_lane,place,-12.4,-15.3,,0,,8216.1,
+r1,2026-12-21,3f57dd0,hsb_lane,cts,-0.4,-0.4,-2.5,,,8723.8,
+r1,2026-12-21,3f57dd0,hsb_lane,global_route,-8.7,-38.0,7.0,0,,9044.3,
+r1,2026-12-21,3f57dd0,hsb_lane,route,-4.4,-20.1,0.7,,0,9044.3,
+r1,2026-12-21,3f57dd0,hsb_lane,eco,0.6,0.0,6.6,,0,9045.8,slot stations on the free clock; slot hold split; m5 at 2.16 um
+r1,2026-12-21,3f57dd0,hsb_page_manager,place,48.6,0.0,,0,,1246.9,
+r1,2026-12-21,3f57dd0,hsb_page_manager,cts,0.3,0.0,10.0,,,1316.1,
+r1,2026-12-21,3f57dd0,hsb_page_manager,global_route,6.2,0.0,10.2,0,,1396.5,
+r1,2026-12-21,3f57dd0,hsb_page_manager,route,6.1,0.0,4.1,,0,1396.5,
+r1,2026-12-21,3f57dd0,hsb_page_manager,eco,5.1,0.0,11.2,,0,1412.6,
