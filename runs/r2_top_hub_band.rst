@@ -57,7 +57,8 @@ were dropped. Spread at 0.45, the hub's cells move along the band and the repair
 
 Detailed routing of the top did not converge in the time of this run. At 0.60 it stood at 6,100 violations after
 eight iterations and 62 minutes, mostly shorts and spacing in the band's middle (x = 150 to 450 um, y = 250 to
-300 um), where the hub sits under the AXI pins; at 0.45 it began at 131,816. The top therefore stops at global
+300 um), where the hub sits under the AXI pins; at 0.45 it began at 131,816 and stood at 46,961 after four
+iterations and 22 minutes, when it was stopped to leave the machine to the partitions' sign-off. The top therefore stops at global
 route in continuous integration, and has no GDS and no whole sign-off yet.
 
 Not tried yet: a register stage of its own for each lane's read data, placed by the floorplan over the lane, which
