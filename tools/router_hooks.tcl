@@ -10,7 +10,7 @@ set_signoff_parts -noise_cures 0
 set_opt_config -area_per_period 20 -close_reachable 1 -keep_port_buffers 1
 
 # repair of the routed design on its extracted wires, with new routes, rounds that lose undone
-proc router_routed_repair {platform hold_margin} {
-  repair_routed_timing -rounds 4 -hold_margin $hold_margin \
+proc router_routed_repair {platform hold_margin {setup_margin 0}} {
+  repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 }
