@@ -17,11 +17,12 @@ set_dont_use $repair_dont_use
 remove_fillers
 if {[info commands router_routed_repair] ne ""} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-  router_routed_repair $platform $hold_margin
+  # sign-off's own extraction read the lane 2.6 ps worse than this stage did, so setup keeps 10 ps
+  router_routed_repair $platform $hold_margin 10
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 } else {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 10
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
