@@ -80,7 +80,8 @@
       "+test=pages_short",
       "+test=prepare_cancel",
       "+test=new_data_reuse",
-      "+test=rules"
+      "+test=rules",
+      "+test=prepare_rounds"
     ]
   },
   "spec": "doc/spec.rst",

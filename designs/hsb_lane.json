@@ -60,7 +60,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=one_lane_retx",
+      "+test=ack_race",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=pages_short",
+      "+test=prepare_cancel",
+      "+test=new_data_reuse",
+      "+test=rules",
+      "+test=prepare_rounds"
     ]
   },
   "spec": "doc/spec.rst",

@@ -628,6 +628,7 @@ module hsb_tb;
     descriptor.alternatives = posts;
     chain_states_after(entry, descriptor);
     entry.prepared = 0;
+    entry.cancelled = 1;
     entry.acquired = 0;
     entry.held_acks = 0;
     entry.base.delete();
@@ -854,6 +855,20 @@ module hsb_tb;
                                block.name(), hex128(seen), hex128(expected)));
       block.finalized = 1;
       outstanding_blocks--;
+      return;
+    end
+
+    // new data goes on while its descriptor is busy elsewhere, and only its last beat waits
+    if (block.base.size() == 0 && block.new_data && beat < block.beats - 1) begin
+      expected = block.beat_data(beat);
+      if (seen !== expected) begin
+        block.mismatches++;
+        if (block.mismatches <= 3)
+          report_error($sformatf("lane %0d beat %0d of %s: LLRs %s, expected %s (new data, descriptor busy)", lane,
+                                 beat, block.name(), hex128(seen), hex128(expected)));
+      end
+      for (int i = 0; i < 16; i++)
+        block.delivered[16 * beat + i] = seen[8 * i +: 8];
       return;
     end
 
@@ -1194,8 +1209,33 @@ module hsb_tb;
       resolve_by_read(block, owner);
   endfunction
 
+  // every core output comes from a register, so none may move between rising edges of clk
+  wire [1276:0] core_outputs = {decoder_valid, decoder_llr, decoder_first, decoder_last, decoder_tag, demap_ready,
+                                feedback_ready, axi_arvalid, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst,
+                                axi_rready, axi_awvalid, axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst,
+                                axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready};
+  logic [1276:0] outputs_at_fall = '0;
+  logic reset_at_fall = 0;
+  bit stability_reported = 0;
+
+  always @(negedge clk) begin
+    outputs_at_fall = core_outputs;
+    reset_at_fall = rst_n;
+  end
+
+  function automatic void check_stable();
+    if (stability_reported || !rst_n || !reset_at_fall || reset_release_cycle < 0 || reset_low_cycles != 0)
+      return;
+    if (core_outputs !== outputs_at_fall) begin
+      stability_reported = 1;
+      report_error($sformatf("core outputs changed between rising edges of clk (bits %h)",
+                             core_outputs ^ outputs_at_fall));
+    end
+  endfunction
+
   // per-cycle bench process
   always @(posedge clk) begin
+    check_stable();
     cycle++;
 
     if (!rst_n)
@@ -1329,7 +1369,8 @@ module hsb_tb;
       return 0;
     if (!block.race_ok && cycle - descriptor.ack_cycle < RACE_WINDOW)
       return 0;
-    if (block.prepare_sent && !block.race_ok && (!block.prepared || cycle < block.prepare_cycle + 32))
+    if (block.prepare_sent && !block.race_ok && !block.cancelled &&
+        (!block.prepared || cycle < block.prepare_cycle + 32))
       return 0;
     return 1;
   endfunction
@@ -1948,6 +1989,7 @@ module hsb_tb;
       "prepare_cancel": test_prepare_cancel();
       "new_data_reuse": test_new_data_reuse();
       "rules": test_rules();
+      "prepare_rounds": test_prepare_rounds();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -2554,6 +2596,12 @@ module hsb_tb;
       void'(send_block(i % 4, 84 + i, 0, 2 + 2 * stream_below(7, 20), PROFILE_MIXED));
     drain();
 
+    // a descriptor of each half of a word in every descriptor SRAM, the later ones with high page numbers
+    for (int sram = 0; sram < 8; sram++)
+      for (int half = 0; half < 2; half++)
+        void'(send_block((2 * sram + half) % 4, 512 * sram + 100 + half, 0, 2, PROFILE_MIXED));
+    drain();
+
     // ACK a run of descriptors, retransmit each of them into the freed pages, and ACK them again
     for (int i = 100; i < 400; i++)
       send_ack(i);
@@ -2636,6 +2684,25 @@ module hsb_tb;
     if (waiting.first_out >= 0)
       report_error("retransmission of descriptor 4 delivered while descriptor 4 was prepared on lane 2");
     block = send_block(2, 7, 0, 400, PROFILE_MIXED);
+    wait_final(waiting);
+    wait_final(block);
+
+    // new data on a descriptor prepared on another lane runs until its write-back buffer is full, and its last
+    // beat waits for the release
+    wait_released(waiting);
+    phantom = send_prepare_only(2, 4);
+    while (!phantom.acquired)
+      @(negedge clk);
+    wait_cycles(40);
+    waiting = make_block(3, 4, 1, 800, PROFILE_LARGE);
+    waiting.skip_gate = 1;
+    queue_block(waiting);
+    wait_cycles(2000);
+    if (waiting.finalized)
+      report_error("last beat of new data on descriptor 4 delivered while descriptor 4 was prepared on lane 2");
+    $display("INFO %0d of %0d beats of %s taken while its descriptor was prepared on lane 2", waiting.accepted,
+             waiting.beats, waiting.name());
+    block = send_block(2, 8, 0, 200, PROFILE_MIXED);
     wait_final(waiting);
     wait_final(block);
 
@@ -2752,6 +2819,8 @@ module hsb_tb;
   task automatic test_rules();
     hsb_tb_block block;
     hsb_tb_block pair [4];
+    hsb_tb_block queued [12];
+    int target;
 
     memory_latency_min = 4;
     memory_latency_max = 40;
@@ -2834,6 +2903,35 @@ module hsb_tb;
       void'(send_block(i, 62 + i, 0, 120, PROFILE_MIXED));
     drain();
 
+    // an ACK for a busy descriptor at either end of the table waits for the release and frees the new chain, also
+    // while the prefetchers keep twelve more descriptors busy
+    for (int end_index = 0; end_index < 2; end_index++) begin
+      target = end_index == 0 ? 0 : DESCRIPTOR_COUNT - 1;
+      for (int i = 0; i < 12; i++)
+        void'(send_block(i % 4, 80 + i, 1, 8, PROFILE_MIXED));
+      void'(send_block(0, target, 1, 64, PROFILE_MIXED));
+      drain();
+      for (int i = 0; i < 12; i++) begin
+        queued[i] = make_block(i % 4, 80 + i, 0, 8, PROFILE_MIXED);
+        send_prepare(queued[i]);
+      end
+      for (int i = 0; i < 12; i++)
+        while (!queued[i].acquired)
+          @(negedge clk);
+      block = make_block(1, target, 1, 300, PROFILE_MIXED);
+      queue_block(block);
+      while (block.first_out < 0)
+        @(negedge clk);
+      wait_cycles(60);
+      send_ack(target);
+      wait_final(block);
+      for (int i = 0; i < 12; i++)
+        queue_block(queued[i]);
+      drain();
+      void'(send_block(2, target, 0, 64, PROFILE_MIXED));
+      drain();
+    end
+
     // messages
     queue_message(0, 70, 0, null);
     queue_message(4, 71, 0, null);
@@ -2867,6 +2965,137 @@ module hsb_tb;
     drain();
     void'(send_block(0, 66, 0, 8, PROFILE_MIXED));
   endtask
+
+  // rounds of prepared blocks on every lane: the queues wrap, blocks come in order or out of it, and unprepared
+  // blocks among them cancel the prepared ones ahead
+  localparam int ROUND_POOL_FIRST = 1000;
+  localparam int ROUND_POOL_SIZE = 12;
+
+  function automatic int round_beats();
+    if (stream_below(7, 100) < 80)
+      return 2 + 2 * stream_below(7, 32);
+    return 66 + 2 * stream_below(7, 168);
+  endfunction
+
+  function automatic int round_descriptor(input int lane, input int slot);
+    return ROUND_POOL_FIRST + 16 * lane + slot;
+  endfunction
+
+  task automatic test_prepare_rounds();
+    hsb_tb_block last [4][ROUND_POOL_SIZE];
+    hsb_tb_block round [4][$];
+    hsb_tb_block block;
+    hsb_tb_block swap;
+    int used [$];
+    int slot;
+    int count;
+    int pick;
+
+    memory_latency_min = 8;
+    memory_latency_max = 60;
+    memory_ready_percent = 85;
+    decoder_ready_percent = 80;
+    demap_gap_percent = 10;
+    cycle_limit = 150000;
+    power_on();
+    start_core(1);
+
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < ROUND_POOL_SIZE; k++)
+        last[lane][k] = send_block(lane, round_descriptor(lane, k), 1, round_beats(), PROFILE_MIXED);
+    drain();
+
+    for (int number = 0; number < 16; number++) begin
+      // up to four prepared on each lane, on descriptors whose last block has been released
+      for (int lane = 0; lane < 4; lane++) begin
+        round[lane].delete();
+        used.delete();
+        count = stream_below(7, 5);
+        for (int attempt = 0; attempt < 24 && used.size() < count; attempt++) begin
+          slot = stream_below(7, ROUND_POOL_SIZE);
+          if (!(slot inside {used}) && last[lane][slot].released &&
+              round_slot_quiet(round_descriptor(lane, slot)))
+            used.push_back(slot);
+        end
+        foreach (used[i]) begin
+          block = make_block(lane, round_descriptor(lane, used[i]), 0, round_beats(), PROFILE_MIXED);
+          block.ack_when_final = stream_below(7, 100) < 10;
+          send_prepare(block);
+          round[lane].push_back(block);
+          last[lane][used[i]] = block;
+        end
+      end
+      for (int lane = 0; lane < 4; lane++)
+        foreach (round[lane][i])
+          while (!round[lane][i].prepared)
+            @(negedge clk);
+      wait_cycles(64 + stream_below(7, 300));
+
+      // the prepared blocks in order or shuffled, with up to two unprepared ones anywhere among them
+      for (int lane = 0; lane < 4; lane++) begin
+        if (stream_below(7, 100) < 60)
+          for (int i = round[lane].size() - 1; i > 0; i--) begin
+            pick = stream_below(7, i + 1);
+            swap = round[lane][i];
+            round[lane][i] = round[lane][pick];
+            round[lane][pick] = swap;
+          end
+        count = stream_below(7, 3);
+        for (int attempt = 0; attempt < 24 && count > 0; attempt++) begin
+          slot = stream_below(7, ROUND_POOL_SIZE);
+          if (round_slot_taken(round[lane], round_descriptor(lane, slot)) ||
+              !round_slot_quiet(round_descriptor(lane, slot)))
+            continue;
+          block = make_block(lane, round_descriptor(lane, slot), stream_below(7, 2), round_beats(), PROFILE_MIXED);
+          round[lane].insert(stream_below(7, round[lane].size() + 1), block);
+          last[lane][slot] = block;
+          count--;
+        end
+        foreach (round[lane][i]) begin
+          queue_block(round[lane][i]);
+          if (stream_below(7, 100) < 15)
+            send_lone(lane, stream_below(7, 2));
+        end
+      end
+      for (int lane = 0; lane < 4; lane++)
+        foreach (round[lane][i])
+          wait_final(round[lane][i]);
+
+      // an unprepared block of the next round may find its descriptor still being written back, so the lanes
+      // are left to go idle only every fourth round, which then sets another width
+      if (number % 4 == 3) begin
+        drain();
+        set_control(1 + stream_below(7, 7), 1);
+        $display("INFO prepared round %0d done at cycle %0d", number, cycle);
+      end
+    end
+    drain();
+
+    // every chain of the pools as stored, then every chain freed
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < ROUND_POOL_SIZE; k++) begin
+        block = last[lane][k];
+        void'(send_block(lane, round_descriptor(lane, k), 0, block.beats, PROFILE_SMALL));
+      end
+    drain();
+    check_registers(1);
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < ROUND_POOL_SIZE; k++)
+        send_ack(round_descriptor(lane, k));
+  endtask
+
+  // no message on its way and no block waiting, so that the bench knows what it holds
+  function automatic bit round_slot_quiet(input int index);
+    return pending_messages[index] == 0 && descriptors[index].user == null && descriptors[index].waiters_size() == 0 &&
+           cycle - descriptors[index].ack_cycle >= RACE_WINDOW;
+  endfunction
+
+  function automatic bit round_slot_taken(input hsb_tb_block blocks [$], input int index);
+    foreach (blocks[i])
+      if (blocks[i].descriptor == index)
+        return 1;
+    return 0;
+  endfunction
 
   initial begin
     longint unsigned seed_value;

@@ -37,6 +37,7 @@ class hsb_tb_block;
   // prefetch and descriptor ownership
   bit prepare_sent;
   bit prepared;
+  bit cancelled;
   longint prepare_cycle;
   bit activated;
   bit acquired;
@@ -84,6 +85,7 @@ class hsb_tb_block;
     this.last_out = -1;
     this.worst_latency = 0;
     this.prepare_cycle = -1;
+    this.cancelled = 0;
     this.then_prepare = null;
     this.result = null;
     this.width_max = 6;
