@@ -66,3 +66,6 @@ r1,2026-12-21,3f57dd0,hsb_page_manager,cts,0.3,0.0,10.0,,,1316.1,
 r1,2026-12-21,3f57dd0,hsb_page_manager,global_route,6.2,0.0,10.2,0,,1396.5,
 r1,2026-12-21,3f57dd0,hsb_page_manager,route,6.1,0.0,4.1,,0,1396.5,
 r1,2026-12-21,3f57dd0,hsb_page_manager,eco,5.1,0.0,11.2,,0,1412.6,
+ci,2026-12-21,9e10a95,hsb_lane,eco,7.8,0.0,3.4,,0,,continuous-integration dry run from a fresh clone; equal to the local run
+ci,2026-12-21,9e10a95,hsb_page_manager,eco,10.8,0.0,11.2,,0,,continuous-integration dry run from a fresh clone; equal to the local run
+ci,2026-12-21,9e10a95,hsb_top,global_route,-265.9,,0.9,0,,,continuous-integration dry run; partition views from the eco with 10 ps in hand
