@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
+include checks/power_timing.mk
 
 # sign-off of the sources and testbench at every level, as in continuous integration
 .PHONY: bench $(addprefix bench-,$(LEVELS))
