@@ -2,31 +2,31 @@ name,figure,value
 hsb_lane,bench_combine_slices,4
 hsb_lane,bench_llr_latency_cycles,6
 hsb_lane,bench_llrs_per_cycle,15.99
-hsb_lane,cell_area_um2,9073.62
+hsb_lane,cell_area_um2,9046.31
 hsb_lane,core_area_um2,27377.7
 hsb_lane,die_area_um2,28106.5
 hsb_lane,excepted_endpoints,0
 hsb_lane,exceptions,2
-hsb_lane,hold_slack_ns,0.008026
+hsb_lane,hold_slack_ns,0.004009
 hsb_lane,llrs_per_slice_cycle,3.9975
 hsb_lane,period_ns,0.678
-hsb_lane,power_mw,79.8063
-hsb_lane,setup_slack_ns,-0.040443
-hsb_lane,synth_cells,36201
-hsb_lane,timed_endpoints,65138
-hsb_lane,wire_length_um,576952
+hsb_lane,power_mw,79.067
+hsb_lane,setup_slack_ns,0.007515
+hsb_lane,synth_cells,36093
+hsb_lane,timed_endpoints,65132
+hsb_lane,wire_length_um,573704
 hsb_page_manager,bench_combine_slices,4
 hsb_page_manager,bench_llr_latency_cycles,6
 hsb_page_manager,bench_llrs_per_cycle,15.99
-hsb_page_manager,cell_area_um2,1383.32
+hsb_page_manager,cell_area_um2,1412.48
 hsb_page_manager,core_area_um2,15564.4
 hsb_page_manager,die_area_um2,16329.6
 hsb_page_manager,excepted_endpoints,0
 hsb_page_manager,exceptions,2
-hsb_page_manager,hold_slack_ns,0.01105
+hsb_page_manager,hold_slack_ns,0.009398
 hsb_page_manager,period_ns,0.678
-hsb_page_manager,power_mw,52.3823
-hsb_page_manager,setup_slack_ns,0.027212
-hsb_page_manager,synth_cells,6552
+hsb_page_manager,power_mw,52.4914
+hsb_page_manager,setup_slack_ns,0.008951
+hsb_page_manager,synth_cells,6701
 hsb_page_manager,timed_endpoints,9718
-hsb_page_manager,wire_length_um,148270
+hsb_page_manager,wire_length_um,149140
