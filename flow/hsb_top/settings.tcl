@@ -26,5 +26,5 @@ set hold_margin 10
 # 10% reserve all had free tracks
 set route_adjustment 0.0
 # a global route that misses setup by more than this is not routed in detail; the first pass takes the
-# top to GDS with the read path to the lanes still missed by some 390 ps, which signoff/pending lists
+# top to GDS with the read path to the lanes still missed by 226 to 266 ps, which signoff/pending lists
 set route_wns_floor_ps -450
