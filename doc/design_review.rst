@@ -20,8 +20,9 @@ run yet is marked "planned".
        about 400 bits a cycle needed by four lanes at 6 bits; the write-back buffers fill and throughput falls to
        about 10 LLRs a cycle.
      - serious
-     - One-line write bursts, each line assembled in a 512-bit register at its side station, AW and W issued for a
-       complete line, alternating between the sides (1 line a cycle against 0.8 needed).
+     - One-line write bursts, each line assembled in a 512-bit register for its side at the port (the side station
+       passes its two halves over the hub band), AW and W issued for a complete line, alternating between the
+       sides (1 line a cycle against 0.8 needed).
      - bench run ``workload`` (four lanes at 6 bits, throughput goal)
    * - DR2
      - An ACK during a chain walk, or after combining but before the descriptor update, frees pages that are still

@@ -274,16 +274,21 @@ Top
 ---
 
 The AXI hub has a side station for lanes 0 and 1 (west) and one for lanes 2 and 3 (east). Each merges its lanes'
-AR requests and their writes, and assembles each written line from its two halves in a 512-bit register. The port
-issues AW and W together for a complete line and alternates between the sides when both hold one. R is registered
+AR requests and their writes, and passes a line's two halves to the port one after the other, holding one lane
+from its low half to its high half, so that the hub band carries a half line (256 bits with its address) for
+each side. The port keeps each side's low half in a 256-bit register and forms the 512-bit line when the high
+half arrives. It issues AW and W together for a complete line and alternates between the sides when both hold
+one, so W can carry a line every cycle while each side delivers one every second cycle. R is registered
 at the port and broadcast to the side stations and lanes with a valid for each lane, selected by RID; B is routed
 by BID. AXI R data at the north pins reaches the farthest lane's prefetch buffer in 4 cycles (port register, side
 station, lane entry register, SRAM write), against a bound of 6, when the buffer is free. A beat that meets an
 unpacker read of the same single-port buffer waits in the line FIFO, and the read-latency bench measured up to
 9 cycles while a block was being unpacked; this is an open item.
 
-Every top-level bus hop is a registered station with a skid buffer (``hsb_bus_station``). The AHB bridge runs on
-``hclk`` and passes each access to the core domain by a request and acknowledge handshake through two-stage
+Every top-level bus hop is a registered station with a skid buffer. The hub's stations run on the free clock and
+load their data registers only with a beat (``hsb_quiet_station``), so that synthesis gates those registers shut
+while the bus is idle; the feedback station has a root gate of its own (``hsb_bus_station``). The AHB bridge runs
+on ``hclk`` and passes each access to the core domain by a request and acknowledge handshake through two-stage
 synchronizers.
 
 Clocks and reset
@@ -316,13 +321,15 @@ phase until that reset has ended, so a transfer in the first cycle after ``hrese
 Idle power
 ~~~~~~~~~~
 
-Each lane has root clock gates: the datapath (enabled while a block is active or its pipeline holds data) and
-the AXI and page-manager port registers (enabled by their valids). The slot stations run on the free clock, and
-synthesis gates each entry by the station's own write pointer, so the empty entry that waits for the next beat
-is clocked while the lane is idle. The page manager gates its tables and its response registers. No clock gate
-has a constant enable. Synthesis adds finer gates. With the clock running and no traffic, only the clock up to
-the root gates, the ungated port registers, the slot entries that wait and leakage draw power; the limit is 15%
-of the standard-cell power at full load.
+Each lane has root clock gates: the datapath (enabled while a block is active or its pipeline holds data) and the
+AXI and page-manager port registers (enabled by their valids). The slot stations run on the free clock, and
+synthesis gates each entry by the station's own write pointer, so the empty entry that waits for the next beat is
+clocked while the lane is idle. The page manager gates its tables and its response registers. The top's AXI hub has
+no root gate, since its enable would gather valids from the lanes' pins and from across the hub band while its
+clock pin sits a tree above the gated registers; its stations' data registers and its R and B port registers are
+gated by their beats. No clock gate has a constant enable. Synthesis adds finer gates. With the clock running and
+no traffic, only the clock up to the root gates, the ungated port registers, the slot entries that wait and leakage
+draw power; the limit is 15% of the standard-cell power at full load.
 
 A gate's clock pin sits one or more tree levels above its registers, and the gate needs about 75 ps of setup at
 the slow corner, so an enable must settle some 250 ps before the edge. A valid or ready that comes from a port

@@ -58,6 +58,7 @@ module hsb_axi_hub
   localparam int AR_ENTRY_BITS = 1 + ADDR_BITS + 4;
   localparam int AR_PORT_BITS = 2 + ADDR_BITS + 4;
   localparam int LINE_ENTRY_BITS = 1 + ADDR_BITS + LINE_BITS;
+  localparam int HALF_ENTRY_BITS = 2 + ADDR_BITS + HALF_LINE_BITS;
   // A lane has at most 40 read beats outstanding. Its writes are limited only by the memory
   // latency, so their count is given room for 1,023 lines.
   localparam int READ_COUNT_BITS = 6;
@@ -66,8 +67,6 @@ module hsb_axi_hub
   localparam logic [1:0] BURST_INCR = 2'b01;
 
   logic                                port_rst_n_q;
-  logic                                port_clk;
-  logic                                port_clock_enable;
   logic                                r_clk;
   logic                                b_clk;
   logic                                line_out_clk;
@@ -78,11 +77,12 @@ module hsb_axi_hub
   logic [SIDES-1:0]                    side_ar_lane;
   logic [SIDES-1:0][ADDR_BITS-1:0]     side_ar_addr;
   logic [SIDES-1:0][3:0]               side_ar_len;
-  logic [SIDES-1:0]                    side_line_valid;
-  logic [SIDES-1:0]                    side_line_ready;
-  logic [SIDES-1:0]                    side_line_lane;
-  logic [SIDES-1:0][ADDR_BITS-1:0]     side_line_addr;
-  logic [SIDES-1:0][LINE_BITS-1:0]     side_line_data;
+  logic [SIDES-1:0]                    side_half_valid;
+  logic [SIDES-1:0]                    side_half_ready;
+  logic [SIDES-1:0]                    side_half_lane;
+  logic [SIDES-1:0]                    side_half_high;
+  logic [SIDES-1:0][ADDR_BITS-1:0]     side_half_addr;
+  logic [SIDES-1:0][HALF_LINE_BITS-1:0] side_half_data;
   logic [SIDES-1:0][LINE_BITS-1:0]     side_r_data;
   logic [SIDES-1:0]                    side_r_last;
   logic [SIDES-1:0]                    side_r_error;
@@ -92,10 +92,16 @@ module hsb_axi_hub
   logic [SIDES-1:0]                    ar_entry_ready;
   logic [SIDES-1:0][AR_ENTRY_BITS-1:0] ar_entry;
   logic [SIDES-1:0]                    ar_station_holding;
+  logic [SIDES-1:0]                    half_entry_valid;
+  logic [SIDES-1:0]                    half_entry_ready;
+  logic [SIDES-1:0][HALF_ENTRY_BITS-1:0] half_entry;
+  logic [SIDES-1:0]                    low_valid_q;
+  logic [SIDES-1:0]                    low_lane_q;
+  logic [SIDES-1:0][ADDR_BITS-1:0]     low_addr_q;
+  logic [SIDES-1:0][HALF_LINE_BITS-1:0] low_data_q;
   logic [SIDES-1:0]                    line_entry_valid;
   logic [SIDES-1:0]                    line_entry_ready;
   logic [SIDES-1:0][LINE_ENTRY_BITS-1:0] line_entry;
-  logic [SIDES-1:0]                    line_station_holding;
 
   logic                                ar_turn_q;
   logic                                ar_pick;
@@ -171,11 +177,12 @@ module hsb_axi_hub
     .ar_lane(side_ar_lane[0]),
     .ar_addr(side_ar_addr[0]),
     .ar_len(side_ar_len[0]),
-    .line_valid(side_line_valid[0]),
-    .line_ready(side_line_ready[0]),
-    .line_lane(side_line_lane[0]),
-    .line_addr(side_line_addr[0]),
-    .line_data(side_line_data[0]),
+    .half_valid(side_half_valid[0]),
+    .half_ready(side_half_ready[0]),
+    .half_lane(side_half_lane[0]),
+    .half_high(side_half_high[0]),
+    .half_addr(side_half_addr[0]),
+    .half_data(side_half_data[0]),
     .r_valid(r_hit[1:0]),
     .r_data(r_data_q),
     .r_last(r_last_q),
@@ -208,11 +215,12 @@ module hsb_axi_hub
     .ar_lane(side_ar_lane[1]),
     .ar_addr(side_ar_addr[1]),
     .ar_len(side_ar_len[1]),
-    .line_valid(side_line_valid[1]),
-    .line_ready(side_line_ready[1]),
-    .line_lane(side_line_lane[1]),
-    .line_addr(side_line_addr[1]),
-    .line_data(side_line_data[1]),
+    .half_valid(side_half_valid[1]),
+    .half_ready(side_half_ready[1]),
+    .half_lane(side_half_lane[1]),
+    .half_high(side_half_high[1]),
+    .half_addr(side_half_addr[1]),
+    .half_data(side_half_data[1]),
     .r_valid(r_hit[3:2]),
     .r_data(r_data_q),
     .r_last(r_last_q),
@@ -228,39 +236,21 @@ module hsb_axi_hub
     assign lane_b_error[lane] = side_b_error[lane / 2];
   end
 
-  // port reset and clock gate
+  // port reset
+  // The port runs on the free clock: a root gate's enable would gather the side stations' valids from
+  // across the hub band, and its clock pin sits a tree below the registers it gates, which left no time
+  // for it. Synthesis gates the registers that load with a valid, and the entry stations load their
+  // data registers only with a beat.
   always_ff @(posedge clk) begin
     port_rst_n_q <= rst_n;
   end
 
-  assign port_clock_enable = !port_rst_n_q
-                           | !response_open_q
-                           | (|ar_station_holding)
-                           | (|line_station_holding)
-                           | (|side_ar_valid)
-                           | (|side_line_valid)
-                           | ar_port_holding
-                           | ar_issued_q
-                           | aw_pending_q
-                           | w_pending_q
-                           | line_skid_valid_q
-                           | aw_issued_q
-                           | r_valid_q
-                           | b_valid_q;
-
-  hsb_clock_gate u_port_gate (
-    .clk(clk),
-    .enable(port_clock_enable),
-    .scan_en(scan_en),
-    .gated_clk(port_clk)
-  );
-
   // port entry stations, one for each side
   for (genvar side = 0; side < SIDES; side++) begin : gen_side
-    hsb_bus_station #(
+    hsb_quiet_station #(
       .WIDTH(AR_ENTRY_BITS)
     ) u_ar_station (
-      .clk(port_clk),
+      .clk(clk),
       .rst_n(port_rst_n_q),
       .in_valid(side_ar_valid[side]),
       .in_ready(side_ar_ready[side]),
@@ -271,19 +261,56 @@ module hsb_axi_hub
       .holding(ar_station_holding[side])
     );
 
-    hsb_bus_station #(
-      .WIDTH(LINE_ENTRY_BITS)
-    ) u_line_station (
-      .clk(port_clk),
+    hsb_quiet_station #(
+      .WIDTH(HALF_ENTRY_BITS)
+    ) u_half_station (
+      .clk(clk),
       .rst_n(port_rst_n_q),
-      .in_valid(side_line_valid[side]),
-      .in_ready(side_line_ready[side]),
-      .in_data({side_line_lane[side], side_line_addr[side], side_line_data[side]}),
-      .out_valid(line_entry_valid[side]),
-      .out_ready(line_entry_ready[side]),
-      .out_data(line_entry[side]),
-      .holding(line_station_holding[side])
+      .in_valid(side_half_valid[side]),
+      .in_ready(side_half_ready[side]),
+      .in_data({side_half_lane[side], side_half_high[side], side_half_addr[side], side_half_data[side]}),
+      .out_valid(half_entry_valid[side]),
+      .out_ready(half_entry_ready[side]),
+      .out_data(half_entry[side]),
+      .holding()
     );
+
+    // line assembly: a low half waits in its register and the high half behind it completes the
+    // line, which the port takes straight from the station
+    logic half_is_high;
+
+    assign half_is_high = half_entry[side][HALF_ENTRY_BITS-2];
+    assign line_entry_valid[side] = half_entry_valid[side] & half_is_high;
+    assign half_entry_ready[side] = !half_is_high | line_entry_ready[side];
+    assign line_entry[side] = {low_lane_q[side], low_addr_q[side],
+                               half_entry[side][HALF_LINE_BITS-1:0], low_data_q[side]};
+
+    always_ff @(posedge clk) begin
+      if (!port_rst_n_q) begin
+        low_valid_q[side] <= 1'b0;
+      end else if (half_entry_valid[side] && !half_is_high) begin
+        low_valid_q[side] <= 1'b1;
+      end else if (line_entry_valid[side] && line_entry_ready[side]) begin
+        low_valid_q[side] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (half_entry_valid[side] && !half_is_high) begin
+        low_lane_q[side] <= half_entry[side][HALF_ENTRY_BITS-1];
+        low_addr_q[side] <= half_entry[side][HALF_LINE_BITS +: ADDR_BITS];
+        low_data_q[side] <= half_entry[side][HALF_LINE_BITS-1:0];
+      end
+    end
+
+`ifndef SYNTHESIS
+    // the side station sends a line's low half, then its high half
+    always_ff @(posedge clk) begin
+      if (gen_lane_port[0].reset_seen && port_rst_n_q && half_entry_valid[side]) begin
+        assert (low_valid_q[side] == half_is_high);
+      end
+    end
+`endif
   end
 
   // read requests, alternating between the sides
@@ -291,7 +318,7 @@ module hsb_axi_hub
   assign ar_entry_ready[0] = ar_port_ready & !ar_pick;
   assign ar_entry_ready[1] = ar_port_ready & ar_pick;
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (!port_rst_n_q) begin
       ar_turn_q <= 1'b0;
     end else if (ar_port_ready && (|ar_entry_valid)) begin
@@ -300,10 +327,10 @@ module hsb_axi_hub
   end
 
   // arready loads only the output station and the issue record
-  hsb_bus_station #(
+  hsb_quiet_station #(
     .WIDTH(AR_PORT_BITS)
   ) u_ar_port (
-    .clk(port_clk),
+    .clk(clk),
     .rst_n(port_rst_n_q),
     .in_valid(|ar_entry_valid),
     .in_ready(ar_port_ready),
@@ -314,7 +341,7 @@ module hsb_axi_hub
     .holding(ar_port_holding)
   );
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (!port_rst_n_q) begin
       ar_issued_q <= 1'b0;
     end else begin
@@ -330,7 +357,7 @@ module hsb_axi_hub
   assign line_entry_ready[1] = line_in_ready_q & w_pick;
   assign line_accept = line_in_valid & line_in_ready_q;
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (!port_rst_n_q) begin
       w_turn_q <= 1'b0;
     end else if (line_accept) begin
@@ -344,7 +371,7 @@ module hsb_axi_hub
   assign line_taken = (!aw_pending_q | axi_awready) & (!w_pending_q | axi_wready);
   assign line_skid_next = !line_taken & (line_skid_valid_q | line_accept);
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (!port_rst_n_q) begin
       aw_pending_q <= 1'b0;
       w_pending_q <= 1'b0;
@@ -367,14 +394,14 @@ module hsb_axi_hub
   end
 
   hsb_clock_gate u_line_out_gate (
-    .clk(port_clk),
+    .clk(clk),
     .enable(line_taken & (line_skid_valid_q | line_in_valid)),
     .scan_en(scan_en),
     .gated_clk(line_out_clk)
   );
 
   hsb_clock_gate u_line_skid_gate (
-    .clk(port_clk),
+    .clk(clk),
     .enable(line_accept),
     .scan_en(scan_en),
     .gated_clk(line_skid_clk)
@@ -402,7 +429,7 @@ module hsb_axi_hub
   // each R and B beat is registered as it comes and matched against the outstanding transactions
   // in the next cycle, on the way to the side stations. rready and bready have registers of their
   // own that drive nothing but the pins
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (!port_rst_n_q) begin
       response_open_q <= 1'b0;
       rready_q <= 1'b0;
@@ -491,7 +518,7 @@ module hsb_axi_hub
       end
     end
 
-    always_ff @(posedge port_clk) begin
+    always_ff @(posedge clk) begin
       if (!port_rst_n_q) begin
         reads_issued_q[lane] <= '0;
         reads_done_q[lane] <= '0;
@@ -523,7 +550,7 @@ module hsb_axi_hub
     logic [3:0] reset_cycles = '0;
     logic       reset_seen;
 
-    always @(posedge port_clk) begin
+    always @(posedge clk) begin
       if (port_rst_n_q) begin
         if (!reset_cycles[3]) begin
           reset_cycles <= '0;
@@ -535,7 +562,7 @@ module hsb_axi_hub
 
     assign reset_seen = reset_cycles[3];
 
-    always_ff @(posedge port_clk) begin
+    always_ff @(posedge clk) begin
       if (reset_seen && port_rst_n_q && read_issue) begin
         assert (READ_COUNT_BITS'(reads_issued_q[lane] - reads_done_q[lane]) != '1);
       end

@@ -28,11 +28,12 @@ module hsb_axi_side_station
   output logic                           ar_lane,
   output logic [ADDR_BITS-1:0]           ar_addr,
   output logic [3:0]                     ar_len,
-  output logic                           line_valid,
-  input  logic                           line_ready,
-  output logic                           line_lane,
-  output logic [ADDR_BITS-1:0]           line_addr,
-  output logic [LINE_BITS-1:0]           line_data,
+  output logic                           half_valid,
+  input  logic                           half_ready,
+  output logic                           half_lane,
+  output logic                           half_high,
+  output logic [ADDR_BITS-1:0]           half_addr,
+  output logic [HALF_LINE_BITS-1:0]      half_data,
   input  logic [1:0]                     r_valid,
   input  logic [LINE_BITS-1:0]           r_data,
   input  logic                           r_last,
@@ -45,8 +46,6 @@ module hsb_axi_side_station
   localparam int LANE_W_BITS = 1 + ADDR_BITS + HALF_LINE_BITS;
 
   logic                           rst_n_q;
-  logic                           gated_clk;
-  logic                           clock_enable;
 
   logic [1:0]                     ar_entry_valid;
   logic [1:0]                     ar_entry_ready;
@@ -66,16 +65,16 @@ module hsb_axi_side_station
   logic                           ar_pick;
   logic                           ar_load;
 
-  logic                           low_valid_q;
-  logic                           line_valid_q;
-  logic                           line_lane_q;
-  logic [ADDR_BITS-1:0]           line_addr_q;
-  logic [LINE_BITS-1:0]           line_data_q;
+  logic                           low_sent_q;
+  logic                           half_valid_q;
+  logic                           half_lane_q;
+  logic                           half_high_q;
+  logic [ADDR_BITS-1:0]           half_addr_q;
+  logic [HALF_LINE_BITS-1:0]      half_data_q;
   logic                           w_turn_q;
-  logic                           line_free;
+  logic                           half_free;
   logic                           w_pick;
-  logic                           low_write;
-  logic                           high_write;
+  logic                           half_load;
 
   logic [1:0]                     r_valid_q;
   logic                           r_any_q;
@@ -90,33 +89,17 @@ module hsb_axi_side_station
     rst_n_q <= rst_n;
   end
 
-  // root clock gate
-  assign clock_enable = !rst_n_q
-                      | (|lane_ar_valid)
-                      | (|lane_w_valid)
-                      | (|ar_station_holding)
-                      | (|w_station_holding)
-                      | ar_valid_q
-                      | low_valid_q
-                      | line_valid_q
-                      | (|r_valid)
-                      | r_any_q
-                      | (|b_valid)
-                      | b_any_q;
-
-  hsb_clock_gate u_gate (
-    .clk(clk),
-    .enable(clock_enable),
-    .scan_en(scan_en),
-    .gated_clk(gated_clk)
-  );
+  // The station runs on the free clock: a root gate's enable would come from the lanes' pins and the
+  // port across the hub band, and its clock pin sits a tree below the registers it gates, which left
+  // no time for it. Synthesis gates the registers that load with a valid, and the entry stations load
+  // their data registers only with a beat.
 
   // lane entry stations
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
-    hsb_bus_station #(
+    hsb_quiet_station #(
       .WIDTH(LANE_AR_BITS)
     ) u_ar_station (
-      .clk(gated_clk),
+      .clk(clk),
       .rst_n(rst_n_q),
       .in_valid(lane_ar_valid[lane]),
       .in_ready(lane_ar_ready[lane]),
@@ -127,10 +110,10 @@ module hsb_axi_side_station
       .holding(ar_station_holding[lane])
     );
 
-    hsb_bus_station #(
+    hsb_quiet_station #(
       .WIDTH(LANE_W_BITS)
     ) u_w_station (
-      .clk(gated_clk),
+      .clk(clk),
       .rst_n(rst_n_q),
       .in_valid(lane_w_valid[lane]),
       .in_ready(lane_w_ready[lane]),
@@ -149,7 +132,7 @@ module hsb_axi_side_station
   assign ar_entry_ready[0] = ar_free & !ar_pick;
   assign ar_entry_ready[1] = ar_free & ar_pick;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       ar_valid_q <= 1'b0;
       ar_turn_q <= 1'b0;
@@ -163,7 +146,7 @@ module hsb_axi_side_station
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (ar_load) begin
       ar_lane_q <= ar_pick;
       ar_addr_q <= ar_entry[ar_pick][LANE_AR_BITS-1:4];
@@ -171,43 +154,38 @@ module hsb_axi_side_station
     end
   end
 
-  // line assembly, held by one lane from its low half to its high half
-  assign line_free = !low_valid_q & (!line_valid_q | line_ready);
-  assign w_pick = low_valid_q ? line_lane_q : ((&w_entry_valid) ? w_turn_q : w_entry_valid[1]);
-  assign low_write = line_free & (|w_entry_valid);
-  assign high_write = low_valid_q & w_entry_valid[line_lane_q];
-  assign w_entry_ready[0] = (low_valid_q | line_free) & !w_pick;
-  assign w_entry_ready[1] = (low_valid_q | line_free) & w_pick;
+  // half lines to the port, held by one lane from its low half to its high half; the port assembles
+  // the line, so the hub band carries a half line for each side
+  assign half_free = !half_valid_q | half_ready;
+  assign w_pick = low_sent_q ? half_lane_q : ((&w_entry_valid) ? w_turn_q : w_entry_valid[1]);
+  assign half_load = half_free & w_entry_valid[w_pick];
+  assign w_entry_ready[0] = half_free & !w_pick;
+  assign w_entry_ready[1] = half_free & w_pick;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      low_valid_q <= 1'b0;
-      line_valid_q <= 1'b0;
+      low_sent_q <= 1'b0;
+      half_valid_q <= 1'b0;
       w_turn_q <= 1'b0;
     end else begin
-      if (high_write) begin
-        low_valid_q <= 1'b0;
-        line_valid_q <= 1'b1;
-      end else if (low_write) begin
-        low_valid_q <= 1'b1;
-        line_valid_q <= 1'b0;
-      end else if (line_ready) begin
-        line_valid_q <= 1'b0;
+      if (half_free) begin
+        half_valid_q <= half_load;
       end
-      if (low_write) begin
+      if (half_load) begin
+        low_sent_q <= !low_sent_q;
+      end
+      if (half_load && !low_sent_q) begin
         w_turn_q <= !w_pick;
       end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (low_write) begin
-      line_lane_q <= w_pick;
-      line_addr_q <= w_entry[w_pick][HALF_LINE_BITS +: ADDR_BITS];
-      line_data_q[HALF_LINE_BITS-1:0] <= w_entry[w_pick][HALF_LINE_BITS-1:0];
-    end
-    if (high_write) begin
-      line_data_q[LINE_BITS-1:HALF_LINE_BITS] <= w_entry[line_lane_q][HALF_LINE_BITS-1:0];
+  always_ff @(posedge clk) begin
+    if (half_load) begin
+      half_lane_q <= w_pick;
+      half_high_q <= low_sent_q;
+      half_addr_q <= w_entry[w_pick][HALF_LINE_BITS +: ADDR_BITS];
+      half_data_q <= w_entry[w_pick][HALF_LINE_BITS-1:0];
     end
   end
 
@@ -218,7 +196,7 @@ module hsb_axi_side_station
   logic [3:0] reset_cycles = '0;
   logic       reset_seen;
 
-  always @(posedge gated_clk) begin
+  always @(posedge clk) begin
     if (rst_n_q) begin
       if (!reset_cycles[3]) begin
         reset_cycles <= '0;
@@ -230,19 +208,16 @@ module hsb_axi_side_station
 
   assign reset_seen = reset_cycles[3];
 
-  always_ff @(posedge gated_clk) begin
-    if (reset_seen && rst_n_q && low_write) begin
-      assert (!w_entry[w_pick][LANE_W_BITS-1]);
-    end
-    if (reset_seen && rst_n_q && high_write) begin
-      assert (w_entry[line_lane_q][LANE_W_BITS-1]);
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n_q && half_load) begin
+      assert (w_entry[w_pick][LANE_W_BITS-1] == low_sent_q);
     end
   end
 `endif
 
   // read data and write responses
   // the valids to the lanes drive nothing else, and the clock gate keeps its own copies
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       r_valid_q <= 2'b00;
       b_valid_q <= 2'b00;
@@ -256,7 +231,7 @@ module hsb_axi_side_station
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (|r_valid) begin
       r_data_q <= r_data;
       r_last_q <= r_last;
@@ -271,10 +246,11 @@ module hsb_axi_side_station
   assign ar_lane = ar_lane_q;
   assign ar_addr = ar_addr_q;
   assign ar_len = ar_len_q;
-  assign line_valid = line_valid_q;
-  assign line_lane = line_lane_q;
-  assign line_addr = line_addr_q;
-  assign line_data = line_data_q;
+  assign half_valid = half_valid_q;
+  assign half_lane = half_lane_q;
+  assign half_high = half_high_q;
+  assign half_addr = half_addr_q;
+  assign half_data = half_data_q;
   assign lane_r_valid = r_valid_q;
   assign lane_r_data = r_data_q;
   assign lane_r_last = r_last_q;

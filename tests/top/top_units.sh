@@ -14,7 +14,7 @@ model_files=$(echo tb/models/*.v)
 # bench name, top, sources
 benches=(
   "bus_station hsb_bus_station_tb rtl/hsb_bus_station.sv tests/top/hsb_bus_station_tb.sv"
-  "axi_hub hsb_axi_hub_tb rtl/hsb_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/hsb_bus_station.sv
+  "axi_hub hsb_axi_hub_tb rtl/hsb_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/hsb_quiet_station.sv
    rtl/hsb_axi_side_station.sv rtl/hsb_axi_hub.sv tests/top/hsb_axi_hub_tb.sv"
   "ahb_bridge hsb_ahb_bridge_tb rtl/hsb_sync.sv rtl/hsb_reset_sync.sv rtl/hsb_ahb_bridge.sv rtl/hsb_registers.sv
    tests/top/hsb_ahb_bridge_tb.sv"

@@ -1,0 +1,74 @@
+// A registered bus hop with a skid entry, like hsb_bus_station, for stations on the free clock: its data
+// registers load only when a beat comes, so that synthesis gates them shut while the bus is idle. in_valid
+// therefore reaches the data registers' clock gates, which suits a hop whose producer is near.
+module hsb_quiet_station #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic             holding
+);
+
+  logic             out_valid_q;
+  logic [WIDTH-1:0] out_data_q;
+  logic             skid_valid_q;
+  logic [WIDTH-1:0] skid_data_q;
+  logic             in_ready_q;
+  logic             ready_q;
+  logic             accept;
+  logic             out_free;
+  logic             skid_valid_next;
+
+  assign accept = in_valid & ready_q;
+  assign out_free = !out_valid_q | out_ready;
+
+  always_comb begin
+    skid_valid_next = skid_valid_q;
+    if (out_free) begin
+      skid_valid_next = 1'b0;
+    end else if (accept) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  // ready is a register of its own so that it stays low through reset, and in_ready has a copy
+  // that drives nothing but the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      ready_q <= 1'b0;
+      in_ready_q <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid_q <= skid_valid_q | accept;
+      end
+      skid_valid_q <= skid_valid_next;
+      ready_q <= !skid_valid_next;
+      in_ready_q <= !skid_valid_next;
+    end
+  end
+
+  // the output register loads a waiting skid entry or an accepted beat, the skid entry an accepted
+  // beat that the output register cannot take
+  always_ff @(posedge clk) begin
+    if (out_free && (skid_valid_q || accept)) begin
+      out_data_q <= skid_valid_q ? skid_data_q : in_data;
+    end
+    if (accept && !out_free) begin
+      skid_data_q <= in_data;
+    end
+  end
+
+  assign in_ready = in_ready_q;
+  assign out_valid = out_valid_q;
+  assign out_data = out_data_q;
+  assign holding = out_valid_q | !ready_q;
+
+endmodule
