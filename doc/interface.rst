@@ -87,7 +87,7 @@ The same fields as the demapper ports, with the prefix ``decoder_``: ``decoder_v
 saturating sum of beat k on ``demap_*`` of lane L and the stored LLRs for beat k of descriptor D. Sums saturate
 to -128 and 127. ``first``, ``last`` and ``tag`` are passed unchanged. Beats leave in the order in which they
 arrived on the same lane. The latency from a demapper transfer to the decoder output, with the decoder ready and
-the stored line resident, is 6 cycles on every lane, against a bound of 10.
+the stored line resident, is 8 cycles on every lane, against a bound of 10.
 
 AXI4 master (north)
 -------------------
@@ -267,7 +267,7 @@ The outcome of every case where two requests meet on one address or resource:
    * - a new-data block whose descriptor is busy (on any lane)
      - The block's beats are combined and delivered, but its last beat waits (``demap_ready`` low) until the
        descriptor is released, its held messages are served and the lane has made it busy. A retransmission
-       waits at its first beat. A short new-data block therefore takes longer than 6 cycles.
+       waits at its first beat. A short new-data block therefore takes longer than 8 cycles.
    * - new-data block on a descriptor that holds a chain
      - The old chain is freed when the new block is stored, after messages held for it are served.
    * - fewer than 10 free pages that are not reserved, at the first beat of a block

@@ -3,7 +3,6 @@ module hsb_axi_hub
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic                                 scan_en,
 
   // lanes
   input  logic [LANES-1:0]                     lane_ar_valid,
@@ -67,10 +66,6 @@ module hsb_axi_hub
   localparam logic [1:0] BURST_INCR = 2'b01;
 
   logic                                port_rst_n_q;
-  logic                                r_clk;
-  logic                                b_clk;
-  logic                                line_out_clk;
-  logic                                line_skid_clk;
 
   logic [SIDES-1:0]                    side_ar_valid;
   logic [SIDES-1:0]                    side_ar_ready;
@@ -156,7 +151,6 @@ module hsb_axi_hub
   hsb_axi_side_station u_west_station (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .lane_ar_valid(lane_ar_valid[1:0]),
     .lane_ar_ready(lane_ar_ready[1:0]),
     .lane_ar_addr(lane_ar_addr[1:0]),
@@ -194,7 +188,6 @@ module hsb_axi_hub
   hsb_axi_side_station u_east_station (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .lane_ar_valid(lane_ar_valid[3:2]),
     .lane_ar_ready(lane_ar_ready[3:2]),
     .lane_ar_addr(lane_ar_addr[3:2]),
@@ -393,32 +386,21 @@ module hsb_axi_hub
     aw_issued_lane_q <= w_id_q;
   end
 
-  hsb_clock_gate u_line_out_gate (
-    .clk(clk),
-    .enable(line_taken & (line_skid_valid_q | line_in_valid)),
-    .scan_en(scan_en),
-    .gated_clk(line_out_clk)
-  );
-
-  hsb_clock_gate u_line_skid_gate (
-    .clk(clk),
-    .enable(line_accept),
-    .scan_en(scan_en),
-    .gated_clk(line_skid_clk)
-  );
-
-  always_ff @(posedge line_skid_clk) begin
-    line_skid_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
-    line_skid_addr_q <= line_entry[w_pick][LINE_BITS +: ADDR_BITS];
-    line_skid_data_q <= line_entry[w_pick][LINE_BITS-1:0];
+  // the output register and the skid entry load with a line, and synthesis gates them by those enables
+  always_ff @(posedge clk) begin
+    if (line_accept) begin
+      line_skid_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
+      line_skid_addr_q <= line_entry[w_pick][LINE_BITS +: ADDR_BITS];
+      line_skid_data_q <= line_entry[w_pick][LINE_BITS-1:0];
+    end
   end
 
-  always_ff @(posedge line_out_clk) begin
-    if (line_skid_valid_q) begin
+  always_ff @(posedge clk) begin
+    if (line_taken && line_skid_valid_q) begin
       w_id_q <= line_skid_id_q;
       w_addr_q <= line_skid_addr_q;
       w_data_q <= line_skid_data_q;
-    end else begin
+    end else if (line_taken && line_in_valid) begin
       w_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
       w_addr_q <= line_entry[w_pick][LINE_BITS +: ADDR_BITS];
       w_data_q <= line_entry[w_pick][LINE_BITS-1:0];
@@ -441,40 +423,29 @@ module hsb_axi_hub
     end
   end
 
-  hsb_clock_gate u_r_gate (
-    .clk(clk),
-    .enable(!port_rst_n_q | axi_rvalid | r_valid_q),
-    .scan_en(scan_en),
-    .gated_clk(r_clk)
-  );
-
-  always_ff @(posedge r_clk) begin
+  // the beats load only with a valid, and synthesis gates those registers; an explicit gate here sat a
+  // tree above them and left no time for the valid from the pins
+  always_ff @(posedge clk) begin
     if (!port_rst_n_q) begin
       r_valid_q <= 1'b0;
-    end else begin
-      r_valid_q <= axi_rvalid & response_open_q;
-    end
-    r_id_q <= axi_rid;
-    r_data_q <= axi_rdata;
-    r_resp_q <= axi_rresp;
-    r_last_q <= axi_rlast;
-  end
-
-  hsb_clock_gate u_b_gate (
-    .clk(clk),
-    .enable(!port_rst_n_q | axi_bvalid | b_valid_q),
-    .scan_en(scan_en),
-    .gated_clk(b_clk)
-  );
-
-  always_ff @(posedge b_clk) begin
-    if (!port_rst_n_q) begin
       b_valid_q <= 1'b0;
     end else begin
+      r_valid_q <= axi_rvalid & response_open_q;
       b_valid_q <= axi_bvalid & response_open_q;
     end
-    b_id_q <= axi_bid;
-    b_resp_q <= axi_bresp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_rvalid) begin
+      r_id_q <= axi_rid;
+      r_data_q <= axi_rdata;
+      r_resp_q <= axi_rresp;
+      r_last_q <= axi_rlast;
+    end
+    if (axi_bvalid) begin
+      b_id_q <= axi_bid;
+      b_resp_q <= axi_bresp;
+    end
   end
 
   // outstanding transactions, where a beat for a lane with none is dropped

@@ -3,7 +3,6 @@ module hsb_axi_side_station
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           scan_en,
 
   // lanes
   input  logic [1:0]                     lane_ar_valid,

@@ -155,23 +155,42 @@ module hsb_top
     .ahb_rst_n(ahb_rst_n)
   );
 
-  // llr slots: demappers on the west edge of lane 0, decoders on the east edge of lane 3
-  assign slot_valid[0] = demap_valid;
-  assign demap_ready = slot_ready[0];
-  assign decoder_valid = slot_valid[LANES];
-  assign slot_ready[LANES] = decoder_ready;
-
+  // llr slots: demappers on the west edge of lane 0, decoders on the east edge of lane 3, each through a
+  // station at the die edge, so that the ports face registers of the top and not the lanes' own
   for (genvar slot = 0; slot < LANES; slot++) begin : gen_slot
-    assign slot_data[0][SLOT_BITS*slot +: SLOT_BITS] = {
-      demap_tag[TAG_BITS*slot +: TAG_BITS],
-      demap_last[slot],
-      demap_first[slot],
-      demap_llr[BEAT_BITS*slot +: BEAT_BITS]
-    };
-    assign decoder_llr[BEAT_BITS*slot +: BEAT_BITS] = slot_data[LANES][SLOT_BITS*slot +: BEAT_BITS];
-    assign decoder_first[slot] = slot_data[LANES][SLOT_BITS*slot + BEAT_BITS];
-    assign decoder_last[slot] = slot_data[LANES][SLOT_BITS*slot + BEAT_BITS + 1];
-    assign decoder_tag[TAG_BITS*slot +: TAG_BITS] = slot_data[LANES][SLOT_BITS*slot + BEAT_BITS + 2 +: TAG_BITS];
+    logic [SLOT_BITS-1:0] decoder_beat;
+
+    hsb_edge_station #(
+      .WIDTH(SLOT_BITS)
+    ) u_west_station (
+      .clk(clk),
+      .rst_n(core_rst_n[0]),
+      .in_valid(demap_valid[slot]),
+      .in_ready(demap_ready[slot]),
+      .in_data({demap_tag[TAG_BITS*slot +: TAG_BITS], demap_last[slot], demap_first[slot],
+                demap_llr[BEAT_BITS*slot +: BEAT_BITS]}),
+      .out_valid(slot_valid[0][slot]),
+      .out_ready(slot_ready[0][slot]),
+      .out_data(slot_data[0][SLOT_BITS*slot +: SLOT_BITS])
+    );
+
+    hsb_edge_station #(
+      .WIDTH(SLOT_BITS)
+    ) u_east_station (
+      .clk(clk),
+      .rst_n(core_rst_n[LANES-1]),
+      .in_valid(slot_valid[LANES][slot]),
+      .in_ready(slot_ready[LANES][slot]),
+      .in_data(slot_data[LANES][SLOT_BITS*slot +: SLOT_BITS]),
+      .out_valid(decoder_valid[slot]),
+      .out_ready(decoder_ready[slot]),
+      .out_data(decoder_beat)
+    );
+
+    assign decoder_llr[BEAT_BITS*slot +: BEAT_BITS] = decoder_beat[BEAT_BITS-1:0];
+    assign decoder_first[slot] = decoder_beat[BEAT_BITS];
+    assign decoder_last[slot] = decoder_beat[BEAT_BITS + 1];
+    assign decoder_tag[TAG_BITS*slot +: TAG_BITS] = decoder_beat[BEAT_BITS + 2 +: TAG_BITS];
   end
 
   // lanes
@@ -385,7 +404,6 @@ module hsb_top
   hsb_axi_hub u_axi_hub (
     .clk(clk),
     .rst_n(core_rst_n[HUB_RESET]),
-    .scan_en(scan_en),
     .lane_ar_valid(lane_ar_valid),
     .lane_ar_ready(lane_ar_ready),
     .lane_ar_addr(lane_ar_addr),
