@@ -15,45 +15,57 @@ set page_manager [lindex $page_managers 0]
 place_macro -macro_name [$page_manager getName] -location $outline(page_manager_origin) -orientation R0 -exact
 $page_manager setPlacementStatus FIRM
 
-# partition pin that a port joins straight, without a register between them
-proc partition_pin_position {port axis} {
-  global partition_masters
-  set net [[[block] findBTerm $port] getNet]
-  if {$net eq "NULL"} {
-    return ""
+# west and east: each demapper port at the height of the first lane's slot pin that carries its bit
+# through the edge station, each decoder port at the height of the last lane's, so the slot buses
+# enter and leave the die straight. A slot holds {tag, last, first, llr}, with the widths below.
+set beat_bits 128
+set tag_bits 13
+set slot_bits [expr {$beat_bits + 2 + $tag_bits}]
+
+proc slot_pin {port} {
+  global beat_bits tag_bits slot_bits
+  regexp {^(demap|decoder)_([a-z]+)(?:\[(\d+)\])?$} $port -> side field index
+  set direction [expr {$side eq "demap" ? "in" : "out"}]
+  switch $field {
+    valid - ready { return "slot_${direction}_$field\[$index\]" }
+    llr { set bit [expr {$slot_bits * ($index / $beat_bits) + $index % $beat_bits}] }
+    first { set bit [expr {$slot_bits * $index + $beat_bits}] }
+    last { set bit [expr {$slot_bits * $index + $beat_bits + 1}] }
+    tag { set bit [expr {$slot_bits * ($index / $tag_bits) + $beat_bits + 2 + $index % $tag_bits}] }
+    default { error "no slot pin for $port" }
   }
-  foreach iterm [$net getITerms] {
-    if {[lsearch -exact $partition_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
-      set box [$iterm getBBox]
-      if {$axis eq "y"} {
-        return [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-      return [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    }
-  }
-  return ""
+  return "slot_${direction}_data\[$bit\]"
 }
 
-# west and east: demapper ports at the height of the first lane's slot pins, decoder ports at the
-# height of the last lane's, so the slot buses enter and leave the die straight
-foreach {edge patterns} {west {demap_*} east {decoder_*}} {
-  set unjoined {}
+set lane_order [lsort -command {apply {{a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $lanes]
+foreach {edge patterns lane} [list west {demap_*} [lindex $lane_order 0] east {decoder_*} [lindex $lane_order end]] {
   foreach port [ports_matching $patterns taken] {
-    set y [partition_pin_position $port y]
-    if {$y eq ""} {
-      lappend unjoined $port
-      continue
+    set iterm [$lane findITerm [slot_pin $port]]
+    if {$iterm eq "NULL"} {
+      error "[$lane getName] has no pin [slot_pin $port] for $port"
     }
-    place_pin_row [list $port] $edge M4 $y 0
-  }
-  if {[llength $unjoined] > 0} {
-    spread_pins $unjoined $edge M4 [expr {$core_y_low + 2.0}] [lindex $outline(lane_origins) 0 1]
+    set box [$iterm getBBox]
+    place_pin_row [list $port] $edge M4 [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] 0
   }
 }
 
-# north: the axi port in the middle of the hub band's edge
-set north [ports_matching {axi_ar* axi_aw* axi_w* axi_r* axi_b*} taken]
-spread_pins $north north M5 [expr {0.2 * $die_width}] [expr {0.8 * $die_width}]
+# north: the axi port in the middle of the hub band's edge. Read and write data alternate bit by bit
+# over the middle two fifths of the die, in the order of the lanes' own pins, so that the port
+# registers of both directions stand at the centre and each side station between its two lanes;
+# addresses and write responses lie west of them, the other read and write signals east
+set read_data [ports_matching {axi_rdata} taken]
+set write_data [ports_matching {axi_wdata} taken]
+if {[llength $read_data] != [llength $write_data]} {
+  error "read and write data differ in width"
+}
+set data_pins {}
+foreach read $read_data write $write_data {
+  lappend data_pins $read $write
+}
+spread_pins $data_pins north M5 [expr {0.3 * $die_width}] [expr {0.7 * $die_width}]
+spread_pins [ports_matching {axi_ar* axi_aw* axi_b*} taken] north M5 [expr {0.2 * $die_width}] [expr {0.3 * $die_width - 1.0}]
+spread_pins [ports_matching {axi_r* axi_w*} taken] north M5 [expr {0.7 * $die_width + 1.0}] [expr {0.8 * $die_width}]
 
 # south: ahb in the west corner, feedback in the east corner, clock, reset and scan under the
 # page manager
