@@ -70,3 +70,13 @@ $(addprefix check-slack-,$(CHECK_LEVELS)): check-slack-%:
 	if awk -v s="$$setup" -v h="$$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'; then verdict=pass; else verdict=FAIL; fi; \
 	echo "$*: slack $$verdict, setup $$setup ps, hold $$hold ps ($$figures)"; \
 	test $$verdict = pass
+
+# line and branch coverage of the RTL at every level, from the data that make coverage collects
+# COVERAGE_DATA names another folder of data files (tests/cases/coverage_bad)
+COVERAGE_DATA ?= build/coverage/data
+.PHONY: check-coverage
+check-coverage:
+	@python3 scripts/coverage_report.py $(COVERAGE_DATA) \
+		$(foreach level,$(CHECK_LEVELS),--design $(level)=$(if $(filter hsb_top,$(level)),design.json,designs/$(level).json)) \
+		--exclusions checks/coverage_exclusions.txt --bar 90 \
+		--out $(CHECK_DIR)/coverage/$(if $(filter command line,$(origin COVERAGE_DATA)),$(notdir $(COVERAGE_DATA)),report).txt
