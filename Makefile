@@ -2,6 +2,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include checks/checks.mk
 include checks/power_timing.mk
+include tools/coverage.mk
 
 # sign-off of the sources and testbench at every level, as in continuous integration
 .PHONY: bench $(addprefix bench-,$(LEVELS))
