@@ -1511,6 +1511,31 @@ module hsb_page_manager_tb;
     prep_mode[2] = 0;
   endtask
 
+  // a NACK, then a NACK, an ACK or a lane's release behind it at every spacing around the descriptor
+  // table's write-back, in which the table refuses an operation
+  task automatic case_message_spacing();
+    bit reserved;
+    logic [31:0] value;
+    for (int gap = 0; gap < 6; gap++) begin
+      send_message(MSG_NACK, 0, 100 + gap);
+      repeat (gap) @(negedge clk);
+      send_message(MSG_NACK, 0, 106 + gap);
+      wait_quiet();
+
+      send_message(MSG_NACK, 0, 100 + gap);
+      repeat (gap) @(negedge clk);
+      send_message(MSG_ACK, 0, 112 + gap);
+      wait_quiet();
+
+      acquire_wait(0, 118 + gap, 1'b0, reserved, value);
+      send_message(MSG_NACK, 0, 100 + gap);
+      repeat (gap) @(negedge clk);
+      release_desc(0, 118 + gap, RELEASE_CLEAR, 0, 0, 0, 0);
+      wait_quiet();
+    end
+    expect_drained();
+  endtask
+
   // a message for the descriptor that an ACQUIRE is making busy, at every offset around the decision
   task automatic case_races();
     bit granted;
@@ -1935,6 +1960,7 @@ module hsb_page_manager_tb;
     case_busy_full();
     case_new_data_on_chain();
     case_held_ack();
+    case_message_spacing();
     case_queue_full();
     case_races();
     case_flood();
