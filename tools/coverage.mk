@@ -1,7 +1,8 @@
 # line coverage of the RTL over every testbench run, the partition benches and the unit benches
 # The simulator's verilate command writes coverage files without points (warning PVCOVER), so Verilator
-# builds the benches for this step. Its C++ is compiled at -O0, which takes a minute for the whole design
-# where the default optimization took six, and the runs are still short.
+# builds the benches for this step. Its C++ is compiled at -O0: the whole design then builds in about two
+# minutes on one thread, against six on four threads with the default optimization, and a run takes some
+# seven times longer, a minute at most.
 COVERAGE_VERILATOR ?= verilator
 COVERAGE_DIR := build/coverage
 coverage_build_options := --binary --timing --assert --coverage-line -Wno-fatal --threads 1 -j 1 \
