@@ -152,8 +152,8 @@ register with a two-entry skid buffer, so that valid, data and ready are all reg
 own demapper input and slot 3 out its own decoder output. West slot s (1 to 3) leaves as east slot ``s - 1``. At
 the west edge of the die the slots carry demapper lanes 0 to 3, and at the east edge decoder lanes 0 to 3. Each
 demapper and decoder port passes through an edge station of the top (``hsb_edge_station``), so that the ports
-face the top's registers and not a lane's. Its ready follows the lane's ready a cycle late, and its skid entry
-takes the beat that the late ready lets in.
+face the top's registers and not a lane's. The station registers valid and data, and the ready passes straight
+through, so it takes a beat only when the far side takes one.
 
 A beat for lane L passes the west edge station, L slot stations on its way in, the lane's own input station, two
 combine stages (the sum register and the lane's east slot 3 station), ``3 - L`` stations on its way out and the

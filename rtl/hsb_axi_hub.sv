@@ -386,7 +386,8 @@ module hsb_axi_hub
     aw_issued_lane_q <= w_id_q;
   end
 
-  // the output register and the skid entry load with a line, and synthesis gates them by those enables
+  // the output register and the skid entry load with a line; synthesis gates the skid entry, and the
+  // output register, whose enable comes from awready and wready, keeps a multiplexer
   always_ff @(posedge clk) begin
     if (line_accept) begin
       line_skid_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
@@ -423,8 +424,8 @@ module hsb_axi_hub
     end
   end
 
-  // the beats load only with a valid, and synthesis gates those registers; an explicit gate here sat a
-  // tree above them and left no time for the valid from the pins
+  // the beats are taken every cycle and used only with their valids: a clock gate sits a tree above
+  // its registers, and a valid from the pins reached it 74 ps late
   always_ff @(posedge clk) begin
     if (!port_rst_n_q) begin
       r_valid_q <= 1'b0;
@@ -436,16 +437,12 @@ module hsb_axi_hub
   end
 
   always_ff @(posedge clk) begin
-    if (axi_rvalid) begin
-      r_id_q <= axi_rid;
-      r_data_q <= axi_rdata;
-      r_resp_q <= axi_rresp;
-      r_last_q <= axi_rlast;
-    end
-    if (axi_bvalid) begin
-      b_id_q <= axi_bid;
-      b_resp_q <= axi_bresp;
-    end
+    r_id_q <= axi_rid;
+    r_data_q <= axi_rdata;
+    r_resp_q <= axi_rresp;
+    r_last_q <= axi_rlast;
+    b_id_q <= axi_bid;
+    b_resp_q <= axi_bresp;
   end
 
   // outstanding transactions, where a beat for a lane with none is dropped
