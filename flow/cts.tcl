@@ -29,6 +29,46 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# partitions: a partition's port budgets count from its registers' mean clock arrival, which must meet
+# the top's, and the tree builder left the partitions' pins some 25 to 60 ps early. Buffers on each
+# partition's clock pin make up the difference and the offset of the settings.
+set partitions [block_instances $partition_masters]
+if {[llength $partitions] > 0} {
+  set partition_pins [lmap partition $partitions {string cat [$partition getName] /clk}]
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[lsearch -exact $partition_pins [get_full_name $pin]] < 0} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach partition $partitions {
+    set master [[$partition getMaster] getName]
+    set lef [lsearch -inline -glob $::env(PARTITION_LEFS) */$master.lef]
+    set handle [open [file rootname $lef]_slow.latency]
+    set internal [string trim [read $handle]]
+    close $handle
+    set pin [get_pins [$partition getName]/clk]
+    set target [expr {$top_mean - $internal + $partition_clock_offset}]
+    set box [[$partition findITerm clk] getBBox]
+    set location [list [to_microns [$box xMin]] [expr {[to_microns [$box yMin]] - 2.0}]]
+    for {set step 0} {$step < 8} {incr step} {
+      set late [get_property $pin arrival_max_rise]
+      if {$late > $target - $partition_clock_step / 2.0} {
+        break
+      }
+      insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pin -location $location \
+        -buffer_name [$partition getName]_clock_delay$step -net_name [$partition getName]_clock_delay$step
+      estimate_parasitics -placement
+    }
+    puts [format "partition clock: %s pin %.1f ps, target %.1f ps (top mean %.1f, inside %.1f), %d buffers" \
+      [$partition getName] [get_property $pin arrival_max_rise] $target $top_mean $internal $step]
+  }
+  detailed_placement
+  read_constraints
+  estimate_parasitics -placement
+}
 report_figure setup_wns_before_repair_ps [format %.1f [sta::worst_slack -max]]
 report_figure hold_wns_before_repair_ps [format %.1f [sta::worst_slack -min]]
 

@@ -29,7 +29,8 @@ SDC_hsb_top ?= constraints/hsb_top_func.sdc
 PARTITION_LEFS ?= $(foreach part,$(LAYOUT_PARTITIONS),$(LAYOUT_DIR)/$(part)/$(part).lef)
 LAYOUT_CORNERS := slow typical fast
 partition_libs = $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib)
-PARTITION_VIEWS := $(PARTITION_LEFS) $(foreach part,$(LAYOUT_PARTITIONS),$(call partition_libs,$(part)))
+partition_latency = $(LAYOUT_DIR)/$(1)/$(1)_slow.latency
+PARTITION_VIEWS := $(PARTITION_LEFS) $(foreach part,$(LAYOUT_PARTITIONS),$(call partition_libs,$(part)) $(call partition_latency,$(part)))
 PARTITION_GDS := $(foreach part,$(LAYOUT_PARTITIONS),$(LAYOUT_DIR)/$(part)/final.gds)
 
 # stage that a partition's views are written from: eco, the last, or global_route or cts to let the
@@ -94,12 +95,12 @@ $(LAYOUT_DIR)/$(1)/views.stamp: $(layout_common) $(LAYOUT_FLOW)/views.tcl $(LAYO
     $(LAYOUT_DIR)/$(1)/$(VIEW_SOURCE_$(1)).odb $(if $(filter route eco,$(VIEW_SOURCE_$(1))),$(LAYOUT_DIR)/$(1)/$(VIEW_SOURCE_$(1)).spef) \
     $(wildcard $(SDC_$(1))) layout-force
 	$$(call layout_stamp,$$(filter-out layout-force,$$^),$(call layout_env,$(1)) VIEW_SOURCE=$(VIEW_SOURCE_$(1)))
-$(LAYOUT_DIR)/$(1)/$(1).lef $(call partition_libs,$(1)) &: $(LAYOUT_DIR)/$(1)/views.stamp
+$(LAYOUT_DIR)/$(1)/$(1).lef $(call partition_libs,$(1)) $(call partition_latency,$(1)) &: $(LAYOUT_DIR)/$(1)/views.stamp
 	for view in lef $(LAYOUT_CORNERS); do \
 	  env $(call layout_env,$(1)) VIEW_SOURCE=$(VIEW_SOURCE_$(1)) VIEW=$$$$view $(PNR) -exit $(LAYOUT_FLOW)/views.tcl \
 	    > $(LAYOUT_DIR)/$(1)/views_$$$$view.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/views_$$$$view.log; exit 1; }; \
 	done
-views-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(call partition_libs,$(1))
+views-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(call partition_libs,$(1)) $(call partition_latency,$(1))
 endef
 $(foreach part,$(LAYOUT_PARTITIONS),$(eval $(call layout_view_rules,$(part))))
 

@@ -32,3 +32,13 @@ switch $source {
 }
 write_timing_model -library_name ${level}_$view -cell_name $level $results/${level}_$view.lib
 report_clock_latency
+
+# the registers' mean clock latency, which the partition's port budgets count from; the top clocks the
+# partition's pin earlier by it
+set latencies {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  lappend latencies [get_property $pin arrival_max_rise]
+}
+set handle [open $results/${level}_$view.latency w]
+puts $handle [format %.1f [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+close $handle

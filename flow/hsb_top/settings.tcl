@@ -20,6 +20,11 @@ set placement_density 0.45
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 30
 set hold_margin 10
+# the partitions' registers are clocked this much after the top's mean: a port that passes straight into
+# a partition is captured on the early derate of its clock, which costs about as much. One buffer on a
+# partition's clock pin adds about a step.
+set partition_clock_offset 20.0
+set partition_clock_step 20.0
 
 # routing
 # no capacity is held back for the detailed router, as in the partitions: the top's 31 tracks over a
