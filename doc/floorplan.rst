@@ -46,7 +46,9 @@ under a band of logic at 70% local density. Its width is therefore the core area
 divided by the row height, (15,245 - 1,025.2 / 0.70) / 46 = 299.6 um.
 
 The hub band carries about 950 horizontal wires at its busiest section (R 521, one side's merged W 295, AR and
-AW 130) on M4 and M6 at 65% of their tracks, which gives 950 / (0.65 x (1 / 0.048 + 1 / 0.064)) = 40.1 um.
+AW 130) on M4 and M6 at 65% of their tracks, which gives 950 / (0.65 x (1 / 0.048 + 1 / 0.064)) = 40.1 um. The
+merged W is a half line with its address, since each side station passes a line's two halves to the port, which
+assembles it.
 
 The die width W then follows from two conditions. Across the die, four lanes and five channels of 8 um fill W,
 so a lane is (W - 40) / 4 wide. Up the die, the south channel, the page manager, a channel, the lanes and the hub
@@ -178,17 +180,18 @@ Pins
      - west
      - ``demap_*``
      - M4
-     - at the height of the lane 0 slot pin that each port joins
+     - at the height of the lane 0 slot pin that carries each port's bit through its edge station
    * - top
      - east
      - ``decoder_*``
      - M4
-     - at the height of the lane 3 slot pin that each port joins
+     - at the height of the lane 3 slot pin that carries each port's bit through its edge station
    * - top
      - north
      - ``axi_*``
      - M5
-     - the middle 60% of the edge
+     - read and write data bit by bit in the middle 40% of the edge, addresses and write responses west of them,
+       the other read and write signals east
    * - top
      - south
      - ``ahb_*``, ``hclk``, ``hresetn``
