@@ -113,6 +113,17 @@ module hsb_axi_hub
   logic                                line_in_valid;
   logic                                line_in_ready_q;
   logic                                line_accept;
+  logic                                line_taken;
+  logic                                line_skid_valid_q;
+  logic                                line_skid_next;
+  logic [1:0]                          line_skid_id_q;
+  logic [ADDR_BITS-1:0]                line_skid_addr_q;
+  logic [LINE_BITS-1:0]                line_skid_data_q;
+  logic                                aw_pending_q;
+  logic                                w_pending_q;
+  logic [1:0]                          w_id_q;
+  logic [ADDR_BITS-1:0]                w_addr_q;
+  logic [LINE_BITS-1:0]                w_data_q;
   logic                                aw_issued_q;
   logic [1:0]                          aw_issued_lane_q;
 
@@ -347,93 +358,55 @@ module hsb_axi_hub
     end
   end
 
-  // line port: two line registers taken in turn, aw and w of the one at the head offered together and
-  // accepted in either order. The pins select the head register, so awready and wready reach only the
-  // flags and the head pointer, and the line registers load from the entries alone.
-  localparam int SELECT_COPIES = 8;
-  localparam int COPY_BITS = LINE_BITS / SELECT_COPIES;
-
-  logic [1:0]                          slot_valid_q;
-  logic [1:0][1:0]                     slot_id_q;
-  logic [1:0][ADDR_BITS-1:0]           slot_addr_q;
-  logic [1:0][LINE_BITS-1:0]           slot_data_q;
-  logic                                tail_q;
-  logic [SELECT_COPIES-1:0]            head_q;
-  logic                                aw_done_q;
-  logic                                w_done_q;
-  logic                                head_valid;
-  logic                                aw_handshake;
-  logic                                w_handshake;
-  logic                                head_done;
-  logic [1:0]                          slot_valid_next;
-
-  assign head_valid = slot_valid_q[head_q[0]];
-  assign aw_handshake = head_valid & !aw_done_q & axi_awready;
-  assign w_handshake = head_valid & !w_done_q & axi_wready;
-  assign head_done = head_valid & (aw_done_q | axi_awready) & (w_done_q | axi_wready);
-
-  always_comb begin
-    slot_valid_next = slot_valid_q;
-    if (head_done) begin
-      slot_valid_next[head_q[0]] = 1'b0;
-    end
-    if (line_accept) begin
-      slot_valid_next[tail_q] = 1'b1;
-    end
-  end
+  // line port, aw and w offered together and accepted in either order
+  // the pins hang on the output register and a skid entry takes the next line, so awready and
+  // wready load only the pending flags and the clock gate of the output register
+  assign line_taken = (!aw_pending_q | axi_awready) & (!w_pending_q | axi_wready);
+  assign line_skid_next = !line_taken & (line_skid_valid_q | line_accept);
 
   always_ff @(posedge clk) begin
     if (!port_rst_n_q) begin
-      slot_valid_q <= 2'b00;
-      tail_q <= 1'b0;
-      head_q <= '0;
-      aw_done_q <= 1'b0;
-      w_done_q <= 1'b0;
+      aw_pending_q <= 1'b0;
+      w_pending_q <= 1'b0;
+      line_skid_valid_q <= 1'b0;
       line_in_ready_q <= 1'b0;
       aw_issued_q <= 1'b0;
     end else begin
-      slot_valid_q <= slot_valid_next;
-      if (line_accept) begin
-        tail_q <= !tail_q;
-      end
-      if (head_done) begin
-        head_q <= ~head_q;
-        aw_done_q <= 1'b0;
-        w_done_q <= 1'b0;
+      if (line_taken) begin
+        aw_pending_q <= line_skid_valid_q | line_accept;
+        w_pending_q <= line_skid_valid_q | line_accept;
       end else begin
-        aw_done_q <= aw_done_q | aw_handshake;
-        w_done_q <= w_done_q | w_handshake;
+        aw_pending_q <= aw_pending_q & !axi_awready;
+        w_pending_q <= w_pending_q & !axi_wready;
       end
-      line_in_ready_q <= !(&slot_valid_next);
-      aw_issued_q <= aw_handshake;
+      line_skid_valid_q <= line_skid_next;
+      line_in_ready_q <= !line_skid_next;
+      aw_issued_q <= aw_pending_q & axi_awready;
     end
-    aw_issued_lane_q <= slot_id_q[head_q[0]];
+    aw_issued_lane_q <= w_id_q;
   end
 
-  // the line registers load with a line, and synthesis gates them by that enable
-  for (genvar slot = 0; slot < 2; slot++) begin : gen_line_slot
-    always_ff @(posedge clk) begin
-      if (line_accept && tail_q == 1'(slot)) begin
-        slot_id_q[slot] <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
-        slot_addr_q[slot] <= line_entry[w_pick][LINE_BITS +: ADDR_BITS];
-        slot_data_q[slot] <= line_entry[w_pick][LINE_BITS-1:0];
-      end
-    end
-  end
-
-  // each copy of the head pointer selects one share of the data pins
-  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : gen_data_pins
-    assign axi_wdata[COPY_BITS*copy +: COPY_BITS] = slot_data_q[head_q[copy]][COPY_BITS*copy +: COPY_BITS];
-  end
-
-`ifndef SYNTHESIS
-  // the copies of the head pointer agree
+  // the output register and the skid entry load with a line; synthesis gates the skid entry, and the
+  // output register, whose enable comes from awready and wready, keeps a multiplexer
   always_ff @(posedge clk) begin
-    if (port_rst_n_q) begin
-      assert (head_q == '0 || head_q == '1);
+    if (line_accept) begin
+      line_skid_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
+      line_skid_addr_q <= line_entry[w_pick][LINE_BITS +: ADDR_BITS];
+      line_skid_data_q <= line_entry[w_pick][LINE_BITS-1:0];
     end
   end
-`endif
+
+  always_ff @(posedge clk) begin
+    if (line_taken && line_skid_valid_q) begin
+      w_id_q <= line_skid_id_q;
+      w_addr_q <= line_skid_addr_q;
+      w_data_q <= line_skid_data_q;
+    end else if (line_taken && line_in_valid) begin
+      w_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
+      w_addr_q <= line_entry[w_pick][LINE_BITS +: ADDR_BITS];
+      w_data_q <= line_entry[w_pick][LINE_BITS-1:0];
+    end
+  end
 
   // response ports
   // each R and B beat is registered as it comes and matched against the outstanding transactions
@@ -575,13 +548,14 @@ module hsb_axi_hub
   assign axi_arsize = LINE_SIZE;
   assign axi_arburst = BURST_INCR;
   assign axi_rready = rready_q;
-  assign axi_awvalid = head_valid & !aw_done_q;
-  assign axi_awid = {2'b00, slot_id_q[head_q[0]]};
-  assign axi_awaddr = slot_addr_q[head_q[0]];
+  assign axi_awvalid = aw_pending_q;
+  assign axi_awid = {2'b00, w_id_q};
+  assign axi_awaddr = w_addr_q;
   assign axi_awlen = 8'd0;
   assign axi_awsize = LINE_SIZE;
   assign axi_awburst = BURST_INCR;
-  assign axi_wvalid = head_valid & !w_done_q;
+  assign axi_wvalid = w_pending_q;
+  assign axi_wdata = w_data_q;
   assign axi_wstrb = '1;
   assign axi_wlast = 1'b1;
   assign axi_bready = bready_q;
