@@ -18,7 +18,12 @@ remove_fillers
 if {[info commands router_routed_repair] ne ""} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   # sign-off's own extraction read the lane 2.6 ps worse than this stage did, so setup keeps 10 ps
-  router_routed_repair $platform $hold_margin 10
+  if {![info exists eco_passes]} {
+    set eco_passes 1
+  }
+  for {set pass 0} {$pass < $eco_passes} {incr pass} {
+    router_routed_repair $platform $hold_margin 10
+  }
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 } else {
   global_route -start_incremental

@@ -33,3 +33,7 @@ set route_adjustment 0.0
 # a global route that misses setup by more than this is not routed in detail; the first pass takes the
 # top to GDS with the read path to the lanes still missed by 226 to 266 ps, which signoff/pending lists
 set route_wns_floor_ps -450
+
+# eco
+# one pass of the routed repair ended its rounds with the write output register 5.7 ps short (run r3)
+set eco_passes 2
