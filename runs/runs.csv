@@ -69,3 +69,10 @@ r1,2026-12-21,3f57dd0,hsb_page_manager,eco,5.1,0.0,11.2,,0,1412.6,
 ci,2026-12-21,9e10a95,hsb_lane,eco,7.8,0.0,3.4,,0,,continuous-integration dry run from a fresh clone; equal to the local run
 ci,2026-12-21,9e10a95,hsb_page_manager,eco,10.8,0.0,11.2,,0,,continuous-integration dry run from a fresh clone; equal to the local run
 ci,2026-12-21,9e10a95,hsb_top,global_route,-265.9,,0.9,0,,,continuous-integration dry run; partition views from the eco with 10 ps in hand
+r3,2026-12-21,37ef8d7,hsb_top,global_route,-81.5,-10300.4,10.1,0,,6325.2,half lines over the band; no root gates in the hub; read and write data pins interleaved (pins of 7841b3a)
+r3,2026-12-21,b184c51,hsb_top,global_route,-594.3,-50104.4,0.8,266,,,edge stations with a skid entry; placement spread them into the corners; dropped
+r3,2026-12-21,292ef89-,hsb_top,global_route,-101.3,-15124.7,4.3,0,,,edge stations without a skid entry; R registers still on fine gates
+r3,2026-12-21,a802a99,hsb_top,global_route,-26.1,-1615.8,10.0,0,,,write output register and decoder stations on multiplexers; partition clock pins buffered to the top's mean
+r3,2026-12-21,a802a99,hsb_top,route,-16.7,-1220.5,-2.3,,0,7150.5,72254 violations at the first pass; none after eight iterations in 13 minutes
+r3,2026-12-21,a802a99,hsb_top,eco,-5.7,-24.1,3.6,,0,7146.8,15 ends of the write output register short
+r3,2026-12-21,a802a99+,hsb_top,global_route,-83.5,-17549.7,0.8,0,,,awready and wready pins moved to the middle of the data pins; aw_pending_q then missed; dropped

@@ -15,19 +15,18 @@ def groups(threads):
     make = ["make", f"THREADS={threads}"]
     first = [("model_tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"]),
              ("unit_benches", make + ["sim"]),
-             ("read_latency", make + ["sim-read-latency"])]
+             ("read_latency", make + ["sim-read-latency"]),
+             ("coverage", make + ["coverage"])]
     second = [("synthesis", make + ["-j", "3", "synth"])]
     third = [("layout_partitions", make + ["-j", "2", "views-hsb_lane", "views-hsb_page_manager"])]
-    # the top goes as far as global route until its detailed route first comes out clean
-    fourth = [("layout_top", make + ["global-route-hsb_top"])]
+    fourth = [("layout_top", make + ["eco-hsb_top"])]
     fourth += [(f"equivalence_{level}", make + [f"equiv-{level}", f"NETLIST=build/{level}/final.v"])
                for level in LEVELS[:2]]
-    fifth = [("equivalence_hsb_top", make + ["equiv-hsb_top", "NETLIST=build/hsb_top/global_route.v"])]
+    fifth = [("equivalence_hsb_top", make + ["equiv-hsb_top", "NETLIST=build/hsb_top/final.v"])]
     checks = [[("four_state", make + ["check-xprop"])]]
     for level in LEVELS:
         for check in ["slack", "floorplan", "scan", "slvt"]:
-            options = ["SLACK_FIGURES=build/hsb_top/global_route.figures"] if (check, level) == ("slack", "hsb_top") else []
-            checks.append([(f"{check}_{level}", make + [f"check-{check}-{level}"] + options)])
+            checks.append([(f"{check}_{level}", make + [f"check-{check}-{level}"])])
     early = [(f"early_{level}", ["signoff", "run", f"signoff/{level}.toml", "--early", f"build/{level}/place.def",
                                   "--out", f"build/signoff/{level}.early", "-j", threads]) for level in LEVELS]
     # the checks share the layout stamps, so they run one at a time
