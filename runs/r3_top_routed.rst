@@ -76,3 +76,19 @@ east part of the north edge across the 370 um of the data pins. Hold was +3.6 ps
 Moving the ``axi_awready`` and ``axi_wready`` pins to the middle of the data pins, to shorten their way to the
 register, made global route worse (-83.5 ps, with ``aw_pending_q`` and the register's far bits missing), and was
 dropped. A second pass of the routed repair at the eco stage was tried next.
+
+The second pass took the top from -5.7 to -5.1 ps (commit fec0992), the same 15 ends short. A sign-off run of
+its slack and electrical items on the layout of commit a802a99 found worse: setup -22.6 ps at the slow corner in
+the functional mode, on 798 ends, every one of them a path from an input port (``axi_awready`` and ``axi_wready``
+to the write output register, ``axi_rdata`` through hold buffers to the R register, ``decoder_ready`` to the east
+edge stations). The layout's sessions hold both corners, and the register that the port budgets then count from
+is one that sits near the mean at both corners, about 25 ps before the one that sign-off takes at the slow corner
+alone. Hold at the fast corner passed (+8.8 ps).
+
+Two fixes were tried and dropped. Two line registers taken in turn at the write port, with eight copies of a head
+pointer selecting the register that the pins show (commit e4d661a), took the readies off the wide enables, but the
+clock tree of both layouts of that RTL came out 80 to 110 ps deeper (mean register latency 668 to 678 ps against
+574 to 597), the inputs' hold repair then cost their setup, and global route missed by 75.0 ps. Timing the core's
+inputs 25 ps later in the layout than in sign-off did not help on that RTL (-82.1 ps at global route). The port of
+commit a802a99 was restored (commit 21aade0), and the top's whole sign-off ran on it; the open item is the inputs'
+budget against the registers' mean, which the layout's two-corner sessions do not see as sign-off does.

@@ -76,3 +76,7 @@ r3,2026-12-21,a802a99,hsb_top,global_route,-26.1,-1615.8,10.0,0,,,write output r
 r3,2026-12-21,a802a99,hsb_top,route,-16.7,-1220.5,-2.3,,0,7150.5,72254 violations at the first pass; none after eight iterations in 13 minutes
 r3,2026-12-21,a802a99,hsb_top,eco,-5.7,-24.1,3.6,,0,7146.8,15 ends of the write output register short
 r3,2026-12-21,a802a99+,hsb_top,global_route,-83.5,-17549.7,0.8,0,,,awready and wready pins moved to the middle of the data pins; aw_pending_q then missed; dropped
+r3,2026-12-21,a802a99,hsb_top,signoff_slack,-22.6,-5290,8.8,,,,sign-off of slack and electrical only: 798 ends miss; every one an input port's path; the layout's two-corner sessions count the budgets from a register about 25 ps before sign-off's
+r3,2026-12-21,e4d661a,hsb_top,global_route,-75.0,-47665.9,-5.4,0,,,two line registers at the write port; clock tree 80 ps deeper; dropped
+r3,2026-12-21,e4d661a+,hsb_top,global_route,-82.1,-12281.9,0.8,0,,,the same with the layout timing inputs 25 ps later than sign-off; clock tree again deep; dropped
+r3,2026-12-21,fec0992,hsb_top,eco,-5.1,-24.2,3.6,,0,7148.1,two passes of the routed repair; 15 ends of the write output register short
