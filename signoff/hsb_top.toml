@@ -76,6 +76,16 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["tb/models/fakeram_256x64.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[2]", "axi_arid[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]", "axi_arburst[1]", "axi_awid[2]", "axi_awid[3]", "axi_awlen[0]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize[0]", "axi_awsize[1]", "axi_awsize[2]", "axi_awburst[0]", "axi_awburst[1]", "axi_wstrb[0]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wstrb[4]", "axi_wstrb[5]", "axi_wstrb[6]", "axi_wstrb[7]", "axi_wstrb[8]", "axi_wstrb[9]", "axi_wstrb[10]", "axi_wstrb[11]", "axi_wstrb[12]", "axi_wstrb[13]", "axi_wstrb[14]", "axi_wstrb[15]", "axi_wstrb[16]", "axi_wstrb[17]", "axi_wstrb[18]", "axi_wstrb[19]", "axi_wstrb[20]", "axi_wstrb[21]", "axi_wstrb[22]", "axi_wstrb[23]", "axi_wstrb[24]", "axi_wstrb[25]", "axi_wstrb[26]", "axi_wstrb[27]", "axi_wstrb[28]", "axi_wstrb[29]", "axi_wstrb[30]", "axi_wstrb[31]", "axi_wstrb[32]", "axi_wstrb[33]", "axi_wstrb[34]", "axi_wstrb[35]", "axi_wstrb[36]", "axi_wstrb[37]", "axi_wstrb[38]", "axi_wstrb[39]", "axi_wstrb[40]", "axi_wstrb[41]", "axi_wstrb[42]", "axi_wstrb[43]", "axi_wstrb[44]", "axi_wstrb[45]", "axi_wstrb[46]", "axi_wstrb[47]", "axi_wstrb[48]", "axi_wstrb[49]", "axi_wstrb[50]", "axi_wstrb[51]", "axi_wstrb[52]", "axi_wstrb[53]", "axi_wstrb[54]", "axi_wstrb[55]", "axi_wstrb[56]", "axi_wstrb[57]", "axi_wstrb[58]", "axi_wstrb[59]", "axi_wstrb[60]", "axi_wstrb[61]", "axi_wstrb[62]", "axi_wstrb[63]", "axi_wlast"]
+reason = "the AXI port issues only one-line INCR bursts of 64 bytes with every byte written, for at most four lanes, so the upper ID bits, the burst length, size and type, the write strobes and WLAST are fixed by the specification"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the registers take word accesses in a 4 KiB window that the system's decoder selects with ahb_hsel, hold at most 17 bits each, and answer every transfer the same whatever its burst, size and protection, so these AHB address, type and data bits are not read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
