@@ -146,10 +146,10 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_picture_rules,$(level),flo
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_picture_rules,$(level),place)))
 
 # the small pictures committed in doc/ for the readme, remade by make doc-pictures: the partitions as
-# routed, the top as far as it goes
+# routed, the top too
 DOC_PICTURE_DEF_hsb_lane ?= $(LAYOUT_DIR)/hsb_lane/final.def
 DOC_PICTURE_DEF_hsb_page_manager ?= $(LAYOUT_DIR)/hsb_page_manager/final.def
-DOC_PICTURE_DEF_hsb_top ?= $(LAYOUT_DIR)/hsb_top/global_route.def
+DOC_PICTURE_DEF_hsb_top ?= $(LAYOUT_DIR)/hsb_top/final.def
 .PHONY: doc-pictures
 doc-pictures: $(foreach level,$(LAYOUT_LEVELS),$(DOC_PICTURE_DEF_$(level)))
 	for level in $(LAYOUT_LEVELS); do \

@@ -80,3 +80,4 @@ r3,2026-12-21,a802a99,hsb_top,signoff_slack,-22.6,-5290,8.8,,,,sign-off of slack
 r3,2026-12-21,e4d661a,hsb_top,global_route,-75.0,-47665.9,-5.4,0,,,two line registers at the write port; clock tree 80 ps deeper; dropped
 r3,2026-12-21,e4d661a+,hsb_top,global_route,-82.1,-12281.9,0.8,0,,,the same with the layout timing inputs 25 ps later than sign-off; clock tree again deep; dropped
 r3,2026-12-21,fec0992,hsb_top,eco,-5.1,-24.2,3.6,,0,7148.1,two passes of the routed repair; 15 ends of the write output register short
+f1,2026-12-21,21aade0,all,rtl_freeze,,,,,,,coverage 100% of lines and branches at every level; testbench 12 runs pass
