@@ -81,3 +81,6 @@ r3,2026-12-21,e4d661a,hsb_top,global_route,-75.0,-47665.9,-5.4,0,,,two line regi
 r3,2026-12-21,e4d661a+,hsb_top,global_route,-82.1,-12281.9,0.8,0,,,the same with the layout timing inputs 25 ps later than sign-off; clock tree again deep; dropped
 r3,2026-12-21,fec0992,hsb_top,eco,-5.1,-24.2,3.6,,0,7148.1,two passes of the routed repair; 15 ends of the write output register short
 f1,2026-12-21,21aade0,all,rtl_freeze,,,,,,,coverage 100% of lines and branches at every level; testbench 12 runs pass
+ci,2026-12-21,5757391,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 27 passed and 0 failed; listed misses read_latency and slack_hsb_top; 47.9 minutes; the top through detailed route and eco
+r3,2026-12-21,fec0992,hsb_top,flat_timing,-50.2,-54823.6,10.0,,,,every level routed and extracted; 4806 of 12034 boundary register pairs beyond 30 ps at the slow corner and 104 at the fast one
+r3,2026-12-21,fec0992,hsb_top,idle_power,,,,,,,14.9% idle against full load in the standard cells (34.069 against 228.559 mW); limit 15%
