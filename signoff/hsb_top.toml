@@ -105,12 +105,6 @@ modes = ["func"]
 reason = "the bus reset feeds its two-stage synchronizer on hclk, and the bridge's address-phase and handshake registers take the pin as a synchronous clear, which is sound because hresetn is released on a rising edge of hclk"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer stages are scan cells loaded from their chain, and the tester holds both resets inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.req_q*", "u_registers.ack_q*", "u_registers.pm_stage_q[29]*", "u_registers.irq_q*"]
 reason = "the register access request and acknowledge toggles, the core's ready level and the interrupt level, each into a two-stage synchronizer"
