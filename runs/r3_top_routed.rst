@@ -92,3 +92,11 @@ clock tree of both layouts of that RTL came out 80 to 110 ps deeper (mean regist
 inputs 25 ps later in the layout than in sign-off did not help on that RTL (-82.1 ps at global route). The port of
 commit a802a99 was restored (commit 21aade0), and the top's whole sign-off ran on it; the open item is the inputs'
 budget against the registers' mean, which the layout's two-corner sessions do not see as sign-off does.
+
+The top's whole sign-off ran on commit fec0992 in 150 minutes and gave SIGNOFF FAIL with 25 items passing. DRC
+found no violation on the 385 windows that it drew, LVS, IR drop (1.75% against 2%), hold (+8.8 ps), clocks,
+electrical, power and the mutants (28 of 30, 17 of 20) passed. It failed on slack (setup -22.6 ps on 792 ends
+from input ports, as above), on structure and crossings (the AXI port's fixed fields and the AHB inputs that are
+not read were not listed, and a shift-mode entry for the resets matched nothing; commit 89d9900 mends all three
+and those two items alone then pass) and on levels, since the partitions' own runs predate changes to the top's
+RTL that their testbench files take in. ``runs/signoff_hsb_top.txt`` holds the check lines.
