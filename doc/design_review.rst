@@ -61,9 +61,11 @@ run yet is marked "planned".
      - A top clock tree that balances partition pins clocks every partition register late by its own insertion
        delay (55 to 200 ps), so hold on the R hops needs thousands of delay cells and the decoder port loses setup.
      - serious
-     - Partition timing views carry their insertion delay, and the top tree balances register arrival within the
-       30 ps port-skew window.
-     - flat timing across both levels (planned)
+     - Partition timing views carry their insertion delay, each partition's slow view gives its registers' mean
+       latency, and the top buffers each partition's clock pin until its registers sit 20 ps after the top's mean.
+     - ``make check-flat-timing`` with every level routed (run r3): hold passes; 4,806 of 12,034 boundary register
+       pairs lie beyond the 30 ps window at the slow corner and 104 at the fast one, since the top's tree is
+       mostly wire and the partitions' mostly cells (open)
    * - DR8
      - Head, tail, line count and state take 35 bits in a 32-bit descriptor, and two descriptors share a word with
        no write mask.
@@ -80,7 +82,8 @@ run yet is marked "planned".
        band, 1,090 wires, 75% of M4 and M6.
      - moderate
      - AR and AW merged per side like W, back to about 950 wires.
-     - hub band congestion at global route (planned)
+     - hub band at global route and detailed route (run r3: no overflow, no router violation, with half lines
+       over the band)
    * - R1
      - With every page held by blocks that wait for a retransmission, no retransmission can reserve 10 pages and all
        lanes hold ready low for good.
