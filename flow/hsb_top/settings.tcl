@@ -30,8 +30,8 @@ set partition_clock_step 20.0
 # no capacity is held back for the detailed router, as in the partitions: the top's 31 tracks over a
 # 10% reserve all had free tracks
 set route_adjustment 0.0
-# a global route that misses setup by more than this is not routed in detail; the first pass takes the
-# top to GDS with the read path to the lanes still missed by 226 to 266 ps, which signoff/pending lists
+# a global route that misses setup by more than this is not routed in detail; the top reached detailed
+# route at -26.1 ps in run r3
 set route_wns_floor_ps -450
 
 # eco
