@@ -34,3 +34,8 @@ uncertainty_ns = [0.008, 0.020]
 figure = "llrs_per_slice_cycle"
 value = "bench_llrs_per_cycle / bench_combine_slices"
 min = 3.96
+
+# outline at RTL freeze: the core sized for 62% utilization, with its edge margin
+[[goal]]
+figure = "die_area_um2"
+max = 28250

@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline at RTL freeze: the core sized for 62% utilization, with its edge margin
+[[goal]]
+figure = "die_area_um2"
+max = 16420

@@ -75,3 +75,13 @@ min = 3.96
 [[goal]]
 figure = "bench_llr_latency_cycles"
 max = 10
+
+# an R beat at the top's pins to its line written into the farthest lane's prefetch buffer
+[[goal]]
+figure = "bench_read_latency_cycles"
+max = 6
+
+# outline at RTL freeze: 2:1, from the partitions at 62% utilization and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 191800
