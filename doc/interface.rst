@@ -259,8 +259,13 @@ The outcome of every case where two requests meet on one address or resource:
    * - NACK for a descriptor with no chain
      - No effect.
    * - PREPARE for lane L
-     - Forwarded to lane L, which reads the descriptor and walks its chain ahead of the block. An ACK that arrives
-       between PREPARE and that read frees the chain, and the block is then combined with zeros.
+     - Forwarded to lane L, which reads the descriptor and walks its chain ahead of the block.
+   * - ACK for a descriptor that is prepared on a lane and whose block has not started there
+     - The prepared block is cancelled: its reads stop, the beats still outstanding are discarded as they arrive,
+       its lines are discarded and the descriptor is released unchanged. The ACK is then served. The chain is on
+       the free list at most 64 cycles after the later of the ACK at the message port and the last R beat of the
+       block's outstanding bursts, when no other request meets it. If the ACK arrives before the PREPARE has
+       reached the lane, the PREPARE is still forwarded, and the ACK right behind it cancels it the same way.
    * - retransmission whose descriptor is not the next one prepared on its lane
      - Prepared blocks ahead of it on that lane are cancelled (their prefetched lines discarded, their descriptors
        released unchanged), and the lane reads and walks the block's own chain while ``demap_ready`` is low.

@@ -187,17 +187,36 @@ Prefetch
 The lane keeps a queue of 4 prepared descriptors, filled by PREPARE through the page manager. The prefetcher takes
 them in order: it reads the descriptor (making it busy), then reads the chain in bursts of one unit (16 lines, fewer
 for the last) and follows the links page by page. Header lines go through one of two staging registers into the
-header buffer, one 34-bit entry for each data line. Data lines go into the prefetch buffer (256 lines), through an
-8-line FIFO that is bypassed when empty. The unpacker's reads have priority at both buffers.
+header buffer, one 34-bit entry for each data line. Data lines go into the prefetch buffer (256 lines) through a
+2-line FIFO that is bypassed when empty.
 
-A burst is issued only when (a) it has a reserved header staging register and room for its data lines in the
-prefetch buffer, (b) the line FIFO is empty, and (c) no more than 40 beats would then be outstanding. With (b) and
-(c) the line FIFO cannot overflow even when every R beat of the port goes to one lane, because at most 40 beats
-arrive while the FIFO holds a line and the unpacker takes at most one buffer cycle in 5.3 at 6 bits. An assertion
-in the lane checks that the FIFO never overflows.
+A data line is written into the prefetch buffer in the cycle after it reaches the lane's entry register, unless
+the unpacker reads the buffer in that cycle. The unpacker may read only while no waiting line has already waited
+2 cycles, so that every data line is written at most 2 cycles late and the FIFO never holds more than 2 lines.
+The unpacker reads first at the header buffer, since a header line waits in its staging register without a bound.
 
-The unpacker reads data lines and header entries in order, keeps a two-line window, and extracts 16 fields a cycle
-with a funnel shifter. It expands them with the group's exponent and queues the stored beats for the combiner.
+A burst is issued only when it has a reserved header staging register and room for its data lines in the
+prefetch buffer, and no more than 40 beats would then be outstanding.
+
+The unpacker reads data lines and header entries in order and extracts 16 fields a cycle with a funnel shifter over
+a two-line window. It keeps up to two further lines read ahead of the window, so that at 6-bit fields it runs at
+full rate through a burst of 15 data lines that arrive back to back, during which the buffer may grant it only two
+cycles. It expands the fields with the group's exponent and queues the stored beats for the combiner.
+
+Cancelling a prepared block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each time the page manager takes an ACK for D from its message queue, whether it serves the ACK or holds it, it
+sends a cancel for D to every lane (``lane_cancel_valid``, one cycle). A lane removes D from its prepared queue if
+D's block has not started there, and ignores the cancel otherwise. If the prefetcher has not asked for D, the entry
+is dropped. If it has (the ACQUIRE is outstanding or granted), the prefetcher issues no further read for D, discards
+the beats of D's outstanding bursts as they arrive and the lines of D already in the buffers, and releases D with
+KEEP once the last beat is in, or drops the entry if the ACQUIRE was refused. The page manager then serves the held
+ACK, which frees the chain. The chain is on the free list at most 64 cycles after the later of the ACK at the
+message port and the last R beat of D's outstanding bursts, when no other request meets it, and the lane takes its
+next block as if D had never been prepared.
+A cancel never overtakes a PREPARE that the page manager forwarded before it, because the lane checks a cancel
+against its queue and against a PREPARE that it takes in the same cycle.
 
 Compression and write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,7 +287,8 @@ allocation before it has given the new head.
 Messages
 ~~~~~~~~
 
-ACK frees the descriptor's chain and writes EMPTY. NACK changes STORED to NACKED. PREPARE forwards D to the named
+ACK frees the descriptor's chain and writes EMPTY, and cancels a prepared block of D that has not started
+(Cancelling a prepared block). NACK changes STORED to NACKED. PREPARE forwards D to the named
 lane's queue. A message for a busy descriptor is held, as the Interface document states. A message for a descriptor that
 already has held messages is held too, even when the descriptor is no longer busy, so the messages for one
 descriptor keep their order. A PREPARE whose lane queue is full waits, and later messages for its descriptor wait
@@ -285,9 +305,12 @@ half arrives. It issues AW and W together for a complete line and alternates bet
 one, so W can carry a line every cycle while each side delivers one every second cycle. R is registered
 at the port and broadcast to the side stations and lanes with a valid for each lane, selected by RID; B is routed
 by BID. AXI R data at the north pins reaches the farthest lane's prefetch buffer in 4 cycles (port register, side
-station, lane entry register, SRAM write), against a bound of 6, when the buffer is free. A beat that meets an
-unpacker read of the same single-port buffer waits in the line FIFO, and the read-latency bench measured up to
-9 cycles while a block was being unpacked; this is an open item.
+station, lane entry register, SRAM write), and in at most 6 while the unpacker reads the same buffer (Prefetch),
+against a bound of 6. The testbench reports this as the figure read_latency_cycles: the most clock cycles, over
+the workload run, from the rising edge at which the R beat of a data line is taken at the top's pins (``axi_rvalid``
+and ``axi_rready`` high) to the rising edge at which the addressed lane's prefetch buffer SRAMs take that line with
+their write enable. The bench takes the write edges from its SRAM models and pairs them with the beats of each lane
+in order.
 
 Every top-level bus hop is a registered station with a skid buffer. The hub's stations run on the free clock and
 load their data registers only with a beat (``hsb_quiet_station``), so that synthesis gates those registers shut
@@ -451,6 +474,11 @@ Lane
      - 1, 1, 12
      - south
      - prepared descriptor from PREPARE
+   * - ``pm_cancel_valid``, ``pm_cancel_desc``
+     - in
+     - 1, 12
+     - south
+     - cancel for D from an ACK; taken in the cycle that it is valid
    * - ``cfg_enable``, ``cfg_width_max``, ``cfg_base``
      - in
      - 1, 3, 17
@@ -511,6 +539,11 @@ Page manager
      - 4, 4, 48
      - north
      - lane L at ``[12*L +: 12]``
+   * - ``lane_cancel_valid``, ``lane_cancel_desc``
+     - out
+     - 4, 48
+     - north
+     - the same cancel to every lane, lane L at ``[12*L +: 12]``
    * - ``msg_valid``, ``msg_ready``, ``msg_data``
      - in, out, in
      - 1, 1, 32
