@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases
-through it. A second review of the plan added the cases R1 to R5. Each row gives the failing case, its severity,
+through it. A second review of the plan added the cases R1 to R5, and a review of the changed prefetch and cancel rules, made before their RTL, added C1 to C7. Each row gives the failing case, its severity,
 the fix now in the specification (or the reason for none), and the test or run that covers it. A cover that has not
 run yet is marked "planned".
 
@@ -121,3 +121,50 @@ run yet is marked "planned".
      - While the ``hresetn`` pin is low the bridge drops the waiting transfer and drives ready high; the first
        transfer after reset is still captured.
      - bench run ``ahb_reset``
+   * - C1
+     - With the unpacker allowed a read only while no line has waited 2 cycles, bursts of one lane that arrive back
+       to back fill the port with writes: a line is written in 15 of every 16 cycles and the unpacker gets 1 read
+       where it needs 3 at 6 bits. An unprepared 6-bit block then takes 1,771 cycles for 1,584 beats.
+     - serious
+     - At most one burst outstanding in a lane, so the unpacker gets every cycle between bursts; two lines read
+       ahead of the window; ``demap_ready`` held at block start until the window and read-ahead are full. The
+       prefetcher keeps pace up to a 64-cycle round trip.
+     - bench runs ``workload`` (throughput goal, read_latency_cycles) and ``one_lane_retx`` (planned)
+   * - C2
+     - An ACK taken while a PREPARE for the descriptor is still held in the page manager sends its cancel before
+       the PREPARE reaches any lane; the PREPARE is then forwarded, the prefetcher acquires the empty descriptor,
+       and a new-data block for it on another lane waits until that lane's next block.
+     - serious
+     - An ACK drops any PREPARE for its descriptor that the page manager holds or that waits for a lane queue.
+     - message model; bench run ``prepare_cancel`` (planned)
+   * - C3
+     - The 64-cycle bound for freeing a cancelled chain did not hold while the PREPARE waited for a full lane
+       queue, named no observation point and was not derived.
+     - moderate
+     - With C2 the case is served at once; the bound is derived stage by stage and observed at
+       ``stat_free_pages``.
+     - page-manager bench and bench run ``prepare_cancel`` (planned)
+   * - C4
+     - Pairing prefetch-buffer writes with R beats in order breaks at the first discarded beat, and every later line
+       of that lane reads tens of cycles late.
+     - moderate
+     - Each write is paired with the oldest beat of its lane that carried the same line.
+     - bench run ``workload`` (planned)
+   * - C5
+     - The nominal read latency of 4 cycles did not match the stages listed for it.
+     - minor
+     - The latency is given as measured, 4 cycles without a read in the way and at most 6.
+     - bench run ``workload`` (planned)
+   * - C6
+     - An ACK and the first beat of the descriptor's retransmission that meet within a few cycles gave no defined
+       outcome.
+     - minor
+     - A block has started once the lane has taken its first beat, the block winning a tie; the order at the ports
+       is free.
+     - bench run ``prepare_cancel`` (planned)
+   * - C7
+     - A discarded burst did not return its header staging register or its buffer room, so two cancels with bursts
+       in flight could stop the prefetcher.
+     - minor
+     - Discarded header beats free their staging register and discarded lines return their room at once.
+     - bench run ``prepare_cancel`` (planned)

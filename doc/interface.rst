@@ -264,8 +264,10 @@ The outcome of every case where two requests meet on one address or resource:
      - The prepared block is cancelled: its reads stop, the beats still outstanding are discarded as they arrive,
        its lines are discarded and the descriptor is released unchanged. The ACK is then served. The chain is on
        the free list at most 64 cycles after the later of the ACK at the message port and the last R beat of the
-       block's outstanding bursts, when no other request meets it. If the ACK arrives before the PREPARE has
-       reached the lane, the PREPARE is still forwarded, and the ACK right behind it cancels it the same way.
+       block's outstanding burst, when no other request or message meets it. A PREPARE for the descriptor that
+       the page manager still holds, or that waits for room in a lane queue, is dropped. Whether an ACK or the
+       block's first beat comes first is free; once the lane has taken the first beat, the ACK waits for the
+       block's release.
    * - retransmission whose descriptor is not the next one prepared on its lane
      - Prepared blocks ahead of it on that lane are cancelled (their prefetched lines discarded, their descriptors
        released unchanged), and the lane reads and walks the block's own chain while ``demap_ready`` is low.

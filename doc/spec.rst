@@ -195,28 +195,43 @@ the unpacker reads the buffer in that cycle. The unpacker may read only while no
 2 cycles, so that every data line is written at most 2 cycles late and the FIFO never holds more than 2 lines.
 The unpacker reads first at the header buffer, since a header line waits in its staging register without a bound.
 
-A burst is issued only when it has a reserved header staging register and room for its data lines in the
-prefetch buffer, and no more than 40 beats would then be outstanding.
+The buffer's one port cannot take a line every cycle and serve the unpacker as well, so the prefetcher bounds the
+rate of its own R beats. It keeps at most one burst outstanding, issued only when it has a reserved header
+staging register and room for the burst's data lines. A burst is at most 15 data lines and a header line, so the
+unpacker gets every cycle between bursts and at least two within one. It needs a line every 5.33 cycles at 6-bit
+fields, so the prefetcher keeps pace while the round trip from its AR request to the first R beat at the lane is
+at most 64 cycles (15 lines in 16 + 64 cycles is one line in 5.33).
 
 The unpacker reads data lines and header entries in order and extracts 16 fields a cycle with a funnel shifter over
-a two-line window. It keeps up to two further lines read ahead of the window, so that at 6-bit fields it runs at
-full rate through a burst of 15 data lines that arrive back to back, during which the buffer may grant it only two
-cycles. It expands the fields with the group's exponent and queues the stored beats for the combiner.
+a two-line window. It keeps up to two further lines read ahead of the window. A burst that arrives back to back
+takes 16 cycles and at most 2 more to drain, in which the unpacker uses up to 3.4 lines at 6-bit fields and
+gets at least 2 reads, so with its window and read-ahead full when the burst starts it runs at full rate. At the
+start of a block, ``demap_ready`` stays low until the window and the read-ahead are full or hold the block's last
+line. The unpacker expands the fields with the group's exponent and queues the stored beats for the combiner.
 
 Cancelling a prepared block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each time the page manager takes an ACK for D from its message queue, whether it serves the ACK or holds it, it
-sends a cancel for D to every lane (``lane_cancel_valid``, one cycle). A lane removes D from its prepared queue if
-D's block has not started there, and ignores the cancel otherwise. If the prefetcher has not asked for D, the entry
-is dropped. If it has (the ACQUIRE is outstanding or granted), the prefetcher issues no further read for D, discards
-the beats of D's outstanding bursts as they arrive and the lines of D already in the buffers, and releases D with
-KEEP once the last beat is in, or drops the entry if the ACQUIRE was refused. The page manager then serves the held
-ACK, which frees the chain. The chain is on the free list at most 64 cycles after the later of the ACK at the
-message port and the last R beat of D's outstanding bursts, when no other request meets it, and the lane takes its
-next block as if D had never been prepared.
-A cancel never overtakes a PREPARE that the page manager forwarded before it, because the lane checks a cancel
-against its queue and against a PREPARE that it takes in the same cycle.
+sends a cancel for D to every lane (``lane_cancel_valid``, one cycle), and drops any PREPARE for D that it still
+holds or that waits for room in a lane queue. A lane removes D from its prepared queue if D's block has not
+started there, and ignores the cancel otherwise. A block has started once the lane has taken its first beat from
+the slot 0 station, in or before the cycle in which the cancel reaches the lane; in the same cycle the block wins.
+The order between an ACK at the message port and the first beat at the demapper port is free.
+
+If the prefetcher has not asked for D, the entry is dropped. If it has (the ACQUIRE is outstanding or granted), the
+prefetcher issues no further read for D, discards the beats of D's outstanding burst as they arrive and the lines
+of D already in the buffers, and releases D with KEEP once the last beat is in, or drops the entry if the ACQUIRE
+was refused. A discarded header beat frees its staging register, and discarded lines return their room in the
+prefetch buffer at once. The page manager then serves the held ACK, which frees the chain. The lane checks a cancel
+against its queue and against a PREPARE that it takes in the same cycle, so a cancel never overtakes a PREPARE
+forwarded before it.
+
+Unless D is busy with a block that has started, the chain is on the free list (``stat_free_pages`` of the page
+manager) at most 64 cycles after the later of the ACK at the message port and the last R beat of D's outstanding
+burst, when no other request or message meets it. The path is the feedback station and message queue (4 cycles),
+the cancel to the lane (2), the drain and the RELEASE request (4), and the page manager's pipeline for the
+RELEASE, the held ACK and the free (up to 24). The lane then takes its next block as if D had never been prepared.
 
 Compression and write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,13 +319,13 @@ each side. The port keeps each side's low half in a 256-bit register and forms t
 half arrives. It issues AW and W together for a complete line and alternates between the sides when both hold
 one, so W can carry a line every cycle while each side delivers one every second cycle. R is registered
 at the port and broadcast to the side stations and lanes with a valid for each lane, selected by RID; B is routed
-by BID. AXI R data at the north pins reaches the farthest lane's prefetch buffer in 4 cycles (port register, side
-station, lane entry register, SRAM write), and in at most 6 while the unpacker reads the same buffer (Prefetch),
-against a bound of 6. The testbench reports this as the figure read_latency_cycles: the most clock cycles, over
-the workload run, from the rising edge at which the R beat of a data line is taken at the top's pins (``axi_rvalid``
-and ``axi_rready`` high) to the rising edge at which the addressed lane's prefetch buffer SRAMs take that line with
-their write enable. The bench takes the write edges from its SRAM models and pairs them with the beats of each lane
-in order.
+by BID. AXI R data at the north pins reaches the farthest lane's prefetch buffer in 4 cycles when the line meets no
+unpacker read, and in at most 6 while the unpacker reads the same buffer (Prefetch), against a bound of 6. The
+testbench reports this as the figure read_latency_cycles: the most clock cycles, over the workload run, from the
+rising edge at which the R beat of a data line is taken at the top's pins (``axi_rvalid`` and ``axi_rready``
+high) to the rising edge at which the addressed lane's prefetch buffer SRAMs take that line with their write
+enable. The bench takes the write edges from its SRAM models and pairs each write with the oldest beat of that
+lane that carried the same line, so header lines and beats that are discarded or dropped take no part.
 
 Every top-level bus hop is a registered station with a skid buffer. The hub's stations run on the free clock and
 load their data registers only with a beat (``hsb_quiet_station``), so that synthesis gates those registers shut
