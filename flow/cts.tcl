@@ -29,6 +29,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+budget_references {estimate_parasitics -placement}
 
 # partitions: a partition's port budgets count from its registers' mean clock arrival, which must meet
 # the top's, and the tree builder left the partitions' pins some 25 to 60 ps early. Buffers on each
@@ -68,6 +69,7 @@ if {[llength $partitions] > 0} {
   detailed_placement
   read_constraints
   estimate_parasitics -placement
+  budget_references {estimate_parasitics -placement}
 }
 report_figure setup_wns_before_repair_ps [format %.1f [sta::worst_slack -max]]
 report_figure hold_wns_before_repair_ps [format %.1f [sta::worst_slack -min]]

@@ -7,6 +7,11 @@ load_stage route {slow fast}
 foreach corner {slow fast} {
   read_spef -corner $corner $results/route.spef
 }
+budget_references {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results/route.spef
+  }
+}
 report_figure wns_before_eco_ps [format %.1f [sta::worst_slack -max]]
 report_figure hold_wns_before_eco_ps [format %.1f [sta::worst_slack -min]]
 
@@ -70,6 +75,11 @@ write_spef $results/final.spef
 file copy -force $results/final.spef $results/eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $results/final.spef
+}
+budget_references {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results/final.spef
+  }
 }
 
 # figures

@@ -10,6 +10,7 @@ set_dont_use $repair_dont_use
 # route, then repair with the routed wires
 tee -quiet -file $results/global_route_first.log {global_route -allow_congestion -verbose}
 estimate_parasitics -global_routing
+budget_references {estimate_parasitics -global_routing}
 report_figure wns_before_repair_ps [format %.1f [sta::worst_slack -max]]
 report_figure hold_wns_before_repair_ps [format %.1f [sta::worst_slack -min]]
 
@@ -27,6 +28,7 @@ tee -quiet -file $results/global_route_incremental.log {global_route -end_increm
 
 # figures
 estimate_parasitics -global_routing
+budget_references {estimate_parasitics -global_routing}
 report_cell_figures
 report_timing_figures
 report_clock_figures

@@ -46,6 +46,7 @@ write_verilog -remove_cells [physical_cells] $results/route.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/route.spef
 read_spef $results/route.spef
+budget_references [list read_spef $results/route.spef]
 
 # figures
 report_cell_figures

@@ -86,6 +86,109 @@ proc read_constraints {} {
   set_wire_rc -clock -layer M5
 }
 
+# Sign-off times each corner alone and counts the port budgets from the register whose clock arrival,
+# midway between early and late, lies nearest that corner's mean. Registers within a picosecond of the
+# mean differ by up to 22 ps in their late arrival (run r3), so any of them may be the one sign-off takes.
+# Setup budgets therefore count from the latest of them at the slow corner, hold budgets from the
+# earliest at the fast corner. The constraints are read again through the budget commands with those
+# registers, and the parasitics are loaded again after them.
+proc budget_references {parasitics} {
+  global budget_reference
+  array unset budget_reference
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set found [::clock_arrival::sinks $name]
+    if {![dict size $found]} {
+      continue
+    }
+    set corners [dict keys $found]
+    set slow [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
+    set fast [expr {"fast" in $corners ? "fast" : [lindex $corners 0]}]
+    foreach {role corner} [list max $slow min $fast] {
+      set pins [dict get $found $corner]
+      set mean [::clock_arrival::mean $pins]
+      set nearest [tcl::mathfunc::min {*}[lmap time [dict values $pins] {expr {abs($time - $mean)}}]]
+      set band [expr {max(1.0, $nearest)}]
+      set earliest {}
+      set latest {}
+      dict for {pin time} $pins {
+        if {abs($time - $mean) > $band} {
+          continue
+        }
+        lassign [clock_window $pin $name $corner] early late
+        if {$latest eq "" || $late > [lindex $latest 1]} {
+          set latest [list $pin $late]
+        }
+        if {$earliest eq "" || $early < [lindex $earliest 1]} {
+          set earliest [list $pin $early]
+        }
+      }
+      # an input launches from the reference's late edge in setup and its early edge in hold; an output is
+      # captured from the early edge in setup and the late edge in hold
+      if {$role eq "max"} {
+        set budget_reference($name,input,max) [lindex $latest 0]
+        set budget_reference($name,output,max) [lindex $earliest 0]
+      } else {
+        set budget_reference($name,input,min) [lindex $earliest 0]
+        set budget_reference($name,output,min) [lindex $latest 0]
+      }
+      puts [format "budget reference %s %s (%s): latest %s %.1f ps, earliest %s %.1f ps, mean %.1f ps" \
+        $name $role $corner [get_full_name [lindex $latest 0]] [lindex $latest 1] \
+        [get_full_name [lindex $earliest 0]] [lindex $earliest 1] $mean]
+    }
+  }
+  if {![array size budget_reference]} {
+    return
+  }
+  # the commands stand in the sta namespace and are imported at global level; both names are wrapped
+  foreach kind {input output} {
+    rename ::sta::set_${kind}_delay ::sta::budget_set_${kind}_delay
+    proc ::sta::set_${kind}_delay {args} "budget_delay $kind {*}\$args"
+    rename ::set_${kind}_delay ::budget_global_set_${kind}_delay
+    proc ::set_${kind}_delay {args} "budget_delay $kind {*}\$args"
+  }
+  set failed [catch {read_sdc $::env(SDC)} message]
+  foreach kind {input output} {
+    rename ::sta::set_${kind}_delay {}
+    rename ::sta::budget_set_${kind}_delay ::sta::set_${kind}_delay
+    rename ::set_${kind}_delay {}
+    rename ::budget_global_set_${kind}_delay ::set_${kind}_delay
+  }
+  if {$failed} {
+    error "constraints not read again with the budget references: $message"
+  }
+  uplevel #0 $parasitics
+}
+
+# early and late clock arrival at a register's clock pin, in ps from the clock's edge
+proc clock_window {pin clock corner} {
+  with_output_to_variable report [list report_arrival -scene $corner -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $report]
+  if {$at < 0 || [scan [string range $report [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no clock arrival read at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+proc budget_delay {kind args} {
+  global budget_reference
+  set at [lsearch -exact $args -reference_pin]
+  set clock_at [lsearch -exact $args -clock]
+  set max [expr {"-max" in $args}]
+  set min [expr {"-min" in $args}]
+  if {$at >= 0 && $clock_at >= 0} {
+    if {$max == $min} {
+      error "a port budget with a reference register needs -max or -min: $args"
+    }
+    set key [lindex $args [expr {$clock_at + 1}]],$kind,[expr {$max ? "max" : "min"}]
+    if {[info exists budget_reference($key)]} {
+      lset args [expr {$at + 1}] $budget_reference($key)
+    }
+  }
+  uplevel 1 [list ::sta::budget_set_${kind}_delay {*}$args]
+}
+
 proc timing_ready {} {
   return [expr {[info exists ::env(SDC)] && [file exists $::env(SDC)] && [llength [all_clocks]] > 0}]
 }
