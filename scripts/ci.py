@@ -1,41 +1,51 @@
 #!/usr/bin/env python3
-"""Run the continuous-integration steps in order and judge them against signoff/pending."""
+"""Run the continuous-integration steps, each once its inputs are built, and judge them against signoff/pending."""
 
 import argparse
+import os
 import pathlib
 import subprocess
 import sys
 import time
 
 LEVELS = ["hsb_lane", "hsb_page_manager", "hsb_top"]
+PARTITIONS = LEVELS[:2]
 
 
-def groups(threads):
-    """Steps in groups: the steps of a group run side by side, the groups one after another."""
+def steps(threads):
+    """(name, command, steps it waits for, threads it takes, layout group)."""
     make = ["make", f"THREADS={threads}"]
-    first = [("model_tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"]),
-             ("unit_benches", make + ["sim"]),
-             ("read_latency", make + ["sim-read-latency"]),
-             ("coverage", make + ["coverage"])]
-    second = [("synthesis", make + ["-j", "3", "synth"])]
-    third = [("layout_partitions", make + ["-j", "2", "views-hsb_lane", "views-hsb_page_manager"])]
-    fourth = [("layout_top", make + ["eco-hsb_top"])]
-    fourth += [(f"equivalence_{level}", make + [f"equiv-{level}", f"NETLIST=build/{level}/final.v"])
-               for level in LEVELS[:2]]
-    fifth = [("equivalence_hsb_top", make + ["equiv-hsb_top", "NETLIST=build/hsb_top/final.v"])]
-    checks = [[("four_state", make + ["check-xprop"])]]
+    # the layout's chain is the longest, so its steps are started first whenever they are ready
+    table = [
+        ("synthesis", make + ["-j", "3", "synth"], [], 3, "layout"),
+        ("layout_partitions", make + ["-j", "2", "views-hsb_lane", "views-hsb_page_manager"], ["synthesis"],
+         2 * int(threads), "layout"),
+        ("layout_top", make + ["eco-hsb_top"], ["layout_partitions"], int(threads), "layout"),
+    ]
+    for level in LEVELS:
+        table.append((f"mutants_{level}", ["make", "THREADS=2", f"mutants-{level}"], [], 2, None))
+    table += [
+        ("unit_benches", make + ["sim"], [], int(threads), None),
+        ("coverage", make + ["coverage"], [], int(threads), None),
+        ("read_latency", make + ["sim-read-latency"], [], 1, None),
+        ("model_tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"], [], 1, None),
+    ]
+    # equivalence and the early sign-off read finished files only, so they run beside the top's layout
+    for level in LEVELS:
+        after = ["layout_partitions"] if level in PARTITIONS else ["layout_top"]
+        table.append((f"equivalence_{level}", make + [f"equiv-{level}", f"NETLIST=build/{level}/final.v"],
+                      after, int(threads), None))
+        table.append((f"early_{level}", ["signoff", "run", f"signoff/{level}.toml", "--early",
+                                         f"build/{level}/place.def", "--out", f"build/signoff/{level}.early",
+                                         "-j", threads], after, int(threads), None))
+    # the checks go through the layout's stamps, so they wait for the layout and run one at a time
+    checks = [("four_state", make + ["check-xprop"])]
     for level in LEVELS:
         for check in ["slack", "floorplan", "scan", "slvt"]:
-            checks.append([(f"{check}_{level}", make + [f"check-{check}-{level}"])])
-    early = [(f"early_{level}", ["signoff", "run", f"signoff/{level}.toml", "--early", f"build/{level}/place.def",
-                                  "--out", f"build/signoff/{level}.early", "-j", threads]) for level in LEVELS]
-    # the checks share the layout stamps, so they run one at a time
-    return [first, second, third, fourth, fifth] + checks + [early]
-
-
-def background(threads):
-    """Steps that need only the sources and run beside all the groups."""
-    return [(f"mutants_{level}", ["make", "THREADS=2", f"mutants-{level}"]) for level in LEVELS]
+            checks.append((f"{check}_{level}", make + [f"check-{check}-{level}"]))
+    for name, command in checks:
+        table.append((name, command, ["layout_top"], 1, "layout"))
+    return table
 
 
 def pending_keys(path):
@@ -52,6 +62,7 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--slots", type=int, default=os.cpu_count(), help="threads that the steps may take together")
     parser.add_argument("--only", nargs="*", help="names of the steps to run")
     parser.add_argument("--logs", default="build/ci")
     args = parser.parse_args()
@@ -59,19 +70,17 @@ def main():
     logs = pathlib.Path(args.logs)
     logs.mkdir(parents=True, exist_ok=True)
     pending = pending_keys(pathlib.Path("signoff/pending"))
-    passed = []
-    failed = []
-    missed = []
+    table = [step for step in steps(args.threads) if not args.only or step[0] in args.only]
+    names = {step[0] for step in table}
+    waiting = list(table)
+    running = {}
+    done = {}
+    passed, failed, missed, skipped = [], [], [], []
+    began = time.time()
 
-    def start(name, command):
-        log = logs / f"{name}.log"
-        stream = log.open("w")
-        process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT)
-        return (name, command, log, stream, process, time.time())
-
-    def finish(step):
-        name, command, log, stream, process, start_time = step
-        code = process.wait()
+    def finish(name):
+        command, log, stream, process, start_time, threads = running.pop(name)
+        code = process.returncode
         stream.close()
         minutes = (time.time() - start_time) / 60
         if code == 0:
@@ -83,23 +92,45 @@ def main():
         else:
             failed.append(name)
             verdict = "FAIL"
+        done[name] = code == 0
         print(f"{name:32s} {verdict:12s} {minutes:6.1f} min  {' '.join(command)}", flush=True)
         if verdict != "pass":
             tail = log.read_text(errors="replace").splitlines()[-25:]
             print("\n".join("    " + line for line in tail), flush=True)
 
-    beside = [start(name, command) for name, command in background(args.threads)
-              if not args.only or name in args.only]
-    for group in groups(args.threads):
-        running = [start(name, command) for name, command in group if not args.only or name in args.only]
-        for step in running:
-            finish(step)
-    for step in beside:
-        finish(step)
+    while waiting or running:
+        for name in [name for name, entry in running.items() if entry[3].poll() is not None]:
+            finish(name)
+        busy = sum(entry[5] for entry in running.values())
+        layout_busy = any(step[4] == "layout" for step in table if step[0] in running)
+        for step in list(waiting):
+            name, command, after, threads, group = step
+            after = [other for other in after if other in names]
+            if any(other in done and not done[other] for other in after):
+                waiting.remove(step)
+                skipped.append(name)
+                failed.append(name)
+                print(f"{name:32s} {'FAIL':12s} {0:6.1f} min  not run: {', '.join(after)} failed", flush=True)
+                continue
+            if not all(done.get(other) for other in after):
+                continue
+            if group == "layout" and layout_busy:
+                continue
+            # the layout's chain may go over the slots, the rest waits for room
+            if running and group != "layout" and busy + threads > args.slots:
+                continue
+            log = logs / f"{name}.log"
+            stream = log.open("w")
+            process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT)
+            running[name] = (command, log, stream, process, time.time(), threads)
+            waiting.remove(step)
+            busy += threads
+            layout_busy = layout_busy or group == "layout"
+        time.sleep(2)
 
     if missed:
         print(f"listed misses (signoff/pending): {', '.join(missed)}")
-    print(f"{len(passed)} passed, {len(failed)} failed")
+    print(f"{len(passed)} passed, {len(failed)} failed, {(time.time() - began) / 60:.1f} min")
     return 1 if failed else 0
 
 
