@@ -363,6 +363,7 @@ module hsb_lane
     .clk              (clk_datapath),
     .rst_n            (reset_n),
     .pb_rd_en         (pb_rd_en),
+    .pb_rd_grant      (1'b1),
     .pb_rd_addr       (pb_rd_addr),
     .pb_rd_data       (pb_rd_data),
     .hb_rd_en         (hb_rd_en),

@@ -10,6 +10,7 @@ module hsb_unpacker import hsb_pkg::*; (
   output logic [8:0]             up_lines_done,
 
   output logic                   pb_rd_en,
+  input  logic                   pb_rd_grant,
   output logic [7:0]             pb_rd_addr,
   input  logic [LINE_BITS-1:0]   pb_rd_data,
 
@@ -142,71 +143,118 @@ module hsb_unpacker import hsb_pkg::*; (
     end
   end
 
-  // window of two line registers, line A in line_data[side]
+  // window of two line registers, line A in line_data[side], and two lines read ahead behind it
   logic [LINE_BITS-1:0] line_data [2];
   logic [1:0]           line_loaded;
-  logic [1:0]           line_pending;
   logic                 side;
-  logic [7:0]           current_slot;
-  logic                 current_skip;
-  logic                 next_skip;
-  logic                 want_current;
-  logic                 want_next;
-  logic                 line_fetch;
-  logic                 fetch_side;
-  logic                 fetch_side_held;
+  logic [LINE_BITS-1:0] ahead_data [2];
+  logic [1:0]           ahead_count;
   logic                 fetch_return;
-  logic                 return_side;
+  logic [8:0]           current_line;
+  logic [8:0]           lines_written;
+  logic [2:0]           lines_stored;
+  logic [2:0]           lines_asked;
+  logic [2:0]           asked_next;
+  logic                 current_skip;
+  logic                 pop_stored;
+  logic                 line_fetch;
 
-  assign current_slot = up_lines_done[7:0] + 8'(line_pop_held);
+  assign current_line = up_lines_done + 9'(line_pop_held);
+  assign lines_written = pf_lines_written - current_line;
 
-  // lines of a block known to be cancelled are never read
+  // lines are read in order from line A, so the lines held are always the first ones after it; the lines of
+  // a block known to be discarded are never read
   assign current_skip = in_block ? block_discard : command_held && command_discard;
-  assign next_skip = current_final ? (in_block || tail_drop) && command_held && command_discard : current_skip;
-  assign want_current = current_known && !line_loaded[side] && !line_pending[side] && !current_skip;
-  assign want_next = next_known && !line_loaded[!side] && !line_pending[!side] && !next_skip;
-  assign line_fetch = want_current || want_next;
-  assign fetch_side = want_current ? side : !side;
+  assign lines_stored = 3'(line_loaded[0]) + 3'(line_loaded[1]) + 3'(ahead_count);
+  assign lines_asked = lines_stored + 3'(pb_rd_en) + 3'(fetch_return);
+  assign pop_stored = line_pop && line_loaded[side];
 
+  // a read goes out in the cycle that line A leaves, so that its place is taken again at once
+  assign line_fetch = (!pb_rd_en || pb_rd_grant) && lines_asked - 3'(pop_stored) < 3'd4
+                      && lines_written > 9'(lines_asked) && !current_skip;
+  assign asked_next = lines_asked - 3'(pop_stored) + 3'(line_fetch);
+
+  // a refused read is held until the buffer grants it; the address is loaded whenever the request is free,
+  // so that the late line_fetch reaches only pb_rd_en
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pb_rd_en <= 1'b0;
-      pb_rd_addr <= '0;
-      fetch_side_held <= 1'b0;
       fetch_return <= 1'b0;
-      return_side <= 1'b0;
     end else begin
-      pb_rd_en <= line_fetch;
-      if (line_fetch) begin
-        pb_rd_addr <= want_current ? current_slot : current_slot + 8'd1;
-        fetch_side_held <= fetch_side;
+      if (!pb_rd_en || pb_rd_grant) begin
+        pb_rd_en <= line_fetch;
       end
-      fetch_return <= pb_rd_en;
-      return_side <= fetch_side_held;
+      fetch_return <= pb_rd_en && pb_rd_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_return)
-      line_data[return_side] <= pb_rd_data;
+    if (!pb_rd_en || pb_rd_grant)
+      pb_rd_addr <= current_line[7:0] + 8'(lines_asked);
+  end
+
+  // the first free window place takes the oldest line read ahead, a cycle after a pop has freed it, so that
+  // the enables of the line registers come from flops alone
+  logic       window_fill;
+  logic       fill_side;
+  logic [1:0] ahead_left;
+
+  assign window_fill = !(line_loaded[0] && line_loaded[1]) && ahead_count != 2'd0;
+  assign fill_side = line_loaded[side] ? !side : side;
+  assign ahead_left = ahead_count - 2'(window_fill);
+
+  always_ff @(posedge clk) begin
+    if (window_fill)
+      line_data[fill_side] <= ahead_data[0];
+    if (window_fill && ahead_count == 2'd2)
+      ahead_data[0] <= ahead_data[1];
+    else if (fetch_return && ahead_left == 2'd0)
+      ahead_data[0] <= pb_rd_data;
+    if (fetch_return && ahead_left == 2'd1)
+      ahead_data[1] <= pb_rd_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_loaded <= '0;
-      line_pending <= '0;
+      ahead_count <= '0;
     end else begin
       for (int r = 0; r < 2; r++) begin
-        if (line_pop && side == 1'(r))
-          line_loaded[r] <= 1'b0;
-        else if (fetch_return && return_side == 1'(r))
+        if (window_fill && fill_side == 1'(r))
           line_loaded[r] <= 1'b1;
-        if (line_fetch && fetch_side == 1'(r))
-          line_pending[r] <= 1'b1;
-        else if (fetch_return && return_side == 1'(r))
-          line_pending[r] <= 1'b0;
+        else if (line_pop && side == 1'(r))
+          line_loaded[r] <= 1'b0;
       end
+      ahead_count <= ahead_left + 2'(fetch_return);
     end
+  end
+
+  // block start
+  // the first beat of a block waits until the window and the read-ahead are full, a read held back by the
+  // prefetcher counting as in, or hold the block's last line; the flag is formed a cycle ahead from the lines
+  // that stay after this cycle's pop, so the beat logic sees a flop
+  logic [3:0] final_known;
+  logic       final_held;
+  logic       primed;
+
+  assign final_known[0] = current_known && current_final;
+  assign final_known[1] = next_known && next_token[HEADER_BITS-1];
+  assign final_known[2] = token_count > 3'd2 && token[token_head + 2'd2][HEADER_BITS-1];
+  assign final_known[3] = token_count > 3'd3 && token[token_head + 2'd3][HEADER_BITS-1];
+
+  always_comb begin
+    final_held = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < lines_stored && (k != 0 || !pop_stored) && final_known[k])
+        final_held = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      primed <= 1'b0;
+    else
+      primed <= asked_next[2] || final_held;
   end
 
   // beat sequencer
@@ -237,6 +285,7 @@ module hsb_unpacker import hsb_pkg::*; (
   logic                 beat_go;
   logic                 discard_go;
   logic                 drop_go;
+  logic                 block_fresh;
 
   // header slot of the group after the next start in line A
   always_comb begin
@@ -276,8 +325,9 @@ module hsb_unpacker import hsb_pkg::*; (
   assign beat_go = active && !discarding && current_known && line_loaded[side]
                 && (!beat_straddle || (next_known && line_loaded[!side]))
                 && (!need_next || next_known)
+                && (primed || !block_fresh)
                 && beat_credit != 3'd0;
-  assign discard_go = active && discarding && current_known && !line_pending[side];
+  assign discard_go = active && discarding && current_known && (line_loaded[side] || lines_asked == 3'd0);
   assign drop_go = tail_drop && current_known;
 
   assign line_pop = drop_go || discard_go || (beat_go && (beat_cross || beat_final));
@@ -292,6 +342,7 @@ module hsb_unpacker import hsb_pkg::*; (
       beat_straddle <= 1'b0;
       tail_drop <= 1'b0;
       side <= 1'b0;
+      block_fresh <= 1'b1;
       line_pop_held <= 1'b0;
       up_lines_done <= '0;
     end else begin
@@ -323,6 +374,10 @@ module hsb_unpacker import hsb_pkg::*; (
         tail_drop <= 1'b0;
       if (line_pop)
         side <= !side;
+      if (block_end)
+        block_fresh <= 1'b1;
+      else if (beat_go)
+        block_fresh <= 1'b0;
 
       // the prefetcher sees a finished line one cycle after its pop
       line_pop_held <= line_pop;

@@ -42,6 +42,8 @@ module hsb_round_trip_tb;
   logic [8:0]             pf_lines_written;
   logic [8:0]             up_lines_done;
   logic                   pb_rd_en;
+  logic                   pb_rd_grant = 1'b1;
+  logic                   pb_read;
   logic [7:0]             pb_rd_addr;
   logic [LINE_BITS-1:0]   pb_rd_data;
   logic                   hb_rd_en;
@@ -101,6 +103,7 @@ module hsb_round_trip_tb;
     .pf_lines_written(pf_lines_written),
     .up_lines_done(up_lines_done),
     .pb_rd_en(pb_rd_en),
+    .pb_rd_grant(pb_rd_grant),
     .pb_rd_addr(pb_rd_addr),
     .pb_rd_data(pb_rd_data),
     .hb_rd_en(hb_rd_en),
@@ -129,15 +132,16 @@ module hsb_round_trip_tb;
   assign pf_lines_written = write_count;
   assign ring_used = write_count - up_lines_done;
   assign ring_space = !ring_used[8];
-  assign pb_write = held_valid && !data_done && try_data && ring_space && !pb_rd_en;
+  assign pb_read = pb_rd_en && pb_rd_grant;
+  assign pb_write = held_valid && !data_done && try_data && ring_space && !pb_read;
   assign hb_write = held_valid && !header_done && try_header && ring_space && !hb_rd_en;
 
   for (genvar k = 0; k < 4; k++) begin : g_prefetch
     hsb_sram_256x128 u_sram (
       .clk(clk),
-      .ce(pb_rd_en || pb_write),
+      .ce(pb_read || pb_write),
       .we(pb_write),
-      .addr(pb_rd_en ? pb_rd_addr : write_count[7:0]),
+      .addr(pb_read ? pb_rd_addr : write_count[7:0]),
       .wdata(held_data[128 * k +: 128]),
       .rdata(pb_rd_data[128 * k +: 128])
     );
@@ -296,6 +300,7 @@ module hsb_round_trip_tb;
   int  lines_packed = 0;
   int  lines_written = 0;
   int  pb_reads = 0;
+  int  refused = 0;
   int  hb_reads = 0;
   int  errors = 0;
   bit  streaming = 1'b0;
@@ -359,8 +364,13 @@ module hsb_round_trip_tb;
       try_data <= primed || chance(60);
       try_header <= primed || chance(60);
 
+      // the buffer refuses a quarter of the cycles, as lines that have waited two cycles would
+      pb_rd_grant <= !chance(25);
+      if (pb_rd_en && !pb_rd_grant)
+        refused <= refused + 1;
+
       // read-port checks
-      if (pb_rd_en) begin
+      if (pb_read) begin
         pb_reads <= pb_reads + 1;
         offset = pb_rd_addr - up_lines_done[7:0];
         if ({1'b0, offset} >= ring_used) begin
@@ -440,6 +450,10 @@ module hsb_round_trip_tb;
                long_last - long_first + 1);
       errors = errors + 1;
     end
+    if (refused == 0) begin
+      $display("BENCH FAIL no read was refused");
+      errors = errors + 1;
+    end
     if (exact_ends == 0 || tail_ends == 0 || boundary_splits == 0 || discarded_blocks == 0) begin
       $display("BENCH FAIL cases missed: %0d exact ends, %0d tail ends, %0d split groups, %0d discarded blocks",
                exact_ends, tail_ends, boundary_splits, discarded_blocks);
@@ -464,6 +478,7 @@ module hsb_round_trip_tb;
     $display("round trip: long block %0d beats in %0d cycles, short blocks %0d beats in %0d cycles",
              long_last - long_first + 1, long_end - long_start + 1, short_last - short_first + 1,
              short_end - short_start + 1);
+    $display("round trip: %0d line reads, %0d cycles of a read refused", pb_reads, refused);
     if (errors == 0)
       $display("BENCH PASS");
     else
