@@ -296,6 +296,8 @@ module hsb_lane
 
   // prefetch, header and write-back buffers
   logic                   pb_rd_en;
+  logic                   pb_rd_grant;
+  logic                   pb_read;
   logic [7:0]             pb_rd_addr;
   logic [LINE_BITS-1:0]   pb_rd_data;
   logic                   pb_wr_en;
@@ -314,14 +316,15 @@ module hsb_lane
   logic [LINE_BITS-1:0]   wb_ram_wdata;
   logic [LINE_BITS-1:0]   wb_ram_rdata;
 
-  // the unpacker reads first, the prefetcher writes only in free cycles
-  assign pb_addr = pb_rd_en ? pb_rd_addr : pb_wr_addr;
+  // the unpacker reads first unless a line has waited two cycles; its request and the grant are both flops
+  assign pb_read = pb_rd_en & pb_rd_grant;
+  assign pb_addr = pb_read ? pb_rd_addr : pb_wr_addr;
 
   for (genvar k = 0; k < 4; k++) begin : g_prefetch
     hsb_sram_256x128 u_prefetch_ram (
       .clk   (clk_datapath),
-      .ce    (pb_rd_en | pb_wr_en),
-      .we    (!pb_rd_en),
+      .ce    (pb_read | pb_wr_en),
+      .we    (!pb_read),
       .addr  (pb_addr),
       .wdata (pb_wr_data[128*k +: 128]),
       .rdata (pb_rd_data[128*k +: 128])
@@ -363,7 +366,7 @@ module hsb_lane
     .clk              (clk_datapath),
     .rst_n            (reset_n),
     .pb_rd_en         (pb_rd_en),
-    .pb_rd_grant      (1'b1),
+    .pb_rd_grant      (pb_rd_grant),
     .pb_rd_addr       (pb_rd_addr),
     .pb_rd_data       (pb_rd_data),
     .hb_rd_en         (hb_rd_en),
@@ -516,7 +519,8 @@ module hsb_lane
     .r_valid          (r_valid_q),
     .r_data           (r_data_q),
     .r_last           (r_last_q),
-    .pb_busy          (pb_rd_en),
+    .pb_rd_en         (pb_rd_en),
+    .pb_rd_grant      (pb_rd_grant),
     .pb_wr_en         (pb_wr_en),
     .pb_wr_addr       (pb_wr_addr),
     .pb_wr_data       (pb_wr_data),

@@ -42,7 +42,8 @@ module hsb_prefetcher
   input  logic [LINE_BITS-1:0]   r_data,
   input  logic                   r_last,
 
-  input  logic                   pb_busy,
+  input  logic                   pb_rd_en,
+  output logic                   pb_rd_grant,
   output logic                   pb_wr_en,
   output logic [7:0]             pb_wr_addr,
   output logic [LINE_BITS-1:0]   pb_wr_data,
@@ -60,8 +61,7 @@ module hsb_prefetcher
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int FIFO_DEPTH = 8;
-  localparam int MAX_OUTSTANDING = 40;
+  localparam int FIFO_DEPTH = 2;
   localparam int STAGE_BITS = 15 * HEADER_BITS;
 
   typedef enum logic [1:0] {
@@ -425,16 +425,14 @@ module hsb_prefetcher
   end
 
   // issue rule
-  // room and outstanding beats are registered flags for a full unit, so no burst goes in the cycle after
-  // an issue while the flags catch up; a short last unit loses at most a few lines of lookahead
-  logic [5:0] outstanding_q;
-  logic [5:0] outstanding_next;
+  // one burst is outstanding at a time, so the unpacker gets every cycle between bursts; room is a registered
+  // flag for a full unit, settled long before the burst's last beat, and a short last unit loses at most a
+  // few lines of lookahead
   logic [8:0] alloc_count_q;
   logic [8:0] alloc_count_next;
   logic [8:0] ring_used;
   logic       room_ok_q;
-  logic       beats_ok_q;
-  logic       issued_q;
+  logic       burst_open_q;
   logic [1:0] stage_reserved_q;
   logic [1:0] stage_loaded_q;
   logic [3:0] stage_count_q [2];
@@ -443,15 +441,13 @@ module hsb_prefetcher
   logic       stage_drain_q;
   logic [3:0] entry_index_q;
   logic [STAGE_BITS-1:0] stage_data_q [2];
-  logic       fifo_empty;
   logic       expect_header_q;
   logic       header_beat;
   logic       data_beat;
 
-  assign outstanding_next = outstanding_q + (issue ? 6'(burst_lines) : 6'd0) - (r_valid ? 6'd1 : 6'd0);
   assign alloc_count_next = alloc_count_q + (issue ? 9'(burst_lines) - 9'd1 : 9'd0);
   assign ring_used = alloc_count_q - up_lines_done;
-  assign issue_allowed = !stage_reserved_q[stage_alloc_q] && room_ok_q && fifo_empty && beats_ok_q && !issued_q;
+  assign issue_allowed = !burst_open_q && !stage_reserved_q[stage_alloc_q] && room_ok_q;
 
   assign header_beat = r_valid & expect_header_q;
   assign data_beat = r_valid & !expect_header_q;
@@ -475,11 +471,9 @@ module hsb_prefetcher
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding_q <= '0;
       alloc_count_q <= '0;
       room_ok_q <= 1'b1;
-      beats_ok_q <= 1'b1;
-      issued_q <= 1'b0;
+      burst_open_q <= 1'b0;
       stage_reserved_q <= '0;
       stage_loaded_q <= '0;
       stage_alloc_q <= 1'b0;
@@ -489,11 +483,13 @@ module hsb_prefetcher
       expect_header_q <= 1'b1;
       header_count_q <= '0;
     end else begin
-      outstanding_q <= outstanding_next;
       alloc_count_q <= alloc_count_next;
       room_ok_q <= ring_used <= 9'd241;
-      beats_ok_q <= outstanding_q <= 6'(MAX_OUTSTANDING - 16);
-      issued_q <= issue;
+      if (issue) begin
+        burst_open_q <= 1'b1;
+      end else if (r_valid && r_last) begin
+        burst_open_q <= 1'b0;
+      end
 
       if (issue) begin
         stage_reserved_q[stage_alloc_q] <= 1'b1;
@@ -536,33 +532,47 @@ module hsb_prefetcher
   end
 
   // line fifo, bypassed when empty
+  // the unpacker is refused the buffer while the fifo's oldest line has waited two cycles, so every line is
+  // written at most two cycles late and the fifo never holds more than two
   logic [LINE_BITS-1:0] fifo_data_q [FIFO_DEPTH];
-  logic [3:0] fifo_head_q;
-  logic [3:0] fifo_tail_q;
+  logic       fifo_head_q;
+  logic       fifo_tail_q;
+  logic [1:0] fifo_count_q;
+  logic       fifo_empty;
   logic       fifo_push;
   logic       fifo_pop;
-  logic [3:0] fifo_count;
+  logic       pb_read;
+  logic       pushed_q;
+  logic       urgent_q;
 
-  assign fifo_count = fifo_tail_q - fifo_head_q;
-  assign fifo_empty = fifo_count == 4'd0;
-  assign pb_wr_en = !pb_busy & (!fifo_empty | data_beat);
-  assign pb_wr_data = fifo_empty ? r_data : fifo_data_q[fifo_head_q[2:0]];
+  assign pb_rd_grant = !urgent_q;
+  assign pb_read = pb_rd_en & !urgent_q;
+  assign fifo_empty = fifo_count_q == 2'd0;
+  assign pb_wr_en = !pb_read & (!fifo_empty | data_beat);
+  assign pb_wr_data = fifo_empty ? r_data : fifo_data_q[fifo_head_q];
   assign pb_wr_addr = data_count_q[7:0];
-  assign fifo_pop = !fifo_empty & !pb_busy;
-  assign fifo_push = data_beat & (!fifo_empty | pb_busy);
+  assign fifo_pop = !fifo_empty & !pb_read;
+  assign fifo_push = data_beat & (!fifo_empty | pb_read);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_head_q <= '0;
-      fifo_tail_q <= '0;
+      fifo_head_q <= 1'b0;
+      fifo_tail_q <= 1'b0;
+      fifo_count_q <= '0;
+      pushed_q <= 1'b0;
+      urgent_q <= 1'b0;
       data_count_q <= '0;
     end else begin
       if (fifo_push) begin
-        fifo_tail_q <= fifo_tail_q + 4'd1;
+        fifo_tail_q <= !fifo_tail_q;
       end
       if (fifo_pop) begin
-        fifo_head_q <= fifo_head_q + 4'd1;
+        fifo_head_q <= !fifo_head_q;
       end
+      fifo_count_q <= fifo_count_q + 2'(fifo_push) - 2'(fifo_pop);
+      // a line pushed last cycle waits a second cycle behind an older line or a read
+      pushed_q <= fifo_push;
+      urgent_q <= pushed_q & (urgent_q | pb_rd_en);
       if (pb_wr_en) begin
         data_count_q <= data_count_q + 9'd1;
       end
@@ -571,7 +581,7 @@ module hsb_prefetcher
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_data_q[fifo_tail_q[2:0]] <= r_data;
+      fifo_data_q[fifo_tail_q] <= r_data;
     end
   end
 
@@ -594,8 +604,13 @@ module hsb_prefetcher
   assign reset_seen = reset_cycles[3];
 
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n && fifo_push) begin
-      fifo_no_overflow: assert (fifo_count != 4'(FIFO_DEPTH));
+    if (reset_seen && rst_n) begin
+      if (fifo_push) begin
+        fifo_no_overflow: assert (fifo_count_q != 2'(FIFO_DEPTH) || fifo_pop);
+      end
+      if (urgent_q) begin
+        fifo_wait_bound: assert (fifo_pop);
+      end
     end
   end
 `endif
@@ -616,7 +631,7 @@ module hsb_prefetcher
 
   assign pf_lines_written = written_q;
 
-  assign busy = queue_count != 3'd0 || walk_state != WALK_IDLE || outstanding_q != 6'd0
+  assign busy = queue_count != 3'd0 || walk_state != WALK_IDLE || burst_open_q
                 || !fifo_empty || stage_reserved_q != 2'b00;
 
 endmodule
