@@ -6,9 +6,11 @@ module hsb_read_latency_tb;
 
   localparam int HALF_PERIOD = 339;
   localparam int LATENCY_BOUND = 6;
-  localparam int ROUNDS = 2;
+  localparam int ROUNDS = 3;
   localparam int SHORT_BEATS = 256;
   localparam int READ_DELAY = 6;
+  localparam int SOLO_LANE = 3;
+  localparam int SOLO_READ_DELAY = 1;
   localparam int WRITE_DELAY = 4;
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
@@ -163,6 +165,7 @@ module hsb_read_latency_tb;
 
   logic [LINE_BITS-1:0] lines[logic [ADDR_BITS-7:0]];
   read_burst_t          read_queue[$];
+  int                   read_delay = READ_DELAY;
   int                   beat_index;
   logic [3:0]           write_ids[$];
   logic [ADDR_BITS-1:0] write_addrs[$];
@@ -176,7 +179,7 @@ module hsb_read_latency_tb;
   } pin_beat_t;
 
   // round 0 reads a short block whose lines all fit before the retransmission starts, round 1 a whole block
-  // read while the unpacker takes lines from the same buffer
+  // read while the unpacker takes lines from the same buffer, round 2 a whole block on one lane alone
   int        round = 0;
   pin_beat_t pending[LANES][$];
   int        data_beats[ROUNDS][LANES];
@@ -207,7 +210,7 @@ module hsb_read_latency_tb;
           errors++;
         end
         read_queue.push_back('{lane: int'(axi_arid[1:0]), addr: axi_araddr, beats: int'(axi_arlen) + 1,
-                               due: now + READ_DELAY});
+                               due: now + read_delay});
       end
 
       // read data, one burst after another at full rate
@@ -319,12 +322,22 @@ module hsb_read_latency_tb;
 
   // decoder beats
   int delivered[LANES];
+  int solo_beats = 0;
+  int solo_first = -1;
+  int solo_last = -1;
 
   always @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (decoder_valid[lane]) begin
         delivered[lane]++;
       end
+    end
+    if (round == 2 && decoder_valid[SOLO_LANE]) begin
+      if (solo_first < 0) begin
+        solo_first = clock_edge();
+      end
+      solo_last = clock_edge();
+      solo_beats++;
     end
   end
 
@@ -442,14 +455,20 @@ module hsb_read_latency_tb;
     end
   endtask
 
+  task automatic wait_lane_blocks(input int lane, input int count);
+    logic [31:0] data;
+    logic        error;
+    do begin
+      repeat (50) @(posedge clk);
+      ahb_transfer(1'b0, 32'h030 + 32'(4 * lane), '0, data, error);
+    end while (error || data[15:0] != 16'(count));
+  endtask
+
   task automatic wait_blocks(input int count);
     logic [31:0] data;
     logic        error;
     for (int lane = 0; lane < LANES; lane++) begin
-      do begin
-        repeat (50) @(posedge clk);
-        ahb_transfer(1'b0, 32'h030 + 32'(4 * lane), '0, data, error);
-      end while (error || data[15:0] != 16'(count));
+      wait_lane_blocks(lane, count);
     end
     do begin
       ahb_transfer(1'b0, 32'h010, '0, data, error);
@@ -494,6 +513,21 @@ module hsb_read_latency_tb;
     wait_blocks(4);
     repeat (20) @(posedge clk);
 
+    // one lane alone and the memory at its shortest delay, so that the lane's bursts follow each other as
+    // closely as one outstanding burst allows while its unpacker reads at full rate
+    round = 2;
+    read_delay = SOLO_READ_DELAY;
+    send_message({MSG_PREPARE, 2'b00, 2'(SOLO_LANE), 12'd0, DESC_BITS'(20 + SOLO_LANE)});
+    repeat (20) @(posedge clk);
+    send_block(SOLO_LANE, MAX_BLOCK_BEATS, 20 + SOLO_LANE, 1'b0, 4);
+    wait_lane_blocks(SOLO_LANE, 5);
+    repeat (20) @(posedge clk);
+    $display("lane %0d alone: %0d beats delivered in %0d cycles", SOLO_LANE, solo_beats, solo_last - solo_first + 1);
+    if (solo_beats != MAX_BLOCK_BEATS || real'(solo_beats) < 0.99 * real'(solo_last - solo_first + 1)) begin
+      $display("ERROR: lane %0d alone did not deliver its block at full rate", SOLO_LANE);
+      errors++;
+    end
+
     figure = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       string histogram;
@@ -503,12 +537,12 @@ module hsb_read_latency_tb;
           histogram = {histogram, $sformatf(" %0d:%0d", latency, latency_count[lane][latency])};
         end
       end
-      $display("lane %0d: worst latency %0d cycles ahead of the block, %0d during it; beats by latency%s", lane,
-               worst[0][lane], worst[1][lane], histogram);
+      $display("lane %0d: worst latency %0d cycles ahead of the block, %0d during it, %0d alone; beats by latency%s",
+               lane, worst[0][lane], worst[1][lane], worst[2][lane], histogram);
       for (int r = 0; r < ROUNDS; r++) begin
         $display("lane %0d round %0d: %0d data beats, %0d header beats, %0d over %0d cycles", lane, r,
                  data_beats[r][lane], header_beats[r][lane], over_bound[r][lane], LATENCY_BOUND);
-        if (data_beats[r][lane] == 0) begin
+        if (data_beats[r][lane] == 0 && (r != 2 || lane == SOLO_LANE)) begin
           $display("ERROR: no data beat observed in lane %0d round %0d", lane, r);
           errors++;
         end
@@ -526,9 +560,9 @@ module hsb_read_latency_tb;
                  pending[lane].size());
         errors++;
       end
-      if (delivered[lane] != 2 * (SHORT_BEATS + MAX_BLOCK_BEATS)) begin
+      if (delivered[lane] != 2 * (SHORT_BEATS + MAX_BLOCK_BEATS) + (lane == SOLO_LANE ? MAX_BLOCK_BEATS : 0)) begin
         $display("ERROR: lane %0d delivered %0d beats, expected %0d", lane, delivered[lane],
-                 2 * (SHORT_BEATS + MAX_BLOCK_BEATS));
+                 2 * (SHORT_BEATS + MAX_BLOCK_BEATS) + (lane == SOLO_LANE ? MAX_BLOCK_BEATS : 0));
         errors++;
       end
     end
