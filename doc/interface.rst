@@ -118,7 +118,7 @@ AXI4 master (north)
 
 Every write is a single 64-byte line. AW and W of a line are offered in the same cycle and may be accepted in
 any order. A read burst never crosses a 1 KiB boundary. Each lane uses one ID, so its reads and its writes
-complete in order. A lane has at most 40 read beats outstanding. The memory may return reads of different lanes
+complete in order. A lane has at most one read burst of 16 beats outstanding. The memory may return reads of different lanes
 in any order and interleave their beats. An R or B beat whose ID has no transaction outstanding is dropped, and
 so is every beat that arrives while the core is in reset. An error response (RRESP or BRESP not OKAY) sets
 ``IRQ_STATUS.axi_error``; the data is used as it came.

@@ -207,7 +207,7 @@ a two-line window. It keeps up to two further lines read ahead of the window. A 
 takes 16 cycles and at most 2 more to drain, in which the unpacker uses up to 3.4 lines at 6-bit fields and
 gets at least 2 reads, so with its window and read-ahead full when the burst starts it runs at full rate. At the
 start of a block, ``demap_ready`` stays low until the window and the read-ahead are full or hold the block's last
-line. The unpacker expands the fields with the group's exponent and queues the stored beats for the combiner.
+line, a read that the buffer has not granted yet counting as held. The unpacker expands the fields with the group's exponent and queues the stored beats for the combiner.
 
 Cancelling a prepared block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

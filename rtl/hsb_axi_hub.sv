@@ -58,7 +58,7 @@ module hsb_axi_hub
   localparam int AR_PORT_BITS = 2 + ADDR_BITS + 4;
   localparam int LINE_ENTRY_BITS = 1 + ADDR_BITS + LINE_BITS;
   localparam int HALF_ENTRY_BITS = 2 + ADDR_BITS + HALF_LINE_BITS;
-  // A lane has at most 40 read beats outstanding. Its writes are limited only by the memory
+  // A lane has at most one read burst of 16 beats outstanding. Its writes are limited only by the memory
   // latency, so their count is given room for 1,023 lines.
   localparam int READ_COUNT_BITS = 6;
   localparam int WRITE_COUNT_BITS = 10;
