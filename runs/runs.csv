@@ -84,3 +84,6 @@ f1,2026-12-21,21aade0,all,rtl_freeze,,,,,,,coverage 100% of lines and branches a
 ci,2026-12-21,5757391,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 27 passed and 0 failed; listed misses read_latency and slack_hsb_top; 47.9 minutes; the top through detailed route and eco
 r3,2026-12-21,fec0992,hsb_top,flat_timing,-50.2,-54823.6,10.0,,,,every level routed and extracted; 4806 of 12034 boundary register pairs beyond 30 ps at the slow corner and 104 at the fast one
 r3,2026-12-21,fec0992,hsb_top,idle_power,,,,,,,14.9% idle against full load in the standard cells (34.069 against 228.559 mW); limit 15%
+c8,2026-12-22,fec0992,hsb_top,eco,-22.1,,9.0,,,,the eco database of run r3 read again with the port budgets counted as sign-off counts them (it read -5.1 and +3.6 before)
+c8,2026-12-22,737123f,hsb_top,global_route,-59.6,-18860.2,8.4,0,,7177.2,from the clock tree again with sign-off's port budgets; the run r3 netlist and partitions
+c8,2026-12-22,737123f,hsb_top,eco,-20.9,-4905.7,2.2,,0,7180.1,every failing end on the write output register; the port's structure limits it
