@@ -87,3 +87,6 @@ r3,2026-12-21,fec0992,hsb_top,idle_power,,,,,,,14.9% idle against full load in t
 c8,2026-12-22,fec0992,hsb_top,eco,-22.1,,9.0,,,,the eco database of run r3 read again with the port budgets counted as sign-off counts them (it read -5.1 and +3.6 before)
 c8,2026-12-22,737123f,hsb_top,global_route,-59.6,-18860.2,8.4,0,,7177.2,from the clock tree again with sign-off's port budgets; the run r3 netlist and partitions
 c8,2026-12-22,737123f,hsb_top,eco,-20.9,-4905.7,2.2,,0,7180.1,every failing end on the write output register; the port's structure limits it
+c9,2026-12-22,737123f+,hsb_top,cts,-114.7,-31418.5,1.1,,,6295.7,partitions' clock pins fed by buffer chains of their own from the root; lanes 0 2 3 left late; not kept
+c9,2026-12-22,737123f+,hsb_top,cts,-85.0,-41223.9,1.7,,,6331.4,the same with the clock port at the middle of the south edge and the top's tree delayed for lane 3 (mean 559 ps); not kept
+c9,2026-12-22,737123f+,hsb_lane,cts,,,,,,,clock tree alone: sink clusters of 32 within 60 um 337.3 ps mean against 331.0; buffers up to 150 um apart no change
