@@ -69,12 +69,17 @@ module hsb_feedback
   logic [QUEUE-1:0] pick_masked;
   logic [QUEUE-1:0] pick_any;
   logic [3:0]       count_next;
+  logic             ack_in;
+  logic [QUEUE-1:0] drop;
+  logic [QUEUE-1:0] drop_q;
+  logic [3:0]       drop_count;
 
   // decode
   assign known = (msg_type == MSG_ACK) | (msg_type == MSG_NACK) | (msg_type == MSG_PREPARE);
   assign enqueue = msg_valid & known;
   assign unknown_msg = msg_valid & ~known;
   assign incoming_is_cmd = (msg_desc == cmd_desc);
+  assign ack_in = enqueue & (msg_type == MSG_ACK);
 
   // comparisons against the queue and the busy set
   for (genvar i = 0; i < QUEUE; i++) begin : g_queue_match
@@ -82,6 +87,8 @@ module hsb_feedback
     assign remaining[i] = entry_valid[i] & ~taken[i];
     assign incoming_match[i] = remaining[i] & (entry_desc[i] == msg_desc);
     assign cmd_match[i] = entry_desc[i] == cmd_desc;
+    // an ACK drops the PREPAREs of its descriptor that wait here
+    assign drop[i] = ack_in & incoming_match[i] & (entry_type[i] == MSG_PREPARE[1:0]);
   end
 
   for (genvar j = 0; j < BUSY; j++) begin : g_busy_match
@@ -102,18 +109,27 @@ module hsb_feedback
     end
   end
 
-  // queue entries
+  // queue entries; dropped ones leave the count a cycle late, which only holds the room low for that cycle
+  always_comb begin
+    drop_count = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      drop_count = drop_count + 4'(drop_q[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_count <= '0;
+      drop_q <= '0;
     end else begin
-      entry_valid <= remaining | (enqueue ? free_slot : '0);
+      entry_valid <= (remaining & ~drop) | (enqueue ? free_slot : '0);
       entry_count <= count_next;
+      drop_q <= drop;
     end
   end
 
-  assign count_next = entry_count + 4'(enqueue) - 4'(offer_take);
+  assign count_next = entry_count + 4'(enqueue) - 4'(offer_take) - drop_count;
   assign room_one = (count_next <= 4'd7);
   assign room_two = (count_next <= 4'd6);
 
@@ -124,12 +140,12 @@ module hsb_feedback
         entry_desc[i] <= msg_desc;
         entry_lane[i] <= msg_lane;
         entry_blocked[i] <= incoming_busy;
-        entry_after[i] <= incoming_match;
+        entry_after[i] <= incoming_match & ~drop;
       end else begin
         if (busy_remove & cmd_match[i]) begin
           entry_blocked[i] <= 1'b0;
         end
-        entry_after[i] <= entry_after[i] & ~taken;
+        entry_after[i] <= entry_after[i] & ~taken & ~drop;
       end
     end
   end
@@ -187,7 +203,8 @@ module hsb_feedback
     end
   end
 
-  // offer the next message that may be served, round robin over the slots
+  // offer the next message that may be served, round robin over the slots; none is offered in the cycle
+  // after an ACK, whose pick may still name a PREPARE that the ACK dropped
   for (genvar i = 0; i < QUEUE; i++) begin : g_eligible
     assign eligible[i] = remaining[i] & ~entry_blocked[i] & ~(|(entry_after[i] & entry_valid)) &
                          ((entry_type[i] != MSG_PREPARE[1:0]) | ~prep_full[entry_lane[i]]);
@@ -215,7 +232,7 @@ module hsb_feedback
       offer_valid <= 1'b0;
       offer_mask <= '1;
     end else begin
-      offer_valid <= (|eligible) & ~offer_take;
+      offer_valid <= (|eligible) & ~offer_take & ~ack_in;
       if (offer_take) begin
         for (int i = 0; i < QUEUE; i++) begin
           offer_mask[i] <= |(offer_select & ((QUEUE'(1) << i) - QUEUE'(1)));

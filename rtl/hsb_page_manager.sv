@@ -14,6 +14,8 @@ module hsb_page_manager (
   output logic [3:0]   lane_prep_valid,
   input  logic [3:0]   lane_prep_ready,
   output logic [47:0]  lane_prep_desc,
+  output logic [3:0]   lane_cancel_valid,
+  output logic [47:0]  lane_cancel_desc,
 
   input  logic         msg_valid,
   output logic         msg_ready,
@@ -49,6 +51,7 @@ module hsb_page_manager (
   logic [3:0]   prep_check;
   logic [3:0]   prep_ready;
   logic [3:0]   prep_load;
+  logic         ack_taken;
 
   logic         desc_init_done;
   logic         link_init_done;
@@ -181,9 +184,13 @@ module hsb_page_manager (
       prep_ready[l] <= lane_prep_ready[l];
     end
 
-    // valid is raised for single cycles and the ready sampled with it is checked before the next offer
+    // valid is raised for single cycles and the ready sampled with it is checked before the next offer; a
+    // cancel for the waiting descriptor drops it, and the lane catches one offered with the cancel
+    logic prep_cancel;
+
     assign prep_done = prep_check[l] & prep_ready[l];
-    assign prep_pending_next = prep_load[l] | (prep_pending[l] & ~prep_done);
+    assign prep_cancel = lane_cancel_valid[l] & (lane_cancel_desc[12*l +: 12] == lane_prep_desc[12*l +: 12]);
+    assign prep_pending_next = prep_load[l] | (prep_pending[l] & ~prep_done & ~prep_cancel);
 
     always_ff @(posedge response_clk) begin
       if (!reset_n) begin
@@ -214,6 +221,23 @@ module hsb_page_manager (
       message_type <= msg_data[31:28];
       message_lane <= msg_data[25:24];
       message_desc <= msg_data[11:0];
+    end
+  end
+
+  // every ACK taken into the queue, served or held, cancels its descriptor in every lane
+  assign ack_taken = message_valid & (message_type == hsb_pkg::MSG_ACK);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_cancel_valid <= '0;
+    end else begin
+      lane_cancel_valid <= {4{ack_taken}};
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    if (ack_taken) begin
+      lane_cancel_desc <= {4{message_desc}};
     end
   end
 

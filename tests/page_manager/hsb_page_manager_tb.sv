@@ -10,6 +10,15 @@ module hsb_page_manager_tb;
   localparam int POOL = 24;
   localparam int NOBODY = -1;
 
+  // an ACK taken at the message port is cancelled in the lanes two edges later; the chain of a cancelled
+  // prepared block is free at most 64 cycles after the ACK at the top's message port, which lies one
+  // station before this port, or after the last R beat of the block's outstanding burst at the lane, and
+  // the lane's share from the cancel at its port to its RELEASE is 4 cycles
+  localparam int CANCEL_LATENCY = 2;
+  localparam int CANCEL_BOUND = 64;
+  localparam int STATION_CYCLES = 1;
+  localparam int LANE_RELEASE_CYCLES = 4;
+
   logic         clk;
   logic         rst_n;
   logic [3:0]   lane_req_valid;
@@ -21,6 +30,8 @@ module hsb_page_manager_tb;
   logic [3:0]   lane_prep_valid;
   logic [3:0]   lane_prep_ready;
   logic [47:0]  lane_prep_desc;
+  logic [3:0]   lane_cancel_valid;
+  logic [47:0]  lane_cancel_desc;
   logic         msg_valid;
   logic         msg_ready;
   logic [31:0]  msg_data;
@@ -46,6 +57,8 @@ module hsb_page_manager_tb;
     .lane_prep_valid(lane_prep_valid),
     .lane_prep_ready(lane_prep_ready),
     .lane_prep_desc(lane_prep_desc),
+    .lane_cancel_valid(lane_cancel_valid),
+    .lane_cancel_desc(lane_cancel_desc),
     .msg_valid(msg_valid),
     .msg_ready(msg_ready),
     .msg_data(msg_data),
@@ -93,6 +106,8 @@ module hsb_page_manager_tb;
   logic [3:0]   s_prep_xfer;
   logic [3:0]   s_prep_stall;
   logic [47:0]  s_prep_desc;
+  logic [3:0]   s_cancel_valid;
+  logic [47:0]  s_cancel_desc;
   logic         s_msg_xfer;
   logic         s_msg_ready;
   logic [31:0]  s_msg_data;
@@ -116,6 +131,8 @@ module hsb_page_manager_tb;
     s_prep_xfer <= lane_prep_valid & lane_prep_ready;
     s_prep_stall <= lane_prep_valid & ~lane_prep_ready;
     s_prep_desc <= lane_prep_desc;
+    s_cancel_valid <= lane_cancel_valid;
+    s_cancel_desc <= lane_cancel_desc;
     s_msg_xfer <= msg_valid & msg_ready;
     s_msg_ready <= msg_ready;
     s_msg_data <= msg_data;
@@ -174,6 +191,26 @@ module hsb_page_manager_tb;
 
   message_t    m_messages [$];
 
+  // PREPAREs dropped by a later ACK; one may still reach its lane up to the edge of that ACK's cancel
+  typedef struct {
+    int     desc;
+    int     lane;
+    longint deadline;
+  } dropped_t;
+
+  dropped_t    m_dropped [$];
+
+  // cancels due from the ACKs taken
+  typedef struct {
+    int     desc;
+    longint due;
+  } cancel_t;
+
+  cancel_t     m_cancels [$];
+  longint      last_ack_edge;
+  longint      last_cancel_edge;
+  int          last_cancel_desc;
+
   // changes of the free page count and duplicate ACK pulses, in order, not yet explained
   typedef struct {
     bit     dup;
@@ -208,11 +245,17 @@ module hsb_page_manager_tb;
   int          cover_store_frees;
   int          cover_ack_frees;
   int          cover_same_word;
+  int          cover_prep_dropped;
+  int          cover_prep_dropped_sent;
+  int          cover_cancels;
+  int          bound_worst;
 
   // the tables and the free list as the initialisation leaves them
   function automatic void model_init();
     m_free.delete();
     m_messages.delete();
+    m_dropped.delete();
+    m_cancels.delete();
     m_events.delete();
     m_reserved = 0;
     m_busy_count = 0;
@@ -604,11 +647,39 @@ module hsb_page_manager_tb;
     last_free = int'(s_free);
   endfunction
 
+  // an ACK drops every PREPARE of its descriptor that arrived before it and has not reached its lane
+  function automatic void drop_prepares(int desc, longint deadline);
+    int i;
+    i = 0;
+    while (i < m_messages.size()) begin
+      if (m_messages[i].kind == MSG_PREPARE && m_messages[i].desc == desc) begin
+        m_dropped.push_back('{desc, m_messages[i].lane, deadline});
+        m_messages.delete(i);
+        cover_prep_dropped++;
+        continue;
+      end
+      i++;
+    end
+  endfunction
+
   // a PREPARE taken by lane L
   function automatic void model_prepare(int lane, int desc);
     int index;
     int status;
     longint key;
+
+    // one dropped by an ACK may still be taken with the cancel, which the lane compares against it
+    foreach (m_dropped[i]) begin
+      if (m_dropped[i].lane == lane && m_dropped[i].desc == desc) begin
+        if (cycle > m_dropped[i].deadline) begin
+          fail($sformatf("PREPARE %0d taken by lane %0d after the cancel of a later ACK", desc, lane));
+        end
+        m_dropped.delete(i);
+        cover_prep_dropped_sent++;
+        return;
+      end
+    end
+
     index = -1;
     foreach (m_messages[i]) begin
       if (index < 0 && m_messages[i].served && m_messages[i].lane == lane && m_messages[i].kind == MSG_PREPARE) begin
@@ -732,6 +803,32 @@ module hsb_page_manager_tb;
 
   always @(negedge clk) begin
     if (checking) begin
+      // one cancel for every ACK taken, the same on all four lanes
+      if (s_cancel_valid != 4'd0) begin
+        if (s_cancel_valid != 4'hf) begin
+          fail($sformatf("cancel on lanes %b only", s_cancel_valid));
+        end
+        for (int l = 1; l < 4; l++) begin
+          if (s_cancel_desc[12*l +: 12] != s_cancel_desc[11:0]) begin
+            fail($sformatf("cancel for %0d on lane 0 and %0d on lane %0d", s_cancel_desc[11:0],
+                           s_cancel_desc[12*l +: 12], l));
+          end
+        end
+        if (m_cancels.size() == 0 || m_cancels[0].due != cycle || m_cancels[0].desc != int'(s_cancel_desc[11:0])) begin
+          fail($sformatf("cancel for %0d with no ACK taken %0d edges before", s_cancel_desc[11:0], CANCEL_LATENCY));
+        end else begin
+          void'(m_cancels.pop_front());
+        end
+        last_cancel_edge = cycle;
+        last_cancel_desc = int'(s_cancel_desc[11:0]);
+        cover_cancels++;
+        last_activity = cycle;
+      end
+      while (m_cancels.size() != 0 && m_cancels[0].due < cycle) begin
+        fail($sformatf("no cancel for the ACK of %0d", m_cancels[0].desc));
+        void'(m_cancels.pop_front());
+      end
+
       if (int'(s_free) != last_free) begin
         m_events.push_back('{1'b0, int'(s_free) - last_free, cycle});
         last_free = int'(s_free);
@@ -759,6 +856,11 @@ module hsb_page_manager_tb;
           if (m_busy[s_msg_data[11:0]]) begin
             cover_held++;
           end
+          if (s_msg_data[31:28] == MSG_ACK) begin
+            drop_prepares(int'(s_msg_data[11:0]), cycle + CANCEL_LATENCY);
+            m_cancels.push_back('{int'(s_msg_data[11:0]), cycle + CANCEL_LATENCY});
+            last_ack_edge = cycle;
+          end
           m_messages.push_back('{s_msg_data[31:28], int'(s_msg_data[11:0]), int'(s_msg_data[25:24]), cycle, 1'b0, 1'b0});
         end else begin
           expected_unknown++;
@@ -771,6 +873,9 @@ module hsb_page_manager_tb;
           model_prepare(l, int'(s_prep_desc[12*l +: 12]));
           last_activity = cycle;
         end
+      end
+      while (m_dropped.size() != 0 && m_dropped[0].deadline < cycle) begin
+        void'(m_dropped.pop_front());
       end
 
       if (s_unknown) begin
@@ -1177,7 +1282,7 @@ module hsb_page_manager_tb;
     start = cycle;
     last_activity = cycle;
     while (cycle - last_activity < QUIET_CYCLES || (|s_prep_valid) || out_valid[0] || out_valid[1] ||
-           out_valid[2] || out_valid[3]) begin
+           out_valid[2] || out_valid[3] || m_cancels.size() != 0) begin
       @(negedge clk);
       if (|s_prep_valid) begin
         last_activity = cycle;
@@ -1705,6 +1810,7 @@ module hsb_page_manager_tb;
     send_message(MSG_PREPARE, 2, 53);
     send_message(MSG_PREPARE, 2, 55);
     send_message(MSG_PREPARE, 2, 52);
+    send_message(MSG_PREPARE, 2, 57);
     send_message(MSG_ACK, 0, 52);
     for (int i = 0; i < 5; i++) begin
       send_message((i % 2) ? MSG_NACK : MSG_PREPARE, (i % 2) ? 0 : 2, 52);
@@ -1724,7 +1830,11 @@ module hsb_page_manager_tb;
     repeat (40) @(negedge clk);
     acquire(0, 52, 1'b0, granted, reserved, value);
     expect_equal(granted, 0, "ACQUIRE with messages held behind a stalled PREPARE");
-    expect_equal(s_free, m_free.size(), "no ACK served behind a stalled PREPARE");
+
+    // the ACK dropped the stalled PREPARE ahead of it, so it was served at the release
+    settle();
+    expect_equal(m_desc[52], 0, "descriptor 52 after its ACK, which dropped a stalled PREPARE");
+    expect_equal(s_free, m_free.size(), "free pages after the ACK behind a dropped PREPARE");
     prep_mode[2] = 0;
     while (!s_msg_xfer) begin
       @(negedge clk);
@@ -1734,6 +1844,183 @@ module hsb_page_manager_tb;
     prepared[2].delete();
     send_message(MSG_ACK, 0, 61);
     expect_drained();
+  endtask
+
+  // a stored chain of one to four pages for a descriptor that is free
+  task automatic store_chain(input int lane, input int desc);
+    bit reserved;
+    logic [31:0] value;
+    acquire_wait(lane, desc, 1'b1, reserved, value);
+    if (reserved) begin
+      store_block(lane, desc, 1 + random_below(4), 0);
+    end else begin
+      release_desc(lane, desc, RELEASE_KEEP, 0, 0, 0, 0);
+    end
+  endtask
+
+  // the chain of the last ACK is free at most CANCEL_BOUND cycles after the ACK at the top's port or
+  // after the given edge of the last R beat
+  task automatic expect_freed(input string what, input int free_count, input longint last_beat);
+    longint start;
+    longint since;
+    start = cycle;
+    while (int'(s_free) == free_count) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: chain never freed", what));
+        return;
+      end
+    end
+    since = last_ack_edge - STATION_CYCLES;
+    if (last_beat > since) begin
+      since = last_beat;
+    end
+    $display("  %2d cycles  %s", cycle - since, what);
+    if (cycle - since > bound_worst) begin
+      bound_worst = int'(cycle - since);
+    end
+    if (cycle - since > CANCEL_BOUND) begin
+      fail($sformatf("%s: chain free %0d cycles after the later of the ACK and the last beat", what,
+                     cycle - since));
+    end
+  endtask
+
+  // a lane that holds a prepared descriptor answers the cancel with a RELEASE KEEP once the beats of its
+  // outstanding burst are in, here the given number of cycles after the ACK
+  task automatic cancel_acquired(input int desc, input int beats_after);
+    bit reserved;
+    logic [31:0] value;
+    int free_count;
+    longint last_beat;
+    longint due;
+    longint start;
+    store_chain(1, desc);
+    wait_quiet();
+    acquire_wait(1, desc, 1'b0, reserved, value);
+    wait_quiet();
+    free_count = int'(s_free);
+    last_cancel_edge = 0;
+    send_message(MSG_ACK, 0, desc);
+    last_beat = last_ack_edge + beats_after;
+    start = cycle;
+    while (!(last_cancel_edge > last_ack_edge && last_cancel_desc == desc)) begin
+      @(negedge clk);
+      if (cycle - start > 100) begin
+        fail($sformatf("no cancel for the ACK of prepared descriptor %0d", desc));
+        return;
+      end
+    end
+    expect_equal(last_cancel_edge - last_ack_edge, CANCEL_LATENCY, "edges from the ACK to its cancel");
+    expect_equal(s_free, free_count, "chain of a busy descriptor freed free_count its release");
+    due = (last_beat > last_cancel_edge ? last_beat : last_cancel_edge) + LANE_RELEASE_CYCLES;
+    while (cycle < due - 1) begin
+      @(negedge clk);
+    end
+    if (value[31:29] == DESC_EMPTY) begin
+      release_desc(1, desc, RELEASE_KEEP, 0, 0, 0, 0);
+      wait_quiet();
+      expect_equal(s_free, free_count, "free pages after the cancel of an empty descriptor");
+    end else begin
+      fork
+        release_desc(1, desc, RELEASE_KEEP, 0, 0, 0, 0);
+        expect_freed($sformatf("cancelled prepared block, last beat %0d cycles after the ACK", beats_after),
+                     free_count, last_beat);
+      join
+    end
+    expect_drained();
+  endtask
+
+  // ACK cancels: the pulse to every lane, the bound on the free, and the PREPAREs that an ACK drops
+  task automatic case_cancel();
+    bit reserved;
+    logic [31:0] value;
+    int free_count;
+    int other;
+    $display("ACK at the top's port to the chain on the free list (cycles):");
+
+    // served at once, with no lane holding the descriptor
+    store_chain(0, 150);
+    wait_quiet();
+    free_count = int'(s_free);
+    fork
+      send_message(MSG_ACK, 0, 150);
+      expect_freed("ACK of a free descriptor", free_count, 0);
+    join
+    expect_drained();
+
+    // held for a lane that drops its prepared block, with the last beat free_count, with and after the cancel
+    cancel_acquired(151, 0);
+    cancel_acquired(152, CANCEL_LATENCY);
+    cancel_acquired(153, 40);
+    cancel_acquired(154, 150);
+
+    // duplicate ACK: a cancel still, and the count of ACKs without a chain
+    send_message(MSG_ACK, 0, 150);
+    expect_drained();
+
+    // a PREPARE held for the busy descriptor is dropped; one after the ACK is forwarded
+    prep_mode[2] = 2;
+    store_chain(0, 155);
+    acquire_wait(0, 155, 1'b0, reserved, value);
+    send_message(MSG_PREPARE, 2, 155);
+    send_message(MSG_NACK, 0, 155);
+    send_message(MSG_ACK, 0, 155);
+    send_message(MSG_PREPARE, 2, 155);
+    expect_drained();
+    expect_equal(prepared[2].size(), 0, "PREPAREs held while busy");
+    release_desc(0, 155, RELEASE_KEEP, 0, 0, 0, 0);
+    expect_drained();
+    expect_equal(prepared[2].size(), 1, "PREPAREs forwarded after the ACK that dropped the first");
+    prepared[2].delete();
+
+    // a PREPARE waiting for room behind another on its lane is dropped
+    prep_mode[3] = 1;
+    store_chain(0, 156);
+    wait_quiet();
+    send_message(MSG_PREPARE, 3, 157);
+    send_message(MSG_PREPARE, 3, 156);
+    repeat (10) @(negedge clk);
+    free_count = int'(s_free);
+    send_message(MSG_ACK, 0, 156);
+    expect_freed("ACK behind a PREPARE waiting for room", free_count, 0);
+    prep_mode[3] = 2;
+    expect_drained();
+    expect_equal(prepared[3].size(), 1, "PREPAREs forwarded once the lane had room");
+    if (prepared[3].size() != 0) begin
+      expect_equal(prepared[3].pop_front(), 157, "PREPARE left by the ACK");
+    end
+
+    // a PREPARE offered to a lane that is not ready is dropped
+    prep_mode[3] = 1;
+    store_chain(0, 158);
+    wait_quiet();
+    send_message(MSG_PREPARE, 3, 158);
+    repeat (10) @(negedge clk);
+    free_count = int'(s_free);
+    send_message(MSG_ACK, 0, 158);
+    expect_freed("ACK of a PREPARE offered to a lane", free_count, 0);
+    prep_mode[3] = 2;
+    expect_drained();
+    expect_equal(prepared[3].size(), 0, "PREPARE offered when its ACK came");
+    prep_mode[3] = 0;
+
+    // a PREPARE and its ACK close together, the lane's port ready or not: the PREPARE reaches the lane
+    // no later than the cancel, or not at all
+    for (int gap = 0; gap < 8; gap++) begin
+      for (int mode = 0; mode < 3; mode++) begin
+        other = 160 + gap;
+        prep_mode[1] = mode;
+        store_chain(0, other);
+        wait_quiet();
+        send_message(MSG_PREPARE, 1, other);
+        repeat (gap) @(negedge clk);
+        send_message(MSG_ACK, 0, other);
+        prep_mode[1] = 2;
+        expect_drained();
+        prepared[1].delete();
+      end
+    end
+    prep_mode[1] = 0;
   endtask
 
   // short of pages, then an ACK meeting an allocation at the head of a one-page list
@@ -1934,6 +2221,13 @@ module hsb_page_manager_tb;
     cover_store_frees = 0;
     cover_ack_frees = 0;
     cover_same_word = 0;
+    cover_prep_dropped = 0;
+    cover_prep_dropped_sent = 0;
+    cover_cancels = 0;
+    bound_worst = 0;
+    last_ack_edge = 0;
+    last_cancel_edge = 0;
+    last_cancel_desc = -1;
     for (int i = 0; i < 8; i++) begin
       latency_min[i] = 1 << 30;
       latency_max[i] = 0;
@@ -1964,6 +2258,7 @@ module hsb_page_manager_tb;
     case_queue_full();
     case_races();
     case_flood();
+    case_cancel();
     case_random(60, 500);
     case_short_pages();
     case_random(20, 150);
@@ -1980,12 +2275,16 @@ module hsb_page_manager_tb;
              cover_refused, cover_prep_stalled, cover_msg_full);
     $display("coverage: stores that freed a chain %0d, ACKs that freed a chain %0d, same-word successions %0d",
              cover_store_frees, cover_ack_frees, cover_same_word);
+    $display("coverage: cancels %0d, PREPAREs dropped by an ACK %0d, of them taken with the cancel %0d",
+             cover_cancels, cover_prep_dropped, cover_prep_dropped_sent);
+    $display("ACK to the chain on the free list at most %0d cycles, bound %0d", bound_worst, CANCEL_BOUND);
     $display("latency range with contention (cycles):");
     for (int op = 1; op <= 6; op++) begin
       $display("  %3d to %3d  %s", latency_min[op], latency_max[op], names[op]);
     end
     if (cover_pop_last == 0 || cover_append_empty == 0 || cover_held == 0 || cover_refused == 0 ||
-        cover_prep_stalled == 0 || cover_store_frees == 0 || cover_ack_frees == 0 || cover_same_word == 0) begin
+        cover_prep_stalled == 0 || cover_store_frees == 0 || cover_ack_frees == 0 || cover_same_word == 0 ||
+        cover_cancels == 0 || cover_prep_dropped == 0 || cover_prep_dropped_sent == 0) begin
       fail("a required case was not reached");
     end
     finish_bench();
