@@ -39,6 +39,8 @@ module hsb_lane
   input  logic                       pm_prep_valid,
   output logic                       pm_prep_ready,
   input  logic [DESC_BITS-1:0]       pm_prep_desc,
+  input  logic                       pm_cancel_valid,
+  input  logic [DESC_BITS-1:0]       pm_cancel_desc,
 
   input  logic                       cfg_enable,
   input  logic [2:0]                 cfg_width_max,
@@ -251,6 +253,9 @@ module hsb_lane
   logic                   prep_pop;
   logic                   prep_accept;
   logic                   prep_valid_next;
+  logic                   prep_cancel;
+  logic                   cancel_valid_q;
+  logic [DESC_BITS-1:0]   cancel_desc_q;
 
   assign request_load = request_valid & request_ready;
 
@@ -268,20 +273,24 @@ module hsb_lane
     .out_data ({pm_req_op, pm_req_data}),
     .holding  (request_holding)
   );
+  // a cancel also drops the prepared descriptor waiting here for the queue
   assign prep_accept = pm_prep_valid & pm_prep_ready;
+  assign prep_cancel = cancel_valid_q & prep_valid_q & prep_desc_q == cancel_desc_q;
   assign prep_pop = prep_valid_q & prep_take;
-  assign prep_valid_next = prep_accept | (prep_valid_q & !prep_pop);
+  assign prep_valid_next = prep_accept | (prep_valid_q & !prep_pop & !prep_cancel);
 
-  // responses and prepared descriptors are captured on the free clock, like r and b
+  // responses, prepared descriptors and cancels are captured on the free clock, like r and b
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rsp_valid_q <= 1'b0;
       prep_valid_q <= 1'b0;
       pm_prep_ready <= 1'b0;
+      cancel_valid_q <= 1'b0;
     end else begin
       rsp_valid_q <= pm_rsp_valid;
       prep_valid_q <= prep_valid_next;
       pm_prep_ready <= !prep_valid_next;
+      cancel_valid_q <= pm_cancel_valid;
     end
   end
 
@@ -291,6 +300,9 @@ module hsb_lane
     end
     if (prep_accept) begin
       prep_desc_q <= pm_prep_desc;
+    end
+    if (pm_cancel_valid) begin
+      cancel_desc_q <= pm_cancel_desc;
     end
   end
 
@@ -475,6 +487,7 @@ module hsb_lane
   logic                   pf_direct_ready;
   logic [DESC_BITS-1:0]   pf_direct_desc;
   logic                   pf_cancel_drain;
+  logic                   pf_head_skip;
   logic                   pf_walk_done;
   logic [2:0]             pf_walk_done_ptr;
   logic                   pf_busy;
@@ -488,12 +501,14 @@ module hsb_lane
     .clk              (clk_datapath),
     .rst_n            (reset_n),
     .cfg_base         (base_q),
-    .prep_valid       (prep_valid_q),
+    .prep_valid       (prep_valid_q & !prep_cancel),
     .prep_ready       (prep_take),
     .prep_desc        (prep_desc_q),
     .direct_valid     (pf_direct_valid),
     .direct_ready     (pf_direct_ready),
     .direct_desc      (pf_direct_desc),
+    .cancel_valid     (cancel_valid_q),
+    .cancel_desc      (cancel_desc_q),
     .head_valid       (pf_head_valid),
     .head_desc        (pf_head_desc),
     .head_acquired    (pf_head_acquired),
@@ -503,6 +518,7 @@ module hsb_lane
     .take             (pf_take),
     .take_discard     (pf_take_discard),
     .cancel_drain     (pf_cancel_drain),
+    .head_skip        (pf_head_skip),
     .walk_done        (pf_walk_done),
     .walk_done_ptr    (pf_walk_done_ptr),
     .busy             (pf_busy),
@@ -641,6 +657,7 @@ module hsb_lane
     .pf_direct_ready    (pf_direct_ready),
     .pf_direct_desc     (pf_direct_desc),
     .pf_cancel_drain    (pf_cancel_drain),
+    .pf_head_skip       (pf_head_skip),
     .pf_walk_done       (pf_walk_done),
     .pf_walk_done_ptr   (pf_walk_done_ptr),
     .wb_dec_valid       (wb_dec_valid),

@@ -40,6 +40,7 @@ module hsb_lane_control
   input  logic                   pf_direct_ready,
   output logic [DESC_BITS-1:0]   pf_direct_desc,
   input  logic                   pf_cancel_drain,
+  input  logic                   pf_head_skip,
   input  logic                   pf_walk_done,
   input  logic [2:0]             pf_walk_done_ptr,
 
@@ -124,6 +125,9 @@ module hsb_lane_control
   logic direct_sent_q;
   logic head_settle_q;
   logic [2:0] drain_q;
+  logic [1:0] drain_later_q;
+  logic stream_owned;
+  logic stream_release;
   logic head_match;
   logic head_ready;
   logic start_ok;
@@ -140,12 +144,12 @@ module hsb_lane_control
   logic [1:0] current_index;
   logic held_ok;
 
-  // the head status lags the queue by a cycle, so it is not looked at in the cycle after a take
+  // the head status lags the queue by a cycle, so it is not looked at in the cycle after a take or a skip
   assign head_match = pf_head_valid && pf_head_desc == beat_desc;
   assign head_ready = head_match & pf_head_acquired & !head_settle_q;
   assign start_ok = cfg_enable & record_space & (beat_fresh | head_ready);
-  assign use_unpacker = beat_first ? (!beat_fresh & pf_head_has_lines)
-                                   : (in_block_q & source_unpacker_q & !stream_done_q);
+  assign stream_owned = in_block_q & source_unpacker_q & !stream_done_q;
+  assign use_unpacker = beat_first ? (!beat_fresh & pf_head_has_lines) : stream_owned;
   assign stored_ok = !use_unpacker | (drain_q == 3'd0 & st_valid);
   // the last beat of a new-data block waits until its descriptor is busy, so that no ACK for the block can
   // reach the page manager before the descriptor does
@@ -167,6 +171,7 @@ module hsb_lane_control
   assign block_stream_done = !beat_first & stream_done_q;
   assign end_drain = fire & beat_last & (beat_first | in_block_q) & block_source & !block_stream_done
                      & !(use_unpacker & st_last);
+  assign stream_release = stream_owned & fire & (beat_last | st_last);
 
   assign input_take = fire & beat_first & !beat_fresh;
   assign pf_take = input_take | lookup_take;
@@ -184,6 +189,7 @@ module hsb_lane_control
       direct_sent_q <= 1'b0;
       head_settle_q <= 1'b0;
       drain_q <= '0;
+      drain_later_q <= '0;
     end else begin
       if (fire) begin
         if (beat_first) begin
@@ -206,8 +212,16 @@ module hsb_lane_control
       if (input_take) begin
         direct_sent_q <= 1'b0;
       end
-      head_settle_q <= pf_take | (pf_direct_valid & pf_direct_ready);
-      drain_q <= drain_q + 3'(end_drain) + 3'(pf_cancel_drain) - 3'(drain_done);
+      head_settle_q <= pf_take | (pf_direct_valid & pf_direct_ready) | pf_head_skip;
+      // an ACK can cancel the next head while the running block still reads its own stream, and the
+      // cancelled stream comes after that one, so its drain waits until the block lets go of the stream
+      if (stream_owned && !stream_release) begin
+        drain_later_q <= drain_later_q + 2'(pf_cancel_drain);
+        drain_q <= drain_q - 3'(drain_done);
+      end else begin
+        drain_later_q <= '0;
+        drain_q <= drain_q + 3'(end_drain) + 3'(pf_cancel_drain) + 3'(drain_later_q) - 3'(drain_done);
+      end
     end
   end
 
@@ -232,7 +246,8 @@ module hsb_lane_control
                         && !record_taken[decide_index];
   assign lookup_take = decide_pending & !record_decided[decide_index] & !acquire_sent_q & lookup_match
                        & !head_settle_q & !input_take;
-  assign acquire_valid = decide_pending & !record_decided[decide_index] & !acquire_sent_q & !lookup_match;
+  assign acquire_valid = decide_pending & !record_decided[decide_index] & !acquire_sent_q & !lookup_match
+                        & (record_taken[decide_index] | !head_settle_q);
   assign acquire_op = record_taken[decide_index] ? PM_RESERVE : PM_ACQUIRE;
   assign acquire_data = record_taken[decide_index] ? '0 : {1'b1, 35'd0, record_desc[decide_index]};
 
@@ -454,7 +469,7 @@ module hsb_lane_control
   // idle and root clock-gate enables
   logic control_busy;
 
-  assign control_busy = in_block_q || out_block_q || direct_sent_q || drain_q != 3'd0
+  assign control_busy = in_block_q || out_block_q || direct_sent_q || drain_q != 3'd0 || drain_later_q != 2'd0
                         || record_put_q != record_release_q || pipeline_q != 3'd0
                         || in_flight_q || retry_q != 5'd0;
   assign idle = !control_busy & !pf_busy & !wb_busy;

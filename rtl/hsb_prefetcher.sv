@@ -13,6 +13,9 @@ module hsb_prefetcher
   output logic                   direct_ready,
   input  logic [DESC_BITS-1:0]   direct_desc,
 
+  input  logic                   cancel_valid,
+  input  logic [DESC_BITS-1:0]   cancel_desc,
+
   output logic                   head_valid,
   output logic [DESC_BITS-1:0]   head_desc,
   output logic                   head_acquired,
@@ -22,6 +25,7 @@ module hsb_prefetcher
   input  logic                   take,
   input  logic                   take_discard,
   output logic                   cancel_drain,
+  output logic                   head_skip,
   output logic                   walk_done,
   output logic [2:0]             walk_done_ptr,
   output logic                   busy,
@@ -80,6 +84,10 @@ module hsb_prefetcher
   logic [QUEUE_DEPTH-1:0] entry_reserved;
   logic [QUEUE_DEPTH-1:0] entry_walked;
   logic [QUEUE_DEPTH-1:0] entry_cmd_done;
+  logic [QUEUE_DEPTH-1:0] entry_issued;
+  logic [QUEUE_DEPTH-1:0] entry_drained;
+  logic [QUEUE_DEPTH-1:0] entry_released;
+  logic [5:0]             entry_mark [QUEUE_DEPTH];
 
   logic [2:0] tail_ptr;
   logic [2:0] retire_ptr;
@@ -104,6 +112,10 @@ module hsb_prefetcher
   logic       cmd_pending;
   logic       cmd_fire;
   logic       cmd_skip;
+  logic [QUEUE_DEPTH-1:0] untaken;
+  logic [QUEUE_DEPTH-1:0] ack_hit;
+  logic       head_gone;
+  logic       head_drop;
 
   assign queue_count = tail_ptr - retire_ptr;
   assign queue_space = queue_count != 3'(QUEUE_DEPTH);
@@ -121,6 +133,19 @@ module hsb_prefetcher
   assign push = push_direct | push_prep;
   assign push_desc = push_direct ? direct_desc : prep_desc;
 
+  // cancel from an ACK: a prepared entry that no block has taken leaves the queue, and a take in the same
+  // cycle wins
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_ack_hit
+    assign untaken[i] = {1'b0, 2'(i - int'(head_index))} < untaken_count;
+    assign ack_hit[i] = cancel_valid & untaken[i] & !entry_direct[i] & !entry_cancelled[i]
+                      & !(take & head_index == 2'(i)) & entry_desc[i] == cancel_desc;
+  end
+
+  // a cancelled head is stepped over, and lane control waits a cycle for the head status
+  assign head_gone = entry_cancelled[head_index] | ack_hit[head_index];
+  assign head_drop = head_present & head_gone & !cancel & !take;
+  assign head_skip = head_drop;
+
   // head status for lane control, registered to keep the queue muxes off the first-beat path
   assign head_present = take_ptr != tail_ptr;
 
@@ -128,7 +153,7 @@ module hsb_prefetcher
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= head_present;
+      head_valid <= head_present & !head_gone;
     end
   end
 
@@ -166,6 +191,10 @@ module hsb_prefetcher
   logic                 issue;
   logic                 walk_finish;
   logic                 walk_step;
+  logic                 walk_halted;
+  logic                 walk_stop;
+  logic                 walk_drop;
+  logic                 walk_advance;
 
   assign walk_active = walk_ptr != tail_ptr;
   assign rsp_granted = pm_rsp_data[32];
@@ -188,12 +217,12 @@ module hsb_prefetcher
   end
 
   assign burst_pending = walk_state == WALK_PAGES && !unit_q[1];
-  assign ar_valid = burst_pending & issue_allowed;
+  assign ar_valid = burst_pending & issue_allowed & !entry_cancelled[walk_index];
   assign issue = ar_valid & ar_ready;
   assign ar_addr = {base_q, page_q, unit_q[0], 4'd0, 6'd0};
   assign ar_len = 4'(burst_lines - 5'd1);
 
-  // page manager requests: the walker, and the release of cancelled blocks at retirement
+  // page manager requests: the walker, and the release of cancelled blocks once their beats are in
   logic                   walk_request;
   logic [PM_OP_BITS-1:0]  walk_op;
   logic [PM_REQ_BITS-1:0] walk_data;
@@ -204,25 +233,40 @@ module hsb_prefetcher
   logic                   release_sent_q;
   logic                   pm_busy_q;
   logic                   owner_release_q;
+  logic [QUEUE_DEPTH-1:0] release_want;
+  logic [1:0]             release_pick;
+  logic [1:0]             release_index_q;
 
   always_comb begin
     walk_request = 1'b0;
     walk_op = PM_ACQUIRE;
     walk_data = '0;
     if (walk_state == WALK_ACQUIRE) begin
-      walk_request = !request_sent;
+      walk_request = !request_sent & !entry_cancelled[walk_index];
       walk_data[11:0] = entry_desc[walk_index];
       walk_data[47] = entry_direct[walk_index];
     end else if (walk_state == WALK_PAGES) begin
-      walk_request = link_needed;
+      walk_request = link_needed & !entry_cancelled[walk_index];
       walk_op = PM_LINK_READ;
       walk_data[11:0] = page_q;
     end
   end
 
+  assign release_want = entry_cancelled & entry_acquired & entry_drained & ~entry_released;
+  assign release_request = release_want != '0 && !release_sent_q;
+
+  always_comb begin
+    release_pick = '0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (release_want[i]) begin
+        release_pick = 2'(i);
+      end
+    end
+  end
+
   assign pm_valid = !pm_busy_q & (release_request | walk_request);
   assign pm_op = release_request ? PM_RELEASE : walk_op;
-  assign pm_data = release_request ? {1'b0, RELEASE_KEEP, 4'(BLOCK_PAGES), 29'd0, entry_desc[retire_index]}
+  assign pm_data = release_request ? {1'b0, RELEASE_KEEP, 4'(BLOCK_PAGES), 29'd0, entry_desc[release_pick]}
                                    : walk_data;
   assign walk_accept = pm_valid & pm_ready & !release_request;
   assign walk_rsp = pm_rsp_valid & !owner_release_q;
@@ -238,6 +282,7 @@ module hsb_prefetcher
         pm_busy_q <= 1'b1;
         owner_release_q <= release_request;
         release_sent_q <= release_request;
+        release_index_q <= release_pick;
       end
       if (pm_rsp_valid) begin
         pm_busy_q <= 1'b0;
@@ -249,6 +294,12 @@ module hsb_prefetcher
   end
 
   assign walk_finish = issue & burst_last_in_page & page_is_tail_q;
+
+  // a cancelled walk issues nothing more; once its beats are in it ends with a line of one group marked
+  // last, so that the unpacker finds the end of the lines already written
+  assign walk_halted = walk_state == WALK_PAGES && entry_cancelled[walk_index];
+  assign walk_drop = walk_state == WALK_ACQUIRE && entry_cancelled[walk_index]
+                     && (!request_sent || (walk_rsp && !rsp_granted));
 
   assign walk_step = walk_state == WALK_PAGES && unit_q[1] && link_ready_q;
 
@@ -275,12 +326,14 @@ module hsb_prefetcher
           end
         end
         WALK_ACQUIRE: begin
-          if (walk_rsp && rsp_granted) begin
+          if (walk_drop) begin
+            walk_state <= WALK_IDLE;
+          end else if (walk_rsp && rsp_granted) begin
             walk_state <= (rsp_stored && !entry_cancelled[walk_index]) ? WALK_PAGES : WALK_IDLE;
           end
         end
         WALK_PAGES: begin
-          if (walk_finish) begin
+          if (walk_finish || walk_stop) begin
             walk_state <= WALK_IDLE;
           end
         end
@@ -340,17 +393,45 @@ module hsb_prefetcher
   logic retire_ready;
 
   assign retire_ready = retire_ptr != tail_ptr && entry_walked[retire_index] && entry_cmd_done[retire_index];
-  assign release_request = retire_ready & entry_cancelled[retire_index] & entry_acquired[retire_index]
-                         & !release_sent_q;
-  assign retire = retire_ready && (entry_taken[retire_index] || release_rsp
-                                   || (entry_cancelled[retire_index] && !entry_acquired[retire_index]));
+  assign retire = retire_ready && (entry_taken[retire_index]
+                                   || (entry_cancelled[retire_index]
+                                       && (!entry_acquired[retire_index] || entry_released[retire_index])));
   assign walk_done = retire & entry_taken[retire_index];
   assign walk_done_ptr = retire_ptr;
 
   // a head whose stream was already started must be drained by lane control; a head is always given its
   // command the cycle after it is acquired, before lane control can see it, so a discarding take drains too
-  assign cancel_drain = (cancel | (take & take_discard)) & entry_lines[head_index]
+  assign cancel_drain = (cancel | ack_hit[head_index] | (take & take_discard))
+                      & head_present & entry_lines[head_index] & !entry_cancelled[head_index]
                       & (entry_cmd_done[head_index] | (cmd_fire & cmd_ptr == take_ptr));
+
+  // beats issued and received, so that a cancelled entry is released once its own beats are in
+  logic [5:0] beats_issued_q;
+  logic [5:0] beats_issued_next;
+  logic [5:0] beats_received_q;
+
+  assign beats_issued_next = beats_issued_q + (issue ? 6'(burst_lines) : 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_issued_q <= '0;
+      beats_received_q <= '0;
+    end else begin
+      beats_issued_q <= beats_issued_next;
+      beats_received_q <= beats_received_q + 6'(r_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      entry_mark[walk_index] <= beats_issued_next;
+    end
+  end
+
+  assign walk_advance = (walk_state == WALK_IDLE && walk_active && entry_cancelled[walk_index])
+                        || (walk_state == WALK_ACQUIRE && walk_rsp && rsp_granted
+                            && (!rsp_stored || entry_cancelled[walk_index]))
+                        || walk_drop || walk_finish || walk_stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -367,11 +448,14 @@ module hsb_prefetcher
       entry_reserved <= '0;
       entry_walked <= '0;
       entry_cmd_done <= '0;
+      entry_issued <= '0;
+      entry_drained <= '0;
+      entry_released <= '0;
     end else begin
       // the direct block waits for a free entry, the blocks ahead of it are cancelled at once
       if (cancel) begin
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          if ({1'b0, 2'(i - int'(head_index))} < untaken_count) begin
+          if (untaken[i]) begin
             entry_cancelled[i] <= 1'b1;
           end
         end
@@ -379,6 +463,13 @@ module hsb_prefetcher
       end else if (take) begin
         entry_taken[head_index] <= 1'b1;
         take_ptr <= take_ptr + 3'd1;
+      end else if (head_drop) begin
+        take_ptr <= take_ptr + 3'd1;
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (ack_hit[i]) begin
+          entry_cancelled[i] <= 1'b1;
+        end
       end
 
       if (walk_state == WALK_ACQUIRE && walk_rsp && rsp_granted) begin
@@ -387,12 +478,23 @@ module hsb_prefetcher
         entry_lines[walk_index] <= rsp_stored & !entry_cancelled[walk_index];
       end
 
-      if ((walk_state == WALK_IDLE && walk_active && entry_cancelled[walk_index])
-          || (walk_state == WALK_ACQUIRE && walk_rsp && rsp_granted
-              && (!rsp_stored || entry_cancelled[walk_index]))
-          || walk_finish) begin
+      if (walk_advance) begin
         entry_walked[walk_index] <= 1'b1;
         walk_ptr <= walk_ptr + 3'd1;
+      end
+
+      // an entry is drained once it can issue no more and the beats issued up to its end are in
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if ((entry_walked[i] || (walk_halted && walk_index == 2'(i)))
+            && (!entry_issued[i] || beats_received_q == entry_mark[i])) begin
+          entry_drained[i] <= 1'b1;
+        end
+      end
+      if (issue) begin
+        entry_issued[walk_index] <= 1'b1;
+      end
+      if (release_rsp) begin
+        entry_released[release_index_q] <= 1'b1;
       end
 
       if (cmd_fire || cmd_skip) begin
@@ -413,6 +515,9 @@ module hsb_prefetcher
         entry_reserved[tail_ptr[1:0]] <= 1'b0;
         entry_walked[tail_ptr[1:0]] <= 1'b0;
         entry_cmd_done[tail_ptr[1:0]] <= 1'b0;
+        entry_issued[tail_ptr[1:0]] <= 1'b0;
+        entry_drained[tail_ptr[1:0]] <= 1'b0;
+        entry_released[tail_ptr[1:0]] <= 1'b0;
         tail_ptr <= tail_ptr + 3'd1;
       end
     end
@@ -445,12 +550,34 @@ module hsb_prefetcher
   logic       header_beat;
   logic       data_beat;
 
-  assign alloc_count_next = alloc_count_q + (issue ? 9'(burst_lines) - 9'd1 : 9'd0);
+  assign alloc_count_next = alloc_count_q + (issue ? 9'(burst_lines) - 9'd1 : 9'd0) + 9'(walk_stop);
   assign ring_used = alloc_count_q - up_lines_done;
   assign issue_allowed = !burst_open_q && !stage_reserved_q[stage_alloc_q] && room_ok_q;
 
-  assign header_beat = r_valid & expect_header_q;
-  assign data_beat = r_valid & !expect_header_q;
+  // closing line of a cancelled walk, a header beat and a data beat of its own once no beat is due
+  logic                   inject_header_q;
+  logic                   inject_data_q;
+  logic                   beat_valid;
+  logic                   beat_last;
+  logic [HEADER_BITS-1:0] header_in;
+
+  assign walk_stop = walk_halted && !link_waiting && issue_allowed;
+  assign beat_valid = r_valid | inject_header_q | inject_data_q;
+  assign beat_last = inject_data_q | (r_last & !inject_header_q);
+  assign header_in = inject_header_q ? {1'b1, 30'd0, 3'd1} : r_data[HEADER_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_header_q <= 1'b0;
+      inject_data_q <= 1'b0;
+    end else begin
+      inject_header_q <= walk_stop;
+      inject_data_q <= inject_header_q;
+    end
+  end
+
+  assign header_beat = beat_valid & expect_header_q;
+  assign data_beat = beat_valid & !expect_header_q;
 
   // header staging and entry writes
   logic stage_write;
@@ -491,13 +618,13 @@ module hsb_prefetcher
         burst_open_q <= 1'b0;
       end
 
-      if (issue) begin
+      if (issue || walk_stop) begin
         stage_reserved_q[stage_alloc_q] <= 1'b1;
         stage_alloc_q <= !stage_alloc_q;
       end
 
-      if (r_valid) begin
-        expect_header_q <= r_last;
+      if (beat_valid) begin
+        expect_header_q <= beat_last;
       end
       if (header_beat) begin
         stage_loaded_q[stage_fill_q] <= 1'b1;
@@ -518,13 +645,13 @@ module hsb_prefetcher
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      stage_count_q[stage_alloc_q] <= 4'(burst_lines - 5'd1);
+    if (issue || walk_stop) begin
+      stage_count_q[stage_alloc_q] <= walk_stop ? 4'd1 : 4'(burst_lines - 5'd1);
     end
     // a staging register shifts its next entry down to bit 0, so the header buffer's input needs no wide mux
     for (int stage = 0; stage < 2; stage++) begin
       if (header_beat && stage_fill_q == 1'(stage)) begin
-        stage_data_q[stage] <= r_data[STAGE_BITS-1:0];
+        stage_data_q[stage] <= {r_data[STAGE_BITS-1:HEADER_BITS], header_in};
       end else if (stage_write && stage_drain_q == 1'(stage)) begin
         stage_data_q[stage] <= stage_data_q[stage] >> HEADER_BITS;
       end

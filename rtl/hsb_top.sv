@@ -115,6 +115,8 @@ module hsb_top
   logic [LANES-1:0]                     pm_prep_valid;
   logic [LANES-1:0]                     pm_prep_ready;
   logic [LANES-1:0][DESC_BITS-1:0]      pm_prep_desc;
+  logic [LANES-1:0]                     pm_cancel_valid;
+  logic [LANES-1:0][DESC_BITS-1:0]      pm_cancel_desc;
 
   logic [LANES-1:0]                     cfg_enable;
   logic [LANES-1:0][2:0]                cfg_width_max;
@@ -230,6 +232,8 @@ module hsb_top
     .pm_prep_valid(pm_prep_valid[0]),
     .pm_prep_ready(pm_prep_ready[0]),
     .pm_prep_desc(pm_prep_desc[0]),
+    .pm_cancel_valid(pm_cancel_valid[0]),
+    .pm_cancel_desc(pm_cancel_desc[0]),
     .cfg_enable(cfg_enable[0]),
     .cfg_width_max(cfg_width_max[0]),
     .cfg_base(cfg_base[0]),
@@ -275,6 +279,8 @@ module hsb_top
     .pm_prep_valid(pm_prep_valid[1]),
     .pm_prep_ready(pm_prep_ready[1]),
     .pm_prep_desc(pm_prep_desc[1]),
+    .pm_cancel_valid(pm_cancel_valid[1]),
+    .pm_cancel_desc(pm_cancel_desc[1]),
     .cfg_enable(cfg_enable[1]),
     .cfg_width_max(cfg_width_max[1]),
     .cfg_base(cfg_base[1]),
@@ -320,6 +326,8 @@ module hsb_top
     .pm_prep_valid(pm_prep_valid[2]),
     .pm_prep_ready(pm_prep_ready[2]),
     .pm_prep_desc(pm_prep_desc[2]),
+    .pm_cancel_valid(pm_cancel_valid[2]),
+    .pm_cancel_desc(pm_cancel_desc[2]),
     .cfg_enable(cfg_enable[2]),
     .cfg_width_max(cfg_width_max[2]),
     .cfg_base(cfg_base[2]),
@@ -365,6 +373,8 @@ module hsb_top
     .pm_prep_valid(pm_prep_valid[3]),
     .pm_prep_ready(pm_prep_ready[3]),
     .pm_prep_desc(pm_prep_desc[3]),
+    .pm_cancel_valid(pm_cancel_valid[3]),
+    .pm_cancel_desc(pm_cancel_desc[3]),
     .cfg_enable(cfg_enable[3]),
     .cfg_width_max(cfg_width_max[3]),
     .cfg_base(cfg_base[3]),
@@ -390,6 +400,8 @@ module hsb_top
     .lane_prep_valid(pm_prep_valid),
     .lane_prep_ready(pm_prep_ready),
     .lane_prep_desc(pm_prep_desc),
+    .lane_cancel_valid(pm_cancel_valid),
+    .lane_cancel_desc(pm_cancel_desc),
     .msg_valid(msg_valid),
     .msg_ready(msg_ready),
     .msg_data(msg_data),

@@ -3,7 +3,7 @@
 module hsb_lane_tb;
   import hsb_pkg::*;
 
-  localparam longint WATCHDOG_CYCLES = 200000;
+  localparam longint WATCHDOG_CYCLES = 400000;
   localparam int STALL_LIMIT = 20000;
 
   logic clk = 1'b0;
@@ -52,6 +52,8 @@ module hsb_lane_tb;
   logic                      pm_prep_valid = 1'b0;
   logic                      pm_prep_ready;
   logic [DESC_BITS-1:0]      pm_prep_desc = '0;
+  logic                      pm_cancel_valid = 1'b0;
+  logic [DESC_BITS-1:0]      pm_cancel_desc = '0;
   logic                      cfg_enable = 1'b0;
   logic [2:0]                cfg_width_max = 3'd6;
   logic [BASE_BITS-1:0]      cfg_base = 17'h0_1a2b;
@@ -97,6 +99,8 @@ module hsb_lane_tb;
     .pm_prep_valid   (pm_prep_valid),
     .pm_prep_ready   (pm_prep_ready),
     .pm_prep_desc    (pm_prep_desc),
+    .pm_cancel_valid (pm_cancel_valid),
+    .pm_cancel_desc  (pm_cancel_desc),
     .cfg_enable      (cfg_enable),
     .cfg_width_max   (cfg_width_max),
     .cfg_base        (cfg_base),
@@ -277,6 +281,27 @@ module hsb_lane_tb;
   int          requests [8] = '{default: 0};
   int          refused = 0;
   int          prep_queue [$];
+  int          prep_rate = 50;
+
+  // ACKs as the page manager holds or serves them, and the one cancel that a case watches: the lane must
+  // read none of its chain and ask for it no more after the cancel, and must release it with KEEP at most
+  // CANCEL_RELEASE_CYCLES after the later of the cancel at its port, the last R beat and the last response
+  // to a request of the lane (its share in the bound of the specification)
+  localparam int CANCEL_RELEASE_CYCLES = 4;
+  bit          ack_held [4096];
+  int          dup_acks = 0;
+  int          cancel_target = -1;
+  int          cancel_after_prep = -1;
+  longint      cancel_at = -1;
+  longint      cancel_edge = 0;
+  bit          cancel_block_sent = 1'b0;
+  longint      last_r_edge = 0;
+  longint      response_edge = 0;
+  bit          release_bound = 1'b1;
+  int          target_acquires = 0;
+  bit          cancel_pages [int];
+  int          cancel_releases = 0;
+  int          release_worst = 0;
 
   initial begin
     for (int p = 0; p < 4096; p++) begin
@@ -285,6 +310,7 @@ module hsb_lane_tb;
       busy[p] = 1'b0;
       held[p] = 1'b0;
       refuse_fresh[p] = 1'b0;
+      ack_held[p] = 1'b0;
       page_state[p] = 0;
       free_pages.push_back(p);
     end
@@ -306,6 +332,26 @@ module hsb_lane_tb;
       page = int'(link[page][11:0]);
     end
     if (count != pages) fail($sformatf("chain of %0d has %0d pages, tail link says %0d", d, count, pages));
+  endfunction
+
+  // an ACK frees the chain at once, or when the lane releases the descriptor
+  function automatic void serve_ack(int d);
+    if (descriptor[d][31:29] != DESC_EMPTY) begin
+      free_chain(d);
+    end else begin
+      dup_acks++;
+    end
+    descriptor[d] = '0;
+    if (d == cancel_target) cancel_pages.delete();
+  endfunction
+
+  function automatic void apply_ack(int d);
+    if (busy[d]) begin
+      ack_held[d] = 1'b1;
+      held[d] = 1'b1;
+    end else begin
+      serve_ack(d);
+    end
   endfunction
 
   function automatic logic [33:0] serve(logic [2:0] op, logic [47:0] data);
@@ -389,6 +435,11 @@ module hsb_lane_tb;
           default: fail("RELEASE with an unknown action");
         endcase
         busy[d] = 1'b0;
+        if (ack_held[d]) begin
+          ack_held[d] = 1'b0;
+          held[d] = 1'b0;
+          serve_ack(d);
+        end
       end
       default: fail($sformatf("unknown page-manager op %0d", op));
     endcase
@@ -400,6 +451,25 @@ module hsb_lane_tb;
     if (rst_n) begin
       if (pm_req_valid && pm_req_ready) begin
         if (pm_pending) fail("second page-manager request while one is outstanding");
+        if (pm_req_op == PM_ACQUIRE && int'(pm_req_data[11:0]) == cancel_target) target_acquires++;
+        if (cancel_edge > 0 && int'(pm_req_data[11:0]) == cancel_target) begin
+          if (pm_req_op == PM_ACQUIRE && !cancel_block_sent && cycle > cancel_edge + 2) begin
+            fail($sformatf("ACQUIRE of descriptor %0d %0d cycles after its cancel", cancel_target,
+                           cycle - cancel_edge));
+          end
+          if (pm_req_op == PM_RELEASE && pm_req_data[46:45] == RELEASE_KEEP) begin
+            longint since;
+            since = cancel_edge;
+            if (last_r_edge > since) since = last_r_edge;
+            if (response_edge > since) since = response_edge;
+            if (release_bound && cycle - since > release_worst) release_worst = int'(cycle - since);
+            if (release_bound && cycle - since > CANCEL_RELEASE_CYCLES) begin
+              fail($sformatf("RELEASE of cancelled descriptor %0d %0d cycles after the cancel, beats and responses",
+                             cancel_target, cycle - since));
+            end
+            cancel_releases++;
+          end
+        end
         pm_pending = 1'b1;
         pm_op_q = pm_req_op;
         pm_data_q = pm_req_data;
@@ -409,24 +479,58 @@ module hsb_lane_tb;
           pm_rsp_valid <= 1'b1;
           pm_rsp_data <= serve(pm_op_q, pm_data_q);
           pm_pending = 1'b0;
+          response_edge = cycle + 1;
         end else begin
           pm_countdown--;
         end
       end
       pm_req_ready <= chance(pm_rate);
+
+      // a cancel may be set a number of edges after the PREPARE of its descriptor reaches the lane; at 0 it
+      // goes with the PREPARE's offer, which the lane takes at once when its capture is empty
       if (pm_prep_valid && pm_prep_ready) begin
+        if (int'(pm_prep_desc) == cancel_target && cancel_after_prep >= 0) begin
+          if (cancel_after_prep == 0 && cancel_at != cycle - 1) fail("PREPARE not taken with its cancel");
+          if (cancel_after_prep > 0) cancel_at = cycle + cancel_after_prep - 1;
+          cancel_after_prep = -1;
+        end
         void'(prep_queue.pop_front());
       end
       if (!(pm_prep_valid && !pm_prep_ready)) begin
-        if (prep_queue.size() > 0 && chance(50)) begin
+        if (prep_queue.size() > 0 && prep_queue[0] == cancel_target && cancel_after_prep == 0
+            && (pm_prep_valid || !pm_prep_ready)) begin
+          pm_prep_valid <= 1'b0;
+        end else if (prep_queue.size() > 0 && chance(prep_rate)) begin
           pm_prep_valid <= 1'b1;
           pm_prep_desc <= 12'(prep_queue[0]);
+          if (prep_queue[0] == cancel_target && cancel_after_prep == 0) cancel_at = cycle;
         end else begin
           pm_prep_valid <= 1'b0;
         end
       end
+
+      // cancel from an ACK, which the page manager holds while the descriptor is busy
+      if (cycle == cancel_at) begin
+        int page;
+        pm_cancel_valid <= 1'b1;
+        pm_cancel_desc <= 12'(cancel_target);
+        cancel_edge = cycle + 1;
+        cancel_pages.delete();
+        if (descriptor[cancel_target][31:29] != DESC_EMPTY) begin
+          page = int'(descriptor[cancel_target][11:0]);
+          for (int n = 0; n < 10; n++) begin
+            cancel_pages[page] = 1'b1;
+            if (page == int'(descriptor[cancel_target][23:12])) break;
+            page = int'(link[page][11:0]);
+          end
+        end
+        apply_ack(cancel_target);
+      end else begin
+        pm_cancel_valid <= 1'b0;
+      end
     end else begin
       pm_prep_valid <= 1'b0;
+      pm_cancel_valid <= 1'b0;
     end
   end
 
@@ -466,6 +570,10 @@ module hsb_lane_tb;
         if (axi_ar_addr[5:0] != 6'd0) fail("read address not line aligned");
         if (axi_ar_addr[39:23] != cfg_base) fail("read outside the page region");
         if ((axi_ar_addr[9:6] + axi_ar_len) > 5'd15) fail("read burst crosses 1 KiB");
+        if (cancel_edge > 0 && cycle > cancel_edge + 2 && cancel_pages.exists(page_of(axi_ar_addr))) begin
+          fail($sformatf("read of page %0d of cancelled descriptor %0d, %0d cycles after the cancel",
+                         page_of(axi_ar_addr), cancel_target, cycle - cancel_edge));
+        end
         if (page_state[page_of(axi_ar_addr)] != 2) begin
           fail($sformatf("read of page %0d that holds no stored chain", page_of(axi_ar_addr)));
         end
@@ -486,6 +594,7 @@ module hsb_lane_tb;
           axi_r_data <= memory[line];
         end
         axi_r_valid <= 1'b1;
+        last_r_edge = cycle + 1;
         axi_r_last <= read_beat == read_queue[0].beats - 1;
         axi_r_error <= 1'b0;
         if (inject_errors > 0) begin
@@ -549,6 +658,8 @@ module hsb_lane_tb;
   int     pass_sent [4] = '{default: 0};
   int     pass_extra [4] = '{default: 0};
   longint first_accept = -1;
+  longint hold_until = 0;
+  longint first_fire_edge = 0;
   longint last_delivery = 0;
   int     latency_max = 0;
   int     latency_min = 1000;
@@ -581,7 +692,7 @@ module hsb_lane_tb;
         if (first_accept < 0) first_accept = cycle;
       end
       if (!(slot_in_valid[0] && !slot_in_ready[0])) begin
-        if (own_queue.size() > 0 && chance(in_rate)) begin
+        if (own_queue.size() > 0 && chance(in_rate) && cycle >= hold_until) begin
           slot_in_valid[0] <= 1'b1;
           slot_in_data[SLOT_BITS-1:0] <= pack(own_queue[0]);
         end else begin
@@ -653,6 +764,11 @@ module hsb_lane_tb;
     end else begin
       slot_in_valid <= '0;
     end
+  end
+
+  // edge after the cycle in which lane control takes a first beat from its input station
+  always @(posedge clk) begin
+    if (rst_n && dut.u_control.fire && dut.u_control.beat_first) first_fire_edge = cycle;
   end
 
   // blocks
@@ -847,8 +963,10 @@ module hsb_lane_tb;
            || read_queue.size() > 0 || write_due.size() > 0 || prep_queue.size() > 0) begin
       @(posedge clk);
       if (cycle - last_progress > STALL_LIMIT) begin
-        fail($sformatf("%s: no progress for %0d cycles (%0d beats left)", phase, STALL_LIMIT,
-                       expect_queue[3].size()));
+        fail($sformatf("%s: no progress for %0d cycles (%0d beats left, idle %0d, page manager %0d, %0d %s)",
+                       phase, STALL_LIMIT, expect_queue[3].size(), stat_idle, pm_pending,
+                       read_queue.size() + write_due.size() + prep_queue.size(),
+                       "reads, writes and prepares outstanding"));
         break;
       end
     end
@@ -884,11 +1002,18 @@ module hsb_lane_tb;
     int blocks [$];
     int d;
     int count;
+    int cancelled;
     cfg_width_max <= 3'(random_range(7, 2));
     count = random_range(4, 0);
     while (prepared.size() < count) begin
       d = POOL_FIRST + random_range(POOL_SIZE - 1, 0);
       if (!(d inside {prepared})) prepared.push_back(d);
+    end
+    // one prepared descriptor may be ACKed instead of sent, at a random time after its PREPARE
+    cancelled = -1;
+    if (prepared.size() > 0 && chance(30)) begin
+      cancelled = prepared[random_range(prepared.size() - 1, 0)];
+      arm_cancel(cancelled, random_range(300, 0));
     end
     foreach (prepared[i]) prep_queue.push_back(prepared[i]);
     last_progress = cycle;
@@ -898,11 +1023,16 @@ module hsb_lane_tb;
 
     // the prepared blocks in order or shuffled, with unprepared ones among them
     blocks = prepared;
+    if (cancelled >= 0) begin
+      blocks = blocks.find(x) with (x != cancelled);
+      model[cancelled] = new[0];
+      expect_lines[cancelled].delete();
+    end
     if (chance(60)) blocks.shuffle();
     count = random_range(2, 0);
     while (count > 0) begin
       d = POOL_FIRST + random_range(POOL_SIZE - 1, 0);
-      if (!(d inside {blocks}) && !(-d inside {blocks})) begin
+      if (!(d inside {blocks}) && !(-d inside {blocks}) && d != cancelled) begin
         blocks.insert(random_range(blocks.size(), 0), -d);
         count--;
       end
@@ -917,6 +1047,9 @@ module hsb_lane_tb;
       end
       if (chance(20)) add_stray(random_range(3, 1));
     end
+    if (cancelled >= 0) begin
+      wait_cancel($sformatf("random round %0d", round));
+    end
 
     // the next round may prepare a descriptor whose block is still being written back
     if (round % 4 == 3) begin
@@ -928,6 +1061,7 @@ module hsb_lane_tb;
       end
       if (expect_queue[3].size() > 0) fail($sformatf("random round %0d: no progress", round));
     end
+    end_cancel();
   endtask
 
   // in traffic, the reset stands for a reset of the whole core, so the models start again too
@@ -978,6 +1112,176 @@ module hsb_lane_tb;
     $display("BENCH FAIL");
     $fatal(1, "lane bench watchdog");
   end
+
+  // one cancel watched at a time
+  task automatic arm_cancel(int d, int after_prepare);
+    cancel_target = d;
+    cancel_after_prep = after_prepare;
+    cancel_at = -1;
+    cancel_edge = 0;
+    cancel_block_sent = 1'b0;
+    target_acquires = 0;
+  endtask
+
+  task automatic wait_cancel(string phase);
+    longint start;
+    start = cycle;
+    while (cancel_edge == 0 || cycle <= cancel_edge) begin
+      @(posedge clk);
+      if (cycle - start > STALL_LIMIT) begin
+        fail($sformatf("%s: cancel never sent", phase));
+        break;
+      end
+    end
+  endtask
+
+  task automatic end_cancel();
+    cancel_target = -1;
+    cancel_after_prep = -1;
+    cancel_at = -1;
+    cancel_edge = 0;
+  endtask
+
+  task automatic expect_acked(string phase, int d);
+    if (descriptor[d][31:29] != DESC_EMPTY) fail($sformatf("%s: chain of %0d not freed by its ACK", phase, d));
+    if (busy[d] || ack_held[d]) fail($sformatf("%s: descriptor %0d still busy", phase, d));
+  endtask
+
+  // an ACK for a prepared descriptor at an offset after its PREPARE reaches the lane: dropped with the
+  // PREPARE, before the ACQUIRE, with it outstanding, refused or granted, during the walk with a burst in
+  // flight or between bursts, and with every line in; the block prepared behind it runs as if the
+  // descriptor had never been prepared. With refuse the page manager refuses the prefetcher's ACQUIRE until
+  // after the cancel, and with behind another prepared block heads the queue.
+  task automatic cancel_after_prepare(int offset, bit refuse, bit behind);
+    int d;
+    int e;
+    int a;
+    int releases;
+    string phase;
+    d = 71;
+    e = 73;
+    a = 77;
+    phase = $sformatf("cancel %0d cycles after the PREPARE%s%s", offset, refuse ? ", ACQUIRE refused" : "",
+                      behind ? ", behind another" : "");
+    add_block(d, 1'b1, 600, 0);
+    add_block(e, 1'b1, 200, 0);
+    if (behind) add_block(a, 1'b1, 800, 0);
+    wait_quiet({phase, ": chains stored"});
+    held[d] = refuse;
+    releases = cancel_releases;
+    if (behind) prep_queue.push_back(a);
+    arm_cancel(d, offset);
+    prep_queue.push_back(d);
+    prep_queue.push_back(e);
+    wait_cancel(phase);
+    while (prep_queue.size() > 0) @(posedge clk);
+    repeat (10) @(posedge clk);
+    if (refuse) begin
+      repeat (40) @(posedge clk);
+      held[d] = 1'b0;
+    end
+    model[d] = new[0];
+    if (behind) add_block(a, 1'b0, 800, 0);
+    add_block(e, 1'b0, 200, 0);
+    wait_quiet(phase);
+    expect_acked(phase, d);
+    if (offset <= 1 && target_acquires != 0) fail($sformatf("%s: %0d ACQUIREs", phase, target_acquires));
+    if (refuse && cancel_releases != releases) fail($sformatf("%s: released without its ACQUIRE", phase));
+    end_cancel();
+  endtask
+
+  // an ACK meeting the first beat of the prepared block, offset being the cycles from the first beat to
+  // the cycle in which the lane has the cancel in its port register. The block wins if lane control takes
+  // the first beat in that cycle or before, and the ACK then waits for the block's release and frees the
+  // chain that it stores; a cancel a cycle earlier keeps the beat back, and the block runs as an unprepared
+  // retransmission of a chain that the ACK has freed.
+  task automatic cancel_first_beat(int offset);
+    int d;
+    string phase;
+    d = 75;
+    phase = $sformatf("cancel in the lane %0d cycles after the first beat", offset);
+    add_block(d, 1'b1, 300, 0);
+    wait_quiet({phase, ": chain stored"});
+    arm_cancel(d, -1);
+    prep_queue.push_back(d);
+    repeat (800) @(posedge clk);
+    hold_until = cycle + 20;
+    cancel_at = hold_until + offset;
+    if (offset < 0) begin
+      model[d] = new[0];
+      cancel_block_sent = 1'b1;
+    end
+    add_block(d, 1'b0, 300, 0);
+    if (offset >= 0) begin
+      expect_lines[d].delete();
+      model[d] = new[0];
+    end
+    wait_cancel(phase);
+    wait_quiet(phase);
+    if (offset >= 0 && first_fire_edge != hold_until + 2) begin
+      fail($sformatf("%s: first beat taken at edge %0d, want %0d", phase, first_fire_edge, hold_until + 2));
+    end
+    if (offset < 0 && first_fire_edge <= cancel_at + 2) begin
+      fail($sformatf("%s: first beat taken at edge %0d, with the cancel in the lane at %0d", phase,
+                     first_fire_edge, cancel_at + 2));
+    end
+    if (offset >= 0) expect_acked(phase, d);
+    end_cancel();
+  endtask
+
+  // a PREPARE waiting in the lane's port register while the queue is full is dropped by its cancel; a cancel
+  // for a descriptor that the lane does not hold, or a second one, changes nothing
+  task automatic cancel_waiting_prepare();
+    int others [4];
+    int d;
+    int dups;
+    others = '{81, 83, 85, 87};
+    d = 89;
+    foreach (others[i]) add_block(others[i], 1'b1, 100, 0);
+    add_block(d, 1'b1, 100, 0);
+    wait_quiet("cancel of a waiting PREPARE: chains stored");
+    arm_cancel(d, 12);
+    foreach (others[i]) prep_queue.push_back(others[i]);
+    prep_queue.push_back(d);
+    wait_cancel("cancel of a waiting PREPARE");
+    model[d] = new[0];
+    foreach (others[i]) add_block(others[i], 1'b0, 100, 0);
+    wait_quiet("cancel of a waiting PREPARE");
+    expect_acked("cancel of a waiting PREPARE", d);
+    if (target_acquires != 0) fail("descriptor of a dropped PREPARE acquired");
+    dups = dup_acks;
+    arm_cancel(d, -1);
+    cancel_at = cycle + 2;
+    wait_cancel("second cancel");
+    arm_cancel(99, -1);
+    cancel_at = cycle + 2;
+    wait_cancel("cancel of a descriptor never prepared");
+    wait_quiet("duplicate cancels");
+    if (dup_acks - dups != 2) fail($sformatf("%0d duplicate ACKs, want 2", dup_acks - dups));
+    end_cancel();
+  endtask
+
+  task automatic cancel_cases();
+    int offsets [$];
+    set_stalls(100);
+    pass_rate = 30;
+    prep_rate = 100;
+    cfg_width_max <= 3'd6;
+    repeat (3) @(posedge clk);
+    for (int offset = 0; offset < 24; offset++) offsets.push_back(offset);
+    offsets = {offsets, 30, 45, 60, 80, 110, 150, 200, 260, 330, 420, 550, 800, 1500};
+    foreach (offsets[i]) cancel_after_prepare(offsets[i], 1'b0, 1'b0);
+    for (int offset = 2; offset < 80; offset += 7) cancel_after_prepare(offset, 1'b1, 1'b0);
+    offsets = '{0, 1, 5, 20, 60, 200, 400, 900};
+    foreach (offsets[i]) cancel_after_prepare(offsets[i], 1'b0, 1'b1);
+    offsets = '{-3, -2, -1, 0, 1, 2, 6, 60};
+    foreach (offsets[i]) cancel_first_beat(offsets[i]);
+    cancel_waiting_prepare();
+    $display("cancels: %0d releases of cancelled blocks, at most %0d cycles after the later of the cancel, %s %0d)",
+             cancel_releases, release_worst, "the last R beat and the last response (bound", CANCEL_RELEASE_CYCLES);
+    if (cancel_releases == 0) fail("no cancelled block was released");
+    prep_rate = 50;
+  endtask
 
   task automatic sustained(string phase, bit fresh, bit measure);
     real rate;
@@ -1173,8 +1477,13 @@ module hsb_lane_tb;
                                                         unstored_count - unstored_before));
     check_chain(13);
 
+    // cancels from ACKs, directed
+    cancel_cases();
+
     set_stalls(70);
+    release_bound = 1'b0;
     for (int round = 0; round < 24; round++) soak_round(round);
+    release_bound = 1'b1;
 
     // sustained blocks at 6 bits, no stalls, every R beat of the port for this lane
     set_stalls(100);
