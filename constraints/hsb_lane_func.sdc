@@ -52,7 +52,7 @@ set_output_delay {*}$outside -max 387 $axi_out
 set_output_delay {*}$outside -min 0 $axi_out
 
 # south: page manager
-set pm_in [get_ports {pm_req_ready pm_rsp_valid pm_rsp_data pm_prep_valid pm_prep_desc}]
+set pm_in [get_ports {pm_req_ready pm_rsp_valid pm_rsp_data pm_prep_valid pm_prep_desc pm_cancel_valid pm_cancel_desc}]
 set pm_out [get_ports {pm_req_valid pm_req_op pm_req_data pm_prep_ready}]
 set_input_delay {*}$outside -max 387 $pm_in
 set_input_delay {*}$outside -min 0 $pm_in

@@ -33,7 +33,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # functional ports
 # they still launch and capture at the shift clock, with the same share of the period as in func
-set functional_in [get_ports {rst_n axi_ar_ready axi_r_* axi_w_ready axi_b_* pm_req_ready pm_rsp_* pm_prep_valid pm_prep_desc cfg_*}]
+set functional_in [get_ports {rst_n axi_ar_ready axi_r_* axi_w_ready axi_b_* pm_req_ready pm_rsp_* pm_prep_valid pm_prep_desc pm_cancel_valid pm_cancel_desc cfg_*}]
 set functional_out [get_ports {axi_ar_valid axi_ar_addr axi_ar_len axi_w_valid axi_w_addr axi_w_data axi_w_last pm_req_valid pm_req_op pm_req_data pm_prep_ready stat_*}]
 set slot_data_in [get_ports slot_in_data]
 set slot_control_in [get_ports {slot_in_valid slot_out_ready}]

@@ -25,9 +25,9 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# north: lane requests, responses and prepared descriptors
+# north: lane requests, responses, prepared descriptors and cancels
 set lane_in [get_ports {lane_req_valid lane_req_op lane_req_data lane_prep_ready}]
-set lane_out [get_ports {lane_req_ready lane_rsp_valid lane_rsp_data lane_prep_valid lane_prep_desc}]
+set lane_out [get_ports {lane_req_ready lane_rsp_valid lane_rsp_data lane_prep_valid lane_prep_desc lane_cancel_valid lane_cancel_desc}]
 set_input_delay {*}$outside -max 387 $lane_in
 set_input_delay {*}$outside -min 0 $lane_in
 set_output_delay {*}$outside -max 387 $lane_out

@@ -185,5 +185,7 @@ set page_manager_boundary {
   pm_prep_valid lane_prep_valid
   pm_prep_ready lane_prep_ready
   pm_prep_desc lane_prep_desc
+  pm_cancel_valid lane_cancel_valid
+  pm_cancel_desc lane_cancel_desc
 }
 set boundary_pitch 0.192
