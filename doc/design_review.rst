@@ -166,5 +166,7 @@ run yet is marked "planned".
      - A discarded burst did not return its header staging register or its buffer room, so two cancels with bursts
        in flight could stop the prefetcher.
      - minor
-     - Discarded header beats free their staging register and discarded lines return their room at once.
-     - bench run ``prepare_cancel`` (planned)
+     - The burst in flight completes as usual, so its staging register is freed; the cut walk is closed by a line
+       marked last, and the unpacker passes over the cancelled lines without reading them, which returns their
+       room.
+     - lane bench, cancel cases with a burst in flight

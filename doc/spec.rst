@@ -216,14 +216,16 @@ Each time the page manager takes an ACK for D from its message queue, whether it
 sends a cancel for D to every lane (``lane_cancel_valid``, one cycle), and drops any PREPARE for D that it still
 holds or that waits for room in a lane queue. A lane removes D from its prepared queue if D's block has not
 started there, and ignores the cancel otherwise. A block has started once the lane has taken its first beat from
-the slot 0 station, in or before the cycle in which the cancel reaches the lane; in the same cycle the block wins.
+the slot 0 station, in or before the cycle in which the cancel stands in the lane's input register; in the same
+cycle the block wins.
 The order between an ACK at the message port and the first beat at the demapper port is free.
 
 If the prefetcher has not asked for D, the entry is dropped. If it has (the ACQUIRE is outstanding or granted), the
-prefetcher issues no further read for D, discards the beats of D's outstanding burst as they arrive and the lines
-of D already in the buffers, and releases D with KEEP once the last beat is in, or drops the entry if the ACQUIRE
-was refused. A discarded header beat frees its staging register, and discarded lines return their room in the
-prefetch buffer at once. The page manager then serves the held ACK, which frees the chain. The lane checks a cancel
+prefetcher issues no further read or link read for D, and releases D with KEEP once the beats of D's outstanding
+burst are in, or drops the entry if the ACQUIRE was refused. The beats still arriving are written like any
+others. The prefetcher then closes the cut walk with a header entry marked last and one data line of its own,
+so that the unpacker finds the end of D's lines, and the unpacker passes over every line of D without reading it,
+which returns their room in the prefetch buffer. Header staging registers are freed as for any burst. The page manager then serves the held ACK, which frees the chain. The lane checks a cancel
 against its queue and against a PREPARE that it takes in the same cycle, so a cancel never overtakes a PREPARE
 forwarded before it.
 
