@@ -51,14 +51,16 @@ define layout_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
-# every level's outline comes from the lane's and the page manager's netlists
+# the outline is fixed at the RTL freeze; the derivation from the lane's and the page manager's netlists
+# that wrote it can still be run into the build folder for comparison
+LAYOUT_OUTLINE ?= $(LAYOUT_FLOW)/outline_frozen.tcl
 $(LAYOUT_DIR)/outline/outline.stamp: $(NETLIST_hsb_lane) $(NETLIST_hsb_page_manager) $(LAYOUT_FLOW)/outline.tcl layout-force
 	$(call layout_stamp,$(filter-out layout-force,$^))
 $(LAYOUT_DIR)/outline/outline.tcl: $(LAYOUT_DIR)/outline/outline.stamp
 	tclsh $(LAYOUT_FLOW)/outline.tcl $(NETLIST_hsb_lane) $(NETLIST_hsb_page_manager) $@ | tee $(LAYOUT_DIR)/outline/outline.log
 
 # settings that a stage of a level reads
-layout_env = LEVEL=$(1) RESULTS=$(LAYOUT_DIR)/$(1) OUTLINE=$(LAYOUT_DIR)/outline/outline.tcl \
+layout_env = LEVEL=$(1) RESULTS=$(LAYOUT_DIR)/$(1) OUTLINE=$(LAYOUT_OUTLINE) \
   NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(if $(filter hsb_top,$(1)),PARTITION_LEFS="$(PARTITION_LEFS)") \
   $(if $(ROUTER_HOOKS),ROUTER_HOOKS=$(ROUTER_HOOKS))
 
@@ -75,7 +77,7 @@ layout_previous.eco := route
 # $(1) level, $(2) stage
 define layout_stage_rules
 $(LAYOUT_DIR)/$(1)/$(2).stamp: $(layout_common) $(layout_stage_scripts.$(2)) $(LAYOUT_FLOW)/$(1)/settings.tcl \
-    $(LAYOUT_DIR)/outline/outline.tcl \
+    $(LAYOUT_OUTLINE) \
     $(if $(layout_previous.$(2)),$(LAYOUT_DIR)/$(1)/$(layout_previous.$(2)).odb,$(NETLIST_$(1)) $(LAYOUT_FLOW)/$(1)/floorplan.tcl \
     $(if $(filter hsb_top,$(1)),$(PARTITION_LEFS))) \
     $(if $(filter hsb_top,$(1)),$(PARTITION_VIEWS)) \
@@ -167,7 +169,7 @@ doc-pictures: $(foreach level,$(LAYOUT_LEVELS),$(DOC_PICTURE_DEF_$(level)))
 
 # the placed design against the floorplan and scan targets
 $(foreach level,$(LAYOUT_LEVELS),$(eval check-floorplan-$(level): $(LAYOUT_DIR)/$(level)/place.odb ; \
-  python3 scripts/check_floorplan.py $(level) $(LAYOUT_DIR)/$(level)/place.def --outline $(LAYOUT_DIR)/outline/outline.tcl \
+  python3 scripts/check_floorplan.py $(level) $(LAYOUT_DIR)/$(level)/place.def --outline $(LAYOUT_OUTLINE) \
   $(if $(filter hsb_top,$(level)),$(foreach lef,$(PARTITION_LEFS),--lef $(lef)))))
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): $(LAYOUT_DIR)/$(level)/floorplan.png))

@@ -478,7 +478,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", choices=sorted(PIN_EDGES))
     parser.add_argument("def_file")
-    parser.add_argument("--outline", default="build/outline/outline.tcl")
+    parser.add_argument("--outline", default="flow/outline_frozen.tcl")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--limits")
     parser.add_argument("--lef", action="append", default=[], help="partition abstracts, for the top")
