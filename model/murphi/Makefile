@@ -1,6 +1,7 @@
 # model checks of the message protocol and the free-list pipeline, each bounded to five minutes
 BUILD := ../../build/model
 MODELS := harq_messages free_list_pipeline
+THREADS ?= 4
 
 .PHONY: all
 all: $(MODELS)
@@ -8,6 +9,6 @@ all: $(MODELS)
 .PHONY: $(MODELS)
 $(MODELS): %: %.m
 	mkdir -p $(BUILD)
-	rumur --threads 2 --pack-state off --output $(BUILD)/$*.c $<
+	rumur --threads $(THREADS) --pack-state off --output $(BUILD)/$*.c $<
 	cc -O2 -mcx16 -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	timeout 300 $(BUILD)/$*

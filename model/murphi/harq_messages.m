@@ -12,7 +12,9 @@ const
   -- rule left out, 0 for none: 1 ACK is held, 2 a cancel returns no reservation,
   -- 3 free into an empty list, 4 lane looks up its queue at every attempt,
   -- 5 retransmission comes on the prepared lane, 6 PREPARE leaves the station before
-  -- its block, 7 PREPARE only after delivery, 8 cancel while waiting
+  -- its block, 7 PREPARE only after delivery, 8 cancel while waiting, 9 cancel from ACK,
+  -- 10 ACK drops a held PREPARE, 11 cancel waits for an outstanding ACQUIRE, 12 as 10 with
+  -- a second cancel when the held ACK is served
   FAULT: 0;
 
 type
@@ -29,9 +31,9 @@ type
   held_count_t: 0..HELD;
 
   state_t: enum { EMPTY, STORED };
-  kind_t: enum { ACK, NACK, PREPARE };
+  kind_t: enum { ACK, NACK, PREPARE, VOID };
   action_t: enum { DO_STORE, DO_KEEP, DO_CLEAR };
-  entry_state_t: enum { WAITING, WALKING, READY };
+  entry_state_t: enum { WAITING, ASKING, WALKING, READY, ABANDONED, DRAINING };
   front_state_t: enum { F_IDLE, F_ACQUIRE, F_PREPARED, F_COMBINE };
   back_state_t: enum { B_IDLE, B_WRITE };
 
@@ -101,6 +103,7 @@ var
   queue_count: array [lane_t] of queue_count_t;
   front: array [lane_t] of front_t;
   back: array [lane_t] of back_t;
+  orphan: array [lane_t] of desc_t;
 
   -- environment and ghost state
   blocks_left: 0..BLOCKS;
@@ -123,6 +126,78 @@ end;
 function is_busy(d: desc_t): boolean;
 begin
   return !isundefined(busy[d]);
+end;
+
+-- prepared queues
+function live(l: lane_t; i: queue_index_t): boolean;
+begin
+  return i < queue_count[l]
+    & (queue[l][i].state = WAITING | queue[l][i].state = ASKING
+       | queue[l][i].state = WALKING | queue[l][i].state = READY);
+end;
+
+function prepared(l: lane_t; d: desc_t): boolean;
+begin
+  return live(l, 0) & queue[l][0].desc = d;
+end;
+
+procedure drop_entry(l: lane_t; i: queue_index_t);
+begin
+  for j: queue_index_t do
+    if j >= i & j + 1 < queue_count[l] then
+      queue[l][j] := queue[l][j + 1];
+    end;
+  end;
+  queue_count[l] := queue_count[l] - 1;
+  undefine queue[l][queue_count[l]];
+end;
+
+-- an entry whose ACQUIRE is outstanding stays until the answer, since a grant leaves the descriptor
+-- busy and only the entry can release it
+procedure cancel_prepared(d: desc_t);
+var
+  i: 0..QUEUE;
+begin
+  for l: lane_t do
+    cover "ACK after the first beat of a prepared block"
+      front[l].state = F_PREPARED & front[l].desc = d;
+    if front[l].state = F_IDLE | front[l].desc != d then
+      i := 0;
+      while i < queue_count[l] do
+        if queue[l][i].desc != d then
+          i := i + 1;
+        else
+          cover "ACK for a block prepared on one lane while another lane holds a block of it"
+            exists k: lane_t do
+              k != l & (front[k].state != F_IDLE & front[k].desc = d
+                        | back[k].state = B_WRITE & back[k].desc = d)
+            end;
+          switch queue[l][i].state
+          case WAITING:
+            drop_entry(l, i);
+          case ASKING:
+            cover "ACK while the prefetcher's ACQUIRE is outstanding" true;
+            if FAULT = 11 then
+              orphan[l] := d;
+              drop_entry(l, i);
+            else
+              queue[l][i].state := ABANDONED;
+              i := i + 1;
+            end;
+          case WALKING, READY:
+            cover "ACK for a prepared block whose descriptor the prefetcher holds" true;
+            queue[l][i].state := DRAINING;
+            undefine queue[l][i].page;
+            undefine queue[l][i].tail;
+            undefine queue[l][i].version;
+            i := i + 1;
+          else
+            i := i + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
 end;
 
 function next_version(v: version_t): version_t;
@@ -192,7 +267,7 @@ begin
       free_chain(m.desc);
       clear_descriptor(m.desc);
     end;
-  case NACK:
+  case NACK, VOID:
   case PREPARE:
     l := m.lane;
     if queue_count[l] = QUEUE then
@@ -226,10 +301,24 @@ begin
   undefine held[held_count];
 end;
 
+-- a PREPARE still held when its ACK arrives is never forwarded, and keeps its place as a void entry
+procedure void_prepare(d: desc_t);
+begin
+  for i: held_index_t do
+    if i < held_count & held[i].desc = d & held[i].kind = PREPARE then
+      cover "ACK behind a PREPARE held for a full queue"
+        !is_busy(d) & queue_count[held[i].lane] = QUEUE;
+      held[i].kind := VOID;
+      undefine held[i].lane;
+    end;
+  end;
+end;
+
 procedure serve_held(d: desc_t);
 var
   done: boolean;
   found: boolean;
+  kind: kind_t;
 begin
   found := true;
   while found & !is_busy(d) do
@@ -237,9 +326,13 @@ begin
     for i: held_index_t do
       if !found & i < held_count & held[i].desc = d then
         found := true;
+        kind := held[i].kind;
         apply_message(held[i], done);
         if done then
           remove_held(i);
+          if kind = ACK & FAULT = 12 then
+            cancel_prepared(d);
+          end;
         else
           return;
         end;
@@ -289,31 +382,37 @@ begin
   serve_held(d);
 end;
 
+procedure release_cancelled(l: lane_t; d: desc_t);
+begin
+  if FAULT = 2 then
+    release(l, d, DO_KEEP, 0);
+  else
+    release(l, d, DO_KEEP, RESERVE);
+  end;
+end;
+
 procedure cancel_entry(l: lane_t);
 var
   d: desc_t;
 begin
-  d := queue[l][0].desc;
-  if queue[l][0].state != WAITING then
-    if FAULT = 2 then
-      release(l, d, DO_KEEP, 0);
-    else
-      release(l, d, DO_KEEP, RESERVE);
-    end;
+  switch queue[l][0].state
+  case WAITING:
+    drop_entry(l, 0);
+  case ASKING:
+    queue[l][0].state := ABANDONED;
+  case ABANDONED:
+  else
+    d := queue[l][0].desc;
+    drop_entry(l, 0);
+    release_cancelled(l, d);
   end;
-  for i: queue_index_t do
-    if i + 1 < queue_count[l] then
-      queue[l][i] := queue[l][i + 1];
-    end;
-  end;
-  queue_count[l] := queue_count[l] - 1;
-  undefine queue[l][queue_count[l]];
 end;
 
 function quiescent(): boolean;
 begin
   for l: lane_t do
-    if front[l].state != F_IDLE | back[l].state != B_IDLE | queue_count[l] != 0 then
+    if front[l].state != F_IDLE | back[l].state != B_IDLE | queue_count[l] != 0
+       | !isundefined(orphan[l]) then
       return false;
     end;
   end;
@@ -323,6 +422,38 @@ begin
     end;
   end;
   return isundefined(station.kind) & held_count = 0;
+end;
+
+function servable(i: held_index_t): boolean;
+begin
+  return i < held_count & !is_busy(held[i].desc)
+    & !(exists j: held_index_t do j < i & held[j].desc = held[i].desc end)
+    & (held[i].kind = PREPARE -> queue_count[held[i].lane] < QUEUE);
+end;
+
+function settled(): boolean;
+begin
+  for i: held_index_t do
+    if servable(i) then
+      return false;
+    end;
+  end;
+  for l: lane_t do
+    if front[l].state != F_IDLE | back[l].state != B_IDLE | !isundefined(orphan[l]) then
+      return false;
+    end;
+    for i: queue_index_t do
+      if i < queue_count[l] & queue[l][i].state != WAITING & queue[l][i].state != READY then
+        return false;
+      end;
+    end;
+  end;
+  for d: desc_t do
+    if !isundefined(promise[d]) then
+      return false;
+    end;
+  end;
+  return isundefined(station.kind);
 end;
 
 -- ownership
@@ -419,6 +550,7 @@ begin
   undefine queue;
   undefine front;
   undefine back;
+  undefine orphan;
   undefine promise;
 
   for d: desc_t do
@@ -463,11 +595,13 @@ begin
 end;
 
 ruleset d: desc_t do
+  -- a prepared retransmission that is acknowledged instead never arrives
   rule "MAC sends ACK"
     isundefined(station.kind) & messages_left > 0
   ==>
   begin
     send(ACK, d);
+    undefine promise[d];
   end;
 
   rule "MAC sends NACK"
@@ -491,15 +625,26 @@ ruleset d: desc_t do
   end;
 end;
 
+-- a PREPARE for a full queue is held, so that later messages for its descriptor wait behind it
 rule "page manager takes a message"
-  !isundefined(station.kind) & held_count < HELD
-  & (takes_message(station.desc, station.kind)
-     | station.kind != PREPARE | queue_count[station.lane] < QUEUE)
+  !isundefined(station.kind)
+  & (held_count < HELD
+     | !takes_message(station.desc, station.kind)
+       & (station.kind != PREPARE | queue_count[station.lane] < QUEUE))
 ==>
 var
   done: boolean;
 begin
-  if takes_message(station.desc, station.kind) then
+  if station.kind = ACK & FAULT != 9 then
+    cover "duplicate ACK" desc[station.desc].state = EMPTY
+      | exists i: held_index_t do i < held_count & held[i].desc = station.desc & held[i].kind = ACK end;
+    cancel_prepared(station.desc);
+    if FAULT != 10 & FAULT != 12 then
+      void_prepare(station.desc);
+    end;
+  end;
+  if takes_message(station.desc, station.kind)
+     | station.kind = PREPARE & queue_count[station.lane] = QUEUE then
     held[held_count] := station;
     held_count := held_count + 1;
   else
@@ -511,9 +656,7 @@ end;
 
 ruleset i: held_index_t do
   rule "page manager serves a held message"
-    i < held_count & !is_busy(held[i].desc)
-    & !exists j: held_index_t do j < i & held[j].desc = held[i].desc end
-    & (held[i].kind = PREPARE -> queue_count[held[i].lane] < QUEUE)
+    servable(i)
   ==>
   begin
     serve_held(held[i].desc);
@@ -541,11 +684,11 @@ ruleset l: lane_t; d: desc_t; fresh: boolean do
     front[l].desc := d;
     front[l].fresh := fresh;
     if !fresh then
-      while queue_count[l] > 0 & queue[l][0].desc != d do
+      while queue_count[l] > 0 & !prepared(l, d) & queue[l][0].state != ABANDONED do
         cancel_entry(l);
       end;
     end;
-    if queue_count[l] > 0 & queue[l][0].desc = d then
+    if prepared(l, d) then
       front[l].state := F_PREPARED;
     else
       front[l].state := F_ACQUIRE;
@@ -556,8 +699,7 @@ end;
 -- lane front end
 ruleset l: lane_t do
   rule "lane finds its block prepared"
-    FAULT != 4 & front[l].state = F_ACQUIRE
-    & queue_count[l] > 0 & queue[l][0].desc = front[l].desc
+    FAULT != 4 & front[l].state = F_ACQUIRE & prepared(l, front[l].desc)
   ==>
   begin
     front[l].state := F_PREPARED;
@@ -565,7 +707,7 @@ ruleset l: lane_t do
 
   rule "lane cancels a prepared block ahead of its own"
     FAULT != 4 & FAULT != 8 & front[l].state = F_ACQUIRE & !front[l].fresh
-    & queue_count[l] > 0 & queue[l][0].desc != front[l].desc
+    & queue_count[l] > 0 & !prepared(l, front[l].desc) & queue[l][0].state != ABANDONED
   ==>
   begin
     cancel_entry(l);
@@ -574,7 +716,7 @@ ruleset l: lane_t do
   rule "lane acquires its descriptor and reads its chain"
     front[l].state = F_ACQUIRE
     & !is_busy(front[l].desc) & !held_for(front[l].desc)
-    & (FAULT = 4 | !(queue_count[l] > 0 & queue[l][0].desc = front[l].desc))
+    & (FAULT = 4 | !prepared(l, front[l].desc))
   ==>
   var
     d: desc_t;
@@ -703,24 +845,54 @@ end;
 
 -- prefetcher
 ruleset l: lane_t; i: queue_index_t do
-  rule "prefetcher acquires a prepared descriptor"
+  rule "prefetcher asks for a prepared descriptor"
     i < queue_count[l] & queue[l][i].state = WAITING
-    & (i = 0 | queue[l][i - 1].state = READY)
-    & !is_busy(queue[l][i].desc) & !held_for(queue[l][i].desc)
+    & (i = 0 | queue[l][i - 1].state = READY | queue[l][i - 1].state = DRAINING)
+  ==>
+  begin
+    queue[l][i].state := ASKING;
+  end;
+
+  rule "page manager answers the prefetcher"
+    i < queue_count[l] & (queue[l][i].state = ASKING | queue[l][i].state = ABANDONED)
   ==>
   var
     d: desc_t;
   begin
     d := queue[l][i].desc;
-    busy[d] := l;
-    if desc[d].state != EMPTY then
-      queue[l][i].page := desc[d].head;
-      queue[l][i].tail := desc[d].tail;
-      queue[l][i].state := WALKING;
+    if is_busy(d) | held_for(d) then
+      if queue[l][i].state = ABANDONED then
+        cover "cancelled ACQUIRE refused" true;
+        drop_entry(l, i);
+      else
+        queue[l][i].state := WAITING;
+      end;
     else
-      queue[l][i].version := 0;
-      queue[l][i].state := READY;
+      busy[d] := l;
+      if queue[l][i].state = ABANDONED then
+        cover "cancelled ACQUIRE granted" true;
+        queue[l][i].state := DRAINING;
+      elsif desc[d].state != EMPTY then
+        queue[l][i].page := desc[d].head;
+        queue[l][i].tail := desc[d].tail;
+        queue[l][i].state := WALKING;
+      else
+        queue[l][i].version := 0;
+        queue[l][i].state := READY;
+      end;
     end;
+  end;
+
+  -- the bursts of a cancelled block drain before the release
+  rule "prefetcher releases a cancelled block"
+    i < queue_count[l] & queue[l][i].state = DRAINING
+  ==>
+  var
+    d: desc_t;
+  begin
+    d := queue[l][i].desc;
+    drop_entry(l, i);
+    release_cancelled(l, d);
   end;
 
   rule "prefetcher walks the chain"
@@ -736,6 +908,18 @@ ruleset l: lane_t; i: queue_index_t do
     else
       queue[l][i].page := link[queue[l][i].page].next;
     end;
+  end;
+end;
+
+ruleset l: lane_t do
+  rule "page manager answers an ACQUIRE whose entry is gone"
+    !isundefined(orphan[l])
+  ==>
+  begin
+    if !is_busy(orphan[l]) & !held_for(orphan[l]) then
+      busy[orphan[l]] := l;
+    end;
+    undefine orphan[l];
   end;
 end;
 
@@ -757,6 +941,11 @@ invariant "a busy descriptor belongs to a block or a prepared entry of its lane"
       (front[busy[d]].state != F_IDLE & front[busy[d]].desc = d
        | back[busy[d]].state = B_WRITE & back[busy[d]].desc = d
        | exists i: queue_index_t do
-           i < queue_count[busy[d]] & queue[busy[d]][i].desc = d & queue[busy[d]][i].state != WAITING
+           i < queue_count[busy[d]] & queue[busy[d]][i].desc = d
+           & (queue[busy[d]][i].state = WALKING | queue[busy[d]][i].state = READY
+              | queue[busy[d]][i].state = DRAINING)
          end)
   end;
+
+invariant "nothing stays busy or held once every block, message and promised retransmission is done"
+  settled() -> quiescent();
