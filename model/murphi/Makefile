@@ -1,6 +1,7 @@
-# model checks of the message protocol and the free-list pipeline, each bounded to five minutes
+# model checks of the message protocol, the free-list pipeline and short new-data blocks, each bounded to
+# five minutes
 BUILD := ../../build/model
-MODELS := harq_messages free_list_pipeline
+MODELS := harq_messages free_list_pipeline short_blocks
 THREADS ?= 4
 
 .PHONY: all
