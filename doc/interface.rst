@@ -148,7 +148,10 @@ Bits 27:26 and 23:12 are ignored.
 
 The MAC sends PREPARE for D only after the previous block of D has left on the decoder port, with at most one
 PREPARE outstanding for each descriptor, and the block of a prepared D is a retransmission on the lane named in the
-PREPARE. Without these rules a descriptor can stay busy until that lane's next block.
+PREPARE. Without these rules a descriptor can stay busy until that lane's next block. After an ACK for D, the MAC
+starts a new-data block of D only once ``feedback_ready`` has taken that ACK, and it sends no retransmission of
+the acknowledged block. Otherwise the new block can take D before the ACK, which is then held behind it and frees
+the new chain.
 
 AHB-Lite slave (south)
 ----------------------

@@ -212,8 +212,8 @@ line, a read that the buffer has not granted yet counting as held. The unpacker 
 Cancelling a prepared block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each time the page manager takes an ACK for D from its message queue, whether it serves the ACK or holds it, it
-sends a cancel for D to every lane (``lane_cancel_valid``, one cycle), and drops any PREPARE for D that it still
+Each time an ACK for D enters the page manager's message queue, whether it is served at once or held, the page
+manager sends a cancel for D to every lane (``lane_cancel_valid``, one cycle), and drops any PREPARE for D that it still
 holds or that waits for room in a lane queue. A lane removes D from its prepared queue if D's block has not
 started there, and ignores the cancel otherwise. A block has started once the lane has taken its first beat from
 the slot 0 station, in or before the cycle in which the cancel stands in the lane's input register; in the same
