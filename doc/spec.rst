@@ -224,7 +224,7 @@ If the prefetcher has not asked for D, the entry is dropped. If it has (the ACQU
 prefetcher issues no further read or link read for D, and releases D with KEEP once the beats of D's outstanding
 burst are in, or drops the entry if the ACQUIRE was refused. The beats still arriving are written like any
 others. The prefetcher then closes the cut walk with a header entry marked last and one data line of its own,
-so that the unpacker finds the end of D's lines, and the unpacker passes over every line of D without reading it,
+whose content is not defined and which matches no R beat, so that the unpacker finds the end of D's lines, and the unpacker passes over every line of D without reading it,
 which returns their room in the prefetch buffer. Header staging registers are freed as for any burst. The page manager then serves the held ACK, which frees the chain. The lane checks a cancel
 against its queue and against a PREPARE that it takes in the same cycle, so a cancel never overtakes a PREPARE
 forwarded before it.
@@ -323,8 +323,8 @@ one, so W can carry a line every cycle while each side delivers one every second
 at the port and broadcast to the side stations and lanes with a valid for each lane, selected by RID; B is routed
 by BID. AXI R data at the north pins reaches the farthest lane's prefetch buffer in 4 cycles when the line meets no
 unpacker read, and in at most 6 while the unpacker reads the same buffer (Prefetch), against a bound of 6. The
-testbench reports this as the figure read_latency_cycles: the most clock cycles, over the workload run, from the
-rising edge at which the R beat of a data line is taken at the top's pins (``axi_rvalid`` and ``axi_rready``
+testbench reports this as the figure read_latency_cycles: the most clock cycles, over the workload run, counting both edges, from
+the rising edge at which the R beat of a data line is taken at the top's pins (``axi_rvalid`` and ``axi_rready``
 high) to the rising edge at which the addressed lane's prefetch buffer SRAMs take that line with their write
 enable. The bench takes the write edges from its SRAM models and pairs each write with the oldest beat of that
 lane that carried the same line, so header lines and beats that are discarded or dropped take no part.
