@@ -124,6 +124,9 @@ module hsb_axi_hub
   logic [1:0]                          w_id_q;
   logic [ADDR_BITS-1:0]                w_addr_q;
   logic [LINE_BITS-1:0]                w_data_q;
+  logic [1:0]                          next_id;
+  logic [ADDR_BITS-1:0]                next_addr;
+  logic [LINE_BITS-1:0]                next_data;
   logic                                aw_issued_q;
   logic [1:0]                          aw_issued_lane_q;
 
@@ -396,15 +399,17 @@ module hsb_axi_hub
     end
   end
 
+  // the next line comes from registers alone, so that awready and wready select it at the last gate; with no
+  // line waiting the register takes data that no valid offers
+  assign next_id = line_skid_valid_q ? line_skid_id_q : {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
+  assign next_addr = line_skid_valid_q ? line_skid_addr_q : line_entry[w_pick][LINE_BITS +: ADDR_BITS];
+  assign next_data = line_skid_valid_q ? line_skid_data_q : line_entry[w_pick][LINE_BITS-1:0];
+
   always_ff @(posedge clk) begin
-    if (line_taken && line_skid_valid_q) begin
-      w_id_q <= line_skid_id_q;
-      w_addr_q <= line_skid_addr_q;
-      w_data_q <= line_skid_data_q;
-    end else if (line_taken && line_in_valid) begin
-      w_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
-      w_addr_q <= line_entry[w_pick][LINE_BITS +: ADDR_BITS];
-      w_data_q <= line_entry[w_pick][LINE_BITS-1:0];
+    if (line_taken) begin
+      w_id_q <= next_id;
+      w_addr_q <= next_addr;
+      w_data_q <= next_data;
     end
   end
 

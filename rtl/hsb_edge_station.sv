@@ -27,8 +27,10 @@ module hsb_edge_station #(
     end
   end
 
+  // the data register follows the far side's ready alone, one gate from the port; without a valid beat it
+  // takes data that nothing reads
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (out_ready) begin
       out_data_q <= in_data;
     end
   end
