@@ -1,12 +1,13 @@
 Models
 ======
 
-Three models stand beside the RTL. A Python reference model gives the expected data of every block and the
-state of the page manager at transaction level. Two Murphi models check the protocols in which requests meet: the
-HARQ message protocol between the MAC, the lanes and the page manager, and the page manager's read-modify-write
-pipeline cycle by cycle. The Murphi models are checked with Rumur by ``make model``, outside CI. Each verifier
-explores every reachable state and exits non-zero on a failed assertion or invariant, a deadlock or a failed
-liveness property.
+Four models stand beside the RTL. A Python reference model gives the expected data of every block and the
+state of the page manager at transaction level. Three Murphi models check the protocols in which requests meet:
+the HARQ message protocol between the MAC, the lanes and the page manager, the page manager's read-modify-write
+pipeline cycle by cycle, and a claim protocol for short new-data blocks that is proposed but not yet part of the
+design. The Murphi models are checked with Rumur by ``make model``, outside CI. Each verifier explores every
+reachable state and exits non-zero on a failed assertion or invariant, a deadlock or a failed liveness property.
+A verifier that runs longer than 300 s is stopped, which also fails.
 
 Reference model
 ---------------
@@ -17,17 +18,42 @@ packing of data lines and header entries, header lines, the unit and page layout
 held messages and the prepared queues, with ``check()`` for page ownership. ``lane`` runs blocks at transaction
 level against the page manager and a line memory: first transmissions, retransmissions with the length rules,
 unstored blocks, prefetch, cancel and stray beats. The tests in ``model/tests`` run with
-``python3 -m pytest model/tests``. The reference model follows the decisions listed below for the Murphi models.
+``python3 -m pytest model/tests``. The reference model follows the decisions listed below for the Murphi models,
+except those on an ACK's cancel and on a PREPARE for a full queue. It has no cancel from an ACK, and it leaves a
+PREPARE for a full queue in the feedback path instead of holding it.
 
 HARQ message protocol
 ---------------------
 
 ``model/murphi/harq_messages.m`` models the page manager, two lanes, the MAC and the demappers at transaction
-level. Every lane request and every MAC message is one atomic step. A lane has a front end that takes a block,
-acquires or takes its prepared descriptor and combines, a write-back stage that allocates pages and releases the
-descriptor, and a prefetcher that acquires the descriptors of its queue in order and walks their chains page by
-page. A lane can combine a block while its previous block is still in write-back. The free list is threaded
-through the link table, and the page count sits in the tail link of a stored chain.
+level. Every lane request and every MAC message is one atomic step, except the prefetcher's ACQUIRE, which is a
+request and a later answer, so an ACK can arrive while it is outstanding. A lane has a front end that takes a
+block, acquires or takes its prepared descriptor and combines, a write-back stage that allocates pages and releases
+the descriptor, and a prefetcher that acquires the descriptors of its queue in order and walks their chains page by
+page. A lane can combine a block while its previous block is still in write-back. The free list is threaded through
+the link table, and the page count sits in the tail link of a stored chain.
+
+The page manager takes a message from the feedback station and serves it, or holds it when its descriptor is busy
+or already has held messages. A PREPARE for a lane whose queue is full is held as well, and later messages for its
+descriptor wait behind it. When the page manager takes an ACK for D, whether it serves or holds it, it cancels D in
+the same step on every lane where D's block has not started, and drops any PREPARE for D that it still holds. The
+dropped PREPARE keeps its place in D's order as an entry with no effect. A lane whose block of D has started
+ignores the cancel. On the other lanes the cancel depends on how far the prefetcher has got with D:
+
+.. list-table:: Cancel of a prepared entry
+   :header-rows: 1
+
+   * - prefetch of D
+     - result of the cancel
+   * - not asked for
+     - the entry is dropped
+   * - ACQUIRE outstanding
+     - the entry waits for the answer, and is dropped if refused or released with KEEP if granted
+   * - D acquired, walk running or done
+     - the walk stops and the prefetcher releases D with KEEP
+
+A held ACK is served after that release. An ACK also withdraws the MAC's promise of a retransmission of D, so a
+prepared block that is acknowledged never arrives.
 
 Data is modelled by a version number. Every page written by a block holds the descriptor and the version of the
 block, a first transmission writes version 1 and a retransmission writes the version it read plus one. Freed pages
@@ -87,21 +113,39 @@ PREPARE is not counted against the budget.
    * - a RELEASE comes from the lane that holds the descriptor, returns only reserved pages, and an ALLOC has a
        reserved page
      - assertion
+   * - once every block, message, prefetch and promised retransmission is done and no held message can be
+       served, no message is held and no entry is queued, so by the second invariant no descriptor is busy
+     - invariant
    * - no state is stuck, with no rule enabled or only rules that leave the state unchanged
      - deadlock detection
+   * - an ACK is taken after the first beat of a prepared block, while another lane holds a block of its
+       descriptor, while the prefetcher's ACQUIRE is outstanding, after the prefetcher has acquired the
+       descriptor, behind a PREPARE held for a full queue, and as a duplicate, and a cancelled ACQUIRE is both
+       refused and granted
+     - cover for each case
 
-The MAC and the demappers follow these rules, which the Interface document should state:
+The MAC and the demappers follow these rules of the Interface document (Feedback messages):
 
-* the MAC sends PREPARE for a descriptor only after the decoder has received the previous block of that
-  descriptor, with at most one PREPARE outstanding for it;
-* the block of a prepared descriptor is a retransmission, comes on the lane named in PREPARE, and arrives after
+* The MAC sends PREPARE for a descriptor only after the decoder has received the previous block of that
+  descriptor, with at most one PREPARE outstanding for it.
+* The block of a prepared descriptor is a retransmission, comes on the lane named in PREPARE, and arrives after
   the page manager has taken the PREPARE from the feedback station.
+* After an ACK for a descriptor, the MAC sends no retransmission of the acknowledged block.
+* After an ACK for a descriptor, the MAC starts a new-data block of that descriptor only once the ACK has been
+  taken at the feedback port.
+
+The demappers of the model do not keep the last rule, and no check of the model fails without it. A new chain
+that an early ACK frees leaves the descriptor EMPTY, which the data checks accept. The rule was found with a copy
+of the model that checks the order (Counterexamples).
 
 The model leaves out the line-level timing of a block, AXI reads, writes and their responses, LINK_READ and
 LINK_WRITE as separate requests (they are folded into the walk and the allocation), the tail line count, the
 NACKED state (NACK is checked only for its place in the order of messages), duplicate ACK counting, stray beats,
 resets and registers. An unprepared retransmission reads its chain in the same step as its ACQUIRE, because its
-descriptor is busy from then on. The prefetcher walks page by page.
+descriptor is busy from then on. The prefetcher walks page by page, and a cancelled walk drains in one step. The
+cancel reaches every lane in the same step in which the page manager takes the ACK, so the model does not check
+the order in which a cancel and a PREPARE reach a lane, and in particular not that a later PREPARE never overtakes
+a cancel. The bound of 64 cycles from an ACK to the free is not checked either.
 
 Free-list pipeline
 ------------------
@@ -179,8 +223,11 @@ the full tables. It has one SRAM for each table, which is the strictest case for
 Runs
 ----
 
-Both models were run with Rumur 2025.02.02 on two threads of a 2.0 GHz Xeon, with the commands of ``make model``
-(``rumur --threads 2 --pack-state off``, then ``cc -O2 -mcx16``).
+``make model`` builds each verifier with Rumur 2025.02.02 (``rumur --threads 4 --pack-state off``, then
+``cc -O2 -mcx16``) and runs it. The times of the message and short-block models were measured on a shared
+machine that carried other jobs at a load average of about 11 to 15, so they vary from run to run. The pipeline
+model has not changed since its run on two threads of a 2.0 GHz Xeon, and its figures are from that run. On the
+shared machine ``make model`` passes all three models in 3 min 52 s.
 
 .. list-table::
    :header-rows: 1
@@ -188,34 +235,40 @@ Both models were run with Rumur 2025.02.02 on two threads of a 2.0 GHz Xeon, wit
    * - model
      - state size
      - states
-     - rules fired
      - time
      - result
    * - ``harq_messages``
-     - 207 bits
-     - 4,912,008
-     - 17,276,207
-     - 98 to 104 s
-     - no error
+     - 216 bits
+     - 8,362,520
+     - 102 to 112 s on 4 threads, 204 to 278 s on 2
+     - no error, every cover hit
    * - ``free_list_pipeline``
      - 357 bits
      - 896,260
-     - 1,916,831
-     - 12 to 16 s
+     - 12 to 16 s on 2 threads
      - no error, liveness proved
+   * - ``short_blocks``
+     - 222 bits
+     - 4,262,997
+     - 53 s on 4 threads
+     - no error, every cover hit
 
-An earlier version of the message model, with three blocks and three messages between idle points, three data
-versions, the NACKED state and a page-by-page walk for unprepared blocks, passed 74 million states in 30 minutes
-and was stopped. The bounds above are the cut that fits in five minutes. The committed model with three blocks
-and two messages also passes (2,758,747 states, 55 s).
+Before the cancel was added, the message model had 4,912,008 states, which took 98 to 104 s on two threads of the
+Xeon and 121 s on the shared machine. With three blocks and two messages between idle points that version also
+passed (2,758,747 states, 55 s). A still earlier version, with three blocks and three messages between idle points,
+three data versions, the NACKED state and a page-by-page walk for unprepared blocks, passed 74 million states in
+30 minutes and was stopped. The bounds above are the cut that fits in five minutes.
 
-Each model has a constant ``FAULT`` that removes one rule. Every fault was run on one thread, and every one
-fails.
+Each model has a constant ``FAULT`` that removes one rule when it is not 0. Every fault fails. The faults of the
+message and pipeline models are listed under Counterexamples, and those of the short-block model in its own
+section.
 
 Decisions
 ---------
 
-The specification left these points open. The models follow them, and so does the reference model where it applies.
+The specification left these points open, or stated them differently, when the models were written. The Murphi
+models follow them, and so does the reference model where it applies, apart from the rows on a PREPARE for a full
+queue and on the cancel from an ACK.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +286,15 @@ The specification left these points open. The models follow them, and so does th
      - they keep the count of the chain last freed until the next append, which writes the whole link with
        bits 15:12 at 0
    * - a PREPARE that arrives for a lane whose queue is full
-     - it stays in the feedback path, or in the held messages when held, and later messages for its descriptor
-       wait behind it
+     - it is held in the page manager like a message for a busy descriptor, and later messages for its
+       descriptor wait behind it
+   * - when an ACK cancels the prepared blocks of its descriptor
+     - when the page manager takes the ACK into its message queue, whether it serves or holds it, and not again
+       when a held ACK is served
+   * - a PREPARE that the page manager still holds when an ACK for its descriptor arrives
+     - it is dropped and never forwarded
+   * - a cancelled entry whose ACQUIRE is outstanding
+     - it waits for the answer, and is dropped if refused or released with KEEP if granted
    * - a message for a descriptor that is not busy but has held messages
      - it is held too, to keep the order
    * - when a lane looks up its prepared queue
@@ -264,54 +324,75 @@ Counterexamples
      - failed check
      - states to the failure
      - rule it led to
-   * - messages, ACK not held while busy
+   * - messages 1, ACK not held while busy
      - retransmission combines data other than the chain last stored
      - 27,645
      - ACK for a busy descriptor is held (already in the specification, confirmed)
-   * - messages, cancel releases with pages used 0
+   * - messages 2, cancel releases with pages used 0
      - release returns pages that were never reserved
      - 221
      - RELEASE without a reservation carries pages used 10
-   * - messages, free into an empty list writes the old tail link
+   * - messages 3, free into an empty list writes the old tail link
      - page ownership
      - 143,754
      - empty-list rule
-   * - messages, queue looked up at the first beat only
+   * - messages 4, queue looked up at the first beat only
      - deadlock
      - 223,967
      - lane looks up its queue before every ACQUIRE
-   * - messages, retransmission of a prepared descriptor on another lane
-     - deadlock
-     - 481,546
+   * - messages 5, retransmission of a prepared descriptor on another lane
+     - nothing held or queued once traffic is done
+     - 6,526
      - MAC rule on the lane of a prepared block
-   * - messages, block arrives while its PREPARE is in the feedback station
-     - deadlock
-     - 408,678
+   * - messages 6, block arrives while its PREPARE is in the feedback station
+     - nothing held or queued once traffic is done
+     - 6,963
      - MAC rule on the lead time of PREPARE
-   * - messages, PREPARE while the previous block is waiting at a lane
+   * - messages 7, PREPARE while the previous block is waiting at a lane
      - deadlock
      - 134,716
      - MAC rule on PREPARE after delivery
-   * - messages, no cancel while waiting
+   * - messages 8, no cancel while waiting
      - deadlock
      - 338,623
      - a waiting retransmission cancels entries ahead of it
-   * - pipeline, no forwarding
+   * - messages 9, no cancel from an ACK
+     - nothing held or queued once traffic is done
+     - 176
+     - an ACK cancels a prepared block that has not started
+   * - messages 10, held PREPARE forwarded after the ACK's cancel
+     - nothing held or queued once traffic is done
+     - 31,508
+     - an ACK drops a PREPARE for its descriptor that is still held
+   * - messages 11, cancelled entry dropped while its ACQUIRE is outstanding
+     - busy descriptor with no owner
+     - 1,764
+     - a cancelled entry waits for the answer to its ACQUIRE
+   * - messages 12, as 10 with a second cancel when the held ACK is served
+     - deadlock
+     - 107,760
+     - the cancel leaves when the ACK enters the message queue
+   * - pipeline 1, no forwarding
      - tables differ from the reference
      - 2,890
      - forwarding on the link table (already in the specification, confirmed)
-   * - pipeline, no port stall
+   * - pipeline 2, no port stall
      - read and write on one table port in one cycle
      - 523
      - port stall
-   * - pipeline, no ALLOC stall
+   * - pipeline 3, no ALLOC stall
      - allocation does not take the free-list head
      - 218
      - ALLOC stall
-   * - pipeline, free into an empty list writes the old tail link
+   * - pipeline 4, free into an empty list writes the old tail link
      - tables differ from the reference
      - 9,201
      - empty-list rule
+
+The counts for message faults 1 to 4, 7 and 8 were taken on the model before the cancel was added, and these
+faults still fail on the present model. Faults 5 and 6 ran into a deadlock on that model (481,546 and 408,678
+states) and now fail earlier, on the invariant that nothing is held or queued once traffic is done. The traces of
+message faults 1 to 8 below are those of the earlier model.
 
 **ACK not held.** An ACK for D1 waits in the feedback station while a retransmission of D1 arrives on each lane.
 Lane 0 stores a new chain for D1. Lane 1 acquires D1 and reads that chain, the ACK then frees it, and lane 1
@@ -346,6 +427,26 @@ lane's block waits for.
 then goes straight into the queue. The retransmission of D0 waits on lane 1 behind D1, the held PREPARE cannot
 enter the full queue, and D1's block cannot reach the busy lane.
 
+**No cancel from an ACK.** PREPARE D1 is forwarded to a lane, and the ACK for D1 then withdraws the promised
+retransmission. The prefetcher acquires D1, and the entry waits for a block that never comes. A copy of the model
+that checks only for a held ACK fails in 1,819 states, with the ACK held behind the prefetcher's acquisition.
+
+**Held PREPARE forwarded after the cancel.** The specification first read this way. A retransmission of D1
+is in write-back on lane 1, PREPARE D1 for lane 1 is held, and the ACK for D1 is held behind it. The ACK's cancel
+finds nothing to cancel. At the release the page manager forwards the PREPARE and serves the ACK, and the new
+entry waits for a retransmission that never comes.
+
+**Second cancel when the held ACK is served.** Lane 1's queue holds D1. PREPARE D0 for lane 1 is held for room in
+that queue and the ACK for D0 is held behind it, so the second cancel never leaves. A new-data block of D0 then
+waits on lane 1 for D0, which cannot be acquired while messages for it are held, and the retransmission of D1
+that would empty the queue can never reach lane 1.
+
+**Order of an ACK and the next new-data block.** A copy of the model that checks the order of messages and blocks
+for a descriptor fails in 409 states. The ACK for D1 waits in the feedback station while a new-data block of D1
+acquires D1. The ACK is then held behind the block and frees the new chain once the block is stored. This led to
+the MAC rule that a new-data block of a descriptor starts only after the ACK for it has been taken at the feedback
+port.
+
 **No forwarding.** Lane 0 writes the link of page 0 (to page 2) and lane 1 the link of page 1 (to page 3) in
 consecutive cycles. Both links share word 0, and the second write puts back the old link of page 0, so lane 0's
 chain points into lane 1's pages.
@@ -358,3 +459,141 @@ first one has replaced it, and both lanes get page 0.
 
 **Empty list in the pipeline.** Lane 1 takes the last free page (page 3). An ACK of D0 then appends its chain
 through the link of page 3, which lane 1 holds, and leaves the head undefined.
+
+Short new-data blocks
+---------------------
+
+``model/murphi/short_blocks.m`` checks a claim protocol that lets a short new-data block leave the lane before its
+descriptor is acquired. The protocol is a proposal, and neither the specification nor the RTL contains it. In the
+present design the last beat of a new-data block whose descriptor is busy waits until the lane has acquired the
+descriptor (Interface, Where requests meet).
+
+At the first beat of a new-data block for D, the lane sends a claim for D on a port of its own, with no ready, and
+no beat of the block waits for D. The page manager enters the claim in D's order as if a message for D had
+arrived, after any message taken in the same cycle. When the claim is the oldest entry for D and D is not busy,
+the page manager serves it as an ACQUIRE with reservation and answers on the lane's response port. Messages for D
+that arrive after the claim are held, and every other ACQUIRE for D is refused, until the lane releases D. The
+lines of the block wait in the write-back buffer until the answer. A retransmission still waits at its first beat.
+
+The claim must be in D's order before any message that the MAC sends in reply to the block, because the MAC can
+reply once the last beat has left on the decoder port. The model takes this as given. The proposal writes the
+claim of lane L into the message queue L + 4 cycles after the first beat is taken at the demapper port, and the
+earliest reply to a block of b beats b + 10 cycles after it, which leaves at least 4 cycles for a single beat on
+lane 3. This count is an argument and has not been checked. It also needs the MAC rule that a new-data block of D
+starts only after the ACK for D has been taken at the feedback port.
+
+A block in the model is a record that starts at its first beat, leaves at its last beat, owns its descriptor, and
+is released oldest first, stored or unstored. Data is the generation of the last new-data block of a descriptor,
+counted modulo 2. The prefetcher acquires a prepared descriptor and reads its chain in one step, and a
+retransmission cancels the prepared blocks ahead of its own. The MAC sends messages for D only while no block of D
+is between its first and last beat, sends none for a prepared descriptor before its retransmission, and starts a
+block of D only after the messages for D sent ahead of it have left the feedback station.
+
+.. list-table:: Size
+   :header-rows: 1
+
+   * - item
+     - model
+     - design
+   * - descriptors
+     - 2
+     - 4,096
+   * - lanes
+     - 2
+     - 4
+   * - block records of a lane
+     - 2
+     - 4
+   * - prepared queue of a lane
+     - 1
+     - 4
+   * - held messages and claims
+     - 6, room for every message and claim in flight
+     - 8 messages and 16 claims in the proposal
+   * - traffic between idle points
+     - 4 blocks and 2 messages
+     - unbounded
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - check
+     - kind
+   * - a block takes D only after every earlier block of D has released it and every message for D sent ahead
+       of it has taken effect
+     - assertion
+   * - an ACK or NACK takes effect only after every block of D sent ahead of it has released D
+     - assertion
+   * - a prefetch reads D only after every block of D sent ahead of its PREPARE has released D
+     - assertion
+   * - a retransmission combines the chain of the last new-data block of D, or zeros
+     - assertion
+   * - messages for one descriptor take effect in the order the MAC sent them
+     - assertion, by sequence number
+   * - a RELEASE comes from the lane that holds the descriptor
+     - assertion
+   * - a busy descriptor belongs to a block that owns it or an acquired prepared entry of its lane
+     - invariant
+   * - no state is stuck
+     - deadlock detection
+   * - a new-data block leaves before its descriptor is acquired, two such blocks wait on one lane, two
+       new-data blocks of one descriptor leave before the first is stored, a claim is held behind a message,
+       and a PREPARE is held behind a claim
+     - cover for each case
+
+The model passes with every cover hit (Runs). A run with three block records a lane, which was not committed, also
+passed with 8,866,505 states in 153 s. Each fault fails in under a second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failed check
+     - states to the failure
+   * - 1, no claim, so the block acquires D after its last beat has left
+     - an ACK for the new block takes effect on the old chain
+     - 198
+   * - 2, claim kept as a busy flag outside D's order
+     - the new block takes D ahead of the ACK for the block before it
+     - 6,846
+   * - 3, claim may be taken after the last beat has left
+     - as fault 1
+     - 210
+
+With fault 1 the ACK for the new block frees the old chain, and the new chain is stored afterwards and never
+acknowledged. Copies of the model with fault 1 and part of the MAC or of the checks turned off, none of them
+committed, show the failures that lie behind the first one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - failed check
+     - states to the failure
+   * - MAC without ACK and NACK
+     - an unprepared retransmission takes D ahead of the new block
+     - 125
+   * - as above, and at most one open block of a descriptor
+     - a prefetch reads the old chain
+     - 103
+   * - MAC without ACK and NACK, order assertions and deadlock detection off
+     - a retransmission combines a stale chain
+     - 3,771
+   * - MAC as for the prefetch row, order assertions off
+     - deadlock
+     - 965
+
+In the prefetch trace PREPARE D1 for lane 0 reaches the page manager after a new-data block of D1 has left lane 1
+but before lane 1 has acquired D1, and lane 0's prefetcher takes D1 and reads the old chain. In the deadlock, lane
+1 has delivered a new-data block of D0 and waits to acquire D0, while PREPARE D0 waits for room in lane 1's full
+queue and so keeps every ACQUIRE for D0 refused. The entry in that queue belongs to a retransmission of D1 that is
+already on lane 1, but the lane takes its blocks in order and cannot reach it. A claim served at the first beat
+avoids both.
+
+The model leaves out the timing of the claim, which it assumes to arrive before the last beat leaves (fault 3
+shows the alternative). It has no pages, free list or reservations, which the message model covers, and no cancel
+from an ACK, because its MAC sends no ACK or NACK for a prepared descriptor before the retransmission. It sets no
+limit on claims outstanding or on claim entries, and has no write-back buffer or line timing. Claims from
+different lanes reach the page manager in any order, which is looser than the hardware. The time to answer a claim
+and the write-response latency, which decide how long a burst of short blocks passes at the normal latency, have
+not been measured, and the protocol has not been simulated.
