@@ -14,8 +14,19 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 JUDGED = {"slow": "setup", "fast": "hold"}
 INSTANCES = {"hsb_lane": 4, "hsb_page_manager": 1}
-# port-skew window between the port registers on both sides of a hop (specification, Port budgets)
+# port-skew window between the port registers on both sides of a hop (specification, Port budgets), around the
+# offset by which a partition's registers are clocked after the top's (floorplan document, Clocking)
 SKEW_WINDOW_PS = 30.0
+PARTITION_OFFSET_PS = 20.0
+
+
+def intended_skew(source, target):
+    """Capture less launch arrival that the clocking intends for a hop between two levels."""
+    if source == "top" and target != "top":
+        return PARTITION_OFFSET_PS
+    if source != "top" and target == "top":
+        return -PARTITION_OFFSET_PS
+    return 0.0
 
 # warnings that every session gives and that change nothing: the kit's liberty has timing groups on some
 # output ports, and clk and hclk have no common period, which their max-delay exceptions cover
@@ -152,11 +163,19 @@ def summarize(session, report):
             skew = "-" if row["skew_ps"] is None else f"{row['skew_ps']:.1f}"
             report.append(f"    {row['slack_ps']:8.1f} ps  skew {skew:>6} ps  {row['from']} to {row['to']}  "
                           f"{row['startpoint']} -> {row['endpoint']}")
-        skews = [row["skew_ps"] for row in crossing if row["skew_ps"] is not None]
-        if skews:
-            wide = sum(abs(skew) > SKEW_WINDOW_PS for skew in skews)
+        paired = [row for row in crossing if row["skew_ps"] is not None]
+        if paired:
+            skews = [row["skew_ps"] for row in paired]
+            wide = [row for row in paired
+                    if abs(row["skew_ps"] - intended_skew(row["from"], row["to"])) > SKEW_WINDOW_PS]
             skew_text = (f"skew {min(skews):.1f} to {max(skews):.1f} ps on {len(skews)} register pairs, "
-                         f"{wide} beyond {SKEW_WINDOW_PS:.0f} ps")
+                         f"{len(wide)} more than {SKEW_WINDOW_PS:.0f} ps from the intended skew")
+            if wide:
+                worst = max(wide, key=lambda row: abs(row["skew_ps"] - intended_skew(row["from"], row["to"])))
+                session["problems"].append(
+                    f"{len(wide)} register pairs across a boundary outside the skew window, the worst "
+                    f"{worst['skew_ps']:.1f} ps against {intended_skew(worst['from'], worst['to']):+.0f} ps "
+                    f"from {worst['from']} to {worst['to']} ({worst['startpoint']} -> {worst['endpoint']})")
         else:
             skew_text = "no register pair across a boundary"
         report.append(f"  {skew_text}")

@@ -273,6 +273,66 @@ Routing layers
 The partitions route signals from M2 to M6 and the clock from M4 to M6. The top routes signals from M2 to M7. M8
 and M9 carry power only.
 
+Clocking
+--------
+
+The core clock enters at ``clk`` on the south edge under the page manager, and the AHB clock at ``hclk`` in the
+south-west corner. Every level builds a tree of its own. In a partition the tree runs from its ``clk`` pin
+through the root clock gates of the RTL, which close when the partition is idle (Specification, Idle power), the
+tree's buffers and the clock gates that synthesis inferred, to the registers. At the top, one tree reaches the
+top's own registers and the five partitions' clock pins.
+
+A partition is timed alone with port budgets counted from its own registers' mean clock arrival (Specification,
+Port budgets), so at the top its registers must be clocked where the budgets assume. They are placed 20 ps after
+the top's mean at the slow corner (``partition_clock_offset``): a port that passes straight into a partition is
+captured on the early derate of the partition's longer clock path, which costs about as much. The clock tree
+stage reads each partition's internal mean from its slow timing view (``LEVEL_slow.latency``) and buffers the
+partition's pin until pin and internal delay reach the top's mean plus the offset, in steps of about 20 ps.
+
+.. list-table:: Insertion delay, layout of commit fec0992 (run r3)
+   :header-rows: 1
+
+   * - tree
+     - slow corner (ps)
+     - fast corner (ps)
+   * - lane, clock pin to registers, mean
+     - 291.7
+     - 175.5
+   * - page manager, clock pin to registers, mean
+     - 260.1
+     - 153.0
+   * - top, root to its registers, mean midway between early and late
+     - 526.1
+     - 326.9
+   * - top, root to the lanes' clock pins
+     - 301.4 to 305.9 (late)
+     - 164.7 to 169.8 (early)
+   * - top, root to the page manager's clock pin
+     - 335.9 (late)
+     - 184.4 (early)
+
+The partitions set the top's insertion delay. A lane's registers sit 292 ps inside its pin, and the tree builder
+counts that from the lane's timing view and delays the top's own registers to match: without the partitions
+they came out at 441 ps mean, with them at 597 ps (run c9). Feeds of their own from the root to the partitions'
+pins did not help, because a buffered feed takes about 40 ps for 75 um and lane 3's pin lies 244 um from the
+middle of the south edge. The remaining lever is the lane's own tree, whose inferred clock gates and the buffers
+after them take about 65 ps in series with the root gates.
+
+The 5% derate makes the insertion delay a cost. A port path is launched from its reference register's late edge
+and captured on another register's early edge, so it loses about a tenth of the mean arrival, some 55 ps at the
+top. The port budgets count from a register near the mean, which sign-off chooses; the layout counts them from
+the latest such register in setup and the earliest in hold (run c8), so that its slack is no better than
+sign-off's.
+
+At a boundary the registers on the two sides of a hop are held to a window of 30 ps around the skew that the
+offset intends: capture less launch of +20 ps for a hop from the top into a partition, -20 ps for a hop out of a
+partition into the top and 0 ps between two partitions. The 30 ps is the port-skew window that the slot hops'
+40 ps of hold inside the partitions was sized for (Specification, Port budgets), and the limit that sign-off
+sets on the registers of port paths against their own level's mean. The flat timing check counts every register
+pair of a boundary path outside this window as a failure. On the layout of commit fec0992, 316 of 12,034 pairs
+fell outside it at the slow corner, 245 of them from the top into a partition, and none at the fast corner, where
+the same buffers put the lanes' registers 15.6 ps after the top's mean.
+
 Scan
 ----
 
