@@ -22,3 +22,7 @@ set route_adjustment 0.0
 # a global route that misses setup by more than this is not routed in detail; routing and the eco stage
 # have taken back 20 to 35 ps of a global route's miss at every lane run so far
 set route_wns_floor_ps -80
+
+# eco
+# with sign-off's port budgets one pass of the routed repair left six input-port ends up to 1.3 ps short
+set eco_passes 2
