@@ -339,6 +339,24 @@ module hsb_tb;
   int pages_reused = 0;
   hsb_tb_block measured [$];
 
+  // prefetch fill: each lane's read bursts, and its data beats waiting for their prefetch buffer write
+  localparam int FILL_BOUND = 6;
+  logic [39:0] burst_addr [4][$];
+  int burst_beats [4][$];
+  int burst_sent [4][$];
+  int burst_descriptor [4][$];
+  hsb_tb_block burst_block [4][$];
+  longint fill_cycle [4][$];
+  logic [511:0] fill_data [4][$];
+  hsb_tb_block fill_block [4][$];
+  longint last_read_beat [int];
+  int fill_worst = 0;
+  int fill_lines = 0;
+  int fill_dropped = 0;
+  int fill_late = 0;
+  int fill_faults = 0;
+  int fill_histogram [16] = '{default: 0};
+
   // lines written before their block was complete, checked when it is
   logic [511:0] early_data [int][$];
   int early_line [int][$];
@@ -680,6 +698,7 @@ module hsb_tb;
           block.acquired = entry.acquired;
           block.held_acks = entry.held_acks;
           descriptor.user = block;
+          retarget_reads(block.lane, entry, block);
         end
         descriptor.last_lane = block.lane;
         predict_storage(block);
@@ -1209,6 +1228,198 @@ module hsb_tb;
       resolve_by_read(block, owner);
   endfunction
 
+  // prefetch fill
+  function automatic void track_read(input int lane, input logic [39:0] addr, input int length);
+    hsb_tb_chain owner;
+    hsb_tb_block block;
+    int index;
+    owner = page_owner[int'(addr[22:11])];
+    index = owner == null ? -1 : owner.descriptor;
+    block = null;
+    if (index >= 0 && descriptors[index].user != null && descriptors[index].user.lane == lane)
+      block = descriptors[index].user;
+    burst_addr[lane].push_back(addr);
+    burst_beats[lane].push_back(length);
+    burst_sent[lane].push_back(0);
+    burst_descriptor[lane].push_back(index);
+    burst_block[lane].push_back(block);
+  endfunction
+
+  function automatic void take_read_beat(input int lane, input logic [511:0] data);
+    logic [39:0] addr;
+    if (burst_addr[lane].size() == 0)
+      return;
+    addr = burst_addr[lane][0] + 40'(64 * burst_sent[lane][0]);
+    if (burst_descriptor[lane][0] >= 0)
+      last_read_beat[burst_descriptor[lane][0]] = cycle;
+
+    // line 0 of each unit is its header line, which goes to the header buffer
+    if (addr[9:6] != 0) begin
+      fill_cycle[lane].push_back(cycle);
+      fill_data[lane].push_back(data);
+      fill_block[lane].push_back(burst_block[lane][0]);
+    end
+    burst_sent[lane][0]++;
+    if (burst_sent[lane][0] == burst_beats[lane][0]) begin
+      void'(burst_addr[lane].pop_front());
+      void'(burst_beats[lane].pop_front());
+      void'(burst_sent[lane].pop_front());
+      void'(burst_descriptor[lane].pop_front());
+      void'(burst_block[lane].pop_front());
+    end
+  endfunction
+
+  // a prepared entry taken over by its block
+  function automatic void retarget_reads(input int lane, input hsb_tb_block from, input hsb_tb_block to);
+    foreach (burst_block[lane][i])
+      if (burst_block[lane][i] == from)
+        burst_block[lane][i] = to;
+    foreach (fill_block[lane][i])
+      if (fill_block[lane][i] == from)
+        fill_block[lane][i] = to;
+  endfunction
+
+  // lines of a cancelled block, or past the end of a block already taken, may be dropped unwritten
+  function automatic bit fill_optional(input hsb_tb_block block);
+    return block != null && (block.cancelled || block.accepted == block.beats);
+  endfunction
+
+  function automatic void fill_fault(input string message);
+    fill_faults++;
+    if (fill_faults <= 5)
+      report_error(message);
+    else
+      errors++;
+  endfunction
+
+  function automatic int path_lane(input string path);
+    for (int i = 0; i + 6 < path.len(); i++)
+      if (path.substr(i, i + 5) == "u_lane" && path[i + 6] >= 8'h30 && path[i + 6] <= 8'h33)
+        return int'(path[i + 6]) - 8'h30;
+    return -1;
+  endfunction
+
+  // every write of a lane's four macros in one edge is one line, the macros in the order of their names
+  function automatic void take_fill_writes();
+    string path;
+    logic [7:0] address;
+    logic [127:0] word;
+    string paths [4][$];
+    logic [127:0] words [4][$];
+    logic [7:0] addresses [4][$];
+    logic [511:0] line;
+    int lane;
+    int place;
+
+    // a netlist may write its buffers from its start state, before reset has acted
+    if (!rst_n || !core_ready_seen) begin
+      fakeram_256x128_writes::paths.delete();
+      fakeram_256x128_writes::addresses.delete();
+      fakeram_256x128_writes::words.delete();
+      return;
+    end
+
+    while (fakeram_256x128_writes::paths.size() > 0) begin
+      path = fakeram_256x128_writes::paths.pop_front();
+      address = fakeram_256x128_writes::addresses.pop_front();
+      word = fakeram_256x128_writes::words.pop_front();
+      lane = path_lane(path);
+      if (lane < 0) begin
+        fill_fault($sformatf("prefetch buffer write from %s at cycle %0d belongs to no lane", path, cycle));
+        continue;
+      end
+      place = 0;
+      while (place < paths[lane].size() && paths[lane][place] < path)
+        place++;
+      paths[lane].insert(place, path);
+      words[lane].insert(place, word);
+      addresses[lane].insert(place, address);
+    end
+
+    for (lane = 0; lane < 4; lane++) begin
+      if (paths[lane].size() == 0)
+        continue;
+      if (paths[lane].size() != 4) begin
+        fill_fault($sformatf("lane %0d wrote %0d prefetch buffer macros at cycle %0d, expected 4 (first %s)", lane,
+                             paths[lane].size(), cycle, paths[lane][0]));
+        continue;
+      end
+      for (int k = 1; k < 4; k++)
+        if (paths[lane][k] == paths[lane][k - 1] || addresses[lane][k] != addresses[lane][0])
+          fill_fault($sformatf("lane %0d prefetch buffer write at cycle %0d: macros %s and %s at addresses %0d and %0d",
+                               lane, cycle, paths[lane][k - 1], paths[lane][k], addresses[lane][k - 1],
+                               addresses[lane][k]));
+      line = {words[lane][3], words[lane][2], words[lane][1], words[lane][0]};
+      pair_fill(lane, line);
+    end
+  endfunction
+
+  function automatic void pair_fill(input int lane, input logic [511:0] line);
+    int match;
+    int latency;
+    match = -1;
+    for (int i = 0; i < fill_data[lane].size() && match < 0; i++)
+      if (fill_data[lane][i] === line)
+        match = i;
+    if (match < 0) begin
+      fill_fault($sformatf("lane %0d wrote a prefetch buffer line at cycle %0d that matches none of its %0d data beats waiting",
+                           lane, cycle, fill_data[lane].size()));
+      return;
+    end
+    for (int i = 0; i < match; i++) begin
+      if (fill_optional(fill_block[lane][0]))
+        fill_dropped++;
+      else
+        fill_fault($sformatf("lane %0d skipped the data beat taken at the pins at cycle %0d%s", lane, fill_cycle[lane][0],
+                             fill_block[lane][0] == null ? "" : $sformatf(" for %s", fill_block[lane][0].name())));
+      void'(fill_cycle[lane].pop_front());
+      void'(fill_data[lane].pop_front());
+      void'(fill_block[lane].pop_front());
+    end
+
+    // the edge that takes the beat at the pins counts, as the first of the four stages of the plain path
+    latency = int'(cycle - fill_cycle[lane][0]) + 1;
+    fill_lines++;
+    fill_histogram[latency < 15 ? latency : 15]++;
+    if (latency > fill_worst)
+      fill_worst = latency;
+    if (latency > FILL_BOUND) begin
+      fill_late++;
+      fill_fault($sformatf("lane %0d data beat taken at the pins at cycle %0d reached the prefetch buffer at cycle %0d, %0d cycles, above %0d",
+                           lane, fill_cycle[lane][0], cycle, latency, FILL_BOUND));
+    end
+    void'(fill_cycle[lane].pop_front());
+    void'(fill_data[lane].pop_front());
+    void'(fill_block[lane].pop_front());
+  endfunction
+
+  always @(negedge clk)
+    take_fill_writes();
+
+  function automatic void check_fill_done();
+    for (int lane = 0; lane < 4; lane++)
+      while (fill_cycle[lane].size() > 0) begin
+        if (!fill_optional(fill_block[lane][0]))
+          fill_fault($sformatf("lane %0d never wrote the data beat taken at the pins at cycle %0d", lane,
+                               fill_cycle[lane][0]));
+        void'(fill_cycle[lane].pop_front());
+        void'(fill_data[lane].pop_front());
+        void'(fill_block[lane].pop_front());
+      end
+  endfunction
+
+  function automatic void report_fill();
+    string histogram;
+    histogram = "";
+    for (int i = 0; i < 16; i++)
+      if (fill_histogram[i] > 0)
+        histogram = {histogram, $sformatf(" %0d:%0d", i, fill_histogram[i])};
+    $display("INFO prefetch fill: %0d data lines, %0d dropped unwritten, worst %0d cycles, %0d above %0d, cycles:%s",
+             fill_lines, fill_dropped, fill_worst, fill_late, FILL_BOUND, histogram);
+    if (fill_faults > 5)
+      report_error($sformatf("%0d prefetch fill faults in all, the first 5 shown", fill_faults));
+  endfunction
+
   // every core output comes from a register, so none may move between rising edges of clk
   wire [1276:0] core_outputs = {decoder_valid, decoder_llr, decoder_first, decoder_last, decoder_tag, demap_ready,
                                 feedback_ready, axi_arvalid, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst,
@@ -1289,11 +1500,16 @@ module hsb_tb;
         last_progress = cycle;
       end
 
-      if (axi_arvalid && axi_arready)
+      if (axi_arvalid && axi_arready) begin
+        if (axi_arid < 4)
+          track_read(int'(axi_arid), axi_araddr, int'(axi_arlen) + 1);
         on_read_request(int'(axi_arid), axi_araddr, int'(axi_arlen) + 1);
+      end
       if (axi_rvalid && axi_rready) begin
         if (axi_rid < 4 && read_beats_outstanding[axi_rid] > 0)
           read_beats_outstanding[axi_rid]--;
+        if (axi_rid < 4)
+          take_read_beat(int'(axi_rid), axi_rdata);
         if (axi_rresp != 0) begin
           axi_error_events++;
           irq_axi = 1;
@@ -1435,6 +1651,14 @@ module hsb_tb;
       writing[lane].delete();
       releasing[lane].delete();
       read_beats_outstanding[lane] = 0;
+      burst_addr[lane].delete();
+      burst_beats[lane].delete();
+      burst_sent[lane].delete();
+      burst_descriptor[lane].delete();
+      burst_block[lane].delete();
+      fill_cycle[lane].delete();
+      fill_data[lane].delete();
+      fill_block[lane].delete();
       writes_outstanding[lane] = 0;
       lane_write_count[lane] = 0;
       lane_response_count[lane] = 0;
@@ -1471,6 +1695,10 @@ module hsb_tb;
     activity_reported = 0;
     early_data.delete();
     early_line.delete();
+    last_read_beat.delete();
+    fakeram_256x128_writes::paths.delete();
+    fakeram_256x128_writes::addresses.delete();
+    fakeram_256x128_writes::words.delete();
   endfunction
 
   function automatic void dump_state();
@@ -1858,7 +2086,7 @@ module hsb_tb;
       irq_axi = 0;
   endtask
 
-  task automatic finish_run();
+  task automatic settle_run();
     drain();
     resolve_ambiguous();
     drain();
@@ -1866,6 +2094,18 @@ module hsb_tb;
       sweep_pool();
     wait_cycles(64);
     check_registers(1);
+    check_fill_done();
+  endtask
+
+  task automatic finish_run();
+    settle_run();
+    report_fill();
+    if (test_name == "workload" || test_name == "one_lane_retx") begin
+      if (fill_lines == 0)
+        report_error("no prefetch buffer write was measured");
+      else
+        $display("FIGURE read_latency_cycles %0d", fill_worst);
+    end
     $display("INFO %0d lines written, %0d pages written again after their chain was freed", write_lines_total,
              pages_reused);
     if (errors == 0)
@@ -3109,6 +3349,7 @@ module hsb_tb;
     for (int i = 0; i < 8; i++)
       streams[i] = seed_state(seed, 100 + i);
     memory_seed = 64'(seed) ^ 64'h5eed_0000_0000;
+    fakeram_256x128_writes::enabled = 1;
     hclk_offset = 0.1 + 0.001 * real'(random_below(streams[7], 1800));
     base_setting = 17'(1 + random_below(streams[7], 131071));
     $display("INFO test %s seed %0d clk %.3f ns hclk %.3f ns", test_name, seed, clk_period, hclk_period);

@@ -1,3 +1,13 @@
+// writes logged for a testbench that turns the log on, each with the path of the instance that made it
+package fakeram_256x128_writes;
+
+  bit enabled = 0;
+  string paths [$];
+  logic [7:0] addresses [$];
+  logic [127:0] words [$];
+
+endpackage
+
 // simulation model: read data one cycle after ce, writes replace the word
 module fakeram_256x128 (
   output reg [127:0] rd_out,
@@ -15,6 +25,11 @@ module fakeram_256x128 (
       if (we_in)
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
+    end
+    if (ce_in && we_in && fakeram_256x128_writes::enabled) begin
+      fakeram_256x128_writes::paths.push_back($sformatf("%m"));
+      fakeram_256x128_writes::addresses.push_back(addr_in);
+      fakeram_256x128_writes::words.push_back(wd_in);
     end
   end
 
