@@ -298,6 +298,7 @@ module hsb_tb;
   int flight_beat [4][$];
   longint flight_cycle [4][$];
   hsb_tb_block prepared [4][$];
+  hsb_tb_block prepare_waiting [4][$];
   int prepares_queued [4];
   hsb_tb_block writing [4][$];
   hsb_tb_block releasing [4][$];
@@ -341,6 +342,7 @@ module hsb_tb;
 
   // prefetch fill: each lane's read bursts, and its data beats waiting for their prefetch buffer write
   localparam int FILL_BOUND = 6;
+  localparam int CANCEL_BOUND = 64;
   logic [39:0] burst_addr [4][$];
   int burst_beats [4][$];
   int burst_sent [4][$];
@@ -350,6 +352,8 @@ module hsb_tb;
   logic [511:0] fill_data [4][$];
   hsb_tb_block fill_block [4][$];
   longint last_read_beat [int];
+  int read_beats_seen [int];
+  hsb_tb_block cancelled_entry [DESCRIPTOR_COUNT];
   int fill_worst = 0;
   int fill_lines = 0;
   int fill_dropped = 0;
@@ -627,6 +631,11 @@ module hsb_tb;
   endfunction
 
   function automatic void cancel_prepared(input hsb_tb_block entry);
+    undo_prepare(entry);
+    wake_waiter(descriptors[entry.descriptor]);
+  endfunction
+
+  function automatic void undo_prepare(input hsb_tb_block entry);
     hsb_tb_descriptor descriptor;
     hsb_tb_chain posts [$];
     hsb_tb_chain post;
@@ -647,13 +656,44 @@ module hsb_tb;
     chain_states_after(entry, descriptor);
     entry.prepared = 0;
     entry.cancelled = 1;
+    entry.cancel_cycle = cycle;
     entry.acquired = 0;
     entry.held_acks = 0;
     entry.base.delete();
     entry.held.delete();
+    cancelled_entry[entry.descriptor] = entry;
     if (descriptor.user == entry)
       descriptor.user = null;
-    wake_waiter(descriptor);
+  endfunction
+
+  // an ACK removes a prepared block that has not started, and is then served
+  function automatic void cancel_on_ack(input hsb_tb_block entry);
+    int position;
+    position = -1;
+    foreach (prepared[entry.lane][i])
+      if (prepared[entry.lane][i] == entry)
+        position = i;
+    if (position >= 0)
+      prepared[entry.lane].delete(position);
+    $display("INFO cycle %0d: ACK for descriptor %0d cancels its prepared block on lane %0d", cycle, entry.descriptor,
+             entry.lane);
+    undo_prepare(entry);
+    forward_waiting(entry.lane);
+  endfunction
+
+  // a PREPARE held for a full lane queue goes on when the queue has room, with the ACKs held behind it
+  function automatic void forward_waiting(input int lane);
+    hsb_tb_block block;
+    while (prepare_waiting[lane].size() > 0 && prepared[lane].size() < 4) begin
+      block = prepare_waiting[lane].pop_front();
+      block.prepare_held = 0;
+      block.prepared = 1;
+      block.prepare_cycle = cycle;
+      prepared[lane].push_back(block);
+      repeat (block.acks_behind)
+        on_ack(block.descriptor);
+      block.acks_behind = 0;
+    end
   endfunction
 
   function automatic void chain_states_after(input hsb_tb_block block, input hsb_tb_descriptor descriptor);
@@ -702,10 +742,12 @@ module hsb_tb;
         end
         descriptor.last_lane = block.lane;
         predict_storage(block);
+        forward_waiting(block.lane);
         return;
       end
       while (prepared[block.lane].size() > 0)
         cancel_prepared(prepared[block.lane].pop_front());
+      forward_waiting(block.lane);
     end
 
     if (descriptor.user == null || descriptor.user == block)
@@ -718,9 +760,19 @@ module hsb_tb;
   function automatic void on_ack(input int index);
     hsb_tb_descriptor descriptor;
     hsb_tb_block block;
+    bit cancelled;
     int count;
     descriptor = descriptors[index];
     block = descriptor.user;
+    if (block != null && block.prepare_held) begin
+      block.acks_behind++;
+      return;
+    end
+    cancelled = block != null && block.prepared && block.first_accept < 0;
+    if (cancelled) begin
+      cancel_on_ack(block);
+      block = null;
+    end
     if (block != null) begin
       if (block.acquired) begin
         block.held_acks++;
@@ -754,6 +806,8 @@ module hsb_tb;
       set_chain_state(descriptor.alternatives[i], CHAIN_FREE);
     descriptor.alternatives.delete();
     descriptor.alternatives.push_back(null);
+    if (cancelled)
+      wake_waiter(descriptor);
   endfunction
 
   function automatic void dedupe_candidates(input hsb_tb_block block);
@@ -784,12 +838,17 @@ module hsb_tb;
       report_error($sformatf("bench sent PREPARE for descriptor %0d while %s holds it", index, descriptor.user.name()));
     if (prepares_queued[lane] > 0)
       prepares_queued[lane]--;
-    block.prepared = 1;
     block.prepare_cycle = cycle;
     descriptor.user = block;
     descriptor.last_lane = lane;
     form_candidates(block, descriptor);
-    prepared[lane].push_back(block);
+    if (prepared[lane].size() >= 4) begin
+      block.prepare_held = 1;
+      prepare_waiting[lane].push_back(block);
+    end else begin
+      block.prepared = 1;
+      prepared[lane].push_back(block);
+    end
   endfunction
 
   function automatic void on_message(input logic [31:0] message, input hsb_tb_block block);
@@ -1238,6 +1297,16 @@ module hsb_tb;
     block = null;
     if (index >= 0 && descriptors[index].user != null && descriptors[index].user.lane == lane)
       block = descriptors[index].user;
+
+    // a read of a cancelled prefetch may pass the cancel on its way, but the chain that an ACK freed is never read
+    // once the cancel has had time to reach the lane
+    if (block == null && index >= 0 && cancelled_entry[index] != null && cancelled_entry[index].lane == lane) begin
+      if (owner.state == CHAIN_FREE && cycle > cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
+        report_error($sformatf("lane %0d reads page %0d of the chain of descriptor %0d %0d cycles after the ACK that cancelled its prefetch",
+                               lane, int'(addr[22:11]), index, cycle - cancelled_entry[index].cancel_cycle));
+      if (cycle <= cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
+        block = cancelled_entry[index];
+    end
     burst_addr[lane].push_back(addr);
     burst_beats[lane].push_back(length);
     burst_sent[lane].push_back(0);
@@ -1250,8 +1319,13 @@ module hsb_tb;
     if (burst_addr[lane].size() == 0)
       return;
     addr = burst_addr[lane][0] + 40'(64 * burst_sent[lane][0]);
-    if (burst_descriptor[lane][0] >= 0)
+    if (burst_descriptor[lane][0] >= 0) begin
       last_read_beat[burst_descriptor[lane][0]] = cycle;
+      if (read_beats_seen.exists(burst_descriptor[lane][0]))
+        read_beats_seen[burst_descriptor[lane][0]]++;
+      else
+        read_beats_seen[burst_descriptor[lane][0]] = 1;
+    end
 
     // line 0 of each unit is its header line, which goes to the header buffer
     if (addr[9:6] != 0) begin
@@ -1277,6 +1351,14 @@ module hsb_tb;
     foreach (fill_block[lane][i])
       if (fill_block[lane][i] == from)
         fill_block[lane][i] = to;
+  endfunction
+
+  function automatic bit descriptor_reads_pending(input int index);
+    for (int lane = 0; lane < 4; lane++)
+      foreach (burst_descriptor[lane][i])
+        if (burst_descriptor[lane][i] == index)
+          return 1;
+    return 0;
   endfunction
 
   // lines of a cancelled block, or past the end of a block already taken, may be dropped unwritten
@@ -1647,6 +1729,7 @@ module hsb_tb;
       flight_beat[lane].delete();
       flight_cycle[lane].delete();
       prepared[lane].delete();
+      prepare_waiting[lane].delete();
       prepares_queued[lane] = 0;
       writing[lane].delete();
       releasing[lane].delete();
@@ -1696,6 +1779,9 @@ module hsb_tb;
     early_data.delete();
     early_line.delete();
     last_read_beat.delete();
+    read_beats_seen.delete();
+    foreach (cancelled_entry[i])
+      cancelled_entry[i] = null;
     fakeram_256x128_writes::paths.delete();
     fakeram_256x128_writes::addresses.delete();
     fakeram_256x128_writes::words.delete();
@@ -2877,7 +2963,7 @@ module hsb_tb;
 
     memory_latency_min = 8;
     memory_latency_max = 50;
-    cycle_limit = 100000;
+    cycle_limit = 200000;
     power_on();
     start_core(1);
 
@@ -2961,6 +3047,175 @@ module hsb_tb;
     drain();
     for (int i = 1; i <= 8; i++)
       send_ack(i);
+    drain();
+    cancel_cases();
+  endtask
+
+  task automatic wait_read_beats(input int index, input int count);
+    while (!(read_beats_seen.exists(index) && read_beats_seen[index] >= count))
+      @(negedge clk);
+  endtask
+
+  task automatic wait_messages(input int index);
+    while (pending_messages[index] > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic expect_free_pages(input string label);
+    logic [31:0] data;
+    int expected;
+    expected = TOTAL_PAGES - live_page_total;
+    if (maybe_page_total != 0)
+      report_error($sformatf("%s: bench cannot tell the free pages, %0d pages may be free", label, maybe_page_total));
+    register_read(REG_STATUS, data);
+    if (int'(data[28:16]) != expected)
+      report_error($sformatf("%s: STATUS.free_pages %0d at cycle %0d, expected %0d", label, data[28:16],
+                             ahb_list_cycle[0], expected));
+  endtask
+
+  // STATUS is read only after the deadline, so that whatever cycle the core samples it in, the chain is due back
+  localparam int REGISTER_LAG = 4;
+
+  // bursts that the lane issued before it took the cancel reach the pins within the bound, and their last beat
+  // starts the bound again
+  task automatic expect_freed(input int index, input longint start, input string label);
+    logic [31:0] data;
+    longint deadline;
+    longint seen;
+    int expected;
+    expected = TOTAL_PAGES - live_page_total;
+    seen = -1;
+    while (cycle < start + CANCEL_BOUND) begin
+      register_read(REG_STATUS, data);
+      if (seen < 0 && int'(data[28:16]) == expected)
+        seen = ahb_list_cycle[0];
+    end
+    while (descriptor_reads_pending(index))
+      @(negedge clk);
+    deadline = start;
+    if (last_read_beat.exists(index) && last_read_beat[index] > deadline)
+      deadline = last_read_beat[index];
+    deadline += CANCEL_BOUND;
+    while (cycle < deadline + REGISTER_LAG) begin
+      register_read(REG_STATUS, data);
+      if (seen < 0 && int'(data[28:16]) == expected)
+        seen = ahb_list_cycle[0];
+    end
+    register_read(REG_STATUS, data);
+    if (seen < 0 && int'(data[28:16]) == expected)
+      seen = ahb_list_cycle[0];
+    $display("INFO %s: ACK at cycle %0d, last R beat of its reads at cycle %0d, free pages right in the read at cycle %0d",
+             label, start, last_read_beat.exists(index) && last_read_beat[index] > start ? last_read_beat[index] : -1,
+             seen);
+    if (int'(data[28:16]) != expected)
+      report_error($sformatf("%s: STATUS.free_pages %0d at cycle %0d, expected %0d: the chain of descriptor %0d is not free %0d cycles after cycle %0d",
+                             label, data[28:16], ahb_list_cycle[0], expected, index, CANCEL_BOUND,
+                             deadline - CANCEL_BOUND));
+  endtask
+
+  // an ACK cancels a prepared block that has not started, and frees its chain
+  task automatic cancel_cases();
+    hsb_tb_block phantom;
+    hsb_tb_block block;
+    hsb_tb_block other;
+    hsb_tb_block queued [4];
+    int lengths [17];
+
+    lengths = '{1584, 300, 600, 200, 800, 400, 200, 40, 40, 40, 40, 300, 40, 40, 40, 40, 300};
+    for (int i = 0; i < 17; i++)
+      void'(send_block(i % 4, 200 + i, 1, lengths[i], i == 0 ? PROFILE_LARGE : PROFILE_MIXED));
+    drain();
+
+    // during the prefetch, with R beats of the chain already in
+    phantom = send_prepare_only(0, 200);
+    wait_read_beats(200, 8);
+    send_ack(200);
+    wait_messages(200);
+    expect_freed(200, descriptors[200].ack_cycle, "cancel during the prefetch on lane 0");
+    block = make_block(0, 201, 0, lengths[1], PROFILE_MIXED);
+    send_prepare(block);
+    queue_block(block);
+    wait_final(block);
+
+    // right behind the PREPARE, while the first request may still be outstanding
+    phantom = send_prepare_only(1, 202);
+    send_ack(202);
+    wait_messages(202);
+    expect_freed(202, descriptors[202].ack_cycle, "cancel right behind the PREPARE on lane 1");
+    block = send_block(1, 203, 0, lengths[3], PROFILE_MIXED);
+    wait_final(block);
+
+    // prepared on another lane than the one whose prefetch goes on
+    other = make_block(2, 205, 0, lengths[5], PROFILE_MIXED);
+    send_prepare(other);
+    phantom = send_prepare_only(3, 204);
+    wait_read_beats(205, descriptors[205].chain().line_count);
+    wait_read_beats(204, 8);
+    send_ack(204);
+    wait_messages(204);
+    expect_freed(204, descriptors[204].ack_cycle, "cancel on lane 3 beside a prefetch on lane 2");
+    queue_block(other);
+    block = send_block(3, 217, 1, 100, PROFILE_MIXED);
+    wait_final(other);
+    wait_final(block);
+
+    // after the first beat the cancel is ignored, and the ACK frees the new chain after the release
+    block = make_block(0, 206, 0, lengths[6], PROFILE_MIXED);
+    block.ack_when_first_out = 1;
+    block.not_before = cycle + 200;
+    send_prepare(block);
+    queue_block(block);
+    wait_released(block);
+    wait_messages(206);
+    drain();
+    expect_free_pages("ACK after the first beat of descriptor 206");
+
+    // a full lane queue holds the PREPARE and its ACK, until an ACK for the head makes room
+    for (int i = 0; i < 4; i++) begin
+      queued[i] = make_block(1, 207 + i, 0, lengths[7 + i], PROFILE_MIXED);
+      send_prepare(queued[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      while (!queued[i].prepared)
+        @(negedge clk);
+    wait_cycles(300);
+    phantom = send_prepare_only(1, 211);
+    send_ack(211);
+    wait_messages(211);
+    wait_cycles(200);
+    expect_free_pages("ACK held behind the PREPARE of descriptor 211");
+    send_ack(207);
+    wait_messages(207);
+    expect_freed(211, descriptors[207].ack_cycle, "cancel of descriptor 211 once its PREPARE has room on lane 1");
+    for (int i = 1; i < 4; i++)
+      queue_block(queued[i]);
+    drain();
+
+    // the same, with the room made by the block at the head
+    for (int i = 0; i < 4; i++) begin
+      queued[i] = make_block(2, 212 + i, 0, lengths[12 + i], PROFILE_MIXED);
+      send_prepare(queued[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      while (!queued[i].prepared)
+        @(negedge clk);
+    wait_cycles(300);
+    phantom = send_prepare_only(2, 216);
+    send_ack(216);
+    wait_messages(216);
+    for (int i = 0; i < 4; i++)
+      queue_block(queued[i]);
+    drain();
+    check_registers(1);
+
+    // the cancelled descriptors hold no chain any more
+    void'(send_block(0, 200, 0, lengths[0], PROFILE_MIXED));
+    void'(send_block(1, 202, 0, lengths[2], PROFILE_MIXED));
+    void'(send_block(3, 204, 0, lengths[4], PROFILE_MIXED));
+    void'(send_block(1, 211, 0, lengths[11], PROFILE_MIXED));
+    void'(send_block(2, 216, 0, lengths[16], PROFILE_MIXED));
+    void'(send_block(0, 206, 0, lengths[6], PROFILE_MIXED));
+    drain();
   endtask
 
   task automatic test_new_data_reuse();

@@ -34,10 +34,13 @@ class hsb_tb_block;
   longint last_out;
   int worst_latency;
 
-  // prefetch and descriptor ownership
+  // prefetch and descriptor ownership; a PREPARE held in the page manager while the lane queue is full
   bit prepare_sent;
   bit prepared;
+  bit prepare_held;
+  int acks_behind;
   bit cancelled;
+  longint cancel_cycle;
   longint prepare_cycle;
   bit activated;
   bit acquired;
@@ -86,6 +89,9 @@ class hsb_tb_block;
     this.worst_latency = 0;
     this.prepare_cycle = -1;
     this.cancelled = 0;
+    this.cancel_cycle = -1;
+    this.prepare_held = 0;
+    this.acks_behind = 0;
     this.then_prepare = null;
     this.result = null;
     this.width_max = 6;
