@@ -73,8 +73,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls",
       "+test=one_lane_retx",
       "+test=ack_race",
       "+test=core_reset",

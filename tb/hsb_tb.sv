@@ -2521,7 +2521,20 @@ module hsb_tb;
     traffic_on = 0;
   endtask
 
+  // two seeds in one run: the odd one returns each burst whole, the even one interleaves bursts
   task automatic test_stalls();
+    stalls_pass();
+    settle_run();
+    seed++;
+    for (int i = 0; i < 8; i++)
+      streams[i] = seed_state(seed, 100 + i);
+    memory_seed = 64'(seed) ^ 64'h5eed_0000_0000;
+    base_setting = 17'(1 + random_below(streams[7], 131071));
+    $display("INFO stalls again with seed %0d", seed);
+    stalls_pass();
+  endtask
+
+  task automatic stalls_pass();
     int widths [6];
     int pick;
     int swap;
@@ -2534,7 +2547,7 @@ module hsb_tb;
     decoder_ready_percent = 60;
     demap_gap_percent = 30;
     feedback_gap_percent = 30;
-    cycle_limit = 200000;
+    cycle_limit = cycle + 200000;
     width_setting = 6;
     power_on();
     start_core(1);
