@@ -82,7 +82,8 @@
       "+test=prepare_cancel",
       "+test=new_data_reuse",
       "+test=rules",
-      "+test=prepare_rounds"
+      "+test=prepare_rounds",
+      "+test=short_blocks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2316,6 +2316,7 @@ module hsb_tb;
       "new_data_reuse": test_new_data_reuse();
       "rules": test_rules();
       "prepare_rounds": test_prepare_rounds();
+      "short_blocks": test_short_blocks();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -3590,6 +3591,194 @@ module hsb_tb;
     for (int lane = 0; lane < 4; lane++)
       for (int k = 0; k < ROUND_POOL_SIZE; k++)
         send_ack(round_descriptor(lane, k));
+  endtask
+
+  // short blocks: every beat from the demapper port to the decoder port within the bound that long blocks meet
+  localparam int SHORT_BOUND = 10;
+  int short_worst = 0;
+  int short_cases_over = 0;
+
+  task automatic short_case(input string label, input hsb_tb_block blocks [$], input bit settle = 1);
+    longint deadline;
+    int worst;
+    bit done;
+    deadline = cycle + 4000;
+    do begin
+      @(negedge clk);
+      done = 1;
+      foreach (blocks[i])
+        if (!blocks[i].finalized)
+          done = 0;
+    end while (!done && cycle < deadline);
+    if (!done) begin
+      report_error($sformatf("short blocks, %s: not delivered within 4000 cycles", label));
+      dump_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    worst = 0;
+    foreach (blocks[i]) begin
+      if (blocks[i].worst_latency > worst)
+        worst = blocks[i].worst_latency;
+      if (blocks[i].worst_latency > SHORT_BOUND)
+        report_error($sformatf("short blocks, %s: a beat of %s took %0d cycles from the demapper port to the decoder port, above %0d",
+                               label, blocks[i].name(), blocks[i].worst_latency, SHORT_BOUND));
+    end
+    if (worst > short_worst)
+      short_worst = worst;
+    if (worst > SHORT_BOUND)
+      short_cases_over++;
+    $display("INFO short blocks, %s: worst beat %0d cycles over %0d blocks", label, worst, blocks.size());
+    if (settle)
+      short_settle(label);
+  endtask
+
+  task automatic short_settle(input string label);
+    longint deadline;
+    deadline = cycle + 4000;
+    while (!bench_idle() && cycle < deadline)
+      @(negedge clk);
+    if (!bench_idle()) begin
+      report_error($sformatf("short blocks, %s: delivered, but not written back and released within 4000 cycles",
+                             label));
+      dump_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    wait_cycles(64);
+  endtask
+
+  // blocks held back until release_resident, retransmissions prepared
+  int resident_base [int];
+
+  function automatic hsb_tb_block short_block(input int lane, input int index, input bit new_data, input int beats);
+    hsb_tb_block block;
+    block = make_block(lane, index, new_data, beats, PROFILE_MIXED);
+    block.not_before = cycle + 1000000;
+    if (!new_data) begin
+      resident_base[index] = read_beats_seen.exists(index) ? read_beats_seen[index] : 0;
+      send_prepare(block);
+    end
+    queue_block(block);
+    return block;
+  endfunction
+
+  // the blocks go back to back once every prepared one has all its lines in the prefetch buffer
+  task automatic release_resident(input hsb_tb_block blocks [$]);
+    hsb_tb_chain chain;
+    foreach (blocks[i])
+      if (!blocks[i].new_data) begin
+        while (!blocks[i].prepared)
+          @(negedge clk);
+        chain = descriptors[blocks[i].descriptor].chain();
+        if (chain != null)
+          wait_read_beats(blocks[i].descriptor, resident_base[blocks[i].descriptor] + chain.line_count);
+      end
+    wait_cycles(40);
+    foreach (blocks[i])
+      blocks[i].not_before = cycle;
+  endtask
+
+  task automatic test_short_blocks();
+    hsb_tb_block blocks [$];
+
+    memory_latency_min = 8;
+    memory_latency_max = 24;
+    cycle_limit = 60000;
+    power_on();
+    start_core(1);
+
+    // chains to retransmit
+    for (int i = 0; i < 16; i++)
+      void'(send_block(i % 4, 330 + i, 1, 2, PROFILE_MIXED));
+    void'(send_block(0, 304, 1, 40, PROFILE_MIXED));
+    drain();
+
+    // one block at a time, new data
+    for (int lane = 0; lane < 4; lane++) begin
+      blocks.delete();
+      blocks.push_back(send_block(lane, 300 + lane, 1, 2, PROFILE_MIXED));
+      short_case($sformatf("2-beat new data alone on lane %0d", lane), blocks);
+    end
+    blocks.delete();
+    blocks.push_back(send_block(0, 304, 1, 2, PROFILE_MIXED));
+    short_case("2-beat new data on a descriptor that holds a chain", blocks);
+
+    // one block at a time, prepared retransmissions with their lines resident
+    for (int lane = 0; lane < 4; lane++) begin
+      blocks.delete();
+      blocks.push_back(short_block(lane, 330 + lane, 0, 2));
+      release_resident(blocks);
+      short_case($sformatf("2-beat prepared retransmission alone on lane %0d", lane), blocks);
+    end
+
+    // back to back on several descriptors
+    blocks.delete();
+    for (int i = 0; i < 8; i++)
+      blocks.push_back(short_block(1, 310 + i, 1, 2));
+    release_resident(blocks);
+    short_case("2-beat new data back to back on 8 descriptors", blocks);
+
+    blocks.delete();
+    for (int i = 0; i < 4; i++)
+      blocks.push_back(short_block(2, 334 + i, 0, 2));
+    release_resident(blocks);
+    short_case("2-beat prepared retransmissions back to back on 4 descriptors", blocks);
+
+    blocks.delete();
+    blocks.push_back(short_block(3, 360, 1, 2));
+    blocks.push_back(short_block(3, 338, 0, 2));
+    blocks.push_back(short_block(3, 361, 1, 4));
+    blocks.push_back(short_block(3, 339, 0, 2));
+    blocks.push_back(short_block(3, 362, 1, 2));
+    release_resident(blocks);
+    short_case("new data and prepared retransmissions of 2 and 4 beats, back to back", blocks);
+
+    // back to back on one descriptor
+    blocks.delete();
+    for (int i = 0; i < 4; i++) begin
+      blocks.push_back(short_block(0, 320, 1, 2));
+      blocks[i].skip_gate = i > 0;
+    end
+    release_resident(blocks);
+    short_case("2-beat new data back to back on one descriptor", blocks);
+
+    blocks.delete();
+    blocks.push_back(short_block(1, 340, 0, 2));
+    blocks.push_back(short_block(1, 340, 1, 2));
+    blocks[1].skip_gate = 1;
+    release_resident(blocks);
+    short_case("2-beat prepared retransmission and new data back to back on one descriptor", blocks);
+
+    // single beats, first and last together, each case on a lane of its own until all are written back
+    blocks.delete();
+    blocks.push_back(short_block(2, 370, 1, 1));
+    release_resident(blocks);
+    short_case("1-beat new data alone", blocks, 0);
+    wait_cycles(64);
+
+    blocks.delete();
+    for (int i = 0; i < 4; i++)
+      blocks.push_back(short_block(3, 371 + i, 1, 1));
+    release_resident(blocks);
+    short_case("1-beat new data back to back on 4 descriptors", blocks, 0);
+    wait_cycles(64);
+
+    blocks.delete();
+    blocks.push_back(short_block(0, 341, 0, 1));
+    blocks.push_back(short_block(0, 342, 0, 1));
+    blocks.push_back(short_block(0, 375, 1, 1));
+    release_resident(blocks);
+    short_case("1-beat prepared retransmissions of 2-beat blocks and 1-beat new data, back to back", blocks, 0);
+    short_settle("1-beat blocks");
+
+    blocks.delete();
+    blocks.push_back(short_block(1, 370, 0, 1));
+    release_resident(blocks);
+    short_case("1-beat prepared retransmission of a 1-beat block", blocks);
+
+    $display("INFO short blocks: worst beat %0d cycles, %0d cases above %0d", short_worst, short_cases_over,
+             SHORT_BOUND);
   endtask
 
   // no message on its way and no block waiting, so that the bench knows what it holds

@@ -65,7 +65,8 @@ class hsb_tb_chain;
 
     beats = beat_count;
     width_max = effective_width(width_setting);
-    groups = beats / 2;
+    // half a group at the end of an odd block reads as zeros, which pack the same as the line's zero padding
+    groups = (beats + 1) / 2;
     stored = new[beats * 16];
     group_line = new[groups];
     group_slot = new[groups];
@@ -75,7 +76,7 @@ class hsb_tb_chain;
     for (int g = 0; g < groups; g++) begin
       big = 1;
       for (int i = 0; i < 32; i++)
-        if (llr_width(delivered[32 * g + i]) > big)
+        if (32 * g + i < beats * 16 && llr_width(delivered[32 * g + i]) > big)
           big = llr_width(delivered[32 * g + i]);
       width = big < 3 ? 3 : big;
       if (width > width_max)
@@ -85,9 +86,10 @@ class hsb_tb_chain;
       group_slot[g] = (width - 3) | (exponent << 2);
 
       for (int i = 0; i < 32; i++) begin
-        value = delivered[32 * g + i];
+        value = 32 * g + i < beats * 16 ? delivered[32 * g + i] : 0;
         field = value >>> exponent;
-        stored[32 * g + i] = byte'(field << exponent);
+        if (32 * g + i < beats * 16)
+          stored[32 * g + i] = byte'(field << exponent);
         for (int b = 0; b < width; b++) begin
           current[fill] = field[b];
           fill++;
