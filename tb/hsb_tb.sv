@@ -340,7 +340,7 @@ module hsb_tb;
   int pages_reused = 0;
   hsb_tb_block measured [$];
 
-  // prefetch fill: each lane's read bursts, and its data beats waiting for their prefetch buffer write
+  // each lane's read bursts, and the data beats that wait for their prefetch buffer write
   localparam int FILL_BOUND = 6;
   localparam int CANCEL_BOUND = 64;
   logic [39:0] burst_addr [4][$];
@@ -2522,7 +2522,7 @@ module hsb_tb;
     traffic_on = 0;
   endtask
 
-  // two seeds in one run: the odd one returns each burst whole, the even one interleaves bursts
+  // the odd seed returns each burst whole and the even one interleaves bursts, so the run takes both
   task automatic test_stalls();
     stalls_pass();
     settle_run();
@@ -3090,8 +3090,8 @@ module hsb_tb;
   // STATUS is read only after the deadline, so that whatever cycle the core samples it in, the chain is due back
   localparam int REGISTER_LAG = 4;
 
-  // bursts that the lane issued before it took the cancel reach the pins within the bound, and their last beat
-  // starts the bound again
+  // reads that the lane issued before it took the cancel are all in within the bound, and the bound runs again
+  // from their last beat
   task automatic expect_freed(input int index, input longint start, input string label);
     logic [31:0] data;
     longint deadline;
@@ -3593,7 +3593,7 @@ module hsb_tb;
         send_ack(round_descriptor(lane, k));
   endtask
 
-  // short blocks: every beat from the demapper port to the decoder port within the bound that long blocks meet
+  // every beat of a short block from the demapper port to the decoder port within the bound of long blocks
   localparam int SHORT_BOUND = 10;
   int short_worst = 0;
   int short_cases_over = 0;

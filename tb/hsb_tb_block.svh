@@ -34,7 +34,7 @@ class hsb_tb_block;
   longint last_out;
   int worst_latency;
 
-  // prefetch and descriptor ownership; a PREPARE held in the page manager while the lane queue is full
+  // prefetch and descriptor ownership, and a PREPARE held in the page manager while the lane queue is full
   bit prepare_sent;
   bit prepared;
   bit prepare_held;
