@@ -298,6 +298,7 @@ module hsb_tb;
   int flight_beat [4][$];
   longint flight_cycle [4][$];
   hsb_tb_block prepared [4][$];
+  hsb_tb_block prepare_waiting [4][$];
   int prepares_queued [4];
   hsb_tb_block writing [4][$];
   hsb_tb_block releasing [4][$];
@@ -338,6 +339,27 @@ module hsb_tb;
   int write_lines_total = 0;
   int pages_reused = 0;
   hsb_tb_block measured [$];
+
+  // each lane's read bursts, and the data beats that wait for their prefetch buffer write
+  localparam int FILL_BOUND = 6;
+  localparam int CANCEL_BOUND = 64;
+  logic [39:0] burst_addr [4][$];
+  int burst_beats [4][$];
+  int burst_sent [4][$];
+  int burst_descriptor [4][$];
+  hsb_tb_block burst_block [4][$];
+  longint fill_cycle [4][$];
+  logic [511:0] fill_data [4][$];
+  hsb_tb_block fill_block [4][$];
+  longint last_read_beat [int];
+  int read_beats_seen [int];
+  hsb_tb_block cancelled_entry [DESCRIPTOR_COUNT];
+  int fill_worst = 0;
+  int fill_lines = 0;
+  int fill_dropped = 0;
+  int fill_late = 0;
+  int fill_faults = 0;
+  int fill_histogram [16] = '{default: 0};
 
   // lines written before their block was complete, checked when it is
   logic [511:0] early_data [int][$];
@@ -609,6 +631,11 @@ module hsb_tb;
   endfunction
 
   function automatic void cancel_prepared(input hsb_tb_block entry);
+    undo_prepare(entry);
+    wake_waiter(descriptors[entry.descriptor]);
+  endfunction
+
+  function automatic void undo_prepare(input hsb_tb_block entry);
     hsb_tb_descriptor descriptor;
     hsb_tb_chain posts [$];
     hsb_tb_chain post;
@@ -629,13 +656,44 @@ module hsb_tb;
     chain_states_after(entry, descriptor);
     entry.prepared = 0;
     entry.cancelled = 1;
+    entry.cancel_cycle = cycle;
     entry.acquired = 0;
     entry.held_acks = 0;
     entry.base.delete();
     entry.held.delete();
+    cancelled_entry[entry.descriptor] = entry;
     if (descriptor.user == entry)
       descriptor.user = null;
-    wake_waiter(descriptor);
+  endfunction
+
+  // an ACK removes a prepared block that has not started, and is then served
+  function automatic void cancel_on_ack(input hsb_tb_block entry);
+    int position;
+    position = -1;
+    foreach (prepared[entry.lane][i])
+      if (prepared[entry.lane][i] == entry)
+        position = i;
+    if (position >= 0)
+      prepared[entry.lane].delete(position);
+    $display("INFO cycle %0d: ACK for descriptor %0d cancels its prepared block on lane %0d", cycle, entry.descriptor,
+             entry.lane);
+    undo_prepare(entry);
+    forward_waiting(entry.lane);
+  endfunction
+
+  // a PREPARE held for a full lane queue goes on when the queue has room, with the ACKs held behind it
+  function automatic void forward_waiting(input int lane);
+    hsb_tb_block block;
+    while (prepare_waiting[lane].size() > 0 && prepared[lane].size() < 4) begin
+      block = prepare_waiting[lane].pop_front();
+      block.prepare_held = 0;
+      block.prepared = 1;
+      block.prepare_cycle = cycle;
+      prepared[lane].push_back(block);
+      repeat (block.acks_behind)
+        on_ack(block.descriptor);
+      block.acks_behind = 0;
+    end
   endfunction
 
   function automatic void chain_states_after(input hsb_tb_block block, input hsb_tb_descriptor descriptor);
@@ -680,13 +738,16 @@ module hsb_tb;
           block.acquired = entry.acquired;
           block.held_acks = entry.held_acks;
           descriptor.user = block;
+          retarget_reads(block.lane, entry, block);
         end
         descriptor.last_lane = block.lane;
         predict_storage(block);
+        forward_waiting(block.lane);
         return;
       end
       while (prepared[block.lane].size() > 0)
         cancel_prepared(prepared[block.lane].pop_front());
+      forward_waiting(block.lane);
     end
 
     if (descriptor.user == null || descriptor.user == block)
@@ -699,9 +760,19 @@ module hsb_tb;
   function automatic void on_ack(input int index);
     hsb_tb_descriptor descriptor;
     hsb_tb_block block;
+    bit cancelled;
     int count;
     descriptor = descriptors[index];
     block = descriptor.user;
+    if (block != null && block.prepare_held) begin
+      block.acks_behind++;
+      return;
+    end
+    cancelled = block != null && block.prepared && block.first_accept < 0;
+    if (cancelled) begin
+      cancel_on_ack(block);
+      block = null;
+    end
     if (block != null) begin
       if (block.acquired) begin
         block.held_acks++;
@@ -735,6 +806,8 @@ module hsb_tb;
       set_chain_state(descriptor.alternatives[i], CHAIN_FREE);
     descriptor.alternatives.delete();
     descriptor.alternatives.push_back(null);
+    if (cancelled)
+      wake_waiter(descriptor);
   endfunction
 
   function automatic void dedupe_candidates(input hsb_tb_block block);
@@ -765,12 +838,17 @@ module hsb_tb;
       report_error($sformatf("bench sent PREPARE for descriptor %0d while %s holds it", index, descriptor.user.name()));
     if (prepares_queued[lane] > 0)
       prepares_queued[lane]--;
-    block.prepared = 1;
     block.prepare_cycle = cycle;
     descriptor.user = block;
     descriptor.last_lane = lane;
     form_candidates(block, descriptor);
-    prepared[lane].push_back(block);
+    if (prepared[lane].size() >= 4) begin
+      block.prepare_held = 1;
+      prepare_waiting[lane].push_back(block);
+    end else begin
+      block.prepared = 1;
+      prepared[lane].push_back(block);
+    end
   endfunction
 
   function automatic void on_message(input logic [31:0] message, input hsb_tb_block block);
@@ -1209,6 +1287,221 @@ module hsb_tb;
       resolve_by_read(block, owner);
   endfunction
 
+  // prefetch fill
+  function automatic void track_read(input int lane, input logic [39:0] addr, input int length);
+    hsb_tb_chain owner;
+    hsb_tb_block block;
+    int index;
+    owner = page_owner[int'(addr[22:11])];
+    index = owner == null ? -1 : owner.descriptor;
+    block = null;
+    if (index >= 0 && descriptors[index].user != null && descriptors[index].user.lane == lane)
+      block = descriptors[index].user;
+
+    // a read of a cancelled prefetch may pass the cancel on its way, but the chain that an ACK freed is never read
+    // once the cancel has had time to reach the lane
+    if (block == null && index >= 0 && cancelled_entry[index] != null && cancelled_entry[index].lane == lane) begin
+      if (owner.state == CHAIN_FREE && cycle > cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
+        report_error($sformatf("lane %0d reads page %0d of the chain of descriptor %0d %0d cycles after the ACK that cancelled its prefetch",
+                               lane, int'(addr[22:11]), index, cycle - cancelled_entry[index].cancel_cycle));
+      if (cycle <= cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
+        block = cancelled_entry[index];
+    end
+    burst_addr[lane].push_back(addr);
+    burst_beats[lane].push_back(length);
+    burst_sent[lane].push_back(0);
+    burst_descriptor[lane].push_back(index);
+    burst_block[lane].push_back(block);
+  endfunction
+
+  function automatic void take_read_beat(input int lane, input logic [511:0] data);
+    logic [39:0] addr;
+    if (burst_addr[lane].size() == 0)
+      return;
+    addr = burst_addr[lane][0] + 40'(64 * burst_sent[lane][0]);
+    if (burst_descriptor[lane][0] >= 0) begin
+      last_read_beat[burst_descriptor[lane][0]] = cycle;
+      if (read_beats_seen.exists(burst_descriptor[lane][0]))
+        read_beats_seen[burst_descriptor[lane][0]]++;
+      else
+        read_beats_seen[burst_descriptor[lane][0]] = 1;
+    end
+
+    // line 0 of each unit is its header line, which goes to the header buffer
+    if (addr[9:6] != 0) begin
+      fill_cycle[lane].push_back(cycle);
+      fill_data[lane].push_back(data);
+      fill_block[lane].push_back(burst_block[lane][0]);
+    end
+    burst_sent[lane][0]++;
+    if (burst_sent[lane][0] == burst_beats[lane][0]) begin
+      void'(burst_addr[lane].pop_front());
+      void'(burst_beats[lane].pop_front());
+      void'(burst_sent[lane].pop_front());
+      void'(burst_descriptor[lane].pop_front());
+      void'(burst_block[lane].pop_front());
+    end
+  endfunction
+
+  // a prepared entry taken over by its block
+  function automatic void retarget_reads(input int lane, input hsb_tb_block from, input hsb_tb_block to);
+    foreach (burst_block[lane][i])
+      if (burst_block[lane][i] == from)
+        burst_block[lane][i] = to;
+    foreach (fill_block[lane][i])
+      if (fill_block[lane][i] == from)
+        fill_block[lane][i] = to;
+  endfunction
+
+  function automatic bit descriptor_reads_pending(input int index);
+    for (int lane = 0; lane < 4; lane++)
+      foreach (burst_descriptor[lane][i])
+        if (burst_descriptor[lane][i] == index)
+          return 1;
+    return 0;
+  endfunction
+
+  // lines of a cancelled block, or past the end of a block already taken, may be dropped unwritten
+  function automatic bit fill_optional(input hsb_tb_block block);
+    return block != null && (block.cancelled || block.accepted == block.beats);
+  endfunction
+
+  function automatic void fill_fault(input string message);
+    fill_faults++;
+    if (fill_faults <= 5)
+      report_error(message);
+    else
+      errors++;
+  endfunction
+
+  function automatic int path_lane(input string path);
+    for (int i = 0; i + 6 < path.len(); i++)
+      if (path.substr(i, i + 5) == "u_lane" && path[i + 6] >= 8'h30 && path[i + 6] <= 8'h33)
+        return int'(path[i + 6]) - 8'h30;
+    return -1;
+  endfunction
+
+  // every write of a lane's four macros in one edge is one line, the macros in the order of their names
+  function automatic void take_fill_writes();
+    string path;
+    logic [7:0] address;
+    logic [127:0] word;
+    string paths [4][$];
+    logic [127:0] words [4][$];
+    logic [7:0] addresses [4][$];
+    logic [511:0] line;
+    int lane;
+    int place;
+
+    // a netlist may write its buffers from its start state, before reset has acted
+    if (!rst_n || !core_ready_seen) begin
+      fakeram_256x128_writes::paths.delete();
+      fakeram_256x128_writes::addresses.delete();
+      fakeram_256x128_writes::words.delete();
+      return;
+    end
+
+    while (fakeram_256x128_writes::paths.size() > 0) begin
+      path = fakeram_256x128_writes::paths.pop_front();
+      address = fakeram_256x128_writes::addresses.pop_front();
+      word = fakeram_256x128_writes::words.pop_front();
+      lane = path_lane(path);
+      if (lane < 0) begin
+        fill_fault($sformatf("prefetch buffer write from %s at cycle %0d belongs to no lane", path, cycle));
+        continue;
+      end
+      place = 0;
+      while (place < paths[lane].size() && paths[lane][place] < path)
+        place++;
+      paths[lane].insert(place, path);
+      words[lane].insert(place, word);
+      addresses[lane].insert(place, address);
+    end
+
+    for (lane = 0; lane < 4; lane++) begin
+      if (paths[lane].size() == 0)
+        continue;
+      if (paths[lane].size() != 4) begin
+        fill_fault($sformatf("lane %0d wrote %0d prefetch buffer macros at cycle %0d, expected 4 (first %s)", lane,
+                             paths[lane].size(), cycle, paths[lane][0]));
+        continue;
+      end
+      for (int k = 1; k < 4; k++)
+        if (paths[lane][k] == paths[lane][k - 1] || addresses[lane][k] != addresses[lane][0])
+          fill_fault($sformatf("lane %0d prefetch buffer write at cycle %0d: macros %s and %s at addresses %0d and %0d",
+                               lane, cycle, paths[lane][k - 1], paths[lane][k], addresses[lane][k - 1],
+                               addresses[lane][k]));
+      line = {words[lane][3], words[lane][2], words[lane][1], words[lane][0]};
+      pair_fill(lane, line);
+    end
+  endfunction
+
+  function automatic void pair_fill(input int lane, input logic [511:0] line);
+    int match;
+    int latency;
+    match = -1;
+    for (int i = 0; i < fill_data[lane].size() && match < 0; i++)
+      if (fill_data[lane][i] === line)
+        match = i;
+    if (match < 0) begin
+      fill_fault($sformatf("lane %0d wrote a prefetch buffer line at cycle %0d that matches none of its %0d data beats waiting",
+                           lane, cycle, fill_data[lane].size()));
+      return;
+    end
+    for (int i = 0; i < match; i++) begin
+      if (fill_optional(fill_block[lane][0]))
+        fill_dropped++;
+      else
+        fill_fault($sformatf("lane %0d skipped the data beat taken at the pins at cycle %0d%s", lane, fill_cycle[lane][0],
+                             fill_block[lane][0] == null ? "" : $sformatf(" for %s", fill_block[lane][0].name())));
+      void'(fill_cycle[lane].pop_front());
+      void'(fill_data[lane].pop_front());
+      void'(fill_block[lane].pop_front());
+    end
+
+    // the edge that takes the beat at the pins counts, as the first of the four stages of the plain path
+    latency = int'(cycle - fill_cycle[lane][0]) + 1;
+    fill_lines++;
+    fill_histogram[latency < 15 ? latency : 15]++;
+    if (latency > fill_worst)
+      fill_worst = latency;
+    if (latency > FILL_BOUND) begin
+      fill_late++;
+      fill_fault($sformatf("lane %0d data beat taken at the pins at cycle %0d reached the prefetch buffer at cycle %0d, %0d cycles, above %0d",
+                           lane, fill_cycle[lane][0], cycle, latency, FILL_BOUND));
+    end
+    void'(fill_cycle[lane].pop_front());
+    void'(fill_data[lane].pop_front());
+    void'(fill_block[lane].pop_front());
+  endfunction
+
+  always @(negedge clk)
+    take_fill_writes();
+
+  function automatic void check_fill_done();
+    for (int lane = 0; lane < 4; lane++)
+      while (fill_cycle[lane].size() > 0) begin
+        if (!fill_optional(fill_block[lane][0]))
+          fill_fault($sformatf("lane %0d never wrote the data beat taken at the pins at cycle %0d", lane,
+                               fill_cycle[lane][0]));
+        void'(fill_cycle[lane].pop_front());
+        void'(fill_data[lane].pop_front());
+        void'(fill_block[lane].pop_front());
+      end
+  endfunction
+
+  function automatic void report_fill();
+    string histogram;
+    histogram = "";
+    for (int i = 0; i < 16; i++)
+      if (fill_histogram[i] > 0)
+        histogram = {histogram, $sformatf(" %0d:%0d", i, fill_histogram[i])};
+    $display("INFO prefetch fill: %0d data lines, %0d dropped unwritten, worst %0d cycles, %0d above %0d, cycles:%s",
+             fill_lines, fill_dropped, fill_worst, fill_late, FILL_BOUND, histogram);
+    if (fill_faults > 5)
+      report_error($sformatf("%0d prefetch fill faults in all, the first 5 shown", fill_faults));
+  endfunction
+
   // every core output comes from a register, so none may move between rising edges of clk
   wire [1276:0] core_outputs = {decoder_valid, decoder_llr, decoder_first, decoder_last, decoder_tag, demap_ready,
                                 feedback_ready, axi_arvalid, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst,
@@ -1289,11 +1582,16 @@ module hsb_tb;
         last_progress = cycle;
       end
 
-      if (axi_arvalid && axi_arready)
+      if (axi_arvalid && axi_arready) begin
+        if (axi_arid < 4)
+          track_read(int'(axi_arid), axi_araddr, int'(axi_arlen) + 1);
         on_read_request(int'(axi_arid), axi_araddr, int'(axi_arlen) + 1);
+      end
       if (axi_rvalid && axi_rready) begin
         if (axi_rid < 4 && read_beats_outstanding[axi_rid] > 0)
           read_beats_outstanding[axi_rid]--;
+        if (axi_rid < 4)
+          take_read_beat(int'(axi_rid), axi_rdata);
         if (axi_rresp != 0) begin
           axi_error_events++;
           irq_axi = 1;
@@ -1431,10 +1729,19 @@ module hsb_tb;
       flight_beat[lane].delete();
       flight_cycle[lane].delete();
       prepared[lane].delete();
+      prepare_waiting[lane].delete();
       prepares_queued[lane] = 0;
       writing[lane].delete();
       releasing[lane].delete();
       read_beats_outstanding[lane] = 0;
+      burst_addr[lane].delete();
+      burst_beats[lane].delete();
+      burst_sent[lane].delete();
+      burst_descriptor[lane].delete();
+      burst_block[lane].delete();
+      fill_cycle[lane].delete();
+      fill_data[lane].delete();
+      fill_block[lane].delete();
       writes_outstanding[lane] = 0;
       lane_write_count[lane] = 0;
       lane_response_count[lane] = 0;
@@ -1471,6 +1778,13 @@ module hsb_tb;
     activity_reported = 0;
     early_data.delete();
     early_line.delete();
+    last_read_beat.delete();
+    read_beats_seen.delete();
+    foreach (cancelled_entry[i])
+      cancelled_entry[i] = null;
+    fakeram_256x128_writes::paths.delete();
+    fakeram_256x128_writes::addresses.delete();
+    fakeram_256x128_writes::words.delete();
   endfunction
 
   function automatic void dump_state();
@@ -1858,7 +2172,7 @@ module hsb_tb;
       irq_axi = 0;
   endtask
 
-  task automatic finish_run();
+  task automatic settle_run();
     drain();
     resolve_ambiguous();
     drain();
@@ -1866,6 +2180,18 @@ module hsb_tb;
       sweep_pool();
     wait_cycles(64);
     check_registers(1);
+    check_fill_done();
+  endtask
+
+  task automatic finish_run();
+    settle_run();
+    report_fill();
+    if (test_name == "workload" || test_name == "one_lane_retx") begin
+      if (fill_lines == 0)
+        report_error("no prefetch buffer write was measured");
+      else
+        $display("FIGURE read_latency_cycles %0d", fill_worst);
+    end
     $display("INFO %0d lines written, %0d pages written again after their chain was freed", write_lines_total,
              pages_reused);
     if (errors == 0)
@@ -1990,6 +2316,7 @@ module hsb_tb;
       "new_data_reuse": test_new_data_reuse();
       "rules": test_rules();
       "prepare_rounds": test_prepare_rounds();
+      "short_blocks": test_short_blocks();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -2195,7 +2522,20 @@ module hsb_tb;
     traffic_on = 0;
   endtask
 
+  // the odd seed returns each burst whole and the even one interleaves bursts, so the run takes both
   task automatic test_stalls();
+    stalls_pass();
+    settle_run();
+    seed++;
+    for (int i = 0; i < 8; i++)
+      streams[i] = seed_state(seed, 100 + i);
+    memory_seed = 64'(seed) ^ 64'h5eed_0000_0000;
+    base_setting = 17'(1 + random_below(streams[7], 131071));
+    $display("INFO stalls again with seed %0d", seed);
+    stalls_pass();
+  endtask
+
+  task automatic stalls_pass();
     int widths [6];
     int pick;
     int swap;
@@ -2208,7 +2548,7 @@ module hsb_tb;
     decoder_ready_percent = 60;
     demap_gap_percent = 30;
     feedback_gap_percent = 30;
-    cycle_limit = 200000;
+    cycle_limit = cycle + 200000;
     width_setting = 6;
     power_on();
     start_core(1);
@@ -2637,7 +2977,7 @@ module hsb_tb;
 
     memory_latency_min = 8;
     memory_latency_max = 50;
-    cycle_limit = 100000;
+    cycle_limit = 200000;
     power_on();
     start_core(1);
 
@@ -2721,6 +3061,175 @@ module hsb_tb;
     drain();
     for (int i = 1; i <= 8; i++)
       send_ack(i);
+    drain();
+    cancel_cases();
+  endtask
+
+  task automatic wait_read_beats(input int index, input int count);
+    while (!(read_beats_seen.exists(index) && read_beats_seen[index] >= count))
+      @(negedge clk);
+  endtask
+
+  task automatic wait_messages(input int index);
+    while (pending_messages[index] > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic expect_free_pages(input string label);
+    logic [31:0] data;
+    int expected;
+    expected = TOTAL_PAGES - live_page_total;
+    if (maybe_page_total != 0)
+      report_error($sformatf("%s: bench cannot tell the free pages, %0d pages may be free", label, maybe_page_total));
+    register_read(REG_STATUS, data);
+    if (int'(data[28:16]) != expected)
+      report_error($sformatf("%s: STATUS.free_pages %0d at cycle %0d, expected %0d", label, data[28:16],
+                             ahb_list_cycle[0], expected));
+  endtask
+
+  // STATUS is read only after the deadline, so that whatever cycle the core samples it in, the chain is due back
+  localparam int REGISTER_LAG = 4;
+
+  // reads that the lane issued before it took the cancel are all in within the bound, and the bound runs again
+  // from their last beat
+  task automatic expect_freed(input int index, input longint start, input string label);
+    logic [31:0] data;
+    longint deadline;
+    longint seen;
+    int expected;
+    expected = TOTAL_PAGES - live_page_total;
+    seen = -1;
+    while (cycle < start + CANCEL_BOUND) begin
+      register_read(REG_STATUS, data);
+      if (seen < 0 && int'(data[28:16]) == expected)
+        seen = ahb_list_cycle[0];
+    end
+    while (descriptor_reads_pending(index))
+      @(negedge clk);
+    deadline = start;
+    if (last_read_beat.exists(index) && last_read_beat[index] > deadline)
+      deadline = last_read_beat[index];
+    deadline += CANCEL_BOUND;
+    while (cycle < deadline + REGISTER_LAG) begin
+      register_read(REG_STATUS, data);
+      if (seen < 0 && int'(data[28:16]) == expected)
+        seen = ahb_list_cycle[0];
+    end
+    register_read(REG_STATUS, data);
+    if (seen < 0 && int'(data[28:16]) == expected)
+      seen = ahb_list_cycle[0];
+    $display("INFO %s: ACK at cycle %0d, last R beat of its reads at cycle %0d, free pages right in the read at cycle %0d",
+             label, start, last_read_beat.exists(index) && last_read_beat[index] > start ? last_read_beat[index] : -1,
+             seen);
+    if (int'(data[28:16]) != expected)
+      report_error($sformatf("%s: STATUS.free_pages %0d at cycle %0d, expected %0d: the chain of descriptor %0d is not free %0d cycles after cycle %0d",
+                             label, data[28:16], ahb_list_cycle[0], expected, index, CANCEL_BOUND,
+                             deadline - CANCEL_BOUND));
+  endtask
+
+  // an ACK cancels a prepared block that has not started, and frees its chain
+  task automatic cancel_cases();
+    hsb_tb_block phantom;
+    hsb_tb_block block;
+    hsb_tb_block other;
+    hsb_tb_block queued [4];
+    int lengths [17];
+
+    lengths = '{1584, 300, 600, 200, 800, 400, 200, 40, 40, 40, 40, 300, 40, 40, 40, 40, 300};
+    for (int i = 0; i < 17; i++)
+      void'(send_block(i % 4, 200 + i, 1, lengths[i], i == 0 ? PROFILE_LARGE : PROFILE_MIXED));
+    drain();
+
+    // during the prefetch, with R beats of the chain already in
+    phantom = send_prepare_only(0, 200);
+    wait_read_beats(200, 8);
+    send_ack(200);
+    wait_messages(200);
+    expect_freed(200, descriptors[200].ack_cycle, "cancel during the prefetch on lane 0");
+    block = make_block(0, 201, 0, lengths[1], PROFILE_MIXED);
+    send_prepare(block);
+    queue_block(block);
+    wait_final(block);
+
+    // right behind the PREPARE, while the first request may still be outstanding
+    phantom = send_prepare_only(1, 202);
+    send_ack(202);
+    wait_messages(202);
+    expect_freed(202, descriptors[202].ack_cycle, "cancel right behind the PREPARE on lane 1");
+    block = send_block(1, 203, 0, lengths[3], PROFILE_MIXED);
+    wait_final(block);
+
+    // prepared on another lane than the one whose prefetch goes on
+    other = make_block(2, 205, 0, lengths[5], PROFILE_MIXED);
+    send_prepare(other);
+    phantom = send_prepare_only(3, 204);
+    wait_read_beats(205, descriptors[205].chain().line_count);
+    wait_read_beats(204, 8);
+    send_ack(204);
+    wait_messages(204);
+    expect_freed(204, descriptors[204].ack_cycle, "cancel on lane 3 beside a prefetch on lane 2");
+    queue_block(other);
+    block = send_block(3, 217, 1, 100, PROFILE_MIXED);
+    wait_final(other);
+    wait_final(block);
+
+    // after the first beat the cancel is ignored, and the ACK frees the new chain after the release
+    block = make_block(0, 206, 0, lengths[6], PROFILE_MIXED);
+    block.ack_when_first_out = 1;
+    block.not_before = cycle + 200;
+    send_prepare(block);
+    queue_block(block);
+    wait_released(block);
+    wait_messages(206);
+    drain();
+    expect_free_pages("ACK after the first beat of descriptor 206");
+
+    // a full lane queue holds the PREPARE and its ACK, until an ACK for the head makes room
+    for (int i = 0; i < 4; i++) begin
+      queued[i] = make_block(1, 207 + i, 0, lengths[7 + i], PROFILE_MIXED);
+      send_prepare(queued[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      while (!queued[i].prepared)
+        @(negedge clk);
+    wait_cycles(300);
+    phantom = send_prepare_only(1, 211);
+    send_ack(211);
+    wait_messages(211);
+    wait_cycles(200);
+    expect_free_pages("ACK held behind the PREPARE of descriptor 211");
+    send_ack(207);
+    wait_messages(207);
+    expect_freed(211, descriptors[207].ack_cycle, "cancel of descriptor 211 once its PREPARE has room on lane 1");
+    for (int i = 1; i < 4; i++)
+      queue_block(queued[i]);
+    drain();
+
+    // the same, with the room made by the block at the head
+    for (int i = 0; i < 4; i++) begin
+      queued[i] = make_block(2, 212 + i, 0, lengths[12 + i], PROFILE_MIXED);
+      send_prepare(queued[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      while (!queued[i].prepared)
+        @(negedge clk);
+    wait_cycles(300);
+    phantom = send_prepare_only(2, 216);
+    send_ack(216);
+    wait_messages(216);
+    for (int i = 0; i < 4; i++)
+      queue_block(queued[i]);
+    drain();
+    check_registers(1);
+
+    // the cancelled descriptors hold no chain any more
+    void'(send_block(0, 200, 0, lengths[0], PROFILE_MIXED));
+    void'(send_block(1, 202, 0, lengths[2], PROFILE_MIXED));
+    void'(send_block(3, 204, 0, lengths[4], PROFILE_MIXED));
+    void'(send_block(1, 211, 0, lengths[11], PROFILE_MIXED));
+    void'(send_block(2, 216, 0, lengths[16], PROFILE_MIXED));
+    void'(send_block(0, 206, 0, lengths[6], PROFILE_MIXED));
+    drain();
   endtask
 
   task automatic test_new_data_reuse();
@@ -3084,6 +3593,194 @@ module hsb_tb;
         send_ack(round_descriptor(lane, k));
   endtask
 
+  // every beat of a short block from the demapper port to the decoder port within the bound of long blocks
+  localparam int SHORT_BOUND = 10;
+  int short_worst = 0;
+  int short_cases_over = 0;
+
+  task automatic short_case(input string label, input hsb_tb_block blocks [$], input bit settle = 1);
+    longint deadline;
+    int worst;
+    bit done;
+    deadline = cycle + 4000;
+    do begin
+      @(negedge clk);
+      done = 1;
+      foreach (blocks[i])
+        if (!blocks[i].finalized)
+          done = 0;
+    end while (!done && cycle < deadline);
+    if (!done) begin
+      report_error($sformatf("short blocks, %s: not delivered within 4000 cycles", label));
+      dump_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    worst = 0;
+    foreach (blocks[i]) begin
+      if (blocks[i].worst_latency > worst)
+        worst = blocks[i].worst_latency;
+      if (blocks[i].worst_latency > SHORT_BOUND)
+        report_error($sformatf("short blocks, %s: a beat of %s took %0d cycles from the demapper port to the decoder port, above %0d",
+                               label, blocks[i].name(), blocks[i].worst_latency, SHORT_BOUND));
+    end
+    if (worst > short_worst)
+      short_worst = worst;
+    if (worst > SHORT_BOUND)
+      short_cases_over++;
+    $display("INFO short blocks, %s: worst beat %0d cycles over %0d blocks", label, worst, blocks.size());
+    if (settle)
+      short_settle(label);
+  endtask
+
+  task automatic short_settle(input string label);
+    longint deadline;
+    deadline = cycle + 4000;
+    while (!bench_idle() && cycle < deadline)
+      @(negedge clk);
+    if (!bench_idle()) begin
+      report_error($sformatf("short blocks, %s: delivered, but not written back and released within 4000 cycles",
+                             label));
+      dump_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    wait_cycles(64);
+  endtask
+
+  // blocks held back until release_resident, retransmissions prepared
+  int resident_base [int];
+
+  function automatic hsb_tb_block short_block(input int lane, input int index, input bit new_data, input int beats);
+    hsb_tb_block block;
+    block = make_block(lane, index, new_data, beats, PROFILE_MIXED);
+    block.not_before = cycle + 1000000;
+    if (!new_data) begin
+      resident_base[index] = read_beats_seen.exists(index) ? read_beats_seen[index] : 0;
+      send_prepare(block);
+    end
+    queue_block(block);
+    return block;
+  endfunction
+
+  // the blocks go back to back once every prepared one has all its lines in the prefetch buffer
+  task automatic release_resident(input hsb_tb_block blocks [$]);
+    hsb_tb_chain chain;
+    foreach (blocks[i])
+      if (!blocks[i].new_data) begin
+        while (!blocks[i].prepared)
+          @(negedge clk);
+        chain = descriptors[blocks[i].descriptor].chain();
+        if (chain != null)
+          wait_read_beats(blocks[i].descriptor, resident_base[blocks[i].descriptor] + chain.line_count);
+      end
+    wait_cycles(40);
+    foreach (blocks[i])
+      blocks[i].not_before = cycle;
+  endtask
+
+  task automatic test_short_blocks();
+    hsb_tb_block blocks [$];
+
+    memory_latency_min = 8;
+    memory_latency_max = 24;
+    cycle_limit = 60000;
+    power_on();
+    start_core(1);
+
+    // chains to retransmit
+    for (int i = 0; i < 16; i++)
+      void'(send_block(i % 4, 330 + i, 1, 2, PROFILE_MIXED));
+    void'(send_block(0, 304, 1, 40, PROFILE_MIXED));
+    drain();
+
+    // one block at a time, new data
+    for (int lane = 0; lane < 4; lane++) begin
+      blocks.delete();
+      blocks.push_back(send_block(lane, 300 + lane, 1, 2, PROFILE_MIXED));
+      short_case($sformatf("2-beat new data alone on lane %0d", lane), blocks);
+    end
+    blocks.delete();
+    blocks.push_back(send_block(0, 304, 1, 2, PROFILE_MIXED));
+    short_case("2-beat new data on a descriptor that holds a chain", blocks);
+
+    // one block at a time, prepared retransmissions with their lines resident
+    for (int lane = 0; lane < 4; lane++) begin
+      blocks.delete();
+      blocks.push_back(short_block(lane, 330 + lane, 0, 2));
+      release_resident(blocks);
+      short_case($sformatf("2-beat prepared retransmission alone on lane %0d", lane), blocks);
+    end
+
+    // back to back on several descriptors
+    blocks.delete();
+    for (int i = 0; i < 8; i++)
+      blocks.push_back(short_block(1, 310 + i, 1, 2));
+    release_resident(blocks);
+    short_case("2-beat new data back to back on 8 descriptors", blocks);
+
+    blocks.delete();
+    for (int i = 0; i < 4; i++)
+      blocks.push_back(short_block(2, 334 + i, 0, 2));
+    release_resident(blocks);
+    short_case("2-beat prepared retransmissions back to back on 4 descriptors", blocks);
+
+    blocks.delete();
+    blocks.push_back(short_block(3, 360, 1, 2));
+    blocks.push_back(short_block(3, 338, 0, 2));
+    blocks.push_back(short_block(3, 361, 1, 4));
+    blocks.push_back(short_block(3, 339, 0, 2));
+    blocks.push_back(short_block(3, 362, 1, 2));
+    release_resident(blocks);
+    short_case("new data and prepared retransmissions of 2 and 4 beats, back to back", blocks);
+
+    // back to back on one descriptor
+    blocks.delete();
+    for (int i = 0; i < 4; i++) begin
+      blocks.push_back(short_block(0, 320, 1, 2));
+      blocks[i].skip_gate = i > 0;
+    end
+    release_resident(blocks);
+    short_case("2-beat new data back to back on one descriptor", blocks);
+
+    blocks.delete();
+    blocks.push_back(short_block(1, 340, 0, 2));
+    blocks.push_back(short_block(1, 340, 1, 2));
+    blocks[1].skip_gate = 1;
+    release_resident(blocks);
+    short_case("2-beat prepared retransmission and new data back to back on one descriptor", blocks);
+
+    // single beats, first and last together, each case on a lane of its own until all are written back
+    blocks.delete();
+    blocks.push_back(short_block(2, 370, 1, 1));
+    release_resident(blocks);
+    short_case("1-beat new data alone", blocks, 0);
+    wait_cycles(64);
+
+    blocks.delete();
+    for (int i = 0; i < 4; i++)
+      blocks.push_back(short_block(3, 371 + i, 1, 1));
+    release_resident(blocks);
+    short_case("1-beat new data back to back on 4 descriptors", blocks, 0);
+    wait_cycles(64);
+
+    blocks.delete();
+    blocks.push_back(short_block(0, 341, 0, 1));
+    blocks.push_back(short_block(0, 342, 0, 1));
+    blocks.push_back(short_block(0, 375, 1, 1));
+    release_resident(blocks);
+    short_case("1-beat prepared retransmissions of 2-beat blocks and 1-beat new data, back to back", blocks, 0);
+    short_settle("1-beat blocks");
+
+    blocks.delete();
+    blocks.push_back(short_block(1, 370, 0, 1));
+    release_resident(blocks);
+    short_case("1-beat prepared retransmission of a 1-beat block", blocks);
+
+    $display("INFO short blocks: worst beat %0d cycles, %0d cases above %0d", short_worst, short_cases_over,
+             SHORT_BOUND);
+  endtask
+
   // no message on its way and no block waiting, so that the bench knows what it holds
   function automatic bit round_slot_quiet(input int index);
     return pending_messages[index] == 0 && descriptors[index].user == null && descriptors[index].waiters_size() == 0 &&
@@ -3109,6 +3806,7 @@ module hsb_tb;
     for (int i = 0; i < 8; i++)
       streams[i] = seed_state(seed, 100 + i);
     memory_seed = 64'(seed) ^ 64'h5eed_0000_0000;
+    fakeram_256x128_writes::enabled = 1;
     hclk_offset = 0.1 + 0.001 * real'(random_below(streams[7], 1800));
     base_setting = 17'(1 + random_below(streams[7], 131071));
     $display("INFO test %s seed %0d clk %.3f ns hclk %.3f ns", test_name, seed, clk_period, hclk_period);
