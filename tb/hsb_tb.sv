@@ -342,6 +342,7 @@ module hsb_tb;
 
   // each lane's read bursts, and the data beats that wait for their prefetch buffer write
   localparam int FILL_BOUND = 6;
+  localparam int FILL_HORIZON = 64;
   localparam int CANCEL_BOUND = 64;
   logic [39:0] burst_addr [4][$];
   int burst_beats [4][$];
@@ -360,6 +361,11 @@ module hsb_tb;
   int fill_late = 0;
   int fill_faults = 0;
   int fill_histogram [16] = '{default: 0};
+
+  // cancelled walks, each of which the prefetcher may close with one data line of its own
+  hsb_tb_block close_entry [4][$];
+  longint close_after [4][$];
+  int closes_seen [4] = '{default: 0};
 
   // lines written before their block was complete, checked when it is
   logic [511:0] early_data [int][$];
@@ -641,6 +647,8 @@ module hsb_tb;
     hsb_tb_chain post;
     bit found;
     descriptor = descriptors[entry.descriptor];
+    if (entry.prepared)
+      allow_close(entry, entry.lane);
     foreach (entry.base[k]) begin
       post = (entry.held[k] || entry.held_acks > 0) ? null : entry.base[k];
       found = 0;
@@ -1258,9 +1266,9 @@ module hsb_tb;
     int line;
     int index;
     read_beats_outstanding[lane] += length;
-    if (read_beats_outstanding[lane] > 40)
-      report_error($sformatf("lane %0d has %0d read beats outstanding, more than 40", lane,
-                             read_beats_outstanding[lane]));
+    if (lane < 4 && burst_addr[lane].size() > 1)
+      report_error($sformatf("lane %0d issued a read burst at %h while %0d of its beats were still outstanding", lane,
+                             addr, read_beats_outstanding[lane] - length));
     if (addr[39:23] != base_setting)
       report_error($sformatf("lane %0d reads %h outside the page region of BASE %h", lane, addr, base_setting));
     page = int'(addr[22:11]);
@@ -1306,6 +1314,16 @@ module hsb_tb;
                                lane, int'(addr[22:11]), index, cycle - cancelled_entry[index].cancel_cycle));
       if (cycle <= cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
         block = cancelled_entry[index];
+    end
+    if (trace_model)
+      $display("TRACE cycle %0d: lane %0d reads %0d lines at page %0d line %0d, chain of block #%0d (descriptor %0d, %s), for %s",
+               cycle, lane, length, int'(addr[22:11]), int'(addr[10:6]), owner == null ? -1 : owner.serial, index,
+               owner == null ? "none" : owner.state == CHAIN_LIVE ? "live" : owner.state == CHAIN_FREE ? "free" : "maybe",
+               block == null ? "nothing" : block.name());
+    if (block != null) begin
+      block.lines_read += length;
+      if (owner.built)
+        block.walk_lines = owner.line_count;
     end
     burst_addr[lane].push_back(addr);
     burst_beats[lane].push_back(length);
@@ -1361,9 +1379,34 @@ module hsb_tb;
     return 0;
   endfunction
 
-  // lines of a cancelled block, or past the end of a block already taken, may be dropped unwritten
+  // lines past the end of a block already taken may be dropped unwritten, but the beats of a cancelled walk are
+  // written like any others
   function automatic bit fill_optional(input hsb_tb_block block);
-    return block != null && (block.cancelled || block.accepted == block.beats);
+    return block != null && !block.cancelled && block.accepted == block.beats;
+  endfunction
+
+  function automatic void allow_close(input hsb_tb_block entry, input int lane);
+    close_entry[lane].push_back(entry);
+    close_after[lane].push_back(cycle);
+  endfunction
+
+  // a write that matches no beat may close a walk cancelled on that lane before it
+  function automatic bit take_close(input int lane);
+    int open;
+    open = 0;
+    foreach (close_after[lane][i])
+      if (close_after[lane][i] < cycle)
+        open++;
+    if (closes_seen[lane] >= open)
+      return 0;
+    closes_seen[lane]++;
+    return 1;
+  endfunction
+
+  function automatic void pop_fill(input int lane, input int position);
+    fill_cycle[lane].delete(position);
+    fill_data[lane].delete(position);
+    fill_block[lane].delete(position);
   endfunction
 
   function automatic void fill_fault(input string message);
@@ -1444,23 +1487,17 @@ module hsb_tb;
       if (fill_data[lane][i] === line)
         match = i;
     if (match < 0) begin
-      fill_fault($sformatf("lane %0d wrote a prefetch buffer line at cycle %0d that matches none of its %0d data beats waiting",
-                           lane, cycle, fill_data[lane].size()));
-      return;
-    end
-    for (int i = 0; i < match; i++) begin
-      if (fill_optional(fill_block[lane][0]))
-        fill_dropped++;
+      if (take_close(lane))
+        $display("INFO cycle %0d: lane %0d closes a cancelled walk with a line of its own (%0d so far)", cycle, lane,
+                 closes_seen[lane]);
       else
-        fill_fault($sformatf("lane %0d skipped the data beat taken at the pins at cycle %0d%s", lane, fill_cycle[lane][0],
-                             fill_block[lane][0] == null ? "" : $sformatf(" for %s", fill_block[lane][0].name())));
-      void'(fill_cycle[lane].pop_front());
-      void'(fill_data[lane].pop_front());
-      void'(fill_block[lane].pop_front());
+        fill_fault($sformatf("lane %0d wrote a prefetch buffer line at cycle %0d that matches none of its %0d data beats waiting, with %0d of its %0d cancelled walks closed",
+                             lane, cycle, fill_data[lane].size(), closes_seen[lane], close_after[lane].size()));
+      return;
     end
 
     // the edge that takes the beat at the pins counts, as the first of the four stages of the plain path
-    latency = int'(cycle - fill_cycle[lane][0]) + 1;
+    latency = int'(cycle - fill_cycle[lane][match]) + 1;
     fill_lines++;
     fill_histogram[latency < 15 ? latency : 15]++;
     if (latency > fill_worst)
@@ -1468,26 +1505,53 @@ module hsb_tb;
     if (latency > FILL_BOUND) begin
       fill_late++;
       fill_fault($sformatf("lane %0d data beat taken at the pins at cycle %0d reached the prefetch buffer at cycle %0d, %0d cycles, above %0d",
-                           lane, fill_cycle[lane][0], cycle, latency, FILL_BOUND));
+                           lane, fill_cycle[lane][match], cycle, latency, FILL_BOUND));
     end
-    void'(fill_cycle[lane].pop_front());
-    void'(fill_data[lane].pop_front());
-    void'(fill_block[lane].pop_front());
+    pop_fill(lane, match);
   endfunction
 
-  always @(negedge clk)
-    take_fill_writes();
-
-  function automatic void check_fill_done();
+  // a beat still unwritten this long after the pins is never written
+  function automatic void expire_fill();
     for (int lane = 0; lane < 4; lane++)
+      while (fill_cycle[lane].size() > 0 && cycle - fill_cycle[lane][0] >= FILL_HORIZON) begin
+        if (fill_optional(fill_block[lane][0]))
+          fill_dropped++;
+        else
+          fill_fault($sformatf("lane %0d never wrote the data beat taken at the pins at cycle %0d%s", lane,
+                               fill_cycle[lane][0], fill_block[lane][0] == null ? "" :
+                               $sformatf(" for %s", fill_block[lane][0].name())));
+        pop_fill(lane, 0);
+      end
+  endfunction
+
+  always @(negedge clk) begin
+    take_fill_writes();
+    if (rst_n && core_ready_seen)
+      expire_fill();
+  end
+
+  // a walk cut between its first and its last read is closed by exactly one line of the prefetcher's own
+  function automatic void check_fill_done();
+    int cut;
+    for (int lane = 0; lane < 4; lane++) begin
       while (fill_cycle[lane].size() > 0) begin
         if (!fill_optional(fill_block[lane][0]))
           fill_fault($sformatf("lane %0d never wrote the data beat taken at the pins at cycle %0d", lane,
                                fill_cycle[lane][0]));
-        void'(fill_cycle[lane].pop_front());
-        void'(fill_data[lane].pop_front());
-        void'(fill_block[lane].pop_front());
+        pop_fill(lane, 0);
       end
+      cut = 0;
+      foreach (close_entry[lane][i])
+        if (close_entry[lane][i].cancelled && close_entry[lane][i].lines_read > 0 &&
+            close_entry[lane][i].lines_read < close_entry[lane][i].walk_lines)
+          cut++;
+      if (closes_seen[lane] < cut)
+        fill_fault($sformatf("lane %0d closed %0d cancelled walks with a line of its own, but %0d of them were cut after their first read",
+                             lane, closes_seen[lane], cut));
+      if (close_after[lane].size() > 0)
+        $display("INFO lane %0d: %0d walks cancelled, %0d cut after their first read, %0d closed by a line of its own",
+                 lane, close_after[lane].size(), cut, closes_seen[lane]);
+    end
   endfunction
 
   function automatic void report_fill();
@@ -1742,6 +1806,9 @@ module hsb_tb;
       fill_cycle[lane].delete();
       fill_data[lane].delete();
       fill_block[lane].delete();
+      close_entry[lane].delete();
+      close_after[lane].delete();
+      closes_seen[lane] = 0;
       writes_outstanding[lane] = 0;
       lane_write_count[lane] = 0;
       lane_response_count[lane] = 0;
