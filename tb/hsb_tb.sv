@@ -25,6 +25,10 @@ module hsb_tb;
 
   // an ACK this close to a block start may still be in flight when the lane reads the descriptor
   localparam int RACE_WINDOW = 64;
+
+  // the tie between a cancel and a first beat is taken inside the lane, so an ACK and a first beat this close at
+  // the ports may go either way
+  localparam int TIE_WINDOW = 16;
   localparam int RESET_SETTLE = 8;
   localparam real AHB_HOLD = 0.1;
 
@@ -281,6 +285,7 @@ module hsb_tb;
   hsb_tb_descriptor descriptors [DESCRIPTOR_COUNT];
   hsb_tb_chain page_owner [TOTAL_PAGES];
   int pending_messages [DESCRIPTOR_COUNT];
+  int pending_acks [DESCRIPTOR_COUNT];
   bit claimed [DESCRIPTOR_COUNT];
   int live_page_total = 0;
   int maybe_page_total = 0;
@@ -354,6 +359,8 @@ module hsb_tb;
   hsb_tb_block fill_block [4][$];
   longint last_read_beat [int];
   int read_beats_seen [int];
+  longint read_request_cycle [int][$];
+  int read_request_lane [int][$];
   hsb_tb_block cancelled_entry [DESCRIPTOR_COUNT];
   int fill_worst = 0;
   int fill_lines = 0;
@@ -399,6 +406,8 @@ module hsb_tb;
       page_owner[i] = null;
     foreach (pending_messages[i])
       pending_messages[i] = 0;
+    foreach (pending_acks[i])
+      pending_acks[i] = 0;
     foreach (claimed[i])
       claimed[i] = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -550,7 +559,7 @@ module hsb_tb;
     block.held.delete();
     foreach (descriptor.alternatives[i])
       add_candidate(block, descriptor.alternatives[i], 0);
-    if (cycle - descriptor.ack_cycle < RACE_WINDOW) begin
+    if (!block.new_data && cycle - descriptor.ack_cycle < RACE_WINDOW) begin
       foreach (descriptor.before_ack[i])
         add_candidate(block, descriptor.before_ack[i], 1);
       block.raced = 1;
@@ -672,6 +681,8 @@ module hsb_tb;
     cancelled_entry[entry.descriptor] = entry;
     if (descriptor.user == entry)
       descriptor.user = null;
+    if (descriptor.held_prepare == entry)
+      descriptor.held_prepare = null;
   endfunction
 
   // an ACK removes a prepared block that has not started, and is then served
@@ -686,10 +697,37 @@ module hsb_tb;
     $display("INFO cycle %0d: ACK for descriptor %0d cancels its prepared block on lane %0d", cycle, entry.descriptor,
              entry.lane);
     undo_prepare(entry);
+    entry.cancel_by_ack = 1;
     forward_waiting(entry.lane);
   endfunction
 
-  // a PREPARE held for a full lane queue goes on when the queue has room, with the ACKs held behind it
+  // a PREPARE that an ACK finds still held in the page manager is never forwarded
+  function automatic void drop_prepare(input hsb_tb_block entry);
+    int position;
+    position = -1;
+    foreach (prepare_waiting[entry.lane][i])
+      if (prepare_waiting[entry.lane][i] == entry)
+        position = i;
+    if (position >= 0)
+      prepare_waiting[entry.lane].delete(position);
+    position = -1;
+    foreach (prepared[entry.lane][i])
+      if (prepared[entry.lane][i] == entry)
+        position = i;
+    if (position >= 0)
+      prepared[entry.lane].delete(position);
+    $display("INFO cycle %0d: ACK for descriptor %0d drops its PREPARE for lane %0d, held %s", cycle, entry.descriptor,
+             entry.lane, entry.prepare_held ? "for room in the lane queue" : "until the release of the block before it");
+    entry.prepared = 0;
+    entry.prepare_held = 0;
+    entry.prepare_pm_held = 0;
+    undo_prepare(entry);
+    entry.cancel_by_ack = 1;
+    entry.dropped = 1;
+    forward_waiting(entry.lane);
+  endfunction
+
+  // a PREPARE held for a full lane queue goes on when the queue has room
   function automatic void forward_waiting(input int lane);
     hsb_tb_block block;
     while (prepare_waiting[lane].size() > 0 && prepared[lane].size() < 4) begin
@@ -698,9 +736,6 @@ module hsb_tb;
       block.prepared = 1;
       block.prepare_cycle = cycle;
       prepared[lane].push_back(block);
-      repeat (block.acks_behind)
-        on_ack(block.descriptor);
-      block.acks_behind = 0;
     end
   endfunction
 
@@ -728,6 +763,14 @@ module hsb_tb;
     descriptor = descriptors[block.descriptor];
     block.width_max = width_setting;
     writing[block.lane].push_back(block);
+    if (!block.new_data && descriptor.acknowledged && pending_acks[block.descriptor] == 0 &&
+        cycle - descriptor.ack_taken >= RACE_WINDOW)
+      report_error($sformatf("bench started %s %0d cycles after the ACK for its descriptor", block.name(),
+                             cycle - descriptor.ack_taken));
+    if (block.new_data)
+      descriptor.acknowledged = 0;
+    descriptor.writer = block;
+    cancelled_entry[block.descriptor] = null;
 
     if (!block.new_data) begin
       position = -1;
@@ -738,6 +781,10 @@ module hsb_tb;
         repeat (position)
           cancel_prepared(prepared[block.lane].pop_front());
         entry = prepared[block.lane].pop_front();
+
+        // the lane then reads and walks the chain itself, and may cut the walk of its own entry as well
+        if (position > 0)
+          allow_close(entry, block.lane);
         if (entry != block) begin
           block.prepared = 1;
           block.base = entry.base;
@@ -765,26 +812,36 @@ module hsb_tb;
   endfunction
 
   // messages
+  // an ACK cancels D on every lane and drops a PREPARE for D still held, and is then served or held itself
   function automatic void on_ack(input int index);
     hsb_tb_descriptor descriptor;
     hsb_tb_block block;
     bit cancelled;
+    bit tie;
     int count;
     descriptor = descriptors[index];
+    descriptor.ack_taken = cycle;
     block = descriptor.user;
-    if (block != null && block.prepare_held) begin
-      block.acks_behind++;
-      return;
+    if (block != null && (block.prepare_held || block.prepare_pm_held)) begin
+      drop_prepare(block);
+      block = null;
     end
     cancelled = block != null && block.prepared && block.first_accept < 0;
+    tie = block != null && block.prepared && block.first_accept >= 0 && block.first_out < 0 &&
+          cycle - block.first_accept < TIE_WINDOW;
     if (cancelled) begin
       cancel_on_ack(block);
       block = null;
     end
     if (block != null) begin
-      if (block.acquired) begin
+      if (block.acquired && !tie) begin
         block.held_acks++;
       end else begin
+        if (tie) begin
+          $display("INFO cycle %0d: ACK for descriptor %0d meets the first beat of %s, taken at cycle %0d", cycle,
+                   index, block.name(), block.first_accept);
+          allow_close(block, block.lane);
+        end
         count = block.base.size();
         for (int k = 0; k < count; k++)
           if (!block.held[k])
@@ -849,6 +906,11 @@ module hsb_tb;
     block.prepare_cycle = cycle;
     descriptor.user = block;
     descriptor.last_lane = lane;
+    cancelled_entry[index] = null;
+    if (descriptor.writer != null && descriptor.writer.finalized && !descriptor.writer.released) begin
+      block.prepare_pm_held = 1;
+      descriptor.held_prepare = block;
+    end
     form_candidates(block, descriptor);
     if (prepared[lane].size() >= 4) begin
       block.prepare_held = 1;
@@ -868,6 +930,8 @@ module hsb_tb;
                descriptors[index].user == null ? "nothing" : descriptors[index].user.name());
     if (pending_messages[index] > 0)
       pending_messages[index]--;
+    if (int'(message[31:28]) == MSG_ACK && pending_acks[index] > 0)
+      pending_acks[index]--;
     case (int'(message[31:28]))
       MSG_ACK: on_ack(index);
       MSG_NACK: ;
@@ -889,8 +953,13 @@ module hsb_tb;
     message[11:0] = 12'(index);
     message_queue.push_back(message);
     message_block.push_back(block);
-    if (index >= 0 && index < DESCRIPTOR_COUNT)
+    if (index >= 0 && index < DESCRIPTOR_COUNT) begin
       pending_messages[index]++;
+      if (kind == MSG_ACK) begin
+        pending_acks[index]++;
+        descriptors[index].acknowledged = 1;
+      end
+    end
   endfunction
 
   // decoder side
@@ -1094,6 +1163,10 @@ module hsb_tb;
     block.released = 1;
     outstanding_blocks--;
     descriptor = descriptors[block.descriptor];
+    if (descriptor.writer == block && descriptor.held_prepare != null) begin
+      descriptor.held_prepare.prepare_pm_held = 0;
+      descriptor.held_prepare = null;
+    end
     if (block.predicted_stored) begin
       check_chain_complete(block);
       inflight_reservations--;
@@ -1307,9 +1380,13 @@ module hsb_tb;
       block = descriptors[index].user;
 
     // a read of a cancelled prefetch may pass the cancel on its way, but the chain that an ACK freed is never read
-    // once the cancel has had time to reach the lane
+    // once the cancel has had time to reach the lane, and a dropped PREPARE never reaches it
     if (block == null && index >= 0 && cancelled_entry[index] != null && cancelled_entry[index].lane == lane) begin
-      if (owner.state == CHAIN_FREE && cycle > cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
+      if (cancelled_entry[index].dropped)
+        report_error($sformatf("lane %0d reads page %0d of the chain of descriptor %0d, whose PREPARE the ACK at cycle %0d dropped",
+                               lane, int'(addr[22:11]), index, cancelled_entry[index].cancel_cycle));
+      else if (cancelled_entry[index].cancel_by_ack && owner.state == CHAIN_FREE &&
+               cycle > cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
         report_error($sformatf("lane %0d reads page %0d of the chain of descriptor %0d %0d cycles after the ACK that cancelled its prefetch",
                                lane, int'(addr[22:11]), index, cycle - cancelled_entry[index].cancel_cycle));
       if (cycle <= cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
@@ -1324,6 +1401,10 @@ module hsb_tb;
       block.lines_read += length;
       if (owner.built)
         block.walk_lines = owner.line_count;
+    end
+    if (index >= 0) begin
+      read_request_cycle[index].push_back(cycle);
+      read_request_lane[index].push_back(lane);
     end
     burst_addr[lane].push_back(addr);
     burst_beats[lane].push_back(length);
@@ -1729,6 +1810,10 @@ module hsb_tb;
       return 0;
     if (descriptor.waiters_size() > 0)
       return 0;
+    if (block.new_data && pending_acks[block.descriptor] > 0)
+      return 0;
+    if (block.prepare_pm_held)
+      return 0;
     if (!block.race_ok && cycle - descriptor.ack_cycle < RACE_WINDOW)
       return 0;
     if (block.prepare_sent && !block.race_ok && !block.cancelled &&
@@ -1823,6 +1908,8 @@ module hsb_tb;
       page_owner[i] = null;
     foreach (pending_messages[i])
       pending_messages[i] = 0;
+    foreach (pending_acks[i])
+      pending_acks[i] = 0;
     foreach (claimed[i])
       claimed[i] = 0;
     live_page_total = 0;
@@ -1847,6 +1934,8 @@ module hsb_tb;
     early_line.delete();
     last_read_beat.delete();
     read_beats_seen.delete();
+    read_request_cycle.delete();
+    read_request_lane.delete();
     foreach (cancelled_entry[i])
       cancelled_entry[i] = null;
     fakeram_256x128_writes::paths.delete();
@@ -2062,7 +2151,12 @@ module hsb_tb;
     return block;
   endfunction
 
+  // the MAC sends no retransmission of a block it has acknowledged
   function automatic void queue_block(input hsb_tb_block block);
+    if (!block.lone && !block.new_data && descriptors[block.descriptor].acknowledged)
+      report_error($sformatf("bench queued %s after the ACK for its descriptor", block.name()));
+    if (!block.lone && block.new_data)
+      descriptors[block.descriptor].acknowledged = 0;
     lane_queue[block.lane].push_back(block);
     outstanding_blocks++;
   endfunction
@@ -2268,11 +2362,13 @@ module hsb_tb;
     $finish;
   endtask
 
-  // every descriptor of the random pool is retransmitted once, then ACKed
+  // every descriptor of the random pool that was not acknowledged is retransmitted once, then all are ACKed
   task automatic sweep_pool();
     hsb_tb_chain chain;
     int beats;
     for (int i = traffic_first; i < traffic_first + traffic_count; i++) begin
+      if (descriptors[i].acknowledged)
+        continue;
       while (outstanding_blocks >= 8)
         @(negedge clk);
       chain = descriptors[i].chain();
@@ -2285,7 +2381,8 @@ module hsb_tb;
     drain();
   endtask
 
-  // a retransmission tells which of two possible contents a descriptor holds
+  // a retransmission tells which of two possible contents a descriptor holds, and an acknowledged one is ACKed
+  // again, which frees either
   task automatic resolve_ambiguous();
     hsb_tb_block block;
     int beats;
@@ -2293,6 +2390,11 @@ module hsb_tb;
     lane = 0;
     foreach (descriptors[i])
       if (descriptors[i].ambiguous()) begin
+        if (descriptors[i].acknowledged) begin
+          send_ack(i);
+          $display("INFO descriptor %0d has two possible contents, both freed by another ACK", i);
+          continue;
+        end
         beats = 2;
         foreach (descriptors[i].alternatives[k])
           if (descriptors[i].alternatives[k] != null)
@@ -2302,7 +2404,6 @@ module hsb_tb;
         lane = (lane + 1) % 4;
       end
   endtask
-
 
   function automatic int pick_descriptor();
     int index;
@@ -2333,7 +2434,7 @@ module hsb_tb;
       if (index < 0)
         continue;
       beats = 2 * (traffic_min_beats / 2 + stream_below(7, (traffic_max_beats - traffic_min_beats) / 2 + 1));
-      retransmit = stream_below(7, 100) < traffic_retransmit_percent;
+      retransmit = stream_below(7, 100) < traffic_retransmit_percent && !descriptors[index].acknowledged;
       block = make_block(lane, index, !retransmit, beats, traffic_profile);
       block.ack_when_final = stream_below(7, 100) < traffic_ack_percent;
       block.nack_when_final = !block.ack_when_final && stream_below(7, 100) < 20;
@@ -2666,8 +2767,8 @@ module hsb_tb;
   endtask
 
   task automatic test_ack_race();
-    hsb_tb_block block [6];
-    hsb_tb_block second [6];
+    hsb_tb_block block [7];
+    hsb_tb_block phantom;
     int gap;
 
     memory_latency_min = 8;
@@ -2676,8 +2777,10 @@ module hsb_tb;
     power_on();
     start_core(1);
 
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 7; i++)
       void'(send_block(i % 4, 10 + i, 1, 1584, PROFILE_LARGE));
+    for (int i = 0; i < 2 * TIE_OFFSETS; i++)
+      void'(send_block(i % 4, 40 + i, 1, 32, PROFILE_MIXED));
     drain();
     if (!$test$plusargs("no_fill"))
       fill_pages(200, DESCRIPTOR_COUNT - 1, 120);
@@ -2695,26 +2798,27 @@ module hsb_tb;
     traffic_on = 1;
     traffic_used = 1;
 
-    // ACK right after PREPARE, racing the descriptor read
-    block[0] = make_block(0, 10, 0, 1584, PROFILE_LARGE);
-    send_prepare(block[0]);
-    while (!block[0].prepared)
+    // ACK right after PREPARE, racing the descriptor read, and new data on the descriptor as soon as the ACK is
+    // taken, which the lane takes as if the descriptor had never been prepared
+    phantom = send_prepare_only(0, 10);
+    while (!phantom.prepared)
       @(negedge clk);
     gap = stream_below(7, 24);
     wait_cycles(gap);
     send_ack(10);
-    block[0].not_before = cycle + 300;
+    block[0] = make_block(0, 10, 1, 1584, PROFILE_LARGE);
+    block[0].race_ok = 1;
     queue_block(block[0]);
     $display("INFO ACK for descriptor 10 sent %0d cycles after its PREPARE", gap);
 
-    // ACK while the prefetcher walks the chain
-    block[1] = make_block(1, 11, 0, 1584, PROFILE_LARGE);
-    send_prepare(block[1]);
-    while (!block[1].acquired)
+    // ACK while the prefetcher walks the chain, and new data again
+    phantom = send_prepare_only(1, 11);
+    while (!phantom.acquired)
       @(negedge clk);
     wait_cycles(60);
     send_ack(11);
-    block[1].not_before = cycle + 100;
+    block[1] = make_block(1, 11, 1, 1584, PROFILE_LARGE);
+    block[1].race_ok = 1;
     queue_block(block[1]);
 
     // ACK during the combine, and during the write-back tail
@@ -2740,19 +2844,82 @@ module hsb_tb;
       @(negedge clk);
     send_ack(15);
 
-    for (int i = 0; i < 6; i++)
+    // ACK at the ports together with the first beat of a prepared retransmission whose lines are resident:
+    // either the block or the cancel wins, and the combined LLRs tell which
+    wait_final(block[2]);
+    block[6] = make_block(0, 16, 0, 1584, PROFILE_LARGE);
+    block[6].ack_when_accepted = 1;
+    block[6].not_before = cycle + 400;
+    send_prepare(block[6]);
+    queue_block(block[6]);
+
+    for (int i = 0; i < 7; i++)
       wait_final(block[i]);
     traffic_blocks = 0;
     traffic_on = 0;
     drain();
 
-    // each descriptor is now empty, or holds the retransmission if its ACK came before the read
-    for (int i = 0; i < 6; i++)
-      second[i] = send_block(i % 4, 10 + i, 0, 1584, PROFILE_LARGE);
-    for (int i = 0; i < 6; i++)
-      wait_final(second[i]);
-    for (int i = 0; i < 6; i++)
+    tie_sweep(0, 40);
+    tie_sweep(3, 40 + TIE_OFFSETS);
+
+    // each descriptor is empty now, or holds the block of its race that came after the ACK, which the count of
+    // duplicate ACKs tells
+    for (int i = 0; i < 7; i++)
       send_ack(10 + i);
+    for (int i = 0; i < 2 * TIE_OFFSETS; i++)
+      send_ack(40 + i);
+  endtask
+
+  // ACK and first beat of a prepared retransmission at the ports from 8 cycles apart to 1 the other way: the
+  // block wins from some offset on and the cancel below it
+  localparam int TIE_OFFSETS = 10;
+
+  task automatic tie_sweep(input int lane, input int first_index);
+    hsb_tb_block block;
+    longint start;
+    int offset [TIE_OFFSETS];
+    bit won [TIE_OFFSETS];
+    int index;
+    int lowest_won;
+    int highest_lost;
+    lowest_won = 1000;
+    highest_lost = -1000;
+    for (int k = 0; k < TIE_OFFSETS; k++) begin
+      index = first_index + k;
+      block = make_block(lane, index, 0, 32, PROFILE_MIXED);
+      block.race_ok = 1;
+      block.not_before = cycle + 1000000;
+      send_prepare(block);
+      queue_block(block);
+      while (!block.prepared)
+        @(negedge clk);
+      wait_read_beats(index, descriptors[index].chain().line_count);
+      wait_cycles(40);
+
+      // the first beat is taken at the rising edge after start, an ACK queued at a falling edge two rising edges on
+      start = cycle + 12;
+      block.not_before = start;
+      while (cycle < start + k - TIE_OFFSETS + 1)
+        @(negedge clk);
+      send_ack(index);
+      wait_final(block);
+      drain();
+      offset[k] = int'(descriptors[index].ack_taken - block.first_accept);
+      if (block.base.size() != 1)
+        report_error($sformatf("%s: bench cannot tell whether its block or its cancel won", block.name()));
+      won[k] = block.base.size() > 0 && block.base[0] != null;
+      if (won[k] && offset[k] < lowest_won)
+        lowest_won = offset[k];
+      if (!won[k] && offset[k] > highest_lost)
+        highest_lost = offset[k];
+      $display("INFO lane %0d: ACK taken %0d cycles after the first beat of %s, the %s wins", lane, offset[k],
+               block.name(), won[k] ? "block" : "cancel");
+    end
+    if (highest_lost >= lowest_won)
+      report_error($sformatf("lane %0d: the block won with the ACK %0d cycles after its first beat and lost with it %0d cycles after",
+                             lane, lowest_won, highest_lost));
+    $display("INFO lane %0d: the block wins from an ACK %0d cycles after its first beat, the cancel up to %0d", lane,
+             lowest_won, highest_lost);
   endtask
 
   task automatic test_core_reset();
@@ -3009,14 +3176,17 @@ module hsb_tb;
         void'(send_block((2 * sram + half) % 4, 512 * sram + 100 + half, 0, 2, PROFILE_MIXED));
     drain();
 
-    // ACK a run of descriptors, retransmit each of them into the freed pages, and ACK them again
+    // ACK a run of descriptors, write new data on each of them into the freed pages, and ACK them again
     for (int i = 100; i < 400; i++)
       send_ack(i);
     drain();
     check_registers(1);
     for (int chunk = 100; chunk < 400; chunk += 100) begin
-      for (int i = chunk; i < chunk + 100; i++)
-        void'(send_block(i % 4, i, 0, 2, PROFILE_MIXED));
+      for (int i = chunk; i < chunk + 100; i++) begin
+        while (outstanding_blocks >= 8)
+          @(negedge clk);
+        void'(send_block(i % 4, i, 1, 2, PROFILE_MIXED));
+      end
       drain();
       for (int i = chunk; i < chunk + 100; i++)
         send_ack(i);
@@ -3154,44 +3324,67 @@ module hsb_tb;
                              ahb_list_cycle[0], expected));
   endtask
 
-  // STATUS is read only after the deadline, so that whatever cycle the core samples it in, the chain is due back
+  // the page manager's own count, on which the specification bounds the cancel
+  wire [12:0] free_pages_probe = dut.u_page_manager.stat_free_pages;
+
+  // a STATUS read samples the core only once its request has crossed the synchronizer, so a read whose address
+  // phase comes this long after the deadline can show a later count but never an earlier one
   localparam int REGISTER_LAG = 4;
 
-  // reads that the lane issued before it took the cancel are all in within the bound, and the bound runs again
-  // from their last beat
-  task automatic expect_freed(input int index, input longint start, input string label);
+  // the chain of an ACKed descriptor is on the free list within the bound of the later of the ACK at the message
+  // port and the last R beat of the burst outstanding when the cancel reaches the lane, which is the only burst
+  // that may start after the ACK
+  task automatic expect_freed(input int index, input int lane, input longint start, input string label);
     logic [31:0] data;
     longint deadline;
-    longint seen;
+    longint last_beat;
+    longint freed;
     int expected;
+    int after_ack;
     expected = TOTAL_PAGES - live_page_total;
-    seen = -1;
-    while (cycle < start + CANCEL_BOUND) begin
-      register_read(REG_STATUS, data);
-      if (seen < 0 && int'(data[28:16]) == expected)
-        seen = ahb_list_cycle[0];
-    end
-    while (descriptor_reads_pending(index))
+    if (maybe_page_total != 0)
+      report_error($sformatf("%s: bench cannot tell the free pages, %0d pages may be free", label, maybe_page_total));
+    freed = -1;
+    deadline = start + CANCEL_BOUND;
+    do begin
       @(negedge clk);
-    deadline = start;
-    if (last_read_beat.exists(index) && last_read_beat[index] > deadline)
-      deadline = last_read_beat[index];
-    deadline += CANCEL_BOUND;
-    while (cycle < deadline + REGISTER_LAG) begin
-      register_read(REG_STATUS, data);
-      if (seen < 0 && int'(data[28:16]) == expected)
-        seen = ahb_list_cycle[0];
+      if (last_read_beat.exists(index) && last_read_beat[index] + CANCEL_BOUND > deadline)
+        deadline = last_read_beat[index] + CANCEL_BOUND;
+      if (free_pages_probe == expected && freed < 0)
+        freed = cycle;
+      else if (free_pages_probe != expected)
+        freed = -1;
+    end while (cycle < deadline || descriptor_reads_pending(index));
+
+    after_ack = 0;
+    if (read_request_cycle.exists(index))
+      foreach (read_request_cycle[index][i])
+        if (read_request_cycle[index][i] > start) begin
+          after_ack++;
+          if (read_request_lane[index][i] != lane)
+            report_error($sformatf("%s: lane %0d reads the chain of descriptor %0d at cycle %0d, after its ACK", label,
+                                   read_request_lane[index][i], index, read_request_cycle[index][i]));
+        end
+    if (after_ack > 1)
+      report_error($sformatf("%s: lane %0d issued %0d read bursts for descriptor %0d after the ACK at cycle %0d, where the cancel leaves one at most",
+                             label, lane, after_ack, index, start));
+    last_beat = last_read_beat.exists(index) && last_read_beat[index] > start ? last_read_beat[index] : start;
+    $display("INFO %s: ACK at cycle %0d, last R beat at cycle %0d, chain free at cycle %0d, %0d cycles after the later",
+             label, start, last_beat, freed, freed - last_beat);
+    if (free_pages_probe != expected) begin
+      report_error($sformatf("%s: stat_free_pages of the page manager %0d at cycle %0d, expected %0d: the chain of descriptor %0d is not free %0d cycles after cycle %0d",
+                             label, free_pages_probe, cycle, expected, index, CANCEL_BOUND, last_beat));
+      while (free_pages_probe != expected && cycle < deadline + 4000)
+        @(negedge clk);
+      $display("INFO %s: stat_free_pages reaches %0d at cycle %0d", label, expected, cycle);
     end
+
+    while (cycle < deadline + REGISTER_LAG)
+      @(negedge clk);
     register_read(REG_STATUS, data);
-    if (seen < 0 && int'(data[28:16]) == expected)
-      seen = ahb_list_cycle[0];
-    $display("INFO %s: ACK at cycle %0d, last R beat of its reads at cycle %0d, free pages right in the read at cycle %0d",
-             label, start, last_read_beat.exists(index) && last_read_beat[index] > start ? last_read_beat[index] : -1,
-             seen);
     if (int'(data[28:16]) != expected)
-      report_error($sformatf("%s: STATUS.free_pages %0d at cycle %0d, expected %0d: the chain of descriptor %0d is not free %0d cycles after cycle %0d",
-                             label, data[28:16], ahb_list_cycle[0], expected, index, CANCEL_BOUND,
-                             deadline - CANCEL_BOUND));
+      report_error($sformatf("%s: STATUS.free_pages %0d in the read at cycle %0d, expected %0d", label, data[28:16],
+                             ahb_list_cycle[0], expected));
   endtask
 
   // an ACK cancels a prepared block that has not started, and frees its chain
@@ -3212,19 +3405,19 @@ module hsb_tb;
     wait_read_beats(200, 8);
     send_ack(200);
     wait_messages(200);
-    expect_freed(200, descriptors[200].ack_cycle, "cancel during the prefetch on lane 0");
+    expect_freed(200, 0, descriptors[200].ack_taken, "cancel during the prefetch on lane 0");
     block = make_block(0, 201, 0, lengths[1], PROFILE_MIXED);
     send_prepare(block);
     queue_block(block);
-    wait_final(block);
+    drain();
 
     // right behind the PREPARE, while the first request may still be outstanding
     phantom = send_prepare_only(1, 202);
     send_ack(202);
     wait_messages(202);
-    expect_freed(202, descriptors[202].ack_cycle, "cancel right behind the PREPARE on lane 1");
-    block = send_block(1, 203, 0, lengths[3], PROFILE_MIXED);
-    wait_final(block);
+    expect_freed(202, 1, descriptors[202].ack_taken, "cancel right behind the PREPARE on lane 1");
+    void'(send_block(1, 203, 0, lengths[3], PROFILE_MIXED));
+    drain();
 
     // prepared on another lane than the one whose prefetch goes on
     other = make_block(2, 205, 0, lengths[5], PROFILE_MIXED);
@@ -3234,11 +3427,10 @@ module hsb_tb;
     wait_read_beats(204, 8);
     send_ack(204);
     wait_messages(204);
-    expect_freed(204, descriptors[204].ack_cycle, "cancel on lane 3 beside a prefetch on lane 2");
+    expect_freed(204, 3, descriptors[204].ack_taken, "cancel on lane 3 beside a prefetch on lane 2");
     queue_block(other);
-    block = send_block(3, 217, 1, 100, PROFILE_MIXED);
-    wait_final(other);
-    wait_final(block);
+    void'(send_block(3, 217, 1, 100, PROFILE_MIXED));
+    drain();
 
     // after the first beat the cancel is ignored, and the ACK frees the new chain after the release
     block = make_block(0, 206, 0, lengths[6], PROFILE_MIXED);
@@ -3251,7 +3443,8 @@ module hsb_tb;
     drain();
     expect_free_pages("ACK after the first beat of descriptor 206");
 
-    // a full lane queue holds the PREPARE and its ACK, until an ACK for the head makes room
+    // a full lane queue: the ACK drops the PREPARE that waits for room, so it is served at once, and an ACK for
+    // the head of the queue cancels it
     for (int i = 0; i < 4; i++) begin
       queued[i] = make_block(1, 207 + i, 0, lengths[7 + i], PROFILE_MIXED);
       send_prepare(queued[i]);
@@ -3263,16 +3456,17 @@ module hsb_tb;
     phantom = send_prepare_only(1, 211);
     send_ack(211);
     wait_messages(211);
-    wait_cycles(200);
-    expect_free_pages("ACK held behind the PREPARE of descriptor 211");
+    if (!phantom.dropped)
+      report_error("the PREPARE of descriptor 211 did not wait for room on lane 1");
+    expect_freed(211, 1, descriptors[211].ack_taken, "ACK that drops the PREPARE of descriptor 211 waiting on lane 1");
     send_ack(207);
     wait_messages(207);
-    expect_freed(211, descriptors[207].ack_cycle, "cancel of descriptor 211 once its PREPARE has room on lane 1");
+    expect_freed(207, 1, descriptors[207].ack_taken, "cancel of descriptor 207 at the head of a full queue on lane 1");
     for (int i = 1; i < 4; i++)
       queue_block(queued[i]);
     drain();
 
-    // the same, with the room made by the block at the head
+    // the same, with the blocks of the full queue coming after the ACK
     for (int i = 0; i < 4; i++) begin
       queued[i] = make_block(2, 212 + i, 0, lengths[12 + i], PROFILE_MIXED);
       send_prepare(queued[i]);
@@ -3284,18 +3478,33 @@ module hsb_tb;
     phantom = send_prepare_only(2, 216);
     send_ack(216);
     wait_messages(216);
+    if (!phantom.dropped)
+      report_error("the PREPARE of descriptor 216 did not wait for room on lane 2");
+    expect_freed(216, 2, descriptors[216].ack_taken, "ACK that drops the PREPARE of descriptor 216 waiting on lane 2");
     for (int i = 0; i < 4; i++)
       queue_block(queued[i]);
     drain();
     check_registers(1);
 
-    // the cancelled descriptors hold no chain any more
-    void'(send_block(0, 200, 0, lengths[0], PROFILE_MIXED));
-    void'(send_block(1, 202, 0, lengths[2], PROFILE_MIXED));
-    void'(send_block(3, 204, 0, lengths[4], PROFILE_MIXED));
-    void'(send_block(1, 211, 0, lengths[11], PROFILE_MIXED));
-    void'(send_block(2, 216, 0, lengths[16], PROFILE_MIXED));
-    void'(send_block(0, 206, 0, lengths[6], PROFILE_MIXED));
+    // a PREPARE held in the page manager until the block before it is released, with the ACK behind it: the
+    // PREPARE is dropped and the ACK frees the new chain at the release
+    memory_latency_min = 150;
+    memory_latency_max = 200;
+    block = send_block(3, 218, 1, 300, PROFILE_MIXED);
+    wait_final(block);
+    phantom = send_prepare_only(0, 218);
+    send_ack(218);
+    wait_messages(218);
+    if (!phantom.dropped)
+      report_error("the PREPARE of descriptor 218 did not wait for the release of the block before it");
+    drain();
+    memory_latency_min = 8;
+    memory_latency_max = 50;
+    expect_free_pages("ACK that drops the PREPARE of descriptor 218 held until the release");
+
+    // every descriptor ACKed, where those ACKed before hold no chain any more and count as duplicates
+    for (int i = 200; i <= 218; i++)
+      send_ack(i);
     drain();
   endtask
 
@@ -3324,12 +3533,13 @@ module hsb_tb;
     void'(send_block(1, 50, 0, 500, PROFILE_MIXED));
     drain();
 
-    // ACK just before the new data: either order is allowed
+    // new data as soon as the ACK before it has been taken: the ACK frees the old chain and the new one stays
     send_ack(51);
     block = make_block(1, 51, 1, 300, PROFILE_MIXED);
     block.race_ok = 1;
     queue_block(block);
     drain();
+    check_registers(1);
 
     // ACK that has taken effect before the new data
     register_read(REG_STATUS, data);
@@ -3343,13 +3553,13 @@ module hsb_tb;
     void'(send_block(3, 52, 0, 200, PROFILE_MIXED));
     drain();
 
-    // ACK during the combine of new data: both chains are freed
+    // ACK during the combine of new data: both chains are freed, so another ACK is a duplicate
     block = make_block(3, 53, 1, 600, PROFILE_MIXED);
     block.ack_when_first_out = 1;
     queue_block(block);
     drain();
     check_registers(1);
-    void'(send_block(0, 53, 0, 100, PROFILE_MIXED));
+    send_ack(53);
 
     // ACKs during the long write-back tails of two blocks of one lane, new data on descriptors that hold chains
     void'(send_block(1, 56, 1, 40, PROFILE_MIXED));
@@ -3373,8 +3583,8 @@ module hsb_tb;
     memory_ready_percent = 100;
     decoder_ready_percent = 100;
     check_registers(1);
-    void'(send_block(3, 56, 0, 40, PROFILE_MIXED));
-    void'(send_block(0, 57, 0, 40, PROFILE_MIXED));
+    send_ack(56);
+    send_ack(57);
     drain();
 
     // new data on the two descriptors of one word at once
@@ -3475,8 +3685,13 @@ module hsb_tb;
     send_ack(63);
     send_ack(64);
     drain();
+    check_registers(1);
+    void'(send_block(3, 65, 0, 120, PROFILE_MIXED));
+    for (int i = 0; i < 3; i++)
+      void'(send_block(i, 62 + i, 1, 120, PROFILE_MIXED));
+    drain();
     for (int i = 0; i < 4; i++)
-      void'(send_block(i, 62 + i, 0, 120, PROFILE_MIXED));
+      void'(send_block(i, 62 + (i ^ 1), 0, 120, PROFILE_MIXED));
     drain();
 
     // an ACK for a busy descriptor at either end of the table waits for the release and frees the new chain, also
@@ -3504,7 +3719,8 @@ module hsb_tb;
       for (int i = 0; i < 12; i++)
         queue_block(queued[i]);
       drain();
-      void'(send_block(2, target, 0, 64, PROFILE_MIXED));
+      check_registers(1);
+      send_ack(target);
       drain();
     end
 
@@ -3590,7 +3806,7 @@ module hsb_tb;
         for (int attempt = 0; attempt < 24 && used.size() < count; attempt++) begin
           slot = stream_below(7, ROUND_POOL_SIZE);
           if (!(slot inside {used}) && last[lane][slot].released &&
-              round_slot_quiet(round_descriptor(lane, slot)))
+              round_slot_quiet(round_descriptor(lane, slot)) && !descriptors[round_descriptor(lane, slot)].acknowledged)
             used.push_back(slot);
         end
         foreach (used[i]) begin
@@ -3622,7 +3838,9 @@ module hsb_tb;
           if (round_slot_taken(round[lane], round_descriptor(lane, slot)) ||
               !round_slot_quiet(round_descriptor(lane, slot)))
             continue;
-          block = make_block(lane, round_descriptor(lane, slot), stream_below(7, 2), round_beats(), PROFILE_MIXED);
+          block = make_block(lane, round_descriptor(lane, slot),
+                             descriptors[round_descriptor(lane, slot)].acknowledged || stream_below(7, 2),
+                             round_beats(), PROFILE_MIXED);
           round[lane].insert(stream_below(7, round[lane].size() + 1), block);
           last[lane][slot] = block;
           count--;
@@ -3647,11 +3865,12 @@ module hsb_tb;
     end
     drain();
 
-    // every chain of the pools as stored, then every chain freed
+    // every chain of the pools that was not acknowledged as stored, then every chain freed
     for (int lane = 0; lane < 4; lane++)
       for (int k = 0; k < ROUND_POOL_SIZE; k++) begin
         block = last[lane][k];
-        void'(send_block(lane, round_descriptor(lane, k), 0, block.beats, PROFILE_SMALL));
+        if (!descriptors[round_descriptor(lane, k)].acknowledged)
+          void'(send_block(lane, round_descriptor(lane, k), 0, block.beats, PROFILE_SMALL));
       end
     drain();
     check_registers(1);

@@ -34,12 +34,14 @@ class hsb_tb_block;
   longint last_out;
   int worst_latency;
 
-  // prefetch and descriptor ownership, and a PREPARE held in the page manager while the lane queue is full
+  // prefetch and descriptor ownership, and a PREPARE held in the page manager for room in the lane queue or for
+  // the release of the block before it
   bit prepare_sent;
   bit prepared;
   bit prepare_held;
-  int acks_behind;
+  bit prepare_pm_held;
   bit cancelled;
+  bit cancel_by_ack;
   bit dropped;
   longint cancel_cycle;
   int lines_read;
@@ -97,7 +99,8 @@ class hsb_tb_block;
     this.lines_read = 0;
     this.walk_lines = 0;
     this.prepare_held = 0;
-    this.acks_behind = 0;
+    this.prepare_pm_held = 0;
+    this.cancel_by_ack = 0;
     this.then_prepare = null;
     this.result = null;
     this.width_max = 6;

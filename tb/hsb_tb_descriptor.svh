@@ -14,12 +14,26 @@ class hsb_tb_descriptor;
   longint ack_cycle;
   hsb_tb_chain before_ack [$];
 
+  // the last ACK taken at the message port, served or held
+  longint ack_taken;
+
+  // the MAC sent an ACK and no new data since, so it retransmits nothing more of D
+  bit acknowledged;
+
+  // block that last took D, and a PREPARE that waits in the page manager for its release
+  hsb_tb_block writer;
+  hsb_tb_block held_prepare;
+
   function new(input int index);
     this.index = index;
     this.alternatives.push_back(null);
     this.user = null;
     this.last_lane = -1;
     this.ack_cycle = -1000000;
+    this.ack_taken = -1000000;
+    this.acknowledged = 0;
+    this.writer = null;
+    this.held_prepare = null;
   endfunction
 
   function bit ambiguous();
