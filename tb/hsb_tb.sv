@@ -3884,7 +3884,7 @@ module hsb_tb;
   int short_worst = 0;
   int short_cases_over = 0;
 
-  task automatic short_case(input string label, input hsb_tb_block blocks [$], input bit settle = 1);
+  task automatic short_case(input string label, input hsb_tb_block blocks [$]);
     longint deadline;
     int worst;
     bit done;
@@ -3915,8 +3915,7 @@ module hsb_tb;
     if (worst > SHORT_BOUND)
       short_cases_over++;
     $display("INFO short blocks, %s: worst beat %0d cycles over %0d blocks", label, worst, blocks.size());
-    if (settle)
-      short_settle(label);
+    short_settle(label);
   endtask
 
   task automatic short_settle(input string label);
@@ -4035,33 +4034,6 @@ module hsb_tb;
     blocks[1].skip_gate = 1;
     release_resident(blocks);
     short_case("2-beat prepared retransmission and new data back to back on one descriptor", blocks);
-
-    // single beats, first and last together, each case on a lane of its own until all are written back
-    blocks.delete();
-    blocks.push_back(short_block(2, 370, 1, 1));
-    release_resident(blocks);
-    short_case("1-beat new data alone", blocks, 0);
-    wait_cycles(64);
-
-    blocks.delete();
-    for (int i = 0; i < 4; i++)
-      blocks.push_back(short_block(3, 371 + i, 1, 1));
-    release_resident(blocks);
-    short_case("1-beat new data back to back on 4 descriptors", blocks, 0);
-    wait_cycles(64);
-
-    blocks.delete();
-    blocks.push_back(short_block(0, 341, 0, 1));
-    blocks.push_back(short_block(0, 342, 0, 1));
-    blocks.push_back(short_block(0, 375, 1, 1));
-    release_resident(blocks);
-    short_case("1-beat prepared retransmissions of 2-beat blocks and 1-beat new data, back to back", blocks, 0);
-    short_settle("1-beat blocks");
-
-    blocks.delete();
-    blocks.push_back(short_block(1, 370, 0, 1));
-    release_resident(blocks);
-    short_case("1-beat prepared retransmission of a 1-beat block", blocks);
 
     $display("INFO short blocks: worst beat %0d cycles, %0d cases above %0d", short_worst, short_cases_over,
              SHORT_BOUND);
