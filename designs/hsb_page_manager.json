@@ -62,8 +62,7 @@
     "instance": "dut.u_page_manager",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls",
       "+test=one_lane_retx",
       "+test=ack_race",
       "+test=core_reset",
@@ -72,7 +71,8 @@
       "+test=prepare_cancel",
       "+test=new_data_reuse",
       "+test=rules",
-      "+test=prepare_rounds"
+      "+test=prepare_rounds",
+      "+test=short_blocks"
     ]
   },
   "spec": "doc/spec.rst",
