@@ -25,6 +25,10 @@ module hsb_tb;
 
   // an ACK this close to a block start may still be in flight when the lane reads the descriptor
   localparam int RACE_WINDOW = 64;
+
+  // the tie between a cancel and a first beat is taken inside the lane, so an ACK and a first beat this close at
+  // the ports may go either way
+  localparam int TIE_WINDOW = 16;
   localparam int RESET_SETTLE = 8;
   localparam real AHB_HOLD = 0.1;
 
@@ -281,6 +285,7 @@ module hsb_tb;
   hsb_tb_descriptor descriptors [DESCRIPTOR_COUNT];
   hsb_tb_chain page_owner [TOTAL_PAGES];
   int pending_messages [DESCRIPTOR_COUNT];
+  int pending_acks [DESCRIPTOR_COUNT];
   bit claimed [DESCRIPTOR_COUNT];
   int live_page_total = 0;
   int maybe_page_total = 0;
@@ -298,6 +303,7 @@ module hsb_tb;
   int flight_beat [4][$];
   longint flight_cycle [4][$];
   hsb_tb_block prepared [4][$];
+  hsb_tb_block prepare_waiting [4][$];
   int prepares_queued [4];
   hsb_tb_block writing [4][$];
   hsb_tb_block releasing [4][$];
@@ -339,6 +345,35 @@ module hsb_tb;
   int pages_reused = 0;
   hsb_tb_block measured [$];
 
+  // each lane's read bursts, and the data beats that wait for their prefetch buffer write
+  localparam int FILL_BOUND = 6;
+  localparam int FILL_HORIZON = 64;
+  localparam int CANCEL_BOUND = 64;
+  logic [39:0] burst_addr [4][$];
+  int burst_beats [4][$];
+  int burst_sent [4][$];
+  int burst_descriptor [4][$];
+  hsb_tb_block burst_block [4][$];
+  longint fill_cycle [4][$];
+  logic [511:0] fill_data [4][$];
+  hsb_tb_block fill_block [4][$];
+  longint last_read_beat [int];
+  int read_beats_seen [int];
+  longint read_request_cycle [int][$];
+  int read_request_lane [int][$];
+  hsb_tb_block cancelled_entry [DESCRIPTOR_COUNT];
+  int fill_worst = 0;
+  int fill_lines = 0;
+  int fill_dropped = 0;
+  int fill_late = 0;
+  int fill_faults = 0;
+  int fill_histogram [16] = '{default: 0};
+
+  // cancelled walks, each of which the prefetcher may close with one data line of its own
+  hsb_tb_block close_entry [4][$];
+  longint close_after [4][$];
+  int closes_seen [4] = '{default: 0};
+
   // lines written before their block was complete, checked when it is
   logic [511:0] early_data [int][$];
   int early_line [int][$];
@@ -371,6 +406,8 @@ module hsb_tb;
       page_owner[i] = null;
     foreach (pending_messages[i])
       pending_messages[i] = 0;
+    foreach (pending_acks[i])
+      pending_acks[i] = 0;
     foreach (claimed[i])
       claimed[i] = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -522,7 +559,7 @@ module hsb_tb;
     block.held.delete();
     foreach (descriptor.alternatives[i])
       add_candidate(block, descriptor.alternatives[i], 0);
-    if (cycle - descriptor.ack_cycle < RACE_WINDOW) begin
+    if (!block.new_data && cycle - descriptor.ack_cycle < RACE_WINDOW) begin
       foreach (descriptor.before_ack[i])
         add_candidate(block, descriptor.before_ack[i], 1);
       block.raced = 1;
@@ -609,11 +646,18 @@ module hsb_tb;
   endfunction
 
   function automatic void cancel_prepared(input hsb_tb_block entry);
+    undo_prepare(entry);
+    wake_waiter(descriptors[entry.descriptor]);
+  endfunction
+
+  function automatic void undo_prepare(input hsb_tb_block entry);
     hsb_tb_descriptor descriptor;
     hsb_tb_chain posts [$];
     hsb_tb_chain post;
     bit found;
     descriptor = descriptors[entry.descriptor];
+    if (entry.prepared)
+      allow_close(entry, entry.lane);
     foreach (entry.base[k]) begin
       post = (entry.held[k] || entry.held_acks > 0) ? null : entry.base[k];
       found = 0;
@@ -629,13 +673,70 @@ module hsb_tb;
     chain_states_after(entry, descriptor);
     entry.prepared = 0;
     entry.cancelled = 1;
+    entry.cancel_cycle = cycle;
     entry.acquired = 0;
     entry.held_acks = 0;
     entry.base.delete();
     entry.held.delete();
+    cancelled_entry[entry.descriptor] = entry;
     if (descriptor.user == entry)
       descriptor.user = null;
-    wake_waiter(descriptor);
+    if (descriptor.held_prepare == entry)
+      descriptor.held_prepare = null;
+  endfunction
+
+  // an ACK removes a prepared block that has not started, and is then served
+  function automatic void cancel_on_ack(input hsb_tb_block entry);
+    int position;
+    position = -1;
+    foreach (prepared[entry.lane][i])
+      if (prepared[entry.lane][i] == entry)
+        position = i;
+    if (position >= 0)
+      prepared[entry.lane].delete(position);
+    $display("INFO cycle %0d: ACK for descriptor %0d cancels its prepared block on lane %0d", cycle, entry.descriptor,
+             entry.lane);
+    undo_prepare(entry);
+    entry.cancel_by_ack = 1;
+    forward_waiting(entry.lane);
+  endfunction
+
+  // a PREPARE that an ACK finds still held in the page manager is never forwarded
+  function automatic void drop_prepare(input hsb_tb_block entry);
+    int position;
+    position = -1;
+    foreach (prepare_waiting[entry.lane][i])
+      if (prepare_waiting[entry.lane][i] == entry)
+        position = i;
+    if (position >= 0)
+      prepare_waiting[entry.lane].delete(position);
+    position = -1;
+    foreach (prepared[entry.lane][i])
+      if (prepared[entry.lane][i] == entry)
+        position = i;
+    if (position >= 0)
+      prepared[entry.lane].delete(position);
+    $display("INFO cycle %0d: ACK for descriptor %0d drops its PREPARE for lane %0d, held %s", cycle, entry.descriptor,
+             entry.lane, entry.prepare_held ? "for room in the lane queue" : "until the release of the block before it");
+    entry.prepared = 0;
+    entry.prepare_held = 0;
+    entry.prepare_pm_held = 0;
+    undo_prepare(entry);
+    entry.cancel_by_ack = 1;
+    entry.dropped = 1;
+    forward_waiting(entry.lane);
+  endfunction
+
+  // a PREPARE held for a full lane queue goes on when the queue has room
+  function automatic void forward_waiting(input int lane);
+    hsb_tb_block block;
+    while (prepare_waiting[lane].size() > 0 && prepared[lane].size() < 4) begin
+      block = prepare_waiting[lane].pop_front();
+      block.prepare_held = 0;
+      block.prepared = 1;
+      block.prepare_cycle = cycle;
+      prepared[lane].push_back(block);
+    end
   endfunction
 
   function automatic void chain_states_after(input hsb_tb_block block, input hsb_tb_descriptor descriptor);
@@ -662,6 +763,14 @@ module hsb_tb;
     descriptor = descriptors[block.descriptor];
     block.width_max = width_setting;
     writing[block.lane].push_back(block);
+    if (!block.new_data && descriptor.acknowledged && pending_acks[block.descriptor] == 0 &&
+        cycle - descriptor.ack_taken >= RACE_WINDOW)
+      report_error($sformatf("bench started %s %0d cycles after the ACK for its descriptor", block.name(),
+                             cycle - descriptor.ack_taken));
+    if (block.new_data)
+      descriptor.acknowledged = 0;
+    descriptor.writer = block;
+    cancelled_entry[block.descriptor] = null;
 
     if (!block.new_data) begin
       position = -1;
@@ -672,6 +781,10 @@ module hsb_tb;
         repeat (position)
           cancel_prepared(prepared[block.lane].pop_front());
         entry = prepared[block.lane].pop_front();
+
+        // the lane then reads and walks the chain itself, and may cut the walk of its own entry as well
+        if (position > 0)
+          allow_close(entry, block.lane);
         if (entry != block) begin
           block.prepared = 1;
           block.base = entry.base;
@@ -680,13 +793,16 @@ module hsb_tb;
           block.acquired = entry.acquired;
           block.held_acks = entry.held_acks;
           descriptor.user = block;
+          retarget_reads(block.lane, entry, block);
         end
         descriptor.last_lane = block.lane;
         predict_storage(block);
+        forward_waiting(block.lane);
         return;
       end
       while (prepared[block.lane].size() > 0)
         cancel_prepared(prepared[block.lane].pop_front());
+      forward_waiting(block.lane);
     end
 
     if (descriptor.user == null || descriptor.user == block)
@@ -696,16 +812,36 @@ module hsb_tb;
   endfunction
 
   // messages
+  // an ACK cancels D on every lane and drops a PREPARE for D still held, and is then served or held itself
   function automatic void on_ack(input int index);
     hsb_tb_descriptor descriptor;
     hsb_tb_block block;
+    bit cancelled;
+    bit tie;
     int count;
     descriptor = descriptors[index];
+    descriptor.ack_taken = cycle;
     block = descriptor.user;
+    if (block != null && (block.prepare_held || block.prepare_pm_held)) begin
+      drop_prepare(block);
+      block = null;
+    end
+    cancelled = block != null && block.prepared && block.first_accept < 0;
+    tie = block != null && block.prepared && block.first_accept >= 0 && block.first_out < 0 &&
+          cycle - block.first_accept < TIE_WINDOW;
+    if (cancelled) begin
+      cancel_on_ack(block);
+      block = null;
+    end
     if (block != null) begin
-      if (block.acquired) begin
+      if (block.acquired && !tie) begin
         block.held_acks++;
       end else begin
+        if (tie) begin
+          $display("INFO cycle %0d: ACK for descriptor %0d meets the first beat of %s, taken at cycle %0d", cycle,
+                   index, block.name(), block.first_accept);
+          allow_close(block, block.lane);
+        end
         count = block.base.size();
         for (int k = 0; k < count; k++)
           if (!block.held[k])
@@ -735,6 +871,8 @@ module hsb_tb;
       set_chain_state(descriptor.alternatives[i], CHAIN_FREE);
     descriptor.alternatives.delete();
     descriptor.alternatives.push_back(null);
+    if (cancelled)
+      wake_waiter(descriptor);
   endfunction
 
   function automatic void dedupe_candidates(input hsb_tb_block block);
@@ -765,12 +903,22 @@ module hsb_tb;
       report_error($sformatf("bench sent PREPARE for descriptor %0d while %s holds it", index, descriptor.user.name()));
     if (prepares_queued[lane] > 0)
       prepares_queued[lane]--;
-    block.prepared = 1;
     block.prepare_cycle = cycle;
     descriptor.user = block;
     descriptor.last_lane = lane;
+    cancelled_entry[index] = null;
+    if (descriptor.writer != null && descriptor.writer.finalized && !descriptor.writer.released) begin
+      block.prepare_pm_held = 1;
+      descriptor.held_prepare = block;
+    end
     form_candidates(block, descriptor);
-    prepared[lane].push_back(block);
+    if (prepared[lane].size() >= 4) begin
+      block.prepare_held = 1;
+      prepare_waiting[lane].push_back(block);
+    end else begin
+      block.prepared = 1;
+      prepared[lane].push_back(block);
+    end
   endfunction
 
   function automatic void on_message(input logic [31:0] message, input hsb_tb_block block);
@@ -782,6 +930,8 @@ module hsb_tb;
                descriptors[index].user == null ? "nothing" : descriptors[index].user.name());
     if (pending_messages[index] > 0)
       pending_messages[index]--;
+    if (int'(message[31:28]) == MSG_ACK && pending_acks[index] > 0)
+      pending_acks[index]--;
     case (int'(message[31:28]))
       MSG_ACK: on_ack(index);
       MSG_NACK: ;
@@ -803,8 +953,13 @@ module hsb_tb;
     message[11:0] = 12'(index);
     message_queue.push_back(message);
     message_block.push_back(block);
-    if (index >= 0 && index < DESCRIPTOR_COUNT)
+    if (index >= 0 && index < DESCRIPTOR_COUNT) begin
       pending_messages[index]++;
+      if (kind == MSG_ACK) begin
+        pending_acks[index]++;
+        descriptors[index].acknowledged = 1;
+      end
+    end
   endfunction
 
   // decoder side
@@ -1008,6 +1163,10 @@ module hsb_tb;
     block.released = 1;
     outstanding_blocks--;
     descriptor = descriptors[block.descriptor];
+    if (descriptor.writer == block && descriptor.held_prepare != null) begin
+      descriptor.held_prepare.prepare_pm_held = 0;
+      descriptor.held_prepare = null;
+    end
     if (block.predicted_stored) begin
       check_chain_complete(block);
       inflight_reservations--;
@@ -1180,9 +1339,9 @@ module hsb_tb;
     int line;
     int index;
     read_beats_outstanding[lane] += length;
-    if (read_beats_outstanding[lane] > 40)
-      report_error($sformatf("lane %0d has %0d read beats outstanding, more than 40", lane,
-                             read_beats_outstanding[lane]));
+    if (lane < 4 && burst_addr[lane].size() > 1)
+      report_error($sformatf("lane %0d issued a read burst at %h while %0d of its beats were still outstanding", lane,
+                             addr, read_beats_outstanding[lane] - length));
     if (addr[39:23] != base_setting)
       report_error($sformatf("lane %0d reads %h outside the page region of BASE %h", lane, addr, base_setting));
     page = int'(addr[22:11]);
@@ -1207,6 +1366,285 @@ module hsb_tb;
     block = descriptor.user;
     if (block != null && block.lane == lane && !block.acquired)
       resolve_by_read(block, owner);
+  endfunction
+
+  // prefetch fill
+  function automatic void track_read(input int lane, input logic [39:0] addr, input int length);
+    hsb_tb_chain owner;
+    hsb_tb_block block;
+    int index;
+    owner = page_owner[int'(addr[22:11])];
+    index = owner == null ? -1 : owner.descriptor;
+    block = null;
+    if (index >= 0 && descriptors[index].user != null && descriptors[index].user.lane == lane)
+      block = descriptors[index].user;
+
+    // a read of a cancelled prefetch may pass the cancel on its way, but the chain that an ACK freed is never read
+    // once the cancel has had time to reach the lane, and a dropped PREPARE never reaches it
+    if (block == null && index >= 0 && cancelled_entry[index] != null && cancelled_entry[index].lane == lane) begin
+      if (cancelled_entry[index].dropped)
+        report_error($sformatf("lane %0d reads page %0d of the chain of descriptor %0d, whose PREPARE the ACK at cycle %0d dropped",
+                               lane, int'(addr[22:11]), index, cancelled_entry[index].cancel_cycle));
+      else if (cancelled_entry[index].cancel_by_ack && owner.state == CHAIN_FREE &&
+               cycle > cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
+        report_error($sformatf("lane %0d reads page %0d of the chain of descriptor %0d %0d cycles after the ACK that cancelled its prefetch",
+                               lane, int'(addr[22:11]), index, cycle - cancelled_entry[index].cancel_cycle));
+      if (cycle <= cancelled_entry[index].cancel_cycle + CANCEL_BOUND)
+        block = cancelled_entry[index];
+    end
+    if (trace_model)
+      $display("TRACE cycle %0d: lane %0d reads %0d lines at page %0d line %0d, chain of block #%0d (descriptor %0d, %s), for %s",
+               cycle, lane, length, int'(addr[22:11]), int'(addr[10:6]), owner == null ? -1 : owner.serial, index,
+               owner == null ? "none" : owner.state == CHAIN_LIVE ? "live" : owner.state == CHAIN_FREE ? "free" : "maybe",
+               block == null ? "nothing" : block.name());
+    if (block != null) begin
+      block.lines_read += length;
+      if (owner.built)
+        block.walk_lines = owner.line_count;
+    end
+    if (index >= 0) begin
+      read_request_cycle[index].push_back(cycle);
+      read_request_lane[index].push_back(lane);
+    end
+    burst_addr[lane].push_back(addr);
+    burst_beats[lane].push_back(length);
+    burst_sent[lane].push_back(0);
+    burst_descriptor[lane].push_back(index);
+    burst_block[lane].push_back(block);
+  endfunction
+
+  function automatic void take_read_beat(input int lane, input logic [511:0] data);
+    logic [39:0] addr;
+    if (burst_addr[lane].size() == 0)
+      return;
+    addr = burst_addr[lane][0] + 40'(64 * burst_sent[lane][0]);
+    if (burst_descriptor[lane][0] >= 0) begin
+      last_read_beat[burst_descriptor[lane][0]] = cycle;
+      if (read_beats_seen.exists(burst_descriptor[lane][0]))
+        read_beats_seen[burst_descriptor[lane][0]]++;
+      else
+        read_beats_seen[burst_descriptor[lane][0]] = 1;
+    end
+
+    // line 0 of each unit is its header line, which goes to the header buffer
+    if (addr[9:6] != 0) begin
+      fill_cycle[lane].push_back(cycle);
+      fill_data[lane].push_back(data);
+      fill_block[lane].push_back(burst_block[lane][0]);
+    end
+    burst_sent[lane][0]++;
+    if (burst_sent[lane][0] == burst_beats[lane][0]) begin
+      void'(burst_addr[lane].pop_front());
+      void'(burst_beats[lane].pop_front());
+      void'(burst_sent[lane].pop_front());
+      void'(burst_descriptor[lane].pop_front());
+      void'(burst_block[lane].pop_front());
+    end
+  endfunction
+
+  // a prepared entry taken over by its block
+  function automatic void retarget_reads(input int lane, input hsb_tb_block from, input hsb_tb_block to);
+    foreach (burst_block[lane][i])
+      if (burst_block[lane][i] == from)
+        burst_block[lane][i] = to;
+    foreach (fill_block[lane][i])
+      if (fill_block[lane][i] == from)
+        fill_block[lane][i] = to;
+  endfunction
+
+  function automatic bit descriptor_reads_pending(input int index);
+    for (int lane = 0; lane < 4; lane++)
+      foreach (burst_descriptor[lane][i])
+        if (burst_descriptor[lane][i] == index)
+          return 1;
+    return 0;
+  endfunction
+
+  // lines past the end of a block already taken may be dropped unwritten, but the beats of a cancelled walk are
+  // written like any others
+  function automatic bit fill_optional(input hsb_tb_block block);
+    return block != null && !block.cancelled && block.accepted == block.beats;
+  endfunction
+
+  function automatic void allow_close(input hsb_tb_block entry, input int lane);
+    close_entry[lane].push_back(entry);
+    close_after[lane].push_back(cycle);
+  endfunction
+
+  // a write that matches no beat may close a walk cancelled on that lane before it
+  function automatic bit take_close(input int lane);
+    int open;
+    open = 0;
+    foreach (close_after[lane][i])
+      if (close_after[lane][i] < cycle)
+        open++;
+    if (closes_seen[lane] >= open)
+      return 0;
+    closes_seen[lane]++;
+    return 1;
+  endfunction
+
+  function automatic void pop_fill(input int lane, input int position);
+    fill_cycle[lane].delete(position);
+    fill_data[lane].delete(position);
+    fill_block[lane].delete(position);
+  endfunction
+
+  function automatic void fill_fault(input string message);
+    fill_faults++;
+    if (fill_faults <= 5)
+      report_error(message);
+    else
+      errors++;
+  endfunction
+
+  function automatic int path_lane(input string path);
+    for (int i = 0; i + 6 < path.len(); i++)
+      if (path.substr(i, i + 5) == "u_lane" && path[i + 6] >= 8'h30 && path[i + 6] <= 8'h33)
+        return int'(path[i + 6]) - 8'h30;
+    return -1;
+  endfunction
+
+  // every write of a lane's four macros in one edge is one line, the macros in the order of their names
+  function automatic void take_fill_writes();
+    string path;
+    logic [7:0] address;
+    logic [127:0] word;
+    string paths [4][$];
+    logic [127:0] words [4][$];
+    logic [7:0] addresses [4][$];
+    logic [511:0] line;
+    int lane;
+    int place;
+
+    // a netlist may write its buffers from its start state, before reset has acted
+    if (!rst_n || !core_ready_seen) begin
+      fakeram_256x128_writes::paths.delete();
+      fakeram_256x128_writes::addresses.delete();
+      fakeram_256x128_writes::words.delete();
+      return;
+    end
+
+    while (fakeram_256x128_writes::paths.size() > 0) begin
+      path = fakeram_256x128_writes::paths.pop_front();
+      address = fakeram_256x128_writes::addresses.pop_front();
+      word = fakeram_256x128_writes::words.pop_front();
+      lane = path_lane(path);
+      if (lane < 0) begin
+        fill_fault($sformatf("prefetch buffer write from %s at cycle %0d belongs to no lane", path, cycle));
+        continue;
+      end
+      place = 0;
+      while (place < paths[lane].size() && paths[lane][place] < path)
+        place++;
+      paths[lane].insert(place, path);
+      words[lane].insert(place, word);
+      addresses[lane].insert(place, address);
+    end
+
+    for (lane = 0; lane < 4; lane++) begin
+      if (paths[lane].size() == 0)
+        continue;
+      if (paths[lane].size() != 4) begin
+        fill_fault($sformatf("lane %0d wrote %0d prefetch buffer macros at cycle %0d, expected 4 (first %s)", lane,
+                             paths[lane].size(), cycle, paths[lane][0]));
+        continue;
+      end
+      for (int k = 1; k < 4; k++)
+        if (paths[lane][k] == paths[lane][k - 1] || addresses[lane][k] != addresses[lane][0])
+          fill_fault($sformatf("lane %0d prefetch buffer write at cycle %0d: macros %s and %s at addresses %0d and %0d",
+                               lane, cycle, paths[lane][k - 1], paths[lane][k], addresses[lane][k - 1],
+                               addresses[lane][k]));
+      line = {words[lane][3], words[lane][2], words[lane][1], words[lane][0]};
+      pair_fill(lane, line);
+    end
+  endfunction
+
+  function automatic void pair_fill(input int lane, input logic [511:0] line);
+    int match;
+    int latency;
+    match = -1;
+    for (int i = 0; i < fill_data[lane].size() && match < 0; i++)
+      if (fill_data[lane][i] === line)
+        match = i;
+    if (match < 0) begin
+      if (take_close(lane))
+        $display("INFO cycle %0d: lane %0d closes a cancelled walk with a line of its own (%0d so far)", cycle, lane,
+                 closes_seen[lane]);
+      else
+        fill_fault($sformatf("lane %0d wrote a prefetch buffer line at cycle %0d that matches none of its %0d data beats waiting, with %0d of its %0d cancelled walks closed",
+                             lane, cycle, fill_data[lane].size(), closes_seen[lane], close_after[lane].size()));
+      return;
+    end
+
+    // the edge that takes the beat at the pins counts, as the first of the four stages of the plain path
+    latency = int'(cycle - fill_cycle[lane][match]) + 1;
+    fill_lines++;
+    fill_histogram[latency < 15 ? latency : 15]++;
+    if (latency > fill_worst)
+      fill_worst = latency;
+    if (latency > FILL_BOUND) begin
+      fill_late++;
+      fill_fault($sformatf("lane %0d data beat taken at the pins at cycle %0d reached the prefetch buffer at cycle %0d, %0d cycles, above %0d",
+                           lane, fill_cycle[lane][match], cycle, latency, FILL_BOUND));
+    end
+    pop_fill(lane, match);
+  endfunction
+
+  // a beat still unwritten this long after the pins is never written
+  function automatic void expire_fill();
+    for (int lane = 0; lane < 4; lane++)
+      while (fill_cycle[lane].size() > 0 && cycle - fill_cycle[lane][0] >= FILL_HORIZON) begin
+        if (fill_optional(fill_block[lane][0]))
+          fill_dropped++;
+        else
+          fill_fault($sformatf("lane %0d never wrote the data beat taken at the pins at cycle %0d%s", lane,
+                               fill_cycle[lane][0], fill_block[lane][0] == null ? "" :
+                               $sformatf(" for %s", fill_block[lane][0].name())));
+        pop_fill(lane, 0);
+      end
+  endfunction
+
+  always @(negedge clk) begin
+    take_fill_writes();
+    if (rst_n && core_ready_seen)
+      expire_fill();
+  end
+
+  // a walk cut between its first and its last read is closed by exactly one line of the prefetcher's own
+  function automatic void check_fill_done();
+    int cut;
+    for (int lane = 0; lane < 4; lane++) begin
+      while (fill_cycle[lane].size() > 0) begin
+        if (!fill_optional(fill_block[lane][0]))
+          fill_fault($sformatf("lane %0d never wrote the data beat taken at the pins at cycle %0d", lane,
+                               fill_cycle[lane][0]));
+        pop_fill(lane, 0);
+      end
+      cut = 0;
+      foreach (close_entry[lane][i])
+        if (close_entry[lane][i].cancelled && close_entry[lane][i].lines_read > 0 &&
+            close_entry[lane][i].lines_read < close_entry[lane][i].walk_lines)
+          cut++;
+      if (closes_seen[lane] < cut)
+        fill_fault($sformatf("lane %0d closed %0d cancelled walks with a line of its own, but %0d of them were cut after their first read",
+                             lane, closes_seen[lane], cut));
+      if (close_after[lane].size() > 0)
+        $display("INFO lane %0d: %0d walks cancelled, %0d cut after their first read, %0d closed by a line of its own",
+                 lane, close_after[lane].size(), cut, closes_seen[lane]);
+    end
+  endfunction
+
+  function automatic void report_fill();
+    string histogram;
+    histogram = "";
+    for (int i = 0; i < 16; i++)
+      if (fill_histogram[i] > 0)
+        histogram = {histogram, $sformatf(" %0d:%0d", i, fill_histogram[i])};
+    $display("INFO prefetch fill: %0d data lines, %0d dropped unwritten, worst %0d cycles, %0d above %0d, cycles:%s",
+             fill_lines, fill_dropped, fill_worst, fill_late, FILL_BOUND, histogram);
+    if (fill_faults > 5)
+      report_error($sformatf("%0d prefetch fill faults in all, the first 5 shown", fill_faults));
   endfunction
 
   // every core output comes from a register, so none may move between rising edges of clk
@@ -1289,11 +1727,16 @@ module hsb_tb;
         last_progress = cycle;
       end
 
-      if (axi_arvalid && axi_arready)
+      if (axi_arvalid && axi_arready) begin
+        if (axi_arid < 4)
+          track_read(int'(axi_arid), axi_araddr, int'(axi_arlen) + 1);
         on_read_request(int'(axi_arid), axi_araddr, int'(axi_arlen) + 1);
+      end
       if (axi_rvalid && axi_rready) begin
         if (axi_rid < 4 && read_beats_outstanding[axi_rid] > 0)
           read_beats_outstanding[axi_rid]--;
+        if (axi_rid < 4)
+          take_read_beat(int'(axi_rid), axi_rdata);
         if (axi_rresp != 0) begin
           axi_error_events++;
           irq_axi = 1;
@@ -1367,6 +1810,10 @@ module hsb_tb;
       return 0;
     if (descriptor.waiters_size() > 0)
       return 0;
+    if (block.new_data && pending_acks[block.descriptor] > 0)
+      return 0;
+    if (block.prepare_pm_held)
+      return 0;
     if (!block.race_ok && cycle - descriptor.ack_cycle < RACE_WINDOW)
       return 0;
     if (block.prepare_sent && !block.race_ok && !block.cancelled &&
@@ -1431,10 +1878,22 @@ module hsb_tb;
       flight_beat[lane].delete();
       flight_cycle[lane].delete();
       prepared[lane].delete();
+      prepare_waiting[lane].delete();
       prepares_queued[lane] = 0;
       writing[lane].delete();
       releasing[lane].delete();
       read_beats_outstanding[lane] = 0;
+      burst_addr[lane].delete();
+      burst_beats[lane].delete();
+      burst_sent[lane].delete();
+      burst_descriptor[lane].delete();
+      burst_block[lane].delete();
+      fill_cycle[lane].delete();
+      fill_data[lane].delete();
+      fill_block[lane].delete();
+      close_entry[lane].delete();
+      close_after[lane].delete();
+      closes_seen[lane] = 0;
       writes_outstanding[lane] = 0;
       lane_write_count[lane] = 0;
       lane_response_count[lane] = 0;
@@ -1449,6 +1908,8 @@ module hsb_tb;
       page_owner[i] = null;
     foreach (pending_messages[i])
       pending_messages[i] = 0;
+    foreach (pending_acks[i])
+      pending_acks[i] = 0;
     foreach (claimed[i])
       claimed[i] = 0;
     live_page_total = 0;
@@ -1471,6 +1932,15 @@ module hsb_tb;
     activity_reported = 0;
     early_data.delete();
     early_line.delete();
+    last_read_beat.delete();
+    read_beats_seen.delete();
+    read_request_cycle.delete();
+    read_request_lane.delete();
+    foreach (cancelled_entry[i])
+      cancelled_entry[i] = null;
+    fakeram_256x128_writes::paths.delete();
+    fakeram_256x128_writes::addresses.delete();
+    fakeram_256x128_writes::words.delete();
   endfunction
 
   function automatic void dump_state();
@@ -1681,7 +2151,12 @@ module hsb_tb;
     return block;
   endfunction
 
+  // the MAC sends no retransmission of a block it has acknowledged
   function automatic void queue_block(input hsb_tb_block block);
+    if (!block.lone && !block.new_data && descriptors[block.descriptor].acknowledged)
+      report_error($sformatf("bench queued %s after the ACK for its descriptor", block.name()));
+    if (!block.lone && block.new_data)
+      descriptors[block.descriptor].acknowledged = 0;
     lane_queue[block.lane].push_back(block);
     outstanding_blocks++;
   endfunction
@@ -1858,7 +2333,7 @@ module hsb_tb;
       irq_axi = 0;
   endtask
 
-  task automatic finish_run();
+  task automatic settle_run();
     drain();
     resolve_ambiguous();
     drain();
@@ -1866,6 +2341,18 @@ module hsb_tb;
       sweep_pool();
     wait_cycles(64);
     check_registers(1);
+    check_fill_done();
+  endtask
+
+  task automatic finish_run();
+    settle_run();
+    report_fill();
+    if (test_name == "workload" || test_name == "one_lane_retx") begin
+      if (fill_lines == 0)
+        report_error("no prefetch buffer write was measured");
+      else
+        $display("FIGURE read_latency_cycles %0d", fill_worst);
+    end
     $display("INFO %0d lines written, %0d pages written again after their chain was freed", write_lines_total,
              pages_reused);
     if (errors == 0)
@@ -1875,11 +2362,13 @@ module hsb_tb;
     $finish;
   endtask
 
-  // every descriptor of the random pool is retransmitted once, then ACKed
+  // every descriptor of the random pool that was not acknowledged is retransmitted once, then all are ACKed
   task automatic sweep_pool();
     hsb_tb_chain chain;
     int beats;
     for (int i = traffic_first; i < traffic_first + traffic_count; i++) begin
+      if (descriptors[i].acknowledged)
+        continue;
       while (outstanding_blocks >= 8)
         @(negedge clk);
       chain = descriptors[i].chain();
@@ -1892,7 +2381,8 @@ module hsb_tb;
     drain();
   endtask
 
-  // a retransmission tells which of two possible contents a descriptor holds
+  // a retransmission tells which of two possible contents a descriptor holds, and an acknowledged one is ACKed
+  // again, which frees either
   task automatic resolve_ambiguous();
     hsb_tb_block block;
     int beats;
@@ -1900,6 +2390,11 @@ module hsb_tb;
     lane = 0;
     foreach (descriptors[i])
       if (descriptors[i].ambiguous()) begin
+        if (descriptors[i].acknowledged) begin
+          send_ack(i);
+          $display("INFO descriptor %0d has two possible contents, both freed by another ACK", i);
+          continue;
+        end
         beats = 2;
         foreach (descriptors[i].alternatives[k])
           if (descriptors[i].alternatives[k] != null)
@@ -1909,7 +2404,6 @@ module hsb_tb;
         lane = (lane + 1) % 4;
       end
   endtask
-
 
   function automatic int pick_descriptor();
     int index;
@@ -1940,7 +2434,7 @@ module hsb_tb;
       if (index < 0)
         continue;
       beats = 2 * (traffic_min_beats / 2 + stream_below(7, (traffic_max_beats - traffic_min_beats) / 2 + 1));
-      retransmit = stream_below(7, 100) < traffic_retransmit_percent;
+      retransmit = stream_below(7, 100) < traffic_retransmit_percent && !descriptors[index].acknowledged;
       block = make_block(lane, index, !retransmit, beats, traffic_profile);
       block.ack_when_final = stream_below(7, 100) < traffic_ack_percent;
       block.nack_when_final = !block.ack_when_final && stream_below(7, 100) < 20;
@@ -1990,6 +2484,7 @@ module hsb_tb;
       "new_data_reuse": test_new_data_reuse();
       "rules": test_rules();
       "prepare_rounds": test_prepare_rounds();
+      "short_blocks": test_short_blocks();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -2195,7 +2690,20 @@ module hsb_tb;
     traffic_on = 0;
   endtask
 
+  // the odd seed returns each burst whole and the even one interleaves bursts, so the run takes both
   task automatic test_stalls();
+    stalls_pass();
+    settle_run();
+    seed++;
+    for (int i = 0; i < 8; i++)
+      streams[i] = seed_state(seed, 100 + i);
+    memory_seed = 64'(seed) ^ 64'h5eed_0000_0000;
+    base_setting = 17'(1 + random_below(streams[7], 131071));
+    $display("INFO stalls again with seed %0d", seed);
+    stalls_pass();
+  endtask
+
+  task automatic stalls_pass();
     int widths [6];
     int pick;
     int swap;
@@ -2208,7 +2716,7 @@ module hsb_tb;
     decoder_ready_percent = 60;
     demap_gap_percent = 30;
     feedback_gap_percent = 30;
-    cycle_limit = 200000;
+    cycle_limit = cycle + 200000;
     width_setting = 6;
     power_on();
     start_core(1);
@@ -2259,8 +2767,8 @@ module hsb_tb;
   endtask
 
   task automatic test_ack_race();
-    hsb_tb_block block [6];
-    hsb_tb_block second [6];
+    hsb_tb_block block [7];
+    hsb_tb_block phantom;
     int gap;
 
     memory_latency_min = 8;
@@ -2269,8 +2777,10 @@ module hsb_tb;
     power_on();
     start_core(1);
 
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 7; i++)
       void'(send_block(i % 4, 10 + i, 1, 1584, PROFILE_LARGE));
+    for (int i = 0; i < 2 * TIE_OFFSETS; i++)
+      void'(send_block(i % 4, 40 + i, 1, 32, PROFILE_MIXED));
     drain();
     if (!$test$plusargs("no_fill"))
       fill_pages(200, DESCRIPTOR_COUNT - 1, 120);
@@ -2288,26 +2798,27 @@ module hsb_tb;
     traffic_on = 1;
     traffic_used = 1;
 
-    // ACK right after PREPARE, racing the descriptor read
-    block[0] = make_block(0, 10, 0, 1584, PROFILE_LARGE);
-    send_prepare(block[0]);
-    while (!block[0].prepared)
+    // ACK right after PREPARE, racing the descriptor read, and new data on the descriptor as soon as the ACK is
+    // taken, which the lane takes as if the descriptor had never been prepared
+    phantom = send_prepare_only(0, 10);
+    while (!phantom.prepared)
       @(negedge clk);
     gap = stream_below(7, 24);
     wait_cycles(gap);
     send_ack(10);
-    block[0].not_before = cycle + 300;
+    block[0] = make_block(0, 10, 1, 1584, PROFILE_LARGE);
+    block[0].race_ok = 1;
     queue_block(block[0]);
     $display("INFO ACK for descriptor 10 sent %0d cycles after its PREPARE", gap);
 
-    // ACK while the prefetcher walks the chain
-    block[1] = make_block(1, 11, 0, 1584, PROFILE_LARGE);
-    send_prepare(block[1]);
-    while (!block[1].acquired)
+    // ACK while the prefetcher walks the chain, and new data again
+    phantom = send_prepare_only(1, 11);
+    while (!phantom.acquired)
       @(negedge clk);
     wait_cycles(60);
     send_ack(11);
-    block[1].not_before = cycle + 100;
+    block[1] = make_block(1, 11, 1, 1584, PROFILE_LARGE);
+    block[1].race_ok = 1;
     queue_block(block[1]);
 
     // ACK during the combine, and during the write-back tail
@@ -2333,19 +2844,82 @@ module hsb_tb;
       @(negedge clk);
     send_ack(15);
 
-    for (int i = 0; i < 6; i++)
+    // ACK at the ports together with the first beat of a prepared retransmission whose lines are resident:
+    // either the block or the cancel wins, and the combined LLRs tell which
+    wait_final(block[2]);
+    block[6] = make_block(0, 16, 0, 1584, PROFILE_LARGE);
+    block[6].ack_when_accepted = 1;
+    block[6].not_before = cycle + 400;
+    send_prepare(block[6]);
+    queue_block(block[6]);
+
+    for (int i = 0; i < 7; i++)
       wait_final(block[i]);
     traffic_blocks = 0;
     traffic_on = 0;
     drain();
 
-    // each descriptor is now empty, or holds the retransmission if its ACK came before the read
-    for (int i = 0; i < 6; i++)
-      second[i] = send_block(i % 4, 10 + i, 0, 1584, PROFILE_LARGE);
-    for (int i = 0; i < 6; i++)
-      wait_final(second[i]);
-    for (int i = 0; i < 6; i++)
+    tie_sweep(0, 40);
+    tie_sweep(3, 40 + TIE_OFFSETS);
+
+    // each descriptor is empty now, or holds the block of its race that came after the ACK, which the count of
+    // duplicate ACKs tells
+    for (int i = 0; i < 7; i++)
       send_ack(10 + i);
+    for (int i = 0; i < 2 * TIE_OFFSETS; i++)
+      send_ack(40 + i);
+  endtask
+
+  // ACK and first beat of a prepared retransmission at the ports from 8 cycles apart to 1 the other way: the
+  // block wins from some offset on and the cancel below it
+  localparam int TIE_OFFSETS = 10;
+
+  task automatic tie_sweep(input int lane, input int first_index);
+    hsb_tb_block block;
+    longint start;
+    int offset [TIE_OFFSETS];
+    bit won [TIE_OFFSETS];
+    int index;
+    int lowest_won;
+    int highest_lost;
+    lowest_won = 1000;
+    highest_lost = -1000;
+    for (int k = 0; k < TIE_OFFSETS; k++) begin
+      index = first_index + k;
+      block = make_block(lane, index, 0, 32, PROFILE_MIXED);
+      block.race_ok = 1;
+      block.not_before = cycle + 1000000;
+      send_prepare(block);
+      queue_block(block);
+      while (!block.prepared)
+        @(negedge clk);
+      wait_read_beats(index, descriptors[index].chain().line_count);
+      wait_cycles(40);
+
+      // the first beat is taken at the rising edge after start, an ACK queued at a falling edge two rising edges on
+      start = cycle + 12;
+      block.not_before = start;
+      while (cycle < start + k - TIE_OFFSETS + 1)
+        @(negedge clk);
+      send_ack(index);
+      wait_final(block);
+      drain();
+      offset[k] = int'(descriptors[index].ack_taken - block.first_accept);
+      if (block.base.size() != 1)
+        report_error($sformatf("%s: bench cannot tell whether its block or its cancel won", block.name()));
+      won[k] = block.base.size() > 0 && block.base[0] != null;
+      if (won[k] && offset[k] < lowest_won)
+        lowest_won = offset[k];
+      if (!won[k] && offset[k] > highest_lost)
+        highest_lost = offset[k];
+      $display("INFO lane %0d: ACK taken %0d cycles after the first beat of %s, the %s wins", lane, offset[k],
+               block.name(), won[k] ? "block" : "cancel");
+    end
+    if (highest_lost >= lowest_won)
+      report_error($sformatf("lane %0d: the block won with the ACK %0d cycles after its first beat and lost with it %0d cycles after",
+                             lane, lowest_won, highest_lost));
+    $display("INFO lane %0d: the block wins from an ACK %0d cycles after its first beat, the cancel up to %0d", lane,
+             lowest_won, highest_lost);
   endtask
 
   task automatic test_core_reset();
@@ -2602,14 +3176,17 @@ module hsb_tb;
         void'(send_block((2 * sram + half) % 4, 512 * sram + 100 + half, 0, 2, PROFILE_MIXED));
     drain();
 
-    // ACK a run of descriptors, retransmit each of them into the freed pages, and ACK them again
+    // ACK a run of descriptors, write new data on each of them into the freed pages, and ACK them again
     for (int i = 100; i < 400; i++)
       send_ack(i);
     drain();
     check_registers(1);
     for (int chunk = 100; chunk < 400; chunk += 100) begin
-      for (int i = chunk; i < chunk + 100; i++)
-        void'(send_block(i % 4, i, 0, 2, PROFILE_MIXED));
+      for (int i = chunk; i < chunk + 100; i++) begin
+        while (outstanding_blocks >= 8)
+          @(negedge clk);
+        void'(send_block(i % 4, i, 1, 2, PROFILE_MIXED));
+      end
       drain();
       for (int i = chunk; i < chunk + 100; i++)
         send_ack(i);
@@ -2637,7 +3214,7 @@ module hsb_tb;
 
     memory_latency_min = 8;
     memory_latency_max = 50;
-    cycle_limit = 100000;
+    cycle_limit = 200000;
     power_on();
     start_core(1);
 
@@ -2721,6 +3298,214 @@ module hsb_tb;
     drain();
     for (int i = 1; i <= 8; i++)
       send_ack(i);
+    drain();
+    cancel_cases();
+  endtask
+
+  task automatic wait_read_beats(input int index, input int count);
+    while (!(read_beats_seen.exists(index) && read_beats_seen[index] >= count))
+      @(negedge clk);
+  endtask
+
+  task automatic wait_messages(input int index);
+    while (pending_messages[index] > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic expect_free_pages(input string label);
+    logic [31:0] data;
+    int expected;
+    expected = TOTAL_PAGES - live_page_total;
+    if (maybe_page_total != 0)
+      report_error($sformatf("%s: bench cannot tell the free pages, %0d pages may be free", label, maybe_page_total));
+    register_read(REG_STATUS, data);
+    if (int'(data[28:16]) != expected)
+      report_error($sformatf("%s: STATUS.free_pages %0d at cycle %0d, expected %0d", label, data[28:16],
+                             ahb_list_cycle[0], expected));
+  endtask
+
+  // the page manager's own count, on which the specification bounds the cancel
+  wire [12:0] free_pages_probe = dut.u_page_manager.stat_free_pages;
+
+  // a STATUS read samples the core only once its request has crossed the synchronizer, so a read whose address
+  // phase comes this long after the deadline can show a later count but never an earlier one
+  localparam int REGISTER_LAG = 4;
+
+  // the chain of an ACKed descriptor is on the free list within the bound of the later of the ACK at the message
+  // port and the last R beat of the burst outstanding when the cancel reaches the lane, which is the only burst
+  // that may start after the ACK
+  task automatic expect_freed(input int index, input int lane, input longint start, input string label);
+    logic [31:0] data;
+    longint deadline;
+    longint last_beat;
+    longint freed;
+    int expected;
+    int after_ack;
+    expected = TOTAL_PAGES - live_page_total;
+    if (maybe_page_total != 0)
+      report_error($sformatf("%s: bench cannot tell the free pages, %0d pages may be free", label, maybe_page_total));
+    freed = -1;
+    deadline = start + CANCEL_BOUND;
+    do begin
+      @(negedge clk);
+      if (last_read_beat.exists(index) && last_read_beat[index] + CANCEL_BOUND > deadline)
+        deadline = last_read_beat[index] + CANCEL_BOUND;
+      if (free_pages_probe == expected && freed < 0)
+        freed = cycle;
+      else if (free_pages_probe != expected)
+        freed = -1;
+    end while (cycle < deadline || descriptor_reads_pending(index));
+
+    after_ack = 0;
+    if (read_request_cycle.exists(index))
+      foreach (read_request_cycle[index][i])
+        if (read_request_cycle[index][i] > start) begin
+          after_ack++;
+          if (read_request_lane[index][i] != lane)
+            report_error($sformatf("%s: lane %0d reads the chain of descriptor %0d at cycle %0d, after its ACK", label,
+                                   read_request_lane[index][i], index, read_request_cycle[index][i]));
+        end
+    if (after_ack > 1)
+      report_error($sformatf("%s: lane %0d issued %0d read bursts for descriptor %0d after the ACK at cycle %0d, where the cancel leaves one at most",
+                             label, lane, after_ack, index, start));
+    last_beat = last_read_beat.exists(index) && last_read_beat[index] > start ? last_read_beat[index] : start;
+    $display("INFO %s: ACK at cycle %0d, last R beat at cycle %0d, chain free at cycle %0d, %0d cycles after the later",
+             label, start, last_beat, freed, freed - last_beat);
+    if (free_pages_probe != expected) begin
+      report_error($sformatf("%s: stat_free_pages of the page manager %0d at cycle %0d, expected %0d: the chain of descriptor %0d is not free %0d cycles after cycle %0d",
+                             label, free_pages_probe, cycle, expected, index, CANCEL_BOUND, last_beat));
+      while (free_pages_probe != expected && cycle < deadline + 4000)
+        @(negedge clk);
+      $display("INFO %s: stat_free_pages reaches %0d at cycle %0d", label, expected, cycle);
+    end
+
+    while (cycle < deadline + REGISTER_LAG)
+      @(negedge clk);
+    register_read(REG_STATUS, data);
+    if (int'(data[28:16]) != expected)
+      report_error($sformatf("%s: STATUS.free_pages %0d in the read at cycle %0d, expected %0d", label, data[28:16],
+                             ahb_list_cycle[0], expected));
+  endtask
+
+  // an ACK cancels a prepared block that has not started, and frees its chain
+  task automatic cancel_cases();
+    hsb_tb_block phantom;
+    hsb_tb_block block;
+    hsb_tb_block other;
+    hsb_tb_block queued [4];
+    int lengths [17];
+
+    lengths = '{1584, 300, 600, 200, 800, 400, 200, 40, 40, 40, 40, 300, 40, 40, 40, 40, 300};
+    for (int i = 0; i < 17; i++)
+      void'(send_block(i % 4, 200 + i, 1, lengths[i], i == 0 ? PROFILE_LARGE : PROFILE_MIXED));
+    drain();
+
+    // during the prefetch, with R beats of the chain already in
+    phantom = send_prepare_only(0, 200);
+    wait_read_beats(200, 8);
+    send_ack(200);
+    wait_messages(200);
+    expect_freed(200, 0, descriptors[200].ack_taken, "cancel during the prefetch on lane 0");
+    block = make_block(0, 201, 0, lengths[1], PROFILE_MIXED);
+    send_prepare(block);
+    queue_block(block);
+    drain();
+
+    // right behind the PREPARE, while the first request may still be outstanding
+    phantom = send_prepare_only(1, 202);
+    send_ack(202);
+    wait_messages(202);
+    expect_freed(202, 1, descriptors[202].ack_taken, "cancel right behind the PREPARE on lane 1");
+    void'(send_block(1, 203, 0, lengths[3], PROFILE_MIXED));
+    drain();
+
+    // prepared on another lane than the one whose prefetch goes on
+    other = make_block(2, 205, 0, lengths[5], PROFILE_MIXED);
+    send_prepare(other);
+    phantom = send_prepare_only(3, 204);
+    wait_read_beats(205, descriptors[205].chain().line_count);
+    wait_read_beats(204, 8);
+    send_ack(204);
+    wait_messages(204);
+    expect_freed(204, 3, descriptors[204].ack_taken, "cancel on lane 3 beside a prefetch on lane 2");
+    queue_block(other);
+    void'(send_block(3, 217, 1, 100, PROFILE_MIXED));
+    drain();
+
+    // after the first beat the cancel is ignored, and the ACK frees the new chain after the release
+    block = make_block(0, 206, 0, lengths[6], PROFILE_MIXED);
+    block.ack_when_first_out = 1;
+    block.not_before = cycle + 200;
+    send_prepare(block);
+    queue_block(block);
+    wait_released(block);
+    wait_messages(206);
+    drain();
+    expect_free_pages("ACK after the first beat of descriptor 206");
+
+    // a full lane queue: the ACK drops the PREPARE that waits for room, so it is served at once, and an ACK for
+    // the head of the queue cancels it
+    for (int i = 0; i < 4; i++) begin
+      queued[i] = make_block(1, 207 + i, 0, lengths[7 + i], PROFILE_MIXED);
+      send_prepare(queued[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      while (!queued[i].prepared)
+        @(negedge clk);
+    wait_cycles(300);
+    phantom = send_prepare_only(1, 211);
+    send_ack(211);
+    wait_messages(211);
+    if (!phantom.dropped)
+      report_error("the PREPARE of descriptor 211 did not wait for room on lane 1");
+    expect_freed(211, 1, descriptors[211].ack_taken, "ACK that drops the PREPARE of descriptor 211 waiting on lane 1");
+    send_ack(207);
+    wait_messages(207);
+    expect_freed(207, 1, descriptors[207].ack_taken, "cancel of descriptor 207 at the head of a full queue on lane 1");
+    for (int i = 1; i < 4; i++)
+      queue_block(queued[i]);
+    drain();
+
+    // the same, with the blocks of the full queue coming after the ACK
+    for (int i = 0; i < 4; i++) begin
+      queued[i] = make_block(2, 212 + i, 0, lengths[12 + i], PROFILE_MIXED);
+      send_prepare(queued[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      while (!queued[i].prepared)
+        @(negedge clk);
+    wait_cycles(300);
+    phantom = send_prepare_only(2, 216);
+    send_ack(216);
+    wait_messages(216);
+    if (!phantom.dropped)
+      report_error("the PREPARE of descriptor 216 did not wait for room on lane 2");
+    expect_freed(216, 2, descriptors[216].ack_taken, "ACK that drops the PREPARE of descriptor 216 waiting on lane 2");
+    for (int i = 0; i < 4; i++)
+      queue_block(queued[i]);
+    drain();
+    check_registers(1);
+
+    // a PREPARE held in the page manager until the block before it is released, with the ACK behind it: the
+    // PREPARE is dropped and the ACK frees the new chain at the release
+    memory_latency_min = 150;
+    memory_latency_max = 200;
+    block = send_block(3, 218, 1, 300, PROFILE_MIXED);
+    wait_final(block);
+    phantom = send_prepare_only(0, 218);
+    send_ack(218);
+    wait_messages(218);
+    if (!phantom.dropped)
+      report_error("the PREPARE of descriptor 218 did not wait for the release of the block before it");
+    drain();
+    memory_latency_min = 8;
+    memory_latency_max = 50;
+    expect_free_pages("ACK that drops the PREPARE of descriptor 218 held until the release");
+
+    // every descriptor ACKed, where those ACKed before hold no chain any more and count as duplicates
+    for (int i = 200; i <= 218; i++)
+      send_ack(i);
+    drain();
   endtask
 
   task automatic test_new_data_reuse();
@@ -2748,12 +3533,13 @@ module hsb_tb;
     void'(send_block(1, 50, 0, 500, PROFILE_MIXED));
     drain();
 
-    // ACK just before the new data: either order is allowed
+    // new data as soon as the ACK before it has been taken: the ACK frees the old chain and the new one stays
     send_ack(51);
     block = make_block(1, 51, 1, 300, PROFILE_MIXED);
     block.race_ok = 1;
     queue_block(block);
     drain();
+    check_registers(1);
 
     // ACK that has taken effect before the new data
     register_read(REG_STATUS, data);
@@ -2767,13 +3553,13 @@ module hsb_tb;
     void'(send_block(3, 52, 0, 200, PROFILE_MIXED));
     drain();
 
-    // ACK during the combine of new data: both chains are freed
+    // ACK during the combine of new data: both chains are freed, so another ACK is a duplicate
     block = make_block(3, 53, 1, 600, PROFILE_MIXED);
     block.ack_when_first_out = 1;
     queue_block(block);
     drain();
     check_registers(1);
-    void'(send_block(0, 53, 0, 100, PROFILE_MIXED));
+    send_ack(53);
 
     // ACKs during the long write-back tails of two blocks of one lane, new data on descriptors that hold chains
     void'(send_block(1, 56, 1, 40, PROFILE_MIXED));
@@ -2797,8 +3583,8 @@ module hsb_tb;
     memory_ready_percent = 100;
     decoder_ready_percent = 100;
     check_registers(1);
-    void'(send_block(3, 56, 0, 40, PROFILE_MIXED));
-    void'(send_block(0, 57, 0, 40, PROFILE_MIXED));
+    send_ack(56);
+    send_ack(57);
     drain();
 
     // new data on the two descriptors of one word at once
@@ -2899,8 +3685,13 @@ module hsb_tb;
     send_ack(63);
     send_ack(64);
     drain();
+    check_registers(1);
+    void'(send_block(3, 65, 0, 120, PROFILE_MIXED));
+    for (int i = 0; i < 3; i++)
+      void'(send_block(i, 62 + i, 1, 120, PROFILE_MIXED));
+    drain();
     for (int i = 0; i < 4; i++)
-      void'(send_block(i, 62 + i, 0, 120, PROFILE_MIXED));
+      void'(send_block(i, 62 + (i ^ 1), 0, 120, PROFILE_MIXED));
     drain();
 
     // an ACK for a busy descriptor at either end of the table waits for the release and frees the new chain, also
@@ -2928,7 +3719,8 @@ module hsb_tb;
       for (int i = 0; i < 12; i++)
         queue_block(queued[i]);
       drain();
-      void'(send_block(2, target, 0, 64, PROFILE_MIXED));
+      check_registers(1);
+      send_ack(target);
       drain();
     end
 
@@ -3014,7 +3806,7 @@ module hsb_tb;
         for (int attempt = 0; attempt < 24 && used.size() < count; attempt++) begin
           slot = stream_below(7, ROUND_POOL_SIZE);
           if (!(slot inside {used}) && last[lane][slot].released &&
-              round_slot_quiet(round_descriptor(lane, slot)))
+              round_slot_quiet(round_descriptor(lane, slot)) && !descriptors[round_descriptor(lane, slot)].acknowledged)
             used.push_back(slot);
         end
         foreach (used[i]) begin
@@ -3046,7 +3838,9 @@ module hsb_tb;
           if (round_slot_taken(round[lane], round_descriptor(lane, slot)) ||
               !round_slot_quiet(round_descriptor(lane, slot)))
             continue;
-          block = make_block(lane, round_descriptor(lane, slot), stream_below(7, 2), round_beats(), PROFILE_MIXED);
+          block = make_block(lane, round_descriptor(lane, slot),
+                             descriptors[round_descriptor(lane, slot)].acknowledged || stream_below(7, 2),
+                             round_beats(), PROFILE_MIXED);
           round[lane].insert(stream_below(7, round[lane].size() + 1), block);
           last[lane][slot] = block;
           count--;
@@ -3071,17 +3865,178 @@ module hsb_tb;
     end
     drain();
 
-    // every chain of the pools as stored, then every chain freed
+    // every chain of the pools that was not acknowledged as stored, then every chain freed
     for (int lane = 0; lane < 4; lane++)
       for (int k = 0; k < ROUND_POOL_SIZE; k++) begin
         block = last[lane][k];
-        void'(send_block(lane, round_descriptor(lane, k), 0, block.beats, PROFILE_SMALL));
+        if (!descriptors[round_descriptor(lane, k)].acknowledged)
+          void'(send_block(lane, round_descriptor(lane, k), 0, block.beats, PROFILE_SMALL));
       end
     drain();
     check_registers(1);
     for (int lane = 0; lane < 4; lane++)
       for (int k = 0; k < ROUND_POOL_SIZE; k++)
         send_ack(round_descriptor(lane, k));
+  endtask
+
+  // every beat of a short block from the demapper port to the decoder port within the bound of long blocks
+  localparam int SHORT_BOUND = 10;
+  int short_worst = 0;
+  int short_cases_over = 0;
+
+  task automatic short_case(input string label, input hsb_tb_block blocks [$]);
+    longint deadline;
+    int worst;
+    bit done;
+    deadline = cycle + 4000;
+    do begin
+      @(negedge clk);
+      done = 1;
+      foreach (blocks[i])
+        if (!blocks[i].finalized)
+          done = 0;
+    end while (!done && cycle < deadline);
+    if (!done) begin
+      report_error($sformatf("short blocks, %s: not delivered within 4000 cycles", label));
+      dump_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    worst = 0;
+    foreach (blocks[i]) begin
+      if (blocks[i].worst_latency > worst)
+        worst = blocks[i].worst_latency;
+      if (blocks[i].worst_latency > SHORT_BOUND)
+        report_error($sformatf("short blocks, %s: a beat of %s took %0d cycles from the demapper port to the decoder port, above %0d",
+                               label, blocks[i].name(), blocks[i].worst_latency, SHORT_BOUND));
+    end
+    if (worst > short_worst)
+      short_worst = worst;
+    if (worst > SHORT_BOUND)
+      short_cases_over++;
+    $display("INFO short blocks, %s: worst beat %0d cycles over %0d blocks", label, worst, blocks.size());
+    short_settle(label);
+  endtask
+
+  task automatic short_settle(input string label);
+    longint deadline;
+    deadline = cycle + 4000;
+    while (!bench_idle() && cycle < deadline)
+      @(negedge clk);
+    if (!bench_idle()) begin
+      report_error($sformatf("short blocks, %s: delivered, but not written back and released within 4000 cycles",
+                             label));
+      dump_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    wait_cycles(64);
+  endtask
+
+  // blocks held back until release_resident, retransmissions prepared
+  int resident_base [int];
+
+  function automatic hsb_tb_block short_block(input int lane, input int index, input bit new_data, input int beats);
+    hsb_tb_block block;
+    block = make_block(lane, index, new_data, beats, PROFILE_MIXED);
+    block.not_before = cycle + 1000000;
+    if (!new_data) begin
+      resident_base[index] = read_beats_seen.exists(index) ? read_beats_seen[index] : 0;
+      send_prepare(block);
+    end
+    queue_block(block);
+    return block;
+  endfunction
+
+  // the blocks go back to back once every prepared one has all its lines in the prefetch buffer
+  task automatic release_resident(input hsb_tb_block blocks [$]);
+    hsb_tb_chain chain;
+    foreach (blocks[i])
+      if (!blocks[i].new_data) begin
+        while (!blocks[i].prepared)
+          @(negedge clk);
+        chain = descriptors[blocks[i].descriptor].chain();
+        if (chain != null)
+          wait_read_beats(blocks[i].descriptor, resident_base[blocks[i].descriptor] + chain.line_count);
+      end
+    wait_cycles(40);
+    foreach (blocks[i])
+      blocks[i].not_before = cycle;
+  endtask
+
+  task automatic test_short_blocks();
+    hsb_tb_block blocks [$];
+
+    memory_latency_min = 8;
+    memory_latency_max = 24;
+    cycle_limit = 60000;
+    power_on();
+    start_core(1);
+
+    // chains to retransmit
+    for (int i = 0; i < 16; i++)
+      void'(send_block(i % 4, 330 + i, 1, 2, PROFILE_MIXED));
+    void'(send_block(0, 304, 1, 40, PROFILE_MIXED));
+    drain();
+
+    // one block at a time, new data
+    for (int lane = 0; lane < 4; lane++) begin
+      blocks.delete();
+      blocks.push_back(send_block(lane, 300 + lane, 1, 2, PROFILE_MIXED));
+      short_case($sformatf("2-beat new data alone on lane %0d", lane), blocks);
+    end
+    blocks.delete();
+    blocks.push_back(send_block(0, 304, 1, 2, PROFILE_MIXED));
+    short_case("2-beat new data on a descriptor that holds a chain", blocks);
+
+    // one block at a time, prepared retransmissions with their lines resident
+    for (int lane = 0; lane < 4; lane++) begin
+      blocks.delete();
+      blocks.push_back(short_block(lane, 330 + lane, 0, 2));
+      release_resident(blocks);
+      short_case($sformatf("2-beat prepared retransmission alone on lane %0d", lane), blocks);
+    end
+
+    // back to back on several descriptors
+    blocks.delete();
+    for (int i = 0; i < 8; i++)
+      blocks.push_back(short_block(1, 310 + i, 1, 2));
+    release_resident(blocks);
+    short_case("2-beat new data back to back on 8 descriptors", blocks);
+
+    blocks.delete();
+    for (int i = 0; i < 4; i++)
+      blocks.push_back(short_block(2, 334 + i, 0, 2));
+    release_resident(blocks);
+    short_case("2-beat prepared retransmissions back to back on 4 descriptors", blocks);
+
+    blocks.delete();
+    blocks.push_back(short_block(3, 360, 1, 2));
+    blocks.push_back(short_block(3, 338, 0, 2));
+    blocks.push_back(short_block(3, 361, 1, 4));
+    blocks.push_back(short_block(3, 339, 0, 2));
+    blocks.push_back(short_block(3, 362, 1, 2));
+    release_resident(blocks);
+    short_case("new data and prepared retransmissions of 2 and 4 beats, back to back", blocks);
+
+    // back to back on one descriptor
+    blocks.delete();
+    for (int i = 0; i < 4; i++) begin
+      blocks.push_back(short_block(0, 320, 1, 2));
+      blocks[i].skip_gate = i > 0;
+    end
+    release_resident(blocks);
+    short_case("2-beat new data back to back on one descriptor", blocks);
+
+    blocks.delete();
+    blocks.push_back(short_block(1, 340, 0, 2));
+    blocks.push_back(short_block(1, 340, 1, 2));
+    blocks[1].skip_gate = 1;
+    release_resident(blocks);
+    short_case("2-beat prepared retransmission and new data back to back on one descriptor", blocks);
+
+    $display("INFO short blocks: worst beat %0d cycles, %0d cases above %0d", short_worst, short_cases_over,
+             SHORT_BOUND);
   endtask
 
   // no message on its way and no block waiting, so that the bench knows what it holds
@@ -3109,6 +4064,7 @@ module hsb_tb;
     for (int i = 0; i < 8; i++)
       streams[i] = seed_state(seed, 100 + i);
     memory_seed = 64'(seed) ^ 64'h5eed_0000_0000;
+    fakeram_256x128_writes::enabled = 1;
     hclk_offset = 0.1 + 0.001 * real'(random_below(streams[7], 1800));
     base_setting = 17'(1 + random_below(streams[7], 131071));
     $display("INFO test %s seed %0d clk %.3f ns hclk %.3f ns", test_name, seed, clk_period, hclk_period);

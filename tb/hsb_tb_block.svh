@@ -34,10 +34,18 @@ class hsb_tb_block;
   longint last_out;
   int worst_latency;
 
-  // prefetch and descriptor ownership
+  // prefetch and descriptor ownership, and a PREPARE held in the page manager for room in the lane queue or for
+  // the release of the block before it
   bit prepare_sent;
   bit prepared;
+  bit prepare_held;
+  bit prepare_pm_held;
   bit cancelled;
+  bit cancel_by_ack;
+  bit dropped;
+  longint cancel_cycle;
+  int lines_read;
+  int walk_lines;
   longint prepare_cycle;
   bit activated;
   bit acquired;
@@ -86,6 +94,13 @@ class hsb_tb_block;
     this.worst_latency = 0;
     this.prepare_cycle = -1;
     this.cancelled = 0;
+    this.dropped = 0;
+    this.cancel_cycle = -1;
+    this.lines_read = 0;
+    this.walk_lines = 0;
+    this.prepare_held = 0;
+    this.prepare_pm_held = 0;
+    this.cancel_by_ack = 0;
     this.then_prepare = null;
     this.result = null;
     this.width_max = 6;
