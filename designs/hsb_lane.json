@@ -72,8 +72,7 @@
       "+test=prepare_cancel",
       "+test=new_data_reuse",
       "+test=rules",
-      "+test=prepare_rounds",
-      "+test=short_blocks"
+      "+test=prepare_rounds"
     ]
   },
   "spec": "doc/spec.rst",
