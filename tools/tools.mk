@@ -83,6 +83,14 @@ sim:
 	exit $$status
 
 # the read-latency bound: AXI R at the pins to the farthest lane's prefetch buffer
+# the top-level testbench's short-block run, outside the runs of design.json while its item is open
+.PHONY: sim-short-blocks
+sim-short-blocks:
+	mkdir -p build/sim
+	printf '%s\n' $(sim_include) $(sim_rtl) $(call json_list,design.json,["bench"]["files"]) > build/sim/bench.f
+	POPPY=$(POPPY) THREADS=$(THREADS) SEED=$(SEED) tools/poppy_run.sh build/sim/test=short_blocks.log \
+		$(call json_value,design.json,["bench"]["top"]) build/sim/bench.f +test=short_blocks +period_ns=0.678
+
 .PHONY: sim-read-latency
 sim-read-latency:
 	mkdir -p build/sim
