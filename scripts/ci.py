@@ -28,6 +28,7 @@ def steps(threads):
         ("unit_benches", make + ["sim"], [], int(threads), None),
         ("coverage", make + ["coverage"], [], int(threads), None),
         ("read_latency", make + ["sim-read-latency"], [], 1, None),
+        ("latency_short_blocks", make + ["sim-short-blocks"], [], 1, None),
         ("model_tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"], [], 1, None),
     ]
     # equivalence and the early sign-off read finished files only, so they run beside the top's layout
