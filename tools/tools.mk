@@ -87,16 +87,16 @@ sim:
 .PHONY: sim-short-blocks
 sim-short-blocks:
 	mkdir -p build/sim
-	printf '%s\n' $(sim_include) $(sim_rtl) $(call json_list,design.json,["bench"]["files"]) > build/sim/bench.f
+	printf '%s\n' $(sim_include) $(sim_rtl) $(call json_list,design.json,["bench"]["files"]) > build/sim/short_blocks.f
 	POPPY=$(POPPY) THREADS=$(THREADS) SEED=$(SEED) tools/poppy_run.sh build/sim/test=short_blocks.log \
-		$(call json_value,design.json,["bench"]["top"]) build/sim/bench.f +test=short_blocks +period_ns=0.678
+		$(call json_value,design.json,["bench"]["top"]) build/sim/short_blocks.f +test=short_blocks +period_ns=0.678
 
 .PHONY: sim-read-latency
 sim-read-latency:
 	mkdir -p build/sim
-	printf '%s\n' $(sim_include) $(sim_rtl) > build/sim/rtl.f
+	printf '%s\n' $(sim_include) $(sim_rtl) > build/sim/read_latency.f
 	POPPY=$(POPPY) THREADS=$(THREADS) SEED=$(SEED) tools/poppy_run.sh build/sim/hsb_read_latency_tb.log \
-		hsb_read_latency_tb build/sim/rtl.f tests/top/hsb_read_latency_tb.sv
+		hsb_read_latency_tb build/sim/read_latency.f tests/top/hsb_read_latency_tb.sv
 
 # the simulator in the project checks of checks/checks.mk
 include tools/xcheck.mk
