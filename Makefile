@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/layout.mk
+include flow/handoff.mk
 include checks/checks.mk
 include checks/power_timing.mk
 include tools/coverage.mk
