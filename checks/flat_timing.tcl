@@ -258,4 +258,198 @@ foreach {side name} {max setup min hold} {
 close $handle
 report_checks -through $boundary -path_delay max -group_path_count 5 -format full_clock_expanded > $out/crossing.rpt
 report_checks -through $boundary -path_delay min -group_path_count 5 -format full_clock_expanded >> $out/crossing.rpt
+
+# buses of the top, hop by hop
+# a hop is one or more path queries between its stations; its worst setup and hold go to buses.tsv
+
+# objects whose last index lies from low to high
+proc index_range {objects low high} {
+  set found {}
+  foreach object $objects {
+    if {[regexp {\[(\d+)\]$} [get_full_name $object] -> index] && $index >= $low && $index <= $high} {
+      lappend found $object
+    }
+  }
+  return $found
+}
+
+proc bus_registers {args} {
+  set found {}
+  foreach pattern $args {
+    foreach cell [get_cells -quiet $pattern] {
+      if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        lappend found $cell
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no register matches $args"
+  }
+  return $found
+}
+
+# data inputs of registers, so that a hop leaves out the scan inputs that chain its registers
+proc data_pins {cells} {
+  return [get_pins [lmap cell $cells {string cat [get_full_name $cell] /D}]]
+}
+
+proc bus_ports {args} {
+  set found [get_ports -quiet $args]
+  if {[llength $found] == 0} {
+    error "no port matches $args"
+  }
+  return $found
+}
+
+proc bus_pins {args} {
+  set found [get_pins -quiet $args]
+  if {[llength $found] == 0} {
+    error "no pin matches $args"
+  }
+  return $found
+}
+
+# valid, ready and data of slot s on a lane's west (in) or east (out) edge
+proc slot_pins {lane side slot} {
+  set width 143
+  set handshake [bus_pins u_lane$lane/slot_${side}_valid* u_lane$lane/slot_${side}_ready*]
+  set data [bus_pins u_lane$lane/slot_${side}_data*]
+  return [concat [index_range $handshake $slot $slot] \
+    [index_range $data [expr {$width * $slot}] [expr {$width * $slot + $width - 1}]]]
+}
+
+set bus_hops {}
+proc bus_hop {bus name args} {
+  global bus_hops
+  lappend bus_hops [list $bus $name $args]
+}
+
+# axi read data to the lanes
+bus_hop axi_read "R pins to port register" \
+  [list -from [bus_ports axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast]] [list -to [bus_ports axi_rready]]
+bus_hop axi_read "port register to side stations" [list -from [bus_registers u_axi_hub.r_* u_axi_hub.reads_*] \
+  -to [data_pins [bus_registers u_axi_hub.u_*_station.r_*]]]
+for {set lane 0} {$lane < 4} {incr lane} {
+  bus_hop axi_read "side station to lane $lane" [list -through [bus_pins u_lane$lane/axi_r_*]]
+}
+
+# write lines, four lanes merging at the north port
+for {set lane 0} {$lane < 4} {incr lane} {
+  bus_hop axi_write "lane $lane to side station" [list -through [bus_pins u_lane$lane/axi_w_*]]
+}
+set side_write [bus_registers u_axi_hub.u_*_station.gen_lane*.u_w_station.* u_axi_hub.u_*_station.half_* \
+  u_axi_hub.u_*_station.low_sent_q* u_axi_hub.u_*_station.w_turn_q*]
+set port_half [bus_registers u_axi_hub.gen_side*.u_half_station.*]
+set port_line [bus_registers u_axi_hub.low_* u_axi_hub.line_* u_axi_hub.w_* u_axi_hub.aw_*]
+bus_hop axi_write "side station half lines" [list -from $side_write -to [data_pins $side_write]]
+bus_hop axi_write "side stations to port half stations" [list -from $side_write -to [data_pins $port_half]] \
+  [list -from $port_half -to [data_pins $side_write]]
+bus_hop axi_write "line assembly and output register" \
+  [list -from [concat $port_half $port_line] -to [data_pins $port_line]] \
+  [list -from $port_line -to [data_pins $port_half]]
+bus_hop axi_write "output register and AW and W pins" \
+  [list -to [bus_ports axi_awvalid axi_awid* axi_awaddr* axi_wvalid axi_wdata*]] \
+  [list -from [bus_ports axi_awready axi_wready]]
+
+# read requests
+for {set lane 0} {$lane < 4} {incr lane} {
+  bus_hop axi_ar "lane $lane to side station" [list -through [bus_pins u_lane$lane/axi_ar_*]]
+}
+set side_ar [bus_registers u_axi_hub.u_*_station.gen_lane*.u_ar_station.* u_axi_hub.u_*_station.ar_*]
+set port_ar [bus_registers u_axi_hub.gen_side*.u_ar_station.*]
+set port_ar_out [bus_registers u_axi_hub.u_ar_port.* u_axi_hub.ar_turn_q*]
+bus_hop axi_ar "side station merge" [list -from $side_ar -to [data_pins $side_ar]]
+bus_hop axi_ar "side stations to port stations" [list -from $side_ar -to [data_pins $port_ar]] \
+  [list -from $port_ar -to [data_pins $side_ar]]
+bus_hop axi_ar "port stations to AR register" \
+  [list -from [concat $port_ar $port_ar_out] -to [data_pins $port_ar_out]] \
+  [list -from $port_ar_out -to [data_pins $port_ar]]
+bus_hop axi_ar "AR register and pins" [list -to [bus_ports axi_arvalid axi_arid* axi_araddr* axi_arlen*]] \
+  [list -from [bus_ports axi_arready]]
+
+# write responses
+bus_hop axi_b "B pins to port register" [list -from [bus_ports axi_bvalid axi_bid* axi_bresp*]] \
+  [list -to [bus_ports axi_bready]]
+bus_hop axi_b "port register to side stations" [list -from [bus_registers u_axi_hub.b_* u_axi_hub.writes_*] \
+  -to [data_pins [bus_registers u_axi_hub.u_*_station.b_*]]]
+for {set lane 0} {$lane < 4} {incr lane} {
+  bus_hop axi_b "side station to lane $lane" [list -through [bus_pins u_lane$lane/axi_b_*]]
+}
+
+# llr slots: demapper lane L enters lane 0 on west slot L and moves down a slot at every lane; decoder lane L
+# leaves lane L on east slot 3 and reaches the east edge on slot L
+for {set lane 0} {$lane < 4} {incr lane} {
+  set bus demap_$lane
+  bus_hop $bus "pins to west edge station" \
+    [list -from [concat [index_range [bus_ports demap_valid* demap_first* demap_last*] $lane $lane] \
+      [index_range [bus_ports demap_llr*] [expr {128 * $lane}] [expr {128 * $lane + 127}]] \
+      [index_range [bus_ports demap_tag*] [expr {13 * $lane}] [expr {13 * $lane + 12}]]]] \
+    [list -to [index_range [bus_ports demap_ready*] $lane $lane]]
+  bus_hop $bus "west edge station to lane 0" [list -through [slot_pins 0 in $lane]]
+  for {set pass 0} {$pass < $lane} {incr pass} {
+    set slot [expr {$lane - $pass - 1}]
+    bus_hop $bus "lane $pass to lane [expr {$pass + 1}]" [list -through [slot_pins $pass out $slot]]
+  }
+
+  set bus decoder_$lane
+  for {set pass $lane} {$pass < 3} {incr pass} {
+    set slot [expr {3 - $pass + $lane}]
+    bus_hop $bus "lane $pass to lane [expr {$pass + 1}]" [list -through [slot_pins $pass out $slot]]
+  }
+  bus_hop $bus "lane 3 to east edge station" [list -through [slot_pins 3 out $lane]]
+  bus_hop $bus "east edge station to pins" \
+    [list -to [concat [index_range [bus_ports decoder_valid* decoder_first* decoder_last*] $lane $lane] \
+      [index_range [bus_ports decoder_llr*] [expr {128 * $lane}] [expr {128 * $lane + 127}]] \
+      [index_range [bus_ports decoder_tag*] [expr {13 * $lane}] [expr {13 * $lane + 12}]]]] \
+    [list -from [index_range [bus_ports decoder_ready*] $lane $lane]]
+}
+
+# page manager ports
+bus_hop page_manager "requests" [list -through [bus_pins u_lane*/pm_req_*]]
+bus_hop page_manager "responses" [list -through [bus_pins u_lane*/pm_rsp_*]]
+bus_hop page_manager "prepared descriptors" [list -through [bus_pins u_lane*/pm_prep_*]]
+
+# ack, nack and prepare messages
+bus_hop messages "pins to feedback station" [list -from [bus_ports feedback_valid feedback_msg*]] \
+  [list -to [bus_ports feedback_ready]]
+bus_hop messages "feedback station to page manager" [list -through [bus_pins u_page_manager/msg_*]]
+
+# worst path of each hop, for setup and for hold
+set handle [open $out/buses.tsv w]
+puts $handle "# mode $mode"
+puts $handle "# corner $corner"
+puts $handle "# clocks $::env(FLAT_CLOCKS)"
+puts $handle "# date [clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S} -gmt 1]"
+set inputs [concat $::env(FLAT_NETLISTS) $::env(FLAT_SPEF_hsb_top) $::env(FLAT_SPEF_hsb_lane) \
+  $::env(FLAT_SPEF_hsb_page_manager) $::env(FLAT_SDC)]
+foreach file $inputs {
+  if {[file exists $file]} {
+    puts $handle "# input $file [file size $file] [clock format [file mtime $file] -format {%Y-%m-%d %H:%M:%S} -gmt 1]"
+  } else {
+    puts $handle "# input $file none"
+  }
+}
+puts $handle [join {bus hop check slack_ps startpoint endpoint} \t]
+foreach entry $bus_hops {
+  lassign $entry bus name queries
+  foreach {side check} {max setup min hold} {
+    set worst ""
+    foreach query $queries {
+      foreach end [find_timing_paths {*}$query -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [[[$end path] start_path] pin]] [get_full_name [[$end vertex] pin]]]
+        }
+      }
+    }
+    if {$worst eq ""} {
+      puts $handle [join [list $bus $name $check none - -] \t]
+    } else {
+      lassign $worst slack start finish
+      puts $handle [join [list $bus $name $check [format %.1f $slack] $start $finish] \t]
+    }
+  }
+}
+close $handle
+note "bus_hops [llength $bus_hops]"
 note "done"
