@@ -415,6 +415,9 @@ bus_hop messages "pins to feedback station" [list -from [bus_ports feedback_vali
 bus_hop messages "feedback station to page manager" [list -through [bus_pins u_page_manager/msg_*]]
 
 # worst path of each hop, for setup and for hold
+# the queries run on one thread and each row is written out at once: on two threads one session of four stopped
+# in them with a heap fault (free(): invalid pointer), which a repeat of that session did not show
+sta::set_thread_count 1
 set handle [open $out/buses.tsv w]
 puts $handle "# mode $mode"
 puts $handle "# corner $corner"
@@ -448,6 +451,7 @@ foreach entry $bus_hops {
       lassign $worst slack start finish
       puts $handle [join [list $bus $name $check [format %.1f $slack] $start $finish] \t]
     }
+    flush $handle
   }
 }
 close $handle
