@@ -23,6 +23,34 @@ if {[llength $counts] == 0} {
   error "no violation count in $results/route_detail.log"
 }
 set violations [lindex $counts end]
+
+# the last violations: the nets in them lose their wires and are routed again in an incremental pass
+for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+  set handle [open $results/route_drc.rpt]
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {set name}]]
+  close $handle
+  if {[llength $names] == 0} {
+    error "$violations violations and no net named in $results/route_drc.rpt"
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  tee -file $results/route_detail_retry$retry.log [list detailed_route -output_drc $results/route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1]
+  set handle [open $results/route_detail_retry$retry.log]
+  set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+  close $handle
+  if {[llength $counts] == 0} {
+    error "no violation count in $results/route_detail_retry$retry.log"
+  }
+  puts "route retry $retry: nets [join $names { }] routed again, [lindex $counts end] violations left"
+  set violations [lindex $counts end]
+}
 report_figure router_violations $violations
 if {$violations > 0} {
   write_db $results/route_violations.odb

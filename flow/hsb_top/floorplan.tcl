@@ -39,6 +39,15 @@ proc slot_pin {port} {
 
 set lane_order [lsort -command {apply {{a b} {
   expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $lanes]
+# the channels between lanes carry the slot buses from pin to pin; logic that global placement put there was
+# hemmed in by the lanes' obstructions up to M6, and detailed route left a short at a lane's edge (run r4)
+foreach west [lrange $lane_order 0 end-1] east [lrange $lane_order 1 end] {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  soft_blockage [to_microns [$west_box xMax]] [to_microns [$west_box yMin]] \
+    [to_microns [$east_box xMin]] [to_microns [$west_box yMax]]
+}
+
 foreach {edge patterns lane} [list west {demap_*} [lindex $lane_order 0] east {decoder_*} [lindex $lane_order end]] {
   foreach port [ports_matching $patterns taken] {
     set iterm [$lane findITerm [slot_pin $port]]
