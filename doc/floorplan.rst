@@ -7,9 +7,11 @@ bridge, the registers and the feedback station take the two south corners. The l
 hardened partitions, placed at the top as blocks.
 
 The layout scripts are in ``flow/``, one script a stage, with the parts that differ between levels in
-``flow/LEVEL/``. Every size below comes from the outline derivation, which runs on the synthesized netlists,
-so the figures change with them. The figures here are those of run P5 (lane netlist of 33,868 cells, page
-manager netlist of 5,958 cells, top netlist of 25,035 cells).
+``flow/LEVEL/``. Every size below comes from the outline derivation, which ran on the synthesized netlists. The
+outline has been fixed since the RTL freeze: the layout reads ``flow/outline_frozen.tcl``, which the derivation
+wrote from the netlists of commit 21aade0 (lane die 142.992 x 196.560 um, page manager 302.400 x 54.000 um, top
+617.760 x 308.880 um), and later RTL is placed in it. The figures in the tables below are those of run P5 (lane
+netlist of 33,868 cells, page manager netlist of 5,958 cells, top netlist of 25,035 cells).
 
 Outline
 -------
