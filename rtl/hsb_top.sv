@@ -177,7 +177,8 @@ module hsb_top
     );
 
     hsb_edge_station #(
-      .WIDTH(SLOT_BITS)
+      .WIDTH(SLOT_BITS),
+      .LOAD_ON_READY(1'b1)
     ) u_east_station (
       .clk(clk),
       .rst_n(core_rst_n[LANES-1]),
