@@ -240,8 +240,8 @@ Power grid
    * - M5
      - all
      - 0.12
-     - 4.32 (2.16 over SRAMs)
-     - straps, and the SRAM grid
+     - 2.16 in the partitions, 4.32 at the top
+     - straps, and the SRAM grid (2.16 over SRAMs)
    * - M6
      - all
      - 0.288
