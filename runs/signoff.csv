@@ -15,6 +15,22 @@ hsb_lane,setup_slack_ns,0.007515
 hsb_lane,synth_cells,36093
 hsb_lane,timed_endpoints,65132
 hsb_lane,wire_length_um,573704
+hsb_page_manager,bench_combine_slices,4
+hsb_page_manager,bench_llr_latency_cycles,8
+hsb_page_manager,bench_llrs_per_cycle,15.987
+hsb_page_manager,bench_read_latency_cycles,6
+hsb_page_manager,cell_area_um2,1469.66
+hsb_page_manager,core_area_um2,15564.4
+hsb_page_manager,die_area_um2,16329.6
+hsb_page_manager,excepted_endpoints,0
+hsb_page_manager,exceptions,2
+hsb_page_manager,hold_slack_ns,0.006519
+hsb_page_manager,period_ns,0.678
+hsb_page_manager,power_mw,52.5419
+hsb_page_manager,setup_slack_ns,0.011889
+hsb_page_manager,synth_cells,6808
+hsb_page_manager,timed_endpoints,10078
+hsb_page_manager,wire_length_um,155665
 hsb_top,bench_combine_slices,4
 hsb_top,bench_llr_latency_cycles,8
 hsb_top,bench_llrs_per_cycle,15.987
@@ -32,18 +48,3 @@ hsb_top,setup_slack_ns,-0.022569
 hsb_top,synth_cells,25717
 hsb_top,timed_endpoints,55202
 hsb_top,wire_length_um,798265
-hsb_page_manager,bench_combine_slices,4
-hsb_page_manager,bench_llr_latency_cycles,8
-hsb_page_manager,bench_llrs_per_cycle,15.987
-hsb_page_manager,cell_area_um2,1412.48
-hsb_page_manager,core_area_um2,15564.4
-hsb_page_manager,die_area_um2,16329.6
-hsb_page_manager,excepted_endpoints,0
-hsb_page_manager,exceptions,2
-hsb_page_manager,hold_slack_ns,0.009398
-hsb_page_manager,period_ns,0.678
-hsb_page_manager,power_mw,52.4244
-hsb_page_manager,setup_slack_ns,0.008951
-hsb_page_manager,synth_cells,6701
-hsb_page_manager,timed_endpoints,9718
-hsb_page_manager,wire_length_um,149140
