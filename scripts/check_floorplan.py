@@ -415,7 +415,7 @@ def check_chains(level, design, masters):
                         ends.append(pin)
                 elif pin == "SI" and inst in scan_flops:
                     loads.append(inst)
-                elif pin == "A" and re.match(r"(BUF|HB\dx|INV)", components[inst]["master"]):
+                elif pin == "A" and re.match(r"(BUF|HB\dx|INV|CKINV)", components[inst]["master"]):
                     output = net_of.get((inst, "Y"))
                     if output:
                         pending.append(output)
