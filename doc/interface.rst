@@ -43,6 +43,43 @@ port holds its ready (``demap_ready``, ``feedback_ready``) low and no AXI reques
 AXI outputs hold valid low. ``demap_ready`` also stays low while ``CONTROL.enable`` is 0; clearing ``enable`` stops
 new beats at every slot station, and beats already inside are held until it is set again. ``axi_rready`` and ``axi_bready`` are 0 while the core is in reset and 1 otherwise.
 
+Port timing
+~~~~~~~~~~~
+
+Every port is registered inside the top. Outside delays count from the mean clock arrival at the top's
+registers, as the constraints set them; the rest of the period is the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - input and output delay (ps)
+   * - ``axi_*``
+     - north
+     - ``clk``
+     - 305
+   * - ``demap_*``
+     - west
+     - ``clk``
+     - 271
+   * - ``decoder_*``
+     - east
+     - ``clk``
+     - 339
+   * - ``feedback_*``
+     - south
+     - ``clk``
+     - 271
+   * - ``ahb_*``
+     - south
+     - ``hclk``
+     - 1,000
+
+``rst_n`` and ``hresetn`` are bounded to one period of their own clock. The scan ports carry no data in
+functional operation and are timed in shift mode.
+
 Demapper ports (west)
 ---------------------
 
