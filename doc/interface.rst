@@ -46,8 +46,8 @@ new beats at every slot station, and beats already inside are held until it is s
 Port timing
 ~~~~~~~~~~~
 
-Every port is registered inside the top. Outside delays count from the mean clock arrival at the top's
-registers, as the constraints set them; the rest of the period is the top's.
+Outside delays count from the mean clock arrival at the top's registers, as the constraints set them, and the
+rest of the period is the top's.
 
 .. list-table::
    :header-rows: 1
