@@ -92,3 +92,19 @@ c9,2026-12-22,737123f+,hsb_top,cts,-85.0,-41223.9,1.7,,,6331.4,the same with the
 c9,2026-12-22,737123f+,hsb_lane,cts,,,,,,,clock tree alone: sink clusters of 32 within 60 um 337.3 ps mean against 331.0; buffers up to 150 um apart no change
 c10,2026-12-22,bf94e96,hsb_top,global_route,-85.9,,0.8,0,,,two line registers at the write port gated by synthesis; registers' mean clock 714.7 ps; stopped
 c10,2026-12-22,bf94e96+,hsb_top,global_route,-100.7,,1.2,0,,,the same on multiplexers; mean clock 645.1 ps; east edge stations miss; stopped
+r4,2026-12-22,9f8b815,hsb_lane,place,31.9,0.0,,0,,7304.1,
+r4,2026-12-22,9f8b815,hsb_lane,cts,-7.0,-15.1,-8.3,,,7801.5,
+r4,2026-12-22,9f8b815,hsb_lane,global_route,-32.6,-1763.3,1.4,0,,8018.0,
+r4,2026-12-22,9f8b815,hsb_lane,route,-8.7,-31.2,-3.7,,0,8018.0,
+r4,2026-12-22,9f8b815,hsb_lane,eco,-1.3,-4.5,0.3,,0,8019.7,six input-port ends short with the latest register near the mean; sign-off read +1.7 and +6.0 ps
+r4,2026-12-22,9f8b815,hsb_page_manager,place,39.1,0.0,,0,,1285.4,
+r4,2026-12-22,9f8b815,hsb_page_manager,cts,4.0,0.0,10.0,,,1369.2,
+r4,2026-12-22,9f8b815,hsb_page_manager,global_route,0.9,0.0,10.1,0,,1469.5,
+r4,2026-12-22,9f8b815,hsb_page_manager,route,-8.8,-127.3,2.7,,0,1469.5,
+r4,2026-12-22,9f8b815,hsb_page_manager,eco,5.8,0.0,9.8,,0,1469.7,
+r4,2026-12-22,9f8b815,hsb_top,place,2.9,0.0,,0,,5686.2,
+r4,2026-12-22,9f8b815,hsb_top,cts,-71.7,-16538.4,2.5,,,6176.7,
+r4,2026-12-22,9f8b815,hsb_top,global_route,-55.8,-9969.0,10.0,0,,6929.3,
+r4,2026-12-22,9f8b815,hsb_top,route,-26.3,-1839.9,6.1,,0,6929.3,
+r4,2026-12-22,9f8b815,hsb_top,eco,-10.3,-479.2,10.0,,0,6930.7,105 ends of the write output register short; two passes of the routed repair
+r4,2026-12-22,9f8b815,hsb_top,flat_timing,-45.6,-29027.0,10.0,,,,every level routed and extracted; worst decoder_ready through the east edge station into lane 3; 3106 of 12086 boundary pairs outside the window at the slow corner and none at the fast one
