@@ -7,17 +7,16 @@ own logic is the AXI hub, the edge stations of the demapper and decoder ports, t
 the registers and the reset synchronizers. Every port of the block is defined in the Interface document, and the
 partitions' ports in the Specification (Partition ports).
 
-The figures below come from the layout of commit fec0992, the top as routed in run r3 with the partitions of
-their own sign-off runs, kept as a snapshot of finished layouts. Each figure names its run. A table or paragraph
-whose figures come from that snapshot says so in its caption or first sentence, so that it can be refreshed from
-the final run.
+The figures below come from run r4, in which every level was laid out again at commit 9f8b815 (the lane's RTL is
+that of commit 5e97fac, unchanged since). Each table or paragraph names the run that its figures come from, and
+the few figures that were not taken again on run r4 name their older run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level from its final layout into ``build/handoff/LEVEL/``, and fails
-if any view is missing or empty. It depends on the layout targets of the flow, so that after ``make signoff`` it
-only writes views. ``build/handoff/manifest.txt`` holds the checksum of every view.
+``make handoff`` writes the views of every level from its final layout into ``build/handoff/LEVEL/``, and fails if
+any view is missing or empty. It depends on the layout targets of the flow, so that after ``make signoff`` it only
+writes views. ``build/handoff/manifest.txt`` holds the checksum of every view.
 
 .. list-table:: Views of each level (LEVEL is hsb_top, hsb_lane or hsb_page_manager)
    :header-rows: 1
@@ -26,7 +25,7 @@ only writes views. ``build/handoff/manifest.txt`` holds the checksum of every vi
      - content
      - made by
    * - ``LEVEL.gds``
-     - layout; the top's holds the partitions' own layouts, and the fakeram macros stay empty cells
+     - layout, the top's with the partitions' own layouts inside and the fakeram macros as empty cells
      - the flow's GDS merge
    * - ``LEVEL.lef``
      - abstract, with every layer in use blocked over the die
@@ -46,19 +45,23 @@ only writes views. ``build/handoff/manifest.txt`` holds the checksum of every vi
 
 Each timing model is written in a session with that corner's libraries alone and from the functional constraints
 without their ``set_driving_cell`` lines, as the partitions' own views are (Floorplan, Flow). The top's models read
-the partitions' views that the top was closed with. The kit's extraction rules hold a single model, so the slow
-and fast SPEF carry the same values and the two corners differ in their Liberty alone. The timing model leaves out
-exceptions with ``-through`` or ``-to``, so the top's Liberty has no bound on the ``hclk`` to ``clk`` crossings and
-may be tighter than the constraints there.
+the partitions' views that the top was closed with. The kit's extraction rules hold a single model, so the slow and
+fast SPEF come from the same rules and the two corners differ mainly in their Liberty. The SPEF of the two sessions
+of run r4 still differ in a few coupling capacitances (280 lines of the top's, 549 of the lane's and 25 of the page
+manager's), so each corner's timing model should be read with its own SPEF. The timing model leaves out exceptions
+with ``-through`` or ``-to``, so the top's Liberty has no bound on the ``hclk`` to ``clk`` crossings and may be
+tighter than the constraints there.
 
 The constraints read the port budgets from the mean clock arrival at the registers through ``at_mean_arrival``,
 a procedure that they source from the sign-off command's installation. A flow that receives them must provide that
 procedure or replace each reference by a fixed clock latency.
 
-On the snapshot, ``make handoff`` wrote all 27 views in 1 min 32 s on four threads. Its partition abstracts and
-timing models were equal byte for byte to the views that the flow had written from the eco stage.
+On run r4, ``make handoff THREADS=4`` was run with both partitions' route databases marked as old (``-o``), so that
+make took the final layouts as they stood, and it started no layout stage. It wrote all 27 views in about one and a
+half minutes. The partitions' abstracts and timing models are equal byte for byte to the views that the flow wrote
+from their eco stage.
 
-.. list-table:: Views written from the snapshot layout (commit fec0992), in bytes
+.. list-table:: Views written from the layout of run r4 (commit 9f8b815), in bytes
    :header-rows: 1
 
    * - view
@@ -66,37 +69,37 @@ timing models were equal byte for byte to the views that the flow had written fr
      - hsb_lane
      - hsb_page_manager
    * - GDS
-     - 316,593,384
-     - 95,712,316
-     - 27,532,380
+     - 317,177,726
+     - 91,390,030
+     - 28,110,516
    * - LEF
      - 414,945
-     - 354,986
-     - 79,652
+     - 357,041
+     - 88,385
    * - netlist
-     - 5,281,415
-     - 6,427,020
-     - 1,123,470
+     - 4,994,549
+     - 5,900,862
+     - 1,150,789
    * - Liberty, slow
-     - 6,573,852
-     - 5,588,206
-     - 1,302,263
+     - 6,637,771
+     - 5,790,019
+     - 1,455,391
    * - Liberty, fast
-     - 6,468,016
-     - 5,641,936
-     - 1,299,012
+     - 6,498,306
+     - 5,846,891
+     - 1,447,475
    * - SPEF, slow
-     - 114,222,382
-     - 92,151,041
-     - 19,014,112
+     - 117,478,322
+     - 83,745,676
+     - 20,065,843
    * - SPEF, fast
-     - 114,222,529
-     - 92,151,170
-     - 19,014,161
+     - 117,478,310
+     - 83,745,721
+     - 20,065,840
    * - SDC, func and shift
      - 4,938 and 3,607
-     - 3,639 and 2,547
-     - 2,197 and 1,830
+     - 3,670 and 2,578
+     - 2,241 and 1,865
 
 Clocks
 ------
@@ -125,12 +128,48 @@ handshake and its two-stage synchronizers (Specification, Top), and the constrai
 ``clk`` period of 678 ps without clock latency and check no hold on it. In shift mode both clocks run at 10 ns
 from separate tester channels, and the crossings keep the bound of one period.
 
-Cell and net delays carry a derate of 5% either way, and the SRAMs, whose views are typical only, 10%. The top's
-clock tree reaches the partitions' clock pins first. Each partition's slow view gives the mean clock latency of its
-registers (lane 291.7 ps, page manager 260.1 ps in the snapshot views), and the clock tree stage buffers each
-partition's clock pin until its registers sit 20 ps after the mean of the top's own registers. In the hand-off's
-slow session of the snapshot, clock latency at the slow corner ran from 254.1 ps (``u_lane2/clk``) to 572.5 ps
-(a register of the AR port station), and the ``hclk`` registers from 104.2 ps to 132.0 ps.
+Cell and net delays carry a derate of 5% either way, and the SRAMs, whose views are typical only, 10%.
+
+``clk`` enters on the south edge under the page manager and ``hclk`` in the south-west corner. Every level builds a
+clock tree of its own (Floorplan, Clocking). The top's tree reaches its own registers and the five partitions' clock
+pins, and a partition's tree runs from its pin through the root clock gates of the RTL, the tree's buffers and the
+gates that synthesis inferred, to its registers. A partition is timed alone, with port budgets counted from its own
+registers' mean clock arrival, so its registers are meant to sit 20 ps after the mean of the top's registers at the
+slow corner. The clock tree stage reads each partition's internal mean from its slow timing view and buffers the
+partition's clock pin until pin and internal delay reach that point, in steps of about 20 ps. The registers on the
+two sides of a boundary hop are held to a window of 30 ps around the skew that this offset intends.
+
+.. list-table:: Clock arrival, run r4 (commit 9f8b815)
+   :header-rows: 1
+
+   * - tree
+     - slow corner (ps)
+     - fast corner (ps)
+   * - lane, clock pin to registers, mean (timing view)
+     - 318.5
+     - 190.2
+   * - page manager, clock pin to registers, mean (timing view)
+     - 256.5
+     - 150.1
+   * - top, root to its registers, mean of the late arrivals (eco stage)
+     - 544.8, the latest 559.2
+     - not recorded
+   * - top, root to the lanes' clock pins (eco stage)
+     - 252.7 to 277.9 (late)
+     - 138.3 to 152.7 (early)
+   * - top, root to the page manager's clock pin (eco stage)
+     - 310.6 (late)
+     - 167.8 (early)
+
+Pin arrival and internal mean together put the lanes' registers at 571.2 to 596.4 ps at the slow corner, 26 to
+52 ps after the top's mean where 20 ps is intended, and the page manager's at 567.1 ps. The lane's internal mean
+was 291.7 ps in run r3. Flat timing of run r4 found 3,106 of 12,086 register pairs across a boundary outside the
+window at the slow corner and none at the fast corner. The worst pair runs from lane 2 into the top with a skew of
+-69.2 ps, where -20 ps is intended.
+
+In the hand-off's slow session of run r4, clock latency ran from 212.3 ps (``u_lane3/clk``, early derate) to
+548.2 ps (the valid register of the west edge station of slot 3, late derate), and that of the ``hclk`` registers
+from 155.5 ps to 188.8 ps.
 
 Resets
 ------
@@ -153,27 +192,30 @@ Each reset acts on its own domain alone (Interface, Clocks and resets).
      - what stays
      - what the outside sees
    * - ``rst_n`` alone
-     - every core register, the descriptor table, the link table and the free list; every stored chain is lost,
-       and the tables are initialised again in at most 300 cycles
+     - every core register, the descriptor table, the link table and the free list. Every stored chain is lost,
+       and the tables are initialised again in at most 300 cycles.
      - the AHB bridge
-     - every core ready and valid low until ``STATUS.ready``; ``axi_rready`` and ``axi_bready`` low; R and B beats
-       dropped; AHB accesses answered with a two-cycle ERROR and no effect; the memory abandons its outstanding
-       transactions, since ``rst_n`` is ARESETn
+     - Every core ready and valid stays low until ``STATUS.ready``, and ``axi_rready`` and ``axi_bready`` are low.
+       R and B beats are dropped, and AHB accesses are answered with a two-cycle ERROR and have no effect. The
+       memory abandons its outstanding transactions, since ``rst_n`` is ARESETn.
    * - ``hresetn`` alone
      - the AHB bridge
      - every core register and table
-     - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY while ``hresetn`` is low; a waiting transfer is dropped; a
-       transfer in the first cycle after the release is served
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while ``hresetn`` is low. A waiting transfer is dropped,
+       and a transfer in the first cycle after the release is served.
 
 Port budgets
 ------------
 
-The top's port delays are counted from the mean clock arrival at the top's own registers (``at_mean_arrival``, the
-register nearest that mean at every corner loaded). The outside is assumed to launch and capture on a clock that
-arrives at that time, to drive each input through a ``BUFx4_ASAP7_75t_R`` and to load each output with 10 fF. A
-minimum delay of 0 ps assumes that the outside neither changes an input before that edge nor needs an output held
-after it. What the period leaves after the outside's share and the setup uncertainty is the top's own share, from
-the pin to its first register or from its last register to the pin.
+The top's port delays are counted from the mean clock arrival at the top's own registers (``at_mean_arrival``, which
+takes a register near that mean), and the Interface document (Port timing) gives the same delays. The layout stages
+count a setup budget from the latest register within 1 ps of the mean at the slow corner and a hold budget from the
+earliest at the fast corner (for an output the other way round), so that their slack is no better than sign-off's
+(Floorplan, Clocking). The outside is assumed to launch and capture on a clock that arrives at that time, to drive
+each input through a ``BUFx4_ASAP7_75t_R`` and to load each output with 10 fF. A minimum delay of 0 ps assumes that
+the outside neither changes an input before that edge nor needs an output held after it. What the period leaves
+after the outside's share and the setup uncertainty is the top's own share, from the pin to its first register or
+from its last register to the pin.
 
 .. list-table:: Port budgets of the top, functional mode
    :header-rows: 1
@@ -219,10 +261,11 @@ the pin to its first register or from its last register to the pin.
      - a maximum delay of 678 ps and 2,000 ps from the pin, without clock latency
      -
 
-In shift mode every port other than the resets takes 2,000 ps outside of the 10 ns period. The decoder ready and
-the demapper ready pass straight through the edge stations, so the top's 319 ps at ``decoder_ready`` cover the
-wire to lane 3 and lane 3's own path to its slot stations, and the 387 ps at ``demap_ready`` cover lane 0's path
-from its station registers and the wire to the pin.
+In shift mode every port other than the resets takes 2,000 ps outside of the 10 ns period. The decoder ready and the
+demapper ready pass straight through the edge stations. The top's 319 ps at ``decoder_ready`` therefore cover the
+enables of the east edge stations' data registers, which load on that ready alone, and the wire to lane 3 with lane
+3's own path to its slot stations. The 387 ps at ``demap_ready`` cover lane 0's path from its station registers and
+the wire to the pin.
 
 Inside the top, each partition port is timed in the partition's own constraints (Specification, Port budgets).
 Every partition port is registered, so a boundary hop runs from register to register, and 116 ps remain for the
@@ -240,25 +283,32 @@ top's wire between two partitions at 387 ps on both sides.
    * - lane ``slot_out_*`` (east)
      - 379
      - 40 at ``slot_out_valid``
-   * - every other lane and page-manager port
+   * - every other lane and page-manager port, the cancel ports included
      - 387
      - 0
    * - scan ports
      - 10, and 5,980 in shift mode
      - 0
 
-The top's whole sign-off at commit fec0992 counted the port budgets from a later register than the layout's
-two-corner sessions do, and missed setup by 22.6 ps on 792 paths from input ports (``axi_awready`` and
-``axi_wready`` to the write output register, ``axi_rdata`` to the R register, ``decoder_ready`` to the east edge
-stations), where the layout read -5.1 ps (run r3). Until that item is closed, these ports meet sign-off only if
-the outside takes 22.6 ps less than its budget.
+No whole sign-off of the top on the layout of run r4 is recorded. At commit fec0992 it missed setup by 22.6 ps on
+792 paths from input ports (``axi_awready`` and ``axi_wready`` to the write output register, ``axi_rdata`` to the R
+register, ``decoder_ready`` to the east edge stations), where the layout of run r3, which still counted the budgets
+from an earlier register, read -5.1 ps. Counted as described above, the top's eco stage of run r4 misses setup by up
+to 10.3 ps on 105 ends. The worst ends are in the write output register, whose enable comes from ``axi_awready`` and
+``axi_wready``, and the 20 worst also hold the ``demap_ready`` output and the paths from ``decoder_ready`` into lane
+3's ``slot_out_ready`` pins. Flat timing of run r4 misses by up to 45.6 ps on paths from input ports (Buses). Until
+these are closed, the top's input ports meet timing only if the outside takes less than its budget, by as much as
+the miss at each port.
+
+The lane's eco stage of run r4 misses setup by 1.3 ps on six input-port ends with these budgets (``slot_in_data``
+into the own-slot station, ``axi_w_data`` into the W station). Sign-off read the same database at +1.7 ps.
 
 Pins
 ----
 
-The die measures 617.760 um by 308.880 um in the snapshot layout's outline. The lanes stand as columns from west to
-east under the AXI hub band on the north edge, and the page manager lies across the south centre (Floorplan,
-Outline).
+The die measures 617.760 um by 308.880 um, in the outline fixed at the RTL freeze and kept in run r4. The lanes
+stand as columns from west to east under the AXI hub band on the north edge, and the page manager lies across the
+south centre (Floorplan, Outline).
 
 .. list-table:: Pin edges of the top
    :header-rows: 1
@@ -305,33 +355,42 @@ Buses
 
 Every top-level bus hop is a registered station, and every partition port is registered, so each hop in the tables
 below runs from register to register and adds one cycle. A last hop to output pins adds none, since its register
-drives the pins. The registers are counted in the snapshot's netlists (commit fec0992). Layers are those of the pins
-(Floorplan, Pins) and the routing layers that the hop may use. The layers of the routed wires were not measured
+drives the pins. The registers are counted in the final netlists of run r4 (commit 9f8b815). Layers are those of the
+pins (Floorplan, Pins) and the routing layers that the hop may use. The layers of the routed wires were not measured
 for each hop.
 
-The slack columns come from ``scripts/bus_table.py`` on the flat-timing run of 2026-12-22 on the snapshot layout:
-``make check-flat-timing`` with the bus reports of ``checks/flat_timing.tcl`` at commit 7ff92ff, every level's final
-netlist and SPEF, propagated clocks, functional mode. A hop's slack is the worst of the paths between its stations,
-in ps. Setup is judged at the slow corner and hold at the fast one, and the other two columns are for information.
-``python3 scripts/bus_table.py build/checks/flat_timing/final`` gives them again from a new run. It fails on a
-missing report, a session that stopped early or a line that it cannot read.
+The slack columns come from ``python3 scripts/bus_table.py build/checks/flat_timing/final --format rst`` on the flat
+timing of run r4 (``make check-flat-timing`` on the layout of commit 9f8b815, functional sessions written on
+2026-12-22 at 03:10 UTC), with the bus reports of ``checks/flat_timing.tcl`` as of commit 7ff92ff, every level's
+final netlist and SPEF and propagated clocks. A hop's slack is the worst of the paths between its stations, in ps.
+Setup is judged at the slow corner and hold at the fast one, and the other two columns are for information. The
+script fails on a missing report, a session that stopped early or a line that it cannot read.
 
-Every path that misses setup at the slow corner starts at an input pin of the top, by up to 50.2 ps:
-``axi_awready`` into the write output register, ``axi_rdata``, ``axi_bid`` and ``axi_arready`` into the port
-registers, the demapper data into the west edge stations, and ``decoder_ready`` into the east edge stations and
-lane 3's clock gates. These are the paths of the sign-off item on the port budgets (Port budgets). Every hop from
-register to register meets setup, the tightest being lane 3's read requests into the east side station (+23.1 ps)
-and lane 0's write valid into the west side station's clock gate (+31.0 ps). Hold at the fast corner is met on every
-hop, by 18.2 ps at least (the west side station's half-line register). The feedback pins meet setup by 3.1 ps.
+Every hop from register to register meets setup at the slow corner, the tightest being lane 3's read requests into
+the east side station (+24.6 ps) and the west side station's R register into lane 0's entry register (+25.4 ps). The
+hops that miss are those from input pins of the top, and the worst path of each starts at a pin: ``axi_wready`` into
+the write output register (-45.6 ps), ``decoder_ready`` into the east edge stations' data registers and, through
+those stations, into lane 3's slot stations and clock gates (up to -42.7 ps), the demapper data into the west edge
+stations (up to -35.8 ps), ``axi_rdata``, ``axi_bid`` and ``axi_arready`` into the port registers (-33.9, -27.4 and
+-23.0 ps) and the feedback message into the feedback station (-3.7 ps). These are the paths of the sign-off item on
+the port budgets (Port budgets). Hold at the fast corner is met on every hop, by 14.1 ps at least (the east side
+station's R register into lane 2's entry register).
+
+The west edge stations load their data registers only with a beat, so that synthesis keeps them gated shut while
+the port is idle. The east edge stations load theirs on ``decoder_ready`` alone, one gate from the pin, and take
+data that nothing reads while no beat is valid.
 
 AXI read data
 ~~~~~~~~~~~~~
 
 R is registered at the port, passed to both side stations and broadcast from each to its two lanes with a valid for
-each lane, selected by RID (Specification, Top). The lane's entry register writes the prefetch buffer in the next
-cycle, 4 cycles from the pins in all, as the read-latency bench measured with the buffer free (commit 7586af0).
+each lane, selected by RID (Specification, Top). A lane keeps at most one read burst of 16 beats outstanding. The
+lane's entry register writes a data line into the prefetch buffer in the next cycle, 4 cycles from the pins in all,
+unless the unpacker reads the buffer in that cycle. The line then waits in the lane's two-line FIFO and is written
+at most 2 cycles late, so R data reaches the buffer in at most 6 cycles (Specification, Prefetch). The testbench's
+figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f8b815.
 
-.. list-table:: AXI read data (slack in ps, layout of commit fec0992)
+.. list-table:: AXI read data (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -348,65 +407,65 @@ cycle, 4 cycles from the pins in all, as the read-latency bench measured with th
      - pins on M5, north
      - none
      - 1
-     - -42.9
-     - +92.9
-     - +158.9
-     - +29.2
+     - -33.9
+     - +108.0
+     - +162.7
+     - +37.8
    * - port register to side stations
      - each side station's R register, 516 registers (512 data, last, error, two valids), the valids selected by the 55
        registers that count each lane's reads
      - M2 to M7, along the hub band
      - none
      - 1
-     - +130.3
-     - +66.8
-     - +362.9
-     - +31.0
+     - +231.1
+     - +69.0
+     - +421.5
+     - +28.1
    * - side station to lane 0
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +66.8
-     - +123.9
-     - +252.7
-     - +77.6
+     - +25.4
+     - +136.4
+     - +198.2
+     - +92.8
    * - side station to lane 1
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +133.3
-     - +32.9
-     - +349.4
-     - +30.7
+     - +205.2
+     - +38.0
+     - +360.6
+     - +20.4
    * - side station to lane 2
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +159.4
-     - +40.4
-     - +351.5
-     - +33.9
+     - +211.1
+     - +37.7
+     - +348.2
+     - +14.1
    * - side station to lane 3
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +59.1
-     - +120.0
-     - +248.2
-     - +92.6
+     - +43.4
+     - +145.8
+     - +232.3
+     - +94.3
    * - worst
      -
      -
      -
-     - 3, and 4 to the prefetch buffer
-     - -42.9
-     - +32.9
-     - +158.9
-     - +29.2
+     - 3, and 4 to 6 to the prefetch buffer
+     - -33.9
+     - +37.7
+     - +162.7
+     - +14.1
 
 AXI write lines, AW and W
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,7 +477,12 @@ register, alternating between the sides (Specification, Top). The four lanes' wr
 at the side stations and at the port, and a high half takes four register stages from a lane's pins to the AW and W
 pins.
 
-.. list-table:: AXI write lines, AW and W (slack in ps, layout of commit fec0992)
+The output register takes its next line from registers ahead of its enable, so that ``axi_awready`` and
+``axi_wready`` select it at the last gate. The line comes from the line skid entry if that holds one, and otherwise
+from the low-half register and the port's half station of the side that the port picks. While no line waits, the
+register loads data that no valid offers.
+
+.. list-table:: AXI write lines, AW and W (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -436,96 +500,97 @@ pins.
      - lane pins on M5, north
      - none
      - 1
-     - +31.0
-     - +103.8
-     - +261.4
-     - +69.7
+     - +36.5
+     - +139.1
+     - +281.2
+     - +76.3
    * - lane 1 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +99.4
-     - +70.3
-     - +321.2
-     - +37.4
+     - +40.7
+     - +100.8
+     - +294.2
+     - +55.6
    * - lane 2 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +69.9
-     - +93.2
-     - +307.7
-     - +49.6
+     - +52.0
+     - +98.9
+     - +313.7
+     - +50.8
    * - lane 3 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +49.1
-     - +111.9
-     - +292.2
-     - +73.2
+     - +41.9
+     - +122.8
+     - +271.4
+     - +69.6
    * - side station half lines
      - the side station's half-line register, 301 registers (256 data, 40 address, lane, half, valid and the turn)
      - M2 to M7
      - none
      - 1
-     - +78.3
-     - +53.2
-     - +334.1
-     - +18.2
+     - +118.5
+     - +26.2
+     - +362.0
+     - +17.1
    * - side stations to port half stations
      - the port's entry station for the side, 600 registers
      - M2 to M7, across the hub band
      - none
      - 1
-     - +158.2
-     - +63.6
-     - +414.0
-     - +23.3
+     - +165.7
+     - +24.9
+     - +410.3
+     - +15.7
    * - line assembly and output register
      - the low-half registers (594 for both sides), the line skid entry (556) and the output register (556: 512 data, 40
        address, ID, AW and W pending)
      - M2 to M7
      - none
      - 1
-     - +76.4
-     - +42.4
-     - +351.1
-     - +19.6
+     - +36.9
+     - +52.0
+     - +336.6
+     - +17.3
    * - output register and AW and W pins
-     - the AW and W pins, which the output register drives; ``axi_awready`` and ``axi_wready`` load its pending flags
-       and its enables
+     - the AW and W pins, which the output register drives, with ``axi_awready`` and ``axi_wready`` loading its
+       pending flags and its enables
      - pins on M5, north
      - none
      - 0
-     - -50.2
-     - +75.7
-     - +107.8
-     - +42.9
+     - -45.6
+     - +77.7
+     - +102.8
+     - +34.9
    * - worst
      -
      -
      -
      - 4
-     - -50.2
-     - +42.4
-     - +107.8
-     - +18.2
+     - -45.6
+     - +24.9
+     - +102.8
+     - +15.7
 
 AXI read requests, AR
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each lane's read requests pass its own AR station, the side station's entry station, the side's merge register, the
-port's entry station for the side and the AR output station, which drives the pins. The sides alternate at the
-port.
+port's entry station for the side and the AR output station, which drives the pins. The sides alternate at the port.
+A lane keeps at most one read burst of 16 beats outstanding, so the path carries at most one request of each lane at
+a time.
 
-.. list-table:: AXI read requests, AR (slack in ps, layout of commit fec0992)
+.. list-table:: AXI read requests, AR (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -542,89 +607,89 @@ port.
      - lane pins on M5, north
      - none
      - 1
-     - +102.3
-     - +174.2
-     - +319.4
-     - +95.6
+     - +84.9
+     - +124.2
+     - +338.8
+     - +95.8
    * - lane 1 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +118.2
-     - +110.6
-     - +350.1
-     - +51.3
+     - +101.7
+     - +130.5
+     - +370.8
+     - +73.1
    * - lane 2 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +148.8
-     - +101.5
-     - +384.4
-     - +56.8
+     - +104.0
+     - +113.2
+     - +372.3
+     - +66.4
    * - lane 3 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +23.1
-     - +176.8
-     - +263.4
-     - +113.2
+     - +24.6
+     - +197.0
+     - +278.3
+     - +129.7
    * - side station merge
      - the side's merge register, 47 registers (address, length, lane, valid, turn)
      - M2 to M7
      - none
      - 1
-     - +133.7
-     - +62.6
-     - +372.1
-     - +22.3
+     - +176.1
+     - +58.0
+     - +395.3
+     - +23.4
    * - side stations to port stations
      - the port's entry station for the side, 94 registers
      - M2 to M7, across the hub band
      - none
      - 1
-     - +70.5
-     - +74.6
-     - +350.6
-     - +31.5
+     - +125.4
+     - +65.4
+     - +340.4
+     - +26.5
    * - port stations to AR register
      - the AR output station and the side turn, 97 registers
      - M2 to M7
      - none
      - 1
-     - +84.0
-     - +68.1
-     - +365.0
-     - +25.0
+     - +131.3
+     - +68.5
+     - +388.5
+     - +27.3
    * - AR register and pins
-     - the AR pins, which the output station drives; ``axi_arready`` loads the station and the issue record
+     - the AR pins, which the output station drives, with ``axi_arready`` loading the station and the issue record
      - pins on M5, north
      - none
      - 0
-     - -30.8
-     - +97.1
-     - +158.7
-     - +43.3
+     - -23.0
+     - +98.6
+     - +167.3
+     - +38.6
    * - worst
      -
      -
      -
      - 4
-     - -30.8
-     - +62.6
-     - +158.7
-     - +22.3
+     - -23.0
+     - +58.0
+     - +167.3
+     - +23.4
 
 AXI write responses, B
 ~~~~~~~~~~~~~~~~~~~~~~
 
 B is registered at the port and routed by BID to the side station of the lane, which passes it to the lane.
 
-.. list-table:: AXI write responses, B (slack in ps, layout of commit fec0992)
+.. list-table:: AXI write responses, B (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -641,10 +706,10 @@ B is registered at the port and routed by BID to the side station of the lane, w
      - pins on M5, north
      - none
      - 1
-     - -33.5
-     - +109.4
-     - +169.5
-     - +35.7
+     - -27.4
+     - +127.7
+     - +175.7
+     - +46.3
    * - port register to side stations
      - each side station's B register, 3 registers (two valids, error), the valids selected by the 87 registers that
        count each lane's writes
@@ -652,62 +717,62 @@ B is registered at the port and routed by BID to the side station of the lane, w
      - none
      - 1
      - +159.9
-     - +104.7
-     - +406.0
-     - +38.5
+     - +124.5
+     - +399.0
+     - +61.9
    * - side station to lane 0
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +163.7
-     - +212.8
-     - +368.1
-     - +107.4
+     - +166.6
+     - +179.1
+     - +392.7
+     - +95.0
    * - side station to lane 1
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +152.6
-     - +265.1
-     - +358.7
-     - +140.7
+     - +175.4
+     - +255.4
+     - +395.1
+     - +133.9
    * - side station to lane 2
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +131.4
-     - +204.8
-     - +355.3
-     - +152.2
+     - +196.4
+     - +212.7
+     - +376.7
+     - +123.1
    * - side station to lane 3
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +149.7
-     - +217.4
-     - +300.1
-     - +156.4
+     - +180.8
+     - +203.2
+     - +339.3
+     - +139.5
    * - worst
      -
      -
      -
      - 3
-     - -33.5
-     - +104.7
-     - +169.5
-     - +35.7
+     - -27.4
+     - +124.5
+     - +175.7
+     - +46.3
 
 Demapper slot 0
 ~~~~~~~~~~~~~~~
 
-Demapper lane 0 enters lane 0 on west slot 0 and reaches lane 0's own input station on its slot 0 in 2 cycles; it
+Demapper lane 0 enters lane 0 on west slot 0 and reaches lane 0's own input station on its slot 0 in 2 cycles. It
 passes no other lane.
 
-.. list-table:: Demapper slot 0 (slack in ps, layout of commit fec0992)
+.. list-table:: Demapper slot 0 (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -720,41 +785,41 @@ passes no other lane.
      - setup, fast
      - hold, fast
    * - pins to west edge station
-     - the top's west edge station for the slot, 144 registers (data and valid); ``demap_ready`` passes through from
-       lane 0
+     - the top's west edge station for the slot, 144 registers (data and valid), whose data registers load with a
+       beat, and ``demap_ready`` passes through from lane 0
      - pins on M4, west
      - none
      - 1
-     - -38.6
-     - +100.1
-     - +178.0
-     - +42.6
+     - -26.7
+     - +95.7
+     - +182.6
+     - +47.0
    * - west edge station to lane 0
      - lane 0's own input station, 290 registers
      - lane pins on M4, across the west channel
      - none
      - 1
-     - +80.4
-     - +143.4
-     - +258.2
-     - +61.6
+     - +44.7
+     - +159.9
+     - +237.1
+     - +81.0
    * - worst
      -
      -
      -
      - 2
-     - -38.6
-     - +100.1
-     - +178.0
-     - +42.6
+     - -26.7
+     - +95.7
+     - +182.6
+     - +47.0
 
 Demapper slot 1
 ~~~~~~~~~~~~~~~
 
-Demapper lane 1 enters lane 0 on west slot 1 and reaches lane 1's own input station on its slot 0 in 3 cycles; it
+Demapper lane 1 enters lane 0 on west slot 1 and reaches lane 1's own input station on its slot 0 in 3 cycles. It
 passes lane 0 as feedthrough.
 
-.. list-table:: Demapper slot 1 (slack in ps, layout of commit fec0992)
+.. list-table:: Demapper slot 1 (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -767,50 +832,50 @@ passes lane 0 as feedthrough.
      - setup, fast
      - hold, fast
    * - pins to west edge station
-     - the top's west edge station for the slot, 144 registers (data and valid); ``demap_ready`` passes through from
-       lane 0
+     - the top's west edge station for the slot, 144 registers (data and valid), whose data registers load with a
+       beat, and ``demap_ready`` passes through from lane 0
      - pins on M4, west
      - none
      - 1
-     - -39.5
-     - +105.0
-     - +179.6
-     - +43.2
+     - -33.7
+     - +96.5
+     - +171.4
+     - +45.2
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +111.5
-     - +135.4
-     - +253.9
-     - +57.4
+     - +132.5
+     - +168.0
+     - +261.4
+     - +83.7
    * - lane 0 to lane 1
      - lane 1's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +109.2
-     - +202.2
-     - +362.0
-     - +90.1
+     - +109.1
+     - +166.0
+     - +369.6
+     - +78.5
    * - worst
      -
      -
      -
      - 3
-     - -39.5
-     - +105.0
-     - +179.6
-     - +43.2
+     - -33.7
+     - +96.5
+     - +171.4
+     - +45.2
 
 Demapper slot 2
 ~~~~~~~~~~~~~~~
 
-Demapper lane 2 enters lane 0 on west slot 2 and reaches lane 2's own input station on its slot 0 in 4 cycles; it
+Demapper lane 2 enters lane 0 on west slot 2 and reaches lane 2's own input station on its slot 0 in 4 cycles. It
 passes lanes 0 and 1 as feedthrough.
 
-.. list-table:: Demapper slot 2 (slack in ps, layout of commit fec0992)
+.. list-table:: Demapper slot 2 (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -823,59 +888,59 @@ passes lanes 0 and 1 as feedthrough.
      - setup, fast
      - hold, fast
    * - pins to west edge station
-     - the top's west edge station for the slot, 144 registers (data and valid); ``demap_ready`` passes through from
-       lane 0
+     - the top's west edge station for the slot, 144 registers (data and valid), whose data registers load with a
+       beat, and ``demap_ready`` passes through from lane 0
      - pins on M4, west
      - none
      - 1
-     - -36.7
-     - +103.5
-     - +173.5
-     - +42.7
+     - -26.1
+     - +93.1
+     - +175.4
+     - +43.6
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +115.7
-     - +111.5
-     - +252.2
-     - +57.1
+     - +93.2
+     - +134.7
+     - +257.6
+     - +65.9
    * - lane 0 to lane 1
      - lane 1's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 1
      - 1
-     - +121.5
-     - +183.7
-     - +375.9
-     - +96.3
+     - +124.4
+     - +184.2
+     - +384.2
+     - +85.3
    * - lane 1 to lane 2
      - lane 2's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +102.5
-     - +196.1
-     - +361.2
-     - +87.5
+     - +90.0
+     - +192.7
+     - +360.3
+     - +99.9
    * - worst
      -
      -
      -
      - 4
-     - -36.7
-     - +103.5
-     - +173.5
-     - +42.7
+     - -26.1
+     - +93.1
+     - +175.4
+     - +43.6
 
 Demapper slot 3
 ~~~~~~~~~~~~~~~
 
-Demapper lane 3 enters lane 0 on west slot 3 and reaches lane 3's own input station on its slot 0 in 5 cycles; it
+Demapper lane 3 enters lane 0 on west slot 3 and reaches lane 3's own input station on its slot 0 in 5 cycles. It
 passes lanes 0 to 2 as feedthrough.
 
-.. list-table:: Demapper slot 3 (slack in ps, layout of commit fec0992)
+.. list-table:: Demapper slot 3 (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -888,60 +953,60 @@ passes lanes 0 to 2 as feedthrough.
      - setup, fast
      - hold, fast
    * - pins to west edge station
-     - the top's west edge station for the slot, 144 registers (data and valid); ``demap_ready`` passes through from
-       lane 0
+     - the top's west edge station for the slot, 144 registers (data and valid), whose data registers load with a
+       beat, and ``demap_ready`` passes through from lane 0
      - pins on M4, west
      - none
      - 1
-     - -35.2
-     - +102.4
-     - +175.6
-     - +43.4
+     - -35.8
+     - +96.6
+     - +180.4
+     - +45.3
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +94.7
-     - +131.2
-     - +253.8
-     - +56.6
+     - +38.5
+     - +147.0
+     - +250.3
+     - +66.1
    * - lane 0 to lane 1
      - lane 1's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 1
      - 1
-     - +128.4
-     - +197.5
-     - +366.6
-     - +100.6
+     - +119.8
+     - +173.4
+     - +379.0
+     - +80.4
    * - lane 1 to lane 2
      - lane 2's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 2
      - 1
-     - +114.8
-     - +183.0
-     - +375.0
-     - +93.7
+     - +105.1
+     - +210.8
+     - +377.6
+     - +106.6
    * - lane 2 to lane 3
      - lane 3's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +112.3
-     - +198.7
-     - +370.7
-     - +81.4
+     - +73.8
+     - +220.9
+     - +358.4
+     - +109.1
    * - worst
      -
      -
      -
      - 5
-     - -35.2
-     - +102.4
-     - +175.6
-     - +43.4
+     - -35.8
+     - +96.6
+     - +180.4
+     - +45.3
 
 Decoder slot 0
 ~~~~~~~~~~~~~~
@@ -950,7 +1015,7 @@ Decoder lane 0 leaves lane 0's own output station on east slot 3 and takes 4 mor
 pins, 5 cycles with the own output station. With the 2 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 1 to 3 as feedthrough.
 
-.. list-table:: Decoder slot 0 (slack in ps, layout of commit fec0992)
+.. list-table:: Decoder slot 0 (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -967,55 +1032,57 @@ takes 8 cycles on every lane (Specification, Lane). It passes lanes 1 to 3 as fe
      - M4, straight across the channel
      - lane 1
      - 1
-     - +104.4
-     - +203.4
-     - +376.3
-     - +101.6
+     - +106.1
+     - +196.6
+     - +373.1
+     - +84.4
    * - lane 1 to lane 2
      - lane 2's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 2
      - 1
-     - +121.6
-     - +196.9
-     - +365.9
-     - +98.0
+     - +109.2
+     - +200.2
+     - +373.2
+     - +101.9
    * - lane 2 to lane 3
      - lane 3's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 3
      - 1
-     - +124.5
-     - +179.9
-     - +384.6
-     - +87.5
+     - +89.1
+     - +214.7
+     - +375.8
+     - +109.8
    * - lane 3 to east edge station
-     - the top's east edge station for the slot, 144 registers (data and valid)
+     - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
+       ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - -36.7
-     - +62.6
-     - +119.1
-     - +27.2
+     - -7.9
+     - +65.8
+     - +135.7
+     - +38.7
    * - east edge station to pins
-     - the decoder pins, which the edge station drives; ``decoder_ready`` passes through to lane 3
+     - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
+       through to lane 3
      - pins on M4, east
      - none
      - 0
-     - -36.7
-     - +52.6
-     - +112.8
-     - +27.2
+     - -40.6
+     - +62.7
+     - +109.2
+     - +38.7
    * - worst
      -
      -
      -
      - 4
-     - -36.7
-     - +52.6
-     - +112.8
-     - +27.2
+     - -40.6
+     - +62.7
+     - +109.2
+     - +38.7
 
 Decoder slot 1
 ~~~~~~~~~~~~~~
@@ -1024,7 +1091,7 @@ Decoder lane 1 leaves lane 1's own output station on east slot 3 and takes 3 mor
 pins, 4 cycles with the own output station. With the 3 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 2 and 3 as feedthrough.
 
-.. list-table:: Decoder slot 1 (slack in ps, layout of commit fec0992)
+.. list-table:: Decoder slot 1 (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -1041,46 +1108,48 @@ takes 8 cycles on every lane (Specification, Lane). It passes lanes 2 and 3 as f
      - M4, straight across the channel
      - lane 2
      - 1
-     - +97.0
-     - +203.3
-     - +375.3
-     - +99.2
+     - +98.7
+     - +223.6
+     - +374.0
+     - +105.9
    * - lane 2 to lane 3
      - lane 3's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 3
      - 1
-     - +131.2
-     - +193.6
-     - +375.4
-     - +91.8
+     - +93.0
+     - +228.3
+     - +371.3
+     - +111.0
    * - lane 3 to east edge station
-     - the top's east edge station for the slot, 144 registers (data and valid)
+     - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
+       ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - -39.1
-     - +53.4
-     - +118.6
-     - +24.9
+     - -42.3
+     - +92.4
+     - +117.3
+     - +49.8
    * - east edge station to pins
-     - the decoder pins, which the edge station drives; ``decoder_ready`` passes through to lane 3
+     - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
+       through to lane 3
      - pins on M4, east
      - none
      - 0
-     - -41.7
-     - +53.4
-     - +113.0
-     - +24.9
+     - -42.3
+     - +72.8
+     - +100.4
+     - +45.8
    * - worst
      -
      -
      -
      - 3
-     - -41.7
-     - +53.4
-     - +113.0
-     - +24.9
+     - -42.3
+     - +72.8
+     - +100.4
+     - +45.8
 
 Decoder slot 2
 ~~~~~~~~~~~~~~
@@ -1089,7 +1158,7 @@ Decoder lane 2 leaves lane 2's own output station on east slot 3 and takes 2 mor
 pins, 3 cycles with the own output station. With the 4 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lane 3 as feedthrough.
 
-.. list-table:: Decoder slot 2 (slack in ps, layout of commit fec0992)
+.. list-table:: Decoder slot 2 (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -1106,37 +1175,39 @@ takes 8 cycles on every lane (Specification, Lane). It passes lane 3 as feedthro
      - M4, straight across the channel
      - lane 3
      - 1
-     - +107.5
-     - +199.7
-     - +385.1
-     - +92.7
+     - +82.5
+     - +228.4
+     - +372.0
+     - +114.5
    * - lane 3 to east edge station
-     - the top's east edge station for the slot, 144 registers (data and valid)
+     - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
+       ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - -26.4
-     - +66.2
-     - +124.9
-     - +32.0
+     - -26.2
+     - +85.5
+     - +124.0
+     - +45.2
    * - east edge station to pins
-     - the decoder pins, which the edge station drives; ``decoder_ready`` passes through to lane 3
+     - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
+       through to lane 3
      - pins on M4, east
      - none
      - 0
-     - -38.2
-     - +66.2
-     - +111.1
-     - +32.0
+     - -38.6
+     - +49.3
+     - +97.5
+     - +35.3
    * - worst
      -
      -
      -
      - 2
-     - -38.2
-     - +66.2
-     - +111.1
-     - +32.0
+     - -38.6
+     - +49.3
+     - +97.5
+     - +35.3
 
 Decoder slot 3
 ~~~~~~~~~~~~~~
@@ -1145,7 +1216,7 @@ Decoder lane 3 leaves lane 3's own output station on east slot 3 and takes 1 mor
 pins, 2 cycles with the own output station. With the 5 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes no other lane.
 
-.. list-table:: Decoder slot 3 (slack in ps, layout of commit fec0992)
+.. list-table:: Decoder slot 3 (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -1158,32 +1229,34 @@ takes 8 cycles on every lane (Specification, Lane). It passes no other lane.
      - setup, fast
      - hold, fast
    * - lane 3 to east edge station
-     - the top's east edge station for the slot, 144 registers (data and valid)
+     - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
+       ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - -30.0
-     - +68.3
-     - +121.2
-     - +34.2
+     - -42.7
+     - +84.1
+     - +118.6
+     - +44.7
    * - east edge station to pins
-     - the decoder pins, which the edge station drives; ``decoder_ready`` passes through to lane 3
+     - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
+       through to lane 3
      - pins on M4, east
      - none
      - 0
-     - -31.9
-     - +68.3
-     - +107.5
-     - +31.4
+     - -42.7
+     - +76.7
+     - +110.7
+     - +44.7
    * - worst
      -
      -
      -
      - 1
-     - -31.9
-     - +68.3
-     - +107.5
-     - +31.4
+     - -42.7
+     - +76.7
+     - +110.7
+     - +44.7
 
 Page-manager ports
 ~~~~~~~~~~~~~~~~~~
@@ -1193,7 +1266,13 @@ register of the top between them. The groups of lanes 1 and 2 lie straight below
 and 3 at the page manager's ends, so their wires run along the channel (Floorplan, Pins). Each row covers all four
 lanes.
 
-.. list-table:: Page-manager ports (slack in ps, layout of commit fec0992)
+The cancel ports are wired directly as well. Each lane's ``pm_cancel_valid`` and ``pm_cancel_desc`` come from its
+slice of the page manager's ``lane_cancel_valid`` and ``lane_cancel_desc``. The page manager drives the same cancel
+to every lane for one cycle when an ACK enters its message queue, and the lane captures it on the free clock. The
+bus reports of the flat-timing run hold no hop for the cancel, so its row gives the worst of its 60 endpoints at
+each corner in the same run's boundary report (``crossing.tsv`` of each session).
+
+.. list-table:: Page-manager ports (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -1208,47 +1287,58 @@ lanes.
    * - requests
      - the page manager's request capture, 51 registers for each lane and a pending flag, loaded from the lane's request
        station (106 registers)
-     - pins on M5, lane south and page manager north; M2 to M7
+     - pins on M5, lane south and page manager north, routed on M2 to M7
      - none
      - 1
-     - +100.6
-     - +136.3
-     - +368.2
-     - +59.0
+     - +84.7
+     - +164.7
+     - +338.1
+     - +73.2
    * - responses
      - the lane's response capture, 35 registers, loaded from the page manager's 35 response registers for the lane
      - the same
      - none
      - 1
-     - +116.6
-     - +154.6
-     - +394.3
-     - +65.3
+     - +150.7
+     - +106.6
+     - +408.1
+     - +43.1
    * - prepared descriptors
      - the lane's prepared-descriptor capture, 13 registers, and the page manager's ready register for the lane
      - the same
      - none
      - 1
-     - +119.1
-     - +146.1
-     - +398.2
-     - +58.3
+     - +150.3
+     - +121.7
+     - +405.5
+     - +48.4
+   * - cancels
+     - the lane's cancel capture, 13 registers (descriptor and valid), loaded from the page manager's 13 cancel
+       registers for the lane
+     - the same
+     - none
+     - 1
+     - +165.8
+     - +117.8
+     - +403.7
+     - +51.2
    * - worst
      -
      -
      -
      - 1 on each port
-     - +100.6
-     - +136.3
-     - +368.2
-     - +58.3
+     - +84.7
+     - +106.6
+     - +338.1
+     - +43.1
 
 ACK, NACK and PREPARE messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A message passes the feedback station, which has a root clock gate of its own, and is captured by the page manager.
+Each ACK that enters the page manager's message queue also sends a cancel to the lanes (Page-manager ports).
 
-.. list-table:: ACK, NACK and PREPARE messages (slack in ps, layout of commit fec0992)
+.. list-table:: ACK, NACK and PREPARE messages (slack in ps, run r4, commit 9f8b815)
    :header-rows: 1
 
    * - hop
@@ -1265,28 +1355,28 @@ A message passes the feedback station, which has a root clock gate of its own, a
      - pins on M5, south east corner
      - none
      - 1
-     - +3.1
-     - +42.5
-     - +157.4
-     - +29.4
+     - -3.7
+     - +45.7
+     - +169.8
+     - +31.3
    * - feedback station to page manager
      - the page manager's message capture, 19 registers
      - page manager pins on M5, south, east third
      - none
      - 1
-     - +219.9
-     - +116.4
-     - +418.3
-     - +35.5
+     - +176.6
+     - +158.7
+     - +425.5
+     - +61.9
    * - worst
      -
      -
      -
      - 2
-     - +3.1
-     - +42.5
-     - +157.4
-     - +29.4
+     - -3.7
+     - +45.7
+     - +169.8
+     - +31.3
 
 Idle power
 ----------
@@ -1295,47 +1385,65 @@ Idle is the clock running with no traffic. The testbench's ``workload`` run powe
 cycles, waits for ``STATUS.ready`` once the tables are initialised, and writes ``BASE`` and ``CONTROL`` with
 ``enable`` set. The power bench then holds ``demap_valid`` and ``feedback_valid`` low, and the idle window starts
 200 cycles after all four lanes' ``demap_ready`` are high. It lasts 2,000 cycles of ``clk`` at 678 ps, with
-``hclk`` running at 2.0 ns, and no transfer took place at any port in it (cycles 950 to 2,950). The full-load
-window is 8,000 cycles of the same run after every lane has taken its first beat and 200 more cycles, in which
-every lane took and delivered at least 8,000 beats.
+``hclk`` running at 2.0 ns. The full-load window is 8,000 cycles of the same run after every lane has taken its
+first beat and 200 more cycles. In run r4 no transfer took place at any port in the idle window (cycles 950 to
+2,950), and in the full-load window (cycles 1,089 to 9,089) every lane took and delivered 8,000 beats, with 22,795
+AXI transfers and 28 messages.
 
-All 15 clock gates of the RTL stayed closed through the idle window: each lane's datapath, AXI and page-manager
-port gates, the page manager's table and response gates, and the feedback port's gate. The 9,997 gates that
-synthesis added follow their own enable logic over the simulated registers and inputs. What still draws power is
-the clock up to the root gates, the ungated port registers, the slot entries that wait and leakage (Specification,
-Idle power).
+All 15 clock gates of the RTL stayed closed through the idle window of run r4: each lane's datapath, AXI and
+page-manager port gates, the page manager's table and response gates, and the feedback port's gate. The 8,645 gates
+that synthesis added follow their own enable logic over the simulated registers and inputs. What still draws power
+is the clock up to the root gates, the ungated port registers, the slot entries that wait and leakage
+(Specification, Idle power). The east edge stations' 572 data registers load on ``decoder_ready`` alone, and the
+bench holds ``decoder_ready`` high, so they take the clock in every idle cycle.
 
 Power is that of ``make check-idle-power`` on the routed netlists of every level with their extracted parasitics
 and propagated clocks, at the typical corner. The activity of every register, input and SRAM output comes from
-the simulation (68,525 registers, 1,250 inputs and 5,000 SRAM outputs, all annotated). The limit is on
+the simulation (60,625 registers, 1,250 inputs and 5,000 SRAM outputs, all annotated). The limit is on
 standard-cell power, which leaves out the SRAM macros.
 
-.. list-table:: Power at the typical corner, layout of commit fec0992 (run r3 idle_power)
+.. list-table:: Power at the typical corner, run r4 (commit 9f8b815), against run r3 (commit fec0992)
    :header-rows: 1
 
    * - group
-     - idle (mW)
-     - full load (mW)
+     - idle, r4 (mW)
+     - full load, r4 (mW)
+     - idle, r3 (mW)
+     - full load, r3 (mW)
    * - sequential
+     - 14.675
+     - 74.273
      - 14.654
      - 72.288
    * - combinational
+     - 0.642
+     - 87.436
      - 0.787
      - 88.332
    * - clock tree
+     - 21.705
+     - 69.655
      - 18.630
      - 67.970
    * - standard cells
+     - 37.021
+     - 231.325
      - 34.069
      - 228.559
    * - SRAM macros, not counted
      - 5.156
+     - 139.250
+     - 5.156
      - 139.276
 
-Idle standard-cell power is 14.9% of full load, against the specification's limit of 15%. The clock tree draws
-54.7% of the idle standard-cell power and 29.7% at full load, so the idle figure rests mostly on the tree up to the
-root gates. The run noted that a file of the RTL was newer than the netlists it read, which it judges by the files'
-dates; it was not repeated on the hand-off commit.
+In run r4 idle standard-cell power is 16.0% of full load, over the specification's limit of 15%, and the check
+fails. In run r3 it was 14.9%. The clock tree draws 58.6% of the idle standard-cell power and 30.1% at full load.
+From run r3 the idle standard-cell power rose by 2.952 mW and the clock tree's by 3.075 mW. The east edge stations'
+data registers were gated shut at idle in run r3 and are clocked now, but their share of the rise was not measured.
+The run noted that files of the RTL (``hsb_edge_station.sv``, ``hsb_axi_hub.sv``, ``hsb_top.sv`` and more) were
+newer than some of the netlists it read, which it judges by the files' dates alone. The three files that it names
+are the top's, whose netlist was synthesized after them, and the partitions' RTL has not changed since their
+netlists were made.
 
 Power grid
 ----------
@@ -1379,31 +1487,30 @@ Power grid
      - 43.2
      - straps, and the top's supply pins
 
-The top's M5 and M6 straps stop at the partitions, whose own grid covers M1 to M6 with their supply pins on M6.
-The top's M7 straps cross the partitions and join those pins. The partitions' M5 straps are at 2.16 um over the
-whole core, where the Floorplan document (Power grid) still gives 2.16 um over the SRAMs alone. The vias from M6
-to M7 have a cut pitch of 0.078 um and those from M8 to M9 of 0.114 um, since the kit's rule deck wants more room
-between these cuts than the technology file tells the grid generator.
+The top's M5 and M6 straps stop at the partitions, whose own grid covers M1 to M6 with their supply pins on M6. The
+top's M7 straps cross the partitions and join those pins. The partitions' M5 straps are at 2.16 um over the whole
+core. The vias from M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9 of 0.114 um, since the kit's rule
+deck wants more room between these cuts than the technology file tells the grid generator.
 
 The M9 straps run north to south at a pitch of 43.2 um, starting 10.8 um into the core, and are the top's supply
-pins (14 shapes of ``VDD`` and 15 of ``VSS`` in the sign-off of commit fec0992). The chip's grid meets them through
-a bump array planned with one bump of each supply on every M9 strap, at 43.2 um along the strap, which the power
-stage writes to ``build/hsb_top/bumps.txt`` (196 bumps on the die of the Floorplan document).
+pins (14 straps of ``VDD`` and 15 of ``VSS``). The chip's grid meets them through a bump array planned with one bump
+on every M9 strap at each 43.2 um along it, which the power stage writes to ``build/hsb_top/bumps.txt``. The power
+stage of run r4 wrote 203 bumps, 7 on each of the 29 straps, where the Floorplan document (Power grid) gives 196.
 
 The rail budget of 3% is shared between the top and the partitions. The top takes 2% from its M9 pins, and each
-partition 1% from its M6 pins. The whole sign-off of commit fec0992 read a static drop of 1.75% (12.2 mV) on
-``VDD`` and 1.04% (7.28 mV) on ``VSS`` at the top, and the partitions' own sign-offs read 0.41% for the lane and
-0.15% for the page manager. The top's figure was fed with ideal supplies over the whole length of its M9 pin
+partition 1% from its M6 pins. No drop figure of the top of run r4 is recorded. The whole sign-off of commit fec0992
+read a static drop of 1.75% (12.2 mV) on ``VDD`` and 1.04% (7.28 mV) on ``VSS`` at the top. The page manager's
+sign-off of its layout of run r4 (commit 9f8b815) read 0.14% on both supplies, and the lane's last sign-off (commit
+9e10a95, before run r4) read 0.41%. The top's figure was fed with ideal supplies over the whole length of its M9 pin
 shapes, not at the planned bumps. It therefore holds only if the chip keeps every M9 strap at its supply along its
-length, and the drop along the straps between bumps, as well as the chip's own drop up to the M9 pins, is not in
-it.
+length, and the drop along the straps between bumps, as well as the chip's own drop up to the M9 pins, is not in it.
 
 Scan
 ----
 
 Every register is a scan register, and there are 25 chains, each on one clock (Specification, Scan).
 
-.. list-table:: Scan chains (layouts of commit fec0992)
+.. list-table:: Scan chains, run r4 (commit 9f8b815)
    :header-rows: 1
 
    * - chains
@@ -1413,11 +1520,11 @@ Every register is a scan register, and there are 25 chains, each on one clock (S
    * - 0 to 15
      - lanes, four each (lane L has 4L to 4L+3)
      - ``clk``
-     - 3,544
+     - 3,046 to 3,047
    * - 16 to 19
      - page manager
      - ``clk``
-     - 447 to 448
+     - 462 to 463
    * - 20 to 23
      - top
      - ``clk``
@@ -1432,41 +1539,54 @@ keep their bounds of one period. Scan data enters at ``scan_in`` and leaves at `
 10 ns period for the tester at the top's pins, and 5,980 ps outside each partition's scan ports. The partitions'
 slot ports keep their 40 ps hold in shift mode too. No chain ends on a synchronizer's first stage. Synthesis leaves
 the test pins of its clock gates on a tie, and the scan stage joins them to ``scan_en`` (Floorplan, Scan). The
-project's scan check shifts every chain of a placed level in simulation (``make check-scan-LEVEL``), and flat timing
-of run r3 passed shift mode at both corners (setup +7,442.2 ps, hold +10.0 ps).
+project's scan check shifts every chain of a placed level in simulation (``make check-scan-LEVEL``). Flat timing of
+run r4 met shift-mode setup at the slow corner by 7,452.2 ps and hold at the fast corner by 10.0 ps. Its slow-corner
+session in shift mode still fails, on the same 3,106 register pairs outside the boundary skew window as in the
+functional mode (Clocks).
 
 Open items
 ----------
 
-These stand in the sign-off's pending list (``signoff/pending``) or were found while writing the hand-off.
+The table holds the items of the sign-off's pending list (``signoff/pending``) as it stands at this commit, under
+their names there. The idle-power result of run r4 (Idle power) is not in that list.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - setup of the top's input ports at sign-off
-     - -22.6 ps at the slow corner on 792 paths, commit fec0992; the port budgets are counted from a later register
-       at sign-off than in the layout
-   * - flat timing
-     - setup -50.2 ps in func at the slow corner (``axi_awready`` into the write output register) in run r3 and
-       again in the run of the bus tables; every miss starts at an input pin of the top (Buses)
-   * - whole sign-off of the top
-     - SIGNOFF FAIL at commit fec0992 on slack, structure, crossings and levels; commit 89d9900 mends structure and
-       crossings, and the lane's own run predates changes to the top's RTL
-   * - read latency
-     - 4 cycles from the AXI pins to a free prefetch buffer, up to 9 against the bound of 6 while the unpacker reads
-       the buffer (read-latency bench, commit 7586af0)
-   * - short blocks
-     - a new-data block holds its last beat until its descriptor is busy, so a 2-beat block takes 16 cycles
-   * - cancel on ACK
-     - an ACK alone does not cancel a prepared block; the Specification's cancel port (``pm_cancel_valid``,
-       ``lane_cancel_valid``) is not in the RTL or the layout of commit fec0992
-   * - drop with the chip's bumps as feed points
-     - not measured; the top's 1.75% was fed over the whole M9 pin shapes
-   * - budgets in the Interface document
-     - the Specification defers the top's functional budgets to the Interface document, which has none; this
-       manual gives them from the constraints
-   * - the snapshot's partition GDS
-     - each dated three hours before its level's final DEF; their cell instances (lane 315,871, page manager
-       137,957) equal the DEF's components, but the shapes were not compared
+   * - ``latency_short_blocks``
+     - The testbench's short_blocks run (``make sim-short-blocks``, commit 81af9bc) fails. A 2-beat new-data block
+       takes 19 cycles from demapper to decoder, since its last beat waits until its descriptor is busy, and
+       back-to-back 2-beat new-data blocks take up to 90 cycles on several descriptors and 182 on one. Back-to-back
+       2-beat prepared retransmissions with their lines resident take 8, 12, 16 and 20 cycles, since a block's first
+       beat waits for the answer to the previous page-manager request. A claim protocol that removes the wait is
+       model-checked and not yet in the Specification or the RTL.
+   * - ``slack_hsb_top``
+     - The top's whole sign-off (commit fec0992) misses setup by 22.6 ps in func at the slow corner on 792 ends,
+       every one a path from an input port: ``axi_awready`` and ``axi_wready`` to the write output register,
+       ``axi_rdata`` through hold buffers to the R register and ``decoder_ready`` to the east edge stations. The
+       layout's sessions then counted the port budgets from a register about 25 ps before the one that sign-off
+       takes at the slow corner and read -5.1 ps after the eco stage. Hold passes at every corner (+8.8 ps).
+   * - ``flat_timing``
+     - With every level routed and extracted (``make check-flat-timing``, layout of commit 9f8b815, run r4), setup
+       misses by 45.6 ps in func at the slow corner on 1,700 ends. The worst is ``axi_wready`` into the write output
+       register, and across a boundary ``decoder_ready`` through the east edge station, whose ready passes straight
+       through, into lane 3's slot stations (-42.7 ps). Hold is met by 10.0 ps in both modes at the fast corner. At
+       the slow corner 3,106 of 12,086 boundary register pairs lie more than 30 ps from the skew that the clocking
+       intends, and none at the fast corner, since the lane's registers now sit 318.5 ps inside its pin at the slow
+       corner against 291.7 ps in run r3.
+   * - ``signoff_whole``
+     - The top's whole sign-off ran at commit fec0992 and gave SIGNOFF FAIL on slack (``slack_hsb_top``), on
+       structure and crossings, and on levels. Structure and crossings failed on the AXI port's fixed fields, the
+       AHB inputs that are not read and a shift-mode entry that matched nothing, which commit 89d9900 lists or
+       removes, and a run of these two checks alone then passes. Levels failed because the lane's own run
+       (SIGNOFF PASS at commit 9e10a95) predates the changes to the top's RTL that its testbench files take in. The
+       page manager's run gave SIGNOFF PASS again at commit 89d9900, and the lane's whole run, which takes about 70
+       minutes, was not repeated. DRC (0 violations on 385 of 1,922 windows), LVS, IR drop (1.75%), clocks,
+       electrical and the other checks pass.
+   * - ``slack_hsb_lane``
+     - The lane's eco stage misses setup by 1.3 ps on six input-port ends (``slot_in_data`` into the own-slot
+       station, ``axi_w_data`` into the W station), with its port budgets counted from the latest register near the
+       mean, as sign-off may take it (runs c8 and r4). Two passes of the routed repair left the same figure. Hold is
+       met by 0.3 ps.
