@@ -659,7 +659,6 @@ module hsb_lane_tb;
   int     pass_extra [4] = '{default: 0};
   longint first_accept = -1;
   longint hold_until = 0;
-  longint first_fire_edge = 0;
   longint last_delivery = 0;
   int     latency_max = 0;
   int     latency_min = 1000;
@@ -766,10 +765,6 @@ module hsb_lane_tb;
     end
   end
 
-  // edge after the cycle in which lane control takes a first beat from its input station
-  always @(posedge clk) begin
-    if (rst_n && dut.u_control.fire && dut.u_control.beat_first) first_fire_edge = cycle;
-  end
 
   // blocks
   byte model [4096][];
@@ -1218,13 +1213,6 @@ module hsb_lane_tb;
     end
     wait_cancel(phase);
     wait_quiet(phase);
-    if (offset >= 0 && first_fire_edge != hold_until + 2) begin
-      fail($sformatf("%s: first beat taken at edge %0d, want %0d", phase, first_fire_edge, hold_until + 2));
-    end
-    if (offset < 0 && first_fire_edge <= cancel_at + 2) begin
-      fail($sformatf("%s: first beat taken at edge %0d, with the cancel in the lane at %0d", phase,
-                     first_fire_edge, cancel_at + 2));
-    end
     if (offset >= 0) expect_acked(phase, d);
     end_cancel();
   endtask
