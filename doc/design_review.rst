@@ -129,39 +129,43 @@ run yet is marked "planned".
      - At most one burst outstanding in a lane, so the unpacker gets every cycle between bursts; two lines read
        ahead of the window; ``demap_ready`` held at block start until the window and read-ahead are full. The
        prefetcher keeps pace up to a 64-cycle round trip.
-     - bench runs ``workload`` (throughput goal, read_latency_cycles) and ``one_lane_retx`` (planned)
+     - bench runs ``workload`` (15.987 LLRs a cycle, read_latency_cycles 6) and ``one_lane_retx`` (6); the
+       read-latency bench's round of one lane alone at full unpacker rate
    * - C2
      - An ACK taken while a PREPARE for the descriptor is still held in the page manager sends its cancel before
        the PREPARE reaches any lane; the PREPARE is then forwarded, the prefetcher acquires the empty descriptor,
        and a new-data block for it on another lane waits until that lane's next block.
      - serious
      - An ACK drops any PREPARE for its descriptor that the page manager holds or that waits for a lane queue.
-     - message model; bench run ``prepare_cancel`` (planned)
+     - message model (FAULT 10 and 12); bench run ``prepare_cancel``, the case of an ACK that drops a PREPARE held
+       until the previous block's release
    * - C3
      - The 64-cycle bound for freeing a cancelled chain did not hold while the PREPARE waited for a full lane
        queue, named no observation point and was not derived.
      - moderate
      - With C2 the case is served at once; the bound is derived stage by stage and observed at
        ``stat_free_pages``.
-     - page-manager bench and bench run ``prepare_cancel`` (planned)
+     - page-manager bench; bench run ``prepare_cancel`` (chain free 14 to 21 cycles after the later of the ACK and
+       the last R beat)
    * - C4
      - Pairing prefetch-buffer writes with R beats in order breaks at the first discarded beat, and every later line
        of that lane reads tens of cycles late.
      - moderate
      - Each write is paired with the oldest beat of its lane that carried the same line.
-     - bench run ``workload`` (planned)
+     - bench run ``workload``
    * - C5
      - The nominal read latency of 4 cycles did not match the stages listed for it.
      - minor
      - The latency is given as measured, 4 cycles without a read in the way and at most 6.
-     - bench run ``workload`` (planned)
+     - bench run ``workload``
    * - C6
      - An ACK and the first beat of the descriptor's retransmission that meet within a few cycles gave no defined
        outcome.
      - minor
      - A block has started once the lane has taken its first beat, the block winning a tie; the order at the ports
        is free.
-     - bench run ``prepare_cancel`` (planned)
+     - bench run ``ack_race`` (a sweep of the ACK around the first beat on lanes 0 and 3, whose outcome flips
+       once); lane bench cancel cases
    * - C7
      - A discarded burst did not return its header staging register or its buffer room, so two cancels with bursts
        in flight could stop the prefetcher.

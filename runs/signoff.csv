@@ -1,20 +1,21 @@
 name,figure,value
 hsb_lane,bench_combine_slices,4
-hsb_lane,bench_llr_latency_cycles,6
-hsb_lane,bench_llrs_per_cycle,15.99
-hsb_lane,cell_area_um2,9046.31
+hsb_lane,bench_llr_latency_cycles,8
+hsb_lane,bench_llrs_per_cycle,15.987
+hsb_lane,bench_read_latency_cycles,6
+hsb_lane,cell_area_um2,8019.67
 hsb_lane,core_area_um2,27377.7
 hsb_lane,die_area_um2,28106.5
 hsb_lane,excepted_endpoints,0
 hsb_lane,exceptions,2
-hsb_lane,hold_slack_ns,0.004009
-hsb_lane,llrs_per_slice_cycle,3.9975
+hsb_lane,hold_slack_ns,0.006045
+hsb_lane,llrs_per_slice_cycle,3.99675
 hsb_lane,period_ns,0.678
-hsb_lane,power_mw,79.067
-hsb_lane,setup_slack_ns,0.007515
-hsb_lane,synth_cells,36093
-hsb_lane,timed_endpoints,65132
-hsb_lane,wire_length_um,573704
+hsb_lane,power_mw,79.0062
+hsb_lane,setup_slack_ns,0.001739
+hsb_lane,synth_cells,34217
+hsb_lane,timed_endpoints,56492
+hsb_lane,wire_length_um,536103
 hsb_page_manager,bench_combine_slices,4
 hsb_page_manager,bench_llr_latency_cycles,8
 hsb_page_manager,bench_llrs_per_cycle,15.987
