@@ -52,3 +52,63 @@ The lane's six short ends are input ports (``slot_in_data`` into the own-slot st
 W station), judged from the latest register near the mean. Sign-off, which takes the register nearest the mean,
 read the same database at +1.7 ps setup and +6.0 ps hold (``signoff run --only slack``). A second pass of the
 routed repair changed nothing, so the eco stage keeps its figure and the item is listed as ``slack_hsb_lane``.
+
+Top
+---
+
+The top first stopped at detailed route with one short on M6 at the east edge of lane 0: a register of the hub's
+AR station had been placed in the channel between lanes 0 and 1, and its pin could only be reached past the
+lane's obstruction. Routing those nets again did not clear it. Soft blockages now keep global placement out of
+the channels between lanes, and the route stage routes the nets of any last violations once more before it
+stops.
+
+.. code-block:: text
+
+   Violations left: 1 Short on M6.
+     1 at ( 151.60 246.66 ) - ( 152.06 246.69 ): pins or wires hemmed in by obstructions or supply wires
+   srcs: net:net2880 inst:u_lane0
+
+.. list-table:: Top, commit 9f8b815
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - registers' mean clock arrival, slow corner (ps)
+   * - clock tree
+     - -71.7
+     - +2.5
+     - 592.3
+   * - global route
+     - -55.8
+     - +10.0
+     - 616.0
+   * - route
+     - -26.3
+     - +6.1
+     - 544.8
+   * - eco, two passes
+     - -10.3 (105 ends)
+     - +10.0
+     - 544.8
+
+Against run c8 (-20.9 ps after the eco stage, the same budgets), the write port's shorter enable took 10 ps off the
+miss. The ends that still miss are the write output register's, whose enable still passes a tree of inverters
+across the data pins, then ``demap_ready`` and lane 3's ``slot_out_ready``. The lanes' registers now sit 318.5 ps
+inside their pins against 291.7 ps at run r3, so the top's tree placed them 26 to 52 ps after its own mean.
+
+Flat timing and idle power
+--------------------------
+
+.. code-block:: text
+
+   hsb_top: flat timing func slow FAIL, setup WNS -45.6 ps TNS -29027.0 ps, worst across a boundary -42.7 ps,
+     skew -69.2 to 67.8 ps on 12086 register pairs, 3106 more than 30 ps from the intended skew
+   hsb_top: flat timing func fast pass, hold WNS 10.0 ps TNS 0.0 ps, worst across a boundary 14.1 ps,
+     skew -45.0 to 44.8 ps on 12086 register pairs, 0 more than 30 ps from the intended skew
+   hsb_top: idle power FAIL, 37.021 mW idle against 231.325 mW full load in the standard cells, 16.0% (limit 15%)
+
+Flat timing sees through the east edge stations, whose ready passes straight from ``decoder_ready`` into lane 3's
+slot stations (-42.7 ps), and the top's input ports as above. Idle power rose from 14.9% at run r3, all of it in
+the clock network (21.7 mW of the 37.0 mW at idle); every clock gate of the RTL stays closed at idle. Both stay
+listed.
