@@ -112,3 +112,56 @@ Flat timing sees through the east edge stations, whose ready passes straight fro
 slot stations (-42.7 ps), and the top's input ports as above. Idle power rose from 14.9% at run r3, all of it in
 the clock network (21.7 mW of the 37.0 mW at idle); every clock gate of the RTL stays closed at idle. Both stay
 listed.
+
+Sign-off
+--------
+
+.. list-table:: Whole sign-off runs of run r4
+   :header-rows: 1
+
+   * - level
+     - commit
+     - verdict
+     - setup, hold (ps)
+     - IR drop
+     - mutants (all, control)
+   * - page manager
+     - 9f8b815
+     - SIGNOFF PASS
+     - +11.9, +6.5
+     - 0.14%
+     - 27 of 30, 18 of 20
+   * - lane
+     - b515add
+     - SIGNOFF PASS
+     - +1.7, +6.0
+     - 0.40%
+     - 27 of 30, 20 of 20
+   * - top
+     - 26afc08
+     - SIGNOFF FAIL (slack, ir, levels)
+     - -16.7, +7.6
+     - 5.82%
+     - 27 of 30, 17 of 20
+
+The lane's first run, at commit 9f8b815, failed only on its mutants: the cancel work had made the lane bench read
+lane control's fire signal, and the mutated lane no longer had it, so the bench did not build. The two checks that
+read it went (commit b515add); the tie that they timed is still judged by the combined LLRs, which differ for the
+two outcomes. The top's levels item read that failed run.
+
+The top misses setup by 16.7 ps on 82 ends of the write output register, 6.4 ps worse than its eco stage read:
+that stage counts from the latest register near the mean, but the extraction differs. The top's IR drop is the
+new finding. Its analysis took each partition's power from the partition's own sign-off for the first time (79.0
+mW a lane, 52.5 mW for the page manager; the run of commit fec0992 took 0 W), and the drop at the page manager
+reached 5.82%, against 2%:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 7738 s
+           fail drop/VDD: 5.8214 % (at most 2), 40.7 mV at u_page_manager (308.88, 34.944)
+           fail drop/VSS: 5.4009 % (at most 2), 37.8 mV at u_page_manager (308.88, 34.56)
+
+The page manager is 54 um tall under M7 straps 8.64 um apart, so few straps cross its M6 pins, and the report
+names its centre. The grid over the partitions, and how the analysis spreads a partition's current over its
+pins, are the next work for this item. What was not run: ``make signoff`` from a clean checkout, and a
+continuous-integration dry run of the commits of this run.

@@ -108,3 +108,7 @@ r4,2026-12-22,9f8b815,hsb_top,global_route,-55.8,-9969.0,10.0,0,,6929.3,
 r4,2026-12-22,9f8b815,hsb_top,route,-26.3,-1839.9,6.1,,0,6929.3,
 r4,2026-12-22,9f8b815,hsb_top,eco,-10.3,-479.2,10.0,,0,6930.7,105 ends of the write output register short; two passes of the routed repair
 r4,2026-12-22,9f8b815,hsb_top,flat_timing,-45.6,-29027.0,10.0,,,,every level routed and extracted; worst decoder_ready through the east edge station into lane 3; 3106 of 12086 boundary pairs outside the window at the slow corner and none at the fast one
+r4,2026-12-22,26afc08,hsb_top,signoff,-16.7,-753.9,7.6,,0,6930.7,whole sign-off SIGNOFF FAIL on slack (82 ends of the write output register) ir (5.82% with the partitions' power) and levels; DRC LVS hold mutants goals pass
+r4,2026-12-22,9f8b815,hsb_page_manager,signoff,11.9,,6.5,,0,1469.7,whole sign-off SIGNOFF PASS; IR 0.14%; mutants 27 of 30 and 18 of 20
+r4,2026-12-22,b515add,hsb_lane,signoff,1.7,,6.0,,0,8019.7,whole sign-off SIGNOFF PASS; IR 0.40%; mutants 27 of 30 and 20 of 20; the run of 9f8b815 failed on mutants only (lane bench read inside the lane)
+r4,2026-12-22,9f8b815,hsb_top,idle_power,,,,,,,16.0% idle against full load in the standard cells (37.021 against 231.325 mW); limit 15%
