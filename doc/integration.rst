@@ -290,10 +290,8 @@ top's wire between two partitions at 387 ps on both sides.
      - 10, and 5,980 in shift mode
      - 0
 
-No whole sign-off of the top on the layout of run r4 is recorded. At commit fec0992 it missed setup by 22.6 ps on
-792 paths from input ports (``axi_awready`` and ``axi_wready`` to the write output register, ``axi_rdata`` to the R
-register, ``decoder_ready`` to the east edge stations), where the layout of run r3, which still counted the budgets
-from an earlier register, read -5.1 ps. Counted as described above, the top's eco stage of run r4 misses setup by up
+The top's whole sign-off of run r4 (commit 26afc08) misses setup by 16.7 ps on 82 ends, every one a path from
+``axi_wready`` or ``axi_awready`` into the write output register; hold is met by 7.6 ps. Counted as described above, the top's eco stage of run r4 misses setup by up
 to 10.3 ps on 105 ends. The worst ends are in the write output register, whose enable comes from ``axi_awready`` and
 ``axi_wready``, and the 20 worst also hold the ``demap_ready`` output and the paths from ``decoder_ready`` into lane
 3's ``slot_out_ready`` pins. Flat timing of run r4 misses by up to 45.6 ps on paths from input ports (Buses). Until
@@ -1498,10 +1496,11 @@ on every M9 strap at each 43.2 um along it, which the power stage writes to ``bu
 stage of run r4 wrote 203 bumps, 7 on each of the 29 straps, where the Floorplan document (Power grid) gives 196.
 
 The rail budget of 3% is shared between the top and the partitions. The top takes 2% from its M9 pins, and each
-partition 1% from its M6 pins. No drop figure of the top of run r4 is recorded. The whole sign-off of commit fec0992
-read a static drop of 1.75% (12.2 mV) on ``VDD`` and 1.04% (7.28 mV) on ``VSS`` at the top. The page manager's
-sign-off of its layout of run r4 (commit 9f8b815) read 0.14% on both supplies, and the lane's last sign-off (commit
-9e10a95, before run r4) read 0.41%. The top's figure was fed with ideal supplies over the whole length of its M9 pin
+partition 1% from its M6 pins. The top's whole sign-off of run r4 (commit 26afc08) read a static drop of 5.82%
+(40.7 mV) on ``VDD`` and 5.40% (37.8 mV) on ``VSS``, the worst at the page manager, over the top's 2%. It is the
+first of the top's runs that takes each partition's power from the partition's own sign-off (79.0 mW a lane,
+52.5 mW for the page manager); the run of commit fec0992 took them at 0 W and read 1.75%. The partitions' own
+sign-offs of run r4 read 0.14% (page manager) and 0.40% (lane). The top's figure was fed with ideal supplies over the whole length of its M9 pin
 shapes, not at the planned bumps. It therefore holds only if the chip keeps every M9 strap at its supply along its
 length, and the drop along the straps between bumps, as well as the chip's own drop up to the M9 pins, is not in it.
 
@@ -1548,7 +1547,7 @@ Open items
 ----------
 
 The table holds the items of the sign-off's pending list (``signoff/pending``) as it stands at this commit, under
-their names there. The idle-power result of run r4 (Idle power) is not in that list.
+their names there.
 
 .. list-table::
    :header-rows: 1
@@ -1556,37 +1555,46 @@ their names there. The idle-power result of run r4 (Idle power) is not in that l
    * - item
      - state
    * - ``latency_short_blocks``
-     - The testbench's short_blocks run (``make sim-short-blocks``, commit 81af9bc) fails. A 2-beat new-data block
-       takes 19 cycles from demapper to decoder, since its last beat waits until its descriptor is busy, and
-       back-to-back 2-beat new-data blocks take up to 90 cycles on several descriptors and 182 on one. Back-to-back
-       2-beat prepared retransmissions with their lines resident take 8, 12, 16 and 20 cycles, since a block's first
-       beat waits for the answer to the previous page-manager request. A claim protocol that removes the wait is
-       model-checked and not yet in the Specification or the RTL.
+     - The testbench's short_blocks run (make sim-short-blocks, commit 81af9bc) fails: a 2-beat new-data block takes
+       19 cycles from demapper to decoder, since its last beat waits until its descriptor is busy, and back-to-back
+       2-beat new-data blocks up to 90 cycles on several descriptors and 182 on one; back-to-back 2-beat prepared
+       retransmissions with their lines resident take 8, 12, 16 and 20 cycles, since a block's first beat waits for
+       the answer to the previous page-manager request; a claim protocol that removes the wait is model-checked
+       (model/murphi/short_blocks.m) and not yet in the specification or RTL.
    * - ``slack_hsb_top``
-     - The top's whole sign-off (commit fec0992) misses setup by 22.6 ps in func at the slow corner on 792 ends,
-       every one a path from an input port: ``axi_awready`` and ``axi_wready`` to the write output register,
-       ``axi_rdata`` through hold buffers to the R register and ``decoder_ready`` to the east edge stations. The
-       layout's sessions then counted the port budgets from a register about 25 ps before the one that sign-off
-       takes at the slow corner and read -5.1 ps after the eco stage. Hold passes at every corner (+8.8 ps).
+     - The top's whole sign-off of run r4 (commit 26afc08, layout of commit 9f8b815) misses setup by 16.7 ps in func
+       at the slow corner on 82 of 26,407 ends, the worst axi_wready to the write output register
+       u_axi_hub.w_data_q, whose enable fans out over the data pins; the eco stage, which counts the budgets from
+       the latest register near the mean, read -10.3 ps on 105 ends (-20.9 ps at run c8 before the write port's
+       enable was shortened); hold passes.
    * - ``flat_timing``
-     - With every level routed and extracted (``make check-flat-timing``, layout of commit 9f8b815, run r4), setup
-       misses by 45.6 ps in func at the slow corner on 1,700 ends. The worst is ``axi_wready`` into the write output
-       register, and across a boundary ``decoder_ready`` through the east edge station, whose ready passes straight
-       through, into lane 3's slot stations (-42.7 ps). Hold is met by 10.0 ps in both modes at the fast corner. At
-       the slow corner 3,106 of 12,086 boundary register pairs lie more than 30 ps from the skew that the clocking
-       intends, and none at the fast corner, since the lane's registers now sit 318.5 ps inside its pin at the slow
-       corner against 291.7 ps in run r3.
+     - Run with every level routed and extracted (make check-flat-timing, layout of commit 9f8b815, run r4): setup
+       -45.6 ps in func at the slow corner on 1,700 ends, the worst decoder_ready through the east edge station,
+       whose ready passes straight through, into lane 3's slot stations (-42.7 ps), then the top's input ports; hold
+       +10.0 ps in both modes at the fast corner; 3,106 of 12,086 boundary register pairs more than 30 ps from the
+       skew that the clocking intends at the slow corner and none at the fast one, since the lane's registers now
+       sit 318.5 ps inside its pin at the slow corner against 291.7 ps at run r3.
    * - ``signoff_whole``
-     - The top's whole sign-off ran at commit fec0992 and gave SIGNOFF FAIL on slack (``slack_hsb_top``), on
-       structure and crossings, and on levels. Structure and crossings failed on the AXI port's fixed fields, the
-       AHB inputs that are not read and a shift-mode entry that matched nothing, which commit 89d9900 lists or
-       removes, and a run of these two checks alone then passes. Levels failed because the lane's own run
-       (SIGNOFF PASS at commit 9e10a95) predates the changes to the top's RTL that its testbench files take in. The
-       page manager's run gave SIGNOFF PASS again at commit 89d9900, and the lane's whole run, which takes about 70
-       minutes, was not repeated. DRC (0 violations on 385 of 1,922 windows), LVS, IR drop (1.75%), clocks,
-       electrical and the other checks pass.
+     - The whole sign-off runs of run r4: page manager SIGNOFF PASS (commit 9f8b815), lane SIGNOFF PASS (commit
+       b515add, after a run of commit 9f8b815 on the same layout failed only on its mutants, since the lane bench
+       read a signal inside the lane), top SIGNOFF FAIL (commit 26afc08) on slack (slack_hsb_top), ir (ir_drop_top)
+       and levels, whose item read the lane's failed run, the passing one finishing while the top's ran; DRC (0
+       violations on 385 of 1,922 windows), LVS, hold (+7.6 ps), clocks, mutants (27 of 30, 17 of 20), goals (read
+       latency 6 cycles, die area) and the rest pass at the top.
    * - ``slack_hsb_lane``
-     - The lane's eco stage misses setup by 1.3 ps on six input-port ends (``slot_in_data`` into the own-slot
-       station, ``axi_w_data`` into the W station), with its port budgets counted from the latest register near the
-       mean, as sign-off may take it (runs c8 and r4). Two passes of the routed repair left the same figure. Hold is
-       met by 0.3 ps.
+     - The lane's eco stage misses setup by 1.3 ps on six input-port ends (slot_in_data into the own-slot station,
+       axi_w_data into the w station), with its port budgets counted from the latest register near the mean, as
+       sign-off may take it (runs c8 and r4); two passes of the routed repair left the same figure; hold +0.3 ps.
+   * - ``idle_power``
+     - Make check-idle-power on the routed and extracted layout of commit 9f8b815 (run r4) reads 16.0% of full-load
+       standard-cell power at idle (37.021 against 231.325 mW), over the 15% limit; run r3 read 14.9% (34.069
+       against 228.559 mW); every one of the RTL's 15 clock gates stays closed at idle and the rise is in the clock
+       network (21.7 mW at idle), with the write output register's 556 registers and the east edge stations' 572 on
+       multiplexers, clocked at every edge.
+   * - ``ir_drop_top``
+     - The top's whole sign-off of run r4 reads a static drop of 5.82% on VDD and 5.40% on VSS, the worst at the
+       page manager (308.88, 34.94 um), against 2%; the analysis now takes each partition's power from its own
+       sign-off (79.0 mW a lane, 52.5 mW for the page manager), where the run of commit fec0992 took them at 0 W and
+       read 1.75%, so the top's grid from the M9 straps down to the partitions' M6 pins carries their current for
+       the first time.
+
