@@ -1586,7 +1586,7 @@ their names there.
        axi_w_data into the w station), with its port budgets counted from the latest register near the mean, as
        sign-off may take it (runs c8 and r4); two passes of the routed repair left the same figure; hold +0.3 ps.
    * - ``idle_power``
-     - Make check-idle-power on the routed and extracted layout of commit 9f8b815 (run r4) reads 16.0% of full-load
+     - ``make check-idle-power`` on the routed and extracted layout of commit 9f8b815 (run r4) reads 16.0% of full-load
        standard-cell power at idle (37.021 against 231.325 mW), over the 15% limit; run r3 read 14.9% (34.069
        against 228.559 mW); every one of the RTL's 15 clock gates stays closed at idle and the rise is in the clock
        network (21.7 mW at idle), with the write output register's 556 registers and the east edge stations' 572 on
