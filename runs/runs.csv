@@ -90,8 +90,8 @@ c8,2026-12-22,737123f,hsb_top,eco,-20.9,-4905.7,2.2,,0,7180.1,every failing end 
 c9,2026-12-22,737123f+,hsb_top,cts,-114.7,-31418.5,1.1,,,6295.7,partitions' clock pins fed by buffer chains of their own from the root; lanes 0 2 3 left late; not kept
 c9,2026-12-22,737123f+,hsb_top,cts,-85.0,-41223.9,1.7,,,6331.4,the same with the clock port at the middle of the south edge and the top's tree delayed for lane 3 (mean 559 ps); not kept
 c9,2026-12-22,737123f+,hsb_lane,cts,,,,,,,clock tree alone: sink clusters of 32 within 60 um 337.3 ps mean against 331.0; buffers up to 150 um apart no change
-c10,2026-12-22,bf94e96,hsb_top,global_route,-85.9,,0.8,0,,,two line registers at the write port gated by synthesis; registers' mean clock 714.7 ps; stopped
-c10,2026-12-22,bf94e96+,hsb_top,global_route,-100.7,,1.2,0,,,the same on multiplexers; mean clock 645.1 ps; east edge stations miss; stopped
+c10,2026-12-22,737123f+,hsb_top,global_route,-85.9,,0.8,0,,,the two line registers of commit e4d661a at the write port gated by synthesis; registers' mean clock 714.7 ps; stopped
+c10,2026-12-22,737123f+,hsb_top,global_route,-100.7,,1.2,0,,,the same on multiplexers; mean clock 645.1 ps; east edge stations miss; stopped
 r4,2026-12-22,9f8b815,hsb_lane,place,31.9,0.0,,0,,7304.1,
 r4,2026-12-22,9f8b815,hsb_lane,cts,-7.0,-15.1,-8.3,,,7801.5,
 r4,2026-12-22,9f8b815,hsb_lane,global_route,-32.6,-1763.3,1.4,0,,8018.0,
