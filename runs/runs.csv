@@ -112,3 +112,4 @@ r4,2026-12-22,26afc08,hsb_top,signoff,-16.7,-753.9,7.6,,0,6930.7,whole sign-off 
 r4,2026-12-22,9f8b815,hsb_page_manager,signoff,11.9,,6.5,,0,1469.7,whole sign-off SIGNOFF PASS; IR 0.14%; mutants 27 of 30 and 18 of 20
 r4,2026-12-22,b515add,hsb_lane,signoff,1.7,,6.0,,0,8019.7,whole sign-off SIGNOFF PASS; IR 0.40%; mutants 27 of 30 and 20 of 20; the run of 9f8b815 failed on mutants only (lane bench read inside the lane)
 r4,2026-12-22,9f8b815,hsb_top,idle_power,,,,,,,16.0% idle against full load in the standard cells (37.021 against 231.325 mW); limit 15%
+ci,2026-12-22,04b7013,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 27 passed and 0 failed; listed misses latency_short_blocks slack_hsb_lane slack_hsb_top; 34.2 minutes (47.9 at commit 5757391); every eco figure equal to the local run r4
