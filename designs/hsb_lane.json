@@ -45,6 +45,7 @@
       "rtl/hsb_bus_station.sv",
       "rtl/hsb_quiet_station.sv",
       "rtl/hsb_edge_station.sv",
+      "rtl/hsb_decoder_station.sv",
       "rtl/hsb_axi_side_station.sv",
       "rtl/hsb_axi_hub.sv",
       "rtl/hsb_ahb_bridge.sv",

@@ -151,9 +151,12 @@ A lane has four LLR slots in on its west edge and four out on its east edge. A s
 register with a two-entry skid buffer, so that valid, data and ready are all registered. Slot 0 in is the lane's
 own demapper input and slot 3 out its own decoder output. West slot s (1 to 3) leaves as east slot ``s - 1``. At
 the west edge of the die the slots carry demapper lanes 0 to 3, and at the east edge decoder lanes 0 to 3. Each
-demapper and decoder port passes through an edge station of the top (``hsb_edge_station``), so that the ports
-face the top's registers and not a lane's. The station registers valid and data, and the ready passes straight
-through, so it takes a beat only when the far side takes one.
+demapper and decoder port passes through a station of the top at the die edge, so that the ports face the
+top's registers and not a lane's. On the demapper side (``hsb_edge_station``) the station registers valid and
+data, and the ready passes straight through, so it takes a beat only when the far side takes one. On the decoder
+side (``hsb_decoder_station``) it is a full station with a two-entry skid buffer, so that ``decoder_ready``
+ends at the station's own registers and never reaches a lane. Its clock gate opens while a beat comes in or
+the station holds one.
 
 A beat for lane L passes the west edge station, L slot stations on its way in, the lane's own input station, two
 combine stages (the sum register and the lane's east slot 3 station), ``3 - L`` stations on its way out and the
@@ -371,8 +374,9 @@ synthesis gates each entry by the station's own write pointer, so the empty entr
 clocked while the lane is idle. The page manager gates its tables and its response registers. The top's AXI hub has
 no root gate, since its enable would gather valids from the lanes' pins and from across the hub band while its
 clock pin sits a tree above the gated registers; its stations' data registers and its R and B port registers are
-gated by their beats. No clock gate has a constant enable. Synthesis adds finer gates. With the clock running and
-no traffic, only the clock up to the root gates, the ungated port registers, the slot entries that wait and leakage
+gated by their beats. Each decoder station has a root gate, and its output register keeps a multiplexer behind
+it, since ``decoder_ready`` selects the load. No clock gate has a constant enable. Synthesis adds finer gates.
+With the clock running and no traffic, only the clock up to the root gates, the ungated port registers, the slot entries that wait and leakage
 draw power; the limit is 15% of the standard-cell power at full load.
 
 A gate's clock pin sits one or more tree levels above its registers, and the gate needs about 75 ps of setup at

@@ -1,8 +1,7 @@
 // A register for valid and data at the die edge, on the free clock. Ready passes straight through, so a
 // beat is taken only when the far side takes one too and the register never holds more than one.
 module hsb_edge_station #(
-  parameter int WIDTH = 32,
-  parameter bit LOAD_ON_READY = 1'b0
+  parameter int WIDTH = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -28,11 +27,9 @@ module hsb_edge_station #(
     end
   end
 
-  // where the far side's ready is a port of the die, the data register loads on it alone, one gate from the
-  // port, and without a valid beat takes data that nothing reads; elsewhere it loads only with a beat, so
-  // that synthesis gates it shut while the port is idle
+  // the data register loads only with a beat, so that synthesis gates it shut while the port is idle
   always_ff @(posedge clk) begin
-    if (LOAD_ON_READY ? out_ready : accept) begin
+    if (accept) begin
       out_data_q <= in_data;
     end
   end

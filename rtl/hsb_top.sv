@@ -176,12 +176,12 @@ module hsb_top
       .out_data(slot_data[0][SLOT_BITS*slot +: SLOT_BITS])
     );
 
-    hsb_edge_station #(
-      .WIDTH(SLOT_BITS),
-      .LOAD_ON_READY(1'b1)
+    hsb_decoder_station #(
+      .WIDTH(SLOT_BITS)
     ) u_east_station (
       .clk(clk),
       .rst_n(core_rst_n[LANES-1]),
+      .scan_en(scan_en),
       .in_valid(slot_valid[LANES][slot]),
       .in_ready(slot_ready[LANES][slot]),
       .in_data(slot_data[LANES][SLOT_BITS*slot +: SLOT_BITS]),
