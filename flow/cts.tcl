@@ -71,6 +71,35 @@ if {[llength $partitions] > 0} {
   estimate_parasitics -placement
   budget_references {estimate_parasitics -placement}
 }
+# registers that capture a late input and drive outputs with time to spare: buffers on their leaf nets move
+# their clock later, ahead of the repair
+if {[info exists late_registers]} {
+  set leaves [dict create]
+  foreach pattern $late_registers {
+    foreach pin [get_pins -quiet $pattern/CLK] {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set late_pins [concat {*}[dict values $leaves]]
+  set before [expr {[tcl::mathop::+ {*}[lmap pin $late_pins { get_property $pin arrival_max_rise }]] / [llength $late_pins]}]
+  set count 0
+  dict for {net pins} $leaves {
+    for {set step 0} {$step < $late_register_buffers} {incr step} {
+      insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+        -buffer_name late_clock$count -net_name late_clock$count
+      incr count
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set after [expr {[tcl::mathop::+ {*}[lmap pin $late_pins { get_property $pin arrival_max_rise }]] / [llength $late_pins]}]
+  puts [format "late registers: %d clock pins on %d leaf nets, mean arrival %.1f ps before and %.1f ps after" \
+    [llength $late_pins] [dict size $leaves] $before $after]
+  read_constraints
+  estimate_parasitics -placement
+  budget_references {estimate_parasitics -placement}
+}
+
 report_figure setup_wns_before_repair_ps [format %.1f [sta::worst_slack -max]]
 report_figure hold_wns_before_repair_ps [format %.1f [sta::worst_slack -min]]
 

@@ -25,6 +25,10 @@ set hold_margin 10
 # partition's clock pin adds about a step.
 set partition_clock_offset 20.0
 set partition_clock_step 20.0
+# the write output register captures awready and wready 305 ps into the cycle and drives the aw and w pins
+# with some 100 ps to spare (run r4), so two buffers on each of its leaf nets move its clock about 40 ps later
+set late_registers {u_axi_hub.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q*}
+set late_register_buffers 2
 
 # routing
 # no capacity is held back for the detailed router, as in the partitions: the top's 31 tracks over a
