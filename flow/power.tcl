@@ -16,8 +16,14 @@ if {$level eq "hsb_top"} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 2.16
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.32
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $bump_pitch -offset [expr {$bump_pitch / 4.0}]
+  # m8 carries the current sideways to the m9 straps, at a quarter of their pitch. The m9 strap
+  # pairs are centred on the core, since at a quarter pitch from the west the east edge was 44 um from
+  # the nearest pair and dropped most (run r4)
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.32
+  lassign [core_box] x_low y_low x_high y_high
+  set pairs [expr {int(($x_high - $x_low - 8.0) / $bump_pitch) + 1}]
+  set m9_offset [expr {($x_high - $x_low - ($pairs - 1) * $bump_pitch) / 2.0 - 2.1}]
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $bump_pitch -offset $m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
