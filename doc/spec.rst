@@ -374,7 +374,9 @@ synthesis gates each entry by the station's own write pointer, so the empty entr
 clocked while the lane is idle. The page manager gates its tables and its response registers. The top's AXI hub has
 no root gate, since its enable would gather valids from the lanes' pins and from across the hub band while its
 clock pin sits a tree above the gated registers; its stations' data registers and its R and B port registers are
-gated by their beats. Each decoder station has a root gate, and its output register keeps a multiplexer behind
+gated by their beats. The AW and W output register has a root gate that opens while a line is on its way
+from the side stations, waits in the skid entry or waits at the pins, and its ready-selected load keeps a
+multiplexer behind it. Each decoder station has a root gate, and its output register keeps a multiplexer behind
 it, since ``decoder_ready`` selects the load. No clock gate has a constant enable. Synthesis adds finer gates.
 With the clock running and no traffic, only the clock up to the root gates, the ungated port registers, the slot entries that wait and leakage
 draw power; the limit is 15% of the standard-cell power at full load.

@@ -3,6 +3,7 @@ module hsb_axi_hub
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // lanes
   input  logic [LANES-1:0]                     lane_ar_valid,
@@ -114,6 +115,7 @@ module hsb_axi_hub
   logic                                line_in_ready_q;
   logic                                line_accept;
   logic                                line_taken;
+  logic                                w_clk;
   logic                                line_skid_valid_q;
   logic                                line_skid_next;
   logic [1:0]                          line_skid_id_q;
@@ -405,7 +407,16 @@ module hsb_axi_hub
   assign next_addr = line_skid_valid_q ? line_skid_addr_q : line_entry[w_pick][LINE_BITS +: ADDR_BITS];
   assign next_data = line_skid_valid_q ? line_skid_data_q : line_entry[w_pick][LINE_BITS-1:0];
 
-  always_ff @(posedge clk) begin
+  // the gate opens on registers alone, for a line on its way or one waiting at the pins, and the ready
+  // selects the load behind it
+  hsb_clock_gate u_w_gate (
+    .clk(clk),
+    .enable(aw_pending_q | w_pending_q | line_skid_valid_q | line_in_valid),
+    .scan_en(scan_en),
+    .gated_clk(w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
     if (line_taken) begin
       w_id_q <= next_id;
       w_addr_q <= next_addr;
