@@ -152,11 +152,11 @@ register with a two-entry skid buffer, so that valid, data and ready are all reg
 own demapper input and slot 3 out its own decoder output. West slot s (1 to 3) leaves as east slot ``s - 1``. At
 the west edge of the die the slots carry demapper lanes 0 to 3, and at the east edge decoder lanes 0 to 3. Each
 demapper and decoder port passes through a station of the top at the die edge, so that the ports face the
-top's registers and not a lane's. On the demapper side (``hsb_edge_station``) the station registers valid and
-data, and the ready passes straight through, so it takes a beat only when the far side takes one. On the decoder
-side (``hsb_decoder_station``) it is a full station with a two-entry skid buffer, so that ``decoder_ready``
-ends at the station's own registers and never reaches a lane. Its clock gate opens while a beat comes in or
-the station holds one.
+top's registers and not a lane's. The station registers valid and data, and the ready passes straight
+through, so it takes a beat only when the far side takes one. On the decoder side (``hsb_decoder_station``) the
+data register loads whenever ``decoder_ready`` is high, one gate from the port, behind a clock gate that opens
+while a beat comes in or the register holds one. A station with a registered ready needs a second entry for
+every bit, and the 9 um between lane 3 and the die's east edge could not hold both.
 
 A beat for lane L passes the west edge station, L slot stations on its way in, the lane's own input station, two
 combine stages (the sum register and the lane's east slot 3 station), ``3 - L`` stations on its way out and the

@@ -1,5 +1,6 @@
-// The decoder edge takes a full station, so that decoder_ready stops at its own registers and does not reach
-// the lane's slot stations. Its clock runs only while a beat comes in or the station holds one.
+// A register for valid and data at the decoder edge. Ready passes straight through, and the data register loads
+// whenever the decoder is ready, one gate from the port. Its clock runs only while a beat comes in or the
+// register holds one.
 module hsb_decoder_station #(
   parameter int WIDTH = 32
 ) (
@@ -14,9 +15,10 @@ module hsb_decoder_station #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic rst_n_q;
-  logic gated_clk;
-  logic holding;
+  logic             rst_n_q;
+  logic             gated_clk;
+  logic             out_valid_q;
+  logic [WIDTH-1:0] out_data_q;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
@@ -24,23 +26,28 @@ module hsb_decoder_station #(
 
   hsb_clock_gate u_gate (
     .clk(clk),
-    .enable(!rst_n_q | in_valid | holding),
+    .enable(!rst_n_q | in_valid | out_valid_q),
     .scan_en(scan_en),
     .gated_clk(gated_clk)
   );
 
-  hsb_bus_station #(
-    .WIDTH(WIDTH)
-  ) u_station (
-    .clk(gated_clk),
-    .rst_n(rst_n_q),
-    .in_valid(in_valid),
-    .in_ready(in_ready),
-    .in_data(in_data),
-    .out_valid(out_valid),
-    .out_ready(out_ready),
-    .out_data(out_data),
-    .holding(holding)
-  );
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n_q) begin
+      out_valid_q <= 1'b0;
+    end else if (out_ready || !out_valid_q) begin
+      out_valid_q <= in_valid & out_ready;
+    end
+  end
+
+  // without a valid beat the register takes data that nothing reads
+  always_ff @(posedge gated_clk) begin
+    if (out_ready) begin
+      out_data_q <= in_data;
+    end
+  end
+
+  assign in_ready = out_ready;
+  assign out_valid = out_valid_q;
+  assign out_data = out_data_q;
 
 endmodule
