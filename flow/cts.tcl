@@ -71,8 +71,8 @@ if {[llength $partitions] > 0} {
   estimate_parasitics -placement
   budget_references {estimate_parasitics -placement}
 }
-# registers that capture a late input and drive outputs with time to spare: buffers on their leaf nets move
-# their clock later, ahead of the repair
+# registers that capture a late input and drive outputs with time to spare: buffers on the leaf nets of
+# those clocked earlier than the target move them towards it, ahead of the repair
 if {[info exists late_registers]} {
   set leaves [dict create]
   foreach pattern $late_registers {
@@ -80,11 +80,18 @@ if {[info exists late_registers]} {
       dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $late_register_offset}]
   set late_pins [concat {*}[dict values $leaves]]
   set before [expr {[tcl::mathop::+ {*}[lmap pin $late_pins { get_property $pin arrival_max_rise }]] / [llength $late_pins]}]
   set count 0
   dict for {net pins} $leaves {
-    for {set step 0} {$step < $late_register_buffers} {incr step} {
+    set arrival [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+    set buffers [expr {round(($target - $arrival) / $late_register_step)}]
+    for {set step 0} {$step < $buffers} {incr step} {
       insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
         -buffer_name late_clock$count -net_name late_clock$count
       incr count
@@ -93,8 +100,8 @@ if {[info exists late_registers]} {
   detailed_placement
   estimate_parasitics -placement
   set after [expr {[tcl::mathop::+ {*}[lmap pin $late_pins { get_property $pin arrival_max_rise }]] / [llength $late_pins]}]
-  puts [format "late registers: %d clock pins on %d leaf nets, mean arrival %.1f ps before and %.1f ps after" \
-    [llength $late_pins] [dict size $leaves] $before $after]
+  puts [format "late registers: %d clock pins on %d leaf nets, target %.1f ps, mean arrival %.1f ps before and %.1f ps after, %d buffers" \
+    [llength $late_pins] [dict size $leaves] $target $before $after $count]
   read_constraints
   estimate_parasitics -placement
   budget_references {estimate_parasitics -placement}

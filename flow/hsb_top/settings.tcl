@@ -25,10 +25,13 @@ set hold_margin 10
 # partition's clock pin adds about a step.
 set partition_clock_offset 20.0
 set partition_clock_step 20.0
-# the write output register captures awready and wready 305 ps into the cycle and drives the aw and w pins
-# with some 100 ps to spare (run r4), so two buffers on each of its leaf nets move its clock about 40 ps later
+# the write output register captures awready and wready 305 ps into the cycle and drives the aw and w pins,
+# whose budget is 305 ps too. At run r4 it was clocked 75 ps before the mean and missed setup by 16.7 ps with
+# 99 ps to spare at the pins, so the two sides balance with it some 15 ps before the mean. A buffer on one of
+# its leaf nets adds about 30 ps (run r5).
 set late_registers {u_axi_hub.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q*}
-set late_register_buffers 2
+set late_register_offset -15.0
+set late_register_step 30.0
 
 # routing
 # no capacity is held back for the detailed router, as in the partitions: the top's 31 tracks over a
