@@ -116,6 +116,7 @@ module hsb_axi_hub
   logic                                line_accept;
   logic                                line_taken;
   logic                                w_clk;
+  logic                                w_enable;
   logic                                line_skid_valid_q;
   logic                                line_skid_next;
   logic [1:0]                          line_skid_id_q;
@@ -125,7 +126,7 @@ module hsb_axi_hub
   logic                                w_pending_q;
   logic [1:0]                          w_id_q;
   logic [ADDR_BITS-1:0]                w_addr_q;
-  logic [LINE_BITS-1:0]                w_data_q;
+  logic [LINE_BITS-1:0]                w_data;
   logic [1:0]                          next_id;
   logic [ADDR_BITS-1:0]                next_addr;
   logic [LINE_BITS-1:0]                next_data;
@@ -407,11 +408,34 @@ module hsb_axi_hub
   assign next_addr = line_skid_valid_q ? line_skid_addr_q : line_entry[w_pick][LINE_BITS +: ADDR_BITS];
   assign next_data = line_skid_valid_q ? line_skid_data_q : line_entry[w_pick][LINE_BITS-1:0];
 
-  // the gate opens on registers alone, for a line on its way or one waiting at the pins, and the ready
-  // selects the load behind it
+  // the gates open on registers alone, for a line on its way or one waiting at the pins, and the ready
+  // selects the load behind them. One gate for every 32 registers keeps each gated branch of the clock tree
+  // shallow: a single gate for all 554 put 163 ps of tree behind it and the whole tree 115 ps deeper.
+  assign w_enable = aw_pending_q | w_pending_q | line_skid_valid_q | line_in_valid;
+
+  for (genvar group = 0; group < LINE_BITS / 32; group++) begin : gen_w_data
+    logic        gated_clk;
+    logic [31:0] w_data_q;
+
+    hsb_clock_gate u_gate (
+      .clk(clk),
+      .enable(w_enable),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (line_taken) begin
+        w_data_q <= next_data[32*group +: 32];
+      end
+    end
+
+    assign w_data[32*group +: 32] = w_data_q;
+  end
+
   hsb_clock_gate u_w_gate (
     .clk(clk),
-    .enable(aw_pending_q | w_pending_q | line_skid_valid_q | line_in_valid),
+    .enable(w_enable),
     .scan_en(scan_en),
     .gated_clk(w_clk)
   );
@@ -420,7 +444,6 @@ module hsb_axi_hub
     if (line_taken) begin
       w_id_q <= next_id;
       w_addr_q <= next_addr;
-      w_data_q <= next_data;
     end
   end
 
@@ -571,7 +594,7 @@ module hsb_axi_hub
   assign axi_awsize = LINE_SIZE;
   assign axi_awburst = BURST_INCR;
   assign axi_wvalid = w_pending_q;
-  assign axi_wdata = w_data_q;
+  assign axi_wdata = w_data;
   assign axi_wstrb = '1;
   assign axi_wlast = 1'b1;
   assign axi_bready = bready_q;

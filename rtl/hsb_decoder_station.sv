@@ -15,18 +15,22 @@ module hsb_decoder_station #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             rst_n_q;
-  logic             gated_clk;
-  logic             out_valid_q;
-  logic [WIDTH-1:0] out_data_q;
+  localparam int GROUPS = (WIDTH + 31) / 32;
+
+  logic rst_n_q;
+  logic enable;
+  logic gated_clk;
+  logic out_valid_q;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
   end
 
+  assign enable = !rst_n_q | in_valid | out_valid_q;
+
   hsb_clock_gate u_gate (
     .clk(clk),
-    .enable(!rst_n_q | in_valid | out_valid_q),
+    .enable(enable),
     .scan_en(scan_en),
     .gated_clk(gated_clk)
   );
@@ -39,15 +43,32 @@ module hsb_decoder_station #(
     end
   end
 
-  // without a valid beat the register takes data that nothing reads
-  always_ff @(posedge gated_clk) begin
-    if (out_ready) begin
-      out_data_q <= in_data;
+  // one gate for every 32 data registers keeps each gated branch of the clock tree shallow; without a valid
+  // beat the registers take data that nothing reads
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_data
+    localparam int LOW = 32 * group;
+    localparam int BITS = (WIDTH - LOW < 32) ? WIDTH - LOW : 32;
+
+    logic            data_clk;
+    logic [BITS-1:0] out_data_q;
+
+    hsb_clock_gate u_gate (
+      .clk(clk),
+      .enable(enable),
+      .scan_en(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (out_ready) begin
+        out_data_q <= in_data[LOW +: BITS];
+      end
     end
+
+    assign out_data[LOW +: BITS] = out_data_q;
   end
 
   assign in_ready = out_ready;
   assign out_valid = out_valid_q;
-  assign out_data = out_data_q;
 
 endmodule
