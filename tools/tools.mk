@@ -21,8 +21,8 @@ synth_boxes_hsb_top := hsb_lane hsb_page_manager
 synth_ungated_hsb_lane := u_ar_station.out_data_q* u_w_station.out_data_q* \
 	u_station_own_in.*
 synth_ungated_hsb_page_manager := request_op* request_data* message_type* message_lane* message_desc*
-synth_ungated_hsb_top := u_axi_hub.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q* \
-	gen_slot*u_east_station.out_data_q*
+synth_ungated_hsb_top := u_axi_hub.gen_w_data*.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q* \
+	gen_slot*u_east_station.gen_data*.out_data_q*
 synth_views_hsb_top = $(wildcard build/hsb_lane/hsb_lane_slow.lib build/hsb_page_manager/hsb_page_manager_slow.lib)
 
 .SECONDEXPANSION:
