@@ -29,7 +29,7 @@ set partition_clock_step 20.0
 # whose budget is 305 ps too. At run r4 it was clocked 75 ps before the mean and missed setup by 16.7 ps with
 # 99 ps to spare at the pins, so the two sides balance with it some 15 ps before the mean. A buffer on one of
 # its leaf nets adds about 30 ps (run r5).
-set late_registers {u_axi_hub.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q*}
+set late_registers {u_axi_hub.gen_w_data*.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q*}
 set late_register_offset -15.0
 set late_register_step 30.0
 
