@@ -255,19 +255,27 @@ Power grid
    * - M8
      - top
      - 1.6
-     - 21.6
+     - 10.8
      - straps
    * - M9
      - top
      - 1.6
      - 43.2
-     - straps under the bump array, and the top's supply pins
+     - strap pairs under the bump array, centred on the core, and the top's supply pins
 
 The top's M5 and M6 straps stop at the partitions, whose own grid covers M1 to M6. The vias from M6 to M7 are
 made with a cut pitch of 0.078 um and those from M8 to M9 with 0.114 um, since the kit's rule deck wants more
 room between these cuts than the technology file tells the grid generator. The bump array has one bump of each
-supply on every M9 strap at a pitch of 43.2 um, 196 bumps in all. The power stage writes their positions to
+supply on every M9 strap at a pitch of 43.2 um, 210 bumps in all. The power stage writes their positions to
 ``build/hsb_top/bumps.txt`` as feed points for the drop analysis.
+
+The drop is shared as 1% inside each partition and 2% at the top. The top's analysis takes each partition as a
+current at its supply pins, and places the current of each pin shape at the middle of the shape. A partition's
+abstract therefore gives each M6 supply strap as abutting pieces 4.32 um long, so that its current enters the
+top's grid along the strap, as the partition's own M5 straps feed it. With each strap as one shape, the page
+manager's 75 mA entered along its centre column and read 5.8%. M8 runs at a quarter of the bump pitch, so that
+it carries the current sideways to the M9 pairs, and the 15 pairs are centred on the core, so that neither edge
+is more than 8 um from one.
 
 Routing layers
 --------------
