@@ -13,7 +13,8 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 json_value = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))$2)' $1)
 
 # synthesis
-# the partitions stand as black boxes in the top, timed by their slow views once the layout has written them
+# the partitions stand as black boxes in the top, timed by their slow views, so the top's synthesis waits
+# for the partitions' layouts
 synth_boxes_hsb_top := hsb_lane hsb_page_manager
 # registers whose enables come from a port's valid or ready keep their multiplexers: a gate's clock pin
 # sits a few tree levels above its registers and the gate needs some 75 ps of setup, which such an
@@ -23,7 +24,7 @@ synth_ungated_hsb_lane := u_ar_station.out_data_q* u_w_station.out_data_q* \
 synth_ungated_hsb_page_manager := request_op* request_data* message_type* message_lane* message_desc*
 synth_ungated_hsb_top := u_axi_hub.gen_w_data*.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q* \
 	gen_slot*u_east_station.gen_data*.out_data_q*
-synth_views_hsb_top = $(wildcard build/hsb_lane/hsb_lane_slow.lib build/hsb_page_manager/hsb_page_manager_slow.lib)
+synth_views_hsb_top := build/hsb_lane/hsb_lane_slow.lib build/hsb_page_manager/hsb_page_manager_slow.lib
 
 .SECONDEXPANSION:
 build/%/synth.v: tools/synth.tcl tools/tools.mk constraints/%_func.sdc $$(call design_json,$$*) $$(synth_views_$$*) $$(call json_list,$$(call design_json,$$*),["files"])
