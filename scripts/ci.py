@@ -17,7 +17,7 @@ def steps(threads):
     make = ["make", f"THREADS={threads}"]
     # the layout's chain is the longest, so its steps are started first whenever they are ready
     table = [
-        ("synthesis", make + ["-j", "3", "synth"], [], 3, "layout"),
+        ("synthesis", make + ["-j", "2", "synth-hsb_lane", "synth-hsb_page_manager"], [], 2, "layout"),
         ("layout_partitions", make + ["-j", "2", "views-hsb_lane", "views-hsb_page_manager"], ["synthesis"],
          2 * int(threads), "layout"),
         ("layout_top", make + ["eco-hsb_top"], ["layout_partitions"], int(threads), "layout"),
