@@ -113,3 +113,10 @@ r4,2026-12-22,9f8b815,hsb_page_manager,signoff,11.9,,6.5,,0,1469.7,whole sign-of
 r4,2026-12-22,b515add,hsb_lane,signoff,1.7,,6.0,,0,8019.7,whole sign-off SIGNOFF PASS; IR 0.40%; mutants 27 of 30 and 20 of 20; the run of 9f8b815 failed on mutants only (lane bench read inside the lane)
 r4,2026-12-22,9f8b815,hsb_top,idle_power,,,,,,,16.0% idle against full load in the standard cells (37.021 against 231.325 mW); limit 15%
 ci,2026-12-22,04b7013,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 27 passed and 0 failed; listed misses latency_short_blocks slack_hsb_lane slack_hsb_top; 34.2 minutes (47.9 at commit 5757391); every eco figure equal to the local run r4
+r5,2026-12-22,17c3afa,hsb_lane,signoff,1.7,,6.0,,0,8019.7,whole sign-off SIGNOFF PASS on the layout rebuilt from an empty build folder (equal to run r4); mutants 27 of 30 and 20 of 20
+r5,2026-12-22,17c3afa,hsb_page_manager,signoff,11.9,,6.5,,0,1469.7,whole sign-off SIGNOFF PASS on the layout rebuilt from an empty build folder (equal to run r4)
+r5,2026-12-22,17c3afa,hsb_top,route,,,,,2324,,top synthesized before the partitions' views existed (28638 cells and 862 clock gates); GR -54.7 ps; 2158 of the violations at the west edge by lane 0's demapper pins
+r5,2026-12-22,114747c,hsb_top,place,28.7,0.0,,0,,5718.6,synthesis with the partitions' views: 25692 cells and 1404 clock gates
+r5,2026-12-22,114747c,hsb_top,cts,-9.0,-798.8,1.0,,,6324.6,mean register arrival 623.3 ps
+r5,2026-12-22,114747c,hsb_top,global_route,-17.0,-114.3,1.2,0,,7077.1,
+r5,2026-12-22,114747c,hsb_top,eco,-4.2,-4.2,3.0,,0,7080.4,one end short (demap_ready[3] output); 0 router violations; GDS merged; whole sign-off not run
