@@ -120,3 +120,9 @@ r5,2026-12-22,114747c,hsb_top,place,28.7,0.0,,0,,5718.6,synthesis with the parti
 r5,2026-12-22,114747c,hsb_top,cts,-9.0,-798.8,1.0,,,6324.6,mean register arrival 623.3 ps
 r5,2026-12-22,114747c,hsb_top,global_route,-17.0,-114.3,1.2,0,,7077.1,
 r5,2026-12-22,114747c,hsb_top,eco,-4.2,-4.2,3.0,,0,7080.4,one end short (demap_ready[3] output); 0 router violations; GDS merged; whole sign-off not run
+r5,2026-12-22,87c4464,hsb_lane,signoff,1.7,,6.0,,0,8019.7,whole sign-off SIGNOFF PASS on the layout rebuilt from an empty build folder (every stage figure equal to run r4); IR 0.40%; mutants 27 of 30 and 20 of 20
+r5,2026-12-22,87c4464,hsb_page_manager,signoff,11.9,,6.5,,0,1469.7,whole sign-off SIGNOFF PASS on the layout rebuilt from an empty build folder; IR 0.14%; mutants 27 of 30 and 18 of 20
+r5,2026-12-22,87c4464,hsb_top,flat_timing,-30.8,-9666.5,10.1,,,,every level routed and extracted; 915 ends all from top input pins with input delays counted from the mean of all 60583 registers (27.9 ps after the top's own); -3.3 ps across a boundary (decoder_ready into lane 3); 187 of 12086 boundary pairs outside the window at the slow corner and none at the fast one
+r5,2026-12-22,87c4464,hsb_top,idle_power,,,,,,,14.95% idle against full load in the standard cells (34.727 against 232.272 mW); limit 15%; passes
+r6,2026-12-22,87c4464+,hsb_top,cts,-12.7,,-103.6,,,,decoder edge stations and register file moved towards the top's mean by 32 leaf buffers; 2610 hold ends before repair and 260 after; not kept
+r6,2026-12-22,87c4464+,hsb_top,global_route,-125.7,,0.9,0,,,stopped in detailed route; settings change not kept
