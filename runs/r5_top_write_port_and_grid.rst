@@ -73,9 +73,87 @@ Figures
      -
      - 0 router violations, cell area 7,080.4 um2, GDS merged
 
+Sign-off
+--------
+
+Every level was built again from an empty build folder at commit 87c4464 with ``make -j3 THREADS=4 layout`` (32
+minutes), and every stage figure of every level equalled the ones above and those of run r4. The whole sign-off of
+each partition ran on these layouts, the two side by side with 4 and 6 threads, and then the top's with 4 threads
+and ``--record``. A first lane run was stopped by a shell restart 40 minutes in and was run again from the start.
+
+.. list-table:: Whole sign-off, commit 87c4464
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup (ps)
+     - hold (ps)
+     - IR drop
+     - time (min)
+   * - hsb_lane
+     - SIGNOFF PASS
+     - +1.7
+     - +6.0
+     - 0.40%
+     - 56
+   * - hsb_page_manager
+     - SIGNOFF PASS
+     - +11.9
+     - +6.5
+     - 0.14%
+     - 25
+   * - hsb_top
+     - SIGNOFF PASS
+     - +1.5
+     - +6.5
+     - 0.88% (M9 fed along its length)
+     - 142
+
+The excerpts are in ``runs/signoff_hsb_lane.txt``, ``runs/signoff_hsb_page_manager.txt`` and
+``runs/signoff_hsb_top.txt``. The top's setup, which missed by 16.7 ps at run r4, passes; sign-off counts the
+port budgets from the register nearest the mean of the top's own registers, where the eco stage counts setup from
+the latest register near the mean and read -4.2 ps on ``demap_ready[3]``.
+
+The top's static drop, 5.82% at run r4, is 0.88% on ``VDD`` and 0.83% on ``VSS`` with the new grid, fed as at run
+r4 along the whole length of the M9 straps, with each partition drawing the power of its own run (79.0 mW a lane,
+52.5 mW the page manager). Levels passes on the partitions' runs of the same commit, and the mutants over all
+modules read 27 of 30 and 17 of 20 in control, with survivors 7, 9 and 19 and 91, 106 and 109 (run record m3).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3536 s
+   PASS  ir           2 of 2 items passed, 5623 s
+           note: static, with ideal supplies: VDD over its 15 pin shapes on M9; VSS over its 15 pin shapes on M9
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS hsb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing and idle power
+--------------------------
+
+``make check-flat-timing`` on the same layouts misses setup by 30.8 ps in func at the slow corner on 915 ends, every
+one on a path from an input pin of the top, and by 3.3 ps across a boundary (``decoder_ready`` through the east edge
+station into lane 3's slot stations); hold is met by 10.1 ps in both modes, and 187 of 12,086 boundary register
+pairs lie outside the 30 ps skew window at the slow corner, none at the fast one. The input-pin figures are counted
+from the register nearest the mean of all 60,583 registers of the hierarchy (574.0 ps at the slow corner), while
+the budgets are defined against the mean of the top's own 9,948 registers (546.1 ps), so they are 27.9 ps more
+pessimistic than the budgets. At run r4 flat timing missed by 45.6 ps with 3,106 pairs outside the window.
+
+.. code-block:: text
+
+   hsb_top: flat timing func slow FAIL, setup WNS -30.8 ps TNS -9666.5 ps, worst across a boundary -3.3 ps, skew -54.0 to 68.7 ps on 12086 register pairs, 187 more than 30 ps from the intended skew
+   hsb_top: flat timing func fast pass, hold WNS 10.1 ps TNS 0.0 ps, worst across a boundary 17.7 ps, skew -31.3 to 38.5 ps on 12086 register pairs, 0 more than 30 ps from the intended skew
+
+``make check-idle-power`` on the routed and extracted netlists reads 14.95% and passes:
+
+.. code-block:: text
+
+   hsb_top: idle power pass, 34.727 mW idle against 232.272 mW full load in the standard cells, 15.0% (limit 15%)
+
+The root gates of the write output register and of the decoder edge stations took the idle sequential power from
+14.675 to 12.527 mW against run r4. Run r6 tried to bring the boundary pairs into the window and was not kept.
+
 What was not run
 ----------------
 
-The top's whole sign-off, flat timing and idle power were not run on this layout, so its IR drop, its setup at
-sign-off and its idle power are not known. The partitions' whole sign-off ran again at commit 17c3afa on their
-rebuilt layouts and passed at both (SIGNOFF PASS, setup +1.7 and +11.9 ps).
+The short-block protocol (listed as latency_short_blocks) is not in this layout. Continuous integration of commit
+87c4464 passed in 33 minutes; no dry run from a fresh clone was made of it.

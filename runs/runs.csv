@@ -126,3 +126,4 @@ r5,2026-12-22,87c4464,hsb_top,flat_timing,-30.8,-9666.5,10.1,,,,every level rout
 r5,2026-12-22,87c4464,hsb_top,idle_power,,,,,,,14.95% idle against full load in the standard cells (34.727 against 232.272 mW); limit 15%; passes
 r6,2026-12-22,87c4464+,hsb_top,cts,-12.7,,-103.6,,,,decoder edge stations and register file moved towards the top's mean by 32 leaf buffers; 2610 hold ends before repair and 260 after; not kept
 r6,2026-12-22,87c4464+,hsb_top,global_route,-125.7,,0.9,0,,,stopped in detailed route; settings change not kept
+r5,2026-12-22,87c4464,hsb_top,signoff,1.5,,6.5,,0,7080.4,whole sign-off SIGNOFF PASS with --record (142 minutes); IR 0.88% fed along the M9 straps; levels passes on the partitions' runs of the same commit; mutants 27 of 30 and 17 of 20
