@@ -798,10 +798,24 @@ module hsb_page_manager_tb;
   endfunction
 
   // port activity after every rising edge
-  bit     checking;
-  longint last_activity;
+  bit          checking;
+  longint      last_activity;
+  bit          cancel_desc_known;
+  logic [47:0] cancel_desc_held;
 
   always @(negedge clk) begin
+    // the cancel descriptor moves only with a cancel
+    if (checking) begin
+      if (cancel_desc_known && s_cancel_valid == 4'd0 && s_cancel_desc !== cancel_desc_held) begin
+        fail($sformatf("cancel descriptor changed from 0x%0h to 0x%0h with no cancel", cancel_desc_held,
+                       s_cancel_desc));
+      end
+      cancel_desc_known = 1'b1;
+      cancel_desc_held = s_cancel_desc;
+    end else begin
+      cancel_desc_known = 1'b0;
+    end
+
     if (checking) begin
       // one cancel for every ACK taken, the same on all four lanes
       if (s_cancel_valid != 4'd0) begin
@@ -1608,6 +1622,10 @@ module hsb_page_manager_tb;
     finish_jobs();
     expect_equal(job_value[1], 32'd0, "descriptor after the held ACK");
     $display("ACQUIRE after the held ACK granted at try %0d", job_tries[1]);
+
+    // the held messages are offered two cycles after the release, so the ACQUIRE that waits for the
+    // release is served first and refused for them, and the retry finds them served
+    expect_equal(job_tries[1], 2, "tries of the ACQUIRE waiting at the release");
     release_desc(1, 50, RELEASE_KEEP, 0, 0, 0, 0);
     expect_drained();
     expect_equal(prepared[1].size(), 1, "PREPARE forwarded after the release");
@@ -2207,6 +2225,7 @@ module hsb_page_manager_tb;
     errors = 0;
     checks = 0;
     checking = 1'b0;
+    cancel_desc_known = 1'b0;
     expected_unknown = 0;
     seen_unknown = 0;
     prepare_wait_limit = 0;
