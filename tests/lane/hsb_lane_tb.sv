@@ -1271,6 +1271,37 @@ module hsb_lane_tb;
     prep_rate = 50;
   endtask
 
+  // a prepared block is released once its lines are written back and its walk has ended, while the blocks
+  // prepared behind it still wait for their first beats; three PREPAREs a round move the block to every
+  // entry of the prepared queue in turn
+  localparam int RELEASE_WAIT_CYCLES = 3000;
+
+  task automatic release_ahead_of_queue();
+    int order [3];
+    int first;
+    longint start;
+    order = '{61, 63, 65};
+    foreach (order[i]) add_block(order[i], 1'b1, 64, 0);
+    wait_quiet("chains for the queue rounds");
+    for (int round = 0; round < 4; round++) begin
+      first = order[round % 3];
+      for (int i = 0; i < 3; i++) prep_queue.push_back(order[(round + i) % 3]);
+      repeat (400) @(posedge clk);
+      add_block(first, 1'b0, 64, 0);
+      start = cycle;
+      while (own_queue.size() > 0 || expect_queue[3].size() > 0 || busy[first]) begin
+        @(posedge clk);
+        if (cycle - start > RELEASE_WAIT_CYCLES) begin
+          fail($sformatf("queue round %0d: descriptor %0d not released while the blocks prepared behind it wait",
+                         round, first));
+          break;
+        end
+      end
+      for (int i = 1; i < 3; i++) add_block(order[(round + i) % 3], 1'b0, 64, 0);
+      wait_quiet($sformatf("queue round %0d", round));
+    end
+  endtask
+
   task automatic sustained(string phase, bit fresh, bit measure);
     real rate;
     first_accept = -1;
@@ -1504,6 +1535,10 @@ module hsb_lane_tb;
     repeat (600) @(posedge clk);
     sustained("fast memory, stalling decoder", 1'b0, 1'b0);
     out_rate = 100;
+
+    // the head of the prepared queue is released without the blocks behind it
+    set_stalls(70);
+    release_ahead_of_queue();
 
     // a reset in the middle of traffic loses every block and chain, in the lane and in the models
     set_stalls(70);
