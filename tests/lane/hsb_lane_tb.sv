@@ -552,6 +552,12 @@ module hsb_lane_tb;
   int     lines_written = 0;
   int     beats_read = 0;
   int     r_full_rate = 0;
+  int     pause_beat = -1;
+  int     pause_cycles = 0;
+  int     pause_left = 0;
+  longint probe_r_edge = -1;
+  longint probe_out_edge = -1;
+  bit     probe = 1'b0;
   int     inject_errors = 0;
 
   function automatic int page_of(logic [ADDR_BITS-1:0] addr);
@@ -584,8 +590,15 @@ module hsb_lane_tb;
       end
       axi_ar_ready <= chance(ar_rate);
 
-      if (read_queue.size() > 0 && read_queue[0].due <= cycle && (chance(r_rate) || r_full_rate != 0)) begin
+      if (pause_left > 0) begin
+        pause_left--;
+      end else if (read_queue.size() > 0 && read_queue[0].due <= cycle && (chance(r_rate) || r_full_rate != 0)) begin
         longint line;
+        if (probe && read_beat == pause_beat) begin
+          pause_left = pause_cycles;
+          pause_beat = -1;
+        end
+        if (probe && probe_r_edge < 0) probe_r_edge = cycle + 1;
         line = (read_queue[0].addr >> 6) + longint'(read_beat);
         if (!memory.exists(line)) begin
           fail($sformatf("read of unwritten line %0h", line << 6));
@@ -739,6 +752,7 @@ module hsb_lane_tb;
             int latency;
             // an ACK sent after the last beat must find the descriptor busy
             if (got[BEAT_BITS]) out_block = 1'b1;
+            if (got[BEAT_BITS] && probe && probe_out_edge < 0) probe_out_edge = cycle;
             if (got[BEAT_BITS+1] && out_block && got[SLOT_BITS-1] && !busy[int'(got[BEAT_BITS+2 +: DESC_BITS])]) begin
               fail($sformatf("descriptor %0d not busy when its new-data block left", got[BEAT_BITS+2 +: DESC_BITS]));
             end
@@ -1302,6 +1316,45 @@ module hsb_lane_tb;
     end
   endtask
 
+  // the first beat of a prepared block waits for the unpacker's lines, and the prefetch buffer's one port
+  // serves the R beats first; a burst that runs one beat longer before a pause takes one more port cycle
+  // and may hold the first beat back by one cycle at most, since a read that the buffer refuses stays asked
+  localparam int PAUSE_FIRST = 5;
+  localparam int PAUSE_LAST = 12;
+
+  task automatic start_after_pause();
+    int delay [PAUSE_LAST+1];
+    set_stalls(100);
+    r_latency_min = 30;
+    r_latency_max = 30;
+    wide_only = 1'b1;
+    cfg_width_max <= 3'd6;
+    repeat (3) @(posedge clk);
+    add_block(71, 1'b1, 200, 0);
+    wait_quiet("chain for the start cases");
+    for (int beats = PAUSE_FIRST; beats <= PAUSE_LAST; beats++) begin
+      prep_queue.push_back(71);
+      repeat (20) @(posedge clk);
+      pause_beat = beats;
+      pause_cycles = 4;
+      probe_r_edge = -1;
+      probe_out_edge = -1;
+      probe = 1'b1;
+      add_block(71, 1'b0, 200, 0);
+      wait_quiet($sformatf("start with a pause after %0d R beats", beats));
+      probe = 1'b0;
+      delay[beats] = int'(probe_out_edge - probe_r_edge);
+      $display("first beat out %0d cycles after the first R beat, pause after %0d beats", delay[beats], beats);
+      if (beats > PAUSE_FIRST && delay[beats] > delay[beats - 1] + 1) begin
+        fail($sformatf("one more R beat before the pause held the first beat back by %0d cycles",
+                       delay[beats] - delay[beats - 1]));
+      end
+    end
+    wide_only = 1'b0;
+    r_latency_min = 20;
+    r_latency_max = 60;
+  endtask
+
   task automatic sustained(string phase, bit fresh, bit measure);
     real rate;
     first_accept = -1;
@@ -1539,6 +1592,9 @@ module hsb_lane_tb;
     // the head of the prepared queue is released without the blocks behind it
     set_stalls(70);
     release_ahead_of_queue();
+
+    // block start after a burst cut by a pause
+    start_after_pause();
 
     // a reset in the middle of traffic loses every block and chain, in the lane and in the models
     set_stalls(70);
