@@ -1098,6 +1098,7 @@ module hsb_lane_tb;
       busy[p] = 1'b0;
       held[p] = 1'b0;
       refuse_fresh[p] = 1'b0;
+      ack_held[p] = 1'b0;
       page_state[p] = 0;
       free_pages.push_back(p);
       model[p] = new[0];
@@ -1319,6 +1320,7 @@ module hsb_lane_tb;
   // the first beat of a prepared block waits for the unpacker's lines, and the prefetch buffer's one port
   // serves the R beats first; a burst that runs one beat longer before a pause takes one more port cycle
   // and may hold the first beat back by one cycle at most, since a read that the buffer refuses stays asked
+  localparam int SHORT_RESET_CANCELS [2] = '{30, 45};
   localparam int PAUSE_FIRST = 5;
   localparam int PAUSE_LAST = 12;
 
@@ -1353,6 +1355,47 @@ module hsb_lane_tb;
     wide_only = 1'b0;
     r_latency_min = 20;
     r_latency_max = 60;
+  endtask
+
+  // a reset of one cycle at the port, at every cycle around the end of a cancelled walk, leaves the lane as
+  // a longer reset does: the models start again, and a chain stored and prepared after it reads back whole
+  task automatic short_reset_after_cancel();
+    string phase;
+    set_stalls(100);
+    pass_rate = 0;
+    prep_rate = 100;
+    cfg_width_max <= 3'd6;
+    repeat (3) @(posedge clk);
+    foreach (SHORT_RESET_CANCELS[c]) begin
+      for (int offset = 0; offset < 7; offset++) begin
+        phase = $sformatf("one-cycle reset %0d cycles after the last beat, cancel %0d cycles after the PREPARE",
+                          offset, SHORT_RESET_CANCELS[c]);
+        add_block(71, 1'b1, 600, 0);
+        wait_quiet({phase, ": chain stored"});
+        arm_cancel(71, SHORT_RESET_CANCELS[c]);
+        prep_queue.push_back(71);
+        wait_cancel(phase);
+        while (read_queue.size() > 0) @(posedge clk);
+        repeat (offset) @(posedge clk);
+        rst_n <= 1'b0;
+        @(posedge clk);
+        rst_n <= 1'b1;
+
+        // the lane registers its reset, so a request may still be taken in the edge after the pulse
+        repeat (2) @(posedge clk);
+        reset_models();
+        end_cancel();
+        repeat (3) @(posedge clk);
+        if (!stat_idle) fail({phase, ": lane not idle"});
+        add_block(75, 1'b1, 100, 0);
+        wait_quiet({phase, ": new chain"});
+        prep_queue.push_back(75);
+        repeat (200) @(posedge clk);
+        add_block(75, 1'b0, 100, 0);
+        wait_quiet(phase);
+      end
+    end
+    prep_rate = 50;
   endtask
 
   task automatic sustained(string phase, bit fresh, bit measure);
@@ -1616,6 +1659,10 @@ module hsb_lane_tb;
     add_block(5, 1'b0, 300, 0);
     add_block(7, 1'b0, 100, 0);
     wait_quiet("retransmission after a reset in traffic");
+
+    // a reset of a single cycle
+    short_reset_after_cancel();
+
     $display("read beats outstanding at most %0d", read_outstanding_max);
     $display("requests: acquire %0d reserve %0d alloc %0d link_read %0d link_write %0d release %0d, refused %0d",
              requests[1], requests[2], requests[3], requests[4], requests[5], requests[6], refused);
