@@ -3487,6 +3487,30 @@ module hsb_tb;
     memory_latency_max = 50;
     expect_free_pages("ACK that drops the PREPARE of descriptor 218 held until the release");
 
+    // the head of three prepared on lane 0 is released while the two behind it wait, so that its ACK frees
+    // its chain; three PREPAREs a round take the head through every entry of the lane's queue
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 3; i++)
+        void'(send_block(0, 230 + i, 1, 120, PROFILE_MIXED));
+      drain();
+      block = make_block(0, 230, 0, 120, PROFILE_MIXED);
+      send_prepare(block);
+      queued[0] = send_prepare_only(0, 231);
+      queued[1] = send_prepare_only(0, 232);
+      while (!queued[1].prepared)
+        @(negedge clk);
+      wait_cycles(100);
+      queue_block(block);
+      wait_released(block);
+      send_ack(230);
+      wait_messages(230);
+      expect_freed(230, 0, descriptors[230].ack_taken,
+                   $sformatf("ACK of the head of three prepared on lane 0, round %0d", round));
+      send_ack(231);
+      send_ack(232);
+      drain();
+    end
+
     // every descriptor ACKed, where those ACKed before hold no chain any more and count as duplicates
     for (int i = 200; i <= 218; i++)
       send_ack(i);
