@@ -120,3 +120,5 @@ r5,2026-12-22,114747c,hsb_top,place,28.7,0.0,,0,,5718.6,synthesis with the parti
 r5,2026-12-22,114747c,hsb_top,cts,-9.0,-798.8,1.0,,,6324.6,mean register arrival 623.3 ps
 r5,2026-12-22,114747c,hsb_top,global_route,-17.0,-114.3,1.2,0,,7077.1,
 r5,2026-12-22,114747c,hsb_top,eco,-4.2,-4.2,3.0,,0,7080.4,one end short (demap_ready[3] output); 0 router violations; GDS merged; whole sign-off not run
+m2,2026-12-22,7bc6c26,hsb_page_manager,mutants,,,,,,,"28 of 30 caught (bar 26), 19 of 20 in control (bar 14); survivors 15, 18 and 92 change no port"
+m2,2026-12-22,9f325c9,hsb_lane,mutants,,,,,,,"30 of 30 caught (bar 26), 20 of 20 in control (bar 14)"
