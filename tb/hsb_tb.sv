@@ -3312,6 +3312,17 @@ module hsb_tb;
       @(negedge clk);
   endtask
 
+  // once a retransmission has started, its window and read-ahead keep the lane at full rate: with the demapper
+  // offering every beat and the decoder always ready, the beats leave on consecutive cycles
+  task automatic expect_full_rate(input hsb_tb_block block, input string label);
+    wait_final(block);
+    if (demap_gap_percent != 0 || decoder_ready_percent < 100 || block.spacing != 0)
+      report_error($sformatf("%s: the rate of %s is judged only with both ports free of stalls", label, block.name()));
+    if (block.last_out - block.first_out + 1 != block.beats)
+      report_error($sformatf("%s: %s delivered %0d beats in %0d cycles from cycle %0d at the decoder port", label,
+                             block.name(), block.beats, block.last_out - block.first_out + 1, block.first_out));
+  endtask
+
   task automatic expect_free_pages(input string label);
     logic [31:0] data;
     int expected;
@@ -3673,8 +3684,18 @@ module hsb_tb;
     send_prepare(block);
     queue_block(block);
     drain();
-    void'(send_block(2, 61, 0, 300, PROFILE_LARGE));
+    block = send_block(2, 61, 0, 300, PROFILE_LARGE);
+    expect_full_rate(block, "short retransmission of a long chain on lane 2");
     drain();
+
+    // more such walks, from chains stored by lanes 0 and 1
+    for (int round = 0; round < 4; round++) begin
+      void'(send_block(round % 2, 94 + round, 1, 1584, PROFILE_LARGE));
+      drain();
+      block = send_block(2, 94 + round, 0, 300, PROFILE_LARGE);
+      expect_full_rate(block, $sformatf("short retransmission of a long chain, round %0d", round));
+      drain();
+    end
     set_control(5, 1);
 
     // descriptors sharing a word, released in the same cycles
