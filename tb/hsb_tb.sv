@@ -3390,6 +3390,10 @@ module hsb_tb;
     hsb_tb_block other;
     hsb_tb_block queued [4];
     int lengths [17];
+    logic [31:0] data;
+    int free_before;
+    int requests_before;
+    int beats_before;
 
     lengths = '{1584, 300, 600, 200, 800, 400, 200, 40, 40, 40, 40, 300, 40, 40, 40, 40, 300};
     for (int i = 0; i < 17; i++)
@@ -3519,6 +3523,38 @@ module hsb_tb;
                    $sformatf("ACK of the head of three prepared on lane 0, round %0d", round));
       send_ack(231);
       send_ack(232);
+      drain();
+    end
+
+    // an ACK while the first burst of a prefetch on lane 1 is out: the chain stays until the burst's beats are in,
+    // which the memory holds back for 240 cycles
+    for (int round = 0; round < 2; round++) begin
+      void'(send_block(round * 2, 234, 1, 600, PROFILE_MIXED));
+      drain();
+      register_read(REG_STATUS, data);
+      free_before = int'(data[28:16]);
+      requests_before = read_request_cycle.exists(234) ? read_request_cycle[234].size() : 0;
+      beats_before = read_beats_seen.exists(234) ? read_beats_seen[234] : 0;
+      memory_latency_min = 240;
+      memory_latency_max = 240;
+      phantom = send_prepare_only(1, 234);
+      while (!read_request_cycle.exists(234) || read_request_cycle[234].size() == requests_before)
+        @(negedge clk);
+      memory_latency_min = 8;
+      memory_latency_max = 50;
+      wait_cycles(round * 20);
+      send_ack(234);
+      wait_messages(234);
+      while (cycle < descriptors[234].ack_taken + CANCEL_BOUND + REGISTER_LAG)
+        @(negedge clk);
+      if (read_beats_seen.exists(234) && read_beats_seen[234] != beats_before)
+        report_error($sformatf("round %0d: R beats of descriptor 234 came before the free pages were read", round));
+      register_read(REG_STATUS, data);
+      if (int'(data[28:16]) != free_before)
+        report_error($sformatf("round %0d: STATUS.free_pages %0d in the read at cycle %0d, expected %0d: the chain of descriptor 234 was freed while the burst of its prefetch was still out",
+                               round, data[28:16], ahb_list_cycle[0], free_before));
+      expect_freed(234, 1, descriptors[234].ack_taken,
+                   $sformatf("ACK while the first burst of the prefetch on lane 1 is out, round %0d", round));
       drain();
     end
 
