@@ -122,3 +122,4 @@ r5,2026-12-22,114747c,hsb_top,global_route,-17.0,-114.3,1.2,0,,7077.1,
 r5,2026-12-22,114747c,hsb_top,eco,-4.2,-4.2,3.0,,0,7080.4,one end short (demap_ready[3] output); 0 router violations; GDS merged; whole sign-off not run
 m2,2026-12-22,7bc6c26,hsb_page_manager,mutants,,,,,,,"28 of 30 caught (bar 26), 19 of 20 in control (bar 14); survivors 15, 18 and 92 change no port"
 m2,2026-12-22,9f325c9,hsb_lane,mutants,,,,,,,"30 of 30 caught (bar 26), 20 of 20 in control (bar 14)"
+m3,2026-12-22,fd72334,hsb_top,bench,,,,,,,"lock, design and bench pass (15 of 15); top survivors 9 and 91 caught by the testbench on copies of the RTL, 7, 19, 106 and 109 not killed; mutants item not run"

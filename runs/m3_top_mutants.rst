@@ -1,0 +1,150 @@
+Survivors of the top's mutants
+==============================
+
+The top's whole sign-off, whose mutants are judged by the testbench alone, left six survivors: 7, 9 and 19 of
+the draw over all modules and 91, 106 and 109 of the draw in control logic. Two new checks in the testbench catch
+9 and 91. The other four were not killed: 106 changes no port, and 7, 19 and 109 changed no port in any run
+that was tried. 7 and 19 move an event by a cycle, to an outcome that the RTL also gives under timing that the
+specification leaves open, so a testbench written from the specification cannot tell them apart from the RTL.
+
+Each mutant was applied by hand to a copy of the RTL outside the repository. A mutant in one lane went into a
+renamed copy of the lane and of the changed module, instantiated for that lane alone. The testbench ran on each
+copy with the bench's own seed (``+seed=N``) set to 1, 2 and 3. On the RTL all eleven runs of ``design.json``
+pass with each of the three seeds. To find where the survivors differ, every handshake at the top's ports was
+logged in all eleven runs, with the mutant and without, and the two logs were compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - verdict
+     - test, or reason
+   * - 9 (all)
+     - ``!entry_issued[i]`` stuck at 1 in lane 1's ``entry_drained``, so a cancelled entry counts as drained
+       once its walk stops, with a burst still out
+     - killed
+     - ``tb/hsb_tb.sv``, run ``test=prepare_cancel``, task ``cancel_cases``: the ACK while the first burst of a
+       prefetch on lane 1 is out (commit fd72334)
+   * - 91 (control)
+     - ``!pb_rd_en`` inverted in lane 2's ``line_fetch``, so a refused read counts as a second fetch and the
+       block starts before the window and the read-ahead are full
+     - killed
+     - ``tb/hsb_tb.sv``, run ``test=rules``, task ``expect_full_rate``: five walked retransmissions on lane 2
+       at full rate (commit 241313a)
+   * - 7 (all)
+     - ``u_page_manager.prep_check[1]`` stuck at 1
+     - not killed
+     - the next PREPARE for lane 1 may be offered a cycle earlier; no PREPARE is lost
+   * - 19 (all)
+     - ``free_slot[7]`` stuck at 0 in ``held_next[7]`` of the feedback queue
+     - not killed
+     - the outcome is the RTL's for a message that comes one cycle later
+   * - 106 (control)
+     - ``!request_sent_q`` stuck at 1 in lane 0's write-back ``pm_valid``
+     - not killed
+     - changes no port
+   * - 109 (control)
+     - ``!rst_n`` inverted in lane 3's ``enable_datapath``
+     - not killed
+     - no port difference found; the argument below does not cover every register
+
+Evidence
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - with the mutant (seeds 1, 2, 3)
+     - on the RTL (seeds 1, 2, 3)
+   * - 9
+     - ``test=prepare_cancel``
+     - fails in both rounds, first with ``round 0: STATUS.free_pages 4079 in the read at cycle 21016, expected
+       4076: the chain of descriptor 234 was freed while the burst of its prefetch was still out`` (cycles
+       20986 and 20915 with seeds 2 and 3)
+     - passes
+   * - 91
+     - ``test=rules``
+     - fails on all five walks, first with ``short retransmission of a long chain on lane 2: block #18 (lane 2,
+       descriptor 61, retransmission, 300 beats) delivered 300 beats in 301 cycles from cycle 5278 at the
+       decoder port`` (cycles 5267 and 5280 with seeds 2 and 3)
+     - passes
+
+The sign-off's testbench items on commit fd72334 (``signoff run signoff/hsb_top.toml --only
+lock,design,bench --out build/signoff/top.bench -j 2``) give the result in the table at the end. The mutants
+item was not run again, so the new figures of the top's draw are not measured. If the draw is the same, 28 of 30
+and 18 of 20 would be caught.
+
+Killed
+------
+
+Mutant 9. The specification lets the prefetcher release a cancelled descriptor with KEEP only once the beats of
+its outstanding burst are in, and the page manager frees the chain only after that release. In the new case the
+memory holds the first burst of a prefetch on lane 1 back for 240 cycles, and the ACK follows right behind the
+AR request. STATUS.free_pages is read once the cancel bound of 64 cycles from the ACK and the register lag have
+passed, while no R beat of the burst has yet come. The count must be the one read before the PREPARE, and then
+``expect_freed`` must find the chain free within the bound after the burst's last beat. With the mutant the
+chain's three pages are already free at that read. The case runs twice, once with the chain stored by lane 0 and
+once by lane 2.
+
+Mutant 91. At the start of a block the specification holds ``demap_ready`` low until the window and the
+read-ahead are full, or hold the block's last line. It states that the lane then runs at full rate. In ``rules``,
+the short retransmission of a chain longer than the prefetch buffer, and four more walks on lane 2 of 1,584-beat
+chains stored by lanes 0 and 1, must each deliver their 300 beats on 300 consecutive cycles, with the demapper
+offering every beat and every decoder ready. The mutant counts a read that the buffer refused as one more
+line asked for, so the block starts with one line too few and leaves a gap of one cycle.
+
+Not killed
+----------
+
+Mutant 106 changes no port. In ``hsb_lane_control`` the write-back's request goes out only as ``pm_valid =
+!in_flight_q & (eligible != 0)``, and ``wb_pm_ready`` is ``pm_ready & !in_flight_q`` for the granted
+requester. ``request_sent_q`` of the write-back and ``in_flight_q`` with ``owner_q == 1`` of the control are set
+by the same handshake and cleared by the same response. Both are on ``clk_datapath`` with the same ``reset_n``,
+and no other requester is granted while ``in_flight_q`` is 1. So ``request_sent_q`` is 1 only while
+``in_flight_q`` is 1, and in those cycles the extra ``wb_pm_valid`` reaches no register. It goes nowhere else in
+the lane: the request station loads only with the control's ``pm_valid``, and ``owner_q`` and
+``owner_acquire_q`` load only with a handshake.
+
+Mutant 7 lets lane 1's ``prep_pending`` fall in the cycle in which ``lane_prep_valid`` is offered, if
+``prep_ready`` is 1. In the RTL it falls a cycle later, once the ready sampled with that valid is checked.
+``prep_ready`` is ``pm_prep_ready`` of the cycle before. The lane drives that ready as ``!prep_valid_next``
+and drops it only when it takes a PREPARE, which needs ``lane_prep_valid``, or in reset. So a ready of 1 in the
+cycle before an offer is still 1 in the offer's cycle, and the lane takes the PREPARE that the mutant counts as
+done. The lane and the page manager leave reset together, with nothing pending. What remains is that the next
+PREPARE for lane 1 may be offered a cycle earlier, and the page manager's other requests and messages shift with
+it. That is the port difference seen in two runs: in ``ahb_reset`` a first beat on lane 0 comes two cycles
+later, and in ``prepare_cancel`` four AR requests of lane 1 come 1 to 26 cycles later. The specification bounds
+none of these timings.
+
+Mutant 19 drops a message that enters slot 7 of the message queue, in the cycle in which the sequencer looks up
+the command's descriptor, from ``desc_held``. This needs slots 0 to 6 full. An ACQUIRE that the RTL would
+refuse for that message is then granted. The message finds the descriptor busy and is held until the release,
+which is exactly what the RTL does with the same message a cycle later. The Interface document leaves the order
+of a message and a lane's first beat free (the testbench's race and tie windows), so no port check written from
+it can tell the two apart. The port logs of the eleven runs are the same with the mutant.
+
+Mutant 109 makes ``enable_datapath`` of lane 3 ``reset_n | wake_datapath | !idle``. Out of reset the gate is
+then always open, where the RTL shuts it while the lane is idle and nothing wakes it. In reset the gate opens
+only while the lane is busy or woken, so an idle lane's datapath registers keep their values through a core
+reset. A trial case that ran blocks on lane 3, drained them and then reset the core showed this: the
+prefetcher's queue pointers, beat counters, entry flags and staging counts stayed at values such as
+``tail_ptr`` 3 and ``alloc_count_q`` 0x3c. Every counter kept its pair equal, for example the issued and received
+beats, or the tail, retire, take, walk and command pointers. The traffic that followed gave the same port log
+as the RTL. In the eleven runs the logs are also the same. Run ``prepare_cancel`` also passes from two random two-state
+start states of the lanes (a simulator option, which the testbench cannot set). No case was found that reaches a port, but the argument has not been carried through every register on
+``clk_datapath``, so the mutant stays as a survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - lock
+     - PASS, 2 of 2
+   * - design
+     - PASS, 14 of 14
+   * - bench
+     - PASS, 15 of 15 (169 s): 15.987 LLRs a cycle, latency 8 cycles, read latency 6 cycles
