@@ -3,15 +3,19 @@ Survivors of the top's mutants
 
 The top's whole sign-off, whose mutants are judged by the testbench alone, left six survivors: 7, 9 and 19 of
 the draw over all modules and 91, 106 and 109 of the draw in control logic. Two new checks in the testbench catch
-9 and 91. The other four were not killed: 106 changes no port, and 7, 19 and 109 changed no port in any run
-that was tried. 7 and 19 move an event by a cycle, to an outcome that the RTL also gives under timing that the
+9 and 91. The other four were not killed. 106 changes no port, and 19 and 109 changed no port in any run that
+was tried. 7 and 19 move an event by a cycle, to an outcome that the RTL also gives under timing that the
 specification leaves open, so a testbench written from the specification cannot tell them apart from the RTL.
 
 Each mutant was applied by hand to a copy of the RTL outside the repository. A mutant in one lane went into a
-renamed copy of the lane and of the changed module, instantiated for that lane alone. The testbench ran on each
-copy with the bench's own seed (``+seed=N``) set to 1, 2 and 3. On the RTL all eleven runs of ``design.json``
-pass with each of the three seeds. To find where the survivors differ, every handshake at the top's ports was
-logged in all eleven runs, with the mutant and without, and the two logs were compared.
+renamed copy of the lane and of the changed module, instantiated for that lane alone. Before the new checks, all
+eleven runs of ``design.json`` passed on every copy with the bench's seed 1. The runs that carry the new checks
+were then run on their mutants with the bench's seed (``+seed=N``) set to 1, 2 and 3, and all eleven runs pass
+on the RTL with each of these seeds. To find where the survivors differ, every handshake at the top's ports was
+logged in all eleven runs, with the mutant and without, and the two logs were compared. For 19, 106 and 109
+the values of the demapper, decoder, AXI and feedback output ports and of the interrupt in every cycle, the
+write data folded to 256 bits, were also compared in the runs ``core_reset``, ``prepare_cancel``,
+``rules`` and ``ahb_reset``, with no difference.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +114,12 @@ the lane: the request station loads only with the control's ``pm_valid``, and ``
 
 Mutant 7 lets lane 1's ``prep_pending`` fall in the cycle in which ``lane_prep_valid`` is offered, if
 ``prep_ready`` is 1. In the RTL it falls a cycle later, once the ready sampled with that valid is checked.
-``prep_ready`` is ``pm_prep_ready`` of the cycle before. The lane drives that ready as ``!prep_valid_next``
-and drops it only when it takes a PREPARE, which needs ``lane_prep_valid``, or in reset. So a ready of 1 in the
-cycle before an offer is still 1 in the offer's cycle, and the lane takes the PREPARE that the mutant counts as
-done. The lane and the page manager leave reset together, with nothing pending. What remains is that the next
+``prep_ready`` is ``pm_prep_ready`` of the cycle before, since ``prep_load`` or ``prep_pending`` keeps the
+response clock running in that cycle. Outside reset the lane's ``pm_prep_ready`` equals ``!prep_valid_q``, and
+``prep_valid_next`` rises from 0 only when the lane takes a PREPARE, which needs ``lane_prep_valid``. The page
+manager raises that valid for single cycles, so it is 0 in the cycle before an offer. A ready of 1 in that cycle
+is therefore still 1 in the offer's cycle, and the lane takes the PREPARE that the mutant counts as done. The
+lane and the page manager enter and leave reset in the same cycle, and a reset clears ``prep_pending``. What remains is that the next
 PREPARE for lane 1 may be offered a cycle earlier, and the page manager's other requests and messages shift with
 it. That is the port difference seen in two runs: in ``ahb_reset`` a first beat on lane 0 comes two cycles
 later, and in ``prepare_cancel`` four AR requests of lane 1 come 1 to 26 cycles later. The specification bounds
