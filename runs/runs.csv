@@ -127,3 +127,6 @@ r5,2026-12-22,87c4464,hsb_top,idle_power,,,,,,,14.95% idle against full load in 
 r6,2026-12-22,87c4464+,hsb_top,cts,-12.7,,-103.6,,,,decoder edge stations and register file moved towards the top's mean by 32 leaf buffers; 2610 hold ends before repair and 260 after; not kept
 r6,2026-12-22,87c4464+,hsb_top,global_route,-125.7,,0.9,0,,,stopped in detailed route; settings change not kept
 r5,2026-12-22,87c4464,hsb_top,signoff,1.5,,6.5,,0,7080.4,whole sign-off SIGNOFF PASS with --record (142 minutes); IR 0.88% fed along the M9 straps; levels passes on the partitions' runs of the same commit; mutants 27 of 30 and 17 of 20
+m2,2026-12-22,7bc6c26,hsb_page_manager,mutants,,,,,,,"28 of 30 caught (bar 26), 19 of 20 in control (bar 14); survivors 15, 18 and 92 change no port"
+m2,2026-12-22,9f325c9,hsb_lane,mutants,,,,,,,"30 of 30 caught (bar 26), 20 of 20 in control (bar 14)"
+m3,2026-12-22,fd72334,hsb_top,bench,,,,,,,"lock, design and bench pass (15 of 15); top survivors 9 and 91 caught by the testbench on copies of the RTL, 7, 19, 106 and 109 not killed; mutants item not run"

@@ -3312,6 +3312,17 @@ module hsb_tb;
       @(negedge clk);
   endtask
 
+  // once a retransmission has started, its window and read-ahead keep the lane at full rate: with the demapper
+  // offering every beat and the decoder always ready, the beats leave on consecutive cycles
+  task automatic expect_full_rate(input hsb_tb_block block, input string label);
+    wait_final(block);
+    if (demap_gap_percent != 0 || decoder_ready_percent < 100 || block.spacing != 0)
+      report_error($sformatf("%s: the rate of %s is judged only with both ports free of stalls", label, block.name()));
+    if (block.last_out - block.first_out + 1 != block.beats)
+      report_error($sformatf("%s: %s delivered %0d beats in %0d cycles from cycle %0d at the decoder port", label,
+                             block.name(), block.beats, block.last_out - block.first_out + 1, block.first_out));
+  endtask
+
   task automatic expect_free_pages(input string label);
     logic [31:0] data;
     int expected;
@@ -3379,6 +3390,10 @@ module hsb_tb;
     hsb_tb_block other;
     hsb_tb_block queued [4];
     int lengths [17];
+    logic [31:0] data;
+    int free_before;
+    int requests_before;
+    int beats_before;
 
     lengths = '{1584, 300, 600, 200, 800, 400, 200, 40, 40, 40, 40, 300, 40, 40, 40, 40, 300};
     for (int i = 0; i < 17; i++)
@@ -3486,6 +3501,62 @@ module hsb_tb;
     memory_latency_min = 8;
     memory_latency_max = 50;
     expect_free_pages("ACK that drops the PREPARE of descriptor 218 held until the release");
+
+    // the head of three prepared on lane 0 is released while the two behind it wait, so that its ACK frees
+    // its chain; three PREPAREs a round take the head through every entry of the lane's queue
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 3; i++)
+        void'(send_block(0, 230 + i, 1, 120, PROFILE_MIXED));
+      drain();
+      block = make_block(0, 230, 0, 120, PROFILE_MIXED);
+      send_prepare(block);
+      queued[0] = send_prepare_only(0, 231);
+      queued[1] = send_prepare_only(0, 232);
+      while (!queued[1].prepared)
+        @(negedge clk);
+      wait_cycles(100);
+      queue_block(block);
+      wait_released(block);
+      send_ack(230);
+      wait_messages(230);
+      expect_freed(230, 0, descriptors[230].ack_taken,
+                   $sformatf("ACK of the head of three prepared on lane 0, round %0d", round));
+      send_ack(231);
+      send_ack(232);
+      drain();
+    end
+
+    // an ACK while the first burst of a prefetch on lane 1 is out: the chain stays until the burst's beats are in,
+    // which the memory holds back for 240 cycles
+    for (int round = 0; round < 2; round++) begin
+      void'(send_block(round * 2, 234, 1, 600, PROFILE_MIXED));
+      drain();
+      register_read(REG_STATUS, data);
+      free_before = int'(data[28:16]);
+      requests_before = read_request_cycle.exists(234) ? read_request_cycle[234].size() : 0;
+      beats_before = read_beats_seen.exists(234) ? read_beats_seen[234] : 0;
+      memory_latency_min = 240;
+      memory_latency_max = 240;
+      phantom = send_prepare_only(1, 234);
+      while (!read_request_cycle.exists(234) || read_request_cycle[234].size() == requests_before)
+        @(negedge clk);
+      memory_latency_min = 8;
+      memory_latency_max = 50;
+      wait_cycles(round * 20);
+      send_ack(234);
+      wait_messages(234);
+      while (cycle < descriptors[234].ack_taken + CANCEL_BOUND + REGISTER_LAG)
+        @(negedge clk);
+      if (read_beats_seen.exists(234) && read_beats_seen[234] != beats_before)
+        report_error($sformatf("round %0d: R beats of descriptor 234 came before the free pages were read", round));
+      register_read(REG_STATUS, data);
+      if (int'(data[28:16]) != free_before)
+        report_error($sformatf("round %0d: STATUS.free_pages %0d in the read at cycle %0d, expected %0d: the chain of descriptor 234 was freed while the burst of its prefetch was still out",
+                               round, data[28:16], ahb_list_cycle[0], free_before));
+      expect_freed(234, 1, descriptors[234].ack_taken,
+                   $sformatf("ACK while the first burst of the prefetch on lane 1 is out, round %0d", round));
+      drain();
+    end
 
     // every descriptor ACKed, where those ACKed before hold no chain any more and count as duplicates
     for (int i = 200; i <= 218; i++)
@@ -3649,8 +3720,18 @@ module hsb_tb;
     send_prepare(block);
     queue_block(block);
     drain();
-    void'(send_block(2, 61, 0, 300, PROFILE_LARGE));
+    block = send_block(2, 61, 0, 300, PROFILE_LARGE);
+    expect_full_rate(block, "short retransmission of a long chain on lane 2");
     drain();
+
+    // more such walks, from chains stored by lanes 0 and 1
+    for (int round = 0; round < 4; round++) begin
+      void'(send_block(round % 2, 94 + round, 1, 1584, PROFILE_LARGE));
+      drain();
+      block = send_block(2, 94 + round, 0, 300, PROFILE_LARGE);
+      expect_full_rate(block, $sformatf("short retransmission of a long chain, round %0d", round));
+      drain();
+    end
     set_control(5, 1);
 
     // descriptors sharing a word, released in the same cycles

@@ -552,6 +552,12 @@ module hsb_lane_tb;
   int     lines_written = 0;
   int     beats_read = 0;
   int     r_full_rate = 0;
+  int     pause_beat = -1;
+  int     pause_cycles = 0;
+  int     pause_left = 0;
+  longint probe_r_edge = -1;
+  longint probe_out_edge = -1;
+  bit     probe = 1'b0;
   int     inject_errors = 0;
 
   function automatic int page_of(logic [ADDR_BITS-1:0] addr);
@@ -584,8 +590,15 @@ module hsb_lane_tb;
       end
       axi_ar_ready <= chance(ar_rate);
 
-      if (read_queue.size() > 0 && read_queue[0].due <= cycle && (chance(r_rate) || r_full_rate != 0)) begin
+      if (pause_left > 0) begin
+        pause_left--;
+      end else if (read_queue.size() > 0 && read_queue[0].due <= cycle && (chance(r_rate) || r_full_rate != 0)) begin
         longint line;
+        if (probe && read_beat == pause_beat) begin
+          pause_left = pause_cycles;
+          pause_beat = -1;
+        end
+        if (probe && probe_r_edge < 0) probe_r_edge = cycle + 1;
         line = (read_queue[0].addr >> 6) + longint'(read_beat);
         if (!memory.exists(line)) begin
           fail($sformatf("read of unwritten line %0h", line << 6));
@@ -739,6 +752,7 @@ module hsb_lane_tb;
             int latency;
             // an ACK sent after the last beat must find the descriptor busy
             if (got[BEAT_BITS]) out_block = 1'b1;
+            if (got[BEAT_BITS] && probe && probe_out_edge < 0) probe_out_edge = cycle;
             if (got[BEAT_BITS+1] && out_block && got[SLOT_BITS-1] && !busy[int'(got[BEAT_BITS+2 +: DESC_BITS])]) begin
               fail($sformatf("descriptor %0d not busy when its new-data block left", got[BEAT_BITS+2 +: DESC_BITS]));
             end
@@ -1084,6 +1098,7 @@ module hsb_lane_tb;
       busy[p] = 1'b0;
       held[p] = 1'b0;
       refuse_fresh[p] = 1'b0;
+      ack_held[p] = 1'b0;
       page_state[p] = 0;
       free_pages.push_back(p);
       model[p] = new[0];
@@ -1268,6 +1283,118 @@ module hsb_lane_tb;
     $display("cancels: %0d releases of cancelled blocks, at most %0d cycles after the later of the cancel, %s %0d)",
              cancel_releases, release_worst, "the last R beat and the last response (bound", CANCEL_RELEASE_CYCLES);
     if (cancel_releases == 0) fail("no cancelled block was released");
+    prep_rate = 50;
+  endtask
+
+  // a prepared block is released once its lines are written back and its walk has ended, while the blocks
+  // prepared behind it still wait for their first beats; three PREPAREs a round move the block to every
+  // entry of the prepared queue in turn
+  localparam int RELEASE_WAIT_CYCLES = 3000;
+
+  task automatic release_ahead_of_queue();
+    int order [3];
+    int first;
+    longint start;
+    order = '{61, 63, 65};
+    foreach (order[i]) add_block(order[i], 1'b1, 64, 0);
+    wait_quiet("chains for the queue rounds");
+    for (int round = 0; round < 4; round++) begin
+      first = order[round % 3];
+      for (int i = 0; i < 3; i++) prep_queue.push_back(order[(round + i) % 3]);
+      repeat (400) @(posedge clk);
+      add_block(first, 1'b0, 64, 0);
+      start = cycle;
+      while (own_queue.size() > 0 || expect_queue[3].size() > 0 || busy[first]) begin
+        @(posedge clk);
+        if (cycle - start > RELEASE_WAIT_CYCLES) begin
+          fail($sformatf("queue round %0d: descriptor %0d not released while the blocks prepared behind it wait",
+                         round, first));
+          break;
+        end
+      end
+      for (int i = 1; i < 3; i++) add_block(order[(round + i) % 3], 1'b0, 64, 0);
+      wait_quiet($sformatf("queue round %0d", round));
+    end
+  endtask
+
+  // the first beat of a prepared block waits for the unpacker's lines, and the prefetch buffer's one port
+  // serves the R beats first; a burst that runs one beat longer before a pause takes one more port cycle
+  // and may hold the first beat back by one cycle at most, since a read that the buffer refuses stays asked
+  localparam int SHORT_RESET_CANCELS [2] = '{30, 45};
+  localparam int PAUSE_FIRST = 5;
+  localparam int PAUSE_LAST = 12;
+
+  task automatic start_after_pause();
+    int delay [PAUSE_LAST+1];
+    set_stalls(100);
+    r_latency_min = 30;
+    r_latency_max = 30;
+    wide_only = 1'b1;
+    cfg_width_max <= 3'd6;
+    repeat (3) @(posedge clk);
+    add_block(71, 1'b1, 200, 0);
+    wait_quiet("chain for the start cases");
+    for (int beats = PAUSE_FIRST; beats <= PAUSE_LAST; beats++) begin
+      prep_queue.push_back(71);
+      repeat (20) @(posedge clk);
+      pause_beat = beats;
+      pause_cycles = 4;
+      probe_r_edge = -1;
+      probe_out_edge = -1;
+      probe = 1'b1;
+      add_block(71, 1'b0, 200, 0);
+      wait_quiet($sformatf("start with a pause after %0d R beats", beats));
+      probe = 1'b0;
+      delay[beats] = int'(probe_out_edge - probe_r_edge);
+      $display("first beat out %0d cycles after the first R beat, pause after %0d beats", delay[beats], beats);
+      if (beats > PAUSE_FIRST && delay[beats] > delay[beats - 1] + 1) begin
+        fail($sformatf("one more R beat before the pause held the first beat back by %0d cycles",
+                       delay[beats] - delay[beats - 1]));
+      end
+    end
+    wide_only = 1'b0;
+    r_latency_min = 20;
+    r_latency_max = 60;
+  endtask
+
+  // a reset of one cycle at the port, at every cycle around the end of a cancelled walk, leaves the lane as
+  // a longer reset does: the models start again, and a chain stored and prepared after it reads back whole
+  task automatic short_reset_after_cancel();
+    string phase;
+    set_stalls(100);
+    pass_rate = 0;
+    prep_rate = 100;
+    cfg_width_max <= 3'd6;
+    repeat (3) @(posedge clk);
+    foreach (SHORT_RESET_CANCELS[c]) begin
+      for (int offset = 0; offset < 7; offset++) begin
+        phase = $sformatf("one-cycle reset %0d cycles after the last beat, cancel %0d cycles after the PREPARE",
+                          offset, SHORT_RESET_CANCELS[c]);
+        add_block(71, 1'b1, 600, 0);
+        wait_quiet({phase, ": chain stored"});
+        arm_cancel(71, SHORT_RESET_CANCELS[c]);
+        prep_queue.push_back(71);
+        wait_cancel(phase);
+        while (read_queue.size() > 0) @(posedge clk);
+        repeat (offset) @(posedge clk);
+        rst_n <= 1'b0;
+        @(posedge clk);
+        rst_n <= 1'b1;
+
+        // the lane registers its reset, so a request may still be taken in the edge after the pulse
+        repeat (2) @(posedge clk);
+        reset_models();
+        end_cancel();
+        repeat (3) @(posedge clk);
+        if (!stat_idle) fail({phase, ": lane not idle"});
+        add_block(75, 1'b1, 100, 0);
+        wait_quiet({phase, ": new chain"});
+        prep_queue.push_back(75);
+        repeat (200) @(posedge clk);
+        add_block(75, 1'b0, 100, 0);
+        wait_quiet(phase);
+      end
+    end
     prep_rate = 50;
   endtask
 
@@ -1505,6 +1632,13 @@ module hsb_lane_tb;
     sustained("fast memory, stalling decoder", 1'b0, 1'b0);
     out_rate = 100;
 
+    // the head of the prepared queue is released without the blocks behind it
+    set_stalls(70);
+    release_ahead_of_queue();
+
+    // block start after a burst cut by a pause
+    start_after_pause();
+
     // a reset in the middle of traffic loses every block and chain, in the lane and in the models
     set_stalls(70);
     r_latency_min = 20;
@@ -1525,6 +1659,10 @@ module hsb_lane_tb;
     add_block(5, 1'b0, 300, 0);
     add_block(7, 1'b0, 100, 0);
     wait_quiet("retransmission after a reset in traffic");
+
+    // a reset of a single cycle
+    short_reset_after_cancel();
+
     $display("read beats outstanding at most %0d", read_outstanding_max);
     $display("requests: acquire %0d reserve %0d alloc %0d link_read %0d link_write %0d release %0d, refused %0d",
              requests[1], requests[2], requests[3], requests[4], requests[5], requests[6], refused);
