@@ -47,7 +47,7 @@ Each timing model is written in a session with that corner's libraries alone and
 without their ``set_driving_cell`` lines, as the partitions' own views are (Floorplan, Flow). The top's models read
 the partitions' views that the top was closed with. The kit's extraction rules hold a single model, so the slow and
 fast SPEF come from the same rules and the two corners differ mainly in their Liberty. The SPEF of the two sessions
-of run r4 still differ in a few coupling capacitances (280 lines of the top's, 549 of the lane's and 25 of the page
+of run r4 still differed in a few coupling capacitances (280 lines of the top's, 549 of the lane's and 25 of the page
 manager's), so each corner's timing model should be read with its own SPEF. The timing model leaves out exceptions
 with ``-through`` or ``-to``, so the top's Liberty has no bound on the ``hclk`` to ``clk`` crossings and may be
 tighter than the constraints there.
@@ -56,12 +56,13 @@ The constraints read the port budgets from the mean clock arrival at the registe
 a procedure that they source from the sign-off command's installation. A flow that receives them must provide that
 procedure or replace each reference by a fixed clock latency.
 
-On run r4, ``make handoff THREADS=4`` was run with both partitions' route databases marked as old (``-o``), so that
-make took the final layouts as they stood, and it started no layout stage. It wrote all 27 views in about one and a
-half minutes. The partitions' abstracts and timing models are equal byte for byte to the views that the flow wrote
-from their eco stage.
+On run r5, ``make handoff THREADS=4`` wrote all 27 views from the final layouts of commit 87c4464 in about six
+minutes, and started no layout stage. The partitions' abstracts are copies of the ones the top was built with, whose
+supply pins come in pieces of the strap pitch (Power grid), and their timing models are equal byte for byte to the
+views that the flow wrote from their eco stage. A first hand-off of run r5 wrote the partitions' abstracts afresh,
+with each supply strap as one pin, and so differed from the top's; the hand-off now copies them.
 
-.. list-table:: Views written from the layout of run r4 (commit 9f8b815), in bytes
+.. list-table:: Views written from the layout of run r5 (commit 87c4464), in bytes
    :header-rows: 1
 
    * - view
@@ -69,31 +70,31 @@ from their eco stage.
      - hsb_lane
      - hsb_page_manager
    * - GDS
-     - 317,177,726
+     - 318,774,312
      - 91,390,030
      - 28,110,516
    * - LEF
-     - 414,945
-     - 357,041
-     - 88,385
+     - 414,985
+     - 482,845
+     - 160,004
    * - netlist
-     - 4,994,549
+     - 5,226,905
      - 5,900,862
      - 1,150,789
    * - Liberty, slow
-     - 6,637,771
+     - 6,702,309
      - 5,790,019
      - 1,455,391
    * - Liberty, fast
-     - 6,498,306
+     - 6,482,472
      - 5,846,891
      - 1,447,475
    * - SPEF, slow
-     - 117,478,322
+     - 120,453,552
      - 83,745,676
      - 20,065,843
    * - SPEF, fast
-     - 117,478,310
+     - 120,453,687
      - 83,745,721
      - 20,065,840
    * - SDC, func and shift
@@ -1490,19 +1491,19 @@ top's M7 straps cross the partitions and join those pins. The partitions' M5 str
 core. The vias from M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9 of 0.114 um, since the kit's rule
 deck wants more room between these cuts than the technology file tells the grid generator.
 
-The M9 straps run north to south at a pitch of 43.2 um, starting 10.8 um into the core, and are the top's supply
-pins (14 straps of ``VDD`` and 15 of ``VSS``). The chip's grid meets them through a bump array planned with one bump
-on every M9 strap at each 43.2 um along it, which the power stage writes to ``build/hsb_top/bumps.txt``. The power
-stage of run r4 wrote 203 bumps, 7 on each of the 29 straps, where the Floorplan document (Power grid) gives 196.
+The M9 straps run north to south in 15 pairs of ``VDD`` and ``VSS`` at a pitch of 43.2 um, centred on the core,
+and are the top's supply pins. M8 runs at 10.8 um, a quarter of the bump pitch, so that it carries current sideways
+to the pairs. The chip's grid meets the pairs through a bump array planned with one bump on every M9 strap at each
+43.2 um along it, 210 bumps in all, which the power stage writes to ``build/hsb_top/bumps.txt``. A partition's
+abstract gives each of its M6 supply straps as abutting pieces 4.32 um long, so that the top's drop analysis takes
+its current in along the strap (Floorplan, Power grid).
 
 The rail budget of 3% is shared between the top and the partitions. The top takes 2% from its M9 pins, and each
-partition 1% from its M6 pins. The top's whole sign-off of run r4 (commit 26afc08) read a static drop of 5.82%
-(40.7 mV) on ``VDD`` and 5.40% (37.8 mV) on ``VSS``, the worst at the page manager, over the top's 2%. It is the
-first of the top's runs that takes each partition's power from the partition's own sign-off (79.0 mW a lane,
-52.5 mW for the page manager); the run of commit fec0992 took them at 0 W and read 1.75%. The partitions' own
-sign-offs of run r4 read 0.14% (page manager) and 0.40% (lane). The top's figure was fed with ideal supplies over the whole length of its M9 pin
-shapes, not at the planned bumps. It therefore holds only if the chip keeps every M9 strap at its supply along its
-length, and the drop along the straps between bumps, as well as the chip's own drop up to the M9 pins, is not in it.
+partition 1% from its M6 pins. The top's whole sign-off of run r5 (commit 87c4464) reads a static drop of 0.88%
+(6.2 mV) on ``VDD`` and 0.83% (5.8 mV) on ``VSS``, with each partition drawing the power of its own run (79.0 mW a
+lane, 52.5 mW for the page manager); run r4, with M8 at 21.6 um and every partition's strap as one pin shape, read
+5.82%. The partitions' own sign-offs read 0.40% (lane) and 0.14% (page manager). That run feeds each supply along
+the whole length of its M9 straps. BUMP_PARAGRAPH
 
 Scan
 ----

@@ -24,12 +24,16 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(LAYOUT_DIR)/$(1)/final.v
 	grep -q 'SDFH' $$< && grep -q 'scan_in' $$< || { echo "handoff: $$< holds no scan flops or no scan_in"; exit 1; }
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(call handoff_session_inputs,$(1))
-	@mkdir -p $(HANDOFF_DIR)/work/$(1)
-	env $(call handoff_env,$(1)) VIEW=lef $(PNR) -exit $(LAYOUT_FLOW)/handoff.tcl \
-	  > $(HANDOFF_DIR)/work/$(1)/lef.log 2>&1 || { rm -f $$@; tail -20 $(HANDOFF_DIR)/work/$(1)/lef.log; exit 1; }
-
 endef
+
+# a partition's abstract is the one the top was built with, its supply pins in pieces of the strap pitch;
+# the top's is written from its final database
+$(foreach part,$(LAYOUT_PARTITIONS),$(eval $(HANDOFF_DIR)/$(part)/$(part).lef: $(LAYOUT_DIR)/$(part)/$(part).lef ; \
+  @mkdir -p $$(dir $$@) && cp $$< $$@))
+$(HANDOFF_DIR)/hsb_top/hsb_top.lef: $(call handoff_session_inputs,hsb_top)
+	@mkdir -p $(HANDOFF_DIR)/work/hsb_top
+	env $(call handoff_env,hsb_top) VIEW=lef $(PNR) -exit $(LAYOUT_FLOW)/handoff.tcl \
+	  > $(HANDOFF_DIR)/work/hsb_top/lef.log 2>&1 || { rm -f $@; tail -20 $(HANDOFF_DIR)/work/hsb_top/lef.log; exit 1; }
 
 # $(1) level, $(2) mode
 define handoff_sdc_rules
