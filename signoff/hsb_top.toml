@@ -1,4 +1,4 @@
-include = "signoff/hsb_top.limits.toml"
+include = ["signoff/hsb_top.limits.toml", "signoff/hsb_top.sources.toml"]
 design = "design.json"
 
 [files]
