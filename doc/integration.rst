@@ -1503,7 +1503,12 @@ partition 1% from its M6 pins. The top's whole sign-off of run r5 (commit 87c446
 (6.2 mV) on ``VDD`` and 0.83% (5.8 mV) on ``VSS``, with each partition drawing the power of its own run (79.0 mW a
 lane, 52.5 mW for the page manager); run r4, with M8 at 21.6 um and every partition's strap as one pin shape, read
 5.82%. The partitions' own sign-offs read 0.40% (lane) and 0.14% (page manager). That run feeds each supply along
-the whole length of its M9 straps. BUMP_PARAGRAPH
+the whole length of its M9 straps. A second run of the drop item alone (``signoff run signoff/hsb_top.toml --only
+ir``, same commit and layout, 31 minutes) feeds each supply at the planned bumps instead, each bump taken as a 16 um
+pad on its strap with five feed points 4 um apart (``signoff/hsb_top.sources.toml``, written by
+``scripts/bump_sources.py`` from the bump list), and reads 1.04% (7.3 mV) on ``VDD`` and 0.96% (6.8 mV) on ``VSS``,
+within the 2%. The pad size is an assumption of this project, since the chip's bump pad is not given; a single
+feed point a bump would read more. The chip's own drop up to the bumps is not in either figure.
 
 Scan
 ----
@@ -1556,46 +1561,36 @@ their names there.
    * - item
      - state
    * - ``latency_short_blocks``
-     - The testbench's short_blocks run (make sim-short-blocks, commit 81af9bc) fails: a 2-beat new-data block takes
-       19 cycles from demapper to decoder, since its last beat waits until its descriptor is busy, and back-to-back
-       2-beat new-data blocks up to 90 cycles on several descriptors and 182 on one; back-to-back 2-beat prepared
-       retransmissions with their lines resident take 8, 12, 16 and 20 cycles, since a block's first beat waits for
-       the answer to the previous page-manager request; a claim protocol that removes the wait is model-checked
+     - The testbench's short_blocks run (make sim-short-blocks, commit 81af9bc) fails: a 2-beat new-data block takes 19
+       cycles from demapper to decoder, since its last beat waits until its descriptor is busy, and back-to-back 2-beat
+       new-data blocks up to 90 cycles on several descriptors and 182 on one; back-to-back 2-beat prepared
+       retransmissions with their lines resident take 8, 12, 16 and 20 cycles, since a block's first beat waits for the
+       answer to the previous page-manager request; a claim protocol that removes the wait is model-checked
        (model/murphi/short_blocks.m) and not yet in the specification or RTL.
-   * - ``slack_hsb_top``
-     - The top's whole sign-off of run r4 (commit 26afc08, layout of commit 9f8b815) misses setup by 16.7 ps in func
-       at the slow corner on 82 of 26,407 ends, the worst axi_wready to the write output register
-       u_axi_hub.w_data_q, whose enable fans out over the data pins; the eco stage, which counts the budgets from
-       the latest register near the mean, read -10.3 ps on 105 ends (-20.9 ps at run c8 before the write port's
-       enable was shortened); hold passes.
    * - ``flat_timing``
-     - Run with every level routed and extracted (make check-flat-timing, layout of commit 9f8b815, run r4): setup
-       -45.6 ps in func at the slow corner on 1,700 ends, the worst decoder_ready through the east edge station,
-       whose ready passes straight through, into lane 3's slot stations (-42.7 ps), then the top's input ports; hold
-       +10.0 ps in both modes at the fast corner; 3,106 of 12,086 boundary register pairs more than 30 ps from the
-       skew that the clocking intends at the slow corner and none at the fast one, since the lane's registers now
-       sit 318.5 ps inside its pin at the slow corner against 291.7 ps at run r3.
-   * - ``signoff_whole``
-     - The whole sign-off runs of run r4: page manager SIGNOFF PASS (commit 9f8b815), lane SIGNOFF PASS (commit
-       b515add, after a run of commit 9f8b815 on the same layout failed only on its mutants, since the lane bench
-       read a signal inside the lane), top SIGNOFF FAIL (commit 26afc08) on slack (slack_hsb_top), ir (ir_drop_top)
-       and levels, whose item read the lane's failed run, the passing one finishing while the top's ran; DRC (0
-       violations on 385 of 1,922 windows), LVS, hold (+7.6 ps), clocks, mutants (27 of 30, 17 of 20), goals (read
-       latency 6 cycles, die area) and the rest pass at the top.
+     - ``make check-flat-timing`` on the routed and extracted layout of commit 87c4464 (run r5): setup -30.8 ps in func at
+       the slow corner on 915 ends, every one on a path from an input pin of the top (axi_rdata into the R port
+       register the worst), with the input delays counted from the register nearest the mean of all 60,583 registers,
+       27.9 ps later than the mean of the top's own registers that the budgets are defined against; across a boundary
+       -3.3 ps (decoder_ready through the east edge station into lane 3's slot stations); hold +10.1 ps in both modes;
+       187 of 12,086 boundary register pairs outside the 30 ps window at the slow corner in both modes, none at the
+       fast corner, from the partitions' clock pins landing 5 to 14 ps past their target and the routed tree (run r6
+       tried moving the top's boundary registers and was not kept).
    * - ``slack_hsb_lane``
      - The lane's eco stage misses setup by 1.3 ps on six input-port ends (slot_in_data into the own-slot station,
-       axi_w_data into the w station), with its port budgets counted from the latest register near the mean, as
-       sign-off may take it (runs c8 and r4); two passes of the routed repair left the same figure; hold +0.3 ps.
-   * - ``idle_power``
-     - ``make check-idle-power`` on the routed and extracted layout of commit 9f8b815 (run r4) reads 16.0% of full-load
-       standard-cell power at idle (37.021 against 231.325 mW), over the 15% limit; run r3 read 14.9% (34.069
-       against 228.559 mW); every one of the RTL's 15 clock gates stays closed at idle and the rise is in the clock
-       network (21.7 mW at idle), with the write output register's 556 registers and the east edge stations' 572 on
-       multiplexers, clocked at every edge.
-   * - ``ir_drop_top``
-     - The top's whole sign-off of run r4 reads a static drop of 5.82% on VDD and 5.40% on VSS, the worst at the
-       page manager (308.88, 34.94 um), against 2%; the analysis now takes each partition's power from its own
-       sign-off (79.0 mW a lane, 52.5 mW for the page manager), where the run of commit fec0992 took them at 0 W and
-       read 1.75%, so the top's grid from the M9 straps down to the partitions' M6 pins carries their current for
-       the first time.
-
+       axi_w_data into the w station), with its port budgets counted from the latest register near the mean, as sign-
+       off may take it (runs c8 and r4); two passes of the routed repair left the same figure; hold +0.3 ps.
+   * - ``mutant_survivors``
+     - The mutants runs of commits 7bc6c26 (page manager) and 9f325c9 (lane) leave three page-manager survivors, 15
+       (busy_insert inverted in busy entry 7's enable), 18 (stat_ready inverted in table_enable) and 92
+       (state[TAIL_WAIT] stuck at 0 in the select of append), which change no port and which the sign-off's proof
+       leaves undecided (run record m2); of the caught ones, lane 24 and 30 and page manager 12 and 93 are caught by
+       the partition benches alone, so at a release the testbench alone reads 86.7% over all modules in both runs; the
+       lane's run predates commit 9592ba8, whose testbench also catches lane 25; the top's whole sign-off leaves 7, 9
+       and 19 over all modules and 91, 106 and 109 in control: 9 (a cancelled entry drained with its burst still out)
+       is caught by the testbench run prepare_cancel (the ACK while a prefetch burst is out, commit fd72334) and 91 (a
+       refused read taken as a second fetch) by the run rules (walked retransmissions at full rate, commit 241313a),
+       each shown on a copy of the RTL; 106 changes no port, 7 and 19 only move an event by a cycle to an outcome that
+       the RTL gives under timings that the specification leaves free, and 109 (the datapath gate held open out of
+       reset and shut through the reset of an idle lane) showed no port difference in any run tried, without a proof
+       over every register (run record m3); the top's mutants item has not been run again.

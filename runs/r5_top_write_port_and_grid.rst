@@ -127,6 +127,15 @@ modules read 27 of 30 and 17 of 20 in control, with survivors 7, 9 and 19 and 91
    PASS  levels       2 of 2 items passed, 0 s
    SIGNOFF PASS hsb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The same commit's drop item was run again alone with the supply fed at the 210 planned bumps, each a 16 um pad of
+five feed points on its strap (``signoff run signoff/hsb_top.toml --only ir``, 31 minutes), and reads 1.04% on
+``VDD`` and 0.96% on ``VSS``; the configuration names these feed points from then on.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1858 s
+           note: static, with ideal supplies: VDD at the 525 points of power.sources; VSS at the 525 points of power.sources
+
 Flat timing and idle power
 --------------------------
 

@@ -130,3 +130,4 @@ r5,2026-12-22,87c4464,hsb_top,signoff,1.5,,6.5,,0,7080.4,whole sign-off SIGNOFF 
 m2,2026-12-22,7bc6c26,hsb_page_manager,mutants,,,,,,,"28 of 30 caught (bar 26), 19 of 20 in control (bar 14); survivors 15, 18 and 92 change no port"
 m2,2026-12-22,9f325c9,hsb_lane,mutants,,,,,,,"30 of 30 caught (bar 26), 20 of 20 in control (bar 14)"
 m3,2026-12-22,fd72334,hsb_top,bench,,,,,,,"lock, design and bench pass (15 of 15); top survivors 9 and 91 caught by the testbench on copies of the RTL, 7, 19, 106 and 109 not killed; mutants item not run"
+r5,2026-12-22,b394fff,hsb_top,ir,,,,,,,"drop item alone with the supply fed at the 210 planned bumps (five points on a 16 um pad each): 1.04% VDD, 0.96% VSS; limit 2%"
