@@ -7,9 +7,9 @@ own logic is the AXI hub, the edge stations of the demapper and decoder ports, t
 the registers and the reset synchronizers. Every port of the block is defined in the Interface document, and the
 partitions' ports in the Specification (Partition ports).
 
-The figures below come from run r4, in which every level was laid out again at commit 9f8b815 (the lane's RTL is
-that of commit 5e97fac, unchanged since). Each table or paragraph names the run that its figures come from, and
-the few figures that were not taken again on run r4 name their older run.
+The figures below come from run r5, in which every level was laid out again from an empty build folder at commit
+87c4464 and signed off whole. Each table or paragraph names the run that its figures come from, and the figures
+that were not taken again on run r5 name their older run.
 
 Hand-off views
 --------------
@@ -165,8 +165,10 @@ two sides of a boundary hop are held to a window of 30 ps around the skew that t
 Pin arrival and internal mean together put the lanes' registers at 571.2 to 596.4 ps at the slow corner, 26 to
 52 ps after the top's mean where 20 ps is intended, and the page manager's at 567.1 ps. The lane's internal mean
 was 291.7 ps in run r3. Flat timing of run r4 found 3,106 of 12,086 register pairs across a boundary outside the
-window at the slow corner and none at the fast corner. The worst pair runs from lane 2 into the top with a skew of
--69.2 ps, where -20 ps is intended.
+window at the slow corner and none at the fast corner, the worst from lane 2 into the top with a skew of -69.2 ps,
+where -20 ps is intended. Run r5 found 187, nearly all between lane 3 and the decoder edge stations and between the
+partitions and the register file, with skews from -54.0 to +68.7 ps; in the same run the top's own registers have
+a mean arrival of 546.1 ps at the slow corner and the partitions' 579.4 ps, 33.3 ps after it.
 
 In the hand-off's slow session of run r4, clock latency ran from 212.3 ps (``u_lane3/clk``, early derate) to
 548.2 ps (the valid register of the west edge station of slot 3, late derate), and that of the ``hclk`` registers
@@ -291,15 +293,12 @@ top's wire between two partitions at 387 ps on both sides.
      - 10, and 5,980 in shift mode
      - 0
 
-The top's whole sign-off of run r4 (commit 26afc08) misses setup by 16.7 ps on 82 ends, every one a path from
-``axi_wready`` or ``axi_awready`` into the write output register; hold is met by 7.6 ps. Counted as described above, the top's eco stage of run r4 misses setup by up
-to 10.3 ps on 105 ends. The worst ends are in the write output register, whose enable comes from ``axi_awready`` and
-``axi_wready``, and the 20 worst also hold the ``demap_ready`` output and the paths from ``decoder_ready`` into lane
-3's ``slot_out_ready`` pins. Flat timing of run r4 misses by up to 45.6 ps on paths from input ports (Buses). Until
-these are closed, the top's input ports meet timing only if the outside takes less than its budget, by as much as
-the miss at each port.
+The top's whole sign-off of run r5 (commit 87c4464) meets setup by 1.5 ps and hold by 6.5 ps with these budgets;
+run r4 missed setup by 16.7 ps on the write output register, which now sits behind root gates. Counted as described
+above, the top's eco stage of run r5 misses setup by 4.2 ps on one end (``demap_ready[3]``). Flat timing counts the
+top's budgets from a different register, and its figures at the pins differ by 27.9 ps (Buses).
 
-The lane's eco stage of run r4 misses setup by 1.3 ps on six input-port ends with these budgets (``slot_in_data``
+The lane's eco stage of runs r4 and r5 misses setup by 1.3 ps on six input-port ends with these budgets (``slot_in_data``
 into the own-slot station, ``axi_w_data`` into the W station). Sign-off read the same database at +1.7 ps.
 
 Pins
@@ -363,8 +362,8 @@ timing of run r5 (``make check-flat-timing`` on the layout of commit 87c4464, fu
 2026-12-22 at 18:47 UTC), with every level's final netlist and SPEF and propagated clocks. A hop's slack is the
 worst of the paths between its stations, in ps. Setup is judged at the slow corner and hold at the fast one, and
 the other two columns are for information. The script fails on a missing report, a session that stopped early or a
-line that it cannot read. The bus reports do not cover the page manager's cancel ports to the lanes, so their row
-gives no slack.
+line that it cannot read. The bus reports do not cover the page manager's cancel ports to the lanes; their row is
+taken from the same run's boundary report instead (Page-manager ports).
 
 Every hop from register to register meets setup at the slow corner, the tightest being the west side station's R
 register into lane 0's entry register (+17.0 ps), lane 0's write lines into the west side station (+18.2 ps) and
@@ -1273,8 +1272,8 @@ lanes.
 The cancel ports are wired directly as well. Each lane's ``pm_cancel_valid`` and ``pm_cancel_desc`` come from its
 slice of the page manager's ``lane_cancel_valid`` and ``lane_cancel_desc``. The page manager drives the same cancel
 to every lane for one cycle when an ACK enters its message queue, and the lane captures it on the free clock. The
-bus reports of the flat-timing run hold no hop for the cancel, so its row gives the worst of its 60 endpoints at
-each corner in the same run's boundary report (``crossing.tsv`` of each session).
+bus reports of the flat-timing run hold no hop for the cancel, so its row gives the worst of the 52 endpoints
+whose names hold ``cancel`` at each corner in the same run's boundary report (``crossing.tsv`` of each session).
 
 .. list-table:: Page-manager ports (slack in ps, run r5, commit 87c4464)
    :header-rows: 1
@@ -1322,10 +1321,10 @@ each corner in the same run's boundary report (``crossing.tsv`` of each session)
      - the same
      - none
      - 1
-     - not reported
-     - not reported
-     - not reported
-     - not reported
+     - +151.8
+     - +133.7
+     - +404.3
+     - +52.3
    * - worst
      -
      -
@@ -1478,13 +1477,13 @@ Power grid
    * - M8
      - top
      - 1.6
-     - 21.6
+     - 10.8
      - straps
    * - M9
      - top
      - 1.6
      - 43.2
-     - straps, and the top's supply pins
+     - strap pairs under the bump array, centred on the core, and the top's supply pins
 
 The top's M5 and M6 straps stop at the partitions, whose own grid covers M1 to M6 with their supply pins on M6. The
 top's M7 straps cross the partitions and join those pins. The partitions' M5 straps are at 2.16 um over the whole
@@ -1545,8 +1544,8 @@ keep their bounds of one period. Scan data enters at ``scan_in`` and leaves at `
 slot ports keep their 40 ps hold in shift mode too. No chain ends on a synchronizer's first stage. Synthesis leaves
 the test pins of its clock gates on a tie, and the scan stage joins them to ``scan_en`` (Floorplan, Scan). The
 project's scan check shifts every chain of a placed level in simulation (``make check-scan-LEVEL``). Flat timing of
-run r4 met shift-mode setup at the slow corner by 7,452.2 ps and hold at the fast corner by 10.0 ps. Its slow-corner
-session in shift mode still fails, on the same 3,106 register pairs outside the boundary skew window as in the
+run r5 met shift-mode setup at the slow corner by 7,454.2 ps and hold at the fast corner by 10.1 ps. Its slow-corner
+session in shift mode still fails, on the same 187 register pairs outside the boundary skew window as in the
 functional mode (Clocks).
 
 Open items
