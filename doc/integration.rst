@@ -1592,4 +1592,7 @@ their names there.
        each shown on a copy of the RTL; 106 changes no port, 7 and 19 only move an event by a cycle to an outcome that
        the RTL gives under timings that the specification leaves free, and 109 (the datapath gate held open out of
        reset and shut through the reset of an idle lane) showed no port difference in any run tried, without a proof
-       over every register (run record m3); the top's mutants item has not been run again.
+       over every register (run record m3); the mutants item of a continuous-integration dry run of commit f51f16c,
+       which holds these tests, catches 91 but still lists 9 as a survivor (top 27 of 30 and 18 of 20; lane 30 of 30
+       and 20 of 20; page manager 28 of 30 and 19 of 20), so the hand-made copy of mutant 9 differs from the draw in a
+       way not yet found.

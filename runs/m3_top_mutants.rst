@@ -154,3 +154,12 @@ start states of the lanes (a simulator option, which the testbench cannot set). 
      - PASS, 14 of 14
    * - bench
      - PASS, 15 of 15 (169 s): 15.987 LLRs a cycle, latency 8 cycles, read latency 6 cycles
+
+Check in the mutants item
+-------------------------
+
+The mutants item of a continuous-integration dry run of commit f51f16c, which holds both new checks, gave 27 of 30
+over all modules and 18 of 20 in control logic for the top. It catches 91, and still lists 9 as a survivor with no
+run that catches it, while the copy of the RTL with the change made by hand fails ``prepare_cancel``. The draw's
+change therefore differs from the hand-made one in a way that was not found, and 9 stays a survivor. The same run
+reads lane 30 of 30 and 20 of 20 and page manager 28 of 30 and 19 of 20, as in run m2.
