@@ -1579,6 +1579,10 @@ their names there.
      - The lane's eco stage misses setup by 1.3 ps on six input-port ends (slot_in_data into the own-slot station,
        axi_w_data into the w station), with its port budgets counted from the latest register near the mean, as sign-
        off may take it (runs c8 and r4); two passes of the routed repair left the same figure; hold +0.3 ps.
+   * - ``slack_hsb_top``
+     - The top's eco stage misses setup by 4.2 ps on one end (the demap_ready[3] output, run r5), with its port budgets
+       counted from the latest register near the mean, stricter than sign-off, whose whole run of the same layout reads
+       +1.5 ps (commit 87c4464); hold +3.0 ps; make check-slack-hsb_top judges the eco stage's figure.
    * - ``mutant_survivors``
      - The mutants runs of commits 7bc6c26 (page manager) and 9f325c9 (lane) leave three page-manager survivors, 15
        (busy_insert inverted in busy entry 7's enable), 18 (stat_ready inverted in table_enable) and 92
