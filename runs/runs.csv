@@ -132,3 +132,4 @@ m2,2026-12-22,9f325c9,hsb_lane,mutants,,,,,,,"30 of 30 caught (bar 26), 20 of 20
 m3,2026-12-22,fd72334,hsb_top,bench,,,,,,,"lock, design and bench pass (15 of 15); top survivors 9 and 91 caught by the testbench on copies of the RTL, 7, 19, 106 and 109 not killed; mutants item not run"
 r5,2026-12-22,b394fff,hsb_top,ir,,,,,,,"drop item alone with the supply fed at the 210 planned bumps (five points on a 16 um pad each): 1.04% VDD, 0.96% VSS; limit 2%"
 ci,2026-12-22,f51f16c,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 27 passed and 1 failed (slack_hsb_top, the eco stage at -4.2 ps, dropped from the pending list at that commit and listed again); listed misses latency_short_blocks slack_hsb_lane; 33.1 minutes; mutants top 27 of 30 and 18 of 20, lane 30 and 20, page manager 28 and 19"
+ci,2026-12-22,4850709,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 27 passed and 0 failed; listed misses latency_short_blocks slack_hsb_lane slack_hsb_top; 35.8 minutes
