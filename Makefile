@@ -21,20 +21,15 @@ $(addprefix mutants-,$(LEVELS)): mutants-%:
 $(addprefix early-,$(LEVELS)): early-%: build/%/place.odb
 	signoff run signoff/$*.toml --early build/$*/place.def --out build/signoff/$*.early -j $(THREADS)
 
-# every level from its sources to gds, the whole sign-off of each level one after another, and the
-# project's own checks; outside continuous integration
+# every level from its sources to gds, then the whole sign-off of each level and the project's own checks, outside
+# continuous integration: the two partitions side by side, then the top, with the checks beside them
+# (scripts/signoff_all.sh); SIGNOFF_TOP_THREADS pins the top's run
 SIGNOFF_CHECKS := check-xprop sim-read-latency check-flat-timing check-idle-power \
 	$(foreach level,$(LEVELS),check-slack-$(level) check-floorplan-$(level) check-scan-$(level) check-slvt-$(level))
+SIGNOFF_TOP_THREADS ?= $(THREADS)
 .PHONY: signoff
 signoff: layout
-	@status=0; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --out build/signoff/$$level -j $(THREADS) || status=1; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+	+scripts/signoff_all.sh $(THREADS) $(SIGNOFF_TOP_THREADS) $(SIGNOFF_CHECKS)
 
 # every step of continuous integration, judged against signoff/pending
 .PHONY: ci
