@@ -59,16 +59,26 @@ $(addprefix check-slvt-,$(CHECK_LEVELS)): check-slvt-%:
 	@python3 scripts/check_slvt.py $* $(or $(SLVT_DEF),build/$*/place.def) \
 		$(if $(filter hsb_top,$*),$(addprefix --lef ,$(check_partition_lefs)))
 
-# slack of the last layout stage: setup at the slow corner and hold at the fast one, neither negative
+# slack of the last layout stage as sign-off counts it (flow/slack_count.tcl): setup at the slow corner and hold at
+# the fast one, in func and shift, none negative; the eco stage's own figures, counted from the flow's stricter
+# budget reference, are shown beside them and not judged
 # SLACK_FIGURES names another figures file (tests/cases/slack_bad)
-$(addprefix check-slack-,$(CHECK_LEVELS)): check-slack-%:
-	@figures=$(or $(SLACK_FIGURES),build/$*/eco.figures); \
+SLACK_MODES := func shift
+$(addprefix check-slack-,$(CHECK_LEVELS)): check-slack-%: $(if $(SLACK_FIGURES),,build/%/slack_count.figures)
+	@figures=$(or $(SLACK_FIGURES),build/$*/slack_count.figures); \
 	test -f $$figures || { echo "$*: slack FAIL, $$figures is missing"; exit 1; }; \
-	setup=$$(sed -n 's/^wns_ps //p' $$figures); \
-	hold=$$(sed -n 's/^hold_wns_ps //p' $$figures); \
-	test -n "$$setup" && test -n "$$hold" || { echo "$*: slack FAIL, no wns_ps or hold_wns_ps in $$figures"; exit 1; }; \
-	if awk -v s="$$setup" -v h="$$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'; then verdict=pass; else verdict=FAIL; fi; \
-	echo "$*: slack $$verdict, setup $$setup ps, hold $$hold ps ($$figures)"; \
+	verdict=pass; text=""; \
+	for mode in $(SLACK_MODES); do \
+		setup=$$(sed -n "s/^$${mode}_wns_ps //p" $$figures); \
+		hold=$$(sed -n "s/^$${mode}_hold_wns_ps //p" $$figures); \
+		test -n "$$setup" && test -n "$$hold" \
+			|| { echo "$*: slack FAIL, no $${mode}_wns_ps or $${mode}_hold_wns_ps in $$figures"; exit 1; }; \
+		awk -v s="$$setup" -v h="$$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }' || verdict=FAIL; \
+		text="$$text $$mode setup $$setup ps, hold $$hold ps;"; \
+	done; \
+	eco=build/$*/eco.figures; \
+	own=$$(test -f $$eco && echo "eco stage's own count setup $$(sed -n 's/^wns_ps //p' $$eco) ps, hold $$(sed -n 's/^hold_wns_ps //p' $$eco) ps"); \
+	echo "$*: slack $$verdict,$$text $${own:-no eco stage figures} ($$figures)"; \
 	test $$verdict = pass
 
 # line and branch coverage of the RTL at every level, from the data that make coverage collects

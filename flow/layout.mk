@@ -112,6 +112,25 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(LAYOUT_DIR)/$(level)/route.spef $(LAYO
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(LAYOUT_DIR)/$(level)/final.spef $(LAYOUT_DIR)/$(level)/final.def \
   $(LAYOUT_DIR)/$(level)/final.v $(LAYOUT_DIR)/$(level)/eco.spef: $(LAYOUT_DIR)/$(level)/eco.odb))
 
+# the eco stage's slack counted as sign-off counts it (flow/slack_count.tcl): setup at the slow corner and
+# hold at the fast one, in each mode, each in a session of its own; the figures of the four sessions are
+# gathered with the mode in front of each name
+SLACK_COUNT_MODES := func shift
+define layout_slack_rules
+$(LAYOUT_DIR)/$(1)/slack_count.figures: $(LAYOUT_DIR)/$(1)/eco.odb $(LAYOUT_DIR)/$(1)/eco.spef $(LAYOUT_FLOW)/slack_count.tcl \
+    $(layout_common) $(foreach mode,$(SLACK_COUNT_MODES),constraints/$(1)_$(mode).sdc) $(if $(filter hsb_top,$(1)),$(PARTITION_VIEWS))
+	rm -f $$@
+	for mode in $(SLACK_COUNT_MODES); do for corner in slow fast; do \
+	  env $(call layout_env,$(1)) MODE=$$$$mode CORNER=$$$$corner MODE_SDC=constraints/$(1)_$$$$mode.sdc \
+	    $(PNR) -exit $(LAYOUT_FLOW)/slack_count.tcl > $(LAYOUT_DIR)/$(1)/slack_$$$${mode}_$$$$corner.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/$(1)/slack_$$$${mode}_$$$$corner.log; exit 1; }; \
+	  sed "s/^/$$$${mode}_/" $(LAYOUT_DIR)/$(1)/slack_$$$${mode}_$$$$corner.figures >> $$@.new; \
+	done; done
+	mv $$@.new $$@
+	@cat $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_slack_rules,$(level))))
+
 # gds: the routed DEF with the kit's cell layouts and, at the top, the partitions' own gds; the
 # fakeram macros have no layout in the kit and stay empty cells
 PYTHON_EXE ?= python3

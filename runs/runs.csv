@@ -133,3 +133,6 @@ m3,2026-12-22,fd72334,hsb_top,bench,,,,,,,"lock, design and bench pass (15 of 15
 r5,2026-12-22,b394fff,hsb_top,ir,,,,,,,"drop item alone with the supply fed at the 210 planned bumps (five points on a 16 um pad each): 1.04% VDD, 0.96% VSS; limit 2%"
 ci,2026-12-22,f51f16c,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 27 passed and 1 failed (slack_hsb_top, the eco stage at -4.2 ps, dropped from the pending list at that commit and listed again); listed misses latency_short_blocks slack_hsb_lane; 33.1 minutes; mutants top 27 of 30 and 18 of 20, lane 30 and 20, page manager 28 and 19"
 ci,2026-12-22,4850709,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 27 passed and 0 failed; listed misses latency_short_blocks slack_hsb_lane slack_hsb_top; 35.8 minutes
+c11,2026-12-23,87c4464+,hsb_lane,slack_count,0.6,0.0,1.6,,,,"eco database of run r5 read one corner a session with the constraints' own reference register (flow/slack_count.tcl): func +0.6/+1.6 ps, shift hold +1.6 ps; eco stage -1.3/+0.3; sign-off's slack item alone on the same database +1.739/+6.045 ps"
+c11,2026-12-23,87c4464+,hsb_page_manager,slack_count,8.1,0.0,10.2,,,,eco database of run r5 one corner a session: +8.1/+10.2 ps; eco stage +5.8/+9.8; whole sign-off +11.9/+6.5
+c11,2026-12-23,87c4464+,hsb_top,slack_count,-2.8,-2.8,4.3,,,,eco database of run r5 one corner a session: -2.8 ps on demap_ready[3]/+4.3 ps; eco stage -4.2/+3.0; whole sign-off +1.5/+6.5
