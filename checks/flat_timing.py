@@ -153,6 +153,8 @@ def summarize(session, report):
                       f"bounded by a path delay")
         report.append(f"  drivers without parasitics {notes['drivers_unannotated']}, with part of them "
                       f"{notes['drivers_partial']}, and {notes['drivers_unloaded']} without loads")
+        for key in sorted(key for key in session["lists"] if key.startswith("reference_")):
+            report.append(f"  port reference of {key[len('reference_'):]}: {notes[key]}")
         if int(notes["gate_se_held_at_0"]):
             report.append(f"  {notes['gate_se_held_at_0']} clock gates with SE held at 0, so that OpenSTA passes "
                           f"their clocks (all gates are open in this mode)")
@@ -224,6 +226,7 @@ def main():
               "parasitics: " + ", ".join(f"{level} {settings.spefs[level]}" for level in LEVELS),
               f"clocks: {settings.clocks}; derates as the mode's constraints set them, 5% on cell and net delays and 10% on the srams",
               "setup is judged at the slow corner and hold at the fast one",
+              "the top's port budgets count from the register nearest the mean of the top's own registers",
               "the sram macros have a typical timing view only, which is used at both corners"]
     if settings.clocks == "ideal" or "none" in settings.spefs.values():
         report.append("note: ideal clocks or missing parasitics, so these figures are not sign-off figures")

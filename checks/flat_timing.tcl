@@ -100,7 +100,53 @@ dict for {kind count} $counts {
 # constraints
 # the sdc measures its port delays from the mean register arrival once this is set
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
-read_sdc $::env(FLAT_SDC)
+
+# The top's port budgets count from the mean clock arrival at the top's own registers, as the top is signed
+# off and handed over. Read flat, the constraints' reference would take the mean over the partitions'
+# registers as well, which are clocked later by design, so a copy of the constraints takes each reference
+# over the top's own registers.
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set own {}
+  dict for {pin corners} $pins {
+    if {[string first / [sta::get_full_name [$pin instance]]] >= 0} {
+      continue
+    }
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising $name]} {
+      dict set own $pin [dict get $rising $name]
+    }
+  }
+  if {![dict size $own]} {
+    error "no register of the top's own on $name"
+  }
+  set corner [lindex [dict keys $means] 0]
+  if {[dict size $means] != 1} {
+    error "flat timing loads one corner, found [dict keys $means]"
+  }
+  set times [lmap {pin corners} $own {dict get $corners $corner}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set ranked [lmap {pin corners} $own {list [expr {abs([dict get $corners $corner] - $mean)}] [sta::get_full_name $pin] $pin}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  note [format "reference_%s %s, mean of the top's %d registers %.1f ps, of all %d registers %.1f ps" $name $label \
+    [dict size $own] [sta::time_sta_ui $mean] [dict size $pins] [sta::time_sta_ui [dict get $means $corner]]]
+  return [list -clock $name -reference_pin $pin]
+}
+set handle [open $::env(FLAT_SDC)]
+set text [read $handle]
+close $handle
+set calls [regsub -all {\mat_mean_arrival\M} $text top_mean_arrival text]
+if {$calls == 0} {
+  error "$::env(FLAT_SDC) names no at_mean_arrival reference"
+}
+set handle [open $out/constraints.sdc w]
+puts -nonewline $handle $text
+close $handle
+note "references taken over the top's own registers $calls"
+read_sdc $out/constraints.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
