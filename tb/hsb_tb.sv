@@ -3528,8 +3528,9 @@ module hsb_tb;
 
     // an ACK while the first burst of a prefetch on lane 1 is out: the chain stays until the burst's beats are in,
     // which the memory holds back for 240 cycles
-    for (int round = 0; round < 2; round++) begin
-      void'(send_block(round * 2, 234, 1, 600, PROFILE_MIXED));
+    // four rounds of one PREPARE each take the prefetch through every entry of lane 1's queue
+    for (int round = 0; round < 4; round++) begin
+      void'(send_block((round % 2) * 2, 234, 1, 600, PROFILE_MIXED));
       drain();
       register_read(REG_STATUS, data);
       free_before = int'(data[28:16]);
@@ -3542,7 +3543,7 @@ module hsb_tb;
         @(negedge clk);
       memory_latency_min = 8;
       memory_latency_max = 50;
-      wait_cycles(round * 20);
+      wait_cycles((round % 2) * 20);
       send_ack(234);
       wait_messages(234);
       while (cycle < descriptors[234].ack_taken + CANCEL_BOUND + REGISTER_LAG)
