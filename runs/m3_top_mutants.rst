@@ -163,3 +163,18 @@ over all modules and 18 of 20 in control logic for the top. It catches 91, and s
 run that catches it, while the copy of the RTL with the change made by hand fails ``prepare_cancel``. The draw's
 change therefore differs from the hand-made one in a way that was not found, and 9 stays a survivor. The same run
 reads lane 30 of 30 and 20 of 20 and page manager 28 of 30 and 19 of 20, as in run m2.
+
+The netlist of the draw, in the mutants folder of the whole run, shows the difference. The loop of
+``entry_drained`` is unrolled there, and only the term of entry 2 in lane 1 is stuck, so ``!entry_issued[2]`` is 1
+while entries 0, 1 and 3 keep the RTL's logic. A cancelled entry 2 then counts as drained as soon as its walk
+halts, and its chain is released with the burst still out. Each round of the case pushes one entry into lane 1's
+queue, and the two rounds took descriptor 234 into entries 3 and 0. The hand-made copy had the change in all four
+entries, so it failed in both rounds. The case now runs four rounds, which take the PREPARE through entries 3, 0,
+1 and 2, with the chain stored by lanes 0 and 2 and the ACK delay of 0 or 20 cycles alternating as before. A copy
+with the change in entry 2 of lane 1 alone passes all eleven runs with the old bench (seed 1), and
+``prepare_cancel`` also with seeds 2 and 3. With the new bench ``prepare_cancel`` fails on that copy in round 3
+with seeds 1, 2 and 3, first with ``round 3: STATUS.free_pages 4079 in the read at cycle 24570, expected 4076``
+(cycles 24638 and 24482 with seeds 2 and 3), and it passes on the RTL with the same seeds. ``make sim THREADS=2``
+passes the eleven runs and every unit bench in 49 s. ``make mutants-hsb_top THREADS=2`` with the new bench took
+1478 s and gives bench 15 of 15 and mutants 28 of 30 and 18 of 20 for the top. It catches 9 in
+``test=prepare_cancel`` with the message above and 91 in ``test=rules``, and 7, 19, 106 and 109 survive.
