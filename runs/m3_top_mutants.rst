@@ -3,7 +3,8 @@ Survivors of the top's mutants
 
 The top's whole sign-off, whose mutants are judged by the testbench alone, left six survivors: 7, 9 and 19 of
 the draw over all modules and 91, 106 and 109 of the draw in control logic. Two new checks in the testbench catch
-91, and catch 9 on a hand-made copy but not in the mutants item (Check in the mutants item). The other four were not killed. 106 changes no port, and 19 and 109 changed no port in any run that
+91 and 9, the latter since the case runs four rounds through every entry of lane 1's queue (the last
+paragraph). The other four were not killed. 106 changes no port, and 19 and 109 changed no port in any run that
 was tried. 7 and 19 move an event by a cycle, to an outcome that the RTL also gives under timing that the
 specification leaves open, so a testbench written from the specification cannot tell them apart from the RTL.
 
@@ -27,9 +28,9 @@ write data folded to 256 bits, were also compared in the runs ``core_reset``, ``
    * - 9 (all)
      - ``!entry_issued[i]`` stuck at 1 in lane 1's ``entry_drained``, so a cancelled entry counts as drained
        once its walk stops, with a burst still out
-     - killed on the hand-made copy, survives in the mutants item
+     - killed
      - ``tb/hsb_tb.sv``, run ``test=prepare_cancel``, task ``cancel_cases``: the ACK while the first burst of a
-       prefetch on lane 1 is out (commit fd72334)
+       prefetch on lane 1 is out, in four rounds so that entry 2 of the queue is used
    * - 91 (control)
      - ``!pb_rd_en`` inverted in lane 2's ``line_fetch``, so a refused read counts as a second fetch and the
        block starts before the window and the read-ahead are full

@@ -137,3 +137,4 @@ c11,2026-12-23,87c4464+,hsb_lane,slack_count,0.6,0.0,1.6,,,,"eco database of run
 c11,2026-12-23,87c4464+,hsb_page_manager,slack_count,8.1,0.0,10.2,,,,eco database of run r5 one corner a session: +8.1/+10.2 ps; eco stage +5.8/+9.8; whole sign-off +11.9/+6.5
 c11,2026-12-23,87c4464+,hsb_top,slack_count,-2.8,-2.8,4.3,,,,eco database of run r5 one corner a session: -2.8 ps on demap_ready[3]/+4.3 ps; eco stage -4.2/+3.0; whole sign-off +1.5/+6.5
 c12,2026-12-23,c0f8e27+,hsb_top,flat_timing,2.2,0.0,7.5,,,,"layouts of run r5 with the top's port budgets counted from the top's own registers (546.1 ps mean, against 574.0 over all registers): setup +2.2 ps, +17.0 ps across a boundary, hold +7.5 ps; 187 of 12086 boundary pairs outside the skew window at the slow corner, so the check still fails"
+m3,2026-12-23,b731dc8,hsb_top,mutants,,,,,,,"make mutants-hsb_top THREADS=2 with prepare_cancel in four rounds (1478 s): bench 15 of 15, mutants 28 of 30 and 18 of 20; 9 caught in test=prepare_cancel, 91 in test=rules; 7, 19, 106 and 109 survive"
