@@ -63,45 +63,75 @@ if {[llength $partitions] > 0} {
         -buffer_name [$partition getName]_clock_delay$step -net_name [$partition getName]_clock_delay$step
       estimate_parasitics -placement
     }
-    puts [format "partition clock: %s pin %.1f ps, target %.1f ps (top mean %.1f, inside %.1f), %d buffers" \
-      [$partition getName] [get_property $pin arrival_max_rise] $target $top_mean $internal $step]
+    # a whole buffer left the pins up to 14 ps past the target (run r5), so the last one takes the master of
+    # the trim list that brings the pin nearest the target
+    set last ""
+    foreach iterm [[[$partition findITerm clk] getNet] getITerms] {
+      if {$step > 0 && [$iterm isOutputSignal]} {
+        set last [$iterm getInst]
+      }
+    }
+    if {$last ne "" && [info exists partition_clock_trim]} {
+      set best {}
+      foreach master $partition_clock_trim {
+        replace_cell [$last getName] $master
+        estimate_parasitics -placement
+        set miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+        if {$best eq "" || $miss < [lindex $best 1]} {
+          set best [list $master $miss]
+        }
+      }
+      replace_cell [$last getName] [lindex $best 0]
+      estimate_parasitics -placement
+    }
+    puts [format "partition clock: %s pin %.1f ps, target %.1f ps (top mean %.1f, inside %.1f), %d buffers, the last %s" \
+      [$partition getName] [get_property $pin arrival_max_rise] $target $top_mean $internal $step \
+      [expr {$last ne "" ? [[$last getMaster] getName] : "none"}]]
   }
   detailed_placement
   read_constraints
   estimate_parasitics -placement
   budget_references {estimate_parasitics -placement}
 }
-# registers that capture a late input and drive outputs with time to spare: buffers on the leaf nets of
-# those clocked earlier than the target move them towards it, ahead of the repair
-if {[info exists late_registers]} {
-  set leaves [dict create]
-  foreach pattern $late_registers {
-    foreach pin [get_pins -quiet $pattern/CLK] {
-      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
+# registers that want another clock arrival than the tree gives them: for each group, buffers on the
+# leaf nets of its registers move them towards the top's mean plus the group's offset, ahead of the repair
+if {[info exists late_register_groups]} {
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $late_register_offset}]
-  set late_pins [concat {*}[dict values $leaves]]
-  set before [expr {[tcl::mathop::+ {*}[lmap pin $late_pins { get_property $pin arrival_max_rise }]] / [llength $late_pins]}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set count 0
-  dict for {net pins} $leaves {
-    set arrival [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
-    set buffers [expr {round(($target - $arrival) / $late_register_step)}]
-    for {set step 0} {$step < $buffers} {incr step} {
-      insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
-        -buffer_name late_clock$count -net_name late_clock$count
-      incr count
+  foreach {offset patterns} $late_register_groups {
+    set leaves [dict create]
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $pattern/CLK] {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+      }
     }
+    set target [expr {$mean + $offset}]
+    set late_pins [concat {*}[dict values $leaves]]
+    if {![llength $late_pins]} {
+      error "no register matches the late register group $patterns"
+    }
+    set before [expr {[tcl::mathop::+ {*}[lmap pin $late_pins { get_property $pin arrival_max_rise }]] / [llength $late_pins]}]
+    set added 0
+    dict for {net pins} $leaves {
+      set arrival [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+      set buffers [expr {round(($target - $arrival) / $late_register_step)}]
+      for {set step 0} {$step < $buffers} {incr step} {
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+          -buffer_name late_clock$count -net_name late_clock$count
+        incr count
+        incr added
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set after [expr {[tcl::mathop::+ {*}[lmap pin $late_pins { get_property $pin arrival_max_rise }]] / [llength $late_pins]}]
+    puts [format "late registers %s: %d clock pins on %d leaf nets, target %.1f ps, mean arrival %.1f ps before and %.1f ps after, %d buffers" \
+      [lindex $patterns 0] [llength $late_pins] [dict size $leaves] $target $before $after $added]
   }
-  detailed_placement
-  estimate_parasitics -placement
-  set after [expr {[tcl::mathop::+ {*}[lmap pin $late_pins { get_property $pin arrival_max_rise }]] / [llength $late_pins]}]
-  puts [format "late registers: %d clock pins on %d leaf nets, target %.1f ps, mean arrival %.1f ps before and %.1f ps after, %d buffers" \
-    [llength $late_pins] [dict size $leaves] $target $before $after $count]
   read_constraints
   estimate_parasitics -placement
   budget_references {estimate_parasitics -placement}

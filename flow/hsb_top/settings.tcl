@@ -23,14 +23,25 @@ set hold_margin 10
 # the partitions' registers are clocked this much after the top's mean: a port that passes straight into
 # a partition is captured on the early derate of its clock, which costs about as much. One buffer on a
 # partition's clock pin adds about a step.
-set partition_clock_offset 20.0
+# the stages after the tree moved the partitions' registers up to 6 ps later against the top's (runs r5 and c13), so
+# the tree aims that much short of the 20 ps that the partitions' registers should end up at
+set partition_clock_offset 16.0
 set partition_clock_step 20.0
+# masters for the last buffer on a partition's clock pin, from faster to slower than the step's own
+set partition_clock_trim {BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 # the write output register captures awready and wready 305 ps into the cycle and drives the aw and w pins,
 # whose budget is 305 ps too. At run r4 it was clocked 75 ps before the mean and missed setup by 16.7 ps with
 # 99 ps to spare at the pins, so the two sides balance with it some 15 ps before the mean. A buffer on one of
 # its leaf nets adds about 30 ps (run r5).
-set late_registers {u_axi_hub.gen_w_data*.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q*}
-set late_register_offset -15.0
+# The reset synchronizer's leaves drive the partitions' reset registers, which sit 20 ps after the top's
+# mean, and the leaf of lane 3 ended 23 ps before its siblings and 53 ps before its lane (run c13). One
+# buffer puts the leaves about 30 ps after the mean, in the middle of that hop's skew window, against some
+# 230 ps of setup on these paths.
+set late_register_groups {
+  -15.0 {u_axi_hub.gen_w_data*.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q*}
+  30.0 {u_reset_sync.core_leaf_q*}
+}
 set late_register_step 30.0
 
 # routing
