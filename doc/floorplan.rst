@@ -294,54 +294,64 @@ top's own registers and the five partitions' clock pins.
 
 A partition is timed alone with port budgets counted from its own registers' mean clock arrival (Specification,
 Port budgets), so at the top its registers must be clocked where the budgets assume. They are placed 20 ps after
-the top's mean at the slow corner (``partition_clock_offset``): a port that passes straight into a partition is
-captured on the early derate of the partition's longer clock path, which costs about as much. The clock tree
-stage reads each partition's internal mean from its slow timing view (``LEVEL_slow.latency``) and buffers the
-partition's pin until pin and internal delay reach the top's mean plus the offset, in steps of about 20 ps.
+the top's mean at the slow corner: a port that passes straight into a partition is captured on the early derate
+of the partition's longer clock path, which costs about as much. The clock tree stage reads each partition's
+internal mean from its slow timing view (``LEVEL_slow.latency``) and buffers the partition's pin until pin and
+internal delay come within half a step (about 10 ps) of the top's mean plus ``partition_clock_offset``. The last
+of these buffers then takes the master from ``partition_clock_trim`` (ten buffers of three thresholds) that brings
+the pin nearest the target. The later stages move the partitions' registers up to 6 ps later against the top's,
+so the offset is 16 ps. Two groups of the top's registers are moved by buffers on their leaf nets
+(``late_register_groups``): the write output register towards 15 ps before the mean, and the reset
+synchronizer's leaves, which drive the partitions' reset registers, towards 30 ps after it.
 
-.. list-table:: Insertion delay, layout of commit fec0992 (run r3)
+.. list-table:: Clock arrival at the registers, mean midway between early and late, layout of commit c08fc14
    :header-rows: 1
 
    * - tree
      - slow corner (ps)
      - fast corner (ps)
-   * - lane, clock pin to registers, mean
-     - 291.7
-     - 175.5
-   * - page manager, clock pin to registers, mean
-     - 260.1
-     - 153.0
-   * - top, root to its registers, mean midway between early and late
-     - 526.1
-     - 326.9
+   * - lane, clock pin to registers
+     - 318.5 (late)
+     - 190.2 (late)
+   * - page manager, clock pin to registers
+     - 256.5 (late)
+     - 150.1 (late)
+   * - top, root to its own registers
+     - 547.2 (546.1 at run r5)
+     - 338.0 (337.5 at run r5)
+   * - top, root to the partitions' registers
+     - 566.2, 19.0 after the top's (33.4 at run r5)
+     - 345.4, 7.4 after the top's (16.4 at run r5)
    * - top, root to the lanes' clock pins
-     - 301.4 to 305.9 (late)
-     - 164.7 to 169.8 (early)
+     - 282.0 to 290.9 (late, eco stage; 297.0 to 302.3 at run r5)
+     -
    * - top, root to the page manager's clock pin
-     - 335.9 (late)
-     - 184.4 (early)
+     - 342.2 (late, eco stage; 352.5 at run r5)
+     -
 
-The partitions set the top's insertion delay. A lane's registers sit 292 ps inside its pin, and the tree builder
-counts that from the lane's timing view and delays the top's own registers to match: without the partitions
-they came out at 441 ps mean, with them at 597 ps (run c9). Feeds of their own from the root to the partitions'
-pins did not help, because a buffered feed takes about 40 ps for 75 um and lane 3's pin lies 244 um from the
-middle of the south edge. The remaining lever is the lane's own tree, whose inferred clock gates and the buffers
-after them take about 65 ps in series with the root gates.
+The partitions' rows come from their timing views, the top's own and the partitions' registers from the flat
+timing sessions, and the pins from the eco stage's latency report (run c13). The partitions set the top's
+insertion delay. A lane's registers sit 319 ps inside its pin, and the tree builder counts that from the lane's
+timing view and delays the top's own registers to match: without the partitions they came out at 441 ps mean,
+with them at 597 ps (run c9). Feeds of their own from the root to the partitions' pins did not help, because a
+buffered feed takes about 40 ps for 75 um and lane 3's pin lies 244 um from the middle of the south edge.
 
 The 5% derate makes the insertion delay a cost. A port path is launched from its reference register's late edge
 and captured on another register's early edge, so it loses about a tenth of the mean arrival, some 55 ps at the
-top. The port budgets count from a register near the mean, which sign-off chooses; the layout counts them from
-the latest such register in setup and the earliest in hold (run c8), so that its slack is no better than
-sign-off's.
+top. The port budgets count from a register near the mean, which sign-off chooses. The layout's repairs count them
+from the latest such register in setup and the earliest in hold (run c8), and the slack check reads the eco
+database one corner a session with the constraints' own register (run c11).
 
 At a boundary the registers on the two sides of a hop are held to a window of 30 ps around the skew that the
 offset intends: capture less launch of +20 ps for a hop from the top into a partition, -20 ps for a hop out of a
 partition into the top and 0 ps between two partitions. The 30 ps is the port-skew window that the slot hops'
 40 ps of hold inside the partitions was sized for (Specification, Port budgets), and the limit that sign-off
 sets on the registers of port paths against their own level's mean. The flat timing check counts every register
-pair of a boundary path outside this window as a failure. On the layout of commit fec0992, 316 of 12,034 pairs
-fell outside it at the slow corner, 245 of them from the top into a partition, and none at the fast corner, where
-the same buffers put the lanes' registers 15.6 ps after the top's mean.
+pair of a boundary path outside this window as a failure, at both corners. The offset is set at the slow corner,
+where the partitions end 19.0 ps after the top's mean; at the fast corner the cells of the partitions' trees
+shrink more than the top's wires, and they end 7.4 ps after it. On the layout of commit c08fc14 every one of the
+12,086 pairs lies inside the window at the slow corner, and one at the fast corner lies 3.2 ps outside it, the
+reset leaf into the page manager (run c13). At run r5, 187 pairs lay outside at the slow corner.
 
 Scan
 ----

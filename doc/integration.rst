@@ -7,9 +7,9 @@ own logic is the AXI hub, the edge stations of the demapper and decoder ports, t
 the registers and the reset synchronizers. Every port of the block is defined in the Interface document, and the
 partitions' ports in the Specification (Partition ports).
 
-The figures below come from run r5, in which every level was laid out again from an empty build folder at commit
-87c4464 and signed off whole. Each table or paragraph names the run that its figures come from, and the figures
-that were not taken again on run r5 name their older run.
+The figures below come from the release run rel1, ``make signoff`` from a clean checkout of commit c08fc14 with an
+empty build folder (release 1.0), or from run c13, a trial that built the same top layout. Each table or paragraph
+names the run that its figures come from, and the figures that were not taken again name their older run.
 
 Hand-off views
 --------------
@@ -56,13 +56,12 @@ The constraints read the port budgets from the mean clock arrival at the registe
 a procedure that they source from the sign-off command's installation. A flow that receives them must provide that
 procedure or replace each reference by a fixed clock latency.
 
-On run r5, ``make handoff THREADS=4`` wrote all 27 views from the final layouts of commit 87c4464 in about six
-minutes, and started no layout stage. The partitions' abstracts are copies of the ones the top was built with, whose
-supply pins come in pieces of the strap pitch (Power grid), and their timing models are equal byte for byte to the
-views that the flow wrote from their eco stage. A first hand-off of run r5 wrote the partitions' abstracts afresh,
-with each supply strap as one pin, and so differed from the top's; the hand-off now copies them.
+In the release run rel1, ``make handoff THREADS=4`` wrote all 27 views from the final layouts of commit c08fc14 in
+110 seconds, and started no layout stage. The partitions' abstracts are copies of the ones the top was built with,
+whose supply pins come in pieces of the strap pitch (Power grid), and their timing models are equal byte for byte to
+the views that the flow wrote from their eco stage.
 
-.. list-table:: Views written from the layout of run r5 (commit 87c4464), in bytes
+.. list-table:: Views written from the layout of commit c08fc14 (run rel1), in bytes
    :header-rows: 1
 
    * - view
@@ -70,7 +69,7 @@ with each supply strap as one pin, and so differed from the top's; the hand-off 
      - hsb_lane
      - hsb_page_manager
    * - GDS
-     - 318,774,312
+     - 317,601,352
      - 91,390,030
      - 28,110,516
    * - LEF
@@ -78,23 +77,23 @@ with each supply strap as one pin, and so differed from the top's; the hand-off 
      - 482,845
      - 160,004
    * - netlist
-     - 5,226,905
+     - 5,382,167
      - 5,900,862
      - 1,150,789
    * - Liberty, slow
-     - 6,702,309
+     - 6,734,068
      - 5,790,019
      - 1,455,391
    * - Liberty, fast
-     - 6,482,472
+     - 6,518,047
      - 5,846,891
      - 1,447,475
    * - SPEF, slow
-     - 120,453,552
+     - 119,904,838
      - 83,745,676
      - 20,065,843
    * - SPEF, fast
-     - 120,453,687
+     - 119,905,027
      - 83,745,721
      - 20,065,840
    * - SDC, func and shift
@@ -137,38 +136,39 @@ pins, and a partition's tree runs from its pin through the root clock gates of t
 gates that synthesis inferred, to its registers. A partition is timed alone, with port budgets counted from its own
 registers' mean clock arrival, so its registers are meant to sit 20 ps after the mean of the top's registers at the
 slow corner. The clock tree stage reads each partition's internal mean from its slow timing view and buffers the
-partition's clock pin until pin and internal delay reach that point, in steps of about 20 ps. The registers on the
+partition's clock pin to that point, the last buffer's master chosen for the nearest arrival. The registers on the
 two sides of a boundary hop are held to a window of 30 ps around the skew that this offset intends.
 
-.. list-table:: Clock arrival, run r4 (commit 9f8b815)
+.. list-table:: Clock arrival, layout of commit c08fc14 (run c13)
    :header-rows: 1
 
    * - tree
      - slow corner (ps)
      - fast corner (ps)
-   * - lane, clock pin to registers, mean (timing view)
+   * - lane, clock pin to registers, mean of the late arrivals (timing view)
      - 318.5
      - 190.2
-   * - page manager, clock pin to registers, mean (timing view)
+   * - page manager, clock pin to registers, mean of the late arrivals (timing view)
      - 256.5
      - 150.1
-   * - top, root to its registers, mean of the late arrivals (eco stage)
-     - 544.8, the latest 559.2
+   * - top, root to its own registers, mean midway between early and late (flat timing)
+     - 547.2
+     - 338.0
+   * - top, root to the partitions' registers, mean midway between early and late (flat timing)
+     - 566.2
+     - 345.4
+   * - top, root to the lanes' clock pins (eco stage, late)
+     - 282.0 to 290.9
      - not recorded
-   * - top, root to the lanes' clock pins (eco stage)
-     - 252.7 to 277.9 (late)
-     - 138.3 to 152.7 (early)
-   * - top, root to the page manager's clock pin (eco stage)
-     - 310.6 (late)
-     - 167.8 (early)
+   * - top, root to the page manager's clock pin (eco stage, late)
+     - 342.2
+     - not recorded
 
-Pin arrival and internal mean together put the lanes' registers at 571.2 to 596.4 ps at the slow corner, 26 to
-52 ps after the top's mean where 20 ps is intended, and the page manager's at 567.1 ps. The lane's internal mean
-was 291.7 ps in run r3. Flat timing of run r4 found 3,106 of 12,086 register pairs across a boundary outside the
-window at the slow corner and none at the fast corner, the worst from lane 2 into the top with a skew of -69.2 ps,
-where -20 ps is intended. Run r5 found 187, nearly all between lane 3 and the decoder edge stations and between the
-partitions and the register file, with skews from -54.0 to +68.7 ps; in the same run the top's own registers have
-a mean arrival of 546.1 ps at the slow corner and the partitions' 579.4 ps, 33.3 ps after it.
+The partitions' registers sit 19.0 ps after the top's at the slow corner and 7.4 ps at the fast one, where run r5
+had 33.4 and 16.4 ps. Flat timing of this layout finds every one of the 12,086 register pairs across a boundary
+inside the window at the slow corner, and one outside it at the fast corner: the reset synchronizer's leaf into
+the page manager's reset register, at -13.2 ps against +20 ps, with 119.6 ps of hold. Run r5 found 187 outside at
+the slow corner.
 
 In the hand-off's slow session of run r4, clock latency ran from 212.3 ps (``u_lane3/clk``, early derate) to
 548.2 ps (the valid register of the west edge station of slot 3, late derate), and that of the ``hclk`` registers
@@ -296,7 +296,7 @@ top's wire between two partitions at 387 ps on both sides.
 The top's whole sign-off of run r5 (commit 87c4464) meets setup by 1.5 ps and hold by 6.5 ps with these budgets;
 run r4 missed setup by 16.7 ps on the write output register, which now sits behind root gates. Counted as described
 above, the top's eco stage of run r5 misses setup by 4.2 ps on one end (``demap_ready[3]``). Flat timing counts the
-top's budgets from a different register, and its figures at the pins differ by 27.9 ps (Buses).
+top's budgets from the same register as the top's sign-off (Buses).
 
 The lane's eco stage of runs r4 and r5 misses setup by 1.3 ps on six input-port ends with these budgets (``slot_in_data``
 into the own-slot station, ``axi_w_data`` into the W station). Sign-off read the same database at +1.7 ps.
@@ -358,26 +358,21 @@ are those of the pins (Floorplan, Pins) and the routing layers that the hop may 
 were not measured for each hop.
 
 The slack columns come from ``python3 scripts/bus_table.py build/checks/flat_timing/final --format rst`` on the flat
-timing of run r5 (``make check-flat-timing`` on the layout of commit 87c4464, functional sessions written on
-2026-12-22 at 18:47 UTC), with every level's final netlist and SPEF and propagated clocks. A hop's slack is the
-worst of the paths between its stations, in ps. Setup is judged at the slow corner and hold at the fast one, and
-the other two columns are for information. The script fails on a missing report, a session that stopped early or a
-line that it cannot read. The bus reports do not cover the page manager's cancel ports to the lanes; their row is
-taken from the same run's boundary report instead (Page-manager ports).
+timing of the release run rel1 (``make check-flat-timing`` within ``make signoff`` on the layout of commit c08fc14,
+functional sessions written on 2026-12-23 at 02:16 UTC), with every level's final netlist and SPEF and propagated
+clocks. A hop's slack is the worst of the paths between its stations, in ps. Setup is judged at the slow corner and
+hold at the fast one, and the other two columns are for information. The script fails on a missing report, a
+session that stopped early or a line that it cannot read. The bus reports do not cover the page manager's cancel
+ports to the lanes; their row is taken from the same run's boundary report instead (Page-manager ports).
 
-Every hop from register to register meets setup at the slow corner, the tightest being the west side station's R
-register into lane 0's entry register (+17.0 ps), lane 0's write lines into the west side station (+18.2 ps) and
-lane 3's read requests into the east side station (+18.7 ps). The hops that miss start at input pins of the top:
-``axi_rdata`` into the R port register (-30.8 ps), ``axi_bid`` and the rest of B into its port register (-23.2 ps),
-``axi_wready`` and ``axi_awready`` into the write output register (-22.4 ps), ``decoder_ready`` into the east edge
-stations' data registers (-21.4 ps) and, through those stations, into lane 3's slot stations (-3.3 ps),
-``axi_arready`` into the AR register (-19.5 ps) and the demapper data into the west edge stations (-5.4 ps). Flat
-timing reads the top's constraints in one session with every level, so it counts these input delays from the
-register nearest the mean clock arrival of all 60,583 registers of the hierarchy (574.0 ps at the slow corner, a
-lane register), while the Interface document and the top's sign-off count them from the mean of the top's own
-9,948 registers (546.1 ps). Against the budgets as defined, the input-pin figures are therefore 27.9 ps too
-pessimistic and the output-pin figures as much too optimistic (run r5, a session of its own on the same files). Hold at the fast corner is met on every hop, by 17.7 ps
-at least (lane 3 into the east edge station of decoder slot 3).
+Flat timing counts the top's port budgets from the register nearest the mean of the top's own 9,948 registers
+(547.2 ps at the slow corner), as the top's sign-off and the Interface document do, and every hop meets setup and
+hold. The tightest in setup are the R pins into the R port register (+2.4 ps), lane 3's slot data into the east
+edge station of decoder slot 3 (+12.5 ps), the east edge stations' registers to the decoder pins (+10.2 ps at
+slot 3), the B pins into their port register (+12.1 ps) and the write output register to the AW and W pins
+(+13.3 ps). Hold at the fast corner is met on every hop, by 14.4 ps at least (the R pins into the R port register).
+At run r5 the same hops were judged from the mean of all 60,583 registers, 27.9 ps later than the top's own, and
+the input pins read up to 30.8 ps short (run record c12).
 
 The west edge stations load their data registers only with a beat, so that synthesis keeps them gated shut while
 the port is idle. The east edge stations load theirs on ``decoder_ready`` alone, one gate from the pin, and take
@@ -393,7 +388,7 @@ unless the unpacker reads the buffer in that cycle. The line then waits in the l
 at most 2 cycles late, so R data reaches the buffer in at most 6 cycles (Specification, Prefetch). The testbench's
 figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f8b815.
 
-.. list-table:: AXI read data (slack in ps, run r5, commit 87c4464)
+.. list-table:: AXI read data (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -410,65 +405,65 @@ figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f
      - pins on M5, north
      - none
      - 1
-     - -30.8
-     - +75.4
-     - +155.5
-     - +27.1
+     - +2.4
+     - +47.2
+     - +181.7
+     - +14.4
    * - port register to side stations
      - each side station's R register, 516 registers (512 data, last, error, two valids), the valids selected by the 55
        registers that count each lane's reads
      - M2 to M7, along the hub band
      - none
      - 1
-     - +146.1
-     - +63.5
-     - +337.9
-     - +26.2
+     - +145.4
+     - +64.0
+     - +349.4
+     - +24.2
    * - side station to lane 0
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +17.0
-     - +155.0
-     - +214.1
-     - +100.4
+     - +67.7
+     - +128.5
+     - +253.5
+     - +83.2
    * - side station to lane 1
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +147.9
-     - +69.6
-     - +332.0
-     - +39.9
+     - +172.7
+     - +54.2
+     - +337.7
+     - +34.0
    * - side station to lane 2
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +147.3
-     - +40.6
-     - +335.4
-     - +24.6
+     - +188.0
+     - +54.6
+     - +362.7
+     - +29.1
    * - side station to lane 3
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +22.3
-     - +161.9
-     - +212.2
-     - +111.5
+     - +61.8
+     - +130.8
+     - +240.6
+     - +102.4
    * - worst
      -
      -
      -
      - 3, and 4 to 6 to the prefetch buffer
-     - -30.8
-     - +40.6
-     - +155.5
-     - +24.6
+     - +2.4
+     - +47.2
+     - +181.7
+     - +14.4
 
 AXI write lines, AW and W
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,7 +480,7 @@ The output register takes its next line from registers ahead of its enable, so t
 from the low-half register and the port's half station of the side that the port picks. While no line waits, the
 register loads data that no valid offers.
 
-.. list-table:: AXI write lines, AW and W (slack in ps, run r5, commit 87c4464)
+.. list-table:: AXI write lines, AW and W (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -503,87 +498,87 @@ register loads data that no valid offers.
      - lane pins on M5, north
      - none
      - 1
-     - +18.2
-     - +138.9
-     - +273.9
-     - +91.7
+     - +33.0
+     - +131.8
+     - +287.1
+     - +82.5
    * - lane 1 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +63.5
-     - +89.7
-     - +287.9
-     - +50.8
+     - +37.0
+     - +92.4
+     - +310.7
+     - +55.0
    * - lane 2 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +65.1
-     - +83.9
-     - +300.2
-     - +46.6
+     - +50.8
+     - +77.8
+     - +297.2
+     - +43.8
    * - lane 3 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +27.3
-     - +120.6
-     - +283.5
-     - +72.7
+     - +83.9
+     - +104.3
+     - +305.6
+     - +62.5
    * - side station half lines
      - the side station's half-line register, 301 registers (256 data, 40 address, lane, half, valid and the turn)
      - M2 to M7
      - none
      - 1
-     - +39.3
-     - +52.9
-     - +323.0
-     - +19.0
+     - +14.7
+     - +24.2
+     - +322.8
+     - +15.1
    * - side stations to port half stations
      - the port's entry station for the side, 600 registers
      - M2 to M7, across the hub band
      - none
      - 1
-     - +117.5
-     - +34.7
-     - +385.5
-     - +19.0
+     - +162.5
+     - +50.0
+     - +409.3
+     - +26.8
    * - line assembly and output register
      - the low-half registers (594 for both sides), the line skid entry (556) and the output register (556: 512 data, 40
        address, ID, AW and W pending)
      - M2 to M7
      - none
      - 1
-     - +105.3
-     - +37.5
-     - +367.0
-     - +17.7
+     - +99.7
+     - +50.2
+     - +340.9
+     - +18.4
    * - output register and AW and W pins
      - the AW and W pins, which the output register drives, with ``axi_awready`` and ``axi_wready`` loading its
        pending flags and its enables
      - pins on M5, north
      - none
      - 0
-     - -22.4
-     - +69.4
-     - +126.2
-     - +37.3
+     - +13.3
+     - +45.7
+     - +141.1
+     - +28.8
    * - worst
      -
      -
      -
      - 4
-     - -22.4
-     - +34.7
-     - +126.2
-     - +17.7
+     - +13.3
+     - +24.2
+     - +141.1
+     - +15.1
 
 AXI read requests, AR
 ~~~~~~~~~~~~~~~~~~~~~
@@ -593,7 +588,7 @@ port's entry station for the side and the AR output station, which drives the pi
 A lane keeps at most one read burst of 16 beats outstanding, so the path carries at most one request of each lane at
 a time.
 
-.. list-table:: AXI read requests, AR (slack in ps, run r5, commit 87c4464)
+.. list-table:: AXI read requests, AR (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -610,89 +605,89 @@ a time.
      - lane pins on M5, north
      - none
      - 1
-     - +59.1
-     - +151.9
-     - +336.8
-     - +104.0
+     - +81.1
+     - +134.8
+     - +348.0
+     - +90.7
    * - lane 1 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +106.0
-     - +109.4
-     - +368.8
-     - +61.1
+     - +181.9
+     - +95.8
+     - +399.8
+     - +60.2
    * - lane 2 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +126.8
-     - +95.6
-     - +378.9
-     - +54.8
+     - +191.1
+     - +82.2
+     - +411.5
+     - +48.1
    * - lane 3 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +18.7
-     - +241.4
-     - +264.0
-     - +150.9
+     - +29.3
+     - +187.1
+     - +290.4
+     - +117.4
    * - side station merge
      - the side's merge register, 47 registers (address, length, lane, valid, turn)
      - M2 to M7
      - none
      - 1
-     - +79.3
-     - +45.1
-     - +322.7
-     - +18.2
+     - +173.6
+     - +65.9
+     - +366.7
+     - +27.7
    * - side stations to port stations
      - the port's entry station for the side, 94 registers
      - M2 to M7, across the hub band
      - none
      - 1
-     - +138.3
-     - +62.5
-     - +367.9
-     - +25.3
+     - +155.7
+     - +60.7
+     - +398.9
+     - +24.3
    * - port stations to AR register
      - the AR output station and the side turn, 97 registers
      - M2 to M7
      - none
      - 1
-     - +129.5
-     - +71.9
-     - +385.5
-     - +31.2
+     - +150.0
+     - +70.2
+     - +406.8
+     - +30.1
    * - AR register and pins
      - the AR pins, which the output station drives, with ``axi_arready`` loading the station and the issue record
      - pins on M5, north
      - none
      - 0
-     - -19.5
-     - +96.9
-     - +167.1
-     - +35.0
+     - +22.1
+     - +66.2
+     - +180.7
+     - +22.9
    * - worst
      -
      -
      -
      - 4
-     - -19.5
-     - +45.1
-     - +167.1
-     - +18.2
+     - +22.1
+     - +60.7
+     - +180.7
+     - +22.9
 
 AXI write responses, B
 ~~~~~~~~~~~~~~~~~~~~~~
 
 B is registered at the port and routed by BID to the side station of the lane, which passes it to the lane.
 
-.. list-table:: AXI write responses, B (slack in ps, run r5, commit 87c4464)
+.. list-table:: AXI write responses, B (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -709,65 +704,65 @@ B is registered at the port and routed by BID to the side station of the lane, w
      - pins on M5, north
      - none
      - 1
-     - -23.2
-     - +109.8
-     - +172.7
-     - +41.3
+     - +12.1
+     - +92.9
+     - +188.6
+     - +34.3
    * - port register to side stations
      - each side station's B register, 3 registers (two valids, error), the valids selected by the 87 registers that
        count each lane's writes
      - M2 to M7
      - none
      - 1
-     - +135.2
-     - +110.4
-     - +378.3
-     - +50.7
+     - +153.1
+     - +113.1
+     - +383.4
+     - +52.5
    * - side station to lane 0
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +212.8
-     - +167.9
-     - +420.9
-     - +100.1
+     - +196.3
+     - +120.3
+     - +411.6
+     - +86.7
    * - side station to lane 1
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +126.5
-     - +217.8
-     - +368.5
-     - +129.7
+     - +170.3
+     - +151.1
+     - +372.1
+     - +100.9
    * - side station to lane 2
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +140.0
-     - +243.7
-     - +339.4
-     - +125.1
+     - +133.1
+     - +230.5
+     - +354.6
+     - +147.4
    * - side station to lane 3
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +96.1
-     - +230.1
-     - +296.4
-     - +138.8
+     - +157.7
+     - +196.1
+     - +309.1
+     - +133.4
    * - worst
      -
      -
      -
      - 3
-     - -23.2
-     - +109.8
-     - +172.7
-     - +41.3
+     - +12.1
+     - +92.9
+     - +188.6
+     - +34.3
 
 Demapper slot 0
 ~~~~~~~~~~~~~~~
@@ -775,7 +770,7 @@ Demapper slot 0
 Demapper lane 0 enters lane 0 on west slot 0 and reaches lane 0's own input station on its slot 0 in 2 cycles. It
 passes no other lane.
 
-.. list-table:: Demapper slot 0 (slack in ps, run r5, commit 87c4464)
+.. list-table:: Demapper slot 0 (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -793,28 +788,28 @@ passes no other lane.
      - pins on M4, west
      - none
      - 1
-     - -5.4
-     - +85.1
-     - +186.9
-     - +25.7
+     - +37.8
+     - +71.6
+     - +196.0
+     - +24.5
    * - west edge station to lane 0
      - lane 0's own input station, 290 registers
      - lane pins on M4, across the west channel
      - none
      - 1
-     - +77.9
-     - +128.4
-     - +243.8
-     - +77.7
+     - +74.5
+     - +152.3
+     - +227.5
+     - +84.8
    * - worst
      -
      -
      -
      - 2
-     - -5.4
-     - +85.1
-     - +186.9
-     - +25.7
+     - +37.8
+     - +71.6
+     - +196.0
+     - +24.5
 
 Demapper slot 1
 ~~~~~~~~~~~~~~~
@@ -822,7 +817,7 @@ Demapper slot 1
 Demapper lane 1 enters lane 0 on west slot 1 and reaches lane 1's own input station on its slot 0 in 3 cycles. It
 passes lane 0 as feedthrough.
 
-.. list-table:: Demapper slot 1 (slack in ps, run r5, commit 87c4464)
+.. list-table:: Demapper slot 1 (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -840,37 +835,37 @@ passes lane 0 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - -5.1
-     - +83.2
-     - +189.7
-     - +23.4
+     - +38.1
+     - +69.7
+     - +206.4
+     - +23.7
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +122.9
-     - +135.0
-     - +256.0
-     - +74.0
+     - +99.3
+     - +166.6
+     - +244.3
+     - +88.0
    * - lane 0 to lane 1
      - lane 1's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +88.9
-     - +178.6
-     - +358.2
-     - +93.0
+     - +86.8
+     - +183.1
+     - +357.8
+     - +94.7
    * - worst
      -
      -
      -
      - 3
-     - -5.1
-     - +83.2
-     - +189.7
-     - +23.4
+     - +38.1
+     - +69.7
+     - +206.4
+     - +23.7
 
 Demapper slot 2
 ~~~~~~~~~~~~~~~
@@ -878,7 +873,7 @@ Demapper slot 2
 Demapper lane 2 enters lane 0 on west slot 2 and reaches lane 2's own input station on its slot 0 in 4 cycles. It
 passes lanes 0 and 1 as feedthrough.
 
-.. list-table:: Demapper slot 2 (slack in ps, run r5, commit 87c4464)
+.. list-table:: Demapper slot 2 (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -896,46 +891,46 @@ passes lanes 0 and 1 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - -4.7
-     - +84.5
-     - +194.1
-     - +25.2
+     - +19.2
+     - +65.6
+     - +202.0
+     - +24.5
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +95.0
-     - +149.1
-     - +252.4
-     - +69.4
+     - +63.2
+     - +165.0
+     - +241.8
+     - +78.6
    * - lane 0 to lane 1
      - lane 1's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 1
      - 1
-     - +104.2
-     - +196.8
-     - +375.6
-     - +99.7
+     - +102.1
+     - +201.3
+     - +375.1
+     - +101.4
    * - lane 1 to lane 2
      - lane 2's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +82.2
-     - +185.7
-     - +363.7
-     - +87.5
+     - +80.0
+     - +190.8
+     - +359.2
+     - +93.8
    * - worst
      -
      -
      -
      - 4
-     - -4.7
-     - +84.5
-     - +194.1
-     - +25.2
+     - +19.2
+     - +65.6
+     - +202.0
+     - +24.5
 
 Demapper slot 3
 ~~~~~~~~~~~~~~~
@@ -943,7 +938,7 @@ Demapper slot 3
 Demapper lane 3 enters lane 0 on west slot 3 and reaches lane 3's own input station on its slot 0 in 5 cycles. It
 passes lanes 0 to 2 as feedthrough.
 
-.. list-table:: Demapper slot 3 (slack in ps, run r5, commit 87c4464)
+.. list-table:: Demapper slot 3 (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -961,55 +956,55 @@ passes lanes 0 to 2 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - -3.3
-     - +81.2
-     - +181.4
-     - +25.4
+     - +27.9
+     - +53.7
+     - +206.2
+     - +19.5
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +87.7
-     - +135.6
-     - +248.1
-     - +59.6
+     - +56.0
+     - +148.1
+     - +239.5
+     - +67.2
    * - lane 0 to lane 1
      - lane 1's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 1
      - 1
-     - +108.0
-     - +185.9
-     - +371.0
-     - +94.9
+     - +105.8
+     - +190.4
+     - +370.5
+     - +96.5
    * - lane 1 to lane 2
      - lane 2's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 2
      - 1
-     - +97.3
-     - +203.9
-     - +381.0
-     - +94.2
+     - +95.1
+     - +209.0
+     - +376.6
+     - +100.5
    * - lane 2 to lane 3
      - lane 3's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +95.1
-     - +197.2
-     - +365.4
-     - +101.0
+     - +96.7
+     - +198.7
+     - +366.6
+     - +102.2
    * - worst
      -
      -
      -
      - 5
-     - -3.3
-     - +81.2
-     - +181.4
-     - +25.4
+     - +27.9
+     - +53.7
+     - +206.2
+     - +19.5
 
 Decoder slot 0
 ~~~~~~~~~~~~~~
@@ -1018,7 +1013,7 @@ Decoder lane 0 leaves lane 0's own output station on east slot 3 and takes 4 mor
 pins, 5 cycles with the own output station. With the 2 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 1 to 3 as feedthrough.
 
-.. list-table:: Decoder slot 0 (slack in ps, run r5, commit 87c4464)
+.. list-table:: Decoder slot 0 (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -1035,57 +1030,57 @@ takes 8 cycles on every lane (Specification, Lane). It passes lanes 1 to 3 as fe
      - M4, straight across the channel
      - lane 1
      - 1
-     - +98.1
-     - +209.2
-     - +372.2
-     - +98.9
+     - +96.0
+     - +213.7
+     - +371.7
+     - +100.6
    * - lane 1 to lane 2
      - lane 2's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 2
      - 1
-     - +101.4
-     - +193.2
-     - +376.5
-     - +89.6
+     - +99.2
+     - +198.3
+     - +372.1
+     - +95.8
    * - lane 2 to lane 3
      - lane 3's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 3
      - 1
-     - +110.4
-     - +215.4
-     - +382.8
-     - +107.7
+     - +112.0
+     - +216.9
+     - +384.0
+     - +108.9
    * - lane 3 to east edge station
      - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
        ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - -1.5
-     - +48.4
-     - +135.8
-     - +28.1
+     - +29.0
+     - +32.1
+     - +149.2
+     - +22.8
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - -14.5
-     - +45.1
-     - +116.1
-     - +19.5
+     - +10.8
+     - +32.1
+     - +132.2
+     - +20.4
    * - worst
      -
      -
      -
      - 4
-     - -14.5
-     - +45.1
-     - +116.1
-     - +19.5
+     - +10.8
+     - +32.1
+     - +132.2
+     - +20.4
 
 Decoder slot 1
 ~~~~~~~~~~~~~~
@@ -1094,7 +1089,7 @@ Decoder lane 1 leaves lane 1's own output station on east slot 3 and takes 3 mor
 pins, 4 cycles with the own output station. With the 3 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 2 and 3 as feedthrough.
 
-.. list-table:: Decoder slot 1 (slack in ps, run r5, commit 87c4464)
+.. list-table:: Decoder slot 1 (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -1111,48 +1106,48 @@ takes 8 cycles on every lane (Specification, Lane). It passes lanes 2 and 3 as f
      - M4, straight across the channel
      - lane 2
      - 1
-     - +91.1
-     - +216.6
-     - +377.3
-     - +93.5
+     - +88.8
+     - +221.7
+     - +372.9
+     - +99.8
    * - lane 2 to lane 3
      - lane 3's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 3
      - 1
-     - +114.3
-     - +204.6
-     - +378.3
-     - +102.9
+     - +115.9
+     - +206.1
+     - +379.5
+     - +104.1
    * - lane 3 to east edge station
      - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
        ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - -1.9
-     - +45.4
-     - +135.9
-     - +23.0
+     - +15.1
+     - +40.0
+     - +141.6
+     - +24.5
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - -11.7
-     - +43.4
-     - +111.8
-     - +23.0
+     - +11.9
+     - +24.9
+     - +133.4
+     - +14.7
    * - worst
      -
      -
      -
      - 3
-     - -11.7
-     - +43.4
-     - +111.8
-     - +23.0
+     - +11.9
+     - +24.9
+     - +133.4
+     - +14.7
 
 Decoder slot 2
 ~~~~~~~~~~~~~~
@@ -1161,7 +1156,7 @@ Decoder lane 2 leaves lane 2's own output station on east slot 3 and takes 2 mor
 pins, 3 cycles with the own output station. With the 4 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lane 3 as feedthrough.
 
-.. list-table:: Decoder slot 2 (slack in ps, run r5, commit 87c4464)
+.. list-table:: Decoder slot 2 (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -1178,39 +1173,39 @@ takes 8 cycles on every lane (Specification, Lane). It passes lane 3 as feedthro
      - M4, straight across the channel
      - lane 3
      - 1
-     - +103.7
-     - +227.7
-     - +379.0
-     - +106.8
+     - +105.3
+     - +229.2
+     - +380.3
+     - +108.0
    * - lane 3 to east edge station
      - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
        ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - +0.2
-     - +50.2
-     - +136.0
-     - +24.0
+     - +17.7
+     - +44.3
+     - +142.1
+     - +25.1
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - -21.1
-     - +47.7
-     - +114.5
-     - +24.0
+     - +14.2
+     - +25.7
+     - +129.1
+     - +18.4
    * - worst
      -
      -
      -
      - 2
-     - -21.1
-     - +47.7
-     - +114.5
-     - +24.0
+     - +14.2
+     - +25.7
+     - +129.1
+     - +18.4
 
 Decoder slot 3
 ~~~~~~~~~~~~~~
@@ -1219,7 +1214,7 @@ Decoder lane 3 leaves lane 3's own output station on east slot 3 and takes 1 mor
 pins, 2 cycles with the own output station. With the 5 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes no other lane.
 
-.. list-table:: Decoder slot 3 (slack in ps, run r5, commit 87c4464)
+.. list-table:: Decoder slot 3 (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -1237,29 +1232,29 @@ takes 8 cycles on every lane (Specification, Lane). It passes no other lane.
      - lane pins on M4, across the east channel
      - none
      - 1
-     - -3.3
-     - +36.8
-     - +137.2
-     - +17.7
+     - +12.5
+     - +32.3
+     - +141.7
+     - +20.0
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - -21.4
-     - +36.8
-     - +115.1
-     - +17.7
+     - +10.2
+     - +23.8
+     - +124.3
+     - +14.9
    * - worst
      -
      -
      -
      - 1
-     - -21.4
-     - +36.8
-     - +115.1
-     - +17.7
+     - +10.2
+     - +23.8
+     - +124.3
+     - +14.9
 
 Page-manager ports
 ~~~~~~~~~~~~~~~~~~
@@ -1275,7 +1270,7 @@ to every lane for one cycle when an ACK enters its message queue, and the lane c
 bus reports of the flat-timing run hold no hop for the cancel, so its row gives the worst of the 52 endpoints
 whose names hold ``cancel`` at each corner in the same run's boundary report (``crossing.tsv`` of each session).
 
-.. list-table:: Page-manager ports (slack in ps, run r5, commit 87c4464)
+.. list-table:: Page-manager ports (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -1293,47 +1288,47 @@ whose names hold ``cancel`` at each corner in the same run's boundary report (``
      - pins on M5, lane south and page manager north, routed on M2 to M7
      - none
      - 1
-     - +88.9
-     - +145.4
-     - +317.3
-     - +70.7
+     - +90.3
+     - +142.7
+     - +322.4
+     - +71.5
    * - responses
      - the lane's response capture, 35 registers, loaded from the page manager's 35 response registers for the lane
      - the same
      - none
      - 1
-     - +143.7
-     - +122.4
-     - +406.8
-     - +45.5
+     - +144.9
+     - +128.1
+     - +401.9
+     - +51.7
    * - prepared descriptors
      - the lane's prepared-descriptor capture, 13 registers, and the page manager's ready register for the lane
      - the same
      - none
      - 1
-     - +148.3
-     - +137.4
-     - +397.7
-     - +50.1
+     - +146.6
+     - +142.9
+     - +400.5
+     - +56.2
    * - cancels
      - the lane's cancel capture, 13 registers (descriptor and valid), loaded from the page manager's 13 cancel
        registers for the lane
      - the same
      - none
      - 1
-     - +151.8
-     - +133.7
-     - +404.3
-     - +52.3
+     - +155.0
+     - +139.2
+     - +400.4
+     - +58.4
    * - worst
      -
      -
      -
      - 1 on each port
-     - +88.9
-     - +122.4
-     - +317.3
-     - +45.5
+     - +90.3
+     - +128.1
+     - +322.4
+     - +51.7
 
 ACK, NACK and PREPARE messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1341,7 +1336,7 @@ ACK, NACK and PREPARE messages
 A message passes the feedback station, which has a root clock gate of its own, and is captured by the page manager.
 Each ACK that enters the page manager's message queue also sends a cancel to the lanes (Page-manager ports).
 
-.. list-table:: ACK, NACK and PREPARE messages (slack in ps, run r5, commit 87c4464)
+.. list-table:: ACK, NACK and PREPARE messages (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1
 
    * - hop
@@ -1358,28 +1353,28 @@ Each ACK that enters the page manager's message queue also sends a cancel to the
      - pins on M5, south east corner
      - none
      - 1
-     - +14.5
-     - +41.4
-     - +169.8
-     - +24.8
+     - +29.4
+     - +23.5
+     - +173.9
+     - +16.8
    * - feedback station to page manager
      - the page manager's message capture, 19 registers
      - page manager pins on M5, south, east third
      - none
      - 1
-     - +179.1
-     - +146.9
-     - +422.8
-     - +50.1
+     - +178.0
+     - +163.2
+     - +421.7
+     - +59.1
    * - worst
      -
      -
      -
      - 2
-     - +14.5
-     - +41.4
-     - +169.8
-     - +24.8
+     - +29.4
+     - +23.5
+     - +173.9
+     - +16.8
 
 Idle power
 ----------
