@@ -139,4 +139,4 @@ c11,2026-12-23,87c4464+,hsb_top,slack_count,-2.8,-2.8,4.3,,,,eco database of run
 c12,2026-12-23,c0f8e27+,hsb_top,flat_timing,2.2,0.0,7.5,,,,"layouts of run r5 with the top's port budgets counted from the top's own registers (546.1 ps mean, against 574.0 over all registers): setup +2.2 ps, +17.0 ps across a boundary, hold +7.5 ps; 187 of 12086 boundary pairs outside the skew window at the slow corner, so the check still fails"
 m3,2026-12-23,b731dc8,hsb_top,mutants,,,,,,,"make mutants-hsb_top THREADS=2 with prepare_cancel in four rounds (1478 s): bench 15 of 15, mutants 28 of 30 and 18 of 20; 9 caught in test=prepare_cancel, 91 in test=rules; 7, 19, 106 and 109 survive"
 c13,2026-12-23,c08fc14-,hsb_top,eco,2.7,0.0,10.0,,0,7086.9,"first trial: last buffer on each partition clock pin chosen from a trim list, target offset 16 ps; pins within 4.3 ps of target after the tree; slack counted one corner a session +4.2/+10.0; flat timing +4.3/+10.0 with 1 boundary pair outside the window (reset leaf into lane 3, 53.0 ps against +20)"
-c13,2026-12-23,c08fc14,hsb_top,eco,0.7,0.0,10.0,,0,,"with the reset leaves as a late-register group at +30 ps (same layout as the release run rel1): slack counted one corner a session +2.3/+10.0; flat timing +2.4/+10.0, 0 boundary pairs outside the window at the slow corner and 1 at the fast corner (reset leaf into the page manager, -13.2 ps against +20); idle power 14.86% (34.917 against 234.947 mW) on the power bench of commit 1e6e986's predecessor; SLVT 23.8%"
+c13,2026-12-23,c08fc14,hsb_top,eco,0.7,0.0,10.0,,0,,"with the reset leaves as a late-register group at +30 ps (same layout as the release run rel1): slack counted one corner a session +2.3/+10.0; flat timing +2.4/+10.0, 0 boundary pairs outside the window at the slow corner and 1 at the fast corner (reset leaf into the page manager, -13.2 ps against +20); idle power 14.86% (34.917 against 234.947 mW) with the power bench built for run r5; SLVT 23.8%"
