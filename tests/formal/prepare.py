@@ -249,6 +249,14 @@ def share_start(netlist, report):
                      {"A": mutant, "B": original, "S": start, "Y": shared},
                      {"A": "input", "B": "input", "S": "input", "Y": "output"})
 
+    # the reset count is zero only in the first cycle, which the induction cannot know
+    nonzero = netlist.new_bits(1)
+    netlist.add_cell("$formal_counting", "$reduce_or", {"A_SIGNED": "0" * 32, "A_WIDTH": format(2, "032b"),
+                                                         "Y_WIDTH": format(1, "032b")},
+                     {"A": netlist.net("cycle"), "Y": nonzero}, {"A": "input", "Y": "output"})
+    netlist.add_cell("$formal_first_cycle", "$assume", {},
+                     {"A": netlist.add_gate("$or", nonzero, start), "EN": ["1"]}, {"A": "input", "EN": "input"})
+
     paired = set(original) | set(mutant)
     report.append(f"registers paired at the start: {len(original)} bits in each copy")
     report += [f"register without a partner: {name}"
