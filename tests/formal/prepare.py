@@ -76,7 +76,7 @@ def unit_ports(unit, files, out):
 
 
 def write_miter(unit, ports, includes, qualify, path):
-    inputs = [p for p in ports if p[1] == "input" and p[0] not in ("clk", "rst_n")]
+    inputs = [p for p in ports if p[1] == "input" and p[0] not in ("clk", "rst_n", "scan_en")]
     outputs = [p for p in ports if p[1] == "output"]
     pairs = [item.split("=") for item in qualify.split()]
     qualified = {re.match(r"\w+", data).group(0) for data, _ in pairs}
@@ -107,6 +107,8 @@ def write_miter(unit, ports, includes, qualify, path):
     lines.append("")
     for copy, module in (("original", unit), ("mutant", f"{unit}_mutant")):
         connections = [f"    .clk(clk)", f"    .rst_n(rst_n)"]
+        if any(p[0] == "scan_en" for p in ports):
+            connections.append("    .scan_en(1'b0)")
         connections += [f"    .{name}({name})" for name, _, _ in inputs]
         connections += [f"    .{name}({copy}_{name})" for name, _, _ in outputs]
         lines += [f"  {module} u_{copy} (", ",\n".join(connections), "  );", ""]
