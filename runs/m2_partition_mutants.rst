@@ -103,3 +103,85 @@ Mutant 92 (``hsb_pm_arbiter.sv:410``) takes ``state[TAIL_WAIT]`` as 0 in the sel
 state ``append`` follows the ``APPEND`` branch, gated by ``state[APPEND]``. The state is one-hot from reset on,
 since every value of ``state_next`` is ``state`` or a one-hot constant, so ``state[APPEND]`` is 0 there and
 ``append`` stays 0 as in the RTL.
+
+Formal comparison
+-----------------
+
+The three survivors were then compared with the RTL formally (``tests/formal``). ``prepare.py`` copies the mutated
+module, and every module above it up to the compared unit, under new names, and makes the change by an exact text
+substitution at the line that the draw names (``tests/formal/mutants.ini``). It stops if that line does not hold
+the expected text. A miter gives the unit and its mutated copy the same inputs and the same start state of every
+register, holds their reset low in the first two cycles and asserts that every output is equal from the third
+cycle on. A unit's ``scan_en`` is held at 0. The flow's equivalence checker compares a netlist with its RTL, which
+is a different question from sequential equivalence of two RTL copies, so the open formal tools are used here:
+Yosys with read_slang, SymbiYosys, abc (pdr and bmc3) and Yices (k-induction). Each target below rebuilds the copy
+and the miter under ``build/formal`` and exits non-zero on any failed assertion.
+
+The clock gate cell is modelled by its latch, and every register behind a gate becomes a register with an enable
+on the free clock. The SRAM macros are replaced by a model whose read word is free. Both copies read the same word
+when they access the same row in the same cycle, and their writes must be equal from the first cycle after the
+reset. The model therefore takes the macros to hold the same words in both copies when the reset ends, which holds
+here because both tables write every row after a reset before they take an operation. Where the induction needs
+them, lemmas are added to the miter. They are assertions on inner signals, proved together with the outputs, and
+every register not listed as one that may differ is proved equal in the two copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit (inputs, outputs)
+     - command
+     - result
+     - run time
+   * - 92
+     - ``hsb_pm_arbiter`` (21, 29)
+     - ``make -C tests/formal prove-92``
+     - equivalent, unbounded (abc pdr, no lemma)
+     - 7 s
+   * - 15
+     - ``pm_engine``, the sequencer and feedback queue (20, 40)
+     - ``make -C tests/formal induction-15 DEPTH=4``
+     - equivalent, unbounded (k-induction, depth 4)
+     - 33 s
+   * - 15
+     - ``hsb_page_manager`` (10, 14)
+     - ``make -C tests/formal induction-15-pm DEPTH=4``
+     - not settled: base case to depth 4 passes, the induction step did not end in 20 minutes
+     - stopped
+   * - 18
+     - ``hsb_page_manager`` (10, 14)
+     - ``make -C tests/formal induction-18 DEPTH=4``
+     - not settled: base case to depth 4 passes, the induction step did not end in 20 minutes
+     - stopped
+
+Mutant 92. The copy's line 410 sets ``append`` from the ``APPEND`` branch, which is what the select of the
+``TAIL_WAIT`` branch gives when ``state[TAIL_WAIT]`` is taken as 0. abc pdr proves the copy equivalent at every
+port of the arbiter without help. To check that the command does fail on a change that reaches a port, it was run
+once with ``NEW='append = state[TAIL_WAIT] & link_ready; if (link_ready) begin'`` on the command line. pdr then
+gives a trace in which ``append`` differs at step 6, and make exits with code 2 after 8 s.
+
+Mutant 15. The draw does not say which busy entry carries the change, so the copy changes entry 7 alone, as read
+above, with ``(j == 7 ? ~busy_insert : busy_insert)``. ``tests/formal/pm_engine.sv`` connects ``hsb_pm_arbiter``
+and ``hsb_feedback`` as ``hsb_page_manager`` does and leaves the tables, the free list and the captures out, so
+their signals are free inputs. Every output of both modules is compared, the signals between them included. The
+lemmas are that the sequencer's state is one-hot, that entry 7 of the mutant holds ``cmd_desc`` in ``ACQUIRE``
+while it is the lowest free entry, and that queue and busy entries are equal while they are valid. Every other
+register is proved equal. abc pdr on a miter without lemmas had not ended after 32 minutes and was stopped. On
+``hsb_page_manager`` itself the internal reset is registered, so the copies first run a cycle from their start
+state, and the queue, busy set and tables may then hold different values in entries and stages that are not in
+use. With lemmas for those as well (``page_manager_lemmas.svh``, as for mutant 18), the induction step did not end
+in 20 minutes.
+
+Mutant 18. The miter is the whole page manager. Its lemmas are that the two tables initialise in step, that
+``stat_ready`` is low only in the reset, the initialisation or the cycle after it (when every chip enable of the
+descriptor table is still high), and that the registers named in the reading above are equal whenever they are
+read. These are the stage data while their stage is valid, ``mem_row`` with a chip enable, ``mem_wdata`` with a
+write, the word read while the read stage is valid, ``prior_valid`` while an access is in the table,
+``offer_select`` with ``offer_valid``, and ``desc_busy``, ``desc_held`` and ``busy_full`` outside ``IDLE``. The
+feedback queue's count differs by the pending drops of ``drop_q``, which the mutant clears a cycle early. The
+internal reset is registered, so in the first cycle the copies run from their start state before the reset, and
+any register that loads there may differ after it. The base case holds to depth 4, but the induction step did not
+end in 20 minutes, in two runs made before ``scan_en`` was held at 0, so mutant 18 is not proved. A bound is of
+little help here, because the tables initialise for 256 cycles after the reset, and no request or message is taken
+before ``stat_ready``. abc bmc3 reached step 35 without a failure in 2.6 minutes (``make -C tests/formal bmc-18
+DEPTH=300``, then stopped), all of it within the initialisation.

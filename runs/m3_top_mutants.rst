@@ -179,3 +179,64 @@ with seeds 1, 2 and 3, first with ``round 3: STATUS.free_pages 4079 in the read 
 passes the eleven runs and every unit bench in 49 s. ``make mutants-hsb_top THREADS=2`` with the new bench took
 1478 s and gives bench 15 of 15 and mutants 28 of 30 and 18 of 20 for the top. It catches 9 in
 ``test=prepare_cancel`` with the message above and 91 in ``test=rules``, and 7, 19, 106 and 109 survive.
+
+Formal comparison
+-----------------
+
+Mutants 106 and 109 were compared with the RTL by the miters of ``tests/formal``, as run record m2 describes, with
+the SRAM macros replaced by the model described there. Mutants 7 and 19 change timing only and were not taken up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit (inputs, outputs)
+     - command
+     - result
+     - run time
+   * - 106
+     - ``lane_requests``, the lane's control and write-back (44, 32)
+     - ``make -C tests/formal bmc-106 DEPTH=12``
+     - a port differs at step 7 (abc bmc3): ``pm_op`` and ``pm_data`` while ``pm_valid`` is low
+     - 16 s
+   * - 106
+     - the same, ``pm_op`` and ``pm_data`` compared while ``pm_valid`` is high
+     - ``make -C tests/formal induction-106-valid DEPTH=4``
+     - equivalent, unbounded (k-induction, depth 4)
+     - 56 s
+   * - 109
+     - ``hsb_lane`` (25, 19)
+     - ``make -C tests/formal trace-109 DEPTH=3``
+     - a port differs at step 2 (Yices), the first compared cycle: ``axi_w_last`` while ``axi_w_valid`` is low
+     - 54 s
+   * - 109
+     - the same, data outputs compared while their valid is high
+     - ``make -C tests/formal trace-109-valid DEPTH=8``
+     - no output differs to step 3, where the mutant writes a macro that the RTL does not, which the model cannot
+       follow
+     - 53 s
+
+Mutant 106. ``tests/formal/lane_requests.sv`` connects ``hsb_lane_control`` and ``hsb_writeback`` as ``hsb_lane``
+does. The 16 signals between them go nowhere else in the lane, so they are inner signals of the unit, and the rest
+of the lane is left out as free inputs. The page manager is assumed to answer each request once, after it has been
+taken (``lane_requests_environment.svh``). With the mutant the control still sees the write-back's request while
+the request is in flight, so it grants it and drives its ``pm_op`` and ``pm_data`` where the RTL drives another
+requester's or none. ``pm_valid`` is low in those cycles, as the reading above says. The request station's data
+registers load whenever its output register is free, however, not only with ``pm_valid``, so these values reach
+``pm_req_op`` and ``pm_req_data`` at the lane's port while ``pm_req_valid`` is low. The page manager loads a
+request only with its handshake. With ``pm_op`` and ``pm_data`` compared only while ``pm_valid`` is high, the
+mutant is proved equivalent, with the lemmas that the assumed open request matches ``in_flight_q`` and that
+``request_sent_q`` is set only while the control holds the write-back's request in flight. Every register is
+proved equal in the two copies.
+
+Mutant 109. The first compared cycle already differs. In the start state of the trace the lane is idle, so the
+mutant's datapath clock stays off through the reset and the write-back keeps its start values where the RTL resets
+them. The write-back's ``half_q`` keeps its start value 1 where the RTL clears it, so ``axi_w_last`` differs at
+step 2 while ``axi_w_valid`` is low. A real power-up state can be idle in the same way, so from reset the mutant
+is not equivalent at the lane's ports in the strict sense. With data outputs compared only while their valid is
+high, the bound stops at step 3. The reset has then ended, the mutant's gate opens with ``reset_n``, and row 1 of
+the header buffer is written with the chip enable and write enable kept from the start state, which the RTL had
+cleared. The macro model cannot follow a write that only one copy makes, so whether a difference then reaches a
+port under its valid is left open. A longer bound would need the macros' contents, which was not run. An earlier
+run with ``scan_en`` free stopped at the same step for another reason, the gate cell's test pin opening the
+mutant's datapath clock in the reset, which is why the miters now hold ``scan_en`` at 0.

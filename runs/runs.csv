@@ -140,3 +140,5 @@ c12,2026-12-23,c0f8e27+,hsb_top,flat_timing,2.2,0.0,7.5,,,,"layouts of run r5 wi
 m3,2026-12-23,b731dc8,hsb_top,mutants,,,,,,,"make mutants-hsb_top THREADS=2 with prepare_cancel in four rounds (1478 s): bench 15 of 15, mutants 28 of 30 and 18 of 20; 9 caught in test=prepare_cancel, 91 in test=rules; 7, 19, 106 and 109 survive"
 c13,2026-12-23,c08fc14-,hsb_top,eco,2.7,0.0,10.0,,0,7086.9,"first trial: last buffer on each partition clock pin chosen from a trim list, target offset 16 ps; pins within 4.3 ps of target after the tree; slack counted one corner a session +4.2/+10.0; flat timing +4.3/+10.0 with 1 boundary pair outside the window (reset leaf into lane 3, 53.0 ps against +20)"
 c13,2026-12-23,c08fc14,hsb_top,eco,0.7,0.0,10.0,,0,,"with the reset leaves as a late-register group at +30 ps (same layout as the release run rel1): slack counted one corner a session +2.3/+10.0; flat timing +2.4/+10.0, 0 boundary pairs outside the window at the slow corner and 1 at the fast corner (reset leaf into the page manager, -13.2 ps against +20); idle power 14.86% (34.917 against 234.947 mW) with the power bench built for run r5; SLVT 23.8%"
+m2,2026-12-23,d18468a,hsb_page_manager,formal,,,,,,,"92 equivalent at hsb_pm_arbiter (abc pdr, 7 s); 15 equivalent at pm_engine (k-induction depth 4, 33 s); 15 and 18 on hsb_page_manager not settled (base case depth 4 passes, induction step over 20 min)"
+m3,2026-12-23,d18468a,hsb_lane,formal,,,,,,,"106: pm_op and pm_data differ while pm_valid is low (step 7), equivalent with them compared under pm_valid (k-induction depth 4, 56 s); 109: axi_w_last differs at step 2 while axi_w_valid is low, bound under valids stops at step 3 on a macro write"
