@@ -1384,7 +1384,7 @@ cycles, waits for ``STATUS.ready`` once the tables are initialised, and writes `
 ``enable`` set. The power bench then holds ``demap_valid`` and ``feedback_valid`` low, and the idle window starts
 200 cycles after all four lanes' ``demap_ready`` are high. It lasts 2,000 cycles of ``clk`` at 678 ps, with
 ``hclk`` running at 2.0 ns. The full-load window is 8,000 cycles of the same run after every lane has taken its
-first beat and 200 more cycles. In run r5 no transfer took place at any port in the idle window (cycles 950 to
+first beat and 200 more cycles. In the release run, as in run r5, no transfer took place at any port in the idle window (cycles 950 to
 2,950), and in the full-load window (cycles 1,089 to 9,089) every lane took and delivered 8,000 beats, with 22,795
 AXI transfers and 28 messages.
 
@@ -1399,44 +1399,44 @@ and propagated clocks, at the typical corner. The activity of every register, in
 the simulation (60,629 registers, 1,250 inputs and 5,000 SRAM outputs, all annotated, and 56 enables of the RTL's
 clock gates). The limit is on standard-cell power, which leaves out the SRAM macros.
 
-.. list-table:: Power at the typical corner, run r5 (commit 87c4464), against run r4 (commit 9f8b815)
+.. list-table:: Power at the typical corner, release run rel1 (commit c08fc14), against run r5 (commit 87c4464)
    :header-rows: 1
 
    * - group
+     - idle, rel1 (mW)
+     - full load, rel1 (mW)
      - idle, r5 (mW)
      - full load, r5 (mW)
-     - idle, r4 (mW)
-     - full load, r4 (mW)
    * - sequential
+     - 12.587
+     - 74.457
      - 12.527
      - 73.779
-     - 14.675
-     - 74.273
    * - combinational
+     - 0.667
+     - 89.563
      - 0.572
      - 87.650
-     - 0.642
-     - 87.436
    * - clock tree
+     - 21.664
+     - 70.968
      - 21.630
      - 70.882
-     - 21.705
-     - 69.655
    * - standard cells
+     - 34.917
+     - 234.947
      - 34.727
      - 232.272
-     - 37.021
-     - 231.325
    * - SRAM macros, not counted
      - 5.156
      - 139.250
      - 5.156
      - 139.250
 
-In run r5 idle standard-cell power is 14.95% of full load, within the specification's limit of 15% by 0.05 points
-(0.11 mW), and the check passes. The root gates of the write output register and of the decoder edge stations took
-2.148 mW off the sequential power at idle against run r4; the clock tree still draws 62.3% of the idle
-standard-cell power. How that share divides between the top's tree and the partitions' trees was not measured.
+In the release run idle standard-cell power is 14.86% of full load, within the specification's limit of 15% by 0.14
+points (0.32 mW), and the check passes. Against run r5 the top's layout of commit c08fc14 holds 1,888 more cells, and draws
+0.190 mW more at idle and 2.675 mW more at full load, 1.913 mW of it combinational. The clock tree draws 62.0%
+of the idle standard-cell power. How that share divides between the top's tree and the partitions' trees was not measured.
 
 Power grid
 ----------
