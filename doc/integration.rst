@@ -1539,8 +1539,8 @@ keep their bounds of one period. Scan data enters at ``scan_in`` and leaves at `
 slot ports keep their 40 ps hold in shift mode too. No chain ends on a synchronizer's first stage. Synthesis leaves
 the test pins of its clock gates on a tie, and the scan stage joins them to ``scan_en`` (Floorplan, Scan). The
 project's scan check shifts every chain of a placed level in simulation (``make check-scan-LEVEL``). Flat timing of
-run r5 met shift-mode setup at the slow corner by 7,454.2 ps and hold at the fast corner by 10.1 ps. Its slow-corner
-session in shift mode still fails, on the same 187 register pairs outside the boundary skew window as in the
+the release run rel1 meets shift-mode setup at the slow corner by 7,458.1 ps and hold at the fast corner by 10.0 ps.
+Its fast-corner session in shift mode fails on the same register pair outside the boundary skew window as in the
 functional mode (Clocks).
 
 Open items
