@@ -1562,36 +1562,24 @@ their names there.
        answer to the previous page-manager request; a claim protocol that removes the wait is model-checked
        (model/murphi/short_blocks.m) and not yet in the specification or RTL.
    * - ``flat_timing``
-     - ``make check-flat-timing`` on the routed and extracted layout of commit 87c4464 (run r5): setup -30.8 ps in func at
-       the slow corner on 915 ends, every one on a path from an input pin of the top (axi_rdata into the R port
-       register the worst), with the input delays counted from the register nearest the mean of all 60,583 registers,
-       27.9 ps later than the mean of the top's own registers that the budgets are defined against; across a boundary
-       -3.3 ps (decoder_ready through the east edge station into lane 3's slot stations); hold +10.1 ps in both modes;
-       187 of 12,086 boundary register pairs outside the 30 ps window at the slow corner in both modes, none at the
-       fast corner, from the partitions' clock pins landing 5 to 14 ps past their target and the routed tree (run r6
-       tried moving the top's boundary registers and was not kept).
-   * - ``slack_hsb_lane``
-     - The lane's eco stage misses setup by 1.3 ps on six input-port ends (slot_in_data into the own-slot station,
-       axi_w_data into the w station), with its port budgets counted from the latest register near the mean, as sign-
-       off may take it (runs c8 and r4); two passes of the routed repair left the same figure; hold +0.3 ps.
-   * - ``slack_hsb_top``
-     - The top's eco stage misses setup by 4.2 ps on one end (the demap_ready[3] output, run r5), with its port budgets
-       counted from the latest register near the mean, stricter than sign-off, whose whole run of the same layout reads
-       +1.5 ps (commit 87c4464); hold +3.0 ps; make check-slack-hsb_top judges the eco stage's figure.
+     - Make check-flat-timing in the release run rel1 (commit c08fc14), with every level routed and extracted and the
+       top's port budgets counted from its own registers: setup +2.4 ps at the slow corner and hold +10.0 ps at the fast
+       corner in both modes, every boundary register pair inside the 30 ps skew window at the slow corner, and one
+       outside it at the fast corner in both modes, the reset synchronizer's leaf into the page manager's reset register
+       at -13.2 ps against +20 ps (3.2 ps outside the window, 119.6 ps of hold); the leaves' clock offset of 30 ps is
+       set at the slow corner, where the partitions sit 19.0 ps after the top's mean, and overshoots at the fast corner,
+       where they sit 7.4 ps after it (run record c13); run r5 had 187 pairs outside the window.
    * - ``mutant_survivors``
-     - The mutants runs of commits 7bc6c26 (page manager) and 9f325c9 (lane) leave three page-manager survivors, 15
-       (busy_insert inverted in busy entry 7's enable), 18 (stat_ready inverted in table_enable) and 92
-       (state[TAIL_WAIT] stuck at 0 in the select of append), which change no port and which the sign-off's proof
-       leaves undecided (run record m2); of the caught ones, lane 24 and 30 and page manager 12 and 93 are caught by
-       the partition benches alone, so at a release the testbench alone reads 86.7% over all modules in both runs; the
-       lane's run predates commit 9592ba8, whose testbench also catches lane 25; the top's whole sign-off leaves 7, 9
-       and 19 over all modules and 91, 106 and 109 in control: 9 (a cancelled entry drained with its burst still out)
-       is caught by the testbench run prepare_cancel (the ACK while a prefetch burst is out, commit fd72334) and 91 (a
-       refused read taken as a second fetch) by the run rules (walked retransmissions at full rate, commit 241313a),
-       each shown on a copy of the RTL; 106 changes no port, 7 and 19 only move an event by a cycle to an outcome that
-       the RTL gives under timings that the specification leaves free, and 109 (the datapath gate held open out of
-       reset and shut through the reset of an idle lane) showed no port difference in any run tried, without a proof
-       over every register (run record m3); the mutants item of a continuous-integration dry run of commit f51f16c,
-       which holds these tests, catches 91 but still lists 9 as a survivor (top 27 of 30 and 18 of 20; lane 30 of 30
-       and 20 of 20; page manager 28 of 30 and 19 of 20), so the hand-made copy of mutant 9 differs from the draw in a
-       way not yet found.
+     - Three page-manager survivors, 15 (busy_insert inverted in busy entry 7's enable), 18 (stat_ready inverted in
+       table_enable) and 92 (state[TAIL_WAIT] stuck at 0 in the select of append), in the whole sign-off of the release
+       run rel1 (28 of 30 and 19 of 20; lane 30 of 30 and 20 of 20): 92 is proved equivalent to the RTL at the ports of
+       hsb_pm_arbiter and 15 at those of the sequencer and feedback queue as the page manager connects them (make -C
+       tests/formal, run record m2), and 18 is not settled; at a release the page manager's testbench alone reads 86.7%
+       over all modules; the top's mutants item with the four-round prepare_cancel case (make mutants-hsb_top, run
+       record m3) reads 28 of 30 and 18 of 20 and leaves 7, 19, 106 and 109: 7 and 19 only move an event by a cycle to
+       an outcome that the RTL gives under timings that the specification leaves free; 106 changes pm_req_op and
+       pm_req_data of lane 0 only while pm_req_valid is low and is proved equivalent with them read under the valid; 109
+       (the datapath gate held open out of reset and shut through the reset of an idle lane) changes axi_w_last of lane
+       3 while axi_w_valid is low from an idle start state, and with data read under their valids showed no difference
+       through the bound of 3 cycles that the SRAM model allows.
+
