@@ -293,13 +293,13 @@ top's wire between two partitions at 387 ps on both sides.
      - 10, and 5,980 in shift mode
      - 0
 
-The top's whole sign-off of run r5 (commit 87c4464) meets setup by 1.5 ps and hold by 6.5 ps with these budgets;
-run r4 missed setup by 16.7 ps on the write output register, which now sits behind root gates. Counted as described
-above, the top's eco stage of run r5 misses setup by 4.2 ps on one end (``demap_ready[3]``). Flat timing counts the
-top's budgets from the same register as the top's sign-off (Buses).
-
-The lane's eco stage of runs r4 and r5 misses setup by 1.3 ps on six input-port ends with these budgets (``slot_in_data``
-into the own-slot station, ``axi_w_data`` into the W station). Sign-off read the same database at +1.7 ps.
+The top's whole sign-off in the release run rel1 (commit c08fc14), which failed only its record item (Open items), meets setup by 2.4 ps and hold by
+8.8 ps with these budgets. The slack check, which reads the eco database one corner a session with the
+constraints' own reference register, reads +2.3 ps and +10.0 ps, and the eco stage's repairs, which count from the
+stricter register, +0.7 ps and +10.0 ps. Flat timing counts the top's budgets from the same register as the top's
+sign-off (Buses). The lane's slack check reads +0.6 ps and +1.6 ps, and its repairs' count -1.3 ps and +0.3 ps
+(``slot_in_data`` into the own-slot station and ``axi_w_data`` into the W station), where its sign-off reads
++1.7 ps and +6.0 ps (run record c11).
 
 Pins
 ----
@@ -1493,16 +1493,15 @@ abstract gives each of its M6 supply straps as abutting pieces 4.32 um long, so 
 its current in along the strap (Floorplan, Power grid).
 
 The rail budget of 3% is shared between the top and the partitions. The top takes 2% from its M9 pins, and each
-partition 1% from its M6 pins. The top's whole sign-off of run r5 (commit 87c4464) reads a static drop of 0.88%
-(6.2 mV) on ``VDD`` and 0.83% (5.8 mV) on ``VSS``, with each partition drawing the power of its own run (79.0 mW a
-lane, 52.5 mW for the page manager); run r4, with M8 at 21.6 um and every partition's strap as one pin shape, read
-5.82%. The partitions' own sign-offs read 0.40% (lane) and 0.14% (page manager). That run feeds each supply along
-the whole length of its M9 straps. A second run of the drop item alone (``signoff run signoff/hsb_top.toml --only
-ir``, same commit and layout, 31 minutes) feeds each supply at the planned bumps instead, each bump taken as a 16 um
-pad on its strap with five feed points 4 um apart (``signoff/hsb_top.sources.toml``, written by
-``scripts/bump_sources.py`` from the bump list), and reads 1.04% (7.3 mV) on ``VDD`` and 0.96% (6.8 mV) on ``VSS``,
-within the 2%. The pad size is an assumption of this project, since the chip's bump pad is not given; a single
-feed point a bump would read more. The chip's own drop up to the bumps is not in either figure.
+partition 1% from its M6 pins. The top's configuration feeds each supply at the planned bumps, each bump taken as a
+16 um pad on its strap with five feed points 4 um apart (``signoff/hsb_top.sources.toml``, written by
+``scripts/bump_sources.py`` from the bump list), with each partition drawing the power of its own run (79.0 mW a
+lane, 52.5 mW for the page manager). The top's whole sign-off in the release run reads a static drop of
+1.04% on ``VDD`` and 0.97% on ``VSS``, within the 2%, and the partitions' own sign-offs read 0.40% (lane)
+and 0.14% (page manager). Run r5, with the same grid fed along the whole length of the M9 straps, read 0.88%, and
+run r4, with M8 at 21.6 um and every partition's strap as one pin shape, 5.82%. The pad size is an assumption of
+this project, since the chip's bump pad is not given; a single feed point a bump would read more. The chip's own
+drop up to the bumps is not in these figures.
 
 Scan
 ----
@@ -1582,4 +1581,10 @@ their names there.
        (the datapath gate held open out of reset and shut through the reset of an idle lane) changes axi_w_last of lane
        3 while axi_w_valid is low from an idle start state, and with data read under their valids showed no difference
        through the bound of 3 cycles that the SRAM model allows.
+   * - ``signoff_hsb_top``
+     - The top's whole sign-off in the release run rel1 (commit c08fc14) passes 28 items (setup +2.4 ps, hold +8.8 ps,
+       drop 1.04% at the planned bumps, levels, drc, lvs, mutants 28 of 30 and 18 of 20) and fails its record item:
+       cell_area_um2 7331.7 against 7080.4 recorded at run r5, over the 2%, since the top's clock change added 1,888
+       cells and the figures were not recorded again before the run (run record rel1); the next whole run of the top
+       must be made with --record and runs/signoff.csv committed.
 

@@ -142,3 +142,10 @@ c13,2026-12-23,c08fc14-,hsb_top,eco,2.7,0.0,10.0,,0,7086.9,"first trial: last bu
 c13,2026-12-23,c08fc14,hsb_top,eco,0.7,0.0,10.0,,0,,"with the reset leaves as a late-register group at +30 ps (same layout as the release run rel1): slack counted one corner a session +2.3/+10.0; flat timing +2.4/+10.0, 0 boundary pairs outside the window at the slow corner and 1 at the fast corner (reset leaf into the page manager, -13.2 ps against +20); idle power 14.86% (34.917 against 234.947 mW) with the power bench built for run r5; SLVT 23.8%"
 m2,2026-12-23,d18468a,hsb_page_manager,formal,,,,,,,"92 equivalent at hsb_pm_arbiter (abc pdr, 7 s); 15 equivalent at pm_engine (k-induction depth 4, 33 s); 15 and 18 on hsb_page_manager not settled (base case depth 4 passes, induction step over 20 min)"
 m3,2026-12-23,d18468a,hsb_lane,formal,,,,,,,"106: pm_op and pm_data differ while pm_valid is low (step 7), equivalent with them compared under pm_valid (k-induction depth 4, 56 s); 109: axi_w_last differs at step 2 while axi_w_valid is low, bound under valids stops at step 3 on a macro write"
+rel1,2026-12-23,c08fc14,hsb_lane,signoff,1.7,,6.0,,0,8019.7,"release run (make signoff from a clean checkout, empty build folder): whole sign-off SIGNOFF PASS in 80 minutes beside the page manager; IR 0.40%; mutants 30 of 30 and 20 of 20"
+rel1,2026-12-23,c08fc14,hsb_page_manager,signoff,11.9,,6.5,,0,1469.7,"release run: whole sign-off SIGNOFF PASS in 25 minutes; IR 0.14%; mutants 28 of 30 and 19 of 20 (survivors 15, 18, 92)"
+rel1,2026-12-23,c08fc14,hsb_top,signoff,2.4,,8.8,,0,,"release run: whole sign-off SIGNOFF FAIL in 121 minutes after the partitions; IR 1.04% at the 210 planned bumps; levels on the partitions' runs of the same commit; mutants 28 and 18 (survivors 7, 19, 106, 109)"
+rel1,2026-12-23,c08fc14,hsb_top,flat_timing,2.4,0.0,10.0,,,,"release run: setup +2.4 ps (slow), hold +10.0 ps (fast) in func and shift; 0 boundary pairs outside the skew window at the slow corner, 1 at the fast corner (reset leaf into the page manager, -13.2 ps against +20)"
+rel1,2026-12-23,c08fc14,hsb_top,idle_power,,,,,,,"release run: 14.86% idle against full load in the standard cells (34.917 against 234.947 mW); limit 15%; passes"
+rel1,2026-12-23,c08fc14,all,release,,,,,,,"make -j3 THREADS=4 SIGNOFF_TOP_THREADS=8 signoff from a clean checkout with an empty build folder: 229 minutes (layout 28); lane and page manager SIGNOFF PASS, top SIGNOFF FAIL on the record item alone (cell_area_um2 7331.7 against 7080.4 recorded at run r5, over the 2%); own checks pass but flat timing; make handoff 27 views in 110 s"
+ci,2026-12-23,e6ad2fe,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 29 passed and 0 failed; listed miss latency_short_blocks; 32.4 minutes
