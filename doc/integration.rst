@@ -8,7 +8,7 @@ the registers and the reset synchronizers. Every port of the block is defined in
 partitions' ports in the Specification (Partition ports).
 
 The figures below come from the release run rel1, ``make signoff`` from a clean checkout of commit c08fc14 with an
-empty build folder (release 1.0), or from run c13, a trial that built the same top layout. Each table or paragraph
+empty build folder, or from run c13, a trial that built the same top layout. Each table or paragraph
 names the run that its figures come from, and the figures that were not taken again name their older run.
 
 Hand-off views
