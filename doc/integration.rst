@@ -1585,6 +1585,8 @@ their names there.
      - The top's whole sign-off in the release run rel1 (commit c08fc14) passes 28 items (setup +2.4 ps, hold +8.8 ps,
        drop 1.04% at the planned bumps, levels, drc, lvs, mutants 28 of 30 and 18 of 20) and fails its record item:
        cell_area_um2 7331.7 against 7080.4 recorded at run r5, over the 2%, since the top's clock change added 1,888
-       cells and the figures were not recorded again before the run (run record rel1); the next whole run of the top
-       must be made with --record and runs/signoff.csv committed.
+       cells and the figures were not recorded again before the run (run record rel1); the top's placement figures were
+       then recorded again on that layout (signoff run signoff/hsb_top.toml --only placement --record, cell_area_um2
+       7331.7 in runs/signoff.csv), and the other recorded figures of the top still come from run r5, so the next whole
+       run of the top should be made with --record.
 

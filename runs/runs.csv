@@ -149,3 +149,4 @@ rel1,2026-12-23,c08fc14,hsb_top,flat_timing,2.4,0.0,10.0,,,,"release run: setup 
 rel1,2026-12-23,c08fc14,hsb_top,idle_power,,,,,,,"release run: 14.86% idle against full load in the standard cells (34.917 against 234.947 mW); limit 15%; passes"
 rel1,2026-12-23,c08fc14,all,release,,,,,,,"make -j3 THREADS=4 SIGNOFF_TOP_THREADS=8 signoff from a clean checkout with an empty build folder: 229 minutes (layout 28); lane and page manager SIGNOFF PASS, top SIGNOFF FAIL on the record item alone (cell_area_um2 7331.7 against 7080.4 recorded at run r5, over the 2%); own checks pass but flat timing; make handoff 27 views in 110 s"
 ci,2026-12-23,e6ad2fe,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 29 passed and 0 failed; listed miss latency_short_blocks; 32.4 minutes
+rel1,2026-12-23,c08fc14,hsb_top,record,,,,,,7331.7,"signoff run signoff/hsb_top.toml --only placement --record on the release layout: cell_area_um2 7331.7, die and core area unchanged, written to runs/signoff.csv"
