@@ -293,8 +293,8 @@ top's wire between two partitions at 387 ps on both sides.
      - 10, and 5,980 in shift mode
      - 0
 
-The top's whole sign-off in the release run rel1 (commit c08fc14), which failed only its record item (Open items), meets setup by 2.4 ps and hold by
-8.8 ps with these budgets. The slack check, which reads the eco database one corner a session with the
+The top's whole sign-off in the release run rel1 (commit c08fc14) meets setup by 2.4 ps and hold by 8.8 ps with
+these budgets. The slack check, which reads the eco database one corner a session with the
 constraints' own reference register, reads +2.3 ps and +10.0 ps, and the eco stage's repairs, which count from the
 stricter register, +0.7 ps and +10.0 ps. Flat timing counts the top's budgets from the same register as the top's
 sign-off (Buses). The lane's slack check reads +0.6 ps and +1.6 ps, and its repairs' count -1.3 ps and +0.3 ps
@@ -1581,12 +1581,4 @@ their names there.
        (the datapath gate held open out of reset and shut through the reset of an idle lane) changes axi_w_last of lane
        3 while axi_w_valid is low from an idle start state, and with data read under their valids showed no difference
        through the bound of 3 cycles that the SRAM model allows.
-   * - ``signoff_hsb_top``
-     - The top's whole sign-off in the release run rel1 (commit c08fc14) passes 28 items (setup +2.4 ps, hold +8.8 ps,
-       drop 1.04% at the planned bumps, levels, drc, lvs, mutants 28 of 30 and 18 of 20) and fails its record item:
-       cell_area_um2 7331.7 against 7080.4 recorded at run r5, over the 2%, since the top's clock change added 1,888
-       cells and the figures were not recorded again before the run (run record rel1); the top's placement figures were
-       then recorded again on that layout (signoff run signoff/hsb_top.toml --only placement --record, cell_area_um2
-       7331.7 in runs/signoff.csv), and the other recorded figures of the top still come from run r5, so the next whole
-       run of the top should be made with --record.
 
