@@ -43,6 +43,10 @@ VIEW_SOURCE_hsb_page_manager ?= eco
   $(addprefix eco-,$(LAYOUT_LEVELS))
 layout-force:
 
+# LAYOUT_REUSE=1 takes the stages as they stand, judged by date alone, so that checks can run side by side once a
+# layout is complete without rewriting its stamps
+layout_force := $(if $(LAYOUT_REUSE),,layout-force)
+
 # A stamp holds the hash of a stage's inputs and settings and is rewritten only when that hash
 # changes, so a stage reruns when what it reads has changed, whatever the files' dates say.
 define layout_stamp
@@ -54,7 +58,7 @@ endef
 # the outline is fixed at the RTL freeze; the derivation from the lane's and the page manager's netlists
 # that wrote it can still be run into the build folder for comparison
 LAYOUT_OUTLINE ?= $(LAYOUT_FLOW)/outline_frozen.tcl
-$(LAYOUT_DIR)/outline/outline.stamp: $(NETLIST_hsb_lane) $(NETLIST_hsb_page_manager) $(LAYOUT_FLOW)/outline.tcl layout-force
+$(LAYOUT_DIR)/outline/outline.stamp: $(NETLIST_hsb_lane) $(NETLIST_hsb_page_manager) $(LAYOUT_FLOW)/outline.tcl $(layout_force)
 	$(call layout_stamp,$(filter-out layout-force,$^))
 $(LAYOUT_DIR)/outline/outline.tcl: $(LAYOUT_DIR)/outline/outline.stamp
 	tclsh $(LAYOUT_FLOW)/outline.tcl $(NETLIST_hsb_lane) $(NETLIST_hsb_page_manager) $@ | tee $(LAYOUT_DIR)/outline/outline.log
@@ -81,7 +85,7 @@ $(LAYOUT_DIR)/$(1)/$(2).stamp: $(layout_common) $(layout_stage_scripts.$(2)) $(L
     $(if $(layout_previous.$(2)),$(LAYOUT_DIR)/$(1)/$(layout_previous.$(2)).odb,$(NETLIST_$(1)) $(LAYOUT_FLOW)/$(1)/floorplan.tcl \
     $(if $(filter hsb_top,$(1)),$(PARTITION_LEFS))) \
     $(if $(filter hsb_top,$(1)),$(PARTITION_VIEWS)) \
-    $(wildcard $(SDC_$(1))) layout-force
+    $(wildcard $(SDC_$(1))) $(layout_force)
 	$$(call layout_stamp,$$(filter-out layout-force,$$^),$(call layout_env,$(1)))
 $(LAYOUT_DIR)/$(1)/$(2).odb: $(LAYOUT_DIR)/$(1)/$(2).stamp
 	env $(call layout_env,$(1)) $(PNR) -exit $(LAYOUT_FLOW)/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(2).log 2>&1 \
@@ -95,7 +99,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call 
 define layout_view_rules
 $(LAYOUT_DIR)/$(1)/views.stamp: $(layout_common) $(LAYOUT_FLOW)/views.tcl $(LAYOUT_FLOW)/$(1)/settings.tcl \
     $(LAYOUT_DIR)/$(1)/$(VIEW_SOURCE_$(1)).odb $(if $(filter route eco,$(VIEW_SOURCE_$(1))),$(LAYOUT_DIR)/$(1)/$(VIEW_SOURCE_$(1)).spef) \
-    $(wildcard $(SDC_$(1))) layout-force
+    $(wildcard $(SDC_$(1))) $(layout_force)
 	$$(call layout_stamp,$$(filter-out layout-force,$$^),$(call layout_env,$(1)) VIEW_SOURCE=$(VIEW_SOURCE_$(1)))
 $(LAYOUT_DIR)/$(1)/$(1).lef $(call partition_libs,$(1)) $(call partition_latency,$(1)) &: $(LAYOUT_DIR)/$(1)/views.stamp
 	for view in lef $(LAYOUT_CORNERS); do \
@@ -143,7 +147,7 @@ GDS_ALLOW_EMPTY ?= fakeram.*
 
 define layout_gds_rules
 $(LAYOUT_DIR)/$(1)/gds.stamp: $(LAYOUT_FLOW)/merge_gds.py $(LAYOUT_DIR)/$(1)/final.def \
-    $(if $(filter hsb_top,$(1)),$(PARTITION_LEFS) $(PARTITION_GDS)) layout-force
+    $(if $(filter hsb_top,$(1)),$(PARTITION_LEFS) $(PARTITION_GDS)) $(layout_force)
 	$$(call layout_stamp,$$(filter-out layout-force,$$^),$(GDS_ALLOW_EMPTY))
 $(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/gds.stamp
 	$(PYTHON_EXE) $(LAYOUT_FLOW)/merge_gds.py --def $(LAYOUT_DIR)/$(1)/final.def --top $(1) \

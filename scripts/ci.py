@@ -20,7 +20,8 @@ def steps(threads):
         ("synthesis", make + ["-j", "2", "synth-hsb_lane", "synth-hsb_page_manager"], [], 2, "layout"),
         ("layout_partitions", make + ["-j", "2", "views-hsb_lane", "views-hsb_page_manager"], ["synthesis"],
          2 * int(threads), "layout"),
-        ("layout_top", make + ["eco-hsb_top"], ["layout_partitions"], int(threads), "layout"),
+        ("placement_top", make + ["place-hsb_top"], ["layout_partitions"], int(threads), "layout"),
+        ("layout_top", make + ["eco-hsb_top"], ["placement_top"], int(threads), "layout"),
     ]
     for level in LEVELS:
         table.append((f"mutants_{level}", ["make", "THREADS=2", f"mutants-{level}"], [], 2, None))
@@ -36,16 +37,19 @@ def steps(threads):
         after = ["layout_partitions"] if level in PARTITIONS else ["layout_top"]
         table.append((f"equivalence_{level}", make + [f"equiv-{level}", f"NETLIST=build/{level}/final.v"],
                       after, int(threads), None))
+        after = ["layout_partitions"] if level in PARTITIONS else ["placement_top"]
         table.append((f"early_{level}", ["signoff", "run", f"signoff/{level}.toml", "--early",
                                          f"build/{level}/place.def", "--out", f"build/signoff/{level}.early",
                                          "-j", threads], after, int(threads), None))
-    # the checks go through the layout's stamps, so they wait for the layout and run one at a time
-    checks = [("four_state", make + ["check-xprop"])]
+    # a level's checks take its finished layout as it stands (LAYOUT_REUSE), so they run side by side, the
+    # partitions' beside the top's layout; the scan check's cell models are written once ahead of them
+    table.append(("four_state", make + ["check-xprop"], [], 1, None))
+    table.append(("scan_models", make + ["build/checks/scan/cells.v"], [], 1, None))
     for level in LEVELS:
+        after = ["layout_partitions"] if level in PARTITIONS else ["layout_top"]
         for check in ["slack", "floorplan", "scan", "slvt"]:
-            checks.append((f"{check}_{level}", make + [f"check-{check}-{level}"]))
-    for name, command in checks:
-        table.append((name, command, ["layout_top"], 1, "layout"))
+            table.append((f"{check}_{level}", make + ["LAYOUT_REUSE=1", f"check-{check}-{level}"],
+                          after + (["scan_models"] if check == "scan" else []), 1, None))
     return table
 
 
