@@ -302,7 +302,9 @@ of these buffers then takes the master from ``partition_clock_trim`` (ten buffer
 the pin nearest the target. The later stages move the partitions' registers up to 6 ps later against the top's,
 so the offset is 16 ps. Two groups of the top's registers are moved by buffers on their leaf nets
 (``late_register_groups``): the write output register towards 15 ps before the mean, and the reset
-synchronizer's leaves, which drive the partitions' reset registers, towards 30 ps after it.
+synchronizer's leaves, which drive the partitions' reset registers, towards 15 ps after it. The leaves lose about
+20 ps against the mean from the tree stage to the routed design, so they end near the mean, in the middle of the
+window of their hop. The last buffer of each leaf net takes its master from the same trim list.
 
 .. list-table:: Clock arrival at the registers, mean midway between early and late, layout of commit c08fc14
    :header-rows: 1
@@ -351,7 +353,9 @@ pair of a boundary path outside this window as a failure, at both corners. The o
 where the partitions end 19.0 ps after the top's mean; at the fast corner the cells of the partitions' trees
 shrink more than the top's wires, and they end 7.4 ps after it. On the layout of commit c08fc14 every one of the
 12,086 pairs lies inside the window at the slow corner, and one at the fast corner lies 3.2 ps outside it, the
-reset leaf into the page manager (run c13). At run r5, 187 pairs lay outside at the slow corner.
+reset leaf into the page manager (run c13), whose leaves then had a target 30 ps after the mean and one whole buffer
+each. With the leaves trimmed every pair lies inside the window at both corners, the reset leaves' hops between
+-7.3 and +34.3 ps (run c14). At run r5, 187 pairs lay outside at the slow corner.
 
 Scan
 ----

@@ -118,12 +118,33 @@ if {[info exists late_register_groups]} {
     set added 0
     dict for {net pins} $leaves {
       set arrival [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
-      set buffers [expr {round(($target - $arrival) / $late_register_step)}]
+      # with a trim list, whole steps up to the target and a last buffer trimmed back to it
+      if {[info exists late_register_trim]} {
+        set buffers [expr {int(ceil(($target - $arrival) / $late_register_step))}]
+      } else {
+        set buffers [expr {round(($target - $arrival) / $late_register_step)}]
+      }
       for {set step 0} {$step < $buffers} {incr step} {
         insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
           -buffer_name late_clock$count -net_name late_clock$count
+        set last [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
         incr count
         incr added
+      }
+      # the last buffer takes the master of the trim list that brings the leaf nearest the target
+      if {$buffers > 0 && [info exists late_register_trim]} {
+        estimate_parasitics -placement
+        set best {}
+        foreach master $late_register_trim {
+          replace_cell [get_full_name $last] $master
+          estimate_parasitics -placement
+          set mean_arrival [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+          set miss [expr {abs($mean_arrival - $target)}]
+          if {$best eq "" || $miss < [lindex $best 1]} {
+            set best [list $master $miss]
+          }
+        }
+        replace_cell [get_full_name $last] [lindex $best 0]
       }
     }
     detailed_placement

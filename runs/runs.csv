@@ -150,3 +150,4 @@ rel1,2026-12-23,c08fc14,hsb_top,idle_power,,,,,,,"release run: 14.86% idle again
 rel1,2026-12-23,c08fc14,all,release,,,,,,,"make -j3 THREADS=4 SIGNOFF_TOP_THREADS=8 signoff from a clean checkout with an empty build folder: 229 minutes (layout 28); lane and page manager SIGNOFF PASS, top SIGNOFF FAIL on the record item alone (cell_area_um2 7331.7 against 7080.4 recorded at run r5, over the 2%); own checks pass but flat timing; make handoff 27 views in 110 s"
 ci,2026-12-23,e6ad2fe,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 29 passed and 0 failed; listed miss latency_short_blocks; 32.4 minutes
 rel1,2026-12-23,c08fc14,hsb_top,record,,,,,,7331.7,"signoff run signoff/hsb_top.toml --only placement --record on the release layout: cell_area_um2 7331.7, die and core area unchanged, written to runs/signoff.csv"
+c14,2026-12-23,1851f8b+,hsb_top,eco,0.2,0.0,10.1,,0,7151.9,"reset leaves as a late-register group at +15 ps with the last buffer of each leaf net trimmed: slack counted one corner a session +1.8/+10.2; flat timing +2.6/+10.1 with 0 boundary pairs outside the window at both corners (reset leaf hops -7.3 to +34.3 ps); idle power 14.93%; SLVT 18.4%; placement figures recorded; whole top sign-off not run"

@@ -36,7 +36,7 @@ hsb_top,bench_combine_slices,4
 hsb_top,bench_llr_latency_cycles,8
 hsb_top,bench_llrs_per_cycle,15.987
 hsb_top,bench_read_latency_cycles,6
-hsb_top,cell_area_um2,7331.68
+hsb_top,cell_area_um2,7151.94
 hsb_top,core_area_um2,188817
 hsb_top,die_area_um2,190814
 hsb_top,excepted_endpoints,420

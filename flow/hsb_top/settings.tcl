@@ -35,14 +35,18 @@ set partition_clock_trim {BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75
 # 99 ps to spare at the pins, so the two sides balance with it some 15 ps before the mean. A buffer on one of
 # its leaf nets adds about 30 ps (run r5).
 # The reset synchronizer's leaves drive the partitions' reset registers, which sit 20 ps after the top's
-# mean, and the leaf of lane 3 ended 23 ps before its siblings and 53 ps before its lane (run c13). One
-# buffer puts the leaves about 30 ps after the mean, in the middle of that hop's skew window, against some
-# 230 ps of setup on these paths.
+# mean, and the leaf of lane 3 ended 23 ps before its siblings and 53 ps before its lane (run c13). A leaf at
+# the top's mean in the routed design puts that hop in the middle of its skew window. One whole buffer for a
+# target 30 ps past the mean here left the leaves 0 to 17 ps past the mean after routing, and the page
+# manager's 3.2 ps outside the window at the fast corner (run rel1). The leaves lose about 20 ps against the
+# mean from this stage to the routed design, so the target is 15 ps, and the last buffer of a leaf takes its
+# master from the trim list.
 set late_register_groups {
   -15.0 {u_axi_hub.gen_w_data*.w_data_q* u_axi_hub.w_addr_q* u_axi_hub.w_id_q*}
-  30.0 {u_reset_sync.core_leaf_q*}
+  15.0 {u_reset_sync.core_leaf_q*}
 }
 set late_register_step 30.0
+set late_register_trim $partition_clock_trim
 
 # routing
 # no capacity is held back for the detailed router, as in the partitions: the top's 31 tracks over a
