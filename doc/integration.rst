@@ -8,7 +8,8 @@ the registers and the reset synchronizers. Every port of the block is defined in
 partitions' ports in the Specification (Partition ports).
 
 The figures below come from the release run rel1, ``make signoff`` from a clean checkout of commit c08fc14 with an
-empty build folder, or from run c13, a trial that built the same top layout. Each table or paragraph
+empty build folder, or from run c13, a trial that built the same top layout. The release run rel2 of release 1.0
+(commit 1851f8b) built the same layouts, every final DEF equal, and gave the same figures. Each table or paragraph
 names the run that its figures come from, and the figures that were not taken again name their older run.
 
 Hand-off views
@@ -1561,13 +1562,13 @@ their names there.
        answer to the previous page-manager request; a claim protocol that removes the wait is model-checked
        (model/murphi/short_blocks.m) and not yet in the specification or RTL.
    * - ``flat_timing``
-     - Make check-flat-timing in the release run rel1 (commit c08fc14), with every level routed and extracted and the
-       top's port budgets counted from its own registers: setup +2.4 ps at the slow corner and hold +10.0 ps at the fast
-       corner in both modes, every boundary register pair inside the 30 ps skew window at the slow corner, and one
-       outside it at the fast corner in both modes, the reset synchronizer's leaf into the page manager's reset register
-       at -13.2 ps against +20 ps (3.2 ps outside the window, 119.6 ps of hold); the leaves' clock offset of 30 ps is
-       set at the slow corner, where the partitions sit 19.0 ps after the top's mean, and overshoots at the fast corner,
-       where they sit 7.4 ps after it (run record c13); run r5 had 187 pairs outside the window.
+     - Make check-flat-timing in the release runs rel1 and rel2 (one layout, commit c08fc14 and release 1.0), with every
+       level routed and extracted and the top's port budgets counted from its own registers: setup +2.4 ps at the slow
+       corner and hold +10.0 ps at the fast corner in both modes, every boundary register pair inside the 30 ps skew
+       window at the slow corner and one outside it at the fast corner, the reset synchronizer's leaf into the page
+       manager's reset register at -13.2 ps against +20 ps; with the reset leaves trimmed to end near the top's mean
+       (run c14, the flow of this commit) the check passes on a trial layout, setup +2.6 ps, hold +10.1 ps and every
+       pair inside the window at both corners, and the row stays until a release run has passed it.
    * - ``mutant_survivors``
      - Three page-manager survivors, 15 (busy_insert inverted in busy entry 7's enable), 18 (stat_ready inverted in
        table_enable) and 92 (state[TAIL_WAIT] stuck at 0 in the select of append), in the whole sign-off of the release

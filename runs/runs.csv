@@ -151,3 +151,8 @@ rel1,2026-12-23,c08fc14,all,release,,,,,,,"make -j3 THREADS=4 SIGNOFF_TOP_THREAD
 ci,2026-12-23,e6ad2fe,all,ci,,,,,,,continuous-integration dry run from a fresh clone with an empty HOME: 29 passed and 0 failed; listed miss latency_short_blocks; 32.4 minutes
 rel1,2026-12-23,c08fc14,hsb_top,record,,,,,,7331.7,"signoff run signoff/hsb_top.toml --only placement --record on the release layout: cell_area_um2 7331.7, die and core area unchanged, written to runs/signoff.csv"
 c14,2026-12-23,1851f8b+,hsb_top,eco,0.2,0.0,10.1,,0,7151.9,"reset leaves as a late-register group at +15 ps with the last buffer of each leaf net trimmed: slack counted one corner a session +1.8/+10.2; flat timing +2.6/+10.1 with 0 boundary pairs outside the window at both corners (reset leaf hops -7.3 to +34.3 ps); idle power 14.93%; SLVT 18.4%; placement figures recorded; whole top sign-off not run"
+rel2,2026-12-23,1851f8b,hsb_lane,signoff,1.7,,6.0,,0,8019.7,"release run: whole sign-off SIGNOFF PASS in 89 minutes beside the page manager; IR 0.40%; mutants 30 of 30, 20 of 20"
+rel2,2026-12-23,1851f8b,hsb_page_manager,signoff,11.9,,6.5,,0,1469.7,"release run: whole sign-off SIGNOFF PASS in 33 minutes; IR 0.14%; mutants 28 of 30, 19 of 20 (survivors 15, 18, 92)"
+rel2,2026-12-23,1851f8b,hsb_top,signoff,2.4,,8.8,,0,7331.7,"release run: whole sign-off SIGNOFF PASS in 117 minutes after the partitions; IR 1.04% at the 210 planned bumps; record passed; mutants 28 of 30, 18 of 20 (survivors 7, 19, 106, 109)"
+rel2,2026-12-23,1851f8b,all,release,,,,,,,"make -j3 THREADS=4 SIGNOFF_TOP_THREADS=8 signoff from a clean checkout with an empty build folder: 245 minutes on a shared machine, every final DEF equal to run rel1's; every level SIGNOFF PASS; own checks pass but flat timing (1 pair outside the window at the fast corner); release 1.0 named on this commit"
+ci2,2026-12-23,cf528ff,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME, the checks side by side: 31 passed and 0 failed; listed miss latency_short_blocks; 41.6 minutes on a machine shared with a whole sign-off run (layout chain 40.6)"
