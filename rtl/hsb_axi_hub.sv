@@ -3,6 +3,7 @@ module hsb_axi_hub
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 pin_rst_n,
   input  logic                                 scan_en,
 
   // lanes
@@ -67,6 +68,7 @@ module hsb_axi_hub
   localparam logic [1:0] BURST_INCR = 2'b01;
 
   logic                                port_rst_n_q;
+  logic                                ar_port_valid;
 
   logic [SIDES-1:0]                    side_ar_valid;
   logic [SIDES-1:0]                    side_ar_ready;
@@ -334,7 +336,7 @@ module hsb_axi_hub
     .in_valid(|ar_entry_valid),
     .in_ready(ar_port_ready),
     .in_data({ar_pick, ar_entry[ar_pick]}),
-    .out_valid(axi_arvalid),
+    .out_valid(ar_port_valid),
     .out_ready(axi_arready),
     .out_data({ar_id, ar_addr, ar_len}),
     .holding(ar_port_holding)
@@ -344,7 +346,7 @@ module hsb_axi_hub
     if (!port_rst_n_q) begin
       ar_issued_q <= 1'b0;
     end else begin
-      ar_issued_q <= axi_arvalid & axi_arready;
+      ar_issued_q <= ar_port_valid & axi_arready;
     end
     ar_issued_lane_q <= ar_id;
   end
@@ -581,19 +583,22 @@ module hsb_axi_hub
   end
 
   // pins
+  // the valids also follow the rst_n pin, since the memory resets with it at once while the port registers
+  // leave their state only once the synchronized reset arrives, some five edges later
+  assign axi_arvalid = ar_port_valid & pin_rst_n;
   assign axi_arid = {2'b00, ar_id};
   assign axi_araddr = ar_addr;
   assign axi_arlen = {4'b0000, ar_len};
   assign axi_arsize = LINE_SIZE;
   assign axi_arburst = BURST_INCR;
   assign axi_rready = rready_q;
-  assign axi_awvalid = aw_pending_q;
+  assign axi_awvalid = aw_pending_q & pin_rst_n;
   assign axi_awid = {2'b00, w_id_q};
   assign axi_awaddr = w_addr_q;
   assign axi_awlen = 8'd0;
   assign axi_awsize = LINE_SIZE;
   assign axi_awburst = BURST_INCR;
-  assign axi_wvalid = w_pending_q;
+  assign axi_wvalid = w_pending_q & pin_rst_n;
   assign axi_wdata = w_data;
   assign axi_wstrb = '1;
   assign axi_wlast = 1'b1;

@@ -417,6 +417,7 @@ module hsb_top
   hsb_axi_hub u_axi_hub (
     .clk(clk),
     .rst_n(core_rst_n[HUB_RESET]),
+    .pin_rst_n(rst_n),
     .scan_en(scan_en),
     .lane_ar_valid(lane_ar_valid),
     .lane_ar_ready(lane_ar_ready),

@@ -86,6 +86,7 @@ module hsb_axi_hub_tb;
   hsb_axi_hub dut (
     .clk(clk),
     .rst_n(rst_n),
+    .pin_rst_n(rst_n),
     .scan_en(1'b0),
     .lane_ar_valid(lane_ar_valid),
     .lane_ar_ready(lane_ar_ready),
