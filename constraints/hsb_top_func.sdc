@@ -66,6 +66,10 @@ set_input_delay {*}$bus -max 1000 [get_ports -filter "direction == input" ahb_*]
 set_input_delay {*}$bus -min 0 [get_ports -filter "direction == input" ahb_*]
 set_output_delay {*}$bus -max 1000 [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$bus -min 0 [get_ports -filter "direction == output" ahb_*]
+# hresetn is released on a rising edge of hclk and clears the bridge's address-phase and handshake registers
+# at that edge, so it gets the budget of the other ahb inputs
+set_input_delay {*}$bus -max 1000 [get_ports hresetn]
+set_input_delay {*}$bus -min 0 [get_ports hresetn]
 
 # hclk, south: scan chain 24
 set_input_delay {*}$bus -max 10 [get_ports {scan_in[24]}]
@@ -74,15 +78,20 @@ set_output_delay {*}$bus -max 10 [get_ports {scan_out[24]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[24]}]
 
 # resets
-# rst_n asserts at any time and feeds only its two-stage synchronizer, so its delay is bounded to one core period
+# rst_n asserts at any time and feeds its two-stage synchronizer, so its delay is bounded to one core period
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer resolves the release of rst_n, so there is no hold check
 set_false_path -hold -from [get_ports rst_n]
-# hresetn asserts at any time and feeds its synchronizer, the bridge's ready and the synchronous clear of its
-# pending transfer, so it is bounded to one hclk period
-set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
-# the synchronizer resolves the release of hresetn, so there is no hold check
-set_false_path -hold -from [get_ports hresetn]
+# rst_n also holds the AXI valids low through a gate, because the memory resets its port with it at once;
+# one core period from the pin, the memory's 305 ps input budget included, leaves 373 ps pin to pin
+set_max_delay 678 -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
+# hresetn asserts at any time at its synchronizer, which resolves it, so that path alone is bounded to one
+# hclk period with no hold check
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells {u_reset_sync.u_ahb_sync.stage1*}]
+set_false_path -hold -from [get_ports hresetn] -to [get_cells {u_reset_sync.u_ahb_sync.stage1*}]
+# while hresetn is low a gate holds ahb_hreadyout high and ahb_hresp low; with the ahb budget at both pins
+# that path would have no time left, so it is bounded to 300 ps pin to pin, the 2,000 ps outside included
+set_max_delay 2300 -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # clock crossings
 # hclk to clk carries the request level of the four-phase handshake into its synchronizer, and the write flag,
