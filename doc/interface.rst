@@ -43,6 +43,15 @@ port holds its ready (``demap_ready``, ``feedback_ready``) low and no AXI reques
 AXI outputs hold valid low. ``demap_ready`` also stays low while ``CONTROL.enable`` is 0; clearing ``enable`` stops
 new beats at every slot station, and beats already inside are held until it is set again. ``axi_rready`` and ``axi_bready`` are 0 while the core is in reset and 1 otherwise.
 
+Each reset must be low for at least two periods of its own clock (1,356 ps for ``rst_n``, 4 ns for ``hresetn``), so
+that the first stage of its synchronizer, and for ``hresetn`` the bridge, samples it low at one rising edge
+whatever the phase of the assertion. The core's registers are cleared at most 7 ``clk`` periods after ``rst_n``
+falls: one period to the first clean sample, then the two synchronizer stages, the root and leaf reset registers,
+the reset register inside the block and the register itself. ``ahb_irq`` comes from a two-stage synchronizer on
+``hclk`` that has no reset, so it is defined at most 3 ``hclk`` periods after the core's interrupt register, 7
+``clk`` and 3 ``hclk`` periods (10.8 ns) after ``rst_n`` falls. When both resets are asserted at power-up,
+``hresetn`` must rise no earlier than that.
+
 Port timing
 ~~~~~~~~~~~
 
@@ -72,13 +81,16 @@ rest of the period is the top's.
      - south
      - ``clk``
      - 271
-   * - ``ahb_*``
+   * - ``ahb_*``, ``hresetn``
      - south
      - ``hclk``
      - 1,000
 
-``rst_n`` and ``hresetn`` are bounded to one period of their own clock. The scan ports carry no data in
-functional operation and are timed in shift mode.
+``hresetn`` has the AHB budget, with a hold check, at every register of the bridge that takes it. Its path into its
+synchronizer is bounded to one ``hclk`` period, and its gate to ``ahb_hreadyout`` and ``ahb_hresp`` to 300 ps from
+pin to pin. ``rst_n`` is bounded to one ``clk`` period into its synchronizer, and its gate to ``axi_arvalid``,
+``axi_awvalid`` and ``axi_wvalid`` to 373 ps from pin to pin, so that with the memory's 305 ps it fits one period.
+The scan ports carry no data in functional operation and are timed in shift mode.
 
 Demapper ports (west)
 ---------------------
@@ -113,7 +125,8 @@ One valid/ready channel for each lane L (0 to 3). Bit fields of lane L sit at ``
 
 A block is an even number of beats, from 2 to 1,584 (25,344 LLRs), from a beat with ``first`` to a beat with
 ``last``. Every beat of a block carries the same tag. A retransmission of D must have the length of the block stored
-for D. If it is shorter, the stored LLRs past its end are discarded; if it is longer, zeros are added past the end
+for D. If it is shorter, the stored LLRs past its end are read and discarded, and the
+descriptor stays busy until the whole stored chain has been read; if it is longer, zeros are added past the end
 of the stored LLRs. A beat outside a block (``first`` not seen) is combined with zeros and is not stored.
 
 Decoder ports (east)
@@ -124,7 +137,8 @@ The same fields as the demapper ports, with the prefix ``decoder_``: ``decoder_v
 saturating sum of beat k on ``demap_*`` of lane L and the stored LLRs for beat k of descriptor D. Sums saturate
 to -128 and 127. ``first``, ``last`` and ``tag`` are passed unchanged. Beats leave in the order in which they
 arrived on the same lane. The latency from a demapper transfer to the decoder output, with the decoder ready and
-the stored line resident, is 8 cycles on every lane, against a bound of 10.
+the stored line resident, is 8 cycles on every lane with ``COMBINE_SLICES`` = 4, and 9 with 2 or 3 slices while
+beats come no faster than the lane takes them, against a bound of 10.
 
 AXI4 master (north)
 -------------------
@@ -161,6 +175,8 @@ so is every beat that arrives while the core is in reset. An error response (RRE
 ``IRQ_STATUS.axi_error``; the data is used as it came.
 
 Because ``rst_n`` is ARESETn, the memory side resets its port with it and abandons outstanding transactions.
+``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are gated by the ``rst_n`` pin, so they are low from 373 ps after
+``rst_n`` falls until the core has left reset.
 
 Addresses: a line of page P at line n (0 to 31) of the page is at ``{BASE[39:23], P[11:0], n[4:0], 6'b0}``.
 
@@ -201,7 +217,7 @@ Only 32-bit accesses to word addresses are supported; ``haddr[11:0]`` selects th
 address is ignored. A narrower access is treated as a 32-bit one. A register access takes at least four wait
 states, for the handshake into the core domain. An access to an address with no register reads 0, ignores a write,
 and responds OKAY. While the core domain is in reset (including table initialisation), every access gets a two-cycle
-ERROR response and has no effect. While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and a
+ERROR response and has no effect. While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY from 300 ps after it falls, and a
 transfer that was waiting when ``hresetn`` fell is dropped without effect. A transfer in the first cycle after
 ``hresetn`` rises is served.
 
@@ -238,7 +254,8 @@ All registers are 32 bits, in the core domain. Fields not listed read 0.
      - ``STATUS``
      - RO
      - 
-     - bit 0 ``ready`` (tables initialised); bit 1 ``idle`` (no block in any lane, nothing outstanding on AXI);
+     - bit 0 ``ready`` (tables initialised); bit 1 ``idle`` (no block and no prepared descriptor in any lane,
+       nothing outstanding on AXI);
        bits 28:16 ``free_pages`` (0 to 4,096)
    * - 0x014
      - ``RESERVED_PAGES``
@@ -259,7 +276,8 @@ All registers are 32 bits, in the core domain. Fields not listed read 0.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 ``unstored``, bit 1 ``msg_error``, bit 2 ``axi_error``
+     - bit 0 ``unstored``; bit 1 ``msg_error``, set by every message that ``MSG_ERRORS`` counts; bit 2
+       ``axi_error``
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
@@ -269,10 +287,13 @@ All registers are 32 bits, in the core domain. Fields not listed read 0.
      - ``LANE_BLOCKS``
      - RO
      - 0
-     - blocks completed by lane L (16 bits, wrapping)
+     - blocks completed by lane L, stored or not, counted when the lane releases the block's descriptor (16 bits,
+       wrapping); beats outside a block are not counted
 
-``CONTROL.enable`` resets to 0, so the lanes accept no block until software sets ``enable``. A write to ``CONTROL`` or
-``BASE`` while a block is in progress takes effect at the next block.
+``CONTROL.enable`` resets to 0, so the lanes accept no block until software sets ``enable``. A block uses the ``width_max`` in force
+when its first beat is combined, so a write that lands while a retransmission's first beat waits for a busy
+descriptor applies to that block. Every chain is read at the current ``BASE``, so ``BASE`` is changed only while
+``STATUS.idle`` is 1 and no chain is stored.
 
 Where requests meet
 -------------------

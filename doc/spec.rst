@@ -74,8 +74,8 @@ Scale search
 
 For each group of 32 delivered LLRs the scale search chooses a field width ``w`` and an exponent ``e``:
 
-1. ``b(x)`` is the smallest width of a two's-complement number that holds x (1 for 0 and -1, 8 for -128 and for
-   values of 64 or more in magnitude).
+1. ``b(x)`` is the smallest width of a two's-complement number that holds x (1 for 0 and -1, 7 for -64, 8 for -128
+   to -65 and for 64 to 127).
 2. ``B`` is the largest ``b(x)`` in the group.
 3. ``w = min(max(B, 3), W)``, where W is ``CONTROL.width_max`` clamped to 3 to 6.
 4. ``e = B - w`` when ``B > w``, else 0. ``e`` is 0 to 5.
@@ -108,6 +108,7 @@ Each data line has a 34-bit header entry:
      - 1 in the last data line of the block
 
 A header line holds the entries of 15 data lines, entry j at bits ``34j+33:34j``, with bits 511:510 zero.
+In the header line of a short last unit, the entries past the block's last data line are not defined.
 
 Chains and pages
 ~~~~~~~~~~~~~~~~
@@ -646,4 +647,6 @@ split of the 40 ps hold on the slot ports. The top's ports take 2,000 ps for the
      - 0
 
 The top's functional budgets are those of the Interface document. Its scan ports and the partitions' scan ports carry no
-data in that mode and get a token outside delay of 10 ps there; they are timed in shift mode. ``rst_n`` and ``hresetn`` are asynchronous and are bounded to one period of their own clock instead.
+data in that mode and get a token outside delay of 10 ps there; they are timed in shift mode. ``rst_n`` is asynchronous and is bounded to one ``clk`` period at its synchronizer, and to 373 ps from pin to pin
+through its gate on the AXI valids. ``hresetn`` has the AHB budget at the bridge, one ``hclk`` period at its
+synchronizer and 300 ps from pin to pin through its gate on ``ahb_hreadyout`` and ``ahb_hresp``.
