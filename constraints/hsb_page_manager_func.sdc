@@ -35,7 +35,7 @@ set_output_delay {*}$outside -min 0 $lane_out
 
 # south: messages, status and reset
 set south_in [get_ports {rst_n msg_valid msg_data}]
-set south_out [get_ports {msg_ready stat_ready stat_free_pages stat_reserved_pages stat_unknown_msg stat_dup_ack}]
+set south_out [get_ports {msg_credit stat_ready stat_free_pages stat_reserved_pages stat_unknown_msg stat_dup_ack}]
 set_input_delay {*}$outside -max 387 $south_in
 set_input_delay {*}$outside -min 0 $south_in
 set_output_delay {*}$outside -max 387 $south_out

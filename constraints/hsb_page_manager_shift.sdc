@@ -34,7 +34,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 # functional ports
 # they still launch and capture at the shift clock, with the same share of the period as in func
 set functional_in [get_ports {rst_n lane_req_valid lane_req_op lane_req_data lane_prep_ready msg_valid msg_data}]
-set functional_out [get_ports {lane_req_ready lane_rsp_valid lane_rsp_data lane_prep_valid lane_prep_desc lane_cancel_valid lane_cancel_desc msg_ready stat_*}]
+set functional_out [get_ports {lane_req_ready lane_rsp_valid lane_rsp_data lane_prep_valid lane_prep_desc lane_cancel_valid lane_cancel_desc msg_credit stat_*}]
 set_input_delay {*}$outside -max 5980 $functional_in
 set_input_delay {*}$outside -min 0 $functional_in
 set_output_delay {*}$outside -max 5980 $functional_out

@@ -9,8 +9,7 @@ module hsb_feedback
   input  logic [1:0]  msg_lane,
   input  logic [11:0] msg_desc,
   output logic        unknown_msg,
-  output logic        room_one,
-  output logic        room_two,
+  output logic [3:0]  freed,
 
   output logic        offer_valid,
   output logic [1:0]  offer_type,
@@ -39,7 +38,6 @@ module hsb_feedback
   logic [1:0]       entry_lane [QUEUE];
   logic [QUEUE-1:0] entry_blocked;
   logic [QUEUE-1:0] entry_after [QUEUE];
-  logic [3:0]       entry_count;
 
   // busy descriptors
   logic [BUSY-1:0]  busy_valid;
@@ -68,10 +66,8 @@ module hsb_feedback
   logic [QUEUE-1:0] pick;
   logic [QUEUE-1:0] pick_masked;
   logic [QUEUE-1:0] pick_any;
-  logic [3:0]       count_next;
   logic             ack_in;
   logic [QUEUE-1:0] drop;
-  logic [QUEUE-1:0] drop_q;
   logic [3:0]       drop_count;
 
   // decode
@@ -109,29 +105,24 @@ module hsb_feedback
     end
   end
 
-  // queue entries; dropped ones leave the count a cycle late, which only holds the room low for that cycle
-  always_comb begin
-    drop_count = '0;
-    for (int i = 0; i < QUEUE; i++) begin
-      drop_count = drop_count + 4'(drop_q[i]);
-    end
-  end
-
+  // queue entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      entry_count <= '0;
-      drop_q <= '0;
     end else begin
       entry_valid <= (remaining & ~drop) | (enqueue ? free_slot : '0);
-      entry_count <= count_next;
-      drop_q <= drop;
     end
   end
 
-  assign count_next = entry_count + 4'(enqueue) - 4'(offer_take) - drop_count;
-  assign room_one = (count_next <= 4'd7);
-  assign room_two = (count_next <= 4'd6);
+  // credits for the feedback port: every entry that leaves and every message that never entered
+  always_comb begin
+    drop_count = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      drop_count = drop_count + 4'(drop[i]);
+    end
+  end
+
+  assign freed = drop_count + 4'(offer_take) + 4'(unknown_msg);
 
   for (genvar i = 0; i < QUEUE; i++) begin : g_entry
     always_ff @(posedge clk) begin

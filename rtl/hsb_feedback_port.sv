@@ -11,21 +11,26 @@ module hsb_feedback_port (
 
   // page manager
   output logic        msg_valid,
-  input  logic        msg_ready,
+  input  logic        msg_credit,
   output logic [31:0] msg_data
 );
 
-  logic rst_n_q;
-  logic gated_clk;
-  logic clock_enable;
-  logic ready_q;
-  logic station_holding;
+  localparam int CREDITS = 8;
+
+  logic       rst_n_q;
+  logic       gated_clk;
+  logic       clock_enable;
+  logic       ready_q;
+  logic       open_q;
+  logic       take;
+  logic [3:0] credits;
+  logic [3:0] credits_next;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
   end
 
-  assign clock_enable = !rst_n_q | (ready_q != core_ready) | feedback_valid | station_holding;
+  assign clock_enable = !rst_n_q | (ready_q != core_ready) | feedback_valid | msg_valid | msg_credit;
 
   hsb_clock_gate u_gate (
     .clk(clk),
@@ -34,29 +39,34 @@ module hsb_feedback_port (
     .gated_clk(gated_clk)
   );
 
-  // no message is taken before the tables are initialised
+  // one credit for each entry of the page manager's message queue, so that the page manager never
+  // stalls a message and an ACK taken here reaches its queue two edges later
+  assign take = feedback_valid & open_q;
+  assign credits_next = credits - 4'(take) + 4'(msg_credit);
+
+  // no message is taken before the tables are initialised; open_q is the internal copy of feedback_ready,
+  // which drives nothing but the port
   always_ff @(posedge gated_clk) begin
     if (!rst_n_q) begin
       ready_q <= 1'b0;
+      credits <= 4'(CREDITS);
+      open_q <= 1'b0;
+      feedback_ready <= 1'b0;
+      msg_valid <= 1'b0;
     end else begin
       ready_q <= core_ready;
+      credits <= credits_next;
+      open_q <= core_ready & (credits_next != 4'd0);
+      feedback_ready <= core_ready & (credits_next != 4'd0);
+      msg_valid <= take;
     end
   end
 
-  // the station is held in reset until the tables are ready, so that feedback_ready comes straight
-  // from the station's ready register
-  hsb_bus_station #(
-    .WIDTH(32)
-  ) u_station (
-    .clk(gated_clk),
-    .rst_n(rst_n_q & ready_q),
-    .in_valid(feedback_valid),
-    .in_ready(feedback_ready),
-    .in_data(feedback_msg),
-    .out_valid(msg_valid),
-    .out_ready(msg_ready),
-    .out_data(msg_data),
-    .holding(station_holding)
-  );
+  // the data register loads on the ready alone, so feedback_valid reaches only the state registers
+  always_ff @(posedge gated_clk) begin
+    if (open_q) begin
+      msg_data <= feedback_msg;
+    end
+  end
 
 endmodule

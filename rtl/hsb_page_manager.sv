@@ -18,7 +18,7 @@ module hsb_page_manager (
   output logic [47:0]  lane_cancel_desc,
 
   input  logic         msg_valid,
-  output logic         msg_ready,
+  output logic         msg_credit,
   input  logic [31:0]  msg_data,
 
   output logic         stat_ready,
@@ -41,7 +41,6 @@ module hsb_page_manager (
   logic [191:0] request_data;
   logic [3:0]   grant;
 
-  logic         message_take;
   logic         message_valid;
   logic [3:0]   message_type;
   logic [1:0]   message_lane;
@@ -57,8 +56,9 @@ module hsb_page_manager (
   logic         link_init_done;
 
   logic         unknown_msg;
-  logic         room_one;
-  logic         room_two;
+  logic [3:0]   freed;
+  logic [3:0]   credit_owed;
+  logic [3:0]   credit_due;
   logic         offer_valid;
   logic [1:0]   offer_type;
   logic [11:0]  offer_desc;
@@ -205,19 +205,17 @@ module hsb_page_manager (
     end
   end
 
-  // message port
-  assign message_take = msg_valid & msg_ready;
-
+  // message port, never stalled: the feedback port sends only against a credit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       message_valid <= 1'b0;
     end else begin
-      message_valid <= message_take;
+      message_valid <= msg_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (message_take) begin
+    if (msg_valid) begin
       message_type <= msg_data[31:28];
       message_lane <= msg_data[25:24];
       message_desc <= msg_data[11:0];
@@ -241,13 +239,18 @@ module hsb_page_manager (
     end
   end
 
+  // credits owed to the feedback port, returned one a cycle
+  assign credit_due = credit_owed + freed;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      msg_ready <= 1'b0;
+      msg_credit <= 1'b0;
+      credit_owed <= '0;
       stat_unknown_msg <= 1'b0;
       stat_dup_ack <= 1'b0;
     end else begin
-      msg_ready <= stat_ready & (message_take ? room_two : room_one);
+      msg_credit <= credit_due != 4'd0;
+      credit_owed <= credit_due - 4'(credit_due != 4'd0);
       stat_unknown_msg <= unknown_msg;
       stat_dup_ack <= dup_ack;
     end
@@ -270,8 +273,7 @@ module hsb_page_manager (
     .msg_lane(message_lane),
     .msg_desc(message_desc),
     .unknown_msg(unknown_msg),
-    .room_one(room_one),
-    .room_two(room_two),
+    .freed(freed),
     .offer_valid(offer_valid),
     .offer_type(offer_type),
     .offer_desc(offer_desc),

@@ -127,7 +127,7 @@ module hsb_top
   logic [LANES-1:0]                     stat_idle;
 
   logic                                 msg_valid;
-  logic                                 msg_ready;
+  logic                                 msg_credit;
   logic [31:0]                          msg_data;
   logic                                 pm_stat_ready;
   logic [12:0]                          pm_free_pages;
@@ -404,7 +404,7 @@ module hsb_top
     .lane_cancel_valid(pm_cancel_valid),
     .lane_cancel_desc(pm_cancel_desc),
     .msg_valid(msg_valid),
-    .msg_ready(msg_ready),
+    .msg_credit(msg_credit),
     .msg_data(msg_data),
     .stat_ready(pm_stat_ready),
     .stat_free_pages(pm_free_pages),
@@ -474,7 +474,7 @@ module hsb_top
     .feedback_ready(feedback_ready),
     .feedback_msg(feedback_msg),
     .msg_valid(msg_valid),
-    .msg_ready(msg_ready),
+    .msg_credit(msg_credit),
     .msg_data(msg_data)
   );
 

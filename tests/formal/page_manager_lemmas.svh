@@ -81,9 +81,5 @@
       lookups: assert (u_original.u_arbiter.state[0] |
         ((u_original.desc_busy == u_mutant.desc_busy) & (u_original.desc_held == u_mutant.desc_held) &
          (u_original.busy_full == u_mutant.busy_full)));
-      drop_pending: assert ((u_mutant.u_feedback.drop_q == u_original.u_feedback.drop_q) |
-                            (u_mutant.u_feedback.drop_q == '0));
-      count_pending: assert ((u_original.u_feedback.entry_count - u_original.u_feedback.drop_count) ==
-                             (u_mutant.u_feedback.entry_count - u_mutant.u_feedback.drop_count));
     end
   end

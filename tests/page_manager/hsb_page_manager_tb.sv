@@ -19,6 +19,9 @@ module hsb_page_manager_tb;
   localparam int STATION_CYCLES = 1;
   localparam int LANE_RELEASE_CYCLES = 4;
 
+  // the message port is never stalled; the source holds one credit for each queue entry
+  localparam int CREDITS = 8;
+
   logic         clk;
   logic         rst_n;
   logic [3:0]   lane_req_valid;
@@ -33,7 +36,7 @@ module hsb_page_manager_tb;
   logic [3:0]   lane_cancel_valid;
   logic [47:0]  lane_cancel_desc;
   logic         msg_valid;
-  logic         msg_ready;
+  logic         msg_credit;
   logic [31:0]  msg_data;
   logic         stat_ready;
   logic [12:0]  stat_free_pages;
@@ -60,7 +63,7 @@ module hsb_page_manager_tb;
     .lane_cancel_valid(lane_cancel_valid),
     .lane_cancel_desc(lane_cancel_desc),
     .msg_valid(msg_valid),
-    .msg_ready(msg_ready),
+    .msg_credit(msg_credit),
     .msg_data(msg_data),
     .stat_ready(stat_ready),
     .stat_free_pages(stat_free_pages),
@@ -109,7 +112,8 @@ module hsb_page_manager_tb;
   logic [3:0]   s_cancel_valid;
   logic [47:0]  s_cancel_desc;
   logic         s_msg_xfer;
-  logic         s_msg_ready;
+  logic         s_credit;
+  int           credits;
   logic [31:0]  s_msg_data;
   logic         s_dup;
   logic         s_unknown;
@@ -133,8 +137,9 @@ module hsb_page_manager_tb;
     s_prep_desc <= lane_prep_desc;
     s_cancel_valid <= lane_cancel_valid;
     s_cancel_desc <= lane_cancel_desc;
-    s_msg_xfer <= msg_valid & msg_ready;
-    s_msg_ready <= msg_ready;
+    s_msg_xfer <= msg_valid;
+    s_credit <= msg_credit;
+    credits <= rst_n ? credits - int'(msg_valid) + int'(msg_credit) : CREDITS;
     s_msg_data <= msg_data;
     s_dup <= stat_dup_ack;
     s_unknown <= stat_unknown_msg;
@@ -231,6 +236,7 @@ module hsb_page_manager_tb;
   int          expected_unknown;
   int          seen_unknown;
   int          prepare_wait_limit;
+  int          credit_wait_limit;
   int          latency_last;
   int          latency_min [8];
   int          latency_max [8];
@@ -723,7 +729,8 @@ module hsb_page_manager_tb;
     prepared[lane].push_back(desc);
   endfunction
 
-  // the messages still waiting when the page manager is quiet: NACKs were served unseen, the rest is held
+  // the messages still waiting when the page manager is quiet: NACKs were served unseen, the rest is held,
+  // and a PREPARE that was served has left the queue
   function automatic void settle();
     int i;
     bit blocked [4096];
@@ -744,7 +751,7 @@ module hsb_page_manager_tb;
         end
         m_messages.delete(i);
         continue;
-      end else begin
+      end else if (!m_messages[i].served) begin
         blocked[m_messages[i].desc] = 1'b1;
       end
       i++;
@@ -898,8 +905,11 @@ module hsb_page_manager_tb;
       if (|s_prep_stall) begin
         cover_prep_stalled++;
       end
-      if (!s_msg_ready && s_stat_ready) begin
+      if (credits == 0 && s_stat_ready) begin
         cover_msg_full++;
+      end
+      if (credits > CREDITS || credits < 0) begin
+        fail($sformatf("%0d credits at the message source", credits));
       end
     end
   end
@@ -1106,16 +1116,21 @@ module hsb_page_manager_tb;
   // message source; one ACK at a time, so that the free count tells which ACK was served
   task automatic send_message(input logic [3:0] kind, input int lane, input int desc);
     longint start;
-    drive_msg_valid = 1'b1;
-    drive_msg_data = {kind, 2'(random_below(4)), 2'(lane), 12'(random_below(4096)), 12'(desc)};
     start = cycle;
-    do begin
+    while (credits == 0) begin
       @(negedge clk);
+      if (credit_wait_limit > 0 && cycle - start > credit_wait_limit) begin
+        fail($sformatf("no credit for a message for %0d in %0d cycles", desc, credit_wait_limit));
+        credit_wait_limit = 0;
+      end
       if (cycle - start > REQUEST_TIMEOUT) begin
-        fail("message not taken");
+        fail("no credit returned for a message");
         finish_bench();
       end
-    end while (!s_msg_xfer);
+    end
+    drive_msg_valid = 1'b1;
+    drive_msg_data = {kind, 2'(random_below(4)), 2'(lane), 12'(random_below(4096)), 12'(desc)};
+    @(negedge clk);
     drive_msg_valid = 1'b0;
 
     // let the checker record an ACK before the next look at the model
@@ -1290,6 +1305,21 @@ module hsb_page_manager_tb;
     end
   end
 
+  // every credit not held by a message still in the queue is back at the source
+  function automatic void check_credits();
+    int waiting;
+    waiting = 0;
+    foreach (m_messages[i]) begin
+      if (m_messages[i].undecided) begin
+        return;
+      end
+      if (!m_messages[i].served) begin
+        waiting++;
+      end
+    end
+    expect_equal(credits, CREDITS - waiting, "credits when quiet");
+  endfunction
+
   // wait until the ports have been still for a while, then account for the messages served unseen
   task automatic wait_quiet();
     longint start;
@@ -1309,6 +1339,7 @@ module hsb_page_manager_tb;
     settle();
     expect_equal(s_free, m_free.size(), "free pages when quiet");
     expect_equal(s_reserved, m_reserved, "reserved pages when quiet");
+    check_credits();
   endtask
 
   // no message may wait for a free descriptor once the page manager is quiet
@@ -1366,8 +1397,8 @@ module hsb_page_manager_tb;
     while (!s_stat_ready) begin
       @(negedge clk);
       waited++;
-      if (s_req_ready != 4'd0 || s_msg_ready) begin
-        fail("ready raised before the tables are initialised");
+      if (s_req_ready != 4'd0 || s_credit) begin
+        fail("ready or credit raised before the tables are initialised");
       end
       if (waited > 1000) begin
         fail("stat_ready never rose");
@@ -1813,13 +1844,14 @@ module hsb_page_manager_tb;
     end
   endtask
 
-  // a full queue holds msg_ready low; a stalled PREPARE port does not stop the lanes
+  // a full queue returns no credit; a stalled PREPARE port does not stop the lanes
   task automatic case_queue_full();
     bit granted;
     bit reserved;
     logic [31:0] value;
     int page;
     int full_before;
+    int credit_pulses;
     acquire_wait(0, 52, 1'b1, reserved, value);
     alloc(0, page);
     release_desc(0, 52, RELEASE_STORE, page, page, 0, 1);
@@ -1834,12 +1866,15 @@ module hsb_page_manager_tb;
       send_message((i % 2) ? MSG_NACK : MSG_PREPARE, (i % 2) ? 0 : 2, 52);
     end
     full_before = cover_msg_full;
-    drive_msg_valid = 1'b1;
-    drive_msg_data = {MSG_NACK, 4'd0, 12'd0, 12'd54};
-    repeat (20) @(negedge clk);
-    expect_equal(s_msg_xfer, 0, "message taken with the queue full");
+    credit_pulses = 0;
+    repeat (20) begin
+      @(negedge clk);
+      credit_pulses += int'(s_credit);
+    end
+    expect_equal(credits, 0, "credits with eight messages waiting");
+    expect_equal(credit_pulses, 0, "credits returned with eight messages waiting");
     if (cover_msg_full - full_before < 15) begin
-      fail("msg_ready not low with eight messages waiting");
+      fail("credits not used up with eight messages waiting");
     end
     acquire_wait(1, 61, 1'b1, reserved, value);
     alloc(1, page);
@@ -1853,11 +1888,8 @@ module hsb_page_manager_tb;
     settle();
     expect_equal(m_desc[52], 0, "descriptor 52 after its ACK, which dropped a stalled PREPARE");
     expect_equal(s_free, m_free.size(), "free pages after the ACK behind a dropped PREPARE");
+    send_message(MSG_NACK, 0, 54);
     prep_mode[2] = 0;
-    while (!s_msg_xfer) begin
-      @(negedge clk);
-    end
-    drive_msg_valid = 1'b0;
     expect_drained();
     prepared[2].delete();
     send_message(MSG_ACK, 0, 61);
@@ -2229,6 +2261,7 @@ module hsb_page_manager_tb;
     expected_unknown = 0;
     seen_unknown = 0;
     prepare_wait_limit = 0;
+    credit_wait_limit = 0;
     last_word = -1;
     last_activity = 0;
     cover_pop_last = 0;
@@ -2290,7 +2323,7 @@ module hsb_page_manager_tb;
     expect_equal(m_reserved, 0, "reservations left");
     $display("coverage: allocations of the last page %0d, appends to an empty list %0d, held messages %0d",
              cover_pop_last, cover_append_empty, cover_held);
-    $display("coverage: refused ACQUIREs %0d, stalled PREPARE cycles %0d, msg_ready low cycles %0d",
+    $display("coverage: refused ACQUIREs %0d, stalled PREPARE cycles %0d, cycles without credit %0d",
              cover_refused, cover_prep_stalled, cover_msg_full);
     $display("coverage: stores that freed a chain %0d, ACKs that freed a chain %0d, same-word successions %0d",
              cover_store_frees, cover_ack_frees, cover_same_word);
