@@ -31,7 +31,8 @@ module hsb_feedback
   localparam int QUEUE = 8;
   localparam int BUSY = 16;
 
-  // held messages; an entry waits for the older entries of its descriptor and for the descriptor to be released
+  // held messages; an entry waits for the older entries of its descriptor, and an ACK or PREPARE for its
+  // descriptor to be released
   logic [QUEUE-1:0] entry_valid;
   logic [1:0]       entry_type [QUEUE];
   logic [11:0]      entry_desc [QUEUE];
@@ -130,7 +131,8 @@ module hsb_feedback
         entry_type[i] <= msg_type[1:0];
         entry_desc[i] <= msg_desc;
         entry_lane[i] <= msg_lane;
-        entry_blocked[i] <= incoming_busy;
+        // a NACK is not held for a busy descriptor, so that NACKs for prepared blocks cannot fill the queue
+        entry_blocked[i] <= incoming_busy & (msg_type != MSG_NACK);
         entry_after[i] <= incoming_match & ~drop;
       end else begin
         if (busy_remove & cmd_match[i]) begin

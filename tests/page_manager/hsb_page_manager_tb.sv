@@ -615,6 +615,7 @@ module hsb_page_manager_tb;
       end
       PM_RELEASE: begin
         expect_equal(rsp, 34'd0, "RELEASE response");
+        release_nacks(desc, data[46:45]);
         if (!m_busy[desc]) begin
           fail($sformatf("bench released %0d without holding it", desc));
         end
@@ -729,14 +730,14 @@ module hsb_page_manager_tb;
     prepared[lane].push_back(desc);
   endfunction
 
-  // the messages still waiting when the page manager is quiet: NACKs were served unseen, the rest is held,
-  // and a PREPARE that was served has left the queue
+  // the messages still waiting when the page manager is quiet: NACKs were served unseen unless an older
+  // message for their descriptor is held, and a PREPARE that was served has left the queue
   function automatic void settle();
     int i;
     bit blocked [4096];
     explain_events();
     foreach (blocked[d]) begin
-      blocked[d] = m_busy[d];
+      blocked[d] = 1'b0;
     end
     i = 0;
     while (i < m_messages.size()) begin
@@ -753,6 +754,27 @@ module hsb_page_manager_tb;
         continue;
       end else if (!m_messages[i].served) begin
         blocked[m_messages[i].desc] = 1'b1;
+      end
+      i++;
+    end
+  endfunction
+
+  // a NACK with no older message held for its descriptor may be served before or after a release
+  function automatic void release_nacks(int desc, logic [1:0] action);
+    int i;
+    i = 0;
+    while (i < m_messages.size()) begin
+      if (m_messages[i].desc == desc && !m_messages[i].served && !m_messages[i].undecided) begin
+        if (m_messages[i].kind != MSG_NACK) begin
+          return;
+        end
+        if (action == RELEASE_CLEAR) begin
+          m_messages.delete(i);
+          continue;
+        end
+        if (action == RELEASE_STORE) begin
+          m_messages[i].undecided = 1'b1;
+        end
       end
       i++;
     end
@@ -1310,10 +1332,7 @@ module hsb_page_manager_tb;
     int waiting;
     waiting = 0;
     foreach (m_messages[i]) begin
-      if (m_messages[i].undecided) begin
-        return;
-      end
-      if (!m_messages[i].served) begin
+      if (!m_messages[i].served && !m_messages[i].undecided) begin
         waiting++;
       end
     end
@@ -1633,12 +1652,13 @@ module hsb_page_manager_tb;
     alloc(0, page);
     send_message(MSG_NACK, 0, 50);
     send_message(MSG_ACK, 0, 50);
+    send_message(MSG_NACK, 0, 50);
     send_message(MSG_PREPARE, 1, 50);
     send_message(MSG_NACK, 0, 51);
     send_message(MSG_PREPARE, 2, 51);
     repeat (40) @(negedge clk);
     settle();
-    expect_equal(m_messages.size(), 3, "messages held for the busy descriptor only");
+    expect_equal(m_messages.size(), 3, "messages held behind the ACK of the busy descriptor");
     expect_equal(prepared[1].size(), 0, "PREPARE held while busy");
     job = new_job(JOB_RELEASE, 50);
     job.action = RELEASE_STORE;
@@ -1894,6 +1914,36 @@ module hsb_page_manager_tb;
     prepared[2].delete();
     send_message(MSG_ACK, 0, 61);
     expect_drained();
+  endtask
+
+  // NACKs for eight descriptors held by their prefetch leave room for the ACKs that cancel them
+  task automatic case_prepared_nacks();
+    bit reserved;
+    logic [31:0] value;
+    for (int d = 0; d < 8; d++) begin
+      store_chain(d % 4, 170 + d);
+    end
+    wait_quiet();
+    for (int d = 0; d < 8; d++) begin
+      acquire_wait(d % 4, 170 + d, 1'b0, reserved, value);
+    end
+    for (int d = 0; d < 8; d++) begin
+      send_message(MSG_NACK, 0, 170 + d);
+    end
+    credit_wait_limit = 40;
+    for (int d = 0; d < 8; d++) begin
+      send_message(MSG_ACK, 0, 170 + d);
+    end
+    credit_wait_limit = 0;
+    expect_drained();
+    expect_equal(credits, 0, "credits with eight ACKs held");
+
+    // each lane answers its cancel with a RELEASE KEEP, after which its ACK frees the chain
+    for (int d = 0; d < 8; d++) begin
+      release_desc(d % 4, 170 + d, RELEASE_KEEP, 0, 0, 0, 0);
+      expect_drained();
+      expect_equal(m_desc[170 + d], 0, "descriptor after the ACK that cancelled its prefetch");
+    end
   endtask
 
   // a stored chain of one to four pages for a descriptor that is free
@@ -2308,6 +2358,7 @@ module hsb_page_manager_tb;
     case_held_ack();
     case_message_spacing();
     case_queue_full();
+    case_prepared_nacks();
     case_races();
     case_flood();
     case_cancel();
