@@ -31,8 +31,8 @@ module hsb_feedback
   localparam int QUEUE = 8;
   localparam int BUSY = 16;
 
-  // held messages; an entry waits for the older entries of its descriptor, and an ACK or PREPARE for its
-  // descriptor to be released
+  // held messages; an entry waits for the older entries of its descriptor, a PREPARE also for the older
+  // PREPAREs of its lane, and an ACK or PREPARE for its descriptor to be released
   logic [QUEUE-1:0] entry_valid;
   logic [1:0]       entry_type [QUEUE];
   logic [11:0]      entry_desc [QUEUE];
@@ -52,7 +52,9 @@ module hsb_feedback
   logic             enqueue;
   logic             incoming_is_cmd;
   logic             incoming_busy;
+  logic             incoming_prepare;
   logic [QUEUE-1:0] incoming_match;
+  logic [QUEUE-1:0] incoming_lane_match;
   logic [BUSY-1:0]  busy_match_incoming;
   logic [QUEUE-1:0] free_slot;
   logic [QUEUE-1:0] taken;
@@ -77,12 +79,14 @@ module hsb_feedback
   assign unknown_msg = msg_valid & ~known;
   assign incoming_is_cmd = (msg_desc == cmd_desc);
   assign ack_in = enqueue & (msg_type == MSG_ACK);
+  assign incoming_prepare = msg_type == MSG_PREPARE;
 
   // comparisons against the queue and the busy set
   for (genvar i = 0; i < QUEUE; i++) begin : g_queue_match
     assign taken[i] = offer_take & offer_select[i];
     assign remaining[i] = entry_valid[i] & ~taken[i];
     assign incoming_match[i] = remaining[i] & (entry_desc[i] == msg_desc);
+    assign incoming_lane_match[i] = remaining[i] & (entry_type[i] == MSG_PREPARE[1:0]) & (entry_lane[i] == msg_lane);
     assign cmd_match[i] = entry_desc[i] == cmd_desc;
     // an ACK drops the PREPAREs of its descriptor that wait here
     assign drop[i] = ack_in & incoming_match[i] & (entry_type[i] == MSG_PREPARE[1:0]);
@@ -133,7 +137,7 @@ module hsb_feedback
         entry_lane[i] <= msg_lane;
         // a NACK is not held for a busy descriptor, so that NACKs for prepared blocks cannot fill the queue
         entry_blocked[i] <= incoming_busy & (msg_type != MSG_NACK);
-        entry_after[i] <= incoming_match & ~drop;
+        entry_after[i] <= (incoming_match | (incoming_prepare ? incoming_lane_match : '0)) & ~drop;
       end else begin
         if (busy_remove & cmd_match[i]) begin
           entry_blocked[i] <= 1'b0;

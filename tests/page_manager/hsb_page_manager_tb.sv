@@ -709,6 +709,11 @@ module hsb_page_manager_tb;
         fail($sformatf("unexpected PREPARE %0d on lane %0d", desc, lane));
         return;
       end
+      for (int i = 0; i < index; i++) begin
+        if (m_messages[i].kind == MSG_PREPARE && m_messages[i].lane == lane && !m_messages[i].served) begin
+          fail($sformatf("PREPARE %0d for lane %0d passed the older PREPARE %0d", desc, lane, m_messages[i].desc));
+        end
+      end
       key = m_messages[index].accepted;
       status = serve_before(key);
       while (status == SERVE_ACK_FIRST) begin
@@ -1580,7 +1585,7 @@ module hsb_page_manager_tb;
     end
     expect_drained();
 
-    // a PREPARE for each busy descriptor waits for that descriptor alone
+    // a PREPARE for each busy descriptor is forwarded after its release
     prep_mode[3] = 2;
     for (int d = 200; d < 207; d++) begin
       send_message(MSG_PREPARE, 3, d);
@@ -1944,6 +1949,27 @@ module hsb_page_manager_tb;
       expect_drained();
       expect_equal(m_desc[170 + d], 0, "descriptor after the ACK that cancelled its prefetch");
     end
+  endtask
+
+  // PREPAREs for one lane reach it in arrival order at every spacing, whether its port is ready or not
+  task automatic case_prepare_order();
+    for (int gap = 0; gap < 6; gap++) begin
+      for (int mode = 0; mode < 3; mode++) begin
+        prep_mode[0] = mode;
+        for (int i = 0; i < 6; i++) begin
+          send_message(MSG_PREPARE, 0, 180 + i);
+          repeat (gap) @(negedge clk);
+        end
+        prep_mode[0] = 2;
+        expect_drained();
+        expect_equal(prepared[0].size(), 6, "PREPAREs forwarded to lane 0");
+        for (int i = 0; i < 6 && prepared[0].size() != 0; i++) begin
+          expect_equal(prepared[0].pop_front(), 180 + i, "PREPARE for lane 0 in arrival order");
+        end
+        prepared[0].delete();
+      end
+    end
+    prep_mode[0] = 0;
   endtask
 
   // a stored chain of one to four pages for a descriptor that is free
@@ -2359,6 +2385,7 @@ module hsb_page_manager_tb;
     case_message_spacing();
     case_queue_full();
     case_prepared_nacks();
+    case_prepare_order();
     case_races();
     case_flood();
     case_cancel();
