@@ -25,6 +25,7 @@ module hsb_feedback_port (
   logic       take;
   logic [3:0] credits;
   logic [3:0] credits_next;
+  logic       credit_left;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
@@ -44,6 +45,10 @@ module hsb_feedback_port (
   assign take = feedback_valid & open_q;
   assign credits_next = credits - 4'(take) + 4'(msg_credit);
 
+  // credits_next != 0 without the adder, so that feedback_valid meets few gates on its way to feedback_ready,
+  // since the hop from the pins has little slack
+  assign credit_left = (credits > 4'd1) | msg_credit | ((credits == 4'd1) & !take);
+
   // no message is taken before the tables are initialised; open_q is the internal copy of feedback_ready,
   // which drives nothing but the port
   always_ff @(posedge gated_clk) begin
@@ -56,8 +61,8 @@ module hsb_feedback_port (
     end else begin
       ready_q <= core_ready;
       credits <= credits_next;
-      open_q <= core_ready & (credits_next != 4'd0);
-      feedback_ready <= core_ready & (credits_next != 4'd0);
+      open_q <= core_ready & credit_left;
+      feedback_ready <= core_ready & credit_left;
       msg_valid <= take;
     end
   end
