@@ -234,6 +234,9 @@ class PageManager:
             return True
         if len(self.held) >= self.held_limit:
             return False
+        # a NACK waits only behind older messages for its descriptor, never for the descriptor itself
+        if msg.kind == NACK and not self.held_for(msg.desc):
+            return self.apply(msg)
         if msg.desc in self.busy or self.held_for(msg.desc):
             self.held.append(msg)
             return True

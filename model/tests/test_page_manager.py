@@ -202,12 +202,21 @@ def test_messages_for_other_descriptors_pass():
     assert pm.held == [Message(ACK, 1)]
 
 
+def test_nack_for_busy_descriptor_is_served():
+    pm = small()
+    store(pm, 0, 3, 1)
+    pm.acquire(0, 3, reserve=False)
+    assert pm.message(Message(NACK, 3).encode())
+    assert pm.held == []
+    assert pm.descriptor(3).state == NACKED
+
+
 def test_held_limit_stops_feedback():
     pm = small()
     pm.acquire(0, 1, reserve=False)
     for _ in range(8):
-        assert pm.message(Message(NACK, 1).encode())
-    assert not pm.message(Message(NACK, 1).encode())
+        assert pm.message(Message(ACK, 1).encode())
+    assert not pm.message(Message(ACK, 1).encode())
     assert not pm.message(Message(NACK, 2).encode())
 
 
