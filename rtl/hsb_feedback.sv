@@ -9,8 +9,7 @@ module hsb_feedback
   input  logic [1:0]  msg_lane,
   input  logic [11:0] msg_desc,
   output logic        unknown_msg,
-  output logic        room_one,
-  output logic        room_two,
+  output logic [3:0]  freed,
 
   output logic        offer_valid,
   output logic [1:0]  offer_type,
@@ -32,14 +31,14 @@ module hsb_feedback
   localparam int QUEUE = 8;
   localparam int BUSY = 16;
 
-  // held messages; an entry waits for the older entries of its descriptor and for the descriptor to be released
+  // held messages; an entry waits for the older entries of its descriptor, a PREPARE also for the older
+  // PREPAREs of its lane, and an ACK or PREPARE for its descriptor to be released
   logic [QUEUE-1:0] entry_valid;
   logic [1:0]       entry_type [QUEUE];
   logic [11:0]      entry_desc [QUEUE];
   logic [1:0]       entry_lane [QUEUE];
   logic [QUEUE-1:0] entry_blocked;
   logic [QUEUE-1:0] entry_after [QUEUE];
-  logic [3:0]       entry_count;
 
   // busy descriptors
   logic [BUSY-1:0]  busy_valid;
@@ -53,7 +52,9 @@ module hsb_feedback
   logic             enqueue;
   logic             incoming_is_cmd;
   logic             incoming_busy;
+  logic             incoming_prepare;
   logic [QUEUE-1:0] incoming_match;
+  logic [QUEUE-1:0] incoming_lane_match;
   logic [BUSY-1:0]  busy_match_incoming;
   logic [QUEUE-1:0] free_slot;
   logic [QUEUE-1:0] taken;
@@ -68,10 +69,8 @@ module hsb_feedback
   logic [QUEUE-1:0] pick;
   logic [QUEUE-1:0] pick_masked;
   logic [QUEUE-1:0] pick_any;
-  logic [3:0]       count_next;
   logic             ack_in;
   logic [QUEUE-1:0] drop;
-  logic [QUEUE-1:0] drop_q;
   logic [3:0]       drop_count;
 
   // decode
@@ -80,12 +79,14 @@ module hsb_feedback
   assign unknown_msg = msg_valid & ~known;
   assign incoming_is_cmd = (msg_desc == cmd_desc);
   assign ack_in = enqueue & (msg_type == MSG_ACK);
+  assign incoming_prepare = msg_type == MSG_PREPARE;
 
   // comparisons against the queue and the busy set
   for (genvar i = 0; i < QUEUE; i++) begin : g_queue_match
     assign taken[i] = offer_take & offer_select[i];
     assign remaining[i] = entry_valid[i] & ~taken[i];
     assign incoming_match[i] = remaining[i] & (entry_desc[i] == msg_desc);
+    assign incoming_lane_match[i] = remaining[i] & (entry_type[i] == MSG_PREPARE[1:0]) & (entry_lane[i] == msg_lane);
     assign cmd_match[i] = entry_desc[i] == cmd_desc;
     // an ACK drops the PREPAREs of its descriptor that wait here
     assign drop[i] = ack_in & incoming_match[i] & (entry_type[i] == MSG_PREPARE[1:0]);
@@ -109,29 +110,24 @@ module hsb_feedback
     end
   end
 
-  // queue entries; dropped ones leave the count a cycle late, which only holds the room low for that cycle
-  always_comb begin
-    drop_count = '0;
-    for (int i = 0; i < QUEUE; i++) begin
-      drop_count = drop_count + 4'(drop_q[i]);
-    end
-  end
-
+  // queue entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      entry_count <= '0;
-      drop_q <= '0;
     end else begin
       entry_valid <= (remaining & ~drop) | (enqueue ? free_slot : '0);
-      entry_count <= count_next;
-      drop_q <= drop;
     end
   end
 
-  assign count_next = entry_count + 4'(enqueue) - 4'(offer_take) - drop_count;
-  assign room_one = (count_next <= 4'd7);
-  assign room_two = (count_next <= 4'd6);
+  // credits for the feedback port: every entry that leaves and every message that never entered
+  always_comb begin
+    drop_count = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      drop_count = drop_count + 4'(drop[i]);
+    end
+  end
+
+  assign freed = drop_count + 4'(offer_take) + 4'(unknown_msg);
 
   for (genvar i = 0; i < QUEUE; i++) begin : g_entry
     always_ff @(posedge clk) begin
@@ -139,8 +135,9 @@ module hsb_feedback
         entry_type[i] <= msg_type[1:0];
         entry_desc[i] <= msg_desc;
         entry_lane[i] <= msg_lane;
-        entry_blocked[i] <= incoming_busy;
-        entry_after[i] <= incoming_match & ~drop;
+        // a NACK is not held for a busy descriptor, so that NACKs for prepared blocks cannot fill the queue
+        entry_blocked[i] <= incoming_busy & (msg_type != MSG_NACK);
+        entry_after[i] <= (incoming_match | (incoming_prepare ? incoming_lane_match : '0)) & ~drop;
       end else begin
         if (busy_remove & cmd_match[i]) begin
           entry_blocked[i] <= 1'b0;
