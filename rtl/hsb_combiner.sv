@@ -45,11 +45,13 @@ module hsb_combiner import hsb_pkg::*; #(
   assign in_ready = last_pass && (!out_valid || out_ready);
 
   // pass counter
+  // lane control can withdraw a beat between its passes and offer it again with other stored LLRs, so a
+  // withdrawn beat starts again at the first pass
   if (PASSES > 1) begin : g_passes
     assign last_pass = pass == PASS_BITS'(PASSES - 1);
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n || !in_valid)
         pass <= '0;
       else if (step)
         pass <= last_pass ? '0 : pass + 1'b1;

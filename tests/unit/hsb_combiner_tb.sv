@@ -45,6 +45,8 @@ module hsb_combiner_tb;
   int errors = 0;
   int stream_start = -1;
   int stream_end = -1;
+  int withdrawn = 0;
+  int withdrawn_q = 0;
 
   function automatic logic [LLR_BITS-1:0] random_llr();
     case ($urandom_range(0, 7))
@@ -96,7 +98,17 @@ module hsb_combiner_tb;
           stream_end <= cycle;
         fresh = 1'b1;
       end
-      if (fresh) begin
+
+      // a beat withdrawn between its passes comes back with other stored LLRs, as when an ACK cancels the
+      // prepared block under its first beat
+      if (in_valid && !in_ready && !streaming && chance(20)) begin
+        in_valid <= 1'b0;
+        withdrawn <= withdrawn + 1;
+      end else if (withdrawn_q != withdrawn) begin
+        withdrawn_q <= withdrawn;
+        in_stored <= chance(50) ? '0 : ~in_stored;
+        in_valid <= 1'b1;
+      end else if (fresh) begin
         if (offered < TOTAL_BEATS && (streaming || chance(70))) begin
           for (int i = 0; i < BEAT_LLRS; i++) begin
             next_new[8 * i +: 8] = random_llr();
@@ -137,8 +149,8 @@ module hsb_combiner_tb;
       $display("BENCH FAIL streaming took %0d cycles for %0d beats", stream_end - stream_start, STREAM_BEATS);
       errors = errors + 1;
     end
-    $display("combiner SLICES=%0d: %0d beats checked, %0d streamed in %0d cycles", SLICES, received, STREAM_BEATS,
-             stream_end - stream_start + 1);
+    $display("combiner SLICES=%0d: %0d beats checked, %0d withdrawn, %0d streamed in %0d cycles", SLICES, received,
+             withdrawn, STREAM_BEATS, stream_end - stream_start + 1);
     if (errors == 0 && expected.size() == 0)
       $display("BENCH PASS");
     else
