@@ -99,6 +99,9 @@ module hsb_prefetcher
   logic       queue_space;
   logic       head_present;
   logic       cancel;
+  logic       cancel_step;
+  logic [QUEUE_DEPTH-1:0] found;
+  logic       found_any;
   logic       push_direct;
   logic       push_prep;
   logic       push;
@@ -125,10 +128,9 @@ module hsb_prefetcher
   assign cmd_index = cmd_ptr[1:0];
   assign retire_index = retire_ptr[1:0];
 
-  assign direct_ready = queue_space;
+  assign direct_ready = queue_space & !found_any;
   assign prep_ready = queue_space & !direct_valid;
-  assign cancel = direct_valid & head_present;
-  assign push_direct = direct_valid & queue_space;
+  assign push_direct = direct_valid & queue_space & !found_any;
   assign push_prep = prep_valid & queue_space & !direct_valid;
   assign push = push_direct | push_prep;
   assign push_desc = push_direct ? direct_desc : prep_desc;
@@ -139,12 +141,20 @@ module hsb_prefetcher
     assign untaken[i] = {1'b0, 2'(i - int'(head_index))} < untaken_count;
     assign ack_hit[i] = cancel_valid & untaken[i] & !entry_direct[i] & !entry_cancelled[i]
                       & !(take & head_index == 2'(i)) & entry_desc[i] == cancel_desc;
+    assign found[i] = untaken[i] & !entry_direct[i] & !entry_cancelled[i] & !ack_hit[i]
+                    & entry_desc[i] == direct_desc;
   end
+
+  // a block that is not at the head cancels the entries ahead of its own one at a time, and a block
+  // with no entry in the queue cancels every untaken one and waits for a direct entry
+  assign found_any = found != '0;
+  assign cancel = direct_valid & head_present & !found_any;
+  assign cancel_step = direct_valid & found_any & !found[head_index];
 
   // a cancelled head is stepped over, and lane control waits a cycle for the head status
   assign head_gone = entry_cancelled[head_index] | ack_hit[head_index];
-  assign head_drop = head_present & head_gone & !cancel & !take;
-  assign head_skip = head_drop;
+  assign head_drop = head_present & head_gone & !cancel & !cancel_step & !take;
+  assign head_skip = head_drop | cancel_step;
 
   // head status for lane control, registered to keep the queue muxes off the first-beat path
   assign head_present = take_ptr != tail_ptr;
@@ -401,7 +411,7 @@ module hsb_prefetcher
 
   // a head whose stream was already started must be drained by lane control; a head is always given its
   // command the cycle after it is acquired, before lane control can see it, so a discarding take drains too
-  assign cancel_drain = (cancel | ack_hit[head_index] | (take & take_discard))
+  assign cancel_drain = (cancel | cancel_step | ack_hit[head_index] | (take & take_discard))
                       & head_present & entry_lines[head_index] & !entry_cancelled[head_index]
                       & (entry_cmd_done[head_index] | (cmd_fire & cmd_ptr == take_ptr));
 
@@ -460,6 +470,9 @@ module hsb_prefetcher
           end
         end
         take_ptr <= tail_ptr;
+      end else if (cancel_step) begin
+        entry_cancelled[head_index] <= 1'b1;
+        take_ptr <= take_ptr + 3'd1;
       end else if (take) begin
         entry_taken[head_index] <= 1'b1;
         take_ptr <= take_ptr + 3'd1;

@@ -1280,10 +1280,32 @@ module hsb_lane_tb;
     offsets = '{-3, -2, -1, 0, 1, 2, 6, 60};
     foreach (offsets[i]) cancel_first_beat(offsets[i]);
     cancel_waiting_prepare();
+    retransmission_behind_head();
     $display("cancels: %0d releases of cancelled blocks, at most %0d cycles after the later of the cancel, %s %0d)",
              cancel_releases, release_worst, "the last R beat and the last response (bound", CANCEL_RELEASE_CYCLES);
     if (cancel_releases == 0) fail("no cancelled block was released");
     prep_rate = 50;
+  endtask
+
+  // a retransmission whose descriptor is second in the prepared queue cancels the head alone, and the block
+  // prepared behind it keeps its lines
+  task automatic retransmission_behind_head();
+    int order [3];
+    order = '{47, 49, 59};
+    foreach (order[i]) add_block(order[i], 1'b1, 100, 0);
+    wait_quiet("chains for a retransmission behind the head");
+    arm_cancel(order[2], -1);
+    foreach (order[i]) begin
+      prep_queue.push_back(order[i]);
+      repeat (40) @(posedge clk);
+    end
+    repeat (800) @(posedge clk);
+    add_block(order[1], 1'b0, 100, 0);
+    add_block(order[2], 1'b0, 100, 0);
+    wait_quiet("retransmission behind the head");
+    if (target_acquires != 1) fail($sformatf("block prepared behind the retransmission: %0d ACQUIREs",
+                                             target_acquires));
+    end_cancel();
   endtask
 
   // a prepared block is released once its lines are written back and its walk has ended, while the blocks
