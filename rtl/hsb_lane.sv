@@ -254,6 +254,8 @@ module hsb_lane
   logic                   prep_accept;
   logic                   prep_valid_next;
   logic                   prep_cancel;
+  logic                   prep_held;
+  logic                   prep_drop;
   logic                   cancel_valid_q;
   logic [DESC_BITS-1:0]   cancel_desc_q;
 
@@ -273,11 +275,12 @@ module hsb_lane
     .out_data ({pm_req_op, pm_req_data}),
     .holding  (request_holding)
   );
-  // a cancel also drops the prepared descriptor waiting here for the queue
+  // a cancel, or a block that holds the descriptor, drops the prepared descriptor waiting here for the queue
   assign prep_accept = pm_prep_valid & pm_prep_ready;
   assign prep_cancel = cancel_valid_q & prep_valid_q & prep_desc_q == cancel_desc_q;
+  assign prep_drop = prep_cancel | prep_held;
   assign prep_pop = prep_valid_q & prep_take;
-  assign prep_valid_next = prep_accept | (prep_valid_q & !prep_pop & !prep_cancel);
+  assign prep_valid_next = prep_accept | (prep_valid_q & !prep_pop & !prep_drop);
 
   // responses, prepared descriptors and cancels are captured on the free clock, like r and b
   always_ff @(posedge clk) begin
@@ -501,7 +504,7 @@ module hsb_lane
     .clk              (clk_datapath),
     .rst_n            (reset_n),
     .cfg_base         (base_q),
-    .prep_valid       (prep_valid_q & !prep_cancel),
+    .prep_valid       (prep_valid_q & !prep_drop),
     .prep_ready       (prep_take),
     .prep_desc        (prep_desc_q),
     .direct_valid     (pf_direct_valid),
@@ -660,6 +663,8 @@ module hsb_lane
     .pf_head_skip       (pf_head_skip),
     .pf_walk_done       (pf_walk_done),
     .pf_walk_done_ptr   (pf_walk_done_ptr),
+    .prep_desc          (prep_desc_q),
+    .prep_held          (prep_held),
     .wb_dec_valid       (wb_dec_valid),
     .wb_dec_ready       (wb_dec_ready),
     .wb_dec_store       (wb_dec_store),

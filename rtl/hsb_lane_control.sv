@@ -43,6 +43,8 @@ module hsb_lane_control
   input  logic                   pf_head_skip,
   input  logic                   pf_walk_done,
   input  logic [2:0]             pf_walk_done_ptr,
+  input  logic [DESC_BITS-1:0]   prep_desc,
+  output logic                   prep_held,
 
   output logic                   wb_dec_valid,
   input  logic                   wb_dec_ready,
@@ -277,6 +279,20 @@ module hsb_lane_control
 
   logic decide_rsp;
 
+  // a PREPARE for a descriptor that a block of the lane holds, or is about to hold through its direct
+  // entry, came before that block's release and belongs to it, so it is dropped; a record released in this
+  // cycle no longer counts, since the page manager serves the messages held for it right after the release
+  logic [RECORDS-1:0] record_holds;
+  logic [RECORDS-1:0] record_hold_q;
+  logic [RECORDS-1:0] release_select_q;
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_holds
+    assign record_holds[i] = record_hold_q[i] & !(release_rsp_valid & release_select_q[i])
+                           & record_desc[i] == prep_desc;
+  end
+
+  assign prep_held = record_holds != '0 || (direct_sent_q && beat_desc == prep_desc);
+
   assign decide_rsp = acquire_rsp_valid & (record_taken[decide_index] | pm_rsp_data[32]);
   assign unstored = (decide_rsp & !pm_rsp_data[33]) | (input_take & direct_sent_q & !pf_head_reserved);
   assign block_done = release_rsp_valid;
@@ -290,6 +306,8 @@ module hsb_lane_control
       record_decided <= '0;
       record_taken <= '0;
       record_walked <= '0;
+      record_hold_q <= '0;
+      release_select_q <= 4'b0001;
       acquire_sent_q <= 1'b0;
       release_sent_q <= 1'b0;
     end else begin
@@ -300,10 +318,12 @@ module hsb_lane_control
       end
       if (lookup_take) begin
         record_taken[decide_index] <= 1'b1;
+        record_hold_q[decide_index] <= 1'b1;
       end
       if (fire && beat_first) begin
         record_decided[record_put_q[1:0]] <= !beat_fresh & direct_sent_q;
         record_taken[record_put_q[1:0]] <= input_take;
+        record_hold_q[record_put_q[1:0]] <= input_take;
         record_walked[record_put_q[1:0]] <= 1'b0;
         record_put_q <= record_put_q + 3'd1;
       end
@@ -316,6 +336,7 @@ module hsb_lane_control
       end
       if (decide_rsp) begin
         record_decided[decide_index] <= 1'b1;
+        record_hold_q[decide_index] <= 1'b1;
       end
       if (decide_pending && record_decided[decide_index]) begin
         record_decide_q <= record_decide_q + 3'd1;
@@ -331,6 +352,12 @@ module hsb_lane_control
       if (release_rsp_valid) begin
         release_sent_q <= 1'b0;
         record_release_q <= record_release_q + 3'd1;
+        release_select_q <= {release_select_q[RECORDS-2:0], release_select_q[RECORDS-1]};
+      end
+      for (int i = 0; i < RECORDS; i++) begin
+        if (release_rsp_valid && release_select_q[i]) begin
+          record_hold_q[i] <= 1'b0;
+        end
       end
 
     end

@@ -1280,11 +1280,51 @@ module hsb_lane_tb;
     offsets = '{-3, -2, -1, 0, 1, 2, 6, 60};
     foreach (offsets[i]) cancel_first_beat(offsets[i]);
     cancel_waiting_prepare();
+    for (int offset = 0; offset < 8; offset++) prepare_after_block(offset, 1'b0, 1'b0);
+    prepare_after_block(0, 1'b1, 1'b0);
+    prepare_after_block(0, 1'b0, 1'b1);
     retransmission_behind_head();
     $display("cancels: %0d releases of cancelled blocks, at most %0d cycles after the later of the cancel, %s %0d)",
              cancel_releases, release_worst, "the last R beat and the last response (bound", CANCEL_RELEASE_CYCLES);
     if (cancel_releases == 0) fail("no cancelled block was released");
     prep_rate = 50;
+  endtask
+
+  // a PREPARE that reaches the lane after its own block has started: offset cycles after the first beat
+  // came in, while the page manager refuses the block's ACQUIRE (held), or from the port register behind a
+  // full queue of other prepared blocks (behind); the block keeps the only acquisition of its descriptor and
+  // leaves it free at its release
+  task automatic prepare_after_block(int offset, bit held_back, bit behind);
+    int d;
+    int others [4];
+    string phase;
+    d = 31;
+    others = '{37, 39, 43, 45};
+    phase = $sformatf("PREPARE %0d cycles after its block%s%s", offset, held_back ? ", ACQUIRE refused" : "",
+                      behind ? ", behind a full queue" : "");
+    add_block(d, 1'b1, 200, 0);
+    if (behind) foreach (others[i]) add_block(others[i], 1'b1, 40, 0);
+    wait_quiet({phase, ": chains stored"});
+    if (behind) begin
+      foreach (others[i]) prep_queue.push_back(others[i]);
+      repeat (300) @(posedge clk);
+      prep_queue.push_back(d);
+      repeat (20) @(posedge clk);
+    end
+    held[d] = held_back;
+    arm_cancel(d, -1);
+    add_block(d, 1'b0, 200, 0);
+    while (own_sent == 0 || own_queue.size() == 200) @(posedge clk);
+    repeat (offset) @(posedge clk);
+    if (!behind) prep_queue.push_back(d);
+    if (held_back) begin
+      repeat (60) @(posedge clk);
+      held[d] = 1'b0;
+    end
+    wait_quiet(phase);
+    if (busy[d]) fail($sformatf("%s: descriptor %0d still busy", phase, d));
+    if (!held_back && target_acquires != 1) fail($sformatf("%s: %0d ACQUIREs", phase, target_acquires));
+    end_cancel();
   endtask
 
   // a retransmission whose descriptor is second in the prepared queue cancels the head alone, and the block
