@@ -44,6 +44,8 @@ module lane_requests
   input  logic                      pf_head_skip,
   input  logic                      pf_walk_done,
   input  logic [2:0]                pf_walk_done_ptr,
+  input  logic [DESC_BITS-1:0]      prep_desc,
+  output logic                      prep_held,
   input  logic                      pf_pm_valid,
   output logic                      pf_pm_ready,
   input  logic [PM_OP_BITS-1:0]     pf_pm_op,
