@@ -1204,7 +1204,10 @@ module hsb_lane_tb;
   // the cycle in which the lane has the cancel in its port register. The block wins if lane control takes
   // the first beat in that cycle or before, and the ACK then waits for the block's release and frees the
   // chain that it stores; a cancel a cycle earlier keeps the beat back, and the block runs as an unprepared
-  // retransmission of a chain that the ACK has freed.
+  // retransmission of a chain that the ACK has freed. With fewer than 4 combine slices lane control takes
+  // the beat in its last pass, so the block wins only from that cycle on.
+  localparam int FIRST_BEAT_PASSES = (4 + COMBINE_SLICES - 1) / COMBINE_SLICES;
+
   task automatic cancel_first_beat(int offset);
     int d;
     string phase;
@@ -1217,18 +1220,18 @@ module hsb_lane_tb;
     repeat (800) @(posedge clk);
     hold_until = cycle + 20;
     cancel_at = hold_until + offset;
-    if (offset < 0) begin
+    if (offset < FIRST_BEAT_PASSES - 1) begin
       model[d] = new[0];
       cancel_block_sent = 1'b1;
     end
     add_block(d, 1'b0, 300, 0);
-    if (offset >= 0) begin
+    if (offset >= FIRST_BEAT_PASSES - 1) begin
       expect_lines[d].delete();
       model[d] = new[0];
     end
     wait_cancel(phase);
     wait_quiet(phase);
-    if (offset >= 0) expect_acked(phase, d);
+    if (offset >= FIRST_BEAT_PASSES - 1) expect_acked(phase, d);
     end_cancel();
   endtask
 
