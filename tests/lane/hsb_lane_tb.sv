@@ -1204,7 +1204,10 @@ module hsb_lane_tb;
   // the cycle in which the lane has the cancel in its port register. The block wins if lane control takes
   // the first beat in that cycle or before, and the ACK then waits for the block's release and frees the
   // chain that it stores; a cancel a cycle earlier keeps the beat back, and the block runs as an unprepared
-  // retransmission of a chain that the ACK has freed.
+  // retransmission of a chain that the ACK has freed. With fewer than 4 combine slices lane control takes
+  // the beat in its last pass, so the block wins only from that cycle on.
+  localparam int FIRST_BEAT_PASSES = (4 + COMBINE_SLICES - 1) / COMBINE_SLICES;
+
   task automatic cancel_first_beat(int offset);
     int d;
     string phase;
@@ -1217,18 +1220,18 @@ module hsb_lane_tb;
     repeat (800) @(posedge clk);
     hold_until = cycle + 20;
     cancel_at = hold_until + offset;
-    if (offset < 0) begin
+    if (offset < FIRST_BEAT_PASSES - 1) begin
       model[d] = new[0];
       cancel_block_sent = 1'b1;
     end
     add_block(d, 1'b0, 300, 0);
-    if (offset >= 0) begin
+    if (offset >= FIRST_BEAT_PASSES - 1) begin
       expect_lines[d].delete();
       model[d] = new[0];
     end
     wait_cancel(phase);
     wait_quiet(phase);
-    if (offset >= 0) expect_acked(phase, d);
+    if (offset >= FIRST_BEAT_PASSES - 1) expect_acked(phase, d);
     end_cancel();
   endtask
 
@@ -1280,10 +1283,72 @@ module hsb_lane_tb;
     offsets = '{-3, -2, -1, 0, 1, 2, 6, 60};
     foreach (offsets[i]) cancel_first_beat(offsets[i]);
     cancel_waiting_prepare();
+    for (int offset = 0; offset < 8; offset++) prepare_after_block(offset, 1'b0, 1'b0);
+    prepare_after_block(0, 1'b1, 1'b0);
+    prepare_after_block(0, 1'b0, 1'b1);
+    retransmission_behind_head();
     $display("cancels: %0d releases of cancelled blocks, at most %0d cycles after the later of the cancel, %s %0d)",
              cancel_releases, release_worst, "the last R beat and the last response (bound", CANCEL_RELEASE_CYCLES);
     if (cancel_releases == 0) fail("no cancelled block was released");
     prep_rate = 50;
+  endtask
+
+  // a PREPARE that reaches the lane after its own block has started: offset cycles after the first beat
+  // came in, while the page manager refuses the block's ACQUIRE (held), or from the port register behind a
+  // full queue of other prepared blocks (behind); the block keeps the only acquisition of its descriptor and
+  // leaves it free at its release
+  task automatic prepare_after_block(int offset, bit held_back, bit behind);
+    int d;
+    int others [4];
+    string phase;
+    d = 31;
+    others = '{37, 39, 43, 45};
+    phase = $sformatf("PREPARE %0d cycles after its block%s%s", offset, held_back ? ", ACQUIRE refused" : "",
+                      behind ? ", behind a full queue" : "");
+    add_block(d, 1'b1, 200, 0);
+    if (behind) foreach (others[i]) add_block(others[i], 1'b1, 40, 0);
+    wait_quiet({phase, ": chains stored"});
+    if (behind) begin
+      foreach (others[i]) prep_queue.push_back(others[i]);
+      repeat (300) @(posedge clk);
+      prep_queue.push_back(d);
+      repeat (20) @(posedge clk);
+    end
+    held[d] = held_back;
+    arm_cancel(d, -1);
+    add_block(d, 1'b0, 200, 0);
+    while (own_sent == 0 || own_queue.size() == 200) @(posedge clk);
+    repeat (offset) @(posedge clk);
+    if (!behind) prep_queue.push_back(d);
+    if (held_back) begin
+      repeat (60) @(posedge clk);
+      held[d] = 1'b0;
+    end
+    wait_quiet(phase);
+    if (busy[d]) fail($sformatf("%s: descriptor %0d still busy", phase, d));
+    if (!held_back && target_acquires != 1) fail($sformatf("%s: %0d ACQUIREs", phase, target_acquires));
+    end_cancel();
+  endtask
+
+  // a retransmission whose descriptor is second in the prepared queue cancels the head alone, and the block
+  // prepared behind it keeps its lines
+  task automatic retransmission_behind_head();
+    int order [3];
+    order = '{47, 49, 59};
+    foreach (order[i]) add_block(order[i], 1'b1, 100, 0);
+    wait_quiet("chains for a retransmission behind the head");
+    arm_cancel(order[2], -1);
+    foreach (order[i]) begin
+      prep_queue.push_back(order[i]);
+      repeat (40) @(posedge clk);
+    end
+    repeat (800) @(posedge clk);
+    add_block(order[1], 1'b0, 100, 0);
+    add_block(order[2], 1'b0, 100, 0);
+    wait_quiet("retransmission behind the head");
+    if (target_acquires != 1) fail($sformatf("block prepared behind the retransmission: %0d ACQUIREs",
+                                             target_acquires));
+    end_cancel();
   endtask
 
   // a prepared block is released once its lines are written back and its walk has ended, while the blocks
