@@ -1341,8 +1341,10 @@ whose names hold ``cancel`` at each corner in the same run's boundary report (``
 ACK, NACK and PREPARE messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A message passes the feedback station, which has a root clock gate of its own, and is captured by the page manager.
-Each ACK that enters the page manager's message queue also sends a cancel to the lanes (Page-manager ports).
+A message passes the feedback port, which has a root clock gate of its own, and is captured by the page manager,
+which takes every message. The port takes a message only against one of its 8 credits, which the page manager
+returns with ``msg_credit`` as entries leave its queue. Each ACK that enters the queue also sends a cancel to the
+lanes (Page-manager ports).
 
 .. list-table:: ACK, NACK and PREPARE messages (slack in ps, run rel1, commit c08fc14)
    :header-rows: 1

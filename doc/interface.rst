@@ -204,7 +204,12 @@ PREPARE outstanding for each descriptor, and the block of a prepared D is a retr
 PREPARE. Without these rules a descriptor can stay busy until that lane's next block. After an ACK for D, the MAC
 starts a new-data block of D only once ``feedback_ready`` has taken that ACK, and it sends no retransmission of
 the acknowledged block. Otherwise the new block can take D before the ACK, which is then held behind it and frees
-the new chain.
+the new chain. With these rules, a PREPARE that reaches its lane after its block has started is dropped there.
+
+``feedback_ready`` takes a message only while fewer than 8 that it has taken are still counted. A message counts
+until it leaves the page manager's queue, when it is served or dropped by an ACK, and a message of unknown type
+counts for 3 cycles. ``feedback_ready`` can take the next message 2 cycles after one leaves. An ACK that
+``feedback_ready`` has taken is served before any block of its descriptor that starts later.
 
 AHB-Lite slave (south)
 ----------------------
@@ -311,16 +316,25 @@ The outcome of every case where two requests meet on one address or resource:
    * - two lanes' requests on one link word or one descriptor word (four links or two descriptors share a word)
      - Served one at a time through one read-modify-write path; each update keeps the other fields of the word.
        The order between lanes is free.
-   * - ACK, NACK or PREPARE for a busy descriptor
+   * - ACK or PREPARE for a busy descriptor
      - Held, in arrival order for that descriptor, and served right after the descriptor is released, before any
-       lane can make it busy again. Messages for other descriptors are not held up, until 8 are waiting; then
-       ``feedback_ready`` is low.
+       lane can make it busy again. Messages for other descriptors are not held up, until 8 messages are counted
+       (Feedback messages); then ``feedback_ready`` is low.
+   * - NACK for a busy descriptor
+     - Served at once, after any older messages for the descriptor. A later RELEASE with STORE or CLEAR writes over
+       its change, which no port shows.
    * - ACK for a descriptor with no chain (duplicate ACK, or a descriptor never written)
      - No effect apart from ``MSG_ERRORS[31:16]``.
    * - NACK for a descriptor with no chain
      - No effect.
    * - PREPARE for lane L
-     - Forwarded to lane L, which reads the descriptor and walks its chain ahead of the block.
+     - Forwarded to lane L in arrival order among the PREPAREs for L, and lane L reads the descriptor and walks its
+       chain ahead of the block. A PREPARE waits while lane L holds 4 prepared descriptors and one more is on its
+       way to it. Such waiting PREPAREs count among the 8 messages and leave only as blocks start on lane L, so a
+       MAC that may acknowledge a prepared descriptor instead of sending its block keeps at most 12 PREPAREs
+       outstanding for one lane.
+   * - PREPARE for D that reaches lane L while a block of D on L holds D or waits for its ACQUIRE
+     - Dropped by the lane. The block keeps its one acquisition and releases D at its end.
    * - ACK for a descriptor that is prepared on a lane and whose block has not started there
      - The prepared block is cancelled: its reads stop, the beats still outstanding are discarded as they arrive,
        its lines are discarded and the descriptor is released unchanged. The ACK is then served. The chain is on
@@ -328,10 +342,14 @@ The outcome of every case where two requests meet on one address or resource:
        block's outstanding burst, when no other request or message meets it. A PREPARE for the descriptor that
        the page manager still holds, or that waits for room in a lane queue, is dropped. Whether an ACK or the
        block's first beat comes first is free; once the lane has taken the first beat, the ACK waits for the
-       block's release.
+       block's release. With fewer than 4 combine slices the lane takes the first beat in its last pass, and an
+       ACK that reaches the lane before then cancels the block, whose beat is then combined with zeros.
    * - retransmission whose descriptor is not the next one prepared on its lane
-     - Prepared blocks ahead of it on that lane are cancelled (their prefetched lines discarded, their descriptors
-       released unchanged), and the lane reads and walks the block's own chain while ``demap_ready`` is low.
+     - If the descriptor is prepared further back on that lane, the prepared blocks ahead of it are cancelled
+       (their prefetched lines discarded, their descriptors released unchanged) and the block uses its own prepared
+       entry, while the blocks prepared behind it stay prepared. If the descriptor is not prepared on that lane,
+       every prepared block of the lane that has not started is cancelled, and the lane reads and walks the block's
+       own chain while ``demap_ready`` is low.
    * - a new-data block whose descriptor is busy (on any lane)
      - The block's beats are combined and delivered, but its last beat waits (``demap_ready`` low) until the
        descriptor is released, its held messages are served and the lane has made it busy. A retransmission

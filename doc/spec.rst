@@ -50,7 +50,11 @@ nothing was added or removed to reach the estimates.
 
 ``COMBINE_SLICES`` in ``hsb_pkg`` sets the number of combine slices in a lane. A slice adds 4 LLRs a cycle, so
 with the planned value of 4 a lane combines a whole 16-LLR beat every cycle. With fewer slices a beat takes
-``ceil(4 / COMBINE_SLICES)`` cycles and the lane's throughput falls in proportion. A slice is about 250 cells, so
+``ceil(4 / COMBINE_SLICES)`` cycles. Two slices give 8 LLRs a cycle, in proportion, but three give 8 as well, 2.67 a
+slice against the 4 a slice that the requirements ask (the workload run reads 7.997 LLRs a cycle with the package
+set to 3 and fails its throughput check), so 3 is not a usable setting of this combiner. With fewer than 4 slices lane control can withdraw a beat between
+its passes, when an ACK cancels the block's prepared entry. A withdrawn beat starts again at its first pass, so all
+its LLRs come from one outcome, and the lane takes a beat only in its last pass. A slice is about 250 cells, so
 fewer slices would take the lane further from its planned size, not nearer; ``COMBINE_SLICES`` stays at 4.
 
 Data format
@@ -172,9 +176,12 @@ The lane works on blocks in the order in which their first beats arrive on slot 
    For a retransmission that was prepared, the descriptor is already busy, and only the reservation is asked for.
 2. For a retransmission, the stored LLRs come from the prefetch buffer. The lane looks up its prepared queue at
    the first beat and again before every ACQUIRE attempt. When the block's descriptor heads the queue, the lane
-   takes the prefetcher's acquisition and asks only for the reservation. Otherwise it cancels the prepared blocks
-   ahead of it, reads the descriptor and walks the chain, holding ready low until the first stored beat is there.
-   A new-data block whose descriptor heads the queue takes that acquisition and combines with zeros.
+   takes the prefetcher's acquisition and asks only for the reservation. When the descriptor is further back in
+   the queue, the lane cancels the prepared blocks ahead of it, one at a time, and then takes its acquisition in
+   the same way, and the blocks behind it stay prepared. When the descriptor is not in the queue, the lane cancels
+   every prepared block that no block has taken, reads the descriptor and walks the chain, holding ready low until
+   the first stored beat is there. A new-data block whose descriptor heads the queue takes that acquisition and
+   combines with zeros.
 3. Each beat is combined and sent to slot 3 out. If the reservation was granted, the delivered LLRs are also
    compressed, packed into lines and written to new pages; a new page is allocated from the page manager when the
    first line of a page is written, and the link of the previous page is written then.
@@ -182,7 +189,10 @@ The lane works on blocks in the order in which their first beats arrive on slot 
    new head, tail and line count with state STORED, frees the old chain, and returns the unused part of the
    reservation.
 
-A block whose reservation is refused is delivered but not stored (Interface, Where requests meet). A lane may
+A PREPARE that reaches the lane while a block of the lane holds its descriptor, or while that block's direct
+entry waits for its ACQUIRE, belongs to that block and is dropped at the lane's PREPARE register, so the descriptor
+is free after the block's release. A block whose reservation is refused is delivered but not stored (Interface,
+Where requests meet). A lane may
 combine block n+1 while block n is still being written back; the write-back buffer holds 64 lines.
 
 Prefetch
@@ -310,10 +320,21 @@ Messages
 
 ACK frees the descriptor's chain and writes EMPTY, and cancels a prepared block of D that has not started
 (Cancelling a prepared block). NACK changes STORED to NACKED. PREPARE forwards D to the named
-lane's queue. A message for a busy descriptor is held, as the Interface document states. A message for a descriptor that
+lane's queue. An ACK or PREPARE for a busy descriptor is held, as the Interface document states. A NACK waits only
+behind older messages for its descriptor, since its change shows at no port and a later RELEASE with STORE or CLEAR
+writes the whole word anyway; a queue of NACKs for prepared descriptors would otherwise drain only through their
+blocks. A PREPARE also waits behind every older PREPARE for its lane, so that each lane receives its PREPAREs in
+arrival order. A message for a descriptor that
 already has held messages is held too, even when the descriptor is no longer busy, so the messages for one
 descriptor keep their order. A PREPARE whose lane queue is full waits, and later messages for its descriptor wait
 behind it.
+
+The page manager takes every message from the feedback port. The port holds 8 credits, one for each queue entry,
+and takes a message only with a credit left. The page manager returns a credit with ``msg_credit``, one a cycle,
+for every entry that leaves the queue (served, or a PREPARE dropped by an ACK) and for every message of unknown
+type, so no message waits in the top outside the queue. An ACK taken at the port is in the queue, and seen by the
+ACQUIRE check, two edges later, while an ACQUIRE from a block whose first beat comes a cycle after the ACK reaches
+that check no earlier than six edges after it.
 
 Top
 ---
@@ -335,7 +356,7 @@ lane that carried the same line, so header lines and beats that are discarded or
 
 Every top-level bus hop is a registered station with a skid buffer. The hub's stations run on the free clock and
 load their data registers only with a beat (``hsb_quiet_station``), so that synthesis gates those registers shut
-while the bus is idle; the feedback station has a root gate of its own (``hsb_bus_station``). The AHB bridge runs
+while the bus is idle; the feedback port has a root gate of its own, which opens for a message or a returned credit. The AHB bridge runs
 on ``hclk`` and passes each access to the core domain by a request and acknowledge handshake through two-stage
 synchronizers.
 
@@ -568,11 +589,11 @@ Page manager
      - 4, 48
      - north
      - the same cancel to every lane, lane L at ``[12*L +: 12]``
-   * - ``msg_valid``, ``msg_ready``, ``msg_data``
+   * - ``msg_valid``, ``msg_credit``, ``msg_data``
      - in, out, in
      - 1, 1, 32
      - south
-     - MAC messages from the feedback station
+     - MAC messages from the feedback port, never stalled; ``msg_credit`` returns one queue entry
    * - ``stat_ready``
      - out
      - 1
