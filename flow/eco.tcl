@@ -43,6 +43,35 @@ if {[info commands router_routed_repair] ne ""} {
     -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1]
 }
 
+# hold buffers left on a path that misses setup are swapped for their slvt twins, which have the same
+# outline and pins, so no wire moves; a swap stands only while every end keeps its hold
+set swapped 0
+set hold_floor [expr {min(0.0, [sta::worst_slack -min])}]
+foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0] {
+  set endpoint [get_property $end endpoint]
+  foreach point [lreverse [get_property $end points]] {
+    if {[get_property $endpoint slack_max] >= 5.0} {
+      break
+    }
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^HB\dxp67_ASAP7_75t_R$} $master]} {
+      continue
+    }
+    replace_cell [get_full_name $cell] [string map {_R _SL} $master]
+    if {[sta::worst_slack -min] < $hold_floor} {
+      replace_cell [get_full_name $cell] $master
+    } else {
+      incr swapped
+    }
+  }
+}
+report_figure hold_buffers_swapped $swapped
+
 # what the router left
 drt::check_drc -output_file $results/eco_drc.rpt
 set handle [open $results/eco_drc.rpt]
