@@ -190,6 +190,11 @@ module hsb_tb;
   logic stray_read_toggle = 0;
   logic stray_write_toggle = 0;
   logic [3:0] stray_id = '0;
+  logic hold_arready = 0;
+  logic hold_awready = 0;
+  logic hold_wready = 0;
+  logic hold_bvalid = 0;
+  int response_latency = -1;
   wire commit_valid;
   wire [3:0] commit_id;
   wire [39:0] commit_addr;
@@ -241,6 +246,11 @@ module hsb_tb;
     .stray_read_toggle(stray_read_toggle),
     .stray_write_toggle(stray_write_toggle),
     .stray_id(stray_id),
+    .hold_arready(hold_arready),
+    .hold_awready(hold_awready),
+    .hold_wready(hold_wready),
+    .hold_bvalid(hold_bvalid),
+    .response_latency(response_latency),
     .commit_valid(commit_valid),
     .commit_id(commit_id),
     .commit_addr(commit_addr),

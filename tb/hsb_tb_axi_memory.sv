@@ -45,6 +45,11 @@ module hsb_tb_axi_memory (
   input  logic          stray_read_toggle,
   input  logic          stray_write_toggle,
   input  logic [3:0]    stray_id,
+  input  logic          hold_arready,
+  input  logic          hold_awready,
+  input  logic          hold_wready,
+  input  logic          hold_bvalid,
+  input  int            response_latency,
 
   output logic          commit_valid,
   output logic [3:0]    commit_id,
@@ -343,7 +348,7 @@ module hsb_tb_axi_memory (
         commit_id <= address.id;
         commit_addr <= address.addr;
         commit_data <= write_data.pop_front();
-        response.due = 64'(cycle + due_after());
+        response.due = 64'(cycle + (response_latency >= 0 ? response_latency : due_after()));
         response.error = write_error_pending;
         write_error_pending = 0;
         responses[address.id].push_back(response);
@@ -363,7 +368,7 @@ module hsb_tb_axi_memory (
           bvalid_q = 1;
           axi_bid <= stray_id;
           axi_bresp <= 2'd0;
-        end else if (random_below(state, 100) >= gap_percent) begin
+        end else if (!hold_bvalid && random_below(state, 100) >= gap_percent) begin
           candidates.delete();
           for (int id = 0; id < 16; id++)
             if (responses[id].size() > 0 && longint'(responses[id][0].due) <= cycle)
@@ -378,9 +383,9 @@ module hsb_tb_axi_memory (
         end
       end
 
-      axi_arready <= random_below(state, 100) < ready_percent;
-      axi_awready <= random_below(state, 100) < ready_percent;
-      axi_wready <= random_below(state, 100) < ready_percent;
+      axi_arready <= random_below(state, 100) < ready_percent && !hold_arready;
+      axi_awready <= random_below(state, 100) < ready_percent && !hold_awready;
+      axi_wready <= random_below(state, 100) < ready_percent && !hold_wready;
     end
 
     rvalid_out <= rvalid_q;
