@@ -83,7 +83,8 @@
       "+test=prepare_cancel",
       "+test=new_data_reuse",
       "+test=rules",
-      "+test=prepare_rounds"
+      "+test=prepare_rounds",
+      "+test=repairs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1615,11 +1615,12 @@ module hsb_tb;
       end
   endfunction
 
-  always @(negedge clk) begin
-    take_fill_writes();
-    if (rst_n && core_ready_seen)
-      expire_fill();
-  end
+  always @(negedge clk)
+    if (!direct_ports) begin
+      take_fill_writes();
+      if (rst_n && core_ready_seen)
+        expire_fill();
+    end
 
   // a walk cut between its first and its last read is closed by exactly one line of the prefetcher's own
   function automatic void check_fill_done();
@@ -1682,6 +1683,8 @@ module hsb_tb;
   endfunction
 
   // per-cycle bench process
+  `include "hsb_tb_repairs.svh"
+
   always @(posedge clk) begin
     check_stable();
     cycle++;
@@ -1718,7 +1721,7 @@ module hsb_tb;
       report_error($sformatf("RREADY %b BREADY %b while the core is out of reset", axi_rready, axi_bready));
     end
 
-    if (rst_n && reset_low_cycles == 0 && reset_release_cycle >= 0) begin
+    if (rst_n && reset_low_cycles == 0 && reset_release_cycle >= 0 && !direct_ports) begin
       for (int lane = 0; lane < 4; lane++)
         if (decoder_valid[lane] && decoder_ready[lane]) begin
           check_beat(lane);
@@ -1766,7 +1769,10 @@ module hsb_tb;
       end
     end
 
-    drive_inputs();
+    if (direct_ports)
+      direct_step();
+    else
+      drive_inputs();
 
     if (cycle > cycle_limit) begin
       report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
@@ -2495,6 +2501,7 @@ module hsb_tb;
       "rules": test_rules();
       "prepare_rounds": test_prepare_rounds();
       "short_blocks": test_short_blocks();
+      "repairs": test_repairs();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
