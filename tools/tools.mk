@@ -92,6 +92,18 @@ sim-short-blocks:
 	POPPY=$(POPPY) THREADS=$(THREADS) SEED=$(SEED) tools/poppy_run.sh build/sim/test=short_blocks.log \
 		$(call json_value,design.json,["bench"]["top"]) build/sim/short_blocks.f +test=short_blocks +period_ns=0.678
 
+# the directed case of an ACK against its prepared block's first beat, with two combine slices in every lane
+.PHONY: sim-repairs-two-slices
+sim-repairs-two-slices:
+	mkdir -p build/sim/two_slices
+	sed 's/COMBINE_SLICES = 4;/COMBINE_SLICES = 2;/' rtl/hsb_pkg.sv > build/sim/two_slices/hsb_pkg.sv
+	grep -q 'COMBINE_SLICES = 2;' build/sim/two_slices/hsb_pkg.sv
+	printf '%s\n' $(sim_include) $(patsubst rtl/hsb_pkg.sv,build/sim/two_slices/hsb_pkg.sv,$(sim_rtl)) \
+		$(call json_list,design.json,["bench"]["files"]) > build/sim/two_slices/bench.f
+	POPPY=$(POPPY) THREADS=$(THREADS) SEED=$(SEED) tools/poppy_run.sh build/sim/test=repairs,repair_case=6,slices=2.log \
+		$(call json_value,design.json,["bench"]["top"]) build/sim/two_slices/bench.f +test=repairs +repair_case=6 \
+		+period_ns=0.678
+
 .PHONY: sim-read-latency
 sim-read-latency:
 	mkdir -p build/sim
