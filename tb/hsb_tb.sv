@@ -3966,6 +3966,7 @@ module hsb_tb;
   // every beat of a short block from the demapper port to the decoder port within the bound of long blocks
   localparam int SHORT_BOUND = 10;
   int short_worst = 0;
+  int short_last_worst = 0;
   int short_cases_over = 0;
 
   task automatic short_case(input string label, input hsb_tb_block blocks [$]);
@@ -3994,6 +3995,7 @@ module hsb_tb;
         report_error($sformatf("short blocks, %s: a beat of %s took %0d cycles from the demapper port to the decoder port, above %0d",
                                label, blocks[i].name(), blocks[i].worst_latency, SHORT_BOUND));
     end
+    short_last_worst = worst;
     if (worst > short_worst)
       short_worst = worst;
     if (worst > SHORT_BOUND)
@@ -4118,6 +4120,28 @@ module hsb_tb;
     blocks[1].skip_gate = 1;
     release_resident(blocks);
     short_case("2-beat prepared retransmission and new data back to back on one descriptor", blocks);
+
+    // twelve back to back on each lane alone, with every write answered one cycle after its line
+    response_latency = 0;
+    memory_ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      blocks.delete();
+      for (int i = 0; i < 12; i++)
+        blocks.push_back(short_block(lane, 370 + 12 * lane + i, 1, 2));
+      release_resident(blocks);
+      short_case($sformatf("12 2-beat new-data blocks back to back on 12 descriptors, lane %0d", lane), blocks);
+      $display("short_blocks lane %0d several_descriptors max_latency %0d", lane, short_last_worst);
+
+      blocks.delete();
+      for (int i = 0; i < 12; i++) begin
+        blocks.push_back(short_block(lane, 420 + lane, 1, 2));
+        blocks[i].skip_gate = i > 0;
+      end
+      release_resident(blocks);
+      short_case($sformatf("12 2-beat new-data blocks back to back on one descriptor, lane %0d", lane), blocks);
+      $display("short_blocks lane %0d one_descriptor max_latency %0d", lane, short_last_worst);
+    end
+    response_latency = -1;
 
     $display("INFO short blocks: worst beat %0d cycles, %0d cases above %0d", short_worst, short_cases_over,
              SHORT_BOUND);
