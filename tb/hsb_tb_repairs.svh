@@ -75,10 +75,13 @@
     return message_taken.size() > gate && cycle >= message_taken[gate] + delay - 1;
   endfunction
 
-  function automatic bit beat_matches(input int block, input int beat, const ref byte expected [$]);
-    for (int i = 0; i < 16; i++)
-      if (decoder_llr[128 * block_lane[block] + 8 * i +: 8] !== 8'(expected[16 * beat + i]))
+  function automatic bit beat_matches(input int block, input int beat, input bit alternative);
+    byte expected;
+    for (int i = 0; i < 16; i++) begin
+      expected = alternative ? block_alternative[block][16 * beat + i] : block_expected[block][16 * beat + i];
+      if (decoder_llr[128 * block_lane[block] + 8 * i +: 8] !== 8'(expected))
         return 0;
+    end
     return 1;
   endfunction
 
@@ -98,8 +101,8 @@
       report_error($sformatf("lane %0d: beat %0d of descriptor %0d leaves with first %b last %b tag %h", lane, beat,
                              block_descriptor[block], decoder_first[lane], decoder_last[lane],
                              decoder_tag[13 * lane +: 13]));
-    expected_match = beat_matches(block, beat, block_expected[block]);
-    alternative_match = block_either[block] && beat_matches(block, beat, block_alternative[block]);
+    expected_match = beat_matches(block, beat, 0);
+    alternative_match = block_either[block] && beat_matches(block, beat, 1);
     if (alternative_match && !expected_match)
       block_alternative_beats[block]++;
     if (!expected_match && !alternative_match) begin
@@ -341,26 +344,28 @@
     return int'(block_first_out[block] - block_first_in[block]);
   endfunction
 
-  function automatic bit page_of(input logic [39:0] addr, const ref logic [11:0] pages [$]);
-    foreach (pages[i])
-      if (addr[22:11] == pages[i])
+  logic [11:0] watched_pages [$];
+
+  function automatic bit page_of(input logic [39:0] addr);
+    foreach (watched_pages[i])
+      if (addr[22:11] == watched_pages[i])
         return 1;
     return 0;
   endfunction
 
   // pages written by a lane from a cycle on
-  function automatic void pages_written(input int lane, input longint first, ref logic [11:0] pages [$]);
-    pages.delete();
+  function automatic void pages_written(input int lane, input longint first);
+    watched_pages.delete();
     foreach (aw_cycle[i])
-      if (aw_cycle[i] >= first && int'(aw_id[i]) == lane && !page_of(aw_addr[i], pages))
-        pages.push_back(aw_addr[i][22:11]);
+      if (aw_cycle[i] >= first && int'(aw_id[i]) == lane && !page_of(aw_addr[i]))
+        watched_pages.push_back(aw_addr[i][22:11]);
   endfunction
 
-  function automatic int reads_of(const ref logic [11:0] pages [$], input longint first, input longint limit);
+  function automatic int reads_of(input longint first, input longint limit);
     int count;
     count = 0;
     foreach (ar_cycle[i])
-      if (ar_cycle[i] >= first && ar_cycle[i] < limit && page_of(ar_addr[i], pages))
+      if (ar_cycle[i] >= first && ar_cycle[i] < limit && page_of(ar_addr[i]))
         count++;
     return count;
   endfunction
@@ -523,7 +528,6 @@
     int reads;
     int wait_first;
     longint window_start;
-    logic [11:0] pages [$];
     bit done;
 
     direct_restart();
@@ -542,8 +546,8 @@
       report_error("repairs case 3: lane 1 retransmission not delivered");
     window_start = block_last_out[first];
     wait_cycles(400);
-    pages_written(1, block_first_in[first], pages);
-    reads = reads_of(pages, window_start, cycle);
+    pages_written(1, block_first_in[first]);
+    reads = reads_of(window_start, cycle);
     if (reads != 0)
       report_error($sformatf("repairs case 3: %0d read(s) of the new chain of D after the lane 1 block", reads));
 
@@ -562,7 +566,7 @@
       report_error($sformatf("repairs case 3: %0d and %0d beats differ from the stored sums", block_mismatches[first],
                              block_mismatches[second]));
     $display("REPAIR case 3: reads_after_release %0d new_chain_pages %0d lane2_first_beat_wait %0d%s", reads,
-             pages.size(), wait_first, block_first_in[second] < 0 ? " (not taken)" : "");
+             watched_pages.size(), wait_first, block_first_in[second] < 0 ? " (not taken)" : "");
   endtask
 
   // case 4
@@ -614,7 +618,6 @@
     int c_latency;
     longint stored_at;
     longint retransmit_at;
-    logic [11:0] pages [$];
     bit done;
 
     direct_restart();
@@ -628,7 +631,7 @@
     indexes = '{602};
     stored_at = cycle;
     store_chains(indexes, lanes, 2);
-    pages_written(lane, stored_at, pages);
+    pages_written(lane, stored_at);
     stored_at = cycle;
     void'(direct_message(MSG_PREPARE, 600, lane));
     wait_cycles(40);
@@ -645,7 +648,7 @@
     if (!done)
       report_error("repairs case 5: retransmissions not delivered");
     c_latency = latency(blocks[1]);
-    reads = reads_of(pages, retransmit_at, cycle);
+    reads = reads_of(retransmit_at, cycle);
     if (c_latency < 0 || c_latency > 10)
       report_error($sformatf("repairs case 5: C's first beat took %0d cycles to the decoder port, bound 10",
                              c_latency));
@@ -655,7 +658,7 @@
     if (data_errors(blocks) != 0)
       report_error($sformatf("repairs case 5: %0d beats differ from the stored sums", data_errors(blocks)));
     $display("REPAIR case 5: c_first_beat_latency %0d c_reads_before %0d c_reads_after %0d b_latency %0d",
-             c_latency, reads_of(pages, stored_at, retransmit_at), reads, latency(blocks[0]));
+             c_latency, reads_of(stored_at, retransmit_at), reads, latency(blocks[0]));
     settle("repairs case 5");
   endtask
 
