@@ -44,6 +44,7 @@
   byte stored_llr [DESCRIPTOR_COUNT][$];
   bit stored_valid [DESCRIPTOR_COUNT];
 
+  longint last_r_beat = -1;
   longint ar_cycle [$];
   logic [39:0] ar_addr [$];
   longint aw_cycle [$];
@@ -158,6 +159,8 @@
       ar_cycle.push_back(cycle);
       ar_addr.push_back(axi_araddr);
     end
+    if (axi_rvalid && axi_rready)
+      last_r_beat = cycle;
     if (axi_awvalid && axi_awready) begin
       aw_cycle.push_back(cycle);
       aw_addr.push_back(axi_awaddr);
@@ -502,9 +505,9 @@
                              acks_taken));
       free_final = -1;
     end else begin
-      // each cancel within its bound, one after another
-      deadline = message_taken[last] + 8 * CANCEL_BOUND;
-      while (cycle < deadline)
+      // each cancel within its bound, one after another, and the register path after them
+      deadline = (last_r_beat > message_taken[last] ? last_r_beat : message_taken[last]) + 8 * CANCEL_BOUND;
+      while (cycle < deadline + REGISTER_LAG)
         @(negedge clk);
       read_status(idle, free_final);
       if (free_final != TOTAL_PAGES)
