@@ -373,7 +373,7 @@
     return count;
   endfunction
 
-  // stores a 2-beat chain for each descriptor and waits for the core to go idle
+  // one chain for each descriptor, then idle
   task automatic store_chains(input int indexes [$], input int lanes [$], input int beats);
     int blocks [$];
     bit done;
@@ -385,7 +385,7 @@
     settle("storing chains");
   endtask
 
-  // case 1
+  // ACK against a new-data block, eight messages held
   task automatic repair_held_ack(input bit acks_held);
     int index;
     int busy [$];
@@ -474,7 +474,7 @@
              block_mismatches[retransmission], free_final);
   endtask
 
-  // case 2
+  // NACKs held for prepared descriptors ahead of their ACKs
   task automatic repair_nacks_block_acks();
     int indexes [$];
     int lanes [$];
@@ -518,7 +518,7 @@
              TOTAL_PAGES, 8 * CANCEL_BOUND);
   endtask
 
-  // case 3
+  // PREPARE behind its own block
   task automatic repair_late_prepare();
     int index;
     int indexes [$];
@@ -572,7 +572,7 @@
              watched_pages.size(), wait_first, block_first_in[second] < 0 ? " (not taken)" : "");
   endtask
 
-  // case 4
+  // PREPARE order on one lane
   task automatic repair_prepare_order();
     int indexes [$];
     int lanes [$];
@@ -611,7 +611,7 @@
     $display("REPAIR case 4: first_beat_latency%s", figures);
   endtask
 
-  // case 5
+  // retransmission behind the head of its lane queue
   task automatic repair_cancel_behind();
     int indexes [$];
     int lanes [$];
@@ -665,7 +665,7 @@
     settle("repairs case 5");
   endtask
 
-  // case 6
+  // ACK against the first beat of its prepared block
   task automatic repair_ack_tear();
     int indexes [$];
     int lanes [$];
@@ -706,7 +706,7 @@
     $display("REPAIR case 6: slices %0d%s", hsb_pkg::COMBINE_SLICES, figures);
   endtask
 
-  // case 7
+  // AXI valids in reset
   task automatic check_valids_in_reset(input string label);
     int edges;
     int high;
