@@ -190,6 +190,11 @@ module hsb_tb;
   logic stray_read_toggle = 0;
   logic stray_write_toggle = 0;
   logic [3:0] stray_id = '0;
+  logic hold_arready = 0;
+  logic hold_awready = 0;
+  logic hold_wready = 0;
+  logic hold_bvalid = 0;
+  int response_latency = -1;
   wire commit_valid;
   wire [3:0] commit_id;
   wire [39:0] commit_addr;
@@ -241,6 +246,11 @@ module hsb_tb;
     .stray_read_toggle(stray_read_toggle),
     .stray_write_toggle(stray_write_toggle),
     .stray_id(stray_id),
+    .hold_arready(hold_arready),
+    .hold_awready(hold_awready),
+    .hold_wready(hold_wready),
+    .hold_bvalid(hold_bvalid),
+    .response_latency(response_latency),
     .commit_valid(commit_valid),
     .commit_id(commit_id),
     .commit_addr(commit_addr),
@@ -1605,11 +1615,12 @@ module hsb_tb;
       end
   endfunction
 
-  always @(negedge clk) begin
-    take_fill_writes();
-    if (rst_n && core_ready_seen)
-      expire_fill();
-  end
+  always @(negedge clk)
+    if (!direct_ports) begin
+      take_fill_writes();
+      if (rst_n && core_ready_seen)
+        expire_fill();
+    end
 
   // a walk cut between its first and its last read is closed by exactly one line of the prefetcher's own
   function automatic void check_fill_done();
@@ -1672,6 +1683,8 @@ module hsb_tb;
   endfunction
 
   // per-cycle bench process
+  `include "hsb_tb_repairs.svh"
+
   always @(posedge clk) begin
     check_stable();
     cycle++;
@@ -1708,7 +1721,7 @@ module hsb_tb;
       report_error($sformatf("RREADY %b BREADY %b while the core is out of reset", axi_rready, axi_bready));
     end
 
-    if (rst_n && reset_low_cycles == 0 && reset_release_cycle >= 0) begin
+    if (rst_n && reset_low_cycles == 0 && reset_release_cycle >= 0 && !direct_ports) begin
       for (int lane = 0; lane < 4; lane++)
         if (decoder_valid[lane] && decoder_ready[lane]) begin
           check_beat(lane);
@@ -1756,7 +1769,10 @@ module hsb_tb;
       end
     end
 
-    drive_inputs();
+    if (direct_ports)
+      direct_step();
+    else
+      drive_inputs();
 
     if (cycle > cycle_limit) begin
       report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
@@ -2485,6 +2501,7 @@ module hsb_tb;
       "rules": test_rules();
       "prepare_rounds": test_prepare_rounds();
       "short_blocks": test_short_blocks();
+      "repairs": test_repairs();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -3949,6 +3966,7 @@ module hsb_tb;
   // every beat of a short block from the demapper port to the decoder port within the bound of long blocks
   localparam int SHORT_BOUND = 10;
   int short_worst = 0;
+  int short_last_worst = 0;
   int short_cases_over = 0;
 
   task automatic short_case(input string label, input hsb_tb_block blocks [$]);
@@ -3977,6 +3995,7 @@ module hsb_tb;
         report_error($sformatf("short blocks, %s: a beat of %s took %0d cycles from the demapper port to the decoder port, above %0d",
                                label, blocks[i].name(), blocks[i].worst_latency, SHORT_BOUND));
     end
+    short_last_worst = worst;
     if (worst > short_worst)
       short_worst = worst;
     if (worst > SHORT_BOUND)
@@ -4101,6 +4120,28 @@ module hsb_tb;
     blocks[1].skip_gate = 1;
     release_resident(blocks);
     short_case("2-beat prepared retransmission and new data back to back on one descriptor", blocks);
+
+    // twelve back to back on each lane alone, with every write answered one cycle after its line
+    response_latency = 0;
+    memory_ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++) begin
+      blocks.delete();
+      for (int i = 0; i < 12; i++)
+        blocks.push_back(short_block(lane, 370 + 12 * lane + i, 1, 2));
+      release_resident(blocks);
+      short_case($sformatf("12 2-beat new-data blocks back to back on 12 descriptors, lane %0d", lane), blocks);
+      $display("short_blocks lane %0d several_descriptors max_latency %0d", lane, short_last_worst);
+
+      blocks.delete();
+      for (int i = 0; i < 12; i++) begin
+        blocks.push_back(short_block(lane, 420 + lane, 1, 2));
+        blocks[i].skip_gate = i > 0;
+      end
+      release_resident(blocks);
+      short_case($sformatf("12 2-beat new-data blocks back to back on one descriptor, lane %0d", lane), blocks);
+      $display("short_blocks lane %0d one_descriptor max_latency %0d", lane, short_last_worst);
+    end
+    response_latency = -1;
 
     $display("INFO short blocks: worst beat %0d cycles, %0d cases above %0d", short_worst, short_cases_over,
              SHORT_BOUND);
