@@ -221,7 +221,7 @@ class PageManager:
             raise ProtocolError(f"release action {action}")
 
         del self.busy[d]
-        self.serve_held(d)
+        self.serve_held()
 
     # MAC messages
     def held_for(self, d):
@@ -234,10 +234,16 @@ class PageManager:
             return True
         if len(self.held) >= self.held_limit:
             return False
-        if msg.desc in self.busy or self.held_for(msg.desc):
+        if msg.kind == NACK:
+            return self.apply(msg)
+        if msg.desc in self.busy or self.held_for(msg.desc) or self.prepare_waits(msg, self.held):
             self.held.append(msg)
             return True
         return self.apply(msg)
+
+    # a PREPARE never passes an older one for its lane
+    def prepare_waits(self, msg, older):
+        return msg.kind == PREPARE and any(m.kind == PREPARE and m.lane == msg.lane for m in older)
 
     def apply(self, msg):
         desc = self.descriptor(msg.desc)
@@ -257,16 +263,24 @@ class PageManager:
             queue.append(PreparedEntry(msg.desc))
         return True
 
-    def serve_held(self, d):
-        while d not in self.busy:
-            waiting = [m for m in self.held if m.desc == d]
-            if not waiting or not self.apply(waiting[0]):
-                return
-            self.held.remove(waiting[0])
+    def servable(self, n):
+        msg = self.held[n]
+        older = self.held[:n]
+        if msg.desc in self.busy or any(m.desc == msg.desc for m in older):
+            return False
+        return not self.prepare_waits(msg, older)
+
+    def serve_held(self):
+        n = 0
+        while n < len(self.held):
+            if self.servable(n) and self.apply(self.held[n]):
+                del self.held[n]
+                n = 0
+            else:
+                n += 1
 
     def step(self):
-        for d in {m.desc for m in self.held}:
-            self.serve_held(d)
+        self.serve_held()
 
     # ownership
     def check(self):

@@ -186,3 +186,20 @@ def test_retransmission_skips_to_its_own_entry():
     assert sb.pm.busy == {}
     assert sb.pm.descriptor(2).state == EMPTY
     sb.pm.check()
+
+
+def test_retransmission_keeps_the_entries_behind_its_own():
+    rng = random.Random(13)
+    sb = SoftBuffer(pages=64, descriptors=8)
+    for d in (1, 2, 3):
+        sb.block(0, d, True, block(rng, 8))
+    first = sb.stored_llrs(2)
+    for d in (1, 2, 3):
+        sb.message(Message(PREPARE, d, lane=3).encode())
+    sb.prefetch(3)
+    assert sb.pm.busy == {1: 3, 2: 3, 3: 3}
+    second = block(rng, 8)
+    assert sb.block(3, 2, False, second) == combine(second, first)
+    assert [entry.desc for entry in sb.pm.queues[3]] == [3]
+    assert sb.pm.busy == {3: 3}
+    sb.pm.check()

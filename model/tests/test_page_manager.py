@@ -183,8 +183,9 @@ def test_held_messages_keep_their_order():
     pm = small()
     store(pm, 0, 2, 1)
     pm.acquire(0, 2, reserve=False)
-    for kind in (NACK, PREPARE, ACK):
+    for kind in (PREPARE, NACK, ACK):
         assert pm.message(Message(kind, 2, lane=1).encode())
+    assert pm.held == [Message(PREPARE, 2, lane=1), Message(ACK, 2, lane=1)]
     pm.release(0, 2, KEEP)
     assert pm.descriptor(2).state == EMPTY
     assert [entry.desc for entry in pm.queues[1]] == [2]
@@ -202,13 +203,41 @@ def test_messages_for_other_descriptors_pass():
     assert pm.held == [Message(ACK, 1)]
 
 
+def test_nack_for_busy_descriptor_is_served():
+    pm = small()
+    chain = store(pm, 0, 2, 1)
+    pm.acquire(0, 2, reserve=True)
+    assert pm.message(Message(NACK, 2).encode())
+    assert pm.held == []
+    assert pm.descriptor(2).state == NACKED
+    page = pm.alloc(0)
+    pm.release(0, 2, STORE, page, page, 4, 1)
+    assert pm.descriptor(2) == Descriptor(page, page, 4, STORED)
+    assert page != chain[0]
+    pm.check()
+
+
 def test_held_limit_stops_feedback():
     pm = small()
     pm.acquire(0, 1, reserve=False)
     for _ in range(8):
-        assert pm.message(Message(NACK, 1).encode())
-    assert not pm.message(Message(NACK, 1).encode())
+        assert pm.message(Message(ACK, 1).encode())
+    assert not pm.message(Message(ACK, 1).encode())
     assert not pm.message(Message(NACK, 2).encode())
+    assert not pm.message(Message(ACK, 2).encode())
+
+
+def test_prepares_for_one_lane_keep_their_order():
+    pm = small()
+    pm.acquire(0, 1, reserve=False)
+    for d, lane in ((1, 1), (2, 1), (3, 0)):
+        assert pm.message(Message(PREPARE, d, lane=lane).encode())
+    assert pm.held == [Message(PREPARE, 1, lane=1), Message(PREPARE, 2, lane=1)]
+    assert [entry.desc for entry in pm.queues[0]] == [3]
+    assert not pm.acquire(1, 2, reserve=False).granted
+    pm.release(0, 1, KEEP)
+    assert pm.held == []
+    assert [entry.desc for entry in pm.queues[1]] == [1, 2]
 
 
 def test_message_after_held_one_is_held():
@@ -221,7 +250,7 @@ def test_message_after_held_one_is_held():
     assert pm.held == [Message(PREPARE, 1, lane=1), Message(ACK, 1)]
     assert not pm.acquire(0, 1, reserve=False).granted
     assert pm.message(Message(NACK, 1).encode())
-    assert pm.held[-1] == Message(NACK, 1)
+    assert pm.held == [Message(PREPARE, 1, lane=1), Message(ACK, 1)]
     pm.queues[1].popleft()
     pm.step()
     assert pm.held == []
