@@ -3,18 +3,22 @@ const
   LANES: 2;
   PAGES: 4;
   RESERVE: 2;
-  QUEUE: 1;
+  QUEUE: 2;
   HELD: 2;
   VERSIONS: 2;
   BLOCKS: 2;
-  MESSAGES: 3;
+  MESSAGES: 2;
 
   -- rule left out, 0 for none: 1 ACK is held, 2 a cancel returns no reservation,
   -- 3 free into an empty list, 4 lane looks up its queue at every attempt,
   -- 5 retransmission comes on the prepared lane, 6 PREPARE leaves the station before
   -- its block, 7 PREPARE only after delivery, 8 cancel while waiting, 9 cancel from ACK,
   -- 10 ACK drops a held PREPARE, 11 cancel waits for an outstanding ACQUIRE, 12 as 10 with
-  -- a second cancel when the held ACK is served
+  -- a second cancel when the held ACK is served, 13 NACK is held like any message, 14 a message
+  -- that is not held passes a full queue, 15 PREPAREs for one lane keep their order, 16 a late
+  -- PREPARE is dropped, 17 as 16 for the write-back's block too, 18 a block releases only after
+  -- a PREPARE for its descriptor has reached the lane, 19 a block queued behind a cancelled entry
+  -- waits for its own entry
   FAULT: 0;
 
 type
@@ -104,6 +108,7 @@ var
   front: array [lane_t] of front_t;
   back: array [lane_t] of back_t;
   orphan: array [lane_t] of desc_t;
+  forwarded: array [lane_t] of desc_t;
 
   -- environment and ghost state
   blocks_left: 0..BLOCKS;
@@ -117,6 +122,16 @@ function held_for(d: desc_t): boolean;
 begin
   for i: held_index_t do
     if i < held_count & held[i].desc = d then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function prepare_held_for(l: lane_t; before: 0..HELD): boolean;
+begin
+  for i: held_index_t do
+    if i < before & i < held_count & held[i].kind = PREPARE & held[i].lane = l then
       return true;
     end;
   end;
@@ -141,6 +156,11 @@ begin
   return live(l, 0) & queue[l][0].desc = d;
 end;
 
+function queued(l: lane_t; d: desc_t): boolean;
+begin
+  return exists i: queue_index_t do live(l, i) & queue[l][i].desc = d end;
+end;
+
 procedure drop_entry(l: lane_t; i: queue_index_t);
 begin
   for j: queue_index_t do
@@ -162,6 +182,9 @@ begin
     cover "ACK after the first beat of a prepared block"
       front[l].state = F_PREPARED & front[l].desc = d;
     if front[l].state = F_IDLE | front[l].desc != d then
+      if !isundefined(forwarded[l]) & forwarded[l] = d then
+        undefine forwarded[l];
+      end;
       i := 0;
       while i < queue_count[l] do
         if queue[l][i].desc != d then
@@ -205,12 +228,28 @@ begin
   return v % VERSIONS + 1;
 end;
 
-function takes_message(d: desc_t; kind: kind_t): boolean;
+function room(l: lane_t): boolean;
 begin
-  if FAULT = 1 & kind = ACK then
-    return held_for(d);
+  return queue_count[l] < QUEUE & isundefined(forwarded[l]);
+end;
+
+function must_hold(m: message_t): boolean;
+begin
+  switch m.kind
+  case ACK:
+    if FAULT = 1 then
+      return held_for(m.desc);
+    end;
+  case NACK:
+    if FAULT != 13 then
+      return false;
+    end;
+  case PREPARE:
+    if !room(m.lane) | FAULT != 15 & prepare_held_for(m.lane, HELD) then
+      return true;
+    end;
   end;
-  return is_busy(d) | held_for(d);
+  return is_busy(m.desc) | held_for(m.desc);
 end;
 
 procedure check_page(d: desc_t; p: page_t);
@@ -270,16 +309,14 @@ begin
   case NACK, VOID:
   case PREPARE:
     l := m.lane;
-    if queue_count[l] = QUEUE then
+    if !room(l) then
       done := false;
     else
-      queue[l][queue_count[l]].desc := m.desc;
-      queue[l][queue_count[l]].state := WAITING;
-      queue_count[l] := queue_count[l] + 1;
+      forwarded[l] := m.desc;
     end;
   end;
 
-  if done then
+  if done & (m.kind != NACK | FAULT = 13) then
     assert m.seq = next_seq[m.desc] "messages for one descriptor applied out of order";
     in_flight[m.desc] := in_flight[m.desc] - 1;
     if in_flight[m.desc] = 0 then
@@ -306,12 +343,17 @@ procedure void_prepare(d: desc_t);
 begin
   for i: held_index_t do
     if i < held_count & held[i].desc = d & held[i].kind = PREPARE then
-      cover "ACK behind a PREPARE held for a full queue"
-        !is_busy(d) & queue_count[held[i].lane] = QUEUE;
       held[i].kind := VOID;
       undefine held[i].lane;
     end;
   end;
+end;
+
+function servable(i: held_index_t): boolean;
+begin
+  return i < held_count & !is_busy(held[i].desc)
+    & !(exists j: held_index_t do j < i & held[j].desc = held[i].desc end)
+    & (held[i].kind = PREPARE -> room(held[i].lane) & (FAULT = 15 | !prepare_held_for(held[i].lane, i)));
 end;
 
 procedure serve_held(d: desc_t);
@@ -326,15 +368,17 @@ begin
     for i: held_index_t do
       if !found & i < held_count & held[i].desc = d then
         found := true;
+        if !servable(i) then
+          return;
+        end;
+        assert held[i].kind != PREPARE | !prepare_held_for(held[i].lane, i)
+          "PREPARE passes an older one for its lane";
         kind := held[i].kind;
         apply_message(held[i], done);
-        if done then
-          remove_held(i);
-          if kind = ACK & FAULT = 12 then
-            cancel_prepared(d);
-          end;
-        else
-          return;
+        assert done "held message served but not applied";
+        remove_held(i);
+        if kind = ACK & FAULT = 12 then
+          cancel_prepared(d);
         end;
       end;
     end;
@@ -412,7 +456,7 @@ function quiescent(): boolean;
 begin
   for l: lane_t do
     if front[l].state != F_IDLE | back[l].state != B_IDLE | queue_count[l] != 0
-       | !isundefined(orphan[l]) then
+       | !isundefined(orphan[l]) | !isundefined(forwarded[l]) then
       return false;
     end;
   end;
@@ -424,13 +468,6 @@ begin
   return isundefined(station.kind) & held_count = 0;
 end;
 
-function servable(i: held_index_t): boolean;
-begin
-  return i < held_count & !is_busy(held[i].desc)
-    & !(exists j: held_index_t do j < i & held[j].desc = held[i].desc end)
-    & (held[i].kind = PREPARE -> queue_count[held[i].lane] < QUEUE);
-end;
-
 function settled(): boolean;
 begin
   for i: held_index_t do
@@ -439,7 +476,8 @@ begin
     end;
   end;
   for l: lane_t do
-    if front[l].state != F_IDLE | back[l].state != B_IDLE | !isundefined(orphan[l]) then
+    if front[l].state != F_IDLE | back[l].state != B_IDLE | !isundefined(orphan[l])
+       | !isundefined(forwarded[l]) then
       return false;
     end;
     for i: queue_index_t do
@@ -551,6 +589,7 @@ begin
   undefine front;
   undefine back;
   undefine orphan;
+  undefine forwarded;
   undefine promise;
 
   for d: desc_t do
@@ -589,9 +628,13 @@ procedure send(kind: kind_t; d: desc_t);
 begin
   station.kind := kind;
   station.desc := d;
-  station.seq := (next_seq[d] + in_flight[d]) % 3;
-  in_flight[d] := in_flight[d] + 1;
-  messages_left := messages_left - 1;
+  if kind != NACK | FAULT = 13 then
+    station.seq := (next_seq[d] + in_flight[d]) % 3;
+    in_flight[d] := in_flight[d] + 1;
+  end;
+  if kind != NACK then
+    messages_left := messages_left - 1;
+  end;
 end;
 
 ruleset d: desc_t do
@@ -604,8 +647,9 @@ ruleset d: desc_t do
     undefine promise[d];
   end;
 
+  -- NACKs are not counted against the budget, so that they can fill the queue
   rule "MAC sends NACK"
-    isundefined(station.kind) & messages_left > 0
+    isundefined(station.kind)
   ==>
   begin
     send(NACK, d);
@@ -625,12 +669,10 @@ ruleset d: desc_t do
   end;
 end;
 
--- a PREPARE for a full queue is held, so that later messages for its descriptor wait behind it
+-- the port takes a message only while the queue has a free entry
 rule "page manager takes a message"
   !isundefined(station.kind)
-  & (held_count < HELD
-     | !takes_message(station.desc, station.kind)
-       & (station.kind != PREPARE | queue_count[station.lane] < QUEUE))
+  & (held_count < HELD | FAULT = 14 & !must_hold(station))
 ==>
 var
   done: boolean;
@@ -643,11 +685,16 @@ begin
       void_prepare(station.desc);
     end;
   end;
-  if takes_message(station.desc, station.kind)
-     | station.kind = PREPARE & queue_count[station.lane] = QUEUE then
+  cover "NACK for a busy descriptor" station.kind = NACK & is_busy(station.desc);
+  cover "PREPARE held behind an older PREPARE for its lane"
+    station.kind = PREPARE & !is_busy(station.desc) & !held_for(station.desc) & room(station.lane)
+    & prepare_held_for(station.lane, HELD);
+  if must_hold(station) then
     held[held_count] := station;
     held_count := held_count + 1;
   else
+    assert station.kind != PREPARE | !prepare_held_for(station.lane, HELD)
+      "PREPARE passes an older one for its lane";
     apply_message(station, done);
     assert done "message taken but not applied";
   end;
@@ -685,6 +732,7 @@ ruleset l: lane_t; d: desc_t; fresh: boolean do
     front[l].fresh := fresh;
     if !fresh then
       while queue_count[l] > 0 & !prepared(l, d) & queue[l][0].state != ABANDONED do
+        cover "retransmission cancels an entry ahead of its own" queued(l, d);
         cancel_entry(l);
       end;
     end;
@@ -713,10 +761,12 @@ ruleset l: lane_t do
     cancel_entry(l);
   end;
 
+  -- a block queued behind a cancelled entry waits for the answer to that entry's ACQUIRE, and
+  -- then takes its own entry
   rule "lane acquires its descriptor and reads its chain"
     front[l].state = F_ACQUIRE
     & !is_busy(front[l].desc) & !held_for(front[l].desc)
-    & (FAULT = 4 | !prepared(l, front[l].desc))
+    & (FAULT = 4 | !prepared(l, front[l].desc) & (FAULT = 19 | !queued(l, front[l].desc)))
   ==>
   var
     d: desc_t;
@@ -827,8 +877,11 @@ ruleset l: lane_t do
     back[l].used := back[l].used + 1;
   end;
 
+  -- the forward path is shorter than any block, so a PREPARE passed on before the block's
+  -- ACQUIRE reaches the lane before the release
   rule "lane releases its block"
     back[l].state = B_WRITE & (!back[l].reserved | back[l].used = back[l].target)
+    & (FAULT = 18 | isundefined(forwarded[l]) | forwarded[l] != back[l].desc)
   ==>
   begin
     if back[l].reserved then
@@ -860,6 +913,8 @@ ruleset l: lane_t; i: queue_index_t do
     d: desc_t;
   begin
     d := queue[l][i].desc;
+    cover "block waits for the answer to a cancelled entry ahead of its own"
+      queue[l][i].state = ABANDONED & front[l].state = F_ACQUIRE & queued(l, front[l].desc);
     if is_busy(d) | held_for(d) then
       if queue[l][i].state = ABANDONED then
         cover "cancelled ACQUIRE refused" true;
@@ -911,6 +966,30 @@ ruleset l: lane_t; i: queue_index_t do
   end;
 end;
 
+-- a PREPARE that finds its own block at the lane is late, and the block keeps the descriptor
+ruleset l: lane_t do
+  rule "lane takes a forwarded PREPARE"
+    !isundefined(forwarded[l])
+  ==>
+  var
+    d: desc_t;
+  begin
+    d := forwarded[l];
+    undefine forwarded[l];
+    if FAULT != 16
+       & (front[l].state = F_COMBINE & front[l].desc = d
+          | FAULT != 17 & back[l].state = B_WRITE & back[l].desc = d) then
+      cover "late PREPARE dropped at the front end" front[l].state = F_COMBINE & front[l].desc = d;
+      cover "late PREPARE dropped at the write-back" back[l].state = B_WRITE & back[l].desc = d;
+      assert busy[d] = l "late PREPARE for a block that does not hold its descriptor";
+    else
+      queue[l][queue_count[l]].desc := d;
+      queue[l][queue_count[l]].state := WAITING;
+      queue_count[l] := queue_count[l] + 1;
+    end;
+  end;
+end;
+
 ruleset l: lane_t do
   rule "page manager answers an ACQUIRE whose entry is gone"
     !isundefined(orphan[l])
@@ -949,3 +1028,6 @@ invariant "a busy descriptor belongs to a block or a prepared entry of its lane"
 
 invariant "nothing stays busy or held once every block, message and promised retransmission is done"
   settled() -> quiescent();
+
+liveness "traffic can always return to idle"
+  quiescent();
