@@ -14,11 +14,11 @@ const
   -- 5 retransmission comes on the prepared lane, 6 PREPARE leaves the station before
   -- its block, 7 PREPARE only after delivery, 8 cancel while waiting, 9 cancel from ACK,
   -- 10 ACK drops a held PREPARE, 11 cancel waits for an outstanding ACQUIRE, 12 as 10 with
-  -- a second cancel when the held ACK is served, 13 NACK is held like any message, 14 a message
-  -- that is not held passes a full queue, 15 PREPAREs for one lane keep their order, 16 a late
-  -- PREPARE is dropped, 17 as 16 for the write-back's block too, 18 a block releases only after
-  -- a PREPARE for its descriptor has reached the lane, 19 a block queued behind a cancelled entry
-  -- waits for its own entry
+  -- a second cancel when the held ACK is served, 13 NACK is served on arrival, 14 credits at
+  -- the port, 15 PREPAREs for one lane keep their order, 16 a late PREPARE is dropped, 17 a late
+  -- PREPARE is dropped for a block in write-back, 18 a block releases only after a PREPARE for its
+  -- descriptor has reached the lane, 19 a block queued behind a cancelled entry waits for its own
+  -- entry
   FAULT: 0;
 
 type
