@@ -19,26 +19,37 @@ held messages and the prepared queues, with ``check()`` for page ownership. ``la
 level against the page manager and a line memory: first transmissions, retransmissions with the length rules,
 unstored blocks, prefetch, cancel and stray beats. The tests in ``model/tests`` run with
 ``python3 -m pytest model/tests``. The reference model follows the decisions listed below for the Murphi models,
-except those on an ACK's cancel and on a PREPARE for a full queue. It has no cancel from an ACK, and it leaves a
-PREPARE for a full queue in the feedback path instead of holding it.
+except those on an ACK's cancel, on a PREPARE for a full queue and on the forward path to the lanes. It has no
+cancel from an ACK, it leaves a PREPARE for a full queue in the feedback path instead of holding it, and it puts a
+forwarded PREPARE into the lane's queue at once, so a PREPARE is never late. Like the RTL, it serves a NACK on
+arrival, holds a PREPARE behind every older held PREPARE for its lane, and takes no message while 8 are held.
 
 HARQ message protocol
 ---------------------
 
 ``model/murphi/harq_messages.m`` models the page manager, two lanes, the MAC and the demappers at transaction
-level. Every lane request and every MAC message is one atomic step, except the prefetcher's ACQUIRE, which is a
-request and a later answer, so an ACK can arrive while it is outstanding. A lane has a front end that takes a
-block, acquires or takes its prepared descriptor and combines, a write-back stage that allocates pages and releases
-the descriptor, and a prefetcher that acquires the descriptors of its queue in order and walks their chains page by
-page. A lane can combine a block while its previous block is still in write-back. The free list is threaded through
-the link table, and the page count sits in the tail link of a stored chain.
+level. Every lane request and every MAC message is one atomic step, with two exceptions. The prefetcher's ACQUIRE
+is a request and a later answer, so an ACK can arrive while it is outstanding. A PREPARE that the page manager
+passes on is placed on a forward path to its lane and enters the lane's queue in a later step, so a block can
+acquire its descriptor in between. A lane has a front end that takes a block, acquires or takes its prepared
+descriptor and combines, a write-back stage that allocates pages and releases the descriptor, and a prefetcher
+that acquires the descriptors of its queue in order and walks their chains page by page. A lane can combine a
+block while its previous block is still in write-back. The free list is threaded through the link table, and the
+page count sits in the tail link of a stored chain.
 
-The page manager takes a message from the feedback station and serves it, or holds it when its descriptor is busy
-or already has held messages. A PREPARE for a lane whose queue is full is held as well, and later messages for its
-descriptor wait behind it. When the page manager takes an ACK for D, whether it serves or holds it, it cancels D in
-the same step on every lane where D's block has not started, and drops any PREPARE for D that it still holds. The
-dropped PREPARE keeps its place in D's order as an entry with no effect. A lane whose block of D has started
-ignores the cancel. On the other lanes the cancel depends on how far the prefetcher has got with D:
+The feedback port takes a message only while fewer messages are held than the queue has entries. A message enters
+the queue in the step in which the port takes it, so the model treats the feedback station as part of the queue,
+and the credit count becomes the bound on held messages. The page manager serves a message at once or holds it.
+An ACK or a PREPARE is held when its descriptor is busy or already has held messages. A PREPARE is also held when
+its lane's queue has no room, counting the PREPARE on the forward path, or when an older PREPARE for the same lane
+is held, so PREPAREs reach each lane in the order the MAC sent them. A NACK is never held. It is served on
+arrival, and takes no part in the order of its descriptor's messages.
+
+When the page manager takes an ACK for D, whether it serves or holds it, it cancels D in the same step on every
+lane where D's block has not started, drops a PREPARE for D on the forward path to such a lane, and drops any
+PREPARE for D that it still holds. The dropped PREPARE keeps its place in D's order as an entry with no effect. A
+lane whose block of D has started ignores the cancel. On the other lanes the cancel depends on how far the
+prefetcher has got with D:
 
 .. list-table:: Cancel of a prepared entry
    :header-rows: 1
@@ -54,6 +65,14 @@ ignores the cancel. On the other lanes the cancel depends on how far the prefetc
 
 A held ACK is served after that release. An ACK also withdraws the MAC's promise of a retransmission of D, so a
 prepared block that is acknowledged never arrives.
+
+A PREPARE can be late. Its block may arrive while the PREPARE is still held or on the forward path. The block
+finds D in no queue, cancels every entry of the lane and asks for D, which is granted once the PREPARE has left
+the page manager, before the PREPARE reaches the lane. A PREPARE that reaches a lane whose block holds D, in the
+front end after its ACQUIRE or in write-back, is dropped, and the block releases D at its end. A retransmission
+whose descriptor is in the queue behind other entries cancels those entries and no others. While a cancelled
+entry ahead of it still waits for the answer to its ACQUIRE, the block waits too, and it then takes its own
+entry.
 
 Data is modelled by a version number. Every page written by a block holds the descriptor and the version of the
 block, a first transmission writes version 1 and a retransmission writes the version it read plus one. Freed pages
@@ -78,21 +97,26 @@ lose their data.
      - 2
      - 10
    * - prepared queue of a lane
-     - 1
+     - 2
      - 4
-   * - held messages
+   * - PREPAREs on the forward path to a lane
+     - 1
+     - not bounded by the model
+   * - held messages, which is the credit count of the feedback port
      - 2
      - 8
    * - data versions
      - 2 (counted modulo 2)
      - none
    * - traffic between idle points
-     - 2 blocks and 3 messages
+     - 2 blocks and 2 ACKs or PREPAREs, NACKs unbounded
      - unbounded
 
 The traffic bound keeps the state space finite. When the whole system is idle, the budget is restored, so the
 model covers any history of stored chains, free-list order and reservations. A block that keeps the promise of a
-PREPARE is not counted against the budget.
+PREPARE is not counted against the budget. NACKs are not counted either, so that held NACKs can fill the queue
+when the rule that serves them on arrival is left out. Because the MAC can then send NACKs for ever, a stuck state
+need not be a deadlock, and the liveness property below is the check that the system never hangs.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -108,8 +132,10 @@ PREPARE is not counted against the budget.
      - assertion at every page
    * - a retransmission combines the data of the chain last stored, or zeros when the descriptor is EMPTY
      - assertion at the combine
-   * - messages for one descriptor take effect in the order the MAC sent them
+   * - ACKs and PREPAREs for one descriptor take effect in the order the MAC sent them
      - assertion, by sequence number
+   * - a PREPARE leaves the page manager only when no older PREPARE for its lane is held
+     - assertion
    * - a RELEASE comes from the lane that holds the descriptor, returns only reserved pages, and an ALLOC has a
        reserved page
      - assertion
@@ -118,10 +144,16 @@ PREPARE is not counted against the budget.
      - invariant
    * - no state is stuck, with no rule enabled or only rules that leave the state unchanged
      - deadlock detection
+   * - from every reachable state the system can return to idle, with nothing busy, held, queued, forwarded or
+       promised and the feedback station empty
+     - liveness
    * - an ACK is taken after the first beat of a prepared block, while another lane holds a block of its
        descriptor, while the prefetcher's ACQUIRE is outstanding, after the prefetcher has acquired the
-       descriptor, behind a PREPARE held for a full queue, and as a duplicate, and a cancelled ACQUIRE is both
-       refused and granted
+       descriptor, and as a duplicate, and a cancelled ACQUIRE is both refused and granted
+     - cover for each case
+   * - a NACK is taken for a busy descriptor, a PREPARE is held only behind an older PREPARE for its lane, a
+       retransmission cancels an entry ahead of its own, a block waits for the answer to a cancelled entry ahead
+       of its own, and a late PREPARE is dropped at the front end and at the write-back
      - cover for each case
 
 The MAC and the demappers follow these rules of the Interface document (Feedback messages):
@@ -140,12 +172,19 @@ of the model that checks the order (Counterexamples).
 
 The model leaves out the line-level timing of a block, AXI reads, writes and their responses, LINK_READ and
 LINK_WRITE as separate requests (they are folded into the walk and the allocation), the tail line count, the
-NACKED state (NACK is checked only for its place in the order of messages), duplicate ACK counting, stray beats,
-resets and registers. An unprepared retransmission reads its chain in the same step as its ACQUIRE, because its
-descriptor is busy from then on. The prefetcher walks page by page, and a cancelled walk drains in one step. The
-cancel reaches every lane in the same step in which the page manager takes the ACK, so the model does not check
-the order in which a cancel and a PREPARE reach a lane, and in particular not that a later PREPARE never overtakes
-a cancel. The bound of 64 cycles from an ACK to the free is not checked either.
+NACKED state (a NACK has no effect in the model), duplicate ACK counting, stray beats, resets and registers. An
+unprepared retransmission reads its chain in the same step as its ACQUIRE, because its descriptor is busy from
+then on. The prefetcher walks page by page, and a cancelled walk drains in one step. The cancel reaches every lane
+and its forward path in the same step in which the page manager takes the ACK, so the model does not check the
+order in which a cancel and a PREPARE reach a lane, and in particular not that a later PREPARE never overtakes a
+cancel. The bound of 64 cycles from an ACK to the free is not checked either.
+
+The drop of a late PREPARE relies on timing that the model takes as given. A block that acquires D while the
+PREPARE for D is on the forward path does not release D before that PREPARE reaches the lane, because the path
+takes a few cycles and a block, even one of two beats that is not stored, takes longer from its ACQUIRE to its
+RELEASE. Fault 18 shows what happens without it. With 2 ACKs or PREPAREs between idle points, a PREPARE is never
+held for a full queue while a later ACK for its descriptor waits behind it, so that case (fault 12) is out of reach
+of the present bounds.
 
 Free-list pipeline
 ------------------
@@ -224,10 +263,10 @@ Runs
 ----
 
 ``make model`` builds each verifier with Rumur 2025.02.02 (``rumur --threads 4 --pack-state off``, then
-``cc -O2 -mcx16``) and runs it. The times of the message and short-block models were measured on a shared
-machine that carried other jobs at a load average of about 11 to 15, so they vary from run to run. The pipeline
-model has not changed since its run on two threads of a 2.0 GHz Xeon, and its figures are from that run. On the
-shared machine ``make model`` passes all three models in 3 min 52 s.
+``cc -O2 -mcx16``) and runs it. ``make model THREADS=2`` runs the verifiers on two threads. The figures below are
+from two runs of ``make model THREADS=2`` on an AMD EPYC machine at a load average of about 4 to 5, which passed
+all three models in 5 min 3 s and 5 min 19 s. Rumur proves the liveness property after the search, on one thread,
+and in the message model this takes about 110 s of the total.
 
 .. list-table::
    :header-rows: 1
@@ -238,37 +277,45 @@ shared machine ``make model`` passes all three models in 3 min 52 s.
      - time
      - result
    * - ``harq_messages``
-     - 216 bits
-     - 8,362,520
-     - 102 to 112 s on 4 threads, 204 to 278 s on 2
-     - no error, every cover hit
+     - 245 bits
+     - 3,392,996
+     - 184 and 196 s
+     - no error, liveness proved, every cover hit
    * - ``free_list_pipeline``
      - 357 bits
      - 896,260
-     - 12 to 16 s on 2 threads
+     - 9 s
      - no error, liveness proved
    * - ``short_blocks``
      - 222 bits
      - 4,262,997
-     - 53 s on 4 threads
+     - 85 and 89 s
      - no error, every cover hit
 
-Before the cancel was added, the message model had 4,912,008 states, which took 98 to 104 s on two threads of the
-Xeon and 121 s on the shared machine. With three blocks and two messages between idle points that version also
-passed (2,758,747 states, 55 s). A still earlier version, with three blocks and three messages between idle points,
-three data versions, the NACKED state and a page-by-page walk for unprepared blocks, passed 74 million states in
-30 minutes and was stopped. The bounds above are the cut that fits in five minutes.
+Before the feedback port took credits, the message model held NACKs, forwarded PREPAREs straight into one-entry
+queues and counted 3 messages of any kind between idle points. It had 8,362,520 states (216 bits), which took 102
+to 112 s on four threads and 204 to 278 s on two of a shared machine at a load average of 11 to 15. With the
+present rules, one-entry queues and 3 ACKs or PREPAREs between idle points, the search passed 28 million states in
+300 s and was stopped. With 2 ACKs or PREPAREs it finished with 3,118,466 states in 59 s before the liveness
+proof. Two-entry queues were then added for the rule on the entries behind a retransmission's own, and at this
+budget they cost little.
 
-Each model has a constant ``FAULT`` that removes one rule when it is not 0. Every fault fails. The faults of the
-message and pipeline models are listed under Counterexamples, and those of the short-block model in its own
-section.
+Before the cancel was added, the message model had 4,912,008 states, which took 98 to 104 s on two threads of a
+2.0 GHz Xeon and 121 s on the shared machine. With three blocks and two messages between idle points that version
+also passed (2,758,747 states, 55 s). A still earlier version, with three blocks and three messages between idle
+points, three data versions, the NACKED state and a page-by-page walk for unprepared blocks, passed 74 million
+states in 30 minutes and was stopped. The bounds above are the cut that fits in five minutes.
+
+Each model has a constant ``FAULT`` that removes one rule when it is not 0. Every fault fails, apart from those
+noted under Counterexamples. The faults of the message and pipeline models are listed there, and those of the
+short-block model in its own section.
 
 Decisions
 ---------
 
 The specification left these points open, or stated them differently, when the models were written. The Murphi
 models follow them, and so does the reference model where it applies, apart from the rows on a PREPARE for a full
-queue and on the cancel from an ACK.
+queue, on the cancel from an ACK and on a late PREPARE.
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +332,18 @@ queue and on the cancel from an ACK.
    * - bits 15:12 of the free list's tail link
      - they keep the count of the chain last freed until the next append, which writes the whole link with
        bits 15:12 at 0
+   * - the credit count of the feedback port
+     - a message counts from its take at the port until it is served, and the model takes a message into the
+       queue in the step in which the port takes it, so the count is the number of held messages
+   * - a NACK for a busy descriptor
+     - it is served on arrival, so it marks the old chain NACKED and the block's RELEASE then writes STORED, and
+       it can take effect ahead of a held ACK for its descriptor
    * - a PREPARE that arrives for a lane whose queue is full
      - it is held in the page manager like a message for a busy descriptor, and later messages for its
-       descriptor wait behind it
+       descriptor wait behind it, with the PREPARE on the forward path counted as an entry
+   * - the order of PREPAREs for one lane
+     - a PREPARE is held while an older PREPARE for its lane is held, whatever its descriptor, and a PREPARE
+       that an ACK has dropped no longer counts
    * - when an ACK cancels the prepared blocks of its descriptor
      - when the page manager takes the ACK into its message queue, whether it serves or holds it, and not again
        when a held ACK is served
@@ -295,12 +351,17 @@ queue and on the cancel from an ACK.
      - it is dropped and never forwarded
    * - a cancelled entry whose ACQUIRE is outstanding
      - it waits for the answer, and is dropped if refused or released with KEEP if granted
-   * - a message for a descriptor that is not busy but has held messages
+   * - an ACK or PREPARE for a descriptor that is not busy but has held messages
      - it is held too, to keep the order
    * - when a lane looks up its prepared queue
      - at the first beat and again before every ACQUIRE attempt
-   * - a retransmission whose descriptor is not at the head of the queue
-     - it cancels the entries ahead of it at the first beat and while it waits
+   * - a retransmission whose descriptor is in the queue behind other entries
+     - it cancels the entries ahead of it and no others, at the first beat and while it waits, waits while a
+       cancelled entry ahead of it has its ACQUIRE outstanding, and then takes its own entry
+   * - a retransmission whose descriptor is not in its lane's queue
+     - it cancels every entry of the lane
+   * - a PREPARE that reaches a lane whose block holds its descriptor
+     - it is dropped, both when the block is in the front end after its ACQUIRE and when it is in write-back
    * - a new-data block whose descriptor heads its own lane's queue
      - it takes the prefetcher's acquisition and combines with zeros
    * - pipeline structure
@@ -372,6 +433,34 @@ Counterexamples
      - deadlock
      - 107,760
      - the cancel leaves when the ACK enters the message queue
+   * - messages 13, NACK held like any message
+     - deadlock
+     - 1,487,589
+     - a NACK is never held
+   * - messages 14, a message that needs no holding passes a full queue
+     - none, the search passes with the same 3,392,996 states
+     -
+     - the credit count is needed at the port, where the model has no step (see below)
+   * - messages 15, PREPAREs for one lane leave out of order
+     - a PREPARE passes an older one for its lane
+     - 9,706
+     - PREPAREs for one lane keep their order
+   * - messages 16, late PREPARE kept
+     - nothing held or queued once traffic is done
+     - 18,761
+     - a late PREPARE is dropped
+   * - messages 17, late PREPARE dropped only for the front end's block
+     - nothing held or queued once traffic is done
+     - 13,460
+     - the block in write-back counts as the lane's block
+   * - messages 18, block released while its PREPARE is on the forward path
+     - nothing held or queued once traffic is done
+     - 13,414
+     - the forward path is shorter than any block
+   * - messages 19, retransmission acquires its descriptor while its own entry waits behind a cancelled one
+     - nothing held or queued once traffic is done
+     - 517,091
+     - the block waits for the cancelled entry and takes its own
    * - pipeline 1, no forwarding
      - tables differ from the reference
      - 2,890
@@ -389,10 +478,53 @@ Counterexamples
      - 9,201
      - empty-list rule
 
-The counts for message faults 1 to 4, 7 and 8 were taken on the model before the cancel was added, and these
-faults still fail on the present model. Faults 5 and 6 ran into a deadlock on that model (481,546 and 408,678
-states) and now fail earlier, on the invariant that nothing is held or queued once traffic is done. The traces of
-message faults 1 to 8 below are those of the earlier model.
+The counts in the table are from the run that found each rule. Faults 1 to 4, 7 and 8 were found on the model
+before the cancel was added, and faults 5 and 6 ran into a deadlock on it (481,546 and 408,678 states). The
+traces of message faults 1 to 8 below are those of that model. The counts for faults 13 to 19 are from the
+present model on two threads, where the count at the failure differs a little from run to run.
+
+The faults found earlier were run again on the present model, with ``FAULT`` set and two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - result
+     - states
+   * - 1
+     - retransmission combines data other than the chain last stored
+     - 3,540
+   * - 2
+     - release returns pages that were never reserved
+     - 3,922
+   * - 3
+     - page ownership
+     - 95,736
+   * - 4, 5, 6
+     - nothing held or queued once traffic is done
+     - 19,434, 21,084 and 19,871
+   * - 7
+     - not decided, stopped at 300 s in the liveness proof
+     - 9.3 million searched
+   * - 8
+     - liveness
+     - 3,392,996, the whole search
+   * - 9, 10
+     - nothing held or queued once traffic is done
+     - 924 and 72,860
+   * - 11
+     - busy descriptor with no owner
+     - 5,638
+   * - 12
+     - passes
+     - 3,405,242
+
+Faults 7 and 8 ended in a deadlock before NACKs left the budget. The MAC can now send NACKs in the stuck state,
+so only the liveness property fails, and it is proved after the whole search. For fault 8 that takes 183 s. The
+search of fault 7 is larger, and its liveness proof had not finished at 300 s. With deadlock detection off
+(``rumur --deadlock-detection off``), the search of fault 13 passed 25 million states in 4 minutes and was
+stopped, so the liveness property has not been seen to fail on that fault. Fault 12 needs three ACKs or
+PREPAREs between idle points and cannot fail within the present bounds.
 
 **ACK not held.** An ACK for D1 waits in the feedback station while a retransmission of D1 arrives on each lane.
 Lane 0 stores a new chain for D1. Lane 1 acquires D1 and reads that chain, the ACK then frees it, and lane 1
@@ -440,6 +572,42 @@ entry waits for a retransmission that never comes.
 that queue and the ACK for D0 is held behind it, so the second cancel never leaves. A new-data block of D0 then
 waits on lane 1 for D0, which cannot be acquired while messages for it are held, and the retransmission of D1
 that would empty the queue can never reach lane 1.
+
+**NACK held.** This is the hang that credits and NACKs on arrival were brought in to mend. PREPARE D1 for lane 1 is
+forwarded and lane 1's prefetcher acquires D1. Two NACKs for D1 are held behind that acquisition and fill the
+queue. The MAC then sends ACK for D1 in place of the retransmission, and the port cannot take it. The prepared
+entry waits for a block that never comes, and only that block could release D1 and drain the queue. The last
+steps are the prefetcher's grant (D1 busy on lane 1, entry READY), the two NACKs taken into the queue (held count
+2), the ACK placed in the feedback station with the promise withdrawn, and a retransmission of D1 on lane 0 that
+waits at its ACQUIRE, after which no rule is enabled.
+
+**Credits.** Without them the port still takes a message that needs no holding while the queue is full, and the
+model reaches the same states. The credit count keeps the feedback station from stalling with a message that the
+port has already taken, which is what let a new-data block acquire D ahead of an ACK for D that the MAC had seen
+taken. The model has no such station step, because it takes a message into the queue in the step in which the
+port takes it, so it cannot show the fault that the credits mend.
+
+**PREPAREs out of order.** Lane 1 writes back a block of D1, so PREPARE D1 for lane 1 is held. PREPARE D0 for
+lane 1 follows, and D0 is neither busy nor held, so it would leave first.
+
+**Late PREPARE kept.** PREPARE D1 for lane 1 is taken and placed on the forward path, and the retransmission of D1
+reaches lane 1 first. D1 is in no queue, so the lane acquires D1 and stores the block. The PREPARE then enters the
+queue, and after the release the prefetcher acquires D1 for a block that has already been delivered.
+
+**Late PREPARE checked at the front end only.** As above with D0, but the block has passed to write-back and the
+front end is idle when the PREPARE arrives, so the check finds no block of D0.
+
+**Release before the PREPARE arrives.** As above, but the block releases D0 before the PREPARE reaches the lane,
+and no check at the lane can tell that PREPARE from one for a later block. The rule on late PREPAREs therefore
+holds only while the forward path is shorter than the shortest time from a block's ACQUIRE to its RELEASE.
+
+**Own entry behind a cancelled one.** Lane 1's queue holds D1 with its ACQUIRE outstanding, and PREPARE D0 for
+lane 1 is on the forward path. The retransmission of D0 arrives, finds D0 in no queue, and cancels D1, which
+waits for its answer. PREPARE D0 then enters the queue behind D1. Because D0 does not head the queue, the lane
+acquires D0 itself and stores the block. Once D1 is answered and dropped, the D0 entry heads the queue and the
+prefetcher acquires D0 for a block that has already been delivered. The same happens when both PREPAREs are in
+the queue before the block arrives. A lane that reads its own chain after cancelling the entries ahead of it, as
+the Specification (Lane, Block sequence) words step 2, leaves its own entry behind in this way.
 
 **Order of an ACK and the next new-data block.** A copy of the model that checks the order of messages and blocks
 for a descriptor fails in 409 states. The ACK for D1 waits in the feedback station while a new-data block of D1
