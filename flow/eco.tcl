@@ -43,34 +43,49 @@ if {[info commands router_routed_repair] ne ""} {
     -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1]
 }
 
-# hold buffers left on a path that misses setup are swapped for their slvt twins, which have the same
-# outline and pins, so no wire moves; a swap stands only while every end keeps its hold
-set swapped 0
+# paths that still miss setup are sped up by masters of the same outline and pins, so no wire moves: first
+# their hold buffers, then their other cells, take the slvt twin, the slowest arc first; a swap stands only
+# while every end keeps its hold
 set hold_floor [expr {min(0.0, [sta::worst_slack -min])}]
-foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0] {
-  set endpoint [get_property $end endpoint]
-  foreach point [lreverse [get_property $end points]] {
-    if {[get_property $endpoint slack_max] >= 5.0} {
-      break
+foreach {figure pattern} {hold_buffers_swapped {^HB\dxp67_ASAP7_75t_[RL]$} cells_swapped {_ASAP7_75t_[RL]$}} {
+  set swapped 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0] {
+    set endpoint [get_property $end endpoint]
+    set arcs {}
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp $pattern [get_property $cell ref_name]]} {
+          lappend arcs [list [get_full_name $cell] [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
     }
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
+    # the capturing register comes last, for its shorter setup time
+    set cell [get_cells -of_objects $endpoint]
+    if {[regexp $pattern [get_property $cell ref_name]]} {
+      lappend arcs [list [get_full_name $cell] 0.0]
     }
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {![regexp {^HB\dxp67_ASAP7_75t_R$} $master]} {
-      continue
-    }
-    replace_cell [get_full_name $cell] [string map {_R _SL} $master]
-    if {[sta::worst_slack -min] < $hold_floor} {
-      replace_cell [get_full_name $cell] $master
-    } else {
-      incr swapped
+    foreach arc [lsort -real -decreasing -index 1 $arcs] {
+      if {[get_property $endpoint slack_max] >= 5.0} {
+        break
+      }
+      set name [lindex $arc 0]
+      set master [get_property [get_cells $name] ref_name]
+      regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL twin
+      replace_cell $name $twin
+      if {[sta::worst_slack -min] < $hold_floor} {
+        replace_cell $name $master
+      } else {
+        incr swapped
+      }
     }
   }
+  report_figure $figure $swapped
 }
-report_figure hold_buffers_swapped $swapped
 
 # what the router left
 drt::check_drc -output_file $results/eco_drc.rpt
