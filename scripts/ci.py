@@ -29,6 +29,7 @@ def steps(threads):
         ("unit_benches", make + ["sim"], [], int(threads), None),
         ("coverage", make + ["coverage"], [], int(threads), None),
         ("read_latency", make + ["sim-read-latency"], [], 1, None),
+        ("repairs_two_slices", make + ["sim-repairs-two-slices"], [], 1, None),
         ("latency_short_blocks", make + ["sim-short-blocks"], [], 1, None),
         ("model_tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"], [], 1, None),
     ]
