@@ -20,6 +20,45 @@ report_figure hold_wns_before_eco_ps [format %.1f [sta::worst_slack -min]]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $repair_dont_use
 remove_fillers
+
+# hold buffers that an earlier stage put on a path that now misses setup come out where every end behind
+# them keeps the hold margin without their delay; the repair below routes their nets again
+if {[info exists eco_remove_hold_buffers] && $eco_remove_hold_buffers} {
+  # one buffer a round, since buffers in series each pass the test alone and the paths of a round go stale
+  set removed 0
+  for {set round 0} {$round < 400} {incr round} {
+    set chosen ""
+    foreach end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0.0] {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {![string match hold* $name] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+          continue
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set delay [expr {min([get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise],
+                             [get_property $pin arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        if {[get_property $pin slack_min] > $delay + $hold_margin} {
+          set chosen $name
+          break
+        }
+      }
+      if {$chosen ne ""} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    remove_buffers [list $chosen]
+    incr removed
+  }
+  report_figure hold_buffers_removed $removed
+}
 if {[info commands router_routed_repair] ne ""} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   # sign-off's own extraction read the lane 2.6 ps worse than this stage did, so setup keeps 10 ps

@@ -59,3 +59,6 @@ set route_wns_floor_ps -450
 # eco
 # one pass of the routed repair ended its rounds with the write output register 5.7 ps short (run r3)
 set eco_passes 2
+# the tree stage's hold repair pads the decoder_ready fanout into the east stations for a clock that the
+# later stages move, and left 52 ps of hold there while setup missed by 41 ps (run r7)
+set eco_remove_hold_buffers 1
