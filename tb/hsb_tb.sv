@@ -781,6 +781,9 @@ module hsb_tb;
       descriptor.acknowledged = 0;
     descriptor.writer = block;
     cancelled_entry[block.descriptor] = null;
+    // a block whose prepared entry was cancelled walks its chain again, and those reads are not the cut walk's
+    if (block.cancelled && block.lines_before_start < 0)
+      block.lines_before_start = block.lines_read;
 
     if (!block.new_data) begin
       position = -1;
@@ -1625,6 +1628,7 @@ module hsb_tb;
   // a walk cut between its first and its last read is closed by exactly one line of the prefetcher's own
   function automatic void check_fill_done();
     int cut;
+    int read;
     for (int lane = 0; lane < 4; lane++) begin
       while (fill_cycle[lane].size() > 0) begin
         if (!fill_optional(fill_block[lane][0]))
@@ -1633,10 +1637,12 @@ module hsb_tb;
         pop_fill(lane, 0);
       end
       cut = 0;
-      foreach (close_entry[lane][i])
-        if (close_entry[lane][i].cancelled && close_entry[lane][i].lines_read > 0 &&
-            close_entry[lane][i].lines_read < close_entry[lane][i].walk_lines)
+      foreach (close_entry[lane][i]) begin
+        read = close_entry[lane][i].lines_before_start >= 0 ? close_entry[lane][i].lines_before_start :
+               close_entry[lane][i].lines_read;
+        if (close_entry[lane][i].cancelled && read > 0 && read < close_entry[lane][i].walk_lines)
           cut++;
+      end
       if (closes_seen[lane] < cut)
         fill_fault($sformatf("lane %0d closed %0d cancelled walks with a line of its own, but %0d of them were cut after their first read",
                              lane, closes_seen[lane], cut));
