@@ -83,14 +83,15 @@ set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer resolves the release of rst_n, so there is no hold check
 set_false_path -hold -from [get_ports rst_n]
 # rst_n also holds the AXI valids low through a gate, because the memory resets its port with it at once;
-# one core period from the pin, the memory's 305 ps input budget included, leaves 373 ps pin to pin
+# one core period from the pin, less the memory's 305 ps and the 20 ps of uncertainty, leaves 353 ps pin to pin
 set_max_delay 678 -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
 # hresetn asserts at any time at its synchronizer, which resolves it, so that path alone is bounded to one
 # hclk period with no hold check
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells {u_reset_sync.u_ahb_sync.stage1*}]
 set_false_path -hold -from [get_ports hresetn] -to [get_cells {u_reset_sync.u_ahb_sync.stage1*}]
 # while hresetn is low a gate holds ahb_hreadyout high and ahb_hresp low; with the ahb budget at both pins
-# that path would have no time left, so it is bounded to 300 ps pin to pin, the 2,000 ps outside included
+# that path would have no time left, so it is bounded to 280 ps pin to pin, the 2,000 ps outside and the
+# 20 ps of uncertainty counted in
 set_max_delay 2300 -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # clock crossings

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases
-through it. A second review of the plan added the cases R1 to R5, and a review of the changed prefetch and cancel rules, made before their RTL, added C1 to C7. Each row gives the failing case, its severity,
+through it. A second review of the plan added the cases R1 to R5, a review of the changed prefetch and cancel rules, made before their RTL, added C1 to C7, and a review of the repaired message, prefetch, combine and reset rules, made after their RTL, added V1 to V12. Each row gives the failing case, its severity,
 the fix now in the specification (or the reason for none), and the test or run that covers it. A cover that has not
 run yet is marked "planned".
 
@@ -174,3 +174,79 @@ run yet is marked "planned".
        marked last, and the unpacker passes over the cancelled lines without reading them, which returns their
        room.
      - lane bench, cancel cases with a burst in flight
+   * - V1
+     - An ACK for a descriptor D prepared on a lane, then a new-data block of D on that lane one cycle after the
+       ACK is taken: the block reaches the lane before the cancel, takes the prefetcher's acquisition as a
+       new-data block whose descriptor heads the queue, and starts, so the cancel is ignored and the held ACK frees
+       the new chain at the block's release.
+     - serious
+     - Open. A new-data block should never take a prepared acquisition but cancel it and acquire D directly, so
+       that the ACQUIRE check orders it behind the ACK; not built, because it changes the lane after the layout
+       of this revision.
+     - none yet (listed as ``prepared_new_data_ack``)
+   * - V2
+     - PREPAREs for two lanes, each within the limit of 12 a lane that the Interface gave, or a NACK behind a
+       waiting PREPARE, fill the 8 counted messages, so no ACK is taken and no block can start.
+     - serious
+     - The Interface now asks the MAC for at most 5 outstanding PREPAREs a lane (4 prepared and 1 on its way), so
+       that none waits for room, and counts the messages behind waiting PREPAREs.
+     - bench runs ``repairs`` (case 2) and ``prepare_rounds`` keep within the limit; the limit itself is not
+       tested
+   * - V3
+     - A PREPARE that waits in lane order, not for its busy descriptor, read as not held, so a direct ACQUIRE of
+       its descriptor is granted and the PREPARE acquires the descriptor again after the block.
+     - serious in the text
+     - The RTL refuses an ACQUIRE while any message for D waits in the queue, which the Specification now states;
+       a PREPARE still on its way to a lane when a direct block of its descriptor is released is not covered
+       (listed as ``late_prepare``).
+     - bench run ``repairs`` (case 3), lane bench ``prepare_after_block``
+   * - V4
+     - ``rst_n`` low for the 2 periods that the Interface gave: the gate releases the valids when the pin rises,
+       while the port registers clear up to 6 periods after the fall, so stale AR, AW and W reach the pins.
+     - serious in the text
+     - ``rst_n`` must now stay low for 8 periods, longer than the 7 that clear every register.
+     - none at the minimum width; bench run ``repairs`` (case 7) holds the reset for 16 cycles
+   * - V5
+     - "Messages for other descriptors are not held up" contradicted PREPAREs kept in lane order.
+     - minor
+     - The row names the exception.
+     - bench run ``repairs`` (case 4)
+   * - V6
+     - ``hresetn`` during a write's core handshake read as leaving the write done while the master sees it dropped.
+     - none
+     - No change: the core writes only at the falling request with commit set, and commit is set only at the end
+       of the data phase (Specification, Top), so a dropped transfer has no effect.
+     - bridge bench, bench run ``ahb_reset``
+   * - V7
+     - Up to three credits can fall due in one cycle on the one-bit ``msg_credit``.
+     - minor
+     - The page manager counts the credits owed and returns one a cycle, which the Interface now states.
+     - page-manager bench (credit count checked whenever the page manager is quiet)
+   * - V8
+     - With fewer than 4 combine slices, a withdrawn first beat may already have sent its RESERVE, so the block's
+       direct ACQUIRE reserves again and 10 pages stay reserved.
+     - moderate, not in the planned setting of 4 slices
+     - Open; not checked in the RTL (listed as ``withdrawn_beat_reserve``).
+     - none yet
+   * - V9
+     - A cancel by ACK for an entry that a retransmission is already cancelling.
+     - minor
+     - The lane ignores a cancel for an entry already cancelled (the ACK match excludes cancelled entries).
+     - none specific
+   * - V10
+     - The budgets of the reset gates left out the 20 ps of clock uncertainty, and the clearing delay counted the
+       first synchronizer stage twice.
+     - minor
+     - 353 ps and 280 ps pin to pin, and the derivation of 7 periods, corrected in the Interface and the
+       constraints' comments.
+     - sign-off slack items (the bounds are constraints)
+   * - V11
+     - The feedback port's root gate takes ``feedback_valid`` from a pin into its enable.
+     - minor
+     - No change: the enable is timed as any gate enable by sign-off.
+     - sign-off slack items of the top
+   * - V12
+     - The AHB budget at every bridge register that takes ``hresetn`` overlapped the synchronizer's own bound.
+     - minor
+     - The synchronizer's bound is named on its register and overrides the budget there.
+     - sign-off crossings and slack items of the top

@@ -184,12 +184,12 @@ passes a root register and then a leaf register for each destination (the four l
 hub, the registers and the feedback port), so that all leave reset in the same cycle, and each partition registers
 its ``rst_n`` again. Every reset inside the design is synchronous, since no ASAP7 scan flop has an asynchronous
 reset. ``rst_n`` is bounded to 678 ps from its pin to the synchronizer, with no hold check, and also gates ``axi_arvalid``,
-``axi_awvalid`` and ``axi_wvalid`` at the pins, a path bounded to 373 ps from pin to pin so that the valids are low
+``axi_awvalid`` and ``axi_wvalid`` at the pins, a path bounded to 353 ps from pin to pin so that the valids are low
 at every edge one period after ``rst_n`` falls, the memory's 305 ps included. ``hresetn`` is timed as an AHB input:
 the SoC must give it the 1,000 ps outside budget of the other ``ahb_*`` inputs, with a hold check, at the bridge's
 registers that it clears, so it must be driven from an ``hclk`` register. Only its path into the synchronizer is
-bounded to 2,000 ps with no hold check, and its gate to ``ahb_hreadyout`` and ``ahb_hresp`` to 300 ps from pin to
-pin. Each reset must be low for two periods of its own clock, and at power-up ``hresetn`` must rise no earlier than
+bounded to 2,000 ps with no hold check, and its gate to ``ahb_hreadyout`` and ``ahb_hresp`` to 280 ps from pin to
+pin. ``rst_n`` must be low for at least 8 ``clk`` periods and ``hresetn`` for at least two ``hclk`` periods, and at power-up ``hresetn`` must rise no earlier than
 7 ``clk`` and 3 ``hclk`` periods after ``rst_n`` falls, when ``ahb_irq`` is defined (Interface, Clocks and
 resets).
 
@@ -212,7 +212,7 @@ Each reset acts on its own domain alone (Interface, Clocks and resets).
    * - ``hresetn`` alone
      - the AHB bridge
      - every core register and table
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while ``hresetn`` is low, from 300 ps after it falls. A waiting transfer is dropped,
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while ``hresetn`` is low, from 280 ps after it falls. A waiting transfer is dropped,
        and a transfer in the first cycle after the release is served.
 
 Port budgets

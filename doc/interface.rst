@@ -43,11 +43,13 @@ port holds its ready (``demap_ready``, ``feedback_ready``) low and no AXI reques
 AXI outputs hold valid low. ``demap_ready`` also stays low while ``CONTROL.enable`` is 0; clearing ``enable`` stops
 new beats at every slot station, and beats already inside are held until it is set again. ``axi_rready`` and ``axi_bready`` are 0 while the core is in reset and 1 otherwise.
 
-Each reset must be low for at least two periods of its own clock (1,356 ps for ``rst_n``, 4 ns for ``hresetn``), so
-that the first stage of its synchronizer, and for ``hresetn`` the bridge, samples it low at one rising edge
-whatever the phase of the assertion. The core's registers are cleared at most 7 ``clk`` periods after ``rst_n``
-falls: one period to the first clean sample, then the two synchronizer stages, the root and leaf reset registers,
-the reset register inside the block and the register itself. ``ahb_irq`` comes from a two-stage synchronizer on
+The core's registers are cleared at most 7 ``clk`` periods after ``rst_n`` falls: up to two periods to the first
+clean sample at the synchronizer's first stage, then its second stage, the root and leaf reset registers, the
+reset register inside the partition and the register itself (6 periods for the top's own registers). ``rst_n``
+must therefore stay low for at least 8 ``clk`` periods (5.4 ns), so that every register, the AXI and ready outputs
+among them, is cleared before the pin rises and no stale valid or ready reaches a port after it. ``hresetn`` must
+stay low for at least two ``hclk`` periods (4 ns), so that the bridge samples it at one rising edge whatever the
+phase of the assertion; the bridge holds ready low until its synchronized reset has ended. ``ahb_irq`` comes from a two-stage synchronizer on
 ``hclk`` that has no reset, so it is defined at most 3 ``hclk`` periods after the core's interrupt register, 7
 ``clk`` and 3 ``hclk`` periods (10.8 ns) after ``rst_n`` falls. When both resets are asserted at power-up,
 ``hresetn`` must rise no earlier than that.
@@ -87,9 +89,9 @@ rest of the period is the top's.
      - 1,000
 
 ``hresetn`` has the AHB budget, with a hold check, at every register of the bridge that takes it. Its path into its
-synchronizer is bounded to one ``hclk`` period, and its gate to ``ahb_hreadyout`` and ``ahb_hresp`` to 300 ps from
+synchronizer is bounded to one ``hclk`` period, and its gate to ``ahb_hreadyout`` and ``ahb_hresp`` to 280 ps from
 pin to pin. ``rst_n`` is bounded to one ``clk`` period into its synchronizer, and its gate to ``axi_arvalid``,
-``axi_awvalid`` and ``axi_wvalid`` to 373 ps from pin to pin, so that with the memory's 305 ps it fits one period.
+``axi_awvalid`` and ``axi_wvalid`` to 353 ps from pin to pin, so that with the memory's 305 ps and the 20 ps of clock uncertainty it fits one period.
 The scan ports carry no data in functional operation and are timed in shift mode.
 
 Demapper ports (west)
@@ -175,7 +177,7 @@ so is every beat that arrives while the core is in reset. An error response (RRE
 ``IRQ_STATUS.axi_error``; the data is used as it came.
 
 Because ``rst_n`` is ARESETn, the memory side resets its port with it and abandons outstanding transactions.
-``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are gated by the ``rst_n`` pin, so they are low from 373 ps after
+``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are gated by the ``rst_n`` pin, so they are low from 353 ps after
 ``rst_n`` falls until the core has left reset.
 
 Addresses: a line of page P at line n (0 to 31) of the page is at ``{BASE[39:23], P[11:0], n[4:0], 6'b0}``.
@@ -208,7 +210,9 @@ the new chain. With these rules, a PREPARE that reaches its lane after its block
 
 ``feedback_ready`` takes a message only while fewer than 8 that it has taken are still counted. A message counts
 until it leaves the page manager's queue, when it is served or dropped by an ACK, and a message of unknown type
-counts for 3 cycles. ``feedback_ready`` can take the next message 2 cycles after one leaves. An ACK that
+counts for 3 cycles. The page manager returns one credit a cycle, so credits that fall due in the same cycle come
+back in the cycles after it, and ``feedback_ready`` can take the next message 2 cycles after the credit of one
+comes back. An ACK that
 ``feedback_ready`` has taken is served before any block of its descriptor that starts later.
 
 AHB-Lite slave (south)
@@ -222,7 +226,7 @@ Only 32-bit accesses to word addresses are supported; ``haddr[11:0]`` selects th
 address is ignored. A narrower access is treated as a 32-bit one. A register access takes at least four wait
 states, for the handshake into the core domain. An access to an address with no register reads 0, ignores a write,
 and responds OKAY. While the core domain is in reset (including table initialisation), every access gets a two-cycle
-ERROR response and has no effect. While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY from 300 ps after it falls, and a
+ERROR response and has no effect. While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY from 280 ps after it falls, and a
 transfer that was waiting when ``hresetn`` fell is dropped without effect. A transfer in the first cycle after
 ``hresetn`` rises is served.
 
@@ -318,8 +322,9 @@ The outcome of every case where two requests meet on one address or resource:
        The order between lanes is free.
    * - ACK or PREPARE for a busy descriptor
      - Held, in arrival order for that descriptor, and served right after the descriptor is released, before any
-       lane can make it busy again. Messages for other descriptors are not held up, until 8 messages are counted
-       (Feedback messages); then ``feedback_ready`` is low.
+       lane can make it busy again. Messages for other descriptors are not held up, except later PREPAREs for the
+       same lane and the messages behind them, until 8 messages are counted (Feedback messages); then
+       ``feedback_ready`` is low.
    * - NACK for a busy descriptor
      - Served at once, after any older messages for the descriptor. A later RELEASE with STORE or CLEAR writes over
        its change, which no port shows.
@@ -330,9 +335,10 @@ The outcome of every case where two requests meet on one address or resource:
    * - PREPARE for lane L
      - Forwarded to lane L in arrival order among the PREPAREs for L, and lane L reads the descriptor and walks its
        chain ahead of the block. A PREPARE waits while lane L holds 4 prepared descriptors and one more is on its
-       way to it. Such waiting PREPAREs count among the 8 messages and leave only as blocks start on lane L, so a
-       MAC that may acknowledge a prepared descriptor instead of sending its block keeps at most 12 PREPAREs
-       outstanding for one lane.
+       way to it. Such waiting PREPAREs, with every later message for their descriptors, count among the 8
+       messages and leave as blocks start on lane L, as ACKs drop them or as cancels make room, so a MAC that may
+       acknowledge a prepared descriptor instead of sending its block keeps at most 5 PREPAREs outstanding for
+       each lane, from the PREPARE taken at the port until its block's first beat or its ACK is taken.
    * - PREPARE for D that reaches lane L while a block of D on L holds D or waits for its ACQUIRE
      - Dropped by the lane. The block keeps its one acquisition and releases D at its end.
    * - ACK for a descriptor that is prepared on a lane and whose block has not started there

@@ -298,7 +298,8 @@ one request outstanding.
      - D, action, head, tail, tail lines, pages used
      - done
 
-ACQUIRE is refused while D is busy or has messages held for it. The lane then tries again. A refused ACQUIRE
+ACQUIRE is refused while D is busy or any message for D waits in the queue, whether held for D, behind an
+older PREPARE for its lane or for room in a lane queue. The lane then tries again. A refused ACQUIRE
 reserves nothing. RESERVE is granted when the free pages not yet reserved are 10 or more, and then reserves 10.
 ALLOC pops the free-list head and uses up one reserved page. RELEASE returns ``10 - pages used`` reserved pages and,
 by its action, stores the new chain and frees the old one (STORE), leaves the descriptor as it was (KEEP), or frees
@@ -668,6 +669,6 @@ split of the 40 ps hold on the slot ports. The top's ports take 2,000 ps for the
      - 0
 
 The top's functional budgets are those of the Interface document. Its scan ports and the partitions' scan ports carry no
-data in that mode and get a token outside delay of 10 ps there; they are timed in shift mode. ``rst_n`` is asynchronous and is bounded to one ``clk`` period at its synchronizer, and to 373 ps from pin to pin
+data in that mode and get a token outside delay of 10 ps there; they are timed in shift mode. ``rst_n`` is asynchronous and is bounded to one ``clk`` period at its synchronizer, and to 353 ps from pin to pin
 through its gate on the AXI valids. ``hresetn`` has the AHB budget at the bridge, one ``hclk`` period at its
-synchronizer and 300 ps from pin to pin through its gate on ``ahb_hreadyout`` and ``ahb_hresp``.
+synchronizer and 280 ps from pin to pin through its gate on ``ahb_hreadyout`` and ``ahb_hresp``.
