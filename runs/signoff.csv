@@ -3,35 +3,35 @@ hsb_lane,bench_combine_slices,4
 hsb_lane,bench_llr_latency_cycles,8
 hsb_lane,bench_llrs_per_cycle,15.987
 hsb_lane,bench_read_latency_cycles,6
-hsb_lane,cell_area_um2,8019.67
+hsb_lane,cell_area_um2,8179.82
 hsb_lane,core_area_um2,27377.7
 hsb_lane,die_area_um2,28106.5
 hsb_lane,excepted_endpoints,0
 hsb_lane,exceptions,2
-hsb_lane,hold_slack_ns,0.006045
+hsb_lane,hold_slack_ns,0.000573
 hsb_lane,llrs_per_slice_cycle,3.99675
 hsb_lane,period_ns,0.678
-hsb_lane,power_mw,79.0062
-hsb_lane,setup_slack_ns,0.001739
-hsb_lane,synth_cells,34217
-hsb_lane,timed_endpoints,56492
-hsb_lane,wire_length_um,536103
+hsb_lane,power_mw,79.3812
+hsb_lane,setup_slack_ns,0.002492
+hsb_lane,synth_cells,34315
+hsb_lane,timed_endpoints,56528
+hsb_lane,wire_length_um,539812
 hsb_page_manager,bench_combine_slices,4
 hsb_page_manager,bench_llr_latency_cycles,8
 hsb_page_manager,bench_llrs_per_cycle,15.987
 hsb_page_manager,bench_read_latency_cycles,6
-hsb_page_manager,cell_area_um2,1469.66
+hsb_page_manager,cell_area_um2,1478.51
 hsb_page_manager,core_area_um2,15564.4
 hsb_page_manager,die_area_um2,16329.6
 hsb_page_manager,excepted_endpoints,0
 hsb_page_manager,exceptions,2
-hsb_page_manager,hold_slack_ns,0.006519
+hsb_page_manager,hold_slack_ns,0.008252
 hsb_page_manager,period_ns,0.678
-hsb_page_manager,power_mw,52.5419
-hsb_page_manager,setup_slack_ns,0.011889
-hsb_page_manager,synth_cells,6808
-hsb_page_manager,timed_endpoints,10078
-hsb_page_manager,wire_length_um,155665
+hsb_page_manager,power_mw,52.1519
+hsb_page_manager,setup_slack_ns,0.008586
+hsb_page_manager,synth_cells,6931
+hsb_page_manager,timed_endpoints,10046
+hsb_page_manager,wire_length_um,155554
 hsb_top,bench_combine_slices,4
 hsb_top,bench_llr_latency_cycles,8
 hsb_top,bench_llrs_per_cycle,15.987
