@@ -365,8 +365,9 @@ drives the pins. The registers are counted in the final netlists of run r4 (comm
 are those of the pins (Floorplan, Pins) and the routing layers that the hop may use. The layers of the routed wires
 were not measured for each hop.
 
-The slack columns come from ``python3 scripts/bus_table.py build/checks/flat_timing/final --format rst`` on the flat
-timing of the release run rel1 (``make check-flat-timing`` within ``make signoff`` on the layout of commit c08fc14,
+The tables describe the layout of release 1.0; the present layout (run r7) keeps the same stations, and its flat
+timing is summarised in run record r7 without tables for each hop. The slack columns come from ``python3
+scripts/bus_table.py build/checks/flat_timing/final --format rst`` on the flat timing of the release run rel1 (``make check-flat-timing`` within ``make signoff`` on the layout of commit c08fc14,
 functional sessions written on 2026-12-23 at 02:16 UTC), with every level's final netlist and SPEF and propagated
 clocks. A hop's slack is the worst of the paths between its stations, in ps. Setup is judged at the slow corner and
 hold at the fast one, and the other two columns are for information. The script fails on a missing report, a
@@ -1564,31 +1565,43 @@ their names there.
    * - item
      - state
    * - ``latency_short_blocks``
-     - The testbench's short_blocks run (make sim-short-blocks, commit 81af9bc) fails: a 2-beat new-data block takes 19
-       cycles from demapper to decoder, since its last beat waits until its descriptor is busy, and back-to-back 2-beat
-       new-data blocks up to 90 cycles on several descriptors and 182 on one; back-to-back 2-beat prepared
-       retransmissions with their lines resident take 8, 12, 16 and 20 cycles, since a block's first beat waits for the
-       answer to the previous page-manager request; a claim protocol that removes the wait is model-checked
-       (model/murphi/short_blocks.m) and not yet in the specification or RTL.
+     - The testbench's short_blocks run (make sim-short-blocks, commit 12849e4) fails on the 10-cycle bound with its
+       data checks passing: a lone 2-beat new-data block takes 19 cycles from demapper to decoder, since its last beat
+       waits until its descriptor is busy; on each lane alone, with every write answered one cycle after its line, 12
+       back-to-back 2-beat new-data blocks on 12 descriptors take up to 58, 88, 118 and 148 cycles on lanes 0 to 3, and
+       on one descriptor up to 134, 197, 260 and 323, since each waits for the previous descriptor wait and the slot
+       stations in front of lanes 1 to 3 hold more beats; back-to-back 2-beat prepared retransmissions with their lines
+       resident take 8, 12, 16 and 20 cycles, since a block's first beat waits for the answer to the previous page-
+       manager request; a claim protocol that removes the wait is model-checked (model/murphi/short_blocks.m) and is not
+       in the specification or RTL.
    * - ``flat_timing``
-     - Make check-flat-timing in the release runs rel1 and rel2 (one layout, commit c08fc14 and release 1.0), with every
-       level routed and extracted and the top's port budgets counted from its own registers: setup +2.4 ps at the slow
-       corner and hold +10.0 ps at the fast corner in both modes, every boundary register pair inside the 30 ps skew
-       window at the slow corner and one outside it at the fast corner, the reset synchronizer's leaf into the page
-       manager's reset register at -13.2 ps against +20 ps; with the reset leaves trimmed to end near the top's mean
-       (run c14, the flow of this commit) the check passes on a trial layout, setup +2.6 ps, hold +10.1 ps and every
-       pair inside the window at both corners, and the row stays until a release run has passed it.
+     - Make check-flat-timing on the layouts of run r7 (commit ef07dcc): setup -1.8 ps at the slow corner on the write
+       output register, hold +3.3 ps at the fast corner in func and +2.1 ps in shift, and 254 of 12,087 boundary
+       register pairs outside the 30 ps skew window at the slow corner (-62.2 to +62.7 ps, the worst from the west
+       station of slot 0 into lane 0's input station) with none outside at the fast corner; the release runs rel1 and
+       rel2 had every pair inside at the slow corner and one outside at the fast corner.
    * - ``mutant_survivors``
-     - Three page-manager survivors, 15 (busy_insert inverted in busy entry 7's enable), 18 (stat_ready inverted in
-       table_enable) and 92 (state[TAIL_WAIT] stuck at 0 in the select of append), in the whole sign-off of the release
-       run rel1 (28 of 30 and 19 of 20; lane 30 of 30 and 20 of 20): 92 is proved equivalent to the RTL at the ports of
-       hsb_pm_arbiter and 15 at those of the sequencer and feedback queue as the page manager connects them (make -C
-       tests/formal, run record m2), and 18 is not settled; at a release the page manager's testbench alone reads 86.7%
-       over all modules; the top's mutants item with the four-round prepare_cancel case (make mutants-hsb_top, run
-       record m3) reads 28 of 30 and 18 of 20 and leaves 7, 19, 106 and 109: 7 and 19 only move an event by a cycle to
-       an outcome that the RTL gives under timings that the specification leaves free; 106 changes pm_req_op and
-       pm_req_data of lane 0 only while pm_req_valid is low and is proved equivalent with them read under the valid; 109
-       (the datapath gate held open out of reset and shut through the reset of an idle lane) changes axi_w_last of lane
-       3 while axi_w_valid is low from an idle start state, and with data read under their valids showed no difference
-       through the bound of 3 cycles that the SRAM model allows.
-
+     - The whole sign-off runs of run r7: the lane catches 28 of 30 and 20 of 20, leaving 25 (bit 3 of record_desc stuck
+       at 1 in the lane's record_holds) and 31 (ack_hit[0] stuck at 1 in the prefetcher's found), and the page manager
+       27 of 30 and 20 of 20, leaving 11 (a constant bit inverted in the feedback queue's PREPARE match for drop), 15
+       (busy_insert inverted in a busy entry's enable) and 17 (stat_ready inverted in table_enable); none has a test or
+       a proof yet; 15 was proved equivalent at the ports of the sequencer and feedback queue before the repairs (run
+       record m2); at a release each design's own bench alone reads 86.7% over all modules.
+   * - ``slack_hsb_top``
+     - Make check-slack-hsb_top on the layout of run r7: func setup -2.2 ps at the slow corner on six ends of the write
+       output register (u_axi_hub.gen_w_data[11].w_data_q[16] the worst), whose path from axi_wready is SLVT throughout
+       while axi_wdata has 7.0 ps left at the same registers; hold +3.3 ps.
+   * - ``prepared_new_data_ack``
+     - Review row V1, no test yet: a new-data block of D that reaches a lane where D heads the prepared queue, one cycle
+       after feedback_ready took an ACK for D, takes the prepared acquisition before the cancel arrives, and the held
+       ACK then frees its new chain; the mend (a new-data block cancels a prepared entry and acquires D directly)
+       changes the lane and is not built.
+   * - ``late_prepare``
+     - Review row V3 and the lane's own analysis, not tested: a PREPARE still waiting in the page manager's slot for its
+       lane when a direct block of its descriptor on that lane is released would acquire the descriptor again; it needs
+       the lane's PREPARE register held full for the whole block, which the cancel of every prepared entry by such a
+       block should prevent, but no proof or test shows it.
+   * - ``withdrawn_beat_reserve``
+     - Review row V8, not checked: with fewer than 4 combine slices a first beat withdrawn between its passes may
+       already have sent its RESERVE, so a later direct ACQUIRE reserves 10 pages again; the product setting of 4 slices
+       has one pass and is not affected.

@@ -156,3 +156,9 @@ rel2,2026-12-23,1851f8b,hsb_page_manager,signoff,11.9,,6.5,,0,1469.7,"release ru
 rel2,2026-12-23,1851f8b,hsb_top,signoff,2.4,,8.8,,0,7331.7,"release run: whole sign-off SIGNOFF PASS in 117 minutes after the partitions; IR 1.04% at the 210 planned bumps; record passed; mutants 28 of 30, 18 of 20 (survivors 7, 19, 106, 109)"
 rel2,2026-12-23,1851f8b,all,release,,,,,,,"make -j3 THREADS=4 SIGNOFF_TOP_THREADS=8 signoff from a clean checkout with an empty build folder: 245 minutes on a shared machine, every final DEF equal to run rel1's; every level SIGNOFF PASS; own checks pass but flat timing (1 pair outside the window at the fast corner); release 1.0 named on this commit"
 ci2,2026-12-23,cf528ff,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME, the checks side by side: 31 passed and 0 failed; listed miss latency_short_blocks; 41.6 minutes on a machine shared with a whole sign-off run (layout chain 40.6)"
+r7,2026-12-23,ef07dcc,hsb_lane,eco,-0.9,-0.9,0.6,,0,8179.8,"repairs of the feedback port, prepare queue, combine and AXI reset; eco stage swaps 7 hold buffers and 3 cells for SLVT twins; one corner a session +2.8/+2.0; global route -17.2, 0 overflow"
+r7,2026-12-23,ef07dcc,hsb_page_manager,eco,10.3,0.0,9.1,,0,1478.5,"credits at the feedback port, NACK never held, PREPAREs in lane order; one corner a session +11.4/+10.4; global route +1.3, 0 overflow"
+r7,2026-12-23,ef07dcc,hsb_top,eco,-3.6,-20.3,3.3,,0,7125.3,"197 excess hold buffers removed before the routed repair (decoder_ready fanout into the east stations), 27 hold buffers and 74 cells swapped for SLVT twins; one corner a session -2.2/+3.3 on the write output register; global route -84.4, 0 overflow"
+r7,2026-12-23,58a38da,hsb_lane,signoff,2.5,,0.6,,0,8179.8,"whole sign-off SIGNOFF PASS in 32 minutes beside the page manager, after a first run failed on the bench's count of cut walks; IR 0.51%; mutants 28 of 30 (survivors 25, 31), 20 of 20; figures recorded"
+r7,2026-12-23,58a38da,hsb_page_manager,signoff,8.6,,8.3,,0,1478.5,"whole sign-off SIGNOFF PASS in 16 minutes; IR 0.14%; mutants 27 of 30 (survivors 11, 15, 17), 20 of 20; figures recorded"
+r7,2026-12-23,ef07dcc,hsb_top,flat_timing,-1.8,-4.6,3.3,,,,"setup -1.8 ps (slow, write output register), hold +3.3 ps (fast, func), +2.1 ps (shift); 254 of 12,087 boundary pairs outside the skew window at the slow corner (-62.2 to +62.7 ps), none at the fast corner"
