@@ -1564,6 +1564,12 @@ their names there.
 
    * - item
      - state
+   * - ``hsb_top:slack``
+     - Whole sign-off of run r7 (commit 58a38da, layout of commit ef07dcc): setup -5.8 ps at the slow corner,
+       axi_awready to u_axi_hub.gen_w_data[11].w_data_q[16], 23 of 26,392 ends short by 63.6 ps in all; the write output
+       register takes the AXI readies 305 ps into the cycle through a fanout to 556 registers that is SLVT throughout,
+       and its output side to axi_wdata has about 7 ps left, so no clock offset closes both; release 1.0 met it by 2.4
+       ps on another layout.
    * - ``latency_short_blocks``
      - The testbench's short_blocks run (make sim-short-blocks, commit 12849e4) fails on the 10-cycle bound with its
        data checks passing: a lone 2-beat new-data block takes 19 cycles from demapper to decoder, since its last beat
@@ -1584,13 +1590,16 @@ their names there.
      - The whole sign-off runs of run r7: the lane catches 28 of 30 and 20 of 20, leaving 25 (bit 3 of record_desc stuck
        at 1 in the lane's record_holds) and 31 (ack_hit[0] stuck at 1 in the prefetcher's found), and the page manager
        27 of 30 and 20 of 20, leaving 11 (a constant bit inverted in the feedback queue's PREPARE match for drop), 15
-       (busy_insert inverted in a busy entry's enable) and 17 (stat_ready inverted in table_enable); none has a test or
-       a proof yet; 15 was proved equivalent at the ports of the sequencer and feedback queue before the repairs (run
-       record m2); at a release each design's own bench alone reads 86.7% over all modules.
+       (busy_insert inverted in a busy entry's enable) and 17 (stat_ready inverted in table_enable); the top catches 29
+       of 30 and 18 of 20, leaving 7 (prep_check[1] stuck at 1 in the page manager), 105 ('!request_sent_q' stuck at 1
+       in lane 0's write-back pm_valid) and 108 (a slot station's reset inverted in lane 3's enable_datapath); none has
+       a test or a proof yet; 15 was proved equivalent at the ports of the sequencer and feedback queue before the
+       repairs (run record m2); at a release each design's own bench alone reads 86.7% over all modules.
    * - ``slack_hsb_top``
      - Make check-slack-hsb_top on the layout of run r7: func setup -2.2 ps at the slow corner on six ends of the write
        output register (u_axi_hub.gen_w_data[11].w_data_q[16] the worst), whose path from axi_wready is SLVT throughout
-       while axi_wdata has 7.0 ps left at the same registers; hold +3.3 ps.
+       while axi_wdata has 7.0 ps left at the same registers; hold +3.3 ps; the top's whole sign-off reads -5.8 ps
+       (hsb_top:slack).
    * - ``prepared_new_data_ack``
      - Review row V1, no test yet: a new-data block of D that reaches a lane where D heads the prepared queue, one cycle
        after feedback_ready took an ACK for D, takes the prepared acquisition before the cancel arrives, and the held

@@ -162,3 +162,5 @@ r7,2026-12-23,ef07dcc,hsb_top,eco,-3.6,-20.3,3.3,,0,7125.3,"197 excess hold buff
 r7,2026-12-23,58a38da,hsb_lane,signoff,2.5,,0.6,,0,8179.8,"whole sign-off SIGNOFF PASS in 32 minutes beside the page manager, after a first run failed on the bench's count of cut walks; IR 0.51%; mutants 28 of 30 (survivors 25, 31), 20 of 20; figures recorded"
 r7,2026-12-23,58a38da,hsb_page_manager,signoff,8.6,,8.3,,0,1478.5,"whole sign-off SIGNOFF PASS in 16 minutes; IR 0.14%; mutants 27 of 30 (survivors 11, 15, 17), 20 of 20; figures recorded"
 r7,2026-12-23,ef07dcc,hsb_top,flat_timing,-1.8,-4.6,3.3,,,,"setup -1.8 ps (slow, write output register), hold +3.3 ps (fast, func), +2.1 ps (shift); 254 of 12,087 boundary pairs outside the skew window at the slow corner (-62.2 to +62.7 ps), none at the fast corner"
+r7,2026-12-24,ef07dcc,hsb_top,idle_power,,,,,,,"13.4% idle against full load in the standard cells (31.754 against 237.508 mW); limit 15%; passes, power bench rebuilt for commit 58a38da"
+r7,2026-12-24,58a38da,hsb_top,signoff,-5.8,-63.6,3.4,,0,7125.3,"whole sign-off SIGNOFF FAIL on slack alone in 64 minutes after the partitions: axi_awready to the write output register, 23 ends short; IR 1.06% at the 210 planned bumps; levels pass on the partitions' runs; mutants 29 of 30, 18 of 20 (survivors 7, 105, 108); figures recorded"
