@@ -164,3 +164,4 @@ r7,2026-12-23,58a38da,hsb_page_manager,signoff,8.6,,8.3,,0,1478.5,"whole sign-of
 r7,2026-12-23,ef07dcc,hsb_top,flat_timing,-1.8,-4.6,3.3,,,,"setup -1.8 ps (slow, write output register), hold +3.3 ps (fast, func), +2.1 ps (shift); 254 of 12,087 boundary pairs outside the skew window at the slow corner (-62.2 to +62.7 ps), none at the fast corner"
 r7,2026-12-24,ef07dcc,hsb_top,idle_power,,,,,,,"13.4% idle against full load in the standard cells (31.754 against 237.508 mW); limit 15%; passes, power bench rebuilt for commit 58a38da"
 r7,2026-12-24,58a38da,hsb_top,signoff,-5.8,-63.6,3.4,,0,7125.3,"whole sign-off SIGNOFF FAIL on slack alone in 64 minutes after the partitions: axi_awready to the write output register, 23 ends short; IR 1.06% at the 210 planned bumps; levels pass on the partitions' runs; mutants 29 of 30, 18 of 20 (survivors 7, 105, 108); figures recorded"
+ci3,2026-12-24,54d1d41,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 30 passed, 1 failed (coverage, an exclusion at a moved line, mended in the next commit and passing on the same data); listed misses latency_short_blocks and slack_hsb_top; 19.0 minutes, the top laid out again with the slack of run r7"
