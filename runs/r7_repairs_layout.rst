@@ -130,8 +130,11 @@ Own checks
    * - idle power
      - pass, 13.4% (31.754 mW idle against 237.508 mW at full load)
 
-Not run in this session: ``make handoff``, the continuous-integration dry run, the short-block run beyond the
-figures in ``signoff/pending``, and a release run from a clean checkout.
+A continuous-integration dry run of commit 54d1d41 from a fresh clone laid the top out again with the same
+slack (-2.2 ps one corner a session) and passed 30 of its 33 steps, with the two listed misses; its coverage step
+failed on an exclusion at a line that the repairs had moved, which commit 5498fc0 mends (the check then passes on
+the same data, 100% of lines and branches at every level). Not run: ``make handoff`` and a release run from a
+clean checkout.
 
 The top's slack item reads setup -5.8 ps at the slow corner, ``axi_awready`` to
 ``u_axi_hub.gen_w_data[11].w_data_q[16]``, 23 of 26,392 ends short by 63.6 ps in all, against -2.2 ps in the flow's
