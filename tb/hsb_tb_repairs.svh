@@ -773,6 +773,88 @@
     check_valids_in_reset("read");
   endtask
 
+  // new-data block right behind the ACK of its prepared descriptor
+  task automatic repair_new_after_ack();
+    int latency_min;
+    int latency_max;
+    int index;
+    int indexes [$];
+    int lanes [$];
+    int blocks [$];
+    int reads_before;
+    int reads;
+    int ack;
+    int nack;
+    int block;
+    int retransmission;
+    int offset;
+    int free_pages;
+    longint deadline;
+    string figures;
+    bit idle;
+    bit done;
+
+    // fixed read latency
+    latency_min = memory_latency_min;
+    latency_max = memory_latency_max;
+    memory_latency_min = 8;
+    memory_latency_max = 8;
+    figures = "";
+    for (int delay = 1; delay <= 2; delay++)
+      for (int lane = 0; lane < 4; lane++) begin
+        direct_restart();
+        index = 900 + 4 * delay + lane;
+        indexes = '{index};
+        lanes = '{lane};
+        store_chains(indexes, lanes, 40);
+
+        // D alone in the lane's prepared queue, its lines read
+        // with the fixed latency a further burst would start well within 32 cycles of the last R beat, so 32
+        // quiet cycles mean that the whole chain is in the lane
+        reads_before = ar_cycle.size();
+        void'(direct_message(MSG_NACK, index, 0));
+        void'(direct_message(MSG_PREPARE, index, lane));
+        deadline = cycle + 2000;
+        while ((ar_cycle.size() == reads_before || last_r_beat < ar_cycle[$] || cycle < last_r_beat + 32) &&
+               cycle < deadline)
+          @(negedge clk);
+        if (ar_cycle.size() == reads_before || last_r_beat < ar_cycle[$])
+          report_error($sformatf("repairs case 8, lane %0d: no read of D's chain after its PREPARE", lane));
+        reads = ar_cycle.size() - reads_before;
+
+        // ACK of D, new-data block on its heels
+        ack = direct_message(MSG_ACK, index, 0);
+        block = direct_block(lane, index, 1, 20, ack, delay);
+        blocks = '{block};
+        wait_blocks(blocks, 2000, done);
+        offset = block_first_in[block] < 0 ? -1 : int'(block_first_in[block] - message_taken[ack]);
+        if (!done || block_mismatches[block] != 0)
+          report_error($sformatf("repairs case 8, lane %0d, offset %0d: new-data block %s, %0d beats differ",
+                                 lane, offset, done ? "delivered" : "not delivered", block_mismatches[block]));
+        settle("repairs case 8");
+        read_status(idle, free_pages);
+        if (free_pages != TOTAL_PAGES - 1)
+          report_error($sformatf("repairs case 8, lane %0d, offset %0d: STATUS.free_pages %0d after the new-data block, expected %0d",
+                                 lane, offset, free_pages, TOTAL_PAGES - 1));
+
+        // D must give back the new block's LLRs
+        nack = direct_message(MSG_NACK, index, 0);
+        retransmission = direct_block(lane, index, 0, 20, nack, 1);
+        blocks = '{retransmission};
+        wait_blocks(blocks, 2000, done);
+        if (!done || block_mismatches[retransmission] != 0)
+          report_error($sformatf("repairs case 8, lane %0d, offset %0d: retransmission of D %s, %0d beats not combined with the new block's LLRs",
+                                 lane, offset, done ? "delivered" : "not delivered",
+                                 block_mismatches[retransmission]));
+        figures = {figures, $sformatf(" lane %0d reads %0d offset %0d free_pages %0d retransmission_mismatches %0d",
+                                      lane, reads, offset, free_pages, block_mismatches[retransmission])};
+        settle("repairs case 8");
+      end
+    memory_latency_min = latency_min;
+    memory_latency_max = latency_max;
+    $display("REPAIR case 8: expected_free_pages %0d%s", TOTAL_PAGES - 1, figures);
+  endtask
+
   task automatic test_repairs();
     int selected;
     longint start;
@@ -784,7 +866,7 @@
     power_on();
     start_core(1);
     direct_ports = 1;
-    for (int number = 1; number <= 7; number++) begin
+    for (int number = 1; number <= 8; number++) begin
       if (selected != 0 && selected != number)
         continue;
       start = cycle;
@@ -799,6 +881,7 @@
         5: repair_cancel_behind();
         6: repair_ack_tear();
         7: repair_axi_reset();
+        8: repair_new_after_ack();
         default: ;
       endcase
       $display("INFO repairs case %0d took %0d cycles, %0d errors so far", number, cycle - start, errors);
