@@ -180,8 +180,9 @@ The lane works on blocks in the order in which their first beats arrive on slot 
    the queue, the lane cancels the prepared blocks ahead of it, one at a time, and then takes its acquisition in
    the same way, and the blocks behind it stay prepared. When the descriptor is not in the queue, the lane cancels
    every prepared block that no block has taken, reads the descriptor and walks the chain, holding ready low until
-   the first stored beat is there. A new-data block whose descriptor heads the queue takes that acquisition and
-   combines with zeros.
+   the first stored beat is there. A new-data block whose descriptor heads the queue cancels that prepared block
+   as an ACK does and then sends its own ACQUIRE, so that the page manager serves an ACK of the descriptor taken
+   before the block started ahead of it. A new-data block never takes the prefetcher's acquisition.
 3. Each beat is combined and sent to slot 3 out. If the reservation was granted, the delivered LLRs are also
    compressed, packed into lines and written to new pages; a new page is allocated from the page manager when the
    first line of a page is written, and the link of the previous page is written then.

@@ -485,7 +485,7 @@ module hsb_lane
   logic                   pf_head_reserved;
   logic [2:0]             pf_head_ptr;
   logic                   pf_take;
-  logic                   pf_take_discard;
+  logic                   pf_head_cancel;
   logic                   pf_direct_valid;
   logic                   pf_direct_ready;
   logic [DESC_BITS-1:0]   pf_direct_desc;
@@ -519,7 +519,7 @@ module hsb_lane
     .head_reserved    (pf_head_reserved),
     .head_ptr         (pf_head_ptr),
     .take             (pf_take),
-    .take_discard     (pf_take_discard),
+    .head_cancel      (pf_head_cancel),
     .cancel_drain     (pf_cancel_drain),
     .head_skip        (pf_head_skip),
     .walk_done        (pf_walk_done),
@@ -655,7 +655,7 @@ module hsb_lane
     .pf_head_reserved   (pf_head_reserved),
     .pf_head_ptr        (pf_head_ptr),
     .pf_take            (pf_take),
-    .pf_take_discard    (pf_take_discard),
+    .pf_head_cancel     (pf_head_cancel),
     .pf_direct_valid    (pf_direct_valid),
     .pf_direct_ready    (pf_direct_ready),
     .pf_direct_desc     (pf_direct_desc),

@@ -35,7 +35,7 @@ module hsb_lane_control
   input  logic                   pf_head_reserved,
   input  logic [2:0]             pf_head_ptr,
   output logic                   pf_take,
-  output logic                   pf_take_discard,
+  output logic                   pf_head_cancel,
   output logic                   pf_direct_valid,
   input  logic                   pf_direct_ready,
   output logic [DESC_BITS-1:0]   pf_direct_desc,
@@ -142,7 +142,7 @@ module hsb_lane_control
   logic end_drain;
   logic drain_done;
   logic input_take;
-  logic lookup_take;
+  logic lookup_cancel;
   logic [1:0] current_index;
   logic held_ok;
 
@@ -176,8 +176,8 @@ module hsb_lane_control
   assign stream_release = stream_owned & fire & (beat_last | st_last);
 
   assign input_take = fire & beat_first & !beat_fresh;
-  assign pf_take = input_take | lookup_take;
-  assign pf_take_discard = lookup_take;
+  assign pf_take = input_take;
+  assign pf_head_cancel = lookup_cancel;
   assign pf_direct_valid = in_valid & beat_first & !beat_fresh & cfg_enable & record_space
                            & !head_match & !direct_sent_q & !head_settle_q;
   assign pf_direct_desc = beat_desc;
@@ -241,13 +241,13 @@ module hsb_lane_control
   assign decide_pending = record_decide_q != record_put_q;
   logic                   lookup_match;
 
-  // before every acquire attempt a new-data block looks for its descriptor at the head of the queue, and
-  // takes it with its prefetched lines dropped; its last beat is still inside, so no stored stream is
-  // running and the drain can start at once
+  // before every acquire attempt a new-data block looks for its descriptor at the head of the queue and
+  // cancels that prepared block as an ACK does. It never takes the prefetcher's acquisition: its own ACQUIRE
+  // is what the page manager orders behind an ACK of the descriptor taken before the block started.
   assign lookup_match = pf_head_valid && pf_head_desc == record_desc[decide_index] && pf_head_acquired
                         && !record_taken[decide_index];
-  assign lookup_take = decide_pending & !record_decided[decide_index] & !acquire_sent_q & lookup_match
-                       & !head_settle_q & !input_take;
+  assign lookup_cancel = decide_pending & !record_decided[decide_index] & !acquire_sent_q & lookup_match
+                         & !head_settle_q & !input_take;
   assign acquire_valid = decide_pending & !record_decided[decide_index] & !acquire_sent_q & !lookup_match
                         & (record_taken[decide_index] | !head_settle_q);
   assign acquire_op = record_taken[decide_index] ? PM_RESERVE : PM_ACQUIRE;
@@ -316,10 +316,6 @@ module hsb_lane_control
           record_walked[i] <= 1'b1;
         end
       end
-      if (lookup_take) begin
-        record_taken[decide_index] <= 1'b1;
-        record_hold_q[decide_index] <= 1'b1;
-      end
       if (fire && beat_first) begin
         record_decided[record_put_q[1:0]] <= !beat_fresh & direct_sent_q;
         record_taken[record_put_q[1:0]] <= input_take;
@@ -369,9 +365,6 @@ module hsb_lane_control
       record_fresh[record_put_q[1:0]] <= beat_fresh;
       record_store[record_put_q[1:0]] <= pf_head_reserved;
       record_entry[record_put_q[1:0]] <= pf_head_ptr;
-    end
-    if (lookup_take) begin
-      record_entry[decide_index] <= pf_head_ptr;
     end
     if (decide_rsp) begin
       record_store[decide_index] <= pm_rsp_data[33];

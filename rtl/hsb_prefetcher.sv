@@ -23,7 +23,7 @@ module hsb_prefetcher
   output logic                   head_reserved,
   output logic [2:0]             head_ptr,
   input  logic                   take,
-  input  logic                   take_discard,
+  input  logic                   head_cancel,
   output logic                   cancel_drain,
   output logic                   head_skip,
   output logic                   walk_done,
@@ -135,12 +135,12 @@ module hsb_prefetcher
   assign push = push_direct | push_prep;
   assign push_desc = push_direct ? direct_desc : prep_desc;
 
-  // cancel from an ACK: a prepared entry that no block has taken leaves the queue, and a take in the same
-  // cycle wins
+  // cancel from an ACK, or from a new-data block of the head's descriptor: a prepared entry that no block
+  // has taken leaves the queue, and a take in the same cycle wins
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_ack_hit
     assign untaken[i] = {1'b0, 2'(i - int'(head_index))} < untaken_count;
-    assign ack_hit[i] = cancel_valid & untaken[i] & !entry_direct[i] & !entry_cancelled[i]
-                      & !(take & head_index == 2'(i)) & entry_desc[i] == cancel_desc;
+    assign ack_hit[i] = (cancel_valid & entry_desc[i] == cancel_desc | head_cancel & head_index == 2'(i))
+                      & untaken[i] & !entry_direct[i] & !entry_cancelled[i] & !(take & head_index == 2'(i));
     assign found[i] = untaken[i] & !entry_direct[i] & !entry_cancelled[i] & !ack_hit[i]
                     & entry_desc[i] == direct_desc;
   end
@@ -410,8 +410,8 @@ module hsb_prefetcher
   assign walk_done_ptr = retire_ptr;
 
   // a head whose stream was already started must be drained by lane control; a head is always given its
-  // command the cycle after it is acquired, before lane control can see it, so a discarding take drains too
-  assign cancel_drain = (cancel | cancel_step | ack_hit[head_index] | (take & take_discard))
+  // command the cycle after it is acquired, before lane control can see it, so a cancelled head drains too
+  assign cancel_drain = (cancel | cancel_step | ack_hit[head_index])
                       & head_present & entry_lines[head_index] & !entry_cancelled[head_index]
                       & (entry_cmd_done[head_index] | (cmd_fire & cmd_ptr == take_ptr));
 

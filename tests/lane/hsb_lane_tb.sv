@@ -1488,6 +1488,7 @@ module hsb_lane_tb;
 
   int unstored_before;
   int reserves_before;
+  int releases_before;
   int held_beats;
   int taken_beats;
 
@@ -1606,29 +1607,42 @@ module hsb_lane_tb;
     add_block(11, 1'b0, 200, 0);
     wait_quiet("cancelled prepare");
 
-    // a new-data block whose descriptor heads the prepared queue takes it and combines with zeros
+    // a new-data block whose descriptor heads the prepared queue cancels it and acquires the descriptor itself
     prep_queue.push_back(13);
     repeat (300) @(posedge clk);
     add_block(13, 1'b1, 64, 0);
     wait_quiet("new data on a prepared descriptor");
 
-    // the same found by the lookup before an acquire attempt; the model refuses only the lane's own acquire,
-    // so that the prefetcher gets the descriptor first, and the block then asks for the reservation alone;
-    // slow responses and several tries let the queue's head turn up while a retried acquire is in flight
+    // the same found by the lookup before an acquire attempt; the model refuses only the lane's own acquire
+    // until the prefetcher holds the descriptor, and the block then cancels the prepared entry and acquires
+    // with its own reservation, never taking the prefetcher's acquisition; slow responses and several tries
+    // let the queue's head turn up while a retried acquire is in flight
     pm_latency_min = 12;
     pm_latency_max = 30;
     for (int trial = 0; trial < 10; trial++) begin
+      int waited;
       reserves_before = requests[PM_RESERVE];
+      releases_before = requests[PM_RELEASE];
       refuse_fresh[21] = 1'b1;
       add_block(21, 1'b1, 100, 0);
       repeat (trial == 0 ? 1000 : random_range(700, 400)) @(posedge clk);
       if (expect_queue[3].size() != 1) fail("last beat of a new-data block not held for its descriptor");
       prep_queue.push_back(21);
-      wait_quiet($sformatf("new data found in the queue, try %0d", trial));
+      waited = 0;
+      while (!busy[21] && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!busy[21]) fail("prepared descriptor 21 not acquired by the prefetcher");
       refuse_fresh[21] = 1'b0;
-      if (requests[PM_RESERVE] - reserves_before != 1) begin
-        fail($sformatf("%0d reservations asked for the block found in the queue, want 1",
+      wait_quiet($sformatf("new data found in the queue, try %0d", trial));
+      if (requests[PM_RESERVE] != reserves_before) begin
+        fail($sformatf("%0d reservations asked for the block found in the queue, want 0",
                        requests[PM_RESERVE] - reserves_before));
+      end
+      if (requests[PM_RELEASE] - releases_before != 2) begin
+        fail($sformatf("%0d releases for the block found in the queue, want 2 (the cancelled entry and the block)",
+                       requests[PM_RELEASE] - releases_before));
       end
     end
     pm_latency_min = 4;
