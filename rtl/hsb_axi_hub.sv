@@ -368,7 +368,7 @@ module hsb_axi_hub
 
   // line port, aw and w offered together and accepted in either order
   // the pins hang on the output register and a skid entry takes the next line, so awready and
-  // wready load only the pending flags and the clock gate of the output register
+  // wready load only the pending flags and the clock gates of the output register
   assign line_taken = (!aw_pending_q | axi_awready) & (!w_pending_q | axi_wready);
   assign line_skid_next = !line_taken & (line_skid_valid_q | line_accept);
 
@@ -394,8 +394,7 @@ module hsb_axi_hub
     aw_issued_lane_q <= w_id_q;
   end
 
-  // the output register and the skid entry load with a line; synthesis gates the skid entry, and the
-  // output register, whose enable comes from awready and wready, keeps a multiplexer
+  // skid entry, gated by synthesis
   always_ff @(posedge clk) begin
     if (line_accept) begin
       line_skid_id_q <= {w_pick, line_entry[w_pick][LINE_ENTRY_BITS-1]};
@@ -410,10 +409,11 @@ module hsb_axi_hub
   assign next_addr = line_skid_valid_q ? line_skid_addr_q : line_entry[w_pick][LINE_BITS +: ADDR_BITS];
   assign next_data = line_skid_valid_q ? line_skid_data_q : line_entry[w_pick][LINE_BITS-1:0];
 
-  // the gates open on registers alone, for a line on its way or one waiting at the pins, and the ready
-  // selects the load behind them. One gate for every 32 registers keeps each gated branch of the clock tree
-  // shallow: a single gate for all 554 put 163 ps of tree behind it and the whole tree 115 ps deeper.
-  assign w_enable = aw_pending_q | w_pending_q | line_skid_valid_q | line_in_valid;
+  // the gates load the output register, so awready and wready reach 19 gate enables rather than the
+  // multiplexers of 554 registers, whose fanout left the readies' path 6 ps short (run r7). One gate for every
+  // 32 registers keeps each gated branch of the clock tree shallow: a single gate for all 554 put 163 ps of
+  // tree behind it and the whole tree 115 ps deeper.
+  assign w_enable = (aw_pending_q | w_pending_q | line_skid_valid_q | line_in_valid) & line_taken;
 
   for (genvar group = 0; group < LINE_BITS / 32; group++) begin : gen_w_data
     logic        gated_clk;
@@ -427,9 +427,7 @@ module hsb_axi_hub
     );
 
     always_ff @(posedge gated_clk) begin
-      if (line_taken) begin
-        w_data_q <= next_data[32*group +: 32];
-      end
+      w_data_q <= next_data[32*group +: 32];
     end
 
     assign w_data[32*group +: 32] = w_data_q;
@@ -443,10 +441,8 @@ module hsb_axi_hub
   );
 
   always_ff @(posedge w_clk) begin
-    if (line_taken) begin
-      w_id_q <= next_id;
-      w_addr_q <= next_addr;
-    end
+    w_id_q <= next_id;
+    w_addr_q <= next_addr;
   end
 
   // response ports
