@@ -456,9 +456,9 @@ bus_hop page_manager "responses" [list -through [bus_pins u_lane*/pm_rsp_*]]
 bus_hop page_manager "prepared descriptors" [list -through [bus_pins u_lane*/pm_prep_*]]
 
 # ack, nack and prepare messages
-bus_hop messages "pins to feedback station" [list -from [bus_ports feedback_valid feedback_msg*]] \
+bus_hop messages "pins to feedback port" [list -from [bus_ports feedback_valid feedback_msg*]] \
   [list -to [bus_ports feedback_ready]]
-bus_hop messages "feedback station to page manager" [list -through [bus_pins u_page_manager/msg_*]]
+bus_hop messages "feedback port to page manager" [list -through [bus_pins u_page_manager/msg_*]]
 
 # worst path of each hop, for setup and for hold
 # the queries run on one thread and each row is written out at once: on two threads one session of four stopped

@@ -3,7 +3,7 @@ Floorplan
 
 hernani-hsb is laid out as a 2:1 die with the long side west to east. The four lanes stand as columns from west
 to east under the AXI hub band on the north edge. The page manager lies across the south centre, and the AHB
-bridge, the registers and the feedback station take the two south corners. The lanes and the page manager are
+bridge, the registers and the feedback port take the two south corners. The lanes and the page manager are
 hardened partitions, placed at the top as blocks.
 
 The layout scripts are in ``flow/``, one script a stage, with the parts that differ between levels in

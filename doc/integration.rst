@@ -3,7 +3,7 @@ Integration
 
 hernani-hsb is integrated as one hardened block, ``hsb_top``, which holds four lane partitions (``hsb_lane``,
 instances ``u_lane0`` to ``u_lane3``) and the page manager (``hsb_page_manager``, ``u_page_manager``). The top's
-own logic is the AXI hub, the edge stations of the demapper and decoder ports, the feedback station, the AHB bridge,
+own logic is the AXI hub, the edge stations of the demapper and decoder ports, the feedback port, the AHB bridge,
 the registers and the reset synchronizers. Every port of the block is defined in the Interface document, and the
 partitions' ports in the Specification (Partition ports).
 
@@ -359,7 +359,8 @@ power alone.
 Buses
 -----
 
-Every top-level bus hop is a registered station, and every partition port is registered, so each hop in the tables
+Every top-level bus hop is a registered station, except the feedback port, whose register sends against the page
+manager's credits, and every partition port is registered, so each hop in the tables
 below runs from register to register and adds one cycle. A last hop to output pins adds none, since its register
 drives the pins. The registers are counted in the final netlists of run r4 (commit 9f8b815), whose RTL the later runs keep. Layers
 are those of the pins (Floorplan, Pins) and the routing layers that the hop may use. The layers of the routed wires
@@ -1359,8 +1360,8 @@ lanes (Page-manager ports).
      - hold, slow
      - setup, fast
      - hold, fast
-   * - pins to feedback station
-     - the feedback station, 68 registers (a 32-bit output register, a skid entry and their flags)
+   * - pins to feedback port
+     - the feedback port, 41 registers (a 32-bit message register, a credit count and their flags)
      - pins on M5, south east corner
      - none
      - 1
@@ -1368,7 +1369,7 @@ lanes (Page-manager ports).
      - +23.5
      - +173.9
      - +16.8
-   * - feedback station to page manager
+   * - feedback port to page manager
      - the page manager's message capture, 19 registers
      - page manager pins on M5, south, east third
      - none

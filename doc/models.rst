@@ -38,7 +38,7 @@ block while its previous block is still in write-back. The free list is threaded
 page count sits in the tail link of a stored chain.
 
 The feedback port takes a message only while fewer messages are held than the queue has entries. A message enters
-the queue in the step in which the port takes it, so the model treats the feedback station as part of the queue,
+the queue in the step in which the port takes it, so the model treats the feedback port as part of the queue,
 and the credit count becomes the bound on held messages. The page manager serves a message at once or holds it.
 An ACK or a PREPARE is held when its descriptor is busy or already has held messages. A PREPARE is also held when
 its lane's queue has no room, counting the PREPARE on the forward path, or when an older PREPARE for the same lane
@@ -146,7 +146,7 @@ need not be a deadlock, and the liveness property below is the check that the sy
    * - no state is stuck, with no rule enabled or only rules that leave the state unchanged
      - deadlock detection
    * - from every reachable state the system can return to idle, with nothing busy, held, queued, forwarded or
-       promised and the feedback station empty
+       promised and the feedback port empty
      - liveness
    * - an ACK is taken after the first beat of a prepared block, while another lane holds a block of its
        descriptor, while the prefetcher's ACQUIRE is outstanding, after the prefetcher has acquired the
@@ -162,7 +162,7 @@ The MAC and the demappers follow these rules of the Interface document (Feedback
 * The MAC sends PREPARE for a descriptor only after the decoder has received the previous block of that
   descriptor, with at most one PREPARE outstanding for it.
 * The block of a prepared descriptor is a retransmission, comes on the lane named in PREPARE, and arrives after
-  the page manager has taken the PREPARE from the feedback station.
+  the page manager has taken the PREPARE from the feedback port.
 * After an ACK for a descriptor, the MAC sends no retransmission of the acknowledged block.
 * After an ACK for a descriptor, the MAC starts a new-data block of that descriptor only once the ACK has been
   taken at the feedback port.
@@ -406,7 +406,7 @@ Counterexamples
      - nothing held or queued once traffic is done
      - 6,526
      - MAC rule on the lane of a prepared block
-   * - messages 6, block arrives while its PREPARE is in the feedback station
+   * - messages 6, block arrives while its PREPARE is in the feedback port
      - nothing held or queued once traffic is done
      - 6,963
      - MAC rule on the lead time of PREPARE
@@ -527,7 +527,7 @@ search of fault 7 is larger, and its liveness proof had not finished at 300 s. W
 stopped, so the liveness property has not been seen to fail on that fault. Fault 12 needs three ACKs or
 PREPAREs between idle points and cannot fail within the present bounds.
 
-**ACK not held.** An ACK for D1 waits in the feedback station while a retransmission of D1 arrives on each lane.
+**ACK not held.** An ACK for D1 waits in the feedback port while a retransmission of D1 arrives on each lane.
 Lane 0 stores a new chain for D1. Lane 1 acquires D1 and reads that chain, the ACK then frees it, and lane 1
 combines the data of a chain that no longer exists.
 
@@ -547,7 +547,7 @@ its own lane holds.
 acquires D1 first. The entry stays in lane 1's queue for a block that went elsewhere. The next PREPARE D1 for
 lane 1 is held and cannot enter the full queue, and while it is held nobody can acquire D1, so both lanes wait.
 
-**PREPARE in the feedback station.** The retransmission of D1 reaches lane 1 and acquires D1 before the page
+**PREPARE in the feedback port.** The retransmission of D1 reaches lane 1 and acquires D1 before the page
 manager takes PREPARE D1, which is then held and reaches the queue after the release. This stale entry fills the
 queue, the next PREPARE D1 for lane 1 is held behind it, and while that PREPARE is held D1 cannot be acquired, so
 the next retransmission of D1 waits for ever.
@@ -579,11 +579,11 @@ forwarded and lane 1's prefetcher acquires D1. Two NACKs for D1 are held behind 
 queue. The MAC then sends ACK for D1 in place of the retransmission, and the port cannot take it. The prepared
 entry waits for a block that never comes, and only that block could release D1 and drain the queue. The last
 steps are the prefetcher's grant (D1 busy on lane 1, entry READY), the two NACKs taken into the queue (held count
-2), the ACK placed in the feedback station with the promise withdrawn, and a retransmission of D1 on lane 0 that
+2), the ACK placed in the feedback port with the promise withdrawn, and a retransmission of D1 on lane 0 that
 waits at its ACQUIRE, after which no rule is enabled.
 
 **Credits.** Without them the port still takes a message that needs no holding while the queue is full, and the
-model reaches the same states. The credit count keeps the feedback station from stalling with a message that the
+model reaches the same states. The credit count keeps the feedback port from stalling with a message that the
 port has already taken, which is what let a new-data block acquire D ahead of an ACK for D that the MAC had seen
 taken. The model has no such station step, because it takes a message into the queue in the step in which the
 port takes it, so it cannot show the fault that the credits mend.
@@ -611,7 +611,7 @@ the queue before the block arrives. A lane that reads its own chain after cancel
 the Specification (Lane, Block sequence) words step 2, leaves its own entry behind in this way.
 
 **Order of an ACK and the next new-data block.** A copy of the model that checks the order of messages and blocks
-for a descriptor fails in 409 states. The ACK for D1 waits in the feedback station while a new-data block of D1
+for a descriptor fails in 409 states. The ACK for D1 waits in the feedback port while a new-data block of D1
 acquires D1. The ACK is then held behind the block and frees the new chain once the block is stored. This led to
 the MAC rule that a new-data block of a descriptor starts only after the ACK for it has been taken at the feedback
 port.
@@ -656,7 +656,7 @@ is released oldest first, stored or unstored. Data is the generation of the last
 counted modulo 2. The prefetcher acquires a prepared descriptor and reads its chain in one step, and a
 retransmission cancels the prepared blocks ahead of its own. The MAC sends messages for D only while no block of D
 is between its first and last beat, sends none for a prepared descriptor before its retransmission, and starts a
-block of D only after the messages for D sent ahead of it have left the feedback station.
+block of D only after the messages for D sent ahead of it have left the feedback port.
 
 .. list-table:: Size
    :header-rows: 1

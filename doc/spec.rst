@@ -40,7 +40,7 @@ Levels
      - none of its own
 
 The lanes and the page manager are hardened partitions. The top holds the AXI hub, the AHB bridge, the registers,
-the feedback station and the reset synchronizers, and wires the partitions together.
+the feedback port and the reset synchronizers, and wires the partitions together.
 
 The first synthesis at full size (run s1) gave 33,656 cells for a lane, 6,146 for the page manager and 24,621 for
 the top's own logic. The lane and the page manager come out well under their estimates, because the lane's
@@ -246,7 +246,7 @@ forwarded before it.
 
 Unless D is busy with a block that has started, the chain is on the free list (``stat_free_pages`` of the page
 manager) at most 64 cycles after the later of the ACK at the message port and the last R beat of D's outstanding
-burst, when no other request or message meets it. The path is the feedback station and message queue (4 cycles),
+burst, when no other request or message meets it. The path is the feedback port and message queue (4 cycles),
 the cancel to the lane (2), the drain and the RELEASE request (4), and the page manager's pipeline for the
 RELEASE, the held ACK and the free (up to 24). The lane then takes its next block as if D had never been prepared.
 
@@ -356,7 +356,8 @@ high) to the rising edge at which the addressed lane's prefetch buffer SRAMs tak
 enable. The bench takes the write edges from its SRAM models and pairs each write with the oldest beat of that
 lane that carried the same line, so header lines and beats that are discarded or dropped take no part.
 
-Every top-level bus hop is a registered station with a skid buffer. The hub's stations run on the free clock and
+Every top-level bus hop but the feedback port, a register that sends against the page manager's credits, is a
+registered station with a skid buffer. The hub's stations run on the free clock and
 load their data registers only with a beat (``hsb_quiet_station``), so that synthesis gates those registers shut
 while the bus is idle; the feedback port has a root gate of its own, which opens for a message or a returned credit. The AHB bridge runs
 on ``hclk`` and passes each access to the core domain by a request and acknowledge handshake through two-stage
