@@ -180,10 +180,11 @@ run yet is marked "planned".
        new-data block whose descriptor heads the queue, and starts, so the cancel is ignored and the held ACK frees
        the new chain at the block's release.
      - serious
-     - Open. A new-data block should never take a prepared acquisition but cancel it and acquire D directly, so
-       that the ACQUIRE check orders it behind the ACK; not built, because it changes the lane after the layout
-       of this revision.
-     - none yet (listed as ``prepared_new_data_ack``)
+     - Mended. A new-data block never takes a prepared acquisition: it cancels the prepared block at the head of
+       its queue as an ACK does and acquires D itself, so that the ACQUIRE check orders it behind the ACK
+       (Specification, Block sequence).
+     - top-level bench run ``repairs``, case 8 (every lane, first beat 1 and 2 cycles after the ACK), which
+       failed before the mend; the lane testbench's lookup section; the message model's rule for it
    * - V2
      - PREPAREs for two lanes, each within the limit of 12 a lane that the Interface gave, or a NACK behind a
        waiting PREPARE, fill the 8 counted messages, so no ACK is taken and no block can start.

@@ -267,7 +267,8 @@ Runs
 ``cc -O2 -mcx16``) and runs it. ``make model THREADS=2`` runs the verifiers on two threads. The figures below are
 from two runs of ``make model THREADS=2`` on an AMD EPYC machine at a load average of about 4 to 5, which passed
 all three models in 5 min 3 s and 5 min 19 s. Rumur proves the liveness property after the search, on one thread,
-and in the message model this takes about 110 s of the total.
+and in the message model this takes about 110 s of the total. The message model's row is from one later run of
+``make -C model/murphi harq_messages`` on four threads, once a new-data block no longer took a prepared acquisition.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +280,8 @@ and in the message model this takes about 110 s of the total.
      - result
    * - ``harq_messages``
      - 245 bits
-     - 3,392,996
-     - 184 and 196 s
+     - 3,393,367
+     - 145 s
      - no error, liveness proved, every cover hit
    * - ``free_list_pipeline``
      - 357 bits
@@ -587,6 +588,13 @@ model reaches the same states. The credit count keeps the feedback port from sta
 port has already taken, which is what let a new-data block acquire D ahead of an ACK for D that the MAC had seen
 taken. The model has no such station step, because it takes a message into the queue in the step in which the
 port takes it, so it cannot show the fault that the credits mend.
+
+**New data on a prepared descriptor.** A new-data block whose descriptor heads its lane's queue cancels that entry
+and acquires the descriptor itself, and fault 20 lets it take the entry instead. The search passes with fault 20
+as well (3,392,996 states, the count before the rule), because the model takes an ACK into the queue and cancels
+its descriptor's entries in one step, so a block that the MAC starts after the ACK never finds the entry. The race
+that the rule closes, a block whose first beat reaches the lane between the port's take and the cancel, is
+outside the model, and the top-level bench run ``repairs`` (case 8) drives it.
 
 **PREPAREs out of order.** Lane 1 writes back a block of D1, so PREPARE D1 for lane 1 is held. PREPARE D0 for
 lane 1 follows, and D0 is neither busy nor held, so it would leave first.

@@ -18,7 +18,7 @@ const
   -- the port, 15 PREPAREs for one lane keep their order, 16 a late PREPARE is dropped, 17 a late
   -- PREPARE is dropped for a block in write-back, 18 a block releases only after a PREPARE for its
   -- descriptor has reached the lane, 19 a block queued behind a cancelled entry waits for its own
-  -- entry
+  -- entry, 20 a new-data block cancels its prepared descriptor instead of taking its acquisition
   FAULT: 0;
 
 type
@@ -736,7 +736,7 @@ ruleset l: lane_t; d: desc_t; fresh: boolean do
         cancel_entry(l);
       end;
     end;
-    if prepared(l, d) then
+    if prepared(l, d) & (!fresh | FAULT = 20) then
       front[l].state := F_PREPARED;
     else
       front[l].state := F_ACQUIRE;
@@ -747,10 +747,18 @@ end;
 -- lane front end
 ruleset l: lane_t do
   rule "lane finds its block prepared"
-    FAULT != 4 & front[l].state = F_ACQUIRE & prepared(l, front[l].desc)
+    FAULT != 4 & front[l].state = F_ACQUIRE & prepared(l, front[l].desc) & (!front[l].fresh | FAULT = 20)
   ==>
   begin
     front[l].state := F_PREPARED;
+  end;
+
+  -- new data never takes a prepared acquisition, so that its own ACQUIRE waits behind an earlier ACK
+  rule "lane cancels the prepared block of its new data"
+    FAULT != 4 & FAULT != 20 & front[l].state = F_ACQUIRE & front[l].fresh & prepared(l, front[l].desc)
+  ==>
+  begin
+    cancel_entry(l);
   end;
 
   rule "lane cancels a prepared block ahead of its own"
