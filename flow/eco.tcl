@@ -21,14 +21,16 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $repair_dont_use
 remove_fillers
 
-# hold buffers that an earlier stage put on a path that now misses setup come out where every end behind
-# them keeps the hold margin without their delay; the repair below routes their nets again
+# hold buffers that an earlier stage put on a path within the repair's setup margin come out where every end
+# behind them keeps the hold margin without their delay; the repair below routes their nets again. A path that
+# only just met setup here can miss it after the repair, as a pass-through from decoder_ready into lane 3 did by
+# 4.8 ps with two hold buffers on it (run r8).
 if {[info exists eco_remove_hold_buffers] && $eco_remove_hold_buffers} {
   # one buffer a round, since buffers in series each pass the test alone and the paths of a round go stale
   set removed 0
   for {set round 0} {$round < 400} {incr round} {
     set chosen ""
-    foreach end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 10.0] {
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} {

@@ -20,12 +20,13 @@ set placement_density 0.45
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 30
 set hold_margin 10
-# the partitions' registers are clocked this much after the top's mean: a port that passes straight into
-# a partition is captured on the early derate of its clock, which costs about as much. One buffer on a
-# partition's clock pin adds about a step.
-# the stages after the tree moved the partitions' registers up to 6 ps later against the top's (runs r5 and c13), so
-# the tree aims that much short of the 20 ps that the partitions' registers should end up at
-set partition_clock_offset 16.0
+# the partitions' registers are clocked this much after the top's mean, and the stages after the tree move them
+# up to 6 ps later (runs r5 and c13). A port that passes straight into a partition is captured on the early derate
+# of its clock, which a later clock makes up for in setup, but the port's hold is then repaired at the top:
+# decoder_ready into lane 3 passes no register, and at 16 ps it took two hold buffers and missed setup by 4.8 ps
+# (run r8), where at 10 ps it took none and met setup with 25 ps. One buffer on a partition's clock pin adds
+# about a step.
+set partition_clock_offset 10.0
 set partition_clock_step 20.0
 # masters for the last buffer on a partition's clock pin, from faster to slower than the step's own
 set partition_clock_trim {BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
