@@ -293,14 +293,17 @@ tree's buffers and the clock gates that synthesis inferred, to the registers. At
 top's own registers and the five partitions' clock pins.
 
 A partition is timed alone with port budgets counted from its own registers' mean clock arrival (Specification,
-Port budgets), so at the top its registers must be clocked where the budgets assume. They are placed 20 ps after
-the top's mean at the slow corner: a port that passes straight into a partition is captured on the early derate
-of the partition's longer clock path, which costs about as much. The clock tree stage reads each partition's
-internal mean from its slow timing view (``LEVEL_slow.latency``) and buffers the partition's pin until pin and
-internal delay come within half a step (about 10 ps) of the top's mean plus ``partition_clock_offset``. The last
-of these buffers then takes the master from ``partition_clock_trim`` (ten buffers of three thresholds) that brings
-the pin nearest the target. The later stages move the partitions' registers up to 6 ps later against the top's,
-so the offset is 16 ps. Two groups of the top's registers are moved by buffers on their leaf nets
+Port budgets), so at the top its registers must be clocked where the budgets assume. They are meant to lie 20 ps
+after the top's mean at the slow corner: a port that passes straight into a partition is captured on the early
+derate of the partition's longer clock path, which costs about as much. The clock tree stage reads each
+partition's internal mean from its slow timing view (``LEVEL_slow.latency``) and buffers the partition's pin until
+pin and internal delay come within half a step (about 10 ps) of the top's mean plus ``partition_clock_offset``. The
+last of these buffers then takes the master from ``partition_clock_trim`` (ten buffers of three thresholds) that
+brings the pin nearest the target. The offset is 10 ps, and the later stages move the partitions' registers to
+23.3 ps after the top's mean at the slow corner and 2.9 ps at the fast corner (flat timing of run r8). A later
+offset costs the ports that reach a partition through no register, since the top must hold them for every ps that
+the partition is clocked after it: ``decoder_ready`` into lane 3 took two hold buffers at 16 ps and missed setup
+by 4.8 ps, and took none at 10 ps (run r8). Two groups of the top's registers are moved by buffers on their leaf nets
 (``late_register_groups``): the write output register towards 15 ps before the mean, and the reset
 synchronizer's leaves, which drive the partitions' reset registers, towards 15 ps after it. The leaves lose about
 20 ps against the mean from the tree stage to the routed design, so they end near the mean, in the middle of the
@@ -349,13 +352,13 @@ offset intends: capture less launch of +20 ps for a hop from the top into a part
 partition into the top and 0 ps between two partitions. The 30 ps is the port-skew window that the slot hops'
 40 ps of hold inside the partitions was sized for (Specification, Port budgets), and the limit that sign-off
 sets on the registers of port paths against their own level's mean. The flat timing check counts every register
-pair of a boundary path outside this window as a failure, at both corners. The offset is set at the slow corner,
-where the partitions end 19.0 ps after the top's mean; at the fast corner the cells of the partitions' trees
-shrink more than the top's wires, and they end 7.4 ps after it. On the layout of commit c08fc14 every one of the
-12,086 pairs lies inside the window at the slow corner, and one at the fast corner lies 3.2 ps outside it, the
-reset leaf into the page manager (run c13), whose leaves then had a target 30 ps after the mean and one whole buffer
-each. With the leaves trimmed every pair lies inside the window at both corners, the reset leaves' hops between
--7.3 and +34.3 ps (run c14). At run r5, 187 pairs lay outside at the slow corner.
+pair of a boundary path outside this window as a failure, at both corners. The offset is set at the slow corner;
+at the fast corner the cells of the partitions' trees shrink more than the top's wires, so the partitions end
+about 20 ps nearer the top's mean there (23.3 and 2.9 ps after it in run r8, 19.0 and 7.4 ps on the layout of
+commit c08fc14). On the layout of run r8 every one of the 12,087 pairs lies inside the window at the slow corner,
+and 271 at the fast corner lie outside it, up to 6.7 ps beyond, all between lanes 0 and 1 and the AR and W stations
+of the hub's west station, whose gated leaves come out late at the fast corner (the item stays open,
+``flat_timing``).
 
 Scan
 ----

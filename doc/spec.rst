@@ -399,17 +399,18 @@ synthesis gates each entry by the station's own write pointer, so the empty entr
 clocked while the lane is idle. The page manager gates its tables and its response registers. The top's AXI hub has
 no root gate, since its enable would gather valids from the lanes' pins and from across the hub band while its
 clock pin sits a tree above the gated registers; its stations' data registers and its R and B port registers are
-gated by their beats. The AW and W output register has a root gate that opens while a line is on its way
-from the side stations, waits in the skid entry or waits at the pins, and its ready-selected load keeps a
-multiplexer behind it. Each decoder station has a root gate, and its output register keeps a multiplexer behind
+gated by their beats. The AW and W output register loads through 19 gates, one for every 32 registers, that
+open in the cycle in which a line is taken, on ``axi_awready`` and ``axi_wready``, so the register has no
+multiplexer. Each decoder station has a root gate, and its output register keeps a multiplexer behind
 it, since ``decoder_ready`` selects the load. No clock gate has a constant enable. Synthesis adds finer gates.
 With the clock running and no traffic, only the clock up to the root gates, the ungated port registers, the slot entries that wait and leakage
 draw power; the limit is 15% of the standard-cell power at full load.
 
 A gate's clock pin sits one or more tree levels above its registers, and the gate needs about 75 ps of setup at
 the slow corner, so an enable must settle some 250 ps before the edge. A valid or ready that comes from a port
-arrives too late for that. The registers that such an enable loads therefore keep a multiplexer on a free or
-coarsely gated clock: a lane's AXI read data (taken every cycle and used only with its valid), the AR and W
+arrives too late for that, except at the write output register, whose gates sit at the leaves and so take the
+AXI readies with a few ps to spare (run r8). The registers that such an enable loads therefore keep a multiplexer
+on a free or coarsely gated clock: a lane's AXI read data (taken every cycle and used only with its valid), the AR and W
 stations' output registers, the slot stations' control registers and the own input station, and the page
 manager's request and message captures. A slot valid used to open a root gate for the slot stations, and that
 enable was the lane's last setup miss (-40 ps at sign-off).
