@@ -366,22 +366,21 @@ drives the pins. The registers are counted in the final netlists of run r4 (comm
 are those of the pins (Floorplan, Pins) and the routing layers that the hop may use. The layers of the routed wires
 were not measured for each hop.
 
-The tables describe the layout of release 1.0; the present layout (run r7) keeps the same stations, and its flat
-timing is summarised in run record r7 without tables for each hop. The slack columns come from ``python3
-scripts/bus_table.py build/checks/flat_timing/final --format rst`` on the flat timing of the release run rel1 (``make check-flat-timing`` within ``make signoff`` on the layout of commit c08fc14,
-functional sessions written on 2026-12-23 at 02:16 UTC), with every level's final netlist and SPEF and propagated
-clocks. A hop's slack is the worst of the paths between its stations, in ps. Setup is judged at the slow corner and
-hold at the fast one, and the other two columns are for information. The script fails on a missing report, a
-session that stopped early or a line that it cannot read. The bus reports do not cover the page manager's cancel
-ports to the lanes; their row is taken from the same run's boundary report instead (Page-manager ports).
+The slack columns come from ``python3 scripts/bus_table.py build/checks/flat_timing/final --format rst`` on the
+flat timing of run r8 (``make check-flat-timing`` on the layout of commit 504f1e9, functional sessions written on
+2026-12-24 at 04:43 UTC), with every level's final netlist and SPEF and propagated clocks. A hop's slack is the
+worst of the paths between its stations, in ps. Setup is judged at the slow corner and hold at the fast one, and the
+other two columns are for information. The script fails on a missing report, a session that stopped early or a line
+that it cannot read. The bus reports do not cover the page manager's cancel ports to the lanes; their row is taken
+from the same run's boundary report instead (Page-manager ports).
 
-Flat timing counts the top's port budgets from the register nearest the mean of the top's own 9,948 registers
-(547.2 ps at the slow corner), as the top's sign-off and the Interface document do, and every hop meets setup and
-hold. The tightest in setup are the R pins into the R port register (+2.4 ps), lane 3's slot data into the east
-edge station of decoder slot 3 (+12.5 ps), the east edge stations' registers to the decoder pins (+10.2 ps at
-slot 3), the B pins into their port register (+12.1 ps) and the write output register to the AW and W pins
-(+13.3 ps). Hold at the fast corner is met on every hop, by 14.4 ps at least (the R pins into the R port register).
-At run r5 the same hops were judged from the mean of all 60,583 registers, 27.9 ps later than the top's own, and
+Flat timing counts the top's port budgets from the register nearest the mean of the top's own 9,919 registers
+(538.5 ps at the slow corner), as the top's sign-off and the Interface document do, and every hop meets setup and
+hold. The tightest in setup are the R pins into the R port register (+8.1 ps), the AXI readies into the write
+output register's clock gates (+8.9 ps), the east edge stations' registers to the decoder pins (+12.3 ps at slot 0)
+and lane 1's write lines into its side station (+12.9 ps). Hold at the fast corner is met on every hop, by 13.2 ps
+at least (the R pins into the R port register). The hclk gate from ``hresetn`` to ``ahb_hresp``, which no bus table
+holds, meets its 280 ps by 1.8 ps. At run r5 the same hops were judged from the mean of all 60,583 registers, 27.9 ps later than the top's own, and
 the input pins read up to 30.8 ps short (run record c12).
 
 The west edge stations load their data registers only with a beat, so that synthesis keeps them gated shut while
@@ -398,7 +397,7 @@ unless the unpacker reads the buffer in that cycle. The line then waits in the l
 at most 2 cycles late, so R data reaches the buffer in at most 6 cycles (Specification, Prefetch). The testbench's
 figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f8b815.
 
-.. list-table:: AXI read data (slack in ps, run rel1, commit c08fc14)
+.. list-table:: AXI read data (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -415,65 +414,65 @@ figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f
      - pins on M5, north
      - none
      - 1
-     - +2.4
-     - +47.2
-     - +181.7
-     - +14.4
+     - +8.1
+     - +65.4
+     - +187.2
+     - +13.2
    * - port register to side stations
      - each side station's R register, 516 registers (512 data, last, error, two valids), the valids selected by the 55
        registers that count each lane's reads
      - M2 to M7, along the hub band
      - none
      - 1
-     - +145.4
-     - +64.0
-     - +349.4
-     - +24.2
+     - +137.6
+     - +71.8
+     - +349.2
+     - +30.5
    * - side station to lane 0
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +67.7
-     - +128.5
-     - +253.5
-     - +83.2
+     - +20.0
+     - +128.7
+     - +198.6
+     - +107.3
    * - side station to lane 1
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +172.7
-     - +54.2
-     - +337.7
-     - +34.0
+     - +108.6
+     - +53.2
+     - +317.2
+     - +48.4
    * - side station to lane 2
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +188.0
-     - +54.6
-     - +362.7
-     - +29.1
+     - +134.0
+     - +52.0
+     - +314.5
+     - +34.3
    * - side station to lane 3
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +61.8
-     - +130.8
-     - +240.6
-     - +102.4
+     - +28.0
+     - +148.0
+     - +196.4
+     - +106.2
    * - worst
      -
      -
      -
      - 3, and 4 to 6 to the prefetch buffer
-     - +2.4
-     - +47.2
-     - +181.7
-     - +14.4
+     - +8.1
+     - +52.0
+     - +187.2
+     - +13.2
 
 AXI write lines, AW and W
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,7 +489,7 @@ The output register takes its next line from registers ahead of its enable, so t
 from the low-half register and the port's half station of the side that the port picks. While no line waits, the
 register loads data that no valid offers.
 
-.. list-table:: AXI write lines, AW and W (slack in ps, run rel1, commit c08fc14)
+.. list-table:: AXI write lines, AW and W (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -508,87 +507,87 @@ register loads data that no valid offers.
      - lane pins on M5, north
      - none
      - 1
-     - +33.0
-     - +131.8
-     - +287.1
-     - +82.5
+     - +22.2
+     - +140.9
+     - +293.5
+     - +66.1
    * - lane 1 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +37.0
-     - +92.4
-     - +310.7
-     - +55.0
+     - +12.9
+     - +94.7
+     - +302.1
+     - +50.1
    * - lane 2 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +50.8
-     - +77.8
-     - +297.2
-     - +43.8
+     - +55.1
+     - +88.9
+     - +329.1
+     - +45.6
    * - lane 3 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +83.9
-     - +104.3
-     - +305.6
-     - +62.5
+     - +25.3
+     - +103.0
+     - +263.9
+     - +51.5
    * - side station half lines
      - the side station's half-line register, 301 registers (256 data, 40 address, lane, half, valid and the turn)
      - M2 to M7
      - none
      - 1
-     - +14.7
-     - +24.2
-     - +322.8
-     - +15.1
+     - +36.7
+     - +24.8
+     - +314.6
+     - +16.7
    * - side stations to port half stations
      - the port's entry station for the side, 600 registers
      - M2 to M7, across the hub band
      - none
      - 1
-     - +162.5
-     - +50.0
-     - +409.3
-     - +26.8
+     - +131.5
+     - +34.3
+     - +403.2
+     - +20.0
    * - line assembly and output register
      - the low-half registers (594 for both sides), the line skid entry (556) and the output register (556: 512 data, 40
        address, ID, AW and W pending)
      - M2 to M7
      - none
      - 1
-     - +99.7
-     - +50.2
-     - +340.9
-     - +18.4
+     - +117.2
+     - +56.2
+     - +357.4
+     - +20.1
    * - output register and AW and W pins
      - the AW and W pins, which the output register drives, with ``axi_awready`` and ``axi_wready`` loading its
        pending flags and its enables
      - pins on M5, north
      - none
      - 0
-     - +13.3
-     - +45.7
-     - +141.1
-     - +28.8
+     - +8.9
+     - +56.7
+     - +143.7
+     - +25.6
    * - worst
      -
      -
      -
      - 4
-     - +13.3
-     - +24.2
-     - +141.1
-     - +15.1
+     - +8.9
+     - +24.8
+     - +143.7
+     - +16.7
 
 AXI read requests, AR
 ~~~~~~~~~~~~~~~~~~~~~
@@ -598,7 +597,7 @@ port's entry station for the side and the AR output station, which drives the pi
 A lane keeps at most one read burst of 16 beats outstanding, so the path carries at most one request of each lane at
 a time.
 
-.. list-table:: AXI read requests, AR (slack in ps, run rel1, commit c08fc14)
+.. list-table:: AXI read requests, AR (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -615,89 +614,89 @@ a time.
      - lane pins on M5, north
      - none
      - 1
-     - +81.1
-     - +134.8
-     - +348.0
-     - +90.7
+     - +45.7
+     - +139.9
+     - +347.8
+     - +84.6
    * - lane 1 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +181.9
-     - +95.8
-     - +399.8
-     - +60.2
+     - +137.3
+     - +95.9
+     - +382.1
+     - +47.4
    * - lane 2 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +191.1
-     - +82.2
-     - +411.5
-     - +48.1
+     - +143.5
+     - +98.4
+     - +391.2
+     - +54.3
    * - lane 3 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +29.3
-     - +187.1
-     - +290.4
-     - +117.4
+     - +48.5
+     - +200.8
+     - +298.1
+     - +110.4
    * - side station merge
      - the side's merge register, 47 registers (address, length, lane, valid, turn)
      - M2 to M7
      - none
      - 1
-     - +173.6
-     - +65.9
-     - +366.7
-     - +27.7
+     - +152.7
+     - +61.8
+     - +384.7
+     - +19.9
    * - side stations to port stations
      - the port's entry station for the side, 94 registers
      - M2 to M7, across the hub band
      - none
      - 1
-     - +155.7
-     - +60.7
-     - +398.9
-     - +24.3
+     - +103.6
+     - +56.7
+     - +346.8
+     - +27.3
    * - port stations to AR register
      - the AR output station and the side turn, 97 registers
      - M2 to M7
      - none
      - 1
-     - +150.0
-     - +70.2
-     - +406.8
-     - +30.1
+     - +169.6
+     - +65.4
+     - +415.7
+     - +21.0
    * - AR register and pins
      - the AR pins, which the output station drives, with ``axi_arready`` loading the station and the issue record
      - pins on M5, north
      - none
      - 0
-     - +22.1
-     - +66.2
-     - +180.7
-     - +22.9
+     - +16.0
+     - +64.7
+     - +177.1
+     - +18.9
    * - worst
      -
      -
      -
      - 4
-     - +22.1
-     - +60.7
-     - +180.7
-     - +22.9
+     - +16.0
+     - +56.7
+     - +177.1
+     - +18.9
 
 AXI write responses, B
 ~~~~~~~~~~~~~~~~~~~~~~
 
 B is registered at the port and routed by BID to the side station of the lane, which passes it to the lane.
 
-.. list-table:: AXI write responses, B (slack in ps, run rel1, commit c08fc14)
+.. list-table:: AXI write responses, B (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -714,65 +713,65 @@ B is registered at the port and routed by BID to the side station of the lane, w
      - pins on M5, north
      - none
      - 1
-     - +12.1
-     - +92.9
-     - +188.6
-     - +34.3
+     - +16.7
+     - +82.4
+     - +191.9
+     - +17.4
    * - port register to side stations
      - each side station's B register, 3 registers (two valids, error), the valids selected by the 87 registers that
        count each lane's writes
      - M2 to M7
      - none
      - 1
-     - +153.1
-     - +113.1
-     - +383.4
-     - +52.5
+     - +164.2
+     - +101.0
+     - +397.4
+     - +44.2
    * - side station to lane 0
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +196.3
-     - +120.3
-     - +411.6
-     - +86.7
+     - +146.1
+     - +157.7
+     - +373.3
+     - +106.8
    * - side station to lane 1
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +170.3
-     - +151.1
-     - +372.1
-     - +100.9
+     - +193.0
+     - +142.9
+     - +374.7
+     - +107.4
    * - side station to lane 2
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +133.1
-     - +230.5
-     - +354.6
-     - +147.4
+     - +129.3
+     - +227.9
+     - +359.3
+     - +143.9
    * - side station to lane 3
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +157.7
-     - +196.1
-     - +309.1
-     - +133.4
+     - +148.0
+     - +161.8
+     - +328.4
+     - +132.9
    * - worst
      -
      -
      -
      - 3
-     - +12.1
-     - +92.9
-     - +188.6
-     - +34.3
+     - +16.7
+     - +82.4
+     - +191.9
+     - +17.4
 
 Demapper slot 0
 ~~~~~~~~~~~~~~~
@@ -780,7 +779,7 @@ Demapper slot 0
 Demapper lane 0 enters lane 0 on west slot 0 and reaches lane 0's own input station on its slot 0 in 2 cycles. It
 passes no other lane.
 
-.. list-table:: Demapper slot 0 (slack in ps, run rel1, commit c08fc14)
+.. list-table:: Demapper slot 0 (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -798,28 +797,28 @@ passes no other lane.
      - pins on M4, west
      - none
      - 1
-     - +37.8
-     - +71.6
-     - +196.0
-     - +24.5
+     - +43.1
+     - +39.8
+     - +182.5
+     - +29.3
    * - west edge station to lane 0
      - lane 0's own input station, 290 registers
      - lane pins on M4, across the west channel
      - none
      - 1
      - +74.5
-     - +152.3
-     - +227.5
-     - +84.8
+     - +160.1
+     - +235.1
+     - +73.9
    * - worst
      -
      -
      -
      - 2
-     - +37.8
-     - +71.6
-     - +196.0
-     - +24.5
+     - +43.1
+     - +39.8
+     - +182.5
+     - +29.3
 
 Demapper slot 1
 ~~~~~~~~~~~~~~~
@@ -827,7 +826,7 @@ Demapper slot 1
 Demapper lane 1 enters lane 0 on west slot 1 and reaches lane 1's own input station on its slot 0 in 3 cycles. It
 passes lane 0 as feedthrough.
 
-.. list-table:: Demapper slot 1 (slack in ps, run rel1, commit c08fc14)
+.. list-table:: Demapper slot 1 (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -845,37 +844,37 @@ passes lane 0 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - +38.1
-     - +69.7
-     - +206.4
-     - +23.7
+     - +45.4
+     - +47.0
+     - +181.7
+     - +27.8
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +99.3
-     - +166.6
-     - +244.3
-     - +88.0
+     - +91.8
+     - +142.2
+     - +255.6
+     - +66.3
    * - lane 0 to lane 1
      - lane 1's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +86.8
-     - +183.1
-     - +357.8
-     - +94.7
+     - +99.0
+     - +203.5
+     - +358.4
+     - +93.2
    * - worst
      -
      -
      -
      - 3
-     - +38.1
-     - +69.7
-     - +206.4
-     - +23.7
+     - +45.4
+     - +47.0
+     - +181.7
+     - +27.8
 
 Demapper slot 2
 ~~~~~~~~~~~~~~~
@@ -883,7 +882,7 @@ Demapper slot 2
 Demapper lane 2 enters lane 0 on west slot 2 and reaches lane 2's own input station on its slot 0 in 4 cycles. It
 passes lanes 0 and 1 as feedthrough.
 
-.. list-table:: Demapper slot 2 (slack in ps, run rel1, commit c08fc14)
+.. list-table:: Demapper slot 2 (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -901,46 +900,46 @@ passes lanes 0 and 1 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - +19.2
-     - +65.6
-     - +202.0
-     - +24.5
+     - +86.7
+     - +48.7
+     - +201.7
+     - +28.9
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +63.2
-     - +165.0
-     - +241.8
-     - +78.6
+     - +94.4
+     - +146.8
+     - +258.5
+     - +70.8
    * - lane 0 to lane 1
      - lane 1's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 1
      - 1
-     - +102.1
-     - +201.3
-     - +375.1
-     - +101.4
+     - +127.7
+     - +212.9
+     - +378.2
+     - +100.7
    * - lane 1 to lane 2
      - lane 2's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +80.0
-     - +190.8
-     - +359.2
-     - +93.8
+     - +93.4
+     - +198.8
+     - +354.8
+     - +89.5
    * - worst
      -
      -
      -
      - 4
-     - +19.2
-     - +65.6
-     - +202.0
-     - +24.5
+     - +86.7
+     - +48.7
+     - +201.7
+     - +28.9
 
 Demapper slot 3
 ~~~~~~~~~~~~~~~
@@ -948,7 +947,7 @@ Demapper slot 3
 Demapper lane 3 enters lane 0 on west slot 3 and reaches lane 3's own input station on its slot 0 in 5 cycles. It
 passes lanes 0 to 2 as feedthrough.
 
-.. list-table:: Demapper slot 3 (slack in ps, run rel1, commit c08fc14)
+.. list-table:: Demapper slot 3 (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -966,55 +965,55 @@ passes lanes 0 to 2 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - +27.9
-     - +53.7
-     - +206.2
-     - +19.5
+     - +75.8
+     - +42.8
+     - +206.6
+     - +27.4
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +56.0
-     - +148.1
-     - +239.5
-     - +67.2
+     - +75.8
+     - +191.4
+     - +253.1
+     - +86.7
    * - lane 0 to lane 1
      - lane 1's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 1
      - 1
-     - +105.8
-     - +190.4
-     - +370.5
-     - +96.5
+     - +120.1
+     - +205.5
+     - +377.5
+     - +98.9
    * - lane 1 to lane 2
      - lane 2's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 2
      - 1
-     - +95.1
-     - +209.0
-     - +376.6
-     - +100.5
+     - +122.2
+     - +208.4
+     - +374.4
+     - +97.0
    * - lane 2 to lane 3
      - lane 3's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +96.7
-     - +198.7
-     - +366.6
-     - +102.2
+     - +97.6
+     - +210.9
+     - +353.6
+     - +100.6
    * - worst
      -
      -
      -
      - 5
-     - +27.9
-     - +53.7
-     - +206.2
-     - +19.5
+     - +75.8
+     - +42.8
+     - +206.6
+     - +27.4
 
 Decoder slot 0
 ~~~~~~~~~~~~~~
@@ -1023,7 +1022,7 @@ Decoder lane 0 leaves lane 0's own output station on east slot 3 and takes 4 mor
 pins, 5 cycles with the own output station. With the 2 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 1 to 3 as feedthrough.
 
-.. list-table:: Decoder slot 0 (slack in ps, run rel1, commit c08fc14)
+.. list-table:: Decoder slot 0 (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -1040,57 +1039,57 @@ takes 8 cycles on every lane (Specification, Lane). It passes lanes 1 to 3 as fe
      - M4, straight across the channel
      - lane 1
      - 1
-     - +96.0
-     - +213.7
-     - +371.7
-     - +100.6
+     - +115.3
+     - +214.7
+     - +382.0
+     - +93.3
    * - lane 1 to lane 2
      - lane 2's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 2
      - 1
-     - +99.2
-     - +198.3
-     - +372.1
-     - +95.8
+     - +114.7
+     - +200.8
+     - +373.9
+     - +95.3
    * - lane 2 to lane 3
      - lane 3's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 3
      - 1
-     - +112.0
-     - +216.9
-     - +384.0
-     - +108.9
+     - +126.4
+     - +220.2
+     - +373.5
+     - +108.2
    * - lane 3 to east edge station
      - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
        ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - +29.0
-     - +32.1
-     - +149.2
-     - +22.8
+     - +27.8
+     - +21.9
+     - +153.4
+     - +13.8
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - +10.8
-     - +32.1
-     - +132.2
-     - +20.4
+     - +12.3
+     - +21.9
+     - +127.2
+     - +13.8
    * - worst
      -
      -
      -
      - 4
-     - +10.8
-     - +32.1
-     - +132.2
-     - +20.4
+     - +12.3
+     - +21.9
+     - +127.2
+     - +13.8
 
 Decoder slot 1
 ~~~~~~~~~~~~~~
@@ -1099,7 +1098,7 @@ Decoder lane 1 leaves lane 1's own output station on east slot 3 and takes 3 mor
 pins, 4 cycles with the own output station. With the 3 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 2 and 3 as feedthrough.
 
-.. list-table:: Decoder slot 1 (slack in ps, run rel1, commit c08fc14)
+.. list-table:: Decoder slot 1 (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -1116,48 +1115,48 @@ takes 8 cycles on every lane (Specification, Lane). It passes lanes 2 and 3 as f
      - M4, straight across the channel
      - lane 2
      - 1
-     - +88.8
-     - +221.7
-     - +372.9
-     - +99.8
+     - +109.8
+     - +210.1
+     - +378.5
+     - +89.6
    * - lane 2 to lane 3
      - lane 3's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 3
      - 1
-     - +115.9
-     - +206.1
-     - +379.5
-     - +104.1
+     - +118.8
+     - +212.9
+     - +372.7
+     - +106.3
    * - lane 3 to east edge station
      - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
        ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - +15.1
-     - +40.0
-     - +141.6
-     - +24.5
+     - +30.1
+     - +34.9
+     - +146.3
+     - +19.9
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - +11.9
-     - +24.9
-     - +133.4
-     - +14.7
+     - +13.5
+     - +34.9
+     - +131.6
+     - +19.9
    * - worst
      -
      -
      -
      - 3
-     - +11.9
-     - +24.9
-     - +133.4
-     - +14.7
+     - +13.5
+     - +34.9
+     - +131.6
+     - +19.9
 
 Decoder slot 2
 ~~~~~~~~~~~~~~
@@ -1166,7 +1165,7 @@ Decoder lane 2 leaves lane 2's own output station on east slot 3 and takes 2 mor
 pins, 3 cycles with the own output station. With the 4 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lane 3 as feedthrough.
 
-.. list-table:: Decoder slot 2 (slack in ps, run rel1, commit c08fc14)
+.. list-table:: Decoder slot 2 (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -1183,39 +1182,39 @@ takes 8 cycles on every lane (Specification, Lane). It passes lane 3 as feedthro
      - M4, straight across the channel
      - lane 3
      - 1
-     - +105.3
-     - +229.2
-     - +380.3
-     - +108.0
+     - +113.9
+     - +222.0
+     - +377.3
+     - +100.7
    * - lane 3 to east edge station
      - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
        ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - +17.7
-     - +44.3
-     - +142.1
-     - +25.1
+     - +33.6
+     - +33.0
+     - +150.5
+     - +18.5
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - +14.2
-     - +25.7
-     - +129.1
-     - +18.4
+     - +22.7
+     - +33.0
+     - +129.6
+     - +18.5
    * - worst
      -
      -
      -
      - 2
-     - +14.2
-     - +25.7
-     - +129.1
-     - +18.4
+     - +22.7
+     - +33.0
+     - +129.6
+     - +18.5
 
 Decoder slot 3
 ~~~~~~~~~~~~~~
@@ -1224,7 +1223,7 @@ Decoder lane 3 leaves lane 3's own output station on east slot 3 and takes 1 mor
 pins, 2 cycles with the own output station. With the 5 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes no other lane.
 
-.. list-table:: Decoder slot 3 (slack in ps, run rel1, commit c08fc14)
+.. list-table:: Decoder slot 3 (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -1242,29 +1241,29 @@ takes 8 cycles on every lane (Specification, Lane). It passes no other lane.
      - lane pins on M4, across the east channel
      - none
      - 1
-     - +12.5
-     - +32.3
-     - +141.7
-     - +20.0
+     - +25.1
+     - +38.4
+     - +146.1
+     - +22.6
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - +10.2
-     - +23.8
-     - +124.3
-     - +14.9
+     - +13.5
+     - +38.2
+     - +127.6
+     - +22.4
    * - worst
      -
      -
      -
      - 1
-     - +10.2
-     - +23.8
-     - +124.3
-     - +14.9
+     - +13.5
+     - +38.2
+     - +127.6
+     - +22.4
 
 Page-manager ports
 ~~~~~~~~~~~~~~~~~~
@@ -1280,7 +1279,7 @@ to every lane for one cycle when an ACK enters its message queue, and the lane c
 bus reports of the flat-timing run hold no hop for the cancel, so its row gives the worst of the 52 endpoints
 whose names hold ``cancel`` at each corner in the same run's boundary report (``crossing.tsv`` of each session).
 
-.. list-table:: Page-manager ports (slack in ps, run rel1, commit c08fc14)
+.. list-table:: Page-manager ports (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -1298,47 +1297,47 @@ whose names hold ``cancel`` at each corner in the same run's boundary report (``
      - pins on M5, lane south and page manager north, routed on M2 to M7
      - none
      - 1
-     - +90.3
-     - +142.7
-     - +322.4
-     - +71.5
+     - +76.7
+     - +146.9
+     - +360.0
+     - +68.2
    * - responses
      - the lane's response capture, 35 registers, loaded from the page manager's 35 response registers for the lane
      - the same
      - none
      - 1
-     - +144.9
-     - +128.1
-     - +401.9
-     - +51.7
+     - +132.4
+     - +152.8
+     - +388.4
+     - +58.7
    * - prepared descriptors
      - the lane's prepared-descriptor capture, 13 registers, and the page manager's ready register for the lane
      - the same
      - none
      - 1
-     - +146.6
-     - +142.9
-     - +400.5
-     - +56.2
+     - +111.6
+     - +155.7
+     - +384.7
+     - +63.6
    * - cancels
      - the lane's cancel capture, 13 registers (descriptor and valid), loaded from the page manager's 13 cancel
        registers for the lane
      - the same
      - none
      - 1
-     - +155.0
-     - +139.2
-     - +400.4
-     - +58.4
+     - +148.0
+     - +146.0
+     - +400.1
+     - +60.6
    * - worst
      -
      -
      -
      - 1 on each port
-     - +90.3
-     - +128.1
-     - +322.4
-     - +51.7
+     - +76.7
+     - +146.9
+     - +360.0
+     - +58.7
 
 ACK, NACK and PREPARE messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1348,7 +1347,7 @@ which takes every message. The port takes a message only against one of its 8 cr
 returns with ``msg_credit`` as entries leave its queue. Each ACK that enters the queue also sends a cancel to the
 lanes (Page-manager ports).
 
-.. list-table:: ACK, NACK and PREPARE messages (slack in ps, run rel1, commit c08fc14)
+.. list-table:: ACK, NACK and PREPARE messages (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
 
    * - hop
@@ -1365,28 +1364,28 @@ lanes (Page-manager ports).
      - pins on M5, south east corner
      - none
      - 1
-     - +29.4
-     - +23.5
-     - +173.9
-     - +16.8
+     - +41.0
+     - +20.7
+     - +185.6
+     - +13.7
    * - feedback port to page manager
      - the page manager's message capture, 19 registers
      - page manager pins on M5, south, east third
      - none
      - 1
-     - +178.0
-     - +163.2
-     - +421.7
-     - +59.1
+     - +143.7
+     - +131.6
+     - +382.2
+     - +63.3
    * - worst
      -
      -
      -
      - 2
-     - +29.4
-     - +23.5
-     - +173.9
-     - +16.8
+     - +41.0
+     - +20.7
+     - +185.6
+     - +13.7
 
 Idle power
 ----------

@@ -3,19 +3,19 @@ hsb_lane,bench_combine_slices,4
 hsb_lane,bench_llr_latency_cycles,8
 hsb_lane,bench_llrs_per_cycle,15.987
 hsb_lane,bench_read_latency_cycles,6
-hsb_lane,cell_area_um2,8179.82
+hsb_lane,cell_area_um2,8117.28
 hsb_lane,core_area_um2,27377.7
 hsb_lane,die_area_um2,28106.5
 hsb_lane,excepted_endpoints,0
 hsb_lane,exceptions,2
-hsb_lane,hold_slack_ns,0.000573
+hsb_lane,hold_slack_ns,0.006006
 hsb_lane,llrs_per_slice_cycle,3.99675
 hsb_lane,period_ns,0.678
-hsb_lane,power_mw,79.3812
-hsb_lane,setup_slack_ns,0.002492
-hsb_lane,synth_cells,34315
+hsb_lane,power_mw,78.7951
+hsb_lane,setup_slack_ns,0.003789
+hsb_lane,synth_cells,34192
 hsb_lane,timed_endpoints,56528
-hsb_lane,wire_length_um,539812
+hsb_lane,wire_length_um,538380
 hsb_page_manager,bench_combine_slices,4
 hsb_page_manager,bench_llr_latency_cycles,8
 hsb_page_manager,bench_llrs_per_cycle,15.987
