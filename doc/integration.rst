@@ -484,10 +484,11 @@ register, alternating between the sides (Specification, Top). The four lanes' wr
 at the side stations and at the port, and a high half takes four register stages from a lane's pins to the AW and W
 pins.
 
-The output register takes its next line from registers ahead of its enable, so that ``axi_awready`` and
-``axi_wready`` select it at the last gate. The line comes from the line skid entry if that holds one, and otherwise
-from the low-half register and the port's half station of the side that the port picks. While no line waits, the
-register loads data that no valid offers.
+The output register takes its next line from registers alone, through 19 clock gates that ``axi_awready`` and
+``axi_wready`` open in the cycle in which the pins take a line, so the readies reach those gate enables and no
+multiplexer. The line comes from the line skid entry if that holds one, and otherwise from the low-half register
+and the port's half station of the side that the port picks. While no line waits, the register loads data that no
+valid offers.
 
 .. list-table:: AXI write lines, AW and W (slack in ps, run r8, commit 504f1e9)
    :header-rows: 1
@@ -1395,59 +1396,58 @@ cycles, waits for ``STATUS.ready`` once the tables are initialised, and writes `
 ``enable`` set. The power bench then holds ``demap_valid`` and ``feedback_valid`` low, and the idle window starts
 200 cycles after all four lanes' ``demap_ready`` are high. It lasts 2,000 cycles of ``clk`` at 678 ps, with
 ``hclk`` running at 2.0 ns. The full-load window is 8,000 cycles of the same run after every lane has taken its
-first beat and 200 more cycles. In the release run, as in run r5, no transfer took place at any port in the idle window (cycles 950 to
-2,950), and in the full-load window (cycles 1,089 to 9,089) every lane took and delivered 8,000 beats, with 22,795
-AXI transfers and 28 messages.
+first beat and 200 more cycles. In run r8, as in the release run rel1, no transfer took place at any port in the
+idle window (cycles 950 to 2,950), and in the full-load window (cycles 1,089 to 9,089) every lane took and delivered
+8,000 beats, with 22,820 AXI transfers and 28 messages.
 
 Every clock gate of the RTL stays closed through the idle window: each lane's datapath, AXI and page-manager port
 gates, the page manager's table and response gates, the feedback port's gate, and at the top the root gates of the
-write output register and of the decoder edge stations. The 8,645 gates that synthesis added follow their own
+write output register and of the decoder edge stations. The 8,647 gates that synthesis added follow their own
 enable logic over the simulated registers and inputs. What still draws power is the clock up to the root gates,
 the ungated port registers, the slot entries that wait and leakage (Specification, Idle power).
 
 Power is that of ``make check-idle-power`` on the routed netlists of every level with their extracted parasitics
 and propagated clocks, at the typical corner. The activity of every register, input and SRAM output comes from
-the simulation (60,629 registers, 1,250 inputs and 5,000 SRAM outputs, all annotated, and 56 enables of the RTL's
+the simulation (60,624 registers, 1,250 inputs and 5,000 SRAM outputs, all annotated, and 56 enables of the RTL's
 clock gates). The limit is on standard-cell power, which leaves out the SRAM macros.
 
-.. list-table:: Power at the typical corner, release run rel1 (commit c08fc14), against run r5 (commit 87c4464)
+.. list-table:: Power at the typical corner, run r8 (commit 504f1e9), against the release run rel1 (commit c08fc14)
    :header-rows: 1
 
    * - group
+     - idle, r8 (mW)
+     - full load, r8 (mW)
      - idle, rel1 (mW)
      - full load, rel1 (mW)
-     - idle, r5 (mW)
-     - full load, r5 (mW)
    * - sequential
+     - 12.598
+     - 74.238
      - 12.587
      - 74.457
-     - 12.527
-     - 73.779
    * - combinational
+     - 0.633
+     - 88.923
      - 0.667
      - 89.563
-     - 0.572
-     - 87.650
    * - clock tree
+     - 18.852
+     - 67.705
      - 21.664
      - 70.968
-     - 21.630
-     - 70.882
    * - standard cells
+     - 32.081
+     - 230.821
      - 34.917
      - 234.947
-     - 34.727
-     - 232.272
    * - SRAM macros, not counted
      - 5.156
-     - 139.250
+     - 138.605
      - 5.156
      - 139.250
 
-In the release run idle standard-cell power is 14.86% of full load, within the specification's limit of 15% by 0.14
-points (0.32 mW), and the check passes. Against run r5 the top's layout of commit c08fc14 holds 1,888 more cells, and draws
-0.190 mW more at idle and 2.675 mW more at full load, 1.913 mW of it combinational. The clock tree draws 62.0%
-of the idle standard-cell power. How that share divides between the top's tree and the partitions' trees was not measured.
+In run r8 idle standard-cell power is 13.9% of full load, within the specification's limit of 15%, and the check
+passes. Against the release run the idle clock tree draws 2.812 mW less; the clock tree draws 58.8% of the idle
+standard-cell power. How that share divides between the top's tree and the partitions' trees was not measured.
 
 Power grid
 ----------
@@ -1564,53 +1564,41 @@ their names there.
 
    * - item
      - state
-   * - ``hsb_top:slack``
-     - Whole sign-off of run r7 (commit 58a38da, layout of commit ef07dcc): setup -5.8 ps at the slow corner,
-       axi_awready to u_axi_hub.gen_w_data[11].w_data_q[16], 23 of 26,392 ends short by 63.6 ps in all; the write output
-       register takes the AXI readies 305 ps into the cycle through a fanout to 556 registers that is SLVT throughout,
-       and its output side to axi_wdata has about 7 ps left, so no clock offset closes both; release 1.0 met it by 2.4
-       ps on another layout.
    * - ``latency_short_blocks``
      - The testbench's short_blocks run (make sim-short-blocks, commit 12849e4) fails on the 10-cycle bound with its
        data checks passing: a lone 2-beat new-data block takes 19 cycles from demapper to decoder, since its last beat
        waits until its descriptor is busy; on each lane alone, with every write answered one cycle after its line, 12
-       back-to-back 2-beat new-data blocks on 12 descriptors take up to 58, 88, 118 and 148 cycles on lanes 0 to 3, and
-       on one descriptor up to 134, 197, 260 and 323, since each waits for the previous descriptor wait and the slot
-       stations in front of lanes 1 to 3 hold more beats; back-to-back 2-beat prepared retransmissions with their lines
-       resident take 8, 12, 16 and 20 cycles, since a block's first beat waits for the answer to the previous page-
-       manager request; a claim protocol that removes the wait is model-checked (model/murphi/short_blocks.m) and is not
-       in the specification or RTL.
+       back-to-back 2-beat new-data blocks on 12 descriptors take up to 58, 88, 118 and 148 cycles on lanes 0 to 3,
+       and on one descriptor up to 134, 197, 260 and 323, since each waits for the previous descriptor wait and the
+       slot stations in front of lanes 1 to 3 hold more beats; back-to-back 2-beat prepared retransmissions with their
+       lines resident take 8, 12, 16 and 20 cycles, since a block's first beat waits for the answer to the previous
+       page-manager request; a claim protocol that removes the wait is model-checked (model/murphi/short_blocks.m) and
+       is not in the specification or RTL.
    * - ``flat_timing``
-     - Make check-flat-timing on the layouts of run r7 (commit ef07dcc): setup -1.8 ps at the slow corner on the write
-       output register, hold +3.3 ps at the fast corner in func and +2.1 ps in shift, and 254 of 12,087 boundary
-       register pairs outside the 30 ps skew window at the slow corner (-62.2 to +62.7 ps, the worst from the west
-       station of slot 0 into lane 0's input station) with none outside at the fast corner; the release runs rel1 and
-       rel2 had every pair inside at the slow corner and one outside at the fast corner.
+     - Make check-flat-timing on the layouts of run r8 (commit 504f1e9): setup +1.8 ps at the slow corner (the hresetn
+       gate to ahb_hresp) and hold +10.0 ps at the fast corner in both modes, and every one of the 12,087 boundary
+       register pairs inside the 30 ps skew window at the slow corner; at the fast corner 271 pairs lie outside it, up
+       to 6.7 ps beyond, all between lanes 0 and 1 and the AR and W stations of the hub's west station, whose gated
+       leaves come out late at the fast corner, while the partitions end 23.3 ps after the top's mean at the slow
+       corner and 2.9 ps at the fast one; the release runs rel1 and rel2 had one pair outside at the fast corner.
    * - ``mutant_survivors``
-     - The whole sign-off runs of run r7: the lane catches 28 of 30 and 20 of 20, leaving 25 (bit 3 of record_desc stuck
-       at 1 in the lane's record_holds) and 31 (ack_hit[0] stuck at 1 in the prefetcher's found), and the page manager
-       27 of 30 and 20 of 20, leaving 11 (a constant bit inverted in the feedback queue's PREPARE match for drop), 15
-       (busy_insert inverted in a busy entry's enable) and 17 (stat_ready inverted in table_enable); the top catches 29
-       of 30 and 18 of 20, leaving 7 (prep_check[1] stuck at 1 in the page manager), 105 ('!request_sent_q' stuck at 1
-       in lane 0's write-back pm_valid) and 108 (a slot station's reset inverted in lane 3's enable_datapath); none has
-       a test or a proof yet; 15 was proved equivalent at the ports of the sequencer and feedback queue before the
-       repairs (run record m2); at a release each design's own bench alone reads 86.7% over all modules.
-   * - ``slack_hsb_top``
-     - Make check-slack-hsb_top on the layout of run r7: func setup -2.2 ps at the slow corner on six ends of the write
-       output register (u_axi_hub.gen_w_data[11].w_data_q[16] the worst), whose path from axi_wready is SLVT throughout
-       while axi_wdata has 7.0 ps left at the same registers; hold +3.3 ps; the top's whole sign-off reads -5.8 ps
-       (hsb_top:slack).
-   * - ``prepared_new_data_ack``
-     - Review row V1, no test yet: a new-data block of D that reaches a lane where D heads the prepared queue, one cycle
-       after feedback_ready took an ACK for D, takes the prepared acquisition before the cancel arrives, and the held
-       ACK then frees its new chain; the mend (a new-data block cancels a prepared entry and acquires D directly)
-       changes the lane and is not built.
+     - The whole sign-off runs of run r8: the lane catches 28 of 30 and 20 of 20, leaving 25 (bit 3 of record_desc
+       stuck at 1 in the lane's record_holds) and 31 (ack_hit[0] stuck at 1 in the prefetcher's found), and the page
+       manager 27 of 30 and 20 of 20, leaving 11 (a constant bit inverted in the feedback queue's PREPARE match for
+       drop), 15 (busy_insert inverted in a busy entry's enable) and 17 (stat_ready inverted in table_enable); the top
+       catches 28 of 30 and 18 of 20, leaving 4 ('pf_head_desc == record_desc[decide_index]' stuck at 1 in lane 2's
+       lookup_match, so a new-data block would cancel whatever acquired entry heads its lane's queue, which the bench
+       sees only as a direct read of that entry's block), 7 (prep_check[1] stuck at 1 in the page manager), 105
+       ('!request_sent_q' stuck at 1 in lane 0's write-back pm_valid) and 108 (a slot station's reset inverted in lane
+       3's enable_datapath); none has a test or a proof yet; 15 was proved equivalent at the ports of the sequencer
+       and feedback queue before the repairs (run record m2); at a release each design's own bench alone reads 86.7%
+       over all modules.
    * - ``late_prepare``
-     - Review row V3 and the lane's own analysis, not tested: a PREPARE still waiting in the page manager's slot for its
-       lane when a direct block of its descriptor on that lane is released would acquire the descriptor again; it needs
-       the lane's PREPARE register held full for the whole block, which the cancel of every prepared entry by such a
-       block should prevent, but no proof or test shows it.
+     - Review row V3 and the lane's own analysis, not tested: a PREPARE still waiting in the page manager's slot for
+       its lane when a direct block of its descriptor on that lane is released would acquire the descriptor again; it
+       needs the lane's PREPARE register held full for the whole block, which the cancel of every prepared entry by
+       such a block should prevent, but no proof or test shows it.
    * - ``withdrawn_beat_reserve``
      - Review row V8, not checked: with fewer than 4 combine slices a first beat withdrawn between its passes may
-       already have sent its RESERVE, so a later direct ACQUIRE reserves 10 pages again; the product setting of 4 slices
-       has one pass and is not affected.
+       already have sent its RESERVE, so a later direct ACQUIRE reserves 10 pages again; the product setting of 4
+       slices has one pass and is not affected.

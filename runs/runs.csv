@@ -165,3 +165,16 @@ r7,2026-12-23,ef07dcc,hsb_top,flat_timing,-1.8,-4.6,3.3,,,,"setup -1.8 ps (slow,
 r7,2026-12-24,ef07dcc,hsb_top,idle_power,,,,,,,"13.4% idle against full load in the standard cells (31.754 against 237.508 mW); limit 15%; passes, power bench rebuilt for commit 58a38da"
 r7,2026-12-24,58a38da,hsb_top,signoff,-5.8,-63.6,3.4,,0,7125.3,"whole sign-off SIGNOFF FAIL on slack alone in 64 minutes after the partitions: axi_awready to the write output register, 23 ends short; IR 1.06% at the 210 planned bumps; levels pass on the partitions' runs; mutants 29 of 30, 18 of 20 (survivors 7, 105, 108); figures recorded"
 ci3,2026-12-24,54d1d41,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 30 passed, 1 failed (coverage, an exclusion at a moved line, mended in the next commit and passing on the same data); listed misses latency_short_blocks and slack_hsb_top; 19.0 minutes, the top laid out again with the slack of run r7"
+r8a,2026-12-24,bee8acc,hsb_top,eco,-6.4,-7.2,6.0,,0,6941.6,"new-data cancel in the lanes and the AXI readies on the write output register's gates; the readies' path +7.0 ps one corner a session; decoder_ready[1] into lane 3 -4.8 ps with two hold buffers on it; flat timing 6 and 75 pairs outside the skew window at the slow and fast corners"
+e1,2026-12-24,bee8acc+,hsb_top,eco,-9.7,-17.1,5.5,,0,7001.9,"trial from r8a's tree: leaves more than 12 ps early at global route lifted to the mean (141 buffers); flat timing 0 and 137 pairs outside the window; not kept"
+e2,2026-12-24,bee8acc+,hsb_top,eco,-22.6,,5.1,,0,,"trial from r8a's placement: early leaves lifted with a floor of 6 ps; flat setup -16.5 ps, 0 and 93 pairs outside the window; not kept"
+e3,2026-12-24,bee8acc+,hsb_top,eco,-26.2,,3.4,,0,,"trial from r8a's placement: early leaves (6 ps) and partitions 22 ps after the top's mean; decoder_ready[1] -26 ps; not kept"
+e4,2026-12-24,bee8acc+,hsb_top,eco,-6.4,,6.0,,0,,"trial on r8a's routed design: hold buffers taken off paths within 10 ps of setup, 92 in place of 9, worst path unchanged"
+r8,2026-12-24,504f1e9,hsb_lane,eco,5.3,0.0,1.6,,0,8117.3,"lane with the new-data cancel; one corner a session +7.3/+6.3; final files identical to r8a's"
+r8,2026-12-24,504f1e9,hsb_page_manager,eco,10.3,0.0,9.1,,0,1478.5,"unchanged RTL; one corner a session +11.4/+10.4"
+r8,2026-12-24,504f1e9,hsb_top,eco,0.5,0.0,5.8,,0,7032.2,"partitions 10 ps after the top's mean, 167 hold buffers removed; one corner a session +1.8/+7.0 (hresetn gate to ahb_hresp; clk +7.9)"
+r8,2026-12-24,6dbde5b,hsb_lane,signoff,3.8,,6.0,,0,8117.3,"whole sign-off SIGNOFF PASS in 40 minutes in a second build folder on copies of the layout; IR 0.42%; mutants 28 of 30 (survivors 25, 31), 20 of 20; figures recorded"
+r8,2026-12-24,6dbde5b,hsb_page_manager,signoff,8.6,,8.3,,0,1478.5,"whole sign-off SIGNOFF PASS in 18 minutes beside the lane; IR 0.14%; mutants 27 of 30 (survivors 11, 15, 17), 20 of 20; figures recorded"
+r8,2026-12-24,504f1e9,hsb_top,flat_timing,1.8,0.0,10.0,,,,"setup +1.8 ps (slow, hresetn gate to ahb_hresp), hold +10.0 ps (fast, both modes); every boundary pair inside the skew window at the slow corner, 271 of 12,087 outside at the fast corner, up to 6.7 ps beyond (lanes 0 and 1 with the hub's west station)"
+r8,2026-12-24,504f1e9,hsb_top,idle_power,,,,,,,"13.9% idle against full load in the standard cells (32.081 against 230.821 mW); limit 15%; passes"
+r8,2026-12-24,504f1e9,hsb_top,signoff,0.8,,9.4,,0,7032.2,"whole sign-off SIGNOFF PASS in 67 minutes after the partitions, the second run (the first stopped at its slack item, which failed only on run r7's stale pending row); setup hresetn to ahb_hresp, clk +3.9 ps at a write gate; IR 1.16% at the 210 planned bumps; levels pass on the partitions' runs; mutants 28 of 30, 18 of 20 (survivors 4, 7, 105, 108); figures recorded"
