@@ -71,7 +71,10 @@ Three ideas were tried from the same placement, each to the eco stage and throug
 
 Lifting the leaves that arrive early on the routed wires brought every boundary pair inside the window at the slow
 corner, but it moved the top's mean later, and with it every port budget, so the pass-through got worse; it is not
-in the flow. A later partition clock needs more hold at the pass-through, and an earlier one less. With the
+in the flow, and its change to the global route stage and the top's settings is kept as
+``runs/r8_early_leaves.patch``, which applies to commit 20796f1 (e2 and e3 set its floor to 6 ps, e3 also
+``partition_clock_offset`` to 22). A later partition clock needs more hold at the pass-through, and an earlier one
+less. With the
 partitions 10 ps after the mean the tree stage put no hold buffer on ``decoder_ready[1]``, which then met setup by
 25 ps, and the eco stage ended at +0.5 ps (clk group +6.0 ps, hclk group the 280 ps gate from ``hresetn`` to
 ``ahb_hresp``). The flow is deterministic: the layout of commit 504f1e9, run again from its sources, gave the same
