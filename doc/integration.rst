@@ -57,12 +57,12 @@ The constraints read the port budgets from the mean clock arrival at the registe
 a procedure that they source from the sign-off command's installation. A flow that receives them must provide that
 procedure or replace each reference by a fixed clock latency.
 
-In the release run rel1, ``make handoff THREADS=4`` wrote all 27 views from the final layouts of commit c08fc14 in
-110 seconds, and started no layout stage. The partitions' abstracts are copies of the ones the top was built with,
-whose supply pins come in pieces of the strap pitch (Power grid), and their timing models are equal byte for byte to
-the views that the flow wrote from their eco stage.
+In run r8, ``make handoff THREADS=4`` wrote all 27 views from the final layouts of commit 504f1e9 and started no
+layout stage. The partitions' abstracts are copies of the ones the top was built with, whose supply pins come in
+pieces of the strap pitch (Power grid), and their timing models are equal byte for byte to the views that the flow
+wrote from their eco stage. ``build/handoff/manifest.txt`` holds the checksum of every view.
 
-.. list-table:: Views written from the layout of commit c08fc14 (run rel1), in bytes
+.. list-table:: Views written from the layout of commit 504f1e9 (run r8), in bytes
    :header-rows: 1
 
    * - view
@@ -70,37 +70,37 @@ the views that the flow wrote from their eco stage.
      - hsb_lane
      - hsb_page_manager
    * - GDS
-     - 317,601,352
-     - 91,390,030
-     - 28,110,516
+     - 318,328,042
+     - 91,374,828
+     - 28,722,504
    * - LEF
      - 414,985
      - 482,845
-     - 160,004
+     - 160,006
    * - netlist
-     - 5,382,167
-     - 5,900,862
-     - 1,150,789
+     - 5,167,600
+     - 5,977,439
+     - 1,210,449
    * - Liberty, slow
-     - 6,734,068
-     - 5,790,019
-     - 1,455,391
+     - 6,596,660
+     - 5,782,870
+     - 1,451,076
    * - Liberty, fast
-     - 6,518,047
-     - 5,846,891
-     - 1,447,475
+     - 6,487,998
+     - 5,859,873
+     - 1,464,006
    * - SPEF, slow
-     - 119,904,838
-     - 83,745,676
-     - 20,065,843
+     - 117,494,981
+     - 84,200,999
+     - 20,413,759
    * - SPEF, fast
-     - 119,905,027
-     - 83,745,721
-     - 20,065,840
+     - 117,494,744
+     - 84,200,992
+     - 20,413,757
    * - SDC, func and shift
-     - 4,938 and 3,607
+     - 5,851 and 3,607
      - 3,670 and 2,578
-     - 2,241 and 1,865
+     - 2,242 and 1,866
 
 Clocks
 ------

@@ -150,5 +150,6 @@ Own checks
      - pass, 13.9% (32.081 mW idle against 230.821 mW at full load)
 
 The skew window at the fast corner is worse than the one pair of the release runs rel1 and rel2, and it stays open
-as ``flat_timing``. Not run: ``make handoff``. A continuous-integration dry run and a release run from a clean
-checkout are recorded in ``runs/runs.csv`` once made.
+as ``flat_timing``. ``make handoff`` wrote the 27 hand-off views from these layouts. A continuous-integration dry run
+of commit 99e0235 from a fresh clone passed 32 steps in 19.8 minutes with latency_short_blocks as the listed miss
+(row ci4 of ``runs/runs.csv``).

@@ -178,3 +178,5 @@ r8,2026-12-24,6dbde5b,hsb_page_manager,signoff,8.6,,8.3,,0,1478.5,"whole sign-of
 r8,2026-12-24,504f1e9,hsb_top,flat_timing,1.8,0.0,10.0,,,,"setup +1.8 ps (slow, hresetn gate to ahb_hresp), hold +10.0 ps (fast, both modes); every boundary pair inside the skew window at the slow corner, 271 of 12,087 outside at the fast corner, up to 6.7 ps beyond (lanes 0 and 1 with the hub's west station)"
 r8,2026-12-24,504f1e9,hsb_top,idle_power,,,,,,,"13.9% idle against full load in the standard cells (32.081 against 230.821 mW); limit 15%; passes"
 r8,2026-12-24,504f1e9,hsb_top,signoff,0.8,,9.4,,0,7032.2,"whole sign-off SIGNOFF PASS in 67 minutes after the partitions, the second run (the first stopped at its slack item, which failed only on run r7's stale pending row); setup hresetn to ahb_hresp, clk +3.9 ps at a write gate; IR 1.16% at the 210 planned bumps; levels pass on the partitions' runs; mutants 28 of 30, 18 of 20 (survivors 4, 7, 105, 108); figures recorded"
+ci4,2026-12-24,99e0235,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 32 passed, 0 failed; listed miss latency_short_blocks; 19.8 minutes, every level laid out again with the layouts of run r8"
+r8,2026-12-24,504f1e9,all,handoff,,,,,,,"make handoff THREADS=4 wrote the 27 views from the final layouts and started no layout stage; the partitions' abstracts and timing models equal the flow's views byte for byte"
