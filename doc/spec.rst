@@ -356,8 +356,9 @@ high) to the rising edge at which the addressed lane's prefetch buffer SRAMs tak
 enable. The bench takes the write edges from its SRAM models and pairs each write with the oldest beat of that
 lane that carried the same line, so header lines and beats that are discarded or dropped take no part.
 
-Every top-level bus hop but the feedback port, a register that sends against the page manager's credits, is a
-registered station with a skid buffer. The hub's stations run on the free clock and
+Every top-level bus hop but the edge stations at the demapper and decoder pins (Lane, Slots) and the feedback
+port, a register that sends against the page manager's credits, is a registered station with a skid buffer. The
+hub's stations run on the free clock and
 load their data registers only with a beat (``hsb_quiet_station``), so that synthesis gates those registers shut
 while the bus is idle; the feedback port has a root gate of its own, which opens for a message or a returned credit. The AHB bridge runs
 on ``hclk`` and passes each access to the core domain by a request and acknowledge handshake through two-stage
