@@ -357,8 +357,8 @@ at the fast corner the cells of the partitions' trees shrink more than the top's
 about 20 ps nearer the top's mean there (23.3 and 2.9 ps after it in run r8, 19.0 and 7.4 ps on the layout of
 commit c08fc14). On the layout of run r8 every one of the 12,087 pairs lies inside the window at the slow corner,
 and 271 at the fast corner lie outside it, up to 6.7 ps beyond, all between lanes 0 and 1 and the AR and W stations
-of the hub's west station, whose gated leaves come out late at the fast corner (the item stays open,
-``flat_timing``).
+of the hub's west station, whose registers there lie about 7 ps after the top's mean at the fast corner while
+those lanes' registers on the same hops lie about 8 ps before their own (the item stays open, ``flat_timing``).
 
 Scan
 ----

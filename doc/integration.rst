@@ -1578,9 +1578,10 @@ their names there.
      - Make check-flat-timing on the layouts of run r8 (commit 504f1e9): setup +1.8 ps at the slow corner (the hresetn
        gate to ahb_hresp) and hold +10.0 ps at the fast corner in both modes, and every one of the 12,087 boundary
        register pairs inside the 30 ps skew window at the slow corner; at the fast corner 271 pairs lie outside it, up
-       to 6.7 ps beyond, all between lanes 0 and 1 and the AR and W stations of the hub's west station, whose gated
-       leaves come out late at the fast corner, while the partitions end 23.3 ps after the top's mean at the slow
-       corner and 2.9 ps at the fast one; the release runs rel1 and rel2 had one pair outside at the fast corner.
+       to 6.7 ps beyond, all between lanes 0 and 1 and the AR and W stations of the hub's west station, whose
+       registers on those hops lie about 7 ps after the top's mean at the fast corner and the lanes' about 8 ps before
+       their own, while the partitions end 23.3 ps after the top's mean at the slow corner and 2.9 ps at the fast one;
+       the release runs rel1 and rel2 had one pair outside at the fast corner.
    * - ``mutant_survivors``
      - The whole sign-off runs of run r8: the lane catches 28 of 30 and 20 of 20, leaving 25 (bit 3 of record_desc
        stuck at 1 in the lane's record_holds) and 31 (ack_hit[0] stuck at 1 in the prefetcher's found), and the page

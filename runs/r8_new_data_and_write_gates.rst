@@ -67,23 +67,23 @@ Three ideas were tried from the same placement, each to the eco stage and throug
    * - r8
      - partitions 10 ps after the top's mean, and e4's removal
      - +0.5 (clk +6.0)
-     - 0 and 270
+     - 0 and 271
 
 Lifting the leaves that arrive early on the routed wires brought every boundary pair inside the window at the slow
 corner, but it moved the top's mean later, and with it every port budget, so the pass-through got worse; it is not
 in the flow, and its change to the global route stage and the top's settings is kept as
 ``runs/r8_early_leaves.patch``, which applies to commit 20796f1 (e2 and e3 set its floor to 6 ps, e3 also
 ``partition_clock_offset`` to 22). A later partition clock needs more hold at the pass-through, and an earlier one
-less. With the
-partitions 10 ps after the mean the tree stage put no hold buffer on ``decoder_ready[1]``, which then met setup by
-25 ps, and the eco stage ended at +0.5 ps (clk group +6.0 ps, hclk group the 280 ps gate from ``hresetn`` to
+less. With the partitions 10 ps after the mean the tree stage put no hold buffer on ``decoder_ready[1]``, which then
+met setup by 25 ps, and the eco stage ended at +0.5 ps (clk group +6.0 ps, hclk group the 280 ps gate from ``hresetn`` to
 ``ahb_hresp``). The flow is deterministic: the layout of commit 504f1e9, run again from its sources, gave the same
 figures at every stage as this trial from the same placement.
 
 The fast corner pays for the earlier partitions. A lane's tree is cells, whose delay shrinks more from slow to fast
-than the top's wires, so the lanes' registers, placed near the intended skew at the slow corner, come 14 to 22 ps
-early at the fast corner on average, and the hops between lanes 0 and 1 and the hub's write stations, whose gated
-leaves come out late at the fast corner, leave the window there.
+than the top's wires, so the partitions, 23.3 ps after the top's mean at the slow corner, end 2.9 ps after it at
+the fast corner (flat timing, mean of every register). The 271 pairs outside the window there all join lanes 0 and
+1 to the AR and W stations of the hub's west station, whose registers on those hops lie about 7 ps after the top's
+mean at the fast corner while the lanes' lie about 8 ps before their own.
 
 Sign-off
 --------
