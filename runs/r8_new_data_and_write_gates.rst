@@ -153,3 +153,8 @@ The skew window at the fast corner is worse than the one pair of the release run
 as ``flat_timing``. ``make handoff`` wrote the 27 hand-off views from these layouts. A continuous-integration dry run
 of commit 99e0235 from a fresh clone passed 32 steps in 19.8 minutes with latency_short_blocks as the listed miss
 (row ci4 of ``runs/runs.csv``).
+
+A release run from a clean checkout of commit 99e0235 with an empty build folder (``make -j3 THREADS=4
+SIGNOFF_TOP_THREADS=8 signoff``, run rel3) laid every level out with final DEFs equal to these, gave SIGNOFF PASS for
+the three levels with the same figures and the same own checks, and took 125 minutes; ``make signoff`` ends with an
+error there because the flat-timing check fails on its open item. That commit is release 1.1.

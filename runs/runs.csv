@@ -180,3 +180,4 @@ r8,2026-12-24,504f1e9,hsb_top,idle_power,,,,,,,"13.9% idle against full load in 
 r8,2026-12-24,504f1e9,hsb_top,signoff,0.8,,9.4,,0,7032.2,"whole sign-off SIGNOFF PASS in 67 minutes after the partitions, the second run (the first stopped at its slack item, which failed only on run r7's stale pending row); setup hresetn to ahb_hresp, clk +3.9 ps at a write gate; IR 1.16% at the 210 planned bumps; levels pass on the partitions' runs; mutants 28 of 30, 18 of 20 (survivors 4, 7, 105, 108); figures recorded"
 ci4,2026-12-24,99e0235,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 32 passed, 0 failed; listed miss latency_short_blocks; 19.8 minutes, every level laid out again with the layouts of run r8"
 r8,2026-12-24,504f1e9,all,handoff,,,,,,,"make handoff THREADS=4 wrote the 27 views from the final layouts and started no layout stage; the partitions' abstracts and timing models equal the flow's views byte for byte"
+rel3,2026-12-24,99e0235,all,release,0.8,,6.0,,0,,"make -j3 THREADS=4 SIGNOFF_TOP_THREADS=8 signoff from a clean checkout with an empty build folder: final DEFs equal to run r8's; lane, page manager and top SIGNOFF PASS with run r8's figures (top +0.8/+9.4 ps); own checks pass but flat timing (271 pairs outside the skew window at the fast corner, listed); 125 minutes"
