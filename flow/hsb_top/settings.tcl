@@ -49,6 +49,21 @@ set late_register_groups {
 set late_register_step 30.0
 set late_register_trim $partition_clock_trim
 
+# global route
+# the boundary registers that sit furthest before the mean at the slow corner on the routed wires, the lane
+# configuration stages, the hub's east station and the west slot stations, put the hops from them into the
+# partitions, and from lanes 2 and 3 into the east station, within 2.5 ps of the skew window there (run r8).
+# Their early leaves are moved up to the group's target (flow/global_route.tcl), which leaves the slow corner
+# room for the lanes' axi port registers, moved later in the lane (flow/hsb_lane/settings.tcl).
+# Each group: offset from the mean, floor, register patterns.
+set route_register_groups {
+  -8.0 6.0 {u_registers.cfg_stage_q*}
+  0.0 6.0 {u_axi_hub.u_east_station.*}
+  -8.0 6.0 {gen_slot*.u_west_station.*}
+}
+set route_register_step 30.0
+set route_register_trim $partition_clock_trim
+
 # routing
 # no capacity is held back for the detailed router, as in the partitions: the top's 31 tracks over a
 # 10% reserve all had free tracks
