@@ -62,10 +62,12 @@ run yet is marked "planned".
        delay (55 to 200 ps), so hold on the R hops needs thousands of delay cells and the decoder port loses setup.
      - serious
      - Partition timing views carry their insertion delay, each partition's slow view gives its registers' mean
-       latency, and the top buffers each partition's clock pin until its registers sit 20 ps after the top's mean.
-     - ``make check-flat-timing`` with every level routed (run r3): hold passes; 4,806 of 12,034 boundary register
-       pairs lie beyond the 30 ps window at the slow corner and 104 at the fast one, since the top's tree is
-       mostly wire and the partitions' mostly cells (open)
+       latency, the top buffers each partition's clock pin to a set offset after the top's mean, and the global
+       route stage moves the early leaves of the boundary registers furthest from their window.
+     - ``make check-flat-timing`` with every level routed (run r9): setup +6.8 ps and hold +10.1 ps, and every one
+       of the 12,087 boundary register pairs inside the 30 ps window at both corners, the partitions' registers
+       14.4 ps after the top's mean at the slow corner and 5.9 ps at the fast one; run r3 had 4,806 of 12,034
+       pairs beyond the window at the slow corner and 104 at the fast one
    * - DR8
      - Head, tail, line count and state take 35 bits in a 32-bit descriptor, and two descriptors share a word with
        no write mask.

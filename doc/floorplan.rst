@@ -300,7 +300,7 @@ partition's internal mean from its slow timing view (``LEVEL_slow.latency``) and
 pin and internal delay come within half a step (about 10 ps) of the top's mean plus ``partition_clock_offset``. The
 last of these buffers then takes the master from ``partition_clock_trim`` (ten buffers of three thresholds) that
 brings the pin nearest the target. The offset is 10 ps, and the later stages move the partitions' registers to
-23.3 ps after the top's mean at the slow corner and 2.9 ps at the fast corner (flat timing of run r8). A later
+14.4 ps after the top's mean at the slow corner and 5.9 ps at the fast corner (flat timing of run r9). A later
 offset costs the ports that reach a partition through no register, since the top must hold them for every ps that
 the partition is clocked after it: ``decoder_ready`` into lane 3 took two hold buffers at 16 ps and missed setup
 by 4.8 ps, and took none at 10 ps (run r8). Two groups of the top's registers are moved by buffers on their leaf nets
@@ -308,6 +308,17 @@ by 4.8 ps, and took none at 10 ps (run r8). Two groups of the top's registers ar
 synchronizer's leaves, which drive the partitions' reset registers, towards 15 ps after it. The leaves lose about
 20 ps against the mean from the tree stage to the routed design, so they end near the mean, in the middle of the
 window of their hop. The last buffer of each leaf net takes its master from the same trim list.
+
+The global route stage moves the early leaves of the boundary registers that sit furthest from their hop's window
+(``route_register_groups``: offset from the level's mean, floor and register patterns). Each leaf net of a group
+that arrives more than the floor (6 ps) before the level's mean plus the offset, on the global route's parasitics,
+takes buffers of 30 ps and a last one whose master from the trim list adds the delay nearest the shortfall. The
+global route knows the wires to within a few ps of the routed design, where the tree stage's placement estimates
+do not: leaves lifted at the tree stage came out 5.8 ps past their target. In the lane the group is the AXI port
+registers, the AR and W stations and the R and B capture registers, moved to 14 ps after the lane's mean, since
+those behind the stations' clock gates end 5 to 10 ps before the mean at the fast corner; at the top it is the lane
+configuration stages and the west slot stations, moved to 8 ps before the top's mean, and the hub's east station,
+moved to the mean. Run r9 moved 65 leaves in each lane and 50 at the top, one buffer each.
 
 .. list-table:: Clock arrival at the registers, mean midway between early and late, layout of commit c08fc14
    :header-rows: 1
@@ -354,11 +365,11 @@ partition into the top and 0 ps between two partitions. The 30 ps is the port-sk
 sets on the registers of port paths against their own level's mean. The flat timing check counts every register
 pair of a boundary path outside this window as a failure, at both corners. The offset is set at the slow corner;
 at the fast corner the cells of the partitions' trees shrink more than the top's wires, so the partitions end
-about 20 ps nearer the top's mean there (23.3 and 2.9 ps after it in run r8, 19.0 and 7.4 ps on the layout of
-commit c08fc14). On the layout of run r8 every one of the 12,087 pairs lies inside the window at the slow corner,
-and 271 at the fast corner lie outside it, up to 6.7 ps beyond, all between lanes 0 and 1 and the AR and W stations
-of the hub's west station, whose registers there lie about 7 ps after the top's mean at the fast corner while
-those lanes' registers on the same hops lie about 8 ps before their own (the item stays open, ``flat_timing``).
+nearer the top's mean there (14.4 and 5.9 ps after it in run r9, 23.3 and 2.9 ps in run r8). On the layout of run
+r9 every one of the 12,087 pairs lies inside the window at both corners: the pairs' skew less the intended one runs
+from -26.0 ps (lane 1's W station into the hub's west station) at the slow corner and reaches -25.0 ps at the fast
+corner (the hub's west station into lane 1). Run r8 had 271 pairs outside the window at the fast corner, up to 6.7
+ps beyond, between lanes 0 and 1 and the hub's west station, before the global route stage moved the early leaves.
 
 Scan
 ----

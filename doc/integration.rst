@@ -367,21 +367,22 @@ are those of the pins (Floorplan, Pins) and the routing layers that the hop may 
 were not measured for each hop.
 
 The slack columns come from ``python3 scripts/bus_table.py build/checks/flat_timing/final --format rst`` on the
-flat timing of run r8 (``make check-flat-timing`` on the layout of commit 504f1e9, functional sessions written on
-2026-12-24 at 04:43 UTC), with every level's final netlist and SPEF and propagated clocks. A hop's slack is the
+flat timing of run r9 (``make check-flat-timing`` on the layout of commit f8f9d69, functional sessions written on
+2026-12-24 at 14:56 UTC), with every level's final netlist and SPEF and propagated clocks. A hop's slack is the
 worst of the paths between its stations, in ps. Setup is judged at the slow corner and hold at the fast one, and the
 other two columns are for information. The script fails on a missing report, a session that stopped early or a line
 that it cannot read. The bus reports do not cover the page manager's cancel ports to the lanes; their row is taken
 from the same run's boundary report instead (Page-manager ports).
 
 Flat timing counts the top's port budgets from the register nearest the mean of the top's own 9,919 registers
-(538.5 ps at the slow corner), as the top's sign-off and the Interface document do, and every hop meets setup and
-hold. The tightest in setup are the R pins into the R port register (+8.1 ps), the AXI readies into the write
-output register's clock gates (+8.9 ps), the east edge stations' registers to the decoder pins (+12.3 ps at slot 0)
-and lane 1's write lines into its side station (+12.9 ps). Hold at the fast corner is met on every hop, by 13.2 ps
-at least (the R pins into the R port register). The hclk gate from ``hresetn`` to ``ahb_hresp``, which no bus table
-holds, meets its 280 ps by 1.8 ps. At run r5 the same hops were judged from the mean of all 60,583 registers, 27.9 ps later than the top's own, and
-the input pins read up to 30.8 ps short (run record c12).
+(512.6 ps at the slow corner), as the top's sign-off and the Interface document do, and every hop meets setup and
+hold. The tightest in setup are the R pins into the R port register (+6.8 ps), the write output register, whose
+clock gates the AXI readies open, with the AW and W pins (+9.2 ps), the B pins into the B port register (+9.8 ps)
+and the east edge stations' registers to the decoder pins (+12.2 ps at slot 0). Hold at the fast corner is met on
+every hop, by 13.2 ps at least (the R pins into the R port register). The hclk gate from ``hresetn`` to
+``ahb_hresp``, which no bus table holds, meets its 280 ps by 16.2 ps. At run r5 the same hops were judged from the
+mean of all 60,583 registers, 27.9 ps later than the top's own, and the input pins read up to 30.8 ps short (run
+record c12).
 
 The west edge stations load their data registers only with a beat, so that synthesis keeps them gated shut while
 the port is idle. The east edge stations load theirs on ``decoder_ready`` alone, one gate from the pin, and take
@@ -397,7 +398,7 @@ unless the unpacker reads the buffer in that cycle. The line then waits in the l
 at most 2 cycles late, so R data reaches the buffer in at most 6 cycles (Specification, Prefetch). The testbench's
 figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f8b815.
 
-.. list-table:: AXI read data (slack in ps, run r8, commit 504f1e9)
+.. list-table:: AXI read data (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -414,9 +415,9 @@ figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f
      - pins on M5, north
      - none
      - 1
-     - +8.1
-     - +65.4
-     - +187.2
+     - +6.8
+     - +47.7
+     - +186.6
      - +13.2
    * - port register to side stations
      - each side station's R register, 516 registers (512 data, last, error, two valids), the valids selected by the 55
@@ -424,54 +425,54 @@ figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f
      - M2 to M7, along the hub band
      - none
      - 1
-     - +137.6
-     - +71.8
-     - +349.2
-     - +30.5
+     - +111.8
+     - +76.0
+     - +356.5
+     - +34.3
    * - side station to lane 0
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +20.0
-     - +128.7
-     - +198.6
-     - +107.3
+     - +36.3
+     - +149.6
+     - +210.3
+     - +97.2
    * - side station to lane 1
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +108.6
-     - +53.2
-     - +317.2
-     - +48.4
+     - +163.7
+     - +63.8
+     - +309.8
+     - +44.7
    * - side station to lane 2
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +134.0
-     - +52.0
-     - +314.5
-     - +34.3
+     - +162.0
+     - +68.8
+     - +328.9
+     - +38.8
    * - side station to lane 3
      - the lane's entry register, 515 registers
      - lane pins on M5, north
      - none
      - 1
-     - +28.0
-     - +148.0
-     - +196.4
-     - +106.2
+     - +20.6
+     - +165.0
+     - +202.0
+     - +105.9
    * - worst
      -
      -
      -
      - 3, and 4 to 6 to the prefetch buffer
-     - +8.1
-     - +52.0
-     - +187.2
+     - +6.8
+     - +47.7
+     - +186.6
      - +13.2
 
 AXI write lines, AW and W
@@ -490,7 +491,7 @@ multiplexer. The line comes from the line skid entry if that holds one, and othe
 and the port's half station of the side that the port picks. While no line waits, the register loads data that no
 valid offers.
 
-.. list-table:: AXI write lines, AW and W (slack in ps, run r8, commit 504f1e9)
+.. list-table:: AXI write lines, AW and W (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -508,87 +509,87 @@ valid offers.
      - lane pins on M5, north
      - none
      - 1
-     - +22.2
-     - +140.9
-     - +293.5
-     - +66.1
+     - +50.8
+     - +127.6
+     - +291.2
+     - +75.3
    * - lane 1 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +12.9
-     - +94.7
-     - +302.1
-     - +50.1
+     - +58.5
+     - +82.5
+     - +318.5
+     - +44.8
    * - lane 2 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +55.1
-     - +88.9
-     - +329.1
-     - +45.6
+     - +39.8
+     - +67.3
+     - +309.8
+     - +34.7
    * - lane 3 to side station
      - the side station's entry station for the lane, 596 registers (output and skid entries of a half line with its
        address and last, and their flags)
      - lane pins on M5, north
      - none
      - 1
-     - +25.3
-     - +103.0
-     - +263.9
-     - +51.5
+     - +63.7
+     - +118.1
+     - +286.1
+     - +74.1
    * - side station half lines
      - the side station's half-line register, 301 registers (256 data, 40 address, lane, half, valid and the turn)
      - M2 to M7
      - none
      - 1
-     - +36.7
-     - +24.8
-     - +314.6
-     - +16.7
+     - +80.0
+     - +39.6
+     - +336.1
+     - +14.6
    * - side stations to port half stations
      - the port's entry station for the side, 600 registers
      - M2 to M7, across the hub band
      - none
      - 1
-     - +131.5
-     - +34.3
-     - +403.2
-     - +20.0
+     - +138.3
+     - +58.1
+     - +412.9
+     - +23.3
    * - line assembly and output register
      - the low-half registers (594 for both sides), the line skid entry (556) and the output register (556: 512 data, 40
        address, ID, AW and W pending)
      - M2 to M7
      - none
      - 1
-     - +117.2
-     - +56.2
-     - +357.4
-     - +20.1
+     - +131.5
+     - +54.0
+     - +362.4
+     - +21.4
    * - output register and AW and W pins
      - the AW and W pins, which the output register drives, with ``axi_awready`` and ``axi_wready`` loading its
        pending flags and its enables
      - pins on M5, north
      - none
      - 0
-     - +8.9
-     - +56.7
-     - +143.7
-     - +25.6
+     - +9.2
+     - +78.9
+     - +147.5
+     - +38.7
    * - worst
      -
      -
      -
      - 4
-     - +8.9
-     - +24.8
-     - +143.7
-     - +16.7
+     - +9.2
+     - +39.6
+     - +147.5
+     - +14.6
 
 AXI read requests, AR
 ~~~~~~~~~~~~~~~~~~~~~
@@ -598,7 +599,7 @@ port's entry station for the side and the AR output station, which drives the pi
 A lane keeps at most one read burst of 16 beats outstanding, so the path carries at most one request of each lane at
 a time.
 
-.. list-table:: AXI read requests, AR (slack in ps, run r8, commit 504f1e9)
+.. list-table:: AXI read requests, AR (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -615,89 +616,89 @@ a time.
      - lane pins on M5, north
      - none
      - 1
-     - +45.7
-     - +139.9
-     - +347.8
-     - +84.6
+     - +78.4
+     - +145.5
+     - +341.5
+     - +91.7
    * - lane 1 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +137.3
-     - +95.9
-     - +382.1
-     - +47.4
+     - +127.7
+     - +110.2
+     - +368.4
+     - +55.0
    * - lane 2 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +143.5
-     - +98.4
-     - +391.2
-     - +54.3
+     - +209.0
+     - +88.9
+     - +404.3
+     - +44.6
    * - lane 3 to side station
      - the side station's entry station for the lane, 92 registers
      - lane pins on M5, north
      - none
      - 1
-     - +48.5
-     - +200.8
-     - +298.1
-     - +110.4
+     - +20.1
+     - +176.7
+     - +278.6
+     - +119.6
    * - side station merge
      - the side's merge register, 47 registers (address, length, lane, valid, turn)
      - M2 to M7
      - none
      - 1
-     - +152.7
-     - +61.8
-     - +384.7
-     - +19.9
+     - +152.8
+     - +62.5
+     - +395.2
+     - +23.0
    * - side stations to port stations
      - the port's entry station for the side, 94 registers
      - M2 to M7, across the hub band
      - none
      - 1
-     - +103.6
-     - +56.7
-     - +346.8
-     - +27.3
+     - +45.8
+     - +69.4
+     - +314.8
+     - +29.9
    * - port stations to AR register
      - the AR output station and the side turn, 97 registers
      - M2 to M7
      - none
      - 1
-     - +169.6
-     - +65.4
-     - +415.7
-     - +21.0
+     - +134.6
+     - +69.0
+     - +392.2
+     - +28.7
    * - AR register and pins
      - the AR pins, which the output station drives, with ``axi_arready`` loading the station and the issue record
      - pins on M5, north
      - none
      - 0
-     - +16.0
-     - +64.7
-     - +177.1
-     - +18.9
+     - +23.4
+     - +65.8
+     - +184.6
+     - +18.8
    * - worst
      -
      -
      -
      - 4
-     - +16.0
-     - +56.7
-     - +177.1
-     - +18.9
+     - +20.1
+     - +62.5
+     - +184.6
+     - +18.8
 
 AXI write responses, B
 ~~~~~~~~~~~~~~~~~~~~~~
 
 B is registered at the port and routed by BID to the side station of the lane, which passes it to the lane.
 
-.. list-table:: AXI write responses, B (slack in ps, run r8, commit 504f1e9)
+.. list-table:: AXI write responses, B (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -714,65 +715,65 @@ B is registered at the port and routed by BID to the side station of the lane, w
      - pins on M5, north
      - none
      - 1
-     - +16.7
-     - +82.4
-     - +191.9
-     - +17.4
+     - +9.8
+     - +71.7
+     - +191.0
+     - +21.6
    * - port register to side stations
      - each side station's B register, 3 registers (two valids, error), the valids selected by the 87 registers that
        count each lane's writes
      - M2 to M7
      - none
      - 1
-     - +164.2
-     - +101.0
-     - +397.4
-     - +44.2
+     - +205.0
+     - +112.4
+     - +412.7
+     - +58.5
    * - side station to lane 0
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +146.1
-     - +157.7
-     - +373.3
-     - +106.8
+     - +165.1
+     - +132.0
+     - +399.2
+     - +79.1
    * - side station to lane 1
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +193.0
-     - +142.9
-     - +374.7
-     - +107.4
+     - +250.1
+     - +139.5
+     - +403.3
+     - +105.5
    * - side station to lane 2
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +129.3
-     - +227.9
-     - +359.3
-     - +143.9
+     - +173.5
+     - +227.1
+     - +367.4
+     - +149.8
    * - side station to lane 3
      - the lane's B register, 2 registers
      - lane pins on M5, north
      - none
      - 1
-     - +148.0
-     - +161.8
-     - +328.4
-     - +132.9
+     - +129.4
+     - +220.1
+     - +324.6
+     - +143.7
    * - worst
      -
      -
      -
      - 3
-     - +16.7
-     - +82.4
-     - +191.9
-     - +17.4
+     - +9.8
+     - +71.7
+     - +191.0
+     - +21.6
 
 Demapper slot 0
 ~~~~~~~~~~~~~~~
@@ -780,7 +781,7 @@ Demapper slot 0
 Demapper lane 0 enters lane 0 on west slot 0 and reaches lane 0's own input station on its slot 0 in 2 cycles. It
 passes no other lane.
 
-.. list-table:: Demapper slot 0 (slack in ps, run r8, commit 504f1e9)
+.. list-table:: Demapper slot 0 (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -798,28 +799,28 @@ passes no other lane.
      - pins on M4, west
      - none
      - 1
-     - +43.1
-     - +39.8
-     - +182.5
-     - +29.3
+     - +15.3
+     - +69.5
+     - +201.6
+     - +17.0
    * - west edge station to lane 0
      - lane 0's own input station, 290 registers
      - lane pins on M4, across the west channel
      - none
      - 1
-     - +74.5
-     - +160.1
-     - +235.1
-     - +73.9
+     - +103.5
+     - +135.8
+     - +224.3
+     - +79.2
    * - worst
      -
      -
      -
      - 2
-     - +43.1
-     - +39.8
-     - +182.5
-     - +29.3
+     - +15.3
+     - +69.5
+     - +201.6
+     - +17.0
 
 Demapper slot 1
 ~~~~~~~~~~~~~~~
@@ -827,7 +828,7 @@ Demapper slot 1
 Demapper lane 1 enters lane 0 on west slot 1 and reaches lane 1's own input station on its slot 0 in 3 cycles. It
 passes lane 0 as feedthrough.
 
-.. list-table:: Demapper slot 1 (slack in ps, run r8, commit 504f1e9)
+.. list-table:: Demapper slot 1 (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -845,37 +846,37 @@ passes lane 0 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - +45.4
-     - +47.0
-     - +181.7
-     - +27.8
+     - +14.8
+     - +74.8
+     - +188.9
+     - +32.1
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +91.8
-     - +142.2
-     - +255.6
-     - +66.3
+     - +87.3
+     - +159.1
+     - +238.5
+     - +68.7
    * - lane 0 to lane 1
      - lane 1's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +99.0
-     - +203.5
-     - +358.4
-     - +93.2
+     - +125.2
+     - +199.9
+     - +354.4
+     - +106.4
    * - worst
      -
      -
      -
      - 3
-     - +45.4
-     - +47.0
-     - +181.7
-     - +27.8
+     - +14.8
+     - +74.8
+     - +188.9
+     - +32.1
 
 Demapper slot 2
 ~~~~~~~~~~~~~~~
@@ -883,7 +884,7 @@ Demapper slot 2
 Demapper lane 2 enters lane 0 on west slot 2 and reaches lane 2's own input station on its slot 0 in 4 cycles. It
 passes lanes 0 and 1 as feedthrough.
 
-.. list-table:: Demapper slot 2 (slack in ps, run r8, commit 504f1e9)
+.. list-table:: Demapper slot 2 (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -901,46 +902,46 @@ passes lanes 0 and 1 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - +86.7
-     - +48.7
-     - +201.7
-     - +28.9
+     - +15.1
+     - +72.7
+     - +202.9
+     - +22.7
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +94.4
-     - +146.8
-     - +258.5
-     - +70.8
+     - +96.1
+     - +140.1
+     - +240.9
+     - +67.3
    * - lane 0 to lane 1
      - lane 1's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 1
      - 1
-     - +127.7
-     - +212.9
-     - +378.2
-     - +100.7
+     - +129.9
+     - +212.7
+     - +371.2
+     - +111.3
    * - lane 1 to lane 2
      - lane 2's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +93.4
-     - +198.8
-     - +354.8
-     - +89.5
+     - +110.9
+     - +205.1
+     - +357.5
+     - +99.3
    * - worst
      -
      -
      -
      - 4
-     - +86.7
-     - +48.7
-     - +201.7
-     - +28.9
+     - +15.1
+     - +72.7
+     - +202.9
+     - +22.7
 
 Demapper slot 3
 ~~~~~~~~~~~~~~~
@@ -948,7 +949,7 @@ Demapper slot 3
 Demapper lane 3 enters lane 0 on west slot 3 and reaches lane 3's own input station on its slot 0 in 5 cycles. It
 passes lanes 0 to 2 as feedthrough.
 
-.. list-table:: Demapper slot 3 (slack in ps, run r8, commit 504f1e9)
+.. list-table:: Demapper slot 3 (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -966,55 +967,55 @@ passes lanes 0 to 2 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - +75.8
-     - +42.8
-     - +206.6
-     - +27.4
+     - +15.5
+     - +67.4
+     - +202.6
+     - +30.5
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
      - lane pins on M4, across the west channel
      - lane 0
      - 1
-     - +75.8
-     - +191.4
-     - +253.1
-     - +86.7
+     - +82.3
+     - +164.9
+     - +238.7
+     - +72.7
    * - lane 0 to lane 1
      - lane 1's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 1
      - 1
-     - +120.1
-     - +205.5
-     - +377.5
-     - +98.9
+     - +125.4
+     - +206.2
+     - +371.3
+     - +110.5
    * - lane 1 to lane 2
      - lane 2's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 2
      - 1
-     - +122.2
-     - +208.4
-     - +374.4
-     - +97.0
+     - +115.6
+     - +218.0
+     - +374.2
+     - +104.2
    * - lane 2 to lane 3
      - lane 3's own input station, 290 registers
      - M4, straight across the channel
      - none
      - 1
-     - +97.6
-     - +210.9
-     - +353.6
-     - +100.6
+     - +122.1
+     - +212.3
+     - +369.5
+     - +96.6
    * - worst
      -
      -
      -
      - 5
-     - +75.8
-     - +42.8
-     - +206.6
-     - +27.4
+     - +15.5
+     - +67.4
+     - +202.6
+     - +30.5
 
 Decoder slot 0
 ~~~~~~~~~~~~~~
@@ -1023,7 +1024,7 @@ Decoder lane 0 leaves lane 0's own output station on east slot 3 and takes 4 mor
 pins, 5 cycles with the own output station. With the 2 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 1 to 3 as feedthrough.
 
-.. list-table:: Decoder slot 0 (slack in ps, run r8, commit 504f1e9)
+.. list-table:: Decoder slot 0 (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -1040,57 +1041,57 @@ takes 8 cycles on every lane (Specification, Lane). It passes lanes 1 to 3 as fe
      - M4, straight across the channel
      - lane 1
      - 1
-     - +115.3
-     - +214.7
-     - +382.0
-     - +93.3
+     - +120.1
+     - +216.7
+     - +373.7
+     - +105.7
    * - lane 1 to lane 2
      - lane 2's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 2
      - 1
-     - +114.7
-     - +200.8
-     - +373.9
-     - +95.3
+     - +110.9
+     - +211.6
+     - +374.3
+     - +103.6
    * - lane 2 to lane 3
      - lane 3's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 3
      - 1
-     - +126.4
-     - +220.2
-     - +373.5
-     - +108.2
+     - +126.6
+     - +225.0
+     - +386.3
+     - +101.5
    * - lane 3 to east edge station
      - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
        ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - +27.8
-     - +21.9
-     - +153.4
-     - +13.8
+     - +32.4
+     - +44.0
+     - +159.4
+     - +14.5
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - +12.3
-     - +21.9
-     - +127.2
-     - +13.8
+     - +12.2
+     - +27.3
+     - +136.2
+     - +14.4
    * - worst
      -
      -
      -
      - 4
-     - +12.3
-     - +21.9
-     - +127.2
-     - +13.8
+     - +12.2
+     - +27.3
+     - +136.2
+     - +14.4
 
 Decoder slot 1
 ~~~~~~~~~~~~~~
@@ -1099,7 +1100,7 @@ Decoder lane 1 leaves lane 1's own output station on east slot 3 and takes 3 mor
 pins, 4 cycles with the own output station. With the 3 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 2 and 3 as feedthrough.
 
-.. list-table:: Decoder slot 1 (slack in ps, run r8, commit 504f1e9)
+.. list-table:: Decoder slot 1 (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -1116,48 +1117,48 @@ takes 8 cycles on every lane (Specification, Lane). It passes lanes 2 and 3 as f
      - M4, straight across the channel
      - lane 2
      - 1
-     - +109.8
-     - +210.1
-     - +378.5
-     - +89.6
+     - +105.6
+     - +222.0
+     - +376.8
+     - +98.7
    * - lane 2 to lane 3
      - lane 3's pass station, 300 registers (two entries and their control)
      - M4, straight across the channel
      - lane 3
      - 1
-     - +118.8
-     - +212.9
-     - +372.7
-     - +106.3
+     - +122.2
+     - +218.3
+     - +386.4
+     - +100.6
    * - lane 3 to east edge station
      - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
        ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - +30.1
-     - +34.9
-     - +146.3
-     - +19.9
+     - +13.7
+     - +51.9
+     - +147.4
+     - +20.9
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - +13.5
-     - +34.9
-     - +131.6
-     - +19.9
+     - +13.7
+     - +27.9
+     - +139.4
+     - +16.9
    * - worst
      -
      -
      -
      - 3
-     - +13.5
-     - +34.9
-     - +131.6
-     - +19.9
+     - +13.7
+     - +27.9
+     - +139.4
+     - +16.9
 
 Decoder slot 2
 ~~~~~~~~~~~~~~
@@ -1166,7 +1167,7 @@ Decoder lane 2 leaves lane 2's own output station on east slot 3 and takes 2 mor
 pins, 3 cycles with the own output station. With the 4 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lane 3 as feedthrough.
 
-.. list-table:: Decoder slot 2 (slack in ps, run r8, commit 504f1e9)
+.. list-table:: Decoder slot 2 (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -1183,39 +1184,39 @@ takes 8 cycles on every lane (Specification, Lane). It passes lane 3 as feedthro
      - M4, straight across the channel
      - lane 3
      - 1
-     - +113.9
-     - +222.0
-     - +377.3
-     - +100.7
+     - +117.3
+     - +228.9
+     - +388.9
+     - +96.0
    * - lane 3 to east edge station
      - the top's east edge station for the slot, 144 registers (data and valid), whose data registers load on
        ``decoder_ready`` alone
      - lane pins on M4, across the east channel
      - none
      - 1
-     - +33.6
-     - +33.0
-     - +150.5
-     - +18.5
+     - +23.7
+     - +52.9
+     - +155.3
+     - +19.1
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - +22.7
-     - +33.0
-     - +129.6
-     - +18.5
+     - +15.0
+     - +38.4
+     - +136.8
+     - +14.9
    * - worst
      -
      -
      -
      - 2
-     - +22.7
-     - +33.0
-     - +129.6
-     - +18.5
+     - +15.0
+     - +38.4
+     - +136.8
+     - +14.9
 
 Decoder slot 3
 ~~~~~~~~~~~~~~
@@ -1224,7 +1225,7 @@ Decoder lane 3 leaves lane 3's own output station on east slot 3 and takes 1 mor
 pins, 2 cycles with the own output station. With the 5 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes no other lane.
 
-.. list-table:: Decoder slot 3 (slack in ps, run r8, commit 504f1e9)
+.. list-table:: Decoder slot 3 (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -1242,29 +1243,29 @@ takes 8 cycles on every lane (Specification, Lane). It passes no other lane.
      - lane pins on M4, across the east channel
      - none
      - 1
-     - +25.1
-     - +38.4
-     - +146.1
-     - +22.6
+     - +16.8
+     - +50.1
+     - +150.4
+     - +19.6
    * - east edge station to pins
      - the decoder pins, which the edge station drives, with ``decoder_ready`` loading its data registers and passing
        through to lane 3
      - pins on M4, east
      - none
      - 0
-     - +13.5
-     - +38.2
-     - +127.6
-     - +22.4
+     - +12.4
+     - +34.2
+     - +136.1
+     - +19.6
    * - worst
      -
      -
      -
      - 1
-     - +13.5
-     - +38.2
-     - +127.6
-     - +22.4
+     - +12.4
+     - +34.2
+     - +136.1
+     - +19.6
 
 Page-manager ports
 ~~~~~~~~~~~~~~~~~~
@@ -1280,7 +1281,7 @@ to every lane for one cycle when an ACK enters its message queue, and the lane c
 bus reports of the flat-timing run hold no hop for the cancel, so its row gives the worst of the 52 endpoints
 whose names hold ``cancel`` at each corner in the same run's boundary report (``crossing.tsv`` of each session).
 
-.. list-table:: Page-manager ports (slack in ps, run r8, commit 504f1e9)
+.. list-table:: Page-manager ports (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -1298,47 +1299,47 @@ whose names hold ``cancel`` at each corner in the same run's boundary report (``
      - pins on M5, lane south and page manager north, routed on M2 to M7
      - none
      - 1
-     - +76.7
-     - +146.9
-     - +360.0
-     - +68.2
+     - +116.1
+     - +136.1
+     - +361.1
+     - +61.6
    * - responses
      - the lane's response capture, 35 registers, loaded from the page manager's 35 response registers for the lane
      - the same
      - none
      - 1
-     - +132.4
-     - +152.8
-     - +388.4
-     - +58.7
+     - +106.8
+     - +151.6
+     - +383.9
+     - +70.0
    * - prepared descriptors
      - the lane's prepared-descriptor capture, 13 registers, and the page manager's ready register for the lane
      - the same
      - none
      - 1
-     - +111.6
-     - +155.7
-     - +384.7
-     - +63.6
+     - +127.7
+     - +159.1
+     - +396.4
+     - +75.3
    * - cancels
      - the lane's cancel capture, 13 registers (descriptor and valid), loaded from the page manager's 13 cancel
        registers for the lane
      - the same
      - none
      - 1
-     - +148.0
-     - +146.0
-     - +400.1
-     - +60.6
+     - +138.4
+     - +143.6
+     - +402.4
+     - +68.4
    * - worst
      -
      -
      -
      - 1 on each port
-     - +76.7
-     - +146.9
-     - +360.0
-     - +58.7
+     - +106.8
+     - +136.1
+     - +361.1
+     - +61.6
 
 ACK, NACK and PREPARE messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1348,7 +1349,7 @@ which takes every message. The port takes a message only against one of its 8 cr
 returns with ``msg_credit`` as entries leave its queue. Each ACK that enters the queue also sends a cancel to the
 lanes (Page-manager ports).
 
-.. list-table:: ACK, NACK and PREPARE messages (slack in ps, run r8, commit 504f1e9)
+.. list-table:: ACK, NACK and PREPARE messages (slack in ps, run r9, commit f8f9d69)
    :header-rows: 1
 
    * - hop
@@ -1365,28 +1366,28 @@ lanes (Page-manager ports).
      - pins on M5, south east corner
      - none
      - 1
-     - +41.0
-     - +20.7
-     - +185.6
-     - +13.7
+     - +26.1
+     - +28.3
+     - +180.8
+     - +19.1
    * - feedback port to page manager
      - the page manager's message capture, 19 registers
      - page manager pins on M5, south, east third
      - none
      - 1
-     - +143.7
-     - +131.6
-     - +382.2
-     - +63.3
+     - +142.2
+     - +149.7
+     - +369.1
+     - +66.8
    * - worst
      -
      -
      -
      - 2
-     - +41.0
-     - +20.7
-     - +185.6
-     - +13.7
+     - +26.1
+     - +28.3
+     - +180.8
+     - +19.1
 
 Idle power
 ----------
