@@ -84,6 +84,60 @@ if {[info commands router_routed_repair] ne ""} {
     -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1]
 }
 
+# port buffers on hold cells: the routed repair meets hold at a port by giving the port's buffer a hold cell,
+# which then drives the port's wire. A weak driver's delay grows steeply with that wire's capacitance, which
+# sign-off's extraction reads above this stage's: on feedback_msg[27] it read 13.3 fF against 11.2 fF, and
+# the path went from +26.3 ps here to -11.1 ps at sign-off (run r9). Each port buffer on a hold cell whose
+# setup slack lies within eco_port_hold_cell_margin takes its faster twins of the same outline and pins in
+# turn (L, then SL), until its slack reaches the margin, and keeps a twin only while every path through it
+# keeps the hold margin.
+if {[info exists eco_port_hold_cell_margin]} {
+  set port_cells {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ HB*"] {
+    foreach pin [get_pins -of_objects $cell] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [llength [get_ports -quiet -of_objects $net]]} {
+        lappend port_cells $cell
+        break
+      }
+    }
+  }
+  set swapped 0
+  set short 0
+  foreach cell $port_cells {
+    set name [get_full_name $cell]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $output slack_max] >= $eco_port_hold_cell_margin} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {![regexp {^(HB\dxp67_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+      error "port hold cell $name has an unknown master $master"
+    }
+    set twins [lrange {R L SL} [expr {[lsearch {R L SL} $vt] + 1}] end]
+    foreach twin $twins {
+      set kept [get_property [get_cells $name] ref_name]
+      replace_cell $name $stem$twin
+      if {[get_property $output slack_min] < $hold_margin} {
+        replace_cell $name $kept
+        break
+      }
+      incr swapped
+      if {[get_property $output slack_max] >= $eco_port_hold_cell_margin} {
+        break
+      }
+    }
+    if {[get_property $output slack_max] < $eco_port_hold_cell_margin} {
+      incr short
+      puts [format "port hold cell %s (%s): setup %.1f ps, short of the %.1f ps margin" $name \
+        [get_property [get_cells $name] ref_name] [get_property $output slack_max] $eco_port_hold_cell_margin]
+    }
+  }
+  report_figure port_hold_cells [llength $port_cells]
+  report_figure port_hold_cells_swapped $swapped
+  report_figure port_hold_cells_short $short
+}
+
 # paths that still miss setup are sped up by masters of the same outline and pins, so no wire moves: first
 # their hold buffers, then their other cells, take the slvt twin, the slowest arc first; a swap stands only
 # while every end keeps its hold

@@ -78,3 +78,7 @@ set eco_passes 2
 # the tree stage's hold repair pads the decoder_ready fanout into the east stations for a clock that the
 # later stages move, and left 52 ps of hold there while setup missed by 41 ps (run r7)
 set eco_remove_hold_buffers 1
+# the routed repair gave feedback_msg[27]'s input buffer a hold cell that drives 11 fF of wire; the path met
+# setup by 26.3 ps here and missed it by 11.1 ps at sign-off, which read the wire heavier and counted the port
+# budget from a register 11 ps later (run r9). Port buffers on hold cells keep 40 ps of setup where hold allows.
+set eco_port_hold_cell_margin 40.0
