@@ -64,7 +64,7 @@ run yet is marked "planned".
      - Partition timing views carry their insertion delay, each partition's slow view gives its registers' mean
        latency, the top buffers each partition's clock pin to a set offset after the top's mean, and the global
        route stage moves the early leaves of the boundary registers furthest from their window.
-     - ``make check-flat-timing`` with every level routed (run r9): setup +6.8 ps and hold +10.1 ps, and every one
+     - ``make check-flat-timing`` with every level routed (run r9): setup +9.2 ps and hold +10.1 ps, and every one
        of the 12,087 boundary register pairs inside the 30 ps window at both corners, the partitions' registers
        14.4 ps after the top's mean at the slow corner and 5.9 ps at the fast one; run r3 had 4,806 of 12,034
        pairs beyond the window at the slow corner and 104 at the fast one

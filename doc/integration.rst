@@ -57,12 +57,12 @@ The constraints read the port budgets from the mean clock arrival at the registe
 a procedure that they source from the sign-off command's installation. A flow that receives them must provide that
 procedure or replace each reference by a fixed clock latency.
 
-In run r8, ``make handoff THREADS=4`` wrote all 27 views from the final layouts of commit 504f1e9 and started no
+In run r9, ``make handoff THREADS=2`` wrote all 27 views from the final layouts of commit 626cac9 and started no
 layout stage. The partitions' abstracts are copies of the ones the top was built with, whose supply pins come in
 pieces of the strap pitch (Power grid), and their timing models are equal byte for byte to the views that the flow
 wrote from their eco stage. ``build/handoff/manifest.txt`` holds the checksum of every view.
 
-.. list-table:: Views written from the layout of commit 504f1e9 (run r8), in bytes
+.. list-table:: Views written from the layout of commit 626cac9 (run r9), in bytes
    :header-rows: 1
 
    * - view
@@ -70,32 +70,32 @@ wrote from their eco stage. ``build/handoff/manifest.txt`` holds the checksum of
      - hsb_lane
      - hsb_page_manager
    * - GDS
-     - 318,328,042
-     - 91,374,828
+     - 317,830,516
+     - 91,993,966
      - 28,722,504
    * - LEF
      - 414,985
      - 482,845
      - 160,006
    * - netlist
-     - 5,167,600
-     - 5,977,439
+     - 4,900,501
+     - 6,015,583
      - 1,210,449
    * - Liberty, slow
-     - 6,596,660
-     - 5,782,870
+     - 6,663,636
+     - 5,792,484
      - 1,451,076
    * - Liberty, fast
-     - 6,487,998
-     - 5,859,873
+     - 6,556,220
+     - 5,894,575
      - 1,464,006
    * - SPEF, slow
-     - 117,494,981
-     - 84,200,999
+     - 117,305,080
+     - 84,710,304
      - 20,413,759
    * - SPEF, fast
-     - 117,494,744
-     - 84,200,992
+     - 117,305,037
+     - 84,710,308
      - 20,413,757
    * - SDC, func and shift
      - 5,851 and 3,607
@@ -169,7 +169,10 @@ The partitions' registers sit 19.0 ps after the top's at the slow corner and 7.4
 had 33.4 and 16.4 ps. Flat timing of this layout finds every one of the 12,086 register pairs across a boundary
 inside the window at the slow corner, and one outside it at the fast corner: the reset synchronizer's leaf into
 the page manager's reset register, at -13.2 ps against +20 ps, with 119.6 ps of hold. Run r5 found 187 outside at
-the slow corner.
+the slow corner. On the layout of run r9 (commit 626cac9) the partitions' registers sit 14.4 ps after the
+top's at the slow corner and 5.9 ps at the fast one, and flat timing finds every one of the 12,087 pairs inside the
+window at both corners, since the global route stage moves the early leaves of the boundary registers furthest
+from their window (Floorplan, Clocking).
 
 In the hand-off's slow session of run r4, clock latency ran from 212.3 ps (``u_lane3/clk``, early derate) to
 548.2 ps (the valid register of the west edge station of slot 3, late derate), and that of the ``hclk`` registers
@@ -301,13 +304,14 @@ top's wire between two partitions at 387 ps on both sides.
      - 10, and 5,980 in shift mode
      - 0
 
-The top's whole sign-off in the release run rel1 (commit c08fc14) meets setup by 2.4 ps and hold by 8.8 ps with
-these budgets. The slack check, which reads the eco database one corner a session with the
-constraints' own reference register, reads +2.3 ps and +10.0 ps, and the eco stage's repairs, which count from the
-stricter register, +0.7 ps and +10.0 ps. Flat timing counts the top's budgets from the same register as the top's
-sign-off (Buses). The lane's slack check reads +0.6 ps and +1.6 ps, and its repairs' count -1.3 ps and +0.3 ps
-(``slot_in_data`` into the own-slot station and ``axi_w_data`` into the W station), where its sign-off reads
-+1.7 ps and +6.0 ps (run record c11).
+The top's whole sign-off in run r9 (commit 626cac9) meets setup by 2.9 ps and hold by 5.9 ps with these budgets.
+The slack check, which reads the eco database one corner a session with the constraints' own reference register,
+reads +9.5 ps and +7.3 ps, and the eco stage's repairs, which count from the stricter register, +7.7 ps and +5.9
+ps. Flat timing counts the top's budgets from the same register as the top's sign-off (Buses). The lane's slack
+check reads +4.4 ps and +6.6 ps, and its repairs' count +2.3 ps and +5.4 ps, where its sign-off reads +9.2 ps
+and +6.2 ps (run r9). Sign-off's own extraction can read a wire heavier than the eco stage does: on the top's
+layout of commit f8f9d69 an input path met setup by 26.3 ps in the eco stage's count and missed it by 11.1 ps at
+sign-off (run record r9).
 
 Pins
 ----
@@ -367,19 +371,19 @@ are those of the pins (Floorplan, Pins) and the routing layers that the hop may 
 were not measured for each hop.
 
 The slack columns come from ``python3 scripts/bus_table.py build/checks/flat_timing/final --format rst`` on the
-flat timing of run r9 (``make check-flat-timing`` on the layout of commit f8f9d69, functional sessions written on
-2026-12-24 at 14:56 UTC), with every level's final netlist and SPEF and propagated clocks. A hop's slack is the
+flat timing of run r9 (``make check-flat-timing`` on the layout of commit 626cac9, functional sessions written on
+2026-12-24 at 16:55 UTC), with every level's final netlist and SPEF and propagated clocks. A hop's slack is the
 worst of the paths between its stations, in ps. Setup is judged at the slow corner and hold at the fast one, and the
 other two columns are for information. The script fails on a missing report, a session that stopped early or a line
 that it cannot read. The bus reports do not cover the page manager's cancel ports to the lanes; their row is taken
 from the same run's boundary report instead (Page-manager ports).
 
-Flat timing counts the top's port budgets from the register nearest the mean of the top's own 9,919 registers
-(512.6 ps at the slow corner), as the top's sign-off and the Interface document do, and every hop meets setup and
-hold. The tightest in setup are the R pins into the R port register (+6.8 ps), the write output register, whose
-clock gates the AXI readies open, with the AW and W pins (+9.2 ps), the B pins into the B port register (+9.8 ps)
-and the east edge stations' registers to the decoder pins (+12.2 ps at slot 0). Hold at the fast corner is met on
-every hop, by 13.2 ps at least (the R pins into the R port register). The hclk gate from ``hresetn`` to
+Flat timing counts the top's port budgets from the register nearest the mean of the top's own 9,919 registers (512.6
+ps at the slow corner), as the top's sign-off and the Interface document do, and every hop meets setup and hold. The
+tightest in setup are the write output register, whose clock gates the AXI readies open, with the AW and W pins
+(+9.2 ps), the R pins into the R port register (+12.0 ps), the east edge stations' registers to the decoder pins
+(+12.2 ps at slot 0) and lane 3 into the east edge station of decoder slot 1 (+13.7 ps). Hold at the fast corner is
+met on every hop, by 13.2 ps at least (the R pins into the R port register). The hclk gate from ``hresetn`` to
 ``ahb_hresp``, which no bus table holds, meets its 280 ps by 16.2 ps. At run r5 the same hops were judged from the
 mean of all 60,583 registers, 27.9 ps later than the top's own, and the input pins read up to 30.8 ps short (run
 record c12).
@@ -398,7 +402,7 @@ unless the unpacker reads the buffer in that cycle. The line then waits in the l
 at most 2 cycles late, so R data reaches the buffer in at most 6 cycles (Specification, Prefetch). The testbench's
 figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f8b815.
 
-.. list-table:: AXI read data (slack in ps, run r9, commit f8f9d69)
+.. list-table:: AXI read data (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -415,7 +419,7 @@ figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f
      - pins on M5, north
      - none
      - 1
-     - +6.8
+     - +12.0
      - +47.7
      - +186.6
      - +13.2
@@ -470,7 +474,7 @@ figure ``read_latency_cycles`` was 6 in the page manager's sign-off of commit 9f
      -
      -
      - 3, and 4 to 6 to the prefetch buffer
-     - +6.8
+     - +12.0
      - +47.7
      - +186.6
      - +13.2
@@ -491,7 +495,7 @@ multiplexer. The line comes from the line skid entry if that holds one, and othe
 and the port's half station of the side that the port picks. While no line waits, the register loads data that no
 valid offers.
 
-.. list-table:: AXI write lines, AW and W (slack in ps, run r9, commit f8f9d69)
+.. list-table:: AXI write lines, AW and W (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -599,7 +603,7 @@ port's entry station for the side and the AR output station, which drives the pi
 A lane keeps at most one read burst of 16 beats outstanding, so the path carries at most one request of each lane at
 a time.
 
-.. list-table:: AXI read requests, AR (slack in ps, run r9, commit f8f9d69)
+.. list-table:: AXI read requests, AR (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -698,7 +702,7 @@ AXI write responses, B
 
 B is registered at the port and routed by BID to the side station of the lane, which passes it to the lane.
 
-.. list-table:: AXI write responses, B (slack in ps, run r9, commit f8f9d69)
+.. list-table:: AXI write responses, B (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -715,9 +719,9 @@ B is registered at the port and routed by BID to the side station of the lane, w
      - pins on M5, north
      - none
      - 1
-     - +9.8
-     - +71.7
-     - +191.0
+     - +26.8
+     - +71.8
+     - +197.7
      - +21.6
    * - port register to side stations
      - each side station's B register, 3 registers (two valids, error), the valids selected by the 87 registers that
@@ -770,9 +774,9 @@ B is registered at the port and routed by BID to the side station of the lane, w
      -
      -
      - 3
-     - +9.8
-     - +71.7
-     - +191.0
+     - +26.8
+     - +71.8
+     - +197.7
      - +21.6
 
 Demapper slot 0
@@ -781,7 +785,7 @@ Demapper slot 0
 Demapper lane 0 enters lane 0 on west slot 0 and reaches lane 0's own input station on its slot 0 in 2 cycles. It
 passes no other lane.
 
-.. list-table:: Demapper slot 0 (slack in ps, run r9, commit f8f9d69)
+.. list-table:: Demapper slot 0 (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -799,9 +803,9 @@ passes no other lane.
      - pins on M4, west
      - none
      - 1
-     - +15.3
+     - +17.6
      - +69.5
-     - +201.6
+     - +202.9
      - +17.0
    * - west edge station to lane 0
      - lane 0's own input station, 290 registers
@@ -817,9 +821,9 @@ passes no other lane.
      -
      -
      - 2
-     - +15.3
+     - +17.6
      - +69.5
-     - +201.6
+     - +202.9
      - +17.0
 
 Demapper slot 1
@@ -828,7 +832,7 @@ Demapper slot 1
 Demapper lane 1 enters lane 0 on west slot 1 and reaches lane 1's own input station on its slot 0 in 3 cycles. It
 passes lane 0 as feedthrough.
 
-.. list-table:: Demapper slot 1 (slack in ps, run r9, commit f8f9d69)
+.. list-table:: Demapper slot 1 (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -846,7 +850,7 @@ passes lane 0 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - +14.8
+     - +27.1
      - +74.8
      - +188.9
      - +32.1
@@ -873,7 +877,7 @@ passes lane 0 as feedthrough.
      -
      -
      - 3
-     - +14.8
+     - +27.1
      - +74.8
      - +188.9
      - +32.1
@@ -884,7 +888,7 @@ Demapper slot 2
 Demapper lane 2 enters lane 0 on west slot 2 and reaches lane 2's own input station on its slot 0 in 4 cycles. It
 passes lanes 0 and 1 as feedthrough.
 
-.. list-table:: Demapper slot 2 (slack in ps, run r9, commit f8f9d69)
+.. list-table:: Demapper slot 2 (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -902,9 +906,9 @@ passes lanes 0 and 1 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - +15.1
+     - +27.2
      - +72.7
-     - +202.9
+     - +206.6
      - +22.7
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
@@ -938,9 +942,9 @@ passes lanes 0 and 1 as feedthrough.
      -
      -
      - 4
-     - +15.1
+     - +27.2
      - +72.7
-     - +202.9
+     - +206.6
      - +22.7
 
 Demapper slot 3
@@ -949,7 +953,7 @@ Demapper slot 3
 Demapper lane 3 enters lane 0 on west slot 3 and reaches lane 3's own input station on its slot 0 in 5 cycles. It
 passes lanes 0 to 2 as feedthrough.
 
-.. list-table:: Demapper slot 3 (slack in ps, run r9, commit f8f9d69)
+.. list-table:: Demapper slot 3 (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -967,9 +971,9 @@ passes lanes 0 to 2 as feedthrough.
      - pins on M4, west
      - none
      - 1
-     - +15.5
+     - +16.0
      - +67.4
-     - +202.6
+     - +202.7
      - +30.5
    * - west edge station to lane 0
      - lane 0's pass station, 300 registers (two entries and their control)
@@ -1012,9 +1016,9 @@ passes lanes 0 to 2 as feedthrough.
      -
      -
      - 5
-     - +15.5
+     - +16.0
      - +67.4
-     - +202.6
+     - +202.7
      - +30.5
 
 Decoder slot 0
@@ -1024,7 +1028,7 @@ Decoder lane 0 leaves lane 0's own output station on east slot 3 and takes 4 mor
 pins, 5 cycles with the own output station. With the 2 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 1 to 3 as feedthrough.
 
-.. list-table:: Decoder slot 0 (slack in ps, run r9, commit f8f9d69)
+.. list-table:: Decoder slot 0 (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -1100,7 +1104,7 @@ Decoder lane 1 leaves lane 1's own output station on east slot 3 and takes 3 mor
 pins, 4 cycles with the own output station. With the 3 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lanes 2 and 3 as feedthrough.
 
-.. list-table:: Decoder slot 1 (slack in ps, run r9, commit f8f9d69)
+.. list-table:: Decoder slot 1 (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -1167,7 +1171,7 @@ Decoder lane 2 leaves lane 2's own output station on east slot 3 and takes 2 mor
 pins, 3 cycles with the own output station. With the 4 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes lane 3 as feedthrough.
 
-.. list-table:: Decoder slot 2 (slack in ps, run r9, commit f8f9d69)
+.. list-table:: Decoder slot 2 (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -1225,7 +1229,7 @@ Decoder lane 3 leaves lane 3's own output station on east slot 3 and takes 1 mor
 pins, 2 cycles with the own output station. With the 5 cycles of the demapper side and one for the sum register, a beat
 takes 8 cycles on every lane (Specification, Lane). It passes no other lane.
 
-.. list-table:: Decoder slot 3 (slack in ps, run r9, commit f8f9d69)
+.. list-table:: Decoder slot 3 (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -1281,7 +1285,7 @@ to every lane for one cycle when an ACK enters its message queue, and the lane c
 bus reports of the flat-timing run hold no hop for the cancel, so its row gives the worst of the 52 endpoints
 whose names hold ``cancel`` at each corner in the same run's boundary report (``crossing.tsv`` of each session).
 
-.. list-table:: Page-manager ports (slack in ps, run r9, commit f8f9d69)
+.. list-table:: Page-manager ports (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -1349,7 +1353,7 @@ which takes every message. The port takes a message only against one of its 8 cr
 returns with ``msg_credit`` as entries leave its queue. Each ACK that enters the queue also sends a cancel to the
 lanes (Page-manager ports).
 
-.. list-table:: ACK, NACK and PREPARE messages (slack in ps, run r9, commit f8f9d69)
+.. list-table:: ACK, NACK and PREPARE messages (slack in ps, run r9, commit 626cac9)
    :header-rows: 1
 
    * - hop
@@ -1366,7 +1370,7 @@ lanes (Page-manager ports).
      - pins on M5, south east corner
      - none
      - 1
-     - +26.1
+     - +43.1
      - +28.3
      - +180.8
      - +19.1
@@ -1384,7 +1388,7 @@ lanes (Page-manager ports).
      -
      -
      - 2
-     - +26.1
+     - +43.1
      - +28.3
      - +180.8
      - +19.1
@@ -1397,7 +1401,7 @@ cycles, waits for ``STATUS.ready`` once the tables are initialised, and writes `
 ``enable`` set. The power bench then holds ``demap_valid`` and ``feedback_valid`` low, and the idle window starts
 200 cycles after all four lanes' ``demap_ready`` are high. It lasts 2,000 cycles of ``clk`` at 678 ps, with
 ``hclk`` running at 2.0 ns. The full-load window is 8,000 cycles of the same run after every lane has taken its
-first beat and 200 more cycles. In run r8, as in the release run rel1, no transfer took place at any port in the
+first beat and 200 more cycles. In run r9, as in run r8, no transfer took place at any port in the
 idle window (cycles 950 to 2,950), and in the full-load window (cycles 1,089 to 9,089) every lane took and delivered
 8,000 beats, with 22,820 AXI transfers and 28 messages.
 
@@ -1412,43 +1416,44 @@ and propagated clocks, at the typical corner. The activity of every register, in
 the simulation (60,624 registers, 1,250 inputs and 5,000 SRAM outputs, all annotated, and 56 enables of the RTL's
 clock gates). The limit is on standard-cell power, which leaves out the SRAM macros.
 
-.. list-table:: Power at the typical corner, run r8 (commit 504f1e9), against the release run rel1 (commit c08fc14)
+.. list-table:: Power at the typical corner, run r9 (commit 626cac9), against run r8 (commit 504f1e9)
    :header-rows: 1
 
    * - group
+     - idle, r9 (mW)
+     - full load, r9 (mW)
      - idle, r8 (mW)
      - full load, r8 (mW)
-     - idle, rel1 (mW)
-     - full load, rel1 (mW)
    * - sequential
+     - 12.553
+     - 73.979
      - 12.598
      - 74.238
-     - 12.587
-     - 74.457
    * - combinational
+     - 0.615
+     - 87.644
      - 0.633
      - 88.923
-     - 0.667
-     - 89.563
    * - clock tree
+     - 20.185
+     - 69.496
      - 18.852
      - 67.705
-     - 21.664
-     - 70.968
    * - standard cells
+     - 33.351
+     - 231.072
      - 32.081
      - 230.821
-     - 34.917
-     - 234.947
    * - SRAM macros, not counted
      - 5.156
      - 138.605
      - 5.156
-     - 139.250
+     - 138.605
 
-In run r8 idle standard-cell power is 13.9% of full load, within the specification's limit of 15%, and the check
-passes. Against the release run the idle clock tree draws 2.812 mW less; the clock tree draws 58.8% of the idle
-standard-cell power. How that share divides between the top's tree and the partitions' trees was not measured.
+In run r9 idle standard-cell power is 14.4% of full load, within the specification's limit of 15%, and the check
+passes. Against run r8 the idle clock tree draws 1.333 mW more, with the buffers that the global route stage puts
+on boundary clock leaves (65 in each lane and 50 at the top); the clock tree draws 60.5% of the idle standard-cell
+power. How that share divides between the top's tree and the partitions' trees was not measured.
 
 Power grid
 ----------
@@ -1550,9 +1555,8 @@ keep their bounds of one period. Scan data enters at ``scan_in`` and leaves at `
 slot ports keep their 40 ps hold in shift mode too. No chain ends on a synchronizer's first stage. Synthesis leaves
 the test pins of its clock gates on a tie, and the scan stage joins them to ``scan_en`` (Floorplan, Scan). The
 project's scan check shifts every chain of a placed level in simulation (``make check-scan-LEVEL``). Flat timing of
-the release run rel1 meets shift-mode setup at the slow corner by 7,458.1 ps and hold at the fast corner by 10.0 ps.
-Its fast-corner session in shift mode fails on the same register pair outside the boundary skew window as in the
-functional mode (Clocks).
+run r9 meets shift-mode setup at the slow corner by 7,458.6 ps and hold at the fast corner by 10.1 ps, with every
+boundary register pair inside the skew window (Clocks).
 
 Open items
 ----------
@@ -1569,22 +1573,14 @@ their names there.
      - The testbench's short_blocks run (make sim-short-blocks, commit 12849e4) fails on the 10-cycle bound with its
        data checks passing: a lone 2-beat new-data block takes 19 cycles from demapper to decoder, since its last beat
        waits until its descriptor is busy; on each lane alone, with every write answered one cycle after its line, 12
-       back-to-back 2-beat new-data blocks on 12 descriptors take up to 58, 88, 118 and 148 cycles on lanes 0 to 3,
-       and on one descriptor up to 134, 197, 260 and 323, since each waits for the previous descriptor wait and the
-       slot stations in front of lanes 1 to 3 hold more beats; back-to-back 2-beat prepared retransmissions with their
-       lines resident take 8, 12, 16 and 20 cycles, since a block's first beat waits for the answer to the previous
+       back-to-back 2-beat new-data blocks on 12 descriptors take up to 58, 88, 118 and 148 cycles on lanes 0 to 3, and
+       on one descriptor up to 134, 197, 260 and 323, since each waits for the previous descriptor wait and the slot
+       stations in front of lanes 1 to 3 hold more beats; back-to-back 2-beat prepared retransmissions with their lines
+       resident take 8, 12, 16 and 20 cycles, since a block's first beat waits for the answer to the previous
        page-manager request; a claim protocol that removes the wait is model-checked (model/murphi/short_blocks.m) and
        is not in the specification or RTL.
-   * - ``flat_timing``
-     - Make check-flat-timing on the layouts of run r8 (commit 504f1e9): setup +1.8 ps at the slow corner (the hresetn
-       gate to ahb_hresp) and hold +10.0 ps at the fast corner in both modes, and every one of the 12,087 boundary
-       register pairs inside the 30 ps skew window at the slow corner; at the fast corner 271 pairs lie outside it, up
-       to 6.7 ps beyond, all between lanes 0 and 1 and the AR and W stations of the hub's west station, whose
-       registers on those hops lie about 7 ps after the top's mean at the fast corner and the lanes' about 8 ps before
-       their own, while the partitions end 23.3 ps after the top's mean at the slow corner and 2.9 ps at the fast one;
-       the release runs rel1 and rel2 had one pair outside at the fast corner.
    * - ``mutant_survivors``
-     - The whole sign-off runs of run r8: the lane catches 28 of 30 and 20 of 20, leaving 25 (bit 3 of record_desc
+     - The whole sign-off runs of run r9: the lane catches 28 of 30 and 20 of 20, leaving 25 (bit 3 of record_desc
        stuck at 1 in the lane's record_holds) and 31 (ack_hit[0] stuck at 1 in the prefetcher's found), and the page
        manager 27 of 30 and 20 of 20, leaving 11 (a constant bit inverted in the feedback queue's PREPARE match for
        drop), 15 (busy_insert inverted in a busy entry's enable) and 17 (stat_ready inverted in table_enable); the top
@@ -1592,9 +1588,9 @@ their names there.
        lookup_match, so a new-data block would cancel whatever acquired entry heads its lane's queue, which the bench
        sees only as a direct read of that entry's block), 7 (prep_check[1] stuck at 1 in the page manager), 105
        ('!request_sent_q' stuck at 1 in lane 0's write-back pm_valid) and 108 (a slot station's reset inverted in lane
-       3's enable_datapath); none has a test or a proof yet; 15 was proved equivalent at the ports of the sequencer
-       and feedback queue before the repairs (run record m2); at a release each design's own bench alone reads 86.7%
-       over all modules.
+       3's enable_datapath); none has a test or a proof yet; 15 was proved equivalent at the ports of the sequencer and
+       feedback queue before the repairs (run record m2); at a release each design's own bench alone reads 86.7% over
+       all modules.
    * - ``late_prepare``
      - Review row V3 and the lane's own analysis, not tested: a PREPARE still waiting in the page manager's slot for
        its lane when a direct block of its descriptor on that lane is released would acquire the descriptor again; it

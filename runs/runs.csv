@@ -181,3 +181,17 @@ r8,2026-12-24,504f1e9,hsb_top,signoff,0.8,,9.4,,0,7032.2,"whole sign-off SIGNOFF
 ci4,2026-12-24,99e0235,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 32 passed, 0 failed; listed miss latency_short_blocks; 19.8 minutes, every level laid out again with the layouts of run r8"
 r8,2026-12-24,504f1e9,all,handoff,,,,,,,"make handoff THREADS=4 wrote the 27 views from the final layouts and started no layout stage; the partitions' abstracts and timing models equal the flow's views byte for byte"
 rel3,2026-12-24,99e0235,all,release,0.8,,6.0,,0,,"make -j3 THREADS=4 SIGNOFF_TOP_THREADS=8 signoff from a clean checkout with an empty build folder: final DEFs equal to run r8's; lane, page manager and top SIGNOFF PASS with run r8's figures (top +0.8/+9.4 ps); own checks pass but flat timing (271 pairs outside the skew window at the fast corner, listed); 125 minutes"
+r9,2026-12-24,f8f9d69,hsb_lane,eco,2.3,0.0,5.4,,0,8140.6,"clean checkout, empty build folder; the axi port registers' early clock leaves moved at global route (65 leaves, one buffer each); one corner a session +4.4/+6.6; SLVT 10.8%"
+r9,2026-12-24,f8f9d69,hsb_page_manager,eco,10.3,0.0,9.1,,0,1478.5,"final files identical to run r8's; one corner a session +11.4/+10.4"
+r9,2026-12-24,f8f9d69,hsb_top,eco,5.1,0.0,5.9,,0,6856.1,"early clock leaves of the lane configuration stages, the hub's east station and the west slot stations moved at global route (50 leaves); 229 hold buffers removed; one corner a session +7.0/+7.3"
+r9,2026-12-24,f8f9d69,hsb_lane,signoff,9.2,,6.2,,0,8140.6,"whole sign-off SIGNOFF PASS in 38 minutes beside the page manager (six threads each); IR 0.48%; mutants 28 of 30 (survivors 25, 31), 20 of 20; compared with run r8's recorded figures"
+r9,2026-12-24,f8f9d69,hsb_page_manager,signoff,8.6,,8.3,,0,1478.5,"whole sign-off SIGNOFF PASS in 13 minutes beside the lane; IR 0.14%; mutants 27 of 30 (survivors 11, 15, 17), 20 of 20"
+r9,2026-12-24,f8f9d69,hsb_top,flat_timing,6.8,0.0,10.1,,,,"setup +6.8 ps (R pins into the R port register), hold +10.1 ps in both modes; 0 of 12,087 boundary register pairs outside the skew window at either corner"
+r9,2026-12-24,f8f9d69,hsb_top,idle_power,,,,,,,"14.4% idle against full load in the standard cells (33.350 against 231.070 mW); limit 15%; passes"
+r9,2026-12-24,f8f9d69,hsb_top,signoff,-11.1,,5.9,,0,6856.1,"whole sign-off SIGNOFF FAIL in 67 minutes on slack (feedback_msg[27] into the feedback port's message register, through an input buffer on a hold cell) and record (cell area 2.5% under run r8's); IR 1.03% at the 210 planned bumps; levels pass; mutants 28 of 30, 18 of 20 (survivors 4, 7, 105, 108)"
+r9,2026-12-24,626cac9,hsb_top,eco,7.7,0.0,5.9,,0,6856.1,"port buffers on hold cells within 40 ps of setup take faster twins (584 swaps, 114 left short at SL); one corner a session +9.5/+7.3; SLVT 18.8%; the partitions' final files identical to commit f8f9d69's"
+r9,2026-12-24,626cac9,hsb_top,flat_timing,9.2,0.0,10.1,,,,"setup +9.2 ps (axi_wready into a clock gate of the write output register), hold +10.1 ps in both modes; 0 of 12,087 boundary register pairs outside the skew window at either corner"
+r9,2026-12-24,626cac9,hsb_top,idle_power,,,,,,,"14.4% (33.351 against 231.072 mW); limit 15%; passes"
+ci5,2026-12-24,626cac9,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 32 passed, 0 failed; listed miss latency_short_blocks; 28.2 minutes beside the top's whole sign-off; final DEFs of every level equal to run r9's"
+r9,2026-12-24,626cac9,all,handoff,,,,,,,"make handoff THREADS=2 wrote the 27 views from the final layouts and started no layout stage; the partitions' abstracts and timing models equal the flow's views byte for byte"
+r9,2026-12-24,626cac9,hsb_top,signoff,2.9,,5.9,,0,6856.1,"whole sign-off SIGNOFF PASS with --record in 77 minutes after the partitions' runs of commit f8f9d69 (identical final files), beside a continuous-integration dry run; tightest end axi_wready into a write output register gate; IR 1.03% at the 210 planned bumps; levels pass; mutants 28 of 30, 18 of 20 (survivors 4, 7, 105, 108); figures recorded"

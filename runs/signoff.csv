@@ -36,17 +36,17 @@ hsb_top,bench_combine_slices,4
 hsb_top,bench_llr_latency_cycles,8
 hsb_top,bench_llrs_per_cycle,15.987
 hsb_top,bench_read_latency_cycles,6
-hsb_top,cell_area_um2,7032.23
+hsb_top,cell_area_um2,6856.13
 hsb_top,core_area_um2,188817
 hsb_top,die_area_um2,190814
 hsb_top,excepted_endpoints,421
 hsb_top,exceptions,20
-hsb_top,hold_slack_ns,0.009426
+hsb_top,hold_slack_ns,0.005937
 hsb_top,llrs_per_slice_cycle,3.99675
 hsb_top,max_delays_ns,14.978
 hsb_top,period_ns,0.678
-hsb_top,power_mw,406.615
-hsb_top,setup_slack_ns,0.000792
-hsb_top,synth_cells,25147
+hsb_top,power_mw,407.241
+hsb_top,setup_slack_ns,0.002927
+hsb_top,synth_cells,25223
 hsb_top,timed_endpoints,55276
-hsb_top,wire_length_um,812192
+hsb_top,wire_length_um,807720
