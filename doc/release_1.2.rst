@@ -1,15 +1,16 @@
 Release 1.2
 ===========
 
-Release 1.2 of hernani-hsb is commit 626cac9, tagged ``v1.2``. Its layouts and sign-off are those of run r9
-(``runs/r9_boundary_leaves.rst``). The three levels were laid out with ``make -j3 THREADS=4 layout`` from a clean
-checkout of commit f8f9d69 with an empty build folder, and the top again at commit 626cac9 in the same build
-folder; the partitions' final files came out identical byte for byte. A continuous-integration dry run from a fresh
-clone of commit 626cac9 laid every level out from its sources and gave final DEFs equal to these. The whole
-sign-offs ran with the steps of ``make signoff`` and more threads than that target gives them: the partitions'
-side by side on the layout of commit f8f9d69, and the top's on that of commit 626cac9. ``make signoff`` itself was
-not run from a clean checkout of commit 626cac9. ``make handoff`` wrote the hand-off views from the same layouts
-(Integration, Hand-off views).
+Release 1.2 of hernani-hsb is commit 27e5579, tagged ``v1.2``. Its design, constraints and flow are those of commit
+626cac9; it adds the records of run r9 (``runs/r9_boundary_leaves.rst``) and the top's sign-off figures recorded in
+that run, with which the record item of a later sign-off compares its own. Its layouts and sign-off are those of run
+r9. The three levels were laid out with ``make -j3 THREADS=4 layout`` from a clean checkout of commit f8f9d69 with
+an empty build folder, and the top again at commit 626cac9 in the same build folder; the partitions' final files
+came out identical byte for byte. A continuous-integration dry run from a fresh clone of commit 626cac9 laid every
+level out from its sources and gave final DEFs equal to these. The whole sign-offs ran with the steps of ``make
+signoff`` and more threads than that target gives them: the partitions' side by side on the layout of commit
+f8f9d69, and the top's on that of commit 626cac9. ``make signoff`` itself was not run from a clean checkout of
+commit 626cac9. ``make handoff`` wrote the hand-off views from the same layouts (Integration, Hand-off views).
 
 Against release 1.1 the RTL and constraints are unchanged. The layout flow's global route stage moves the early
 clock leaves of the boundary registers that sit furthest from their hop's skew window, the lane's AXI port
