@@ -1,8 +1,9 @@
 Run r9: boundary clock leaves moved at global route
-==================================================
+===================================================
 
-Run r9 lays the lane and the top out again with one flow change, so that every boundary register pair of the
-hierarchy lies inside the 30 ps skew window at both corners, and signs every level off whole. The RTL and
+Run r9 lays the lane and the top out again with a flow change that brings every boundary register pair of the
+hierarchy inside the 30 ps skew window at both corners, and with a change to the top's eco stage that its first
+sign-off called for, and signs every level off whole. The RTL and
 constraints are those of run r8; the page manager's layout comes out identical to run r8's, byte for byte. The
 flow change is commit 942b0d9. The run was made from a clean checkout of commit f8f9d69 with an empty build
 folder, on 2026-12-24 from 14:03 UTC: ``make -j3 THREADS=4 layout`` (15 minutes), then the steps of ``make signoff``
