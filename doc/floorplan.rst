@@ -436,9 +436,15 @@ and timing views. ``make check-floorplan-LEVEL`` holds the placed design to this
      - a clock buffer beside each SRAM clock pin, the clock trees, the constraints read again with the tree,
        setup and hold repair at the slow and fast corners, detailed placement
    * - global_route
-     - global route, electrical, setup and hold repair on the routed wires, incremental route
+     - global route, electrical, setup and hold repair on the routed wires, the boundary registers' early clock
+       leaves moved (``route_register_groups``, Clocking), incremental route
    * - route
-     - detailed route, fill, the final database, netlist and SPEF (``final.*``)
+     - detailed route and fill
+   * - eco
+     - repair on the extracted wires of the routed design: hold buffers that a near-critical path no longer needs
+       removed (top), the routed repair, the top's port buffers on hold cells within 40 ps of setup moved to their
+       faster twins of the same outline while hold keeps its margin (``eco_port_hold_cell_margin``), SLVT twins on
+       paths that still miss, then the final database, netlist and SPEF (``final.*``)
    * - views
      - a partition's abstract (``LEVEL.lef``) and its timing views (``LEVEL_slow.lib``, ``_typical``, ``_fast``)
    * - gds
