@@ -195,3 +195,4 @@ r9,2026-12-24,626cac9,hsb_top,idle_power,,,,,,,"14.4% (33.351 against 231.072 mW
 ci5,2026-12-24,626cac9,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 32 passed, 0 failed; listed miss latency_short_blocks; 28.2 minutes beside the top's whole sign-off; final DEFs of every level equal to run r9's"
 r9,2026-12-24,626cac9,all,handoff,,,,,,,"make handoff THREADS=2 wrote the 27 views from the final layouts and started no layout stage; the partitions' abstracts and timing models equal the flow's views byte for byte"
 r9,2026-12-24,626cac9,hsb_top,signoff,2.9,,5.9,,0,6856.1,"whole sign-off SIGNOFF PASS with --record in 77 minutes after the partitions' runs of commit f8f9d69 (identical final files), beside a continuous-integration dry run; tightest end axi_wready into a write output register gate; IR 1.03% at the 210 planned bumps; levels pass; mutants 28 of 30, 18 of 20 (survivors 4, 7, 105, 108); figures recorded"
+ci6,2026-12-24,39d6060,all,ci,,,,,,,"continuous-integration dry run from a fresh clone with an empty HOME: 32 passed, 0 failed; listed miss latency_short_blocks; 19.7 minutes on an idle machine; final DEFs of every level equal to run r9's"
